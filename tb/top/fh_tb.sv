@@ -73,12 +73,14 @@ module fh_tb;
     .usb_oe_n        (usb_oe_n)
   );
 
-  // The right PLL's static phase error, set before lock. The right side leads
-  // because the marker path from the left side has no delay in simulation: a
-  // right side that lags captures the marker in the launch cycle, and every
-  // start-up then reports a slip.
-  real right_pll_skew_ns = -0.3;
-  initial dut.u_pll_right.u_pll.phase_offset_ns = right_pll_skew_ns;
+  // The right PLL's static phase error, set before lock. A case that sets it
+  // makes the right side lead, because the marker path from the left side
+  // has no delay in simulation: a right side that lags captures the marker in
+  // the launch cycle, and every start-up then reports a slip. The other cases
+  // keep both sides in phase, which also saves the simulator time steps.
+  task automatic right_side_leads(input real skew_ns);
+    dut.u_pll_right.u_pll.phase_offset_ns = -skew_ns;
+  endtask
 
   // rgmii peers
   for (genvar link = 0; link < 8; link++) begin : g_peer
@@ -141,8 +143,5 @@ module fh_tb;
   `include "fh_tb_monitor.svh"
   `include "fh_tb_flow.svh"
   `include "cases.svh"
-`ifdef FH_TB_DEV
-  `include "fh_tb_dev.svh"
-`endif
 
 endmodule

@@ -79,10 +79,20 @@
     reg_write("CONTROL", (control_value & 32'h0000_00FF) | {16'd0, links, 8'd0} | 32'(release_on));
   endtask
 
-  task automatic bring_up(input logic [7:0] links = 8'hFF);
+  // The store builds its free list for about 3,072 core cycles after a core
+  // reset, and the design holds a link enable back until it has. The model
+  // accepts a register event only within 2,000 ticks of its CONTROL write,
+  // so the cases enable their links after the build, except smoke, which
+  // enables them at once.
+  task automatic wait_store_built();
+    while (now_ps() < core_reset_end_ps + 3_200 * TICK_PS) wait_us(1.0);
+  endtask
+
+  task automatic bring_up(input logic [7:0] links = 8'hFF, input bit at_once = 1'b0);
     power_up();
     write_parameters();
     start_egress();
+    if (!at_once) wait_store_built();
     enable_links(links, 1'b1);
   endtask
 
@@ -156,6 +166,11 @@
     foreach (reg_order[k]) reg_write(reg_order[k], reg_value[reg_order[k]]);
   endtask
 
+  task automatic wait_offset_valid_and_store();
+    wait_offset_valid();
+    wait_store_built();
+  endtask
+
   task automatic wait_offset_valid();
     logic [31:0] status;
     realtime     limit = $realtime + 100_000.0;
@@ -170,13 +185,6 @@
     reg_write("SOFT_RESET", {19'd0, domains});
     wait_us(us);
     reg_write("SOFT_RESET", 32'd0);
-  endtask
-
-  task automatic expect_register(input string name, input logic [31:0] mask, input logic [31:0] value);
-    logic [31:0] read;
-    reg_read(name, read);
-    if ((read & mask) != value)
-      error($sformatf("%s reads %08x, expected %08x under mask %08x", name, read, value, mask));
   endtask
 
   // end of a run
@@ -213,8 +221,17 @@
   // counters and the stimulus agree. Requests that go unanswered meanwhile
   // count as misses in the model as in the design.
   task automatic quiesce_peers();
+    bit      answering;
+    realtime limit;
     for (int link = 0; link < 8; link++) peer[link].respond = 1'b0;
-    wait_us(10.0);
+    limit = $realtime + 100_000.0;
+    do begin
+      wait_us(1.0);
+      answering = 1'b0;
+      foreach (peer_responses[link]) if (peer_responses[link] != 0) answering = 1'b1;
+    end while (answering && $realtime < limit);
+    if (answering) error("peer responses still waiting for their lines");
+    wait_us(1.0);
   endtask
 
   task automatic read_end_registers();
@@ -228,27 +245,35 @@
     longint      read_ps;
     longint      started_ps = now_ps();
 
-    // Counters are read one at a time in a stride of 19, because the register
-    // block answers a counter read only when its scan passes that counter. In
-    // address order every read waits for a whole turn of the scan.
+    // the states first, right after the last response, and the recording
+    // ends with them, so that a link lost to the missing responses later is
+    // not part of the run
+    read_ps = now_ps();
+    reg_read("STATUS", value);
+    text = $sformatf("\"STATUS\": %0d", value);
+    for (int link = 0; link < 8; link++) begin
+      reg_read_address('h0A0 + 4 * link, value);
+      text = {text, $sformatf(", \"LINK_STATE[%0d]\": %0d", link, value)};
+      reg_read_address('h080 + 4 * link, value);
+      text = {text, $sformatf(", \"LINK_ESTIMATE[%0d]\": %0d", link, value)};
+    end
+    recording        = 1'b0;
+    recording_end_ps = now_ps();
+
+    // The register block answers a counter read only when its scan passes
+    // that counter, so reads sent back to back in address order would each
+    // wait for a whole turn of the scan. They are sent in a stride that
+    // keeps ahead of the scan. The counters the model compares no longer
+    // move once the peers are silent.
     for (int step = 0; step < 144; step++) begin
-      index = (step * 19) % 144;
+      index = (step * counter_stride) % 144;
       addresses.push_back(index < 128 ? 'h100 + 4 * index : 'h300 + 4 * (index - 128));
     end
+    reg_read_many(addresses, values);
     foreach (addresses[k]) begin
-      reg_read_address(addresses[k], value);
-      values.push_back(value);
-    end
-    foreach (addresses[k]) begin
-      index = (k * 19) % 144;
+      index = (k * counter_stride) % 144;
       counters[index] = values[k];
     end
-
-    // the link states last, and the recording ends with them, so that the
-    // model's final states are taken at the same point
-    text = "";
-    reg_read("STATUS", value);
-    text = {text, $sformatf("\"STATUS\": %0d", value)};
     for (int link = 0; link < 8; link++)
       for (int k = 0; k < 16; k++)
         text = {text, $sformatf(", \"LINK_COUNT[%0d][%0d]\": %0d", link, k, counters[16 * link + k])};
@@ -256,15 +281,6 @@
       text = {text, $sformatf(", \"COUNT[%0d]\": %0d", k, counters[128 + k])};
     if (counters[128 + 3] != 0) error($sformatf("%0d released refusals counted", counters[128 + 3]));
     if (counters[128 + 8] != 0) error($sformatf("%0d trace records lost", counters[128 + 8]));
-    read_ps = now_ps();
-    for (int link = 0; link < 8; link++) begin
-      reg_read_address('h080 + 4 * link, value);
-      text = {text, $sformatf(", \"LINK_ESTIMATE[%0d]\": %0d", link, value)};
-      reg_read_address('h0A0 + 4 * link, value);
-      text = {text, $sformatf(", \"LINK_STATE[%0d]\": %0d", link, value)};
-    end
-    recording        = 1'b0;
-    recording_end_ps = now_ps();
     note($sformatf("end registers read in %0d ns", (now_ps() - started_ps) / 1000));
     fd = $fopen({run_dir, "/registers_end.json"}, "w");
     $fwrite(fd, "{\"time_ps\": %0d, \"registers\": {%s}}\n", read_ps, text);
@@ -352,6 +368,8 @@
     conclude();
   endtask
 
+  int counter_stride = 17;
+
   // run; each case is its own process, because the simulator copies every
   // task a process calls into that process
   real timeout_us = 20000.0;
@@ -367,8 +385,7 @@
     void'($value$plusargs("timeout_us=%f", timeout_us));
     void'($value$plusargs("insert_bound=%d", insert_bound));
     void'($value$plusargs("flip_usb_record=%d", flip_usb_record));
-    void'($value$plusargs("usb_workaround=%d", usb_workaround));
-    void'($value$plusargs("trace_debug=%d", trace_debug));
+    void'($value$plusargs("counter_stride=%d", counter_stride));
     set_reference_registers();
     default_peers();
     case_known = 1'b0;

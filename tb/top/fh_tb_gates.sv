@@ -1,8 +1,5 @@
 `timescale 1ns / 1ps
 
-// Every clock gate announces itself. The top-level bench has no list of the
-// registers behind a gate, so a design with gates fails the run until their
-// hold check is written.
 module fh_tb_gate_probe
   import fh_tb_pkg::*;
 (
@@ -11,7 +8,10 @@ module fh_tb_gate_probe
   input logic gclk
 );
 
-  // the bench's own gate is left out; it only gives the self-test a gate
+  // Every clock gate announces itself. The bench has no list of the
+  // registers behind a gate, so a design with gates fails the run until
+  // their hold check is written. The bench's own gate is left out; it only
+  // gives the self-test a gate.
   initial begin
     string path = $sformatf("%m");
     if (path.len() < 18 || path.substr(0, 17) != "fh_tb.u_probe_gate") clock_gates.push_back(path);

@@ -1,9 +1,6 @@
   // host side of the usb device: one command at a time, in order
 
   bit     host_busy = 1'b0;
-  bit     usb_workaround = 1'b0;
-  bit     trace_debug = 1'b0;
-  bit     read_since_write = 1'b0;
   longint host_timeout_ps = 400_000_000;
   int     host_commands = 0;
   int     flip_usb_record = -1;
@@ -69,7 +66,6 @@
     if (ok) host_receive(1, reply, ok);
     host_release();
     host_commands++;
-    read_since_write = 1'b0;
     if (ok && reply[0] != 16'h5A01)
       error($sformatf("usb: register write of %s answered %04x", name, reply[0]));
     if (listed_register(name))
@@ -80,35 +76,16 @@
     if (name == "CONTROL") control_written(value, last_ps);
   endtask
 
-  task automatic reg_write_address(input int address, input logic [31:0] value);
-    logic [15:0] reply[$];
-    longint      last_ps;
-    bit          ok;
-    host_acquire();
-    host_send('{16'hA501, 16'(address), value[31:16], value[15:0]}, last_ps, ok);
-    if (ok) host_receive(1, reply, ok);
-    host_release();
-    host_commands++;
-    read_since_write = 1'b0;
-    if (ok && reply[0] != 16'h5A01)
-      error($sformatf("usb: register write of %03x answered %04x", address, reply[0]));
-  endtask
-
   task automatic reg_read_address(input int address, output logic [31:0] value);
     logic [15:0] reply[$];
     longint      last_ps;
     bit          ok;
-    longint started;
     value = '0;
     host_acquire();
-    started = now_ps();
     host_send('{16'hA502, 16'(address)}, last_ps, ok);
     if (ok) host_receive(3, reply, ok);
     host_release();
-    if (trace_debug) note($sformatf("register read of %03x took %0d ns (words taken %0d ns after the start)",
-                                    address, (now_ps() - started) / 1000, (last_ps - started) / 1000));
     host_commands++;
-    read_since_write = 1'b1;
     if (!ok) return;
     if (reply[0] != 16'h5A02)
       error($sformatf("usb: register read of %03x answered %04x", address, reply[0]));
@@ -121,7 +98,10 @@
     logic [15:0] reply[$];
     longint      last_ps;
     bit          ok;
+    longint      saved_timeout = host_timeout_ps;
     values.delete();
+    // a counter read may wait for a whole turn of the register block's scan
+    host_timeout_ps = host_timeout_ps + 3_000_000 * addresses.size();
     foreach (addresses[k]) begin
       words.push_back(16'hA502);
       words.push_back(16'(addresses[k]));
@@ -130,8 +110,8 @@
     host_send(words, last_ps, ok);
     if (ok) host_receive(3 * addresses.size(), reply, ok);
     host_release();
+    host_timeout_ps = saved_timeout;
     host_commands += addresses.size();
-    read_since_write = 1'b1;
     foreach (addresses[k]) begin
       if (!ok) values.push_back('0);
       else begin
@@ -164,22 +144,12 @@
     record_t      entry;
     received = 0;
     host_acquire();
-    // development only: a write to an unused address clears the bridge's
-    // word counter, which a register read leaves behind
-    if (usb_workaround && read_since_write) begin
-      host_send('{16'hA501, 16'hFFC, 16'h0000, 16'h0000}, last_ps, ok);
-      if (ok) host_receive(1, reply, ok);
-      read_since_write = 1'b0;
-    end
     host_send('{16'hA503, 16'(count)}, last_ps, ok);
     if (ok) host_receive(2, reply, ok);
     if (ok && (reply[0] != 16'h5A03 || reply[1] > count)) begin
       error($sformatf("usb: trace read of %0d answered %04x %04x", count, reply[0], reply[1]));
       ok = 1'b0;
     end
-    if (ok && trace_debug)
-      note($sformatf("trace read of %0d: %0d records, %0d available", count, reply[1],
-                     `FH_TRACE.rd_available));
     if (ok) begin
       received = reply[1];
       for (int index = 0; index < received && ok; index++) begin

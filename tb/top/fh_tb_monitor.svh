@@ -7,7 +7,6 @@
   int          loads_expected = 0;
   int          core_resets_seen = 0;
   int          core_resets_used = 0;
-  longint      last_load_ps = 0;
   longint      core_reset_end_ps = 0;
 
   always @(posedge dut.core_clk) core_rise = $realtime;
@@ -33,7 +32,6 @@
           if (pending_air != 0) error($sformatf("air_time restarts at %0d after a core reset", pending_air));
         end else if (loads_expected > 0) begin
           loads_expected--;
-          last_load_ps = pending_ps;
           note($sformatf("air_time loaded with %08x", pending_air));
         end else begin
           error($sformatf("air_time jumps from %08x to %08x", air_previous, pending_air));
@@ -70,16 +68,25 @@
     always @(negedge domain_rst_n[domain])
       if (run_started) begin
         domain_fall[domain] = now_ps();
-        if (domain == 9) core_resets_seen++;
+        if (domain == 9) begin
+          core_resets_seen++;
+          core_in_reset = 1'b1;
+        end
         if (domain == 8) tx_in_reset = 1'b1;
         if (domain == 9 || domain == 12) last_flush_ps = now_ps();
-        if (domain == 9) for (int lane = 0; lane < 8; lane++) lane_rearm[lane] = 1'b1;
-        if (domain == 10) for (int lane = 0; lane < 4; lane++) lane_rearm[lane] = 1'b1;
-        if (domain == 11) for (int lane = 4; lane < 8; lane++) lane_rearm[lane] = 1'b1;
+        if (domain == 9) for (int lane = 0; lane < 8; lane++) lane_cut[lane] = 1'b1;
+        if (domain == 10) for (int lane = 0; lane < 4; lane++) lane_cut[lane] = 1'b1;
+        if (domain == 11) for (int lane = 4; lane < 8; lane++) lane_cut[lane] = 1'b1;
+        // a core reset flushes the lane buffers of both sides
         if (domain == 10 || domain == 11) begin
           side_reset_start[domain - 10].push_back(now_ps());
           side_reset_end[domain - 10].push_back(-1);
         end
+        if (domain == 9)
+          for (int side = 0; side < 2; side++) begin
+            side_reset_start[side].push_back(now_ps());
+            side_reset_end[side].push_back(-1);
+          end
       end
 
     always @(posedge domain_rst_n[domain])
@@ -87,9 +94,15 @@
         add_event(domain_fall[domain], "reset",
                   $sformatf(", \"domain\": \"%s\", \"end_ps\": %0d", domain_name[domain], now_ps()));
         if (domain == 9 || domain == 12) last_flush_ps = now_ps();
-        if (domain == 9) core_reset_end_ps = now_ps();
+        if (domain == 9) begin
+          core_reset_end_ps = now_ps();
+          core_in_reset     = 1'b0;
+          core_settled_ps   = now_ps() + 2_000_000;
+        end
         if (domain == 10 || domain == 11)
           side_reset_end[domain - 10][side_reset_end[domain - 10].size() - 1] = now_ps();
+        if (domain == 9)
+          for (int side = 0; side < 2; side++) side_reset_end[side][side_reset_end[side].size() - 1] = now_ps();
         if (domain == 8) begin
           tx_in_reset   = 1'b0;
           tx_settled_ps = now_ps() + 2_000_000;
@@ -224,6 +237,10 @@
                           `FH_LINK(link).ins_desc.seq, age));
       end
   end
+
+  // the start-up sequence stops the edge clocks
+  always @(posedge dut.eclk_stop_left)
+    if (run_started) note("edge clocks stopped by a start-up sequence");
 
   // store occupancy
   int pages_free_low = 4096;

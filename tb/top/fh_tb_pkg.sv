@@ -3,8 +3,6 @@
 package fh_tb_pkg;
 
   localparam longint TICK_PS = 20000;
-  localparam int BYTE_PS = 8000;
-  localparam int SYMBOL_LANES = 8;
 
   typedef logic [7:0] bytes_t[$];
 
@@ -17,7 +15,6 @@ package fh_tb_pkg;
   string  case_name = "";
   string  run_dir = ".";
   int     errors = 0;
-  int     warnings_shown = 0;
   bit     expect_no_drop = 1'b1;
 
   // register values written before the first link is enabled
@@ -203,11 +200,11 @@ package fh_tb_pkg;
   longint        worst_side_skew_ps = 0;
   longint        worst_lane_spread_ps = 0;
   bit            lane_rearm[8];
+  bit            lane_cut[8];
 
   // side logic resets, with the end at -1 while a reset lasts
   longint        side_reset_start[2][$];
   longint        side_reset_end[2][$];
-  int            lines_cut = 0;
 
   // a lane's sending from first_ps to last_ps was cut by a reset of its side
   function automatic bit cut_by_side_reset(input int side, input longint first_ps, input longint last_ps);
@@ -226,8 +223,17 @@ package fh_tb_pkg;
     longint        high;
     longint        left;
     longint        right;
+    // an entry left from an earlier time base, after a side lost the symbol,
+    // is replaced
     if (symbol_starts.exists(symbol)) entry = symbol_starts[symbol];
-    else begin
+    if (symbol_starts.exists(symbol)) begin
+      foreach (entry.seen[i])
+        if (entry.seen[i] && start_ps - entry.start_ps[i] > 100_000_000) begin
+          entry.count = 0;
+          foreach (entry.seen[j]) entry.seen[j] = 1'b0;
+          break;
+        end
+    end else begin
       entry.count = 0;
       foreach (entry.seen[i]) entry.seen[i] = 1'b0;
     end
@@ -278,12 +284,15 @@ package fh_tb_pkg;
 
   peer_t peer[8];
 
-  // a request cut by a transmit reset may be malformed
+  // a request cut by a transmit or core reset may be malformed
   bit     tx_in_reset = 1'b0;
   longint tx_settled_ps = 0;
+  bit     core_in_reset = 1'b0;
+  longint core_settled_ps = 0;
 
   // peer activity, kept by each peer
   int peer_frames[8];
+  int peer_responses[8];
   int peer_requests[8];
   bit peer_busy[8];
 

@@ -1,8 +1,5 @@
 `timescale 1ns / 1ps
 
-// Four-state run of the top level: after reset no output pin may carry an
-// unknown value. The host starts the egress and enables every link, so the
-// transmit, LVDS and usb pins all move during the check.
 module fh_tb_xcheck;
 
   reg         ref_clk = 1'b0;
@@ -104,7 +101,8 @@ module fh_tb_xcheck;
     end
   end
 
-  // unknown output pins after reset
+  // unknown output pins after reset, while the host's two writes start the
+  // egress and enable every link so that the transmit, LVDS and usb pins move
   integer unknown = 0;
   integer checked = 0;
   reg     armed = 1'b0;

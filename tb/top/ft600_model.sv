@@ -1,10 +1,5 @@
 `timescale 1ns / 1ps
 
-// FT600 in 245 synchronous FIFO mode, 16 bits. The device owns the clock,
-// samples the strobes on its rising edge and changes its own outputs a clock
-// to output delay later. It drives the data bus while OE_N is low, with the
-// word at the head of its receive buffer, and moves to the next word on every
-// rising edge that finds RD_N and OE_N low with RXF_N low.
 module ft600_model
   import fh_tb_pkg::*;
 #(
@@ -57,6 +52,10 @@ module ft600_model
 
   always @(oe_n) drive <= #(TCO_NS) !oe_n;
 
+  // 245 synchronous FIFO mode: the strobes are sampled on the rising edge
+  // and the device's outputs change a clock to output delay later. The bus
+  // carries the head of the receive buffer while OE_N is low, and the next
+  // word follows every edge that finds RD_N and OE_N low with RXF_N low.
   always @(posedge clk) begin
     automatic bit read  = ready && !rd_n && !oe_n && !rxf_n;
     automatic bit write = ready && !wr_n && !txe_n;

@@ -1,7 +1,5 @@
 `timescale 1ns / 1ps
 
-// Receiver of one egress side at the connector. The forwarded clock sits in
-// the middle of each bit, so every edge of it takes one bit from each pair.
 module lvds_decoder
   import fh_tb_pkg::*;
 #(
@@ -39,6 +37,7 @@ module lvds_decoder
   longint      byte_start[4];
 
   // per lane framing
+  bit          pending_cut[4];
   lane_state_t state[4];
   bytes_t      header[4];
   bytes_t      body[4];
@@ -65,6 +64,7 @@ module lvds_decoder
       history_low[lane]   = '0;
       history_high[lane]  = '0;
       state[lane]         = GAP;
+      pending_cut[lane]   = 1'b0;
       idle_count[lane]    = 0;
       seen_fragment[lane] = 1'b0;
       clear_flags(lane);
@@ -112,12 +112,13 @@ module lvds_decoder
 
   function automatic void flush_symbol(input int lane);
     int link = lane + (RIGHT ? 4 : 0);
-    if (pending[lane].size() == 0) return;
-    if (cut_by_side_reset(int'(RIGHT), pending[lane][0].line.time_ps,
-                          pending[lane][pending[lane].size() - 1].end_ps)) begin
+    if (pending[lane].size() == 0 && !pending_cut[lane]) return;
+    if (pending_cut[lane] || cut_by_side_reset(int'(RIGHT), pending[lane][0].line.time_ps,
+                                               pending[lane][pending[lane].size() - 1].end_ps)) begin
+      pending_cut[lane] = 1'b0;
+      if (pending[lane].size() == 0) return;
       note($sformatf("%s lane %0d: symbol %08x cut by a side reset, %0d lines dropped", SIDE, lane,
                      pending[lane][0].symbol, pending[lane].size()));
-      lines_cut += pending[lane].size();
       pending[lane].delete();
       return;
     end
@@ -173,7 +174,8 @@ module lvds_decoder
                        $sformatf("\"crc_ok\": %s, \"violations\": [%s]}", json_bool(entry.crc_ok),
                                  entry.flags)};
     clear_flags(lane);
-    if (pending[lane].size() != 0 && pending[lane][0].symbol != entry.symbol) flush_symbol(lane);
+    if (pending[lane].size() == 0) pending_cut[lane] = 1'b0;
+    else if (pending[lane][0].symbol != entry.symbol) flush_symbol(lane);
     pending[lane].push_back(entry);
   endfunction
 
@@ -205,6 +207,27 @@ module lvds_decoder
   end
 
   function automatic void lane_byte(input int lane, input logic [7:0] value, input longint first_bit_ps);
+    // a reset that flushed the lanes drops the fragment being received and
+    // the rest of its symbol
+    if (lane_cut[lane + (RIGHT ? 4 : 0)]) begin
+      lane_cut[lane + (RIGHT ? 4 : 0)] = 1'b0;
+      if (state[lane] != GAP) begin
+        // The fragment cut off belongs to the symbol being kept when its
+        // header says so, or when it follows that symbol's last line back to
+        // back; otherwise the kept symbol is complete and is written.
+        if (pending[lane].size() != 0) begin
+          if (header[lane].size() >= 12 ? get_be32(header[lane], 8) == pending[lane][0].symbol
+                                        : now_ps() - pending[lane][pending[lane].size() - 1].end_ps < 1_000_000)
+            pending_cut[lane] = 1'b1;
+          else
+            flush_symbol(lane);
+        end
+        state[lane] = GAP;
+        idle_count[lane] = 0;
+      end
+      clear_flags(lane);
+      seen_fragment[lane] = 1'b0;
+    end
     if (lane == 0 && now_ps() >= debug_from && now_ps() <= debug_to)
       $display("%0d %s lane 0 byte %02x state %s", now_ps(), SIDE, value, state[lane].name());
     if (lane_rearm[lane + (RIGHT ? 4 : 0)]) begin
@@ -279,6 +302,8 @@ module lvds_decoder
     endcase
   endfunction
 
+  // the forwarded clock sits in the middle of each bit, so every edge of it
+  // takes one bit from each pair
   always @(posedge clk or negedge clk) begin
     automatic longint now = now_ps();
     sample_count++;

@@ -1,9 +1,5 @@
 `timescale 1ns / 1ps
 
-// One remote end of a link. Frames are scheduled by the time their first
-// preamble byte reaches the compensator's pins, which is the departure time in
-// the peer's own view of air time plus the receive wire delay. The transmit
-// wire delay is applied to the requests the peer decodes.
 module rgmii_peer
   import fh_tb_pkg::*;
 #(
@@ -39,6 +35,10 @@ module rgmii_peer
     response_change_t change;
   } frame_t;
 
+  // Frames are queued by the time their first preamble byte reaches the
+  // compensator's pins, which is the departure time in the peer's own view
+  // of air time plus the receive wire delay. The transmit wire delay is
+  // applied to the requests the peer decodes.
   frame_t fragments[$];
   frame_t responses[$];
 
@@ -303,6 +303,7 @@ module rgmii_peer
       #(edge_start_ns + real'(edge_count) * half_ns - $realtime);
       edge_count++;
       peer_busy[LINK] = in_frame || fragments.size() != 0;
+      peer_responses[LINK] = responses.size() + (in_frame && current.response);
       rxc = clock_internal;
       if (edge_count % 2 == 1) begin
         // line changes only between frames
@@ -314,6 +315,8 @@ module rgmii_peer
           end
           if (carrier_now != peer[LINK].carrier) begin
             carrier_now = peer[LINK].carrier;
+            // responses waiting for the line are lost with the carrier
+            if (!carrier_now) responses.delete();
             add_event(now_ps(), "carrier", $sformatf(", \"link\": %0d, \"up\": %s", LINK,
                                                       json_bool(carrier_now)));
           end
@@ -411,8 +414,8 @@ module rgmii_peer
       well_formed = 1'b0;
     end
     if (!well_formed) begin
-      if (tx_in_reset || start_ps < tx_settled_ps)
-        note($sformatf("link %0d: malformed request of %0d bytes in a transmit reset", LINK, bytes.size()));
+      if (tx_in_reset || start_ps < tx_settled_ps || core_in_reset || start_ps < core_settled_ps)
+        note($sformatf("link %0d: malformed request of %0d bytes cut by a reset", LINK, bytes.size()));
       else
         error($sformatf("link %0d: malformed request of %0d bytes", LINK, bytes.size()));
     end

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# Runs one case and its model check and writes OUT/result. The script itself
-# always succeeds, so that make can collect every case before judging.
 # usage: run_case.sh BINARY CASE OUT [expected failure message]
+# The script always succeeds, so that make collects every case before judging.
 set -u
 binary=$1
 name=$2

@@ -4,10 +4,7 @@ TB_BIN := $(TB_BUILD)/obj/Vfh_tb
 
 TB_CASES := $(sort $(basename $(notdir $(wildcard tests/cases/*.svh))))
 TB_SELFTESTS := $(filter selftest_%,$(TB_CASES))
-# domain_resets runs to its 20 ms time-out, about 35 minutes, so it is kept
-# out of the CI set and run with sim-long
-TB_LONG := domain_resets
-TB_SHORT := $(filter-out full_rate $(TB_LONG) $(TB_SELFTESTS),$(TB_CASES))
+TB_SHORT := $(filter-out full_rate $(TB_SELFTESTS),$(TB_CASES))
 
 TB_RTL := rtl/core/fh_pkg.sv $(sort $(wildcard rtl/common/*_pkg.sv)) \
   $(sort $(wildcard rtl/cells/chip/*.sv)) \
@@ -62,10 +59,6 @@ sim-selftest: $(addprefix $(TB_BUILD)/,$(addsuffix /result,$(TB_SELFTESTS)))
 	  printf '%-28s %-6s %s %s\n' $$1 $$2 $$3 $$4; \
 	  [ "$$2" = PASS ] || fail=1; \
 	done; exit $$fail
-
-sim-long: $(addprefix $(TB_BUILD)/,$(addsuffix /result,$(TB_LONG)))
-	@for c in $(TB_LONG); do cat $(TB_BUILD)/$$c/result; done
-	@for c in $(TB_LONG); do grep -q "^$$c PASS " $(TB_BUILD)/$$c/result; done
 
 sim-full-rate: $(TB_BUILD)/full_rate/result
 	@grep -q "^full_rate PASS " $<

@@ -19,7 +19,7 @@
     wait_us(2.0);
     core_reset_n = 1'b1;
     control_value = '0;
-    wait_offset_valid();
+    wait_offset_valid_and_store();
     rewrite_parameters();
 
     // the old time base continued, plus the few ticks the load takes

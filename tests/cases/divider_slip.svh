@@ -5,6 +5,7 @@
     logic [31:0] value;
 
     fast_profile();
+    right_side_leads(0.3);
     power_up();
     write_parameters();
     fork
@@ -22,6 +23,7 @@
     reg_read("STARTUP_STATUS", value);
     note($sformatf("start-up took %0d attempts", value[3:0]));
     if (value[3:0] < 2) error("the slip was not seen, the start-up did not repeat");
+    wait_store_built();
     enable_links(8'hFF, 1'b1);
     wait_state(8'hFF, 2'd3, 200.0);
     start_peers();

@@ -19,12 +19,12 @@
       wait_us(1.0);
       if (peer[link].hold) error($sformatf("link %0d receive reset never ended", link));
       peer[link].hold = 1'b0;
-      wait_periods(2);
+      wait_periods(1);
     end
 
     // transmit, right side and HyperRAM domains
     soft_reset_pulse(13'h100, 2.0);
-    wait_periods(2);
+    wait_periods(1);
     soft_reset_pulse(13'h400, 2.0);
     wait_periods(2);
     soft_reset_pulse(13'h1000, 2.0);
@@ -41,7 +41,6 @@
     wait_us(1.0);
     release dut.u_clocks.usb_request_n;
     host_receive(3, reply, ok);
-    read_since_write = 1'b1;
     host_release();
     if (ok && (reply[0] != 16'h5A02 || {reply[1], reply[2]} != 32'h4648_0001))
       error($sformatf("read after the usb reset answered %04x %04x %04x", reply[0], reply[1], reply[2]));
@@ -62,7 +61,7 @@
     control_value = '0;
     stop_peers();
     for (int lane = 0; lane < 8; lane++) lane_rearm[lane] = 1'b1;
-    wait_offset_valid();
+    wait_offset_valid_and_store();
     rewrite_parameters();
     enable_links(8'hFF, 1'b1);
     wait_state(8'hFF, 2'd3, 300.0);

@@ -1,6 +1,7 @@
-  // All eight links saturated with 1,025-byte payloads, seven at a short
-  // delay and one 5,500 ticks further, for long enough to bring the store to
-  // its steady state. The exchange period is longer than the reference
+  // All eight links saturated with 1,025-byte payloads, seven at the
+  // smallest delay and one 5,500 ticks further, the specification's worst
+  // case for the store, for long enough to bring the store to its steady
+  // state. The exchange period is longer than the reference
   // because the far link's round trip, with a fragment ahead of the
   // response, is about 11,900 ticks.
   task automatic case_full_rate();
@@ -14,8 +15,10 @@
       peer[link].frag_length = 1025;
       peer[link].lead_ticks  = 200;
     end
-    peer[6].rx_delay_ps = peer[6].rx_delay_ps + 5500 * TICK_PS;
-    peer[6].tx_delay_ps = peer[6].rx_delay_ps;
+    for (int link = 0; link < 8; link++) begin
+      peer[link].rx_delay_ps = (link == 6 ? 5530 : 30) * TICK_PS + 3_300 * link;
+      peer[link].tx_delay_ps = peer[link].rx_delay_ps;
+    end
     timeout_us = 12000.0;
     bring_up();
     wait_state(8'hFF, 2'd3, 3000.0);

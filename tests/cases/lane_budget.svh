@@ -15,7 +15,7 @@
     bring_up();
     wait_state(8'hFF, 2'd3, 200.0);
     start_peers();
-    wait_periods(4);
+    wait_periods(3);
     end_run();
     if (reason_count[0][9] != 1)
       error($sformatf("%0d lane budget refusals on link 0, expected 1", reason_count[0][9]));

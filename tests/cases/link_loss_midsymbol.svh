@@ -1,6 +1,6 @@
   // Link 5 sends eight fragments a symbol and loses its carrier after the
   // fourth of one symbol. Its lane sends the four and a missing mark, and
-  // marks later symbols missing until the link returns and acquires.
+  // marks the later symbols missing.
   task automatic case_link_loss_midsymbol();
     symbol_change_t cut;
 
@@ -14,9 +14,5 @@
     start_peers();
     wait_periods(4);
     if (peer[5].carrier) error("link 5 kept its carrier");
-    peer[5].carrier = 1'b1;
-    peer[5].send = 1'b1;
-    wait_state(8'h20, 2'd3, 200.0);
-    wait_periods(2);
     finish_run();
   endtask

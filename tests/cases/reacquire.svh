@@ -1,6 +1,9 @@
   // With acquire_count at its largest (14), link 6 loses its carrier and
   // returns, and the first exchange after the return is lost in flight. The
-  // link must acquire within sixteen exchanges of its return.
+  // link must acquire within sixteen exchanges of its return. No link sends
+  // fragments while the links acquire, because a response queued behind a
+  // fragment in a link buffer can meet the next request and count as a
+  // second miss; that also allows a short exchange period.
   task automatic case_reacquire();
     response_change_t lost;
     longint           return_ps;
@@ -8,14 +11,14 @@
 
     fast_profile();
     reg_value["ESTIMATOR"] = 'h4E20;
-    for (int link = 0; link < 8; link++) peer[link].frag_count = 1;
+    reg_value["EXCHANGE_PERIOD"] = 500;
     bring_up();
     wait_state(8'hFF, 2'd3, 600.0);
     start_peers();
     wait_periods(2);
 
-    peer[6].send = 1'b0;
-    wait_us(15.0);
+    stop_peers();
+    while (!peers_idle()) wait_us(1.0);
     peer[6].carrier = 1'b0;
     wait_state(8'h40, 2'd1, 50.0);
     wait_us(20.0);
@@ -25,7 +28,6 @@
     link_acquired_ps[6] = -1;
     peer[6].carrier = 1'b1;
     return_ps = now_ps();
-    peer[6].send = 1'b1;
     wait_state(8'h40, 2'd3, 600.0);
     requests = 0;
     foreach (request_lines[6][k])
@@ -34,6 +36,7 @@
     note($sformatf("link 6 acquired after %0d exchanges", requests));
     if (requests > 16 || link_acquired_ps[6] < 0)
       error($sformatf("link 6 took %0d exchanges to acquire after its return", requests));
-    wait_periods(3);
+    start_peers();
+    wait_periods(2);
     finish_run();
   endtask

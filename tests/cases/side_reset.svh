@@ -4,6 +4,7 @@
     logic [31:0] symbol;
 
     fast_profile();
+    right_side_leads(0.3);
     bring_up();
     wait_state(8'hFF, 2'd3, 200.0);
     start_peers();

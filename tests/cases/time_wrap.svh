@@ -11,6 +11,7 @@
     reg_write("CONTROL", control_value | 32'h4);
     wait_us(2.0);
     if (timebase_ps.size() == segments) error("air_time was not loaded");
+    wait_store_built();
     enable_links(8'hFF, 1'b1);
     wait_state(8'hFF, 2'd3, 200.0);
     start_peers();

@@ -30,6 +30,7 @@
       error($sformatf("reads sent back to back answered %p", values));
 
     start_egress();
+    wait_store_built();
     enable_links(8'hFF, 1'b1);
     wait_state(8'hFF, 2'd3, 200.0);
     start_peers();

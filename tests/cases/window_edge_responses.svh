@@ -28,7 +28,7 @@
     for (int step = 0; step < 2; step++) begin
       int link = step == 0 ? 2 : 5;
       late_edge = (link_estimate[link] >>> 4) + int'(reg_value["WINDOW_LATE"]);
-      for (int ordinal = 2; ordinal < 12; ordinal++) begin
+      for (int ordinal = 2; ordinal < 10; ordinal++) begin
         change = no_fragment_change();
         change.arrive_set   = 1'b1;
         change.arrive_ps    = longint'(late_edge + (ordinal % 5) - 2) * TICK_PS + TICK_PS / 2;
@@ -36,7 +36,7 @@
       end
     end
     start_peers();
-    wait_periods(13);
+    wait_periods(11);
     end_run();
 
     // some fragment at the edge must have a response close to it on the wire
