@@ -26,7 +26,7 @@ LPF := constraints/fh_top.lpf
 
 .PHONY: test lint model-test synth pack clean
 
-test: lint model-test cells-test shell-test link-test egress-test usb-test sim sim-selftest synth pack check-pins check-flow-settings flow-test mutants-test mutants
+test: lint model-test cells-test shell-test link-test store-test sorter-test egress-test usb-test sim sim-selftest synth pack check-pins check-flow-settings flow-test mutants-test mutants
 
 lint:
 	mkdir -p $(BUILD)/lint
@@ -56,6 +56,7 @@ pack: $(BUILD)/synth/fh_top.json
 -include tb/cells/cells.mk
 -include tb/shell/shell.mk
 -include tb/unit/store/store.mk
+-include tb/unit/sorter/sorter.mk
 -include murphi/model.mk
 -include tb/top/top.mk
 -include flow/ooc.mk

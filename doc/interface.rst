@@ -201,16 +201,23 @@ write. A unit samples them when it uses them.
    * - ``st_wr_valid``, ``st_wr_ready``
      - out, in
      - 1
-     - one staged 256-bit store word; transferred when both are high
+     - one staged 256-bit store word; the handshake is taken when both are
+       high. ``st_wr_ready`` is a store register, low in reset and until
+       the free list is built, and low while the store collects or holds
+       the link's previous word, so a link passes at most one word every
+       five cycles
    * - ``st_wr_data``
      - out
-     - 256
-     - payload bytes, byte k in bits 8k+7..8k, first payload byte in byte 0
+     - 64
+     - the word in four beats: bytes 0 to 7 in the handshake cycle, then
+       bytes 8 to 15, 16 to 23 and 24 to 31 in the three cycles after it,
+       whatever ``st_wr_ready`` does then. Byte k of a beat is in bits
+       8k+7..8k; the first payload byte is byte 0 of the word
    * - ``st_wr_first``, ``st_wr_last``, ``st_wr_abort``
      - out
      - 1
      - first word of a fragment, last word, and last word of a fragment that
-       must be discarded (with ``st_wr_last``)
+       must be discarded (with ``st_wr_last``), valid in the handshake cycle
    * - ``st_done_valid``
      - in
      - 1
@@ -230,11 +237,15 @@ write. A unit samples them when it uses them.
    * - ``ins_valid``, ``ins_ready``
      - out, in
      - 1
-     - one insertion request (stored fragment or trace-only drop)
-   * - ``ins_desc``
+     - one insertion request (stored fragment or trace-only drop).
+       ``ins_ready`` is a sorter register, low in reset and while the
+       sorter collects or holds the link's previous descriptor
+   * - ``ins_beat``
      - out
-     - ``fh_pkg::desc_t``
-     - see below
+     - 50
+     - the 200-bit ``fh_pkg::desc_t`` in four beats, bits 49..0 in the
+       handshake cycle and the next 50 bits in each of the three cycles
+       after it
    * - ``ev_valid``, ``ev_ready``
      - out, in
      - 1
@@ -295,7 +306,7 @@ done pulse, or at once for a fragment it dropped before the store.
    * - ``rd_data_valid``, ``rd_data``, ``rd_data_tag``
      - out
      - 1, 256, 4
-     - data exactly ``STORE_RD_LATENCY`` (4) cycles after the request
+     - data exactly ``STORE_RD_LATENCY`` (5) cycles after the request
    * - ``rd_single_error``, ``rd_double_error``
      - out
      - 1
@@ -343,7 +354,7 @@ done pulse, or at once for a fragment it dropped before the store.
      - Dir
      - Width
      - Description
-   * - ``ins_valid``, ``ins_ready``, ``ins_desc``
+   * - ``ins_valid``, ``ins_ready``, ``ins_beat``
      - in, out
      - x8
      - from each link
@@ -398,12 +409,15 @@ done pulse, or at once for a fragment it dropped before the store.
    * - ``lb_wr_valid``, ``lb_wr_lane``, ``lb_wr_data``, ``lb_wr_poison``
      - in
      - 1, 2, 128, 1
-     - one entry per cycle into a lane's region (core clock)
+     - one entry per cycle into a lane's region (core clock), registered
+       on arrival and accepted only if ``lb_active`` is high in the cycle
+       it is offered
    * - ``lb_space``
      - out
      - 4 x 8
-     - free entries per lane, as seen by the core (may be stale low,
-       never high)
+     - free entries per lane, counting every entry offered up to two
+       cycles before (a writer holds its credit for the entries of the
+       last cycle)
    * - ``lb_active``
      - out
      - 1
@@ -769,8 +783,9 @@ command starts with a word 0xA5nn.
      - ignored until the next 0xA5nn word
      -
 
-Commands are executed in order. A register access from USB takes effect in
-the core domain within 16 core cycles.
+Commands are executed in order. A register access from USB reaches the core
+domain within 16 core cycles, and a counter read then adds the counter wait
+of at most 150 cycles (Registers) before its reply.
 
 Meeting requests
 ----------------

@@ -112,7 +112,7 @@ module fh_core
   // links
   logic [7:0]              st_wr_valid;
   logic [7:0]              st_wr_ready;
-  logic [7:0][255:0]       st_wr_data;
+  logic [7:0][63:0]        st_wr_data;
   logic [7:0]              st_wr_first;
   logic [7:0]              st_wr_last;
   logic [7:0]              st_wr_abort;
@@ -123,7 +123,7 @@ module fh_core
   logic [7:0][4:0]         st_done_pages;
   logic [7:0]              ins_valid;
   logic [7:0]              ins_ready;
-  desc_t [7:0]             ins_desc;
+  logic [7:0][DESC_BEAT-1:0] ins_beat;
   logic [7:0]              ev_valid;
   logic [7:0]              ev_ready;
   logic [7:0][127:0]       ev_record;
@@ -181,7 +181,7 @@ module fh_core
       .st_done_pages(st_done_pages[l]),
       .ins_valid(ins_valid[l]),
       .ins_ready(ins_ready[l]),
-      .ins_desc(ins_desc[l]),
+      .ins_beat(ins_beat[l]),
       .ev_valid(ev_valid[l]),
       .ev_ready(ev_ready[l]),
       .ev_record(ev_record[l]),
@@ -312,7 +312,7 @@ module fh_core
     .air_time(air_time),
     .ins_valid(ins_valid),
     .ins_ready(ins_ready),
-    .ins_desc(ins_desc),
+    .ins_beat(ins_beat),
     .rd_valid(rd_valid),
     .rd_page(rd_page),
     .rd_word(rd_word),
@@ -554,14 +554,17 @@ module fh_core
   always_comb begin
     link_count_inc = link_count;
     for (int l = 0; l < 8; l++) begin
-      logic mine;
+      logic        mine;
+      logic [15:0] increment;
       mine = frag_taken && frag_record[2:0] == 3'(l);
-      link_count_inc[l][LC_MISSING] = link_count[l][LC_MISSING] | count_missing[l];
-      link_count_inc[l][LC_STORED] = mine && frag_record[11];
-      link_count_inc[l][LC_DROPPED] = mine && !frag_record[11];
-      link_count_inc[l][LC_LATE] = mine && frag_record[8];
-      link_count_inc[l][LC_EARLY] = mine && frag_record[9];
-      link_count_inc[l][LC_EXPIRED] = mine && frag_record[10];
+      increment = link_count[l];
+      increment[LC_MISSING] = increment[LC_MISSING] | count_missing[l];
+      increment[LC_STORED] = mine && frag_record[11];
+      increment[LC_DROPPED] = mine && !frag_record[11];
+      increment[LC_LATE] = mine && frag_record[8];
+      increment[LC_EARLY] = mine && frag_record[9];
+      increment[LC_EXPIRED] = mine && frag_record[10];
+      link_count_inc[l] = increment;
     end
   end
 

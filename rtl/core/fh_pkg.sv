@@ -9,6 +9,9 @@ package fh_pkg;
   localparam int PAGE_BITS = 12;
   localparam int PAGES_USED = 3072;
   localparam int STORE_WORD = 256;
+  // a store word crosses from its link in four beats
+  localparam int STORE_BEAT = 64;
+  localparam int STORE_BEATS = STORE_WORD / STORE_BEAT;
   localparam int LANE_ENTRY = 128;
 
   // release latency and its two parts, in ticks
@@ -17,7 +20,7 @@ package fh_pkg;
   localparam int RELEASE_LATENCY = INSERT_BOUND + PREFETCH;
 
   // fixed latencies of the store's read and walk ports, in cycles
-  localparam int STORE_RD_LATENCY = 4;
+  localparam int STORE_RD_LATENCY = 5;
   localparam int STORE_WALK_LATENCY = 4;
 
   localparam logic [15:0] ETHERTYPE = 16'h88B5;
@@ -85,6 +88,10 @@ package fh_pkg;
     logic [11:0] last_page;
     logic [4:0]  pages;
   } desc_t;
+
+  // a descriptor crosses from its link in four beats
+  localparam int DESC_BEAT = 50;
+  localparam int DESC_BEATS = 4;
 
   // trace record types
   localparam logic [3:0] TR_FRAGMENT = 4'd1;

@@ -89,6 +89,24 @@ module fh_egress_side
   assign sclk_ready = sclk_settle[SETTLE-1];
   assign lb_active = core_ready;
 
+  // Lane buffer writes are registered on arrival because the sorter sits
+  // across the die. lb_space then counts every entry written up to two
+  // cycles before, and the sorter holds its credit that much longer.
+  logic                       input_valid;
+  logic [1:0]                 input_lane;
+  logic [127:0]               input_data;
+  logic                       input_poison;
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) input_valid <= 1'b0;
+    else input_valid <= lb_wr_valid && core_ready;
+
+  always_ff @(posedge core_clk) begin
+    input_lane <= lb_wr_lane;
+    input_data <= lb_wr_data;
+    input_poison <= lb_wr_poison;
+  end
+
   // write side
   logic                       write;
   pointer_t [LANES-1:0]       write_pointer;
@@ -102,7 +120,7 @@ module fh_egress_side
   logic [POINTER_BITS-2:0]    write_index;
   pointer_t [LANES-1:0]       read_pointer;
 
-  assign write = lb_wr_valid && core_ready;
+  assign write = input_valid && core_ready;
   assign core_ready_next = core_bridge_active && core_settle[SETTLE-2];
 
   always_comb
@@ -110,7 +128,7 @@ module fh_egress_side
       pointer_t used;
       write_pointer_next[lane] = write_pointer[lane];
       if (!core_bridge_active) write_pointer_next[lane] = '0;
-      else if (write && lb_wr_lane == 2'(lane)) write_pointer_next[lane] = write_pointer[lane] + 1'b1;
+      else if (write && input_lane == 2'(lane)) write_pointer_next[lane] = write_pointer[lane] + 1'b1;
       read_copy_core[lane] = from_gray(read_gray_core[lane*POINTER_BITS +: POINTER_BITS]);
       used = write_pointer_next[lane] - read_copy_core[lane];
       space_next[lane] = used > pointer_t'(REGION) ? 8'd0 : 8'(pointer_t'(REGION) - used);
@@ -125,7 +143,7 @@ module fh_egress_side
     assign read_indices[lane] = read_pointer[lane][POINTER_BITS-2:0];
   end
 
-  assign write_index = write_indices[lb_wr_lane];
+  assign write_index = write_indices[input_lane];
 
   always_ff @(posedge core_clk or negedge core_rst_n)
     if (!core_rst_n) begin
@@ -162,10 +180,10 @@ module fh_egress_side
   ) lane_buffer (
     .wr_clk          (core_clk),
     .wr_en           (write),
-    .wr_addr         ({lb_wr_lane, write_index}),
-    .wr_data         (lb_wr_data),
+    .wr_addr         ({input_lane, write_index}),
+    .wr_data         (input_data),
     .inject_single   (1'b0),
-    .inject_double   (lb_wr_poison),
+    .inject_double   (input_poison),
     .rd_clk          (sclk),
     .rd_en           (read_enable),
     .rd_addr         (read_address),

@@ -48,7 +48,7 @@ module fh_link
   // store write port
   output logic         st_wr_valid,
   input  logic         st_wr_ready,
-  output logic [255:0] st_wr_data,
+  output logic [63:0]  st_wr_data,
   output logic         st_wr_first,
   output logic         st_wr_last,
   output logic         st_wr_abort,
@@ -61,7 +61,7 @@ module fh_link
   // sorter insertion
   output logic         ins_valid,
   input  logic         ins_ready,
-  output desc_t        ins_desc,
+  output logic [DESC_BEAT-1:0] ins_beat,
 
   // trace records
   output logic         ev_valid,
@@ -235,6 +235,11 @@ module fh_link
   logic        count_early;
   logic        count_expired;
   logic        count_dropped;
+  logic        judge_ins_valid;
+  logic        judge_ins_ready;
+  desc_t       ins_desc;
+  logic [1:0]  desc_beat;
+  logic        desc_sending;
 
   fh_link_parser parser (
     .clk              (core_clk),
@@ -306,8 +311,8 @@ module fh_link
     .st_done_first,
     .st_done_last,
     .st_done_pages,
-    .ins_valid,
-    .ins_ready,
+    .ins_valid      (judge_ins_valid),
+    .ins_ready      (judge_ins_ready),
     .ins_desc,
     .count_stored,
     .count_late,
@@ -315,6 +320,25 @@ module fh_link
     .count_expired,
     .count_dropped
   );
+
+  // The descriptor leaves in four beats, the first with the handshake and
+  // the other three in the cycles after it. The judge keeps it until the
+  // last beat.
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      desc_sending <= 1'b0;
+      desc_beat <= '0;
+    end else if (ins_valid && ins_ready) begin
+      desc_sending <= 1'b1;
+      desc_beat <= 2'd1;
+    end else if (desc_sending) begin
+      desc_beat <= desc_beat + 1'b1;
+      if (desc_beat == 2'(DESC_BEATS - 1)) desc_sending <= 1'b0;
+    end
+
+  assign ins_valid = judge_ins_valid && !desc_sending;
+  assign judge_ins_ready = desc_sending && desc_beat == 2'(DESC_BEATS - 1);
+  assign ins_beat = ins_desc[int'(desc_beat)*DESC_BEAT +: DESC_BEAT];
 
   fh_link_stage stage (
     .clk        (core_clk),

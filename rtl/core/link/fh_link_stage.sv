@@ -17,7 +17,7 @@ module fh_link_stage (
 
   output logic         st_wr_valid,
   input  logic         st_wr_ready,
-  output logic [255:0] st_wr_data,
+  output logic [63:0]  st_wr_data,
   output logic         st_wr_first,
   output logic         st_wr_last,
   output logic         st_wr_abort
@@ -25,6 +25,9 @@ module fh_link_stage (
 
   // a fill word behind the word offered to the store; moving it needs no mux
   logic [255:0] fill_data;
+  logic [255:0] word_data;
+  logic [1:0]   beat;
+  logic         sending;
   logic         fill_full;
   logic         fill_first;
   logic         fill_last;
@@ -38,7 +41,11 @@ module fh_link_stage (
   assign abort_ready = !fill_full;
   assign push = in_valid && in_ready;
   assign close = push && (lane == 2'd3 || in_last);
-  assign move = fill_full && (!st_wr_valid || st_wr_ready);
+  // The word leaves in four beats, the first with the handshake and the
+  // other three in the cycles after it, whatever st_wr_ready does then.
+  assign move = fill_full && !st_wr_valid && (!sending || beat == 2'd3);
+  // beat returns to zero after the last one
+  assign st_wr_data = word_data[int'(beat)*64 +: 64];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -52,7 +59,17 @@ module fh_link_stage (
       st_wr_first <= 1'b0;
       st_wr_last <= 1'b0;
       st_wr_abort <= 1'b0;
+      sending <= 1'b0;
+      beat <= '0;
     end else begin
+      if (st_wr_valid && st_wr_ready) begin
+        sending <= 1'b1;
+        beat <= 2'd1;
+      end else if (sending) begin
+        beat <= beat + 1'b1;
+        if (beat == 2'd3) sending <= 1'b0;
+      end
+
       if (move) begin
         st_wr_valid <= 1'b1;
         st_wr_first <= fill_first;
@@ -85,7 +102,7 @@ module fh_link_stage (
 
   always_ff @(posedge clk) begin
     if (push) fill_data[lane*64 +: 64] <= in_data;
-    if (move) st_wr_data <= fill_data;
+    if (move) word_data <= fill_data;
   end
 
 endmodule

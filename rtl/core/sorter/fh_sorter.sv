@@ -15,7 +15,7 @@ module fh_sorter
   // insertions
   input  logic [LINKS-1:0]           ins_valid,
   output logic [LINKS-1:0]           ins_ready,
-  input  desc_t [LINKS-1:0]          ins_desc,
+  input  logic [LINKS-1:0][DESC_BEAT-1:0] ins_beat,
 
   // store read port
   output logic                       rd_valid,
@@ -244,7 +244,7 @@ module fh_sorter
     .lane_budget,
     .ins_valid,
     .ins_ready,
-    .ins_desc,
+    .ins_beat,
     .take_request,
     .take_link,
     .take_slot,

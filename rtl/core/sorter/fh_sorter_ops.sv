@@ -8,7 +8,7 @@ module fh_sorter_ops
   // insertion requests
   input  logic [LINKS-1:0]        ins_valid,
   output logic [LINKS-1:0]        ins_ready,
-  input  desc_t [LINKS-1:0]       ins_desc,
+  input  logic [LINKS-1:0][DESC_BEAT-1:0] ins_beat,
 
   // release sequencer
   input  logic                    take_request,
@@ -88,6 +88,15 @@ module fh_sorter_ops
   logic [SLOTS-1:0][31:0]     slot_symbol;
   logic [SLOTS*LINKS-1:0]     list_valid;
 
+  // link input registers
+  logic [LINKS-1:0]           input_full;
+  logic [LINKS-1:0]           input_next;
+  logic [LINKS-1:0]           collecting;
+  logic [LINKS-1:0]           collect_next;
+  logic [LINKS-1:0][1:0]      beats;
+  logic [LINKS-1:0]           accept;
+  desc_t [LINKS-1:0]          input_desc;
+
   // insertion arbiter
   logic [LINKS-1:0]           ins_grant;
   logic [LINK_BITS-1:0]       ins_index;
@@ -145,7 +154,7 @@ module fh_sorter_ops
   // once every lane engine has finished its previous list
   assign take_go = stage == ACCEPT && take_request && !lane_busy[take_link]
                    && (take_link != '0 || lane_busy == '0);
-  assign ins_go = stage == ACCEPT && !take_go && |ins_valid;
+  assign ins_go = stage == ACCEPT && !take_go && |input_full;
 
   always_comb begin
     ins_grant = '0;
@@ -153,18 +162,54 @@ module fh_sorter_ops
     for (int step = LINKS; step >= 1; step--) begin
       logic [LINK_BITS-1:0] candidate;
       candidate = LINK_BITS'(int'(ins_last) + step);
-      if (ins_valid[candidate]) ins_index = candidate;
+      if (input_full[candidate]) ins_index = candidate;
     end
-    ins_grant[ins_index] = ins_valid[ins_index];
+    ins_grant[ins_index] = input_full[ins_index];
   end
 
-  assign ins_ready = ins_go ? ins_grant : '0;
+  // Each descriptor arrives in four beats and is registered here, and the
+  // ready is a register, so the links and the engine meet only through
+  // flops. The handshake takes the first beat and the other three follow in
+  // the next cycles.
+  assign accept = ins_valid & ins_ready;
+
+  if ($bits(desc_t) != DESC_BEAT * DESC_BEATS) begin : g_beat_check
+    $error("fh_sorter_ops: a descriptor does not fill its beats");
+  end
+
+  always_comb
+    for (int link = 0; link < LINKS; link++) begin
+      collect_next[link] = accept[link] || (collecting[link] && beats[link] != 2'(DESC_BEATS - 1));
+      input_next[link] = (input_full[link] && !(ins_go && ins_grant[link]))
+                         || (collecting[link] && beats[link] == 2'(DESC_BEATS - 1));
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      input_full <= '0;
+      collecting <= '0;
+      beats <= '0;
+      ins_ready <= '0;
+    end else begin
+      input_full <= input_next;
+      collecting <= collect_next;
+      for (int link = 0; link < LINKS; link++)
+        if (accept[link]) beats[link] <= 2'd1;
+        else if (collecting[link]) beats[link] <= beats[link] + 2'd1;
+      ins_ready <= ~(input_next | collect_next);
+    end
+
+  always_ff @(posedge clk)
+    for (int link = 0; link < LINKS; link++)
+      if (accept[link] || collecting[link])
+        input_desc[link] <= desc_t'({ins_beat[link], input_desc[link][$bits(desc_t)-1:DESC_BEAT]});
+
   assign take_accept = take_go;
 
   // list read in the accept cycle
   assign list_rd_en = take_go || ins_go;
   assign list_rd_addr = take_go ? {take_slot, take_link}
-                                : {ins_desc[ins_index].slot, ins_index};
+                                : {input_desc[ins_index].slot, ins_index};
 
   fh_ecc_sram_1c #(
     .DEPTH     (SLOTS * LINKS),
@@ -213,10 +258,10 @@ module fh_sorter_ops
     end else if (ins_go) begin
       op_take <= 1'b0;
       op_link <= ins_index;
-      op_slot <= ins_desc[ins_index].slot;
-      op_desc <= ins_desc[ins_index];
-      op_slot_valid <= slot_valid[ins_desc[ins_index].slot];
-      op_slot_symbol <= slot_symbol[ins_desc[ins_index].slot];
+      op_slot <= input_desc[ins_index].slot;
+      op_desc <= input_desc[ins_index];
+      op_slot_valid <= slot_valid[input_desc[ins_index].slot];
+      op_slot_symbol <= slot_symbol[input_desc[ins_index].slot];
     end
 
     if (stage == DECODE) begin
@@ -365,7 +410,7 @@ module fh_sorter_ops
     if (write_go && !op_take) frag_record <= fragment_record(traced);
 
   assign symbols_valid = |slot_valid;
-  assign busy = stage != ACCEPT;
+  assign busy = stage != ACCEPT || input_full != '0 || collecting != '0;
 
 `ifndef SYNTHESIS
   // the insertion bound keeps every stored insertion ahead of its take
@@ -375,9 +420,9 @@ module fh_sorter_ops
              op_desc.symbol_time);
 
   always_ff @(posedge clk or negedge rst_n)
-    if (rst_n && ins_go && ins_desc[ins_index].link != ins_index)
+    if (rst_n && ins_go && input_desc[ins_index].link != ins_index)
       $error("fh_sorter: link %0d sent a descriptor of link %0d", ins_index,
-             ins_desc[ins_index].link);
+             input_desc[ins_index].link);
 
   always_ff @(posedge clk or negedge rst_n)
     if (rst_n && stage == DECODE && !list_rd_valid)

@@ -39,8 +39,8 @@ module fh_sorter_side
 );
 
   // A unit picked in cycle t owns the side's lane buffer writes in cycles
-  // t + 6 and t + 7: the store request leaves in t + 1 and its data returns
-  // in t + 5. The engine sees its grant in t + 1, which is never this side's
+  // t + 7 and t + 8: the store request leaves in t + 1 and its data returns
+  // in t + 6. The engine sees its grant in t + 1, which is never this side's
   // turn, so its request holds until then.
   localparam int STAGES = 1 + STORE_RD_LATENCY;
 
@@ -67,15 +67,22 @@ module fh_sorter_side
   logic [LANE_ENTRY-1:0]  second_data;
   logic                   second_poison;
 
-  // Credits: lb_space counts every entry written before this cycle. Room is
-  // registered from the cycle before a turn, when no pick can be pending, so
-  // it can only be low.
+  // Credits: lb_space counts every entry written up to two cycles before,
+  // so an entry leaves pending a cycle after it is written. Room is registered
+  // from the cycle before a turn, when no pick can be pending, so it can only
+  // be low.
   for (genvar lane = 0; lane < 4; lane++) begin : g_credit
     logic [2:0] need;
     logic       present;
+    logic       written;
 
     assign need = unit_pair[lane] ? 3'd2 : 3'd1;
-    assign present = lb_wr_valid && lb_wr_lane == 2'(lane);
+    assign written = lb_wr_valid && lb_wr_lane == 2'(lane);
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) present <= 1'b0;
+      else present <= written;
+
     assign eligible[lane] = unit_request[lane] && (unit_pair[lane] ? room_two[lane]
                                                                    : room_one[lane]);
 

@@ -8,7 +8,7 @@ module fh_store
   // link write ports
   input  logic [LINKS-1:0]                st_wr_valid,
   output logic [LINKS-1:0]                st_wr_ready,
-  input  logic [LINKS-1:0][STORE_WORD-1:0] st_wr_data,
+  input  logic [LINKS-1:0][STORE_BEAT-1:0] st_wr_data,
   input  logic [LINKS-1:0]                st_wr_first,
   input  logic [LINKS-1:0]                st_wr_last,
   input  logic [LINKS-1:0]                st_wr_abort,

@@ -116,14 +116,20 @@ module fh_store_banks
     end
   end
 
-  // read pipeline: bank select follows the macros, then the return mux, then decode
-  logic [1:0]       read_pending;
+  // read pipeline: bank select follows the macros, then a select within each
+  // group of three banks and one across the groups, then decode. The group
+  // step sits next to its banks, so only four words travel to the decode.
+  logic [2:0]       read_pending;
   logic [3:0]       tag_array;
   logic [3:0]       tag_output;
+  logic [3:0]       tag_group;
   logic [3:0]       tag_mux;
   logic [BANKS-1:0] select_array;
   logic [BANKS-1:0] select_output;
+  logic [GROUPS-1:0] select_group;
   logic             mux_valid;
+  logic [GROUPS-1:0][MACROS-1:0][MACRO_WIDTH-1:0] group_word;
+  logic [GROUPS-1:0][MACROS-1:0][MACRO_WIDTH-1:0] group_selected;
   logic [MACROS-1:0][MACRO_WIDTH-1:0] mux_data;
   logic [MACROS-1:0][MACRO_WIDTH-1:0] selected;
 
@@ -132,8 +138,8 @@ module fh_store_banks
       read_pending <= '0;
       mux_valid <= 1'b0;
     end else begin
-      read_pending <= {read_pending[0], rd_valid};
-      mux_valid <= read_pending[1];
+      read_pending <= {read_pending[1:0], rd_valid};
+      mux_valid <= read_pending[2];
     end
 
   always_ff @(posedge clk) begin
@@ -141,14 +147,25 @@ module fh_store_banks
     select_array <= bank_rd_en;
     tag_output <= tag_array;
     select_output <= select_array;
-    tag_mux <= tag_output;
+    tag_group <= tag_output;
+    for (int group = 0; group < GROUPS; group++)
+      select_group[group] <= select_output[group*GROUP_BANKS +: GROUP_BANKS] != '0;
+    group_word <= group_selected;
+    tag_mux <= tag_group;
     mux_data <= selected;
   end
 
+  always_comb
+    for (int group = 0; group < GROUPS; group++) begin
+      group_selected[group] = '0;
+      for (int bank = group * GROUP_BANKS; bank < (group + 1) * GROUP_BANKS; bank++)
+        if (select_output[bank]) group_selected[group] |= bank_data[bank];
+    end
+
   always_comb begin
     selected = '0;
-    for (int bank = 0; bank < BANKS; bank++)
-      if (select_output[bank]) selected |= bank_data[bank];
+    for (int group = 0; group < GROUPS; group++)
+      if (select_group[group]) selected |= group_word[group];
   end
 
   // decode

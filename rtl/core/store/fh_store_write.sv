@@ -8,7 +8,7 @@ module fh_store_write
   // link words
   input  logic [LINKS-1:0]             st_wr_valid,
   output logic [LINKS-1:0]             st_wr_ready,
-  input  logic [LINKS-1:0][STORE_WORD-1:0] st_wr_data,
+  input  logic [LINKS-1:0][STORE_BEAT-1:0] st_wr_data,
   input  logic [LINKS-1:0]             st_wr_first,
   input  logic [LINKS-1:0]             st_wr_last,
   input  logic [LINKS-1:0]             st_wr_abort,
@@ -47,6 +47,18 @@ module fh_store_write
   output logic                         count_quota
 );
 
+  // link input registers
+  logic [LINKS-1:0]                 input_full;
+  logic [LINKS-1:0][STORE_WORD-1:0] input_data;
+  logic [LINKS-1:0]                 input_first;
+  logic [LINKS-1:0]                 input_last;
+  logic [LINKS-1:0]                 input_abort;
+  logic [LINKS-1:0]                 input_next;
+  logic [LINKS-1:0]                 collecting;
+  logic [LINKS-1:0]                 collect_next;
+  logic [LINKS-1:0][1:0]            beats;
+  logic [LINKS-1:0]                 accept;
+
   // link state
   logic [LINKS-1:0]                 in_second;
   logic [LINKS-1:0]                 cut;
@@ -71,19 +83,19 @@ module fh_store_write
 
   always_comb
     for (int link = 0; link < LINKS; link++) begin
-      held_cut[link] = cut[link] && !st_wr_first[link];
-      second[link] = in_second[link] && !st_wr_first[link];
-      pages_before[link] = st_wr_first[link] ? 5'd0 : chain_pages[link];
-      needs_page[link] = !st_wr_abort[link] && !held_cut[link] && !second[link];
+      held_cut[link] = cut[link] && !input_first[link];
+      second[link] = in_second[link] && !input_first[link];
+      pages_before[link] = input_first[link] ? 5'd0 : chain_pages[link];
+      needs_page[link] = !input_abort[link] && !held_cut[link] && !second[link];
       stop_quota[link] = needs_page[link] && over_quota[link];
       stop_space[link] = needs_page[link] && !over_quota[link] && free_empty;
       take[link] = needs_page[link] && !over_quota[link] && !free_empty;
-      write_second[link] = second[link] && !st_wr_abort[link] && !held_cut[link];
+      write_second[link] = second[link] && !input_abort[link] && !held_cut[link];
       extend[link] = take[link] && pages_before[link] != 5'd0;
       give_back[link] = pages_before[link] != 5'd0
-                        && (stop_quota[link] || stop_space[link] || (st_wr_abort[link] && !held_cut[link]));
+                        && (stop_quota[link] || stop_space[link] || (input_abort[link] && !held_cut[link]));
       // a word that needs a page waits while the prefetch queue refills
-      request[link] = enable && st_wr_valid[link] && !(take[link] && !page_available);
+      request[link] = enable && input_full[link] && !(take[link] && !page_available);
     end
 
   // round robin, starting after the link granted last
@@ -106,7 +118,45 @@ module fh_store_write
     grant = upper != '0 ? upper_first : request_first;
   end
 
-  assign st_wr_ready = grant;
+  // Each link word arrives in four beats and is registered here, and the
+  // ready is a register, so neither direction of the handshake carries logic
+  // across the die. The handshake takes the first beat and the other three
+  // follow in the next cycles. A link passes at most one word every five
+  // cycles, well above its line rate.
+  assign accept = st_wr_valid & st_wr_ready;
+
+  always_comb
+    for (int link = 0; link < LINKS; link++) begin
+      collect_next[link] = accept[link] || (collecting[link] && beats[link] != 2'(STORE_BEATS - 1));
+      input_next[link] = (input_full[link] && !grant[link])
+                         || (collecting[link] && beats[link] == 2'(STORE_BEATS - 1));
+    end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      input_full <= '0;
+      collecting <= '0;
+      beats <= '0;
+      st_wr_ready <= '0;
+    end else begin
+      input_full <= input_next;
+      collecting <= collect_next;
+      for (int link = 0; link < LINKS; link++)
+        if (accept[link]) beats[link] <= 2'd1;
+        else if (collecting[link]) beats[link] <= beats[link] + 2'd1;
+      st_wr_ready <= enable ? ~(input_next | collect_next) : '0;
+    end
+
+  always_ff @(posedge clk)
+    for (int link = 0; link < LINKS; link++) begin
+      if (accept[link] || collecting[link])
+        input_data[link] <= {st_wr_data[link], input_data[link][STORE_WORD-1:STORE_BEAT]};
+      if (accept[link]) begin
+        input_first[link] <= st_wr_first[link];
+        input_last[link] <= st_wr_last[link];
+        input_abort[link] <= st_wr_abort[link];
+      end
+    end
 
   // link state update
   always_ff @(posedge clk or negedge rst_n)
@@ -135,7 +185,7 @@ module fh_store_write
             current[link] <= page_next;
             if (pages_before[link] == 5'd0) chain_first[link] <= page_next;
           end
-          if (st_wr_first[link]) cut[link] <= 1'b0;
+          if (input_first[link]) cut[link] <= 1'b0;
           if (stop_quota[link] || stop_space[link]) begin
             cut[link] <= 1'b1;
             cut_quota[link] <= stop_quota[link];
@@ -176,8 +226,8 @@ module fh_store_write
       gave_back <= (grant & give_back) != '0;
       stopped_quota <= (grant & stop_quota) != '0;
       stopped_space <= (grant & stop_space) != '0;
-      ended <= (grant & st_wr_last) != '0;
-      aborted <= (grant & st_wr_abort) != '0;
+      ended <= (grant & input_last) != '0;
+      aborted <= (grant & input_abort) != '0;
       cut_after <= (grant & (held_cut | stop_quota | stop_space)) != '0;
       cut_quota_after <= (grant & ((held_cut & cut_quota) | stop_quota)) != '0;
     end
@@ -187,7 +237,7 @@ module fh_store_write
   always_comb begin
     grant_data = '0;
     for (int link = 0; link < LINKS; link++)
-      grant_data |= st_wr_data[link] & {STORE_WORD{grant[link]}};
+      grant_data |= input_data[link] & {STORE_WORD{grant[link]}};
   end
 
   always_ff @(posedge clk) word_data <= grant_data;
@@ -279,7 +329,7 @@ module fh_store_write
     if (rst_n)
       for (int link = 0; link < LINKS; link++)
         if (grant[link]) begin
-          assert (!st_wr_abort[link] || st_wr_last[link])
+          assert (!input_abort[link] || input_last[link])
             else $error("fh_store: link %0d abort without last", link);
           assert (!take[link] || pages_before[link] != 5'd31)
             else $error("fh_store: link %0d fragment longer than 31 pages", link);

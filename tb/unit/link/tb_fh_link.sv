@@ -57,7 +57,7 @@ module tb_fh_link;
   // store, sorter and trace sides
   logic         st_wr_valid;
   logic         st_wr_ready = 1'b0;
-  logic [255:0] st_wr_data;
+  logic [63:0]  st_wr_data;
   logic         st_wr_first;
   logic         st_wr_last;
   logic         st_wr_abort;
@@ -68,7 +68,12 @@ module tb_fh_link;
   logic [4:0]   st_done_pages = '0;
   logic         ins_valid;
   logic         ins_ready = 1'b0;
+  logic [DESC_BEAT-1:0] ins_beat;
   desc_t        ins_desc;
+  // the descriptor is checked whole at the handshake and again from its beats
+  logic [$bits(desc_t)-1:0] beat_bits;
+  desc_t        beat_expected;
+  int           desc_beats_left = 0;
   logic         ev_valid;
   logic         ev_ready = 1'b0;
   logic [127:0] ev_record;
@@ -121,7 +126,7 @@ module tb_fh_link;
     .st_done_pages,
     .ins_valid,
     .ins_ready,
-    .ins_desc,
+    .ins_beat,
     .ev_valid,
     .ev_ready,
     .ev_record,
@@ -379,6 +384,9 @@ module tb_fh_link;
   bit store_open = 1'b0;
   int store_count = 0;
   int abort_words = 0;
+  // a word's three later beats follow its handshake
+  int beats_left = 0;
+  int beat_index = 0;
   typedef struct {
     int due;
     logic [1:0] status;
@@ -402,20 +410,28 @@ module tb_fh_link;
     if (!core_rst_n) begin
       store_open = 1'b0;
       done_queue.delete();
+      beats_left = 0;
     end
-    if (st_wr_valid && st_wr_ready && core_rst_n) begin
+    if (beats_left != 0) begin
+      if (st_wr_valid) fail("store: new word during the beats of the last one");
+      if (beat_index >= 0)
+        store_words[beat_index][(STORE_BEATS - beats_left) * STORE_BEAT +: STORE_BEAT] = st_wr_data;
+      beats_left--;
+    end else if (st_wr_valid && st_wr_ready && core_rst_n) begin
       if (st_wr_first) begin
         if (store_open) fail("store: first word while a fragment is open");
         store_open = 1'b1;
         store_count = 0;
       end else if (!store_open) fail("store: word outside a fragment");
-      if (!st_wr_abort) store_words[store_id * 64 + store_count] = st_wr_data;
+      beats_left = STORE_BEATS - 1;
+      beat_index = st_wr_abort ? -1 : store_id * 64 + store_count;
+      if (!st_wr_abort) store_words[store_id * 64 + store_count] = 256'(st_wr_data);
       store_count++;
       if (store_budget != 0) store_budget--;
       if (st_wr_last) begin
         done_t d;
         store_open = 1'b0;
-        d.due = store_cycle + 3;
+        d.due = store_cycle + 3 + STORE_BEATS;
         d.id = store_id;
         d.words = store_count;
         if (st_wr_abort) begin
@@ -435,12 +451,28 @@ module tb_fh_link;
       3: st_wr_ready <= store_budget != 0;
       default: st_wr_ready <= ($urandom_range(3) == 0);
     endcase
+    if (beats_left != 0) st_wr_ready <= 1'b0;
   end
 
   // sorter model
   int ins_mode = 0;
   int ins_wait = 0;
+  assign ins_desc = dut.ins_desc;
+
   always @(posedge core_clk) begin
+    if (desc_beats_left != 0) begin
+      if (ins_valid) fail("sorter: new descriptor during the beats of the last one");
+      beat_bits[(DESC_BEATS - desc_beats_left) * DESC_BEAT +: DESC_BEAT] = ins_beat;
+      desc_beats_left--;
+      if (desc_beats_left == 0 && desc_t'(beat_bits) != beat_expected)
+        fail($sformatf("sorter: descriptor beats %050h, expected %050h", beat_bits, beat_expected));
+    end else if (ins_valid && ins_ready && core_rst_n) begin
+      beat_bits = '0;
+      beat_bits[DESC_BEAT-1:0] = ins_beat;
+      beat_expected = ins_desc;
+      desc_beats_left = DESC_BEATS - 1;
+    end
+    if (!core_rst_n) desc_beats_left = 0;
     if (ins_valid && !ins_ready) ins_wait <= ins_wait + 1;
     else ins_wait <= 0;
     case (ins_mode)
@@ -448,6 +480,7 @@ module tb_fh_link;
       1: ins_ready <= ins_valid && ins_wait >= 44;
       default: ins_ready <= $urandom_range(1) == 0;
     endcase
+    if (desc_beats_left != 0) ins_ready <= 1'b0;
   end
 
   // trace side with back-pressure

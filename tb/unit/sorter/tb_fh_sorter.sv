@@ -45,7 +45,11 @@ module tb_fh_sorter;
   logic [31:0]                air_time;
   logic [LINKS-1:0]           ins_valid;
   logic [LINKS-1:0]           ins_ready;
-  desc_t [LINKS-1:0]          ins_desc;
+  logic [LINKS-1:0][DESC_BEAT-1:0] ins_beat;
+  // beats of an accepted descriptor still to be driven, after its handshake
+  int                         beats_left[LINKS];
+  desc_t                      beat_desc[LINKS];
+  bit                         beat_now[LINKS];
   logic                       rd_valid;
   logic [PAGE_BITS-1:0]       rd_page;
   logic                       rd_word;
@@ -107,6 +111,7 @@ module tb_fh_sorter;
   Fragment     queue[LINKS][$];
   int          due[LINKS][$];
   Fragment     accepted[$];
+  Fragment     held[LINKS][$];
   Fragment     by_key[longint];
   int          next_seq[LINKS];
 
@@ -147,6 +152,8 @@ module tb_fh_sorter;
 
   // lane sinks and checkers
   int          occupancy[LINKS];
+  // writes of the last observed cycle, which the side's lb_space does not show yet
+  int          recent[LINKS];
   int          pop_time[LINKS][$];
   bit          stall[2];
   Expected     expect_q[LINKS][$];
@@ -456,6 +463,7 @@ module tb_fh_sorter;
     if (!active) return;
     if (occupancy[link] >= REGION) fail($sformatf("lane %0d region overflow", link));
     occupancy[link]++;
+    recent[link]++;
     stat_entries++;
     if (poison) stat_poisoned++;
     if (in_symbol[link] && data[7:0] == LANE_CONTROL
@@ -529,6 +537,7 @@ module tb_fh_sorter;
       in_symbol[link] = 1'b0;
       expect_q[link].delete();
       occupancy[link] = 0;
+      recent[link] = 0;
       pop_time[link].delete();
     end
   endfunction
@@ -561,17 +570,30 @@ module tb_fh_sorter;
             && queue[link][n].d.symbol_time == symbol)
           fail($sformatf("link %0d seq %0d for symbol %08h still queued at its take", link,
                          queue[link][n].d.seq, symbol));
+    for (int link = 0; link < LINKS; link++)
+      foreach (held[link][n])
+        if (held[link][n].d.store && held[link][n].d.reason == 0
+            && held[link][n].d.symbol_time == symbol)
+          fail($sformatf("link %0d seq %0d for symbol %08h still held at its take", link,
+                         held[link][n].d.seq, symbol));
   endfunction
 
   // drive the inputs of one cycle
   task automatic drive();
     for (int link = 0; link < LINKS; link++) begin
-      if (queue[link].size() != 0 && due[link][0] <= cycle) begin
+      beat_now[link] = beats_left[link] != 0;
+      if (beats_left[link] != 0) begin
+        logic [$bits(desc_t)-1:0] bits = beat_desc[link];
+        ins_valid[link] = 1'b0;
+        ins_beat[link] = bits[(DESC_BEATS - beats_left[link]) * DESC_BEAT +: DESC_BEAT];
+        beats_left[link]--;
+      end else if (queue[link].size() != 0 && due[link][0] <= cycle) begin
+        logic [$bits(desc_t)-1:0] bits = queue[link][0].d;
         ins_valid[link] = 1'b1;
-        ins_desc[link] = queue[link][0].d;
+        ins_beat[link] = bits[DESC_BEAT-1:0];
       end else begin
         ins_valid[link] = 1'b0;
-        ins_desc[link] = '0;
+        ins_beat[link] = DESC_BEAT'($urandom);
       end
     end
 
@@ -616,7 +638,7 @@ module tb_fh_sorter;
       int space;
       while (pop_time[link].size() != 0 && pop_time[link][0] <= cycle)
         void'(pop_time[link].pop_front());
-      space = active ? REGION - occupancy[link] - pop_time[link].size() : 0;
+      space = active ? REGION - occupancy[link] + recent[link] - pop_time[link].size() : 0;
       if (side == 0) lb_left_space[link % 4] = 8'(space);
       else lb_right_space[link % 4] = 8'(space);
     end
@@ -624,13 +646,27 @@ module tb_fh_sorter;
 
   // observe the outputs of one cycle; transfers complete at the next edge
   task automatic observe();
-    for (int link = 0; link < LINKS; link++)
+    for (int link = 0; link < LINKS; link++) recent[link] = 0;
+    // the sorter registers each descriptor it accepts and takes it in later
+    if (dut.ops.ins_go) begin
+      if ($countones(dut.ops.ins_grant) != 1) fail("insertion taken without exactly one grant");
+      for (int link = 0; link < LINKS; link++)
+        if (dut.ops.ins_grant[link]) begin
+          if (held[link].size() == 0) fail($sformatf("link %0d taken with no descriptor held", link));
+          else accepted.push_back(held[link].pop_front());
+        end
+    end
+    for (int link = 0; link < LINKS; link++) begin
+      if (ins_ready[link] && (held[link].size() != 0 || beat_now[link]))
+        fail($sformatf("link %0d ready while its descriptor is held", link));
       if (ins_valid[link] && ins_ready[link]) begin
         Fragment f = queue[link].pop_front();
         void'(due[link].pop_front());
-        accepted.push_back(f);
+        held[link].push_back(f);
+        beats_left[link] = DESC_BEATS - 1;
+        beat_desc[link] = f.d;
       end
-    if ($countones(ins_ready) > 1) fail("more than one insertion accepted");
+    end
 
     if (frag_valid && frag_ready) begin
       if (accepted.size() == 0) fail("trace record without an insertion");
@@ -831,7 +867,7 @@ module tb_fh_sorter;
     lb_left_active = 1'b1;
     lb_right_active = 1'b1;
     ins_valid = '0;
-    ins_desc = '0;
+    ins_beat = '0;
     free_ready = 1'b0;
     frag_ready = 1'b0;
     rd_data_valid = 1'b0;
@@ -880,7 +916,8 @@ module tb_fh_sorter;
         Fragment f = make_fragment(0, symbol_at(index), 100, 8, 8, 1'b1, 0);
         enqueue(f, start + 1);
       end
-      while (accepted.size() != 0 || queue[0].size() != 0 || queue[LINKS - 1].size() != 0)
+      while (accepted.size() != 0 || queue[0].size() != 0 || queue[LINKS - 1].size() != 0
+             || held[0].size() != 0 || held[LINKS - 1].size() != 0)
         step();
       if (empty) fail("sorter empty while it holds fragments");
       repeat (20) step();

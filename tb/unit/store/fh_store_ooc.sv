@@ -8,7 +8,7 @@ module fh_store_ooc
   input  logic [11:0]                     link_page_quota,
   input  logic [LINKS-1:0]                st_wr_valid,
   output logic [LINKS-1:0]                st_wr_ready,
-  input  logic [LINKS-1:0][STORE_WORD-1:0] st_wr_data,
+  input  logic [LINKS-1:0][STORE_BEAT-1:0] st_wr_data,
   input  logic [LINKS-1:0]                st_wr_first,
   input  logic [LINKS-1:0]                st_wr_last,
   input  logic [LINKS-1:0]                st_wr_abort,
@@ -49,7 +49,7 @@ module fh_store_ooc
   typedef struct packed {
     logic [11:0]                     link_page_quota;
     logic [LINKS-1:0]                st_wr_valid;
-    logic [LINKS-1:0][STORE_WORD-1:0] st_wr_data;
+    logic [LINKS-1:0][STORE_BEAT-1:0] st_wr_data;
     logic [LINKS-1:0]                st_wr_first;
     logic [LINKS-1:0]                st_wr_last;
     logic [LINKS-1:0]                st_wr_abort;

@@ -45,7 +45,11 @@ module tb_fh_store;
   logic [11:0]                     link_page_quota;
   logic [LINKS-1:0]                st_wr_valid;
   logic [LINKS-1:0]                st_wr_ready;
-  logic [LINKS-1:0][STORE_WORD-1:0] st_wr_data;
+  logic [LINKS-1:0][STORE_BEAT-1:0] st_wr_data;
+  // beats of an accepted word still to be driven, after its handshake
+  int                              beats_left[LINKS];
+  logic [STORE_WORD-1:0]           beat_word[LINKS];
+  bit                              beat_now[LINKS];
   logic [LINKS-1:0]                st_wr_first;
   logic [LINKS-1:0]                st_wr_last;
   logic [LINKS-1:0]                st_wr_abort;
@@ -105,6 +109,8 @@ module tb_fh_store;
   int         live[int];
   int         held_stored[LINKS];
   int         last_ready[LINKS];
+  Fragment    held[LINKS][$];
+  int         held_word[LINKS][$];
   Fragment    first_stored;
   bit         release_pending;
 
@@ -162,6 +168,10 @@ module tb_fh_store;
     for (int link = 0; link < LINKS; link++) begin
       current[link] = null;
       awaiting[link].delete();
+      held[link].delete();
+      held_word[link].delete();
+      beats_left[link] = 0;
+      beat_now[link] = 1'b0;
       held_stored[link] = 0;
       last_ready[link] = cycle;
     end
@@ -195,9 +205,17 @@ module tb_fh_store;
       if (current[link] == null && link < active_links && $urandom_range(99) < writer_percent)
         current[link] = new_fragment(link);
       fragment = current[link];
-      if (fragment != null && $urandom_range(99) < writer_percent) begin
+      beat_now[link] = beats_left[link] != 0;
+      if (beats_left[link] != 0) begin
+        st_wr_valid[link] = 1'b0;
+        st_wr_data[link] = beat_word[link][(STORE_BEATS - beats_left[link]) * STORE_BEAT +: STORE_BEAT];
+        st_wr_first[link] = 1'($urandom_range(1));
+        st_wr_last[link] = 1'($urandom_range(1));
+        st_wr_abort[link] = 1'($urandom_range(1));
+        beats_left[link]--;
+      end else if (fragment != null && $urandom_range(99) < writer_percent) begin
         st_wr_valid[link] = 1'b1;
-        st_wr_data[link] = fragment.data[fragment.sent];
+        st_wr_data[link] = fragment.data[fragment.sent][STORE_BEAT-1:0];
         st_wr_first[link] = fragment.sent == 0;
         st_wr_last[link] = fragment.sent == fragment.words - 1;
         st_wr_abort[link] = fragment.aborted && fragment.sent == fragment.words - 1;
@@ -277,14 +295,25 @@ module tb_fh_store;
     else if (ecc_inject_single && inject_pending == 0) inject_pending = 1;
 
     for (int link = 0; link < LINKS; link++) begin
-      if (st_wr_ready[link] && !st_wr_valid[link]) fail($sformatf("link %0d ready without valid", link));
+      // the store registers each accepted word and grants it later
+      if (st_wr_ready[link] && (held[link].size() != 0 || beat_now[link]))
+        fail($sformatf("link %0d ready while its word is held", link));
+      if (!rst_n && st_wr_ready[link]) fail($sformatf("link %0d ready in reset", link));
       if (!st_wr_valid[link] || st_wr_ready[link]) last_ready[link] = cycle;
       if (cycle - last_ready[link] > max_wait) max_wait = cycle - last_ready[link];
-      if (st_wr_valid[link] && st_wr_ready[link]) begin
-        Fragment fragment = current[link];
-        int word = fragment.sent;
-        bit last = word == fragment.words - 1;
-        bit abort = fragment.aborted && last;
+      if (dut.write.grant[link]) begin
+        Fragment fragment;
+        int word;
+        bit last;
+        bit abort;
+        if (held[link].size() == 0) begin
+          fail($sformatf("link %0d granted with no word held", link));
+          continue;
+        end
+        fragment = held[link].pop_front();
+        word = held_word[link].pop_front();
+        last = word == fragment.words - 1;
+        abort = fragment.aborted && last;
         grants++;
         if (!abort && !fragment.cut && word % 2 == 0) begin
           if (int'(held_before[link]) >= int'(quota_before)) begin
@@ -302,12 +331,19 @@ module tb_fh_store;
           fragment.inject[word] = inject_pending;
           inject_pending = 0;
         end
-        fragment.sent++;
         if (last) begin
           fragment.last_grant = cycle;
           awaiting[link].push_back(fragment);
-          current[link] = null;
         end
+      end
+      if (st_wr_valid[link] && st_wr_ready[link]) begin
+        Fragment fragment = current[link];
+        held[link].push_back(fragment);
+        held_word[link].push_back(fragment.sent);
+        beats_left[link] = STORE_BEATS - 1;
+        beat_word[link] = fragment.data[fragment.sent];
+        fragment.sent++;
+        if (fragment.sent == fragment.words) current[link] = null;
       end
     end
     if (grants > 1) fail($sformatf("%0d grants in one cycle", grants));
@@ -497,7 +533,7 @@ module tb_fh_store;
   endtask
 
   function automatic bit current_open();
-    for (int link = 0; link < LINKS; link++) if (current[link] != null) return 1'b1;
+    for (int link = 0; link < LINKS; link++) if (current[link] != null || held[link].size() != 0) return 1'b1;
     return 1'b0;
   endfunction
 

@@ -1,0 +1,24 @@
+# sorter unit testbench, run from the repository root
+SORTER_BUILD ?= $(or $(BUILD),build)/sorter/sim
+SORTER_SEEDS ?= 1 2 3 4
+SORTER_SOURCES := rtl/core/fh_pkg.sv rtl/common/fh_secded_pkg.sv rtl/common/fh_secded_enc.sv \
+  rtl/common/fh_secded_dec.sv rtl/common/fh_ecc_word_encoder.sv rtl/common/fh_ecc_word_decoder.sv \
+  rtl/common/fh_ecc_sram_1c.sv rtl/common/fh_serial_div.sv rtl/cells/chip/cell_sram_1c.sv \
+  $(sort $(wildcard rtl/core/sorter/*.sv))
+
+.PHONY: sorter-test
+
+$(SORTER_BUILD)/obj/Vtb_fh_sorter: $(SORTER_SOURCES) tb/unit/sorter/tb_fh_sorter.sv
+	mkdir -p $(SORTER_BUILD)
+	verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+	  --top-module tb_fh_sorter -Mdir $(SORTER_BUILD)/obj $(SORTER_SOURCES) tb/unit/sorter/tb_fh_sorter.sv \
+	  > $(SORTER_BUILD)/build.log 2>&1 || { grep -v "^ " $(SORTER_BUILD)/build.log | head -n 40; exit 1; }
+
+# each seed runs its own random traffic
+sorter-test: $(SORTER_BUILD)/obj/Vtb_fh_sorter
+	for seed in $(SORTER_SEEDS); do \
+	  $(SORTER_BUILD)/obj/Vtb_fh_sorter +seed=$$seed > $(SORTER_BUILD)/seed$$seed.log 2>&1 \
+	    || { tail -n 20 $(SORTER_BUILD)/seed$$seed.log; exit 1; }; \
+	  grep -q "^PASS tb_fh_sorter" $(SORTER_BUILD)/seed$$seed.log || { tail -n 20 $(SORTER_BUILD)/seed$$seed.log; exit 1; }; \
+	  grep "symbols taken" $(SORTER_BUILD)/seed$$seed.log; \
+	done

@@ -27,7 +27,7 @@ make test
 | reference model unit tests | `model-test` |
 | cell library testbenches (chip models and ECP5 mappings, Verilator and Icarus) and their failing-variant runs | `cells-test` |
 | shell testbench, pin plan checks and broken-shell runs | `shell-test` |
-| link and egress unit testbenches | `link-test`, `egress-test` |
+| link, store, sorter, egress and USB bridge unit testbenches | `link-test`, `store-test`, `sorter-test`, `egress-test`, `usb-test` |
 | short top-level cases against the reference model | `sim` |
 | synthesis of the whole design (Yosys `read_slang`, `synth_ecp5`) and a pack for the device (nextpnr-ecp5 `--pack-only`) | `synth`, `pack` |
 | pin plan and flow settings checks | `check-pins`, `check-flow-settings` |
