@@ -542,7 +542,9 @@ reset if the side counters are not running:
 #. Release both stops in the same cycle. Each side counter starts at zero on
    its side's first ``sclk`` edge.
 #. When both sides are out of reset, the left side raises a marker in the
-   cycle its counter reads 256. The marker crosses to the right side over one
+   cycle its counter reads 256. The marker crosses the die through four relay
+   registers on ``sclk_left``, started four cycles early so that the last one
+   rises at 256, and the hop from the last relay into the right side is one
    register-to-register path whose routed delay is bounded below half an
    ``sclk`` period. The right side stores its counter value in the cycle it
    captures the marker.

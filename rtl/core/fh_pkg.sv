@@ -36,6 +36,8 @@ package fh_pkg;
   localparam int LANE_MARK_BYTES = 40;
 
   localparam int MARKER_COUNT = 256;
+  // relay registers of the marker on its way across the die
+  localparam int MARKER_RELAYS = 4;
 
   // link states
   typedef enum logic [1:0] {

@@ -335,21 +335,27 @@ module fh_egress_side
     end
 
   // The marker fires once after side_clear, so the low byte of the count is
-  // enough to find MARKER_COUNT.
+  // enough to find MARKER_COUNT. It crosses the die through a chain of relay
+  // registers, which the placer spreads along the way so that the last hop
+  // to the other side is short. It starts early by the length of the chain,
+  // so marker_out still rises in the cycle the count reads MARKER_COUNT.
   if (LEFT) begin : left_marker
     logic marker_next;
     logic marker_done;
+    (* keep *) logic [MARKER_RELAYS-1:0] marker_relay;
 
     always_ff @(posedge sclk or posedge side_clear)
       if (side_clear) begin
         marker_next <= 1'b0;
-        marker_out <= 1'b0;
+        marker_relay <= '0;
         marker_done <= 1'b0;
       end else begin
-        marker_next <= side_count[7:0] == 8'(MARKER_COUNT - 2);
-        marker_out <= marker_next && !marker_done;
+        marker_next <= side_count[7:0] == 8'(MARKER_COUNT - 1 - MARKER_RELAYS);
+        marker_relay <= {marker_relay[MARKER_RELAYS-2:0], marker_next && !marker_done};
         if (marker_next) marker_done <= 1'b1;
       end
+
+    assign marker_out = marker_relay[MARKER_RELAYS-1];
 
     assign side_running = marker_done;
     assign marker_capture = '0;
