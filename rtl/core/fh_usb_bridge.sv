@@ -184,7 +184,7 @@ module fh_usb_bridge (
               cmd_state <= C_COUNT;
             end else begin
               address <= cmd_word[11:0];
-              cmd_state <= (command == CMD_WRITE) ? C_DATA_HIGH : C_BUS;
+              cmd_state <= cmd_state_t'((command == CMD_WRITE) ? C_DATA_HIGH : C_BUS);
               bus_request <= command == CMD_READ;
             end
           end
@@ -208,7 +208,7 @@ module fh_usb_bridge (
           if (!bus_done) begin
             tx_push <= 1'b1;
             tx_push_word <= (command == CMD_WRITE) ? 16'h5A01 : 16'h5A02;
-            cmd_state <= (command == CMD_WRITE) ? C_IDLE : C_REPLY;
+            cmd_state <= cmd_state_t'((command == CMD_WRITE) ? C_IDLE : C_REPLY);
             trace_word <= '0;
           end
         end
@@ -235,7 +235,7 @@ module fh_usb_bridge (
             end else begin
               trace_word <= '0;
               trace_hold_valid <= 1'b0;
-              cmd_state <= (trace_left == '0) ? C_IDLE : C_TRACE;
+              cmd_state <= cmd_state_t'((trace_left == '0) ? C_IDLE : C_TRACE);
               if (trace_left != '0) trace_rd_en <= 1'b1;
             end
           end

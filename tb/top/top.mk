@@ -87,13 +87,24 @@ sim: $(addprefix $(TB_BUILD)/,$(addsuffix /result,$(TB_SHORT)))
 	  case " $(TB_SHORT) " in *" $$c "*) ;; *) echo "known miss $$c is not a short case"; fail=1;; esac; \
 	done; exit $$fail
 
-# four-state run in Icarus
+# four-state run in Icarus, with its self-test run alongside: an unknown
+# forced on link 3's transmit state must be reported at rgmii_tx_ctl[3]
+XCHECK_DIR = $(TB_BUILD)/xcheck
+
 sim-xcheck:
-	mkdir -p $(TB_BUILD)/xcheck
-	iverilog -g2012 -s fh_tb_xcheck -o $(TB_BUILD)/xcheck/fh_tb_xcheck.vvp $(TB_RTL) \
-	  tb/shell/ecp5_prims_sim.sv tb/top/fh_tb_xcheck.sv > $(TB_BUILD)/xcheck/build.log 2>&1 \
-	  || { grep -E "error|sorry" $(TB_BUILD)/xcheck/build.log | head -n 20; exit 1; }
-	timeout 1800 vvp -n $(TB_BUILD)/xcheck/fh_tb_xcheck.vvp > $(TB_BUILD)/xcheck/run.log 2>&1 \
-	  || { tail -n 20 $(TB_BUILD)/xcheck/run.log; exit 1; }
-	@tail -n 2 $(TB_BUILD)/xcheck/run.log
-	@grep -q "^fh_tb_xcheck: PASS" $(TB_BUILD)/xcheck/run.log
+	mkdir -p $(XCHECK_DIR)
+	iverilog -g2012 -s fh_tb_xcheck -o $(XCHECK_DIR)/fh_tb_xcheck.vvp $(TB_RTL) \
+	  tb/shell/ecp5_prims_sim.sv tb/top/fh_tb_xcheck.sv > $(XCHECK_DIR)/build.log 2>&1 \
+	  || { grep -E ": (error|sorry)|error\(s\)" $(XCHECK_DIR)/build.log | grep -v "constant selects" | head -n 20; exit 1; }
+	timeout 900 vvp -n $(XCHECK_DIR)/fh_tb_xcheck.vvp +xcheck_force_x > $(XCHECK_DIR)/selftest.log 2>&1 & \
+	  selftest=$$!; \
+	  timeout 900 vvp -n $(XCHECK_DIR)/fh_tb_xcheck.vvp > $(XCHECK_DIR)/run.log 2>&1 \
+	    || { echo "sim-xcheck: the run did not finish"; tail -n 20 $(XCHECK_DIR)/run.log; exit 1; }; \
+	  wait $$selftest || { echo "sim-xcheck: the self-test did not finish"; exit 1; }
+	@! grep -E "^(ERROR|WARNING|FATAL)" $(XCHECK_DIR)/run.log
+	@grep "^fh_tb_xcheck: " $(XCHECK_DIR)/run.log
+	@grep -q "^fh_tb_xcheck: PASS" $(XCHECK_DIR)/run.log
+	@grep -q "^fh_tb_xcheck: FAIL" $(XCHECK_DIR)/selftest.log \
+	  && grep -q "^fh_tb_xcheck: unknown rgmii_tx_ctl\[3\] " $(XCHECK_DIR)/selftest.log \
+	  || { echo "sim-xcheck: the self-test's forced unknown was not reported"; tail -n 20 $(XCHECK_DIR)/selftest.log; exit 1; }
+	@echo "sim-xcheck: the self-test reported the unknown forced on link 3"

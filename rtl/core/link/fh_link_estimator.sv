@@ -68,7 +68,7 @@ module fh_link_estimator
       change = state != LINK_DISABLED;
       change_state = LINK_DISABLED;
     end else if (state == LINK_DISABLED) begin
-      change_state = link_up ? LINK_ACQUIRING : LINK_DOWN;
+      change_state = link_state_t'(link_up ? LINK_ACQUIRING : LINK_DOWN);
     end else if (requests_run && !link_up) begin
       change_state = LINK_DOWN;
       change_cause = rx_running ? EV_CARRIER : EV_RX_CLOCK;

@@ -159,7 +159,7 @@ module fh_link_parser
             if (flushed || !active) begin
               abort_direct <= judge_store;
               state <= P_DESC;
-            end else state <= judge_store ? P_STORE : P_SKIP;
+            end else state <= parser_t'(judge_store ? P_STORE : P_SKIP);
           end
 
         P_STORE:

@@ -96,7 +96,7 @@ module fh_link_rx (
             count <= '0;
             crc <= fh_crc32_pkg::CRC32_INIT;
             lane <= 3'd2;
-            state <= rxd_q == SFD_BYTE ? DATA : PREAMBLE;
+            state <= rx_state_t'(rxd_q == SFD_BYTE ? DATA : PREAMBLE);
           end
 
         PREAMBLE:
