@@ -199,10 +199,11 @@ module fh_sorter_ops
       ins_ready <= ~(input_next | collect_next);
     end
 
-  always_ff @(posedge clk)
-    for (int link = 0; link < LINKS; link++)
+  for (genvar link = 0; link < LINKS; link++) begin : g_input
+    always_ff @(posedge clk)
       if (accept[link] || collecting[link])
         input_desc[link] <= desc_t'({ins_beat[link], input_desc[link][$bits(desc_t)-1:DESC_BEAT]});
+  end
 
   assign take_accept = take_go;
 

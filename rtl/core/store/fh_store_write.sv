@@ -147,8 +147,8 @@ module fh_store_write
       st_wr_ready <= enable ? ~(input_next | collect_next) : '0;
     end
 
-  always_ff @(posedge clk)
-    for (int link = 0; link < LINKS; link++) begin
+  for (genvar link = 0; link < LINKS; link++) begin : g_input
+    always_ff @(posedge clk) begin
       if (accept[link] || collecting[link])
         input_data[link] <= {st_wr_data[link], input_data[link][STORE_WORD-1:STORE_BEAT]};
       if (accept[link]) begin
@@ -157,6 +157,7 @@ module fh_store_write
         input_abort[link] <= st_wr_abort[link];
       end
     end
+  end
 
   // link state update
   always_ff @(posedge clk or negedge rst_n)
