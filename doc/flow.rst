@@ -88,9 +88,12 @@ Place and route
    * - seed
      - ``--seed $(SEED)``
      - ``--seed $(SEED)``
+   * - router
+     - ``--router router2``
+     - router1, the default
    * - threads
+     - ``--threads 3``
      - ``--threads 1``
-     - the same
    * - reports
      - ``--report``, ``--detailed-timing-report``, ``--placed-svg``, ``--log``
      - ``--report``, ``--log``

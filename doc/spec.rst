@@ -692,9 +692,12 @@ counted.
 Resets
 ------
 
-Each clock domain has its own reset synchronizer. A reset of one domain alone
-has these effects, and no port accepts a transfer while the logic behind it is
-in reset.
+Each clock domain has its own reset synchronizer. Inside the core domain every
+unit (each link, the store, the sorter, each egress side, the start-up unit,
+the trace unit, the USB bridge and the register block) releases through a
+further synchronizer of its own, so all of them leave reset together two
+cycles after the domain. A reset of one domain alone has these effects, and no
+port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1

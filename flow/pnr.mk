@@ -1,12 +1,16 @@
 # place and route of the full design
 SEEDS_OTHER ?= 2 3 4
+# router2 converges on this design where router1 did not; it and the placer
+# use the threads, so four seeds side by side take twelve cores
+PNR_THREADS ?= 3
 PNR_DIR = $(BUILD)/pnr/seed$(SEED)
 
 .PHONY: pnr seeds crossings release-runs flow-test
 
 pnr: $(BUILD)/synth/fh_top.json
 	mkdir -p $(PNR_DIR)
-	status=0; nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) --placer static --seed $(SEED) --threads 1 \
+	status=0; nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) --placer static --seed $(SEED) \
+	  --router router2 --threads $(PNR_THREADS) \
 	  --textcfg $(PNR_DIR)/fh_top.config --report $(PNR_DIR)/report.json --detailed-timing-report \
 	  --placed-svg $(PNR_DIR)/placed.svg --log $(PNR_DIR)/pnr.log --quiet || status=$$?; \
 	  echo $$status > $(PNR_DIR)/status

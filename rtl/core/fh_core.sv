@@ -109,6 +109,19 @@ module fh_core
   logic        pslverr;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Every unit leaves the core reset through a synchronizer of its own, so
+  // each reset net stays inside its unit. All of them release in the same
+  // cycle.
+  logic [15:0] unit_rst_n;
+
+  for (genvar unit = 0; unit < 16; unit++) begin : g_reset
+    cell_reset_sync unit_sync (
+      .clk      (core_clk),
+      .rst_n_in (core_rst_n),
+      .rst_n_out(unit_rst_n[unit])
+    );
+  end
+
   // links
   logic [7:0]              st_wr_valid;
   logic [7:0]              st_wr_ready;
@@ -139,7 +152,7 @@ module fh_core
   for (genvar l = 0; l < 8; l++) begin : g_link
     fh_link u_link (
       .core_clk(core_clk),
-      .core_rst_n(core_rst_n),
+      .core_rst_n(unit_rst_n[l]),
       .rx_clk(rx_clk[l]),
       .rx_rst_n(rx_rst_n[l]),
       .gmii_rxd(gmii_rxd[l]),
@@ -223,7 +236,7 @@ module fh_core
 
   fh_store u_store (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(unit_rst_n[8]),
     .link_page_quota(link_page_quota),
     .st_wr_valid(st_wr_valid),
     .st_wr_ready(st_wr_ready),
@@ -267,8 +280,8 @@ module fh_core
 
   // a link enable takes effect once the store has built its free list after
   // a core reset, so no fragment waits for the store's first 3,072 cycles
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) store_ready <= 1'b0;
+  always_ff @(posedge core_clk or negedge unit_rst_n[8]) begin
+    if (!unit_rst_n[8]) store_ready <= 1'b0;
     else if (pages_free != '0) store_ready <= 1'b1;
   end
 
@@ -303,7 +316,7 @@ module fh_core
 
   fh_sorter u_sorter (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(unit_rst_n[9]),
     .release_enable(release_enable),
     .deadline_offset(deadline_offset),
     .symbol_period(symbol_period),
@@ -383,7 +396,7 @@ module fh_core
 
   fh_egress_side #(.LEFT(1'b1)) u_left (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(unit_rst_n[10]),
     .sclk(sclk_left),
     .sclk_rst_n(sclk_left_rst_n),
     .side_clear(side_clear_core),
@@ -408,7 +421,7 @@ module fh_core
 
   fh_egress_side #(.LEFT(1'b0)) u_right (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(unit_rst_n[11]),
     .sclk(sclk_right),
     .sclk_rst_n(sclk_right_rst_n),
     .side_clear(side_clear_core),
@@ -442,7 +455,7 @@ module fh_core
 
   fh_startup u_startup (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(unit_rst_n[12]),
     .startup_request(startup_request),
     .air_time(air_time),
     .load_strobe(load_strobe),
@@ -474,7 +487,7 @@ module fh_core
     .src_rst_n(sclk_left_rst_n),
     .src_event({|left_poisoned, |left_underrun, |left_late_start}),
     .dst_clk(core_clk),
-    .dst_rst_n(core_rst_n),
+    .dst_rst_n(unit_rst_n[13]),
     .dst_event(left_events)
   );
 
@@ -483,7 +496,7 @@ module fh_core
     .src_rst_n(sclk_right_rst_n),
     .src_event({|right_poisoned, |right_underrun, |right_late_start}),
     .dst_clk(core_clk),
-    .dst_rst_n(core_rst_n),
+    .dst_rst_n(unit_rst_n[13]),
     .dst_event(right_events)
   );
 
@@ -496,7 +509,7 @@ module fh_core
 
   fh_trace u_trace (
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(unit_rst_n[13]),
     .usb_clk(usb_clk),
     .usb_rst_n(usb_rst_n),
     .frag_valid(frag_valid),
@@ -517,7 +530,7 @@ module fh_core
     .usb_clk(usb_clk),
     .usb_rst_n(usb_rst_n),
     .core_clk(core_clk),
-    .core_rst_n(core_rst_n),
+    .core_rst_n(unit_rst_n[14]),
     .usb_data_in(usb_data_in),
     .usb_data_out(usb_data_out),
     .usb_data_oe(usb_data_oe),
@@ -592,7 +605,7 @@ module fh_core
 
   fh_regs u_regs (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(unit_rst_n[15]),
     .psel(psel),
     .penable(penable),
     .pwrite(pwrite),

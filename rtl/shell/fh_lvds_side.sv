@@ -9,18 +9,22 @@ module fh_lvds_side #(
   output logic        clock_pad
 );
 
-  // data pairs, bit 4p leaves first
-  logic [7:0] data_serial;
+  // data pairs, bit 4p leaves first. The data is registered once more next to
+  // the pins, so the lanes may be placed away from the edge.
+  logic [31:0] data_q;
+  logic [7:0]  data_serial;
+
+  always_ff @(posedge sclk) data_q <= data;
 
   for (genvar pair = 0; pair < 8; pair++) begin : g_pair
     ODDRX2F u_oddr (
       .SCLK (sclk),
       .ECLK (eclk),
       .RST  (gear_reset),
-      .D0   (data[4*pair]),
-      .D1   (data[4*pair+1]),
-      .D2   (data[4*pair+2]),
-      .D3   (data[4*pair+3]),
+      .D0   (data_q[4*pair]),
+      .D1   (data_q[4*pair+1]),
+      .D2   (data_q[4*pair+2]),
+      .D3   (data_q[4*pair+3]),
       .Q    (data_serial[pair])
     );
 

@@ -47,18 +47,23 @@ module fh_rgmii #(
   end
 
   // rising edge carries the low nibble and RX_DV, falling edge the high
-  // nibble and RX_DV xor RX_ER
-  assign gmii_rxd   = {rx_fall[3:0], rx_rise[3:0]};
-  assign gmii_rx_dv = rx_rise[4];
-  assign gmii_rx_er = rx_rise[4] ^ rx_fall[4];
+  // nibble and RX_DV xor RX_ER; registered next to the pins
+  always_ff @(posedge rxc) begin
+    gmii_rxd   <= {rx_fall[3:0], rx_rise[3:0]};
+    gmii_rx_dv <= rx_rise[4];
+    gmii_rx_er <= rx_rise[4] ^ rx_fall[4];
+  end
 
   // transmit launch
   logic [5:0] tx_first;
   logic [5:0] tx_second;
   logic [5:0] tx_pad;
 
-  assign tx_first  = {1'b1, gmii_tx_en, gmii_txd[3:0]};
-  assign tx_second = {1'b0, gmii_tx_en ^ gmii_tx_er, gmii_txd[7:4]};
+  // registered next to the pins, so the link may be placed away from them
+  always_ff @(posedge tx_clk) begin
+    tx_first  <= {1'b1, gmii_tx_en, gmii_txd[3:0]};
+    tx_second <= {1'b0, gmii_tx_en ^ gmii_tx_er, gmii_txd[7:4]};
+  end
 
   for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_tx
     ODDRX1F u_oddr (

@@ -101,6 +101,10 @@ module fh_sorter_ops
   logic [LINKS-1:0]           ins_grant;
   logic [LINK_BITS-1:0]       ins_index;
   logic [LINK_BITS-1:0]       ins_last;
+  logic [LINK_BITS-1:0]       last_next;
+  logic [LINK_BITS-1:0]       pick_next;
+  logic [LINK_BITS-1:0]       pick_index;
+  logic                       pick_valid;
   logic                       take_go;
   logic                       ins_go;
   logic                       write_go;
@@ -154,17 +158,35 @@ module fh_sorter_ops
   // once every lane engine has finished its previous list
   assign take_go = stage == ACCEPT && take_request && !lane_busy[take_link]
                    && (take_link != '0 || lane_busy == '0);
-  assign ins_go = stage == ACCEPT && !take_go && |input_full;
+  assign ins_go = stage == ACCEPT && !take_go && pick_valid;
+
+  // The round robin over the input registers runs a cycle ahead on their next
+  // state, so the wide descriptor select is driven by flops.
+  assign last_next = ins_go ? ins_index : ins_last;
+
+  always_comb begin
+    pick_next = last_next;
+    for (int step = LINKS; step >= 1; step--) begin
+      logic [LINK_BITS-1:0] candidate;
+      candidate = LINK_BITS'(int'(last_next) + step);
+      if (input_next[candidate]) pick_next = candidate;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pick_index <= LINK_BITS'(LINKS - 1);
+      pick_valid <= 1'b0;
+    end else begin
+      pick_index <= pick_next;
+      pick_valid <= input_next != '0;
+    end
+
+  assign ins_index = pick_index;
 
   always_comb begin
     ins_grant = '0;
-    ins_index = ins_last;
-    for (int step = LINKS; step >= 1; step--) begin
-      logic [LINK_BITS-1:0] candidate;
-      candidate = LINK_BITS'(int'(ins_last) + step);
-      if (input_full[candidate]) ins_index = candidate;
-    end
-    ins_grant[ins_index] = input_full[ins_index];
+    ins_grant[ins_index] = pick_valid;
   end
 
   // Each descriptor arrives in four beats and is registered here, and the
