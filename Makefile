@@ -26,7 +26,7 @@ LPF := constraints/fh_top.lpf
 
 .PHONY: test lint model-test synth pack clean
 
-test: lint model-test cells-test shell-test link-test store-test sorter-test egress-test usb-test sim sim-selftest synth pack check-pins check-flow-settings flow-test mutants-test mutants
+test: lint model-test cells-test shell-test link-test store-test sorter-test egress-test usb-test sim sim-selftest sim-xcheck synth pack check-pins check-flow-settings flow-test mutants-test mutants
 
 lint:
 	mkdir -p $(BUILD)/lint

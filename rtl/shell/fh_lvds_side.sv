@@ -14,7 +14,10 @@ module fh_lvds_side #(
   logic [31:0] data_q;
   logic [7:0]  data_serial;
 
-  always_ff @(posedge sclk) data_q <= data;
+  // cleared with the gearing, which the start-up releases while sclk is stopped
+  always_ff @(posedge sclk or posedge gear_reset)
+    if (gear_reset) data_q <= '0;
+    else data_q <= data;
 
   for (genvar pair = 0; pair < 8; pair++) begin : g_pair
     ODDRX2F u_oddr (
