@@ -119,7 +119,8 @@ Each ``events`` entry has ``time_ps`` and ``kind``, and the keys of its kind:
      - ``name``, ``value``
      - the host sent a register write (``time_ps`` is when its last word
        left the host). Every ``CONTROL`` write is listed, including those
-       of the set-up. Writes of ``SOFT_RESET``, ``ECC_INJECT`` and
+       of the set-up, and so is every write of a parameter register after a
+       core reset. Writes of ``SOFT_RESET``, ``ECC_INJECT`` and
        ``AIR_TIME_LOAD`` may be listed, and their effects are given by
        ``reset`` and ``ecc_inject`` events and ``timebase`` entries
    * - ``reset``
@@ -295,13 +296,17 @@ Rules for the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The parameter registers are written before the first link is enabled and are
-not written again. The check treats a later write of one of them, or of any
-register other than ``CONTROL``, ``SOFT_RESET``, ``ECC_INJECT`` and
-``AIR_TIME_LOAD``, as unsupported and fails. ``CONTROL.release_enable`` is
-set only after ``STATUS.egress_running`` reads 1. The recording continues
-until every symbol that holds a stored fragment has been sent, at least one
-symbol period after its release time, because the check fails a run that
-ends before a stored fragment has left.
+not written again, except after a core reset, which returns them to their
+reset values. The testbench then writes every one of them again with the value
+listed in ``registers`` before it enables a link. The check treats any other
+write of a parameter register, a link enabled after a core reset before all of
+them were written again, or a write of any register other than ``CONTROL``,
+``SOFT_RESET``, ``ECC_INJECT`` and ``AIR_TIME_LOAD``, as unsupported and
+fails. ``CONTROL.release_enable`` is set only after ``STATUS.egress_running``
+reads 1. The recording continues until every symbol that holds a stored
+fragment has been sent, at least one symbol period after its release time in
+simulation time, also across a later ``air_time`` load, because the check
+fails a run that ends before a stored fragment has left.
 
 Payload generator
 -----------------
@@ -367,7 +372,10 @@ follows the sorter's moving origin across the wrap. The judgement gives the
 late, early and expired flags and one of the reasons stored, expired, early
 beyond the hold limit, not acquired, link disabled, out of range, off schedule
 and lane budget. The stored flag must equal a reason of 0, and the deadline
-field must be ``T + DEADLINE_OFFSET`` for every fragment.
+field must be ``T + DEADLINE_OFFSET`` for every fragment. From a core reset
+until ``DEADLINE_OFFSET`` is written again the register holds its reset value
+of 5,700 ticks, and a frame that ends within 21 ticks of that write may carry
+either value.
 
 Out of range, off schedule and link disabled carry no flags. A link that is
 not acquired judges with its current estimate, which is zero while the
@@ -398,6 +406,14 @@ computes. The estimate after a response that makes the link lost is 0.
 Consecutive requests of a link in one state must be ``EXCHANGE_PERIOD`` ticks
 apart within 3 ticks, and a request must not start more than 16 ticks after
 the link left ACQUIRING or ACQUIRED.
+
+A request issued during a transmit reset never reaches the pins, and one that
+starts at most 672 ns (one request frame) before the reset can be cut into a
+malformed frame. Either uses up its exchange sequence number. When the
+sequence of two requests in ``requests.jsonl`` skips k numbers across a
+transmit reset, the model counts the k requests between them as sent and
+unanswered, and their spacing must be k + 1 periods. A malformed request in
+that window is not a request of its own.
 
 The model predicts the link event records for acquisition (cause 5) and for a
 loss by outliers (cause 4), including their frame counts. The other causes are
@@ -430,6 +446,16 @@ taken within 17 ticks of such a write, or whose sending overlaps the end of
 the interval, may be present or absent. Every lane must send every due symbol
 once, in release order, and nothing else.
 
+An ``air_time`` load ends the takes of its time base entry but not the
+sending. A symbol taken before the load is due at its release time in the old
+time base, also when that falls after the load, and the lanes send it in the
+old base. A symbol whose take time lies within 2 ticks before the load may be
+present or absent, because the load condition is registered, but it must be
+sent on every lane or on none. After the load the takes start again in the
+new entry as after a ``release_enable`` write. An egress line is matched to
+the time base entry, among its own and the entries before it back to the last
+core reset, in which its symbol's release lies nearest its start.
+
 For each symbol, each lane must send the fragments that the model stored for
 its link in arrival order, each with its late and early flags, followed by a
 missing mark when the list is empty or holds fewer fragments than the
@@ -442,8 +468,13 @@ same lane.
 The first delimiter of a symbol must start on all eight lanes within one core
 cycle (20 ns) of each other, and within one bit time (1,667 ps), because the
 pool board takes both sides as one bus. The offset of each lane's start from
-the simulation time of the symbol's deadline must stay within one core cycle
-over the whole run, and lie between 639 and 650 ticks.
+the simulation time of the symbol's deadline must lie between 639 and 650
+ticks. The rebase that follows a start-up sequence or a core reset sets
+``egress_offset`` with an error below one tick, and an ``air_time`` load moves
+it exactly. Between two rebases the offsets of all lanes must therefore stay
+within one bit time of each other, loads included. A rebase may move them by
+less than one core cycle, so the smallest offsets of the intervals between
+rebases must lie less than 20,000 ps apart.
 
 Final registers
 ~~~~~~~~~~~~~~~
@@ -487,11 +518,12 @@ them as follows.
        may lack records and may be aborted. The frame count restarts with the
        first frame that starts after the reset
    * - ``core``
-     - frames of every link that end from 200 us before the reset to 2 us
+     - frames of every link that end from 25 us before the reset to 2 us
        after it may lack records. Every link becomes DISABLED without a
-       record, frame counts restart, and ``release_enable`` ends
+       record, frame counts and the exchange sequence restart, and
+       ``release_enable`` ends
    * - ``usb``
-     - frames that end from 200 us before the reset to 2 us after it may lack
+     - frames that end from 25 us before the reset to 2 us after it may lack
        records
    * - ``tx``
      - a malformed request is accepted, and a response during the reset or
@@ -499,6 +531,20 @@ them as follows.
    * - ``sclk_left``, ``sclk_right``
      - symbols of that side whose sending overlaps the reset, or whose
        release is less than 192 ticks after it, may be absent
+
+The 25 us before a core or usb reset cover a frame that is still in its link
+buffer, or whose record is still in the trace FIFOs, when the reset flushes
+them. A record is written within the insertion bound (10.24 us) of its frame's
+end, and the host polls the trace every 5 us between its other commands.
+
+The frame count of a link event record restarts at every flush of the link
+buffer, by a receive reset of that link or by a core reset. An event record
+belongs to the last flush before it, which for a core reset is found from the
+time the host read it, because the reset empties the trace FIFO, and for a
+receive reset from the record's ``air_time``. The model applies an event only
+between the flush it belongs to and the next one, at the frame count it
+carries, and takes a request only after every core reset that started before
+it, because ``air_time`` and t1 restart at zero.
 
 An ``ecc_inject`` event lets the descriptor ECC flag (bit 3) appear in any
 egress header, and each double-bit injection allows one fragment with a bad
@@ -540,9 +586,13 @@ with one tick either side, the schedule with negative differences, the
 estimator, the lane budget, missing marks, release order across the wrap, the
 egress header and CRC, the payload generator and the trace records. They also
 build small run directories that a correct DUT would produce (normal traffic,
-the time wrap, loss by outliers and by missed responses, a carrier loss and
-resource drops) and check that each passes, and that each of several
-corrupted copies fails with the expected message.
+the time wrap, loss by outliers and by missed responses, a carrier loss,
+resource drops, an ``air_time`` load before the release of the last held
+symbol, and a core reset after which ``air_time`` restarts at zero) and check
+that each passes, and that each of several corrupted copies fails with the
+expected message. Copies of the normal run with one request lost in a
+transmit reset, and of the core reset run with the release offset moved by
+two side cycles after the reset, must pass.
 
 The environment variable ``FHMODEL_MUTANT`` switches one rule of the model or
 the check to a deliberately wrong variant. The run directories used by the

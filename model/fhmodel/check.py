@@ -5,7 +5,8 @@ from collections import Counter, defaultdict, deque
 from . import frames, mutants
 from .estimator import Estimator
 from .frames import decode_egress_header
-from .judge import INSERT_BOUND, RELEASE_LATENCY, SLOTS, deadline, judge
+from .judge import (INSERT_BOUND, PARAMETER_REGISTERS, RELEASE_LATENCY, RESET_VALUES, SLOTS,
+                    deadline, judge)
 from .release import Stored, SymbolList, lane_headers, release_order
 from .rundir import RunError, load
 from .timing import Timebase, diff, s32, u32
@@ -19,6 +20,7 @@ BIT_PS = 1667
 # a response this close before the next request may meet it in either order
 RESPONSE_ZONE = INSERT_BOUND + 8
 REQUEST_LAG = 16
+REQUEST_FRAME_PS = 84 * 8000
 PERIOD_JITTER = 16
 # register writes from the host take effect within this many ticks
 WRITE_LATENCY = 16
@@ -28,9 +30,12 @@ EVENT_WINDOW = 2000
 REGISTER_EVENT_WINDOW = EVENT_WINDOW + 3200
 # frames near a reset may be lost
 RX_LOOKBACK_PS = 25_000_000
-TRACE_LOOKBACK_PS = 200_000_000
+TRACE_LOOKBACK_PS = 25_000_000
 SETTLE_PS = 2_000_000
 SIDE_RESUME = 128 + 64
+# the load condition is registered, so a take can start in the cycle of a load
+LOAD_RACE = 2
+STATUS_RANK = {"optional": 0, "whole": 1, "required": 2}
 
 TAKEN_CAUSES = (frames.CAUSE_REGISTER, frames.CAUSE_CARRIER, frames.CAUSE_RX_CLOCK,
                 frames.CAUSE_MISSED, frames.CAUSE_LINK_UP)
@@ -70,6 +75,9 @@ class Checker:
         self.ecc_doubles = 0
         self.ecc_any = False
         self.counters_cleared = False
+        self.rebases = []
+        self.restores = defaultdict(list)
+        self.link_enable_writes = []
         for event in self.config.events:
             if event.kind == "reset":
                 domain = event.domain
@@ -79,6 +87,7 @@ class Checker:
                     self.optional[link].append((event.time_ps - RX_LOOKBACK_PS, event.end_ps + SETTLE_PS))
                 elif domain == "core":
                     self.core_resets.append((event.time_ps, event.end_ps))
+                    self.rebases.append(event.time_ps)
                     self.counters_cleared = True
                     for link in range(8):
                         self.flushes[link].append((event.time_ps, event.end_ps, True))
@@ -94,12 +103,63 @@ class Checker:
                 self.ecc_any = True
                 self.ecc_doubles += event.error == "double"
             elif event.kind == "register_write":
+                if event.name in PARAMETER_REGISTERS:
+                    self.parameter_write(event)
+                    continue
+                if event.name == "CONTROL" and event.value >> 8 & 0xFF:
+                    self.link_enable_writes.append(event.time_ps)
+                if event.name == "CONTROL" and event.value & 2:
+                    self.rebases.append(event.time_ps)
                 if event.name == "CONTROL" and event.value & 8:
                     self.counters_cleared = True
                 elif event.name not in SHOWN_ELSEWHERE:
                     self.unsupported.append("register write of %s during the run" % event.name)
         for link in self.flushes:
             self.flushes[link].sort()
+        self.rebases.sort()
+        for start, _ in self.core_resets if not mutants.active("reset_values_ignored") else ():
+            restored = max(self.restored_at(name, start) for name in PARAMETER_REGISTERS)
+            if any(start < time_ps < restored for time_ps in self.link_enable_writes):
+                self.unsupported.append("a link enabled after a core reset before every parameter "
+                                        "register was written again")
+
+    # The parameter registers return to their reset values in a core reset.
+    # Writes that restore the listed value afterwards are the only parameter
+    # writes a run may contain.
+    def parameter_write(self, event):
+        if event.value != self.config.registers[event.name] or not any(
+                start <= event.time_ps for start, _ in self.core_resets):
+            self.unsupported.append("register write of %s during the run" % event.name)
+            return
+        self.restores[event.name].append(event.time_ps)
+
+    def restored_at(self, name, reset_ps):
+        later = [time_ps for time_ps in self.restores[name] if time_ps >= reset_ps]
+        return min(later) if later else float("inf")
+
+    def deadline_offsets(self, time_ps):
+        # DEADLINE_OFFSET values a fragment judged near time_ps can carry
+        configured = self.params.deadline_offset
+        resets = [start for start, _ in self.core_resets if start <= time_ps]
+        if not resets or mutants.active("reset_values_ignored"):
+            return {configured}
+        restored = self.restored_at("DEADLINE_OFFSET", resets[-1])
+        margin = (WRITE_LATENCY + STAMP_EARLY) * self.tick
+        if time_ps < restored - margin:
+            return {RESET_VALUES["DEADLINE_OFFSET"]}
+        if time_ps <= restored + margin:
+            return {RESET_VALUES["DEADLINE_OFFSET"], configured}
+        return {configured}
+
+    def is_load(self, segment):
+        # a time base entry is a load unless it is the restart after a core reset
+        start = self.timebase.entries[segment][0]
+        return segment > 0 and not any(reset_start <= start <= reset_end + SETTLE_PS
+                                       for reset_start, reset_end in self.core_resets)
+
+    def rebase_epoch(self, time_ps):
+        # egress_offset is found again after every core reset and start-up sequence
+        return sum(1 for rebase_ps in self.rebases if rebase_ps <= time_ps)
 
     def is_optional(self, frame):
         if mutants.active("records_optional"):
@@ -107,8 +167,11 @@ class Checker:
         return any(start <= frame.end_ps and frame.start_ps <= end
                    for start, end in self.optional[frame.link])
 
-    def in_tx_reset(self, time_ps):
-        return any(start <= time_ps <= end + SETTLE_PS for start, end in self.tx_resets)
+    def tx_reset_between(self, first_ps, last_ps):
+        return any(start <= last_ps and first_ps <= end + SETTLE_PS for start, end in self.tx_resets)
+
+    def in_tx_reset(self, time_ps, lead_ps=0):
+        return any(start - lead_ps <= time_ps <= end + SETTLE_PS for start, end in self.tx_resets)
 
     # time helpers
 
@@ -188,6 +251,11 @@ class Checker:
                 high = end_ps if segment_end is None else min(end_ps, segment_end)
                 if low >= high:
                     continue
+                # a load leaves what the lanes hold at its release cycle, so a
+                # symbol taken before it is sent until the interval ends
+                by_load = segment_end is not None and self.is_load(segment + 1)
+                sent_by = end_ps if by_load and not mutants.active("load_ends_symbols") else high
+                race_ps = high - LOAD_RACE * self.tick if by_load and segment_end <= end_ps else None
                 base = self.segment_origin(segment)
                 first_take = self.timebase.ticks(low, segment) - WRITE_LATENCY - 1
                 offset = s32(params.deadline_offset)
@@ -201,15 +269,19 @@ class Checker:
                         break
                     number += 1
                     required = (take_ps >= low + (WRITE_LATENCY + 1) * self.tick
-                                and finish_ps <= high)
+                                and finish_ps <= sent_by)
                     if required and any(release_ps + period * self.tick >= reset_start
                                         and release_ps <= reset_end + SIDE_RESUME * self.tick
                                         for reset_start, reset_end in self.side_resets[side]):
                         required = False
+                    # a symbol taken in the cycle of a load goes to every lane or to none
+                    state = "optional"
+                    if required:
+                        state = "whole" if race_ps is not None and take_ps >= race_ps else "required"
                     key = (segment, symbol)
-                    if status.get(key) != "required":
-                        status[key] = "required" if required else "optional"
-                    if not required and not by_write and take_ps >= low and finish_ps > high:
+                    if STATUS_RANK[state] > STATUS_RANK.get(status.get(key), -1):
+                        status[key] = state
+                    if state == "optional" and not by_write and take_ps >= low and finish_ps > sent_by:
                         ended_by_run[key] = True
         return status, ended_by_run
 
@@ -217,6 +289,7 @@ class Checker:
         params = self.params
         offsets = []
         first_starts = defaultdict(dict)
+        sent = defaultdict(set)
         lanes = defaultdict(list)
         for line in self.run.egress:
             lanes[line.link].append(line)
@@ -256,11 +329,8 @@ class Checker:
             seen_previous = None
             for symbol_time, lines in groups:
                 where = "egress.jsonl:%d" % lines[0].line
-                segment = self.timebase.segment(lines[0].start_ps)
-                near = (self.timebase.ticks(lines[0].start_ps, segment)
-                        - s32(params.deadline_offset) - RELEASE_LATENCY)
-                unwrapped = Timebase.unwrap(symbol_time, near)
-                key = (segment, unwrapped)
+                key = self.lane_symbol_key(symbol_time, lines[0].start_ps, status)
+                segment = key[0]
                 if seen_previous is not None and seen_previous[0] == segment:
                     if not diff(symbol_time, seen_previous[1]) > 0:
                         self.mismatch(where, "lane %d sends symbol 0x%08x after 0x%08x"
@@ -271,9 +341,10 @@ class Checker:
                     while queue and queue[0] != symbol_time:
                         self.mismatch(where, "lane %d skipped symbol 0x%08x" % (link, queue.popleft()))
                     queue.popleft()
-                elif status.get(key) != "optional":
+                elif status.get(key) not in ("optional", "whole"):
                     self.mismatch(where, "lane %d sends symbol 0x%08x, which is not due" % (link, symbol_time))
                     continue
+                sent[key].add(link)
                 crc_failures_allowed = self.check_lane_symbol(link, key, lines, crc_failures_allowed)
                 if status.get(key) == "required":
                     first_starts[key][link] = lines[0].start_ps
@@ -282,6 +353,13 @@ class Checker:
             for queue in required.values():
                 for symbol_time in queue:
                     self.mismatch("egress.jsonl", "lane %d never sent symbol 0x%08x" % (link, symbol_time))
+
+        for key, links in sorted(sent.items()):
+            whole = {link for link in range(8)
+                     if statuses["left" if link < 4 else "right"][0].get(key) == "whole"}
+            if links & whole and not whole <= links:
+                self.mismatch("egress", "symbol 0x%08x taken at an air_time load is sent on lanes %s only"
+                              % (u32(key[1]), " ".join(str(link) for link in sorted(links))))
 
         for key, starts in sorted(first_starts.items()):
             segment, unwrapped = key
@@ -297,19 +375,65 @@ class Checker:
                                   % (u32(unwrapped), spread))
             due_ps = self.timebase.ps(segment, unwrapped + s32(params.deadline_offset))
             for link, start in starts.items():
-                offsets.append((start - due_ps, link, unwrapped))
+                offsets.append((start - due_ps, link, unwrapped, self.rebase_epoch(start)))
         if offsets and not mutants.active("timing_offset"):
             low = min(offsets)
             high = max(offsets)
             self.counts["release offset min ps"] = low[0]
             self.counts["release offset max ps"] = high[0]
-            if high[0] - low[0] > self.tick:
-                self.mismatch("egress", "release offset varies by %d ps (symbol 0x%08x lane %d to symbol 0x%08x lane %d)"
-                              % (high[0] - low[0], u32(low[2]), low[1], u32(high[2]), high[1]))
+            self.check_offsets(offsets)
             if not (RELEASE_LATENCY - 1) * self.tick <= low[0] or high[0] > (RELEASE_LATENCY + OFFSET_SLACK) * self.tick:
                 self.mismatch("egress", "release offset %d to %d ps outside %d to %d ps"
                               % (low[0], high[0], (RELEASE_LATENCY - 1) * self.tick,
                                  (RELEASE_LATENCY + OFFSET_SLACK) * self.tick))
+
+    def check_offsets(self, offsets):
+        # Between rebases the offset is exact, loads included, and only the
+        # side skew separates the lanes. Each rebase lands below one tick of
+        # error, so two epochs differ by less than one core cycle.
+        epochs = defaultdict(list)
+        for entry in offsets:
+            epochs[0 if mutants.active("rebase_exact") else entry[3]].append(entry)
+        for epoch in sorted(epochs):
+            low = min(epochs[epoch])
+            high = max(epochs[epoch])
+            if high[0] - low[0] > BIT_PS:
+                self.mismatch("egress", "release offset varies by %d ps (symbol 0x%08x lane %d to symbol 0x%08x lane %d)"
+                              % (high[0] - low[0], u32(low[2]), low[1], u32(high[2]), high[1]))
+        firsts = [min(entries) for _, entries in sorted(epochs.items())]
+        if mutants.active("rebase_unbounded"):
+            return
+        low = min(firsts)
+        high = max(firsts)
+        if len(firsts) > 1 and high[0] - low[0] >= self.tick:
+            self.mismatch("egress", "release offset steps by %d ps at a rebase, not below one core cycle "
+                          "(symbol 0x%08x to symbol 0x%08x)" % (high[0] - low[0], u32(low[2]), u32(high[2])))
+
+    def lane_symbol_key(self, symbol_time, start_ps, status):
+        # A lane keeps the release cycle of a symbol taken before a load, so
+        # its lines can follow the load in the previous time base. The key
+        # whose release lies nearest the line's start is taken.
+        params = self.params
+        segment = self.timebase.segment(start_ps)
+        candidates = [segment]
+        while (candidates[-1] > 0 and self.is_load(candidates[-1])
+               and not mutants.active("load_ends_symbols")):
+            candidates.append(candidates[-1] - 1)
+        best = None
+        for candidate in candidates:
+            near = (self.timebase.ticks(start_ps, candidate)
+                    - s32(params.deadline_offset) - RELEASE_LATENCY)
+            key = (candidate, Timebase.unwrap(symbol_time, near))
+            if key not in status:
+                continue
+            release_ps = self.timebase.ps(candidate, key[1] + s32(params.deadline_offset) + RELEASE_LATENCY)
+            distance = abs(start_ps - release_ps)
+            if best is None or distance < best[0]:
+                best = (distance, key)
+        if best is not None:
+            return best[1]
+        near = self.timebase.ticks(start_ps, segment) - s32(params.deadline_offset) - RELEASE_LATENCY
+        return (segment, Timebase.unwrap(symbol_time, near))
 
     def check_lane_symbol(self, link, key, lines, crc_failures_allowed):
         segment, unwrapped = key
@@ -457,9 +581,26 @@ class LinkModel:
         self.loss_due = False
         self.changed_at = None
         self.last_request = None
+        self.epoch = 0
+        self.epochs = [self.event_epoch(line, record) for line, record in self.events]
+        flushes = checker.flushes[link]
+        self.request_epochs = [max([index + 1 for index, (start, _, core) in enumerate(flushes)
+                                    if core and start < request.time_ps], default=0)
+                               for request in requests]
 
     def mismatch(self, where, text):
         self.checker.mismatch(where, "link %d: %s" % (self.link, text))
+
+    def event_epoch(self, line, record):
+        # Frame counts restart at every flush of the link buffer, so an event
+        # belongs to the flush it follows. The trace FIFO is emptied by a core
+        # reset, which makes the host's read time exact for that reset.
+        checker = self.checker
+        epoch = 0
+        for index, (start, end, core) in enumerate(checker.flushes[self.link]):
+            if line.time_ps > start if core else diff(record.air_time, checker.air(end)) > 0:
+                epoch = index + 1
+        return epoch
 
     def run(self):
         checker = self.checker
@@ -495,17 +636,21 @@ class LinkModel:
 
     def flush(self, window):
         start, end, core = window
-        checker = self.checker
+        epoch = self.epoch
+        self.apply_events(lambda index: self.epochs[index] <= epoch)
         if core:
-            self.apply_events(lambda line, record: line.time_ps < start)
-        else:
-            self.apply_events(lambda line, record: diff(record.air_time, checker.air(end)) <= 0)
-        if core:
+            # the core reset disables every link without a record and
+            # restarts the exchange sequence
+            while self.request_index < len(self.requests) and self.requests[self.request_index].time_ps < start:
+                self.send(self.requests[self.request_index])
             self.estimator.enter(frames.LINK_DISABLED)
             self.latest = None
             self.answered = True
             self.loss_due = False
+            self.changed_at = None
+            self.last_request = None
         self.position = 0
+        self.epoch += 1
 
     # link events
 
@@ -513,7 +658,10 @@ class LinkModel:
         while self.event_index < len(self.events):
             line, record = self.events[self.event_index]
             where = "trace.jsonl:%d" % line.line
-            if before_flush is not None and not before_flush(line, record):
+            if before_flush is not None and not before_flush(self.event_index):
+                return
+            if (before_flush is None and self.epochs[self.event_index] > self.epoch
+                    and not mutants.active("events_any_epoch")):
                 return
             behind = (self.position - record.frames) & 0xFFFF
             if before_flush is None and behind != 0 and not 0 < behind < 0x8000:
@@ -579,7 +727,7 @@ class LinkModel:
         state = frames.LINK_ACQUIRED if cause == frames.CAUSE_ACQUIRED else frames.LINK_ACQUIRING
         if mutants.active("event_count"):
             frames_read += 1
-        if self.event_index < len(self.events):
+        if self.event_index < len(self.events) and self.epochs[self.event_index] == self.epoch:
             line, record = self.events[self.event_index]
             if record.cause == cause and record.state == state and record.frames == frames_read & 0xFFFF:
                 self.event_index += 1
@@ -596,6 +744,9 @@ class LinkModel:
             request = self.requests[self.request_index]
             if limit is not None and diff(request.t1, limit) > 0:
                 return
+            # t1 restarts with air_time after a core reset
+            if self.request_epochs[self.request_index] > self.epoch and not mutants.active("events_any_epoch"):
+                return
             self.send(request)
 
     def send(self, request):
@@ -604,19 +755,34 @@ class LinkModel:
         self.request_index += 1
         estimator = self.estimator
         running = estimator.state in (frames.LINK_ACQUIRING, frames.LINK_ACQUIRED)
-        if not request.fcs_ok and not checker.in_tx_reset(request.time_ps):
+        if not request.fcs_ok:
+            # a request cut by a transmit reset counts as one never sent
+            if checker.in_tx_reset(request.time_ps, REQUEST_FRAME_PS) and not mutants.active("tx_reset_requests"):
+                return
             self.mismatch(where, "malformed request")
         if not checker.stamp_ok(request.t1, request.time_ps):
             self.mismatch(where, "t1 0x%08x is %d ticks from the pins"
                           % (request.t1, diff(request.t1, checker.air(request.time_ps))))
         if not running and (self.changed_at is None or diff(request.t1, self.changed_at) > REQUEST_LAG):
             self.mismatch(where, "request sent while the link is %s" % frames.STATE_NAMES[estimator.state])
+        unsent = 0
         if self.last_request is not None and running:
             previous, state_change = self.last_request
+            skipped = (request.exchange_seq - previous.exchange_seq - 1) & 0xFFFF
+            if 0 < skipped < 0x8000 and checker.tx_reset_between(previous.time_ps, request.time_ps) \
+                    and not mutants.active("tx_reset_requests"):
+                unsent = skipped
             if state_change == self.changed_at:
                 gap = diff(request.t1, previous.t1)
-                if abs(gap - self.params.exchange_period) > PERIOD_JITTER:
+                if abs(gap - (unsent + 1) * self.params.exchange_period) > PERIOD_JITTER:
                     self.mismatch(where, "requests %d ticks apart" % gap)
+        # a request issued during a transmit reset never reaches the pins,
+        # but it uses up its sequence number and counts as missed
+        for number in range(unsent):
+            if self.latest is not None and not self.answered and estimator.miss():
+                self.loss_due = True
+            self.latest = (previous.exchange_seq + 1 + number) & 0xFFFF
+            self.answered = False
         if running and self.latest is not None and not self.answered:
             if estimator.miss():
                 self.loss_due = True
@@ -651,9 +817,10 @@ class LinkModel:
         if not checker.stamp_ok(arrival, frame.end_ps):
             self.mismatch(where, "arrival 0x%08x is %d ticks from the pins"
                           % (arrival, diff(arrival, checker.air(frame.end_ps))))
-        due = deadline(parsed.symbol_time, params)
-        if record.deadline != due:
-            self.mismatch(where, "deadline 0x%08x, expected 0x%08x" % (record.deadline, due))
+        allowed = {u32(parsed.symbol_time + offset) for offset in checker.deadline_offsets(frame.end_ps)}
+        if record.deadline not in allowed:
+            self.mismatch(where, "deadline 0x%08x, expected %s" % (
+                record.deadline, " or ".join("0x%08x" % value for value in sorted(allowed))))
 
         segment = checker.timebase.segment(frame.end_ps)
         near = Timebase.unwrap(arrival, checker.timebase.ticks(frame.end_ps, segment))

@@ -14,6 +14,13 @@ PARAMETER_REGISTERS = (
     "OUTLIER_LIMIT", "ESTIMATOR",
 )
 
+# values after a core reset, until the host writes the registers again
+RESET_VALUES = {
+    "DEADLINE_OFFSET": 5700, "WINDOW_EARLY": 3700, "WINDOW_LATE": 100, "HOLD_LIMIT": 10000,
+    "SYMBOL_PERIOD": 3570, "SYMBOL_ORIGIN": 0, "LANE_BUDGET": 10694, "LINK_PAGE_QUOTA": 384,
+    "EXCHANGE_PERIOD": 12500, "OUTLIER_LIMIT": 50, "ESTIMATOR": 0x4420,
+}
+
 
 class ParameterError(ValueError):
     pass

@@ -53,6 +53,12 @@ NAMES = {
     "registers_unchecked": "final registers are not compared",
     "events_unchecked": "link events need no stimulus event",
     "drops_always": "resource drops accepted in every case",
+    "load_ends_symbols": "an air_time load ends the symbols taken before it",
+    "events_any_epoch": "link events applied by frame count across a flush",
+    "rebase_exact": "a rebase may not move the release offset",
+    "rebase_unbounded": "a rebase may move the release offset by any amount",
+    "tx_reset_requests": "a request lost in a transmit reset is not counted",
+    "reset_values_ignored": "parameter registers keep their values across a core reset",
 }
 
 

@@ -1,5 +1,6 @@
 import json
 import os
+import shutil
 from collections import Counter, defaultdict
 
 from fhmodel import frames, mutants
@@ -39,9 +40,18 @@ class RunBuilder:
         # receive reset start and end ticks per link
         self.rx_reset = {}
         self.expect_no_drop = True
+        # simulation time of start_air, for a run that continues another
+        self.origin_ps = 0
+        # frame count and exchange sequence the links continue from
+        self.frame_base = {}
+        self.first_exchange = 0
+        # every link is disabled at this tick
+        self.disable_at = None
+        # the lanes send every symbol taken before this tick, as across a load
+        self.takes_until = None
 
     def ps(self, ticks):
-        return (ticks - self.start) * TICK
+        return self.origin_ps + (ticks - self.start) * TICK
 
     def air_at(self, ticks):
         return u32(ticks)
@@ -67,6 +77,7 @@ class RunBuilder:
         estimators = []
         link_counts = defaultdict(Counter)
         reasons = Counter()
+        positions = {}
         enable_write = self.start + 5
         enable_air = self.start + 10
 
@@ -100,8 +111,10 @@ class RunBuilder:
                 t1 = self.start + 30 + link + number * params.exchange_period
                 if down is not None and down <= t1 <= up + 60:
                     continue
-                link_requests.append({"seq": number & 0xFFFF, "t1": t1,
-                                      "time_ps": self.ps(t1 + 2) + 1000})
+                if self.disable_at is not None and t1 >= self.disable_at:
+                    break
+                seq = (self.first_exchange + number) & 0xFFFF
+                link_requests.append({"seq": seq, "t1": t1, "time_ps": self.ps(t1 + 2) + 1000})
                 if (link, number) in self.silent:
                     continue
                 t2 = t1 + delay + 34
@@ -117,24 +130,34 @@ class RunBuilder:
                         break
                     t3 += 30
                 wire.append({"kind": "response", "arrival": t4, "start_ps": start_ps,
-                             "end_ps": end_ps, "seq": number & 0xFFFF, "t1": t1, "t2": t2, "t3": t3})
+                             "end_ps": end_ps, "seq": seq, "t1": t1, "t2": t2, "t3": t3})
             wire.sort(key=lambda item: item["end_ps"])
 
             # replay as the DUT would
             trace.append((self.ps(enable_air + 1), frames.EventRecord(
-                link, frames.LINK_ACQUIRING, frames.CAUSE_REGISTER, 0, u32(enable_air))))
+                link, frames.LINK_ACQUIRING, frames.CAUSE_REGISTER, self.frame_base.get(link, 0),
+                u32(enable_air))))
             estimator.enter(frames.LINK_ACQUIRING)
             pending = [(request["t1"], "request", request) for request in link_requests]
             if link in self.carrier:
                 pending += [(down + 50, "down", None), (up + 50, "up", None)]
             if link in self.rx_reset:
                 pending += [(down + 64, "stop", None), (up + 10, "flush", None)]
+            if self.disable_at is not None:
+                pending.append((self.disable_at, "disable", None))
             pending.sort(key=lambda entry: entry[0])
             latest, answered = None, True
-            position = 0
+            base = self.frame_base.get(link, 0)
+            position = base
             for item in wire + [{"arrival": end, "kind": "end"}]:
                 while pending and pending[0][0] < item["arrival"]:
                     when, action, request = pending.pop(0)
+                    if action == "disable":
+                        trace.append((self.ps(when), frames.EventRecord(
+                            link, frames.LINK_DISABLED, frames.CAUSE_REGISTER, position, u32(when))))
+                        estimator.enter(frames.LINK_DISABLED)
+                        latest, answered = None, True
+                        continue
                     if action == "down":
                         trace.append((self.ps(when), frames.EventRecord(
                             link, frames.LINK_DOWN, frames.CAUSE_CARRIER, position, u32(when))))
@@ -212,7 +235,8 @@ class RunBuilder:
                         trace.append((self.ps(item["arrival"] + 6), frames.EventRecord(
                             link, state, cause, position + 1, u32(item["arrival"] + 3))))
                 position += 1
-            link_counts[link]["good"] += position
+            link_counts[link]["good"] += position - base
+            positions[link] = position
 
         egress = []
         first_take = enable_write + 17
@@ -220,7 +244,10 @@ class RunBuilder:
         while True:
             symbol = origin + number * period
             release = symbol + params.deadline_offset + RELEASE_LATENCY
-            if release + period > end:
+            if self.takes_until is not None:
+                if symbol + params.deadline_offset + INSERT_BOUND >= self.takes_until:
+                    break
+            elif release + period > end:
                 break
             for link in range(8):
                 fragments = lists.get(symbol, {}).get(link, SymbolList()).fragments
@@ -252,6 +279,9 @@ class RunBuilder:
 
         events = [{"time_ps": self.ps(enable_write), "kind": "register_write", "name": "CONTROL",
                    "value": 0xFF01}]
+        if self.disable_at is not None:
+            events.append({"time_ps": self.ps(self.disable_at - 5), "kind": "register_write",
+                           "name": "CONTROL", "value": 0x0001})
         for link, (down, up) in sorted(self.carrier.items()):
             events += [{"time_ps": self.ps(down), "kind": "carrier", "link": link, "up": False},
                        {"time_ps": self.ps(up), "kind": "carrier", "link": link, "up": True}]
@@ -261,7 +291,7 @@ class RunBuilder:
         events.sort(key=lambda event: event["time_ps"])
         config = {
             "case": "synthetic", "tick_ps": TICK,
-            "timebase": [{"time_ps": 0, "air_time": u32(self.start)}],
+            "timebase": [{"time_ps": self.origin_ps, "air_time": u32(self.start)}],
             "registers": self.registers,
             "links": [{"link": link, "delay_ps": self.delays[link] * TICK, "ppm": 0, "respond": True}
                       for link in range(8)],
@@ -283,7 +313,8 @@ class RunBuilder:
             for time_ps, record in trace])
         write_lines(os.path.join(path, "egress.jsonl"), egress)
         write_json(os.path.join(path, "registers_end.json"), {"time_ps": self.ps(end), "registers": registers})
-        return {"reasons": reasons, "link_counts": link_counts, "estimators": estimators, "lists": lists}
+        return {"reasons": reasons, "link_counts": link_counts, "estimators": estimators, "lists": lists,
+                "positions": positions, "requests": requests_per_link, "end": end}
 
     @staticmethod
     def _header(item):
@@ -320,3 +351,53 @@ def write_lines(path, lines):
 def read_lines(path):
     with open(path, encoding="utf-8") as handle:
         return [json.loads(line) for line in handle]
+
+
+# two runs recorded one after the other, as across an air_time load or a core reset
+class JoinedRun:
+    def __init__(self, first, follow, counters_kept=False):
+        self.first = first
+        # follow(result of the first run) gives the second builder, the time
+        # base entry at which it starts, events between the runs and lines
+        # added to the joined files by file name
+        self.follow = follow
+        self.counters_kept = counters_kept
+
+    def build(self, path):
+        with mutants.suspended():
+            first_path = os.path.join(path, "first")
+            second_path = os.path.join(path, "second")
+            result = self.first.build(first_path)
+            second, entry, events, extra = self.follow(result)
+            second.build(second_path)
+            self._join(path, first_path, second_path, entry, events, extra)
+            shutil.rmtree(first_path)
+            shutil.rmtree(second_path)
+
+    def _join(self, path, first_path, second_path, entry, events, extra):
+        def load_json(folder, name):
+            with open(os.path.join(folder, name), encoding="utf-8") as handle:
+                return json.load(handle)
+
+        config = load_json(first_path, "config.json")
+        later = load_json(second_path, "config.json")
+        config["timebase"].append({"time_ps": entry[0], "air_time": u32(entry[1])})
+        config["events"] = sorted(config["events"] + list(events) + later["events"],
+                                  key=lambda event: event["time_ps"])
+        config["end_ps"] = later["end_ps"]
+        write_json(os.path.join(path, "config.json"), config)
+
+        order = {"stimulus.jsonl": "start_ps", "requests.jsonl": "time_ps", "trace.jsonl": "time_ps",
+                 "egress.jsonl": "start_ps"}
+        for name, key in order.items():
+            lines = (read_lines(os.path.join(first_path, name)) + read_lines(os.path.join(second_path, name))
+                     + extra.get(name, []))
+            write_lines(os.path.join(path, name), sorted(lines, key=lambda line: line[key]))
+
+        registers = load_json(second_path, "registers_end.json")
+        if self.counters_kept:
+            earlier = load_json(first_path, "registers_end.json")["registers"]
+            for name, value in registers["registers"].items():
+                if name.startswith("LINK_COUNT") or name.startswith("COUNT"):
+                    registers["registers"][name] = value + earlier[name]
+        write_json(os.path.join(path, "registers_end.json"), registers)

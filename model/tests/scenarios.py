@@ -1,4 +1,8 @@
-from .runbuilder import RunBuilder
+from fhmodel import frames
+from fhmodel.judge import INSERT_BOUND, PARAMETER_REGISTERS, RESET_VALUES
+from fhmodel.timing import u32
+
+from .runbuilder import BYTE_PS, TICK, JoinedRun, RunBuilder
 
 WRAP_START = (1 << 32) - 6000
 
@@ -82,3 +86,72 @@ def rx_reset(start_air=0x1000):
     builder = RunBuilder(start_air=start_air, symbols=5)
     builder.rx_reset[4] = (start_air + 8300, start_air + 8400)
     return builder
+
+
+JUMP = 2000 * 65536
+
+
+def air_load(start_air=0x1000):
+    # Every link is disabled after symbol 4 and air_time is loaded 60 ticks
+    # after that symbol's take, before its release, so its lanes send it in
+    # the old time base after the load. Traffic resumes in the new base.
+    first = RunBuilder(start_air=start_air, symbols=4)
+    period = first.registers["SYMBOL_PERIOD"]
+    offset = first.registers["DEADLINE_OFFSET"]
+    last = start_air + 3000 + 4 * period
+    first.disable_at = last + 800
+    load = last + offset + INSERT_BOUND + 60
+    first.takes_until = load
+    # requests sent before the disable, the same count on every link
+    requests = -(-(first.disable_at - start_air - 37) // first.registers["EXCHANGE_PERIOD"])
+
+    def follow(result):
+        second = RunBuilder(start_air=start_air + JUMP, symbols=3)
+        second.registers = dict(first.registers)
+        second.origin_ps = first.ps(load) + 100 * TICK
+        second.frame_base = dict(result["positions"])
+        second.first_exchange = requests
+        entry = (first.ps(load), second.start - 100)
+        events = [{"time_ps": first.ps(last + 700), "kind": "register_write", "name": "AIR_TIME_LOAD",
+                   "value": u32(second.start - 100)},
+                  {"time_ps": first.ps(last + 720), "kind": "register_write", "name": "CONTROL",
+                   "value": 0xFF05}]
+        return second, entry, events, {}
+
+    return JoinedRun(first, follow, counters_kept=True)
+
+
+RESET_PS = 2_000_000
+# a fragment of a disabled link judged with the reset value of DEADLINE_OFFSET
+RESET_FRAGMENT = {"link": 0, "seq": 777, "symbol_time": 0x2000, "arrival": 1000}
+
+
+def core_reset(start_air=0x1000):
+    # The core alone is reset after a run. air_time restarts at zero, the
+    # parameters are written again and the links acquire from frame count 0,
+    # except link 0, which reads one fragment while it is disabled.
+    first = RunBuilder(start_air=start_air, symbols=4)
+
+    def follow(result):
+        reset_ps = first.ps(result["end"])
+        restart_ps = reset_ps + RESET_PS
+        second = RunBuilder(start_air=start_air, symbols=4)
+        second.origin_ps = restart_ps + start_air * TICK
+        second.frame_base = {RESET_FRAGMENT["link"]: 1}
+        events = [{"time_ps": reset_ps, "kind": "reset", "domain": "core", "end_ps": restart_ps}]
+        for number, name in enumerate(PARAMETER_REGISTERS):
+            events.append({"time_ps": restart_ps + 40_000_000 + number * 500_000, "kind": "register_write",
+                           "name": name, "value": first.registers[name]})
+        arrival = RESET_FRAGMENT["arrival"]
+        end_ps = restart_ps + arrival * TICK + 500
+        item = {"seq": RESET_FRAGMENT["seq"], "symbol": RESET_FRAGMENT["symbol_time"], "length": 1024,
+                "index": 0, "count": 1, "end_ps": end_ps, "start_ps": end_ps - (1074 + 8) * BYTE_PS}
+        header = frames.fragment_header(item["seq"], item["symbol"], 1024, 0, 1)
+        record = frames.FragmentRecord(0, False, False, False, False, frames.DISABLED, 0, item["seq"],
+                                       arrival, u32(item["symbol"] + RESET_VALUES["DEADLINE_OFFSET"]))
+        extra = {"stimulus.jsonl": [first._frame_line(0, "fragment", header, item)],
+                 "trace.jsonl": [{"record": "%032x" % frames.encode_record(record),
+                                  "time_ps": end_ps + 60 * TICK}]}
+        return second, (restart_ps, 0), events, extra
+
+    return JoinedRun(first, follow)

@@ -7,7 +7,9 @@ import unittest
 
 from fhmodel import frames
 from fhmodel.check import EXIT_MISMATCH, EXIT_PASS, EXIT_UNUSABLE, Checker
+from fhmodel.judge import PARAMETER_REGISTERS
 from fhmodel.rundir import RunError, load
+from fhmodel.timing import u32
 
 from . import scenarios
 from .runbuilder import read_lines, write_json, write_lines
@@ -317,6 +319,142 @@ class CorruptedEgress(RunTest):
         lines = [line for line in lines if line["start_ps"] < last - 30_000_000]
         write_lines(self.file("egress.jsonl"), lines)
         self.assert_fails("never sent symbol")
+
+
+class AirTimeLoad(RunTest):
+    scenario = "air_load"
+
+    def last_symbol(self):
+        # the last stored symbol, which the lanes send after the load
+        load_ps = read_json(self.file("config.json"))["timebase"][1]["time_ps"]
+        lines = self.lines("egress.jsonl")
+        held = [line for line in lines if line["start_ps"] > load_ps and line["payload_bytes"]]
+        return lines, load_ps, bytes.fromhex(held[0]["header"])[8:12]
+
+    def test_symbols_sent_across_the_load(self):
+        _, load_ps, symbol = self.last_symbol()
+        status, output, checker = check(self.path)
+        self.assertEqual(status, EXIT_PASS, output)
+        self.assertEqual(checker.counts["egress fragments"], 168)
+        self.assertEqual(checker.counts["symbols released"], 14)
+        self.assertIn((0, int.from_bytes(symbol, "big")), checker.lists)
+
+    def test_symbol_lost_at_the_load(self):
+        lines, load_ps, symbol = self.last_symbol()
+        lines = [line for line in lines if not (line["link"] == 2 and bytes.fromhex(line["header"])[8:12] == symbol)]
+        write_lines(self.file("egress.jsonl"), lines)
+        self.assert_fails("lane 2 never sent symbol 0x%s" % symbol.hex())
+
+
+    def load_at_take(self):
+        # the same mapping of the new time base, with the load one tick after
+        # the last symbol's take
+        config = read_json(self.file("config.json"))
+        entry = config["timebase"][1]
+        entry["time_ps"] -= 59 * 20000
+        entry["air_time"] -= 59
+        write_json(self.file("config.json"), config)
+
+    def test_symbol_taken_at_the_load(self):
+        self.load_at_take()
+        status, output, _ = check(self.path)
+        self.assertEqual(status, EXIT_PASS, output)
+
+    def test_symbol_taken_at_the_load_on_some_lanes(self):
+        self.load_at_take()
+        lines, load_ps, symbol = self.last_symbol()
+        lines = [line for line in lines if not (line["link"] == 5 and bytes.fromhex(line["header"])[8:12] == symbol)]
+        write_lines(self.file("egress.jsonl"), lines)
+        self.assert_fails("symbol 0x%s taken at an air_time load is sent on lanes 0 1 2 3 4 6 7 only" % symbol.hex())
+
+
+class CoreReset(RunTest):
+    scenario = "core_reset"
+
+    def shift_after_reset(self, shift_ps):
+        reset_ps = read_json(self.file("config.json"))["timebase"][1]["time_ps"]
+        lines = self.lines("egress.jsonl")
+        for line in lines:
+            if line["start_ps"] > reset_ps:
+                line["start_ps"] += shift_ps
+        write_lines(self.file("egress.jsonl"), lines)
+
+    def test_events_in_their_epoch(self):
+        status, output, checker = check(self.path)
+        self.assertEqual(status, EXIT_PASS, output)
+        self.assertEqual(checker.counts["link events"], 32)
+        self.assertEqual(checker.counts["symbols released"], 16)
+        self.assertEqual(checker.reasons[frames.DISABLED], 1)
+        self.assertEqual([estimator.state for estimator in checker.estimators], [frames.LINK_ACQUIRED] * 8)
+
+    def test_rebase_step_below_one_tick(self):
+        self.shift_after_reset(2 * 20000 // 3)
+        status, output, _ = check(self.path)
+        self.assertEqual(status, EXIT_PASS, output)
+
+    def test_rebase_step_of_one_tick(self):
+        self.shift_after_reset(20000)
+        self.assert_fails("release offset steps by 20000 ps at a rebase")
+
+    def test_reset_value_deadline(self):
+        lines, records = self.records()
+        index = next(index for index, record in enumerate(records)
+                     if isinstance(record, frames.FragmentRecord) and record.seq == scenarios.RESET_FRAGMENT["seq"])
+        records[index].deadline = u32(scenarios.RESET_FRAGMENT["symbol_time"] + 1500)
+        self.put_record(lines, index, records[index])
+        self.assert_fails("deadline 0x%08x, expected 0x%08x" % (records[index].deadline,
+                          scenarios.RESET_FRAGMENT["symbol_time"] + 5700))
+
+    def test_parameters_not_written_again(self):
+        config = read_json(self.file("config.json"))
+        config["events"] = [event for event in config["events"] if event["name" if "name" in event else "kind"]
+                            not in PARAMETER_REGISTERS]
+        write_json(self.file("config.json"), config)
+        self.assert_fails("before every parameter register was written again", EXIT_UNUSABLE)
+
+
+class TransmitReset(RunTest):
+    scenario = "basic"
+    link = 2
+    number = 5
+
+    def lose_request(self, cut):
+        # the request of one exchange is issued during a transmit reset
+        requests = self.lines("requests.jsonl")
+        index = next(index for index, line in enumerate(requests)
+                     if line["link"] == self.link and line["exchange_seq"] == self.number)
+        time_ps = requests[index]["time_ps"]
+        if cut:
+            requests[index].update(exchange_seq=0, t1=0, fcs_ok=False)
+        else:
+            del requests[index]
+        write_lines(self.file("requests.jsonl"), requests)
+        stimulus = [line for line in self.lines("stimulus.jsonl")
+                    if not (line["link"] == self.link and line.get("exchange_seq") == self.number)]
+        write_lines(self.file("stimulus.jsonl"), stimulus)
+        data = read_json(self.file("registers_end.json"))
+        data["registers"]["LINK_COUNT[%d][0]" % self.link] -= 1
+        write_json(self.file("registers_end.json"), data)
+        lines, records = self.records()
+        kept = [line for line, record in zip(lines, records)
+                if not (isinstance(record, frames.ExchangeRecord) and record.link == self.link
+                        and record.exchange_seq == self.number)]
+        write_lines(self.file("trace.jsonl"), kept)
+        config = read_json(self.file("config.json"))
+        config["events"].append({"time_ps": time_ps + 300_000, "kind": "reset", "domain": "tx",
+                                 "end_ps": time_ps + 2_300_000})
+        config["events"].sort(key=lambda event: event["time_ps"])
+        write_json(self.file("config.json"), config)
+
+    def test_request_never_sent(self):
+        self.lose_request(cut=False)
+        status, output, _ = check(self.path)
+        self.assertEqual(status, EXIT_PASS, output)
+
+    def test_request_cut(self):
+        self.lose_request(cut=True)
+        status, output, _ = check(self.path)
+        self.assertEqual(status, EXIT_PASS, output)
 
 
 class UnusableRuns(RunTest):

@@ -160,10 +160,12 @@
     wait_us(real'(count * period()) * 0.02);
   endtask
 
-  // parameter values restored after a core reset; they equal those the run
-  // started with, so the run directory does not list them
+  // parameter values restored after a core reset, equal to those the run
+  // started with
   task automatic rewrite_parameters();
+    list_parameters = 1'b1;
     foreach (reg_order[k]) reg_write(reg_order[k], reg_value[reg_order[k]]);
+    list_parameters = 1'b0;
   endtask
 
   task automatic wait_offset_valid_and_store();
@@ -192,7 +194,6 @@
   longint drain_start_ps = 0;
 
   task automatic drain_and_stop();
-    logic [31:0] target;
     int          received;
     realtime     limit;
 
@@ -203,9 +204,8 @@
 
     // every stored fragment leaves at its release, one period is added
     if (any_stored && control_value[0]) begin
-      target = last_deadline + 32'd640 + 32'(period()) + 32'd100;
       note($sformatf("waiting for the release of deadline %08x", last_deadline));
-      wait_air(target);
+      while (now_ps() < last_release_ps + longint'(period() + 100) * TICK_PS) wait_us(1.0);
     end else begin
       wait_us(20.0);
     end

@@ -14,6 +14,13 @@
     host_busy = 1'b0;
   endtask
 
+  // The run ends at the first host time-out, because every later command
+  // would wait out its own time-out behind a bridge that stopped answering.
+  task automatic host_stuck();
+    note("usb: the bridge stopped answering, the run ends");
+    conclude();
+  endtask
+
   // the time returned is the edge at which the FPGA took the last word
   task automatic host_send(input logic [15:0] words[$], output longint last_ps, output bit ok);
     int     target = u_usb.taken + words.size();
@@ -28,6 +35,7 @@
         u_usb.to_fpga.delete();
         ok = 1'b0;
         last_ps = now_ps();
+        host_stuck();
         return;
       end
     end
@@ -43,14 +51,20 @@
       if (now_ps() > limit) begin
         error($sformatf("usb: %0d of %0d response words arrived", u_usb.from_fpga.size(), count));
         ok = 1'b0;
+        host_stuck();
         return;
       end
     end
     repeat (count) words.push_back(u_usb.from_fpga.pop_front());
   endtask
 
+  // parameter writes are listed only when they restore the values after a
+  // core reset, because the model judges with the reset values until then
+  bit list_parameters = 1'b0;
+
   function automatic bit listed_register(input string name);
-    return name == "CONTROL" || name == "SOFT_RESET" || name == "AIR_TIME_LOAD" || name == "ECC_INJECT";
+    return name == "CONTROL" || name == "SOFT_RESET" || name == "AIR_TIME_LOAD" || name == "ECC_INJECT"
+           || list_parameters;
   endfunction
 
   task automatic reg_write(input string name, input logic [31:0] value);

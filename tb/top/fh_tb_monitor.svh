@@ -8,6 +8,9 @@
   int          core_resets_seen = 0;
   int          core_resets_used = 0;
   longint      core_reset_end_ps = 0;
+  // the register block leaves reset a few cycles after the core domain, and
+  // the first entry moves to the last edge before air_time counts
+  bit          air_counting = 1'b0;
 
   always @(posedge dut.core_clk) core_rise = $realtime;
 
@@ -23,6 +26,7 @@
         note($sformatf("run starts, air_time %0d", value));
       end
     end else if (value == air_previous + 1) begin
+      air_counting = 1'b1;
       if (air_pending) begin
         air_pending = 1'b0;
         timebase_ps.push_back(pending_ps);
@@ -33,10 +37,13 @@
         end else if (loads_expected > 0) begin
           loads_expected--;
           note($sformatf("air_time loaded with %08x", pending_air));
+          load_taken(pending_ps);
         end else begin
           error($sformatf("air_time jumps from %08x to %08x", air_previous, pending_air));
         end
       end
+    end else if (!air_counting && value == air_previous) begin
+      timebase_ps[0] = edge_ps;
     end else begin
       air_pending = 1'b1;
       pending_ps  = edge_ps;
@@ -68,9 +75,11 @@
     always @(negedge domain_rst_n[domain])
       if (run_started) begin
         domain_fall[domain] = now_ps();
+        // the symbols held before a core reset are flushed, never taken
         if (domain == 9) begin
           core_resets_seen++;
           core_in_reset = 1'b1;
+          held_flushed();
         end
         if (domain == 8) tx_in_reset = 1'b1;
         if (domain == 9 || domain == 12) last_flush_ps = now_ps();
@@ -125,6 +134,8 @@
   longint      link_acquired_ps[8];
   int          link_requests_at_return[8];
   logic [31:0] last_deadline;
+  longint      last_take_ps = 0;
+  longint      last_release_ps = 0;
   logic [31:0] estimate_t4[8][$];
   int signed   estimate_value[8][$];
   logic [31:0] fragment_arrival[8][$];
@@ -134,6 +145,14 @@
   bit          any_stored = 1'b0;
   int          reason_count[8][16];
   int          exchange_count[8][5];
+
+  function automatic void load_taken(input longint load_ps);
+    if (any_stored && last_take_ps >= load_ps) error("air_time loaded before the last held symbol was taken");
+  endfunction
+
+  function automatic void held_flushed();
+    last_take_ps = 0;
+  endfunction
 
   initial
     for (int link = 0; link < 8; link++) begin
@@ -166,9 +185,14 @@
         fragment_flags[link].push_back(record[15:8]);
         if (record[23:16] == 8'd8)
           error($sformatf("link %0d seq %0d refused as released", link, record[63:32]));
+        // in simulation time, because a later load moves the time base
         if (record[11]) begin
           deadline = record[127:96];
-          if (!any_stored || s32(deadline - last_deadline) > 0) last_deadline = deadline;
+          if (!any_stored || ps_of_air(deadline + 32'd640) > last_release_ps) begin
+            last_deadline   = deadline;
+            last_take_ps    = ps_of_air(deadline + 32'd512);
+            last_release_ps = ps_of_air(deadline + 32'd640);
+          end
           any_stored = 1'b1;
         end
       end
@@ -241,6 +265,14 @@
   // the start-up sequence stops the edge clocks
   always @(posedge dut.eclk_stop_left)
     if (run_started) note("edge clocks stopped by a start-up sequence");
+
+  // an air_time load finds every taken symbol handed to the lane buffers
+  always @(posedge dut.core_clk)
+    if (dut.core_rst_n && `FH_CORE.load_strobe
+        && (`FH_SORTER.ops_busy || `FH_SORTER.ops.take_go || `FH_SORTER.lane_busy != '0
+            || `FH_SORTER.sequencer.take_link != '0))
+      error($sformatf("air_time load while the sorter takes a symbol (take link %0d, lanes busy %02x)",
+                      `FH_SORTER.sequencer.take_link, `FH_SORTER.lane_busy));
 
   // store occupancy
   int pages_free_low = 4096;

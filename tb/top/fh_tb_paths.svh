@@ -7,3 +7,4 @@
 `define FH_SIDE_LEFT     `FH_CORE.u_left
 `define FH_SIDE_RIGHT    `FH_CORE.u_right
 `define FH_BRIDGE        `FH_CORE.u_usb
+`define FH_SORTER        `FH_CORE.u_sorter

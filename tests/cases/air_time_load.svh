@@ -27,7 +27,6 @@
       error("air_time loaded while stored symbols were still waiting for release");
     while (timebase_ps.size() == segments && now_ps() - disabled_ps < 200_000_000) wait_us(1.0);
     if (timebase_ps.size() == segments) error("the pending load was never applied");
-    if (any_stored && ps_of_air(last_deadline + 32'd640) > now_ps()) error("load before the last release");
     read_status(status);
     if (status[3]) error("load still pending after it was applied");
 
