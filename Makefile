@@ -24,7 +24,7 @@ SEED ?= 1
 DEVICE_FLAGS := --85k --package CABGA381 --speed 8
 LPF := constraints/fh_top.lpf
 
-.PHONY: test lint model-test synth pack clean
+.PHONY: test lint model-test model-mutants synth pack clean
 
 test: lint model-test cells-test shell-test link-test store-test sorter-test egress-test usb-test sim sim-selftest sim-xcheck synth pack check-pins check-flow-settings flow-test mutants-test mutants
 
@@ -35,6 +35,10 @@ lint:
 
 model-test:
 	cd model && python3 -m unittest discover -s tests -t . 2>&1 | tail -n 5
+
+# every model unit test against the wrong variants of the model (about 4 minutes)
+model-mutants:
+	PYTHONPATH=model python3 -m fhmodel.mutants
 
 $(BUILD)/synth/fh_top.json: $(FPGA_SOURCES) flow/synth.ys
 	mkdir -p $(BUILD)/synth

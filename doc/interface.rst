@@ -823,7 +823,9 @@ Meeting requests
        the first cycle in which the conditions hold
    * - a host trace read while the trace FIFO is being filled or flushed
      - the device returns the records present when the command is decoded
-       (m may be less than n); records written later stay for the next read
+       (m may be less than n); records written later stay for the next read.
+       Records that a core reset flushes after the count was sent are
+       returned as zero words, so the reply keeps its length
    * - a host trace read while the HyperRAM ring wraps
      - not applicable until the HyperRAM controller is built; the ring
        stops when full and the host reads from the oldest record

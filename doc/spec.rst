@@ -714,7 +714,8 @@ port accepts a transfer while the logic behind it is in reset.
    * - ``core_clk``
      - registers return to their reset values (links disabled, release
        disabled), the store, sorter and trace FIFO are emptied, every link
-       buffer and lane buffer is flushed, ``air_time`` restarts at zero and
+       buffer and lane buffer is flushed, a request being sent is cut off and
+       lost, ``air_time`` restarts at zero and
        the core rebases ``egress_offset`` from the running side counters
        before any link can be enabled
    * - ``sclk_left``, ``sclk_right``

@@ -173,6 +173,9 @@ class Checker:
     def in_tx_reset(self, time_ps, lead_ps=0):
         return any(start - lead_ps <= time_ps <= end + SETTLE_PS for start, end in self.tx_resets)
 
+    def in_core_reset(self, time_ps, lead_ps=0):
+        return any(start - lead_ps <= time_ps <= end + SETTLE_PS for start, end in self.core_resets)
+
     # time helpers
 
     def air(self, time_ps):
@@ -756,8 +759,10 @@ class LinkModel:
         estimator = self.estimator
         running = estimator.state in (frames.LINK_ACQUIRING, frames.LINK_ACQUIRED)
         if not request.fcs_ok:
-            # a request cut by a transmit reset counts as one never sent
-            if checker.in_tx_reset(request.time_ps, REQUEST_FRAME_PS) and not mutants.active("tx_reset_requests"):
+            # a request cut by a transmit or core reset counts as one never sent
+            cut = (checker.in_tx_reset(request.time_ps, REQUEST_FRAME_PS)
+                   or checker.in_core_reset(request.time_ps, REQUEST_FRAME_PS))
+            if cut and not mutants.active("tx_reset_requests"):
                 return
             self.mismatch(where, "malformed request")
         if not checker.stamp_ok(request.t1, request.time_ps):

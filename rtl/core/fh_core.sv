@@ -139,7 +139,7 @@ module fh_core
   logic [7:0][DESC_BEAT-1:0] ins_beat;
   logic [7:0]              ev_valid;
   logic [7:0]              ev_ready;
-  logic [7:0][127:0]       ev_record;
+  logic [7:0][RECORD_BEAT-1:0] ev_beat;
   logic [7:0][1:0]         link_state;
   logic [7:0][31:0]        link_estimate;
   logic [7:0]              link_estimate_valid;
@@ -197,7 +197,7 @@ module fh_core
       .ins_beat(ins_beat[l]),
       .ev_valid(ev_valid[l]),
       .ev_ready(ev_ready[l]),
-      .ev_record(ev_record[l]),
+      .ev_beat(ev_beat[l]),
       .state(link_state[l]),
       .estimate(link_estimate[l]),
       .estimate_valid(link_estimate_valid[l]),
@@ -517,7 +517,7 @@ module fh_core
     .frag_record(frag_record),
     .ev_valid(ev_valid),
     .ev_ready(ev_ready),
-    .ev_record(ev_record),
+    .ev_beat(ev_beat),
     .count_lost(count_trace_lost),
     .rd_available(trace_available),
     .rd_en(trace_rd_en),

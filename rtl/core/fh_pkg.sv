@@ -95,6 +95,10 @@ package fh_pkg;
   localparam int DESC_BEAT = 50;
   localparam int DESC_BEATS = 4;
 
+  // a trace record crosses from its link in four beats
+  localparam int RECORD_BEAT = 32;
+  localparam int RECORD_BEATS = 4;
+
   // trace record types
   localparam logic [3:0] TR_FRAGMENT = 4'd1;
   localparam logic [3:0] TR_EXCHANGE = 4'd2;

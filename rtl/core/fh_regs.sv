@@ -183,19 +183,34 @@ module fh_regs
     event_in[LINK_COUNTERS +: 16] = global_count_inc;
   end
 
-  // events since the last visit; the visited counter hands its events to the scan
+  // events since the last visit; the visited counter hands its events to the
+  // scan. A counter is visited every COUNTERS cycles, so its events never
+  // reach 255 and need no saturation. A one-hot ring marks the visit, in step
+  // with scan, to spare a decoder per counter.
+  logic [COUNTERS-1:0] visit;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) visit <= COUNTERS'(1);
+    else visit <= {visit[COUNTERS-2:0], visit[COUNTERS-1]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < COUNTERS; i++) pending[i] <= '0;
     end else begin
-      for (int i = 0; i < COUNTERS; i++) begin
-        logic [7:0] base;
-        base = (counters_clear || (int'(scan) == i)) ? 8'd0 : pending[i];
-        if (event_in[i] && base != 8'hFF) pending[i] <= base + 1'b1;
-        else pending[i] <= base;
-      end
+      for (int i = 0; i < COUNTERS; i++)
+        if (counters_clear || visit[i]) pending[i] <= 8'(event_in[i]);
+        else pending[i] <= pending[i] + 8'(event_in[i]);
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or negedge rst_n)
+    if (rst_n) begin
+      assert (visit[scan]) else $error("fh_regs: visit ring out of step with the scan");
+      for (int i = 0; i < COUNTERS; i++)
+        assert (pending[i] <= 8'(COUNTERS)) else $error("fh_regs: counter %0d gathered too many events", i);
+    end
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

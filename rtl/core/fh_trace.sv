@@ -12,7 +12,7 @@ module fh_trace
   input  logic [127:0]        frag_record,
   input  logic [7:0]          ev_valid,
   output logic [7:0]          ev_ready,
-  input  logic [7:0][127:0]   ev_record,
+  input  logic [7:0][RECORD_BEAT-1:0] ev_beat,
 
   output logic                count_lost,
 
@@ -35,6 +35,46 @@ module fh_trace
   logic         merged_valid;
   logic [127:0] merged_record;
 
+  // Link records arrive in four beats into a register per link, whose ready
+  // is a register, like the sorter's descriptors.
+  logic [7:0]             record_full;
+  logic [7:0]             record_next;
+  logic [7:0]             collecting;
+  logic [7:0]             collect_next;
+  logic [7:0][1:0]        beats;
+  logic [7:0]             accept;
+  logic [7:0][127:0]      record_data;
+
+  assign accept = ev_valid & ev_ready;
+
+  always_comb
+    for (int link = 0; link < 8; link++) begin
+      collect_next[link] = accept[link] || (collecting[link] && beats[link] != 2'(RECORD_BEATS - 1));
+      record_next[link] = (record_full[link] && !grant[link+1])
+                          || (collecting[link] && beats[link] == 2'(RECORD_BEATS - 1));
+    end
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      record_full <= '0;
+      collecting <= '0;
+      beats <= '0;
+      ev_ready <= '0;
+    end else begin
+      record_full <= record_next;
+      collecting <= collect_next;
+      for (int link = 0; link < 8; link++)
+        if (accept[link]) beats[link] <= 2'd1;
+        else if (collecting[link]) beats[link] <= beats[link] + 2'd1;
+      ev_ready <= ~(record_next | collect_next);
+    end
+
+  for (genvar link = 0; link < 8; link++) begin : g_record
+    always_ff @(posedge core_clk)
+      if (accept[link] || collecting[link])
+        record_data[link] <= {ev_beat[link], record_data[link][127:RECORD_BEAT]};
+  end
+
   // fragment records first, so the sorter's operation engine never waits
   // more than a cycle; link records share the rest in turn
   logic [8:1] event_grant;
@@ -45,14 +85,12 @@ module fh_trace
       int index;
       index = int'(last_grant) + step;
       if (index >= 9) index = index - 8;
-      if (ev_valid[index-1] && event_grant == '0) event_grant[index] = 1'b1;
+      if (record_full[index-1] && event_grant == '0) event_grant[index] = 1'b1;
     end
   end
 
   assign grant = frag_valid ? 9'b1 : {event_grant, 1'b0};
-
   assign frag_ready = grant[0];
-  assign ev_ready = grant[8:1];
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -66,7 +104,7 @@ module fh_trace
 
   always_ff @(posedge core_clk) begin
     merged_record <= frag_record;
-    for (int i = 0; i < 8; i++) if (grant[i+1]) merged_record <= ev_record[i];
+    for (int i = 0; i < 8; i++) if (grant[i+1]) merged_record <= record_data[i];
   end
 
   // two-clock record buffer

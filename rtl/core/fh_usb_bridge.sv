@@ -168,6 +168,14 @@ module fh_usb_bridge (
         trace_hold_valid <= 1'b1;
       end
 
+      // A read the buffer cannot serve, because a core reset flushed it after
+      // the count was sent, gets a zero record, so the reply keeps its length
+      // and the next command is taken.
+      if (trace_rd_en && trace_available == '0) begin
+        trace_hold <= '0;
+        trace_hold_valid <= 1'b1;
+      end
+
       case (cmd_state)
         C_IDLE: begin
           if (cmd_word_valid && cmd_word[15:8] == 8'hA5) begin

@@ -66,7 +66,7 @@ module fh_link
   // trace records
   output logic         ev_valid,
   input  logic         ev_ready,
-  output logic [127:0] ev_record,
+  output logic [RECORD_BEAT-1:0] ev_beat,
 
   output logic [1:0]   state,
   output logic [31:0]  estimate,
@@ -236,6 +236,11 @@ module fh_link
   logic        count_expired;
   logic        count_dropped;
   logic        judge_ins_valid;
+  logic        record_valid;
+  logic        record_ready;
+  logic [127:0] ev_record;
+  logic [1:0]  record_beat;
+  logic        record_sending;
   logic        judge_ins_ready;
   desc_t       ins_desc;
   logic [1:0]  desc_beat;
@@ -340,6 +345,24 @@ module fh_link
   assign judge_ins_ready = desc_sending && desc_beat == 2'(DESC_BEATS - 1);
   assign ins_beat = ins_desc[int'(desc_beat)*DESC_BEAT +: DESC_BEAT];
 
+  // The trace record leaves in four beats like the descriptor, and the
+  // estimator keeps it until the last one.
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      record_sending <= 1'b0;
+      record_beat <= '0;
+    end else if (ev_valid && ev_ready) begin
+      record_sending <= 1'b1;
+      record_beat <= 2'd1;
+    end else if (record_sending) begin
+      record_beat <= record_beat + 1'b1;
+      if (record_beat == 2'(RECORD_BEATS - 1)) record_sending <= 1'b0;
+    end
+
+  assign ev_valid = record_valid && !record_sending;
+  assign record_ready = record_sending && record_beat == 2'(RECORD_BEATS - 1);
+  assign ev_beat = ev_record[int'(record_beat)*RECORD_BEAT +: RECORD_BEAT];
+
   fh_link_stage stage (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
@@ -431,8 +454,8 @@ module fh_link
     .req_toggle,
     .req_seq,
     .ack_toggle      (ack_seen),
-    .ev_valid,
-    .ev_ready,
+    .ev_valid        (record_valid),
+    .ev_ready        (record_ready),
     .ev_record,
     .state           (link_state),
     .estimate,

@@ -76,7 +76,12 @@ module tb_fh_link;
   int           desc_beats_left = 0;
   logic         ev_valid;
   logic         ev_ready = 1'b0;
+  logic [RECORD_BEAT-1:0] ev_beat;
   logic [127:0] ev_record;
+  // the record is checked whole at the handshake and again from its beats
+  logic [127:0] record_bits;
+  logic [127:0] record_expected;
+  int           record_beats_left = 0;
   logic [1:0]   state;
   logic [31:0]  estimate;
   logic         estimate_valid;
@@ -129,7 +134,7 @@ module tb_fh_link;
     .ins_beat,
     .ev_valid,
     .ev_ready,
-    .ev_record,
+    .ev_beat,
     .state,
     .estimate,
     .estimate_valid,
@@ -487,8 +492,25 @@ module tb_fh_link;
   logic [127:0] records [$];
   int result_seen [8];
   int cause_seen [8];
+  assign ev_record = dut.ev_record;
+
   always @(posedge core_clk) begin
     ev_ready <= $urandom_range(2) != 0;
+    if (record_beats_left != 0) begin
+      if (ev_valid) fail("trace: new record during the beats of the last one");
+      record_bits[(RECORD_BEATS - record_beats_left) * RECORD_BEAT +: RECORD_BEAT] = ev_beat;
+      record_beats_left--;
+      if (record_beats_left == 0 && record_bits != record_expected)
+        fail($sformatf("trace: record beats %032h, expected %032h", record_bits, record_expected));
+      ev_ready <= 1'b0;
+    end else if (ev_valid && ev_ready && core_rst_n) begin
+      record_bits = '0;
+      record_bits[RECORD_BEAT-1:0] = ev_beat;
+      record_expected = ev_record;
+      record_beats_left = RECORD_BEATS - 1;
+      ev_ready <= 1'b0;
+    end
+    if (!core_rst_n) record_beats_left = 0;
     if (ev_valid && ev_ready && core_rst_n) begin
       records.push_back(ev_record);
       if (ev_record[7:4] == TR_EXCHANGE) result_seen[ev_record[10:8]]++;

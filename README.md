@@ -42,6 +42,7 @@ Outside CI:
 | Target | Runs |
 |---|---|
 | `make model` | the Murphi models with rumur (record in `runs/model/`) |
+| `make model-mutants` | the model unit tests against every wrong variant of the reference model |
 | `make sim-full-rate` | the full-rate top-level case |
 | `make ooc` | out-of-context place and route of the store, sorter, egress side and link |
 | `make pnr`, `make seeds` | full place and route with the LPF on the committed seed, and on it and three others |
