@@ -36,8 +36,8 @@ README.
      - both pointers reset together, a reset of either side flushes, both
        ports are not-ready until both sides are out of reset, lost frames are
        counted; the same rule for lane buffers and the trace and USB FIFOs
-     - ``domain_resets`` (open: runs to its time-out), cell unit tests of the reset bridge and FIFO, link and egress unit tests of each side's reset in mid-traffic
-     - open
+     - ``domain_resets``, ``core_reset_trace_read``, cell unit tests of the reset bridge and FIFO, link and egress unit tests of each side's reset in mid-traffic
+     - closed
    * - 3
      - After ``air_time`` is loaded, release times in the new base are compared
        with stale side copies, so lanes start 5.4 s late or at once; a side
@@ -47,8 +47,8 @@ README.
        by it; the core keeps ``egress_offset``, moves it exactly on a load, and
        a side reset flushes only that side, which resumes at the first symbol
        far enough away
-     - ``air_time_load`` (listed miss), ``side_reset``
-     - open
+     - ``air_time_load``, ``side_reset``
+     - closed
    * - 4
      - One PLL cannot clock both sides: the left edge clock accepts only the
        left corner PLLs, and through the fabric the left side would lag
@@ -160,13 +160,13 @@ README.
      - high
      - after every core reset the core rebases ``egress_offset`` from one
        sample of the left side counter before links can be enabled
-     - ``core_reset_egress`` (listed miss)
-     - open
+     - ``core_reset_egress``
+     - closed
    * - 17
      - ``air_time`` loaded 1 us after the links were disabled, with 100 us of
        symbols still stored, leaves them stale or blocks the lanes
      - medium
      - a load waits until the links are disabled and the sorter is empty, and
        ``STATUS.load_pending`` shows it
-     - ``air_time_load`` (listed miss)
-     - open
+     - ``air_time_load``
+     - closed
