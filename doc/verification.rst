@@ -603,3 +603,21 @@ tests are always built with the correct rules. The command::
 runs the suite once without a mutant and once under each mutant, prints which
 tests fail under which mutant, and exits with 1 when a mutant is not caught or
 a test fails under none.
+
+Four-state run
+--------------
+
+``make sim-xcheck`` builds the top level with the chip cell models, the shell
+and the primitive models in Icarus Verilog and runs about 72 us: the board
+reset and the PLL locks release every domain but the core, the core reset
+follows, the start-up restarts the edge clocks, the links are enabled through
+a register write over a small FT600 model of its own, and one register read
+checks that all eight links are up. Every output pin, every bidirectional pin
+while its output enable is on, and every output enable is checked for x or z
+on each change and on a 10 ns strobe, from the release of the reset of the
+domain that drives it. The run passes only if nothing was found, every link
+sent a request, the LVDS pins moved, the FPGA drove the USB bus and every pin
+was sampled. Its self-test, started with ``+xcheck_force_x``, forces link 3's
+transmit state to x for 100 ns and must report ``rgmii_tx_ctl[3]``. The
+HyperRAM data pins and MDIO are never driven in this version, so only their
+enables are checked.
