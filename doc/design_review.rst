@@ -56,7 +56,7 @@ README.
      - high
      - each side has its own corner PLL fed on a dedicated input pin; the
        skew is budgeted from the PLL phase error and the routed edge clocks
-     - pin and clock plan, the two-side start check in every top-level case; routed skew open until a full route completes (run pnr-01)
+     - pin and clock plan, the two-side start check in every top-level case; routed skew open until a full route completes (runs pnr-01 and pnr-02 did not route)
      - open
    * - 5
      - The stop release reaches the two ECLKSYNCBs 1 ns apart, so in about 30%
@@ -109,7 +109,7 @@ README.
      - medium
      - every macro has a two-cycle registered read, and wrappers use the
        output register
-     - out-of-context timing of each unit (run ooc-01), cell unit tests
+     - out-of-context timing of each unit (runs ooc-01 and ooc-02), cell unit tests
      - closed
    * - 11
      - One 72-bit lane buffer written at 50 MHz carries 400 MB/s against the

@@ -249,11 +249,15 @@ write. A unit samples them when it uses them.
    * - ``ev_valid``, ``ev_ready``
      - out, in
      - 1
-     - exchange or link event record towards the trace
-   * - ``ev_record``
+     - exchange or link event record towards the trace. ``ev_ready`` is a
+       register of the trace unit, low in reset and while it collects or
+       holds the link's previous record
+   * - ``ev_beat``
      - out
-     - 128
-     - trace record (type 2 or 3)
+     - 32
+     - the 128-bit trace record (type 2 or 3) in four beats, bits 31..0 in
+       the handshake cycle and the next 32 bits in each of the three cycles
+       after it
    * - ``state``
      - out
      - 2

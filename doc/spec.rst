@@ -296,7 +296,9 @@ buffer is store and forward: the write pointer visible to the core moves only
 after the FCS has passed, so a bad frame never reaches the store. A frame that
 does not fit is dropped and counted as an overflow. The core side reads 64 bits
 a cycle, judges a fragment from its header, and assembles 256-bit store
-words.
+words, which cross to the store in four 64-bit beats. Descriptors and trace
+records cross to the sorter and the trace unit in four beats too, and every
+unit that receives from another registers what arrives.
 
 The two pointers of the link buffer reset together. A reset of either side
 flushes the buffer. Both ports stay not-ready until both sides are out of

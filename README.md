@@ -70,9 +70,9 @@ Outside CI:
 
 ## Status
 
-Figures below come from the CI run of commit 39197d1 on a clean clone
-(`.ci/run`), the full-rate run of the same commit, run ooc-01 (commit
-89c629f) and run pnr-01 (commit 59fae5e); the run records are in `runs/`.
+Figures below come from the CI run of commit b5997f9 on a clean clone
+(`.ci/run`, passed), run full-rate-02 (commit b5997f9), run ooc-02 (commit
+44cbdf0) and run pnr-02 (commit 0a560c2); the run records are in `runs/`.
 
 ### Met
 
@@ -83,28 +83,33 @@ Figures below come from the CI run of commit 39197d1 on a clean clone
 * Murphi models of the delay exchange and of the sorter pipeline, checked by
   `make model` with every planted variant failing as expected
   (`runs/model/record.md`).
-* Bit-exact reference model with 95 unit tests, each rule seen to fail under
-  at least one of 51 wrong variants of the model.
+* Bit-exact reference model with 106 unit tests, each rule seen to fail under
+  at least one of 57 wrong variants of the model (`make model-mutants`).
 * The main path at full size in chip-style RTL: eight links, the 12-bank
   SECDED store (96 block RAMs of payload), the 32-entry deadline sorter with
   eight lane engines, two egress sides of four lanes, start-up with the
   marker check, register block with 144 counters, trace buffer and USB
-  bridge. `fh_core` lints clean with Verilator `-Wall`.
-* Top-level testbench against the reference model: 17 of the 19 short CI
-  cases pass; the two others are listed misses (below). Ten self-tests show
-  the testbench's checkers failing on planted faults.
-* Full-rate case (`make sim-full-rate`, run full-rate-01): eight links
-  saturated with 1,025-byte payloads, seven links at one-way delays of 0.6 to
-  3.4 us and one 5,500 ticks (110 us) further; 1,280 fragments over 32
-  symbols, every one stored and released, no drop, worst insertion 267 ticks
-  against the 512-tick bound, every symbol's first bit on all lanes within
-  300 ps and both sides within 300 ps of each other, release offset constant
-  within 300 ps.
+  bridge. Every core-clock bus between units is registered at its receiver
+  and the wide ones cross in beats. `fh_core` lints clean with Verilator
+  `-Wall`.
+* Top-level testbench against the reference model: all 21 short CI cases
+  pass with no listed miss, among them every case named in the review table
+  and each domain's reset alone in mid-traffic. Eleven self-tests show the
+  testbench's checkers failing on planted faults.
+* Four-state Icarus run of the top level (`make sim-xcheck`, in CI): no
+  unknown on any driven output after its domain's reset, and its self-test
+  catches a forced unknown.
+* Full-rate case (`make sim-full-rate`, run full-rate-02): eight links
+  saturated with 1,025-byte payloads and a delay spread of 5,500 ticks; 1,344
+  fragments over 30 symbols, every one stored and released, no drop, worst
+  insertion 321 ticks against the 512-tick bound, every symbol's first bit on
+  all lanes and both sides together, release offset constant.
 * Every unit meets its clocks a third faster than target out of context
-  (run ooc-01): store 95.5 MHz, sorter 79.7 MHz against 66.7; egress sclk
-  219 MHz against 200; link rx_clk 195 MHz and tx_clk 185 MHz against 167.
-* Whole-design synthesis and pack for the LFE5U-85F-8BG381: 61,070 logic
-  cells (73%), 46,050 flip-flops, 142 block RAMs, 8 multipliers, 3 PLLs,
+  (run ooc-02): store 90.8 MHz, sorter 81.5 MHz against 66.7; egress sclk
+  202.6 MHz against 200; link rx_clk 193.1 MHz and tx_clk 185.2 MHz against
+  167.
+* Whole-design synthesis and pack for the LFE5U-85F-8BG381: 63,995 logic
+  cells (76%), 52,753 flip-flops, 142 block RAMs, 8 multipliers, 3 PLLs,
   158 ports with pins and I/O standards from the checked pin plan.
 * Planted faults: the four rows of `tests/mutants/table.csv` (two RTL, one
   pin plan, one flow setting) are each caught by CI.
@@ -113,17 +118,15 @@ Figures below come from the CI run of commit 39197d1 on a clean clone
 
 | Item | Status and reason |
 |---|---|
-| Full place and route | Placed, but neither router converged within the session (run pnr-01). The placer estimates core_clk at 32.7 MHz against 50, which points to the unit-boundary buses that cross the die; no routed timing, no bitstream, no seed comparison, and no routed bound for the clock crossings or the side-to-side skew exist yet. |
-| `air_time_load` case | Listed miss: the testbench stops recording the egress before the last symbols it counts are sent, so the model reports them as never sent. |
-| `core_reset_egress` case | Listed miss: the reference model does not yet follow the link states and frame counts across a core reset alone. |
-| `domain_resets` case | Runs to its 20 ms time-out (about 35 minutes), so it is not in CI; run with `make sim-long`. The reset of each domain alone is covered by the cell, link and egress unit testbenches only. |
+| Full place and route | Not routed. In run pnr-02 (`make seeds`, four seeds, router2) every seed placed, and router2 brought the overused wires from about 105,000 down to about 33,000 on the best seed before it stalled, within the session; so there is no routed timing, no bitstream, no seed comparison, and no routed bound for the clock crossings, the start-up marker hop or the side-to-side skew. The placer estimates core_clk at 42.6 to 46.1 MHz against 50 and sclk_right at 98.8 to 118.4 MHz against 150. The congestion sits where the core-clock logic of the links gathers around the store, at the height of the links' clock pins. |
+| Area | 63,995 logic cells against the requirements' estimate of about 49,000: the links (about 3,700 each against 3,100), the sorter (about 10,700 against 7,500) and the register block (about 4,300 against the 2,500 of the whole USB, register and counter unit) are the largest excess. |
 | HyperRAM controller | Not built. Trace records go from the core FIFO straight to the USB bridge; the HyperRAM pins are held idle (CS# high, RESET# low, bus released). |
 | MDIO management | Not built; MDC is held low and MDIO released with a pull-up. |
 | Second release priority for control fragments | Not started; it follows the first release. |
-| Release checks | Line coverage of the testbench, the smoke test on the synthesized netlist and the four-state Icarus run (`make sim-xcheck`) have not been run. |
-| Area | 61,070 logic cells against the estimate of about 49,000; the sorter (11,000 against 7,500) and the links (3,400 each against 3,100) are the largest excess. |
-| I/O timing | The RGMII, LVDS, USB and HyperRAM budgets in `doc/pins.rst` rest on assumed figures, marked as such; USB pad timing is not checked by nextpnr. |
+| Release checks | Line coverage of the testbench and the smoke test on the synthesized netlist have not been run. |
+| I/O timing | The RGMII, LVDS, USB and HyperRAM budgets in `doc/pins.rst` rest on assumed figures, marked as such; USB pad timing is not checked by nextpnr. The new registers next to the RGMII and LVDS pins are in the design but not yet in those budgets. |
 | SIWU# | The board leaves the FT600's SIWU# without an FPGA pin. |
 | Unreported ECC events | Double-bit errors in the link buffer, the trace buffer and the sorter's list and next tables are not counted or acted on. |
 | HyperRAM clock enable crossing | The retime from `hram_clk` to the falling edge of `hram_clk_90` fits no class of the crossing check and will fail it once the controller drives the enable. |
-| CI time | 29 minutes for `.ci/run` on this machine, most of it the top-level testbench build at `-O2`, against an aim of 20. |
+| Load and take in one cycle | The `air_time` load condition uses the sorter's empty flag of the previous cycle, so a take could start in the cycle of a load. No run has shown it; the testbench checks for it in every case. |
+| CI time | 35 minutes for `.ci/run` of commit b5997f9 on this machine while four place-and-route runs shared it (29 minutes alone for commit 39197d1), most of it the top-level testbench build at `-O2`, against an aim of 20. |
