@@ -35,45 +35,32 @@ module fh_trace
   logic         merged_valid;
   logic [127:0] merged_record;
 
-  // Link records arrive in four beats into a register per link, whose ready
-  // is a register, like the sorter's descriptors.
-  logic [7:0]             record_full;
-  logic [7:0]             record_next;
-  logic [7:0]             collecting;
-  logic [7:0]             collect_next;
-  logic [7:0][1:0]        beats;
-  logic [7:0]             accept;
-  logic [7:0][127:0]      record_data;
+  // link records arrive in beats into a register per link
+  logic [7:0]        record_full;
+  logic [7:0][127:0] record_data;
 
-  assign accept = ev_valid & ev_ready;
-
-  always_comb
-    for (int link = 0; link < 8; link++) begin
-      collect_next[link] = accept[link] || (collecting[link] && beats[link] != 2'(RECORD_BEATS - 1));
-      record_next[link] = (record_full[link] && !grant[link+1])
-                          || (collecting[link] && beats[link] == 2'(RECORD_BEATS - 1));
-    end
-
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
-      record_full <= '0;
-      collecting <= '0;
-      beats <= '0;
-      ev_ready <= '0;
-    end else begin
-      record_full <= record_next;
-      collecting <= collect_next;
-      for (int link = 0; link < 8; link++)
-        if (accept[link]) beats[link] <= 2'd1;
-        else if (collecting[link]) beats[link] <= beats[link] + 2'd1;
-      ev_ready <= ~(record_next | collect_next);
-    end
-
-  for (genvar link = 0; link < 8; link++) begin : g_record
-    always_ff @(posedge core_clk)
-      if (accept[link] || collecting[link])
-        record_data[link] <= {ev_beat[link], record_data[link][127:RECORD_BEAT]};
-  end
+  /* verilator lint_off PINCONNECTEMPTY */
+  fh_beat_collect #(
+    .SOURCES(8),
+    .BEAT   (RECORD_BEAT),
+    .BEATS  (RECORD_BEATS),
+    .HEAD   (1)
+  ) collect (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .enable    (1'b1),
+    .valid     (ev_valid),
+    .ready     (ev_ready),
+    .beat      (ev_beat),
+    .head_in   ('0),
+    .take      (grant[8:1]),
+    .full      (record_full),
+    .full_next (),
+    .collecting(),
+    .word      (record_data),
+    .head      ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // fragment records first, so the sorter's operation engine never waits
   // more than a cycle; link records share the rest in turn

@@ -239,12 +239,8 @@ module fh_link
   logic        record_valid;
   logic        record_ready;
   logic [127:0] ev_record;
-  logic [1:0]  record_beat;
-  logic        record_sending;
   logic        judge_ins_ready;
   desc_t       ins_desc;
-  logic [1:0]  desc_beat;
-  logic        desc_sending;
 
   fh_link_parser parser (
     .clk              (core_clk),
@@ -326,42 +322,34 @@ module fh_link
     .count_dropped
   );
 
-  // The descriptor leaves in four beats, the first with the handshake and
-  // the other three in the cycles after it. The judge keeps it until the
-  // last beat.
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
-      desc_sending <= 1'b0;
-      desc_beat <= '0;
-    end else if (ins_valid && ins_ready) begin
-      desc_sending <= 1'b1;
-      desc_beat <= 2'd1;
-    end else if (desc_sending) begin
-      desc_beat <= desc_beat + 1'b1;
-      if (desc_beat == 2'(DESC_BEATS - 1)) desc_sending <= 1'b0;
-    end
+  // descriptors and trace records leave in beats
+  fh_beat_send #(
+    .BEAT (DESC_BEAT),
+    .BEATS(DESC_BEATS)
+  ) desc_send (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .word_valid(judge_ins_valid),
+    .word_done (judge_ins_ready),
+    .word      (ins_desc),
+    .valid     (ins_valid),
+    .ready     (ins_ready),
+    .beat      (ins_beat)
+  );
 
-  assign ins_valid = judge_ins_valid && !desc_sending;
-  assign judge_ins_ready = desc_sending && desc_beat == 2'(DESC_BEATS - 1);
-  assign ins_beat = ins_desc[int'(desc_beat)*DESC_BEAT +: DESC_BEAT];
-
-  // The trace record leaves in four beats like the descriptor, and the
-  // estimator keeps it until the last one.
-  always_ff @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n) begin
-      record_sending <= 1'b0;
-      record_beat <= '0;
-    end else if (ev_valid && ev_ready) begin
-      record_sending <= 1'b1;
-      record_beat <= 2'd1;
-    end else if (record_sending) begin
-      record_beat <= record_beat + 1'b1;
-      if (record_beat == 2'(RECORD_BEATS - 1)) record_sending <= 1'b0;
-    end
-
-  assign ev_valid = record_valid && !record_sending;
-  assign record_ready = record_sending && record_beat == 2'(RECORD_BEATS - 1);
-  assign ev_beat = ev_record[int'(record_beat)*RECORD_BEAT +: RECORD_BEAT];
+  fh_beat_send #(
+    .BEAT (RECORD_BEAT),
+    .BEATS(RECORD_BEATS)
+  ) record_send (
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .word_valid(record_valid),
+    .word_done (record_ready),
+    .word      (ev_record),
+    .valid     (ev_valid),
+    .ready     (ev_ready),
+    .beat      (ev_beat)
+  );
 
   fh_link_stage stage (
     .clk        (core_clk),

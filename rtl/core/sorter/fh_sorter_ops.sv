@@ -92,9 +92,6 @@ module fh_sorter_ops
   logic [LINKS-1:0]           input_full;
   logic [LINKS-1:0]           input_next;
   logic [LINKS-1:0]           collecting;
-  logic [LINKS-1:0]           collect_next;
-  logic [LINKS-1:0][1:0]      beats;
-  logic [LINKS-1:0]           accept;
   desc_t [LINKS-1:0]          input_desc;
 
   // insertion arbiter
@@ -189,43 +186,38 @@ module fh_sorter_ops
     ins_grant[ins_index] = pick_valid;
   end
 
-  // Each descriptor arrives in four beats and is registered here, and the
-  // ready is a register, so the links and the engine meet only through
-  // flops. The handshake takes the first beat and the other three follow in
-  // the next cycles.
-  assign accept = ins_valid & ins_ready;
+  // descriptors arrive in beats into a register per link
+  logic [LINKS-1:0][DESC_BEAT*DESC_BEATS-1:0] input_word;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  fh_beat_collect #(
+    .SOURCES(LINKS),
+    .BEAT   (DESC_BEAT),
+    .BEATS  (DESC_BEATS),
+    .HEAD   (1)
+  ) collect (
+    .clk,
+    .rst_n,
+    .enable    (1'b1),
+    .valid     (ins_valid),
+    .ready     (ins_ready),
+    .beat      (ins_beat),
+    .head_in   ('0),
+    .take      (ins_go ? ins_grant : '0),
+    .full      (input_full),
+    .full_next (input_next),
+    .collecting(collecting),
+    .word      (input_word),
+    .head      ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   if ($bits(desc_t) != DESC_BEAT * DESC_BEATS) begin : g_beat_check
     $error("fh_sorter_ops: a descriptor does not fill its beats");
   end
 
   always_comb
-    for (int link = 0; link < LINKS; link++) begin
-      collect_next[link] = accept[link] || (collecting[link] && beats[link] != 2'(DESC_BEATS - 1));
-      input_next[link] = (input_full[link] && !(ins_go && ins_grant[link]))
-                         || (collecting[link] && beats[link] == 2'(DESC_BEATS - 1));
-    end
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      input_full <= '0;
-      collecting <= '0;
-      beats <= '0;
-      ins_ready <= '0;
-    end else begin
-      input_full <= input_next;
-      collecting <= collect_next;
-      for (int link = 0; link < LINKS; link++)
-        if (accept[link]) beats[link] <= 2'd1;
-        else if (collecting[link]) beats[link] <= beats[link] + 2'd1;
-      ins_ready <= ~(input_next | collect_next);
-    end
-
-  for (genvar link = 0; link < LINKS; link++) begin : g_input
-    always_ff @(posedge clk)
-      if (accept[link] || collecting[link])
-        input_desc[link] <= desc_t'({ins_beat[link], input_desc[link][$bits(desc_t)-1:DESC_BEAT]});
-  end
+    for (int link = 0; link < LINKS; link++) input_desc[link] = desc_t'(input_word[link]);
 
   assign take_accept = take_go;
 

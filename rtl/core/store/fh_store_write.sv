@@ -53,11 +53,6 @@ module fh_store_write
   logic [LINKS-1:0]                 input_first;
   logic [LINKS-1:0]                 input_last;
   logic [LINKS-1:0]                 input_abort;
-  logic [LINKS-1:0]                 input_next;
-  logic [LINKS-1:0]                 collecting;
-  logic [LINKS-1:0]                 collect_next;
-  logic [LINKS-1:0][1:0]            beats;
-  logic [LINKS-1:0]                 accept;
 
   // link state
   logic [LINKS-1:0]                 in_second;
@@ -118,46 +113,40 @@ module fh_store_write
     grant = upper != '0 ? upper_first : request_first;
   end
 
-  // Each link word arrives in four beats and is registered here, and the
-  // ready is a register, so neither direction of the handshake carries logic
-  // across the die. The handshake takes the first beat and the other three
-  // follow in the next cycles. A link passes at most one word every five
-  // cycles, well above its line rate.
-  assign accept = st_wr_valid & st_wr_ready;
+  // link words arrive in beats into a register per link
+  logic [LINKS-1:0][2:0] link_head;
+  logic [LINKS-1:0][2:0] input_head;
 
   always_comb
-    for (int link = 0; link < LINKS; link++) begin
-      collect_next[link] = accept[link] || (collecting[link] && beats[link] != 2'(STORE_BEATS - 1));
-      input_next[link] = (input_full[link] && !grant[link])
-                         || (collecting[link] && beats[link] == 2'(STORE_BEATS - 1));
-    end
+    for (int link = 0; link < LINKS; link++)
+      link_head[link] = {st_wr_first[link], st_wr_last[link], st_wr_abort[link]};
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      input_full <= '0;
-      collecting <= '0;
-      beats <= '0;
-      st_wr_ready <= '0;
-    end else begin
-      input_full <= input_next;
-      collecting <= collect_next;
-      for (int link = 0; link < LINKS; link++)
-        if (accept[link]) beats[link] <= 2'd1;
-        else if (collecting[link]) beats[link] <= beats[link] + 2'd1;
-      st_wr_ready <= enable ? ~(input_next | collect_next) : '0;
-    end
+  /* verilator lint_off PINCONNECTEMPTY */
+  fh_beat_collect #(
+    .SOURCES(LINKS),
+    .BEAT   (STORE_BEAT),
+    .BEATS  (STORE_BEATS),
+    .HEAD   (3)
+  ) collect (
+    .clk,
+    .rst_n,
+    .enable,
+    .valid     (st_wr_valid),
+    .ready     (st_wr_ready),
+    .beat      (st_wr_data),
+    .head_in   (link_head),
+    .take      (grant),
+    .full      (input_full),
+    .full_next (),
+    .collecting(),
+    .word      (input_data),
+    .head      (input_head)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
-  for (genvar link = 0; link < LINKS; link++) begin : g_input
-    always_ff @(posedge clk) begin
-      if (accept[link] || collecting[link])
-        input_data[link] <= {st_wr_data[link], input_data[link][STORE_WORD-1:STORE_BEAT]};
-      if (accept[link]) begin
-        input_first[link] <= st_wr_first[link];
-        input_last[link] <= st_wr_last[link];
-        input_abort[link] <= st_wr_abort[link];
-      end
-    end
-  end
+  always_comb
+    for (int link = 0; link < LINKS; link++)
+      {input_first[link], input_last[link], input_abort[link]} = input_head[link];
 
   // link state update
   always_ff @(posedge clk or negedge rst_n)
