@@ -35,7 +35,7 @@ make test
 | planted faults, each of which a check must catch | `mutants-test`, `mutants` |
 
 `.ci/run` installs what it needs from Debian's packages and calls
-`make -j4 test`.
+`make -j8 test`.
 
 Outside CI:
 
@@ -70,7 +70,7 @@ Outside CI:
 
 ## Status
 
-Figures below come from the CI run of commit b5997f9 on a clean clone
+Figures below come from the CI run of commit 66a2f5d on a clean clone
 (`.ci/run`, passed), run full-rate-02 (commit b5997f9), run ooc-02 (commit
 44cbdf0) and run pnr-02 (commit 0a560c2); the run records are in `runs/`.
 
@@ -108,7 +108,7 @@ Figures below come from the CI run of commit b5997f9 on a clean clone
   (run ooc-02): store 90.8 MHz, sorter 81.5 MHz against 66.7; egress sclk
   202.6 MHz against 200; link rx_clk 193.1 MHz and tx_clk 185.2 MHz against
   167.
-* Whole-design synthesis and pack for the LFE5U-85F-8BG381: 63,995 logic
+* Whole-design synthesis and pack for the LFE5U-85F-8BG381: 63,942 logic
   cells (76%), 52,753 flip-flops, 142 block RAMs, 8 multipliers, 3 PLLs,
   158 ports with pins and I/O standards from the checked pin plan.
 * Planted faults: the four rows of `tests/mutants/table.csv` (two RTL, one
@@ -119,7 +119,7 @@ Figures below come from the CI run of commit b5997f9 on a clean clone
 | Item | Status and reason |
 |---|---|
 | Full place and route | Not routed. In run pnr-02 (`make seeds`, four seeds, router2) every seed placed, and router2 brought the overused wires from about 105,000 down to about 33,000 on the best seed before it stalled, within the session; so there is no routed timing, no bitstream, no seed comparison, and no routed bound for the clock crossings, the start-up marker hop or the side-to-side skew. The placer estimates core_clk at 42.6 to 46.1 MHz against 50 and sclk_right at 98.8 to 118.4 MHz against 150. The congestion sits where the core-clock logic of the links gathers around the store, at the height of the links' clock pins. |
-| Area | 63,995 logic cells against the requirements' estimate of about 49,000: the links (about 3,700 each against 3,100), the sorter (about 10,700 against 7,500) and the register block (about 4,300 against the 2,500 of the whole USB, register and counter unit) are the largest excess. |
+| Area | 63,942 logic cells against the requirements' estimate of about 49,000: the links (about 3,700 each against 3,100), the sorter (about 10,700 against 7,500) and the register block (about 4,300 against the 2,500 of the whole USB, register and counter unit) are the largest excess. |
 | HyperRAM controller | Not built. Trace records go from the core FIFO straight to the USB bridge; the HyperRAM pins are held idle (CS# high, RESET# low, bus released). |
 | MDIO management | Not built; MDC is held low and MDIO released with a pull-up. |
 | Second release priority for control fragments | Not started; it follows the first release. |
@@ -129,4 +129,4 @@ Figures below come from the CI run of commit b5997f9 on a clean clone
 | Unreported ECC events | Double-bit errors in the link buffer, the trace buffer and the sorter's list and next tables are not counted or acted on. |
 | HyperRAM clock enable crossing | The retime from `hram_clk` to the falling edge of `hram_clk_90` fits no class of the crossing check and will fail it once the controller drives the enable. |
 | Load and take in one cycle | The `air_time` load condition uses the sorter's empty flag of the previous cycle, so a take could start in the cycle of a load. No run has shown it; the testbench checks for it in every case. |
-| CI time | 35 minutes for `.ci/run` of commit b5997f9 on this machine while four place-and-route runs shared it (29 minutes alone for commit 39197d1), most of it the top-level testbench build at `-O2`, against an aim of 20. |
+| CI time | 36 minutes for `.ci/run` of commit 66a2f5d at `make -j4` on this machine, most of it the top-level testbench build at `-O2` and 32 top-level runs of 20 to 85 s each, against an aim of 20. `.ci/run` now calls `make -j8 test`. |
