@@ -54,7 +54,7 @@ Outside CI:
 |---|---|
 | `doc/` | specification, interface manual, pin and clock plan, cell library, verification manual, models, flow, planted faults, design review |
 | `rtl/core/` | subsystem RTL (`fh_core`, `fh_clocks` and the units) |
-| `rtl/common/` | SECDED, CRC, crossings and FIFOs used by the units |
+| `rtl/common/` | SECDED, CRC, crossings, FIFOs and the beat buses between units |
 | `rtl/cells/chip/` | chip cell models (SRAM macros, clock gate, divider, clock stop, synchronizers) |
 | `rtl/cells/ecp5/` | prototype mapping of the same cells onto ECP5 primitives |
 | `rtl/shell/` | FPGA top level, PLLs and I/O primitives |
