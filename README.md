@@ -70,8 +70,9 @@ Outside CI:
 
 ## Status
 
-Figures below come from the CI run of commit 66a2f5d on a clean clone
-(`.ci/run`, passed), run full-rate-02 (commit b5997f9), run ooc-02 (commit
+Figures below come from the CI run of commit 7f588a9 on a clean clone
+(`.ci/run`, passed in 1,194 s), whose design and tests are those of commit
+66a2f5d, run full-rate-02 (commit b5997f9), run ooc-02 (commit
 44cbdf0) and run pnr-02 (commit 0a560c2); the run records are in `runs/`.
 
 ### Met
@@ -113,6 +114,8 @@ Figures below come from the CI run of commit 66a2f5d on a clean clone
   158 ports with pins and I/O standards from the checked pin plan.
 * Planted faults: the four rows of `tests/mutants/table.csv` (two RTL, one
   pin plan, one flow setting) are each caught by CI.
+* CI time: `.ci/run` of commit 7f588a9 took 19.9 minutes on this machine at
+  `make -j8`, within the aim of 20.
 
 ### Known issues
 
@@ -129,4 +132,3 @@ Figures below come from the CI run of commit 66a2f5d on a clean clone
 | Unreported ECC events | Double-bit errors in the link buffer, the trace buffer and the sorter's list and next tables are not counted or acted on. |
 | HyperRAM clock enable crossing | The retime from `hram_clk` to the falling edge of `hram_clk_90` fits no class of the crossing check and will fail it once the controller drives the enable. |
 | Load and take in one cycle | The `air_time` load condition uses the sorter's empty flag of the previous cycle, so a take could start in the cycle of a load. No run has shown it; the testbench checks for it in every case. |
-| CI time | 36 minutes for `.ci/run` of commit 66a2f5d at `make -j4` on this machine, most of it the top-level testbench build at `-O2` and 32 top-level runs of 20 to 85 s each, against an aim of 20. `.ci/run` now calls `make -j8 test`. |
