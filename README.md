@@ -70,10 +70,10 @@ Outside CI:
 
 ## Status
 
-Figures below come from the CI run of commit 7f588a9 on a clean clone
-(`.ci/run`, passed in 1,194 s), whose design and tests are those of commit
-66a2f5d, run full-rate-02 (commit b5997f9), run ooc-02 (commit
-44cbdf0) and run pnr-02 (commit 0a560c2); the run records are in `runs/`.
+Figures below come from four sources: the CI run of commit 7f588a9 on a
+clean clone (`.ci/run`, passed in 1,194 s; its design and tests are those of
+commit 66a2f5d), run full-rate-02 (commit b5997f9), run ooc-02 (commit
+44cbdf0) and run pnr-02 (commit 0a560c2). The run records are in `runs/`.
 
 ### Met
 
