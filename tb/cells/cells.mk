@@ -15,7 +15,7 @@ CELLS_SRAM_CHIP := $(call cells_chip,cell_sram_1c cell_sram_1c_clear cell_sram_2
 CELLS_SRAM_ECP5 := $(call cells_ecp5,cell_sram_1c cell_sram_1c_clear cell_sram_2c ebr_sram_array ebr_pdpw16kd ebr_dp16kd) \
   tb/cells/pdpw16kd_sim.sv tb/cells/dp16kd_sim.sv
 CELLS_SECDED := $(call cells_common,fh_secded_pkg fh_secded_enc fh_secded_dec)
-CELLS_ECC := $(CELLS_SECDED) $(call cells_common,fh_ecc_word_encoder fh_ecc_word_decoder fh_ecc_sram_1c fh_ecc_sram_2c)
+CELLS_ECC := $(CELLS_SECDED) $(call cells_common,fh_ecc_word_encoder fh_ecc_word_decoder fh_ecc_word_decoder_piped fh_ecc_sram_1c fh_ecc_sram_2c)
 CELLS_CRC := $(call cells_common,fh_crc32_pkg fh_crc32_step)
 CELLS_CROSSING := $(call cells_common,fh_gray_sync fh_reset_bridge_side fh_reset_bridge fh_async_fifo)
 
@@ -90,7 +90,7 @@ CELLS_sram_collide_chip_BASE := sram_chip
 CELLS_sram_collide_chip_DEFINES := FH_TB_SRAM_COLLIDE
 
 CELLS_MUTANTS := sram_hold_ecp5 sram_pipeline_chip sram_clear_chip sram_clear_enable_ecp5 sram_clear_cer_ecp5 \
-  sram_reset_model secded_order secded_double ecc_valid ecc_inject \
+  sram_reset_model secded_order secded_double ecc_valid ecc_inject ecc_piped_select \
   crc_polynomial fifo_no_flush bridge_no_handshake bridge_slow_drop gray_binary div2_start \
   stop_edge reset_release
 CELLS_sram_hold_ecp5_BASE := sram_ecp5
@@ -120,6 +120,9 @@ CELLS_secded_double_EDIT := s/assign double_error = (!parity_error \&\& syndrome
 CELLS_ecc_valid_BASE := ecc_sram_chip
 CELLS_ecc_valid_FILE := rtl/common/fh_ecc_sram_1c.sv
 CELLS_ecc_valid_EDIT := s/rd_valid <= read_pipeline\[1\];/rd_valid <= read_pipeline[0];/
+CELLS_ecc_piped_select_BASE := ecc_sram_chip
+CELLS_ecc_piped_select_FILE := rtl/common/fh_ecc_word_decoder_piped.sv
+CELLS_ecc_piped_select_EDIT := s/\&\& rest_q\[group\] != value\[0\];/\&\& rest_q[group] == value[0];/
 CELLS_ecc_inject_BASE := ecc_sram_ecp5
 CELLS_ecc_inject_FILE := rtl/common/fh_ecc_word_encoder.sv
 CELLS_ecc_inject_EDIT := s/checks\[group\*GROUP_CHECK\] ^ inject_double;/checks[group*GROUP_CHECK];/

@@ -180,7 +180,7 @@ endmodule
 
 module tb_ecc_sram;
 
-  localparam int CONFIGS = 5;
+  localparam int CONFIGS = 7;
 
   logic [CONFIGS-1:0] done;
   int                 errors [CONFIGS];
@@ -198,6 +198,11 @@ module tb_ecc_sram;
     .done(done[3]), .errors(errors[3]), .returns(returns[3]), .corrected(corrected[3]), .detected(detected[3]));
   tb_ecc_sram_check #(.DEPTH(64), .DATA(32), .DECODE_REG(0), .TWO_CLOCKS(1), .SEED(5)) e4 (
     .done(done[4]), .errors(errors[4]), .returns(returns[4]), .corrected(corrected[4]), .detected(detected[4]));
+  // the macro output register before the two-register decode, one and two clocks
+  tb_ecc_sram_check #(.DEPTH(512), .DATA(128), .DECODE_REG(3), .TWO_CLOCKS(1), .SEED(6)) e5 (
+    .done(done[5]), .errors(errors[5]), .returns(returns[5]), .corrected(corrected[5]), .detected(detected[5]));
+  tb_ecc_sram_check #(.DEPTH(256), .DATA(72), .DECODE_REG(3), .SEED(7)) e6 (
+    .done(done[6]), .errors(errors[6]), .returns(returns[6]), .corrected(corrected[6]), .detected(detected[6]));
 
   initial begin
     int total_errors;

@@ -1,5 +1,5 @@
 # top-level testbench, run from the repository root
-TB_BUILD := build/tb
+TB_BUILD := $(BUILD)/tb
 TB_BIN := $(TB_BUILD)/obj/Vfh_tb
 
 TB_CASES := $(sort $(basename $(notdir $(wildcard tests/cases/*.svh))))

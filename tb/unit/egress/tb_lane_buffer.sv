@@ -14,11 +14,11 @@ module tb_lane_buffer;
 
   always #5 clk = ~clk;
 
-  // the library memory decides every outcome
+  // the library memory with the one-register decoder decides every outcome
   fh_ecc_sram_2c #(
     .DEPTH      (512),
     .DATA       (128),
-    .DECODE_REG (3)
+    .DECODE_REG (1)
   ) reference (
     .wr_clk          (clk),
     .wr_en,
