@@ -73,10 +73,10 @@ Outside CI:
 
 Figures below come from these sources: `make -j8 test` of commit b939b74
 (passed in 15.1 minutes on this machine, beside other runs), runs
-full-rate-04, ooc-04 and pnr-04 (all commit b939b74), run coverage-02
-(commit 075f9c9, design of 9a65480), run pnr-05
-(commit 1a6c314) and the CI run of commit 9a65480 (`.ci/run` on a clean clone
-with an empty HOME, 974 s beside other runs). Commit 9a65480 differs from
+full-rate-04, ooc-04 and pnr-04 (all commit b939b74), run pnr-05
+(commit 1a6c314), runs coverage-03 and pnr-06 (commit f2d0688) and the CI
+run of commit f2d0688 (`.ci/run` on a clean clone with an empty HOME, 18.2
+minutes beside other runs). Commit 9a65480 differs from
 b939b74 in the store's write path, which writes each word quarter by quarter
 as its beats arrive instead of collecting it first (1,937 flip-flops fewer,
 run pnr-05); the other figures of b939b74 stand for it. The run records are
@@ -114,8 +114,9 @@ in `runs/`.
   accept), every symbol's first bit on all lanes and both sides together,
   release offset constant.
 * Line coverage of the RTL under the 21 short cases (`make coverage`, run
-  coverage-02, commit 075f9c9): 2,663 of 2,779 lines, 95.8%, against the 90%
-  bar. The target itself fails, see the known issues.
+  coverage-03, commit f2d0688): 2,665 of 2,781 lines, 95.8%, against the 90%
+  bar; the target passes. The pipelined SECDED decoder, which had no
+  coverage data in run coverage-02, is used by the egress lane buffer again.
 * Every unit meets its clocks a third faster than target out of context
   (run ooc-04): store 95.3 MHz and sorter 97.8 MHz against 66.7, egress sclk
   228.5 MHz against 200, link core_clk 121.8 MHz against 66.7, rx_clk 197.2
@@ -134,20 +135,20 @@ in `runs/`.
   store's block RAM nets from about 128,000 to 22,000 tiles (run pnr-03).
 * Planted faults: the four rows of `tests/mutants/table.csv` (two RTL, one
   pin plan, one flow setting) are each caught by CI.
-* CI time: `.ci/run` of commit 9a65480 took 16.2 minutes on a clean clone on
-  this machine at `make -j8`, beside four place-and-route runs, within the
-  aim of 20.
+* CI time: `.ci/run` of commit f2d0688 took 18.2 minutes on a clean clone
+  on this machine at `make -j8`, beside place-and-route runs and a
+  coverage run, within the aim of 20 (16.2 minutes for commit 9a65480).
 
 ### Known issues
 
 | Item | Status and reason |
 |---|---|
-| Full place and route | Not routed, after five attempts (runs pnr-01 to pnr-05). In pnr-04 (commit b939b74, 51% of the logic cells) router2's overuse stopped at 11,407 to 12,933 wires on four seeds after 53 to 59 iterations, about where pnr-03 stood with 75%, and taking the store's word collectors out (pnr-05, commit 1a6c314) left it at 12,436 to 13,518. The static placer packs the logic into a dense block in the middle of the die and leaves the corners empty (`runs/pnr-05/placement.png`); spreading it is the next step. So there is no routed timing, no worst-path report, no bitstream, no seed comparison, and no routed bound for the clock crossings, the start-up marker hop or the side-to-side skew. The placer estimates core_clk at 51.0 to 54.6 MHz against 50 and sclk_right at 115.3 to 140.4 MHz against 150 on the four seeds of pnr-04, and 47.1 to 51.9 MHz and 139.2 to 144.1 MHz in pnr-05. The congestion map of pnr-04 puts the store banks' block RAM outputs at the top; the records list what the next run must change. |
+| Full place and route | Not routed, after six attempts (runs pnr-01 to pnr-06). Run pnr-06 (commit f2d0688, 51% of the logic cells) let router2 run on seed 1 for 166 iterations, about four hours: the overuse fell from 12,967 wires at iteration 30 to a best of 9,528 at 156, swinging by 1,500, with no sign of converging. Without the block RAM floorplan it stood 2,000 wires higher; without timing weighting (`--no-tmdriv`) a tenth lower at the same iteration; the default router2 weights diverge. The placement already fails core_clk (47.9 MHz against 50), tx_clk (116.1 against 125) and both sclk domains (148.1 and 139.2 against 150) in the placer's estimate, and nextpnr's router2 charges arcs on failing paths as little as a twentieth of the congestion cost, so those arcs hold their overused wires; the overuse sits between block RAM rows 46 and 70 and is spread over the store banks, the sorter's operation engine, the link beats into the store, the link judges and buffers and the trace unit (`runs/pnr-06`). So there is no routed timing, no worst-path report, no bitstream, no seed comparison, and no routed bound for the clock crossings, the start-up marker hop or the side-to-side skew. `--placer-heap-beta` does nothing for the ECP5 in this nextpnr version, so the HeAP run of pnr-04 used HeAP's defaults. |
 | Block RAM output clear | The store's read select relies on the ECP5 block RAM's RST clearing only the output register, and winning over an output-register load in the same cycle (`doc/cells.rst`). The project has no Lattice document for it and no hardware run; if RST also cleared the array output, a bank read in the cycle after its clear would return zeros. |
 | HyperRAM controller | Not built. Trace records go from the two-clock record FIFO straight to the USB bridge; the HyperRAM pins are held idle (CS# high, RESET# low, bus released). |
 | MDIO management | Not built; MDC is held low and MDIO released with a pull-up. |
 | Second release priority for control fragments | Not started; it follows the first release. |
-| Release checks | The smoke test on the synthesized netlist has not been run. `make coverage` fails (run coverage-02): the pipelined SECDED decoder in `rtl/common` is no longer instantiated by any unit, so it has no coverage data, which the check counts as a failure; the file is to be removed or used again. The measured total is 95.8%, and no case reaches the error paths listed in runs coverage-01 and coverage-02. |
+| Release checks | The smoke test on the synthesized netlist has not been run. `make coverage` passes at 95.8% (run coverage-03), but no case reaches the error paths listed in runs coverage-01 and coverage-02, and the 14 missed lines of the pipelined SECDED decoder were not examined line by line. |
 | I/O timing | The RGMII, LVDS, USB and HyperRAM budgets in `doc/pins.rst` rest on assumed figures, marked as such; USB pad timing is not checked by nextpnr. The new registers next to the RGMII and LVDS pins are in the design but not yet in those budgets. |
 | SIWU# | The board leaves the FT600's SIWU# without an FPGA pin. |
 | Unreported ECC events | Double-bit errors in the link buffer, the trace buffer and the sorter's list and next tables are not counted or acted on. |

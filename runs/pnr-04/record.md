@@ -49,7 +49,8 @@ Overused wires after router2 iterations, from each run's `pnr.log`:
 
 pnr-03's committed seed had 11,640 at iteration 50 with 75% of the logic
 cells, so a third less logic left the overuse where it was. HeAP with
-`--placer-heap-beta 0.6` on the same netlist placed to a wirelength of
+`--placer-heap-beta 0.6` (which, as run pnr-06 found, the ECP5 placer
+ignores, so this was HeAP with its default settings) on the same netlist placed to a wirelength of
 463,000 and had 24,019 overused wires at iteration 7, against about 22,000
 for the static placer, so it was stopped.
 
