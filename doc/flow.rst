@@ -25,7 +25,7 @@ Stages
      - ``synth/fh_top.json``, ``synth/utilization.txt``
    * - place and route of one seed, report, placement picture, bitstream
      - ``pnr`` (``SEED=n``, 1 by default)
-     - ``pnr/seedN/``: ``report.json``, ``pnr.log``, ``report.md``,
+     - ``pnr/fh_top_blocked.json``, ``pnr/seedN/``: ``report.json``, ``pnr.log``, ``report.md``,
        ``placement.png``, ``fh_top.config``, ``fh_top.bit``
    * - the committed seed and three others side by side
      - ``seeds`` (``SEEDS_OTHER``, 2 3 4 by default)
@@ -85,9 +85,15 @@ Place and route
    * - floorplan
      - ``--pre-place flow/floorplan.py``
      - none
+   * - placement blockage
+     - ``flow/blockage.py`` adds the blockage cells to the netlist
+     - none
    * - placer
      - ``--placer static``
      - the same
+   * - timing weighting
+     - off (``--no-tmdriv``), in the placer and in the router
+     - on, the default
    * - seed
      - ``--seed $(SEED)``
      - ``--seed $(SEED)``
@@ -110,9 +116,10 @@ figures and then fails the target before the bitstream is packed.
 Floorplan
 ---------
 
-The full design has one floorplan, of its block RAMs. ``flow/floorplan.py``
-binds each of the 143 block RAMs to a site before placement, and the placer
-then places the logic around them. The script stops the run when a block RAM
+The full design has one floorplan, of its block RAMs and of the placement
+blockage described below. ``flow/floorplan.py`` binds each of the 143 block
+RAMs to a site before placement, and the placer then places the logic
+around them. The script stops the run when a block RAM
 matches no rule, a site is given twice or the middle of row 46 overflows.
 
 The LFE5U-85F has its 208 block RAM sites in four rows of 52, at rows 22, 46,
@@ -157,6 +164,38 @@ enables and write addresses per macro, so that each
 copy drives only the macros beside it. The link buffers sit on the rows
 nearest to their receive pins, the top links on row 22 and the side links at
 the ends of row 46.
+
+Placement blockage
+------------------
+
+The static placer of nextpnr spreads the cells of a group until cells and
+filler together fill 80% of the group's sites, whatever the design's own
+utilization. At 51% of the logic cells that packed the design into a block
+of about two thirds of the die with the corners empty, and router2 never
+got below about 9,500 overused wires there (runs pnr-01 to pnr-06). The
+flow therefore takes 23 of the 85 logic tile rows out of the placer's reach:
+``flow/blockage.py`` adds one unconnected LUT4 (``fh_blockage_yR_K``,
+configured to a constant 0, no inputs, no load) for each of the 984 logic
+cell sites of each blocked row R to the synthesized netlist, and
+``flow/floorplan.py`` binds every one of them to a site of its row before
+placement. The blocked cells count as fixed cells in the placer's density,
+so the design's cells, now 79% of the sites with the blockage, spread over
+the whole die, and the tiles of a blocked row carry only routing that
+passes through. The blocked rows are the two beside each block RAM and
+multiplier row (21, 23, 33, 35, 45, 47, 57, 59, 69, 71, 81 and 83) and
+beside row 10 (9 and 11), where the block RAM pins draw the most wiring,
+and rows 4, 16, 28, 40, 52, 64, 76, 88 and 92 spread over the rest. The
+floorplan stops the run when the number of blockage cells of a row differs
+from the row's logic cell sites. The blockage cells show up in the
+utilization of nextpnr's report (22,632 of the TRELLIS_COMB count) and, as
+constant LUTs that drive nothing, in the bitstream.
+
+Timing weighting is off in the full design's run. nextpnr's router2 charges
+an arc of criticality c only max(0.05, 1 - c²) of the congestion cost, so
+the arcs of the failing paths keep their overused wires. With the
+blockage, a run with timing weighting in placer and router (the same rows,
+seed 1) still had 759 overused wires after 287 iterations, where the same
+run without it routed after 659 iterations in 14 minutes (run pnr-07).
 
 Clock constraints
 -----------------
@@ -245,7 +284,9 @@ each clock's achieved against constrained frequency.
 with one square per tile. A logic tile is shaded by the number of bels placed
 in it, from pale for few to dark red for the fullest tile, and an empty tile
 is grey. Tiles with a used block RAM or multiplier are blue and tiles with a
-used I/O are green. The SVG is deleted after the conversion.
+used I/O are green. The rows of the placement blockage are dark grey,
+because the blockage cells fill their logic cell sites. The SVG is deleted
+after the conversion.
 
 Crossing check
 --------------

@@ -75,3 +75,26 @@ if rest:
 for name, bel in plan.items():
     ctx.bindBel(bel, rams[name], STRENGTH_USER)
 print("floorplan: %d block RAMs placed" % len(plan))
+
+# Placement blockage (flow/blockage.py): every cell named fh_blockage_yR_K
+# takes one logic cell site of tile row R, and a blocked row is taken whole.
+blockers = {}
+for name, cell in ctx.cells:
+    found = re.fullmatch(r"fh_blockage_y(\d+)_(\d+)", str(name))
+    if found:
+        blockers.setdefault(int(found.group(1)), []).append((int(found.group(2)), cell))
+logic_sites = {}
+for bel in ctx.getBels():
+    if str(ctx.getBelType(bel)) == "TRELLIS_COMB":
+        loc = ctx.getBelLocation(bel)
+        if loc.y in blockers:
+            logic_sites.setdefault(loc.y, []).append((loc.x, loc.z, bel))
+for row, cells in sorted(blockers.items()):
+    row_sites = sorted(logic_sites.get(row, []), key=lambda site: site[:2])
+    if len(cells) != len(row_sites):
+        raise SystemExit("floorplan: %d blockage cells for the %d logic cell sites of row %d"
+                         % (len(cells), len(row_sites), row))
+    for (_, cell), (_, _, bel) in zip(sorted(cells, key=lambda item: item[0]), row_sites):
+        ctx.bindBel(bel, cell, STRENGTH_USER)
+print("floorplan: %d logic cell sites blocked in rows %s"
+      % (sum(len(cells) for cells in blockers.values()), ", ".join(str(row) for row in sorted(blockers))))

@@ -7,14 +7,20 @@ PNR_DIR = $(BUILD)/pnr/seed$(SEED)
 
 .PHONY: pnr seeds crossings release-runs flow-test
 
-pnr: $(BUILD)/synth/fh_top.json flow/floorplan.py
+# the synthesized netlist with the placement blockage cells
+$(BUILD)/pnr/fh_top_blocked.json: $(BUILD)/synth/fh_top.json flow/blockage.py
+	mkdir -p $(@D)
+	python3 flow/blockage.py $< $@
+
+pnr: $(BUILD)/pnr/fh_top_blocked.json flow/floorplan.py
 	mkdir -p $(PNR_DIR)
 	status=0; nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) --pre-place flow/floorplan.py \
-	  --placer static --seed $(SEED) --router router2 --router2-alt-weights --threads $(PNR_THREADS) \
+	  --placer static --seed $(SEED) --no-tmdriv --router router2 --router2-alt-weights --threads $(PNR_THREADS) \
 	  --textcfg $(PNR_DIR)/fh_top.config --report $(PNR_DIR)/report.json --detailed-timing-report \
 	  --placed-svg $(PNR_DIR)/placed.svg --log $(PNR_DIR)/pnr.log --quiet || status=$$?; \
 	  echo $$status > $(PNR_DIR)/status
-	python3 scripts/flow/placement_png.py $(PNR_DIR)/placed.svg $(PNR_DIR)/placement.png
+	python3 scripts/flow/placement_png.py --blocked-rows $$(python3 flow/blockage.py --rows) \
+	  $(PNR_DIR)/placed.svg $(PNR_DIR)/placement.png
 	rm -f $(PNR_DIR)/placed.svg
 	python3 scripts/flow/pnr_report.py --title "Place and route, seed $(SEED)" --report $(PNR_DIR)/report.json \
 	  --log $(PNR_DIR)/pnr.log --clocks $(LPF) --status $(PNR_DIR)/status --out $(PNR_DIR)/report.md
@@ -22,7 +28,7 @@ pnr: $(BUILD)/synth/fh_top.json flow/floorplan.py
 
 # The seeds are separate make runs, so a failing seed leaves the others
 # running. Synthesis is a prerequisite here, so they never build it together.
-seeds: $(BUILD)/synth/fh_top.json
+seeds: $(BUILD)/pnr/fh_top_blocked.json
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j4 -k $(addprefix seed-,$(SEED) $(SEEDS_OTHER)) || true
 	python3 scripts/flow/seed_summary.py --clocks $(LPF) --committed $(SEED) --out $(BUILD)/pnr/seeds.md \
 	  $(foreach seed,$(SEED) $(SEEDS_OTHER),$(BUILD)/pnr/seed$(seed))

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Draws the placement of a nextpnr --placed-svg file as a small PNG, one square per tile."""
+"""Draws the placement of a nextpnr --placed-svg file as a small PNG, one square per tile.
+
+Tile rows named by --blocked-rows are the placement blockage: their logic
+cell sites hold blockage cells, so their tiles are drawn dark grey whatever
+else they hold."""
 import argparse
 import re
 import struct
@@ -15,6 +19,7 @@ LOW = (255, 214, 130)
 HIGH = (170, 0, 0)
 BLOCK = (40, 90, 200)
 PAD = (40, 150, 60)
+BLOCKED = (90, 90, 90)
 
 
 def write_png(path, width, height, rows):
@@ -36,7 +41,14 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--tile", type=int, default=8, help="pixels per tile")
     parser.add_argument("--limit", type=int, default=200_000, help="largest PNG in bytes")
+    parser.add_argument("--blocked-rows", default="",
+                        help="comma-separated tile rows of the placement blockage, drawn dark grey")
     args = parser.parse_args()
+    try:
+        blocked_rows = {int(row) for row in args.blocked_rows.split(",") if row.strip()}
+    except ValueError:
+        print(f"placement picture: cannot read the blocked rows '{args.blocked_rows}'")
+        return 2
 
     tiles = []
     used = []
@@ -109,6 +121,8 @@ def main():
                 continue
             if key in hard:
                 colour = hard[key]
+            elif row + low_row in blocked_rows and key in counts:
+                colour = BLOCKED
             elif key in counts:
                 share = round(8 * counts[key] / peak) / 8
                 colour = tuple(int(low + (high - low) * share) for low, high in zip(LOW, HIGH))
