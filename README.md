@@ -74,7 +74,8 @@ Outside CI:
 Figures below come from these sources: `make -j8 test` of commit b939b74
 (passed in 15.1 minutes on this machine, beside other runs), runs
 full-rate-04, ooc-04 and pnr-04 (all commit b939b74), run pnr-05
-(commit 1a6c314), runs coverage-03 and pnr-06 (commit f2d0688) and the CI
+(commit 1a6c314), runs coverage-03 and pnr-06 (commit f2d0688), run pnr-07
+(RTL of commit f2d0688 with the flow of commit 2146aa0) and the CI
 run of commit f2d0688 (`.ci/run` on a clean clone with an empty HOME, 18.2
 minutes beside other runs). Commit 9a65480 differs from
 b939b74 in the store's write path, which writes each word quarter by quarter
@@ -133,6 +134,11 @@ in `runs/`.
   the store is held slice by slice in block RAM rows 70 and 82 and the link
   buffers beside their receive pins, which took the half-perimeter of the
   store's block RAM nets from about 128,000 to 22,000 tiles (run pnr-03).
+* Full place and route of the whole top level with the real LPF (run
+  pnr-07): all four seeds route, in 8 to 16 minutes of router2 each, with
+  the placement blockage and without timing weighting (`doc/flow.rst`).
+  Hold is met on every seed, and every rgmii_rxc clock on seeds 1 and 3.
+  The routed crossing check runs: 161 of 172 crossings within their bounds.
 * Planted faults: the four rows of `tests/mutants/table.csv` (two RTL, one
   pin plan, one flow setting) are each caught by CI.
 * CI time: `.ci/run` of commit f2d0688 took 18.2 minutes on a clean clone
@@ -143,7 +149,7 @@ in `runs/`.
 
 | Item | Status and reason |
 |---|---|
-| Full place and route | Not routed, after six attempts (runs pnr-01 to pnr-06). Run pnr-06 (commit f2d0688, 51% of the logic cells) let router2 run on seed 1 for 166 iterations, about four hours: the overuse fell from 12,967 wires at iteration 30 to a best of 9,528 at 156, swinging by 1,500, with no sign of converging. Without the block RAM floorplan it stood 2,000 wires higher; without timing weighting (`--no-tmdriv`) a tenth lower at the same iteration; the default router2 weights diverge. The placement already fails core_clk (47.9 MHz against 50), tx_clk (116.1 against 125) and both sclk domains (148.1 and 139.2 against 150) in the placer's estimate, and nextpnr's router2 charges arcs on failing paths as little as a twentieth of the congestion cost, so those arcs hold their overused wires; the overuse sits between block RAM rows 46 and 70 and is spread over the store banks, the sorter's operation engine, the link beats into the store, the link judges and buffers and the trace unit (`runs/pnr-06`). So there is no routed timing, no worst-path report, no bitstream, no seed comparison, and no routed bound for the clock crossings, the start-up marker hop or the side-to-side skew. `--placer-heap-beta` does nothing for the ECP5 in this nextpnr version, so the HeAP run of pnr-04 used HeAP's defaults. |
+| Full-design timing | Routed but not met on any seed (run pnr-07, seed 1 committed): core_clk 40.5 MHz against 50, tx_clk 114.9 against 125, sclk_left 128.2 and sclk_right 132.1 against 150, usb_clk 96.7 against 100; link 5's rgmii_rxc misses on seeds 2 and 4. So no bitstream is packed. The worst core_clk and tx_clk paths start at reset synchronizers: Yosys merged the sixteen unit reset synchronizers of the core into one, and the reset bridge used its reset as data in `active`. The sclk paths are the lane buffers' six-level syndrome at 150 MHz, the usb_clk path the trace buffer's nine-level read correction. Eleven crossings fail their bounds: the reset requests from the register block into eight synchronizers of `u_clocks` (8.0 to 11.4 ns against one destination period), two reset bridge synchronizers, and the start-up marker hop (3.53 ns against 3.33), so the side-to-side start within one bit time is not shown on the routed design. Until run pnr-07 six attempts had not routed at all (runs pnr-01 to pnr-06); the placement blockage changed that. `--placer-heap-beta` does nothing for the ECP5 in this nextpnr version, so the HeAP run of pnr-04 used HeAP's defaults. |
 | Block RAM output clear | The store's read select relies on the ECP5 block RAM's RST clearing only the output register, and winning over an output-register load in the same cycle (`doc/cells.rst`). The project has no Lattice document for it and no hardware run; if RST also cleared the array output, a bank read in the cycle after its clear would return zeros. |
 | HyperRAM controller | Not built. Trace records go from the two-clock record FIFO straight to the USB bridge; the HyperRAM pins are held idle (CS# high, RESET# low, bus released). |
 | MDIO management | Not built; MDC is held low and MDIO released with a pull-up. |
