@@ -193,6 +193,10 @@ first stage can resolve.
 
 ``cell_reset_sync`` drives ``rst_n_out`` low as soon as ``rst_n_in`` goes low
 and releases it on the second rising edge of ``clk`` after ``rst_n_in`` rises.
+The model and the prototype mapping mark its two flip-flops ``keep``,
+because Yosys otherwise merges the synchronizers that share one request: the sixteen
+unit resets of the core became a single net that reached every unit of the
+die (run pnr-07).
 
 SECDED code
 -----------
@@ -341,7 +345,8 @@ Each side runs the following sequence on its own clock.
    ``cell_reset_sync`` fed by the AND of both resets) at once, however short
    the reset is. The link synchronizer clears the side's request, grant and
    ready flag and its copy of the other side's ready flag.
-#. The side's own reset drops ``x_active`` at once. A reset of the other side
+#. The side's own reset drops ``x_active`` at once, through the asynchronous
+   clear of its grant synchronizer, so the reset net drives no logic. A reset of the other side
    drops it on the second or third edge, because the grant reaches
    ``x_active`` through two synchronizer flops. Until then ``x_active`` still
    shows the state before the reset, which can include a handshake that

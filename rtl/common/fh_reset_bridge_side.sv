@@ -57,6 +57,8 @@ module fh_reset_bridge_side (
     .q    (granted_seen)
   );
 
-  assign active = rst_n && granted_seen;
+  // The side's own reset clears the grant copy asynchronously, so active
+  // drops with it at once without the reset net feeding any logic.
+  assign active = granted_seen;
 
 endmodule

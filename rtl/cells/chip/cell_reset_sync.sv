@@ -6,6 +6,9 @@ module cell_reset_sync (
 
   logic [1:0] stages;
 
+  // kept, so that synthesis does not merge the synchronizers of several
+  // units that share a reset request into one net spanning all of them
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n_in)
     if (!rst_n_in) stages <= 2'b00;
     else stages <= {stages[0], 1'b1};
