@@ -74,6 +74,47 @@ module fh_link
   output logic [15:0]  count_inc
 );
 
+  // The link's own copies of its transmit reset and of its configuration.
+  // Both are kept, so that synthesis neither merges the copies of the eight
+  // links nor shares the logic behind them; merged, each became one net
+  // reaching every link of the die. The configuration copies take a register
+  // write one cycle later and need no reset: the registers they copy are
+  // held in reset as long as the link is.
+  logic tx_rst_n_link;
+
+  cell_reset_sync tx_reset_sync (
+    .clk      (tx_clk),
+    .rst_n_in (tx_rst_n),
+    .rst_n_out(tx_rst_n_link)
+  );
+
+  logic        cfg_enable;
+  logic [31:0] cfg_deadline_offset;
+  logic [31:0] cfg_window_early;
+  logic [31:0] cfg_window_late;
+  logic [31:0] cfg_hold_limit;
+  logic [15:0] cfg_symbol_period;
+  logic [19:0] cfg_exchange_period;
+  logic [11:0] cfg_outlier_limit;
+  logic [7:0]  cfg_gain;
+  logic [3:0]  cfg_acquire_count;
+  logic [3:0]  cfg_loss_count;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    cfg_enable          <= link_enable[link_index];
+    cfg_deadline_offset <= deadline_offset;
+    cfg_window_early    <= window_early;
+    cfg_window_late     <= window_late;
+    cfg_hold_limit      <= hold_limit;
+    cfg_symbol_period   <= symbol_period;
+    cfg_exchange_period <= exchange_period;
+    cfg_outlier_limit   <= outlier_limit;
+    cfg_gain            <= gain;
+    cfg_acquire_count   <= acquire_count;
+    cfg_loss_count      <= loss_count;
+  end
+
   // time copies for the stamps
   logic [31:0] rx_air_gray;
   logic [31:0] tx_air_gray;
@@ -94,7 +135,7 @@ module fh_link
     .src_clk  (core_clk),
     .src_count(air_time),
     .dst_clk  (tx_clk),
-    .dst_rst_n(tx_rst_n),
+    .dst_rst_n(tx_rst_n_link),
     .dst_gray (tx_air_gray)
   );
 
@@ -285,7 +326,7 @@ module fh_link
     .div_start,
     .div_busy,
     .origin,
-    .symbol_period,
+    .symbol_period  (cfg_symbol_period),
     .judge_request,
     .judge_accept,
     .judge_done,
@@ -300,10 +341,10 @@ module fh_link
     .state          (link_state),
     .delay          (estimate[31:4]),
     .estimator_busy,
-    .deadline_offset,
-    .window_early,
-    .window_late,
-    .hold_limit,
+    .deadline_offset(cfg_deadline_offset),
+    .window_early   (cfg_window_early),
+    .window_late    (cfg_window_late),
+    .hold_limit     (cfg_hold_limit),
     .st_done_valid,
     .st_done_status,
     .st_done_first,
@@ -362,7 +403,7 @@ module fh_link
     .a_rst_n (core_rst_n),
     .a_active(core_tx_active),
     .b_clk   (tx_clk),
-    .b_rst_n (tx_rst_n),
+    .b_rst_n (tx_rst_n_link),
     .b_active(tx_active)
   );
 
@@ -371,7 +412,7 @@ module fh_link
     .STAGES(2)
   ) req_sync (
     .clk  (tx_clk),
-    .rst_n(tx_rst_n),
+    .rst_n(tx_rst_n_link),
     .d    (req_toggle),
     .q    (req_seen)
   );
@@ -397,15 +438,15 @@ module fh_link
     .clk             (core_clk),
     .rst_n           (core_rst_n),
     .link_index,
-    .enable          (link_enable[link_index]),
+    .enable          (cfg_enable),
     .rx_running,
     .carrier,
     .air_time,
-    .exchange_period,
-    .outlier_limit,
-    .gain,
-    .acquire_count,
-    .loss_count,
+    .exchange_period (cfg_exchange_period),
+    .outlier_limit   (cfg_outlier_limit),
+    .gain            (cfg_gain),
+    .acquire_count   (cfg_acquire_count),
+    .loss_count      (cfg_loss_count),
     .resp_valid,
     .resp_ready,
     .resp_seq        (frame_seq),
@@ -437,7 +478,7 @@ module fh_link
 
   fh_link_tx tx (
     .tx_clk,
-    .tx_rst_n,
+    .tx_rst_n  (tx_rst_n_link),
     .active    (tx_active),
     .link_index,
     .air_gray  (tx_air_gray),
