@@ -830,9 +830,12 @@ Meeting requests
    * - allocation and the next-page write of a chain link to the same page
      - cannot meet: a page is linked only after it was allocated
    * - a register write during traffic
-     - takes effect from the next cycle. A fragment judged in the cycle of
-       the write uses the old value. An estimator parameter applies from the
-       next response
+     - takes effect from the next cycle, and a setting that a link uses
+       (link enable, deadline offset, window edges, hold limit, symbol
+       period, estimator parameters) one cycle later, because each link
+       registers its own copy. A fragment judged in the cycle of the write,
+       or for a link setting in the cycle after it, uses the old value. An
+       estimator parameter applies from the next response
    * - ``AIR_TIME_LOAD`` requested while links are enabled or data is held
      - the load waits, ``STATUS.load_pending`` is set, and it is applied in
        the first cycle in which the conditions hold

@@ -729,7 +729,9 @@ Each clock domain has its own reset synchronizer. Inside the core domain every
 unit (each link, the store, the sorter, each egress side, the start-up unit,
 the trace unit, the USB bridge and the register block) releases through a
 further synchronizer of its own, so all of them leave reset together two
-cycles after the domain. A reset of one domain alone has these effects, and no
+cycles after the domain. Each link likewise takes the transmit domain's reset
+through a synchronizer of its own, so its transmit side leaves reset two
+``tx_clk`` cycles after the domain. A reset of one domain alone has these effects, and no
 port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
