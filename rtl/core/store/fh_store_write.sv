@@ -65,6 +65,9 @@ module fh_store_write
   logic             word_last;
   logic             word_abort;
 
+  // kept, like the other handshake registers the arbiter uses, so that
+  // synthesis does not merge them into the selects' copies below
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) grant <= '0;
     else grant <= st_wr_valid & st_wr_ready;
@@ -172,6 +175,7 @@ module fh_store_write
     choice = upper != '0 ? upper_first : request_first;
   end
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       st_wr_ready <= '0;
@@ -225,6 +229,7 @@ module fh_store_write
   logic             cut_after;
   logic             cut_quota_after;
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       granted <= '0;
@@ -255,17 +260,35 @@ module fh_store_write
   // Beat q of a word is on its link bus q cycles after the handshake, so each
   // quarter selects with the handshake delayed by q. Quarter 0 waits one more
   // cycle for the page.
-  logic [LINKS-1:0]                         granted_late;
   logic [STORE_BEATS-1:0][LINKS-1:0]        quarter_link;
   logic [STORE_BEATS-1:0][STORE_BEAT-1:0]   quarter_select;
   logic [STORE_BEATS-1:0][STORE_BEAT-1:0]   quarter_data;
   logic [STORE_BEAT-1:0]                    quarter_first;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) granted_late <= '0;
-    else granted_late <= granted;
+  // The selects take copies of the handshake registers of their own, kept so
+  // that synthesis does not merge them with the arbiter's: each select bit
+  // reaches 72 data bits of its link, and a shared register was placed by the
+  // selects, 7 to 8 ns away from the arbiter logic it also feeds.
+  logic [LINKS-1:0] ready_select;
+  logic [LINKS-1:0] grant_select;
+  logic [LINKS-1:0] granted_select;
+  logic [LINKS-1:0] granted_late_select;
 
-  assign quarter_link = {granted_late, granted, grant, st_wr_ready};
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      ready_select        <= '0;
+      grant_select        <= '0;
+      granted_select      <= '0;
+      granted_late_select <= '0;
+    end else begin
+      ready_select        <= choice;
+      grant_select        <= st_wr_valid & ready_select;
+      granted_select      <= grant_select;
+      granted_late_select <= granted_select;
+    end
+
+  assign quarter_link = {granted_late_select, granted_select, grant_select, ready_select};
 
   for (genvar quarter = 0; quarter < STORE_BEATS; quarter++) begin : g_quarter
     logic [STORE_BEAT-1:0] selected;
