@@ -25,8 +25,7 @@ Stages
      - ``synth/fh_top.json``, ``synth/utilization.txt``
    * - place and route of one seed, report, placement picture, bitstream
      - ``pnr`` (``SEED=n``, 1 by default)
-     - ``pnr/fh_top_blocked.json``, ``pnr/seedN/``: ``place.log``, ``placed.json``,
-       ``report.json``, ``pnr.log`` (the routing call), ``report.md``,
+     - ``pnr/fh_top_blocked.json``, ``pnr/seedN/``: ``report.json``, ``pnr.log``, ``report.md``,
        ``placement.png``, ``fh_top.config``, ``fh_top.bit``
    * - the committed seed and three others side by side
      - ``seeds`` (``SEEDS_OTHER``, 2 3 4 by default)
@@ -93,18 +92,10 @@ Place and route
      - ``--placer static``
      - the same
    * - timing weighting
-     - on in the placement call, off in the routing call (``--no-tmdriv``)
      - on, the default
-   * - calls
-     - two: placement (``--no-route --write placed.json``), then routing of
-       the placed design (``--no-pack --no-place --pre-route
-       flow/clocks.py``)
-     - one
-   * - seed
-     - ``--seed $(SEED)``
-     - ``--seed $(SEED)``
+     - on, the default
    * - router
-     - ``--router router2 --router2-alt-weights``
+     - ``--router router1``
      - router1, the default
    * - threads
      - ``--threads 3``
@@ -196,28 +187,16 @@ from the row's logic cell sites. The blockage cells show up in the
 utilization of nextpnr's report (22,632 of the TRELLIS_COMB count) and, as
 constant LUTs that drive nothing, in the bitstream.
 
-The full design is placed and routed in two nextpnr calls. The placement
-call weights timing, so the cells of a critical path stay together. The
-routing call reads the placed design back (``--no-pack --no-place``) and
-routes without timing weighting, because nextpnr's router2 charges an arc of
-criticality c only max(0.05, 1 - c²) of the congestion cost, so the arcs of
-failing paths keep their overused wires: with timing weighting in both
-placer and router (the committed rows, seed 1) router2 still had 814
-overused wires after 289 iterations, where the same placement flow without
-it routed after 659 iterations (run pnr-07). One call without any timing
-weighting routes too, but leaves each unit's cells where its wide
-connections pull them: core_clk reached 39.3 to 44.3 MHz on the four seeds
-of run pnr-09, against 53.0 MHz for the same netlist placed with timing
-weighting and routed without (seed 1, run pnr-10).
-
-The routing call loses the LPF's ``FREQUENCY`` constraints, because they
-name the clock nets as they were before packing, and the packer renames a
-promoted clock to ``$glbnet$NAME`` and a clock from a pad to
-``NAME$TRELLIS_IO_IN``. ``flow/clocks.py``, run with ``--pre-route``, reads
-the ``FREQUENCY`` lines of ``constraints/fh_top.lpf`` again and constrains
-every net that carries a clock's name in any of these forms. It stops the
-run when a ``FREQUENCY`` line cannot be read or a clock matches no net;
-``make flow-test`` shows both on a small placed design.
+The full design is placed and routed in one nextpnr call with router1 and
+timing weighting in placer and router. Before the blockage, router1 left
+tens of thousands of arcs unrouted (run pnr-01) and router2 with its
+alternate weights came closest; with the blockage, router2 routes without
+timing weighting but leaves each unit's cells where its wide connections
+pull them (core_clk 39.3 to 44.3 MHz on the four seeds of run pnr-09), and
+with timing weighting it converges slowly, because it charges an arc of
+criticality c only max(0.05, 1 - c²) of the congestion cost. router1 with
+timing weighting routed all four seeds in about 8 minutes and met every
+clock (run pnr-10).
 
 Clock constraints
 -----------------
@@ -402,7 +381,3 @@ feeds the one-bit synchronizer with the exclusive or of two source registers.
 The crossing check must fail both as unknown. The report script must then fail
 on a report cut short and on a log cut short, and the crossing check must fail
 on a report without routed delays.
-Last, the clean build is placed alone and routed three times by a routing
-call with ``flow/clocks.py``, each from a folder of its own LPF: with both
-clocks it must constrain them at their frequencies, and with a clock that no
-net carries or with an unreadable ``FREQUENCY`` line it must stop the run.

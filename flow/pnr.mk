@@ -1,7 +1,6 @@
 # place and route of the full design
 SEEDS_OTHER ?= 2 3 4
-# router2 converges on this design where router1 did not; it and the placer
-# use the threads, so four seeds side by side take twelve cores
+# the placer uses the threads, so four seeds side by side take twelve cores
 PNR_THREADS ?= 3
 PNR_DIR = $(BUILD)/pnr/seed$(SEED)
 
@@ -12,24 +11,19 @@ $(BUILD)/pnr/fh_top_blocked.json: $(BUILD)/synth/fh_top.json flow/blockage.py
 	mkdir -p $(@D)
 	python3 flow/blockage.py $< $@
 
-# Placement with timing weighting, routing without it, in two nextpnr calls:
-# router2 charges the arcs of critical paths a twentieth of the congestion
-# cost and did not converge with it. The routing call reads the placed design
-# back and takes its clock constraints from flow/clocks.py, because the LPF
-# names the clock nets as they were before packing.
-pnr: $(BUILD)/pnr/fh_top_blocked.json flow/floorplan.py flow/clocks.py
+# One call: static placement and router1, both timing-driven (the defaults).
+# With the placement blockage router1 routes the design, and it leaves the
+# timing-critical arcs their fast wires.
+pnr: $(BUILD)/pnr/fh_top_blocked.json flow/floorplan.py
 	mkdir -p $(PNR_DIR)
-	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) --pre-place flow/floorplan.py \
-	  --placer static --seed $(SEED) --threads $(PNR_THREADS) --no-route --write $(PNR_DIR)/placed.json \
-	  --placed-svg $(PNR_DIR)/placed.svg --log $(PNR_DIR)/place.log --quiet
+	status=0; nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) --pre-place flow/floorplan.py \
+	  --placer static --seed $(SEED) --router router1 --threads $(PNR_THREADS) \
+	  --textcfg $(PNR_DIR)/fh_top.config --report $(PNR_DIR)/report.json --detailed-timing-report \
+	  --placed-svg $(PNR_DIR)/placed.svg --log $(PNR_DIR)/pnr.log --quiet || status=$$?; \
+	  echo $$status > $(PNR_DIR)/status
 	python3 scripts/flow/placement_png.py --blocked-rows $$(python3 flow/blockage.py --rows) \
 	  $(PNR_DIR)/placed.svg $(PNR_DIR)/placement.png
 	rm -f $(PNR_DIR)/placed.svg
-	status=0; nextpnr-ecp5 $(DEVICE_FLAGS) --json $(PNR_DIR)/placed.json --lpf $(LPF) --no-pack --no-place \
-	  --pre-route flow/clocks.py --seed $(SEED) --no-tmdriv --router router2 --router2-alt-weights \
-	  --threads $(PNR_THREADS) --textcfg $(PNR_DIR)/fh_top.config --report $(PNR_DIR)/report.json \
-	  --detailed-timing-report --log $(PNR_DIR)/pnr.log --quiet || status=$$?; \
-	  echo $$status > $(PNR_DIR)/status
 	python3 scripts/flow/pnr_report.py --title "Place and route, seed $(SEED)" --report $(PNR_DIR)/report.json \
 	  --log $(PNR_DIR)/pnr.log --clocks $(LPF) --status $(PNR_DIR)/status --out $(PNR_DIR)/report.md
 	ecppack $(PNR_DIR)/fh_top.config $(PNR_DIR)/fh_top.bit

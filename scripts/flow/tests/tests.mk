@@ -34,31 +34,7 @@ all: $(TEST_DIR)/clean/report.json $(TEST_DIR)/unsynchronized/report.json $(TEST
 	  json.dump(report, open(sys.argv[2], "w"))' $(TEST_DIR)/clean/report.json $(TEST_DIR)/no_delays.json
 	status=0; python3 scripts/flow/crossings.py --netlist $(TEST_DIR)/clean/unit.json --clocks $(CASE).py \
 	  --report $(TEST_DIR)/no_delays.json --out $(TEST_DIR)/no_delays.md || status=$$?; test $$status -eq 2
-
-	# the clock script of the routing call, on the clean design placed alone:
-	# it constrains both clocks from a good LPF and stops on a clock that no
-	# net carries and on a FREQUENCY line it cannot read
-	rm -rf $(TEST_DIR)/clocks
-	mkdir -p $(TEST_DIR)/clocks/good/constraints $(TEST_DIR)/clocks/missing/constraints \
-	  $(TEST_DIR)/clocks/unread/constraints
-	nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context --placer static --threads 1 --json $(TEST_DIR)/clean/unit.json \
-	  --no-route --write $(TEST_DIR)/clocks/placed.json --log $(TEST_DIR)/clocks/place.log --quiet
-	printf 'FREQUENCY NET "a_clk" 50 MHZ;\nFREQUENCY NET "b_clk" 125 MHZ;\n' > $(TEST_DIR)/clocks/good/constraints/fh_top.lpf
-	printf 'FREQUENCY NET "a_clk" 50 MHZ;\nFREQUENCY NET "c_clk" 125 MHZ;\n' > $(TEST_DIR)/clocks/missing/constraints/fh_top.lpf
-	printf 'FREQUENCY NET "a_clk" fast;\n' > $(TEST_DIR)/clocks/unread/constraints/fh_top.lpf
-	for case in good missing unread; do \
-	  status=0; (cd $(TEST_DIR)/clocks/$$case && nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context --json ../placed.json \
-	    --no-pack --no-place --pre-route $(CURDIR)/flow/clocks.py --router router2 --threads 1 --log route.log \
-	    --quiet > out.txt 2>&1) || status=$$?; echo $$status > $(TEST_DIR)/clocks/$$case/status; done
-	test "$$(cat $(TEST_DIR)/clocks/good/status)" -eq 0
-	grep -q '^clocks: 2 nets constrained for the 2 clocks' $(TEST_DIR)/clocks/good/out.txt
-	grep -q "Max frequency for clock 'a_clk': .* at 50.00 MHz" $(TEST_DIR)/clocks/good/route.log
-	grep -q "Max frequency for clock 'b_clk': .* at 125.00 MHz" $(TEST_DIR)/clocks/good/route.log
-	test "$$(cat $(TEST_DIR)/clocks/missing/status)" -ne 0
-	grep -q '^clocks: no net carries the clock c_clk' $(TEST_DIR)/clocks/missing/out.txt
-	test "$$(cat $(TEST_DIR)/clocks/unread/status)" -ne 0
-	grep -q '^clocks: cannot read line 1' $(TEST_DIR)/clocks/unread/out.txt
-	@echo "flow checks: the clean design passes, the faulty designs and the cut reports fail, the clock script constrains a placed design and stops on bad clock lines"
+	@echo "flow checks: the clean design passes, the faulty designs and the cut reports fail"
 
 $(TEST_DIR)/clean/unit.json: DEFINES :=
 $(TEST_DIR)/unsynchronized/unit.json: DEFINES := -D UNSYNCHRONIZED
