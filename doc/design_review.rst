@@ -56,7 +56,7 @@ README.
      - high
      - each side has its own corner PLL fed on a dedicated input pin; the
        skew is budgeted from the PLL phase error and the routed edge clocks
-     - pin and clock plan, the two-side start check in every top-level case; routed skew open: run pnr-07 routed, and its start-up marker hop (3.53 ns) misses its bound of 3.33 ns
+     - pin and clock plan, the two-side start check in every top-level case; routed start-up marker hop 1.20 ns against its bound of 3.33 ns (run pnr-10); the clock tree skew between the sides is not in nextpnr's delays, so the routed skew stays open
      - open
    * - 5
      - The stop release reaches the two ECLKSYNCBs 1 ns apart, so in about 30%

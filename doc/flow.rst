@@ -189,13 +189,13 @@ constant LUTs that drive nothing, in the bitstream.
 
 The full design is placed and routed in one nextpnr call with router1 and
 timing weighting in placer and router. Before the blockage, router1 left
-tens of thousands of arcs unrouted (run pnr-01) and router2 with its
+about 200,000 arcs unrouted (run pnr-01, on a larger netlist) and router2 with its
 alternate weights came closest; with the blockage, router2 routes without
 timing weighting but leaves each unit's cells where its wide connections
 pull them (core_clk 39.3 to 44.3 MHz on the four seeds of run pnr-09), and
 with timing weighting it converges slowly, because it charges an arc of
 criticality c only max(0.05, 1 - c²) of the congestion cost. router1 with
-timing weighting routed all four seeds in about 8 minutes and met every
+timing weighting routed each of four seeds in 8 to 10 minutes and met every
 clock (run pnr-10).
 
 Clock constraints

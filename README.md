@@ -74,8 +74,9 @@ Outside CI:
 Figures below come from these sources: `make -j8 test` of commit b939b74
 (passed in 15.1 minutes on this machine, beside other runs), runs
 full-rate-04, ooc-04 and pnr-04 (all commit b939b74), run pnr-05
-(commit 1a6c314), runs coverage-03 and pnr-06 (commit f2d0688), run pnr-07
-(RTL of commit f2d0688 with the flow of commit 2146aa0) and the CI
+(commit 1a6c314), runs coverage-03 and pnr-06 (commit f2d0688), runs pnr-07
+to pnr-09 (the RTL of commits f2d0688, 463beca and 77e1b83 with the flow of
+commit 2146aa0), run pnr-10 (commit 16026ff) and the CI
 run of commit f2d0688 (`.ci/run` on a clean clone with an empty HOME, 18.2
 minutes beside other runs). Commit 9a65480 differs from
 b939b74 in the store's write path, which writes each word quarter by quarter
@@ -134,11 +135,18 @@ in `runs/`.
   the store is held slice by slice in block RAM rows 70 and 82 and the link
   buffers beside their receive pins, which took the half-perimeter of the
   store's block RAM nets from about 128,000 to 22,000 tiles (run pnr-03).
-* Full place and route of the whole top level with the real LPF (run
-  pnr-07): all four seeds route, in 8 to 16 minutes of router2 each, with
-  the placement blockage and without timing weighting (`doc/flow.rst`).
-  Hold is met on every seed, and every rgmii_rxc clock on seeds 1 and 3.
-  The routed crossing check runs: 161 of 172 crossings within their bounds.
+* Full place and route of the whole top level with the real LPF, every
+  clock met with hold on all four seeds, and a bitstream packed for each
+  (run pnr-10, commit 16026ff): seed 1 reaches core_clk 62.8 MHz against
+  50, tx_clk 158.8 against 125, sclk_left 181.8 and sclk_right 178.8
+  against 150, usb_clk 114.0 against 100 and every rgmii_rxc at least 161.0
+  against 125. The flow blocks 23 logic tile rows so that the design spreads
+  over the die, and places and routes with the static placer and router1,
+  both timing-driven (`doc/flow.rst`); a seed takes 14 to 17 minutes with
+  four side by side.
+* Routed crossing check of seed 1 (run pnr-10): 193 crossings, none
+  unknown, 191 within their bounds; the start-up marker hop takes 1.20 ns
+  against 3.33.
 * Planted faults: the four rows of `tests/mutants/table.csv` (two RTL, one
   pin plan, one flow setting) are each caught by CI.
 * CI time: `.ci/run` of commit f2d0688 took 18.2 minutes on a clean clone
@@ -149,7 +157,7 @@ in `runs/`.
 
 | Item | Status and reason |
 |---|---|
-| Full-design timing | Routed but not met on any seed (run pnr-07, seed 1 committed): core_clk 40.5 MHz against 50, tx_clk 114.9 against 125, sclk_left 128.2 and sclk_right 132.1 against 150, usb_clk 96.7 against 100; link 5's rgmii_rxc misses on seeds 2 and 4. So no bitstream is packed. The worst core_clk and tx_clk paths start at reset synchronizers: Yosys merged the sixteen unit reset synchronizers of the core into one, and the reset bridge used its reset as data in `active`. The sclk paths are the lane buffers' six-level syndrome at 150 MHz, the usb_clk path the trace buffer's nine-level read correction. Eleven crossings fail their bounds: the reset requests from the register block into eight synchronizers of `u_clocks` (8.0 to 11.4 ns against one destination period), two reset bridge synchronizers, and the start-up marker hop (3.53 ns against 3.33), so the side-to-side start within one bit time is not shown on the routed design. Until run pnr-07 six attempts had not routed at all (runs pnr-01 to pnr-06); the placement blockage changed that. `--placer-heap-beta` does nothing for the ECP5 in this nextpnr version, so the HeAP run of pnr-04 used HeAP's defaults. |
+| Full-design margins and crossings | Every clock is met on all four seeds (run pnr-10), but only some rgmii_rxc clocks keep a third of margin: core_clk has 20 to 26% slack, the sclk domains 6 to 25% over target, usb_clk 13 to 22%. Two crossings fail their bound on seed 1: the reset requests from the register block into the sclk_left and sclk_right reset synchronizers (10.19 and 8.78 ns against one sclk period of 6.67); the asynchronous clear of a reset synchronizer tolerates any arrival, but the check's bound is not argued away and the crossing target fails. The design's RTL needed kept reset synchronizers and configuration and handshake copies to get there, because Yosys merges identical registers across units (runs pnr-07 to pnr-09). The bitstream has not been loaded on a board. The placement blockage cells are in the bitstream as constant LUTs that drive nothing. |
 | Block RAM output clear | The store's read select relies on the ECP5 block RAM's RST clearing only the output register, and winning over an output-register load in the same cycle (`doc/cells.rst`). The project has no Lattice document for it and no hardware run; if RST also cleared the array output, a bank read in the cycle after its clear would return zeros. |
 | HyperRAM controller | Not built. Trace records go from the two-clock record FIFO straight to the USB bridge; the HyperRAM pins are held idle (CS# high, RESET# low, bus released). |
 | MDIO management | Not built; MDC is held low and MDIO released with a pull-up. |

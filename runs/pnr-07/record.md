@@ -106,7 +106,12 @@ repository, seed 1, overused wires from each `pnr.log`:
 | B | 23, beside the block RAM rows (the committed set) | on | 4,230 | 2,964 | 814 at 289, stopped |
 | C | as A | off | 3,133 | 2,290 | routed at 1,468, core_clk 40.92 MHz |
 | F | as B | off | | | routed at 659, core_clk 38.01 MHz |
-| E2 | as B, placed with timing weighting, routed without | placer only | 3,506 | 2,431 | 34 at 800, stopped |
+| E2 | as B, placed, then routed in a second call given `--no-tmdriv` | on (see below) | 3,506 | 2,431 | 34 at 800, stopped |
+
+Run pnr-10 found that a second nextpnr call on a placed design keeps the
+settings that the placement call wrote into the JSON, among them the router
+and timing weighting, over its own options, so E2 routed with timing
+weighting on, as B did.
 
 The router2 margin was set through a `settings` object in the netlist's top
 module, which nextpnr reads (a malformed value stops it). The blockage cells

@@ -63,10 +63,8 @@ pass.
 
 * The core_clk, sclk and usb_clk misses are now paths inside one unit whose
   cells the placer spreads: timing weighting in the placer is the lever, but
-  with it router2 did not converge in runs B and E2 of pnr-07. Placing with
-  timing weighting and routing without it in a second nextpnr call needs the
-  clock constraints given again, because the LPF's `FREQUENCY` names the
-  clock nets before packing renames them.
+  with it router2 did not converge in runs B and E2 of pnr-07. (Run pnr-10
+  found router1 with timing weighting routes and meets every clock.)
 * The SECDED syndrome of the egress lane buffers at 150 MHz and the trace
   buffer's correction at 100 MHz need a register stage if placement alone
   does not close them.
