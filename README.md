@@ -76,7 +76,7 @@ Figures below come from these sources: `make -j8 test` of commit b939b74
 full-rate-04, ooc-04 and pnr-04 (all commit b939b74), run pnr-05
 (commit 1a6c314), runs coverage-03 and pnr-06 (commit f2d0688), runs pnr-07
 to pnr-09 (the RTL of commits f2d0688, 463beca and 77e1b83 with the flow of
-commit 2146aa0), run pnr-10 (commit 16026ff) and the CI
+commit 2146aa0), runs pnr-10 and ooc-05 (commit 16026ff) and the CI
 run of commit f2d0688 (`.ci/run` on a clean clone with an empty HOME, 18.2
 minutes beside other runs). Commit 9a65480 differs from
 b939b74 in the store's write path, which writes each word quarter by quarter
@@ -120,9 +120,9 @@ in `runs/`.
   bar; the target passes. The pipelined SECDED decoder, which had no
   coverage data in run coverage-02, is used by the egress lane buffer again.
 * Every unit meets its clocks a third faster than target out of context
-  (run ooc-04): store 95.3 MHz and sorter 97.8 MHz against 66.7, egress sclk
-  228.5 MHz against 200, link core_clk 121.8 MHz against 66.7, rx_clk 197.2
-  MHz and tx_clk 182.0 MHz against 166.7.
+  (run ooc-05, commit 16026ff): store 107.3 MHz and sorter 97.8 MHz against
+  66.7, egress sclk 227.4 MHz against 200, link core_clk 123.7 MHz against
+  66.7, rx_clk 203.5 MHz and tx_clk 172.6 MHz against 166.7.
 * Whole-design synthesis and pack for the LFE5U-85F-8BG381 (run pnr-04):
   43,272 logic cells (51%), 39,798 flip-flops, 143 block RAMs, 8
   multipliers, 3 PLLs, 158 ports with pins and I/O standards from the
@@ -149,9 +149,10 @@ in `runs/`.
   against 3.33.
 * Planted faults: the four rows of `tests/mutants/table.csv` (two RTL, one
   pin plan, one flow setting) are each caught by CI.
-* CI time: `.ci/run` of commit f2d0688 took 18.2 minutes on a clean clone
-  on this machine at `make -j8`, beside place-and-route runs and a
-  coverage run, within the aim of 20 (16.2 minutes for commit 9a65480).
+* CI time: `.ci/run` of commit 16026ff took 12.5 minutes on a clean clone
+  with an empty HOME on this machine at `make -j8`, beside an
+  out-of-context flow run, within the aim of 20 (18.2 minutes for commit
+  f2d0688 beside place-and-route runs).
 
 ### Known issues
 
