@@ -76,7 +76,7 @@ Figures below come from these sources: `make -j8 test` of commit b939b74
 full-rate-04, ooc-04 and pnr-04 (all commit b939b74), run pnr-05
 (commit 1a6c314), runs coverage-03 and pnr-06 (commit f2d0688), runs pnr-07
 to pnr-09 (the RTL of commits f2d0688, 463beca and 77e1b83 with the flow of
-commit 2146aa0), runs pnr-10 and ooc-05 (commit 16026ff) and the CI
+commit 2146aa0), runs pnr-10, ooc-05 and full-rate-05 (commit 16026ff) and the CI
 run of commit f2d0688 (`.ci/run` on a clean clone with an empty HOME, 18.2
 minutes beside other runs). Commit 9a65480 differs from
 b939b74 in the store's write path, which writes each word quarter by quarter
@@ -109,10 +109,10 @@ in `runs/`.
 * Four-state Icarus run of the top level (`make sim-xcheck`, in CI): no
   unknown on any driven output after its domain's reset, and its self-test
   catches a forced unknown.
-* Full-rate case (`make sim-full-rate`, run full-rate-04): eight links
+* Full-rate case (`make sim-full-rate`, run full-rate-05, commit 16026ff): eight links
   saturated with 1,025-byte payloads and a delay spread of 5,500 ticks; 1,344
   fragments over 30 symbols, every one stored and released, no drop, worst
-  insertion 341 ticks against the 512-tick bound (measured at the sorter's
+  insertion 359 ticks against the 512-tick bound (measured at the sorter's
   accept), every symbol's first bit on all lanes and both sides together,
   release offset constant.
 * Line coverage of the RTL under the 21 short cases (`make coverage`, run
