@@ -76,9 +76,9 @@ Figures below come from these sources: `make -j8 test` of commit b939b74
 full-rate-04, ooc-04 and pnr-04 (all commit b939b74), run pnr-05
 (commit 1a6c314), runs coverage-03 and pnr-06 (commit f2d0688), runs pnr-07
 to pnr-09 (the RTL of commits f2d0688, 463beca and 77e1b83 with the flow of
-commit 2146aa0), runs pnr-10, ooc-05 and full-rate-05 (commit 16026ff) and the CI
-run of commit f2d0688 (`.ci/run` on a clean clone with an empty HOME, 18.2
-minutes beside other runs). Commit 9a65480 differs from
+commit 2146aa0), runs pnr-10, ooc-05, full-rate-05 and coverage-04 (commit 16026ff) and the CI
+run of commit 16026ff (`.ci/run` on a clean clone with an empty HOME, 12.5
+minutes beside another run). Commit 9a65480 differs from
 b939b74 in the store's write path, which writes each word quarter by quarter
 as its beats arrive instead of collecting it first (1,937 flip-flops fewer,
 run pnr-05); the other figures of b939b74 stand for it. The run records are
@@ -116,9 +116,8 @@ in `runs/`.
   accept), every symbol's first bit on all lanes and both sides together,
   release offset constant.
 * Line coverage of the RTL under the 21 short cases (`make coverage`, run
-  coverage-03, commit f2d0688): 2,665 of 2,781 lines, 95.8%, against the 90%
-  bar; the target passes. The pipelined SECDED decoder, which had no
-  coverage data in run coverage-02, is used by the egress lane buffer again.
+  coverage-04, commit 16026ff): 2,685 of 2,801 lines, 95.8%, against the 90%
+  bar; the target passes.
 * Every unit meets its clocks a third faster than target out of context
   (run ooc-05, commit 16026ff): store 107.3 MHz and sorter 97.8 MHz against
   66.7, egress sclk 227.4 MHz against 200, link core_clk 123.7 MHz against
@@ -163,7 +162,7 @@ in `runs/`.
 | HyperRAM controller | Not built. Trace records go from the two-clock record FIFO straight to the USB bridge; the HyperRAM pins are held idle (CS# high, RESET# low, bus released). |
 | MDIO management | Not built; MDC is held low and MDIO released with a pull-up. |
 | Second release priority for control fragments | Not started; it follows the first release. |
-| Release checks | The smoke test on the synthesized netlist has not been run. `make coverage` passes at 95.8% (run coverage-03), but no case reaches the error paths listed in runs coverage-01 and coverage-02, and the 14 missed lines of the pipelined SECDED decoder were not examined line by line. |
+| Release checks | The smoke test on the synthesized netlist has not been run. `make coverage` passes at 95.8% (run coverage-04), but no case reaches the error paths listed in runs coverage-01 and coverage-02, and the 14 missed lines of the pipelined SECDED decoder were not examined line by line. |
 | I/O timing | The RGMII, LVDS, USB and HyperRAM budgets in `doc/pins.rst` rest on assumed figures, marked as such; USB pad timing is not checked by nextpnr. The new registers next to the RGMII and LVDS pins are in the design but not yet in those budgets. |
 | SIWU# | The board leaves the FT600's SIWU# without an FPGA pin. |
 | Unreported ECC events | Double-bit errors in the link buffer, the trace buffer and the sorter's list and next tables are not counted or acted on. |
