@@ -12,8 +12,9 @@ from the Trellis database for the LFE5U-85F at run time.
 
 The plan is kept in ``constraints/pinplan.csv``, ``constraints/banks.csv`` and
 ``constraints/clocks.csv``. ``scripts/pinplan/pinplan.py`` checks it against the
-database and writes ``constraints/fh_top.lpf``, and the pin table below is
-printed by the same script. ``scripts/pinplan/check_lpf.py`` checks that every
+database and writes ``constraints/fh_top.lpf``. The bank and pin tables below
+are printed by the same script, and ``make check-pins`` fails when either
+differs from the plan. ``scripts/pinplan/check_lpf.py`` checks that every
 port bit of ``fh_top`` has a site and an I/O type.
 
 Banks
@@ -24,58 +25,17 @@ I/O in banks 0 to 3, 6 and 7. HyperRAM has bank 0 to itself at 1.8 V. Every
 other bank runs at 2.5 V, because true LVDS outputs need a 2.5 V bank and the
 PHYs share the left and right banks with LVDS.
 
-.. list-table:: Banks
-   :header-rows: 1
+.. csv-table:: Banks
+   :header: Bank, Side, VCCIO, Bonded, Used, Contents
 
-   * - Bank
-     - Side
-     - VCCIO
-     - Bonded
-     - Used
-     - Contents
-   * - 0
-     - top
-     - 1.8 V
-     - 27
-     - 13
-     - HyperRAM
-   * - 1
-     - top
-     - 2.5 V
-     - 33
-     - 33
-     - links 0 and 1, link 7 transmit, PHY management, transmit PLL reference
-   * - 2
-     - right
-     - 2.5 V
-     - 34
-     - 34
-     - right LVDS (8 data pairs and the clock pair), link 5, four USB pins
-   * - 3
-     - right
-     - 2.5 V
-     - 33
-     - 33
-     - link 6, twenty USB pins, right PLL reference
-   * - 6
-     - left
-     - 2.5 V
-     - 33
-     - 31
-     - left LVDS (5 data pairs and the clock pair), link 4, link 7 receive,
-       left PLL reference
-   * - 7
-     - left
-     - 2.5 V
-     - 32
-     - 32
-     - left LVDS (3 data pairs), links 2 and 3, resets
-   * - 8
-     - bottom
-     - flash
-     - 13
-     - 0
-     - configuration, not used
+   0, top, 1.8 V, 27, 13, "HyperRAM"
+   1, top, 2.5 V, 33, 33, "links 0 and 1, link 7 transmit, PHY management, transmit PLL reference"
+   2, right, 2.5 V, 34, 34, "right LVDS (8 data pairs and the clock pair), link 5, four USB pins"
+   3, right, 2.5 V, 33, 33, "link 6, twenty USB pins, right PLL reference"
+   6, left, 2.5 V, 33, 31, "left LVDS (5 data pairs and the clock pair), link 4, link 7 receive, left PLL reference"
+   7, left, 2.5 V, 32, 32, "left LVDS (3 data pairs), links 2 and 3, resets"
+   8, bottom, not used, 13, 0, "configuration flash"
+   all, , , 205, 176, ""
 
 True LVDS outputs exist only on PIO pairs A and B of the left and right banks,
 with A as the true pin. Bank 2 has exactly nine A/B pairs, so the right side's
@@ -107,184 +67,184 @@ Pin table
 ---------
 
 .. csv-table:: Pins
-   :header: Port, Pin, Bank, PIO, I/O type, Dir, Role, Clock-capable
+   :header: Port, Pin, Bank, VCCIO, PIO, I/O type, Dir, Role, Clock-capable
 
-   ``ref_clk_left``, P3, 6, PL92C, LVCMOS25, in, "25 MHz reference, left PLL", LLC_GPLL0T_IN
-   ``ref_clk_right``, U16, 3, PR92C, LVCMOS25, in, "25 MHz reference, right PLL", LRC_GPLL0T_IN
-   ``ref_clk_top``, A19, 1, PT121A, LVCMOS25, in, "25 MHz reference, transmit PLL", URC_GPLL1T_IN
-   ``reset_n``, A4, 7, PL11A, LVCMOS25, in, "board reset, all domains", ULC_GPLL0T_IN
-   ``core_reset_n``, A5, 7, PL11B, LVCMOS25, in, "core domain reset", ULC_GPLL0C_IN
-   ``rgmii_rxc[0]``, D11, 1, PT69A, LVCMOS25, in, "link 0 receive clock", PCLKT1_1
-   ``rgmii_rx_ctl[0]``, E11, 1, PT69B, LVCMOS25, in, "link 0 receive control", no
-   ``rgmii_rxd[0]``, D12, 1, PT74A, LVCMOS25, in, "link 0 receive data 0", no
-   ``rgmii_rxd[1]``, E12, 1, PT74B, LVCMOS25, in, "link 0 receive data 1", no
-   ``rgmii_rxd[2]``, A12, 1, PT76A, LVCMOS25, in, "link 0 receive data 2", no
-   ``rgmii_rxd[3]``, A13, 1, PT76B, LVCMOS25, in, "link 0 receive data 3", no
-   ``rgmii_txc[0]``, A14, 1, PT83A, LVCMOS25, out, "link 0 transmit clock", no
-   ``rgmii_tx_ctl[0]``, C14, 1, PT83B, LVCMOS25, out, "link 0 transmit control", no
-   ``rgmii_txd[0]``, D14, 1, PT85A, LVCMOS25, out, "link 0 transmit data 0", no
-   ``rgmii_txd[1]``, E14, 1, PT85B, LVCMOS25, out, "link 0 transmit data 1", no
-   ``rgmii_txd[2]``, A15, 1, PT103A, LVCMOS25, out, "link 0 transmit data 2", no
-   ``rgmii_txd[3]``, B15, 1, PT105A, LVCMOS25, out, "link 0 transmit data 3", no
-   ``rgmii_rxc[1]``, B12, 1, PT71A, LVCMOS25, in, "link 1 receive clock", PCLKT1_0
-   ``rgmii_rx_ctl[1]``, C12, 1, PT71B, LVCMOS25, in, "link 1 receive control", no
-   ``rgmii_rxd[4]``, B13, 1, PT78A, LVCMOS25, in, "link 1 receive data 0", no
-   ``rgmii_rxd[5]``, C13, 1, PT78B, LVCMOS25, in, "link 1 receive data 1", no
-   ``rgmii_rxd[6]``, D13, 1, PT80A, LVCMOS25, in, "link 1 receive data 2", no
-   ``rgmii_rxd[7]``, E13, 1, PT80B, LVCMOS25, in, "link 1 receive data 3", no
-   ``rgmii_txc[1]``, C15, 1, PT105B, LVCMOS25, out, "link 1 transmit clock", no
-   ``rgmii_tx_ctl[1]``, D15, 1, PT107A, LVCMOS25, out, "link 1 transmit control", no
-   ``rgmii_txd[4]``, E15, 1, PT107B, LVCMOS25, out, "link 1 transmit data 0", no
-   ``rgmii_txd[5]``, A16, 1, PT110A, LVCMOS25, out, "link 1 transmit data 1", no
-   ``rgmii_txd[6]``, B16, 1, PT110B, LVCMOS25, out, "link 1 transmit data 2", no
-   ``rgmii_txd[7]``, C16, 1, PT112A, LVCMOS25, out, "link 1 transmit data 3", no
-   ``rgmii_rxc[2]``, G3, 7, PL44A, LVCMOS25, in, "link 2 receive clock", PCLKT7_1
-   ``rgmii_rx_ctl[2]``, F3, 7, PL44B, LVCMOS25, in, "link 2 receive control", no
-   ``rgmii_rxd[8]``, H5, 7, PL41C, LVCMOS25, in, "link 2 receive data 0", no
-   ``rgmii_rxd[9]``, H3, 7, PL41D, LVCMOS25, in, "link 2 receive data 1", no
-   ``rgmii_rxd[10]``, D2, 7, PL38C, LVCMOS25, in, "link 2 receive data 2", no
-   ``rgmii_rxd[11]``, E1, 7, PL38D, LVCMOS25, in, "link 2 receive data 3", no
-   ``rgmii_txc[2]``, B2, 7, PL35C, LVCMOS25, out, "link 2 transmit clock", no
-   ``rgmii_tx_ctl[2]``, C2, 7, PL35D, LVCMOS25, out, "link 2 transmit control", no
-   ``rgmii_txd[8]``, F4, 7, PL20A, LVCMOS25, out, "link 2 transmit data 0", no
-   ``rgmii_txd[9]``, E3, 7, PL20B, LVCMOS25, out, "link 2 transmit data 1", no
-   ``rgmii_txd[10]``, E5, 7, PL20C, LVCMOS25, out, "link 2 transmit data 2", no
-   ``rgmii_txd[11]``, F5, 7, PL20D, LVCMOS25, out, "link 2 transmit data 3", no
-   ``rgmii_rxc[3]``, F2, 7, PL44C, LVCMOS25, in, "link 3 receive clock", PCLKT7_0
-   ``rgmii_rx_ctl[3]``, E2, 7, PL44D, LVCMOS25, in, "link 3 receive control", no
-   ``rgmii_rxd[12]``, E4, 7, PL17A, LVCMOS25, in, "link 3 receive data 0", no
-   ``rgmii_rxd[13]``, D5, 7, PL17B, LVCMOS25, in, "link 3 receive data 1", no
-   ``rgmii_rxd[14]``, C3, 7, PL17C, LVCMOS25, in, "link 3 receive data 2", no
-   ``rgmii_rxd[15]``, D3, 7, PL17D, LVCMOS25, in, "link 3 receive data 3", no
-   ``rgmii_txc[3]``, C4, 7, PL14A, LVCMOS25, out, "link 3 transmit clock", no
-   ``rgmii_tx_ctl[3]``, B4, 7, PL14B, LVCMOS25, out, "link 3 transmit control", no
-   ``rgmii_txd[12]``, A3, 7, PL14C, LVCMOS25, out, "link 3 transmit data 0", no
-   ``rgmii_txd[13]``, B3, 7, PL14D, LVCMOS25, out, "link 3 transmit data 1", no
-   ``rgmii_txd[14]``, B5, 7, PL11C, LVCMOS25, out, "link 3 transmit data 2", no
-   ``rgmii_txd[15]``, C5, 7, PL11D, LVCMOS25, out, "link 3 transmit data 3", no
-   ``rgmii_rxc[4]``, G2, 6, PL47A, LVCMOS25, in, "link 4 receive clock", PCLKT6_1
-   ``rgmii_rx_ctl[4]``, F1, 6, PL47B, LVCMOS25, in, "link 4 receive control", no
-   ``rgmii_rxd[16]``, J3, 6, PL50C, LVCMOS25, in, "link 4 receive data 0", no
-   ``rgmii_rxd[17]``, K3, 6, PL50D, LVCMOS25, in, "link 4 receive data 1", no
-   ``rgmii_rxd[18]``, H1, 6, PL53C, LVCMOS25, in, "link 4 receive data 2", no
-   ``rgmii_rxd[19]``, K1, 6, PL53D, LVCMOS25, in, "link 4 receive data 3", no
-   ``rgmii_txc[4]``, L4, 6, PL56C, LVCMOS25, out, "link 4 transmit clock", no
-   ``rgmii_tx_ctl[4]``, L5, 6, PL56D, LVCMOS25, out, "link 4 transmit control", no
-   ``rgmii_txd[16]``, N4, 6, PL83C, LVCMOS25, out, "link 4 transmit data 0", no
-   ``rgmii_txd[17]``, P5, 6, PL83D, LVCMOS25, out, "link 4 transmit data 1", no
-   ``rgmii_txd[18]``, L3, 6, PL86C, LVCMOS25, out, "link 4 transmit data 2", no
-   ``rgmii_txd[19]``, L2, 6, PL86D, LVCMOS25, out, "link 4 transmit data 3", no
-   ``rgmii_rxc[5]``, J20, 2, PR44C, LVCMOS25, in, "link 5 receive clock", PCLKT2_0
-   ``rgmii_rx_ctl[5]``, K20, 2, PR44D, LVCMOS25, in, "link 5 receive control", no
-   ``rgmii_rxd[20]``, J18, 2, PR41C, LVCMOS25, in, "link 5 receive data 0", no
-   ``rgmii_rxd[21]``, K18, 2, PR41D, LVCMOS25, in, "link 5 receive data 1", no
-   ``rgmii_rxd[22]``, F20, 2, PR38C, LVCMOS25, in, "link 5 receive data 2", no
-   ``rgmii_rxd[23]``, G20, 2, PR38D, LVCMOS25, in, "link 5 receive data 3", no
-   ``rgmii_txc[5]``, D20, 2, PR35C, LVCMOS25, out, "link 5 transmit clock", no
-   ``rgmii_tx_ctl[5]``, E19, 2, PR35D, LVCMOS25, out, "link 5 transmit control", no
-   ``rgmii_txd[20]``, J17, 2, PR20C, LVCMOS25, out, "link 5 transmit data 0", no
-   ``rgmii_txd[21]``, J16, 2, PR20D, LVCMOS25, out, "link 5 transmit data 1", no
-   ``rgmii_txd[22]``, G16, 2, PR17C, LVCMOS25, out, "link 5 transmit data 2", no
-   ``rgmii_txd[23]``, H16, 2, PR17D, LVCMOS25, out, "link 5 transmit data 3", no
-   ``rgmii_rxc[6]``, L20, 3, PR47A, LVCMOS25, in, "link 6 receive clock", PCLKT3_1
-   ``rgmii_rx_ctl[6]``, M20, 3, PR47B, LVCMOS25, in, "link 6 receive control", no
-   ``rgmii_rxd[24]``, L16, 3, PR50A, LVCMOS25, in, "link 6 receive data 0", no
-   ``rgmii_rxd[25]``, L17, 3, PR50B, LVCMOS25, in, "link 6 receive data 1", no
-   ``rgmii_rxd[26]``, L18, 3, PR50C, LVCMOS25, in, "link 6 receive data 2", no
-   ``rgmii_rxd[27]``, M18, 3, PR50D, LVCMOS25, in, "link 6 receive data 3", no
-   ``rgmii_txc[6]``, N16, 3, PR53A, LVCMOS25, out, "link 6 transmit clock", no
-   ``rgmii_tx_ctl[6]``, M17, 3, PR53B, LVCMOS25, out, "link 6 transmit control", no
-   ``rgmii_txd[24]``, N18, 3, PR53C, LVCMOS25, out, "link 6 transmit data 0", no
-   ``rgmii_txd[25]``, P17, 3, PR53D, LVCMOS25, out, "link 6 transmit data 1", no
-   ``rgmii_txd[26]``, N17, 3, PR56A, LVCMOS25, out, "link 6 transmit data 2", no
-   ``rgmii_txd[27]``, P16, 3, PR56B, LVCMOS25, out, "link 6 transmit data 3", no
-   ``rgmii_rxc[7]``, H2, 6, PL47C, LVCMOS25, in, "link 7 receive clock", PCLKT6_0
-   ``rgmii_rx_ctl[7]``, G1, 6, PL47D, LVCMOS25, in, "link 7 receive control", no
-   ``rgmii_rxd[28]``, L1, 6, PL89C, LVCMOS25, in, "link 7 receive data 0", no
-   ``rgmii_rxd[29]``, N1, 6, PL89D, LVCMOS25, in, "link 7 receive data 1", no
-   ``rgmii_rxd[30]``, P1, 6, PL92A, LVCMOS25, in, "link 7 receive data 2", no
-   ``rgmii_rxd[31]``, P2, 6, PL92B, LVCMOS25, in, "link 7 receive data 3", no
-   ``rgmii_txc[7]``, D16, 1, PT112B, LVCMOS25, out, "link 7 transmit clock", no
-   ``rgmii_tx_ctl[7]``, B17, 1, PT114A, LVCMOS25, out, "link 7 transmit control", no
-   ``rgmii_txd[28]``, C17, 1, PT114B, LVCMOS25, out, "link 7 transmit data 0", no
-   ``rgmii_txd[29]``, A17, 1, PT116A, LVCMOS25, out, "link 7 transmit data 1", no
-   ``rgmii_txd[30]``, B18, 1, PT116B, LVCMOS25, out, "link 7 transmit data 2", no
-   ``rgmii_txd[31]``, A18, 1, PT119A, LVCMOS25, out, "link 7 transmit data 3", no
-   ``mdc``, B19, 1, PT119B, LVCMOS25, out, "management clock, 2.5 MHz while a frame runs", no
-   ``mdio``, B20, 1, PT121B, LVCMOS25, inout, "management data, shared by the eight PHYs", URC_GPLL1C_IN
-   ``lvds_left_data[0]``, A2, 7, PL35A, LVDS, out, "left pair 0, lane 0", no
-   ``lvds_left_data[0] (B)``, B1, 7, PL35B, LVDS, out, "complement of the pair", no
-   ``lvds_left_data[1]``, C1, 7, PL38A, LVDS, out, "left pair 1, lane 0", no
-   ``lvds_left_data[1] (B)``, D1, 7, PL38B, LVDS, out, "complement of the pair", no
-   ``lvds_left_data[2]``, H4, 7, PL41A, LVDS, out, "left pair 2, lane 1", no
-   ``lvds_left_data[2] (B)``, G5, 7, PL41B, LVDS, out, "complement of the pair", no
-   ``lvds_left_data[3]``, J4, 6, PL50A, LVDS, out, "left pair 3, lane 1", no
-   ``lvds_left_data[3] (B)``, J5, 6, PL50B, LVDS, out, "complement of the pair", no
-   ``lvds_left_data[4]``, K4, 6, PL56A, LVDS, out, "left pair 4, lane 2", no
-   ``lvds_left_data[4] (B)``, K5, 6, PL56B, LVDS, out, "complement of the pair", no
-   ``lvds_left_data[5]``, M4, 6, PL83A, LVDS, out, "left pair 5, lane 2", no
-   ``lvds_left_data[5] (B)``, N5, 6, PL83B, LVDS, out, "complement of the pair", no
-   ``lvds_left_data[6]``, N3, 6, PL86A, LVDS, out, "left pair 6, lane 3", no
-   ``lvds_left_data[6] (B)``, M3, 6, PL86B, LVDS, out, "complement of the pair", no
-   ``lvds_left_data[7]``, N2, 6, PL89A, LVDS, out, "left pair 7, lane 3", no
-   ``lvds_left_data[7] (B)``, M1, 6, PL89B, LVDS, out, "complement of the pair", no
-   ``lvds_left_clk``, K2, 6, PL53A, LVDS, out, "left forwarded clock", no
-   ``lvds_left_clk (B)``, J1, 6, PL53B, LVDS, out, "complement of the pair", no
-   ``lvds_right_data[0]``, C18, 2, PR11A, LVDS, out, "right pair 0, lane 4", URC_GPLL0T_IN
-   ``lvds_right_data[0] (B)``, D17, 2, PR11B, LVDS, out, "complement of the pair", URC_GPLL0C_IN
-   ``lvds_right_data[1]``, D18, 2, PR14A, LVDS, out, "right pair 1, lane 4", no
-   ``lvds_right_data[1] (B)``, E17, 2, PR14B, LVDS, out, "complement of the pair", no
-   ``lvds_right_data[2]``, F17, 2, PR17A, LVDS, out, "right pair 2, lane 5", no
-   ``lvds_right_data[2] (B)``, G18, 2, PR17B, LVDS, out, "complement of the pair", no
-   ``lvds_right_data[3]``, H18, 2, PR20A, LVDS, out, "right pair 3, lane 5", no
-   ``lvds_right_data[3] (B)``, H17, 2, PR20B, LVDS, out, "complement of the pair", no
-   ``lvds_right_data[4]``, C20, 2, PR35A, LVDS, out, "right pair 4, lane 6", no
-   ``lvds_right_data[4] (B)``, D19, 2, PR35B, LVDS, out, "complement of the pair", no
-   ``lvds_right_data[5]``, E20, 2, PR38A, LVDS, out, "right pair 5, lane 6", no
-   ``lvds_right_data[5] (B)``, F19, 2, PR38B, LVDS, out, "complement of the pair", no
-   ``lvds_right_data[6]``, G19, 2, PR41A, LVDS, out, "right pair 6, lane 7", no
-   ``lvds_right_data[6] (B)``, H20, 2, PR41B, LVDS, out, "complement of the pair", no
-   ``lvds_right_data[7]``, J19, 2, PR44A, LVDS, out, "right pair 7, lane 7", PCLKT2_1
-   ``lvds_right_data[7] (B)``, K19, 2, PR44B, LVDS, out, "complement of the pair", no
-   ``lvds_right_clk``, K16, 2, PR29A, LVDS, out, "right forwarded clock", no
-   ``lvds_right_clk (B)``, K17, 2, PR29B, LVDS, out, "complement of the pair", no
-   ``hram_ck_p``, C6, 0, PT11A, LVCMOS18, out, "HyperRAM clock", no
-   ``hram_ck_n``, C7, 0, PT11B, LVCMOS18, out, "HyperRAM clock complement", no
-   ``hram_cs_n``, E6, 0, PT6A, LVCMOS18, out, "HyperRAM chip select", no
-   ``hram_reset_n``, D6, 0, PT6B, LVCMOS18, out, "HyperRAM reset", no
-   ``hram_dq[0]``, E7, 0, PT9A, LVCMOS18, inout, "HyperRAM data 0", no
-   ``hram_dq[1]``, D7, 0, PT9B, LVCMOS18, inout, "HyperRAM data 1", no
-   ``hram_dq[2]``, E8, 0, PT13A, LVCMOS18, inout, "HyperRAM data 2", no
-   ``hram_dq[3]``, D8, 0, PT13B, LVCMOS18, inout, "HyperRAM data 3", no
-   ``hram_dq[4]``, C8, 0, PT15A, LVCMOS18, inout, "HyperRAM data 4", no
-   ``hram_dq[5]``, B8, 0, PT15B, LVCMOS18, inout, "HyperRAM data 5", no
-   ``hram_dq[6]``, A7, 0, PT18A, LVCMOS18, inout, "HyperRAM data 6", no
-   ``hram_dq[7]``, A8, 0, PT18B, LVCMOS18, inout, "HyperRAM data 7", no
-   ``hram_rwds``, D9, 0, PT20A, LVCMOS18, inout, "HyperRAM data strobe", no
-   ``usb_clk``, L19, 3, PR47C, LVCMOS25, in, "FT600 clock", PCLKT3_0
-   ``usb_data[0]``, N19, 3, PR83A, LVCMOS25, inout, "FT600 data 0", no
-   ``usb_data[1]``, N20, 3, PR83B, LVCMOS25, inout, "FT600 data 1", no
-   ``usb_data[2]``, P19, 3, PR83C, LVCMOS25, inout, "FT600 data 2", no
-   ``usb_data[3]``, P18, 3, PR83D, LVCMOS25, inout, "FT600 data 3", no
-   ``usb_data[4]``, P20, 3, PR86A, LVCMOS25, inout, "FT600 data 4", no
-   ``usb_data[5]``, R20, 3, PR86B, LVCMOS25, inout, "FT600 data 5", no
-   ``usb_data[6]``, T20, 3, PR86C, LVCMOS25, inout, "FT600 data 6", no
-   ``usb_data[7]``, U20, 3, PR86D, LVCMOS25, inout, "FT600 data 7", no
-   ``usb_data[8]``, T19, 3, PR89A, LVCMOS25, inout, "FT600 data 8", no
-   ``usb_data[9]``, R18, 3, PR89B, LVCMOS25, inout, "FT600 data 9", no
-   ``usb_data[10]``, U19, 3, PR89C, LVCMOS25, inout, "FT600 data 10", no
-   ``usb_data[11]``, T18, 3, PR89D, LVCMOS25, inout, "FT600 data 11", no
-   ``usb_data[12]``, U18, 3, PR92A, LVCMOS25, inout, "FT600 data 12", no
-   ``usb_data[13]``, U17, 3, PR92B, LVCMOS25, inout, "FT600 data 13", no
-   ``usb_data[14]``, R16, 3, PR56C, LVCMOS25, inout, "FT600 data 14", no
-   ``usb_data[15]``, R17, 3, PR56D, LVCMOS25, inout, "FT600 data 15", no
-   ``usb_be[0]``, M19, 3, PR47D, LVCMOS25, inout, "FT600 byte enable 0", no
-   ``usb_be[1]``, T16, 3, PR77A, LVCMOS25, inout, "FT600 byte enable 1", no
-   ``usb_rxf_n``, T17, 3, PR92D, LVCMOS25, in, "FT600 receive FIFO not empty", LRC_GPLL0C_IN
-   ``usb_txe_n``, F18, 2, PR14D, LVCMOS25, in, "FT600 transmit FIFO not full", no
-   ``usb_rd_n``, E16, 2, PR11C, LVCMOS25, out, "FT600 read strobe", no
-   ``usb_wr_n``, F16, 2, PR11D, LVCMOS25, out, "FT600 write strobe", no
-   ``usb_oe_n``, E18, 2, PR14C, LVCMOS25, out, "FT600 bus turnaround", no
+   ``ref_clk_left``, P3, 6, 2.5 V, PL92C, LVCMOS25, in, "25 MHz reference, left PLL", LLC_GPLL0T_IN
+   ``ref_clk_right``, U16, 3, 2.5 V, PR92C, LVCMOS25, in, "25 MHz reference, right PLL", LRC_GPLL0T_IN
+   ``ref_clk_top``, A19, 1, 2.5 V, PT121A, LVCMOS25, in, "25 MHz reference, transmit PLL", URC_GPLL1T_IN
+   ``reset_n``, A4, 7, 2.5 V, PL11A, LVCMOS25, in, "board reset, all domains", ULC_GPLL0T_IN
+   ``core_reset_n``, A5, 7, 2.5 V, PL11B, LVCMOS25, in, "core domain reset", ULC_GPLL0C_IN
+   ``rgmii_rxc[0]``, D11, 1, 2.5 V, PT69A, LVCMOS25, in, "link 0 receive clock", PCLKT1_1
+   ``rgmii_rx_ctl[0]``, E11, 1, 2.5 V, PT69B, LVCMOS25, in, "link 0 receive control", no
+   ``rgmii_rxd[0]``, D12, 1, 2.5 V, PT74A, LVCMOS25, in, "link 0 receive data 0", no
+   ``rgmii_rxd[1]``, E12, 1, 2.5 V, PT74B, LVCMOS25, in, "link 0 receive data 1", no
+   ``rgmii_rxd[2]``, A12, 1, 2.5 V, PT76A, LVCMOS25, in, "link 0 receive data 2", no
+   ``rgmii_rxd[3]``, A13, 1, 2.5 V, PT76B, LVCMOS25, in, "link 0 receive data 3", no
+   ``rgmii_txc[0]``, A14, 1, 2.5 V, PT83A, LVCMOS25, out, "link 0 transmit clock", no
+   ``rgmii_tx_ctl[0]``, C14, 1, 2.5 V, PT83B, LVCMOS25, out, "link 0 transmit control", no
+   ``rgmii_txd[0]``, D14, 1, 2.5 V, PT85A, LVCMOS25, out, "link 0 transmit data 0", no
+   ``rgmii_txd[1]``, E14, 1, 2.5 V, PT85B, LVCMOS25, out, "link 0 transmit data 1", no
+   ``rgmii_txd[2]``, A15, 1, 2.5 V, PT103A, LVCMOS25, out, "link 0 transmit data 2", no
+   ``rgmii_txd[3]``, B15, 1, 2.5 V, PT105A, LVCMOS25, out, "link 0 transmit data 3", no
+   ``rgmii_rxc[1]``, B12, 1, 2.5 V, PT71A, LVCMOS25, in, "link 1 receive clock", PCLKT1_0
+   ``rgmii_rx_ctl[1]``, C12, 1, 2.5 V, PT71B, LVCMOS25, in, "link 1 receive control", no
+   ``rgmii_rxd[4]``, B13, 1, 2.5 V, PT78A, LVCMOS25, in, "link 1 receive data 0", no
+   ``rgmii_rxd[5]``, C13, 1, 2.5 V, PT78B, LVCMOS25, in, "link 1 receive data 1", no
+   ``rgmii_rxd[6]``, D13, 1, 2.5 V, PT80A, LVCMOS25, in, "link 1 receive data 2", no
+   ``rgmii_rxd[7]``, E13, 1, 2.5 V, PT80B, LVCMOS25, in, "link 1 receive data 3", no
+   ``rgmii_txc[1]``, C15, 1, 2.5 V, PT105B, LVCMOS25, out, "link 1 transmit clock", no
+   ``rgmii_tx_ctl[1]``, D15, 1, 2.5 V, PT107A, LVCMOS25, out, "link 1 transmit control", no
+   ``rgmii_txd[4]``, E15, 1, 2.5 V, PT107B, LVCMOS25, out, "link 1 transmit data 0", no
+   ``rgmii_txd[5]``, A16, 1, 2.5 V, PT110A, LVCMOS25, out, "link 1 transmit data 1", no
+   ``rgmii_txd[6]``, B16, 1, 2.5 V, PT110B, LVCMOS25, out, "link 1 transmit data 2", no
+   ``rgmii_txd[7]``, C16, 1, 2.5 V, PT112A, LVCMOS25, out, "link 1 transmit data 3", no
+   ``rgmii_rxc[2]``, G3, 7, 2.5 V, PL44A, LVCMOS25, in, "link 2 receive clock", PCLKT7_1
+   ``rgmii_rx_ctl[2]``, F3, 7, 2.5 V, PL44B, LVCMOS25, in, "link 2 receive control", no
+   ``rgmii_rxd[8]``, H5, 7, 2.5 V, PL41C, LVCMOS25, in, "link 2 receive data 0", no
+   ``rgmii_rxd[9]``, H3, 7, 2.5 V, PL41D, LVCMOS25, in, "link 2 receive data 1", no
+   ``rgmii_rxd[10]``, D2, 7, 2.5 V, PL38C, LVCMOS25, in, "link 2 receive data 2", no
+   ``rgmii_rxd[11]``, E1, 7, 2.5 V, PL38D, LVCMOS25, in, "link 2 receive data 3", no
+   ``rgmii_txc[2]``, B2, 7, 2.5 V, PL35C, LVCMOS25, out, "link 2 transmit clock", no
+   ``rgmii_tx_ctl[2]``, C2, 7, 2.5 V, PL35D, LVCMOS25, out, "link 2 transmit control", no
+   ``rgmii_txd[8]``, F4, 7, 2.5 V, PL20A, LVCMOS25, out, "link 2 transmit data 0", no
+   ``rgmii_txd[9]``, E3, 7, 2.5 V, PL20B, LVCMOS25, out, "link 2 transmit data 1", no
+   ``rgmii_txd[10]``, E5, 7, 2.5 V, PL20C, LVCMOS25, out, "link 2 transmit data 2", no
+   ``rgmii_txd[11]``, F5, 7, 2.5 V, PL20D, LVCMOS25, out, "link 2 transmit data 3", no
+   ``rgmii_rxc[3]``, F2, 7, 2.5 V, PL44C, LVCMOS25, in, "link 3 receive clock", PCLKT7_0
+   ``rgmii_rx_ctl[3]``, E2, 7, 2.5 V, PL44D, LVCMOS25, in, "link 3 receive control", no
+   ``rgmii_rxd[12]``, E4, 7, 2.5 V, PL17A, LVCMOS25, in, "link 3 receive data 0", no
+   ``rgmii_rxd[13]``, D5, 7, 2.5 V, PL17B, LVCMOS25, in, "link 3 receive data 1", no
+   ``rgmii_rxd[14]``, C3, 7, 2.5 V, PL17C, LVCMOS25, in, "link 3 receive data 2", no
+   ``rgmii_rxd[15]``, D3, 7, 2.5 V, PL17D, LVCMOS25, in, "link 3 receive data 3", no
+   ``rgmii_txc[3]``, C4, 7, 2.5 V, PL14A, LVCMOS25, out, "link 3 transmit clock", no
+   ``rgmii_tx_ctl[3]``, B4, 7, 2.5 V, PL14B, LVCMOS25, out, "link 3 transmit control", no
+   ``rgmii_txd[12]``, A3, 7, 2.5 V, PL14C, LVCMOS25, out, "link 3 transmit data 0", no
+   ``rgmii_txd[13]``, B3, 7, 2.5 V, PL14D, LVCMOS25, out, "link 3 transmit data 1", no
+   ``rgmii_txd[14]``, B5, 7, 2.5 V, PL11C, LVCMOS25, out, "link 3 transmit data 2", no
+   ``rgmii_txd[15]``, C5, 7, 2.5 V, PL11D, LVCMOS25, out, "link 3 transmit data 3", no
+   ``rgmii_rxc[4]``, G2, 6, 2.5 V, PL47A, LVCMOS25, in, "link 4 receive clock", PCLKT6_1
+   ``rgmii_rx_ctl[4]``, F1, 6, 2.5 V, PL47B, LVCMOS25, in, "link 4 receive control", no
+   ``rgmii_rxd[16]``, J3, 6, 2.5 V, PL50C, LVCMOS25, in, "link 4 receive data 0", no
+   ``rgmii_rxd[17]``, K3, 6, 2.5 V, PL50D, LVCMOS25, in, "link 4 receive data 1", no
+   ``rgmii_rxd[18]``, H1, 6, 2.5 V, PL53C, LVCMOS25, in, "link 4 receive data 2", no
+   ``rgmii_rxd[19]``, K1, 6, 2.5 V, PL53D, LVCMOS25, in, "link 4 receive data 3", no
+   ``rgmii_txc[4]``, L4, 6, 2.5 V, PL56C, LVCMOS25, out, "link 4 transmit clock", no
+   ``rgmii_tx_ctl[4]``, L5, 6, 2.5 V, PL56D, LVCMOS25, out, "link 4 transmit control", no
+   ``rgmii_txd[16]``, N4, 6, 2.5 V, PL83C, LVCMOS25, out, "link 4 transmit data 0", no
+   ``rgmii_txd[17]``, P5, 6, 2.5 V, PL83D, LVCMOS25, out, "link 4 transmit data 1", no
+   ``rgmii_txd[18]``, L3, 6, 2.5 V, PL86C, LVCMOS25, out, "link 4 transmit data 2", no
+   ``rgmii_txd[19]``, L2, 6, 2.5 V, PL86D, LVCMOS25, out, "link 4 transmit data 3", no
+   ``rgmii_rxc[5]``, J20, 2, 2.5 V, PR44C, LVCMOS25, in, "link 5 receive clock", PCLKT2_0
+   ``rgmii_rx_ctl[5]``, K20, 2, 2.5 V, PR44D, LVCMOS25, in, "link 5 receive control", no
+   ``rgmii_rxd[20]``, J18, 2, 2.5 V, PR41C, LVCMOS25, in, "link 5 receive data 0", no
+   ``rgmii_rxd[21]``, K18, 2, 2.5 V, PR41D, LVCMOS25, in, "link 5 receive data 1", no
+   ``rgmii_rxd[22]``, F20, 2, 2.5 V, PR38C, LVCMOS25, in, "link 5 receive data 2", no
+   ``rgmii_rxd[23]``, G20, 2, 2.5 V, PR38D, LVCMOS25, in, "link 5 receive data 3", no
+   ``rgmii_txc[5]``, D20, 2, 2.5 V, PR35C, LVCMOS25, out, "link 5 transmit clock", no
+   ``rgmii_tx_ctl[5]``, E19, 2, 2.5 V, PR35D, LVCMOS25, out, "link 5 transmit control", no
+   ``rgmii_txd[20]``, J17, 2, 2.5 V, PR20C, LVCMOS25, out, "link 5 transmit data 0", no
+   ``rgmii_txd[21]``, J16, 2, 2.5 V, PR20D, LVCMOS25, out, "link 5 transmit data 1", no
+   ``rgmii_txd[22]``, G16, 2, 2.5 V, PR17C, LVCMOS25, out, "link 5 transmit data 2", no
+   ``rgmii_txd[23]``, H16, 2, 2.5 V, PR17D, LVCMOS25, out, "link 5 transmit data 3", no
+   ``rgmii_rxc[6]``, L20, 3, 2.5 V, PR47A, LVCMOS25, in, "link 6 receive clock", PCLKT3_1
+   ``rgmii_rx_ctl[6]``, M20, 3, 2.5 V, PR47B, LVCMOS25, in, "link 6 receive control", no
+   ``rgmii_rxd[24]``, L16, 3, 2.5 V, PR50A, LVCMOS25, in, "link 6 receive data 0", no
+   ``rgmii_rxd[25]``, L17, 3, 2.5 V, PR50B, LVCMOS25, in, "link 6 receive data 1", no
+   ``rgmii_rxd[26]``, L18, 3, 2.5 V, PR50C, LVCMOS25, in, "link 6 receive data 2", no
+   ``rgmii_rxd[27]``, M18, 3, 2.5 V, PR50D, LVCMOS25, in, "link 6 receive data 3", no
+   ``rgmii_txc[6]``, N16, 3, 2.5 V, PR53A, LVCMOS25, out, "link 6 transmit clock", no
+   ``rgmii_tx_ctl[6]``, M17, 3, 2.5 V, PR53B, LVCMOS25, out, "link 6 transmit control", no
+   ``rgmii_txd[24]``, N18, 3, 2.5 V, PR53C, LVCMOS25, out, "link 6 transmit data 0", no
+   ``rgmii_txd[25]``, P17, 3, 2.5 V, PR53D, LVCMOS25, out, "link 6 transmit data 1", no
+   ``rgmii_txd[26]``, N17, 3, 2.5 V, PR56A, LVCMOS25, out, "link 6 transmit data 2", no
+   ``rgmii_txd[27]``, P16, 3, 2.5 V, PR56B, LVCMOS25, out, "link 6 transmit data 3", no
+   ``rgmii_rxc[7]``, H2, 6, 2.5 V, PL47C, LVCMOS25, in, "link 7 receive clock", PCLKT6_0
+   ``rgmii_rx_ctl[7]``, G1, 6, 2.5 V, PL47D, LVCMOS25, in, "link 7 receive control", no
+   ``rgmii_rxd[28]``, L1, 6, 2.5 V, PL89C, LVCMOS25, in, "link 7 receive data 0", no
+   ``rgmii_rxd[29]``, N1, 6, 2.5 V, PL89D, LVCMOS25, in, "link 7 receive data 1", no
+   ``rgmii_rxd[30]``, P1, 6, 2.5 V, PL92A, LVCMOS25, in, "link 7 receive data 2", no
+   ``rgmii_rxd[31]``, P2, 6, 2.5 V, PL92B, LVCMOS25, in, "link 7 receive data 3", no
+   ``rgmii_txc[7]``, D16, 1, 2.5 V, PT112B, LVCMOS25, out, "link 7 transmit clock", no
+   ``rgmii_tx_ctl[7]``, B17, 1, 2.5 V, PT114A, LVCMOS25, out, "link 7 transmit control", no
+   ``rgmii_txd[28]``, C17, 1, 2.5 V, PT114B, LVCMOS25, out, "link 7 transmit data 0", no
+   ``rgmii_txd[29]``, A17, 1, 2.5 V, PT116A, LVCMOS25, out, "link 7 transmit data 1", no
+   ``rgmii_txd[30]``, B18, 1, 2.5 V, PT116B, LVCMOS25, out, "link 7 transmit data 2", no
+   ``rgmii_txd[31]``, A18, 1, 2.5 V, PT119A, LVCMOS25, out, "link 7 transmit data 3", no
+   ``mdc``, B19, 1, 2.5 V, PT119B, LVCMOS25, out, "management clock, 2.5 MHz while a frame runs", no
+   ``mdio``, B20, 1, 2.5 V, PT121B, LVCMOS25, inout, "management data, shared by the eight PHYs", URC_GPLL1C_IN
+   ``lvds_left_data[0]``, A2, 7, 2.5 V, PL35A, LVDS, out, "left pair 0, lane 0", no
+   ``lvds_left_data[0] (B)``, B1, 7, 2.5 V, PL35B, LVDS, out, "complement of the pair", no
+   ``lvds_left_data[1]``, C1, 7, 2.5 V, PL38A, LVDS, out, "left pair 1, lane 0", no
+   ``lvds_left_data[1] (B)``, D1, 7, 2.5 V, PL38B, LVDS, out, "complement of the pair", no
+   ``lvds_left_data[2]``, H4, 7, 2.5 V, PL41A, LVDS, out, "left pair 2, lane 1", no
+   ``lvds_left_data[2] (B)``, G5, 7, 2.5 V, PL41B, LVDS, out, "complement of the pair", no
+   ``lvds_left_data[3]``, J4, 6, 2.5 V, PL50A, LVDS, out, "left pair 3, lane 1", no
+   ``lvds_left_data[3] (B)``, J5, 6, 2.5 V, PL50B, LVDS, out, "complement of the pair", no
+   ``lvds_left_data[4]``, K4, 6, 2.5 V, PL56A, LVDS, out, "left pair 4, lane 2", no
+   ``lvds_left_data[4] (B)``, K5, 6, 2.5 V, PL56B, LVDS, out, "complement of the pair", no
+   ``lvds_left_data[5]``, M4, 6, 2.5 V, PL83A, LVDS, out, "left pair 5, lane 2", no
+   ``lvds_left_data[5] (B)``, N5, 6, 2.5 V, PL83B, LVDS, out, "complement of the pair", no
+   ``lvds_left_data[6]``, N3, 6, 2.5 V, PL86A, LVDS, out, "left pair 6, lane 3", no
+   ``lvds_left_data[6] (B)``, M3, 6, 2.5 V, PL86B, LVDS, out, "complement of the pair", no
+   ``lvds_left_data[7]``, N2, 6, 2.5 V, PL89A, LVDS, out, "left pair 7, lane 3", no
+   ``lvds_left_data[7] (B)``, M1, 6, 2.5 V, PL89B, LVDS, out, "complement of the pair", no
+   ``lvds_left_clk``, K2, 6, 2.5 V, PL53A, LVDS, out, "left forwarded clock", no
+   ``lvds_left_clk (B)``, J1, 6, 2.5 V, PL53B, LVDS, out, "complement of the pair", no
+   ``lvds_right_data[0]``, C18, 2, 2.5 V, PR11A, LVDS, out, "right pair 0, lane 4", URC_GPLL0T_IN
+   ``lvds_right_data[0] (B)``, D17, 2, 2.5 V, PR11B, LVDS, out, "complement of the pair", URC_GPLL0C_IN
+   ``lvds_right_data[1]``, D18, 2, 2.5 V, PR14A, LVDS, out, "right pair 1, lane 4", no
+   ``lvds_right_data[1] (B)``, E17, 2, 2.5 V, PR14B, LVDS, out, "complement of the pair", no
+   ``lvds_right_data[2]``, F17, 2, 2.5 V, PR17A, LVDS, out, "right pair 2, lane 5", no
+   ``lvds_right_data[2] (B)``, G18, 2, 2.5 V, PR17B, LVDS, out, "complement of the pair", no
+   ``lvds_right_data[3]``, H18, 2, 2.5 V, PR20A, LVDS, out, "right pair 3, lane 5", no
+   ``lvds_right_data[3] (B)``, H17, 2, 2.5 V, PR20B, LVDS, out, "complement of the pair", no
+   ``lvds_right_data[4]``, C20, 2, 2.5 V, PR35A, LVDS, out, "right pair 4, lane 6", no
+   ``lvds_right_data[4] (B)``, D19, 2, 2.5 V, PR35B, LVDS, out, "complement of the pair", no
+   ``lvds_right_data[5]``, E20, 2, 2.5 V, PR38A, LVDS, out, "right pair 5, lane 6", no
+   ``lvds_right_data[5] (B)``, F19, 2, 2.5 V, PR38B, LVDS, out, "complement of the pair", no
+   ``lvds_right_data[6]``, G19, 2, 2.5 V, PR41A, LVDS, out, "right pair 6, lane 7", no
+   ``lvds_right_data[6] (B)``, H20, 2, 2.5 V, PR41B, LVDS, out, "complement of the pair", no
+   ``lvds_right_data[7]``, J19, 2, 2.5 V, PR44A, LVDS, out, "right pair 7, lane 7", PCLKT2_1
+   ``lvds_right_data[7] (B)``, K19, 2, 2.5 V, PR44B, LVDS, out, "complement of the pair", no
+   ``lvds_right_clk``, K16, 2, 2.5 V, PR29A, LVDS, out, "right forwarded clock", no
+   ``lvds_right_clk (B)``, K17, 2, 2.5 V, PR29B, LVDS, out, "complement of the pair", no
+   ``hram_ck_p``, C6, 0, 1.8 V, PT11A, LVCMOS18, out, "HyperRAM clock", no
+   ``hram_ck_n``, C7, 0, 1.8 V, PT11B, LVCMOS18, out, "HyperRAM clock complement", no
+   ``hram_cs_n``, E6, 0, 1.8 V, PT6A, LVCMOS18, out, "HyperRAM chip select", no
+   ``hram_reset_n``, D6, 0, 1.8 V, PT6B, LVCMOS18, out, "HyperRAM reset", no
+   ``hram_dq[0]``, E7, 0, 1.8 V, PT9A, LVCMOS18, inout, "HyperRAM data 0", no
+   ``hram_dq[1]``, D7, 0, 1.8 V, PT9B, LVCMOS18, inout, "HyperRAM data 1", no
+   ``hram_dq[2]``, E8, 0, 1.8 V, PT13A, LVCMOS18, inout, "HyperRAM data 2", no
+   ``hram_dq[3]``, D8, 0, 1.8 V, PT13B, LVCMOS18, inout, "HyperRAM data 3", no
+   ``hram_dq[4]``, C8, 0, 1.8 V, PT15A, LVCMOS18, inout, "HyperRAM data 4", no
+   ``hram_dq[5]``, B8, 0, 1.8 V, PT15B, LVCMOS18, inout, "HyperRAM data 5", no
+   ``hram_dq[6]``, A7, 0, 1.8 V, PT18A, LVCMOS18, inout, "HyperRAM data 6", no
+   ``hram_dq[7]``, A8, 0, 1.8 V, PT18B, LVCMOS18, inout, "HyperRAM data 7", no
+   ``hram_rwds``, D9, 0, 1.8 V, PT20A, LVCMOS18, inout, "HyperRAM data strobe", no
+   ``usb_clk``, L19, 3, 2.5 V, PR47C, LVCMOS25, in, "FT600 clock", PCLKT3_0
+   ``usb_data[0]``, N19, 3, 2.5 V, PR83A, LVCMOS25, inout, "FT600 data 0", no
+   ``usb_data[1]``, N20, 3, 2.5 V, PR83B, LVCMOS25, inout, "FT600 data 1", no
+   ``usb_data[2]``, P19, 3, 2.5 V, PR83C, LVCMOS25, inout, "FT600 data 2", no
+   ``usb_data[3]``, P18, 3, 2.5 V, PR83D, LVCMOS25, inout, "FT600 data 3", no
+   ``usb_data[4]``, P20, 3, 2.5 V, PR86A, LVCMOS25, inout, "FT600 data 4", no
+   ``usb_data[5]``, R20, 3, 2.5 V, PR86B, LVCMOS25, inout, "FT600 data 5", no
+   ``usb_data[6]``, T20, 3, 2.5 V, PR86C, LVCMOS25, inout, "FT600 data 6", no
+   ``usb_data[7]``, U20, 3, 2.5 V, PR86D, LVCMOS25, inout, "FT600 data 7", no
+   ``usb_data[8]``, T19, 3, 2.5 V, PR89A, LVCMOS25, inout, "FT600 data 8", no
+   ``usb_data[9]``, R18, 3, 2.5 V, PR89B, LVCMOS25, inout, "FT600 data 9", no
+   ``usb_data[10]``, U19, 3, 2.5 V, PR89C, LVCMOS25, inout, "FT600 data 10", no
+   ``usb_data[11]``, T18, 3, 2.5 V, PR89D, LVCMOS25, inout, "FT600 data 11", no
+   ``usb_data[12]``, U18, 3, 2.5 V, PR92A, LVCMOS25, inout, "FT600 data 12", no
+   ``usb_data[13]``, U17, 3, 2.5 V, PR92B, LVCMOS25, inout, "FT600 data 13", no
+   ``usb_data[14]``, R16, 3, 2.5 V, PR56C, LVCMOS25, inout, "FT600 data 14", no
+   ``usb_data[15]``, R17, 3, 2.5 V, PR56D, LVCMOS25, inout, "FT600 data 15", no
+   ``usb_be[0]``, M19, 3, 2.5 V, PR47D, LVCMOS25, inout, "FT600 byte enable 0", no
+   ``usb_be[1]``, T16, 3, 2.5 V, PR77A, LVCMOS25, inout, "FT600 byte enable 1", no
+   ``usb_rxf_n``, T17, 3, 2.5 V, PR92D, LVCMOS25, in, "FT600 receive FIFO not empty", LRC_GPLL0C_IN
+   ``usb_txe_n``, F18, 2, 2.5 V, PR14D, LVCMOS25, in, "FT600 transmit FIFO not full", no
+   ``usb_rd_n``, E16, 2, 2.5 V, PR11C, LVCMOS25, out, "FT600 read strobe", no
+   ``usb_wr_n``, F16, 2, 2.5 V, PR11D, LVCMOS25, out, "FT600 write strobe", no
+   ``usb_oe_n``, E18, 2, 2.5 V, PR14C, LVCMOS25, out, "FT600 bus turnaround", no
 
 Clocks
 ------
@@ -792,10 +752,10 @@ Checks run
    * - Check
      - Command
      - Result
-   * - plan, LPF and this table against the database, and broken plans and
-       LPF files rejected
+   * - plan, LPF and the bank and pin tables against the database, and
+       broken plans, LPF files and tables rejected
      - ``python3 scripts/pinplan/test_pinplan.py``
-     - 23 passed, 0 failed
+     - 26 passed, 0 failed
    * - lint of the shell and ``fh_clocks``
      - ``make -f tb/shell/shell.mk shell-lint``
      - no warnings

@@ -265,18 +265,42 @@ def lpf_text(plan, clocks):
     return "\n".join(out) + "\n"
 
 
+def bank_table(plan, pins, banks):
+    used = {}
+    for row in plan:
+        taken = [row["pin"]]
+        if row["requires"] == "lvds":
+            taken.append(complement_of(pins, row["pin"]))
+        for name in taken:
+            used[pins[name]["bank"]] = used.get(pins[name]["bank"], 0) + 1
+    bonded = {}
+    for pin in pins.values():
+        bonded[pin["bank"]] = bonded.get(pin["bank"], 0) + 1
+    lines = [".. csv-table:: Banks",
+             "   :header: Bank, Side, VCCIO, Bonded, Used, Contents",
+             ""]
+    for row in banks:
+        bank = int(row["bank"])
+        vccio = f'{row["vccio"]} V' if row["vccio"] else "not used"
+        lines.append(f'   {bank}, {row["side"]}, {vccio}, {bonded.get(bank, 0)}, '
+                     f'{used.get(bank, 0)}, "{row["contents"]}"')
+    lines.append(f'   all, , , {sum(bonded.values())}, {sum(used.values())}, ""')
+    return "\n".join(lines) + "\n"
+
+
 def rst_table(plan, pins, banks):
     max_col = max(p["col"] for p in pins.values())
     max_row = max(p["row"] for p in pins.values())
+    vccio = {int(row["bank"]): row["vccio"] for row in banks}
     lines = [".. csv-table:: Pins",
-             "   :header: Port, Pin, Bank, PIO, I/O type, Dir, Role, Clock-capable",
+             "   :header: Port, Pin, Bank, VCCIO, PIO, I/O type, Dir, Role, Clock-capable",
              ""]
 
     def add(port, pin_name, io_type, direction, role):
         pin = pins[pin_name]
         function = pin["function"]
         capable = function if (function.startswith("PCLKT") or "GPLL" in function) else "no"
-        lines.append(f'   ``{port}``, {pin_name}, {pin["bank"]}, '
+        lines.append(f'   ``{port}``, {pin_name}, {pin["bank"]}, {vccio[pin["bank"]]} V, '
                      f'{site_name(pin, max_col, max_row)}, {io_type}, {direction}, '
                      f'"{role}", {capable}')
 
@@ -297,8 +321,8 @@ def main():
     parser.add_argument("--lpf", type=Path, default=ROOT / "constraints/fh_top.lpf")
     parser.add_argument("--doc", type=Path, default=ROOT / "doc/pins.rst")
     parser.add_argument("--mode", choices=["write", "check", "table"], default="check",
-                        help="write the LPF, check that the committed LPF and the pin "
-                             "table in the document are current, or print the pin table")
+                        help="write the LPF, check that the committed LPF and the bank "
+                             "and pin tables in the document are current, or print both tables")
     args = parser.parse_args()
 
     try:
@@ -333,13 +357,16 @@ def main():
                   file=sys.stderr)
             return 1
         print(f"pinplan: {args.lpf} matches the plan")
-        if not args.doc.is_file() or rst_table(plan, pins, banks) not in args.doc.read_text():
-            print(f"pinplan: FAIL: the pin table in {args.doc} is missing or out of date",
-                  file=sys.stderr)
-            return 1
-        print(f"pinplan: the pin table in {args.doc} matches the plan")
+        document = args.doc.read_text() if args.doc.is_file() else ""
+        for title, table in (("bank", bank_table(plan, pins, banks)),
+                             ("pin", rst_table(plan, pins, banks))):
+            if table not in document:
+                print(f"pinplan: FAIL: the {title} table in {args.doc} is missing or out of date",
+                      file=sys.stderr)
+                return 1
+            print(f"pinplan: the {title} table in {args.doc} matches the plan")
     else:
-        sys.stdout.write(rst_table(plan, pins, banks))
+        sys.stdout.write(bank_table(plan, pins, banks) + "\n" + rst_table(plan, pins, banks))
     print("pinplan: PASS", file=sys.stderr)
     return 0
 

@@ -12,6 +12,7 @@ ROOT = HERE.parents[1]
 PLAN = ROOT / "constraints/pinplan.csv"
 LPF = ROOT / "constraints/fh_top.lpf"
 TOP = ROOT / "rtl/shell/fh_top.sv"
+DOC = ROOT / "doc/pins.rst"
 
 
 def set_field(port, field, value):
@@ -84,6 +85,16 @@ LPF_CASES = [
 ]
 
 
+DOC_CASES = [
+    ("bank table with a wrong VCCIO", "   0, top, 1.8 V, 27, 13,", "   0, top, 2.5 V, 27, 13,",
+     "the bank table in"),
+    ("bank table with a wrong pin count", "   all, , , 205, 176,", "   all, , , 205, 175,",
+     "the bank table in"),
+    ("pin table with a wrong bank voltage", "``hram_cs_n``, E6, 0, 1.8 V,", "``hram_cs_n``, E6, 0, 2.5 V,",
+     "the pin table in"),
+]
+
+
 def run(command):
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
@@ -131,6 +142,15 @@ def main():
             path.write_text(edit(LPF.read_text()))
             code, output = run([sys.executable, HERE / "check_lpf.py", "--lpf", path])
             expect(code == 1 and message in output, f"check_lpf rejects: {name}", output)
+
+        for name, old, new, message in DOC_CASES:
+            path = scratch / "pins.rst"
+            text = DOC.read_text()
+            if old not in text:
+                raise RuntimeError(f"broken document refers to '{old}', which is not in it")
+            path.write_text(text.replace(old, new, 1))
+            code, output = run([sys.executable, HERE / "pinplan.py", "--mode", "check", "--doc", path])
+            expect(code == 1 and message in output, f"pinplan rejects: {name}", output)
 
         top = scratch / "fh_top.sv"
         top.write_text(TOP.read_text().replace("  output logic        usb_oe_n\n",
