@@ -391,11 +391,103 @@ side needs only bank 2 but takes the same path, so both edge clocks pass
 through the same kind of resources. Each side's CLKDIVF takes the stopped edge
 clock and drives that side's ``sclk`` onto a primary clock.
 
-Resets
-------
+Clock and reset domains
+-----------------------
 
-Every domain has its own ``cell_reset_sync``, which asserts asynchronously and
-releases two edges of the domain clock after its request is released.
+Every reset of the design is low active. Each domain has its own
+``cell_reset_sync`` (two flops of the domain clock), which asserts
+asynchronously and releases on the second edge of the domain clock after its
+request is released. ``reset_n`` and the three PLL locks are combined into
+``global_rst_n``, which is part of every request. A ``SOFT_RESET`` bit is a
+``core_clk`` register that takes part in one request. The core clears
+``SOFT_RESET`` on its own reset, so a core reset releases any domain held by a
+soft reset and reaches no other domain. A domain whose clock is stopped (an
+edge clock during start-up) leaves reset only when its clock runs again.
+
+.. list-table:: Clock and reset domains
+   :header-rows: 1
+   :widths: 14 22 8 18 18 20
+
+   * - Domain
+     - Source
+     - MHz
+     - Reset request
+     - Synchronizer, reset net
+     - Reset of the domain alone
+   * - ``core_clk``
+     - left PLL CLKOS (VCO / 12)
+     - 50
+     - ``global_rst_n``, ``core_reset_n`` pin
+     - ``u_sync_core`` of ``fh_clocks`` (``core_rst_n``), then one
+       ``cell_reset_sync`` per unit in ``fh_core`` (``unit_rst_n[15:0]``)
+     - as the specification's Resets table. Besides, ``SOFT_RESET`` clears,
+       an MDIO frame in progress is cut off and the trace ring is emptied
+   * - ``tx_clk``
+     - transmit PLL CLKOP (VCO / 5)
+     - 125
+     - ``global_rst_n``, ``SOFT_RESET[8]``
+     - ``u_sync_tx`` (``tx_rst_n``), then one synchronizer in each link
+     - as the specification's Resets table
+   * - ``rx_clk[i]`` (``rgmii_rxc[i]``)
+     - RXC of PHY i on a PCLKT pin
+     - 125
+     - ``global_rst_n``, ``SOFT_RESET[i]``
+     - ``u_sync_rx`` of link i (``rx_rst_n[i]``)
+     - as the specification's Resets table
+   * - ``sclk_left``, ``sclk_right``
+     - CLKDIVF of the side's stopped edge clock
+     - 150
+     - ``global_rst_n``, ``SOFT_RESET[9]`` or ``[10]``
+     - ``u_sync_sclk_left``, ``u_sync_sclk_right`` (``sclk_*_rst_n``)
+     - as the specification's Resets table. The divider, the gearing and
+       the output register keep running, since only ``div_reset_*`` resets
+       them
+   * - ``eclk_left``, ``eclk_right``
+     - each side's PLL CLKOP, ECLKBRIDGECS and ECLKSYNCB
+     - 300
+     - none of its own
+     - none. ``div_reset_*`` (``fh_startup``, core clock, high active)
+       resets the divider, the side's ODDRX2F gearing and the register ahead
+       of it, and ``eclk_stop_*`` stops the edge clock
+     - no reset alone. A side's ODDRX2F and divider restart only in the
+       start-up sequence
+   * - ``hram_clk``
+     - left PLL CLKOS2 (VCO / 6)
+     - 100
+     - ``global_rst_n``, ``SOFT_RESET[12]``
+     - ``u_sync_hram`` (``hram_rst_n``)
+     - as the specification's Resets table. The shell forces CS# high,
+       turns the DQ and RWDS buffers off and returns the nine delay lines to
+       tap 0
+   * - ``hram_clk_90``
+     - left PLL CLKOS3, 2.5 ns after CLKOS2
+     - 100
+     - ``hram_rst_n``
+     - ``u_reset_90`` of ``fh_hram_phy``
+     - no reset alone. With ``hram_clk`` it clears the CK enable, so CK
+       stays low and CK# high
+   * - ``usb_clk``
+     - FT600 CLK on a PCLKT pin
+     - 100
+     - ``global_rst_n``, ``SOFT_RESET[11]``
+     - ``u_sync_usb`` (``usb_rst_n``)
+     - as the specification's Resets table. The host cannot end a reset it
+       set through ``SOFT_RESET[11]``, because the bridge is the only
+       register bus master, so only a core reset ends it
+   * - MDIO clock enable (``mdc``)
+     - ``core_clk`` / 20 by a phase counter in ``fh_mdio``
+     - 2.5
+     - core reset
+     - the register block's ``unit_rst_n[15]``
+     - no reset alone. A core reset drops MDC and releases MDIO at once,
+       so a frame in progress ends short and the PHY waits for the next
+       preamble
+   * - ``ref_clk_left``, ``ref_clk_right``, ``ref_clk_top``
+     - oscillator on P3, U16 and A19
+     - 25
+     - none
+     - none (PLL inputs only, the PLL RST inputs are tied low)
+     - a PLL that loses lock resets every domain through ``global_rst_n``
 
 .. list-table:: Reset sources
    :header-rows: 1
@@ -417,18 +509,14 @@ releases two edges of the domain clock after its request is released.
    * - ``soft_reset[11]``
      - ``usb_clk``
    * - ``soft_reset[12]``
-     - ``hram_clk``
+     - ``hram_clk`` and ``hram_clk_90``
 
-``reset_n`` and the three PLL locks are combined into ``global_rst_n``.
-``soft_reset`` is a core register that the core clears on its own reset, so a
-core reset releases any domain held by a soft reset and reaches no other
-domain. A domain whose clock is stopped (an edge clock during start-up) leaves
-reset only when its clock runs again.
-
-While ``hram_clk`` is in reset the shell holds the HyperRAM chip select high
-and its clock low, whatever the core drives. The divider resets of ``fh_core``
-also reset the side's ODDRX2F gearing, so gearing and divider restart together
-in the start-up sequence.
+The HyperRAM chip select is the OR of the controller's CS# and the inverted
+``hram_rst_n``, so it goes high at the next ``hram_clk`` edge after the reset
+asserts, whatever the controller drives. The RGMII capture and launch
+registers of ``fh_rgmii`` have no reset. They follow the GMII signals of the
+core, whose transmit enable is a register cleared in reset, so TX_CTL is
+low from the second ``tx_clk`` edge after a ``tx_clk`` reset asserts.
 
 Serializers and RGMII conversion
 --------------------------------

@@ -1050,6 +1050,14 @@ bounded in ``core_clk``. It must reach the domain's synchronizer within one
 bridge within one more. Every bridge of the domain then drops ``active`` in
 the core by the fourth ``core_clk`` edge after the edge that sets the bit.
 
+The edge clocks, ``hram_clk_90`` and the MDIO clock enable have no reset
+request of their own, so none of them is reset alone. ``hram_clk_90`` takes
+the ``hram_clk`` reset through a synchronizer of its own and holds CK low
+while it lasts. The ODDRX2F gearing on an edge clock and the side's divider
+are reset only by the start-up sequence. The MDIO master is part of the core
+domain, and a core reset ends a frame in progress with MDC low and MDIO
+released.
+
 Sorter pipeline
 ---------------
 
