@@ -114,10 +114,11 @@ Floorplan
 ---------
 
 The full design has one floorplan, of its block RAMs and of the placement
-blockage described below. ``flow/floorplan.py`` binds each of the 143 block
+blockage described below. ``flow/floorplan.py`` binds each of the 144 block
 RAMs to a site before placement, and the placer then places the logic
-around them. The script stops the run when a block RAM
-matches no rule, a site is given twice or the middle of row 46 overflows.
+around them. The script stops the run when the device's block RAM rows are
+not the four expected, a rule matches no block RAM, a block RAM matches no
+rule, a site is given twice or the middle of row 46 overflows.
 
 The LFE5U-85F has its 208 block RAM sites in four rows of 52, at rows 22, 46,
 70 and 82 of the tile grid. Left to the placer, the macros of one store bank
@@ -137,18 +138,24 @@ pnr-04).
    * - Row
      - Sites, from the left
    * - 22
-     - the buffers of link 0 at sites 24 and 25 and of link 1 at 27 and 28,
-       the rest free
+     - the trace record FIFO (4) and the HyperRAM readout FIFO (1) at sites
+       2 to 6, the buffers of link 0 at sites 24 and 25 and of link 1 at 27
+       and 28, the rest free
    * - 46
      - the buffers of links 2, 3, 4 and 7 in pairs from sites 0, 3, 6 and 9,
-       the left lane buffers at 12 to 15, sorter, store page tables, trace
-       and counters (23) from site 17, the right lane buffers at 41 to 44,
-       the buffers of links 5 and 6 from sites 46 and 49
+       the left lane buffers at 12 to 15, sorter (8), store page tables (8)
+       and counters (3) at 17 to 35 of the 23 sites 17 to 39, the right lane
+       buffers at 41 to 44, the buffers of links 5 and 6 from sites 46 and
+       49
    * - 70
      - store slices 0 to 3 of banks 0 to 5 (24 sites), four free sites,
        store slices 4 to 7 of banks 0 to 5 (24)
    * - 82
      - the same for banks 6 to 11
+
+The table was read back from the bindings that nextpnr holds after the
+floorplan script, on the netlist of commit 8d6560c synthesized with
+``make synth`` (the run was stopped before placement).
 
 A store slice is the 36-bit block RAM column ``s`` of the 288-bit bank word,
 that is column ``s mod 2`` of macro ``s / 2``. Within a row each slice has
@@ -161,6 +168,16 @@ addresses per macro, and of the read's bank mask per slice, so that each
 copy drives only the macros or the OR beside it. The link buffers sit on the rows
 nearest to their receive pins, the top links on row 22 and the side links at
 the ends of row 46.
+
+The trace record FIFO and the HyperRAM readout FIFO sit at the left end of
+row 22, below the HyperRAM pins of bank 0, so that the controller, which
+reads the one and writes the other, is placed between them and next to its
+pins. With the record FIFO in the middle of row 46 the placer pulled the
+controller's logic towards the middle and the USB side, and hram_clk reached
+92.2 and then 95.7 MHz against 100; with both FIFOs on the top edge it
+reached 103.9 MHz (trials before run pnr-11, RTL of commit ffe8de4, not kept
+as runs). Run pnr-11 (commit ed85402) placed them there and met hram_clk on
+all four seeds (104.6 to 112.2 MHz).
 
 Placement blockage
 ------------------
@@ -176,8 +193,8 @@ configured to a constant 0, no inputs, no load) for each of the 984 logic
 cell sites of each blocked row R to the synthesized netlist, and
 ``flow/floorplan.py`` binds every one of them to a site of its row before
 placement. The blocked cells count as fixed cells in the placer's density,
-so the design's cells, now 79% of the sites with the blockage, spread over
-the whole die, and the tiles of a blocked row carry only routing that
+so the design's cells, 84% of the sites with the blockage in run pnr-11
+(47,824 and 22,632 of 83,640), spread over the whole die, and the tiles of a blocked row carry only routing that
 passes through. The blocked rows are the two beside each block RAM and
 multiplier row (21, 23, 33, 35, 45, 47, 57, 59, 69, 71, 81 and 83) and
 beside row 10 (9 and 11), where the block RAM pins draw the most wiring,
@@ -196,7 +213,8 @@ pull them (core_clk 39.3 to 44.3 MHz on the four seeds of run pnr-09), and
 with timing weighting it converges slowly, because it charges an arc of
 criticality c only max(0.05, 1 - c²) of the congestion cost. router1 with
 timing weighting routed each of four seeds in 8 to 10 minutes and met every
-clock (run pnr-10).
+clock (run pnr-10). On the whole design of run pnr-11 (commit ed85402)
+router1 took 680 s on seed 1, and seeds 2 and 4 met every clock.
 
 Clock constraints
 -----------------

@@ -66,7 +66,7 @@ for offset, name in enumerate(take(r"u_core\.u_right\.")):
 for offset, name in enumerate(take(r"u_core\.u_trace\.") + take(r"u_core\.u_hram\.")):
     put(name, 22, 2 + offset)
 
-# sorter, store page tables, trace and counters in the middle of row 46
+# sorter, store page tables and counters in the middle of row 46
 middle = take(r"u_core\.u_sorter\.") + take(r"u_core\.u_store\.pages\.") + take(r"u_core\.u_regs\.")
 if len(middle) > 23:
     raise SystemExit("floorplan: %d block RAMs for the 23 middle sites of row 46" % len(middle))
