@@ -1175,11 +1175,117 @@ of at most 166 cycles (Registers) before its reply.
 Meeting requests
 ----------------
 
+The table gives the outcome wherever two requests can meet on one register,
+counter, memory, FIFO, bus or pointer, grouped by the unit that owns the
+resource. Where it says that the order is free, either order gives the same
+result. Requests that the table gives as unable to meet are kept apart by
+the rule it names.
+
 .. list-table::
    :header-rows: 1
+   :widths: 35 65
 
    * - Requests
      - Outcome
+   * - two register accesses
+     - cannot meet: the USB bridge is the only register bus master and starts
+       an access only after the previous one has completed
+   * - a register write during traffic
+     - takes effect from the next cycle, and a setting that a link uses
+       (link enable, deadline offset, window edges, hold limit, symbol
+       period, estimator parameters) one cycle later, because each link
+       registers its own copy. A fragment judged in the cycle of the write,
+       or for a link setting in the cycle after it, uses the old value. An
+       estimator parameter applies from the next response
+   * - a write to ``MDIO_COMMAND`` while a frame runs
+     - ignored. ``MDIO_STATUS.busy`` reads 1 from the first access after an
+       accepted write, so the host can poll it before every write
+   * - ``ECC_INJECT`` write and a store word written in the same cycle
+     - the word in that cycle is written intact, and the injection applies to
+       the next word written by any link
+   * - an event and the scan's visit of its counter in one cycle
+     - the event is counted at the next visit of the counter, none is lost
+   * - counter clear and increment in one cycle
+     - the clear wins; the event is not counted
+   * - two events for one counter in one cycle
+     - ``ERROR_COUNT`` events of several links, both sides or two memories
+       of one unit are queued and counted one per cycle (Registers). The
+       others count once: late starts of several lanes of one side
+       (``COUNT`` 9 and 10), lane events of both sides (``COUNT`` 15), and
+       a store word error and a next-page table error (``COUNT`` 6 or 7)
+   * - events from the ``sclk`` or ``hram_clk`` domain (``COUNT`` 9, 10 and
+       15, ``ERROR_COUNT`` 2 to 7 and 15) faster than one per core cycle
+     - each event kind crosses through a 4-bit Gray count and is counted one
+       per core cycle. An event kind more than 8 events behind drops its
+       backlog uncounted
+   * - ``AIR_TIME_LOAD`` requested while links are enabled or data is held
+     - the load waits, ``STATUS.load_pending`` is set, and it is applied in
+       the first cycle in which the conditions hold. A load applied replaces
+       the increment of ``air_time`` in that cycle
+   * - a ``CONTROL.load_request`` write in the cycle in which a pending load
+       is applied
+     - the load is applied again in the next cycle, so ``air_time`` shows
+       ``load_value`` for two cycles. ``fh_startup`` is then in its load
+       update and does not take the second load into ``egress_offset``,
+       which stays one tick off until the next rebase or start-up sequence.
+       The host must not request a load while ``STATUS.load_pending`` is set
+   * - ``AIR_TIME_LOAD`` written while a load is pending
+     - the pending load takes the new value, unless it is applied in the
+       cycle of the write, which uses the old value
+   * - ``AIR_TIME_LOAD`` and a release take in one cycle
+     - cannot meet: a pending load also waits while the release sequencer
+       has a take due, from the first take of a symbol to the write of its
+       last. The sequencer then searches again from the loaded value, so the
+       next take is made in the new time base
+   * - a load in the rebase's sample cycle or during the rebase
+     - the rebase samples ``air_time`` and the side count again, so
+       ``egress_offset`` is taken in the new time base
+   * - ``CONTROL.startup`` while a check, sequence, rebase or load update runs
+     - ignored; ``STATUS.startup_busy`` shows when a request is taken
+   * - ``CONTROL.startup`` and a load in one cycle (one ``CONTROL`` write
+       with both bits set)
+     - the start-up sequence runs, and the rebase at its end takes
+       ``egress_offset`` in the loaded time base
+   * - a link's state change, a delay response and a due delay request in one
+       cycle
+     - one action a cycle, in that order; the others wait. The request
+       period runs from the due time, so a request held back does not move
+       the later ones
+   * - a frame that arrives while its link buffer is full
+     - the frame is dropped whole and counted as a link buffer overflow
+       (``LINK_COUNT`` 12); frames already in the buffer are kept
+   * - store words of several links in one cycle
+     - one link is granted, round robin from the link after the last one
+       granted, and the others wait with ``st_wr_ready`` low
+   * - two allocations of a link at its page quota
+     - the quota flag lags the page count by one cycle, so a link can hold
+       its quota plus one page
+   * - page allocation and a chain return in one cycle
+     - both complete; the allocation takes the head of the free list and the
+       return writes behind its tail. The sentinel page keeps head and tail
+       apart
+   * - two chain returns in one cycle
+     - one is served, the others wait (``free_ready`` low); the store's own
+       returns have priority, then the sorter's port. Within the sorter a
+       refused fragment's chain goes before the lane engines' returns, which
+       are taken round robin
+   * - allocation and the next-page write of a chain link to the same page
+     - cannot meet: a page is linked only after it was allocated
+   * - store read and write of the same word in one cycle
+     - cannot meet: a word is read only after its fragment's insertion,
+       which follows its write
+   * - store reads of the two egress sides
+     - cannot meet: the two sides of the sorter pick a lane engine on
+       alternate cycles, so their read requests never leave in one cycle.
+       Within a side the lane engines are picked round robin, and so are all
+       eight lane engines for descriptor reads and next-page lookups
+   * - a release take due and an insertion waiting
+     - the take goes first, and the insertion waits with ``ins_ready`` low.
+       The takes of a symbol start only once every lane engine has finished
+       its previous list
+   * - insertions of several links
+     - one link at a time gets ``ins_ready``, round robin among the links
+       with an insertion waiting
    * - insertion and release take on the same list
      - cannot meet: a fragment inserted after the take was judged expired,
        and the operation engine runs one operation at a time. The
@@ -1190,35 +1296,40 @@ Meeting requests
        with the same symbol time and appends to its own list
    * - a link's insertion when the slot holds another symbol
      - refused as a table conflict, pages returned
-   * - page allocation and a chain return in one cycle
-     - both complete; the allocation takes the head of the free list and the
-       return writes behind its tail. The sentinel page keeps head and tail
-       apart
-   * - two chain returns in one cycle
-     - one is served, the others wait (``free_ready`` low); the store's own
-       returns have priority, then the sorter's port
-   * - allocation and the next-page write of a chain link to the same page
-     - cannot meet: a page is linked only after it was allocated
-   * - a register write during traffic
-     - takes effect from the next cycle, and a setting that a link uses
-       (link enable, deadline offset, window edges, hold limit, symbol
-       period, estimator parameters) one cycle later, because each link
-       registers its own copy. A fragment judged in the cycle of the write,
-       or for a link setting in the cycle after it, uses the old value. An
-       estimator parameter applies from the next response
-   * - ``AIR_TIME_LOAD`` requested while links are enabled or data is held
-     - the load waits, ``STATUS.load_pending`` is set, and it is applied in
-       the first cycle in which the conditions hold
-   * - ``AIR_TIME_LOAD`` and a release take in one cycle
-     - cannot meet: a pending load also waits while the release sequencer
-       has a take due, from the first take of a symbol to the write of its
-       last. The sequencer then searches again from the loaded value, so the
-       next take is made in the new time base
+   * - a descriptor return into an empty descriptor free list and an
+       allocation
+     - the returned descriptor goes straight to the head and can be taken by
+       the next decision
+   * - lane buffer write and read of the same entry
+     - cannot meet: the core writes only into free entries (``lb_space``)
+   * - lane buffer reads of the four lanes of a side
+     - cannot meet: each lane owns every fourth read slot
+   * - ``CONTROL.release_enable`` cleared while a lane sends a fragment
+     - the lane finishes the fragment and then sends training. A fragment is
+       abandoned only when its side stops
+   * - a fragment record and a link record for the trace in one cycle
+     - the fragment record goes first and the link record waits a cycle, so
+       the sorter never waits. Link records are taken round robin from the
+       link after the last one taken
+   * - a record offered with the record FIFO full
+     - the record is lost and counted in ``COUNT`` 8
+   * - a record offered with the ring full, and a host read that frees a
+       ring record
+     - the ring counts as full until the new ``R`` has crossed into the core
+       domain, and a record offered before then is lost and counted in
+       ``ERROR_COUNT`` 14. A record offered with both the ring and the
+       record FIFO full counts only in ``ERROR_COUNT`` 14
+   * - a record offered during a ``hram_clk`` reset, until the record FIFO's
+       reset bridge is active again
+     - the record is lost and counted in ``COUNT`` 8
    * - a ring write and a host read of the same ring record
      - cannot meet: a record is admitted only while ``A - R`` is below the
        ring size, so the controller writes only records the host has taken,
        and it fetches only records below ``W``. When the ring is full new
        records are lost and counted, and the host reads from the oldest
+   * - a host taking a record from the readout FIFO while a read burst
+       commits records into it
+     - the order is free; ``R`` and the readout FIFO's fill follow both
    * - a host trace read while the readout FIFO is being filled or flushed
      - the device returns the records present in the readout FIFO when the
        command is decoded (m may be less than n, and 0 until the first
@@ -1231,12 +1342,22 @@ Meeting requests
    * - a calibration and a due burst
      - a calibration starts only between bursts, and bursts wait until it
        ends
-   * - a write to ``MDIO_COMMAND`` while a frame runs
-     - ignored; ``MDIO_STATUS.busy`` tells the host when to write
-   * - counter clear and increment in one cycle
-     - the clear wins; the event is not counted
-   * - store read and write of the same word in one cycle
-     - cannot meet: a word is read only after its fragment's insertion,
-       which follows its write
-   * - lane buffer write and read of the same entry
-     - cannot meet: the core writes only into free entries (``lb_space``)
+   * - a command sent while the reply to an earlier one, a trace reply
+       included, is being sent
+     - the command is decoded only after the last word of the earlier reply
+       has been queued, so replies never interleave and commands are executed
+       in order
+   * - host words waiting in the FT600 and reply words waiting in the bridge
+     - a burst in either direction runs to its end. When both wait, a read
+       of host words starts first while the bridge's receive queue has room
+       (fewer than 10 words), and reply words leave when no host word waits
+       or the queue is full
+   * - a ``SOFT_RESET`` bit set while its domain carries traffic
+     - the domain is reset as the specification's Resets table states. Every
+       port in front of logic of that domain is not ready from the fourth
+       ``core_clk`` edge after the write until the domain's reset bridges are
+       active again
+   * - a host write that sets ``SOFT_RESET[11]``
+     - the bridge enters reset before it sends the write's reply and stays
+       in reset, because no other master can clear the bit. Only a core
+       reset ends it
