@@ -548,14 +548,22 @@ I/O timing budget
 
 Figures marked (assumed) are not from a measurement or a datasheet read for
 this design and must be confirmed. Routed figures are from nextpnr on the
-prototype top with a place-and-route stand-in for the core, seed 1.
+prototype top with a place-and-route stand-in for the core, seed 1, unless a
+run is named. nextpnr does not time the paths between the pads and the first
+or last register, so each budget below includes those registers. Paths
+between the I/O registers and the fabric registers beside them lie within one
+clock domain and are timed by nextpnr with the rest of the design.
 
 RGMII receive
 ~~~~~~~~~~~~~
 
-At 125 MHz DDR a bit lasts 4.0 ns. With the PHY's internal delay the data is
-valid at least 1.0 ns before and 1.0 ns after each RXC edge at the FPGA pins
-(assumed, RGMII 2.0 receiver figures including the board). The 88 taps of
+The PHYs must run in RGMII-ID mode with the receive clock delay on, so that
+each PHY delays RXC by about 2 ns and RXC reaches the FPGA centred in the
+data eye. The board straps or an MDIO write by the host must set this mode
+(assumed, the PHY and its straps are not named here). At 125 MHz DDR a bit
+lasts 4.0 ns. With the PHY's internal delay the data is valid at least 1.0 ns
+before and 1.0 ns after each RXC edge at the FPGA pins (assumed, RGMII 2.0
+receiver figures including the board). The 88 taps of
 25 ps (assumed) delay the data by 2.2 ns, which is meant to match the RXC
 insertion delay from the PCLKT pin through the primary clock tree to the
 IDDRX1F (2.2 ns, assumed).
@@ -579,26 +587,37 @@ IDDRX1F (2.2 ns, assumed).
      - 0.18 ns
      - 0.18 ns
 
-The margin is small and rests on assumed delays, so the receive tap count is a
-parameter of ``fh_rgmii`` and must be set on the board by sweeping it against
-frame errors.
+The capture register is the IDDRX1F in the I/O cell. Its two outputs are
+taken on the next RXC rising edge by the fabric register of ``fh_rgmii``, a
+path of a whole 8 ns cycle within ``rgmii_rxc[i]``. The margin is small and
+rests on assumed delays, so the receive tap count is a parameter of
+``fh_rgmii`` and must be set on the board by sweeping it against frame
+errors. A PHY left without its receive clock delay would put RXC on the data
+edges and leave no margin.
 
 RGMII transmit
 ~~~~~~~~~~~~~~
 
+The PHYs must also have their transmit clock delay on (RGMII-ID, assumed as
+above). The FPGA then sends TXC edge-aligned with the data, and the PHY's
+internal TXC delay (about 2 ns, assumed) centres the clock in the 4 ns bit.
 TXC and the data leave from ODDRX1F registers on the same clock. The skew
 between them at the pins is 0.30 ns at most (assumed), and the board adds
 0.05 ns (assumed), 0.35 ns against the 0.50 ns that RGMII allows a
-transmitter, a margin of 0.15 ns. The PHY's internal TXC delay (about 2 ns,
-assumed) centres the clock in the 4 ns bit. The routed paths from the stand-in
-registers on ``tx_clk`` to the ODDRX1F inputs closed at 145.7 MHz against
-125 MHz.
+transmitter, a margin of 0.15 ns. The ODDRX1F take their two bits from the
+fabric registers of ``fh_rgmii`` on ``tx_clk``, which are timed with the
+rest of ``tx_clk`` (166.2 MHz against 125 on seed 1 of run pnr-11, commit
+ed85402). A PHY without its transmit clock delay would sample on the data
+edges.
 
 LVDS egress within a side
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A bit lasts 1.667 ns, so the ideal clock offset is 0.833 ns. The data and
-clock pairs of a side share one edge clock.
+clock pairs of a side share one edge clock. The ODDRX2F of each pair takes its
+four bits from a register of ``fh_lvds_side`` on ``sclk``, which is timed
+with the rest of the side clock (172.4 MHz left and 170.5 MHz right against
+150 on seed 1 of run pnr-11, commit ed85402).
 
 .. list-table:: LVDS window at the pins, one side
    :header-rows: 1
@@ -676,9 +695,72 @@ the FT600, and the FPGA's input path (pin to register, less the ``usb_clk``
 insertion) may take 1.5 ns (assumed), a margin of 1.2 ns. Write data and
 strobes must leave the FPGA within 10 - 0.3 - 1.0 - 0.3 = 8.4 ns of the clock
 edge at the FT600, which the register-to-pin path with the clock insertion
-(6.0 ns, assumed) meets by 2.4 ns. nextpnr does not time pad paths, so these
-figures must be checked on the routed design with the real bridge, whose
-FT600 registers should sit next to their pins.
+(6.0 ns, assumed) meets by 2.4 ns.
+
+The registers at the FT600 pins are those of ``fh_usb_bridge`` on
+``usb_clk``, placed in the fabric rather than in the I/O cells. RD#, OE#,
+WR# and the data leave straight from registers, and the data enable reaches
+the buffers' T inputs through one inverter. The data enters the ``rx_word``
+register directly, so the 1.5 ns input path above applies to it. RXF# and
+TXE# pass several LUT levels (the read start, the transmit queue's next head
+and the selected word) before a register, so the budget does not hold for
+them as the RTL stands. They need a register at the pin, and the bridge must
+then act on flags one cycle old. The figures must be checked on the routed
+design, because nextpnr does not time pad paths.
+
+MDIO and MDC
+~~~~~~~~~~~~
+
+MDC, MDIO's output and its enable are registers of ``fh_mdio`` on
+``core_clk`` in the fabric, and the enable reaches the buffer's T input
+through one inverter. MDIO's input enters a two-flop synchronizer. MDC has
+a period of 20 core cycles (400 ns), high for 10 and low for 10. The master
+changes MDIO one core cycle after MDC falls, 220 ns after the rise, and
+samples MDIO through the synchronizer, whose first flop takes the pin two
+core cycles (40 ns) before the MDC register rises. The interface timing is
+from IEEE 802.3, clause 22 (MDIO timing): MDC period at least 400 ns with
+high and low times of at least 160 ns, MDIO setup and hold of 10 ns at the
+PHY when the master drives it, and 0 to 300 ns from MDC rising to MDIO valid
+when the PHY drives it. Each register-to-pin path may take 0 to 6 ns
+(assumed), the pin-to-synchronizer path 0 to 3 ns (assumed), and the board
+adds 0 to 2 ns each way for the net shared by eight PHYs (assumed).
+
+.. list-table:: MDIO and MDC budget
+   :header-rows: 1
+
+   * - Item
+     - Required
+     - Available
+     - Margin
+   * - MDC high and low time
+     - 160 ns
+     - 200 ns, less 2 ns of duty error at the pins (assumed)
+     - 38 ns
+   * - MDC period
+     - 400 ns
+     - 400 ns at the nominal oscillator
+     - 0 ns, 20 ps short at +50 ppm (assumed oscillator tolerance)
+   * - write, MDIO setup before MDC rises at the PHY
+     - 10 ns
+     - 180 ns, less 6 ns of pin skew and 2 ns of board skew
+     - 162 ns
+   * - write, MDIO hold after MDC rises at the PHY
+     - 10 ns
+     - 220 ns, less 6 ns of pin skew and 2 ns of board skew
+     - 202 ns
+   * - read, MDIO valid at the synchronizer after the previous MDC rise
+     - 6 + 2 + 300 + 2 + 3 = 313 ns
+     - 400 - 40 = 360 ns
+     - 47 ns
+   * - read, MDIO held after the next MDC rise
+     - 0 ns at the PHY
+     - 40 ns before the rise, with zero minimum delays
+     - 40 ns
+
+The MDC period meets the standard's minimum only at or below the nominal
+oscillator frequency. PHYs commonly accept a faster MDC, but the board's PHY
+data sheet has not been read, so its own MDC limit must be checked. A PHY
+address without a PHY reads as all ones through the MDIO pull-up.
 
 HyperRAM
 ~~~~~~~~
