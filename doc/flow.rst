@@ -194,8 +194,8 @@ cell sites of each blocked row R to the synthesized netlist, and
 ``flow/floorplan.py`` binds every one of them to a site of its row before
 placement. The blocked cells count as fixed cells in the placer's density,
 so the design's cells, 84% of the sites with the blockage in run pnr-11
-(47,824 and 22,632 of 83,640), spread over the whole die, and the tiles of a blocked row carry only routing that
-passes through. The blocked rows are the two beside each block RAM and
+(47,824 and 22,632 of 83,640), spread over the whole die, and the tiles of
+a blocked row carry only routing that passes through. The blocked rows are the two beside each block RAM and
 multiplier row (21, 23, 33, 35, 45, 47, 57, 59, 69, 71, 81 and 83) and
 beside row 10 (9 and 11), where the block RAM pins draw the most wiring,
 and rows 4, 16, 28, 40, 52, 64, 76, 88 and 92 spread over the rest. The

@@ -394,7 +394,7 @@ clock and drives that side's ``sclk`` onto a primary clock.
 Clock and reset domains
 -----------------------
 
-Every reset of the design is low active. Each domain has its own
+Every domain reset is low active. Each domain has its own
 ``cell_reset_sync`` (two flops of the domain clock), which asserts
 asynchronously and releases on the second edge of the domain clock after its
 request is released. ``reset_n`` and the three PLL locks are combined into
