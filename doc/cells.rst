@@ -329,7 +329,12 @@ Gray counter crossing
 edge, in either clock ratio. The source registers the Gray code, two
 ``cell_sync`` stages follow in the destination, and a register holds the
 decoded count, so ``dst_count`` lags by one source edge and three destination
-edges. Every value shown was held by the source. The routed skew between the
+edges. With ``PIPELINE`` set to 1 the decode takes two registers, one for
+the parity within each four-bit group and one for the groups above, and
+``dst_count`` lags by four destination edges. The link buffer's read pointer
+uses it, because the mapper otherwise builds the decode of a 10-bit pointer
+as a chain of eight LUTs that missed the 125 MHz receive clock in run
+pnr-11. Every value shown was held by the source. The routed skew between the
 Gray bits must stay below one source period. A source reset sets the count to
 zero in one step, and the destination can show one arbitrary value while that
 jump crosses.

@@ -40,7 +40,9 @@ module fh_gray_sync #(
       if (!dst_rst_n) dst_count <= '0;
       else dst_count <= dst_binary;
   end else begin : g_pipelined
-    localparam int GROUP = 8;
+    // Four-bit groups keep every cone of the first stage inside one LUT, so
+    // the mapper cannot chain the decode across the groups.
+    localparam int GROUP = 4;
     localparam int GROUPS = (WIDTH + GROUP - 1) / GROUP;
 
     logic [GROUPS*GROUP-1:0] padded;

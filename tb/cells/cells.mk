@@ -91,7 +91,7 @@ CELLS_sram_collide_chip_DEFINES := FH_TB_SRAM_COLLIDE
 
 CELLS_MUTANTS := sram_hold_ecp5 sram_pipeline_chip sram_clear_chip sram_clear_enable_ecp5 sram_clear_cer_ecp5 \
   sram_reset_model secded_order secded_double ecc_valid ecc_inject ecc_piped_select \
-  crc_polynomial fifo_no_flush bridge_no_handshake bridge_slow_drop gray_binary div2_start \
+  crc_polynomial fifo_no_flush bridge_no_handshake bridge_slow_drop gray_binary gray_piped div2_start \
   stop_edge reset_release
 CELLS_sram_hold_ecp5_BASE := sram_ecp5
 CELLS_sram_hold_ecp5_FILE := rtl/cells/ecp5/ebr_sram_array.sv
@@ -142,6 +142,9 @@ CELLS_bridge_slow_drop_EDIT := s/\.STAGES(2)\n  ) active_sync/.STAGES(4)\n  ) ac
 CELLS_gray_binary_BASE := sync_chip
 CELLS_gray_binary_FILE := rtl/common/fh_gray_sync.sv
 CELLS_gray_binary_EDIT := s/else src_gray <= src_count ^ (src_count >> 1);/else src_gray <= src_count;/
+CELLS_gray_piped_BASE := sync_chip
+CELLS_gray_piped_FILE := rtl/common/fh_gray_sync.sv
+CELLS_gray_piped_EDIT := s/dst_binary\[index\] = suffix\[index\] ^ /dst_binary[index] = suffix[index] | /
 CELLS_div2_start_BASE := clock_div2_chip
 CELLS_div2_start_FILE := rtl/cells/chip/cell_clock_div2.sv
 CELLS_div2_start_EDIT := s/if (started) clk_out <= ~clk_out;/clk_out <= ~clk_out;/

@@ -3,7 +3,8 @@
 module tb_gray_check #(
   parameter real SOURCE_HALF = 10.0,
   parameter real DEST_HALF   = 4.0,
-  parameter int  WIDTH       = 12
+  parameter int  WIDTH       = 12,
+  parameter int  PIPELINE    = 0
 ) (
   output logic done,
   output int   errors,
@@ -19,7 +20,7 @@ module tb_gray_check #(
   logic [WIDTH-1:0] previous;
   int               source_steps = 0;
 
-  fh_gray_sync #(.WIDTH(WIDTH)) sync (.src_clk, .src_rst_n, .src_count, .dst_clk, .dst_rst_n, .dst_count);
+  fh_gray_sync #(.WIDTH(WIDTH), .PIPELINE(PIPELINE)) sync (.src_clk, .src_rst_n, .src_count, .dst_clk, .dst_rst_n, .dst_count);
 
   always #(SOURCE_HALF) src_clk = ~src_clk;
   always #(DEST_HALF) dst_clk = ~dst_clk;
@@ -32,7 +33,7 @@ module tb_gray_check #(
 
   // The carried count never runs ahead, never goes back and never lags far,
   // also when the synchronizer takes a changing bit one edge late.
-  localparam int MAX_LAG = 3 + int'(2.0 * (3.0 * DEST_HALF + 2.0 * SOURCE_HALF) / (2.0 * SOURCE_HALF)) + 2;
+  localparam int MAX_LAG = 3 + int'(2.0 * ((3.0 + PIPELINE) * DEST_HALF + 2.0 * SOURCE_HALF) / (2.0 * SOURCE_HALF)) + 2;
 
   always @(posedge dst_clk) begin
     #0.01;
@@ -70,9 +71,9 @@ module tb_sync;
   logic       rst_n_in = 1'b0;
   logic       rst_n_out;
   int         errors = 0;
-  logic [2:0] gray_done;
-  int         gray_errors [3];
-  int         gray_samples [3];
+  logic [4:0] gray_done;
+  int         gray_errors [5];
+  int         gray_samples [5];
 
   cell_sync #(.WIDTH(4), .STAGES(2)) sync2 (.clk, .rst_n, .d, .q(q2));
   cell_sync #(.WIDTH(4), .STAGES(3)) sync3 (.clk, .rst_n, .d, .q(q3));
@@ -84,6 +85,10 @@ module tb_sync;
     .done(gray_done[1]), .errors(gray_errors[1]), .samples(gray_samples[1]));
   tb_gray_check #(.SOURCE_HALF(4.1), .DEST_HALF(4.0)) near_source (
     .done(gray_done[2]), .errors(gray_errors[2]), .samples(gray_samples[2]));
+  tb_gray_check #(.SOURCE_HALF(10.0), .DEST_HALF(4.0), .WIDTH(10), .PIPELINE(1)) piped_fast_dest (
+    .done(gray_done[3]), .errors(gray_errors[3]), .samples(gray_samples[3]));
+  tb_gray_check #(.SOURCE_HALF(4.1), .DEST_HALF(4.0), .WIDTH(20), .PIPELINE(1)) piped_near_source (
+    .done(gray_done[4]), .errors(gray_errors[4]), .samples(gray_samples[4]));
 
   always #5 clk = ~clk;
 
@@ -138,7 +143,7 @@ module tb_sync;
     if (rst_n_out !== 1'b1) fail("short reset not released after two edges");
 
     wait (&gray_done);
-    for (int index = 0; index < 3; index++) begin
+    for (int index = 0; index < 5; index++) begin
       errors += gray_errors[index];
       total_samples += gray_samples[index];
     end

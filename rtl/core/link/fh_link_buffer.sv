@@ -396,8 +396,11 @@ module fh_link_buffer (
 `endif
 
   // pointer crossings
+  // The decode is pipelined because the mapper builds it as one chain of
+  // LUTs. The extra receive cycle only understates the free space.
   fh_gray_sync #(
-    .WIDTH(POINTER_BITS)
+    .WIDTH   (POINTER_BITS),
+    .PIPELINE(1)
   ) read_pointer_sync (
     .src_clk  (core_clk),
     .src_rst_n(core_rst_n),
