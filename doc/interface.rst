@@ -150,7 +150,7 @@ of ``fh_core`` is already synchronized to its domain and active low.
      - out
      - 1
      - core
-     - MDIO clock, 2.5 MHz from a clock enable, low while idle
+     - MDIO clock, 2.08 MHz from a clock enable, low while idle
    * - ``mdio_out``, ``mdio_oe``, ``mdio_in``
      - out, out, in
      - 1

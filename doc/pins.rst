@@ -170,7 +170,7 @@ Pin table
    ``rgmii_txd[29]``, A17, 1, 2.5 V, PT116A, LVCMOS25, out, "link 7 transmit data 1", no
    ``rgmii_txd[30]``, B18, 1, 2.5 V, PT116B, LVCMOS25, out, "link 7 transmit data 2", no
    ``rgmii_txd[31]``, A18, 1, 2.5 V, PT119A, LVCMOS25, out, "link 7 transmit data 3", no
-   ``mdc``, B19, 1, 2.5 V, PT119B, LVCMOS25, out, "management clock, 2.5 MHz while a frame runs", no
+   ``mdc``, B19, 1, 2.5 V, PT119B, LVCMOS25, out, "management clock, 2.08 MHz while a frame runs", no
    ``mdio``, B20, 1, 2.5 V, PT121B, LVCMOS25, inout, "management data, shared by the eight PHYs", URC_GPLL1C_IN
    ``lvds_left_data[0]``, A2, 7, 2.5 V, PL35A, LVDS, out, "left pair 0, lane 0", no
    ``lvds_left_data[0] (B)``, B1, 7, 2.5 V, PL35B, LVDS, out, "complement of the pair", no
@@ -475,8 +475,8 @@ edge clock during start-up) leaves reset only when its clock runs again.
        set through ``SOFT_RESET[11]``, because the bridge is the only
        register bus master, so only a core reset ends it
    * - MDIO clock enable (``mdc``)
-     - ``core_clk`` / 20 by a phase counter in ``fh_mdio``
-     - 2.5
+     - ``core_clk`` / 24 by a phase counter in ``fh_mdio``
+     - 2.08
      - core reset
      - the register block's ``unit_rst_n[15]``
      - no reset alone. A core reset drops MDC and releases MDIO at once,
@@ -714,8 +714,8 @@ MDIO and MDC
 MDC, MDIO's output and its enable are registers of ``fh_mdio`` on
 ``core_clk`` in the fabric, and the enable reaches the buffer's T input
 through one inverter. MDIO's input enters a two-flop synchronizer. MDC has
-a period of 20 core cycles (400 ns), high for 10 and low for 10. The master
-changes MDIO one core cycle after MDC falls, 220 ns after the rise, and
+a period of 24 core cycles (480 ns), high for 12 and low for 12. The master
+changes MDIO one core cycle after MDC falls, 260 ns after the rise, and
 samples MDIO through the synchronizer, whose first flop takes the pin two
 core cycles (40 ns) before the MDC register rises. The interface timing is
 from IEEE 802.3, clause 22 (MDIO timing): MDC period at least 400 ns with
@@ -734,32 +734,33 @@ adds 0 to 2 ns each way for the net shared by eight PHYs (assumed).
      - Margin
    * - MDC high and low time
      - 160 ns
-     - 200 ns, less 2 ns of duty error at the pins (assumed)
-     - 38 ns
+     - 240 ns, less 2 ns of duty error at the pins (assumed)
+     - 78 ns
    * - MDC period
      - 400 ns
-     - 400 ns at the nominal oscillator
-     - 0 ns, 20 ps short at +50 ppm (assumed oscillator tolerance)
+     - 480 ns at the nominal oscillator, 479.98 ns at +50 ppm (assumed oscillator tolerance)
+     - 80 ns
    * - write, MDIO setup before MDC rises at the PHY
-     - 10 ns
-     - 180 ns, less 6 ns of pin skew and 2 ns of board skew
-     - 162 ns
-   * - write, MDIO hold after MDC rises at the PHY
      - 10 ns
      - 220 ns, less 6 ns of pin skew and 2 ns of board skew
      - 202 ns
+   * - write, MDIO hold after MDC rises at the PHY
+     - 10 ns
+     - 260 ns, less 6 ns of pin skew and 2 ns of board skew
+     - 242 ns
    * - read, MDIO valid at the synchronizer after the previous MDC rise
      - 6 + 2 + 300 + 2 + 3 = 313 ns
-     - 400 - 40 = 360 ns
-     - 47 ns
+     - 480 - 40 = 440 ns
+     - 127 ns
    * - read, MDIO held after the next MDC rise
      - 0 ns at the PHY
      - 40 ns before the rise, with zero minimum delays
      - 40 ns
 
-The MDC period meets the standard's minimum only at or below the nominal
-oscillator frequency. PHYs commonly accept a faster MDC, but the board's PHY
-data sheet has not been read, so its own MDC limit must be checked. A PHY
+The divider of 24 keeps the MDC period 80 ns above the standard's minimum
+at any oscillator tolerance; a divider of 20 met it only at or below the
+nominal frequency. The board's PHY data sheet has not been read, so its own
+MDC limit must be checked. A PHY
 address without a PHY reads as all ones through the MDIO pull-up.
 
 HyperRAM

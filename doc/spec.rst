@@ -912,17 +912,18 @@ PHY management
 --------------
 
 An IEEE 802.3 clause 22 MDIO master serves the eight PHYs on one shared MDC
-and MDIO pair. MDC is ``core_clk`` divided by 20 (2.5 MHz), made from a clock
+and MDIO pair. MDC is ``core_clk`` divided by 24 (2.08 MHz), made from a clock
 enable and a register, and stays low while idle. A write to ``MDIO_COMMAND``
 sends one frame: 32 ones of preamble, start 01, opcode (01 write, 10 read),
 PHY address and register address of five bits each, most significant bit
 first, then the turnaround and 16 data bits. The master changes MDIO one core
 cycle after the MDC falling edge and, for a read, releases it from the
 turnaround on and samples it in the last core cycle before each MDC rising
-edge, after a two-register synchronizer. A frame takes 64 MDC cycles
-(25.6 us). ``MDIO_STATUS.busy`` is high from the second cycle after the write until
-the last MDC cycle has ended, so a read of ``MDIO_STATUS`` issued in the cycle
-right after the write can still show it low. A read from a PHY address without a PHY returns 0xFFFF,
+edge, after a two-register synchronizer. The divider is 24 rather than 20
+because clause 22 allows no MDC period below 400 ns, which 20 cycles reach
+exactly at the nominal clock. A frame takes 64 MDC cycles (30.72 us).
+``MDIO_STATUS.busy`` is high from the cycle after the write until the last MDC
+cycle has ended, because the register block shows the pending start as busy. A read from a PHY address without a PHY returns 0xFFFF,
 because the pull-up keeps MDIO high. The board straps PHY i of link i to MDIO
 address i (assumed until the board's schematic is read).
 

@@ -17,7 +17,7 @@ module fh_mdio (
   input  logic        mdio_in
 );
 
-  localparam int HALF = 10;
+  localparam int HALF = 12;
   localparam int PERIOD = 2 * HALF;
   localparam int FRAME_BITS = 64;
   localparam int TURNAROUND = 46;
