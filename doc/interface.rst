@@ -1224,11 +1224,8 @@ the rule it names.
        the increment of ``air_time`` in that cycle
    * - a ``CONTROL.load_request`` write in the cycle in which a pending load
        is applied
-     - the load is applied again in the next cycle, so ``air_time`` shows
-       ``load_value`` for two cycles. ``fh_startup`` is then in its load
-       update and does not take the second load into ``egress_offset``,
-       which stays one tick off until the next rebase or start-up sequence.
-       The host must not request a load while ``STATUS.load_pending`` is set
+     - the request is dropped, as is any request while ``STATUS.load_pending``
+       is set, because it joins the pending load. The load is applied once
    * - ``AIR_TIME_LOAD`` written while a load is pending
      - the pending load takes the new value, unless it is applied in the
        cycle of the write, which uses the old value

@@ -175,7 +175,8 @@ module fh_regs
       end else begin
         air_time <= air_time + 1'b1;
       end
-      if (write && paddr == 12'h004 && pwdata[2]) load_pending <= 1'b1;
+      // a request while a load is pending joins it, so a load is never applied twice
+      if (write && paddr == 12'h004 && pwdata[2] && !load_pending) load_pending <= 1'b1;
     end
   end
 
