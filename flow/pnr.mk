@@ -4,7 +4,7 @@ SEEDS_OTHER ?= 2 3 4
 PNR_THREADS ?= 3
 PNR_DIR = $(BUILD)/pnr/seed$(SEED)
 
-.PHONY: pnr seeds crossings release-runs flow-test
+.PHONY: pnr seeds crossings lvds-skew release-runs flow-test
 
 # the synthesized netlist with the placement blockage cells
 $(BUILD)/pnr/fh_top_blocked.json: $(BUILD)/synth/fh_top.json flow/blockage.py
@@ -13,10 +13,12 @@ $(BUILD)/pnr/fh_top_blocked.json: $(BUILD)/synth/fh_top.json flow/blockage.py
 
 # One call: static placement and router1, both timing-driven (the defaults).
 # With the placement blockage router1 routes the design, and it leaves the
-# timing-critical arcs their fast wires.
-pnr: $(BUILD)/pnr/fh_top_blocked.json flow/floorplan.py
+# timing-critical arcs their fast wires. The post-route script writes the
+# routed clock trees, which the report leaves out.
+pnr: $(BUILD)/pnr/fh_top_blocked.json flow/floorplan.py scripts/flow/clock_tree_dump.py
 	mkdir -p $(PNR_DIR)
-	status=0; nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) --pre-place flow/floorplan.py \
+	status=0; CLOCK_TREE_OUT=$(PNR_DIR)/clock_tree.json nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LPF) \
+	  --pre-place flow/floorplan.py --post-route scripts/flow/clock_tree_dump.py \
 	  --placer static --seed $(SEED) --router router1 --threads $(PNR_THREADS) \
 	  --textcfg $(PNR_DIR)/fh_top.config --report $(PNR_DIR)/report.json --detailed-timing-report \
 	  --placed-svg $(PNR_DIR)/placed.svg --log $(PNR_DIR)/pnr.log --quiet || status=$$?; \
@@ -44,11 +46,18 @@ crossings:
 	python3 scripts/flow/crossings.py --netlist $(BUILD)/synth/fh_top.json --clocks $(LPF) \
 	  --report $(PNR_DIR)/report.json --out $(BUILD)/flow/crossings.md
 
+# side-to-side skew and stop path of the two lvds sides on the routed committed seed
+lvds-skew:
+	mkdir -p $(BUILD)/flow
+	python3 scripts/flow/lvds_skew.py --report $(PNR_DIR)/report.json --tree $(PNR_DIR)/clock_tree.json \
+	  --clock-pad lvds_left_clk --clock-pad lvds_right_clk --marker u_core.left_marker \
+	  --title "LVDS side-to-side skew and stop path, seed $(SEED)" --out $(BUILD)/flow/lvds_skew.md
+
 # The full-size flow runs of a release, in sequence so that no more than four
 # nextpnr processes run at once. Every step runs and the target fails if one did.
 release-runs:
 	status=0; \
-	for step in ooc seeds crossings; do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$step || status=1; done; \
+	for step in ooc seeds crossings lvds-skew; do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$step || status=1; done; \
 	exit $$status
 
 # the flow checks shown failing on bad input

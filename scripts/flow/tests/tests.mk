@@ -3,14 +3,15 @@ BUILD ?= build
 DEVICE_FLAGS ?= --85k --package CABGA381 --speed 8
 TEST_DIR = $(BUILD)/flow/test
 CASE = scripts/flow/tests/crossing_case
+LVDS_DIR = $(TEST_DIR)/lvds
 ECP5_LIBRARY := $(addprefix -v $(shell yosys-config --datdir)/ecp5/,cells_bb.v common_sim.vh)
 export TMPDIR := /tmp
 
 .PHONY: all
-.PRECIOUS: $(TEST_DIR)/%/unit.json $(TEST_DIR)/%/report.json
+.PRECIOUS: $(TEST_DIR)/%/unit.json $(TEST_DIR)/%/report.json $(LVDS_DIR)/%/unit.json $(LVDS_DIR)/%/report.json
 
 # the crossing check on the four builds
-all: $(TEST_DIR)/clean/report.json $(TEST_DIR)/unsynchronized/report.json $(TEST_DIR)/logic_ahead/report.json \
+all: lvds $(TEST_DIR)/clean/report.json $(TEST_DIR)/unsynchronized/report.json $(TEST_DIR)/logic_ahead/report.json \
   $(TEST_DIR)/rising_capture/report.json
 	python3 scripts/flow/crossings.py --netlist $(TEST_DIR)/clean/unit.json --clocks $(CASE).py \
 	  --report $(TEST_DIR)/clean/report.json --out $(TEST_DIR)/clean/crossings.md
@@ -70,3 +71,73 @@ $(TEST_DIR)/%/report.json: $(TEST_DIR)/%/unit.json
 	status=0; nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context --placer static --threads 1 --json $< \
 	  --pre-pack $(CASE).py --report $@ --detailed-timing-report --log $(@D)/pnr.log --quiet || status=$$?; \
 	  echo $$status > $(@D)/status
+
+# the lvds skew check on the two sides alone, placed on the real pins
+LVDS_CASE = scripts/flow/tests/lvds_case
+LVDS_SOURCES = $(LVDS_CASE).sv rtl/shell/fh_pll.sv rtl/shell/fh_lvds_side.sv rtl/cells/ecp5/cell_clock_stop.sv \
+  rtl/cells/ecp5/cell_clock_div2.sv
+LVDS_CHECK = python3 scripts/flow/lvds_skew.py --clock-pad lvds_left_clk --clock-pad lvds_right_clk
+
+.PHONY: lvds
+lvds: $(LVDS_DIR)/clean/unit.json $(LVDS_DIR)/clean/report.json $(LVDS_DIR)/right_stop_tied/report.json
+	$(LVDS_CHECK) --marker marker --report $(LVDS_DIR)/clean/report.json --tree $(LVDS_DIR)/clean/clock_tree.json \
+	  --out $(LVDS_DIR)/clean/lvds_skew.md >/dev/null
+	grep -q '^Side-to-side skew: pass' $(LVDS_DIR)/clean/lvds_skew.md
+	test $$(grep -c '^| lvds_\(left\|right\) | eclk_stop | ' $(LVDS_DIR)/clean/lvds_skew.md) -eq 2
+
+	# the right stop tied off
+	status=0; $(LVDS_CHECK) --marker marker --report $(LVDS_DIR)/right_stop_tied/report.json \
+	  --tree $(LVDS_DIR)/right_stop_tied/clock_tree.json > $(LVDS_DIR)/right_stop_tied.out || status=$$?; \
+	  test $$status -eq 2
+	grep -q 'the report has 0 routed nets into u_stop_right.edge_clock_sync.STOP' $(LVDS_DIR)/right_stop_tied.out
+
+	# the stop net left out of the report
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  nets = [net for net in report["detailed_net_timings"] if net["net"] != "eclk_stop"]; \
+	  assert len(nets) == len(report["detailed_net_timings"]) - 1, "no stop net in the report"; \
+	  report["detailed_net_timings"] = nets; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(LVDS_DIR)/clean/report.json $(LVDS_DIR)/no_stop.json
+	status=0; $(LVDS_CHECK) --marker marker --report $(LVDS_DIR)/no_stop.json --tree $(LVDS_DIR)/clean/clock_tree.json \
+	  > $(LVDS_DIR)/no_stop.out || status=$$?; test $$status -eq 2
+	grep -q 'the report has 0 routed nets into u_stop_left.edge_clock_sync.STOP' $(LVDS_DIR)/no_stop.out
+
+	# the marker net missing
+	status=0; $(LVDS_CHECK) --marker no_marker --report $(LVDS_DIR)/clean/report.json \
+	  --tree $(LVDS_DIR)/clean/clock_tree.json > $(LVDS_DIR)/no_marker.out || status=$$?; test $$status -eq 2
+	grep -q 'no routed delay of the start-up marker net no_marker' $(LVDS_DIR)/no_marker.out
+
+	# the right feedback route 1.5 ns shorter, which the budget cannot take
+	python3 -c 'import json, sys; tree = json.load(open(sys.argv[1])); \
+	  feedback = [user for user in tree["eclk_right_pll"]["users"] if user["port"] == "CLKFB"]; \
+	  assert len(feedback) == 1, "no right feedback in the tree"; feedback[0]["delay"] -= 1.5; \
+	  json.dump(tree, open(sys.argv[2], "w"))' $(LVDS_DIR)/clean/clock_tree.json $(LVDS_DIR)/short_feedback.json
+	status=0; $(LVDS_CHECK) --marker marker --report $(LVDS_DIR)/clean/report.json --tree $(LVDS_DIR)/short_feedback.json \
+	  > $(LVDS_DIR)/short_feedback.out || status=$$?; test $$status -eq 1
+	grep -q '^Side-to-side skew: FAIL' $(LVDS_DIR)/short_feedback.out
+
+	# the post-route dump with nowhere to write
+	status=0; env -u CLOCK_TREE_OUT nextpnr-ecp5 $(DEVICE_FLAGS) --json $(LVDS_DIR)/clean/unit.json \
+	  --lpf $(LVDS_DIR)/case.lpf --placer static --threads 1 --post-route scripts/flow/clock_tree_dump.py \
+	  --log $(LVDS_DIR)/no_out.log --quiet > $(LVDS_DIR)/no_out.out 2>&1 || status=$$?; test $$status -ne 0
+	grep -q 'CLOCK_TREE_OUT is not set' $(LVDS_DIR)/no_out.out
+	@echo "lvds checks: the two sides pass, the tied-off stop, missing stop net, marker and dump fail, the short feedback fails the budget"
+
+$(LVDS_DIR)/clean/unit.json: LVDS_DEFINES :=
+$(LVDS_DIR)/right_stop_tied/unit.json: LVDS_DEFINES := -D RIGHT_STOP_TIED
+
+$(LVDS_DIR)/%/unit.json: $(LVDS_SOURCES)
+	mkdir -p $(@D)
+	yosys -q -l $(@D)/synth.log -p 'read_slang -D SYNTHESIS $(LVDS_DEFINES) $(ECP5_LIBRARY) $(abspath $^) --top lvds_case' \
+	  -p 'synth_ecp5 -top lvds_case -nowidelut -json $@' >/dev/null
+
+# the case's pins and clocks taken from the design's own LPF
+$(LVDS_DIR)/case.lpf: constraints/fh_top.lpf
+	mkdir -p $(@D)
+	grep -E '"(ref_clk_(left|right)|reset_n|core_reset_n|lvds_(left|right)_(data\[[0-7]\]|clk)|core_clk|(e|s)clk_(left|right)(_in)?)"' \
+	  $< > $@
+	test $$(grep -c '^LOCATE' $@) -eq 22
+
+$(LVDS_DIR)/%/report.json: $(LVDS_DIR)/%/unit.json $(LVDS_DIR)/case.lpf scripts/flow/clock_tree_dump.py
+	CLOCK_TREE_OUT=$(@D)/clock_tree.json nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LVDS_DIR)/case.lpf \
+	  --placer static --seed 1 --threads 1 --post-route scripts/flow/clock_tree_dump.py --report $@ \
+	  --detailed-timing-report --log $(@D)/pnr.log --quiet

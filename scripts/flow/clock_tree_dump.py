@@ -1,0 +1,91 @@
+# nextpnr-ecp5 --post-route script: routed pip delays of the clock networks
+# and of the nets that stop or reset them, written as JSON to $CLOCK_TREE_OUT.
+# nextpnr times clock nets as ideal, so these figures appear in no report.
+import json
+import os
+
+CLOCK_DRIVERS = {"EHXPLLL", "ECLKBRIDGECS", "ECLKSYNCB", "TRELLIS_ECLKBUF", "CLKDIVF", "DCCA"}
+CLOCK_INPUTS = {("EHXPLLL", "CLKI"), ("EHXPLLL", "CLKFB"), ("ECLKSYNCB", "STOP"), ("CLKDIVF", "RST")}
+
+path = os.environ.get("CLOCK_TREE_OUT")
+if not path:
+    raise RuntimeError("CLOCK_TREE_OUT is not set, so the clock tree dump has nowhere to go")
+
+
+# the bindings' iterators are not iterable themselves, so each is read into a
+# list once before use
+def wanted(net, users):
+    driver = net.driver.cell
+    if driver is not None and driver.type in CLOCK_DRIVERS:
+        return True
+    if driver is not None and driver.type == "IOLOGIC" and net.driver.port == "IOLDO":
+        return True
+    return any((user.cell.type, user.port) in CLOCK_INPUTS for user in users)
+
+
+# Arrival at every wire of a routed net, summed over its pips from the
+# source, with the spine wire the walk started again from, if any. The
+# global and edge-clock routers bind some spine wires without their pips,
+# and a bank edge-clock spine has no pip into it at all. A walk that meets
+# such a wire takes a pip into it from a wire of the same net where there is
+# one, and otherwise counts the spine as a root of zero delay.
+def arrivals(net, wires, source):
+    uphill = {}
+    for wire, pipmap in wires:
+        uphill[str(wire)] = (wire, pipmap.pip)
+    bound = set(uphill) | {source}
+
+    def pip_into(name, wire):
+        entry = uphill.get(name)
+        if entry is not None and entry[1] is not None:
+            return entry[1]
+        for pip in ctx.getPipsUphill(wire):
+            if str(ctx.getPipSrcWire(pip)) in bound:
+                return pip
+        return None
+
+    found = {source: (0.0, None)}
+    for name, (wire, _) in uphill.items():
+        chain = []
+        current, current_wire = name, wire
+        while current not in found:
+            pip = pip_into(current, current_wire)
+            if pip is None:
+                found[current] = (0.0, current)
+                break
+            chain.append((current, pip))
+            current_wire = ctx.getPipSrcWire(pip)
+            current = str(current_wire)
+            if len(chain) > 10000:
+                raise RuntimeError(f"net {net.name}: the walk from {name} does not end")
+        for node, pip in reversed(chain):
+            delay, spine = found[str(ctx.getPipSrcWire(pip))]
+            found[node] = (delay + ctx.getDelayNS(ctx.getPipDelay(pip).maxDelay()), spine)
+    return found
+
+
+dump = {}
+for name, net in ctx.nets:
+    net_users = list(net.users)
+    if net.driver.cell is None or not net_users or not wanted(net, net_users):
+        continue
+    wires = list(net.wires)
+    if not wires:
+        raise RuntimeError(f"net {name} is not routed")
+    driver = net.driver.cell
+    arrival = arrivals(net, wires, str(ctx.getBelPinWire(driver.bel, net.driver.port)))
+    users = []
+    for user in net_users:
+        sink = str(ctx.getBelPinWire(user.cell.bel, user.port))
+        if sink not in arrival:
+            raise RuntimeError(f"net {name}: sink {user.cell.name}.{user.port} is not on the routed tree")
+        delay, spine = arrival[sink]
+        users.append({"cell": user.cell.name, "type": user.cell.type, "port": user.port,
+                      "bel": str(user.cell.bel), "delay": round(delay, 4), "spine": spine})
+    dump[name] = {"driver": {"cell": driver.name, "type": driver.type, "port": net.driver.port,
+                             "bel": str(driver.bel)},
+                  "users": users}
+
+with open(path, "w") as handle:
+    json.dump(dump, handle, indent=1, sort_keys=True)
+print(f"clock tree dump: {len(dump)} nets written to {path}")

@@ -1,0 +1,138 @@
+module lvds_case (
+  input  logic       ref_clk_left,
+  input  logic       ref_clk_right,
+  input  logic       reset_n,
+  input  logic       core_reset_n,
+  output logic [7:0] lvds_left_data,
+  output logic       lvds_left_clk,
+  output logic [7:0] lvds_right_data,
+  output logic       lvds_right_clk
+);
+
+  // plls as in the top level
+  logic eclk_left_pll;
+  logic eclk_right_pll;
+  logic core_clk;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  fh_pll #(
+    .CLKFB_DIV    (12),
+    .CLKOP_DIV    (2),
+    .CLKOS_ENABLE ("ENABLED"),
+    .CLKOS_DIV    (12)
+  ) u_pll_left (
+    .ref_clk (ref_clk_left),
+    .clkop   (eclk_left_pll),
+    .clkos   (core_clk),
+    .clkos2  (),
+    .clkos3  (),
+    .lock    ()
+  );
+
+  fh_pll #(
+    .CLKFB_DIV (12),
+    .CLKOP_DIV (2)
+  ) u_pll_right (
+    .ref_clk (ref_clk_right),
+    .clkop   (eclk_right_pll),
+    .clkos   (),
+    .clkos2  (),
+    .clkos3  (),
+    .lock    ()
+  );
+
+  logic eclk_left_in;
+  logic eclk_right_in;
+
+  ECLKBRIDGECS u_bridge_left (
+    .CLK0   (eclk_left_pll),
+    .CLK1   (),
+    .SEL    (1'b0),
+    .ECSOUT (eclk_left_in)
+  );
+
+  ECLKBRIDGECS u_bridge_right (
+    .CLK0   (eclk_right_pll),
+    .CLK1   (),
+    .SEL    (1'b0),
+    .ECSOUT (eclk_right_in)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // stop and divider reset from one core register each
+  logic eclk_stop;
+  logic div_reset;
+
+  always_ff @(posedge core_clk) begin
+    eclk_stop <= !reset_n;
+    div_reset <= !core_reset_n;
+  end
+
+  logic eclk_left;
+  logic eclk_right;
+  logic sclk_left;
+  logic sclk_right;
+
+  cell_clock_stop u_stop_right (
+    .clk_in  (eclk_right_in),
+`ifdef RIGHT_STOP_TIED
+    .stop    (1'b0),
+`else
+    .stop    (eclk_stop),
+`endif
+    .clk_out (eclk_right)
+  );
+
+  cell_clock_stop u_stop_left (
+    .clk_in  (eclk_left_in),
+    .stop    (eclk_stop),
+    .clk_out (eclk_left)
+  );
+
+  cell_clock_div2 u_div_left (
+    .clk_in  (eclk_left),
+    .rst     (div_reset),
+    .clk_out (sclk_left)
+  );
+
+  cell_clock_div2 u_div_right (
+    .clk_in  (eclk_right),
+    .rst     (div_reset),
+    .clk_out (sclk_right)
+  );
+
+  // start-up marker hop and side data
+  logic [31:0] left_data;
+  logic [31:0] right_data;
+  logic        marker;
+  logic        marker_sample;
+
+  always_ff @(posedge sclk_left) begin
+    left_data <= left_data + 1'b1;
+    marker <= left_data[8];
+  end
+
+  always_ff @(posedge sclk_right) begin
+    marker_sample <= marker;
+    right_data <= {right_data[30:0], marker_sample};
+  end
+
+  fh_lvds_side u_lvds_left (
+    .eclk       (eclk_left),
+    .sclk       (sclk_left),
+    .gear_reset (div_reset),
+    .data       (left_data),
+    .data_pad   (lvds_left_data),
+    .clock_pad  (lvds_left_clk)
+  );
+
+  fh_lvds_side u_lvds_right (
+    .eclk       (eclk_right),
+    .sclk       (sclk_right),
+    .gear_reset (div_reset),
+    .data       (right_data),
+    .data_pad   (lvds_right_data),
+    .clock_pad  (lvds_right_clk)
+  );
+
+endmodule
