@@ -57,34 +57,46 @@ def arrivals(net, wires, source):
             current_wire = ctx.getPipSrcWire(pip)
             current = str(current_wire)
             if len(chain) > 10000:
-                raise RuntimeError(f"net {net.name}: the walk from {name} does not end")
+                raise RuntimeError(f"the walk from {name} does not end")
         for node, pip in reversed(chain):
             delay, spine = found[str(ctx.getPipSrcWire(pip))]
             found[node] = (delay + ctx.getDelayNS(ctx.getPipDelay(pip).maxDelay()), spine)
     return found
 
 
-dump = {}
-for name, net in ctx.nets:
-    net_users = list(net.users)
-    if net.driver.cell is None or not net_users or not wanted(net, net_users):
-        continue
+# A problem with one net is written into the dump rather than raised,
+# because an error here would stop nextpnr before it writes its report.
+def dump_net(name, net, net_users):
+    driver = net.driver.cell
+    entry = {"driver": {"cell": driver.name, "type": driver.type, "port": net.driver.port,
+                        "bel": str(driver.bel)},
+             "users": []}
     wires = list(net.wires)
     if not wires:
-        raise RuntimeError(f"net {name} is not routed")
-    driver = net.driver.cell
+        entry["error"] = "no routed wires"
+        return entry
     arrival = arrivals(net, wires, str(ctx.getBelPinWire(driver.bel, net.driver.port)))
-    users = []
     for user in net_users:
         sink = str(ctx.getBelPinWire(user.cell.bel, user.port))
-        if sink not in arrival:
-            raise RuntimeError(f"net {name}: sink {user.cell.name}.{user.port} is not on the routed tree")
-        delay, spine = arrival[sink]
-        users.append({"cell": user.cell.name, "type": user.cell.type, "port": user.port,
-                      "bel": str(user.cell.bel), "delay": round(delay, 4), "spine": spine})
-    dump[name] = {"driver": {"cell": driver.name, "type": driver.type, "port": net.driver.port,
-                             "bel": str(driver.bel)},
-                  "users": users}
+        delay, spine = arrival.get(sink, (None, None))
+        entry["users"].append({"cell": user.cell.name, "type": user.cell.type, "port": user.port,
+                               "bel": str(user.cell.bel),
+                               "delay": None if delay is None else round(delay, 4), "spine": spine})
+    return entry
+
+
+dump = {}
+try:
+    for name, net in ctx.nets:
+        net_users = list(net.users)
+        if net.driver.cell is None or not net_users or not wanted(net, net_users):
+            continue
+        try:
+            dump[name] = dump_net(name, net, net_users)
+        except Exception as error:
+            dump[name] = {"error": f"{type(error).__name__}: {error}"}
+except Exception as error:
+    dump = {"error": f"{type(error).__name__}: {error}"}
 
 with open(path, "w") as handle:
     json.dump(dump, handle, indent=1, sort_keys=True)

@@ -36,10 +36,18 @@ class Tree:
     """Routed clock nets written by clock_tree_dump.py, indexed by driver and by user."""
 
     def __init__(self, data):
-        self.nets = data
+        if "error" in data:
+            raise FigureError(f"the clock tree dump failed: {data['error']}")
+        self.nets = {}
+        self.broken = {}
         self.driven = {}
         self.users = {}
         for name, net in data.items():
+            if "error" in net:
+                self.broken[name] = net["error"]
+            if "driver" not in net:
+                continue
+            self.nets[name] = net
             driver = net["driver"]
             self.driven[(driver["cell"], driver["port"])] = name
             for user in net["users"]:
@@ -48,13 +56,23 @@ class Tree:
     def net_from(self, cell, port):
         name = self.driven.get((cell, port))
         if name is None:
-            raise FigureError(f"the clock tree has no net driven by {cell}.{port}")
+            broken = f" (dumped without figures: {', '.join(sorted(self.broken))})" if self.broken else ""
+            raise FigureError(f"the clock tree has no net driven by {cell}.{port}{broken}")
+        if name in self.broken:
+            raise FigureError(f"the clock tree has no figure for net {name}: {self.broken[name]}")
+        for user in self.nets[name]["users"]:
+            if user["delay"] is None:
+                raise FigureError(f"the clock tree has no routed delay from {cell}.{port} to "
+                                  f"{user['cell']}.{user['port']}")
         return name, self.nets[name]
 
     def into(self, cell, port):
         found = self.users.get((cell, port), [])
         if len(found) != 1:
             raise FigureError(f"the clock tree has {len(found)} routed nets into {cell}.{port}")
+        name, user = found[0]
+        if name in self.broken or user["delay"] is None:
+            raise FigureError(f"the clock tree has no routed delay of net {name} into {cell}.{port}")
         return found[0]
 
 
@@ -70,6 +88,7 @@ def edge_sides(tree):
         syncs = [user for user in net["users"] if user["type"] == "ECLKSYNCB"]
         if not bridges and not syncs:
             continue
+        tree.net_from(pll, "CLKOP")
         feedback = [user for user in net["users"] if user["cell"] == pll and user["port"] == "CLKFB"]
         if len(feedback) != 1:
             raise FigureError(f"PLL {pll} does not feed back from its CLKOP net {name}")
@@ -155,6 +174,15 @@ def stop_paths(report, tree, sides):
     return rows
 
 
+def clock_to_output(report):
+    """Largest flip-flop clock-to-output delay of the report's critical paths."""
+    delays = [segment["delay"] for path in report.get("critical_paths", []) for segment in path["path"]
+              if segment["type"] == "clk-to-q" and "TRELLIS_FF" in segment["from"]["cell"]]
+    if not delays:
+        raise FigureError("the report's critical paths give no flip-flop clock-to-output delay")
+    return max(delays)
+
+
 def clock_arrival(tree, cell):
     """Routed delay from a PLL output to the clock pin of a register, through a DCCA if there is one."""
     net_name, user = tree.into(cell, "CLK")
@@ -196,7 +224,7 @@ def budget(sides, clock_pads):
     return rows, total, routed
 
 
-def render(title, sides, clock_pads, rows, total, stops, marker):
+def render(title, sides, clock_pads, rows, total, stops, clock_output, marker):
     lines = [f"# {title}", ""]
     result = "pass" if total < BIT_TIME else "FAIL"
     lines += [f"Side-to-side skew: {result}, {total:.3f} ns against one bit time of {BIT_TIME:.3f} ns.", ""]
@@ -226,10 +254,13 @@ def render(title, sides, clock_pads, rows, total, stops, marker):
     lines += [f"| total, worst case | {total:.3f} |", f"| margin against one bit time | {BIT_TIME - total:.3f} |", ""]
 
     lines += ["## Stop path", "",
-              "Arrival is the report's endpoint delay (launch clock, clock to output and route); route is the "
-              "routed net alone. The release phase is the arrival less the edge clock at the ECLKSYNCB input, "
-              "both counted from the reference pins, modulo one edge clock period; cell delays are not included.",
-              "", "| Side | Net | Driver | Launch clock | Clock arrival ns | Route ns | Arrival ns | "
+              "The clock arrival and the route are the routed clock tree and stop net. Report is the report's "
+              "endpoint delay, which nextpnr counts from the launch clock pin of a primary clock. The release "
+              "phase adds the clock arrival, the flip-flop clock-to-output delay of "
+              f"{clock_output:.3f} ns and the route, less the edge clock at the ECLKSYNCB input, both counted "
+              "from the reference pins, modulo one edge clock period. Cell delays of the PLL outputs, DCCA, "
+              "bridge and ECLKSYNCB are not included.",
+              "", "| Side | Net | Driver | Launch clock | Clock arrival ns | Route ns | Report ns | "
               "Edge clock at ECLKSYNCB ns | Release phase ns |", "|---|---|---|---|---|---|---|---|---|"]
     for stop in stops:
         side = stop["side"]
@@ -238,7 +269,7 @@ def render(title, sides, clock_pads, rows, total, stops, marker):
             raise FigureError(f"stop register {stop['register']} is clocked by PLL {stop['clock']['pll']}, "
                               "which drives no edge clock")
         start = reference[0]["chain"][0][1] + reference[0]["chain"][1][1]
-        stop["phase"] = (start + stop["arrival"] - side["sync_input"]) % EDGE_PERIOD
+        stop["phase"] = (start + stop["clock"]["delay"] + clock_output + stop["route"] - side["sync_input"]) % EDGE_PERIOD
         lines.append(f"| {side['name']} | {stop['net']} | {stop['register']} | {stop['clock_net']} | "
                      f"{stop['clock']['delay']:.3f} | {stop['route']:.3f} | {stop['arrival']:.3f} | "
                      f"{side['sync_input']:.3f} | {stop['phase']:.3f} |")
@@ -274,7 +305,7 @@ def main():
         rows, total, _ = budget(sides, args.clock_pad)
         stops = stop_paths(report, tree, sides)
         marker = marker_path(report, args.marker)
-        text, result = render(args.title, sides, args.clock_pad, rows, total, stops, marker)
+        text, result = render(args.title, sides, args.clock_pad, rows, total, stops, clock_to_output(report), marker)
     except (FigureError, KeyError, TypeError, ValueError) as error:
         print(f"lvds skew: {error}")
         return 2

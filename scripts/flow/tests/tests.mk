@@ -106,6 +106,15 @@ lvds: $(LVDS_DIR)/clean/unit.json $(LVDS_DIR)/clean/report.json $(LVDS_DIR)/righ
 	  --tree $(LVDS_DIR)/clean/clock_tree.json > $(LVDS_DIR)/no_marker.out || status=$$?; test $$status -eq 2
 	grep -q 'no routed delay of the start-up marker net no_marker' $(LVDS_DIR)/no_marker.out
 
+	# the right edge clock written without routed wires
+	python3 -c 'import json, sys; tree = json.load(open(sys.argv[1])); \
+	  assert "eclk_right$$eclk2_0" in tree, "no right edge clock in the tree"; \
+	  tree["eclk_right$$eclk2_0"] = {"error": "no routed wires"}; \
+	  json.dump(tree, open(sys.argv[2], "w"))' $(LVDS_DIR)/clean/clock_tree.json $(LVDS_DIR)/broken_tree.json
+	status=0; $(LVDS_CHECK) --marker marker --report $(LVDS_DIR)/clean/report.json --tree $(LVDS_DIR)/broken_tree.json \
+	  > $(LVDS_DIR)/broken_tree.out || status=$$?; test $$status -eq 2
+	grep -q 'no net driven by eclk_right$$eclk2_0$$buffer.ECLKO' $(LVDS_DIR)/broken_tree.out
+
 	# the right feedback route 1.5 ns shorter, which the budget cannot take
 	python3 -c 'import json, sys; tree = json.load(open(sys.argv[1])); \
 	  feedback = [user for user in tree["eclk_right_pll"]["users"] if user["port"] == "CLKFB"]; \
@@ -120,7 +129,7 @@ lvds: $(LVDS_DIR)/clean/unit.json $(LVDS_DIR)/clean/report.json $(LVDS_DIR)/righ
 	  --lpf $(LVDS_DIR)/case.lpf --placer static --threads 1 --post-route scripts/flow/clock_tree_dump.py \
 	  --log $(LVDS_DIR)/no_out.log --quiet > $(LVDS_DIR)/no_out.out 2>&1 || status=$$?; test $$status -ne 0
 	grep -q 'CLOCK_TREE_OUT is not set' $(LVDS_DIR)/no_out.out
-	@echo "lvds checks: the two sides pass, the tied-off stop, missing stop net, marker and dump fail, the short feedback fails the budget"
+	@echo "lvds checks: the two sides pass, the tied-off stop, missing stop net, marker, broken tree and dump fail, the short feedback fails the budget"
 
 $(LVDS_DIR)/clean/unit.json: LVDS_DEFINES :=
 $(LVDS_DIR)/right_stop_tied/unit.json: LVDS_DEFINES := -D RIGHT_STOP_TIED
