@@ -36,6 +36,9 @@ Stages
    * - clock-domain crossings of the routed committed seed
      - ``crossings``
      - ``flow/crossings.md``
+   * - LVDS side-to-side skew budget and edge-clock stop path of the routed committed seed
+     - ``lvds-skew``
+     - ``flow/lvds_skew.md``
    * - every full-size flow run of a release
      - ``release-runs``
      - all of the above
@@ -43,7 +46,7 @@ Stages
      - ``flow-test``
      - ``flow/test/``
 
-``release-runs`` runs ``ooc``, ``seeds`` and ``crossings`` in turn, so that no
+``release-runs`` runs ``ooc``, ``seeds``, ``crossings`` and ``lvds-skew`` in turn, so that no
 more than four nextpnr processes run at once, and fails if any of them failed.
 ``ooc`` and ``seeds`` start one make run per unit or seed, so a failing one
 does not stop the others, and each summary reports every run.
@@ -103,6 +106,9 @@ Place and route
    * - reports
      - ``--report``, ``--detailed-timing-report``, ``--placed-svg``, ``--log``
      - ``--report``, ``--log``
+   * - clock tree dump
+     - ``--post-route scripts/flow/clock_tree_dump.py``
+     - none
 
 No run uses ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. A run
 that misses a clock makes nextpnr exit with an error after it has written its
@@ -313,6 +319,44 @@ used I/O are green. The rows of the placement blockage are dark grey,
 because the blockage cells fill their logic cell sites. The SVG is deleted
 after the conversion.
 
+Clock trees and LVDS skew
+-------------------------
+
+nextpnr times every clock net as ideal and leaves clock nets out of the
+detailed net timings of its report. The post-route script
+``scripts/flow/clock_tree_dump.py`` runs inside the routing call and writes
+``clock_tree.json`` (path in ``CLOCK_TREE_OUT``) with the routed delay from
+the driver to every user of each net that a PLL, bridge, ECLKSYNCB, edge clock
+buffer, CLKDIVF or DCCA drives, each net into a PLL input, an ECLKSYNCB stop
+or a CLKDIVF reset, and each net from an output register to its pad. A delay
+is the sum of nextpnr's pip delays along the routed tree. The global and
+edge-clock routers bind some spine wires without the pip that drives them,
+and a bank edge-clock spine has no pip into it at all. The walk then counts
+that spine as a root of zero delay and names it in the dump. Every pip of the
+edge clock and primary clock networks carries the database's default delay
+(0.05 ns, 0.034 ns for the slice clock multiplexer), so these figures count
+pips rather than measure the trees. Cell delays (PLL outputs, bridge,
+ECLKSYNCB, buffers, ODDRX2F, DELAYG, output buffer) are not in the dump. A
+net that the dump cannot follow is written with an error instead of raising
+one, because an error in the script stops nextpnr before it writes its
+report.
+
+``scripts/flow/lvds_skew.py`` reads the dump and the routed report. It follows
+each side from its reference pin through its PLL, bridge, ECLKSYNCB and edge
+clock buffers to every output register and pad, counting the CLKFB route
+negative because a PLL aligns its feedback input with its reference. It then
+adds the assumed figures of the side-to-side skew budget (pin and clock plan)
+to the routed difference between the two forwarded clock pads. For the stop
+path it takes the routed delay of each ECLKSYNCB STOP input from the report
+and the dump, the clock arrival of the driving register from the dump and the
+flip-flop clock-to-output delay from the report's critical paths, and writes
+the release phase at each ECLKSYNCB modulo one edge clock period. It also
+lists the routed delay of the start-up marker hop. The script exits with 0
+when the budget stays below one bit time, 1 when it does not, and 2 when a
+figure cannot be found: a dump or report that cannot be read, a side that does
+not run from a PLL through an ECLKSYNCB to output registers, a stop input or
+marker net without a routed delay, or a net that the dump could not follow.
+
 Crossing check
 --------------
 
@@ -453,3 +497,14 @@ clean build's routed report with the reset request made one source period
 later must fail that row and no other. The report script must then fail on a
 report cut short and on a log cut short, and the crossing check must fail on
 a report without routed delays.
+
+A second test design (``scripts/flow/tests/lvds_case.sv``) holds the two
+LVDS sides of the shell with their PLLs, bridges, ECLKSYNCBs and dividers,
+one ``core_clk`` register driving both stops and a marker hop between the
+sides. It is placed and routed on the pins of the design's own LPF with the
+clock tree dump, in about 10 s. Its skew check must pass with both stop rows.
+The check must then fail with status 2 on a build whose right stop is tied
+off, on the report without the stop net, on a marker net that does not exist,
+on a dump whose right edge clock net has no figure, and the dump script must
+stop nextpnr when ``CLOCK_TREE_OUT`` is not set. With the right CLKFB route
+made 1.5 ns shorter in the dump, the budget must fail with status 1.

@@ -49,7 +49,7 @@ crossings:
 # side-to-side skew and stop path of the two lvds sides on the routed committed seed
 lvds-skew:
 	mkdir -p $(BUILD)/flow
-	python3 scripts/flow/lvds_skew.py --report $(PNR_DIR)/report.json --tree $(PNR_DIR)/clock_tree.json \
+	python3 scripts/flow/lvds_skew.py --report $(PNR_DIR)/report.json --tree $(PNR_DIR)/clock_tree.json --lpf $(LPF) \
 	  --clock-pad lvds_left_clk --clock-pad lvds_right_clk --marker u_core.left_marker \
 	  --title "LVDS side-to-side skew and stop path, seed $(SEED)" --out $(BUILD)/flow/lvds_skew.md
 

@@ -2,6 +2,7 @@
 """Side-to-side skew budget of the two LVDS sides and the routed stop path of their edge clocks."""
 import argparse
 import json
+import re
 import sys
 
 BIT_TIME = 1000 / 600
@@ -21,8 +22,35 @@ ASSUMED = [
 ]
 
 
+IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
+PACKAGE = "CABGA381"
+LOCATE = re.compile(r'^\s*LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"([^"]+)"\s*;')
+
+
 class FigureError(Exception):
     pass
+
+
+def pad_names(lpf_path, iodb_path):
+    """Port name of every I/O bel that the LPF locates, keyed by bel name."""
+    try:
+        lines = open(lpf_path).read().splitlines()
+    except OSError as error:
+        raise FigureError(f"cannot read LPF {lpf_path}: {error}")
+    pins = load(iodb_path, "I/O database").get("packages", {}).get(PACKAGE)
+    if not pins:
+        raise FigureError(f"{iodb_path} has no package {PACKAGE}")
+    names = {}
+    for line in lines:
+        match = LOCATE.match(line)
+        if not match:
+            continue
+        port, site = match.groups()
+        pin = pins.get(site)
+        if pin is None:
+            raise FigureError(f"LPF site {site} of {port} is not a {PACKAGE} pin")
+        names[f"X{pin['col']}/Y{pin['row']}/PIO{pin['pio']}"] = port
+    return names
 
 
 def load(path, what):
@@ -76,7 +104,7 @@ class Tree:
         return found[0]
 
 
-def edge_sides(tree):
+def edge_sides(tree, pads_by_bel):
     """Every ECLKSYNCB with the chain from its PLL and every output register it clocks."""
     sides = []
     for name, net in sorted(tree.nets.items()):
@@ -118,8 +146,11 @@ def edge_sides(tree):
                 pads = [user for user in pad_out["users"] if user["type"] == "TRELLIS_IO"]
                 if len(pads) != 1:
                     raise FigureError(f"output register {register['cell']} drives {len(pads)} pads")
+                pad = pads_by_bel.get(pads[0]["bel"])
+                if pad is None:
+                    raise FigureError(f"output pad {pads[0]['cell']} at {pads[0]['bel']} has no LOCATE in the LPF")
                 outputs.append({
-                    "pad": pads[0]["cell"].replace("$tr_io", ""),
+                    "pad": pad,
                     "buffer": buffer["delay"],
                     "register": register["delay"],
                     "spine": register["spine"],
@@ -160,17 +191,17 @@ def stop_paths(report, tree, sides):
         if len(found) != 1:
             raise FigureError(f"the report has {len(found)} routed nets into {side['sync']}.STOP")
         net, endpoint = found[0]
-        low, high = (float(value) for value in endpoint["delay"])
         tree_net, routed = tree.into(side["sync"], "STOP")
         if tree_net != net["net"]:
             raise FigureError(f"the report and the clock tree disagree on the net into {side['sync']}.STOP")
-        register = net["driver"]
-        clock_net, clock = clock_arrival(tree, register)
-        rows.append({"side": side, "net": net["net"], "register": register, "arrival": high,
-                     "arrival_low": low, "route": routed["delay"], "clock_net": clock_net, "clock": clock})
-    launches = {round(row["arrival"] - row["route"], 3) for row in rows}
-    if len({row["register"] for row in rows}) == 1 and max(launches) - min(launches) > 0.002:
-        raise FigureError(f"one register launches both stops but the report and the clock tree differ by {sorted(launches)} ns")
+        rows.append({"side": side, "net": net["net"], "register": net["driver"],
+                     "report": max(float(value) for value in endpoint["delay"]), "route": routed["delay"],
+                     "clock": clock_arrival(tree, net["driver"])})
+    if len({row["register"] for row in rows}) == 1:
+        launches = [row["report"] - row["route"] for row in rows]
+        if max(launches) - min(launches) > 0.002:
+            raise FigureError(f"one register launches both stops, but the report and the clock tree differ "
+                              f"by {launches[0]:.3f} and {launches[1]:.3f} ns")
     return rows
 
 
@@ -184,20 +215,29 @@ def clock_to_output(report):
 
 
 def clock_arrival(tree, cell):
-    """Routed delay from a PLL output to the clock pin of a register, through a DCCA if there is one."""
-    net_name, user = tree.into(cell, "CLK")
-    delay = user["delay"]
-    driver = tree.nets[net_name]["driver"]
+    """Routed clock path of a register from its PLL output, or why the dump has none."""
+    found = tree.users.get((cell, "CLK"), [])
+    if not found and tree.broken:
+        return {"nets": "", "pll": None, "delay": None, "missing": sorted(tree.broken)}
+    if len(found) != 1:
+        raise FigureError(f"the clock tree has {len(found)} clock nets into {cell}.CLK")
+    net_name = found[0][0]
     names = [net_name]
+    driver = tree.nets[net_name]["driver"]
     if driver["type"] == "DCCA":
-        upstream, before = tree.into(driver["cell"], "CLKI")
-        delay += before["delay"]
+        upstream, _ = tree.into(driver["cell"], "CLKI")
         names.insert(0, upstream)
         driver = tree.nets[upstream]["driver"]
     if driver["type"] != "EHXPLLL":
         raise FigureError(f"the clock of {cell} does not come from a PLL output through at most one DCCA")
-    return " > ".join(names), {"delay": delay, "pll": driver["cell"], "output": driver["port"],
-                               "spine": user["spine"]}
+    missing = [name for name in names if name in tree.broken]
+    delay = None
+    if not missing:
+        delay = tree.into(cell, "CLK")[1]["delay"]
+        if len(names) == 2:
+            delay += tree.into(tree.nets[net_name]["driver"]["cell"], "CLKI")[1]["delay"]
+    return {"nets": " > ".join(names), "pll": driver["cell"], "delay": delay,
+            "missing": missing}
 
 
 def marker_path(report, name):
@@ -254,29 +294,41 @@ def render(title, sides, clock_pads, rows, total, stops, clock_output, marker):
     lines += [f"| total, worst case | {total:.3f} |", f"| margin against one bit time | {BIT_TIME - total:.3f} |", ""]
 
     lines += ["## Stop path", "",
-              "The clock arrival and the route are the routed clock tree and stop net. Report is the report's "
-              "endpoint delay, which nextpnr counts from the launch clock pin of a primary clock. The release "
-              "phase adds the clock arrival, the flip-flop clock-to-output delay of "
-              f"{clock_output:.3f} ns and the route, less the edge clock at the ECLKSYNCB input, both counted "
-              "from the reference pins, modulo one edge clock period. Cell delays of the PLL outputs, DCCA, "
-              "bridge and ECLKSYNCB are not included.",
-              "", "| Side | Net | Driver | Launch clock | Clock arrival ns | Route ns | Report ns | "
-              "Edge clock at ECLKSYNCB ns | Release phase ns |", "|---|---|---|---|---|---|---|---|---|"]
+              "Route is the routed stop net from the dump, report the report's endpoint delay (clock to output "
+              "and route, counted from the launch clock pin of a primary clock). Both stops leave one register "
+              "on one clock edge, so the release at each ECLKSYNCB, less that side's edge clock at its input, "
+              "differs between the sides by the routes and the edge clock paths alone. Cell delays of the "
+              "bridge and ECLKSYNCB are not included.", "",
+              "| Side | Net | Driver | Route ns | Report ns | Edge clock at ECLKSYNCB ns | Route less edge clock ns |",
+              "|---|---|---|---|---|---|---|"]
     for stop in stops:
         side = stop["side"]
-        reference = [side_ for side_ in sides if side_["pll"] == stop["clock"]["pll"]]
+        stop["relative"] = stop["route"] - side["sync_input"]
+        lines.append(f"| {side['name']} | {stop['net']} | {stop['register']} | {stop['route']:.3f} | "
+                     f"{stop['report']:.3f} | {side['sync_input']:.3f} | {stop['relative']:.3f} |")
+    difference = stops[0]["relative"] - stops[1]["relative"]
+    later, earlier = (stops[0], stops[1]) if difference >= 0 else (stops[1], stops[0])
+    edges = int(abs(difference) // EDGE_PERIOD)
+    rest = abs(difference) - edges * EDGE_PERIOD
+    lines += ["", f"The {later['side']['name']} side sees the release {abs(difference):.3f} ns after the "
+              f"{earlier['side']['name']} side, {abs(difference) / EDGE_PERIOD:.2f} edge clock periods, so it "
+              f"starts {edges} or {edges + 1} edge clock cycles later, {edges + 1} for "
+              f"{rest / EDGE_PERIOD:.0%} of release phases.", ""]
+    clock = stops[0]["clock"]
+    if clock["delay"] is None:
+        lines += [f"Release phase: not found, because the clock of {stops[0]['register']} is not among the "
+                  f"nets the dump could follow (dumped without figures: {', '.join(clock['missing'])}).", ""]
+    else:
+        reference = [side for side in sides if side["pll"] == clock["pll"]]
         if not reference:
-            raise FigureError(f"stop register {stop['register']} is clocked by PLL {stop['clock']['pll']}, "
+            raise FigureError(f"stop register {stops[0]['register']} is clocked by PLL {clock['pll']}, "
                               "which drives no edge clock")
         start = reference[0]["chain"][0][1] + reference[0]["chain"][1][1]
-        stop["phase"] = (start + stop["clock"]["delay"] + clock_output + stop["route"] - side["sync_input"]) % EDGE_PERIOD
-        lines.append(f"| {side['name']} | {stop['net']} | {stop['register']} | {stop['clock_net']} | "
-                     f"{stop['clock']['delay']:.3f} | {stop['route']:.3f} | {stop['arrival']:.3f} | "
-                     f"{side['sync_input']:.3f} | {stop['phase']:.3f} |")
-    difference = stops[1]["phase"] - stops[0]["phase"]
-    difference = (difference + EDGE_PERIOD / 2) % EDGE_PERIOD - EDGE_PERIOD / 2
-    lines += ["", f"Release phase difference ({stops[1]['side']['name']} less {stops[0]['side']['name']}): "
-              f"{difference:.3f} ns, {abs(difference) / EDGE_PERIOD:.0%} of an edge clock period.", ""]
+        phases = [(start + clock["delay"] + clock_output + stop["relative"]) % EDGE_PERIOD for stop in stops]
+        lines += [f"Release phase, with the clock arrival of {clock['delay']:.3f} ns ({clock['nets']}) and "
+                  f"a clock-to-output delay of {clock_output:.3f} ns, modulo one edge clock period: "
+                  + ", ".join(f"{stop['side']['name']} {phase:.3f} ns" for stop, phase in zip(stops, phases))
+                  + ".", ""]
 
     lines += ["## Start-up marker", "", "| Net | Driver | Endpoint | Arrival ns |", "|---|---|---|---|"]
     for endpoint in marker["endpoints"]:
@@ -289,6 +341,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True, help="nextpnr --report JSON with --detailed-timing-report")
     parser.add_argument("--tree", required=True, help="clock tree JSON written by clock_tree_dump.py")
+    parser.add_argument("--lpf", required=True, help="LPF that locates the pads")
+    parser.add_argument("--iodb", default=IODB, help="Trellis I/O database of the device")
     parser.add_argument("--clock-pad", action="append", required=True, help="forwarded clock pad of each side")
     parser.add_argument("--marker", required=True, help="net of the start-up marker hop between the sides")
     parser.add_argument("--title", default="LVDS side-to-side skew and stop path")
@@ -301,7 +355,7 @@ def main():
         if "detailed_net_timings" not in report:
             raise FigureError(f"{args.report} has no detailed_net_timings (run nextpnr with --detailed-timing-report)")
         tree = Tree(load(args.tree, "clock tree"))
-        sides = edge_sides(tree)
+        sides = edge_sides(tree, pad_names(args.lpf, args.iodb))
         rows, total, _ = budget(sides, args.clock_pad)
         stops = stop_paths(report, tree, sides)
         marker = marker_path(report, args.marker)

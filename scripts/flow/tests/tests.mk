@@ -76,7 +76,7 @@ $(TEST_DIR)/%/report.json: $(TEST_DIR)/%/unit.json
 LVDS_CASE = scripts/flow/tests/lvds_case
 LVDS_SOURCES = $(LVDS_CASE).sv rtl/shell/fh_pll.sv rtl/shell/fh_lvds_side.sv rtl/cells/ecp5/cell_clock_stop.sv \
   rtl/cells/ecp5/cell_clock_div2.sv
-LVDS_CHECK = python3 scripts/flow/lvds_skew.py --clock-pad lvds_left_clk --clock-pad lvds_right_clk
+LVDS_CHECK = python3 scripts/flow/lvds_skew.py --lpf $(LVDS_DIR)/case.lpf --clock-pad lvds_left_clk --clock-pad lvds_right_clk
 
 .PHONY: lvds
 lvds: $(LVDS_DIR)/clean/unit.json $(LVDS_DIR)/clean/report.json $(LVDS_DIR)/right_stop_tied/report.json
