@@ -5,8 +5,8 @@ The architecture was reviewed before design work by working concrete cases
 through it: rates, buffer depths, clock crossings, resources and pins. Rows
 18 to 27 come from the same kind of review of the HyperRAM trace path, PHY
 management and memory error plan, made on the specification after the RTL
-was written. Each
-row gives the failing case, its severity, the fix now in the specification,
+was written, and row 28 from the routed stop path of the release design.
+Each row gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. A row stays open until its test exists
 and passes. The statuses name the commit whose test run closed them in the
 README.
@@ -59,8 +59,8 @@ README.
      - high
      - each side has its own corner PLL fed on a dedicated input pin; the
        skew is budgeted from the PLL phase error and the routed edge clocks
-     - pin and clock plan, the two-side start check in every top-level case; routed start-up marker hop 1.20 ns against its bound of 3.33 ns (run pnr-10); the clock tree skew between the sides is not in nextpnr's delays, so the routed skew stays open
-     - open
+     - pin and clock plan, the two-side start check in every top-level case; routed start-up marker hop 0.92 ns against its bound of 3.33 ns; ``lvds-skew`` of run lvds-01: both clock paths routed through the same number of pips, CLKFB routes 0.699 and 0.651 ns, budget 1.29 ns against 1.667 ns with the PLL, board, edge clock spine, buffer and output figures assumed because nextpnr models none of them
+     - closed on assumed figures, for sides whose dividers start together (row 5)
    * - 5
      - The stop release reaches the two ECLKSYNCBs 1 ns apart, so in about 30%
        of start-ups the right divider starts one edge-clock cycle late and
@@ -69,8 +69,8 @@ README.
      - a marker from the left side is captured by the right side over a path
        shorter than half an ``sclk`` period; a half-period shift moves the
        capture by one cycle, and the start-up repeats until it is exact
-     - ``divider_slip``, egress unit test; routed timing of the stop path open
-     - closed in simulation
+     - ``divider_slip``, egress unit test; routed stop path of run lvds-01 in row 28
+     - open (row 28)
    * - 6
      - A 500-tick path step makes every measurement an outlier without carrier
        loss, so the link stays acquired with every fragment late; a bad seed
@@ -271,3 +271,18 @@ README.
      - corrected in the interface manual and the specification
      - document
      - closed
+   * - 28
+     - run lvds-01 routes the one merged stop register 5.97 ns to the left
+       and 2.45 ns to the right ECLKSYNCB, so the left side sees the
+       release 3.56 ns (1.07 edge clock periods) later. ``core_clk`` is six
+       edge clock periods and locked to both edge clocks, so every repeat
+       of the start-up sees the same phase. A left divider one cycle late
+       passes the marker check with the left side two bit times behind the
+       right, and one two cycles late fails all eight attempts
+     - high
+     - proposed: a stop register per side next to its ECLKSYNCB, a marker
+       capture on both ``sclk_right`` edges, and a release phase that moves
+       between attempts (pin and clock plan, Edge clock stop). Not made
+     - ``lvds-skew`` (release phase difference); no case slips the left
+       divider or repeats a slip
+     - open

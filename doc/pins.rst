@@ -648,12 +648,52 @@ constraints for transmit interfaces). It is used unchanged at 300 MHz.
 LVDS side-to-side skew
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The pool board takes both sides as one bus, so the same bit must leave both
-sides within one bit time (1.667 ns). Once the start-up sequence has matched
-the divider phases, the skew is the difference between the two edge clocks at
-their pins.
+The pool board captures each side on its own forwarded clock and takes both
+sides as one bus without realigning, so the two forwarded clocks must leave
+within one bit time (1.667 ns) of each other. The pair-to-pair skew inside a
+side belongs to the window of that side above. The skew between the sides
+holds only once the start-up sequence has started both dividers on the same
+edge clock cycle (Edge clock stop below).
 
-.. list-table:: Side-to-side skew
+Each side's clock runs from its reference pin through its PLL, bridge,
+ECLKSYNCB and the edge clock buffer of each bank to the ODDRX2F, DELAYG and
+output buffer of the clock pair. A PLL aligns its CLKFB input with CLKI, so
+its CLKOP leads the reference by the CLKFB route. The routed figures below
+are from the clock tree dump and ``lvds-skew`` of run lvds-01 (commit
+8d6560c, seed 1, routed exactly as the release run of that commit). nextpnr
+gives every pip of the edge clock network its database default of 0.05 ns
+and no delay to the bank spines or to the cells, so the routed rows show that
+both sides take the same number of pips and otherwise only the CLKFB routes
+differ. The spine, buffer and cell mismatch is assumed. No ECP5 data sheet
+figure for the PLL phase error, PLL jitter or edge clock skew was found in the
+documents searched for this design, so those figures stay assumed.
+
+.. list-table:: Routed clock paths, run lvds-01
+   :header-rows: 1
+
+   * - Segment
+     - Left (ns)
+     - Right (ns)
+   * - reference pin to CLKI
+     - 0.250
+     - 0.250
+   * - CLKOP to CLKFB, counted negative
+     - -0.699
+     - -0.651
+   * - CLKOP to bridge to ECLKSYNCB
+     - 0.200
+     - 0.200
+   * - ECLKSYNCB to edge clock buffer to ODDRX2F
+     - 0.300
+     - 0.300
+   * - ODDRX2F to pad
+     - 0.100
+     - 0.100
+   * - reference pin to forwarded clock pad
+     - 0.151
+     - 0.199
+
+.. list-table:: Side-to-side skew, run lvds-01
    :header-rows: 1
 
    * - Contribution
@@ -664,25 +704,91 @@ their pins.
      - 0.20 ns
    * - oscillator fan-out to P3 and U16 on the board (assumed)
      - 0.10 ns
-   * - CLKFB routing, 0.699 ns left against 0.651 ns right (routed)
+   * - edge clock spine and buffer mismatch between the sides (assumed)
+     - 0.20 ns
+   * - ODDRX2F and output buffer mismatch between the sides (assumed)
+     - 0.10 ns
+   * - clock output delay mismatch, 5% of 33 taps of 25 ps (assumed)
+     - 0.04 ns
+   * - routed clock paths to ``lvds_left_clk`` and ``lvds_right_clk``
      - 0.05 ns
-   * - PLL to bridge to edge clock, 0.40 ns on each side (routed)
-     - 0.00 ns
-   * - edge clock tree mismatch between sides (assumed)
-     - 0.10 ns
-   * - output buffer mismatch between sides (assumed)
-     - 0.10 ns
    * - total, worst case
-     - 1.15 ns
+     - 1.29 ns
    * - margin against one bit time
-     - 0.52 ns
+     - 0.38 ns
 
-The CLKFB figure arises because each PLL aligns its routed feedback, not
-CLKOP itself, with its reference. A systematic offset found on the board can be
+``scripts/flow/lvds_skew.py`` holds the assumed figures and adds them to the
+routed difference. It fails when the total reaches one bit time or when a
+routed figure cannot be found. A systematic offset found on the board can be
 trimmed with the PLL's dynamic phase step of 208 ps, which is tied off in this
-version. The simulation model of EHXPLLL accepts a static phase offset, and the
-unit testbench runs with the right PLL 0.4 ns late and measures 0.400 ns
+version. The simulation model of EHXPLLL accepts a static phase offset, and
+the unit testbench runs with the right PLL 0.4 ns late and measures 0.400 ns
 between the two forwarded clocks.
+
+Edge clock stop
+~~~~~~~~~~~~~~~
+
+The start-up sequence releases both ECLKSYNCB stops from one ``core_clk``
+register (synthesis merges ``eclk_stop_left`` and ``eclk_stop_right`` into
+``u_core.u_startup.eclk_stop_right``). Each ECLKSYNCB restarts its edge clock
+on an edge of its own input, and the divider behind it starts on the first
+edge after that. The two dividers start together only if both ECLKSYNCBs see
+the release on the same edge clock cycle. The capture edge and the setup and
+hold of STOP against ECLKI were not found in any Lattice document available
+here.
+
+``core_clk`` is an output of the left PLL and both edge clocks are locked to
+the same 25 MHz reference. The ``core_clk`` period is exactly six edge clock
+periods, so the release reaches each ECLKSYNCB at the same phase of its edge
+clock at every start-up of a given build and board. A repeated start-up sees
+the same outcome again, except within the jitter of an edge.
+
+.. list-table:: Stop release, run lvds-01
+   :header-rows: 1
+
+   * - Figure
+     - Left
+     - Right
+   * - routed stop net to ECLKSYNCB STOP (clock tree dump)
+     - 5.965 ns
+     - 2.449 ns
+   * - report endpoint delay (clock to output and route)
+     - 6.360 ns
+     - 2.844 ns
+   * - edge clock at the ECLKSYNCB input, from the reference pin
+     - -0.249 ns
+     - -0.201 ns
+   * - release less edge clock
+     - 6.214 ns
+     - 2.650 ns
+
+The left ECLKSYNCB sees the release 3.56 ns after the right one, 1.07 edge
+clock periods. The left divider therefore starts one edge clock cycle after
+the right one for 93% of release phases and two cycles after it for the rest.
+The assumed PLL and board figures of the skew budget move the difference by
+at most 0.9 ns, which still leaves one cycle or more for most phases.
+
+The marker check of the start-up sequence catches a right divider that starts
+one edge clock cycle late, because the marker then arrives before the right
+edge that begins cycle 256. A left divider one cycle late moves the marker's arrival
+half an ``sclk`` period later, still inside the right cycle that reads 257,
+so the check accepts it. The left side then leaves every symbol 3.33 ns (two
+bit times) after the right side. A left divider two cycles late is captured
+at 258 and is caught, but every repeat sees the same phase, so the sequence
+fails after eight attempts. The routed stop path of this build therefore
+misses the side-to-side requirement on every start-up (design review rows 5
+and 28).
+
+Three changes are needed, and none is made in this version:
+
+* one stop register per side, kept apart in synthesis and placed next to its
+  ECLKSYNCB, so that the routed difference is a small part of an edge clock
+  period;
+* a marker capture on both edges of ``sclk_right``, so that a half-period
+  slip of either side changes the capture;
+* a release phase that moves between attempts, for example a release
+  retimed on alternate attempts to the rising and the falling edge of
+  ``hram_clk``, whose half period is 1.5 edge clock periods.
 
 USB FIFO
 ~~~~~~~~
@@ -944,6 +1050,10 @@ Checks run
    * - packing of the whole design with ``fh_core``
      - ``nextpnr-ecp5 --pack-only`` on the design synthesized with ``synth_ecp5``
      - packed with no warning, PLLs and edge clocks placed as above
+   * - side-to-side skew budget and stop path of the routed design (run lvds-01)
+     - ``make lvds-skew``
+     - budget 1.29 ns against 1.667 ns, passed; stop releases 3.56 ns apart at
+       the two ECLKSYNCBs, which the start-up sequence cannot correct
 
 The unit testbench checks the bit order at the LVDS pins, the forwarded clock
 offset, both RGMII directions on all eight links, the PLL frequencies and the
