@@ -1,6 +1,6 @@
-# nextpnr-ecp5 --post-route script: routed pip delays of the clock networks
-# and of the nets that stop or reset them, written as JSON to $CLOCK_TREE_OUT.
-# nextpnr times clock nets as ideal, so these figures appear in no report.
+# Runs inside nextpnr after routing (--post-route) and writes to
+# $CLOCK_TREE_OUT, because nextpnr times clock nets as ideal and leaves them
+# out of its report.
 import json
 import os
 
