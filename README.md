@@ -47,7 +47,7 @@ Outside CI:
 | `make coverage` | line coverage of the RTL under the short top-level cases, against the 90% bar |
 | `make ooc` | out-of-context place and route of the store, sorter, egress side, link, MDIO master and HyperRAM controller |
 | `make pnr`, `make seeds` | full place and route with the LPF on the committed seed, and on it and three others |
-| `make release-runs` | `ooc`, `seeds` and the clock-crossing check in sequence |
+| `make release-runs` | `ooc`, `seeds`, the clock-crossing check and the LVDS skew check (`lvds-skew`) in sequence |
 
 ## Layout
 
