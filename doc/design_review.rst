@@ -283,6 +283,6 @@ README.
      - proposed: a stop register per side next to its ECLKSYNCB, a marker
        capture on both ``sclk_right`` edges, and a release phase that moves
        between attempts (pin and clock plan, Edge clock stop). Not made
-     - ``lvds-skew`` (release phase difference); no case slips the left
-       divider or repeats a slip
+     - ``lvds-skew``, which fails the 3.56 ns against half an edge clock
+       period; no case slips the left divider or repeats a slip
      - open

@@ -349,11 +349,13 @@ adds the assumed figures of the side-to-side skew budget (pin and clock plan)
 to the routed difference between the two forwarded clock pads. For the stop
 path it takes the routed delay of each ECLKSYNCB STOP input from the report
 and the dump, the clock arrival of the driving register from the dump and the
-flip-flop clock-to-output delay from the report's critical paths, and writes
-the release phase at each ECLKSYNCB modulo one edge clock period. It also
+flip-flop clock-to-output delay from the report's critical paths. It writes
+how far apart the two ECLKSYNCBs see the release, each against its own edge
+clock, and the release phase where the dump has the launch clock. It also
 lists the routed delay of the start-up marker hop. The script exits with 0
-when the budget stays below one bit time, 1 when it does not, and 2 when a
-figure cannot be found: a dump or report that cannot be read, a side that does
+when the budget stays below one bit time and the two releases are less than
+half an edge clock period apart, 1 when either fails, and 2 when a figure
+cannot be found: a dump or report that cannot be read, a side that does
 not run from a PLL through an ECLKSYNCB to output registers, a stop input or
 marker net without a routed delay, or a net that the dump could not follow.
 
@@ -500,11 +502,13 @@ a report without routed delays.
 
 A second test design (``scripts/flow/tests/lvds_case.sv``) holds the two
 LVDS sides of the shell with their PLLs, bridges, ECLKSYNCBs and dividers,
-one ``core_clk`` register driving both stops and a marker hop between the
+one ``core_clk`` stop register for each side and a marker hop between the
 sides. It is placed and routed on the pins of the design's own LPF with the
-clock tree dump, in about 10 s. Its skew check must pass with both stop rows.
-The check must then fail with status 2 on a build whose right stop is tied
-off, on the report without the stop net, on a marker net that does not exist,
+clock tree dump, in about 15 s for all its builds. Its skew check must pass
+with both stop rows. A build that drives both stops from one register, which
+the placer puts next to the left ECLKSYNCB, must fail the stop release with
+status 1. The check must then fail with status 2 on a build whose right stop
+is tied off, on the report without the stop net, on a marker net that does not exist,
 on a dump whose right edge clock net has no figure, and the dump script must
 stop nextpnr when ``CLOCK_TREE_OUT`` is not set. With the right CLKFB route
 made 1.5 ns shorter in the dump, the budget must fail with status 1.

@@ -718,7 +718,8 @@ documents searched for this design, so those figures stay assumed.
      - 0.38 ns
 
 ``scripts/flow/lvds_skew.py`` holds the assumed figures and adds them to the
-routed difference. It fails when the total reaches one bit time or when a
+routed difference. It fails when the total reaches one bit time, when the
+stop releases are half an edge clock period or more apart (below), or when a
 routed figure cannot be found. A systematic offset found on the board can be
 trimmed with the PLL's dynamic phase step of 208 ps, which is tied off in this
 version. The simulation model of EHXPLLL accepts a static phase offset, and
@@ -758,9 +759,9 @@ the same outcome again, except within the jitter of an edge.
    * - edge clock at the ECLKSYNCB input, from the reference pin
      - -0.249 ns
      - -0.201 ns
-   * - release less edge clock
-     - 6.214 ns
-     - 2.650 ns
+   * - report delay less edge clock
+     - 6.609 ns
+     - 3.045 ns
 
 The left ECLKSYNCB sees the release 3.56 ns after the right one, 1.07 edge
 clock periods. The left divider therefore starts one edge clock cycle after
@@ -779,7 +780,12 @@ fails after eight attempts. The routed stop path of this build therefore
 misses the side-to-side requirement on every start-up (design review rows 5
 and 28).
 
-Three changes are needed, and none is made in this version:
+The check fails the stop path when the two releases, each against its own
+edge clock, are half an edge clock period (1.667 ns) or more apart. That is
+the most that a release phase moved by half a period between attempts can
+absorb. It is necessary, not sufficient: the PLL and board figures of up to
+0.9 ns come on top, and the release phase does not yet move. Three changes
+are needed, and none is made in this version:
 
 * one stop register per side, kept apart in synthesis and placed next to its
   ECLKSYNCB, so that the routed difference is a small part of an edge clock
@@ -1052,8 +1058,8 @@ Checks run
      - packed with no warning, PLLs and edge clocks placed as above
    * - side-to-side skew budget and stop path of the routed design (run lvds-01)
      - ``make lvds-skew``
-     - budget 1.29 ns against 1.667 ns, passed; stop releases 3.56 ns apart at
-       the two ECLKSYNCBs, which the start-up sequence cannot correct
+     - failed: budget 1.29 ns against 1.667 ns, passed; stop releases 3.56 ns
+       apart at the two ECLKSYNCBs against half an edge clock period
 
 The unit testbench checks the bit order at the LVDS pins, the forwarded clock
 offset, both RGMII directions on all eight links, the PLL frequencies and the

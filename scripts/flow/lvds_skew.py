@@ -8,6 +8,12 @@ import sys
 BIT_TIME = 1000 / 600
 EDGE_PERIOD = 1000 / 300
 
+# The routed difference between the two stop releases must stay below half an
+# edge clock period, the most that a release phase moved by half a period
+# between start-up attempts can absorb. The PLL and board figures come on top
+# and are not counted here (pin and clock plan, Edge clock stop).
+STOP_BOUND = EDGE_PERIOD / 2
+
 # Assumed figures for the pair of sides, in ns (pin and clock plan, LVDS
 # side-to-side skew). nextpnr has no figure for any of them: it does not
 # model PLL phase error or jitter, the board, or the cell delays of the
@@ -126,7 +132,7 @@ def edge_sides(tree, pads_by_bel):
             if len(bridges) != 1:
                 raise FigureError(f"PLL {pll} drives {len(bridges)} bridges")
             chain.append(("CLKOP to bridge", bridges[0]["delay"]))
-            bridge_net, bridge_out = tree.net_from(bridges[0]["cell"], "ECSOUT")
+            _, bridge_out = tree.net_from(bridges[0]["cell"], "ECSOUT")
             syncs = [user for user in bridge_out["users"] if user["type"] == "ECLKSYNCB"]
         if len(syncs) != 1:
             raise FigureError(f"the edge clock of PLL {pll} reaches {len(syncs)} ECLKSYNCBs")
@@ -134,15 +140,15 @@ def edge_sides(tree, pads_by_bel):
         chain.append(("bridge to ECLKSYNCB" if bridges else "CLKOP to ECLKSYNCB", syncs[0]["delay"]))
 
         outputs = []
-        sync_net, sync_out = tree.net_from(sync, "ECLKO")
+        _, sync_out = tree.net_from(sync, "ECLKO")
         for buffer in sync_out["users"]:
             if buffer["type"] != "TRELLIS_ECLKBUF":
                 continue
-            buffer_net, buffer_out = tree.net_from(buffer["cell"], "ECLKO")
+            _, buffer_out = tree.net_from(buffer["cell"], "ECLKO")
             for register in buffer_out["users"]:
                 if register["type"] != "IOLOGIC" or register["port"] != "ECLK":
                     continue
-                pad_net, pad_out = tree.net_from(register["cell"], "IOLDO")
+                _, pad_out = tree.net_from(register["cell"], "IOLDO")
                 pads = [user for user in pad_out["users"] if user["type"] == "TRELLIS_IO"]
                 if len(pads) != 1:
                     raise FigureError(f"output register {register['cell']} drives {len(pads)} pads")
@@ -240,6 +246,13 @@ def clock_arrival(tree, cell):
             "missing": missing}
 
 
+def stop_difference(stops, sides):
+    """Release at the first ECLKSYNCB less the second, each against its own edge clock."""
+    by_sync = {side["sync"]: side["sync_input"] for side in sides}
+    first, second = (stop["report"] - by_sync[stop["side"]["sync"]] for stop in stops)
+    return first - second
+
+
 def marker_path(report, name):
     nets = [net for net in report.get("detailed_net_timings", []) if net["net"] == name]
     if len(nets) != 1 or not nets[0]["endpoints"]:
@@ -266,8 +279,13 @@ def budget(sides, clock_pads):
 
 def render(title, sides, clock_pads, rows, total, stops, clock_output, marker):
     lines = [f"# {title}", ""]
-    result = "pass" if total < BIT_TIME else "FAIL"
-    lines += [f"Side-to-side skew: {result}, {total:.3f} ns against one bit time of {BIT_TIME:.3f} ns.", ""]
+    skew_result = "pass" if total < BIT_TIME else "FAIL"
+    spread = abs(stop_difference(stops, sides))
+    stop_result = "pass" if spread < STOP_BOUND else "FAIL"
+    result = "pass" if skew_result == stop_result == "pass" else "FAIL"
+    lines += [f"Side-to-side skew: {skew_result}, {total:.3f} ns against one bit time of {BIT_TIME:.3f} ns.", "",
+              f"Stop release: {stop_result}, the two ECLKSYNCBs see it {spread:.3f} ns apart against half an "
+              f"edge clock period ({STOP_BOUND:.3f} ns).", ""]
 
     lines += ["## Edge clock paths", "",
               "Routed pip delays from nextpnr's database, summed from each PLL's reference pin. A PLL aligns "
@@ -294,16 +312,16 @@ def render(title, sides, clock_pads, rows, total, stops, clock_output, marker):
     lines += [f"| total, worst case | {total:.3f} |", f"| margin against one bit time | {BIT_TIME - total:.3f} |", ""]
 
     lines += ["## Stop path", "",
-              "Route is the routed stop net from the dump, report the report's endpoint delay (clock to output "
-              "and route, counted from the launch clock pin of a primary clock). Both stops leave one register "
-              "on one clock edge, so the release at each ECLKSYNCB, less that side's edge clock at its input, "
-              "differs between the sides by the routes and the edge clock paths alone. Cell delays of the "
-              "bridge and ECLKSYNCB are not included.", "",
-              "| Side | Net | Driver | Route ns | Report ns | Edge clock at ECLKSYNCB ns | Route less edge clock ns |",
+              "Route is the routed stop net from the dump. Report is the report's endpoint delay: clock "
+              "arrival, clock to output and route, where nextpnr gives a primary clock the same arrival at "
+              "every register. Both stop registers are launched by one clock edge, so the release at each "
+              "ECLKSYNCB, less that side's edge clock at its input, differs between the sides by these "
+              "figures alone. Cell delays of the bridge and ECLKSYNCB are not included.", "",
+              "| Side | Net | Driver | Route ns | Report ns | Edge clock at ECLKSYNCB ns | Report less edge clock ns |",
               "|---|---|---|---|---|---|---|"]
     for stop in stops:
         side = stop["side"]
-        stop["relative"] = stop["route"] - side["sync_input"]
+        stop["relative"] = stop["report"] - side["sync_input"]
         lines.append(f"| {side['name']} | {stop['net']} | {stop['register']} | {stop['route']:.3f} | "
                      f"{stop['report']:.3f} | {side['sync_input']:.3f} | {stop['relative']:.3f} |")
     difference = stops[0]["relative"] - stops[1]["relative"]

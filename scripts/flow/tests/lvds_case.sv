@@ -59,14 +59,28 @@ module lvds_case (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // stop and divider reset from one core register each
-  logic eclk_stop;
+  // One stop register per side, so that the placer puts each next to its
+  // ECLKSYNCB. The two take different inputs because synthesis merges equal
+  // registers, and SHARED_STOP drives both stops from one register as the
+  // merged core stops do.
+  logic eclk_stop_left;
+  logic eclk_stop_right;
   logic div_reset;
 
+  // enough core_clk loads for nextpnr to put core_clk on a primary clock
+  logic [31:0] core_count;
+
   always_ff @(posedge core_clk) begin
-    eclk_stop <= !reset_n;
-    div_reset <= !core_reset_n;
+    core_count <= core_count + 1'b1;
+    eclk_stop_left <= !reset_n;
+    div_reset <= !(reset_n && core_reset_n) || core_count[31];
   end
+
+`ifdef SHARED_STOP
+  assign eclk_stop_right = eclk_stop_left;
+`else
+  always_ff @(posedge core_clk) eclk_stop_right <= !core_reset_n;
+`endif
 
   logic eclk_left;
   logic eclk_right;
@@ -78,14 +92,14 @@ module lvds_case (
 `ifdef RIGHT_STOP_TIED
     .stop    (1'b0),
 `else
-    .stop    (eclk_stop),
+    .stop    (eclk_stop_right),
 `endif
     .clk_out (eclk_right)
   );
 
   cell_clock_stop u_stop_left (
     .clk_in  (eclk_left_in),
-    .stop    (eclk_stop),
+    .stop    (eclk_stop_left),
     .clk_out (eclk_left)
   );
 

@@ -79,11 +79,20 @@ LVDS_SOURCES = $(LVDS_CASE).sv rtl/shell/fh_pll.sv rtl/shell/fh_lvds_side.sv rtl
 LVDS_CHECK = python3 scripts/flow/lvds_skew.py --lpf $(LVDS_DIR)/case.lpf --clock-pad lvds_left_clk --clock-pad lvds_right_clk
 
 .PHONY: lvds
-lvds: $(LVDS_DIR)/clean/unit.json $(LVDS_DIR)/clean/report.json $(LVDS_DIR)/right_stop_tied/report.json
+lvds: $(LVDS_DIR)/clean/unit.json $(LVDS_DIR)/clean/report.json $(LVDS_DIR)/right_stop_tied/report.json \
+  $(LVDS_DIR)/shared_stop/report.json
 	$(LVDS_CHECK) --marker marker --report $(LVDS_DIR)/clean/report.json --tree $(LVDS_DIR)/clean/clock_tree.json \
 	  --out $(LVDS_DIR)/clean/lvds_skew.md >/dev/null
 	grep -q '^Side-to-side skew: pass' $(LVDS_DIR)/clean/lvds_skew.md
-	test $$(grep -c '^| lvds_\(left\|right\) | eclk_stop | ' $(LVDS_DIR)/clean/lvds_skew.md) -eq 2
+	grep -q '^Stop release: pass' $(LVDS_DIR)/clean/lvds_skew.md
+	test $$(grep -c '^| lvds_\(left\|right\) | eclk_stop_\(left\|right\) | ' $(LVDS_DIR)/clean/lvds_skew.md) -eq 2
+
+	# both stops from one register, placed far from one ECLKSYNCB
+	status=0; $(LVDS_CHECK) --marker marker --report $(LVDS_DIR)/shared_stop/report.json \
+	  --tree $(LVDS_DIR)/shared_stop/clock_tree.json > $(LVDS_DIR)/shared_stop.out || status=$$?; \
+	  test $$status -eq 1
+	grep -q '^Side-to-side skew: pass' $(LVDS_DIR)/shared_stop.out
+	grep -q '^Stop release: FAIL' $(LVDS_DIR)/shared_stop.out
 
 	# the right stop tied off
 	status=0; $(LVDS_CHECK) --marker marker --report $(LVDS_DIR)/right_stop_tied/report.json \
@@ -93,7 +102,7 @@ lvds: $(LVDS_DIR)/clean/unit.json $(LVDS_DIR)/clean/report.json $(LVDS_DIR)/righ
 
 	# the stop net left out of the report
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
-	  nets = [net for net in report["detailed_net_timings"] if net["net"] != "eclk_stop"]; \
+	  nets = [net for net in report["detailed_net_timings"] if net["net"] != "eclk_stop_left"]; \
 	  assert len(nets) == len(report["detailed_net_timings"]) - 1, "no stop net in the report"; \
 	  report["detailed_net_timings"] = nets; json.dump(report, open(sys.argv[2], "w"))' \
 	  $(LVDS_DIR)/clean/report.json $(LVDS_DIR)/no_stop.json
@@ -129,10 +138,11 @@ lvds: $(LVDS_DIR)/clean/unit.json $(LVDS_DIR)/clean/report.json $(LVDS_DIR)/righ
 	  --lpf $(LVDS_DIR)/case.lpf --placer static --threads 1 --post-route scripts/flow/clock_tree_dump.py \
 	  --log $(LVDS_DIR)/no_out.log --quiet > $(LVDS_DIR)/no_out.out 2>&1 || status=$$?; test $$status -ne 0
 	grep -q 'CLOCK_TREE_OUT is not set' $(LVDS_DIR)/no_out.out
-	@echo "lvds checks: the two sides pass, the tied-off stop, missing stop net, marker, broken tree and dump fail, the short feedback fails the budget"
+	@echo "lvds checks: the two sides pass, the shared stop register fails, the tied-off stop, missing stop net, marker, broken tree and dump fail, the short feedback fails the budget"
 
 $(LVDS_DIR)/clean/unit.json: LVDS_DEFINES :=
 $(LVDS_DIR)/right_stop_tied/unit.json: LVDS_DEFINES := -D RIGHT_STOP_TIED
+$(LVDS_DIR)/shared_stop/unit.json: LVDS_DEFINES := -D SHARED_STOP
 
 $(LVDS_DIR)/%/unit.json: $(LVDS_SOURCES)
 	mkdir -p $(@D)

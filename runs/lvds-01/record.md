@@ -1,13 +1,14 @@
 # LVDS skew and stop path, run lvds-01
 
 Seed 1 of the design at commit 8d6560c was placed and routed again with the
-clock tree dump, and `make lvds-skew` was run on it. The side-to-side skew
-budget passes at 1.29 ns against one bit time of 1.667 ns. Most of that
-figure is assumed, because nextpnr models neither the PLLs nor the edge clock
-spines and cells. The stop path fails: the left ECLKSYNCB sees the stop
-release 3.56 ns after the right one, more than one edge clock period, so the
-left divider starts one or two edge clock cycles late on every start-up. The
-start-up sequence cannot correct this (design review row 28).
+clock tree dump, and `make lvds-skew` was run on it. The check fails. The
+side-to-side skew budget passes at 1.29 ns against one bit time of
+1.667 ns, but most of that figure is assumed, because nextpnr models neither
+the PLLs nor the edge clock spines and cells. The stop path fails: the left
+ECLKSYNCB sees the stop release 3.56 ns after the right one, more than one
+edge clock period, so the left divider starts one or two edge clock cycles
+late on every start-up. The start-up sequence cannot correct this (design
+review row 28).
 
 ## What ran
 
@@ -53,10 +54,14 @@ The spread of all 18 outputs of both sides is the CLKFB difference of
 
 ## Stop path
 
-| Side | Route to STOP ns | Report ns | Edge clock at ECLKSYNCB ns | Route less edge clock ns |
+```
+Stop release: FAIL, the two ECLKSYNCBs see it 3.564 ns apart against half an edge clock period (1.667 ns).
+```
+
+| Side | Route to STOP ns | Report ns | Edge clock at ECLKSYNCB ns | Report less edge clock ns |
 |---|---|---|---|---|
-| left | 5.965 | 6.360 | -0.249 | 6.214 |
-| right | 2.449 | 2.844 | -0.201 | 2.650 |
+| left | 5.965 | 6.360 | -0.249 | 6.609 |
+| right | 2.449 | 2.844 | -0.201 | 3.045 |
 
 Synthesis merges the two stop registers into
 `u_core.u_startup.eclk_stop_right`, and the placer put it 2.45 ns from the
@@ -65,6 +70,9 @@ flip-flop clock-to-output delay of 0.395 ns. The release phase against the
 edge clocks could not be given, because the dump has no figure for the
 `core_clk` tree. It is not needed for the difference between the sides. The
 start-up marker hop is routed in 0.915 ns.
+
+The check's figures above are from its final version, run again on the same
+report and dump after the stop bound of half an edge clock period was added.
 
 ## What was not checked
 
