@@ -284,5 +284,6 @@ README.
        capture on both ``sclk_right`` edges, and a release phase that moves
        between attempts (pin and clock plan, Edge clock stop). Not made
      - ``lvds-skew``, which fails the 3.56 ns against half an edge clock
-       period; no case slips the left divider or repeats a slip
+       period; ``tb_egress_startup +left_slip``, a listed known miss that
+       fails on a side skew of 3.23 ns
      - open

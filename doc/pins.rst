@@ -778,7 +778,12 @@ bit times) after the right side. A left divider two cycles late is captured
 at 258 and is caught, but every repeat sees the same phase, so the sequence
 fails after eight attempts. The routed stop path of this build therefore
 misses the side-to-side requirement on every start-up (design review rows 5
-and 28).
+and 28). The start-up unit testbench shows it with ``+left_slip``, which
+holds the left divider one edge clock cycle late on every attempt. The
+sequence accepts the first attempt with a capture of 257, and the left side
+starts its symbols 3.23 ns after the right (3.33 ns less the testbench's
+right PLL phase of 0.1 ns). ``make egress-test`` runs it as a listed known
+miss, which must fail on that side skew.
 
 The check fails the stop path when the two releases, each against its own
 edge clock, are half an edge clock period (1.667 ns) or more apart. That is

@@ -6,9 +6,9 @@ EGRESS_SOURCES = $(EGRESS_EXTRA) rtl/core/fh_pkg.sv rtl/common/fh_crc32_pkg.sv r
 EGRESS_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
   -y rtl/cells/chip -y rtl/common
 
-.PHONY: egress-test egress-side-test egress-startup-test egress-lane-buffer-test
+.PHONY: egress-test egress-side-test egress-startup-test egress-startup-left-slip egress-lane-buffer-test
 
-egress-test: egress-side-test egress-startup-test egress-lane-buffer-test
+egress-test: egress-side-test egress-startup-test egress-startup-left-slip egress-lane-buffer-test
 
 egress-side-test:
 	mkdir -p $(EGRESS_BUILD)
@@ -21,6 +21,15 @@ egress-startup-test:
 	$(EGRESS_VERILATOR) --Mdir $(EGRESS_BUILD)/startup -o tb_egress_startup --top-module tb_egress_startup \
 	  $(EGRESS_SOURCES) tb/unit/egress/tb_egress_startup.sv
 	$(EGRESS_BUILD)/startup/tb_egress_startup
+
+# listed known miss: the start-up accepts a left divider one edge clock cycle
+# late, so this run must fail on the side skew until the start-up is fixed
+egress-startup-left-slip: egress-startup-test
+	status=0; $(EGRESS_BUILD)/startup/tb_egress_startup +left_slip > $(EGRESS_BUILD)/startup/left_slip.log || status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "tb_egress_startup +left_slip passes but is listed as a known miss"; exit 1; fi
+	grep -q 'side skew' $(EGRESS_BUILD)/startup/left_slip.log
+	@grep 'late left divider' $(EGRESS_BUILD)/startup/left_slip.log
+	@echo "tb_egress_startup +left_slip MISS (listed known miss)"
 
 egress-lane-buffer-test:
 	mkdir -p $(EGRESS_BUILD)

@@ -40,10 +40,11 @@ module tb_egress_startup;
   logic eclk_left, eclk_right, sclk_left, sclk_right;
   logic extra_clear = 1'b0;
   logic extra_div_reset = 1'b0;
+  logic extra_div_reset_left = 1'b0;
 
   cell_clock_stop stop_left (.clk_in(eclk_left_in), .stop(eclk_stop_left), .clk_out(eclk_left));
   cell_clock_stop stop_right (.clk_in(eclk_right_in), .stop(eclk_stop_right), .clk_out(eclk_right));
-  cell_clock_div2 divider_left (.clk_in(eclk_left), .rst(div_reset_left), .clk_out(sclk_left));
+  cell_clock_div2 divider_left (.clk_in(eclk_left), .rst(div_reset_left || extra_div_reset_left), .clk_out(sclk_left));
   cell_clock_div2 divider_right (.clk_in(eclk_right), .rst(div_reset_right || extra_div_reset), .clk_out(sclk_right));
 
   // resets
@@ -137,6 +138,7 @@ module tb_egress_startup;
 
   // (a) the right counter leaves its clear one sclk cycle late
   // (b) the right divider leaves reset one edge-clock cycle late
+  // (c) the left divider leaves reset one edge-clock cycle late
   always @(negedge side_clear)
     if (fault_mode != 0 && fault_attempts > 0) begin
       fault_attempts--;
@@ -144,10 +146,14 @@ module tb_egress_startup;
         extra_clear = 1'b1;
         @(posedge sclk_right);
         #1ns extra_clear = 1'b0;
-      end else begin
+      end else if (fault_mode == 2) begin
         extra_div_reset = 1'b1;
         @(posedge eclk_right);
         #(ECLK_HALF / 2) extra_div_reset = 1'b0;
+      end else begin
+        extra_div_reset_left = 1'b1;
+        @(posedge eclk_left);
+        #(ECLK_HALF / 2) extra_div_reset_left = 1'b0;
       end
     end
 
@@ -283,7 +289,30 @@ module tb_egress_startup;
 
   always @(posedge core_clk) failures += int'(count_startup_failure);
 
-  initial begin
+  // The left divider one edge-clock cycle late on every attempt, as the
+  // routed stop releases of run lvds-01 make it. The start-up must align the
+  // sides or report a failure. It does neither, so this run is a listed
+  // known miss of egress.mk.
+  initial
+    if ($test$plusargs("left_slip")) begin
+      fault_mode = 3;
+      fault_attempts = 8;
+      #100ns;
+      global_rst_n = 1'b1;
+      wait_startup("late left divider");
+      if (startup_failed) $display("ok  late left divider: start-up failed after %0d attempts", startup_attempts);
+      else begin
+        $display("late left divider: accepted after %0d attempts, capture %0d", startup_attempts, startup_capture);
+        wait_ticks(20);
+        check_release(0, "late left divider", lag);
+      end
+      $display("%0d checks, %0d errors", checks, errors);
+      if (errors != 0) $fatal(1, "FAIL tb_egress_startup +left_slip");
+      $display("PASS tb_egress_startup +left_slip");
+      $finish;
+    end
+
+  initial if (!$test$plusargs("left_slip")) begin
     // power-on: the counters are not running, so the sequence runs at once
     fault_mode = 1;
     fault_attempts = 1;

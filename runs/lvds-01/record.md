@@ -78,6 +78,8 @@ report and dump after the stop bound of half an edge clock period was added.
 
 The cell delays of the bridge, ECLKSYNCB, edge clock buffers, ODDRX2F, DELAYG
 and output buffers and the skew of the bank spines have no figure. The
-ECLKSYNCB's capture edge, setup and hold for STOP come from no document. No
-simulation case slips the left divider or repeats a slip on every attempt,
-and no board has run the design.
+ECLKSYNCB's capture edge, setup and hold for STOP come from no document. The
+start-up unit testbench with `+left_slip` (the left divider one edge clock
+cycle late on every attempt) shows the sequence accepting the first attempt
+with a capture of 257 and the left symbols 3.23 ns behind the right; no
+top-level case slips the left divider, and no board has run the design.
