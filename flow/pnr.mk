@@ -53,12 +53,27 @@ lvds-skew:
 	  --clock-pad lvds_left_clk --clock-pad lvds_right_clk --marker u_core.left_marker \
 	  --title "LVDS side-to-side skew and stop path, seed $(SEED)" --out $(BUILD)/flow/lvds_skew.md
 
-# The full-size flow runs of a release, in sequence so that no more than four
-# nextpnr processes run at once. Every step runs and the target fails if one did.
+# The full-size runs of a release. The flow steps run in sequence, so that no
+# more than four nextpnr processes run at once, and the long simulations run
+# beside them. Every step runs, each into a log of its own, and the target
+# fails if one did.
+RELEASE_DIR = $(BUILD)/release
+RELEASE_FLOW := ooc seeds crossings lvds-skew
+RELEASE_SIMS := sim-full-rate coverage
+
 release-runs:
-	status=0; \
-	for step in ooc seeds crossings lvds-skew; do $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$step || status=1; done; \
-	exit $$status
+	rm -rf $(RELEASE_DIR); mkdir -p $(RELEASE_DIR)
+	{ for step in $(RELEASE_SIMS); do \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$step > $(RELEASE_DIR)/$$step.log 2>&1 \
+	      && echo "$$step PASS" >> $(RELEASE_DIR)/steps || echo "$$step FAIL" >> $(RELEASE_DIR)/steps; \
+	  done; } & sims=$$!; \
+	for step in $(RELEASE_FLOW); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$step > $(RELEASE_DIR)/$$step.log 2>&1 \
+	    && echo "$$step PASS" >> $(RELEASE_DIR)/steps || echo "$$step FAIL" >> $(RELEASE_DIR)/steps; \
+	done; \
+	wait $$sims; \
+	cat $(RELEASE_DIR)/steps; \
+	test $$(grep -c " PASS$$" $(RELEASE_DIR)/steps) -eq $(words $(RELEASE_FLOW) $(RELEASE_SIMS))
 
 # the flow checks shown failing on bad input
 flow-test:

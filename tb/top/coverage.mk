@@ -1,5 +1,5 @@
 # line coverage of the rtl under the short cases, a release check run by hand
-COVERAGE_BUILD := build/coverage
+COVERAGE_BUILD := $(BUILD)/coverage
 COVERAGE_BIN := $(COVERAGE_BUILD)/obj/Vfh_tb
 COVERAGE_MIN ?= 90
 
