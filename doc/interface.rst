@@ -750,7 +750,7 @@ synchronized inside for admission and for the registers.
    * - ``record_data``
      - out
      - 128
-     - the entry read, three cycles after ``record_read`` and held until the
+     - the entry read, five cycles after ``record_read`` and held until the
        next read completes; an uncorrectable record carries type 15
    * - ``ring_write``, ``ring_read``
      - in

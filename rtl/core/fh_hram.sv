@@ -429,7 +429,7 @@ module fh_hram (
               if (cycle == 8'(LATENCY_CYCLE)) doubled <= hram_rwds_in != 2'b00;
 
               // each record's first word comes straight from the FIFO output,
-              // which then takes the next record three cycles later
+              // which then takes the next record five cycles later
               if ((next_cycle == 8'(DATA_SINGLE) && hram_rwds_in == 2'b00)
                   || (next_cycle == 8'(DATA_DOUBLE) && doubled)
                   || (data_phase && word_count[2:0] == 3'd7 && word_count != burst_words - 1'b1)) begin

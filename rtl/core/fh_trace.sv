@@ -203,7 +203,9 @@ module fh_trace
   logic         read_single;
   logic         read_double;
 
-  fh_ecc_sram_2c #(.DEPTH(FIFO_RECORDS), .DATA(128), .DECODE_REG(1)) u_fifo (
+  // The decode is pipelined for hram_clk. A record then arrives five cycles
+  // after its read, still ahead of the cycle the controller sends it.
+  fh_ecc_sram_2c #(.DEPTH(FIFO_RECORDS), .DATA(128), .DECODE_REG(3)) u_fifo (
     .wr_clk(core_clk),
     .wr_en(admit),
     .wr_addr(admitted[8:0]),

@@ -120,23 +120,23 @@ module tb;
 
   always @(posedge core_clk) if (count_lost) lost++;
 
-  // controller side: take each record three cycles after its read, as the
+  // controller side: take each record five cycles after its read, as the
   // HyperRAM controller does, and count it written and read at once
-  logic [2:0] read_pipe = '0;
+  logic [4:0] read_pipe = '0;
   logic [9:0] issued = '0;
   always @(posedge hram_clk) begin
-    read_pipe <= {read_pipe[1:0], record_read};
+    read_pipe <= {read_pipe[3:0], record_read};
     record_read <= 1'b0;
     if (ring_active && records_admitted != issued && $urandom_range(3) != 0) begin
       record_read <= 1'b1;
       issued <= issued + 1'b1;
     end
     if (record_read) record_address <= record_address + 1'b1;
-    if (read_pipe[2]) begin
+    if (read_pipe[4]) begin
       ring_write <= ring_write + 1'b1;
       ring_read <= ring_read + 1'b1;
     end
-    if (read_pipe[2]) begin
+    if (read_pipe[4]) begin
       automatic int source = int'(record_data[7:0]);
       automatic logic [127:0] record = record_data;
       automatic int found = -1;
