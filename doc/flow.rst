@@ -31,7 +31,7 @@ Stages
      - ``seeds`` (``SEEDS_OTHER``, 2 3 4 by default)
      - ``pnr/seed1`` to ``pnr/seed4``, ``pnr/seeds.md``
    * - out-of-context timing of the units
-     - ``ooc``, ``ooc-store``, ``ooc-sorter``, ``ooc-egress``, ``ooc-link``, ``ooc-mdio``, ``ooc-hram``
+     - ``ooc``, ``ooc-store``, ``ooc-sorter``, ``ooc-egress``, ``ooc-link``, ``ooc-mdio``, ``ooc-hram``, ``ooc-trace``
      - ``flow/ooc/UNIT/``, ``flow/ooc/summary.md``
    * - clock-domain crossings of the routed committed seed
      - ``crossings``

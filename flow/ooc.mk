@@ -1,5 +1,5 @@
 # out-of-context unit timing
-OOC_UNITS := store sorter egress link mdio hram
+OOC_UNITS := store sorter egress link mdio hram trace
 OOC_DIR = $(BUILD)/flow/ooc
 OOC_SOURCES := $(PACKAGES) $(ECP5_CELLS) $(COMMON) $(CORE)
 
@@ -9,6 +9,7 @@ top_egress := fh_egress_side
 top_link := fh_link
 top_mdio := fh_mdio
 top_hram := fh_hram
+top_trace := fh_trace
 
 .PHONY: ooc
 .PRECIOUS: $(OOC_DIR)/%/unit.json
