@@ -39,15 +39,18 @@ Stages
    * - LVDS side-to-side skew budget and edge-clock stop path of the routed committed seed
      - ``lvds-skew``
      - ``flow/lvds_skew.md``
-   * - every full-size flow run of a release
+   * - every full-size run of a release
      - ``release-runs``
-     - all of the above
+     - all of the above, ``release/``
    * - the flow checks on small faulty inputs
      - ``flow-test``
      - ``flow/test/``
 
 ``release-runs`` runs ``ooc``, ``seeds``, ``crossings`` and ``lvds-skew`` in turn, so that no
-more than four nextpnr processes run at once, and fails if any of them failed.
+more than four nextpnr processes run at once, and beside them the full-rate
+case and line coverage (``sim-full-rate``, ``coverage``). Each step writes
+``release/STEP.log`` and a line to ``release/steps``, and the target fails if
+any step failed.
 ``ooc`` and ``seeds`` start one make run per unit or seed, so a failing one
 does not stop the others, and each summary reports every run.
 
