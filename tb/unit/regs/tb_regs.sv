@@ -5,6 +5,9 @@ module tb;
   logic rst_n = 1'b0;
   always #10 clk = ~clk;
 
+  localparam int COUNTERS = 160;
+  localparam int WAIT_LIMIT = 166;
+
   logic              psel = 1'b0;
   logic              penable = 1'b0;
   logic              pwrite = 1'b0;
@@ -15,6 +18,7 @@ module tb;
   logic              pslverr;
   logic [7:0][15:0]  link_count_inc = '0;
   logic [15:0]       global_count_inc = '0;
+  logic [15:0]       error_count_inc = '0;
   logic [31:0]       status_in = '0;
   logic [3:0]        startup_attempts = '0;
   logic [15:0]       startup_capture = '0;
@@ -22,6 +26,25 @@ module tb;
   logic [7:0][1:0]   link_state = '0;
   logic [7:0][31:0]  link_estimate = '0;
   logic [7:0]        link_estimate_valid = '0;
+  logic [19:0]       ring_write = '0;
+  logic [19:0]       ring_read = '0;
+  logic [31:0]       hram_status = '0;
+  logic              mdio_start;
+  logic [26:0]       mdio_command;
+  logic              mdio_busy = 1'b0;
+  logic [15:0]       mdio_read_data = '0;
+  logic              ecc_corrected;
+  logic              ecc_uncorrectable;
+
+  // planted faults, each of which a check below must report
+  string plant = "";
+  logic [15:0] error_inc_seen;
+  logic [19:0] ring_read_seen;
+  logic        mdio_busy_seen;
+
+  assign error_inc_seen = plant == "error_event" ? error_count_inc & ~16'h0020 : error_count_inc;
+  assign ring_read_seen = plant == "ring_read" ? ring_read + 20'd1 : ring_read;
+  assign mdio_busy_seen = plant == "mdio_busy" ? 1'b0 : mdio_busy;
 
   /* verilator lint_off PINCONNECTEMPTY */
   fh_regs dut (
@@ -36,45 +59,61 @@ module tb;
     .startup_attempts(startup_attempts), .startup_capture(startup_capture), .offset_valid(status_in[4]),
     .egress_offset(egress_offset), .sorter_empty(status_in[24]), .store_ready(status_in[25]),
     .link_state(link_state), .link_estimate(link_estimate), .link_estimate_valid(link_estimate_valid),
-    .link_count_inc, .global_count_inc
+    .trace_ring_write(ring_write), .trace_ring_read(ring_read_seen), .hram_status(hram_status),
+    .mdio_start, .mdio_command, .mdio_busy(mdio_busy_seen), .mdio_read_data,
+    .link_count_inc, .global_count_inc, .error_count_inc(error_inc_seen),
+    .ecc_corrected, .ecc_uncorrectable
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
   // reference counts, kept for the last 16 cycles
   localparam int HISTORY = 16;
   longint unsigned cycle = 0;
-  logic [31:0] expected [HISTORY][144];
-  logic [31:0] running [144];
-  int          rate [144];
+  logic [31:0] expected [HISTORY][COUNTERS];
+  logic [31:0] running [COUNTERS];
+  int          rate [COUNTERS];
   bit          clear_now = 1'b0;
   int          errors = 0;
   int          reads = 0;
   int          saturated_reads = 0;
   int          saturate_counter = -1;
+  int          wrap_counter = -1;
+  int          longest_wait = 0;
+  int          wait_limit = WAIT_LIMIT;
   bit          planted_slip = 1'b0;
+
+  function automatic void error(input string text);
+    errors++;
+    if (errors < 20) $display("ERROR %s", text);
+  endfunction
 
   function automatic logic [31:0] add_saturated(input logic [31:0] value, input logic [31:0] step);
     logic [32:0] sum = {1'b0, value} + {1'b0, step};
     return sum[32] ? 32'hFFFF_FFFF : sum[31:0];
   endfunction
 
+  function automatic logic event_of(input int i);
+    if (i < 128) return link_count_inc[i / 16][i % 16];
+    if (i < 144) return global_count_inc[i - 128];
+    return error_count_inc[i - 144];
+  endfunction
+
   function automatic void draw_events();
-    for (int i = 0; i < 144; i++) begin
+    for (int i = 0; i < COUNTERS; i++) begin
       logic event_bit;
       event_bit = rst_n && ($urandom_range(99) < rate[i]);
       if (i < 128) link_count_inc[i / 16][i % 16] = event_bit;
-      else global_count_inc[i - 128] = event_bit;
+      else if (i < 144) global_count_inc[i - 128] = event_bit;
+      else error_count_inc[i - 144] = event_bit;
     end
   endfunction
 
   // at each edge the events of the period that ends are counted, and the
   // count of period c is kept in expected[c]; new events follow the edge
   always @(posedge clk) begin
-    for (int i = 0; i < 144; i++) begin
-      logic event_bit;
-      event_bit = i < 128 ? link_count_inc[i / 16][i % 16] : global_count_inc[i - 128];
+    for (int i = 0; i < COUNTERS; i++) begin
       if (clear_now) running[i] = '0;
-      else if (event_bit) running[i] = add_saturated(running[i], 32'd1);
+      else if (event_of(i)) running[i] = add_saturated(running[i], 32'd1);
       expected[cycle % HISTORY][i] = running[i];
     end
     clear_now = 1'b0;
@@ -102,6 +141,76 @@ module tb;
     end
   end
 
+  // planted fault: the write-back of one counter wraps instead of saturating
+  always @(negedge clk) begin
+    if (wrap_counter >= 0 && dut.counter_wr && !dut.zero_pipe[3] && int'(dut.scan_pipe[3]) == wrap_counter
+        && dut.counter_sum[32]) begin
+      automatic logic [31:0] wrapped = dut.counter_sum[31:0];
+      force dut.counter_value = wrapped;
+      @(posedge clk);
+      #1 release dut.counter_value;
+    end
+  end
+
+  // mdio master stand-in: busy from the second cycle after an accepted
+  // command write, read data moving while a read frame runs
+  logic [26:0] mdio_expected_command = '0;
+  bit          mdio_accept_pending = 1'b0;
+  logic [26:0] mdio_pending_command;
+  int          mdio_left = 0;
+  int          mdio_frames = 0;
+  int          mdio_ignored = 0;
+  logic [15:0] mdio_final_data;
+
+  always @(posedge clk) begin
+    if (mdio_start && !mdio_accept_pending) error("mdio_start without an accepted MDIO_COMMAND write");
+    if (!mdio_start && mdio_accept_pending) error("MDIO_COMMAND write accepted without mdio_start");
+    if (mdio_start && mdio_accept_pending && mdio_command != mdio_pending_command)
+      error($sformatf("mdio_command %07x, written %07x", mdio_command, mdio_pending_command));
+    if (mdio_start && mdio_busy) error("mdio_start while a frame runs");
+    if (mdio_start) begin
+      mdio_frames++;
+      mdio_left <= $urandom_range(60, 8);
+      mdio_busy <= 1'b1;
+      mdio_final_data <= 16'($urandom());
+    end else if (mdio_left > 1) begin
+      mdio_left <= mdio_left - 1;
+      if (mdio_expected_command[26]) mdio_read_data <= {mdio_read_data[14:0], 1'($urandom())};
+    end else if (mdio_left == 1) begin
+      mdio_left <= 0;
+      mdio_busy <= 1'b0;
+      if (mdio_expected_command[26]) mdio_read_data <= mdio_final_data;
+    end
+
+    // a write starts a frame unless one is running
+    mdio_accept_pending = 1'b0;
+    if (psel && penable && pwrite && paddr == 12'h060) begin
+      if (!mdio_busy && !mdio_start) begin
+        mdio_accept_pending = 1'b1;
+        mdio_pending_command = pwdata[26:0];
+        mdio_expected_command = pwdata[26:0];
+      end else begin
+        mdio_ignored++;
+      end
+    end
+  end
+
+  // status reads take their value in the setup cycle; in the cycle right
+  // after an accepted write busy may read either way
+  bit          status_free;
+  logic [31:0] status_expected;
+
+  always @(posedge clk)
+    if (psel && !penable && !pwrite && paddr == 12'h064) begin
+      status_free = mdio_start && !mdio_busy;
+      status_expected = {15'd0, mdio_busy, mdio_read_data};
+    end
+
+  // no memory error is planted, so neither ECC outcome may fire
+  always @(posedge clk)
+    if (rst_n && (ecc_corrected || ecc_uncorrectable))
+      error($sformatf("ECC outcome of the counter memories without an error (cycle %0d)", cycle));
+
   task automatic bus_write(input logic [11:0] address, input logic [31:0] data);
     @(negedge clk);
     psel = 1'b1; pwrite = 1'b1; paddr = address; pwdata = data;
@@ -116,21 +225,31 @@ module tb;
   endtask
 
   task automatic bus_read(input logic [11:0] address, output logic [31:0] data, output longint unsigned done);
+    int waited = 0;
     @(negedge clk);
     psel = 1'b1; pwrite = 1'b0; paddr = address;
     @(negedge clk);
     penable = 1'b1;
     #1;
-    while (!pready) @(negedge clk);
+    while (!pready) begin
+      @(negedge clk);
+      #1;
+      waited++;
+    end
     data = prdata;
     done = cycle;
+    if (waited > longest_wait) longest_wait = waited;
+    if (waited > wait_limit)
+      error($sformatf("read of %03x held pready low for %0d cycles, over %0d", address, waited, wait_limit));
     @(posedge clk);
     #2;
     psel = 1'b0; penable = 1'b0;
   endtask
 
   function automatic logic [11:0] counter_address(input int index);
-    return index < 128 ? 12'(12'h100 + 64 * (index / 16) + 4 * (index % 16)) : 12'(12'h300 + 4 * (index - 128));
+    if (index < 128) return 12'(12'h100 + 64 * (index / 16) + 4 * (index % 16));
+    if (index < 144) return 12'(12'h300 + 4 * (index - 128));
+    return 12'(12'h340 + 4 * (index - 144));
   endfunction
 
   // a read returns the count of the cycle six before its completion
@@ -143,11 +262,9 @@ module tb;
     if (planted_slip) want = expected[(done - 5) % HISTORY][index];
     reads++;
     if (value == 32'hFFFF_FFFF) saturated_reads++;
-    if (value != want) begin
-      errors++;
-      if (errors < 10)
-        $display("ERROR counter %0d read %0d, expected %0d (cycle %0d)", index, value, want, done);
-    end
+    if (value != want)
+      error($sformatf("counter %0d at %03x read %0d, expected %0d (cycle %0d)", index, counter_address(index),
+                      value, want, done));
   endtask
 
   // every register word of page 0 against the value written or driven
@@ -155,16 +272,28 @@ module tb;
     logic [31:0]     value;
     longint unsigned done;
     bus_read(address, value, done);
-    if (value != want) begin
-      errors++;
-      $display("ERROR register %03x read %08x, expected %08x", address, value, want);
-    end
+    if (value != want) error($sformatf("register %03x read %08x, expected %08x", address, value, want));
   endtask
 
-  task automatic check_registers();
+  // ring pointers with the fill anywhere from empty to full, across the
+  // wrap of the 20-bit pointers
+  task automatic draw_ring(input int shape);
+    logic [19:0] fill;
+    case (shape)
+      0: fill = '0;
+      1: fill = 20'd524288;
+      2: fill = 20'd524287;
+      default: fill = 20'($urandom_range(524288));
+    endcase
+    ring_read = shape % 2 == 0 ? 20'($urandom()) : 20'hFFFFF - 20'($urandom_range(15));
+    ring_write = ring_read + fill;
+  endtask
+
+  task automatic check_registers(input int pass);
     logic [31:0] written [20];
     logic [31:0] mask [20];
     logic [31:0] status_want;
+    logic [19:0] fill;
     mask = '{32'h0, 32'h0000_FF01, 32'h0, 32'h0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
              32'hFFFF_FFFF, 32'h0000_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_0FFF, 32'h000F_FFFF,
              32'h0000_0FFF, 32'h0000_FFFF, 32'h0, 32'h0, 32'h0000_1FFF, 32'h0};
@@ -181,6 +310,14 @@ module tb;
       link_estimate[l] = $urandom();
       link_estimate_valid[l] = 1'($urandom());
     end
+    draw_ring(pass);
+    hram_status = $urandom();
+    fill = ring_write - ring_read;
+
+    // writes to read-only words and to counters are ignored
+    for (int w = 20; w < 26; w++) if (w != 24) bus_write(12'(4 * w), $urandom());
+    bus_write(counter_address(144 + $urandom_range(15)), $urandom());
+
     status_want = status_in;
     for (int l = 0; l < 8; l++) begin
       status_want[8 + l] = link_state[l] == 2'd3;
@@ -192,21 +329,66 @@ module tb;
     check_word(12'h040, egress_offset);
     check_word(12'h044, {startup_capture, 12'd0, startup_attempts});
     check_word(12'h04C, 32'h0);
-    check_word(12'h050, 32'h0);
+    check_word(12'h050, {12'd0, ring_write});
+    check_word(12'h054, {12'd0, ring_read});
+    check_word(12'h058, {12'd0, fill});
+    check_word(12'h05C, hram_status);
+    check_word(12'h060, {5'd0, mdio_expected_command});
     for (int l = 0; l < 8; l++) begin
       check_word(12'(12'h080 + 4 * l), link_estimate[l]);
       check_word(12'(12'h0A0 + 4 * l), {29'd0, link_estimate_valid[l], link_state[l]});
     end
+
+    // undefined words read 0
+    check_word(12'h068, 32'h0);
+    check_word(12'h07C, 32'h0);
     check_word(12'h0C0, 32'h0);
-    check_word(12'h340, 32'h0);
+    check_word(12'h380, 32'h0);
+    check_word(12'h3FC, 32'h0);
     check_word(12'h400, 32'h0);
+    check_word(12'hFFC, 32'h0);
+  endtask
+
+  // MDIO_COMMAND and MDIO_STATUS: a command while a frame runs is ignored
+  task automatic check_status_read();
+    logic [31:0]     value;
+    longint unsigned done;
+    bus_read(12'h064, value, done);
+    if (status_free) begin
+      if (value != status_expected && value != (status_expected | 32'h0001_0000))
+        error($sformatf("MDIO_STATUS read %08x, expected %08x with busy either way", value, status_expected));
+    end else if (value != status_expected) begin
+      error($sformatf("MDIO_STATUS read %08x, expected %08x", value, status_expected));
+    end
+  endtask
+
+  task automatic check_mdio();
+    int frames = mdio_frames;
+    int ignored = mdio_ignored;
+    logic [31:0] command;
+    for (int n = 0; n < 40; n++) begin
+      command = $urandom();
+      bus_write(12'h060, command);
+      check_status_read();
+      // a second command while the frame runs, and status reads until it ends
+      if ($urandom_range(1)) bus_write(12'h060, $urandom());
+      check_word(12'h060, {5'd0, mdio_expected_command});
+      if (mdio_expected_command != command[26:0]) error("MDIO_COMMAND does not hold the accepted command");
+      while (mdio_busy) check_status_read();
+      check_status_read();
+      repeat ($urandom_range(3)) @(posedge clk);
+    end
+    if (mdio_frames - frames != 40) error($sformatf("%0d mdio frames for 40 commands", mdio_frames - frames));
+    if (mdio_ignored == ignored) error("no MDIO_COMMAND write met a running frame");
   endtask
 
   initial begin
     logic [31:0]     value;
     longint unsigned done;
-    planted_slip = $test$plusargs("plant_slip");
-    for (int i = 0; i < 144; i++) begin
+    void'($value$plusargs("plant=%s", plant));
+    planted_slip = plant == "slip";
+    if (plant == "wait_limit") wait_limit = WAIT_LIMIT - 8;
+    for (int i = 0; i < COUNTERS; i++) begin
       running[i] = '0;
       case (i % 4)
         0: rate[i] = 100;
@@ -222,39 +404,40 @@ module tb;
     draw_events();
 
     bus_read(12'h000, value, done);
-    if (value != 32'h4648_0001) begin
-      errors++;
-      $display("ERROR ID read %08x", value);
-    end
+    if (value != 32'h4648_0001) error($sformatf("ID read %08x", value));
 
     // reads from the first pass on, then at random
-    for (int k = 0; k < 400; k++) check_counter($urandom_range(143));
+    for (int k = 0; k < 400; k++) check_counter($urandom_range(COUNTERS - 1));
+    for (int k = 144; k < COUNTERS; k++) check_counter(k);
 
     // clears, each followed at once by reads that must wait for the pass
     for (int n = 0; n < 20; n++) begin
       repeat ($urandom_range(300)) @(posedge clk);
       #2 bus_write(12'h004, 32'h0000_0008);
-      for (int k = 0; k < 20; k++) check_counter($urandom_range(143));
+      for (int k = 0; k < 20; k++) check_counter($urandom_range(COUNTERS - 1));
     end
 
-    // saturation of a counter that counts every cycle and of a global one
-    for (int pick = 0; pick < 2; pick++) begin
-      automatic int index = pick == 0 ? 4 : 132;
+    // saturation of a link, a global and an error counter, each counting
+    // every cycle
+    for (int pick = 0; pick < 3; pick++) begin
+      automatic int index = pick == 0 ? 4 : pick == 1 ? 132 : 148;
       saturate_counter = index;
+      if (plant == "wrap" && pick == 2) wrap_counter = index;
       while (saturate_counter >= 0) @(posedge clk);
       repeat (600) @(posedge clk);
       for (int k = 0; k < 4; k++) check_counter(index);
-      for (int k = 0; k < 40; k++) check_counter($urandom_range(143));
+      for (int k = 0; k < 40; k++) check_counter($urandom_range(COUNTERS - 1));
     end
-    if (saturated_reads < 8) begin
-      errors++;
-      $display("ERROR only %0d reads saw a saturated counter", saturated_reads);
-    end
+    if (saturated_reads < 12) error($sformatf("only %0d reads saw a saturated counter", saturated_reads));
 
-    for (int k = 0; k < 400; k++) check_counter($urandom_range(143));
-    for (int k = 0; k < 20; k++) check_registers();
+    for (int k = 0; k < 400; k++) check_counter($urandom_range(COUNTERS - 1));
+    for (int pass = 0; pass < 20; pass++) check_registers(pass);
+    check_mdio();
+    check_registers(1);
 
-    if (errors == 0) $display("PASS regs: %0d counter reads, %0d saturated", reads, saturated_reads);
+    if (errors == 0)
+      $display("PASS regs: %0d counter reads, %0d saturated, longest wait %0d cycles, %0d mdio frames, %0d commands ignored",
+               reads, saturated_reads, longest_wait, mdio_frames, mdio_ignored);
     else $display("FAIL regs: %0d errors in %0d counter reads", errors, reads);
     $finish;
   end
