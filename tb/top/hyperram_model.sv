@@ -241,7 +241,8 @@ module hyperram_model
 
   // chip select
   always @(negedge cs_n) begin
-    realtime gap = $realtime - cs_rise;
+    // automatic, because a static initializer would run once, at time 0
+    automatic realtime gap = $realtime - cs_rise;
     if (!started) begin
       started = 1'b1;
       draw_timing();

@@ -1,7 +1,8 @@
   // expect: ns between transactions, under 40 ns
   // after the configuration write CS# is held low at the pin past the end of
-  // a transaction, and raised for one hram_clk cycle before the controller
-  // lowers it for the next one, so the recovery gap is about 10 ns
+  // the first calibration read, and raised for the hram_clk cycle in which
+  // the controller has lowered it for the next read but the pin has not yet
+  // followed, so the recovery gap is about 10 ns
   task automatic case_selftest_hram_cs_gap();
     realtime limit;
     fork
