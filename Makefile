@@ -26,7 +26,7 @@ LPF := constraints/fh_top.lpf
 
 .PHONY: test lint model-test model-mutants synth pack clean
 
-test: lint model-test cells-test shell-test link-test store-test sorter-test egress-test usb-test regs-test trace-test sim sim-selftest sim-xcheck synth pack check-pins check-flow-settings flow-test mutants-test mutants
+test: lint model-test cells-test shell-test link-test store-test sorter-test egress-test usb-test regs-test trace-test hram-test sim sim-selftest sim-xcheck synth pack check-pins check-flow-settings flow-test mutants-test mutants
 
 lint:
 	mkdir -p $(BUILD)/lint
@@ -70,6 +70,7 @@ pack: $(BUILD)/synth/fh_top.json
 -include tb/unit/usb/usb.mk
 -include tb/unit/regs/regs.mk
 -include tb/unit/trace/trace.mk
+-include tb/unit/hram/hram.mk
 -include tests/mutants/mutants.mk
 
 clean:

@@ -332,6 +332,14 @@ package fh_tb_pkg;
     int     bad;
   } response_change_t;
 
+  // ring accesses as the HyperRAM model saw them, calibration reads left out
+  typedef struct {
+    bit          read;
+    logic [31:0] word;
+    longint      time_ps;
+    bit          faulted;
+  } hram_access_t;
+
   fragment_change_t fragment_changes[longint];
   symbol_change_t   symbol_changes[longint];
   response_change_t response_changes[longint];

@@ -35,6 +35,23 @@ module hyperram_model
   localparam logic [31:0] CR0_ADDRESS = 32'h0000_0800;
   localparam logic [31:0] CR1_ADDRESS = 32'h0000_0801;
 
+  // Read faults a case may plant at any time. The next ring_faults reads of
+  // the array at a nonzero word address hold RWDS low from data word
+  // ring_fault_word on (0: no strobe at all), and calibration read i of a
+  // sequence strobes only while bit i of calibration_strobes is set. A
+  // sequence is a run of two to 32 reads of word 0, at most 16 words each,
+  // that follows any other transaction or a whole sequence, so read i is
+  // the one for tap 4i. A lone read of word 0 is logged as a ring read.
+  int          ring_faults          = 0;
+  int          ring_fault_word      = 0;
+  logic [31:0] calibration_strobes  = '1;
+  int          faulted_reads        = 0;
+  int          calibration_sequences = 0;
+  int          calibration_index    = -1;
+  longint      calibration_start_ps[$];
+  longint      calibration_end_ps[$];
+  hram_access_t ring_log[$];
+
   // settings a case may change before the first transaction
   real refresh_rate     = 0.1;
   real ck_to_rwds_ns    = 0.0;
@@ -209,6 +226,11 @@ module hyperram_model
   int          first_data;
   bit          writing = 1'b0;
   bit          reading = 1'b0;
+  bit          calibration_read = 1'b0;
+  bit          previous_calibration = 1'b0;
+  int          strobe_from = 1 << 30;
+  longint      sequence_first_ps = 0;
+  bit          sequence_first_faulted = 1'b0;
   logic [15:0] word_in;
   logic [1:0]  mask_in;
   int          words_done;
@@ -298,6 +320,13 @@ module hyperram_model
       calibration_reads++;
       last_calibration_ps = now_ps();
     end
+    // calibration reads are never longer than 16 words
+    if (active && ca_done) begin
+      previous_calibration = calibration_read && words_done <= 16;
+      if (calibration_read && calibration_index == 0 && words_done > 16)
+        log_access(1'b1, '0, sequence_first_ps, sequence_first_faulted);
+      if (calibration_read && calibration_index > 0) calibration_end_ps[calibration_end_ps.size() - 1] = now_ps();
+    end
     active  = 1'b0;
     writing = 1'b0;
     reading = 1'b0;
@@ -346,12 +375,53 @@ module hyperram_model
     writing    = !is_read;
     reading    = is_read;
     read_start = address;
+    plant_read_fault();
     if (is_read && !is_register) memory_reads++;
     if (!is_read && !is_register) memory_writes++;
     if (is_read && is_register) id_reads++;
     if (debug)
       note($sformatf("hyperram: %s %s word %08x, data at clock %0d", is_read ? "read" : "write",
                      is_register ? "register" : "memory", address, first_data));
+  endfunction
+
+  // planted read faults, chosen when the CA has been decoded
+  function automatic void log_access(input bit read, input logic [31:0] word, input longint time_ps,
+                                     input bit faulted);
+    hram_access_t entry;
+    entry.read    = read;
+    entry.word    = word;
+    entry.time_ps = time_ps;
+    entry.faulted = faulted;
+    ring_log.push_back(entry);
+  endfunction
+
+  function automatic void plant_read_fault();
+    bit word_zero = is_read && !is_register && address == 0;
+
+    // a read of word 0 that no other follows was a ring read
+    if (previous_calibration && calibration_index == 0 && !word_zero)
+      log_access(1'b1, '0, sequence_first_ps, sequence_first_faulted);
+
+    calibration_read = word_zero;
+    strobe_from      = 1 << 30;
+    if (word_zero) begin
+      calibration_index = previous_calibration && calibration_index < 31 ? calibration_index + 1 : 0;
+      if (calibration_index == 0) sequence_first_ps = now_ps();
+      if (calibration_index == 1) begin
+        calibration_sequences++;
+        calibration_start_ps.push_back(sequence_first_ps);
+        calibration_end_ps.push_back(now_ps());
+      end
+      if (calibration_index < 32 && !calibration_strobes[calibration_index]) strobe_from = 0;
+      if (calibration_index == 0) sequence_first_faulted = strobe_from == 0;
+    end else if (is_read && !is_register && ring_faults > 0) begin
+      ring_faults--;
+      strobe_from = ring_fault_word;
+      note($sformatf("hyperram: ring read of word %08x with RWDS held low from data word %0d", address,
+                     strobe_from));
+    end
+    if (strobe_from < 1 << 30) faulted_reads++;
+    if (!is_register && !word_zero) log_access(is_read, address, now_ps(), strobe_from < 1 << 30);
   endfunction
 
   // for a write the device lets go of RWDS once the CA has been taken
@@ -425,7 +495,7 @@ module hyperram_model
   // a record is logged when all eight of its words left in one burst
   function automatic void word_read(input logic [15:0] word);
     read_words.push_back(word);
-    if (is_register) return;
+    if (is_register || strobe_from < 1 << 30) return;
     if (address[2:0] == 3'd7 && read_words.size() >= 8) begin
       fetched_t     entry;
       logic [127:0] record;
@@ -492,7 +562,7 @@ module hyperram_model
         word_in = read_word(address);
         if (host_drives_dq) violation("DQ driven from both ends during read data");
         if (host_drives_rwds) violation("RWDS driven from both ends during read data");
-        drive_edge(word_in[15:8], 1'b1);
+        drive_edge(word_in[15:8], words_done < strobe_from);
         if (first_data_ps < 0) first_data_ps = now_ps();
       end
     end
