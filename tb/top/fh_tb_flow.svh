@@ -229,6 +229,91 @@
       error($sformatf("calibration chose a run of %0d taps, under 32", 4 * view.status[15:10]));
   endtask
 
+  // faults planted with +hram_plant, each of which a check of the HyperRAM
+  // controller cases must report
+  string hram_plant_override = "";
+
+  function automatic bit hram_planted(input string name);
+    string plant = hram_plant_override;
+    void'($value$plusargs("hram_plant=%s", plant));
+    return plant == name;
+  endfunction
+
+  // HRAM_STATUS once the calibration count has reached count
+  task automatic wait_calibrations(input int count, input real timeout_us, output logic [31:0] status);
+    realtime limit = $realtime + timeout_us * 1000.0;
+    do begin
+      wait_us(2.0);
+      reg_read_address('h05C, status);
+    end while (int'(status[31:16]) < count && $realtime < limit);
+    if (int'(status[31:16]) != count)
+      error($sformatf("HRAM_STATUS %08x after %0.0f us, expected %0d calibrations", status, timeout_us, count));
+  endtask
+
+  // a calibration that passed with a run of samples from the sample first,
+  // whose middle tap is 4 first + 2 (samples - 1)
+  function automatic void check_calibration_passed(input logic [31:0] status, input int count, input int first,
+                                                   input int samples);
+    logic [31:0] want = {16'(count), 6'(samples), 7'(4 * first + 2 * (samples - 1)), 3'b001};
+    if (status != want)
+      error($sformatf("HRAM_STATUS %08x, expected %08x (ready, normal pairing, tap %0d, run of %0d taps)", status,
+                      want, 4 * first + 2 * (samples - 1), 4 * samples));
+  endfunction
+
+  function automatic void check_calibration_failed(input logic [31:0] status, input int count);
+    if (status[1:0] != 2'b10 || int'(status[31:16]) != count)
+      error($sformatf("HRAM_STATUS %08x, expected calibration %0d failed and not ready", status, count));
+  endfunction
+
+  // a ring read retried: the model's planted fault is taken, the read is
+  // counted in ERROR_COUNT[15] and read again at the same word after the
+  // calibration that the retry starts
+  int retries_seen = 0;
+
+  task automatic wait_ring_fault(input real timeout_us);
+    realtime limit = $realtime + timeout_us * 1000.0;
+    while (u_hram.ring_faults != 0 && $realtime < limit) wait_us(1.0);
+    if (u_hram.ring_faults != 0) error($sformatf("no ring read within %0.0f us took the planted fault", timeout_us));
+  endtask
+
+  task automatic check_retried(input int count, input real timeout_us = 30.0);
+    logic [31:0] values[$];
+    int          faulted = -1;
+    int          retry = -1;
+    int          seen = 0;
+    realtime     limit = $realtime + timeout_us * 1000.0;
+    foreach (u_hram.ring_log[k])
+      if (u_hram.ring_log[k].faulted) begin
+        seen++;
+        if (seen == count) faulted = k;
+      end
+
+    // write bursts due after the calibration go first
+    while (faulted >= 0 && retry < 0) begin
+      for (int k = faulted + 1; k < u_hram.ring_log.size() && retry < 0; k++)
+        if (u_hram.ring_log[k].read) retry = k;
+      if (retry >= 0 || $realtime > limit) break;
+      wait_us(1.0);
+    end
+    if (hram_planted("retry_word") && retry >= 0) u_hram.ring_log[retry].word += 8;
+    if (hram_planted("retry_uncalibrated")) u_hram.calibration_start_ps.delete();
+    if (retry < 0) begin
+      error($sformatf("ring read fault %0d is not followed by another ring read", count));
+    end else begin
+      automatic hram_access_t bad = u_hram.ring_log[faulted];
+      automatic hram_access_t next = u_hram.ring_log[retry];
+      automatic bit calibrated = 1'b0;
+      foreach (u_hram.calibration_start_ps[k])
+        if (u_hram.calibration_start_ps[k] > bad.time_ps && u_hram.calibration_start_ps[k] < next.time_ps)
+          calibrated = 1'b1;
+      if (next.word != bad.word || next.faulted)
+        error($sformatf("the ring read after the failed read of word %08x is of word %08x", bad.word, next.word));
+      if (!calibrated) error($sformatf("the failed read of word %08x was read again without a calibration", bad.word));
+    end
+    reg_read_many('{'h340 + 4 * 15}, values);
+    if (values[0] != 32'(count)) error($sformatf("ERROR_COUNT[15] reads %0d after %0d read faults", values[0], count));
+  endtask
+
   // HyperRAM self-tests: the rising CK edge of one CA clock in the next
   // transaction, and a 0.1 ns inversion of DQ[0] at the controller's output
   task automatic wait_ca_edge(input int clock, output realtime rise);
