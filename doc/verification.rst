@@ -699,6 +699,29 @@ records to the USB bridge. A run drains the trace 25 us after the peers stop,
 because a record can wait 1,024 ``hram_clk`` cycles for its write burst and as
 long again for its read burst.
 
+A case can plant read faults in the model at any time. The next
+``ring_faults`` ring reads (reads of the array at a nonzero word address)
+hold RWDS low from data word ``ring_fault_word`` on, so with 0 the controller
+never finds the first word and otherwise it sees the strobe break inside the
+burst. In calibration read i of a sequence RWDS is held low while bit i of
+``calibration_strobes`` is clear. The model takes a sequence to be at least
+two reads of word 0, of at most 16 words each, after any other transaction,
+so read i is the one made at tap 4i, and a lone read of word 0 counts as a
+ring read. A ring read of word 0 that failed and was retried would therefore
+shift the sequence by one read, and the cases plant no fault before the ring
+has moved past record 0. A burst in which the model held RWDS low logs no
+records, so every record the host reads must come from a burst that passed.
+The model also logs every ring access (read or write, word, time, planted
+fault) and the start and end of every calibration sequence.
+
+With read data and RWDS 3.4 ns after each CK edge and no skew, the strobe at
+the capture register stays inside the normal pairing's 5 ns window at every
+tap from 0 to 124, so all 32 calibration reads sample the normal pairing and
+``calibration_strobes`` alone sets the runs that the calibration sees. The
+retry cases use that timing and expect ``HRAM_STATUS`` exactly: ready, normal
+pairing, the tap 4k + 2(n - 1) of the chosen run of n samples from sample k,
+and the width field n.
+
 .. list-table::
    :header-rows: 1
 
@@ -741,9 +764,38 @@ long again for its read burst.
    * - ``selftest_hram_dq_hold``
      - DQ[0] inverted from 0.3 to 0.4 ns after a CA edge must be reported as
        two hold violations
+   * - ``hram_read_retry``
+     - a ring read without RWDS and one whose RWDS stops after five words,
+       each counted once in ``ERROR_COUNT[15]`` and read again at the same
+       word after a new calibration, every record compared. The first
+       calibration sees all 32 samples (tap 62, run of 128 taps), the one
+       after the first fault runs of 10 and 12 samples and takes the middle
+       of the longer (tap 86), and the one after the second two runs of 10
+       and takes the lower (tap 22); the calibration count steps each time
+   * - ``hram_calibration_fail``
+     - the calibration after a failed ring read sees 7 samples strobe, a run
+       of 28 taps, and fails: ``HRAM_STATUS`` has ``ready`` low and
+       ``calibration_failed`` set until the next attempt, and the ring is
+       neither written nor read meanwhile. The next attempt starts 2^16 to
+       2^16 + 1,024 ``hram_clk`` cycles after the failed one ended, sees 8
+       samples (32 taps) and passes with tap 26, and the failed read is read
+       again. The peers stop for the wait, because their fragments would
+       overflow the record FIFO and the reference model does not check a
+       trace with records lost outside a ring reset
    * - ``selftest_hram_cs_gap``
-     - CS# forced low one clock early after the shortest recovery gap must be
-       reported as a gap under 40 ns
+     - CS# held low at the pin past the end of the first calibration read
+       and raised for the one cycle before the pin falls for the next read
+       must be reported as a gap under 40 ns
+   * - ``selftest_hram_ck_cs_fall``
+     - CK forced high at the pin just before CS# falls for the first
+       calibration read, and low again 1 ns after, must be reported at the
+       CS# fall
+   * - ``selftest_hram_retry_count``
+     - the retry pulse into the register block held low in
+       ``hram_read_retry`` must be reported at ``ERROR_COUNT[15]``
+   * - ``selftest_hram_calibration_run``
+     - the strobe mask of ``hram_read_retry``'s second calibration moved up
+       by one read must be reported as the wrong tap
    * - ``selftest_hram_reset_recovery``
      - RESET# held low at the pin for 340 ns after the controller raises it
        must be reported at the configuration write
@@ -761,8 +813,45 @@ keep their phase in the testbench, so the latency from that word to the
 register block's setup phase or to the bridge's decode is fixed, and so is
 the delay from the release of a reset request to each bridge's active
 output. The case measures all four in one reset and aims with them in the
-next. Every self-test checks that the model counted exactly the violations
-that were planted.
+next. Every bus rule self-test checks that the model counted exactly the
+violations that were planted.
+
+The CS# recovery rule could not fire in earlier versions of the model. The
+gap was held in a variable declared with an initializer inside the
+``always`` block, which makes it static, so it was computed once at time 0
+and read 1,000 ns at every CS# fall. The variable is now automatic, and
+``selftest_hram_cs_gap``, whose stimulus was right, reports the 10 ns gap.
+
+The other checks of the retry cases are shown failing by hand with
+``+hram_plant=NAME`` on the case named, one run each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plant
+     - Case
+     - Fault
+     - Reported as
+   * - ``retry_word``
+     - ``hram_read_retry``
+     - the logged retry moved to the next record
+     - the ring read after the failed read is of another word
+   * - ``retry_uncalibrated``
+     - ``hram_read_retry``
+     - the logged calibration starts removed
+     - read again without a calibration
+   * - ``strobe_pass``
+     - ``hram_calibration_fail``
+     - 8 samples strobe in the calibration that must fail
+     - ``HRAM_STATUS`` expected failed and not ready
+   * - ``early_retry``
+     - ``hram_calibration_fail``
+     - the measured retry wait halved
+     - calibration retried too early
+   * - ``stray_access``
+     - ``hram_calibration_fail``
+     - a ring write logged inside the wait
+     - ring access while the controller was not ready
 
 A full ring of 524,288 records cannot be filled in simulation time. The ring
 full case therefore writes the controller's read pointer R back by 524,160
@@ -810,6 +899,63 @@ tests are always built with the correct rules. The command::
 runs the suite once without a mutant and once under each mutant, prints which
 tests fail under which mutant, and exits with 1 when a mutant is not caught or
 a test fails under none.
+
+Register block testbench
+------------------------
+
+``make regs-test`` runs ``tb/unit/regs/tb_regs.sv`` against ``fh_regs``
+alone. Events arrive at random on all 160 counters at rates of 100%, 50%, 3%
+and 0% per cycle, and a reference count per counter keeps the last 16
+cycles. Every counter read must return the count of the cycle six before
+``pready`` is high and must not hold ``pready`` low for more than 166
+cycles. Reads follow the first scan pass after reset, every one of the
+sixteen ``ERROR_COUNT`` words is read in turn, and twenty
+``counters_clear`` writes are each followed at once by reads that wait for
+the clear pass. An event in the cycle of a clear is not counted. One link,
+one global and one error counter are lifted to 0xFFFF_FF00 by overriding one
+scan write-back and must then read 0xFFFF_FFFF. The page-0 words are written
+and read back against their masks, and the status inputs, the ring pointers
+(empty, full at 524,288 records, one short of full, and fills across the
+20-bit wrap), ``HRAM_STATUS`` and ``MDIO_STATUS`` are read against the values
+driven. Writes to the read-only words and to an error counter must change
+nothing, and undefined words read 0. A stand-in for the MDIO master raises
+``mdio_busy`` from the second cycle after each accepted ``MDIO_COMMAND``
+write for 8 to 60 cycles, and the testbench checks that exactly the writes
+made while no frame runs start one, with the command written, that
+``MDIO_COMMAND`` reads the last accepted command and that ``MDIO_STATUS``
+shows busy and the read data. In the cycle right after an accepted write
+busy may read either way. Neither ECC outcome of the counter memories may
+fire.
+
+Each planted fault must end the run with ``FAIL regs`` and its message:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``+plant=``
+     - Fault
+     - Message
+   * - ``slip``
+     - counts expected one cycle late
+     - ``ERROR counter``
+   * - ``error_event``
+     - the events of ``ERROR_COUNT[5]`` kept from the block
+     - ``ERROR counter 149 at 354``
+   * - ``ring_read``
+     - the block sees ``R`` one above the value the testbench drives
+     - ``ERROR register 054``
+   * - ``mdio_busy``
+     - the block sees ``mdio_busy`` low throughout
+     - ``ERROR mdio_start while a frame runs``
+   * - ``wrap``
+     - the error counter lifted near saturation wraps instead
+     - ``ERROR counter 148 at 350``
+   * - ``wait_limit``
+     - the wait bound lowered to 158 cycles
+     - ``ERROR read of ... held pready low``
+
+The last one only shows that the bound is checked, since the longest wait
+seen is 160 cycles.
 
 Top-level cases
 ---------------
