@@ -923,9 +923,8 @@ nothing, and undefined words read 0. A stand-in for the MDIO master raises
 write for 8 to 60 cycles, and the testbench checks that exactly the writes
 made while no frame runs start one, with the command written, that
 ``MDIO_COMMAND`` reads the last accepted command and that ``MDIO_STATUS``
-shows busy and the read data. In the cycle right after an accepted write
-busy may read either way. Neither ECC outcome of the counter memories may
-fire.
+shows busy and the read data, busy already in the cycle right after an
+accepted write. Neither ECC outcome of the counter memories may fire.
 
 Each planted fault must end the run with ``FAIL regs`` and its message:
 

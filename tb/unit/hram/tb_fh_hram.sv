@@ -23,7 +23,9 @@ module tb;
   end
   always #10 core_clk = ~core_clk;
 
-  // record FIFO stand-in, written by the bench in the hram_clk domain
+  // record FIFO stand-in, written by the bench in the hram_clk domain, with
+  // the trace unit's decode pipeline so that a record arrives five cycles
+  // after its read
   logic         ring_active = 1'b0;
   logic [9:0]   records_admitted = '0;
   logic         record_read;
@@ -34,7 +36,7 @@ module tb;
   logic [127:0] fifo_data = '0;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  fh_ecc_sram_2c #(.DEPTH(512), .DATA(128), .DECODE_REG(1)) u_fifo (
+  fh_ecc_sram_2c #(.DEPTH(512), .DATA(128), .DECODE_REG(3)) u_fifo (
     .wr_clk(hram_clk), .wr_en(fifo_write), .wr_addr(fifo_address), .wr_data(fifo_data),
     .inject_single(1'b0), .inject_double(1'b0),
     .rd_clk(hram_clk), .rd_en(record_read), .rd_addr(record_address), .rd_valid(), .rd_data(record_data),

@@ -153,9 +153,11 @@ module tb;
   end
 
   // mdio master stand-in: busy from the second cycle after an accepted
-  // command write, read data moving while a read frame runs
+  // command write, read data moving while a read frame runs; the block
+  // itself shows busy in the cycle between
   logic [26:0] mdio_expected_command = '0;
   bit          mdio_accept_pending = 1'b0;
+  bit          mdio_start_cycle = 1'b0;
   logic [26:0] mdio_pending_command;
   int          mdio_left = 0;
   int          mdio_frames = 0;
@@ -183,10 +185,12 @@ module tb;
     end
 
     // a write starts a frame unless one is running
+    mdio_start_cycle <= 1'b0;
     mdio_accept_pending = 1'b0;
     if (psel && penable && pwrite && paddr == 12'h060) begin
       if (!mdio_busy && !mdio_start) begin
         mdio_accept_pending = 1'b1;
+        mdio_start_cycle <= 1'b1;
         mdio_pending_command = pwdata[26:0];
         mdio_expected_command = pwdata[26:0];
       end else begin
@@ -195,16 +199,12 @@ module tb;
     end
   end
 
-  // status reads take their value in the setup cycle; in the cycle right
-  // after an accepted write busy may read either way
-  bit          status_free;
+  // status reads take their value in the setup cycle
   logic [31:0] status_expected;
 
   always @(posedge clk)
-    if (psel && !penable && !pwrite && paddr == 12'h064) begin
-      status_free = mdio_start && !mdio_busy;
-      status_expected = {15'd0, mdio_busy, mdio_read_data};
-    end
+    if (psel && !penable && !pwrite && paddr == 12'h064)
+      status_expected = {15'd0, mdio_busy || mdio_start_cycle, mdio_read_data};
 
   // no memory error is planted, so neither ECC outcome may fire
   always @(posedge clk)
@@ -354,12 +354,7 @@ module tb;
     logic [31:0]     value;
     longint unsigned done;
     bus_read(12'h064, value, done);
-    if (status_free) begin
-      if (value != status_expected && value != (status_expected | 32'h0001_0000))
-        error($sformatf("MDIO_STATUS read %08x, expected %08x with busy either way", value, status_expected));
-    end else if (value != status_expected) begin
-      error($sformatf("MDIO_STATUS read %08x, expected %08x", value, status_expected));
-    end
+    if (value != status_expected) error($sformatf("MDIO_STATUS read %08x, expected %08x", value, status_expected));
   endtask
 
   task automatic check_mdio();
