@@ -835,23 +835,23 @@ The other checks of the retry cases are shown failing by hand with
    * - ``retry_word``
      - ``hram_read_retry``
      - the logged retry moved to the next record
-     - the ring read after the failed read is of another word
+     - ``the ring read after the failed read of word``
    * - ``retry_uncalibrated``
      - ``hram_read_retry``
      - the logged calibration starts removed
-     - read again without a calibration
+     - ``was read again without a calibration``
    * - ``strobe_pass``
      - ``hram_calibration_fail``
      - 8 samples strobe in the calibration that must fail
-     - ``HRAM_STATUS`` expected failed and not ready
+     - ``expected calibration 2 failed and not ready``
    * - ``early_retry``
      - ``hram_calibration_fail``
      - the measured retry wait halved
-     - calibration retried too early
+     - ``cycles after the failed one, expected 65,536 to 66,560``
    * - ``stray_access``
      - ``hram_calibration_fail``
      - a ring write logged inside the wait
-     - ring access while the controller was not ready
+     - ``ring write of word 00000100 while the controller was not ready``
 
 A full ring of 524,288 records cannot be filled in simulation time. The ring
 full case therefore writes the controller's read pointer R back by 524,160
@@ -953,8 +953,8 @@ Each planted fault must end the run with ``FAIL regs`` and its message:
      - the wait bound lowered to 158 cycles
      - ``ERROR read of ... held pready low``
 
-The last one only shows that the bound is checked, since the longest wait
-seen is 160 cycles.
+The last one only shows that the bound is checked, because the passing run
+never waits as long as the bound.
 
 Top-level cases
 ---------------

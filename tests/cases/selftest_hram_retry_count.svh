@@ -1,4 +1,4 @@
-  // expect: ERROR_COUNT[15] reads 0 after 1 read faults
+  // expect: reads 0 after 1 read faults
   // the retry pulse into the register block is held low, so the retried
   // reads of hram_read_retry go uncounted
   task automatic case_selftest_hram_retry_count();

@@ -27,7 +27,7 @@ make test
 | reference model unit tests | `model-test` |
 | cell library testbenches (chip models and ECP5 mappings, Verilator and Icarus) and their failing-variant runs | `cells-test` |
 | shell testbench, pin plan checks and broken-shell runs | `shell-test` |
-| link, store, sorter, egress, USB bridge, register block and trace unit testbenches | `link-test`, `store-test`, `sorter-test`, `egress-test`, `usb-test`, `regs-test`, `trace-test` |
+| link, store, sorter, egress, USB bridge, register block, trace unit and HyperRAM controller testbenches | `link-test`, `store-test`, `sorter-test`, `egress-test`, `usb-test`, `regs-test`, `trace-test`, `hram-test` |
 | short top-level cases against the reference model, and the testbench self-tests | `sim`, `sim-selftest` |
 | four-state Icarus run of the top level with no unknown on a driven output after its domain's reset, and its self-test | `sim-xcheck` |
 | synthesis of the whole design (Yosys `read_slang`, `synth_ecp5`) and a pack for the device (nextpnr-ecp5 `--pack-only`) | `synth`, `pack` |
@@ -124,8 +124,10 @@ runs are named where their figures still stand.
   the rebase's sample cycle, a receive flush in each beat cycle of a
   fragment's last store word and a lane skip of fragments whose last entry
   is full. The HyperRAM model's assertions and the MDIO and injection checks
-  have self-tests that show them failing, except the two HyperRAM rules named
-  under known issues.
+  have self-tests that show them failing. The CS# recovery rule could not
+  fire in the model of that run (known issues); its self-test and the new
+  one of CS# falling with CK high pass since the fix, in single runs outside
+  CI.
 * Four-state Icarus run of the top level with every unit in (`make
   sim-xcheck`, in CI): no unknown on any driven output after its domain's
   reset, and its self-test catches a forced unknown.
@@ -174,7 +176,7 @@ runs are named where their figures still stand.
 |---|---|
 | Design review of the trace path | The review of the HyperRAM, PHY management and memory error plan found ten faults (`doc/design_review.rst`, rows 18 to 27); the document corrections are made, the others are open as the rows state. The two of high severity: the read capture margin of the budget falls below zero once the skew between the nine inputs is counted, because the calibration samples the middle of a run that the delay line's end cuts off; and an uncorrectable word in the sorter's descriptor table or the store's next-page allocation copy can return pages of live fragments to the free list, whose fragments then leave with another fragment's payload and a valid CRC until a core reset. |
 | Full-design timing | Seeds 1 (committed) and 3 of run pnr-11 miss rgmii_rxc[2] at 118.4 and 116.1 MHz against 125: link 2's buffer read pointer decode and space compare, 6.6 ns of its 8.4 ns in routing. Seeds 2 and 4 meet every clock, so the release rule (the committed seed and one other) is not met. Registering the decoded pointer is the proposed fix, not made. No clock keeps a third of margin on the whole design except some rgmii_rxc: hram_clk keeps 4.5 to 12.2%, core_clk 23 to 32%, sclk 5 to 18%. The bitstream has not been loaded on a board. The placement blockage cells are in the bitstream as constant LUTs that drive nothing. |
-| HyperRAM read capture | The calibration and its budget rest on assumed FPGA and board figures and on DELAYF behaviour taken from Lattice's simulation model, not the technical note; the capture latency assumes the simulation model's IDDRX1F. The read retry and failed calibration paths are not exercised by any case. ID0, ID1 and CR0's reset value in the device model come from memory of the data sheet and were not checked against it. |
+| HyperRAM read capture | The calibration and its budget rest on assumed FPGA and board figures and on DELAYF behaviour taken from Lattice's simulation model, not the technical note; the capture latency assumes the simulation model's IDDRX1F. The read retry and failed calibration cases plant their faults in the device model's RWDS, with read data timed so that every tap samples the normal pairing, and check the chosen tap exactly as the specification states the calibration rule. ID0, ID1 and CR0's reset value in the device model come from memory of the data sheet and were not checked against it. |
 | HyperRAM resets | A `hram_clk` or core reset empties the ring without counting the records it discards. `HRAM_STATUS` reaches the core only when the controller's status toggle changes, and a `hram_clk` reset clears the toggle, so the core can keep a stale `ready` until the next calibration (not shown by a run; the aimed reads of `hram_reset_traffic` read 0). A `usb_clk` reset can send again records taken in the last cycles before it, and loses the words in the bridge's own output queue, so a reply can arrive short. A reset in the middle of a burst has no case of its own. |
 | HyperRAM block RAMs | The trace path uses 5 block RAMs against the estimate of 4. |
 | USB readout rate | A trace read returns at most the 64 records of the readout FIFO, so at full rate the host must issue a command every 68 us; the specification gives no USB readout budget. |
@@ -188,6 +190,6 @@ runs are named where their figures still stand.
 | SIWU# | The board leaves the FT600's SIWU# without an FPGA pin. |
 | Late start in the model | The reference model has no rule for a lane that starts a symbol late and skips it. `skip_full_entry` turns release off and on again after the skipped symbol, which makes it optional in the model, and checks the skip itself from the lane framer and the late start counter; it also needs `LANE_BUDGET` at 12,000, above the derived 10,694. |
 | Request timing | A delay request can wait up to 52 ticks behind the second trace record of a response while the trace unit empties the other links' collectors, instead of the 16 ticks of the other cases; the specification and the model check allow it. |
-| Unit testbench of the register block | `tb_regs` covers the first 144 counters; group 9 and the new registers are checked only by the top-level cases. There is no unit testbench of `fh_hram`. |
-| HyperRAM model rules | The model's 40 ns CS# recovery rule has not been seen to fire: its self-test `selftest_hram_cs_gap` fails and is a listed known miss, so the rule is not trusted. No self-test fires the check of CS# falling with CK high. |
+| Unit testbenches of the register block and HyperRAM controller | `tb_regs` drives `mdio_busy` from a stand-in with frames of 8 to 60 cycles, not `fh_mdio`, and its wait-limit plant only lowers the bound, because no read of the passing run waits the 166 cycles. `tb_fh_hram` covers no `hram_clk` or core reset, no `ring_active` drop, no readout FIFO error, no 10.5 ms recalibration and no swapped pairing, and most of its plants move an expectation rather than break the DUT. |
+| HyperRAM model rules | Until the fix of its static gap variable the model's 40 ns CS# recovery rule could not fire, so every run before it, full-rate-06 included, had no recovery check; the efficiency figure is unaffected, because the gap term is capped at 40 ns and the controller's gaps are longer. The model takes a calibration to be a run of reads of word 0, so a failed ring read of record 0 would shift its strobe mask by one read; the cases plant faults only after the ring has passed record 0. The retry cases check their logs from the model, not at the pins, and `hram_calibration_fail` stops the peers during the 2^16-cycle wait, because the reference model rejects a trace with records lost to a full FIFO outside a ring reset, so no case overflows the record FIFO behind a failed calibration. |
 | CI time | The CI run of commit 0087e67 took 18.3 minutes, within the aim of 20, but that of commit c738762 took 21.0 beside four place-and-route seeds; the Verilator build of the top-level testbench is the longest step, and each new case adds to it. |
