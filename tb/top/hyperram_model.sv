@@ -384,7 +384,7 @@ module hyperram_model
                      is_register ? "register" : "memory", address, first_data));
   endfunction
 
-  // planted read faults, chosen when the CA has been decoded
+  // ring access log
   function automatic void log_access(input bit read, input logic [31:0] word, input longint time_ps,
                                      input bit faulted);
     hram_access_t entry;
@@ -395,6 +395,7 @@ module hyperram_model
     ring_log.push_back(entry);
   endfunction
 
+  // planted read faults, chosen when the CA has been decoded
   function automatic void plant_read_fault();
     bit word_zero = is_read && !is_register && address == 0;
 
