@@ -268,8 +268,6 @@
   // a ring read retried: the model's planted fault is taken, the read is
   // counted in ERROR_COUNT[15] and read again at the same word after the
   // calibration that the retry starts
-  int retries_seen = 0;
-
   task automatic wait_ring_fault(input real timeout_us);
     realtime limit = $realtime + timeout_us * 1000.0;
     while (u_hram.ring_faults != 0 && $realtime < limit) wait_us(1.0);
