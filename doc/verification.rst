@@ -704,10 +704,10 @@ A case can plant read faults in the model at any time. The next
 hold RWDS low from data word ``ring_fault_word`` on, so with 0 the controller
 never finds the first word and otherwise it sees the strobe break inside the
 burst. In calibration read i of a sequence RWDS is held low while bit i of
-``calibration_strobes`` is clear. The model takes a sequence to be at least
-two reads of word 0, of at most 16 words each, after any other transaction,
-so read i is the one made at tap 4i, and a lone read of word 0 counts as a
-ring read. A ring read of word 0 that failed and was retried would therefore
+``calibration_strobes`` is clear. The model takes a sequence to be two to
+32 reads of word 0, of at most 16 words each, after any other transaction
+or after a whole sequence, so read i is the one made at tap 4i, and a lone
+read of word 0 counts as a ring read. A ring read of word 0 that failed and was retried would therefore
 shift the sequence by one read, and the cases plant no fault before the ring
 has moved past record 0. A burst in which the model held RWDS low logs no
 records, so every record the host reads must come from a burst that passed.
@@ -955,6 +955,69 @@ Each planted fault must end the run with ``FAIL regs`` and its message:
 
 The last one only shows that the bound is checked, because the passing run
 never waits as long as the bound.
+
+HyperRAM controller testbench
+-----------------------------
+
+``make hram-test`` runs ``tb/unit/hram/tb_fh_hram.sv``: ``fh_hram`` with the
+prototype PHY (``fh_hram_phy`` and the primitive models) and the device model
+of the top-level testbench at the pins, read data 3.4 ns after CK with no
+skew. The testbench writes records into a record FIFO built like the trace
+unit's, with the same decode pipeline, and admits them only while the FIFO
+has room. The usb side takes a record whenever ``trace_available`` is not 0.
+The run checks:
+
+* the configuration write of 0x8FF7, and one calibration and no ring access
+  before ``HRAM_STATUS.ready``, which then reads tap 62 and a run of 32
+  samples;
+* a single record in a burst of its own once it has waited 1,024 cycles;
+* every write burst within one 16-record group, and a burst shorter than its
+  group only when its oldest record has waited 1,024 cycles;
+* ``trace_rd_valid`` 13 cycles after ``trace_rd_en`` with the records in
+  admission order, ``trace_available`` never above 64, ``W`` and ``R``
+  stepping by one and ``R <= F <= W``;
+* with the usb side stopped, a readout FIFO filled until the next aligned
+  burst no longer fits, and the rest in the ring;
+* after a usb reset, every record fetched again and none lost;
+* a ring read without RWDS retried, one ``count_retry`` pulse and a new
+  calibration;
+* a calibration with 7 strobed samples that fails, no ring access until the
+  next attempt 2^16 to 2^16 + 1,024 cycles later, which sees 8 samples and
+  passes with tap 26;
+* every ring word 8r + k holding record bytes 2k and 2k + 1, and no bus rule
+  violation at the model.
+
+Each planted fault must end the run with ``FAIL hram`` and its message. All
+but the last move an expectation; the last forces two of the controller's
+outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``+plant=``
+     - Fault
+     - Message
+   * - ``latency``
+     - read latency expected 14
+     - ``trace_rd_valid 13 cycles``
+   * - ``flush_age``
+     - flush age expected 1,100 cycles
+     - ``when the oldest waited``
+   * - ``retry_wait``
+     - retry wait expected from 66,000 cycles
+     - ``calibration retried``
+   * - ``first_tap``
+     - first tap expected 60
+     - ``after the first calibration``
+   * - ``burst_room``
+     - burst groups taken as 15 records
+     - ``crosses a multiple of 16``
+   * - ``layout``
+     - ring bytes expected in the other order
+     - ``ring word``
+   * - ``outputs``
+     - ``ring_read`` forced to 0 and ``trace_available`` to 65 for 100 ns
+     - ``ring_read steps`` and ``trace_available 65``
 
 Top-level cases
 ---------------
