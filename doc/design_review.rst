@@ -186,11 +186,14 @@ README.
        0.3 ns of skew between the nine inputs is counted (-0.05 ns with 20 ps
        taps and no skew)
      - high
-     - proposed: sample a run cut off by the line's end 2.1 ns from its
-       observed edge or at the line end, or add a 90 degree capture phase,
-       and add the input skew to the read budget. Not made
-     - none; a testbench sweep of tCKD from 1.0 to 5.5 ns at 20, 25 and 30
-       ps taps is proposed
+     - a run cut off by an end of the line is sampled 64 taps from its
+       observed edge, or at the line end when it is shorter; the input skew
+       of 0.3 ns (assumed) is in the read budget, whose worst margin is now
+       0.40 ns at 25 ps taps, 0.66 ns at 30 ps and 0.08 ns at 20 ps. A 90
+       degree capture phase, which the 20 ps case needs, is not made
+     - ``hram_capture_sweep``, a sweep of tCKD from 1.0 to 5.5 ns at 20, 25
+       and 30 ps taps with the DQ lines at both ends of the skew, and the
+       check of every read burst against the words the device sent
      - open
    * - 19
      - an uncorrectable first-page field of a descriptor returns a chain that
@@ -209,9 +212,13 @@ README.
        is mis-sampled in every burst and the ring returns wrong records with
        no error
      - medium
-     - proposed: check DQ against known values during calibration and add a
-       record parity check on fetch. Not made
-     - none
+     - every calibration writes a pattern into the free ring record at
+       ``W`` and classes a tap as good only when all eight words read back
+       exactly; taps whose strobe fits but whose data does not are counted
+       in ``HRAM_STATUS``, and a final read at the chosen tap must return the
+       pattern. With a full ring RWDS alone is checked and a status bit says
+       so. A record parity check on fetch is not made
+     - ``hram_capture_sweep`` with one DQ line lagging RWDS
      - open
    * - 21
      - an uncorrectable list-table entry leaks about 138 pages of one link,

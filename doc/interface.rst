@@ -812,9 +812,9 @@ delivered in the core domain.
      - out
      - 32
      - core domain, ``HRAM_STATUS``; taken whole at each calibration and
-       after a core reset. After a reset of ``hram_clk`` alone it keeps the
-       last value, ``ready`` included, until the first calibration of the
-       restart ends (about 18 us)
+       after a core reset. A reset of ``hram_clk`` clears it within three
+       ``core_clk`` cycles of ``hram_rst_n`` falling, and it stays 0 until
+       the first calibration of the restart ends (about 20 us)
    * - ``count_readout_corrected``, ``count_readout_uncorrectable``,
        ``count_retry``
      - out
@@ -985,8 +985,11 @@ to six cycles before the cycle in which ``pready`` is high.
      - RO
      - 0
      - 0 ready, 1 calibration failed, 2 swapped pairing, 9:3 read delay tap,
-       15:10 width of the chosen run in taps divided by 4, 31:16 calibrations
-       run (modulo 65,536)
+       15:10 width of the chosen run in taps divided by 4, 23:16 calibrations
+       run (modulo 256), 29:24 sampled taps of the last calibration whose
+       RWDS samples fitted but whose data differed from the pattern (0 to
+       32), 30 the last calibration checked RWDS alone because the ring was
+       full; 0 during a ``hram_clk`` reset
    * - 0x060
      - ``MDIO_COMMAND``
      - RW

@@ -961,18 +961,21 @@ IDDRX1F ``s = 2.5 + 1.5 + 0.3 + tCKD + 0.3 + 1.2 = 5.8 + tCKD`` ns after the
 ``hram_clk`` edge that starts its word slot: CK's quarter cycle, the CK
 output path (1.5, assumed), the board out and back (0.3 each, assumed) and
 the input path at tap 0 (1.2, assumed). The clock insertion at the ODDRX1F
-and the IDDRX1F is taken as equal (assumed). A sample is taken every 5 ns and
-is good when it lies at least 0.4 ns inside a byte (IDDRX1F setup or hold
-0.2 and clock jitter and duty error 0.2, assumed), so each byte has a good
-window of 4.2 ns and each RWDS transition an edge region of 0.8 ns. A delay of
-``d`` ns moves the byte later against the sample edges. The calibration
-samples ``d`` from 0 to 3.1 ns (taps 0 to 124 at 25 ps, assumed), so within
-its reach it always finds a good run of at least 1.15 ns, and where the
-reach straddles an edge region, runs on both sides of it.
+and the IDDRX1F is taken as equal (assumed). The nine input paths of bank 0
+and their board traces differ by up to 0.3 ns (assumed), so a DQ line can
+reach the IDDRX1F up to 0.45 + 0.3 = 0.75 ns before or after RWDS. A sample
+is taken every 5 ns and is good when it lies at least 0.4 ns inside a byte
+(IDDRX1F setup or hold 0.2 and clock jitter and duty error 0.2, assumed), so
+each line has a good window of 4.2 ns per byte. The nine lines together have
+one of 4.2 - 2 x 0.75 = 2.7 ns. A delay of ``d`` ns moves the byte later
+against the sample edges. The calibration samples ``d`` from 0 to 3.1 ns
+(taps 0 to 124 at 25 ps, assumed).
 
 ``x`` below is the sample edge's distance from the start of the byte that it
-takes as the first byte of a word. The DQ margin on each side is ``x`` or
-``5 - x``, less 0.4 ns for the sampler and 0.45 ns for the DQ to RWDS skew.
+takes as the first byte of a word. The margin on each side is the smallest
+``x`` or ``5 - x`` of the nine lines, less 0.4 ns for the sampler. The table
+takes the 25 ps taps, one DQ line 0.75 ns ahead of RWDS and another 0.75 ns
+behind it, and the runs that the pattern check sees.
 
 .. list-table:: HyperRAM read capture after calibration
    :header-rows: 1
@@ -982,54 +985,123 @@ takes as the first byte of a word. The DQ margin on each side is ``x`` or
      - normal run
      - swapped run
      - chosen
-     - x
+     - x (RWDS)
      - early margin
      - late margin
    * - 1.0
      - 6.8
-     - 0 to 2.8
+     - 0 to 2.0
      - none
-     - normal, 1.40 (tap 56)
-     - 1.80
-     - 0.95
-     - 2.35
+     - normal, 0.40 (tap 16)
+     - 2.80
+     - 1.65
+     - 1.05
+   * - 2.0
+     - 7.8
+     - 0 to 1.0
+     - none
+     - normal, 0 (tap 0)
+     - 2.20
+     - 1.05
+     - 1.65
    * - 2.65
      - 8.45
-     - 0 to 1.15
-     - 1.95 to 3.1
-     - normal, 0.55 (tap 22)
-     - 1.00
-     - 0.15
-     - 3.15
-   * - 2.8
-     - 8.6
-     - 0 to 1.0
-     - 1.8 to 3.1
-     - normal, 0.50 (tap 20)
-     - 0.90
-     - 0.05
-     - 3.25
+     - 0 to 0.4
+     - 2.8 to 3.1
+     - normal, 0 (tap 0)
+     - 1.55
+     - 0.40
+     - 2.30
+   * - 2.7
+     - 8.5
+     - 0 to 0.3
+     - 2.7 to 3.1
+     - swapped, 3.1 (tap 124)
+     - 3.40
+     - 2.25
+     - 0.45
+   * - 4.0
+     - 9.8
+     - none
+     - 1.4 to 3.1
+     - swapped, 3.0 (tap 120)
+     - 2.20
+     - 1.05
+     - 1.65
    * - 5.5
      - 11.3
      - none
-     - 0 to 3.1
-     - swapped, 1.55 (tap 62)
-     - 2.15
-     - 1.30
-     - 2.00
+     - 0 to 2.5
+     - swapped, 0.90 (tap 36)
+     - 2.80
+     - 1.65
+     - 1.05
 
-The eye centre (``x`` = 2.5) is within reach for tCKD of 1.0 and 5.5 ns, but
-the runs are cut by the ends of the line, so the calibration takes the middle
-of the part it sees. For tCKD between 1.7 and 3.6 ns the centres of both eyes
-lie outside the 128 taps, and an edge region falls inside the reach. The
-calibration then takes the wider of the two runs. The worst case is two runs
-of 1.15 ns (tCKD of 2.65 ns), where the margin left is 0.12 ns. A rule that
-kept the normal run whenever it is 32 taps wide would fall to -0.10 ns, with a
-normal run of just 32 taps (taps 0 to 28 good, tCKD near 3.1 ns, ``s`` = 8.9)
-sampled at tap 14 (0.35 ns), where ``x`` is 0.75 ns. The figures rest on the assumed
-FPGA and board delays and must be measured on the board.
-``HRAM_STATUS`` reports the chosen
-tap, pairing and run width, which show where the device's eye lies.
+The 3.1 ns reach is shorter than the 5 ns bit, so for most ``tCKD`` the line
+ends cut the runs, and the far edge of the window is not seen. A run cut by
+a line end is therefore sampled a fixed distance ``D`` from the edge it shows,
+or at the line end when it is shorter than ``D``. With the pattern checked,
+the observed edge is that of the nine lines together, and a sample ``D``
+from it keeps ``min(D, 2.7 - D)`` from the edges of the narrowest window. With
+RWDS alone (a full ring) the observed edge is that of RWDS, and the DQ lines
+keep ``min(D - 0.75, 4.2 - D - 0.75)``. ``D`` = 64 taps, 1.6 ns at 25 ps,
+keeps 1.10 and 0.85 ns, and makes the sample tap a bit selection of the run's
+end. At 20 and 30 ps the same 64 taps keep at least 0.53 and 0.78 ns.
+
+The worst case is the edge region in the middle of the reach, where both
+runs are short. For 25 ps taps it falls at a ``tCKD`` of 2.65 to 2.7 ns: the
+normal run ends 0.4 ns from tap 0, and sampling at tap 0 keeps 0.40 ns.
+The middle of the cut run, the rule used before, left 0.11 ns with 0.45 ns of
+skew and -0.19 ns with 0.75 ns. The worst figures over ``tCKD`` from 1.0 to
+5.5 ns in steps of 0.01 ns, for the three tap sizes:
+
+.. list-table:: Worst read margin over the tCKD range
+   :header-rows: 1
+
+   * - Tap
+     - Skew to RWDS
+     - middle of the run, RWDS alone
+     - placed, RWDS alone
+     - placed, pattern checked
+   * - 20 ps
+     - 0.45
+     - -0.04
+     - 0.36
+     - 0.39
+   * - 20 ps
+     - 0.75
+     - -0.34
+     - 0.06
+     - 0.08
+   * - 25 ps
+     - 0.45
+     - 0.11
+     - 0.66
+     - 0.70
+   * - 25 ps
+     - 0.75
+     - -0.19
+     - 0.36
+     - 0.40
+   * - 30 ps
+     - 0.45
+     - 0.27
+     - 0.99
+     - 0.96
+   * - 30 ps
+     - 0.75
+     - -0.03
+     - 0.69
+     - 0.66
+
+Every figure is from ``scripts/hram/capture_budget.py``, which replays the
+calibration of the specification on the delays above. With 20 ps taps and
+the full 0.75 ns of skew the reach of 2.5 ns leaves under 0.1 ns, which no
+choice of tap can improve. A capture phase 90 degrees from ``hram_clk``
+would bring every eye centre within reach but is not provided. The figures
+rest on the assumed FPGA and board delays and must be measured on the board.
+``HRAM_STATUS`` reports the chosen tap, pairing, run width and the taps whose
+data failed the pattern, which show where the device's eye lies.
 
 Checks run
 ----------

@@ -863,26 +863,85 @@ Read capture. Bank 0 has no DQS logic, so read data is sampled with
 ``hram_clk`` in the pin's DDR input register, after a delay line of 128 taps
 (about 25 ps each) in each DQ and RWDS input. The device drives RWDS
 edge-aligned with DQ, high with the first byte of every word. The controller
-sets one delay for all nine inputs and chooses it by calibration:
+sets one delay for all nine inputs and chooses it by calibration.
 
-#. It reads 16 words from ring address 0 once for each tap 0, 4, 8 and so on
-   to 124, and records whether the RWDS samples of every data word are
-   exactly high on the rising and low on the falling sample (normal), low and
-   high (swapped), or anything else (edge).
-#. The tap used is the middle of the longest run, normal or swapped, and of
-   the longest normal run when the two are equally long. With a swapped run
-   the bytes are paired across cycles (the falling sample of one cycle is the
-   first byte of a word, the rising sample of the next cycle its second
-   byte). A longest run below 32 taps fails the calibration.
-   A run of n sampled taps from tap 4k is 4n taps wide and its middle is tap
-   4k + 2(n - 1). Of two runs of one class and equal width the lower is
-   taken.
+A calibration first writes the calibration pattern into ring record
+``W mod 524,288``, which holds no unread record while ``W - R`` is below
+524,288. Every read of the calibration then reads those eight words. The
+pattern drives every DQ line to both levels on both edges, and each line's
+sequence of 16 bytes differs from every other line's and from itself shifted
+by one or two bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Value
+     - 0xFF00
+     - 0x55AA
+     - 0x0FF0
+     - 0x33CC
+     - 0x00FF
+     - 0xAA55
+     - 0xF00F
+     - 0xCC33
+
+With a full ring the pattern is not written, the record at ``W`` is read as
+it stands, and the calibration checks RWDS alone
+(``HRAM_STATUS.unchecked``). The calibration then runs as follows:
+
+#. It reads the eight words once for each tap 0, 4, 8 and so on to 124. A
+   tap is normal when the RWDS samples of every word are exactly high on the
+   rising and low on the falling sample, and swapped when they are low and
+   high. In both cases every word must also equal the pattern, paired as
+   below. Any other tap is an edge. A tap whose RWDS samples fit but whose
+   data does not is counted in ``HRAM_STATUS.data_misses``.
+#. The run used is the longest run of consecutive normal or of consecutive
+   swapped taps, the normal one when the two are equally long, and of two
+   runs of one class and equal length the lower. A longest run of fewer
+   than 2 sampled taps fails the calibration. With a swapped run the bytes
+   are paired across cycles (the falling sample of one cycle is the first
+   byte of a word, the rising sample of the next cycle its second byte).
+#. The sample tap depends on where the run ends. A run of n sampled taps
+   from tap 4a to tap 4b = 4(a + n - 1) is placed as follows:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Run
+        - Sample tap
+      * - within the line (4a > 0 and 4b < 124), or over the whole line
+        - the middle, 2(a + b)
+      * - from tap 0, ending before tap 124
+        - 4b - 64, and 0 when 4b is below 64
+      * - to tap 124, starting after tap 0
+        - 4a + 64, and 124 when that exceeds 124
+
+   A run that meets an end of the line shows only one edge of the valid
+   window. Its sample is placed 64 taps from that edge, or at the line end
+   when the run is shorter. The read capture budget of the pin and clock
+   plan derives the distance.
+#. The controller moves the delay lines to the sample tap and reads the
+   pattern once more. The calibration passes when that read is of the
+   chosen class and, when the pattern was written, returns it exactly.
+   Otherwise it fails.
 #. During every read the controller waits for the first word whose RWDS
    samples match the chosen pairing, which also absorbs the doubled latency,
    and takes exactly as many words as it asked for. A burst whose RWDS samples
    break the pattern before its last word, or whose first word has not come
    within 32 clocks of the CA, is discarded, counted as a read retry and
    read again after a new calibration.
+
+The next write burst writes its first trace record over the pattern, so the
+pattern needs no room of its own in the ring.
 
 Calibration reruns every 2^20 ``hram_clk`` cycles (10.5 ms), between bursts,
 so the chosen tap follows the drift of the device's delays with temperature
@@ -895,6 +954,14 @@ range of 4.5 ns moves the data eye anywhere within a bit, so a sample point
 in the middle of the eye cannot always be reached. The pairing choice makes
 both edges of ``hram_clk`` usable, and the calibration takes the widest run
 it sees. The budget for the worst case is given in the pin and clock plan.
+
+``HRAM_STATUS`` is copied into the core domain whole when the controller's
+status toggle changes. A reset of ``hram_clk`` clears the controller's status
+and toggle, and the copy is cleared as well from at most three ``core_clk``
+cycles after ``hram_rst_n`` is asserted, through a synchronized level that
+the reset clears. ``HRAM_STATUS`` therefore reads 0, ``ready`` included,
+during a ``hram_clk`` reset and until the first calibration of the restart
+ends.
 
 Bus efficiency is the share of clocks with CS# low or in the recovery gap
 that carry data words. A 16-record write burst takes 3 CA clocks, 3 or 7
