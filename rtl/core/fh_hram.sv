@@ -47,8 +47,8 @@ module fh_hram (
   localparam int FLUSH_AGE = 1024;
   localparam int BURST_RECORDS = 16;
   localparam int READOUT_RECORDS = 64;
-  localparam int CALIBRATION_WORDS = 16;
-  localparam int RUN_MINIMUM = 8;
+  localparam int CALIBRATION_WORDS = 8;
+  localparam int RUN_MINIMUM = 2;
   localparam logic [47:0] CR0_COMMAND = 48'h6000_0100_0000;
   localparam logic [15:0] CR0_VALUE = 16'h8FF7;
 
@@ -67,12 +67,25 @@ module fh_hram (
   localparam logic [1:0] PATTERN_SWAPPED = 2'b01;
 
   typedef enum logic [3:0] {
-    S_RESET, S_RESET_WAIT, S_IDLE, S_BUSY, S_RECOVER, S_TAP, S_TAP_WAIT, S_CLASSIFY, S_CHOOSE
+    S_RESET, S_RESET_WAIT, S_IDLE, S_BUSY, S_RECOVER, S_TAP, S_TAP_WAIT, S_CLASSIFY, S_CHOOSE,
+    S_PLACE, S_VERIFY
   } state_t;
 
-  typedef enum logic [1:0] {K_REGISTER, K_WRITE, K_READ, K_CALIBRATE} kind_t;
+  typedef enum logic [2:0] {K_REGISTER, K_WRITE, K_READ, K_CALIBRATE, K_PATTERN} kind_t;
 
-  typedef enum logic [1:0] {C_EDGE, C_NORMAL, C_SWAPPED} class_t;
+  // calibration pattern, one record
+  function automatic logic [15:0] pattern_word(input logic [2:0] index);
+    case (index)
+      3'd0: return 16'hFF00;
+      3'd1: return 16'h55AA;
+      3'd2: return 16'h0FF0;
+      3'd3: return 16'h33CC;
+      3'd4: return 16'h00FF;
+      3'd5: return 16'hAA55;
+      3'd6: return 16'hF00F;
+      default: return 16'hCC33;
+    endcase
+  endfunction
 
   // readout FIFO reset bridge: a ring reset also empties the readout FIFO
   logic readout_reset_n;
@@ -190,6 +203,7 @@ module fh_hram (
   logic [4:0]  burst_records;
   logic [4:0]  records_requested;
   logic [7:0]  burst_words;
+  logic [7:0]  burst_last;
   logic [7:0]  word_count;
   logic        data_phase;
   logic        doubled;
@@ -205,18 +219,33 @@ module fh_hram (
   logic [19:0] calibration_timer;
   logic [4:0]  tap_index;
   logic        tap_final;
-  class_t      tap_class;
   logic [5:0]  normal_run;
   logic [4:0]  normal_start;
   logic [5:0]  normal_best;
   logic [4:0]  normal_best_start;
+  logic [4:0]  normal_best_end;
   logic [5:0]  swapped_run;
   logic [4:0]  swapped_start;
   logic [5:0]  swapped_best;
   logic [4:0]  swapped_best_start;
+  logic [4:0]  swapped_best_end;
+  logic        choice_swapped;
+  logic [4:0]  choice_start;
+  logic [4:0]  choice_end;
+  logic [5:0]  choice_width;
+  logic [18:0] pattern_slot;
+  logic        pattern_checked;
+  logic        ring_room;
+  logic        check_valid;
+  logic [2:0]  check_index;
+  logic [15:0] check_word;
+  logic        data_miss;
+  logic [5:0]  data_misses;
+  logic [7:0]  ck_stop_cycle;
   logic [31:0] status;
   logic [15:0] status_chosen;
   logic        status_toggle;
+  logic        status_live;
   logic        retry_event;
   logic        readout_write;
   logic [8:0]  readout_address;
@@ -230,11 +259,24 @@ module fh_hram (
 
   assign sample_pattern = hram_rwds_in;
   assign next_cycle = cycle + 1'b1;
-  assign abort = kind != K_REGISTER && kind != K_CALIBRATE
+  assign abort = (kind == K_WRITE || kind == K_READ)
                  && (!ring_active || (kind == K_READ && !readout_active));
   assign match = kind == K_CALIBRATE ? sample_pattern == PATTERN_NORMAL || sample_pattern == PATTERN_SWAPPED
                                      : sample_pattern == pattern;
   assign received_word = pattern == PATTERN_NORMAL ? hram_dq_in : {first_byte, hram_dq_in[15:8]};
+
+  // The pattern record is free unless the ring is full (W - R = 524,288),
+  // which needs no subtraction. The received calibration words are compared
+  // a cycle late, so that the compare stays off the capture path.
+  always_ff @(posedge hram_clk or negedge hram_rst_n)
+    if (!hram_rst_n) begin
+      ring_room <= 1'b0;
+      data_miss <= 1'b0;
+    end else begin
+      ring_room <= write_pointer[18:0] != read_pointer[18:0] || write_pointer[19] == read_pointer[19];
+      if (state == S_TAP_WAIT) data_miss <= 1'b0;
+      else if (check_valid && check_word != pattern_word(check_index)) data_miss <= 1'b1;
+    end
 
   // a record's HyperRAM word k holds record byte 2k on the rising edge
   function automatic logic [15:0] record_word(input logic [127:0] record, input logic [2:0] index);
@@ -253,6 +295,7 @@ module fh_hram (
       burst_records <= '0;
       records_requested <= '0;
       burst_words <= '0;
+      burst_last <= '0;
       word_count <= '0;
       data_phase <= 1'b0;
       doubled <= 1'b0;
@@ -267,18 +310,31 @@ module fh_hram (
       calibration_timer <= '0;
       tap_index <= '0;
       tap_final <= 1'b0;
-      tap_class <= C_EDGE;
       normal_run <= '0;
       normal_start <= '0;
       normal_best <= '0;
       normal_best_start <= '0;
+      normal_best_end <= '0;
       swapped_run <= '0;
       swapped_start <= '0;
       swapped_best <= '0;
       swapped_best_start <= '0;
+      swapped_best_end <= '0;
+      choice_swapped <= 1'b0;
+      choice_start <= '0;
+      choice_end <= '0;
+      choice_width <= '0;
+      pattern_slot <= '0;
+      pattern_checked <= 1'b0;
+      check_valid <= 1'b0;
+      check_index <= '0;
+      check_word <= '0;
+      data_misses <= '0;
+      ck_stop_cycle <= '0;
       status <= '0;
       status_chosen <= '0;
       status_toggle <= 1'b0;
+      status_live <= 1'b0;
       retry_event <= 1'b0;
       hram_cs_n <= 1'b1;
       hram_ck_en <= 1'b0;
@@ -307,6 +363,7 @@ module fh_hram (
       record_written <= 1'b0;
       readout_write <= 1'b0;
       retry_event <= 1'b0;
+      check_valid <= 1'b0;
       now <= now + 1'b1;
       if (record_read) record_address <= record_address + 1'b1;
       calibration_timer <= calibration_timer + 1'b1;
@@ -333,9 +390,11 @@ module fh_hram (
         S_RESET: begin
           wait_count <= wait_count + 1'b1;
           if (wait_count == 7'(RESET_LOW - 1)) begin
+            // the live level stays low for the whole device reset pulse, so
+            // the core sees it however short the hram_clk reset was
             hram_reset_n <= 1'b1;
             wait_count <= '0;
-            status_toggle <= ~status_toggle;
+            status_live <= 1'b1;
             state <= S_RESET_WAIT;
           end
         end
@@ -364,8 +423,22 @@ module fh_hram (
               normal_best <= '0;
               swapped_run <= '0;
               swapped_best <= '0;
+              data_misses <= '0;
               hram_read_delay <= '0;
-              state <= S_TAP;
+              pattern_slot <= write_pointer[18:0];
+              pattern_checked <= ring_room;
+              if (ring_room) begin
+                kind <= K_PATTERN;
+                command <= {3'b001, 10'd0, write_pointer[18:0], 16'd0};
+                hram_cs_n <= 1'b0;
+                hram_dq_oe <= 1'b1;
+                hram_dq_out <= {3'b001, 13'd0};
+                cycle <= '0;
+                data_phase <= 1'b0;
+                state <= S_BUSY;
+              end else begin
+                state <= S_TAP;
+              end
             end else if (ready && ring_active && write_due) begin
               kind <= K_WRITE;
               command <= {3'b001, 10'd0, write_pointer[18:0], 16'd0};
@@ -401,21 +474,26 @@ module fh_hram (
         S_BUSY: begin
           cycle <= next_cycle;
 
+          // The steps below compare the present cycle against each step's
+          // cycle less one, so that the increment's carry chain feeds only
+          // the counter and not the output and clock enable registers.
+          if (cycle == '0) burst_last <= burst_words - 1'b1;
+
           // command and address
-          if (next_cycle <= 8'd3) begin
+          if (cycle <= 8'd2) begin
             hram_ck_en <= 1'b1;
             hram_dq_oe <= 1'b1;
-            case (next_cycle[1:0])
-              2'd1: hram_dq_out <= command[47:32];
-              2'd2: hram_dq_out <= command[31:16];
+            case (cycle[1:0])
+              2'd0: hram_dq_out <= command[47:32];
+              2'd1: hram_dq_out <= command[31:16];
               default: hram_dq_out <= command[15:0];
             endcase
           end
 
           case (kind)
             K_REGISTER: begin
-              if (next_cycle == 8'd4) hram_dq_out <= CR0_VALUE;
-              if (next_cycle == 8'd5) begin
+              if (cycle == 8'd3) hram_dq_out <= CR0_VALUE;
+              if (cycle == 8'd4) begin
                 hram_cs_n <= 1'b1;
                 hram_ck_en <= 1'b0;
                 hram_dq_oe <= 1'b0;
@@ -425,14 +503,14 @@ module fh_hram (
             end
 
             K_WRITE: begin
-              if (next_cycle == 8'(DATA_SINGLE - 1)) hram_rwds_oe <= 1'b1;
+              if (cycle == 8'(DATA_SINGLE - 2)) hram_rwds_oe <= 1'b1;
               if (cycle == 8'(LATENCY_CYCLE)) doubled <= hram_rwds_in != 2'b00;
 
               // each record's first word comes straight from the FIFO output,
               // which then takes the next record three cycles later
-              if ((next_cycle == 8'(DATA_SINGLE) && hram_rwds_in == 2'b00)
-                  || (next_cycle == 8'(DATA_DOUBLE) && doubled)
-                  || (data_phase && word_count[2:0] == 3'd7 && word_count != burst_words - 1'b1)) begin
+              if ((cycle == 8'(DATA_SINGLE - 1) && hram_rwds_in == 2'b00)
+                  || (cycle == 8'(DATA_DOUBLE - 1) && doubled)
+                  || (data_phase && word_count[2:0] == 3'd7 && word_count != burst_last)) begin
                 hram_dq_out <= record_word(record_data, 3'd0);
                 write_record <= record_data[127:16];
                 if (data_phase) word_count <= word_count + 1'b1;
@@ -442,7 +520,7 @@ module fh_hram (
                   record_read <= 1'b1;
                   records_requested <= records_requested + 1'b1;
                 end
-              end else if (data_phase && word_count != burst_words - 1'b1) begin
+              end else if (data_phase && word_count != burst_last) begin
                 hram_dq_out <= record_word({write_record, 16'd0}, 3'(word_count[2:0] + 1'b1));
                 word_count <= word_count + 1'b1;
               end
@@ -452,7 +530,32 @@ module fh_hram (
                 write_pointer <= write_pointer + 1'b1;
               end
 
-              if (data_phase && word_count == burst_words - 1'b1) begin
+              if (data_phase && word_count == burst_last) begin
+                hram_cs_n <= 1'b1;
+                hram_ck_en <= 1'b0;
+                hram_dq_oe <= 1'b0;
+                hram_rwds_oe <= 1'b0;
+                data_phase <= 1'b0;
+                wait_count <= '0;
+                state <= S_RECOVER;
+              end
+            end
+
+            K_PATTERN: begin
+              if (cycle == 8'(DATA_SINGLE - 2)) hram_rwds_oe <= 1'b1;
+              if (cycle == 8'(LATENCY_CYCLE)) doubled <= hram_rwds_in != 2'b00;
+
+              if ((cycle == 8'(DATA_SINGLE - 1) && hram_rwds_in == 2'b00)
+                  || (cycle == 8'(DATA_DOUBLE - 1) && doubled)) begin
+                hram_dq_out <= pattern_word(3'd0);
+                word_count <= '0;
+                data_phase <= 1'b1;
+              end else if (data_phase && word_count != 8'(CALIBRATION_WORDS - 1)) begin
+                hram_dq_out <= pattern_word(3'(word_count[2:0] + 1'b1));
+                word_count <= word_count + 1'b1;
+              end
+
+              if (data_phase && word_count == 8'(CALIBRATION_WORDS - 1)) begin
                 hram_cs_n <= 1'b1;
                 hram_ck_en <= 1'b0;
                 hram_dq_oe <= 1'b0;
@@ -464,14 +567,17 @@ module fh_hram (
             end
 
             default: begin
-              if (next_cycle == 8'd4) hram_dq_oe <= 1'b0;
+              if (cycle == 8'd3) hram_dq_oe <= 1'b0;
 
-              // the clock stops after the last word's clock, placed by the
-              // latency flag of the command phase as for a write
-              if (cycle == 8'(LATENCY_CYCLE)) doubled <= hram_rwds_in != 2'b00;
-              if (next_cycle == (doubled ? 8'(DATA_DOUBLE) : 8'(DATA_SINGLE)) + burst_words
-                  && cycle > 8'(LATENCY_CYCLE))
-                hram_ck_en <= 1'b0;
+              // The clock stops after the last word's clock, placed by the
+              // latency flag of the command phase as for a write. The stop
+              // cycle is registered once the flag is known, so that no adder
+              // sits ahead of the clock enable.
+              if (cycle == 8'(LATENCY_CYCLE)) begin
+                doubled <= hram_rwds_in != 2'b00;
+                ck_stop_cycle <= (hram_rwds_in != 2'b00 ? 8'(DATA_DOUBLE - 1) : 8'(DATA_SINGLE - 1)) + burst_words;
+              end
+              if (cycle == ck_stop_cycle && cycle > 8'(LATENCY_CYCLE)) hram_ck_en <= 1'b0;
 
               // hunt for the first word, then check every word's strobe
               if (!collecting) begin
@@ -484,6 +590,9 @@ module fh_hram (
                     readout_word <= hram_dq_in;
                     readout_address <= {readout_written[5:0], 3'd0};
                     word_count <= 8'd1;
+                    check_valid <= kind == K_CALIBRATE && pattern_checked;
+                    check_word <= hram_dq_in;
+                    check_index <= 3'd0;
                   end else begin
                     word_count <= '0;
                   end
@@ -497,11 +606,14 @@ module fh_hram (
                 readout_word <= received_word;
                 readout_address <= {readout_written[5:0], 3'd0} + 9'(word_count);
                 word_count <= word_count + 1'b1;
+                check_valid <= kind == K_CALIBRATE && pattern_checked;
+                check_word <= received_word;
+                check_index <= word_count[2:0];
 
                 // the last swapped word ends on a rising sample, which is low
-                if (pattern == PATTERN_SWAPPED && word_count == burst_words - 1'b1 ? !hram_rwds_in[1]
+                if (pattern == PATTERN_SWAPPED && word_count == burst_last ? !hram_rwds_in[1]
                                                                                  : sample_pattern == pattern) begin
-                  if (word_count == burst_words - 1'b1) read_passed <= 1'b1;
+                  if (word_count == burst_last) read_passed <= 1'b1;
                 end else begin
                   read_failed <= 1'b1;
                 end
@@ -520,8 +632,6 @@ module fh_hram (
                   retry_event <= 1'b1;
                   calibrate_request <= 1'b1;
                 end
-                if (kind == K_CALIBRATE)
-                  tap_class <= class_t'(!read_passed ? C_EDGE : pattern == PATTERN_NORMAL ? C_NORMAL : C_SWAPPED);
               end
             end
           endcase
@@ -544,7 +654,9 @@ module fh_hram (
         S_RECOVER: begin
           wait_count <= wait_count + 1'b1;
           if (wait_count == 7'(RECOVERY - 1))
-            state <= state_t'(kind == K_CALIBRATE ? S_CLASSIFY : S_IDLE);
+            state <= kind == K_PATTERN ? S_TAP
+                   : kind != K_CALIBRATE ? S_IDLE
+                   : tap_final ? S_VERIFY : S_CLASSIFY;
         end
 
         // calibration: one read of 16 words per fourth tap
@@ -552,46 +664,49 @@ module fh_hram (
 
         S_TAP_WAIT: begin
           if (hram_delay_ready) begin
-            if (tap_final) begin
-              ready <= 1'b1;
-              status <= {status[31:16] + 1'b1, status_chosen};
-              status_toggle <= ~status_toggle;
-              calibration_timer <= '0;
-              state <= S_IDLE;
-            end else begin
-              kind <= K_CALIBRATE;
-              command <= {3'b101, 45'd0};
-              burst_words <= 8'(CALIBRATION_WORDS);
-              hram_cs_n <= 1'b0;
-              hram_dq_oe <= 1'b1;
-              hram_dq_out <= {3'b101, 13'd0};
-              cycle <= '0;
-              collecting <= 1'b0;
-              word_count <= '0;
-              read_passed <= 1'b0;
-              read_failed <= 1'b0;
-              state <= S_BUSY;
-            end
+            kind <= K_CALIBRATE;
+            command <= {3'b101, 10'd0, pattern_slot, 16'd0};
+            burst_words <= 8'(CALIBRATION_WORDS);
+            hram_cs_n <= 1'b0;
+            hram_dq_oe <= 1'b1;
+            hram_dq_out <= {3'b101, 13'd0};
+            cycle <= '0;
+            collecting <= 1'b0;
+            word_count <= '0;
+            read_passed <= 1'b0;
+            read_failed <= 1'b0;
+            state <= S_BUSY;
           end
         end
 
+        // a tap is good when its strobe fits and its data is the pattern
         S_CLASSIFY: begin
-          if (tap_class == C_NORMAL) begin
+          logic good;
+          logic normal;
+          logic swapped_class;
+          good = read_passed && !(pattern_checked && data_miss);
+          normal = good && pattern == PATTERN_NORMAL;
+          swapped_class = good && pattern == PATTERN_SWAPPED;
+          if (read_passed && pattern_checked && data_miss) data_misses <= data_misses + 1'b1;
+
+          if (normal) begin
             normal_run <= normal_run + 1'b1;
             if (normal_run == '0) normal_start <= tap_index;
             if (normal_run + 1'b1 > normal_best) begin
               normal_best <= normal_run + 1'b1;
               normal_best_start <= normal_run == '0 ? tap_index : normal_start;
+              normal_best_end <= tap_index;
             end
           end else begin
             normal_run <= '0;
           end
-          if (tap_class == C_SWAPPED) begin
+          if (swapped_class) begin
             swapped_run <= swapped_run + 1'b1;
             if (swapped_run == '0) swapped_start <= tap_index;
             if (swapped_run + 1'b1 > swapped_best) begin
               swapped_best <= swapped_run + 1'b1;
               swapped_best_start <= swapped_run == '0 ? tap_index : swapped_start;
+              swapped_best_end <= tap_index;
             end
           end else begin
             swapped_run <= '0;
@@ -605,28 +720,57 @@ module fh_hram (
           end
         end
 
-        // the middle of the widest run, normal pairing on a tie
+        // the widest run, normal pairing on a tie
         S_CHOOSE: begin
+          choice_swapped <= swapped_best > normal_best;
+          choice_start <= swapped_best > normal_best ? swapped_best_start : normal_best_start;
+          choice_end <= swapped_best > normal_best ? swapped_best_end : normal_best_end;
+          choice_width <= swapped_best > normal_best ? swapped_best : normal_best;
           if (normal_best >= 6'(RUN_MINIMUM) || swapped_best >= 6'(RUN_MINIMUM)) begin
-            logic       use_swapped;
-            logic [4:0] start;
-            logic [5:0] width;
-            use_swapped = swapped_best > normal_best;
-            start = use_swapped ? swapped_best_start : normal_best_start;
-            width = use_swapped ? swapped_best : normal_best;
-            swapped <= use_swapped;
-            hram_read_delay <= 7'({start, 2'b00} + {width - 1'b1, 1'b0});
-            status_chosen <= {width, 7'({start, 2'b00} + {width - 1'b1, 1'b0}), use_swapped, 1'b0, 1'b1};
-            tap_final <= 1'b1;
-            state <= S_TAP;
+            state <= S_PLACE;
           end else begin
             ready <= 1'b0;
-            status <= {status[31:16] + 1'b1, normal_best > swapped_best ? normal_best : swapped_best,
-                       status[9:3], status[2], 1'b1, 1'b0};
+            status <= {1'b0, !pattern_checked, data_misses, status[23:16] + 1'b1,
+                       normal_best > swapped_best ? normal_best : swapped_best, status[9:3], status[2], 1'b1, 1'b0};
             status_toggle <= ~status_toggle;
             calibration_timer <= 20'hF0000;
             state <= S_IDLE;
           end
+        end
+
+        // A run cut off by one end of the line is sampled 64 taps from its
+        // other end, or at the line end, and any other run in its middle.
+        // With a distance of 64 taps both cases are bit selections.
+        S_PLACE: begin
+          logic [6:0] tap;
+          if (choice_start == '0 && choice_end != 5'd31)
+            tap = choice_end[4] ? {1'b0, choice_end[3:0], 2'b00} : 7'd0;
+          else if (choice_end == 5'd31 && choice_start != '0)
+            tap = choice_start[4] ? 7'd124 : {1'b1, choice_start[3:0], 2'b00};
+          else
+            tap = {6'(choice_start) + 6'(choice_end), 1'b0};
+          swapped <= choice_swapped;
+          hram_read_delay <= tap;
+          status_chosen <= {choice_width, tap, choice_swapped, 1'b0, 1'b1};
+          tap_final <= 1'b1;
+          state <= S_TAP;
+        end
+
+        // the read at the chosen tap must pass in the chosen pairing
+        S_VERIFY: begin
+          if (read_passed && !(pattern_checked && data_miss)
+              && (pattern == PATTERN_SWAPPED) == swapped) begin
+            ready <= 1'b1;
+            status <= {1'b0, !pattern_checked, data_misses, status[23:16] + 1'b1, status_chosen};
+            calibration_timer <= '0;
+          end else begin
+            ready <= 1'b0;
+            status <= {1'b0, !pattern_checked, data_misses, status[23:16] + 1'b1,
+                       status_chosen[15:2], 2'b10};
+            calibration_timer <= 20'hF0000;
+          end
+          status_toggle <= ~status_toggle;
+          state <= S_IDLE;
         end
 
         default: state <= S_IDLE;
@@ -789,13 +933,19 @@ module fh_hram (
   // The status word changes only with its toggle, at most once per
   // calibration, so the core takes it whole once the toggle is seen. After a
   // core reset it is taken once at once; a change in that cycle is taken
-  // again when its toggle arrives.
+  // again when its toggle arrives. A hram_clk reset clears the live level,
+  // which clears the copy, because the reset need not change the toggle.
   logic status_toggle_seen;
   logic status_toggle_taken;
   logic status_taken;
+  logic status_live_seen;
 
   cell_sync #(.WIDTH(1), .STAGES(2)) u_status_sync (
     .clk(core_clk), .rst_n(core_rst_n), .d(status_toggle), .q(status_toggle_seen)
+  );
+
+  cell_sync #(.WIDTH(1), .STAGES(2)) u_live_sync (
+    .clk(core_clk), .rst_n(core_rst_n), .d(status_live), .q(status_live_seen)
   );
 
   always_ff @(posedge core_clk or negedge core_rst_n)
@@ -803,6 +953,9 @@ module fh_hram (
       hram_status <= '0;
       status_toggle_taken <= 1'b0;
       status_taken <= 1'b0;
+    end else if (!status_live_seen) begin
+      hram_status <= '0;
+      status_toggle_taken <= status_toggle_seen;
     end else if (status_toggle_seen != status_toggle_taken || !status_taken) begin
       hram_status <= status;
       status_toggle_taken <= status_toggle_seen;
