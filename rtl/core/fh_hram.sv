@@ -654,12 +654,12 @@ module fh_hram (
         S_RECOVER: begin
           wait_count <= wait_count + 1'b1;
           if (wait_count == 7'(RECOVERY - 1))
-            state <= kind == K_PATTERN ? S_TAP
-                   : kind != K_CALIBRATE ? S_IDLE
-                   : tap_final ? S_VERIFY : S_CLASSIFY;
+            state <= state_t'(kind == K_PATTERN ? S_TAP
+                              : kind != K_CALIBRATE ? S_IDLE
+                              : tap_final ? S_VERIFY : S_CLASSIFY);
         end
 
-        // calibration: one read of 16 words per fourth tap
+        // calibration: one read of the pattern per fourth tap
         S_TAP: state <= S_TAP_WAIT;
 
         S_TAP_WAIT: begin
