@@ -649,6 +649,17 @@ seed comes from ``+hram_seed`` or from the case name, and a case can set the
 delays with ``set_timing``. Every change happens at one instant, so the model
 shows no transition window beyond the skew.
 
+The pins of the testbench have no FPGA or board delay, so a case can add the
+read budget's round trip (``round_trip_ns``, 3.3 ns in the budget) to every
+output of the model, and ``set_timing_spread`` puts the even DQ lines a given
+skew ahead of RWDS and the odd ones the same skew behind it, with no clamp to
+the data sheet range, since the skew stands for the input paths as well.
+The ECP5 primitive models used by the testbench take their sampler and tap
+from the case. A DELAYF step is ``capture_tap_ns`` (25 ps unless set), and an
+IDDRX1F whose input changed less than ``capture_window_ns`` before or after a
+sample edge returns a random bit for that sample (0 unless set, 0.4 ns in the
+budget). The model recognizes a calibration read by the pattern it returns.
+
 The model fails the run with a message beginning ``hyperram:`` on each of
 these:
 
@@ -691,6 +702,10 @@ record number. When the host reads a record over USB, the testbench finds it
 at the trace unit's output, in order, and then among the model's logged
 records, and the ring record must be the one after the previous record read.
 A ring reset (``core`` or ``hram``) sets the expected ring record back to 0.
+Each read burst that the controller keeps is also compared word by word with
+the words the model sent in it, at the controller's readout FIFO write, so a
+mis-sampled DQ line fails the run even when RWDS passes and before any record
+reaches the host.
 Every record that admission refused must be counted, so refused records
 equal ``COUNT[8]`` plus ``ERROR_COUNT[14]`` since the last core reset. A
 record is refused only while the ring is reset and for 0.5 us after, unless
@@ -709,8 +724,15 @@ long again for its read burst.
    * - ``hram_refresh``
      - three transactions in four with doubled latency, every record compared
    * - ``hram_delay_min``, ``hram_delay_max``
-     - CK to RWDS of 1.0 and 5.5 ns, calibration finds a run of at least 32
-       taps, every record compared
+     - CK to RWDS of 1.0 and 5.5 ns, calibration finds a run of at least two
+       sampled taps, every record compared
+   * - ``hram_capture_sweep``
+     - with the budget's sampler window and round trip and the DQ lines
+       0.75 ns either side of RWDS, 13 values of tCKD from 1.0 to 5.5 ns
+       (among them the worst points of the budget, 2.36, 2.65, 2.7, 2.97 and
+       4.15 ns) at taps of 20, 25 and 30 ps. Each point restarts the hram
+       domain, must calibrate, and must carry at least one read burst, every
+       burst compared word by word
    * - ``hram_ring_full``
      - the host stops reading, the ring fills, refused records are counted in
        ``ERROR_COUNT[14]``, ``TRACE_RING_FILL`` reads full and admission
@@ -750,6 +772,10 @@ long again for its read burst.
    * - ``selftest_hram_ck_idle``
      - CK forced high after the configuration write's data word must be
        reported when CS# rises
+   * - ``selftest_hram_capture_check``
+     - the read delay forced after calibration to tap 100 at tCKD 1.0 ns with
+       0.75 ns of skew, where RWDS still samples well but the lagging DQ
+       lines take the previous byte, must be reported by the burst compare
    * - ``full_rate``
      - no record refused, every record compared, bus efficiency of at least
        70%

@@ -358,16 +358,59 @@ module IDDRX1F #(
   logic rise_out = 1'b0;
   logic fall_out = 1'b0;
 
-  always @(posedge SCLK) rise_bit <= D;
-  always @(negedge SCLK) fall_bit <= D;
+  // A testbench may set a window around each sample edge. A sample whose
+  // input changed less than the window before or after its edge is a random
+  // bit, drawn from a generator of the instance's own.
+  real         window_ns = 0.0;
+  realtime     last_change = -1.0e9;
+  realtime     last_rise = -1.0e9;
+  realtime     last_fall = -1.0e9;
+  realtime     rise_at = -2.0e9;
+  realtime     fall_at = -2.0e9;
+  realtime     rise_hold_at = -3.0e9;
+  realtime     fall_hold_at = -3.0e9;
+  logic        rise_setup_bad = 1'b0;
+  logic        fall_setup_bad = 1'b0;
+  logic        rise_noise = 1'b0;
+  logic        fall_noise = 1'b0;
+  int unsigned noise_state = 32'h2545_F491;
+
+  function automatic logic noise();
+    noise_state = noise_state ^ (noise_state << 13);
+    noise_state = noise_state ^ (noise_state >> 17);
+    noise_state = noise_state ^ (noise_state << 5);
+    return noise_state[7];
+  endfunction
+
+  always @(D) begin
+    if (window_ns > 0.0 && $realtime - last_rise < window_ns) rise_hold_at = last_rise;
+    if (window_ns > 0.0 && $realtime - last_fall < window_ns) fall_hold_at = last_fall;
+    last_change = $realtime;
+  end
+
+  always @(posedge SCLK) begin
+    rise_bit <= D;
+    rise_setup_bad <= window_ns > 0.0 && $realtime - last_change < window_ns;
+    rise_noise <= noise();
+    rise_at <= $realtime;
+    last_rise = $realtime;
+  end
+
+  always @(negedge SCLK) begin
+    fall_bit <= D;
+    fall_setup_bad <= window_ns > 0.0 && $realtime - last_change < window_ns;
+    fall_noise <= noise();
+    fall_at <= $realtime;
+    last_fall = $realtime;
+  end
 
   always @(posedge SCLK or posedge RST)
     if (RST) begin
       rise_out <= 1'b0;
       fall_out <= 1'b0;
     end else begin
-      rise_out <= rise_bit;
-      fall_out <= fall_bit;
+      rise_out <= rise_setup_bad || rise_hold_at == rise_at ? rise_noise : rise_bit;
+      fall_out <= fall_setup_bad || fall_hold_at == fall_at ? fall_noise : fall_bit;
     end
 
   assign Q0 = rise_out;
@@ -441,6 +484,7 @@ module DELAYF #(
 
   int   tap = (DEL_MODE == "USER_DEFINED") ? DEL_VALUE : 0;
   logic delayed = 1'b0;
+  real  tap_ns = SIM_TAP_NS;
 
   initial
     if (DEL_VALUE < 0 || DEL_VALUE > 127)
@@ -460,7 +504,7 @@ module DELAYF #(
   int      pending = 0;
 
   always @(A) begin
-    due.push_back($realtime + tap * SIM_TAP_NS);
+    due.push_back($realtime + tap * tap_ns);
     level.push_back(A);
     pending = pending + 1;
   end

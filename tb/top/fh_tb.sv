@@ -128,6 +128,19 @@ module fh_tb;
     .host_drives_rwds (!`FH_HRAM_RWDS_T)
   );
 
+  // Sample window and tap size of the nine capture lines. The defaults keep
+  // the ideal sampler of the primitive models, and a case sets the budget's
+  // figures.
+  real capture_window_ns = 0.0;
+  real capture_tap_ns = 0.025;
+
+  for (genvar line = 0; line < 9; line++) begin : g_capture_timing
+    always @(capture_window_ns or capture_tap_ns) begin
+      `FH_HRAM_CAPTURE(line).u_capture.window_ns = capture_window_ns;
+      `FH_HRAM_CAPTURE(line).u_delay.tap_ns = capture_tap_ns;
+    end
+  end
+
   // usb device
   ft600_model u_usb (
     .clk         (usb_clk),

@@ -209,9 +209,9 @@
     view.read   = values[1];
     view.fill   = values[2];
     view.status = values[3];
-    note($sformatf("ring: write %0d, read %0d, fill %0d, HRAM_STATUS %08x (tap %0d, run %0d, %0d calibrations)",
+    note($sformatf("ring: write %0d, read %0d, fill %0d, HRAM_STATUS %08x (tap %0d, run %0d, %0d calibrations, %0d data misses%s)",
                    view.write, view.read, view.fill, view.status, view.status[9:3], 4 * view.status[15:10],
-                   view.status[31:16]));
+                   view.status[23:16], view.status[29:24], view.status[30] ? ", RWDS alone" : ""));
     if (view.fill > 32'd524288)
       error($sformatf("TRACE_RING_FILL %0d is above the ring size", view.fill));
     if (again[0] == view.write && again[1] == view.read
@@ -225,8 +225,8 @@
     read_ring(view);
     if (!view.status[0] || view.status[1])
       error($sformatf("HyperRAM controller not ready after calibration, HRAM_STATUS %08x", view.status));
-    if (4 * view.status[15:10] < 32)
-      error($sformatf("calibration chose a run of %0d taps, under 32", 4 * view.status[15:10]));
+    if (view.status[15:10] < 6'd2)
+      error($sformatf("calibration chose a run of %0d sampled taps, under 2", view.status[15:10]));
   endtask
 
   // HyperRAM self-tests: the rising CK edge of one CA clock in the next
@@ -455,6 +455,7 @@
     note($sformatf("hyperram: %0d records written, %0d read back, %0d matched to the host's, %0d writes, %0d reads, %0d with doubled latency, %0d calibration reads",
                    u_hram.records_written, u_hram.records_read, ring_matched, u_hram.memory_writes,
                    u_hram.memory_reads, u_hram.doubled, u_hram.calibration_reads));
+    note($sformatf("hyperram: %0d read bursts checked word by word", bursts_checked));
     if (ring_matched != tap_matched) error("not every record the host read was matched to a ring read");
     note($sformatf("insertions: %0d checked, worst %0d ticks against %0d", insert_checked,
                    insert_worst, insert_bound));

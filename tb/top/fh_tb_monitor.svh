@@ -336,6 +336,32 @@
     ring_matched++;
   endfunction
 
+  // every word of a read burst that the controller keeps is the word the
+  // device sent, so a mis-sampled line fails here even when RWDS passes
+  logic [15:0] burst_captured[$];
+  int          bursts_checked = 0;
+  int          burst_commit_seen = 0;
+
+  always @(negedge hram_cs_n) burst_captured.delete();
+
+  always @(negedge `FH_HRAM.hram_clk) begin
+    if (`FH_HRAM.readout_write) burst_captured.push_back(`FH_HRAM.readout_word);
+    if (burst_commit_seen == 0 && `FH_HRAM.commit_left != 0) begin
+      if (burst_captured.size() == 0 || burst_captured.size() > u_hram.read_words.size())
+        error($sformatf("hyperram read burst: %0d words kept, the device sent %0d", burst_captured.size(),
+                        u_hram.read_words.size()));
+      else
+        foreach (burst_captured[k])
+          if (burst_captured[k] != u_hram.read_words[k]) begin
+            error($sformatf("hyperram read burst from word %08x: word %0d kept as %04x, the device sent %04x",
+                            u_hram.read_start, k, burst_captured[k], u_hram.read_words[k]));
+            break;
+          end
+      bursts_checked++;
+    end
+    burst_commit_seen = int'(`FH_HRAM.commit_left);
+  end
+
   // the readout FIFO holds 64 records
   int readout_offered = 0;
 

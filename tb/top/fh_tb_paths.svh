@@ -11,6 +11,7 @@
 `define FH_HRAM          `FH_CORE.u_hram
 `define FH_HRAM_DQ_T     dut.g_hram_dq[0].u_dq.T
 `define FH_HRAM_RWDS_T   dut.u_rwds.T
+`define FH_HRAM_CAPTURE(i) dut.u_hram_phy.g_capture[i]
 `define FH_STORE         `FH_CORE.u_store
 `define FH_REGS          `FH_CORE.u_regs
 `define FH_MDIO_DRIVES   (!dut.u_mdio.T)

@@ -35,9 +35,12 @@ module hyperram_model
   localparam logic [31:0] CR0_ADDRESS = 32'h0000_0800;
   localparam logic [31:0] CR1_ADDRESS = 32'h0000_0801;
 
-  // settings a case may change before the first transaction
+  // settings a case may change before the first transaction; the round trip
+  // stands for the FPGA and board delays of the read capture budget, which
+  // the pins of the testbench do not have
   real refresh_rate     = 0.1;
   real ck_to_rwds_ns    = 0.0;
+  real round_trip_ns    = 0.0;
   real dq_skew_ns[8] = '{8{0.0}};
   bit  timing_fixed     = 1'b0;
   int  unsigned seed    = 0;
@@ -142,15 +145,28 @@ module hyperram_model
     timing_fixed = 1'b1;
   endfunction
 
+  // The even DQ lines lead RWDS by the skew and the odd ones lag it, with
+  // no clamp, because the skew may include the FPGA's input paths.
+  function automatic void set_timing_spread(input real rwds_ns, input real skew_ns);
+    if (!seeded) seed_from_case();
+    ck_to_rwds_ns = rwds_ns;
+    for (int b = 0; b < 8; b++) dq_skew_ns[b] = b % 2 == 0 ? -skew_ns : skew_ns;
+    timing_fixed = 1'b1;
+  endfunction
+
   function automatic real dq_delay(input int b);
     return ck_to_rwds_ns + dq_skew_ns[b];
+  endfunction
+
+  function automatic real rwds_delay();
+    return ck_to_rwds_ns + round_trip_ns;
   endfunction
 
   function automatic void draw_timing();
     if (!seeded) seed_from_case();
     if (!timing_fixed) set_timing(draw_real(OUT_DELAY_MIN_NS, OUT_DELAY_MAX_NS), SKEW_MAX_NS);
-    note($sformatf("hyperram: CK to RWDS %0.3f ns, CK to DQ %0.3f to %0.3f ns, refresh collisions %0.2f",
-                   ck_to_rwds_ns, min_dq_delay(), max_dq_delay(), refresh_rate));
+    note($sformatf("hyperram: CK to RWDS %0.3f ns, CK to DQ %0.3f to %0.3f ns, round trip %0.2f ns, refresh collisions %0.2f",
+                   ck_to_rwds_ns, min_dq_delay(), max_dq_delay(), round_trip_ns, refresh_rate));
   endfunction
 
   function automatic real min_dq_delay();
@@ -230,7 +246,7 @@ module hyperram_model
   task automatic release_outputs();
     fork
       begin
-        #(ck_to_rwds_ns);
+        #(rwds_delay());
         if (!active) begin
           dq_oe   = '0;
           rwds_oe = 1'b0;
@@ -272,7 +288,7 @@ module hyperram_model
       automatic bit level = collision;
       fork
         begin
-          #(ck_to_rwds_ns);
+          #(rwds_delay());
           if (active && serial == this_serial) begin
             rwds_out = level;
             rwds_oe  = 1'b1;
@@ -293,7 +309,7 @@ module hyperram_model
     if (ck && reset_n) violation("CS# rose with CK high, the clock must be idle");
     if (active && !ca_done) violation($sformatf("CS# rose after %0d CA clocks", clock + 1));
     if (active && writing && is_register && words_done == 0) violation("register write without its data word");
-    if (active && reading && !is_register && read_start == 0 && words_done >= 16) begin
+    if (active && reading && !is_register && read_words.size() >= 8 && is_pattern(read_words)) begin
       calibration_reads++;
       last_calibration_ps = now_ps();
     end
@@ -359,7 +375,7 @@ module hyperram_model
     automatic bit hold_low = is_read;
     fork
       begin
-        #(ck_to_rwds_ns);
+        #(rwds_delay());
         if (active && serial == this_serial) begin
           rwds_out = 1'b0;
           rwds_oe  = hold_low;
@@ -374,8 +390,8 @@ module hyperram_model
     automatic int this_serial = serial;
     automatic real delay[9];
     automatic int order[9];
-    for (int b = 0; b < 8; b++) delay[b] = dq_delay(b);
-    delay[8] = ck_to_rwds_ns;
+    for (int b = 0; b < 8; b++) delay[b] = dq_delay(b) + round_trip_ns;
+    delay[8] = rwds_delay();
     for (int k = 0; k < 9; k++) order[k] = k;
     for (int k = 1; k < 9; k++)
       for (int j = k; j > 0 && delay[order[j]] < delay[order[j-1]]; j--) begin
@@ -419,6 +435,15 @@ module hyperram_model
       return '0;
     end
     return memory[word_address[21:0]];
+  endfunction
+
+  // the controller's calibration pattern, as the specification gives it
+  localparam logic [15:0] PATTERN[8] = '{16'hFF00, 16'h55AA, 16'h0FF0, 16'h33CC,
+                                         16'h00FF, 16'hAA55, 16'hF00F, 16'hCC33};
+
+  function automatic bit is_pattern(input logic [15:0] words[$]);
+    for (int k = 0; k < 8; k++) if (words[k] != PATTERN[k]) return 1'b0;
+    return 1'b1;
   endfunction
 
   // a record is logged when all eight of its words left in one burst
