@@ -986,10 +986,10 @@ to six cycles before the cycle in which ``pready`` is high.
      - 0
      - 0 ready, 1 calibration failed, 2 swapped pairing, 9:3 read delay tap,
        15:10 width of the chosen run in taps divided by 4, 23:16 calibrations
-       run (modulo 256), 29:24 sampled taps of the last calibration whose
-       RWDS samples fitted but whose data differed from the pattern (0 to
-       32), 30 the last calibration checked RWDS alone because the ring was
-       full; 0 during a ``hram_clk`` reset
+       run (modulo 256), 29:24 ``data_misses``, the sampled taps of the last
+       calibration whose RWDS samples fitted but whose data differed from the
+       pattern (0 to 32), 30 ``unchecked``, the last calibration checked RWDS
+       alone because the ring was full; 0 during a ``hram_clk`` reset
    * - 0x060
      - ``MDIO_COMMAND``
      - RW

@@ -747,6 +747,10 @@ long again for its read burst.
        side active and must read 0 (``HRAM_STATUS.ready`` low). In the fifth
        a trace read is decoded in the first ``usb_clk`` cycle with the
        readout FIFO's usb side active and must answer m = 0
+   * - ``hram_calibrate_full``
+     - a calibration requested while the ring is full (filled as in
+       ``hram_ring_full``) checks RWDS alone, passes with
+       ``HRAM_STATUS.unchecked`` set, and the read bursts after it compare
    * - ``hram_usb_reset``
      - a usb reset with records in the readout FIFO, fetched again, none lost
    * - ``selftest_hram_cs_long``
