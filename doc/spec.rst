@@ -1099,9 +1099,10 @@ port accepts a transfer while the logic behind it is in reset.
      - CS# goes high at once (a burst in flight is cut off), the ring is
        emptied and its pointers return to zero, the record FIFO and the
        readout FIFO are flushed, and the controller starts again with the
-       device reset, the configuration write and a calibration. Records
-       offered meanwhile wait in the record FIFO or are counted as lost to a
-       full FIFO
+       device reset, the configuration write and a calibration.
+       ``HRAM_STATUS`` reads 0 until that calibration ends. Records offered
+       meanwhile wait in the record FIFO or are counted as lost to a full
+       FIFO
 
 A ``SOFT_RESET`` bit is a ``core_clk`` register that clears its domain's reset
 synchronizer asynchronously. The synchronizer releases through two flops of
