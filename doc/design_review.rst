@@ -193,8 +193,9 @@ README.
        degree capture phase, which the 20 ps case needs, is not made
      - ``hram_capture_sweep``, a sweep of tCKD from 1.0 to 5.5 ns at 20, 25
        and 30 ps taps with the DQ lines at both ends of the skew, and the
-       check of every read burst against the words the device sent
-     - open
+       check of every read burst against the words the device sent (run
+       hram-sweep-01, which also shows the old rule failing)
+     - closed in simulation, on assumed board figures
    * - 19
      - an uncorrectable first-page field of a descriptor returns a chain that
        runs through a live fragment's pages; the next allocation overwrites
@@ -218,8 +219,9 @@ README.
        in ``HRAM_STATUS``, and a final read at the chosen tap must return the
        pattern. With a full ring RWDS alone is checked and a status bit says
        so. A record parity check on fetch is not made
-     - ``hram_capture_sweep`` with one DQ line lagging RWDS
-     - open
+     - ``hram_capture_sweep`` with the odd DQ lines lagging RWDS by
+       0.75 ns, ``selftest_hram_capture_check``, ``hram_calibrate_full``
+     - closed in simulation
    * - 21
      - an uncorrectable list-table entry leaks about 138 pages of one link,
        which then drops about a third of its fragments as over quota until a

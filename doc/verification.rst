@@ -731,8 +731,9 @@ long again for its read burst.
        0.75 ns either side of RWDS, 13 values of tCKD from 1.0 to 5.5 ns
        (among them the worst points of the budget, 2.36, 2.65, 2.7, 2.97 and
        4.15 ns) at taps of 20, 25 and 30 ps. Each point restarts the hram
-       domain, must calibrate, and must carry at least one read burst, every
-       burst compared word by word
+       domain, reads ``HRAM_STATUS`` as 0 during the reset, must calibrate,
+       and must carry at least one read burst, every burst compared word by
+       word
    * - ``hram_ring_full``
      - the host stops reading, the ring fills, refused records are counted in
        ``ERROR_COUNT[14]``, ``TRACE_RING_FILL`` reads full and admission

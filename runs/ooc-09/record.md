@@ -1,9 +1,10 @@
 # Out-of-context timing of the HyperRAM controller, run ooc-09
 
 `make ooc-hram` with `SEED` 1, 2 and 3 side by side (one nextpnr thread
-each, no allow-fail option) on `fh_hram` of commit b9a7054, which adds the
+each, no allow-fail option) on `fh_hram` of commit eca456e, which adds the
 calibration pattern, the placed sample tap, the verifying read and the
-status live level. The base is the RTL of main at commit 8d6560c, run the
+status live level. The three seeds were run again on commit 59d8e9a, rebased
+on main 08caa5f, and gave the same figures to the last digit. The base is the RTL of main at commit 8d6560c, run the
 same way on the three seeds (seed 1 is the figure of run ooc-08). Each
 clock is constrained a third above its target. Every run passes.
 
@@ -12,9 +13,9 @@ clock is constrained a third above its target. Every run passes.
 | 8d6560c | 1 | 1,708 | 914 | 147.21 | 166.61 | 248.14 |
 | 8d6560c | 2 | 1,708 | 914 | 139.49 | 147.78 | 244.14 |
 | 8d6560c | 3 | 1,708 | 914 | 148.26 | 152.07 | 222.12 |
-| b9a7054 | 1 | 1,937 | 987 | 157.18 | 159.44 | 234.08 |
-| b9a7054 | 2 | 1,937 | 987 | 153.23 | 163.40 | 224.27 |
-| b9a7054 | 3 | 1,937 | 987 | 152.88 | 157.11 | 238.38 |
+| eca456e | 1 | 1,937 | 987 | 157.18 | 159.44 | 234.08 |
+| eca456e | 2 | 1,937 | 987 | 153.23 | 163.40 | 224.27 |
+| eca456e | 3 | 1,937 | 987 | 152.88 | 157.11 | 238.38 |
 
 The constraint is 133.3 MHz for `hram_clk` and `usb_clk` and 66.7 MHz for
 `core_clk`.
