@@ -26,7 +26,11 @@
     while (tap_refused < 8 && $realtime < 600_000.0) wait_us(5.0);
     if (tap_refused < 8) error($sformatf("only %0d records refused with the ring full", tap_refused));
 
-    read_ring(view);
+    // records still in flight can leave a few records of room, so the
+    // request waits until the ring reads full
+    do read_ring(view);
+    while (view.fill != 32'd524288 && $realtime < 800_000.0);
+    if (view.fill != 32'd524288) error($sformatf("TRACE_RING_FILL %0d, the ring did not fill", view.fill));
     calibrations = view.status[23:16];
     @(negedge dut.u_core.hram_clk);
     `FH_HRAM.calibrate_request = 1'b1;
