@@ -66,10 +66,11 @@ README.
        of start-ups the right divider starts one edge-clock cycle late and
        every right-side symbol is two bit times late
      - high
-     - a marker from the left side is captured by the right side over a path
-       shorter than half an ``sclk`` period; a half-period shift moves the
-       capture by one cycle, and the start-up repeats until it is exact
-     - ``divider_slip``, egress unit test; routed stop path of run lvds-01 in row 28
+     - a marker from the left side is sampled by the right side on both
+       ``sclk`` edges over a path shorter than half an ``sclk`` period; a
+       slip of either divider moves the capture by one half cycle, and the
+       start-up repeats, at another release edge, until it is exact
+     - ``divider_slip`` (both dividers), egress unit tests; routed stop path in row 28
      - open (row 28)
    * - 6
      - A 500-tick path step makes every measurement an outlier without carrier
@@ -289,10 +290,13 @@ README.
        passes the marker check with the left side two bit times behind the
        right, and one two cycles late fails all eight attempts
      - high
-     - proposed: a stop register per side next to its ECLKSYNCB, a marker
-       capture on both ``sclk_right`` edges, and a release phase that moves
-       between attempts (pin and clock plan, Edge clock stop). Not made
-     - ``lvds-skew``, which fails the 3.56 ns against half an edge clock
-       period; ``tb_egress_startup +left_slip``, a listed known miss that
-       fails on a side skew of 3.23 ns
-     - open
+     - a stop release per side, kept apart in synthesis and placed by the
+       floorplan next to its ECLKSYNCB; a marker capture on both
+       ``sclk_right`` edges; a release edge that steps through four phases a
+       quarter edge clock period apart, so that one of four attempts aligns
+       while the routed difference stays below 1.4 ns (pin and clock plan,
+       Edge clock stop)
+     - ``lvds-skew`` on the flow-test design and on the release run;
+       ``tb_egress_startup`` with the left divider late once, always and at
+       one release edge; ``divider_slip``
+     - open until a routed run of the full design passes ``lvds-skew``

@@ -9,7 +9,10 @@ Subsystem ports
 ---------------
 
 ``fh_core`` contains all functional logic. ``fh_clocks`` contains the egress
-clock stop and divider cells and the reset synchronizers. Every reset input
+clock stop and divider cells, the stop release of each side
+(``fh_stop_release``) and the reset synchronizers. Besides the clocks and
+resets of the table below, it takes ``hram_clk_90`` and ``release_phase``
+for the stop releases. Every reset input
 of ``fh_core`` is already synchronized to its domain and active low.
 
 .. list-table:: ``fh_core`` ports
@@ -69,7 +72,15 @@ of ``fh_core`` is already synchronized to its domain and active low.
      - out
      - 1
      - core
-     - edge clock stop, high stops
+     - edge clock stop request, high stops
+   * - ``release_phase``
+     - out
+     - 2
+     - core
+     - release edge of the stop releases: 0 ``hram_clk`` rising, 1
+       ``hram_clk`` falling, 2 ``hram_clk_90`` falling, 3 ``hram_clk_90``
+       rising; changed only while both requests are low, one tick or more
+       before they rise
    * - ``div_reset_left``, ``div_reset_right``
      - out
      - 1
@@ -523,8 +534,9 @@ done pulse, or at once for a fragment it dropped before the store.
    * - ``marker_in``, ``marker_capture``, ``marker_seen``
      - in, out, out
      - 1, 32, 1
-     - right side: counter value when the marker was captured, static
-       after ``marker_seen``
+     - right side: the marker sampled on both sclk edges and its capture in
+       half cycles (specification, Start-up sequence), static after
+       ``marker_seen``
    * - ``count_late_start``, ``count_underrun``, ``count_poisoned``
      - out
      - 4 each
@@ -576,7 +588,12 @@ done pulse, or at once for a fragment it dropped before the store.
    * - ``eclk_stop_left``, ``eclk_stop_right``
      - out
      - 1
-     - edge clock stops, high stops, released in the same cycle
+     - edge clock stop requests, high stops, released in the same cycle;
+       two registers kept apart in synthesis
+   * - ``release_phase``
+     - out
+     - 2
+     - release edge of the attempt, from the attempt count
    * - ``div_reset_left``, ``div_reset_right``, ``side_clear``
      - out
      - 1
@@ -954,7 +971,7 @@ to six cycles before the cycle in which ``pready`` is high.
      - RO
      - 0
      - 3:0 attempts of the last sequence, 31:16 low bits of the right
-       side's marker capture
+       side's marker capture in half ``sclk`` cycles (513 when aligned)
    * - 0x048
      - ``SOFT_RESET``
      - RW

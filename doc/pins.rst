@@ -719,7 +719,7 @@ documents searched for this design, so those figures stay assumed.
 
 ``scripts/flow/lvds_skew.py`` holds the assumed figures and adds them to the
 routed difference. It fails when the total reaches one bit time, when the
-stop releases are half an edge clock period or more apart (below), or when a
+stop releases of a release edge are 1.4 ns or more apart (below), or when a
 routed figure cannot be found. A systematic offset found on the board can be
 trimmed with the PLL's dynamic phase step of 208 ps, which is tied off in this
 version. The simulation model of EHXPLLL accepts a static phase offset, and
@@ -729,20 +729,73 @@ between the two forwarded clocks.
 Edge clock stop
 ~~~~~~~~~~~~~~~
 
-The start-up sequence releases both ECLKSYNCB stops from one ``core_clk``
-register (synthesis merges ``eclk_stop_left`` and ``eclk_stop_right`` into
-``u_core.u_startup.eclk_stop_right``). Each ECLKSYNCB restarts its edge clock
-on an edge of its own input, and the divider behind it starts on the first
-edge after that. The two dividers start together only if both ECLKSYNCBs see
-the release on the same edge clock cycle. The capture edge and the setup and
-hold of STOP against ECLKI were not found in any Lattice document available
-here.
+Each side has its own stop release, ``fh_stop_release`` in ``fh_clocks``.
+It takes its side's ``eclk_stop_*`` request from ``fh_startup`` through a
+``cell_sync`` on ``hram_clk`` and drives the ECLKSYNCB STOP input from four
+kept flip-flops, one on each edge of ``hram_clk`` and ``hram_clk_90``, through
+one OR gate. Only the flip-flop of the attempt's release edge follows the
+request. The floorplan script places the four flip-flops of each side in the
+four logic tiles nearest to that side's ECLKSYNCB, so the two releases reach
+their ECLKSYNCBs after nearly equal routes. The flip-flops and the gate are
+reset by ``u_sync_stop`` (``hram_clk``) from the core reset request. The
+request is low whenever that reset is released, so the release needs no
+recovery margin.
 
-``core_clk`` is an output of the left PLL and both edge clocks are locked to
-the same 25 MHz reference. The ``core_clk`` period is exactly six edge clock
-periods, so the release reaches each ECLKSYNCB at the same phase of its edge
-clock at every start-up of a given build and board. A repeated start-up sees
-the same outcome again, except within the jitter of an edge.
+Each ECLKSYNCB restarts its edge clock on an edge of its own input, and the
+divider behind it starts on the first edge after that. The two dividers start
+together only if both ECLKSYNCBs see the release on the same edge clock
+cycle. The capture edge and the setup and hold of STOP against ECLKI were not
+found in any Lattice document available here, so a capture window of 0.1 ns
+is assumed.
+
+``hram_clk`` (VCO / 6) and ``hram_clk_90`` (2.5 ns later) are outputs of the
+left PLL, whose CLKOP is the left edge clock (VCO / 2), and the right edge
+clock is locked to the same reference. A given release edge therefore reaches
+each ECLKSYNCB at the same phase of its edge clock at every start-up, and the
+four edges are a quarter of an edge clock period (0.833 ns) apart. Let ``x``
+be the phase at which the release reaches the right ECLKSYNCB and ``d`` the
+difference of the two releases, each against its own edge clock, with the
+edge clock phase error between the sides included. The dividers start on
+different cycles only when a capture edge falls between ``x`` and ``x + d``,
+so the phases that fail form one interval of ``|d|`` plus the capture window
+in every period. Four phases a quarter period apart cannot all lie in an
+interval shorter than three quarters of a period (2.5 ns), so one of any four
+consecutive attempts aligns the sides when the routed difference of the two
+releases stays below the figure derived here.
+
+.. list-table:: Release bound
+   :header-rows: 1
+
+   * - Contribution
+     - Figure
+   * - three quarters of an edge clock period
+     - 2.500 ns
+   * - edge clock phase error between the sides, PLL and board rows of the
+       skew budget (assumed)
+     - -0.900 ns
+   * - ECLKSYNCB capture window (assumed)
+     - -0.100 ns
+   * - error of the falling edges and of the ``hram_clk_90`` phase (assumed)
+     - -0.100 ns
+   * - largest routed difference of the two stop releases
+     - 1.400 ns
+
+The sequence makes 8 attempts, so every release edge is tried twice. The bound
+also keeps the difference below one edge clock period, so no attempt starts
+one divider two cycles after the other. ``lvds-skew`` fails the stop path when
+the routed difference of any release edge reaches 1.4 ns.
+
+The right side samples the marker on both ``sclk_right`` edges, so a slip of
+either divider by one edge clock cycle moves the capture by one half cycle
+and fails the check (specification, Start-up sequence). The start-up unit
+testbench runs the left divider late on every attempt (``+left_slip``, which
+must fail the sequence), on the first attempt only and on every attempt at
+the first release edge, which the second attempt must align.
+
+Run lvds-01 (commit 8d6560c) was routed before this design. Its one merged
+stop register (synthesis merged ``eclk_stop_left`` and ``eclk_stop_right``
+into ``u_core.u_startup.eclk_stop_right``) reached the two ECLKSYNCBs after
+these delays.
 
 .. list-table:: Stop release, run lvds-01
    :header-rows: 1
@@ -763,43 +816,14 @@ the same outcome again, except within the jitter of an edge.
      - 6.609 ns
      - 3.045 ns
 
-The left ECLKSYNCB sees the release 3.56 ns after the right one, 1.07 edge
-clock periods. The left divider therefore starts one edge clock cycle after
-the right one for 93% of release phases and two cycles after it for the rest.
-The assumed PLL and board figures of the skew budget move the difference by
-at most 0.9 ns, which still leaves one cycle or more for most phases.
-
-The marker check of the start-up sequence catches a right divider that starts
-one edge clock cycle late, because the marker then arrives before the right
-edge that begins cycle 256. A left divider one cycle late moves the marker's arrival
-half an ``sclk`` period later, still inside the right cycle that reads 257,
-so the check accepts it. The left side then leaves every symbol 3.33 ns (two
-bit times) after the right side. A left divider two cycles late is captured
-at 258 and is caught, but every repeat sees the same phase, so the sequence
-fails after eight attempts. The routed stop path of this build therefore
-misses the side-to-side requirement on every start-up (design review rows 5
-and 28). The start-up unit testbench shows it with ``+left_slip``, which
-holds the left divider one edge clock cycle late on every attempt. The
-sequence accepts the first attempt with a capture of 257, and the left side
-starts its symbols 3.23 ns after the right (3.33 ns less the testbench's
-right PLL phase of 0.1 ns). ``make egress-test`` runs it as a listed known
-miss, which must fail on that side skew.
-
-The check fails the stop path when the two releases, each against its own
-edge clock, are half an edge clock period (1.667 ns) or more apart. That is
-the most that a release phase moved by half a period between attempts can
-absorb. It is necessary, not sufficient: the PLL and board figures of up to
-0.9 ns come on top, and the release phase does not yet move. Three changes
-are needed, and none is made in this version:
-
-* one stop register per side, kept apart in synthesis and placed next to its
-  ECLKSYNCB, so that the routed difference is a small part of an edge clock
-  period;
-* a marker capture on both edges of ``sclk_right``, so that a half-period
-  slip of either side changes the capture;
-* a release phase that moves between attempts, for example a release
-  retimed on alternate attempts to the rising and the falling edge of
-  ``hram_clk``, whose half period is 1.5 edge clock periods.
+The left ECLKSYNCB saw the release 3.56 ns after the right one, 1.07 edge
+clock periods, so the left divider started one or two edge clock cycles late
+on every start-up. The marker check of that version sampled on the rising
+edge alone, accepted a left divider one cycle late with a capture of 257 (in
+whole cycles) and left every left symbol 3.33 ns (two bit times) behind the
+right (design review rows 5 and 28). The present design has not been routed
+in full. The flow-test design, which places the two sides with their stop
+releases on the real pins, gives the figures in the flow manual.
 
 USB FIFO
 ~~~~~~~~

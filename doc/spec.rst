@@ -577,33 +577,82 @@ Start-up sequence
 Writing ``CONTROL.startup`` runs the sequence, which also runs after a core
 reset if the side counters are not running:
 
-#. Stop both edge clocks (``eclk_stop_*``) and wait 8 ticks.
+#. Select the release edge of the attempt (table below), wait one tick, then
+   stop both edge clocks (``eclk_stop_*``) and wait 8 ticks.
 #. Assert both divider resets and ``side_clear``, wait 8 ticks, then release
    them while the clocks are stopped.
-#. Release both stops in the same cycle. Each side counter starts at zero on
+#. Release both stops in the same cycle. Each side retimes its own stop
+   request to ``hram_clk`` and releases its edge clock stop on the selected
+   edge of ``hram_clk`` or ``hram_clk_90``. Each side counter starts at zero on
    its side's first ``sclk`` edge.
 #. When both sides are out of reset, the left side raises a marker in the
    cycle its counter reads 256. The marker crosses the die through four relay
    registers on ``sclk_left``, started four cycles early so that the last one
    rises at 256, and the hop from the last relay into the right side is one
    register-to-register path whose routed delay is bounded below half an
-   ``sclk`` period. The right side stores its counter value in the cycle it
-   captures the marker.
+   ``sclk`` period. The right side samples the marker on both edges of its
+   ``sclk`` and stores its capture in half cycles: twice the counter value of
+   the cycle in which the first sample to see the marker was taken (a rising
+   edge belongs to the cycle it starts), plus one when that sample was taken
+   on a falling edge.
 #. The core reads both values through synchronizers after they are static.
-   The sides are aligned when the right side captured at 257. Otherwise the
+   The sides are aligned when the right side's capture is 513, which is the
+   marker seen first by the falling edge inside right cycle 256. Otherwise the
    sequence repeats, up to 8 times, and then reports a failure.
 
-The check catches both failure modes of a restart: a right counter leaving
-reset one cycle after the left one (it captures at 256 or 258), and a right
-divider starting one edge-clock cycle late, which shifts ``sclk_right`` by half
-a period so that the marker is captured one cycle early. Both modes are
-produced in the testbench by forcing them.
+.. list-table:: Release edge by attempt
+   :header-rows: 1
+
+   * - Attempts
+     - Release edge
+     - Phase against the edge clock
+   * - 1, 5
+     - ``hram_clk`` rising
+     - 0
+   * - 2, 6
+     - ``hram_clk`` falling
+     - 1/2 period
+   * - 3, 7
+     - ``hram_clk_90`` falling
+     - 1/4 period
+   * - 4, 8
+     - ``hram_clk_90`` rising
+     - 3/4 period
+
+The HyperRAM clocks and the edge clocks come from the same 600 MHz PLL
+oscillator frequency, and a ``hram_clk`` half period is 1.5 edge clock
+periods, so the four edges fall at four phases a quarter of an edge clock
+period apart. The pin and clock plan (Edge clock stop) derives from this and
+the routed stop paths that one of any four consecutive attempts starts both
+dividers on the same edge clock cycle.
+
+The check catches every failure mode of a restart, because each moves the
+marker's arrival at the right side by at least half an ``sclk`` period.
+
+.. list-table:: Marker capture by failure mode
+   :header-rows: 1
+
+   * - Mode
+     - Capture
+   * - aligned
+     - 513
+   * - right divider one edge clock cycle late
+     - 512
+   * - left divider one edge clock cycle late
+     - 514
+   * - left divider two edge clock cycles late
+     - 515
+   * - right counter leaving its clear one ``sclk`` cycle late
+     - 511
+
+The testbench produces the divider and counter modes by forcing them, on one
+attempt, on every attempt, or on every attempt at one release edge.
 
 Each step of the sequence waits 8 ticks. After the restart the core waits up
 to 255 ticks for both sides to report their counters running, and 4 more for
 the capture to settle. After a core reset the counters count as running only
 if the left side is running, the right side has seen the marker and its
-capture reads 257; otherwise the sequence runs, which also covers flops that
+capture reads 513; otherwise the sequence runs, which also covers flops that
 power up at random. A failed sequence leaves ``egress_ready`` low.
 
 Inside a side, each lane compares the release cycle with the counter plus 6,
