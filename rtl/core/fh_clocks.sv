@@ -7,6 +7,7 @@ module fh_clocks (
   output logic        sclk_right,
   input  logic        eclk_stop_left,
   input  logic        eclk_stop_right,
+  input  logic [1:0]  release_phase,
   input  logic        div_reset_left,
   input  logic        div_reset_right,
 
@@ -14,6 +15,7 @@ module fh_clocks (
   input  logic        tx_clk,
   input  logic        usb_clk,
   input  logic        hram_clk,
+  input  logic        hram_clk_90,
   input  logic [7:0]  rx_clk,
   input  logic        global_rst_n,
   input  logic        core_rst_req_n,
@@ -28,15 +30,18 @@ module fh_clocks (
 );
 
   // egress edge clocks and dividers
+  logic stop_left;
+  logic stop_right;
+
   cell_clock_stop u_stop_left (
     .clk_in  (eclk_left_in),
-    .stop    (eclk_stop_left),
+    .stop    (stop_left),
     .clk_out (eclk_left)
   );
 
   cell_clock_stop u_stop_right (
     .clk_in  (eclk_right_in),
-    .stop    (eclk_stop_right),
+    .stop    (stop_right),
     .clk_out (eclk_right)
   );
 
@@ -70,6 +75,33 @@ module fh_clocks (
   assign sclk_right_request_n = global_rst_n & ~soft_reset[10];
   assign usb_request_n        = global_rst_n & ~soft_reset[11];
   assign hram_request_n       = global_rst_n & ~soft_reset[12];
+
+  // stop releases, one per side
+  logic stop_rst_n;
+
+  cell_reset_sync u_sync_stop (
+    .clk       (hram_clk),
+    .rst_n_in  (core_request_n),
+    .rst_n_out (stop_rst_n)
+  );
+
+  fh_stop_release u_release_left (
+    .hram_clk      (hram_clk),
+    .hram_clk_90   (hram_clk_90),
+    .rst_n         (stop_rst_n),
+    .stop_request  (eclk_stop_left),
+    .release_phase (release_phase),
+    .stop          (stop_left)
+  );
+
+  fh_stop_release u_release_right (
+    .hram_clk      (hram_clk),
+    .hram_clk_90   (hram_clk_90),
+    .rst_n         (stop_rst_n),
+    .stop_request  (eclk_stop_right),
+    .release_phase (release_phase),
+    .stop          (stop_right)
+  );
 
   // synchronizers
   cell_reset_sync u_sync_core (

@@ -28,6 +28,7 @@ module fh_core
 
   output logic             eclk_stop_left,
   output logic             eclk_stop_right,
+  output logic [1:0]       release_phase,
   output logic             div_reset_left,
   output logic             div_reset_right,
   output logic             side_clear,
@@ -480,6 +481,7 @@ module fh_core
     .right_marker_capture(right_capture),
     .eclk_stop_left(eclk_stop_left),
     .eclk_stop_right(eclk_stop_right),
+    .release_phase(release_phase),
     .div_reset_left(div_reset_left),
     .div_reset_right(div_reset_right),
     .side_clear(side_clear_core),

@@ -123,6 +123,7 @@ module fh_top (
   logic        sclk_right;
   logic        eclk_stop_left;
   logic        eclk_stop_right;
+  logic [1:0]  release_phase;
   logic        div_reset_left;
   logic        div_reset_right;
   logic [7:0]  rx_clk;
@@ -148,12 +149,14 @@ module fh_top (
     .sclk_right       (sclk_right),
     .eclk_stop_left   (eclk_stop_left),
     .eclk_stop_right  (eclk_stop_right),
+    .release_phase    (release_phase),
     .div_reset_left   (div_reset_left),
     .div_reset_right  (div_reset_right),
     .core_clk         (core_clk),
     .tx_clk           (tx_clk),
     .usb_clk          (usb_clk),
     .hram_clk         (hram_clk),
+    .hram_clk_90      (hram_clk_90),
     .rx_clk           (rx_clk),
     .global_rst_n     (global_rst_n),
     .core_rst_req_n   (core_reset_n),
@@ -224,6 +227,7 @@ module fh_top (
     .egress_right_data (egress_right_data),
     .eclk_stop_left    (eclk_stop_left),
     .eclk_stop_right   (eclk_stop_right),
+    .release_phase     (release_phase),
     .div_reset_left    (div_reset_left),
     .div_reset_right   (div_reset_right),
     .side_clear        (),

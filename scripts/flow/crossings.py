@@ -453,7 +453,7 @@ def classify(netlist, cones, registers, stop_registers, args):
                                  "kind": "a reset synchronizer clear fed by logic of several registers"})
         elif destination.reset_stage:
             crossing.update({"class": "unknown", "kind": f"reaches the reset synchronizer pin {crossing['port']}"})
-        elif destination.leaf == args.marker and data_pin:
+        elif destination.leaf in (args.marker, args.marker + "_falling") and data_pin:
             crossing["group"] = destination.base
             if single:
                 crossing.update({"class": "marker", "kind": "start-up marker"})
@@ -792,7 +792,7 @@ def main():
     parser.add_argument("--depth", type=int, default=1, help="register stages searched for a qualifier")
     args = parser.parse_args()
 
-    KEPT.add(args.marker)
+    KEPT.update((args.marker, args.marker + "_falling"))
     try:
         targets = read_clocks(args.clocks)
         netlist = Netlist(args.netlist, args.top)

@@ -32,6 +32,7 @@ module fh_core (
 
   output logic            eclk_stop_left,
   output logic            eclk_stop_right,
+  output logic [1:0]      release_phase,
   output logic            div_reset_left,
   output logic            div_reset_right,
   output logic            side_clear,
@@ -126,6 +127,7 @@ module fh_core (
 
   assign eclk_stop_left  = stop_left;
   assign eclk_stop_right = stop_right;
+  assign release_phase   = 2'd0;
   assign div_reset_left  = divider_reset;
   assign div_reset_right = divider_reset;
   assign side_clear      = divider_reset;

@@ -1,10 +1,10 @@
 SHELL_UNIT_BUILD := $(or $(BUILD),build)/shell
 SHELL_UNIT_CELLS ?= rtl/cells/ecp5
 
-SHELL_UNIT_RTL := rtl/core/fh_clocks.sv rtl/shell/fh_pll.sv rtl/shell/fh_rgmii.sv \
+SHELL_UNIT_RTL := rtl/core/fh_clocks.sv rtl/core/fh_stop_release.sv rtl/shell/fh_pll.sv rtl/shell/fh_rgmii.sv \
                   rtl/shell/fh_lvds_side.sv rtl/shell/fh_hram_phy.sv rtl/shell/fh_top.sv
-SHELL_UNIT_CELL_FILES := $(addprefix $(SHELL_UNIT_CELLS)/,cell_clock_stop.sv cell_clock_div2.sv cell_reset_sync.sv)
-SHELL_UNIT_CHIP_CELLS := $(addprefix rtl/cells/chip/,cell_clock_stop.sv cell_clock_div2.sv cell_reset_sync.sv)
+SHELL_UNIT_CELL_FILES := $(addprefix $(SHELL_UNIT_CELLS)/,cell_clock_stop.sv cell_clock_div2.sv cell_reset_sync.sv cell_sync.sv)
+SHELL_UNIT_CHIP_CELLS := $(addprefix rtl/cells/chip/,cell_clock_stop.sv cell_clock_div2.sv cell_reset_sync.sv cell_sync.sv)
 SHELL_UNIT_TB_FILES := tb/shell/ecp5_prims_sim.sv $(SHELL_UNIT_CELL_FILES) $(SHELL_UNIT_RTL) \
                        tb/shell/fh_core_stub.sv tb/shell/fh_top_tb.sv
 
@@ -18,7 +18,7 @@ shell-pins:
 shell-lint:
 	verilator --lint-only -Wall --timing --top-module fh_top tb/shell/lint.vlt tb/shell/ecp5_prims_sim.sv \
 	  $(SHELL_UNIT_CELL_FILES) tb/shell/fh_core_stub.sv $(SHELL_UNIT_RTL)
-	verilator --lint-only -Wall --top-module fh_clocks $(SHELL_UNIT_CHIP_CELLS) rtl/core/fh_clocks.sv
+	verilator --lint-only -Wall --top-module fh_clocks $(SHELL_UNIT_CHIP_CELLS) rtl/core/fh_clocks.sv rtl/core/fh_stop_release.sv
 
 shell-sim: shell-sim-verilator shell-sim-icarus
 

@@ -357,9 +357,17 @@ module fh_egress_side
     assign unused_marker_in = marker_in;
     // verilator lint_on UNUSEDSIGNAL
   end else begin : right_marker
-    // The marker from the other side is taken by one plain register with no
-    // synchronizer. Its routed delay is held below half an sclk period.
+    // The marker from the other side is taken by plain registers on both
+    // sclk edges, with no synchronizer, because its routed delay is held below
+    // half an sclk period. A slip of either divider by one edge clock cycle
+    // then moves the first sample to see it by one half cycle. The capture
+    // counts half cycles, plus one when the falling edge saw it first.
     (* keep *) logic marker_sample;
+    (* keep *) logic marker_sample_falling;
+
+    always_ff @(negedge sclk or posedge side_clear)
+      if (side_clear) marker_sample_falling <= 1'b0;
+      else marker_sample_falling <= marker_in;
 
     always_ff @(posedge sclk or posedge side_clear)
       if (side_clear) begin
@@ -368,9 +376,9 @@ module fh_egress_side
         marker_capture <= '0;
       end else begin
         marker_sample <= marker_in;
-        if (marker_sample && !marker_seen) begin
+        if ((marker_sample || marker_sample_falling) && !marker_seen) begin
           marker_seen <= 1'b1;
-          marker_capture <= side_count;
+          marker_capture <= {side_count[30:0], !marker_sample};
         end
       end
 

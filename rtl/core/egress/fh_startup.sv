@@ -18,6 +18,7 @@ module fh_startup
 
   output logic        eclk_stop_left,
   output logic        eclk_stop_right,
+  output logic [1:0]  release_phase,
   output logic        div_reset_left,
   output logic        div_reset_right,
   output logic        side_clear,
@@ -36,11 +37,13 @@ module fh_startup
   localparam int MARKER_TIMEOUT = 255;
   localparam int CAPTURE_SETTLE = 4;
   localparam int MAX_ATTEMPTS = 8;
-  localparam logic [31:0] ALIGNED_CAPTURE = 32'(MARKER_COUNT + 1);
+  // the marker seen first by the falling edge inside right cycle MARKER_COUNT
+  localparam logic [31:0] ALIGNED_CAPTURE = 32'(2 * MARKER_COUNT + 1);
 
   typedef enum logic [3:0] {
     AFTER_RESET,
     IDLE,
+    SELECT,
     STOP,
     CLEAR,
     RELEASE,
@@ -66,6 +69,29 @@ module fh_startup
   logic [31:0] count_binary;
   logic        strobe_last;
   logic [31:0] delta;
+  logic        stop_request;
+
+  // Release edge by attempt, so that consecutive attempts release half an
+  // edge clock period apart and four attempts cover four quarter phases
+  always_comb
+    case (startup_attempts[1:0])
+      2'd1:    release_phase = 2'd0;
+      2'd2:    release_phase = 2'd1;
+      2'd3:    release_phase = 2'd2;
+      default: release_phase = 2'd3;
+    endcase
+
+  // one stop request per side, kept so that each can be placed by its own
+  // ECLKSYNCB
+  (* keep *)
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) eclk_stop_left <= 1'b0;
+    else eclk_stop_left <= stop_request;
+
+  (* keep *)
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) eclk_stop_right <= 1'b0;
+    else eclk_stop_right <= stop_request;
 
   // crossings from both sides
   cell_sync #(
@@ -117,8 +143,7 @@ module fh_startup
     if (!core_rst_n) begin
       state <= AFTER_RESET;
       timer <= 8'(STEP_TICKS);
-      eclk_stop_left <= 1'b0;
-      eclk_stop_right <= 1'b0;
+      stop_request <= 1'b0;
       div_reset_left <= 1'b0;
       div_reset_right <= 1'b0;
       side_clear <= 1'b0;
@@ -137,20 +162,14 @@ module fh_startup
           if (timer_done) begin
             if (left_running_sync && right_seen_sync && aligned) state <= SAMPLE;
             else begin
-              state <= STOP;
-              timer <= 8'(STEP_TICKS);
-              eclk_stop_left <= 1'b1;
-              eclk_stop_right <= 1'b1;
+              state <= SELECT;
               startup_attempts <= 4'd1;
             end
           end
 
         IDLE:
           if (startup_request) begin
-            state <= STOP;
-            timer <= 8'(STEP_TICKS);
-            eclk_stop_left <= 1'b1;
-            eclk_stop_right <= 1'b1;
+            state <= SELECT;
             egress_ready <= 1'b0;
             startup_busy <= 1'b1;
             startup_failed <= 1'b0;
@@ -159,6 +178,15 @@ module fh_startup
             state <= LOAD_TRIPLE;
             egress_ready <= 1'b0;
           end
+
+        // release_phase follows the attempt count, and the stops rise a
+        // tick later, so each side's retiming never sees a new phase while
+        // its request is high
+        SELECT: begin
+          state <= STOP;
+          timer <= 8'(STEP_TICKS);
+          stop_request <= 1'b1;
+        end
 
         STOP:
           if (timer_done) begin
@@ -178,13 +206,11 @@ module fh_startup
             side_clear <= 1'b0;
           end
 
-        // both stops leave the same register stage in the same cycle
         RELEASE:
           if (timer_done) begin
             state <= RUN;
             timer <= 8'(MARKER_TIMEOUT);
-            eclk_stop_left <= 1'b0;
-            eclk_stop_right <= 1'b0;
+            stop_request <= 1'b0;
           end
 
         RUN:
@@ -205,10 +231,7 @@ module fh_startup
             startup_failed <= 1'b1;
             count_startup_failure <= 1'b1;
           end else begin
-            state <= STOP;
-            timer <= 8'(STEP_TICKS);
-            eclk_stop_left <= 1'b1;
-            eclk_stop_right <= 1'b1;
+            state <= SELECT;
             startup_attempts <= startup_attempts + 1'b1;
           end
         end
