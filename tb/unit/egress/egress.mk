@@ -19,17 +19,12 @@ egress-side-test:
 egress-startup-test:
 	mkdir -p $(EGRESS_BUILD)
 	$(EGRESS_VERILATOR) --Mdir $(EGRESS_BUILD)/startup -o tb_egress_startup --top-module tb_egress_startup \
-	  $(EGRESS_SOURCES) tb/unit/egress/tb_egress_startup.sv
+	  $(EGRESS_SOURCES) rtl/core/fh_stop_release.sv tb/unit/egress/tb_egress_startup.sv
 	$(EGRESS_BUILD)/startup/tb_egress_startup
 
-# listed known miss: the start-up accepts a left divider one edge clock cycle
-# late, so this run must fail on the side skew until the start-up is fixed
+# the left divider late on every attempt, which every marker check must see
 egress-startup-left-slip: egress-startup-test
-	status=0; $(EGRESS_BUILD)/startup/tb_egress_startup +left_slip > $(EGRESS_BUILD)/startup/left_slip.log || status=$$?; \
-	  if [ $$status -eq 0 ]; then echo "tb_egress_startup +left_slip passes but is listed as a known miss"; exit 1; fi
-	grep -q 'side skew' $(EGRESS_BUILD)/startup/left_slip.log
-	@grep 'late left divider' $(EGRESS_BUILD)/startup/left_slip.log
-	@echo "tb_egress_startup +left_slip MISS (listed known miss)"
+	$(EGRESS_BUILD)/startup/tb_egress_startup +left_slip
 
 egress-lane-buffer-test:
 	mkdir -p $(EGRESS_BUILD)

@@ -9,6 +9,11 @@ module tb_egress_startup;
   localparam realtime RIGHT_PHASE = 0.1ns;
   localparam realtime MARKER_DELAY = 1.2ns;
   localparam realtime SCLK_PERIOD = 6.6667ns;
+  localparam realtime ECLK_PERIOD = 2 * ECLK_HALF;
+
+  // routed stop releases, each side's own register next to its ECLKSYNCB
+  realtime stop_delay_left = 0.9ns;
+  realtime stop_delay_right = 0.6ns;
 
   logic eclk_left_in = 1'b0;
   logic eclk_right_in = 1'b0;
@@ -35,21 +40,51 @@ module tb_egress_startup;
       core_clk = ~core_clk;
     end
 
+  // hram_clk and hram_clk_90 of the left PLL, locked to the core clock
+  logic hram_clk = 1'b0;
+  logic hram_clk_90 = 1'b0;
+
+  initial
+    for (longint edge_index = 1; ; edge_index++) begin
+      #(edge_index * CORE_PERIOD / 4 + 0.5ns - $realtime);
+      hram_clk = ~hram_clk;
+    end
+
+  initial
+    for (longint edge_index = 1; ; edge_index++) begin
+      #(edge_index * CORE_PERIOD / 4 + 3.0ns - $realtime);
+      hram_clk_90 = ~hram_clk_90;
+    end
+
+  logic core_reset_request_n = 1'b1;
+
   // egress clocks
   logic eclk_stop_left, eclk_stop_right, div_reset_left, div_reset_right, side_clear;
+  logic [1:0] release_phase;
+  logic stop_left, stop_right, stop_left_routed, stop_right_routed;
   logic eclk_left, eclk_right, sclk_left, sclk_right;
   logic extra_clear = 1'b0;
   logic extra_div_reset = 1'b0;
   logic extra_div_reset_left = 1'b0;
+  logic stop_rst_n;
 
-  cell_clock_stop stop_left (.clk_in(eclk_left_in), .stop(eclk_stop_left), .clk_out(eclk_left));
-  cell_clock_stop stop_right (.clk_in(eclk_right_in), .stop(eclk_stop_right), .clk_out(eclk_right));
+  cell_reset_sync stop_reset (.clk(hram_clk), .rst_n_in(global_rst_n && core_reset_request_n), .rst_n_out(stop_rst_n));
+
+  fh_stop_release release_left (.hram_clk, .hram_clk_90, .rst_n(stop_rst_n), .stop_request(eclk_stop_left),
+    .release_phase, .stop(stop_left));
+  fh_stop_release release_right (.hram_clk, .hram_clk_90, .rst_n(stop_rst_n), .stop_request(eclk_stop_right),
+    .release_phase, .stop(stop_right));
+
+  always @(stop_left) stop_left_routed <= #(stop_delay_left) stop_left;
+  always @(stop_right) stop_right_routed <= #(stop_delay_right) stop_right;
+
+  cell_clock_stop stop_left_cell (.clk_in(eclk_left_in), .stop(stop_left_routed), .clk_out(eclk_left));
+  cell_clock_stop stop_right_cell (.clk_in(eclk_right_in), .stop(stop_right_routed), .clk_out(eclk_right));
   cell_clock_div2 divider_left (.clk_in(eclk_left), .rst(div_reset_left || extra_div_reset_left), .clk_out(sclk_left));
   cell_clock_div2 divider_right (.clk_in(eclk_right), .rst(div_reset_right || extra_div_reset), .clk_out(sclk_right));
 
   // resets
   logic core_rst_n, sclk_left_rst_n, sclk_right_rst_n;
-  logic core_reset_request_n = 1'b1;
 
   cell_reset_sync core_reset (.clk(core_clk), .rst_n_in(global_rst_n && core_reset_request_n), .rst_n_out(core_rst_n));
   cell_reset_sync left_reset (.clk(sclk_left), .rst_n_in(global_rst_n), .rst_n_out(sclk_left_rst_n));
@@ -105,7 +140,7 @@ module tb_egress_startup;
     .core_clk, .core_rst_n, .startup_request, .air_time, .load_strobe, .load_value,
     .left_count_gray(count_gray[0]), .left_running(running[0]), .right_marker_seen(marker_seen),
     .right_marker_capture(marker_capture),
-    .eclk_stop_left, .eclk_stop_right, .div_reset_left, .div_reset_right, .side_clear,
+    .eclk_stop_left, .eclk_stop_right, .release_phase, .div_reset_left, .div_reset_right, .side_clear,
     .egress_offset, .egress_ready, .startup_busy, .startup_failed, .startup_attempts, .startup_capture,
     .count_startup_failure);
 
@@ -136,12 +171,13 @@ module tb_egress_startup;
 
   always @(posedge eclk_stop_left) stop_pulses++;
 
-  // (a) the right counter leaves its clear one sclk cycle late
-  // (b) the right divider leaves reset one edge-clock cycle late
-  // (c) the left divider leaves reset one edge-clock cycle late
+  // (1) the right counter leaves its clear one sclk cycle late
+  // (2) the right divider leaves reset one edge-clock cycle late
+  // (3) the left divider leaves reset one edge-clock cycle late
+  // (4) as 3, on every attempt that releases on the rising edge of hram_clk
   always @(negedge side_clear)
-    if (fault_mode != 0 && fault_attempts > 0) begin
-      fault_attempts--;
+    if (fault_mode == 4 ? release_phase == 2'd0 : fault_mode != 0 && fault_attempts > 0) begin
+      if (fault_mode != 4) fault_attempts--;
       if (fault_mode == 1) begin
         extra_clear = 1'b1;
         @(posedge sclk_right);
@@ -162,6 +198,38 @@ module tb_egress_startup;
 
   always @(posedge core_clk)
     if (startup.state.name() == "CHECK") captures.push_back(int'(startup.capture_sync));
+
+  // release of each attempt at the left ECLKSYNCB
+  realtime releases[$];
+
+  always @(negedge stop_left_routed) releases.push_back($realtime);
+
+  // Consecutive attempts must release at phases 0, 1/2, 1/4 and 3/4 of an
+  // edge clock period from the first, because the four release edges are
+  // that far apart.
+  task automatic expect_release_phases(input string what);
+    realtime step;
+    realtime expected;
+    checks++;
+    if (releases.size() != 8) begin
+      fail($sformatf("%s: %0d releases, expected 8", what, releases.size()));
+      return;
+    end
+    for (int attempt = 1; attempt < 8; attempt++) begin
+      step = releases[attempt] - releases[0];
+      step = step - ECLK_PERIOD * $floor(step / ECLK_PERIOD);
+      case (attempt % 4)
+        0: expected = 0;
+        1: expected = ECLK_PERIOD / 2;
+        2: expected = ECLK_PERIOD / 4;
+        default: expected = ECLK_PERIOD * 3 / 4;
+      endcase
+      if (step - expected > 0.01ns && ECLK_PERIOD - step > 0.01ns || expected - step > 0.01ns)
+        fail($sformatf("%s: attempt %0d released %0.3f ns into the edge clock period after attempt 1, expected %0.3f",
+                       what, attempt + 1, step, expected));
+    end
+    $display("ok  %s: the release steps through the four phases", what);
+  endtask
 
   // first delimiter of a symbol on lane k of each side
   realtime delimiter_time [2][4];
@@ -283,6 +351,8 @@ module tb_egress_startup;
     end
   endtask
 
+  localparam real STOP_SKEWS [7] = '{0.0, 0.6, 1.2, 1.6, 2.0, -2.0, 3.56};
+
   realtime lag_first;
   realtime lag;
   int failures = 0;
@@ -290,9 +360,8 @@ module tb_egress_startup;
   always @(posedge core_clk) failures += int'(count_startup_failure);
 
   // The left divider one edge-clock cycle late on every attempt, as the
-  // routed stop releases of run lvds-01 make it. The start-up must align the
-  // sides or report a failure. It does neither, so this run is a listed
-  // known miss of egress.mk.
+  // routed stop releases of run lvds-01 made it. Every marker check must see
+  // the slip and the sequence must fail.
   initial
     if ($test$plusargs("left_slip")) begin
       fault_mode = 3;
@@ -300,12 +369,13 @@ module tb_egress_startup;
       #100ns;
       global_rst_n = 1'b1;
       wait_startup("late left divider");
-      if (startup_failed) $display("ok  late left divider: start-up failed after %0d attempts", startup_attempts);
-      else begin
-        $display("late left divider: accepted after %0d attempts, capture %0d", startup_attempts, startup_capture);
-        wait_ticks(20);
-        check_release(0, "late left divider", lag);
-      end
+      wait_ticks(2);
+      expect_equal(captures.size(), 8, "late left divider: marker checks");
+      foreach (captures[attempt]) expect_equal(captures[attempt], 514, $sformatf("late left divider: capture of attempt %0d", attempt + 1));
+      expect_equal(startup_failed, 1, "late left divider: failed");
+      expect_equal(failures, 1, "late left divider: failure count pulse");
+      expect_equal(egress_ready, 0, "late left divider: egress not ready");
+      expect_misaligned(0, "late left divider");
       $display("%0d checks, %0d errors", checks, errors);
       if (errors != 0) $fatal(1, "FAIL tb_egress_startup +left_slip");
       $display("PASS tb_egress_startup +left_slip");
@@ -321,13 +391,13 @@ module tb_egress_startup;
     wait_startup("power-on with a late right counter");
     expect_equal(captures.size(), 2, "power-on: marker checks");
     if (captures.size() == 2) begin
-      expect_equal(captures[0], 256, "late right counter: capture of the first attempt");
-      expect_equal(captures[1], 257, "late right counter: capture after the retry");
+      expect_equal(captures[0], 511, "late right counter: capture of the first attempt");
+      expect_equal(captures[1], 513, "late right counter: capture after the retry");
     end
     expect_equal(startup_attempts, 2, "late right counter: attempts");
     expect_equal(startup_failed, 0, "late right counter: failed");
     expect_equal(egress_ready, 1, "late right counter: egress ready");
-    expect_equal(startup_capture, 257, "late right counter: status capture");
+    expect_equal(startup_capture, 513, "late right counter: status capture");
     wait_ticks(20);
     check_release(0, "after the retry of a late right counter", lag_first);
 
@@ -342,8 +412,8 @@ module tb_egress_startup;
     wait_startup("late right divider");
     expect_equal(captures.size(), 2, "late right divider: marker checks");
     if (captures.size() == 2) begin
-      expect_equal(captures[0], 256, "late right divider: capture of the first attempt");
-      expect_equal(captures[1], 257, "late right divider: capture after the retry");
+      expect_equal(captures[0], 512, "late right divider: capture of the first attempt");
+      expect_equal(captures[1], 513, "late right divider: capture after the retry");
     end
     expect_equal(startup_attempts, 2, "late right divider: attempts");
     expect_equal(egress_ready, 1, "late right divider: egress ready");
@@ -351,6 +421,33 @@ module tb_egress_startup;
     check_release(1, "after the retry of a late right divider", lag);
     checks++;
     if (lag < lag_first - 20ns || lag > lag_first + 20ns) fail("release lag moved by more than one tick between start-ups");
+
+    // a late left divider on the first attempt, and on every attempt that
+    // releases on the rising edge of hram_clk
+    for (int mode = 3; mode <= 4; mode++) begin
+      string what;
+      what = mode == 3 ? "late left divider once" : "late left divider at one release edge";
+      captures = {};
+      fault_mode = mode;
+      fault_attempts = 1;
+      @(posedge core_clk);
+      startup_request <= 1'b1;
+      @(posedge core_clk);
+      startup_request <= 1'b0;
+      wait_startup(what);
+      expect_equal(captures.size(), 2, {what, ": marker checks"});
+      if (captures.size() == 2) begin
+        expect_equal(captures[0], 514, {what, ": capture of the first attempt"});
+        expect_equal(captures[1], 513, {what, ": capture after the retry"});
+      end
+      expect_equal(startup_attempts, 2, {what, ": attempts"});
+      expect_equal(egress_ready, 1, {what, ": egress ready"});
+      wait_ticks(20);
+      check_release(mode - 3, {"after the retry of a ", what}, lag);
+      checks++;
+      if (lag < lag_first - 20ns || lag > lag_first + 20ns) fail("release lag moved by more than one tick between start-ups");
+    end
+    fault_mode = 0;
 
     // an air_time load keeps the timing exactly
     begin
@@ -391,6 +488,7 @@ module tb_egress_startup;
       string what;
       what = mode == 1 ? "late right counter every time" : "late right divider every time";
       captures = {};
+      releases = {};
       failures = 0;
       fault_mode = mode;
       fault_attempts = 8;
@@ -405,8 +503,46 @@ module tb_egress_startup;
       expect_equal(startup_failed, 1, {what, ": failed"});
       expect_equal(failures, 1, {what, ": failure count pulse"});
       expect_equal(egress_ready, 0, {what, ": egress not ready"});
+      expect_release_phases(what);
       expect_misaligned(mode - 1, what);
     end
+
+    // Routed stop differences, left less right. One of four attempts must
+    // align the sides while the difference and the 0.1 ns phase error of the
+    // right edge clock stay below three quarters of an edge clock period, and
+    // the difference of run lvds-01 (3.56 ns) must fail every attempt.
+    foreach (STOP_SKEWS[index]) begin
+      string what;
+      what = $sformatf("stop releases %0.2f ns apart", STOP_SKEWS[index]);
+      stop_delay_left = 0.6ns + (STOP_SKEWS[index] > 0 ? STOP_SKEWS[index] * 1ns : 0ns);
+      stop_delay_right = 0.6ns + (STOP_SKEWS[index] < 0 ? -STOP_SKEWS[index] * 1ns : 0ns);
+      captures = {};
+      failures = 0;
+      fault_mode = 0;
+      @(posedge core_clk);
+      startup_request <= 1'b1;
+      @(posedge core_clk);
+      startup_request <= 1'b0;
+      wait_startup(what);
+      wait_ticks(2);
+      $display("    %s: captures %p", what, captures);
+      checks++;
+      foreach (captures[attempt])
+        if (captures[attempt] != 513 && captures[attempt] != 512 && captures[attempt] != 514)
+          fail($sformatf("%s: capture %0d of attempt %0d, more than one edge clock cycle of slip", what, captures[attempt], attempt + 1));
+      if (STOP_SKEWS[index] < 2.3) begin
+        checks++;
+        if (startup_failed || startup_attempts > 4) fail($sformatf("%s: %0d attempts, failed %0d", what, startup_attempts, startup_failed));
+        else $display("ok  %s: aligned on attempt %0d", what, startup_attempts);
+        wait_ticks(20);
+        check_release(index % 4, what, lag);
+      end else begin
+        expect_equal(startup_failed, 1, {what, ": failed"});
+        expect_equal(failures, 1, {what, ": failure count pulse"});
+      end
+    end
+    stop_delay_left = 0.9ns;
+    stop_delay_right = 0.6ns;
 
     // a clean start-up afterwards
     captures = {};
