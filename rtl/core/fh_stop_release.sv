@@ -8,23 +8,27 @@ module fh_stop_release (
 );
 
   // request from the core
-  // release_phase settles a tick before the request rises, so the two are
-  // never taken from different core cycles while the request is high
-  logic [2:0] request;
-  logic [1:0] phase;
+  // release_phase changes a tick or more before the request rises and stays
+  // while it is high, so it is held while the synchronized request is low.
+  // Each side keeps its own copy because the copies must sit next to their
+  // own ECLKSYNCB.
   logic       requested;
+  logic [1:0] phase;
 
   cell_sync #(
-    .WIDTH  (3),
+    .WIDTH  (1),
     .STAGES (2)
   ) request_sync (
     .clk   (hram_clk),
     .rst_n (rst_n),
-    .d     ({release_phase, stop_request}),
-    .q     (request)
+    .d     (stop_request),
+    .q     (requested)
   );
 
-  assign {phase, requested} = request;
+  (* keep *)
+  always_ff @(posedge hram_clk or negedge rst_n)
+    if (!rst_n) phase <= '0;
+    else if (!requested) phase <= release_phase;
 
   // One flip-flop per release edge, and only the selected one follows the
   // request, so the OR below never glitches. The four are kept because they
