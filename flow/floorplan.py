@@ -103,3 +103,6 @@ for row, cells in sorted(blockers.items()):
         ctx.bindBel(bel, cell, STRENGTH_USER)
 print("floorplan: %d logic cell sites blocked in rows %s"
       % (sum(len(cells) for cells in blockers.values()), ", ".join(str(row) for row in sorted(blockers))))
+
+# edge clock stop releases
+exec(open("flow/stop_floorplan.py").read())

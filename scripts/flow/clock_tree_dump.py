@@ -20,7 +20,28 @@ def wanted(net, users):
         return True
     if driver is not None and driver.type == "IOLOGIC" and net.driver.port == "IOLDO":
         return True
+    if any(user.cell.name in release_gates for user in users):
+        return True
     return any((user.cell.type, user.port) in CLOCK_INPUTS for user in users)
+
+
+# A stop release drives STOP through a gate of its release flip-flops, and
+# the nets into that gate are written with the clock and edge of each driver.
+def release_gate_names():
+    gates = set()
+    for _, net in ctx.nets:
+        driver = net.driver.cell
+        if driver is None or driver.type != "TRELLIS_COMB":
+            continue
+        if any(user.cell.type == "ECLKSYNCB" and user.port == "STOP" for user in list(net.users)):
+            gates.add(driver.name)
+    return gates
+
+
+def clock_of(cell):
+    if cell.type != "TRELLIS_FF" or "CLK" not in cell.ports or cell.ports["CLK"].net is None:
+        return None
+    return {"net": cell.ports["CLK"].net.name, "inverted": str(cell.params["CLKMUX"]) == "INV"}
 
 
 # Arrival at every wire of a routed net, summed over its pips from the
@@ -69,7 +90,7 @@ def arrivals(net, wires, source):
 def dump_net(name, net, net_users):
     driver = net.driver.cell
     entry = {"driver": {"cell": driver.name, "type": driver.type, "port": net.driver.port,
-                        "bel": str(driver.bel)},
+                        "bel": str(driver.bel), "clock": clock_of(driver)},
              "users": []}
     wires = list(net.wires)
     if not wires:
@@ -87,6 +108,7 @@ def dump_net(name, net, net_users):
 
 dump = {}
 try:
+    release_gates = release_gate_names()
     for name, net in ctx.nets:
         net_users = list(net.users)
         if net.driver.cell is None or not net_users or not wanted(net, net_users):

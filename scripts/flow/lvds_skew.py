@@ -8,11 +8,13 @@ import sys
 BIT_TIME = 1000 / 600
 EDGE_PERIOD = 1000 / 300
 
-# The routed difference between the two stop releases must stay below half an
-# edge clock period, the most that a release phase moved by half a period
-# between start-up attempts can absorb. The PLL and board figures come on top
-# and are not counted here (pin and clock plan, Edge clock stop).
-STOP_BOUND = EDGE_PERIOD / 2
+# The releases of one edge must reach the two ECLKSYNCBs less than this far
+# apart, each against its own edge clock: three quarters of an edge clock
+# period, the most that four release phases a quarter period apart can leave
+# uncovered, less the assumed edge clock phase error between the sides, the
+# ECLKSYNCB capture window and the error of the release edges (pin and clock
+# plan, Edge clock stop).
+STOP_BOUND = 0.75 * EDGE_PERIOD - 0.90 - 0.10 - 0.10
 
 # Assumed figures for the pair of sides, in ns (pin and clock plan, LVDS
 # side-to-side skew). nextpnr has no figure for any of them: it does not
@@ -190,67 +192,58 @@ def report_endpoints(report, cell, port):
     return found
 
 
-def stop_paths(report, tree, sides):
-    rows = []
-    for side in sides:
-        found = report_endpoints(report, side["sync"], "STOP")
-        if len(found) != 1:
-            raise FigureError(f"the report has {len(found)} routed nets into {side['sync']}.STOP")
-        net, endpoint = found[0]
-        tree_net, routed = tree.into(side["sync"], "STOP")
-        if tree_net != net["net"]:
-            raise FigureError(f"the report and the clock tree disagree on the net into {side['sync']}.STOP")
-        rows.append({"side": side, "net": net["net"], "register": net["driver"],
-                     "report": max(float(value) for value in endpoint["delay"]), "route": routed["delay"],
-                     "clock": clock_arrival(tree, net["driver"])})
-    if len({row["register"] for row in rows}) == 1:
-        launches = [row["report"] - row["route"] for row in rows]
-        if max(launches) - min(launches) > 0.002:
-            raise FigureError(f"one register launches both stops, but the report and the clock tree differ "
-                              f"by {launches[0]:.3f} and {launches[1]:.3f} ns")
-    return rows
+def edge_name(clock):
+    return f"{clock['net'].replace('$glbnet$', '')} {'falling' if clock['inverted'] else 'rising'}"
 
 
-def clock_to_output(report):
-    """Largest flip-flop clock-to-output delay of the report's critical paths."""
-    delays = [segment["delay"] for path in report.get("critical_paths", []) for segment in path["path"]
-              if segment["type"] == "clk-to-q" and "TRELLIS_FF" in segment["from"]["cell"]]
-    if not delays:
-        raise FigureError("the report's critical paths give no flip-flop clock-to-output delay")
-    return max(delays)
-
-
-def clock_arrival(tree, cell):
-    """Routed clock path of a register from its PLL output, or why the dump has none."""
-    found = tree.users.get((cell, "CLK"), [])
-    if not found and tree.broken:
-        return {"nets": "", "pll": None, "delay": None, "missing": sorted(tree.broken)}
-    if len(found) != 1:
-        raise FigureError(f"the clock tree has {len(found)} clock nets into {cell}.CLK")
-    net_name = found[0][0]
-    names = [net_name]
+def release_paths(report, tree, side):
+    """Every release into a side's ECLKSYNCB STOP: from one register, or from the flip-flops of a release gate."""
+    sync = side["sync"]
+    found = report_endpoints(report, sync, "STOP")
+    if not found:
+        raise FigureError(f"the report has 0 routed nets into {sync}.STOP")
+    net_name, routed = tree.into(sync, "STOP")
+    if any(net["net"] != net_name for net, _ in found):
+        raise FigureError(f"the report and the clock tree disagree on the net into {sync}.STOP")
     driver = tree.nets[net_name]["driver"]
-    if driver["type"] == "DCCA":
-        upstream, _ = tree.into(driver["cell"], "CLKI")
-        names.insert(0, upstream)
-        driver = tree.nets[upstream]["driver"]
-    if driver["type"] != "EHXPLLL":
-        raise FigureError(f"the clock of {cell} does not come from a PLL output through at most one DCCA")
-    missing = [name for name in names if name in tree.broken]
-    delay = None
-    if not missing:
-        delay = tree.into(cell, "CLK")[1]["delay"]
-        if len(names) == 2:
-            delay += tree.into(tree.nets[net_name]["driver"]["cell"], "CLKI")[1]["delay"]
-    return {"nets": " > ".join(names), "pll": driver["cell"], "delay": delay,
-            "missing": missing}
+    if driver["type"] == "TRELLIS_FF":
+        if len(found) != 1:
+            raise FigureError(f"the report has {len(found)} routed nets into {sync}.STOP")
+        arrival = max(float(value) for value in found[0][1]["delay"])
+        return [{"side": side, "edge": "one register", "register": driver["cell"], "net": net_name,
+                 "route_in": None, "route": routed["delay"], "arrival": arrival}]
+    if driver["type"] != "TRELLIS_COMB":
+        raise FigureError(f"{sync}.STOP is driven by a {driver['type']}, neither a register nor a release gate")
+    gate = driver["cell"]
+    paths = []
+    for port in "ABCD":
+        if not tree.users.get((gate, port)):
+            continue
+        name, user = tree.into(gate, port)
+        flop = tree.nets[name]["driver"]
+        if flop["type"] != "TRELLIS_FF" or not flop.get("clock"):
+            raise FigureError(f"release gate {gate} input {port} is not driven by a clocked flip-flop")
+        paths.append({"side": side, "edge": edge_name(flop["clock"]), "register": flop["cell"], "net": name,
+                      "route_in": user["delay"], "route": routed["delay"], "arrival": user["delay"] + routed["delay"]})
+    if not paths:
+        raise FigureError(f"release gate {gate} has no routed input in the clock tree")
+    if len({path["edge"] for path in paths}) != len(paths):
+        raise FigureError(f"two flip-flops of release gate {gate} share a clock edge")
+    return paths
 
 
-def stop_difference(stops, sides):
-    """Release at the first ECLKSYNCB less the second, each against its own edge clock."""
-    by_sync = {side["sync"]: side["sync_input"] for side in sides}
-    first, second = (stop["report"] - by_sync[stop["side"]["sync"]] for stop in stops)
-    return first - second
+def stop_differences(report, tree, sides):
+    """Release paths of both sides and, for each release edge, the first side's release less the second's."""
+    paths = [release_paths(report, tree, side) for side in sides]
+    for side_paths in paths:
+        for path in side_paths:
+            path["relative"] = path["arrival"] - path["side"]["sync_input"]
+    edges = [sorted(path["edge"] for path in side_paths) for side_paths in paths]
+    if edges[0] != edges[1]:
+        raise FigureError(f"the two sides release on different edges: {', '.join(edges[0])} against {', '.join(edges[1])}")
+    by_edge = [{path["edge"]: path for path in side_paths} for side_paths in paths]
+    differences = [(edge, by_edge[0][edge]["relative"] - by_edge[1][edge]["relative"]) for edge in edges[0]]
+    return paths[0] + paths[1], differences
 
 
 def marker_path(report, name):
@@ -277,15 +270,15 @@ def budget(sides, clock_pads):
     return rows, total, routed
 
 
-def render(title, sides, clock_pads, rows, total, stops, clock_output, marker):
+def render(title, sides, clock_pads, rows, total, stops, differences, marker):
     lines = [f"# {title}", ""]
     skew_result = "pass" if total < BIT_TIME else "FAIL"
-    spread = abs(stop_difference(stops, sides))
-    stop_result = "pass" if spread < STOP_BOUND else "FAIL"
+    worst_edge, worst = max(differences, key=lambda item: abs(item[1]))
+    stop_result = "pass" if abs(worst) < STOP_BOUND else "FAIL"
     result = "pass" if skew_result == stop_result == "pass" else "FAIL"
     lines += [f"Side-to-side skew: {skew_result}, {total:.3f} ns against one bit time of {BIT_TIME:.3f} ns.", "",
-              f"Stop release: {stop_result}, the two ECLKSYNCBs see it {spread:.3f} ns apart against half an "
-              f"edge clock period ({STOP_BOUND:.3f} ns).", ""]
+              f"Stop release: {stop_result}, the releases of one edge reach the two ECLKSYNCBs up to "
+              f"{abs(worst):.3f} ns apart ({worst_edge}) against {STOP_BOUND:.3f} ns.", ""]
 
     lines += ["## Edge clock paths", "",
               "Routed pip delays from nextpnr's database, summed from each PLL's reference pin. A PLL aligns "
@@ -312,41 +305,23 @@ def render(title, sides, clock_pads, rows, total, stops, clock_output, marker):
     lines += [f"| total, worst case | {total:.3f} |", f"| margin against one bit time | {BIT_TIME - total:.3f} |", ""]
 
     lines += ["## Stop path", "",
-              "Route is the routed stop net from the dump. Report is the report's endpoint delay: clock "
-              "arrival, clock to output and route, where nextpnr gives a primary clock the same arrival at "
-              "every register. Both stop registers are launched by one clock edge, so the release at each "
-              "ECLKSYNCB, less that side's edge clock at its input, differs between the sides by these "
-              "figures alone. Cell delays of the bridge and ECLKSYNCB are not included.", "",
-              "| Side | Net | Driver | Route ns | Report ns | Edge clock at ECLKSYNCB ns | Report less edge clock ns |",
-              "|---|---|---|---|---|---|---|"]
+              "A release gate's flip-flops are followed through their routes into the gate and from the gate "
+              "to STOP, from the dump. Their clock-to-output and gate delays are the same cells on both sides "
+              "and are left out. A single stop register is taken from the report's endpoint delay (clock to "
+              "output and route). nextpnr gives a primary clock the same arrival at every register, so each "
+              "release less its side's edge clock at the ECLKSYNCB input is compared edge by edge. Cell delays "
+              "of the bridge and ECLKSYNCB are not included.", "",
+              "| Side | Release edge | Register | Route to gate ns | Route to STOP ns | Edge clock at ECLKSYNCB ns "
+              "| Release less edge clock ns |", "|---|---|---|---|---|---|---|"]
     for stop in stops:
-        side = stop["side"]
-        stop["relative"] = stop["report"] - side["sync_input"]
-        lines.append(f"| {side['name']} | {stop['net']} | {stop['register']} | {stop['route']:.3f} | "
-                     f"{stop['report']:.3f} | {side['sync_input']:.3f} | {stop['relative']:.3f} |")
-    difference = stops[0]["relative"] - stops[1]["relative"]
-    later, earlier = (stops[0], stops[1]) if difference >= 0 else (stops[1], stops[0])
-    edges = int(abs(difference) // EDGE_PERIOD)
-    rest = abs(difference) - edges * EDGE_PERIOD
-    lines += ["", f"The {later['side']['name']} side sees the release {abs(difference):.3f} ns after the "
-              f"{earlier['side']['name']} side, {abs(difference) / EDGE_PERIOD:.2f} edge clock periods, so it "
-              f"starts {edges} or {edges + 1} edge clock cycles later, {edges + 1} for "
-              f"{rest / EDGE_PERIOD:.0%} of release phases.", ""]
-    clock = stops[0]["clock"]
-    if clock["delay"] is None:
-        lines += [f"Release phase: not found, because the clock of {stops[0]['register']} is not among the "
-                  f"nets the dump could follow (dumped without figures: {', '.join(clock['missing'])}).", ""]
-    else:
-        reference = [side for side in sides if side["pll"] == clock["pll"]]
-        if not reference:
-            raise FigureError(f"stop register {stops[0]['register']} is clocked by PLL {clock['pll']}, "
-                              "which drives no edge clock")
-        start = reference[0]["chain"][0][1] + reference[0]["chain"][1][1]
-        phases = [(start + clock["delay"] + clock_output + stop["relative"]) % EDGE_PERIOD for stop in stops]
-        lines += [f"Release phase, with the clock arrival of {clock['delay']:.3f} ns ({clock['nets']}) and "
-                  f"a clock-to-output delay of {clock_output:.3f} ns, modulo one edge clock period: "
-                  + ", ".join(f"{stop['side']['name']} {phase:.3f} ns" for stop, phase in zip(stops, phases))
-                  + ".", ""]
+        route_in = "" if stop["route_in"] is None else f"{stop['route_in']:.3f}"
+        lines.append(f"| {stop['side']['name']} | {stop['edge']} | {stop['register']} | {route_in} | "
+                     f"{stop['route']:.3f} | {stop['side']['sync_input']:.3f} | {stop['relative']:.3f} |")
+    lines += ["", f"| Release edge | {sides[0]['name']} less {sides[1]['name']} ns | Edge clock periods |",
+              "|---|---|---|"]
+    for edge, difference in differences:
+        lines.append(f"| {edge} | {difference:.3f} | {difference / EDGE_PERIOD:.2f} |")
+    lines.append("")
 
     lines += ["## Start-up marker", "", "| Net | Driver | Endpoint | Arrival ns |", "|---|---|---|---|"]
     for endpoint in marker["endpoints"]:
@@ -375,9 +350,9 @@ def main():
         tree = Tree(load(args.tree, "clock tree"))
         sides = edge_sides(tree, pad_names(args.lpf, args.iodb))
         rows, total, _ = budget(sides, args.clock_pad)
-        stops = stop_paths(report, tree, sides)
+        stops, differences = stop_differences(report, tree, sides)
         marker = marker_path(report, args.marker)
-        text, result = render(args.title, sides, args.clock_pad, rows, total, stops, clock_to_output(report), marker)
+        text, result = render(args.title, sides, args.clock_pad, rows, total, stops, differences, marker)
     except (FigureError, KeyError, TypeError, ValueError) as error:
         print(f"lvds skew: {error}")
         return 2

@@ -13,19 +13,26 @@ module lvds_case (
   logic eclk_left_pll;
   logic eclk_right_pll;
   logic core_clk;
+  logic hram_clk;
+  logic hram_clk_90;
 
   /* verilator lint_off PINCONNECTEMPTY */
   fh_pll #(
-    .CLKFB_DIV    (12),
-    .CLKOP_DIV    (2),
-    .CLKOS_ENABLE ("ENABLED"),
-    .CLKOS_DIV    (12)
+    .CLKFB_DIV     (12),
+    .CLKOP_DIV     (2),
+    .CLKOS_ENABLE  ("ENABLED"),
+    .CLKOS_DIV     (12),
+    .CLKOS2_ENABLE ("ENABLED"),
+    .CLKOS2_DIV    (6),
+    .CLKOS3_ENABLE ("ENABLED"),
+    .CLKOS3_DIV    (6),
+    .CLKOS3_SHIFT  (12)
   ) u_pll_left (
     .ref_clk (ref_clk_left),
     .clkop   (eclk_left_pll),
     .clkos   (core_clk),
-    .clkos2  (),
-    .clkos3  (),
+    .clkos2  (hram_clk),
+    .clkos3  (hram_clk_90),
     .lock    ()
   );
 
@@ -59,27 +66,62 @@ module lvds_case (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // One stop register per side, so that the placer puts each next to its
-  // ECLKSYNCB. The two take different inputs because synthesis merges equal
-  // registers, and SHARED_STOP drives both stops from one register as the
-  // merged core stops do.
+  // Stop requests and their releases as in the top level, one of each per
+  // side. SHARED_STOP drives both ECLKSYNCBs from the left release, as the
+  // merged stop register of run lvds-01 did.
   logic eclk_stop_left;
   logic eclk_stop_right;
+  logic [1:0] release_phase;
   logic div_reset;
+  logic stop_rst_n;
+  logic stop_left;
+  logic stop_right;
+  logic stop_right_release;
 
   // enough core_clk loads for nextpnr to put core_clk on a primary clock
   logic [31:0] core_count;
 
   always_ff @(posedge core_clk) begin
     core_count <= core_count + 1'b1;
-    eclk_stop_left <= !reset_n;
     div_reset <= !(reset_n && core_reset_n) || core_count[31];
   end
 
+  (* keep *)
+  always_ff @(posedge core_clk) eclk_stop_left <= !reset_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk) eclk_stop_right <= !reset_n;
+
+  assign release_phase = core_count[30:29];
+
+  cell_reset_sync u_sync_stop (
+    .clk       (hram_clk),
+    .rst_n_in  (core_reset_n),
+    .rst_n_out (stop_rst_n)
+  );
+
+  fh_stop_release u_release_left (
+    .hram_clk      (hram_clk),
+    .hram_clk_90   (hram_clk_90),
+    .rst_n         (stop_rst_n),
+    .stop_request  (eclk_stop_left),
+    .release_phase (release_phase),
+    .stop          (stop_left)
+  );
+
+  fh_stop_release u_release_right (
+    .hram_clk      (hram_clk),
+    .hram_clk_90   (hram_clk_90),
+    .rst_n         (stop_rst_n),
+    .stop_request  (eclk_stop_right),
+    .release_phase (release_phase),
+    .stop          (stop_right_release)
+  );
+
 `ifdef SHARED_STOP
-  assign eclk_stop_right = eclk_stop_left;
+  assign stop_right = stop_left;
 `else
-  always_ff @(posedge core_clk) eclk_stop_right <= !core_reset_n;
+  assign stop_right = stop_right_release;
 `endif
 
   logic eclk_left;
@@ -92,14 +134,14 @@ module lvds_case (
 `ifdef RIGHT_STOP_TIED
     .stop    (1'b0),
 `else
-    .stop    (eclk_stop_right),
+    .stop    (stop_right),
 `endif
     .clk_out (eclk_right)
   );
 
   cell_clock_stop u_stop_left (
     .clk_in  (eclk_left_in),
-    .stop    (eclk_stop_left),
+    .stop    (stop_left),
     .clk_out (eclk_left)
   );
 

@@ -75,7 +75,7 @@ $(TEST_DIR)/%/report.json: $(TEST_DIR)/%/unit.json
 # the lvds skew check on the two sides alone, placed on the real pins
 LVDS_CASE = scripts/flow/tests/lvds_case
 LVDS_SOURCES = $(LVDS_CASE).sv rtl/shell/fh_pll.sv rtl/shell/fh_lvds_side.sv rtl/cells/ecp5/cell_clock_stop.sv \
-  rtl/cells/ecp5/cell_clock_div2.sv
+  rtl/cells/ecp5/cell_clock_div2.sv rtl/cells/ecp5/cell_sync.sv rtl/cells/ecp5/cell_reset_sync.sv rtl/core/fh_stop_release.sv
 LVDS_CHECK = python3 scripts/flow/lvds_skew.py --lpf $(LVDS_DIR)/case.lpf --clock-pad lvds_left_clk --clock-pad lvds_right_clk
 
 .PHONY: lvds
@@ -85,9 +85,9 @@ lvds: $(LVDS_DIR)/clean/unit.json $(LVDS_DIR)/clean/report.json $(LVDS_DIR)/righ
 	  --out $(LVDS_DIR)/clean/lvds_skew.md >/dev/null
 	grep -q '^Side-to-side skew: pass' $(LVDS_DIR)/clean/lvds_skew.md
 	grep -q '^Stop release: pass' $(LVDS_DIR)/clean/lvds_skew.md
-	test $$(grep -c '^| lvds_\(left\|right\) | eclk_stop_\(left\|right\) | ' $(LVDS_DIR)/clean/lvds_skew.md) -eq 2
+	test $$(grep -c '^| lvds_\(left\|right\) | hram_clk\(_90\)\? \(rising\|falling\) | ' $(LVDS_DIR)/clean/lvds_skew.md) -eq 8
 
-	# both stops from one register, placed far from one ECLKSYNCB
+	# both stops from the left release, far from the right ECLKSYNCB
 	status=0; $(LVDS_CHECK) --marker marker --report $(LVDS_DIR)/shared_stop/report.json \
 	  --tree $(LVDS_DIR)/shared_stop/clock_tree.json > $(LVDS_DIR)/shared_stop.out || status=$$?; \
 	  test $$status -eq 1
@@ -102,13 +102,23 @@ lvds: $(LVDS_DIR)/clean/unit.json $(LVDS_DIR)/clean/report.json $(LVDS_DIR)/righ
 
 	# the stop net left out of the report
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
-	  nets = [net for net in report["detailed_net_timings"] if net["net"] != "eclk_stop_left"]; \
+	  nets = [net for net in report["detailed_net_timings"] if net["net"] != "stop_left"]; \
 	  assert len(nets) == len(report["detailed_net_timings"]) - 1, "no stop net in the report"; \
 	  report["detailed_net_timings"] = nets; json.dump(report, open(sys.argv[2], "w"))' \
 	  $(LVDS_DIR)/clean/report.json $(LVDS_DIR)/no_stop.json
 	status=0; $(LVDS_CHECK) --marker marker --report $(LVDS_DIR)/no_stop.json --tree $(LVDS_DIR)/clean/clock_tree.json \
 	  > $(LVDS_DIR)/no_stop.out || status=$$?; test $$status -eq 2
 	grep -q 'the report has 0 routed nets into u_stop_left.edge_clock_sync.STOP' $(LVDS_DIR)/no_stop.out
+
+	# the left release on the rising edge of hram_clk routed 2 ns longer into its gate
+	python3 -c 'import json, sys; tree = json.load(open(sys.argv[1])); \
+	  nets = [net for net in tree.values() if (net.get("driver") or {}).get("clock") == {"net": "$$glbnet$$hram_clk", "inverted": False} \
+	          and any(user["cell"] == "u_stop_left.stop_LUT4_Z" for user in net["users"])]; \
+	  assert len(nets) == 1, "no left rising hram_clk release in the tree"; nets[0]["users"][0]["delay"] += 2.0; \
+	  json.dump(tree, open(sys.argv[2], "w"))' $(LVDS_DIR)/clean/clock_tree.json $(LVDS_DIR)/long_release.json
+	status=0; $(LVDS_CHECK) --marker marker --report $(LVDS_DIR)/clean/report.json --tree $(LVDS_DIR)/long_release.json \
+	  > $(LVDS_DIR)/long_release.out || status=$$?; test $$status -eq 1
+	grep -q '^Stop release: FAIL, .* (hram_clk rising)' $(LVDS_DIR)/long_release.out
 
 	# the marker net missing
 	status=0; $(LVDS_CHECK) --marker no_marker --report $(LVDS_DIR)/clean/report.json \
@@ -138,11 +148,17 @@ lvds: $(LVDS_DIR)/clean/unit.json $(LVDS_DIR)/clean/report.json $(LVDS_DIR)/righ
 	  --lpf $(LVDS_DIR)/case.lpf --placer static --threads 1 --post-route scripts/flow/clock_tree_dump.py \
 	  --log $(LVDS_DIR)/no_out.log --quiet > $(LVDS_DIR)/no_out.out 2>&1 || status=$$?; test $$status -ne 0
 	grep -q 'CLOCK_TREE_OUT is not set' $(LVDS_DIR)/no_out.out
-	@echo "lvds checks: the two sides pass, the shared stop register fails, the tied-off stop, missing stop net, marker, broken tree and dump fail, the short feedback fails the budget"
+	@echo "lvds checks: the two sides pass, the shared stop release and one long release fail, the tied-off stop, missing stop net, marker, broken tree and dump fail, the short feedback fails the budget"
 
 $(LVDS_DIR)/clean/unit.json: LVDS_DEFINES :=
 $(LVDS_DIR)/right_stop_tied/unit.json: LVDS_DEFINES := -D RIGHT_STOP_TIED
 $(LVDS_DIR)/shared_stop/unit.json: LVDS_DEFINES := -D SHARED_STOP
+
+# the stop floorplan needs a release gate on each STOP, which the tied-off
+# build lacks
+$(LVDS_DIR)/clean/report.json: LVDS_PREPLACE := --pre-place flow/stop_floorplan.py
+$(LVDS_DIR)/shared_stop/report.json: LVDS_PREPLACE := --pre-place flow/stop_floorplan.py
+$(LVDS_DIR)/right_stop_tied/report.json: LVDS_PREPLACE :=
 
 $(LVDS_DIR)/%/unit.json: $(LVDS_SOURCES)
 	mkdir -p $(@D)
@@ -152,11 +168,12 @@ $(LVDS_DIR)/%/unit.json: $(LVDS_SOURCES)
 # the case's pins and clocks taken from the design's own LPF
 $(LVDS_DIR)/case.lpf: constraints/fh_top.lpf
 	mkdir -p $(@D)
-	grep -E '"(ref_clk_(left|right)|reset_n|core_reset_n|lvds_(left|right)_(data\[[0-7]\]|clk)|core_clk|(e|s)clk_(left|right)(_in)?)"' \
+	grep -E '"(ref_clk_(left|right)|reset_n|core_reset_n|lvds_(left|right)_(data\[[0-7]\]|clk)|core_clk|hram_clk(_90)?|(e|s)clk_(left|right)(_in)?)"' \
 	  $< > $@
 	test $$(grep -c '^LOCATE' $@) -eq 22
 
-$(LVDS_DIR)/%/report.json: $(LVDS_DIR)/%/unit.json $(LVDS_DIR)/case.lpf scripts/flow/clock_tree_dump.py
+$(LVDS_DIR)/%/report.json: $(LVDS_DIR)/%/unit.json $(LVDS_DIR)/case.lpf scripts/flow/clock_tree_dump.py \
+  flow/stop_floorplan.py
 	CLOCK_TREE_OUT=$(@D)/clock_tree.json nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LVDS_DIR)/case.lpf \
-	  --placer static --seed 1 --threads 1 --post-route scripts/flow/clock_tree_dump.py --report $@ \
+	  --placer static --seed 1 --threads 1 $(LVDS_PREPLACE) --post-route scripts/flow/clock_tree_dump.py --report $@ \
 	  --detailed-timing-report --log $(@D)/pnr.log --quiet
