@@ -122,8 +122,8 @@ figures and then fails the target before the bitstream is packed.
 Floorplan
 ---------
 
-The full design has one floorplan, of its block RAMs and of the placement
-blockage described below. ``flow/floorplan.py`` binds each of the 144 block
+The full design has one floorplan, of its block RAMs, of the placement
+blockage described below and of the edge clock stop releases. ``flow/floorplan.py`` binds each of the 144 block
 RAMs to a site before placement, and the placer then places the logic
 around them. The script stops the run when the device's block RAM rows are
 not the four expected, a rule matches no block RAM, a block RAM matches no
@@ -212,6 +212,22 @@ floorplan stops the run when the number of blockage cells of a row differs
 from the row's logic cell sites. The blockage cells show up in the
 utilization of nextpnr's report (22,632 of the TRELLIS_COMB count) and, as
 constant LUTs that drive nothing, in the bitstream.
+
+The last step of ``flow/floorplan.py`` runs ``flow/stop_floorplan.py``,
+which holds each side's four release flip-flops and their gate
+(``fh_stop_release``) to the logic tiles within four columns and three rows
+of that side's ECLKSYNCB sites (X1 to X4 on the left, X122 to X125 on the
+right, rows 43 to 49). Every ECLKSYNCB site of a side lies in rows 46 and 47,
+and rows 45 to 47 hold no free logic, so the cells land in rows 43, 44, 48
+and 49. The cells are found from each ECLKSYNCB's STOP input back through the
+gate, so the script does not depend on the names synthesis gives the
+flip-flops. A region is used rather than a binding to sites, because
+flip-flops bound to sites of their own made the annealing placer stop on an
+assertion. The script stops the run when a side has no ECLKSYNCB or more
+than one, or when a STOP input is not driven by a gate of four flip-flops.
+On the flow-test design (``make flow-test`` at commit 04683dc, seed 1) the
+region brings the releases of one edge from 1.18 to 1.29 ns apart down to
+0.07 to 0.48 ns.
 
 The full design is placed and routed in one nextpnr call with router1 and
 timing weighting in placer and router. Before the blockage, router1 left
@@ -331,7 +347,9 @@ detailed net timings of its report. The post-route script
 ``clock_tree.json`` (path in ``CLOCK_TREE_OUT``) with the routed delay from
 the driver to every user of each net that a PLL, bridge, ECLKSYNCB, edge clock
 buffer, CLKDIVF or DCCA drives, each net into a PLL input, an ECLKSYNCB stop
-or a CLKDIVF reset, and each net from an output register to its pad. A delay
+or a CLKDIVF reset, each net into the gate that drives an ECLKSYNCB stop
+(with the clock net and edge of its flip-flop), and each net from an output
+register to its pad. A delay
 is the sum of nextpnr's pip delays along the routed tree. The global and
 edge-clock routers bind some spine wires without the pip that drives them,
 and a bank edge-clock spine has no pip into it at all. The walk then counts
@@ -350,17 +368,21 @@ clock buffers to every output register and pad, counting the CLKFB route
 negative because a PLL aligns its feedback input with its reference. It then
 adds the assumed figures of the side-to-side skew budget (pin and clock plan)
 to the routed difference between the two forwarded clock pads. For the stop
-path it takes the routed delay of each ECLKSYNCB STOP input from the report
-and the dump, the clock arrival of the driving register from the dump and the
-flip-flop clock-to-output delay from the report's critical paths. It writes
-how far apart the two ECLKSYNCBs see the release, each against its own edge
-clock, and the release phase where the dump has the launch clock. It also
-lists the routed delay of the start-up marker hop. The script exits with 0
-when the budget stays below one bit time and the two releases are less than
-half an edge clock period apart, 1 when either fails, and 2 when a figure
-cannot be found: a dump or report that cannot be read, a side that does
-not run from a PLL through an ECLKSYNCB to output registers, a stop input or
-marker net without a routed delay, or a net that the dump could not follow.
+path it follows each ECLKSYNCB STOP input back to its release gate and the
+gate's flip-flops, and sums for each flip-flop the route into the gate and
+the route from the gate to STOP. The clock-to-output and gate delays are the
+same cells on both sides and are left out. A STOP input driven straight from
+a register (as in run lvds-01) is taken from the report's endpoint delay
+instead. It writes, for each release edge, how far apart the two ECLKSYNCBs
+see the release, each against its own edge clock. It also lists the routed
+delay of the start-up marker hop. The script exits with 0 when the budget
+stays below one bit time and the releases of every edge are less than 1.4 ns
+apart (pin and clock plan, Edge clock stop), 1 when either fails, and 2 when
+a figure cannot be found: a dump or report that cannot be read, a side that
+does not run from a PLL through an ECLKSYNCB to output registers, a stop
+input or marker net without a routed delay, a gate input not driven by a
+clocked flip-flop, two sides that release on different edges, or a net that
+the dump could not follow.
 
 Crossing check
 --------------
@@ -398,8 +420,8 @@ Each crossing is put into one of these classes.
        synchronizer from the bus's source domain (the qualifier)
      - (STAGES - 1) destination periods of the qualifier's synchronizer
    * - start-up marker
-     - the ``marker_sample`` register fed by exactly one register of the
-       other side
+     - the ``marker_sample`` or ``marker_sample_falling`` register fed by
+       exactly one register of the other side
      - half an ``sclk`` period, setup included
    * - clock stopped
      - an asynchronous clear or I/O register reset whose destination clock
@@ -505,13 +527,16 @@ a report without routed delays.
 
 A second test design (``scripts/flow/tests/lvds_case.sv``) holds the two
 LVDS sides of the shell with their PLLs, bridges, ECLKSYNCBs and dividers,
-one ``core_clk`` stop register for each side and a marker hop between the
-sides. It is placed and routed on the pins of the design's own LPF with the
-clock tree dump, in about 15 s for all its builds. Its skew check must pass
-with both stop rows. A build that drives both stops from one register, which
-the placer puts next to the left ECLKSYNCB, must fail the stop release with
-status 1. The check must then fail with status 2 on a build whose right stop
-is tied off, on the report without the stop net, on a marker net that does not exist,
+a kept ``core_clk`` stop request and an ``fh_stop_release`` for each side and
+a marker hop between the sides. It is placed and routed on the pins of the
+design's own LPF with the stop floorplan and the clock tree dump, in about
+15 s for all its builds. Its skew check must pass with four release edges on
+each side. A build that drives both ECLKSYNCBs from the left release must
+fail the stop release with status 1, and so must the clean dump with the left
+release on the rising edge of ``hram_clk`` routed 2 ns longer into its gate.
+The check must then fail with status 2 on a build whose right stop
+is tied off (placed without the stop floorplan, which needs a release gate),
+on the report without the stop net, on a marker net that does not exist,
 on a dump whose right edge clock net has no figure, and the dump script must
 stop nextpnr when ``CLOCK_TREE_OUT`` is not set. With the right CLKFB route
 made 1.5 ns shorter in the dump, the budget must fail with status 1.

@@ -1087,7 +1087,7 @@ the message named in its first line. A case listed in
      - a 300-tick path step makes outliers, the link is lost and acquires the new delay
      - 24
    * - ``divider_slip``
-     - the right divider slips by half an ``sclk`` period, and the start-up repeats and aligns
+     - the right divider slips by half an ``sclk`` period in the first attempt and the left divider in the second, and the third aligns
      - 25
    * - ``domain_resets``
      - every domain is reset alone in mid-traffic, and each port is used in the first cycle after its reset
