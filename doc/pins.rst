@@ -823,7 +823,9 @@ edge alone, accepted a left divider one cycle late with a capture of 257 (in
 whole cycles) and left every left symbol 3.33 ns (two bit times) behind the
 right (design review rows 5 and 28). The present design has not been routed
 in full. The flow-test design, which places the two sides with their stop
-releases on the real pins, gives the figures in the flow manual.
+releases on the real pins, has the releases of one edge at most 0.476 ns
+apart with the stop floorplan and 1.29 ns without it (run lvds-02, commit
+04683dc).
 
 USB FIFO
 ~~~~~~~~
