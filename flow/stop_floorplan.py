@@ -45,6 +45,29 @@ def release_flops(sync):
                          % (gate.name, len(flops), RELEASE_FLOPS))
     return flops
 
+def driver_of(cell, port):
+    info = cell.ports[port] if port in cell.ports else None
+    if info is None or info.net is None:
+        return None
+    return info.net.driver.cell
+
+
+def feeders(flop):
+    """The logic ahead of a release flip-flop and the flip-flops it reads, one stage back."""
+    cells = []
+    for port in ("DI", "M"):
+        driver = driver_of(flop, port)
+        if driver is None:
+            continue
+        cells.append(driver)
+        if str(driver.type) == "TRELLIS_COMB":
+            for lut_port in ("A", "B", "C", "D"):
+                source = driver_of(driver, lut_port)
+                if source is not None and str(source.type) == "TRELLIS_FF":
+                    cells.append(source)
+    return cells
+
+
 # The four flip-flops and their gate are held to a region of logic tiles
 # beside the ECLKSYNCB sites. Binding them to sites of their own made the
 # annealing placer fail an assertion, so the placer picks the sites.
@@ -58,7 +81,11 @@ for side, _ in SIDES:
     first, last = (x + 1, x + REACH_X) if side == "left" else (x - REACH_X, x - 1)
     region = "stop_release_" + side
     ctx.createRectangularRegion(region, first, int(y) - REACH_Y, last, int(y) + REACH_Y)
-    for cell in flops + [gate]:
+    # The request and release edge registers go with them, because the
+    # flip-flop on the rising edge of hram_clk_90 takes them 2.5 ns after
+    # they change.
+    cells = flops + [gate] + [cell for flop in flops for cell in feeders(flop)]
+    for cell in cells:
         if str(cell.name) in placed:
             continue
         ctx.constrainCellToRegion(cell.name, region)
