@@ -214,8 +214,8 @@ utilization of nextpnr's report (22,632 of the TRELLIS_COMB count) and, as
 constant LUTs that drive nothing, in the bitstream.
 
 The last step of ``flow/floorplan.py`` runs ``flow/stop_floorplan.py``,
-which holds each side's four release flip-flops and their gate
-(``fh_stop_release``) to the logic tiles within four columns and three rows
+which holds each side's four release flip-flops, their gate and the logic
+one stage ahead of them (``fh_stop_release``) to the logic tiles within four columns and three rows
 of that side's ECLKSYNCB sites (X1 to X4 on the left, X122 to X125 on the
 right, rows 43 to 49). Every ECLKSYNCB site of a side lies in rows 46 and 47,
 and rows 45 to 47 hold no free logic, so the cells land in rows 43, 44, 48
@@ -225,8 +225,8 @@ flip-flops. A region is used rather than a binding to sites, because
 flip-flops bound to sites of their own made the annealing placer stop on an
 assertion. The script stops the run when a side has no ECLKSYNCB or more
 than one, or when a STOP input is not driven by a gate of four flip-flops.
-On the flow-test design (run lvds-02, commit 04683dc) the region brings the
-releases of one edge from 1.18 to 1.29 ns apart down to 0.07 to 0.48 ns.
+On the flow-test design (run lvds-02, commit 3f23d75) the region brings the
+releases of one edge from 1.18 to 1.29 ns apart down to 0.46 ns or less.
 
 The full design is placed and routed in one nextpnr call with router1 and
 timing weighting in placer and router. Before the blockage, router1 left

@@ -731,12 +731,13 @@ Edge clock stop
 
 Each side has its own stop release, ``fh_stop_release`` in ``fh_clocks``.
 It takes its side's ``eclk_stop_*`` request from ``fh_startup`` through a
-``cell_sync`` on ``hram_clk`` and drives the ECLKSYNCB STOP input from four
-kept flip-flops, one on each edge of ``hram_clk`` and ``hram_clk_90``, through
-one OR gate. Only the flip-flop of the attempt's release edge follows the
-request. The floorplan script places the four flip-flops of each side in the
-four logic tiles nearest to that side's ECLKSYNCB, so the two releases reach
-their ECLKSYNCBs after nearly equal routes. The flip-flops and the gate are
+``cell_sync`` on ``hram_clk``, holds ``release_phase`` in a register of its
+own while the request is high, and drives the ECLKSYNCB STOP input from four
+kept flip-flops, one on each edge of ``hram_clk`` and ``hram_clk_90``,
+through one OR gate. Only the flip-flop of the attempt's release edge follows
+the request. The floorplan holds these cells of each side to the logic tiles
+beside that side's ECLKSYNCB sites (flow manual, Floorplan), so the two
+releases reach their ECLKSYNCBs after nearly equal routes. The registers are
 reset by ``u_sync_stop`` (``hram_clk``) from the core reset request. The
 request is low whenever that reset is released, so the release needs no
 recovery margin.
@@ -823,9 +824,9 @@ edge alone, accepted a left divider one cycle late with a capture of 257 (in
 whole cycles) and left every left symbol 3.33 ns (two bit times) behind the
 right (design review rows 5 and 28). The present design has not been routed
 in full. The flow-test design, which places the two sides with their stop
-releases on the real pins, has the releases of one edge at most 0.476 ns
+releases on the real pins, has the releases of one edge at most 0.461 ns
 apart with the stop floorplan and 1.29 ns without it (run lvds-02, commit
-04683dc).
+3f23d75).
 
 USB FIFO
 ~~~~~~~~
