@@ -535,18 +535,36 @@ def find_qualifier(netlist, cones, later, instances, cell, domain, source_domain
     return None
 
 
+# A stop release retimes its request through registers of another clock, so
+# the registers that stop a clock are looked for this many register stages
+# back from STOP.
+STOP_STAGES = 4
+
+
 def stopped_clocks(netlist, cones):
     """For every clock domain behind an ECLKSYNCB, the registers driving its STOP: {domain: [(name, domain)]}."""
     stops = {}
     for name, cell in netlist.cells.items():
         if cell["type"] != "ECLKSYNCB":
             continue
-        stop_bits = [bit for bit in cell["connections"].get("STOP", []) if not isinstance(bit, str)]
+        frontier = [bit for bit in cell["connections"].get("STOP", []) if not isinstance(bit, str)]
         sources = []
-        for bit in stop_bits:
-            for domain, drivers in cones.registers(bit).items():
-                for driver in drivers:
-                    sources.append((Register(netlist, *driver).label, domain))
+        seen_registers = set()
+        for _ in range(STOP_STAGES):
+            next_frontier = []
+            for bit in frontier:
+                for domain, drivers in cones.registers(bit).items():
+                    for driver in drivers:
+                        if driver[0] in seen_registers:
+                            continue
+                        seen_registers.add(driver[0])
+                        sources.append((Register(netlist, *driver).label, domain))
+                        register = netlist.cells[driver[0]]
+                        if register["type"] == "TRELLIS_FF":
+                            next_frontier.extend(bit for port in ("DI", "M", "CE")
+                                                 for bit in register["connections"].get(port, [])
+                                                 if not isinstance(bit, str))
+            frontier = next_frontier
         reached = set()
         stack = [bit for bit in cell["connections"].get("ECLKO", []) if not isinstance(bit, str)]
         seen = set()
