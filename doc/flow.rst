@@ -424,7 +424,9 @@ Each crossing is put into one of these classes.
      - half an ``sclk`` period, setup included
    * - clock stopped
      - an asynchronous clear or I/O register reset whose destination clock
-       passes an ECLKSYNCB stopped by a register of the source domain
+       passes an ECLKSYNCB stopped by a register of the source domain,
+       found up to four register stages back from STOP because the stop
+       release retimes the request
      - one source period
    * - related clocks
      - any other register input whose source and destination clocks are two
