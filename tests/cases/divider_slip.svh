@@ -1,6 +1,7 @@
   // The right edge clock restarts one edge late in the first start-up
-  // attempt, so the right divider slips by half an sclk period. The start-up
-  // sequence must see it, repeat and align.
+  // attempt and the left one in the second, so each divider slips by half an
+  // sclk period in turn. The start-up sequence must see both, repeat and
+  // align on the third attempt.
   task automatic case_divider_slip();
     logic [31:0] value;
 
@@ -10,19 +11,27 @@
     write_parameters();
     fork
       begin
-        @(posedge dut.eclk_stop_right);
-        @(negedge dut.eclk_stop_right);
-        force dut.eclk_stop_right = 1'b1;
+        @(posedge dut.u_clocks.stop_right);
+        @(negedge dut.u_clocks.stop_right);
+        force dut.u_clocks.stop_right = 1'b1;
         @(negedge dut.eclk_right_in);
         @(negedge dut.eclk_right_in);
-        release dut.eclk_stop_right;
+        release dut.u_clocks.stop_right;
         note("right edge clock restart held back by one edge");
+        @(posedge dut.u_clocks.stop_left);
+        @(negedge dut.u_clocks.stop_left);
+        force dut.u_clocks.stop_left = 1'b1;
+        @(negedge dut.eclk_left_in);
+        @(negedge dut.eclk_left_in);
+        release dut.u_clocks.stop_left;
+        note("left edge clock restart held back by one edge");
       end
     join_none
     start_egress();
     reg_read("STARTUP_STATUS", value);
-    note($sformatf("start-up took %0d attempts", value[3:0]));
-    if (value[3:0] < 2) error("the slip was not seen, the start-up did not repeat");
+    note($sformatf("start-up took %0d attempts, capture %0d", value[3:0], value[31:16]));
+    if (value[3:0] != 3) error($sformatf("%0d start-up attempts, expected 3 with a slip of each side", value[3:0]));
+    if (value[31:16] != 513) error($sformatf("capture %0d after the start-up, expected 513", value[31:16]));
     wait_store_built();
     enable_links(8'hFF, 1'b1);
     wait_state(8'hFF, 2'd3, 200.0);
