@@ -43,7 +43,6 @@ module fh_startup
   typedef enum logic [3:0] {
     AFTER_RESET,
     IDLE,
-    SELECT,
     STOP,
     CLEAR,
     RELEASE,
@@ -54,7 +53,8 @@ module fh_startup
     OFFSET_PART,
     OFFSET_DONE,
     LOAD_TRIPLE,
-    LOAD_APPLY
+    LOAD_APPLY,
+    SELECT
   } state_t;
 
   state_t      state;
