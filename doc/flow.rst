@@ -225,7 +225,7 @@ flip-flops. A region is used rather than a binding to sites, because
 flip-flops bound to sites of their own made the annealing placer stop on an
 assertion. The script stops the run when a side has no ECLKSYNCB or more
 than one, or when a STOP input is not driven by a gate of four flip-flops.
-On the flow-test design (run lvds-02, commit 082dc8e) the region brings the
+On the flow-test design (run lvds-02, commit 2ad358d) the region brings the
 releases of one edge from 1.18 to 1.29 ns apart down to 0.46 ns or less.
 
 The full design is placed and routed in one nextpnr call with router1 and

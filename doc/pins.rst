@@ -826,7 +826,7 @@ right (design review rows 5 and 28). The present design has not been routed
 in full. The flow-test design, which places the two sides with their stop
 releases on the real pins, has the releases of one edge at most 0.461 ns
 apart with the stop floorplan and 1.29 ns without it (run lvds-02, commit
-082dc8e).
+2ad358d).
 
 USB FIFO
 ~~~~~~~~

@@ -1,7 +1,7 @@
 # Stop releases on the flow-test design, run lvds-02
 
 The two LVDS sides of the flow-test design (`scripts/flow/tests/lvds_case.sv`)
-were placed and routed on the real pins at commit 082dc8e with `make
+were placed and routed on the real pins at commit 2ad358d with `make
 flow-test` (seed 1, static placer), each with its own `fh_stop_release` and
 the stop floorplan. `lvds-skew` passes the stop path with the releases of
 every edge at most 0.461 ns apart, against the bound of 1.4 ns. The full
@@ -22,7 +22,7 @@ while the request is high. Binding the flip-flops to sites made nextpnr's
 annealing placer fail an assertion (`slot == nullptr`, arch.h line 585), so
 the floorplan holds them, the gate and the logic one stage ahead to a region
 instead. The first region held the flip-flops and the gate alone (commit
-fab6920, at most 0.476 ns apart). It now also holds the synchronized request,
+2253d2d, at most 0.476 ns apart). It now also holds the synchronized request,
 the release edge register and each flip-flop's input gate, which the
 flip-flop on the rising edge of `hram_clk_90` takes 2.5 ns after they change.
 
@@ -30,7 +30,7 @@ flip-flop on the rising edge of `hram_clk_90` takes 2.5 ns after they change.
 Stop release: pass, the releases of one edge reach the two ECLKSYNCBs up to 0.461 ns apart (hram_clk falling) against 1.400 ns.
 ```
 
-| Release edge | Left less right, no floorplan (ns) | Left less right, commit fab6920 (ns) | Left less right, commit 082dc8e (ns) |
+| Release edge | Left less right, no floorplan (ns) | Left less right, commit 2253d2d (ns) | Left less right, commit 2ad358d (ns) |
 |---|---|---|---|
 | hram_clk rising | -1.181 | -0.476 | 0.220 |
 | hram_clk falling | -1.233 | -0.067 | 0.461 |
@@ -38,7 +38,7 @@ Stop release: pass, the releases of one edge reach the two ECLKSYNCBs up to 0.46
 | hram_clk_90 falling | -1.250 | -0.290 | 0.161 |
 
 The figures without the floorplan come from one nextpnr call on the same
-netlist with `--pre-place` left out. At commit 082dc8e the shared build,
+netlist with `--pre-place` left out. At commit 2ad358d the shared build,
 with both ECLKSYNCBs driven from the left release, fails at 4.283 ns, and
 the clean dump with the left rising `hram_clk` release routed 2 ns longer
 fails at 2.220 ns. The design meets its clocks (`hram_clk` 128.5 MHz against
