@@ -203,11 +203,13 @@ README.
        that fragment, which then leaves with a valid CRC. An uncorrectable
        next-page allocation entry does the same
      - high
-     - proposed: never return pages from unchecked fields (read the other
-       next-page copy, or keep the page fields twice) and leak and count
-       them instead. Not made; the specification states the present outcome
-     - ``memory_errors`` injects a descriptor error, but no case checks the
-       other fragments afterwards
+     - no page is returned from a field that failed its check. A failed
+       allocation entry is read again from the walk copy, and a table write
+       to it is held back from the walk copy until then; the descriptor's
+       page fields are kept in a page copy (one block RAM). If both copies
+       fail, the free list or the fragment's chain is leaked and counted in
+       ``STORE_LEAKS``
+     - ``memory_errors_pages``, ``memory_errors_free_list``
      - open
    * - 20
      - calibration looks only at RWDS, so a DQ line that lags RWDS by 0.3 ns
@@ -228,9 +230,11 @@ README.
        which then drops about a third of its fragments as over quota until a
        core reset
      - medium
-     - proposed: hold the list and next-descriptor tables twice, as the
-       next-page table is. Not made; the leak is stated in the specification
-     - none
+     - not made: holding the list and next-descriptor tables twice takes
+       three block RAMs more. The specification derives the leak (139 pages,
+       a link at the smallest delay then cut off over quota for a third of
+       its fragments until a core reset)
+     - none; ``memory_errors`` checks the refusal and the missing mark only
      - open
    * - 22
      - a trace read returns at most the 64 records of the readout FIFO, so a

@@ -412,6 +412,11 @@ done pulse, or at once for a fragment it dropped before the store.
      - out
      - 8 x 12
      - pages held per link
+   * - ``pages_leaked``
+     - out
+     - 12
+     - pages put out of use by abandoned free lists since the last reset
+       (specification, Memory errors)
    * - ``ecc_inject_single``, ``ecc_inject_double``
      - in
      - 1
@@ -471,10 +476,17 @@ done pulse, or at once for a fragment it dropped before the store.
    * - ``count_table_corrected``, ``count_table_uncorrectable``
      - out
      - 1
-     - SECDED outcomes of the descriptor table, the next-descriptor table
-       and the descriptor free FIFO, merged into one pulse a cycle. A next
-       pointer is judged only when the lane engine follows it, because the
-       pointer of a list's last descriptor is not written for that list
+     - SECDED outcomes of the descriptor table, its page copy, the
+       next-descriptor table and the descriptor free FIFO, merged into one
+       pulse a cycle. A next pointer is judged only when the lane engine
+       follows it, because the pointer of a list's last descriptor is not
+       written for that list
+   * - ``chains_kept``
+     - out
+     - 8
+     - fragments whose chain was not returned because the descriptor and
+       its page copy were both uncorrectable, since the last reset; stops
+       at 255
 
 ``fh_egress_side`` (one per side)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -650,6 +662,10 @@ domain.
      - in
      - 32
      - value of ``HRAM_STATUS``
+   * - ``pages_leaked``, ``chains_kept``
+     - in
+     - 12, 8
+     - from ``fh_store`` and ``fh_sorter``, for ``STORE_LEAKS``
    * - ``mdio_start``
      - out
      - 1
@@ -1019,6 +1035,13 @@ to six cycles before the cycle in which ``pready`` is high.
      - 0
      - 15:0 data of the last read (changing while a read frame runs),
        16 busy
+   * - 0x068
+     - ``STORE_LEAKS``
+     - RO
+     - 0
+     - 11:0 pages leaked with abandoned free lists, 23:16 fragments whose
+       pages were kept because their descriptor and its page copy were both
+       uncorrectable (stops at 255); both return to 0 only in a core reset
    * - 0x080 + 4L
      - ``LINK_ESTIMATE[L]``
      - RO
@@ -1139,8 +1162,8 @@ to six cycles before the cycle in which ``pready`` is high.
    * - 8, 9
      - sorter list table entries corrected, uncorrectable
    * - 10, 11
-     - sorter descriptor, next-descriptor and free FIFO words corrected,
-       uncorrectable
+     - sorter descriptor, page copy, next-descriptor and free FIFO words
+       corrected, uncorrectable
    * - 12, 13
      - register block counter and position words corrected, uncorrectable
    * - 14
@@ -1149,7 +1172,8 @@ to six cycles before the cycle in which ``pready`` is high.
      - HyperRAM read bursts retried
 
 The store's words and next-page table entries are counted by global counters
-6 and 7, and global counter 8 counts trace records lost to a full record FIFO.
+6 and 7, an allocation copy entry read again from the walk copy once for
+each read, and global counter 8 counts trace records lost to a full record FIFO.
 Every memory error counter counts each word read with that outcome, so a
 word that keeps a bit error counts at every read. Where several links, both
 sides or two memories of one unit report in one cycle, the pulses are queued
@@ -1288,6 +1312,14 @@ the rule it names.
        are taken round robin
    * - allocation and the next-page write of a chain link to the same page
      - cannot meet: a page is linked only after it was allocated
+   * - the walk copy read of a failed allocation entry and a lookup
+     - the lookup is served; the read waits for the first cycle without
+       one, at most 16 cycles
+   * - the walk copy read of a failed allocation entry and a table write to
+       that entry
+     - the allocation copy is written at once; the walk copy is written in
+       the first cycle after the read that has no other table write, so the
+       read returns the free list's pointer
    * - store read and write of the same word in one cycle
      - cannot meet: a word is read only after its fragment's insertion,
        which follows its write

@@ -420,6 +420,9 @@ fragment count expected (from the first stored fragment) and the lane bytes
 committed. Each stored fragment has a descriptor: link, sequence number,
 arrival time, length, flags, fragment index and count, first and last page,
 page count and the next descriptor of its list. There are 256 descriptors.
+The first page, last page and page count are also written to a page copy, a
+table of its own that is read with every descriptor and used only when the
+descriptor fails its check (Memory errors).
 
 Insertions arrive from the eight links through one descriptor collector, one
 operation at a time. The sorter raises ``ins_ready`` of one link at a time,
@@ -1065,10 +1068,8 @@ uncorrectable word does depends on the memory:
        a CRC that matches them. The pages returned come from the descriptor,
        so the free list is not affected
    * - store next-page table, allocation copy
-     - counted with the store's words; the pointer is used as read, so the
-       free list continues from a wrong page until the next core reset. Pages
-       can be lost from it, or allocated while a stored fragment still holds
-       them, which sends both fragments with wrong payload
+     - counted with the store's words; the pointer is read again from the
+       walk copy (page recovery below), so no fragment is affected
    * - link buffer, descriptor word
      - the link buffer is flushed through its reset bridge once the
        descriptor reaches the head of the output queue, so the frames before
@@ -1092,13 +1093,18 @@ uncorrectable word does depends on the memory:
        are returned; a release take that reads it hands an empty list to the
        lane engine, which sends a missing mark, and writes the entry
        invalid. The fragments of that list are not released, and their
-       descriptors and pages stay allocated until the next core reset
+       descriptors and pages stay allocated until the next core reset (list
+       leak below)
    * - sorter descriptor table
      - the egress header's descriptor ECC flag is set and both header entries
        are poisoned, so the fragment is sent with its CRC inverted and the
-       lane goes on with the next fragment; the payload is read and the page
-       chain returned as read, so wrong page fields can send wrong payload
-       and return pages that other fragments still hold
+       lane goes on with the next fragment. The page fields come from the
+       page copy, so the payload is read from the fragment's own pages and
+       its chain is returned. If the page copy is uncorrectable as well, the
+       chain is kept (page recovery below)
+   * - sorter page copy
+     - counted with the descriptor table; nothing else, because the copy is
+       used only when the descriptor is uncorrectable
    * - sorter next-descriptor table and descriptor free FIFO
      - the lane engine ends the list at that descriptor and sends a missing
        mark for the fragments not sent; a free FIFO entry is discarded. The
@@ -1106,6 +1112,55 @@ uncorrectable word does depends on the memory:
    * - register block counter and position memories
      - the word is used as read
 
+Page recovery. A page is never returned to the free list from a word that
+failed its check, because a wrong chain on the free list hands out pages
+that a stored fragment still holds, and that fragment then leaves with
+another fragment's payload and a CRC that matches it.
+
+When the allocator reads an uncorrectable entry from the allocation copy,
+it pops no further page and reads the same entry from the walk copy in the
+first cycle in which the walk port has no lookup. The lane engines keep at
+most one lookup each in flight and issue the next only after two store words
+of their own have been read, and the store reads one word per cycle, so at
+most 8 + W/2 lookups fall in any W cycles and the port is idle at least once
+in every 17 cycles. The page whose entry failed is already in the prefetch
+queue and can be allocated and linked before that read. A table write to the
+entry in the meantime is therefore made at once in the allocation copy and
+held back from the walk copy until the read has been issued, and it is made
+there in the next cycle without a table write. The pointer from the walk
+copy becomes the head of the free list and popping resumes. The allocator
+stops popping for at most 20 cycles, during which a word that needs a page
+waits once the 8 pages of the prefetch queue are used. The second read
+counts with the store's words as well.
+
+If the walk copy's entry is uncorrectable too, the rest of the free list
+cannot be found and is abandoned. Its pages, and the sentinel, are leaked
+and counted in ``STORE_LEAKS.pages``. The pages already in the prefetch
+queue are still allocated, after which fragments are cut off with no space.
+The next chain returned starts a new free list, with its last page as the
+new sentinel, so the store goes on with the pages that were held when the
+list was lost, until the next core reset rebuilds it.
+
+If a descriptor and its page copy are both uncorrectable, the lane engine
+sends the fragment from the page fields as read, which only reads the
+store, and returns the descriptor but not the chain. Its pages stay held by
+the link and count against ``LINK_PAGE_QUOTA`` until the next core reset,
+and ``STORE_LEAKS.fragments`` counts the fragment. A fragment holds at most
+23 pages (1,440 bytes).
+
+List leak. An uncorrectable list entry at a release take leaks one symbol's
+list of one link. A saturated link adds r P = 0.03888 x 3,570 = 139 pages a
+period (Derived sizes), so the list holds about 139 pages and 8 to 10
+descriptors. A link at the smallest delay of the largest spread holds
+r (S + 4,310) = 381 pages of its quota of 384 in normal operation (Store
+hold and the largest delay spread), so after one such leak it can hold only
+245 and about a third of its fragments are cut off over quota until the
+next core reset. Each further leak on the link takes as much again, and
+the leaked descriptors reduce the 256 for every link. Holding the list and
+next-descriptor tables twice would avoid the leak, but it takes three more
+block RAMs (two for the list table, one for the next-descriptor table) on top
+of the page copy, which already puts the sorter one block RAM above its
+estimate of 8, so it is not done.
 Resets
 ------
 

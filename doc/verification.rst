@@ -595,10 +595,17 @@ table states:
        lines or none on the link's lane for the symbol
    * - ``sorter_descriptor``
      - any lines or none on the link's lane for the symbol
+   * - ``sorter_descriptor_pages``
+     - the fragment's egress line with its own payload and a bad CRC, and
+       the rest of the lane's symbol as usual
+   * - ``sorter_descriptor_both``
+     - the fragment's egress line with any payload and a bad CRC, and the
+       rest of the lane's symbol as usual
    * - ``sorter_next``
      - the list ending after the named fragment, followed by a missing mark
-   * - ``sorter_free``, ``record_fifo``, ``readout_fifo``,
-       ``register_counter``, ``register_position``
+   * - ``store_alloc``, ``store_alloc_both``, ``sorter_free``,
+       ``record_fifo``, ``readout_fifo``, ``register_counter``,
+       ``register_position``
      - nothing; the testbench checks the counters and the records at the
        host
 
@@ -1299,6 +1306,26 @@ so does a damaged record that was not expected. ``ERROR_COUNT[4]`` to
 ``ERROR_COUNT[7]`` must read 1 each and every other memory error counter 0.
 ``trace.jsonl`` is written at the tap, so the model judges the records as
 written.
+
+``memory_errors_pages`` injects the errors that the page recovery of the
+specification's Memory errors section handles, while every link carries
+traffic: a double error in the allocation copy entry of the page at the
+head of the free list, read by the next pop, a double error in bits 0 and 1
+of a descriptor's first page (``sorter_descriptor_pages``), and on another
+link the same flip in a descriptor and its page copy
+(``sorter_descriptor_both``). The errors are placed in the first symbols of
+the run, and the run goes on for long enough that every page of the store
+is allocated again. A page handed out while a fragment still held it would
+show as a payload mismatch of another fragment, which the testbench and the
+model both report. ``COUNT[7]`` must read 1, ``ERROR_COUNT[11]`` 3,
+``STORE_LEAKS`` 0 pages and 1 fragment.
+
+``memory_errors_free_list`` flips the same entry in both copies of the
+store's next-page table, so the free list is abandoned. Fragments are cut off
+with no space until the next chain comes back and starts a new list, and the
+model judges them from their records. ``COUNT[7]`` must read 2, and once the
+links are disabled and the sorter is empty ``STORE_LEAKS.pages`` must equal
+3,071 less the pages on the new free list, and be at least 2,000.
 
 ``memory_errors_positions`` injects into the position memory of the register
 block. The entry of the start state 0x01 is read at every visit of a counter
