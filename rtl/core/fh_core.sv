@@ -226,6 +226,7 @@ module fh_core
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0][11:0]  pages_held;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [11:0]       pages_leaked;
   logic              count_no_space;
   logic              count_quota;
   logic              count_corrected;
@@ -267,6 +268,7 @@ module fh_core
     .free_pages(free_pages),
     .pages_free(pages_free),
     .pages_held(pages_held),
+    .pages_leaked(pages_leaked),
     .ecc_inject_single(ecc_inject_single),
     .ecc_inject_double(ecc_inject_double),
     .count_no_space(count_no_space),
@@ -314,6 +316,7 @@ module fh_core
   logic              count_list_uncorrectable;
   logic              count_table_corrected;
   logic              count_table_uncorrectable;
+  logic [7:0]        chains_kept;
 
   fh_sorter u_sorter (
     .clk(core_clk),
@@ -375,7 +378,8 @@ module fh_core
     .count_list_corrected(count_list_corrected),
     .count_list_uncorrectable(count_list_uncorrectable),
     .count_table_corrected(count_table_corrected),
-    .count_table_uncorrectable(count_table_uncorrectable)
+    .count_table_uncorrectable(count_table_uncorrectable),
+    .chains_kept(chains_kept)
   );
 
   // egress sides
@@ -811,6 +815,8 @@ module fh_core
     .trace_ring_write(trace_ring_write),
     .trace_ring_read(trace_ring_read),
     .hram_status(hram_status),
+    .pages_leaked(pages_leaked),
+    .chains_kept(chains_kept),
     .mdio_start(mdio_start),
     .mdio_command(mdio_command),
     .mdio_busy(mdio_busy),

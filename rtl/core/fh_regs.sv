@@ -57,6 +57,8 @@ module fh_regs
   input  logic [19:0]       trace_ring_write,
   input  logic [19:0]       trace_ring_read,
   input  logic [31:0]       hram_status,
+  input  logic [11:0]       pages_leaked,
+  input  logic [7:0]        chains_kept,
 
   // phy management
   output logic              mdio_start,
@@ -439,7 +441,7 @@ module fh_regs
 
   // read select, an and-or over the decoded word address
   logic [31:0]       status_value;
-  logic [25:0][31:0] low_words;
+  logic [26:0][31:0] low_words;
   logic              low_page;
 
   always_comb begin
@@ -458,6 +460,7 @@ module fh_regs
   end
 
   assign low_words = {
+    {8'd0, chains_kept, 4'd0, pages_leaked},
     {15'd0, mdio_busy || mdio_start, mdio_read_data},
     {5'd0, mdio_command},
     hram_status,
@@ -490,7 +493,7 @@ module fh_regs
 
   always_comb begin
     read_value = '0;
-    for (int w = 0; w < 26; w++)
+    for (int w = 0; w < 27; w++)
       read_value |= low_words[w] & {32{low_page && paddr[7:2] == 6'(w)}};
     for (int l = 0; l < 8; l++) begin
       read_value |= link_estimate[l] & {32{low_page && paddr[7:2] == 6'(32 + l)}};

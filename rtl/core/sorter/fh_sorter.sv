@@ -81,7 +81,8 @@ module fh_sorter
   output logic                       count_list_corrected,
   output logic                       count_list_uncorrectable,
   output logic                       count_table_corrected,
-  output logic                       count_table_uncorrectable
+  output logic                       count_table_uncorrectable,
+  output logic [7:0]                 chains_kept
 );
 
   // descriptor fields kept for the egress header and the page return
@@ -97,6 +98,13 @@ module fh_sorter
     logic [11:0] last_page;
     logic [4:0]  pages;
   } entry_t;
+
+  // page fields, held a second time for a descriptor that fails its check
+  typedef struct packed {
+    logic [11:0] first_page;
+    logic [11:0] last_page;
+    logic [4:0]  pages;
+  } pages_t;
 
   localparam int READ_LATENCY = 3;
 
@@ -202,6 +210,11 @@ module fh_sorter
   logic [7:0]            next_rd_data;
   logic                  next_rd_single;
   logic                  next_rd_double;
+  pages_t                pages_wr_data;
+  logic [$bits(pages_t)-1:0] pages_rd_data;
+  pages_t                pages_rd;
+  logic                  pages_rd_single;
+  logic                  pages_rd_double;
   logic [LINKS-1:0]      desc_follow;
   logic                  next_followed;
   logic                  free_corrected;
@@ -369,6 +382,32 @@ module fh_sorter
     .rd_double_error(next_rd_double)
   );
 
+  assign pages_wr_data.first_page = desc_wr_data.first_page;
+  assign pages_wr_data.last_page = desc_wr_data.last_page;
+  assign pages_wr_data.pages = desc_wr_data.pages;
+
+  fh_ecc_sram_1c #(
+    .DEPTH     (DESCRIPTORS),
+    .DATA      ($bits(pages_t)),
+    .DECODE_REG(1)
+  ) page_copy (
+    .clk,
+    .wr_en          (desc_wr_en),
+    .wr_addr        (desc_wr_addr),
+    .wr_data        (pages_wr_data),
+    .inject_single  (1'b0),
+    .inject_double  (1'b0),
+    .rd_en          (table_rd_en),
+    .rd_addr        (table_rd_addr),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .rd_valid       (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .rd_data        (pages_rd_data),
+    .rd_single_error(pages_rd_single),
+    .rd_double_error(pages_rd_double)
+  );
+
+  assign pages_rd = pages_t'(pages_rd_data);
   assign entry_rd = entry_t'(entry_rd_data);
 
   always_comb begin
@@ -429,26 +468,35 @@ module fh_sorter
   assign next_followed = table_pipe_valid[READ_LATENCY-1] && desc_follow[table_pipe_lane[READ_LATENCY-1]];
 
   fh_event_merge #(
-    .SOURCES     (3),
+    .SOURCES     (4),
     .BACKLOG_BITS(2)
   ) table_corrected_merge (
     .clk,
     .rst_n,
     .source_event({free_corrected, next_followed && next_rd_single,
+                   table_pipe_valid[READ_LATENCY-1] && pages_rd_single,
                    table_pipe_valid[READ_LATENCY-1] && entry_rd_single}),
     .merged_event(count_table_corrected)
   );
 
   fh_event_merge #(
-    .SOURCES     (3),
+    .SOURCES     (4),
     .BACKLOG_BITS(2)
   ) table_uncorrectable_merge (
     .clk,
     .rst_n,
     .source_event({free_uncorrectable, next_followed && next_rd_double,
+                   table_pipe_valid[READ_LATENCY-1] && pages_rd_double,
                    table_pipe_valid[READ_LATENCY-1] && entry_rd_double}),
     .merged_event(count_table_uncorrectable)
   );
+
+  // a descriptor whose page fields fail in both tables keeps its chain
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) chains_kept <= '0;
+    else if (table_pipe_valid[READ_LATENCY-1] && entry_rd_double && pages_rd_double
+             && chains_kept != '1)
+      chains_kept <= chains_kept + 1'b1;
 
   // next-page lookups, round robin over the lane engines
   always_comb begin
@@ -544,6 +592,10 @@ module fh_sorter
       .desc_follow       (desc_follow[lane]),
       .desc_corrected    (entry_rd_single),
       .desc_uncorrectable(entry_rd_double),
+      .desc_first_page   (pages_rd.first_page),
+      .desc_last_page    (pages_rd.last_page),
+      .desc_pages        (pages_rd.pages),
+      .desc_pages_bad    (pages_rd_double),
       .walk_request      (walk_request[lane]),
       .walk_page         (walk_request_page[lane]),
       .walk_grant        (walk_grant[lane]),

@@ -29,6 +29,10 @@ module fh_sorter_lane
   output logic                 desc_follow,
   input  logic                 desc_corrected,
   input  logic                 desc_uncorrectable,
+  input  logic [11:0]          desc_first_page,
+  input  logic [11:0]          desc_last_page,
+  input  logic [4:0]           desc_pages,
+  input  logic                 desc_pages_bad,
 
   // next-page lookup
   output logic                 walk_request,
@@ -111,6 +115,8 @@ module fh_sorter_lane
   logic [4:0]      pages;
   logic            corrected;
   logic            uncorrectable;
+  logic            chain_kept;
+  logic            from_copy;
 
   // payload walk
   logic [6:0]      word;
@@ -302,10 +308,11 @@ module fh_sorter_lane
 
         // Return the fragment once no read or lookup of its chain is out. An
         // uncorrectable next pointer ends the list here with a missing mark,
-        // and the descriptors behind it stay allocated.
+        // and the descriptors behind it stay allocated. A chain whose page
+        // fields failed in both tables is kept.
         FRAGMENT_END:
           if (reads_out == '0 && !walking && !chain_valid && !release_valid) begin
-            chain_valid <= 1'b1;
+            chain_valid <= !chain_kept;
             release_valid <= 1'b1;
             release_index <= current;
             page_ahead_valid <= 1'b0;
@@ -334,7 +341,9 @@ module fh_sorter_lane
       endcase
     end
 
-  // fragment fields
+  // fragment fields; the page fields of a failed descriptor come from the copy
+  assign from_copy = desc_uncorrectable && !desc_pages_bad;
+
   always_ff @(posedge clk) begin
     if (state == DESC_WAIT && desc_valid) begin
       late <= desc_data.late;
@@ -344,14 +353,15 @@ module fh_sorter_lane
       length <= desc_data.length;
       frag_index <= desc_data.frag_index;
       frag_count <= desc_data.frag_count;
-      first_page <= desc_data.first_page;
-      last_page <= desc_data.last_page;
-      pages <= desc_data.pages;
+      first_page <= from_copy ? desc_first_page : desc_data.first_page;
+      last_page <= from_copy ? desc_last_page : desc_data.last_page;
+      pages <= from_copy ? desc_pages : desc_data.pages;
       corrected <= desc_corrected;
       uncorrectable <= desc_uncorrectable;
+      chain_kept <= desc_uncorrectable && desc_pages_bad;
       following <= desc_next;
       following_bad <= desc_next_bad;
-      page <= desc_data.first_page;
+      page <= from_copy ? desc_first_page : desc_data.first_page;
     end else if (state == PAYLOAD && unit_grant && page_change) page <= page_ahead;
 
     if (walk_valid) page_ahead <= walk_next;

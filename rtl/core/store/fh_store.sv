@@ -45,6 +45,7 @@ module fh_store
 
   output logic [PAGE_BITS-1:0]            pages_free,
   output logic [LINKS-1:0][PAGE_BITS-1:0] pages_held,
+  output logic [PAGE_BITS-1:0]            pages_leaked,
 
   input  logic                            ecc_inject_single,
   input  logic                            ecc_inject_double,
@@ -58,6 +59,7 @@ module fh_store
   logic                 page_available;
   logic [PAGE_BITS-1:0] page_next;
   logic                 free_empty;
+  logic                 pop_hold;
   logic [LINKS-1:0]     over_quota;
   logic [LINKS-1:0]     alloc;
   logic                 chain_valid;
@@ -93,6 +95,7 @@ module fh_store
     .page_available,
     .page_next,
     .free_empty,
+    .pop_hold,
     .pages_free,
     .free_valid,
     .free_ready,
@@ -122,6 +125,7 @@ module fh_store
     .page_available,
     .page_next,
     .free_empty,
+    .pop_hold,
     .over_quota,
     .alloc,
     .chain_valid,
@@ -144,6 +148,7 @@ module fh_store
     .walk_next,
     .pages_free,
     .pages_held,
+    .pages_leaked,
     .table_corrected,
     .table_uncorrectable
   );

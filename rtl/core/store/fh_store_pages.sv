@@ -10,6 +10,7 @@ module fh_store_pages
   output logic                         page_available,
   output logic [PAGE_BITS-1:0]         page_next,
   output logic                         free_empty,
+  output logic                         pop_hold,
   output logic [LINKS-1:0]             over_quota,
   input  logic [LINKS-1:0]             alloc,
 
@@ -39,6 +40,7 @@ module fh_store_pages
 
   output logic [PAGE_BITS-1:0]         pages_free,
   output logic [LINKS-1:0][PAGE_BITS-1:0] pages_held,
+  output logic [PAGE_BITS-1:0]         pages_leaked,
   output logic                         table_corrected,
   output logic                         table_uncorrectable
 );
@@ -125,6 +127,38 @@ module fh_store_pages
     if (!rst_n) tail <= LAST_PAGE;
     else if (splice) tail <= splice_last;
 
+  // Recovery of a failed allocation entry. The entry is read again from the
+  // walk copy in a cycle without a lookup, and popping waits for it. A list
+  // whose entry fails in both copies is abandoned, and the next return
+  // starts a new one with its own last page as the sentinel.
+  logic                 pop_failed;
+  logic                 recover_wait;
+  logic                 recover_issue;
+  logic [1:0]           recover_pending;
+  logic [PAGE_BITS-1:0] recover_address;
+  logic                 recover_good;
+  logic                 lose;
+  logic                 list_lost;
+  logic                 restart;
+  logic [PAGE_BITS-1:0] splice_add;
+  logic [PAGE_BITS-1:0] avail_add;
+  logic [PAGE_BITS-1:0] lost_pages;
+  logic                 defer_valid;
+
+  // walk copy
+  logic                 walk_issue;
+  logic [PAGE_BITS-1:0] walk_address;
+  logic [1:0]           walk_pending;
+  logic [ENTRY-1:0]     walk_entry;
+  logic [PAGE_BITS-1:0] walk_decoded;
+  logic                 walk_single;
+  logic                 walk_double;
+
+  assign restart = list_lost && splice;
+  assign splice_add = splice ? PAGE_BITS'(splice_pages) : '0;
+  assign avail_add = restart ? splice_add - 1'b1 : splice_add;
+  assign pop_hold = pop_failed || recover_wait || recover_pending != '0 || defer_valid;
+
   // table write, both copies
   logic                 table_wr_en;
   logic [PAGE_BITS-1:0] table_wr_addr;
@@ -152,6 +186,7 @@ module fh_store_pages
 
   // copy A: free list pop
   logic                 pop;
+  logic [PAGE_BITS-1:0] pop_address;
   logic                 pop_wait;
   logic                 pop_return;
   logic [ENTRY-1:0]     pop_entry;
@@ -191,7 +226,9 @@ module fh_store_pages
 
   // one pop every two cycles: the next head is forwarded from the table output
   assign head_now = pop_return ? pop_next : head;
-  assign pop = !init_busy && !pop_wait && list_avail != '0 && queue_count != ($clog2(QUEUE)+1)'(QUEUE);
+  assign pop_failed = pop_return && pop_double;
+  assign pop = !init_busy && !pop_wait && !pop_hold && list_avail != '0
+               && queue_count != ($clog2(QUEUE)+1)'(QUEUE);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -205,16 +242,22 @@ module fh_store_pages
     end else begin
       pop_wait <= pop;
       pop_return <= pop_wait;
-      if (pop_return) head <= pop_next;
+      if (pop_return && !pop_double) head <= pop_next;
+      else if (recover_good) head <= walk_decoded;
+      else if (restart) head <= splice_first;
       if (init_busy) list_avail <= init_page == LAST_PAGE ? USABLE : '0;
-      else list_avail <= list_avail - PAGE_BITS'(pop) + PAGE_BITS'(splice ? splice_pages : 5'd0);
+      else if (lose) list_avail <= '0;
+      else list_avail <= list_avail - PAGE_BITS'(pop) + avail_add;
       if (pop) queue_write <= queue_write + 1'b1;
       if (taken) queue_read <= queue_read + 1'b1;
       queue_count <= queue_count + ($clog2(QUEUE)+1)'(pop) - ($clog2(QUEUE)+1)'(taken);
     end
 
   always_ff @(posedge clk)
-    if (pop) queue[queue_write] <= head_now;
+    if (pop) begin
+      queue[queue_write] <= head_now;
+      pop_address <= head_now;
+    end
 
   assign page_available = queue_count > ($clog2(QUEUE)+1)'(taken);
   assign page_next = queue[queue_read + $clog2(QUEUE)'(taken)];
@@ -226,7 +269,7 @@ module fh_store_pages
 
   // returns are known from registers early in the cycle, the allocation arrives late
   always_comb begin
-    free_base = free_count + PAGE_BITS'(splice ? splice_pages : 5'd0);
+    free_base = (lose ? free_count - list_avail : free_count) + (lose ? '0 : avail_add);
     for (int link = 0; link < LINKS; link++)
       held_base[link] = pages_held[link] - PAGE_BITS'(splice && splice_link == 3'(link) ? splice_pages : 5'd0);
   end
@@ -242,6 +285,23 @@ module fh_store_pages
         pages_held[link] <= held_base[link] + PAGE_BITS'(alloc[link]);
     end
 
+  // leaked pages: the abandoned list, returns behind it in the same cycle,
+  // and the old sentinel once a return restarts the list
+  logic [PAGE_BITS:0] leaked_sum;
+
+  assign lost_pages = lose ? list_avail + splice_add : PAGE_BITS'(restart);
+  assign leaked_sum = {1'b0, pages_leaked} + {1'b0, lost_pages};
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pages_leaked <= '0;
+      list_lost <= 1'b0;
+    end else begin
+      pages_leaked <= leaked_sum[PAGE_BITS] ? '1 : leaked_sum[PAGE_BITS-1:0];
+      if (lose) list_lost <= 1'b1;
+      else if (restart) list_lost <= 1'b0;
+    end
+
   assign pages_free = free_count;
   assign free_empty = free_count == '0;
 
@@ -253,14 +313,6 @@ module fh_store_pages
         over_quota[link] <= pages_held[link] >= link_page_quota;
 
   // copy B: walk port
-  logic                 walk_issue;
-  logic [PAGE_BITS-1:0] walk_address;
-  logic [1:0]           walk_pending;
-  logic [ENTRY-1:0]     walk_entry;
-  logic [PAGE_BITS-1:0] walk_decoded;
-  logic                 walk_single;
-  logic                 walk_double;
-
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       walk_issue <= 1'b0;
@@ -277,13 +329,59 @@ module fh_store_pages
     if (walk_pending[1]) walk_next <= walk_decoded;
   end
 
+  // the recovery read takes the first cycle without a lookup
+  assign recover_issue = recover_wait && !walk_issue;
+  assign recover_good = recover_pending[1] && !walk_double;
+  assign lose = recover_pending[1] && walk_double;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      recover_wait <= 1'b0;
+      recover_pending <= '0;
+    end else begin
+      if (pop_failed) recover_wait <= 1'b1;
+      else if (recover_issue) recover_wait <= 1'b0;
+      recover_pending <= {recover_pending[0], recover_issue};
+    end
+
+  always_ff @(posedge clk)
+    if (pop_failed) recover_address <= pop_address;
+
+  // A page is popped before its entry is read, so it can be allocated and
+  // linked while the recovery read waits. Such a write is held back from
+  // the walk copy until the read is out, or else the free list's pointer is
+  // lost from both copies.
+  logic                 defer_hit;
+  logic                 defer_write;
+  logic                 address_match;
+  logic [ENTRY-1:0]     defer_entry;
+  logic                 walk_wr_en;
+  logic [PAGE_BITS-1:0] walk_wr_addr;
+  logic [ENTRY-1:0]     walk_wr_data;
+
+  assign address_match = table_wr_en && table_wr_addr == recover_address;
+  assign defer_hit = recover_wait && address_match;
+  assign defer_write = defer_valid && !recover_wait && !table_wr_en;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) defer_valid <= 1'b0;
+    else if (defer_hit) defer_valid <= 1'b1;
+    else if (defer_write || address_match) defer_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (defer_hit) defer_entry <= {table_wr_check, table_wr_next};
+
+  assign walk_wr_en = (table_wr_en && !defer_hit) || defer_write;
+  assign walk_wr_addr = table_wr_en ? table_wr_addr : recover_address;
+  assign walk_wr_data = table_wr_en ? {table_wr_check, table_wr_next} : defer_entry;
+
   cell_sram_1c #(.DEPTH(4096), .WIDTH(ENTRY)) table_walk (
     .clk,
-    .wr_en  (table_wr_en),
-    .wr_addr(table_wr_addr),
-    .wr_data({table_wr_check, table_wr_next}),
-    .rd_en  (walk_issue),
-    .rd_addr(walk_address),
+    .wr_en  (walk_wr_en),
+    .wr_addr(walk_wr_addr),
+    .wr_data(walk_wr_data),
+    .rd_en  (walk_issue || recover_issue),
+    .rd_addr(walk_issue ? walk_address : recover_address),
     .rd_data(walk_entry)
   );
 
@@ -301,8 +399,10 @@ module fh_store_pages
       table_corrected <= 1'b0;
       table_uncorrectable <= 1'b0;
     end else begin
-      table_corrected <= (pop_return && pop_single) || (walk_pending[1] && walk_single);
-      table_uncorrectable <= (pop_return && pop_double) || (walk_pending[1] && walk_double);
+      table_corrected <= (pop_return && pop_single)
+                         || ((walk_pending[1] || recover_pending[1]) && walk_single);
+      table_uncorrectable <= (pop_return && pop_double)
+                             || ((walk_pending[1] || recover_pending[1]) && walk_double);
     end
 
 `ifndef SYNTHESIS
@@ -326,10 +426,18 @@ module fh_store_pages
     if (rst_n) begin
       assert (!(table_wr_en && pop && table_wr_addr == head_now))
         else $error("fh_store: free list read of page %h while it is written", head_now);
-      assert (!(table_wr_en && walk_issue && table_wr_addr == walk_address))
+      assert (!(walk_wr_en && walk_issue && walk_wr_addr == walk_address))
         else $error("fh_store: walk of page %h while it is written", walk_address);
-      assert (init_busy || int'(free_count) + held_total == PAGES_USED - 1)
-        else $error("fh_store: %0d free and %0d held pages", free_count, held_total);
+      assert (!(walk_wr_en && recover_issue && walk_wr_addr == recover_address))
+        else $error("fh_store: recovery read of page %h while it is written", recover_address);
+      assert (!(defer_valid && walk_issue && walk_address == recover_address))
+        else $error("fh_store: walk of page %h before its held-back write", walk_address);
+      assert (!(pop_failed && (recover_wait || recover_pending != '0 || defer_valid)))
+        else $error("fh_store: allocation entry failed during a recovery");
+      assert (init_busy || pages_leaked == '1
+              || int'(free_count) + held_total + int'(pages_leaked) == PAGES_USED - 1)
+        else $error("fh_store: %0d free, %0d held and %0d leaked pages", free_count, held_total,
+                    pages_leaked);
       for (int link = 0; link < LINKS; link++)
         assert (!alloc[link] || int'(pages_held[link]) + 1 <= int'(quota_decided) + 1)
           else $error("fh_store: link %0d past its quota", link);

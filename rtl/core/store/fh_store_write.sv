@@ -24,6 +24,7 @@ module fh_store_write
   input  logic                         page_available,
   input  logic [PAGE_BITS-1:0]         page_next,
   input  logic                         free_empty,
+  input  logic                         pop_hold,
   input  logic [PAGE_BITS-1:0]         pages_free,
   input  logic                         free_valid,
   input  logic                         free_ready,
@@ -106,12 +107,13 @@ module fh_store_write
     end
 
   // Mirror of the allocator's prefetch queue. Its count is the free count less
-  // the pages still in the list, and it pops one page every two cycles.
+  // the pages still in the list, and it pops one page every two cycles unless
+  // the allocator holds its pops for a failed entry.
   logic [3:0] queue_count;
   logic       queue_pop;
   logic       queue_wait;
 
-  assign queue_pop = enable && !queue_wait && pages_free != PAGE_BITS'(queue_count)
+  assign queue_pop = enable && !queue_wait && !pop_hold && pages_free != PAGE_BITS'(queue_count)
                      && queue_count != 4'd8;
 
   always_ff @(posedge clk or negedge rst_n)

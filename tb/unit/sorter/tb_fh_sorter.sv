@@ -99,6 +99,7 @@ module tb_fh_sorter;
   logic                       count_list_uncorrectable;
   logic                       count_table_corrected;
   logic                       count_table_uncorrectable;
+  logic [7:0]                 chains_kept;
 
   fh_sorter dut (.*);
 

@@ -38,6 +38,7 @@ module fh_store_ooc
   input  logic [4:0]                      free_pages,
   output logic [PAGE_BITS-1:0]            pages_free,
   output logic [LINKS-1:0][PAGE_BITS-1:0] pages_held,
+  output logic [PAGE_BITS-1:0]            pages_leaked,
   input  logic                            ecc_inject_single,
   input  logic                            ecc_inject_double,
   output logic                            count_no_space,
@@ -85,6 +86,7 @@ module fh_store_ooc
     logic                            free_ready;
     logic [PAGE_BITS-1:0]            pages_free;
     logic [LINKS-1:0][PAGE_BITS-1:0] pages_held;
+    logic [PAGE_BITS-1:0]            pages_leaked;
     logic                            count_no_space;
     logic                            count_quota;
     logic                            count_corrected;
@@ -104,7 +106,7 @@ module fh_store_ooc
 
   assign {st_wr_ready, st_done_valid, st_done_status, st_done_first, st_done_last, st_done_pages,
           rd_data_valid, rd_data, rd_data_tag, rd_single_error, rd_double_error, walk_next_valid,
-          walk_next, free_ready, pages_free, pages_held, count_no_space, count_quota,
+          walk_next, free_ready, pages_free, pages_held, pages_leaked, count_no_space, count_quota,
           count_corrected, count_uncorrectable} = outputs_q;
 
   fh_store store (
@@ -143,6 +145,7 @@ module fh_store_ooc
     .free_pages         (inputs_q.free_pages),
     .pages_free         (outputs_d.pages_free),
     .pages_held         (outputs_d.pages_held),
+    .pages_leaked       (outputs_d.pages_leaked),
     .ecc_inject_single  (inputs_q.ecc_inject_single),
     .ecc_inject_double  (inputs_q.ecc_inject_double),
     .count_no_space     (outputs_d.count_no_space),

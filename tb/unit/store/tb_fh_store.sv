@@ -79,6 +79,7 @@ module tb_fh_store;
   logic [4:0]                      free_pages;
   logic [PAGE_BITS-1:0]            pages_free;
   logic [LINKS-1:0][PAGE_BITS-1:0] pages_held;
+  logic [PAGE_BITS-1:0]            pages_leaked;
   logic                            ecc_inject_single;
   logic                            ecc_inject_double;
   logic                            count_no_space;
