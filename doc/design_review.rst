@@ -209,8 +209,10 @@ README.
        page fields are kept in a page copy (one block RAM). If both copies
        fail, the free list or the fragment's chain is leaked and counted in
        ``STORE_LEAKS``
-     - ``memory_errors_pages``, ``memory_errors_free_list``
-     - open
+     - ``memory_errors_pages``, ``memory_errors_free_list``, the store unit
+       testbench's allocation copy phase; the held-back walk copy write has
+       no case that reaches it
+     - closed in simulation
    * - 20
      - calibration looks only at RWDS, so a DQ line that lags RWDS by 0.3 ns
        is mis-sampled in every burst and the ring returns wrong records with

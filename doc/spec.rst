@@ -1139,7 +1139,9 @@ and counted in ``STORE_LEAKS.pages``. The pages already in the prefetch
 queue are still allocated, after which fragments are cut off with no space.
 The next chain returned starts a new free list, with its last page as the
 new sentinel, so the store goes on with the pages that were held when the
-list was lost, until the next core reset rebuilds it.
+list was lost, until the next core reset rebuilds it. With that few pages a
+word can wait for a page to come back, so insertions can take longer than
+the 512-tick bound and fragments can miss their release.
 
 If a descriptor and its page copy are both uncorrectable, the lane engine
 sends the fragment from the page fields as read, which only reads the

@@ -1323,7 +1323,9 @@ model both report. ``COUNT[7]`` must read 1, ``ERROR_COUNT[11]`` 3,
 ``memory_errors_free_list`` flips the same entry in both copies of the
 store's next-page table, so the free list is abandoned. Fragments are cut off
 with no space until the next chain comes back and starts a new list, and the
-model judges them from their records. ``COUNT[7]`` must read 2, and once the
+model judges them from their records. The store then has only the pages
+that were held at the loss, so the case lifts the testbench's insertion
+bound after the injection. ``COUNT[7]`` must read 2, and once the
 links are disabled and the sorter is empty ``STORE_LEAKS.pages`` must equal
 3,071 less the pages on the new free list, and be at least 2,000.
 

@@ -43,7 +43,10 @@ DESCRIPTOR_LOOKBACK_PS = 2_000_000
 # uncorrectable words that take a fragment's record reason, and those after
 # which its egress payload and CRC are not checked
 ECC_REASONS = {"link_payload": frames.LINK_BUFFER_ECC, "sorter_list_insert": frames.LIST_ECC}
-ECC_PAYLOAD = ("store_bank", "store_next_page", "lane_payload")
+ECC_PAYLOAD = ("store_bank", "store_next_page", "lane_payload", "sorter_descriptor_both")
+# uncorrectable descriptors whose fragment must leave with a bad CRC, the
+# first also with its own payload from the page copy
+ECC_BAD_CRC = ("sorter_descriptor_pages", "sorter_descriptor_both")
 # uncorrectable words after which a lane's symbol is not compared
 ECC_FREE_LANES = ("sorter_list_insert", "sorter_descriptor")
 
@@ -141,7 +144,8 @@ class Checker:
                 self.unsupported.append("a link enabled after a core reset before every parameter "
                                         "register was written again")
 
-    # An injected single-bit error changes nothing but the descriptor ECC flag.
+    # An injected single-bit error changes nothing but the descriptor ECC flag,
+    # which an uncorrectable descriptor also sets.
     # The effect of an uncorrectable word follows the specification's memory
     # errors table, at the fragment or lane symbol that the testbench names.
     def memory_error(self, event):
@@ -149,6 +153,8 @@ class Checker:
             if event.memory == "sorter_descriptor":
                 self.descriptor_corrected.add((event.link, event.seq))
             return
+        if event.memory in ECC_BAD_CRC:
+            self.descriptor_corrected.add((event.link, event.seq))
         if event.memory == "link_descriptor":
             self.flushes[event.link].append((event.time_ps, event.time_ps, False))
             self.optional[event.link].append((event.time_ps - DESCRIPTOR_LOOKBACK_PS,
@@ -526,12 +532,15 @@ class Checker:
                 self.mismatch(where, "payload_bytes %d differs from the header length %d"
                               % (line.payload_bytes, decoded.length))
             ignore_status = mutants.active("lane_status_ignored")
-            if (self.fragment_damage.get((link, decoded.seq)) in ECC_PAYLOAD
-                    and not decoded.flags & frames.FLAG_MISSING):
+            damage = (None if decoded.flags & frames.FLAG_MISSING
+                      else self.fragment_damage.get((link, decoded.seq)))
+            if damage in ECC_BAD_CRC and line.crc_ok and not ignore_status:
+                self.mismatch(where, "fragment of an uncorrectable descriptor has a good CRC")
+            if damage in ECC_PAYLOAD:
                 ignore_status = True
             if not line.payload_ok and not ignore_status:
                 self.mismatch(where, "payload differs from the generator")
-            if not line.crc_ok and not ignore_status:
+            if not line.crc_ok and not ignore_status and damage not in ECC_BAD_CRC:
                 if crc_failures_allowed:
                     crc_failures_allowed -= 1
                 else:

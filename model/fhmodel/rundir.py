@@ -12,12 +12,13 @@ DOMAINS = tuple("rx%d" % link for link in range(8)) + (
 VIOLATIONS = ("training", "idle", "fill", "delimiter")
 # memories an injected error can be placed in, and what names its place
 MEMORIES_WITH_FRAGMENT = ("store_bank", "store_next_page", "link_header", "link_payload",
-                          "lane_payload", "sorter_list_insert", "sorter_descriptor", "sorter_next")
+                          "lane_payload", "sorter_list_insert", "sorter_descriptor", "sorter_next",
+                          "sorter_descriptor_pages", "sorter_descriptor_both")
 MEMORIES_WITH_SYMBOL = ("lane_payload", "lane_control", "sorter_list_insert", "sorter_list_take",
                         "sorter_descriptor", "sorter_next")
 MEMORIES = MEMORIES_WITH_FRAGMENT + ("link_descriptor", "lane_control", "sorter_list_take",
                                      "sorter_free", "record_fifo", "readout_fifo", "register_counter",
-                                     "register_position")
+                                     "register_position", "store_alloc", "store_alloc_both")
 REFERENCE_REGISTERS = {
     "DEADLINE_OFFSET": 5700, "WINDOW_EARLY": 3700, "WINDOW_LATE": 100, "HOLD_LIMIT": 10000,
     "SYMBOL_PERIOD": 3570, "SYMBOL_ORIGIN": 0, "LANE_BUDGET": 10694, "LINK_PAGE_QUOTA": 384,

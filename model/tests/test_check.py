@@ -321,6 +321,79 @@ class CorruptedEgress(RunTest):
         self.assert_fails("never sent symbol")
 
 
+class DescriptorErrors(RunTest):
+    # an uncorrectable descriptor named by a memory_error event at its
+    # fragment's egress line
+    def damage(self, memory, payload_ok, crc_ok):
+        lines = self.lines("egress.jsonl")
+        index = next(index for index, line in enumerate(lines) if line["payload_bytes"])
+        raw = bytearray(bytes.fromhex(lines[index]["header"]))
+        header = frames.decode_egress_header(bytes(raw))
+        raw[4] |= frames.FLAG_ECC
+        lines[index]["header"] = raw.hex()
+        lines[index]["payload_ok"] = payload_ok
+        lines[index]["crc_ok"] = crc_ok
+        write_lines(self.file("egress.jsonl"), lines)
+        config = read_json(self.file("config.json"))
+        config["events"].append({"time_ps": config["timebase"][0]["time_ps"], "kind": "memory_error",
+                                 "memory": memory, "error": "double", "link": header.link,
+                                 "seq": header.seq, "symbol_time": header.symbol_time})
+        config["events"].sort(key=lambda event: event["time_ps"])
+        write_json(self.file("config.json"), config)
+
+    def assert_passes(self):
+        status, output, _ = check(self.path)
+        self.assertEqual(status, EXIT_PASS, output)
+
+    def test_pages_from_copy(self):
+        self.damage("sorter_descriptor_pages", True, False)
+        self.assert_passes()
+
+    def test_pages_from_copy_good_crc(self):
+        self.damage("sorter_descriptor_pages", True, True)
+        self.assert_fails("uncorrectable descriptor has a good CRC")
+
+    def test_pages_from_copy_wrong_payload(self):
+        self.damage("sorter_descriptor_pages", False, False)
+        self.assert_fails("payload differs")
+
+    def test_both_copies(self):
+        self.damage("sorter_descriptor_both", False, False)
+        self.assert_passes()
+
+    def test_both_copies_good_crc(self):
+        self.damage("sorter_descriptor_both", False, True)
+        self.assert_fails("uncorrectable descriptor has a good CRC")
+
+    def test_other_fragment_wrong_payload(self):
+        self.damage("sorter_descriptor_pages", True, False)
+        lines = self.lines("egress.jsonl")
+        index = [index for index, line in enumerate(lines) if line["payload_bytes"]][1]
+        lines[index]["payload_ok"] = False
+        write_lines(self.file("egress.jsonl"), lines)
+        self.assert_fails("payload differs")
+
+    def test_flag_missing(self):
+        self.damage("sorter_descriptor_pages", True, False)
+        lines = self.lines("egress.jsonl")
+        index = next(index for index, line in enumerate(lines) if line["payload_bytes"])
+        raw = bytearray(bytes.fromhex(lines[index]["header"]))
+        raw[4] &= ~frames.FLAG_ECC & 0xFF
+        lines[index]["header"] = raw.hex()
+        write_lines(self.file("egress.jsonl"), lines)
+        self.assert_fails("header")
+
+    def test_allocation_entry(self):
+        config = read_json(self.file("config.json"))
+        for memory in ("store_alloc", "store_alloc_both"):
+            config["events"].append({"time_ps": config["timebase"][0]["time_ps"],
+                                     "kind": "memory_error", "memory": memory, "error": "double",
+                                     "link": -1, "seq": -1, "symbol_time": -1})
+        config["events"].sort(key=lambda event: event["time_ps"])
+        write_json(self.file("config.json"), config)
+        self.assert_passes()
+
+
 class AirTimeLoad(RunTest):
     scenario = "air_load"
 

@@ -11,7 +11,8 @@
   task automatic memory_error_event(input string memory, input bit double, input int link = -1,
                                     input longint seq = -1, input longint symbol_time = -1);
     if (double && (memory == "store_bank" || memory == "store_next_page" || memory == "lane_payload"
-                   || memory == "sorter_descriptor"))
+                   || memory == "sorter_descriptor" || memory == "sorter_descriptor_pages"
+                   || memory == "sorter_descriptor_both"))
       damaged_fragments[32'(seq)] = 1'b1;
     add_event(now_ps(), "memory_error",
               $sformatf(", \"memory\": \"%s\", \"error\": \"%s\", \"link\": %0d, \"seq\": %0d, \"symbol_time\": %0d",
@@ -147,6 +148,27 @@
     memory_error_event(memory, double, link, inserted.seq, inserted.symbol_time);
   endtask
 
+  // Free list. The entry of the page four steps past the head register is
+  // flipped, in the allocation copy or in both copies, so that a later pop
+  // reads it; the head is the page popped last or the next to pop.
+  localparam int FREE_LIST_DEPTH = 4;
+  int free_list_page = -1;
+
+  task automatic inject_free_list(input bit both);
+    int page;
+    do @(negedge dut.core_clk);
+    while (!(dut.core_rst_n && `FH_STORE.pages.ready && !`FH_STORE.pages.pop_hold
+             && int'(`FH_STORE.pages.list_avail) > 2 * FREE_LIST_DEPTH));
+    page = int'(`FH_STORE.pages.head);
+    for (int step = 0; step < FREE_LIST_DEPTH; step++)
+      page = int'(`FH_STORE.pages.table_alloc.memory[page][11:0]);
+    free_list_page = page;
+    `FH_STORE.pages.table_alloc.flip_word(page, flip_mask(1'b1));
+    if (both) `FH_STORE.pages.table_walk.flip_word(page, flip_mask(1'b1));
+    memory_error_event(both ? "store_alloc_both" : "store_alloc", 1'b1);
+    note($sformatf("free list entry of page %03x flipped", page));
+  endtask
+
   // Sorter tables. The list entry of a symbol's last fragment is hit at its
   // insertion, so the take reads it; the entry of its first fragment is hit
   // so that the second fragment's insertion reads it. A next pointer is hit
@@ -168,6 +190,15 @@
         wait_insertion(link, 0);
         // arrival bits 0 and 1, which the lane does not use
         `FH_SORTER.desc_table.macro.flip_next_write(flip_mask(double) << 56);
+        seq = inserted.seq;
+      end
+      // bits 0 and 1 of the first page, in the descriptor alone or also in
+      // its page copy, which keeps the page fields at the same positions
+      "sorter_descriptor_pages", "sorter_descriptor_both": begin
+        wait_insertion(link, 0);
+        `FH_SORTER.desc_table.macro.flip_next_write(flip_mask(double) << 17);
+        if (memory == "sorter_descriptor_both")
+          `FH_SORTER.page_copy.macro.flip_next_write(flip_mask(double) << 17);
         seq = inserted.seq;
       end
       "sorter_next": begin
