@@ -36,6 +36,7 @@ module tb_fh_store;
     Fragment fragment;
     bit waiting;
     int issued;
+    bit flood;
   endclass
 
   logic clk = 1'b0;
@@ -237,10 +238,18 @@ module tb_fh_store;
       else ecc_inject_double = 1'b1;
     end
 
-    // walk port
+    // walk port; a flood keeps it busy with lookups of a page held long
     walk_valid = 1'b0;
     walk_page = 'x;
-    if (!reader_pause && $urandom_range(99) < reader_percent)
+    if (flood_cycles != 0) begin
+      WalkJob job = new;
+      job.flood = 1'b1;
+      job.issued = cycle;
+      walk_valid = 1'b1;
+      walk_page = 12'(flood_page);
+      walk_pipe.push_back(job);
+      flood_cycles--;
+    end else if (!reader_pause && $urandom_range(99) < reader_percent)
       foreach (walks[index])
         if (!walks[index].waiting && walks[index].fragment.page_list.size() < walks[index].fragment.pages) begin
           walks[index].waiting = 1'b1;
@@ -395,7 +404,7 @@ module tb_fh_store;
     if (walk_pipe.size() != 0 && walk_pipe[0].issued + WALK_LATENCY == cycle) begin
       WalkJob job = walk_pipe.pop_front();
       if (!walk_next_valid) fail("walk response missing");
-      else begin
+      else if (!job.flood) begin
         job.fragment.page_list.push_back(int'(walk_next));
         job.waiting = 1'b0;
         stat_walks++;
@@ -500,6 +509,41 @@ module tb_fh_store;
 
   task automatic run(int cycles);
     repeat (cycles) step();
+  endtask
+
+  // A double error in the allocation copy entry of the page four steps past
+  // the head register, which at least three more pops reach and which the
+  // allocator must read again from the walk copy. The page is not the
+  // sentinel, so no return writes its entry before its pop.
+  int stat_recovered = 0;
+  int stat_deferred = 0;
+  int flood_cycles = 0;
+  int flood_page;
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (dut.pages.recover_pending[1]) stat_recovered++;
+      if (dut.pages.defer_hit) stat_deferred++;
+    end
+
+  task automatic flip_free_list_entry();
+    int page;
+    while (dut.pages.pop_hold || dut.pages.list_avail <= 12'd8) step();
+    page = int'(dut.pages.head);
+    repeat (4) page = int'(dut.pages.table_alloc.memory[page][11:0]);
+    dut.pages.table_alloc.flip_word(page, 18'h3);
+    expect_uncorrectable++;
+
+    // Lookups from the flip until 40 cycles after the entry has failed hold
+    // off its second read, so that the prefetch queue runs dry behind it.
+    // They read a page 200 steps down the free list, which no pop reaches
+    // and no table operation writes meanwhile.
+    if (dut.pages.list_avail <= 12'd400) return;
+    flood_page = page;
+    repeat (196) flood_page = int'(dut.pages.table_alloc.memory[flood_page][11:0]);
+    flood_cycles = 200;
+    while (!dut.pages.recover_wait && flood_cycles != 0) step();
+    flood_cycles = 40;
   endtask
 
   // accounting at rest: every held page belongs to a stored chain
@@ -618,6 +662,7 @@ module tb_fh_store;
 
   initial begin
     int seed_cycles;
+    int wait_before;
     errors = 0;
     next_id = 0;
     max_wait = 0;
@@ -662,6 +707,26 @@ module tb_fh_store;
     run(4000);
     drain("injection");
     if (stat_single == 0 || stat_double == 0) fail("no injected error was read back");
+
+    // Allocation copy errors while lookups keep the walk port busy. The
+    // floods hold the pops far longer than the sorter's lookups can, so the
+    // link wait of this phase is reported but not held to the bound.
+    wait_before = max_wait;
+    max_wait = 0;
+    inject_permille = 0;
+    active_links = 8;
+    writer_percent = 100;
+    reader_percent = 100;
+    for (int hit = 0; hit < 60; hit++) begin
+      run($urandom_range(10, 300));
+      flip_free_list_entry();
+    end
+    run(2000);
+    drain("allocation copy");
+    if (stat_recovered != 60) fail($sformatf("%0d of 60 failed entries read again", stat_recovered));
+    $display("allocation copy: 60 entries read again, %0d table writes held back, longest wait %0d cycles",
+             stat_deferred, max_wait);
+    max_wait = wait_before;
 
     // random traffic in phases
     for (int phase = 0; phase < 12; phase++) begin
