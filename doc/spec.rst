@@ -1124,10 +1124,12 @@ most one lookup each in flight and issue the next only after two store words
 of their own have been read, and the store reads one word per cycle, so at
 most 8 + W/2 lookups fall in any W cycles and the port is idle at least once
 in every 17 cycles. The page whose entry failed is already in the prefetch
-queue and can be allocated and linked before that read. A table write to the
-entry in the meantime is therefore made at once in the allocation copy and
-held back from the walk copy until the read has been issued, and it is made
-there in the next cycle without a table write. The pointer from the walk
+queue. It cannot be linked before that read, because no page is popped
+after it, but it can be allocated and returned as the last page of a cut-off
+or aborted fragment, and the next return then writes its entry. A table
+write to the entry in the meantime is therefore made at once in the
+allocation copy and held back from the walk copy until the read has been
+issued, and it is made there in the next cycle without a table write. The pointer from the walk
 copy becomes the head of the free list and popping resumes. The allocator
 stops popping for at most 20 cycles, during which a word that needs a page
 waits once the 8 pages of the prefetch queue are used. The second read

@@ -347,8 +347,9 @@ module fh_store_pages
   always_ff @(posedge clk)
     if (pop_failed) recover_address <= pop_address;
 
-  // A page is popped before its entry is read, so it can be allocated and
-  // linked while the recovery read waits. Such a write is held back from
+  // A page is popped before its entry is read, so it can be allocated, cut
+  // off and returned as a chain's last page while the recovery read waits,
+  // and the next return writes its entry. Such a write is held back from
   // the walk copy until the read is out, or else the free list's pointer is
   // lost from both copies.
   logic                 defer_hit;
