@@ -1,6 +1,6 @@
 # Out-of-context timing of the store and sorter with the page recovery, run ooc-10
 
-`make ooc-store ooc-sorter` on the RTL of commit 3488032 (571be44 once
+`make ooc-store ooc-sorter` on the RTL of commit 3488032 (e4915d8 once
 rebased onto main, with the same store and sorter RTL), seeds 1 and 2 run
 side by side (one thread each, no allow-fail option, every clock constrained
 at 66.7 MHz, a third above core_clk's 50 MHz), and seed 1 on the RTL of
