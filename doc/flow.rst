@@ -213,7 +213,7 @@ from the row's logic cell sites. The blockage cells show up in the
 utilization of nextpnr's report (22,632 of the TRELLIS_COMB count) and, as
 constant LUTs that drive nothing, in the bitstream.
 
-The last step of ``flow/floorplan.py`` runs ``flow/stop_floorplan.py``,
+The flow-test design of the two sides runs ``flow/stop_floorplan.py``,
 which holds each side's four release flip-flops, their gate and the logic
 one stage ahead of them (``fh_stop_release``) to the logic tiles within four columns and three rows
 of that side's ECLKSYNCB sites (X1 to X4 on the left, X122 to X125 on the
@@ -227,6 +227,13 @@ assertion. The script stops the run when a side has no ECLKSYNCB or more
 than one, or when a STOP input is not driven by a gate of four flip-flops.
 On the flow-test design (run lvds-02, commit 2ad358d) the region brings the
 releases of one edge from 1.18 to 1.29 ns apart down to 0.46 ns or less.
+The full design's floorplan does not run it. With the region on both sides
+(and again with a region of 10 columns and 17 rows) the static placer's final
+strict legalisation of the full design made no progress for 25 minutes on
+every seed, while the same netlist without the region legalised at once
+(commit 9ca96de, placement only). The full design's stop releases are
+therefore placed freely, and the routed check (``lvds-skew``) decides whether
+they stay within the bound.
 
 The full design is placed and routed in one nextpnr call with router1 and
 timing weighting in placer and router. Before the blockage, router1 left

@@ -104,5 +104,6 @@ for row, cells in sorted(blockers.items()):
 print("floorplan: %d logic cell sites blocked in rows %s"
       % (sum(len(cells) for cells in blockers.values()), ", ".join(str(row) for row in sorted(blockers))))
 
-# edge clock stop releases
-exec(open("flow/stop_floorplan.py").read())
+# The edge clock stop releases are left to the placer. Held to a region by
+# flow/stop_floorplan.py, the full design never left the static placer's
+# final strict legalisation (25 minutes without progress on every seed).
