@@ -245,24 +245,38 @@
     do begin
       wait_us(2.0);
       reg_read_address('h05C, status);
-    end while (int'(status[31:16]) < count && $realtime < limit);
-    if (int'(status[31:16]) != count)
+    end while (int'(status[23:16]) < count && $realtime < limit);
+    if (int'(status[23:16]) != count)
       error($sformatf("HRAM_STATUS %08x after %0.0f us, expected %0d calibrations", status, timeout_us, count));
   endtask
 
-  // a calibration that passed with a run of samples from the sample first,
-  // whose middle tap is 4 first + 2 (samples - 1)
-  function automatic void check_calibration_passed(input logic [31:0] status, input int count, input int first,
+  // a calibration that passed on the pattern in the normal pairing with a
+  // run of samples, no data miss and the tap given
+  function automatic void check_calibration_passed(input logic [31:0] status, input int count, input int tap,
                                                    input int samples);
-    logic [31:0] want = {16'(count), 6'(samples), 7'(4 * first + 2 * (samples - 1)), 3'b001};
+    logic [31:0] want = {8'd0, 8'(count), 6'(samples), 7'(tap), 3'b001};
     if (status != want)
       error($sformatf("HRAM_STATUS %08x, expected %08x (ready, normal pairing, tap %0d, run of %0d taps)", status,
-                      want, 4 * first + 2 * (samples - 1), 4 * samples));
+                      want, tap, 4 * samples));
   endfunction
 
-  function automatic void check_calibration_failed(input logic [31:0] status, input int count);
-    if (status[1:0] != 2'b10 || int'(status[31:16]) != count)
-      error($sformatf("HRAM_STATUS %08x, expected calibration %0d failed and not ready", status, count));
+  // the longest run is part of the status of a failed calibration as well
+  function automatic void check_calibration_failed(input logic [31:0] status, input int count, input int samples);
+    if (status[1:0] != 2'b10 || int'(status[23:16]) != count || int'(status[15:10]) != samples
+        || status[31:24] != 8'd0)
+      error($sformatf("HRAM_STATUS %08x, expected calibration %0d failed and not ready with a run of %0d samples",
+                      status, count, samples));
+  endfunction
+
+  // every calibration the model saw wrote its pattern into the ring record
+  // at W, and one that passed read it 33 times (32 taps and the check read)
+  function automatic void check_calibration_reads(input int passed);
+    if (u_hram.calibration_sequences < passed)
+      error($sformatf("the model saw %0d calibrations, expected at least %0d", u_hram.calibration_sequences, passed));
+    for (int k = 0; k < passed && k < u_hram.calibration_sequences; k++)
+      if (u_hram.calibration_length[k] != 33)
+        error($sformatf("calibration %0d read the pattern %0d times, expected 33", k + 1,
+                        u_hram.calibration_length[k]));
   endfunction
 
   // a ring read retried: the model's planted fault is taken, the read is

@@ -35,21 +35,25 @@ module hyperram_model
   localparam logic [31:0] CR0_ADDRESS = 32'h0000_0800;
   localparam logic [31:0] CR1_ADDRESS = 32'h0000_0801;
 
-  // Read faults a case may plant at any time. The next ring_faults reads of
-  // the array at a nonzero word address hold RWDS low from data word
-  // ring_fault_word on (0: no strobe at all), and calibration read i of a
-  // sequence strobes only while bit i of calibration_strobes is set. A
-  // sequence is a run of two to 32 reads of word 0, at most 16 words each,
-  // that follows any other transaction or a whole sequence, so read i is
-  // the one for tap 4i. A lone read of word 0 is logged as a ring read.
+  // Read faults a case may plant at any time. The next ring_faults ring
+  // reads hold RWDS low from data word ring_fault_word on (0: no strobe at
+  // all). A calibration starts with a write of the pattern into one record,
+  // and the reads of that record that follow, up to the next other access,
+  // are its reads: read i (0 to 31) is the one for tap 4i and strobes only
+  // while bit i of calibration_strobes is set, read 32 is the check read at
+  // the chosen tap and strobes only while check_strobe is set. A calibration
+  // with the ring full writes no pattern, so its reads count as ring reads.
   int          ring_faults          = 0;
   int          ring_fault_word      = 0;
   logic [31:0] calibration_strobes  = '1;
+  bit          check_strobe         = 1'b1;
   int          faulted_reads        = 0;
   int          calibration_sequences = 0;
   int          calibration_index    = -1;
   longint      calibration_start_ps[$];
   longint      calibration_end_ps[$];
+  int          calibration_record[$];
+  int          calibration_length[$];
   hram_access_t ring_log[$];
 
 
@@ -218,6 +222,7 @@ module hyperram_model
     reset_fall = $realtime;
     cr0 = CR0_RESET;
     cr1 = CR1_RESET;
+    calibration_open = 1'b0;
     if (active) abort();
   end
 
@@ -244,10 +249,11 @@ module hyperram_model
   bit          writing = 1'b0;
   bit          reading = 1'b0;
   bit          calibration_read = 1'b0;
-  bit          previous_calibration = 1'b0;
+  bit          calibration_open = 1'b0;
+  logic [31:0] pattern_address = '0;
   int          strobe_from = 1 << 30;
-  longint      sequence_first_ps = 0;
-  bit          sequence_first_faulted = 1'b0;
+  longint      transaction_ps = 0;
+  logic [15:0] written_words[$];
   logic [15:0] word_in;
   logic [1:0]  mask_in;
   int          words_done;
@@ -303,6 +309,7 @@ module hyperram_model
     reading     = 1'b0;
     words_done  = 0;
     read_words.delete();
+    written_words.delete();
     serial++;
     transactions++;
     collision = cr0[3] || real'(draw() % 1_000_000) < refresh_rate * 1_000_000.0;
@@ -333,16 +340,27 @@ module hyperram_model
     if (ck && reset_n) violation("CS# rose with CK high, the clock must be idle");
     if (active && !ca_done) violation($sformatf("CS# rose after %0d CA clocks", clock + 1));
     if (active && writing && is_register && words_done == 0) violation("register write without its data word");
-    if (active && reading && !is_register && read_words.size() >= 8 && is_pattern(read_words)) begin
+    if (active && ca_done && calibration_read) begin
       calibration_reads++;
       last_calibration_ps = now_ps();
+      calibration_end_ps[calibration_end_ps.size() - 1] = now_ps();
+      calibration_length[calibration_length.size() - 1] = calibration_index + 1;
+      if (calibration_index == 32) calibration_open = 1'b0;
     end
-    // calibration reads are never longer than 16 words
-    if (active && ca_done) begin
-      previous_calibration = calibration_read && words_done <= 16;
-      if (calibration_read && calibration_index == 0 && words_done > 16)
-        log_access(1'b1, '0, sequence_first_ps, sequence_first_faulted);
-      if (calibration_read && calibration_index > 0) calibration_end_ps[calibration_end_ps.size() - 1] = now_ps();
+
+    // a whole record of the pattern opens a calibration
+    if (active && ca_done && writing && !is_register && read_start[2:0] == 3'd0 && written_words.size() == 8
+        && is_pattern(written_words)) begin
+      calibration_open  = 1'b1;
+      calibration_index = -1;
+      pattern_address   = read_start;
+      calibration_sequences++;
+      calibration_start_ps.push_back(transaction_ps);
+      calibration_end_ps.push_back(now_ps());
+      calibration_record.push_back(int'(read_start[21:3]));
+      calibration_length.push_back(0);
+    end else if (active && ca_done && writing && !is_register) begin
+      log_access(1'b0, read_start, transaction_ps, 1'b0);
     end
     active  = 1'b0;
     writing = 1'b0;
@@ -414,24 +432,15 @@ module hyperram_model
 
   // planted read faults, chosen when the CA has been decoded
   function automatic void plant_read_fault();
-    bit word_zero = is_read && !is_register && address == 0;
+    transaction_ps = now_ps();
 
-    // a read of word 0 that no other follows was a ring read
-    if (previous_calibration && calibration_index == 0 && !word_zero)
-      log_access(1'b1, '0, sequence_first_ps, sequence_first_faulted);
-
-    calibration_read = word_zero;
+    // any other access closes the calibration
+    if (!is_register && !(is_read && address == pattern_address)) calibration_open = 1'b0;
+    calibration_read = calibration_open && is_read && !is_register;
     strobe_from      = 1 << 30;
-    if (word_zero) begin
-      calibration_index = previous_calibration && calibration_index < 31 ? calibration_index + 1 : 0;
-      if (calibration_index == 0) sequence_first_ps = now_ps();
-      if (calibration_index == 1) begin
-        calibration_sequences++;
-        calibration_start_ps.push_back(sequence_first_ps);
-        calibration_end_ps.push_back(now_ps());
-      end
-      if (calibration_index < 32 && !calibration_strobes[calibration_index]) strobe_from = 0;
-      if (calibration_index == 0) sequence_first_faulted = strobe_from == 0;
+    if (calibration_read) begin
+      calibration_index++;
+      if (calibration_index < 32 ? !calibration_strobes[calibration_index] : !check_strobe) strobe_from = 0;
     end else if (is_read && !is_register && ring_faults > 0) begin
       ring_faults--;
       strobe_from = ring_fault_word;
@@ -439,7 +448,7 @@ module hyperram_model
                      strobe_from));
     end
     if (strobe_from < 1 << 30) faulted_reads++;
-    if (!is_register && !word_zero) log_access(is_read, address, now_ps(), strobe_from < 1 << 30);
+    if (!is_register && !calibration_read && is_read) log_access(1'b1, address, now_ps(), strobe_from < 1 << 30);
   endfunction
 
   // for a write the device lets go of RWDS once the CA has been taken
@@ -560,6 +569,7 @@ module hyperram_model
       violation($sformatf("linear burst runs past the array end at word %08x", address));
       return;
     end
+    written_words.push_back(word_in);
     old = memory[address[21:0]];
     memory[address[21:0]] = {mask_in[1] ? old[15:8] : word_in[15:8], mask_in[0] ? old[7:0] : word_in[7:0]};
     if (address[2:0] == 3'd7 && words_done >= 7) records_written++;
