@@ -271,6 +271,13 @@ module tb;
                                        timeout_us));
   endtask
 
+  // calibration k of the model: its pattern record and number of reads
+  function automatic void check_calibration(input int index, input int record, input int reads);
+    if (u_model.calibration_record[index] != record || u_model.calibration_length[index] != reads)
+      error($sformatf("calibration %0d wrote its pattern into record %0d and read it %0d times, expected %0d and %0d",
+                      index + 1, u_model.calibration_record[index], u_model.calibration_length[index], record, reads));
+  endfunction
+
   function automatic void check_status(input logic [31:0] want, input string when);
     if (hram_status != want) error($sformatf("HRAM_STATUS %08x %s, expected %08x", hram_status, when, want));
   endfunction
@@ -279,6 +286,7 @@ module tb;
     int          accesses;
     logic [19:0] fetched;
     real         retry_cycles;
+    int          pattern_record;
     case_name = "tb_fh_hram";
     u_model.set_timing(3.4, 0.0);
 
@@ -291,11 +299,14 @@ module tb;
     // start-up: configuration write, then the first calibration
     while (!hram_status[0] && $realtime < 30_000.0) #100;
     if (u_model.cr0 != 16'h8FF7) error($sformatf("CR0 holds %04x after start-up", u_model.cr0));
+    // the pattern write into record W = 0 and the 33 reads of it are the
+    // calibration's own, and the ring is neither written nor read before
     if (u_model.calibration_sequences != 1 || u_model.ring_log.size() != 0)
       error($sformatf("%0d calibrations and %0d ring accesses before ready", u_model.calibration_sequences,
                       u_model.ring_log.size()));
+    else check_calibration(0, 0, 33);
     #200;
-    check_status({16'd1, 6'd32, 7'(first_tap), 3'b001}, "after the first calibration");
+    check_status({8'd0, 8'd1, 6'd32, 7'(first_tap), 3'b001}, "after the first calibration");
 
     // one record alone waits 1,024 cycles for its burst
     admit_random(1);
@@ -342,25 +353,37 @@ module tb;
     wait_taken(1165, 200.0);
     #1_000;
     if (retries != 1) error($sformatf("%0d retry pulses for one failed read", retries));
-    if (hram_status[31:16] != 16'd2 || hram_status[1:0] != 2'b01)
-      error($sformatf("HRAM_STATUS %08x after the retry's calibration", hram_status));
+    check_status({8'd0, 8'd2, 6'd32, 7'(first_tap), 3'b001}, "after the retry's calibration");
 
-    // a failed calibration: 7 samples strobe, a run of 28 taps. Nothing is
-    // written or read until the next attempt 2^16 cycles later, which sees
-    // 8 samples and chooses tap 26
-    u_model.calibration_strobes = 32'h0000_03F8;
+    // A failed calibration: one sample strobes, under the two of the
+    // shortest run. Nothing is written or read until the next attempt 2^16
+    // cycles later, whose run from tap 0 to tap 100 is sampled 64 taps
+    // below its upper edge, at tap 36. Plant check_read drops RWDS in that
+    // attempt's check read at the chosen tap, which must fail it, and lets
+    // the attempt after it pass so that the records drain.
+    u_model.calibration_strobes = 32'h0000_0100;
     u_model.ring_faults = 1;
     admit_random(64);
-    while (hram_status[31:16] != 16'd3 && $realtime < 400_000.0) #100;
-    check_status({16'd3, hram_status[15:3], 3'b010}, "after the failed calibration");
+    while (hram_status[23:16] != 8'd3 && $realtime < 400_000.0) #100;
+    check_status({8'd0, 8'd3, 6'd1, hram_status[9:3], 3'b010}, "after the failed calibration");
     accesses = u_model.ring_log.size();
-    u_model.calibration_strobes = 32'h0000_07F8;
+    pattern_record = int'(ring_write[18:0]);
+    u_model.calibration_strobes = 32'h03FF_FFFF;
+    if (plant == "check_read") fork
+      begin
+        u_model.check_strobe = 1'b0;
+        wait (u_model.calibration_sequences == 5);
+        u_model.check_strobe = 1'b1;
+      end
+    join_none
     admit_random(600);
-    while (hram_status[31:16] != 16'd4 && $realtime < 1_200_000.0) #100;
-    check_status({16'd4, 6'd8, 7'd26, 3'b001}, "after the calibration retried");
+    while (hram_status[23:16] != 8'd4 && $realtime < 1_200_000.0) #100;
+    check_status({8'd0, 8'd4, 6'd26, 7'd36, 3'b001}, "after the calibration retried");
     if (u_model.calibration_sequences != 4) begin
       error($sformatf("%0d calibrations seen by the model, expected 4", u_model.calibration_sequences));
     end else begin
+      check_calibration(2, pattern_record, 32);
+      check_calibration(3, pattern_record, 33);
       retry_cycles = real'(u_model.calibration_start_ps[3] - u_model.calibration_end_ps[2]) / 10_000.0;
       if (retry_cycles < real'(retry_wait) || retry_cycles > real'(retry_wait + 1024))
         error($sformatf("calibration retried %0.1f cycles after the failed one", retry_cycles));
