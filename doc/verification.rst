@@ -665,7 +665,7 @@ The ECP5 primitive models used by the testbench take their sampler and tap
 from the case. A DELAYF step is ``capture_tap_ns`` (25 ps unless set), and an
 IDDRX1F whose input changed less than ``capture_window_ns`` before or after a
 sample edge returns a random bit for that sample (0 unless set, 0.4 ns in the
-budget). The model recognizes a calibration read by the pattern it returns.
+budget).
 
 The model fails the run with a message beginning ``hyperram:`` on each of
 these:
@@ -722,27 +722,31 @@ because a record can wait 1,024 ``hram_clk`` cycles for its write burst and as
 long again for its read burst.
 
 A case can plant read faults in the model at any time. The next
-``ring_faults`` ring reads (reads of the array at a nonzero word address)
-hold RWDS low from data word ``ring_fault_word`` on, so with 0 the controller
-never finds the first word and otherwise it sees the strobe break inside the
-burst. In calibration read i of a sequence RWDS is held low while bit i of
-``calibration_strobes`` is clear. The model takes a sequence to be two to
-32 reads of word 0, of at most 16 words each, after any other transaction
-or after a whole sequence, so read i is the one made at tap 4i, and a lone
-read of word 0 counts as a ring read. A ring read of word 0 that failed and was retried would therefore
-shift the sequence by one read, and the cases plant no fault before the ring
-has moved past record 0. A burst in which the model held RWDS low logs no
-records, so every record the host reads must come from a burst that passed.
-The model also logs every ring access (read or write, word, time, planted
-fault) and the start and end of every calibration sequence.
+``ring_faults`` ring reads hold RWDS low from data word ``ring_fault_word``
+on, so with 0 the controller never finds the first word and otherwise it
+sees the strobe break inside the burst. The model recognizes a calibration
+by its pattern. A write of one whole record that carries the calibration
+pattern opens a calibration at that record (``W``), and every read of the
+record that follows before any other access of the array is one of its
+reads. Read i, from 0 to 31, is the one made at tap 4i and holds RWDS low
+while bit i of ``calibration_strobes`` is clear. Read 32 is the check read
+at the chosen tap and holds RWDS low while ``check_strobe`` is clear. A
+calibration with the ring full writes no pattern, so the model takes its
+reads for ring reads, and no case plants a ring fault while the ring is
+full. A burst in which the model held RWDS low logs no records, so every
+record the host reads must come from a burst that passed. The model also
+logs every ring access (read or write, word, time, planted fault) outside
+the calibrations, and for each calibration its pattern record, the number
+of its reads and the times of its pattern write and its last read.
 
 With read data and RWDS 3.4 ns after each CK edge and no skew, the strobe at
 the capture register stays inside the normal pairing's 5 ns window at every
-tap from 0 to 124, so all 32 calibration reads sample the normal pairing and
-``calibration_strobes`` alone sets the runs that the calibration sees. The
-retry cases use that timing and expect ``HRAM_STATUS`` exactly: ready, normal
-pairing, the tap 4k + 2(n - 1) of the chosen run of n samples from sample k,
-and the width field n.
+tap from 0 to 124, so all 32 tap reads sample the normal pairing and the
+pattern, and ``calibration_strobes`` alone sets the runs that the
+calibration sees. The retry cases use that timing and expect
+``HRAM_STATUS`` exactly: ready, normal pairing, no data miss, the sample tap
+that the specification's placement rule gives for the chosen run, and the
+width field n of a run of n samples.
 
 .. list-table::
    :header-rows: 1
@@ -803,16 +807,19 @@ and the width field n.
        each counted once in ``ERROR_COUNT[15]`` and read again at the same
        word after a new calibration, every record compared. The first
        calibration sees all 32 samples (tap 62, run of 128 taps), the one
-       after the first fault runs of 10 and 12 samples and takes the middle
-       of the longer (tap 86), and the one after the second two runs of 10
-       and takes the lower (tap 22); the calibration count steps each time
+       after the first fault runs of 10 and 12 samples inside the line and
+       takes the middle of the longer (tap 86), and the one after the second
+       two runs of 10 and takes the lower (tap 22). The calibration count
+       steps each time, and each calibration reads its pattern 33 times
    * - ``hram_calibration_fail``
-     - the calibration after a failed ring read sees 7 samples strobe, a run
-       of 28 taps, and fails: ``HRAM_STATUS`` has ``ready`` low and
-       ``calibration_failed`` set until the next attempt, and the ring is
-       neither written nor read meanwhile. The next attempt starts 2^16 to
-       2^16 + 1,024 ``hram_clk`` cycles after the failed one ended, sees 8
-       samples (32 taps) and passes with tap 26, and the failed read is read
+     - the calibration after a failed ring read sees 1 sample strobe, under
+       the shortest run of 2, and fails after its 32 tap reads:
+       ``HRAM_STATUS`` has ``ready`` low, ``calibration_failed`` set and a
+       width of 1 until the next attempt, its pattern is in record ``W``, and
+       the ring is neither written nor read meanwhile. The next attempt
+       starts 2^16 to 2^16 + 1,024 ``hram_clk`` cycles after the failed one
+       ended, writes its pattern into the same record, sees 2 samples (taps
+       12 and 16) and passes with tap 14, and the failed read is read
        again. The peers stop for the wait, because their fragments would
        overflow the record FIFO and the reference model does not check a
        trace with records lost outside a ring reset
@@ -880,7 +887,7 @@ The other checks of the retry cases are shown failing by hand with
      - ``was read again without a calibration``
    * - ``strobe_pass``
      - ``hram_calibration_fail``
-     - 8 samples strobe in the calibration that must fail
+     - 2 samples strobe in the calibration that must fail
      - ``expected calibration 2 failed and not ready``
    * - ``early_retry``
      - ``hram_calibration_fail``
@@ -1005,8 +1012,9 @@ unit's, with the same decode pipeline, and admits them only while the FIFO
 has room. The usb side takes a record whenever ``trace_available`` is not 0.
 The run checks:
 
-* the configuration write of 0x8FF7, and one calibration and no ring access
-  before ``HRAM_STATUS.ready``, which then reads tap 62 and a run of 32
+* the configuration write of 0x8FF7, and before ``HRAM_STATUS.ready`` one
+  calibration, whose pattern write into record 0 and 33 reads of it are the
+  only accesses, after which ``HRAM_STATUS`` reads tap 62 and a run of 32
   samples;
 * a single record in a burst of its own once it has waited 1,024 cycles;
 * every write burst within one 16-record group, and a burst shorter than its
@@ -1019,15 +1027,18 @@ The run checks:
 * after a usb reset, every record fetched again and none lost;
 * a ring read without RWDS retried, one ``count_retry`` pulse and a new
   calibration;
-* a calibration with 7 strobed samples that fails, no ring access until the
-  next attempt 2^16 to 2^16 + 1,024 cycles later, which sees 8 samples and
-  passes with tap 26;
+* a calibration with 1 strobed sample that fails after 32 reads, no ring
+  access until the next attempt 2^16 to 2^16 + 1,024 cycles later, which
+  writes its pattern into the same record ``W``, sees a run of 26 samples
+  from tap 0 to tap 100 and passes with tap 36, 64 taps below the run's
+  upper edge;
 * every ring word 8r + k holding record bytes 2k and 2k + 1, and no bus rule
   violation at the model.
 
-Each planted fault must end the run with ``FAIL hram`` and its message. All
-but the last move an expectation; the last forces two of the controller's
-outputs.
+Each planted fault must end the run with ``FAIL hram`` and its message.
+``outputs`` forces two of the controller's outputs, ``check_read`` holds
+RWDS low in the check read of the retried calibration at the model, and the
+others move an expectation.
 
 .. list-table::
    :header-rows: 1
@@ -1056,6 +1067,10 @@ outputs.
    * - ``outputs``
      - ``ring_read`` forced to 0 and ``trace_available`` to 65 for 100 ns
      - ``ring_read steps`` and ``trace_available 65``
+   * - ``check_read``
+     - RWDS held low in the check read of the retried calibration, which
+       then fails, and the attempt after it passes
+     - ``after the calibration retried``
 
 Top-level cases
 ---------------

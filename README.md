@@ -191,5 +191,5 @@ runs are named where their figures still stand.
 | Late start in the model | The reference model has no rule for a lane that starts a symbol late and skips it. `skip_full_entry` turns release off and on again after the skipped symbol, which makes it optional in the model, and checks the skip itself from the lane framer and the late start counter; it also needs `LANE_BUDGET` at 12,000, above the derived 10,694. |
 | Request timing | A delay request can wait up to 52 ticks behind the second trace record of a response while the trace unit empties the other links' collectors, instead of the 16 ticks of the other cases; the specification and the model check allow it. |
 | Unit testbenches of the register block and HyperRAM controller | `tb_regs` drives `mdio_busy` from a stand-in with frames of 8 to 60 cycles, not `fh_mdio`, and its wait-limit plant only lowers the bound, because no read of the passing run waits the 166 cycles. `tb_fh_hram` covers no `hram_clk` or core reset, no `ring_active` drop, no readout FIFO error, no 10.5 ms recalibration and no swapped pairing, and most of its plants move an expectation rather than break the DUT. |
-| HyperRAM model rules | Until the fix of its static gap variable the model's 40 ns CS# recovery rule could not fire, so every run before it, full-rate-06 included, had no recovery check; the efficiency figure is unaffected, because the gap term is capped at 40 ns and the controller's gaps are longer. The model takes a calibration to be a run of reads of word 0, so a failed ring read of record 0 would shift its strobe mask by one read; the cases plant faults only after the ring has passed record 0. The retry cases check their logs from the model, not at the pins, and `hram_calibration_fail` stops the peers during the 2^16-cycle wait, because the reference model rejects a trace with records lost to a full FIFO outside a ring reset, so no case overflows the record FIFO behind a failed calibration. |
+| HyperRAM model rules | Until the fix of its static gap variable the model's 40 ns CS# recovery rule could not fire, so every run before it, full-rate-06 included, had no recovery check; the efficiency figure is unaffected, because the gap term is capped at 40 ns and the controller's gaps are longer. The model knows a calibration by its pattern write, so a calibration with the ring full, which writes no pattern, is taken for ring reads, and its strobe mask and check-read knob do not apply to it. The retry cases check their logs from the model, not at the pins, and `hram_calibration_fail` stops the peers during the 2^16-cycle wait, because the reference model rejects a trace with records lost to a full FIFO outside a ring reset, so no case overflows the record FIFO behind a failed calibration. |
 | CI time | The CI run of commit 0087e67 took 18.3 minutes, within the aim of 20, but that of commit c738762 took 21.0 beside four place-and-route seeds; the Verilator build of the top-level testbench is the longest step, and each new case adds to it. |
