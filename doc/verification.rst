@@ -824,13 +824,13 @@ width field n of a run of n samples.
        overflow the record FIFO and the reference model does not check a
        trace with records lost outside a ring reset
    * - ``selftest_hram_cs_gap``
-     - CS# held low at the pin past the end of the first calibration read
-       and raised for the one cycle before the pin falls for the next read
-       must be reported as a gap under 40 ns
+     - CS# held low at the pin past the end of the first calibration's
+       pattern write and raised for the one cycle before the pin falls for
+       the first tap read must be reported as a gap under 40 ns
    * - ``selftest_hram_ck_cs_fall``
      - CK forced high at the pin just before CS# falls for the first
-       calibration read, and low again 1 ns after, must be reported at the
-       CS# fall
+       calibration's pattern write, and low again 1 ns after, must be
+       reported at the CS# fall
    * - ``selftest_hram_retry_count``
      - the retry pulse into the register block held low in
        ``hram_read_retry`` must be reported at ``ERROR_COUNT[15]``

@@ -1,8 +1,8 @@
   // expect: ns between transactions, under 40 ns
   // after the configuration write CS# is held low at the pin past the end of
-  // the first calibration read, and raised for the hram_clk cycle in which
-  // the controller has lowered it for the next read but the pin has not yet
-  // followed, so the recovery gap is about 10 ns
+  // the calibration's pattern write, and raised for the hram_clk cycle in
+  // which the controller has lowered it for the first tap read but the pin
+  // has not yet followed, so the recovery gap is about 10 ns
   task automatic case_selftest_hram_cs_gap();
     realtime limit;
     fork
