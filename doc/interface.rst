@@ -666,6 +666,10 @@ domain.
      - in
      - 12, 8
      - from ``fh_store`` and ``fh_sorter``, for ``STORE_LEAKS``
+   * - ``trace_discarded``
+     - in
+     - 32
+     - value of ``TRACE_RING_DISCARDED``
    * - ``mdio_start``
      - out
      - 1
@@ -766,6 +770,13 @@ synchronized inside for admission and for the registers.
      - out
      - 20
      - ``W`` and ``R`` in the core domain, 0 while the ring is emptied
+   * - ``ring_discarded``
+     - out
+     - 32
+     - core domain, ``TRACE_RING_DISCARDED``: the sum of ``A - R`` over the
+       ``hram_clk`` resets since the last core reset, saturating at
+       0xFFFF_FFFF. It changes in the first cycle in which the core sees the
+       record FIFO's bridge inactive
    * - ``ring_active``
      - out
      - 1
@@ -828,8 +839,9 @@ delivered in the core domain.
    * - ``trace_available``
      - out
      - 10
-     - ``usb_clk`` domain, records in the readout FIFO, 0 while the FIFO is
-       flushed
+     - ``usb_clk`` domain, records in the readout FIFO that the bridge has
+       not read, 0 while the ring is emptied or the readout FIFO's usb side
+       is inactive
    * - ``trace_rd_en``
      - in
      - 1
@@ -839,8 +851,15 @@ delivered in the core domain.
      - out
      - 1, 128
      - pulse 13 cycles after ``trace_rd_en`` with the record, byte 0 in bits
-       7:0, held until the next record; all zero if the readout FIFO was
-       flushed during the read, type 15 if a word was uncorrectable
+       7:0, held until the next record; all zero if the ring was emptied
+       during the read, type 15 if a word was uncorrectable
+   * - ``trace_sent``
+     - in
+     - 1
+     - ``usb_clk`` domain pulse from the bridge in the cycle in which the
+       FT600 takes the last word of a record that ``trace_rd_valid``
+       delivered. It moves ``R`` by one, unless the record was read before
+       the ring was last emptied or is an all-zero record
    * - ``hram_status``
      - out
      - 32
@@ -854,12 +873,49 @@ delivered in the core domain.
      - 1
      - core domain pulses for ``ERROR_COUNT`` 6, 7 and 15
 
+After a ``usb_clk`` reset the readout FIFO's usb side reads again from the
+first record not sent in full, because ``R`` and the count of records sent
+survive that reset (specification, Emptying the ring). Records delivered but
+not yet sent when the ring is emptied still leave the bridge, and do not move
+``R``.
+
 ``fh_core`` drives ``hram_error_events[5:0]`` to the register block with one
 pulse per event in the core domain: 0 and 1 record FIFO corrected and
 uncorrectable, 2 and 3 readout FIFO corrected and uncorrectable, 4 record
 lost to a full ring, 5 read burst retried. ``trace_ring_write``,
-``trace_ring_read`` and ``hram_status`` carry ``W``, ``R`` and
-``HRAM_STATUS``.
+``trace_ring_read``, ``hram_status`` and ``trace_discarded`` carry ``W``,
+``R``, ``HRAM_STATUS`` and ``TRACE_RING_DISCARDED``.
+
+``fh_usb_bridge``
+~~~~~~~~~~~~~~~~~
+
+The bridge runs on ``usb_clk`` except for its register bus master, which runs
+on ``core_clk``. Its FT600 ports are those of ``fh_core`` (Subsystem ports),
+and its register bus master is the one described under Registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``trace_available``, ``trace_rd_valid``, ``trace_record``
+     - in
+     - 10, 1, 128
+     - from ``fh_hram``; the grant of a trace read is the smaller of n and
+       ``trace_available`` in the cycle the count word is queued
+   * - ``trace_rd_en``
+     - out
+     - 1
+     - take the next record, once for each record granted, after the eight
+       words of the previous record are queued
+   * - ``trace_sent``
+     - out
+     - 1
+     - the FT600 takes the eighth word of a record that came from
+       ``fh_hram``. A zero record that the bridge makes up for a read the
+       readout FIFO could not serve is not reported
 
 Registers
 ---------
@@ -1042,6 +1098,12 @@ to six cycles before the cycle in which ``pready`` is high.
      - 11:0 pages leaked with abandoned free lists, 23:16 fragments whose
        pages were kept because their descriptor and its page copy were both
        uncorrectable (stops at 255); both return to 0 only in a core reset
+   * - 0x06C
+     - ``TRACE_RING_DISCARDED``
+     - RO
+     - 0
+     - records discarded by ``hram_clk`` resets since the last core reset
+       (specification, Emptying the ring), saturating
    * - 0x080 + 4L
      - ``LINK_ESTIMATE[L]``
      - RO
@@ -1206,13 +1268,18 @@ command starts with a word 0xA5nn.
      - 0x5A02, data[31:16], data[15:0]
    * - trace read
      - 0xA503, n (1 to 256 records)
-     - 0x5A03, m (records that follow, 0 to n), then m x 8 words, record
-       bytes 0-1 first
+     - 0x5A03, m (records that follow, 0 to the smaller of n and 64), then
+       m x 8 words, record bytes 0-1 first
    * - any other word
      - ignored until the next 0xA5nn word
      -
 
-Commands are executed in order. A register access from USB reaches the core
+Commands are executed in order. A ``usb_clk`` reset ends the command being
+received or answered, so a reply can arrive cut short. The host then discards
+the words of any record not received in full, and its next trace read starts
+with that record. A reset of ``core_clk`` or ``hram_clk`` empties the ring
+under a reply instead: the reply keeps its length, with zero records in place
+of the records discarded (Meeting requests). A register access from USB reaches the core
 domain within 16 core cycles, and a counter read then adds the counter wait
 of at most 166 cycles (Registers) before its reply.
 
@@ -1384,8 +1451,18 @@ the rule it names.
        command is decoded (m may be less than n, and 0 until the first
        calibration has passed); records fetched later stay for the next read.
        Records already in the readout FIFO stay readable while a later
-       calibration fails. Records that a reset flushes after the count was
-       sent are returned as zero words, so the reply keeps its length
+       calibration fails. Records that a core or ``hram_clk`` reset discards
+       after the count was sent are returned as zero words, so the reply
+       keeps its length
+   * - a ``usb_clk`` reset and a record being sent
+     - the record moves ``R`` only if the FT600 took its last word before
+       the reset. Otherwise it stays in the readout FIFO, and the next trace
+       read returns it first
+   * - a reset of ``core_clk`` or ``hram_clk`` and a burst in flight
+     - the burst is cut off in the cycle in which the controller sees the
+       record FIFO's bridge inactive, and the pointers return to zero in
+       that cycle, so the burst moves none of them. A ``usb_clk`` reset does
+       not cut a burst off
    * - a write burst and a read burst due in the same cycle
      - the write goes first; the read follows after the recovery gap
    * - a calibration and a due burst

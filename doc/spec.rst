@@ -821,15 +821,24 @@ Three 20-bit pointers in the ``hram_clk`` domain count records modulo 2^20:
 
 * the write pointer ``W``, records written into HyperRAM;
 * the fetch pointer ``F``, records read back into the readout FIFO;
-* the read pointer ``R``, records the USB bridge has taken from the readout
-  FIFO.
+* the read pointer ``R``, records whose last word the USB bridge has sent to
+  the FT600.
 
 ``R <= F <= W`` always holds in modulo arithmetic, ``W - R`` is the ring's
-fill and ``F - R`` the number of records in the readout FIFO. The core domain
-keeps ``A``, the records admitted since the ring was last emptied, and sees
-``R`` through a Gray-coded synchronizer. It admits a record only while
-``A - R < 524,288``, so ``W - R`` never exceeds 524,288 and a write never
-reaches a record that has not been read.
+fill and ``F - R`` the number of records in the readout FIFO. Ring record
+``r`` is held in readout FIFO entry ``r`` modulo 64 from its fetch until
+``R`` passes it, so a record that the bridge has read but not yet sent stays
+in the FIFO and can be read again. The core domain keeps ``A``, the records
+admitted since the ring was last emptied, and sees ``R`` through a Gray-coded
+synchronizer. It admits a record only while ``A - R < 524,288``, so ``W - R``
+never exceeds 524,288 and a write never reaches a record that has not been
+read.
+
+The bridge counts the records it has sent in the ``usb_clk`` domain, and that
+count moves ``R``. The count is cleared only when the ring is emptied, never
+by a ``usb_clk`` reset, so a record sent just before a ``usb_clk`` reset is
+still counted. A record that the bridge read from the readout FIFO before the
+ring was emptied and sends afterwards is not counted.
 
 The controller writes a burst when 16 records wait in the record FIFO, or when
 at least one record has waited 1,024 ``hram_clk`` cycles. A burst never
@@ -839,12 +848,39 @@ the oldest unfetched record has been in the ring for 1,024 cycles, and the
 readout FIFO has room for the burst, with the same 16-record alignment. Writes
 have priority over reads when both are due.
 
-The ring is emptied by a reset of ``core_clk`` or of ``hram_clk``, because
-the record FIFO's reset bridge goes inactive on either: ``W``, ``F``, ``R``
-and ``A`` return to zero and the records in the ring, in the record FIFO and
-in the readout FIFO are discarded without a count. A reset of ``usb_clk``
-flushes only the readout FIFO: the controller sets ``F`` back to ``R`` and
-fetches the records again, so no record is lost.
+Emptying the ring
+~~~~~~~~~~~~~~~~~
+
+The ring is emptied by a reset of ``core_clk`` or of ``hram_clk``, because the
+record FIFO's reset bridge goes inactive on either. The controller sees it as
+the bridge's ``hram_clk`` side going inactive. In the first cycle in which it
+is inactive the controller raises CS#, which cuts off a burst in flight, sets
+``W``, ``F`` and ``R`` to zero and clears its record count. It starts no burst
+until the bridge is active again. A write or read burst that is cut off moves
+no pointer, because the pointers return to zero in the same cycle, and the
+records it carried are discarded with the ring. In the core domain ``A``
+returns to zero, and the records in the ring, the record FIFO and the readout
+FIFO are discarded.
+
+A reset of ``hram_clk`` alone adds the number of records discarded to
+``TRACE_RING_DISCARDED``. The core takes it as ``A - R`` in the cycle before
+it sees the record FIFO's bridge go inactive, so every record that the host
+does not receive is counted. The core's copy of ``R`` trails the bridge's
+count by at most 200 ns (one ``usb_clk`` cycle and four ``hram_clk`` cycles to
+``R``, then one ``hram_clk`` and six ``core_clk`` cycles to the core, 180 ns at
+the nominal clocks), and the bridge still sends the words it holds once the
+ring is emptied. The count therefore also includes the records whose last word
+leaves the bridge from 200 ns before the reset on. A core reset clears
+``TRACE_RING_DISCARDED`` with the other registers, so the records that it
+discards are not reported.
+
+A reset of ``usb_clk`` alone does not touch the controller or the ring. A
+burst in flight completes, the readout FIFO keeps its records and ``R`` keeps
+the count of records sent. The bridge drops the reply in progress, so the host
+receives it cut short, and a record whose last word was not sent is read again
+from the readout FIFO by the next trace read. No record is lost and none is
+sent twice in full. The host must discard a partial record at the end of a
+reply cut short.
 
 HyperRAM controller
 -------------------
@@ -1191,7 +1227,8 @@ port accepts a transfer while the logic behind it is in reset.
        acquired links lost
    * - ``core_clk``
      - registers return to their reset values (links disabled, release
-       disabled), the store, sorter and trace FIFO are emptied, every link
+       disabled), the store, sorter and trace FIFO are emptied, the ring is
+       emptied as under Emptying the ring, every link
        buffer and lane buffer is flushed, a request being sent is cut off and
        lost, ``air_time`` restarts at zero and
        the core rebases ``egress_offset`` from the running side counters
@@ -1200,13 +1237,15 @@ port accepts a transfer while the logic behind it is in reset.
      - that side's lane buffer and lanes are flushed and it resumes as
        described under Start-up sequence. The side counters keep running
    * - ``usb_clk``
-     - the bridge drops a half-received command, the register bus finishes
-       any access in flight and the readout FIFO is flushed; the controller
-       fetches its records again from the ring
+     - the bridge drops a half-received command and the reply in progress,
+       and the register bus finishes any access in flight. The readout FIFO
+       and the ring keep their records, and the records not sent in full are
+       sent by the next trace read (Emptying the ring)
    * - ``hram_clk``
      - CS# goes high at once (a burst in flight is cut off), the ring is
        emptied and its pointers return to zero, the record FIFO and the
-       readout FIFO are flushed, and the controller starts again with the
+       readout FIFO are flushed, the records discarded are added to
+       ``TRACE_RING_DISCARDED``, and the controller starts again with the
        device reset, the configuration write and a calibration.
        ``HRAM_STATUS`` reads 0 until that calibration ends. Records offered
        meanwhile wait in the record FIFO or are counted as lost to a full
@@ -1372,6 +1411,19 @@ controller). The record FIFO of 512 records holds 541 us of full-rate records
 but not the 655 us wait before a failed calibration is retried, which can
 lose about 110 records at full rate, counted.
 
+USB readout. The FT600 in 245 synchronous FIFO mode moves one 16-bit word per
+100 MHz clock, 200 MB/s. A trace read answers with 2 words and 8 words per
+record, so the 946,000 records a second of full rate need 7.6 million words a
+second (15.1 MB/s, 7.6% of the bus) plus the replies' headers. The reply
+grants at most the records in the readout FIFO when the command is decoded,
+64, so at full rate the host must complete a trace read every 67.7 us (64 /
+946,000 s), and the bridge's own time for a 64-record reply is 5.1 us of bus
+clocks if the FT600 never stalls. The host's time per command (USB
+scheduling, driver and software) is not known here. A host that needs 125 us
+per command reads 512,000 records a second, and the ring then fills at
+434,000 records a second, in 1.2 s from empty. From then on admission refuses
+the records beyond the ring's room and counts them in ``ERROR_COUNT[14]``.
+
 Known limits
 ------------
 
@@ -1381,3 +1433,6 @@ Known limits
 * The receive and transmit stamps come from synchronized copies of
   ``air_time`` and carry one to three ticks of lag, which the windows absorb.
 * A duplicate fragment (same sequence number) is stored twice.
+* A trace read returns at most the 64 records of the readout FIFO, so at full
+  rate the host must complete a trace read every 67.7 us or the ring fills
+  (Derived sizes, USB readout).
