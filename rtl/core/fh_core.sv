@@ -546,6 +546,8 @@ module fh_core
   logic [19:0]  trace_ring_write;
   logic [19:0]  trace_ring_read;
   logic [31:0]  hram_status;
+  logic [31:0]  trace_discarded;
+  logic         trace_sent;
   logic [5:0]   hram_error_events;
   /* verilator lint_on UNUSEDSIGNAL */
 
@@ -566,6 +568,7 @@ module fh_core
     .count_uncorrectable(count_record_uncorrectable),
     .ring_write_core(trace_ring_write),
     .ring_read_core(trace_ring_read),
+    .ring_discarded(trace_discarded),
     .ring_active(ring_active),
     .records_admitted(records_admitted),
     .record_read(record_read),
@@ -604,6 +607,7 @@ module fh_core
     .trace_rd_en(trace_rd_en),
     .trace_rd_valid(trace_rd_valid),
     .trace_record(trace_record),
+    .trace_sent(trace_sent),
     .hram_status(hram_status),
     .count_readout_corrected(count_readout_corrected),
     .count_readout_uncorrectable(count_readout_uncorrectable),
@@ -640,7 +644,8 @@ module fh_core
     .trace_available(trace_available),
     .trace_rd_en(trace_rd_en),
     .trace_rd_valid(trace_rd_valid),
-    .trace_record(trace_record)
+    .trace_record(trace_record),
+    .trace_sent(trace_sent)
   );
 
   // registers and counters
@@ -817,6 +822,7 @@ module fh_core
     .hram_status(hram_status),
     .pages_leaked(pages_leaked),
     .chains_kept(chains_kept),
+    .trace_discarded(trace_discarded),
     .mdio_start(mdio_start),
     .mdio_command(mdio_command),
     .mdio_busy(mdio_busy),

@@ -33,6 +33,7 @@ module fh_hram (
   input  logic         trace_rd_en,
   output logic         trace_rd_valid,
   output logic [127:0] trace_record,
+  input  logic         trace_sent,
 
   // status and events, core clock
   output logic [31:0]  hram_status,
@@ -87,9 +88,13 @@ module fh_hram (
     endcase
   endfunction
 
-  // readout FIFO reset bridge: a ring reset also empties the readout FIFO
+  // readout FIFO reset bridge: a ring reset also empties the readout FIFO.
+  // A usb reset alone leaves the FIFO and the ring to the controller, so the
+  // bridge's hram side is not used.
   logic readout_reset_n;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic readout_active;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic usb_active;
 
   // The bridge's reset is a reset synchronizer of its own, so that the usb
@@ -110,7 +115,6 @@ module fh_hram (
   logic [19:0] fetch_pointer;
   logic [19:0] read_pointer;
   logic [9:0]  arrived;
-  logic [6:0]  readout_written;
   logic [6:0]  readout_taken;
   logic [6:0]  readout_taken_seen;
   logic [4:0]  commit_left;
@@ -259,8 +263,7 @@ module fh_hram (
 
   assign sample_pattern = hram_rwds_in;
   assign next_cycle = cycle + 1'b1;
-  assign abort = (kind == K_WRITE || kind == K_READ)
-                 && (!ring_active || (kind == K_READ && !readout_active));
+  assign abort = (kind == K_WRITE || kind == K_READ) && !ring_active;
   assign match = kind == K_CALIBRATE ? sample_pattern == PATTERN_NORMAL || sample_pattern == PATTERN_SWAPPED
                                      : sample_pattern == pattern;
   assign received_word = pattern == PATTERN_NORMAL ? hram_dq_in : {first_byte, hram_dq_in[15:8]};
@@ -354,7 +357,6 @@ module fh_hram (
       fetch_pointer <= '0;
       read_pointer <= '0;
       arrived <= '0;
-      readout_written <= '0;
       readout_taken_seen <= '0;
       commit_left <= '0;
       now <= '0;
@@ -372,7 +374,7 @@ module fh_hram (
       // records arriving in the record FIFO, one step at a time
       if (arrival) arrived <= arrived + 1'b1;
 
-      // records taken by the host
+      // records sent to the host
       if (readout_taken_seen != readout_taken) begin
         readout_taken_seen <= readout_taken_seen + 1'b1;
         read_pointer <= read_pointer + 1'b1;
@@ -382,7 +384,6 @@ module fh_hram (
       if (commit_left != '0) begin
         commit_left <= commit_left - 1'b1;
         fetch_pointer <= fetch_pointer + 1'b1;
-        readout_written <= readout_written + 1'b1;
       end
 
       case (state)
@@ -452,7 +453,7 @@ module fh_hram (
               cycle <= '0;
               data_phase <= 1'b0;
               state <= S_BUSY;
-            end else if (ready && readout_active && read_due) begin
+            end else if (ready && ring_active && read_due) begin
               kind <= K_READ;
               command <= {3'b101, 10'd0, fetch_pointer[18:0], 16'd0};
               burst_records <= read_records;
@@ -588,7 +589,7 @@ module fh_hram (
                   if (sample_pattern == PATTERN_NORMAL) begin
                     readout_write <= kind == K_READ;
                     readout_word <= hram_dq_in;
-                    readout_address <= {readout_written[5:0], 3'd0};
+                    readout_address <= {fetch_pointer[5:0], 3'd0};
                     word_count <= 8'd1;
                     check_valid <= kind == K_CALIBRATE && pattern_checked;
                     check_word <= hram_dq_in;
@@ -604,7 +605,7 @@ module fh_hram (
                 first_byte <= hram_dq_in[7:0];
                 readout_write <= kind == K_READ;
                 readout_word <= received_word;
-                readout_address <= {readout_written[5:0], 3'd0} + 9'(word_count);
+                readout_address <= {fetch_pointer[5:0], 3'd0} + 9'(word_count);
                 word_count <= word_count + 1'b1;
                 check_valid <= kind == K_CALIBRATE && pattern_checked;
                 check_word <= received_word;
@@ -776,16 +777,8 @@ module fh_hram (
         default: state <= S_IDLE;
       endcase
 
-      // a usb reset or a ring reset empties the readout FIFO, and its records
-      // are fetched again from the ring
-      if (!readout_active) begin
-        fetch_pointer <= read_pointer;
-        readout_written <= '0;
-        readout_taken_seen <= '0;
-        commit_left <= '0;
-      end
-
-      // a core reset or a hyperram reset empties the ring
+      // A core reset or a hyperram reset empties the ring, in the cycle that
+      // also cuts off a burst in flight, so no update of that burst lands.
       if (!ring_active) begin
         write_pointer <= '0;
         fetch_pointer <= '0;
@@ -793,6 +786,7 @@ module fh_hram (
         arrived <= '0;
         record_address <= '0;
         commit_left <= '0;
+        readout_taken_seen <= '0;
       end
     end
   end
@@ -824,17 +818,27 @@ module fh_hram (
     .rd_double_error(usb_double)
   );
 
-  // readout pointers across the usb boundary
+  // Readout pointers across the usb boundary, each the low bits of a ring
+  // pointer. The count of records sent is cleared by a ring reset only, so
+  // that a record sent just before a usb reset still moves R.
   logic [6:0] usb_written;
   logic [6:0] usb_taken;
+  logic [6:0] usb_sent;
+  logic       sent_reset_n;
+
+  cell_reset_sync sent_reset_sync (
+    .clk      (usb_clk),
+    .rst_n_in (readout_reset_n),
+    .rst_n_out(sent_reset_n)
+  );
 
   fh_gray_sync #(.WIDTH(7)) u_written_sync (
-    .src_clk(hram_clk), .src_rst_n(hram_rst_n), .src_count(readout_written),
+    .src_clk(hram_clk), .src_rst_n(hram_rst_n), .src_count(fetch_pointer[6:0]),
     .dst_clk(usb_clk), .dst_rst_n(usb_rst_n), .dst_count(usb_written)
   );
 
   fh_gray_sync #(.WIDTH(7)) u_taken_sync (
-    .src_clk(usb_clk), .src_rst_n(usb_rst_n), .src_count(usb_taken),
+    .src_clk(usb_clk), .src_rst_n(sent_reset_n), .src_count(usb_sent),
     .dst_clk(hram_clk), .dst_rst_n(hram_rst_n), .dst_count(readout_taken)
   );
 
@@ -847,6 +851,11 @@ module fh_hram (
   logic       record_double;
   logic       record_done;
   logic [1:0] readout_events;
+  logic       record_zero;
+  logic [2:0] outstanding;
+  logic [2:0] outstanding_next;
+  logic [2:0] stale;
+  logic       sent_counts;
 
   logic [6:0] usb_held;
 
@@ -902,9 +911,30 @@ module fh_hram (
         end
       end
 
-      if (!usb_active) usb_taken <= '0;
+      if (!usb_active) usb_taken <= usb_sent;
     end
   end
+
+  // Records handed to the bridge and not yet sent. Those handed before the
+  // ring was last emptied, and zero records, leave first and are stale:
+  // their last words move nothing.
+  assign record_zero = record_done && (reading_aborted || !usb_active);
+  assign outstanding_next = outstanding + 3'(record_done) - 3'(trace_sent);
+  assign sent_counts = trace_sent && usb_active && stale == '0;
+
+  always_ff @(posedge usb_clk or negedge usb_rst_n)
+    if (!usb_rst_n) begin
+      outstanding <= '0;
+      stale <= '0;
+    end else begin
+      outstanding <= outstanding_next;
+      if (!usb_active || record_zero) stale <= outstanding_next;
+      else if (trace_sent && stale != '0) stale <= stale - 1'b1;
+    end
+
+  always_ff @(posedge usb_clk or negedge sent_reset_n)
+    if (!sent_reset_n) usb_sent <= '0;
+    else if (sent_counts) usb_sent <= usb_sent + 1'b1;
 
   always_ff @(posedge usb_clk)
     if (usb_word_valid && reading) trace_record <= {usb_word[7:0], usb_word[15:8], trace_record[127:16]};

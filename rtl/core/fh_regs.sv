@@ -59,6 +59,7 @@ module fh_regs
   input  logic [31:0]       hram_status,
   input  logic [11:0]       pages_leaked,
   input  logic [7:0]        chains_kept,
+  input  logic [31:0]       trace_discarded,
 
   // phy management
   output logic              mdio_start,
@@ -441,7 +442,7 @@ module fh_regs
 
   // read select, an and-or over the decoded word address
   logic [31:0]       status_value;
-  logic [26:0][31:0] low_words;
+  logic [27:0][31:0] low_words;
   logic              low_page;
 
   always_comb begin
@@ -460,6 +461,7 @@ module fh_regs
   end
 
   assign low_words = {
+    trace_discarded,
     {8'd0, chains_kept, 4'd0, pages_leaked},
     {15'd0, mdio_busy || mdio_start, mdio_read_data},
     {5'd0, mdio_command},
@@ -493,7 +495,7 @@ module fh_regs
 
   always_comb begin
     read_value = '0;
-    for (int w = 0; w < 27; w++)
+    for (int w = 0; w < 28; w++)
       read_value |= low_words[w] & {32{low_page && paddr[7:2] == 6'(w)}};
     for (int l = 0; l < 8; l++) begin
       read_value |= link_estimate[l] & {32{low_page && paddr[7:2] == 6'(32 + l)}};

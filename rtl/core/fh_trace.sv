@@ -21,6 +21,7 @@ module fh_trace
   output logic                count_uncorrectable,
   output logic [19:0]         ring_write_core,
   output logic [19:0]         ring_read_core,
+  output logic [31:0]         ring_discarded,
 
   // record FIFO read side and ring pointers, hyperram clock
   output logic                ring_active,
@@ -191,6 +192,28 @@ module fh_trace
 
   assign ring_write_core = core_active ? write_seen : '0;
   assign ring_read_core = core_active ? read_seen : '0;
+
+  // Records discarded by a ring reset alone, taken from the last cycle with
+  // the bridge active. The read pointer's synchronizer shows the cleared
+  // pointer only from the cycle after the bridge drops, as both follow the
+  // same hyperram reset through two stages, so that value is still whole.
+  logic        active_before;
+  logic [19:0] unread;
+  logic [32:0] discarded_sum;
+
+  assign discarded_sum = {1'b0, ring_discarded} + 33'(unread);
+
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      active_before <= 1'b0;
+      unread <= '0;
+      ring_discarded <= '0;
+    end else begin
+      active_before <= core_active;
+      if (core_active) unread <= admitted - read_seen;
+      if (active_before && !core_active)
+        ring_discarded <= discarded_sum[32] ? '1 : discarded_sum[31:0];
+    end
 
   fh_gray_sync #(.WIDTH(10)) u_admitted_sync (
     .src_clk(core_clk), .src_rst_n(core_rst_n), .src_count(admitted[9:0]),

@@ -33,7 +33,8 @@ module fh_usb_bridge (
   input  logic [9:0]    trace_available,
   output logic          trace_rd_en,
   input  logic          trace_rd_valid,
-  input  logic [127:0]  trace_record
+  input  logic [127:0]  trace_record,
+  output logic          trace_sent
 );
 
   localparam logic [15:0] CMD_WRITE = 16'hA501;
@@ -132,7 +133,10 @@ module fh_usb_bridge (
   // transmit queue
   logic        tx_push;
   logic [15:0] tx_push_word;
+  logic        tx_push_last;
   logic [15:0] tx_queue [16];
+  logic [15:0] tx_last;
+  logic        usb_data_last;
   logic [4:0]  tx_head;
   logic [4:0]  tx_tail;
   logic [4:0]  tx_used;
@@ -155,12 +159,14 @@ module fh_usb_bridge (
       trace_left <= '0;
       tx_push <= 1'b0;
       tx_push_word <= '0;
+      tx_push_last <= 1'b0;
       trace_rd_en <= 1'b0;
       trace_word <= '0;
       trace_hold_zero <= 1'b0;
       trace_hold_valid <= 1'b0;
     end else begin
       tx_push <= 1'b0;
+      tx_push_last <= 1'b0;
       trace_rd_en <= 1'b0;
 
       if (trace_rd_valid) begin
@@ -253,6 +259,7 @@ module fh_usb_bridge (
             tx_push <= 1'b1;
             // the trace unit holds its read data until the next read
             tx_push_word <= trace_hold_zero ? '0 : trace_record[16*trace_word +: 16];
+            tx_push_last <= trace_word == 3'd7 && !trace_hold_zero;
             trace_word <= trace_word + 1'b1;
             if (trace_word == 3'd7) begin
               trace_hold_valid <= 1'b0;
@@ -276,8 +283,16 @@ module fh_usb_bridge (
     if (tx_push) tx_queue[tx_tail[3:0]] <= tx_push_word;
   end
 
+  // The last word of a record is marked, and the record counts as sent in
+  // the cycle the FT600 takes that word, not when it is queued, so that a
+  // reset between the two leaves the record unsent.
+  always_ff @(posedge usb_clk or negedge usb_rst_n)
+    if (!usb_rst_n) tx_last <= '0;
+    else if (tx_push) tx_last[tx_tail[3:0]] <= tx_push_last;
+
   // a word leaves at the edge where wr_n and txe_n are both low
   assign tx_take = !usb_wr_n && !usb_txe_n;
+  assign trace_sent = tx_take && usb_data_last;
 
   always_ff @(posedge usb_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
@@ -286,6 +301,7 @@ module fh_usb_bridge (
       usb_wr_n <= 1'b1;
       usb_data_oe <= 1'b0;
       usb_data_out <= '0;
+      usb_data_last <= 1'b0;
     end else begin
       logic [4:0] next_head;
       next_head = tx_take ? tx_head + 1'b1 : tx_head;
@@ -295,9 +311,11 @@ module fh_usb_bridge (
         usb_wr_n <= 1'b0;
         usb_data_oe <= 1'b1;
         usb_data_out <= tx_queue[next_head[3:0]];
+        usb_data_last <= tx_last[next_head[3:0]];
       end else begin
         usb_wr_n <= 1'b1;
         usb_data_oe <= 1'b0;
+        usb_data_last <= 1'b0;
       end
     end
   end
