@@ -31,7 +31,8 @@ Stages
      - ``seeds`` (``SEEDS_OTHER``, 2 3 4 by default)
      - ``pnr/seed1`` to ``pnr/seed4``, ``pnr/seeds.md``
    * - out-of-context timing of the units
-     - ``ooc``, ``ooc-store``, ``ooc-sorter``, ``ooc-egress``, ``ooc-link``, ``ooc-mdio``, ``ooc-hram``, ``ooc-trace``
+     - ``ooc``, ``ooc-store``, ``ooc-sorter``, ``ooc-egress``, ``ooc-link``, ``ooc-mdio``, ``ooc-hram``, ``ooc-trace``,
+       ``ooc-usb``
      - ``flow/ooc/UNIT/``, ``flow/ooc/summary.md``
    * - clock-domain crossings of the routed committed seed
      - ``crossings``
@@ -288,8 +289,12 @@ clock is set about a third above its target.
    * - ``hram``
      - ``fh_hram``
      - ``hram_clk`` and ``usb_clk`` 133.3 MHz, ``core_clk`` 66.7 MHz
-
-The USB bridge is not timed as a unit.
+   * - ``trace``
+     - ``fh_trace``
+     - ``core_clk`` 66.7 MHz, ``hram_clk`` 133.3 MHz
+   * - ``usb``
+     - ``fh_usb_bridge``
+     - ``usb_clk`` 133.3 MHz, ``core_clk`` 66.7 MHz
 
 Reports
 -------
