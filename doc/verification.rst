@@ -717,7 +717,18 @@ Every record that admission refused must be counted, so refused records
 equal ``COUNT[8]`` plus ``ERROR_COUNT[14]`` since the last core reset. A
 record is refused only while the ring is reset and for 0.5 us after, unless
 the case fills the ring. The readout FIFO must never offer more than 64
-records to the USB bridge. A run drains the trace 25 us after the peers stop,
+records to the USB bridge. From the second ``hram_clk`` cycle in which the
+controller sees the record FIFO's bridge inactive, ``W``, ``F`` and ``R``
+must be zero and no write or read burst may run.
+
+The testbench splits the records at the trace unit into ring epochs, each
+ending in the first ``core_clk`` cycle with the record FIFO's bridge inactive,
+and counts per epoch the records admitted and the records the host received,
+with the time at which the FT600 model took each one's last word. At the end
+of every run ``TRACE_RING_DISCARDED`` must lie between the records never
+received from the epochs that a ``hram_clk`` reset ended since the last core
+reset, and that number plus the records of those epochs whose last word left
+from 200 ns before their reset on. A run drains the trace 25 us after the peers stop,
 because a record can wait 1,024 ``hram_clk`` cycles for its write burst and as
 long again for its read burst.
 
@@ -783,7 +794,29 @@ and the width field n.
        ``hram_ring_full``) checks RWDS alone, passes with
        ``HRAM_STATUS.unchecked`` set, and the read bursts after it compare
    * - ``hram_usb_reset``
-     - a usb reset with records in the readout FIFO, fetched again, none lost
+     - a usb reset with records in the readout FIFO and the host idle: ``R``
+       does not move, the readout FIFO keeps its records, none is lost
+   * - ``usb_reset_reply``
+     - two usb resets under a trace read's reply, one with the FT600 stalled
+       after two records and three words of the third, so that records read
+       from the readout FIFO are not yet sent, and one in the ``usb_clk``
+       cycle after the third record's ``trace_rd_en``. The reply must arrive
+       cut short, the host keeps its whole records, and the record sent in
+       part must be the first of the next trace read
+   * - ``burst_reset``
+     - a usb reset during a read burst of four records or more, which must
+       complete and move ``F`` by its records, and a core reset one record
+       into a write burst of four records or more, which must still be
+       running when the controller sees the ring emptied
+   * - ``hram_reset_discarded``
+     - ``SOFT_RESET`` bit 12 with 64 records or more in the ring and the
+       host idle, where ``TRACE_RING_DISCARDED`` must equal the records
+       never received, and again with the host reading, within the window.
+       A core reset one record into a read burst then follows, under the
+       same check as in ``burst_reset``, and the register must read 0. The
+       two core resets are in separate cases because symbol times restart
+       at every core reset, and the egress checks cannot tell apart two
+       symbols of one time in one run
    * - ``selftest_hram_cs_long``
      - CS# forced low for 5 us at the pin must be reported
    * - ``selftest_hram_bad_ca``
@@ -898,8 +931,7 @@ sees a ring that holds 524,160 records more than it does, and the records
 between the new R and the fetch pointer are never fetched, because the
 controller uses ``F - R`` only modulo 128 (readout FIFO room) and a multiple of
 128 leaves it unchanged. The write and fetch pointers, and with them the ring
-records used, are not moved. The case must not reset the usb domain, which
-would fetch again from the moved R. A force of the register has no effect in
+records used, are not moved. A force of the register has no effect in
 Verilator, so the case writes it directly.
 
 The full-rate case measures the bus efficiency at the pins as the

@@ -466,10 +466,28 @@
                       refused_since_core_reset, counters[128 + 8], ring_full_lost));
     note($sformatf("trace records lost: %0d to a full FIFO, %0d to a full ring; %0d read bursts retried",
                    counters[128 + 8], ring_full_lost, read_retries));
+    check_discarded();
     note($sformatf("end registers read in %0d ns", (now_ps() - started_ps) / 1000));
     fd = $fopen({run_dir, "/registers_end.json"}, "w");
     $fwrite(fd, "{\"time_ps\": %0d, \"registers\": {%s}}\n", read_ps, text);
     $fclose(fd);
+  endtask
+
+  // TRACE_RING_DISCARDED holds every record of a ring emptied by a hram
+  // reset that the host never received, and at most the late ones besides
+  int ring_discarded_read = 0;
+
+  task automatic check_discarded();
+    logic [31:0] value;
+    int          unread;
+    int          late;
+    reg_read_address('h068, value);
+    ring_discarded_read = value;
+    discarded_expected(unread, late);
+    note($sformatf("TRACE_RING_DISCARDED %0d: %0d records of emptied rings never received, %0d received from 200 ns before their reset on",
+                   value, unread, late));
+    if (int'(value) < unread || int'(value) > unread + late)
+      error($sformatf("TRACE_RING_DISCARDED reads %0d, expected %0d to %0d", value, unread, unread + late));
   endtask
 
   task automatic write_config();

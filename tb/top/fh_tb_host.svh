@@ -42,6 +42,9 @@
     last_ps = u_usb.taken_ps[target - 1];
   endtask
 
+  // time at which the FPGA gave the last word received
+  longint host_last_word_ps = 0;
+
   task automatic host_receive(input int count, output logic [15:0] words[$], output bit ok);
     longint limit = now_ps() + host_timeout_ps;
     words.delete();
@@ -55,7 +58,10 @@
         return;
       end
     end
-    repeat (count) words.push_back(u_usb.from_fpga.pop_front());
+    repeat (count) begin
+      words.push_back(u_usb.from_fpga.pop_front());
+      host_last_word_ps = u_usb.from_fpga_ps.pop_front();
+    end
   endtask
 
   // parameter writes are listed only when they restore the values after a
@@ -257,6 +263,8 @@
   typedef struct {
     logic [127:0] record;
     longint       time_ps;
+    longint       sent_ps;
+    longint       command_ps;
   } record_t;
 
   record_t usb_records[$];
@@ -285,6 +293,8 @@
         if (usb_records.size() == flip_usb_record) record[0] = ~record[0];
         entry.record  = record;
         entry.time_ps = now_ps();
+        entry.sent_ps = host_last_word_ps;
+        entry.command_ps = last_ps;
         usb_records.push_back(entry);
         usb_record_read(entry);
       end

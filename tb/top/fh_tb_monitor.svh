@@ -120,11 +120,53 @@
       end
   end
 
+  // Ring epochs as the core sees them: an epoch ends in the first core cycle
+  // with the record FIFO's bridge inactive. The records of an epoch that a
+  // hram reset ended are discarded unless the host receives them, and only
+  // those whose last word left from 200 ns before the reset on may be
+  // counted as discarded as well.
+  localparam longint DISCARD_WINDOW_PS = 200_000;
+  int     ring_epoch = 0;
+  bit     epoch_active_before = 1'b0;
+  int     epoch_admitted[int];
+  int     epoch_received[int];
+  longint epoch_sent_ps[int][$];
+  longint epoch_reset_ps[int];
+
+  always @(posedge dut.core_clk) begin
+    automatic bit active = `FH_TRACE.core_active;
+    if (epoch_active_before && !active) begin
+      epoch_reset_ps[ring_epoch] = (dut.core_rst_n && !dut.hram_rst_n) ? domain_fall[13] : -1;
+      ring_epoch++;
+    end
+    epoch_active_before = active;
+  end
+
+  // records the host did not receive from the epochs ended by a hram reset
+  // since the last core reset, and those it received late
+  function automatic void discarded_expected(output int unread, output int late);
+    unread = 0;
+    late   = 0;
+    foreach (epoch_reset_ps[e]) begin
+      if (epoch_reset_ps[e] < 0) begin
+        unread = 0;
+        late   = 0;
+        continue;
+      end
+      unread += (epoch_admitted.exists(e) ? epoch_admitted[e] : 0)
+                - (epoch_received.exists(e) ? epoch_received[e] : 0);
+      if (epoch_sent_ps.exists(e))
+        foreach (epoch_sent_ps[e][k])
+          if (epoch_sent_ps[e][k] >= epoch_reset_ps[e] - DISCARD_WINDOW_PS) late++;
+    end
+  endfunction
+
   // trace records at their source
   typedef struct {
     logic [127:0] record;
     longint       time_ps;
     bit           admitted;
+    int           epoch;
   } tap_t;
 
   tap_t        tap_pending[$];
@@ -182,6 +224,8 @@
     entry.record   = record;
     entry.time_ps  = line.time_ps;
     entry.admitted = admitted;
+    entry.epoch    = ring_epoch;
+    if (admitted) epoch_admitted[ring_epoch]++;
     tap_pending.push_back(entry);
     tap_records++;
     if (!admitted) begin
@@ -280,8 +324,9 @@
     logic [127:0] record = entry.record;
     logic [127:0] in_ring = entry.record;
     int           damage;
-    // a reply cut by a ring reset keeps its length with zero records
-    if (entry.record == '0 && ring_in_reset()) begin
+    // A reply cut by a ring reset keeps its length with zero records, which
+    // can go on long after the reset for a reply granted before it.
+    if (entry.record == '0 && (ring_in_reset() || last_flush_ps >= entry.command_ps)) begin
       zero_records++;
       return;
     end
@@ -304,6 +349,8 @@
       error($sformatf("usb trace record %032h was never emitted", entry.record));
       return;
     end
+    epoch_received[tap_pending[0].epoch]++;
+    epoch_sent_ps[tap_pending[0].epoch].push_back(entry.sent_ps);
     void'(tap_pending.pop_front());
     tap_matched++;
     ring_record_read(in_ring);
@@ -360,6 +407,23 @@
       bursts_checked++;
     end
     burst_commit_seen = int'(`FH_HRAM.commit_left);
+  end
+
+  // From the second cycle in which the controller sees the ring bridge
+  // inactive, its pointers stay at zero and no write or read burst runs; the
+  // first such cycle is the one that cuts a burst off.
+  int ring_emptied_cycles = 0;
+
+  always @(posedge dut.u_core.hram_clk) begin
+    if (dut.hram_rst_n && !`FH_HRAM.ring_active) ring_emptied_cycles++;
+    else ring_emptied_cycles = 0;
+    if (ring_emptied_cycles >= 2) begin
+      if (`FH_HRAM.write_pointer != 0 || `FH_HRAM.fetch_pointer != 0 || `FH_HRAM.read_pointer != 0)
+        error($sformatf("ring pointers W %0d, F %0d, R %0d while the ring is emptied", `FH_HRAM.write_pointer,
+                        `FH_HRAM.fetch_pointer, `FH_HRAM.read_pointer));
+      if (`FH_HRAM.state == 4'd3 && (`FH_HRAM.kind == 3'd1 || `FH_HRAM.kind == 3'd2))
+        error($sformatf("%s burst while the ring is emptied", `FH_HRAM.kind == 3'd1 ? "write" : "read"));
+    end
   end
 
   // the readout FIFO holds 64 records

@@ -25,6 +25,7 @@ module ft600_model
 
   // FPGA to host words
   logic [15:0] from_fpga[$];
+  longint      from_fpga_ps[$];
   longint      given_ps[$];
   bit          host_stalled = 1'b0;
 
@@ -76,6 +77,7 @@ module ft600_model
       if (enables != 2'b11) partial_words++;
       if (debug) $display("%0t usb: FPGA gives %04x be %b", $realtime, word, enables);
       from_fpga.push_back(word);
+      from_fpga_ps.push_back(now_ps());
       given_ps.push_back(now_ps());
     end
     #(TCO_NS);

@@ -31,6 +31,7 @@
     note($sformatf("%0d words of a reply announcing %0d records arrived across the core reset",
                    u_usb.from_fpga.size() - 2, announced));
     u_usb.from_fpga.delete();
+    u_usb.from_fpga_ps.delete();
     host_release();
 
     host_timeout_ps = 50_000_000;

@@ -1,9 +1,10 @@
   // The usb domain alone is reset while the readout FIFO holds records. The
-  // controller fetches them again from the ring and the host reads every
-  // one, because a usb reset is no flush for the testbench's trace check.
+  // ring and the readout FIFO keep them across the reset, R stays where the
+  // host left it, and the host then reads every record once, in ring order.
   task automatic case_hram_usb_reset();
-    int held;
-    int fetched_before;
+    int          held;
+    logic [19:0] fetch_before;
+    logic [19:0] read_before;
 
     fast_profile();
     bring_up();
@@ -14,7 +15,8 @@
     wait_us(30.0);
     held = `FH_HRAM.readout_used;
     if (held == 0) error("the readout FIFO holds no record before the usb reset");
-    fetched_before = u_hram.records_read;
+    fetch_before = `FH_HRAM.fetch_pointer;
+    read_before = `FH_HRAM.read_pointer;
 
     host_acquire();
     force dut.u_clocks.usb_request_n = 1'b0;
@@ -22,10 +24,13 @@
     release dut.u_clocks.usb_request_n;
     host_release();
     wait_us(30.0);
-    note($sformatf("usb reset with %0d records in the readout FIFO, %0d records read from the ring after it",
-                   held, u_hram.records_read - fetched_before));
-    if (u_hram.records_read - fetched_before < held)
-      error("the records of the flushed readout FIFO were not fetched again");
+    note($sformatf("usb reset with %0d records in the readout FIFO, %0d after it, F moved by %0d", held,
+                   `FH_HRAM.readout_used, 20'(`FH_HRAM.fetch_pointer - fetch_before)));
+    if (`FH_HRAM.read_pointer != read_before)
+      error($sformatf("R moved from %0d to %0d across the usb reset with the host idle", read_before,
+                      `FH_HRAM.read_pointer));
+    if (20'(`FH_HRAM.fetch_pointer - fetch_before) >= 20'd524288 || `FH_HRAM.readout_used < held)
+      error("the usb reset flushed records from the readout FIFO");
     trace_drain = 1'b1;
     wait_periods(2);
     finish_run();
