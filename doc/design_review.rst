@@ -243,34 +243,40 @@ README.
        host that needs 125 us per command reads 512,000 records a second
        against 946,000, and the ring fills in 1.2 s
      - medium
-     - proposed: answer with min(n, W - R) and fetch while sending, and give
-       a USB readout budget. Not made
-     - none
+     - the USB readout budget and the 64-record limit are in the
+       specification (Derived sizes, USB readout, and Known limits). The
+       proposed reply of min(n, W - R) with fetches while it is sent is not
+       made
+     - document
      - open
    * - 23
      - a ``usb_clk`` reset after ``trace_rd_en`` but before the record's words
        have left loses that record uncounted and cuts the reply short
      - medium
-     - proposed: a committed read pointer that moves when a record's last
-       word is sent. Not made
-     - ``hram_usb_reset`` covers a reset with records in the readout FIFO,
-       not this window
-     - open
+     - ``R`` moves when the FT600 takes a record's last word, and the count
+       behind it is cleared only with the ring, so a ``usb_clk`` reset
+       neither loses nor flushes a record. The reply is cut short and the
+       next trace read starts with the record sent in part
+     - ``usb_reset_reply`` (a reset with records read and not sent, and one
+       in the cycle after ``trace_rd_en``), ``hram_usb_reset``
+     - closed in simulation
    * - 24
      - a ``hram_clk`` reset alone discards up to 524,864 records uncounted
      - medium
-     - proposed: report the number discarded. Not made; the specification
-       states that they are discarded without a count
-     - ``hram_reset_traffic``
-     - open
+     - ``TRACE_RING_DISCARDED`` adds ``A - R`` at each ``hram_clk`` reset.
+       It can also count records whose last word left from 200 ns before
+       the reset on, and a core reset clears it with the other registers
+     - ``hram_reset_discarded``; the end check of every case
+     - closed in simulation
    * - 25
      - a core or ``usb_clk`` reset in the middle of a burst leaves the
        pointer update of that burst unspecified
      - medium
-     - proposed: empty the ring only between bursts and drop the update of
-       a burst cut off. Not checked in the RTL
-     - none
-     - open
+     - the ring is emptied in the cycle that cuts a burst off, so a burst cut
+       off moves no pointer, and no burst starts until the ring's bridge is
+       active again. A ``usb_clk`` reset does not cut a burst off
+     - ``burst_reset``; the emptied-ring check of every case
+     - closed in simulation
    * - 26
      - the burst efficiency arithmetic, the record FIFO time, the retry wait
        of a failed calibration and the CR0 address were wrong or missing
