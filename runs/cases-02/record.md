@@ -1,0 +1,70 @@
+# Ring reset and readout cases, run cases-02
+
+The cases `usb_reset_reply`, `burst_reset` and `hram_reset_discarded`, and
+the end check of `TRACE_RING_DISCARDED` and the emptied-ring check that every
+case now runs, were first run on the RTL and testbench of commit 9309893
+(before the rebase), with the nine trace and reset cases the change touches.
+Each new check was then run once against a copy of that checkout with a
+fault planted for it, built outside the repository. The three faults were
+planted together in one copy, so each case ran with all of them, and each
+failed on the check aimed at its own fault. They are not committed and not
+part of the planted-fault table.
+
+## What ran
+
+`tb/top/run_case.sh` on a Verilator build of the testbench, four or five
+cases at a time.
+
+| RTL | Fault | Case | Result |
+|---|---|---|---|
+| 9309893 | none | `usb_reset_reply`, `hram_reset_discarded`, `hram_usb_reset`, `hram_reset_traffic`, `hram_ring_full`, `core_reset_trace_read`, `usb_host`, `memory_errors_trace`, `domain_resets`, `smoke`, `hram_refresh`, `hram_delay_min` | PASS |
+| 9309893 | none | `selftest_usb_trace`, `selftest_trace_damage` | PASS (the planted error is reported) |
+| 9309893 | none | `burst_reset` as first written | FAIL, see below |
+| 9309893 | `R` follows the bridge's reads, not the records sent (`sent_counts` on `record_done`) | `usb_reset_reply` | FAIL |
+| 9309893 | the core never adds `A - R` to `TRACE_RING_DISCARDED` | `hram_reset_discarded` | FAIL |
+| 9309893 | the controller does not cut a burst off when the ring is emptied (`abort` tied low) | `burst_reset` | FAIL |
+| 9309893 | all three | `smoke` | PASS |
+
+## Messages
+
+`usb_reset_reply` with the first fault, where the records read from the
+readout FIFO and not yet sent are skipped after each reset:
+
+    usb trace record 000019f4000015f60200000000000812 differs from the tap's 000019f4000015e20100000000000811
+    usb trace record 000019f4000015f60200000000000812 came from ring record 36, expected 34
+
+`hram_reset_discarded` with the second fault:
+
+    idle host: TRACE_RING_DISCARDED reads 0, expected 72 to 72
+    host reading: TRACE_RING_DISCARDED reads 0, expected 90 to 90
+
+`burst_reset` with the third fault, from the second cycle of the emptied
+ring on (201 errors in all):
+
+    write burst while the ring is emptied
+    read burst while the ring is emptied
+
+On the correct RTL the new cases gave:
+
+    usb reset with 2 records read from the readout FIFO and not sent, 21 reply words received
+    cut reply: 2 of 32 records whole, 3 words of a partial record dropped
+    usb reset with 1 records read from the readout FIFO and not sent, 25 reply words received
+    cut reply: 2 of 62 records whole, 7 words of a partial record dropped
+    idle host: TRACE_RING_DISCARDED 72, 72 records never received, 0 received late
+    host reading: TRACE_RING_DISCARDED 90, 90 records never received, 0 received late
+    write burst cut off at word 11 of 96 by the core reset
+
+## The first `burst_reset`
+
+As first written, `burst_reset` failed on three points, none of them in the
+RTL. It checked `F` 1 us after a usb reset that fell one record into a read
+burst of 16 records, before the burst had ended (`F moved by 0`). Two zero
+records of a reply granted before the first core reset arrived 640 ns after
+that reset ended, later than the 0.5 us in which the testbench excused zero
+records. And its second core reset, into a read burst, restarted symbol
+times that the first restart had already used, and the reference model
+reported `lane 0 skipped symbol 0x00000c00`. The case now waits 3 us after
+the usb reset, the testbench excuses a zero record whenever the ring was
+emptied after its trace read was sent, as the interface manual specifies,
+and the core reset into a read burst moved to `hram_reset_discarded`, so
+that each case has one core reset.
