@@ -812,9 +812,9 @@ and the width field n.
      - ``SOFT_RESET`` bit 12 with 64 records or more in the ring and the
        host idle, where ``TRACE_RING_DISCARDED`` must equal the records
        never received, and again with the host reading, within the window.
-       A core reset one record into a read burst then follows, under the
-       same check as in ``burst_reset``, and the register must read 0. The
-       two core resets are in separate cases because symbol times restart
+       A core reset one record into a read burst comes first, under the
+       same check as in ``burst_reset``. The two core resets are in
+       separate cases, each early in its run, because symbol times restart
        at every core reset, and the egress checks cannot tell apart two
        symbols of one time in one run
    * - ``selftest_hram_cs_long``

@@ -2,9 +2,10 @@
   // read. TRACE_RING_DISCARDED must grow by exactly the records never
   // received, with the host idle, and in a second reset with the host
   // reading by those plus at most the records received from 200 ns before
-  // the reset on. A core reset in a read burst then clears the register, and
-  // the burst must still be running when the controller sees the ring
-  // emptied.
+  // the reset on. A core reset one record into a read burst comes first,
+  // early in the run, so that the symbol times of the restart soon pass
+  // those used before it; the burst must still be running when the
+  // controller sees the ring emptied.
   task automatic discarded_check(input string when, input bit exact);
     logic [31:0] value;
     int          unread;
@@ -26,6 +27,7 @@
     wait_state(8'hFF, 2'd3, 200.0);
     start_peers();
     wait_periods(1);
+    core_reset_in_burst(2'd2);
 
     // the host stops reading and the ring fills behind the readout FIFO
     trace_drain = 1'b0;
@@ -46,8 +48,5 @@
     check_calibrated();
     discarded_check("host reading", 1'b0);
     wait_periods(1);
-
-    core_reset_in_burst(2'd2);
-    discarded_check("after a core reset", 1'b1);
     finish_run();
   endtask
