@@ -68,3 +68,28 @@ the usb reset, the testbench excuses a zero record whenever the ring was
 emptied after its trace read was sent, as the interface manual specifies,
 and the core reset into a read burst moved to `hram_reset_discarded`, so
 that each case has one core reset.
+
+## After the rebase
+
+On the branch rebased onto main at commit 38bcb32 (commit dae48d2, the same
+testbench as 3f7d453), `make -k -j4 sim sim-selftest` passed every short
+case and every self-test but the listed miss `selftest_hram_cs_gap`, except
+`hram_reset_discarded`. Its core reset into a read burst came after the two
+`hram_clk` resets, about 340 us into the run, and the restart's symbols then
+reused the earlier symbol times, so the end of the run waited for the
+release of a symbol of the earlier run (deadline 0x41f4) and the reference
+model reported `recording ended before symbol 0x00001400 was sent` on seven
+lanes. In commit 983a6af the core reset comes first, at 125 us, and the case
+passes together with the four other ring cases:
+
+    read burst cut off at word 11 of 128 by the core reset
+    idle host: TRACE_RING_DISCARDED 91, 91 records never received, 0 received late
+    host reading: TRACE_RING_DISCARDED 107, 107 records never received, 0 received late
+    usb reset in a read burst of 16 records, F moved by 16
+    write burst cut off at word 11 of 96 by the core reset
+
+The whole of `sim` and `sim-selftest` took 466 s at `-j4` on a machine
+loaded by other jobs; each of the three new cases took 28 to 42 s. The
+full-rate case, line coverage and `make mutants` were not run. No case has
+the host receive a record within 200 ns of a `hram_clk` reset, so the upper
+end of the allowed count was never used.
