@@ -1034,7 +1034,9 @@ prototype PHY (``fh_hram_phy`` and the primitive models) and the device model
 of the top-level testbench at the pins, read data 3.4 ns after CK with no
 skew. The testbench writes records into a record FIFO built like the trace
 unit's, with the same decode pipeline, and admits them only while the FIFO
-has room. The usb side takes a record whenever ``trace_available`` is not 0.
+has room. The usb side takes a record whenever ``trace_available`` is not 0,
+and pulses ``trace_sent`` two cycles after ``trace_rd_valid``, as a bridge that
+sends the record's words at once would.
 The run checks:
 
 * the configuration write of 0x8FF7, and one calibration and no ring access
@@ -1048,7 +1050,8 @@ The run checks:
   stepping by one and ``R <= F <= W``;
 * with the usb side stopped, a readout FIFO filled until the next aligned
   burst no longer fits, and the rest in the ring;
-* after a usb reset, every record fetched again and none lost;
+* after a usb reset, every record still in the readout FIFO read in order
+  and none lost;
 * a ring read without RWDS retried, one ``count_retry`` pulse and a new
   calibration;
 * a calibration with 7 strobed samples that fails, no ring access until the

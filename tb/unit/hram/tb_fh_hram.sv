@@ -62,6 +62,7 @@ module tb;
   logic         trace_rd_en = 1'b0;
   logic         trace_rd_valid;
   logic [127:0] trace_record;
+  logic         trace_sent = 1'b0;
   logic [31:0]  hram_status;
   logic         count_readout_corrected;
   logic         count_readout_uncorrectable;
@@ -72,7 +73,7 @@ module tb;
     .ring_active, .records_admitted, .record_read, .record_address, .record_data, .ring_write, .ring_read,
     .hram_cs_n, .hram_ck_en, .hram_reset_n, .hram_dq_out, .hram_dq_oe, .hram_rwds_out, .hram_rwds_oe,
     .hram_dq_in, .hram_rwds_in, .hram_read_delay, .hram_delay_ready,
-    .trace_available, .trace_rd_en, .trace_rd_valid, .trace_record,
+    .trace_available, .trace_rd_en, .trace_rd_valid, .trace_record, .trace_sent,
     .hram_status, .count_readout_corrected, .count_readout_uncorrectable, .count_retry
   );
 
@@ -181,6 +182,11 @@ module tb;
           else if (trace_record != admitted[taken])
             error($sformatf("record %0d read %032h, admitted %032h", taken, trace_record, admitted[taken]));
           taken++;
+          // the bridge sends the record's eight words at once
+          @(posedge usb_clk);
+          #0.5 trace_sent = 1'b1;
+          @(posedge usb_clk);
+          #0.5 trace_sent = 1'b0;
           break;
         end
         if (cycles == rd_latency + 4) error("trace_rd_valid never came");
@@ -328,7 +334,7 @@ module tb;
     if (int'(20'(ring_write - ring_read)) != 200)
       error($sformatf("ring fill %0d with 200 records unread", 20'(ring_write - ring_read)));
 
-    // a usb reset flushes the readout FIFO, whose records are fetched again
+    // a usb reset keeps the readout FIFO, whose records are read in order
     usb_rst_n = 1'b0;
     #200;
     usb_rst_n = 1'b1;

@@ -29,6 +29,7 @@ module tb;
   logic [19:0]       ring_write = '0;
   logic [19:0]       ring_read = '0;
   logic [31:0]       hram_status = '0;
+  logic [31:0]       trace_discarded = '0;
   logic              mdio_start;
   logic [26:0]       mdio_command;
   logic              mdio_busy = 1'b0;
@@ -59,7 +60,7 @@ module tb;
     .startup_attempts(startup_attempts), .startup_capture(startup_capture), .offset_valid(status_in[4]),
     .egress_offset(egress_offset), .sorter_empty(status_in[24]), .store_ready(status_in[25]),
     .link_state(link_state), .link_estimate(link_estimate), .link_estimate_valid(link_estimate_valid),
-    .trace_ring_write(ring_write), .trace_ring_read(ring_read_seen), .hram_status(hram_status),
+    .trace_ring_write(ring_write), .trace_ring_read(ring_read_seen), .hram_status(hram_status), .trace_discarded(trace_discarded),
     .mdio_start, .mdio_command, .mdio_busy(mdio_busy_seen), .mdio_read_data,
     .link_count_inc, .global_count_inc, .error_count_inc(error_inc_seen),
     .ecc_corrected, .ecc_uncorrectable
@@ -312,10 +313,11 @@ module tb;
     end
     draw_ring(pass);
     hram_status = $urandom();
+    trace_discarded = $urandom();
     fill = ring_write - ring_read;
 
     // writes to read-only words and to counters are ignored
-    for (int w = 20; w < 26; w++) if (w != 24) bus_write(12'(4 * w), $urandom());
+    for (int w = 20; w < 27; w++) if (w != 24) bus_write(12'(4 * w), $urandom());
     bus_write(counter_address(144 + $urandom_range(15)), $urandom());
 
     status_want = status_in;
@@ -333,6 +335,7 @@ module tb;
     check_word(12'h054, {12'd0, ring_read});
     check_word(12'h058, {12'd0, fill});
     check_word(12'h05C, hram_status);
+    check_word(12'h068, trace_discarded);
     check_word(12'h060, {5'd0, mdio_expected_command});
     for (int l = 0; l < 8; l++) begin
       check_word(12'(12'h080 + 4 * l), link_estimate[l]);
@@ -340,7 +343,7 @@ module tb;
     end
 
     // undefined words read 0
-    check_word(12'h068, 32'h0);
+    check_word(12'h06C, 32'h0);
     check_word(12'h07C, 32'h0);
     check_word(12'h0C0, 32'h0);
     check_word(12'h380, 32'h0);
