@@ -481,7 +481,7 @@
     logic [31:0] value;
     int          unread;
     int          late;
-    reg_read_address('h068, value);
+    reg_read_address('h06C, value);
     ring_discarded_read = value;
     discarded_expected(unread, late);
     note($sformatf("TRACE_RING_DISCARDED %0d: %0d records of emptied rings never received, %0d received from 200 ns before their reset on",

@@ -317,7 +317,7 @@ module tb;
     fill = ring_write - ring_read;
 
     // writes to read-only words and to counters are ignored
-    for (int w = 20; w < 27; w++) if (w != 24) bus_write(12'(4 * w), $urandom());
+    for (int w = 20; w < 28; w++) if (w != 24) bus_write(12'(4 * w), $urandom());
     bus_write(counter_address(144 + $urandom_range(15)), $urandom());
 
     status_want = status_in;
@@ -335,7 +335,7 @@ module tb;
     check_word(12'h054, {12'd0, ring_read});
     check_word(12'h058, {12'd0, fill});
     check_word(12'h05C, hram_status);
-    check_word(12'h068, trace_discarded);
+    check_word(12'h06C, trace_discarded);
     check_word(12'h060, {5'd0, mdio_expected_command});
     for (int l = 0; l < 8; l++) begin
       check_word(12'(12'h080 + 4 * l), link_estimate[l]);
@@ -343,7 +343,7 @@ module tb;
     end
 
     // undefined words read 0
-    check_word(12'h06C, 32'h0);
+    check_word(12'h070, 32'h0);
     check_word(12'h07C, 32'h0);
     check_word(12'h0C0, 32'h0);
     check_word(12'h380, 32'h0);
