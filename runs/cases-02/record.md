@@ -2,7 +2,7 @@
 
 The cases `usb_reset_reply`, `burst_reset` and `hram_reset_discarded`, and
 the end check of `TRACE_RING_DISCARDED` and the emptied-ring check that every
-case now runs, were first run on the RTL and testbench of commit 195139d as first made on
+case now runs, were first run on the RTL and testbench of commit 0851566 as first made on
 main 8d6560c, with the nine trace and reset cases the change touches.
 Each new check was then run once against a copy of that checkout with a
 fault planted for it, built outside the repository. The three faults were
@@ -17,13 +17,13 @@ cases at a time.
 
 | RTL | Fault | Case | Result |
 |---|---|---|---|
-| 195139d on 8d6560c | none | `usb_reset_reply`, `hram_reset_discarded`, `hram_usb_reset`, `hram_reset_traffic`, `hram_ring_full`, `core_reset_trace_read`, `usb_host`, `memory_errors_trace`, `domain_resets`, `smoke`, `hram_refresh`, `hram_delay_min` | PASS |
-| 195139d on 8d6560c | none | `selftest_usb_trace`, `selftest_trace_damage` | PASS (the planted error is reported) |
-| 195139d on 8d6560c | none | `burst_reset` as first written | FAIL, see below |
-| 195139d on 8d6560c | `R` follows the bridge's reads, not the records sent (`sent_counts` on `record_done`) | `usb_reset_reply` | FAIL |
-| 195139d on 8d6560c | the core never adds `A - R` to `TRACE_RING_DISCARDED` | `hram_reset_discarded` | FAIL |
-| 195139d on 8d6560c | the controller does not cut a burst off when the ring is emptied (`abort` tied low) | `burst_reset` | FAIL |
-| 195139d on 8d6560c | all three | `smoke` | PASS |
+| 0851566 on 8d6560c | none | `usb_reset_reply`, `hram_reset_discarded`, `hram_usb_reset`, `hram_reset_traffic`, `hram_ring_full`, `core_reset_trace_read`, `usb_host`, `memory_errors_trace`, `domain_resets`, `smoke`, `hram_refresh`, `hram_delay_min` | PASS |
+| 0851566 on 8d6560c | none | `selftest_usb_trace`, `selftest_trace_damage` | PASS (the planted error is reported) |
+| 0851566 on 8d6560c | none | `burst_reset` as first written | FAIL, see below |
+| 0851566 on 8d6560c | `R` follows the bridge's reads, not the records sent (`sent_counts` on `record_done`) | `usb_reset_reply` | FAIL |
+| 0851566 on 8d6560c | the core never adds `A - R` to `TRACE_RING_DISCARDED` | `hram_reset_discarded` | FAIL |
+| 0851566 on 8d6560c | the controller does not cut a burst off when the ring is emptied (`abort` tied low) | `burst_reset` | FAIL |
+| 0851566 on 8d6560c | all three | `smoke` | PASS |
 
 ## Messages
 
@@ -72,14 +72,14 @@ that each case has one core reset.
 ## After the rebase
 
 On the branch rebased onto main at commit 38bcb32 (the changes up to commit
-e95bc57), `make -k -j4 sim sim-selftest` passed every short
+d941d87), `make -k -j4 sim sim-selftest` passed every short
 case and every self-test but the listed miss `selftest_hram_cs_gap`, except
 `hram_reset_discarded`. Its core reset into a read burst came after the two
 `hram_clk` resets, about 340 us into the run, and the restart's symbols then
 reused the earlier symbol times, so the end of the run waited for the
 release of a symbol of the earlier run (deadline 0x41f4) and the reference
 model reported `recording ended before symbol 0x00001400 was sent` on seven
-lanes. In commit e80bc4c the core reset comes first, at 125 us, and the case
+lanes. In commit 8032ff3 the core reset comes first, at 125 us, and the case
 passes together with the four other ring cases:
 
     read burst cut off at word 11 of 128 by the core reset
