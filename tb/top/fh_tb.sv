@@ -36,6 +36,10 @@ module fh_tb;
   wire         usb_wr_n;
   wire         usb_oe_n;
 
+`ifdef FH_GATE
+  `include "fh_tb_probes_gate.svh"
+`endif
+
   // one oscillator feeds the three PLL input pins
   always #20.0 ref_clk = ~ref_clk;
 
@@ -79,7 +83,7 @@ module fh_tb;
   // the launch cycle, and every start-up then reports a slip. The other cases
   // keep both sides in phase, which also saves the simulator time steps.
   task automatic right_side_leads(input real skew_ns);
-    dut.u_pll_right.u_pll.phase_offset_ns = -skew_ns;
+    `FH_PLL_RIGHT_OFFSET = -skew_ns;
   endtask
 
   // rgmii peers
@@ -151,7 +155,7 @@ module fh_tb;
     .rd_n        (usb_rd_n),
     .wr_n        (usb_wr_n),
     .oe_n        (usb_oe_n),
-    .fpga_drives (!dut.g_usb_data[0].u_data.T)
+    .fpga_drives (!`FH_USB_DATA_T)
   );
 
   // phy management: the board's pull-up and the eight PHYs; the bench can
@@ -171,6 +175,7 @@ module fh_tb;
     .master_drives (`FH_MDIO_DRIVES || bench_mdio_on)
   );
 
+`ifndef FH_GATE
   // a clock gate of the bench, idle, for the gate check's self-test
   logic gate_probe_clock;
 
@@ -180,11 +185,14 @@ module fh_tb;
     .test_enable (1'b0),
     .gclk        (gate_probe_clock)
   );
+`endif
 
   `include "fh_tb_host.svh"
   `include "fh_tb_monitor.svh"
   `include "fh_tb_flow.svh"
+`ifndef FH_GATE
   `include "fh_tb_inject.svh"
+`endif
   `include "cases.svh"
 
 endmodule

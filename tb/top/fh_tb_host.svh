@@ -130,7 +130,12 @@
   endtask
 
   function automatic bit register_access(input int address);
+`ifndef FH_GATE
     return `FH_CORE.u_regs.write && `FH_CORE.u_regs.paddr == 12'(address);
+`else
+    error("aimed writes need the register block's strobe, which the netlist does not keep");
+    return 1'b1;
+`endif
   endfunction
 
   // with measure set the last word goes at the next edge and the latency is

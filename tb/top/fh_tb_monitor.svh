@@ -18,7 +18,7 @@
     automatic logic [31:0] value = `FH_AIR_TIME;
     automatic longint      edge_ps = longint'(core_rise * 1000.0);
     if (!run_started) begin
-      if (dut.core_rst_n && reset_n) begin
+      if (`FH_CORE_RST_N && reset_n) begin
         core_reset_end_ps = edge_ps;
         timebase_ps.push_back(edge_ps);
         timebase_air.push_back(value);
@@ -54,9 +54,9 @@
 
   // synchronized domain resets at the core
   localparam int DOMAINS = 14;
-  wire [DOMAINS-1:0] domain_rst_n = {dut.hram_rst_n, dut.usb_rst_n, dut.sclk_right_rst_n,
-                                     dut.sclk_left_rst_n, dut.core_rst_n, dut.tx_rst_n,
-                                     dut.rx_rst_n};
+  wire [DOMAINS-1:0] domain_rst_n = {`FH_HRAM_RST_N, `FH_USB_RST_N, `FH_SCLK_RIGHT_RST_N,
+                                     `FH_SCLK_LEFT_RST_N, `FH_CORE_RST_N, `FH_TX_RST_N,
+                                     `FH_RX_RST_N};
   string  domain_name[DOMAINS];
   longint domain_fall[DOMAINS];
   longint last_flush_ps = -1;
@@ -269,7 +269,7 @@
   endfunction
 
   always @(posedge dut.core_clk)
-    if (`FH_TRACE.merged_valid) tap_record(`FH_TRACE.merged_record, `FH_TRACE.admit);
+    if (`FH_TAP_VALID) tap_record(`FH_TAP_RECORD, `FH_TAP_ADMIT);
 
   // estimate left by the last response that ended before a fragment
   function automatic int signed estimate_before(input int link, input logic [31:0] arrival);
@@ -280,7 +280,7 @@
 
   // a peer on hold starts its next frame as its receive reset ends
   for (genvar link = 0; link < 8; link++) begin : g_hold
-    always @(posedge dut.rx_rst_n[link])
+    always @(posedge domain_rst_n[link])
       if (peer[link].hold) peer[link].hold = 1'b0;
   end
 
@@ -297,7 +297,7 @@
   endfunction
 
   function automatic bit ring_in_reset();
-    return !dut.core_rst_n || !dut.hram_rst_n || now_ps() < last_flush_ps + BRIDGE_SETTLE_PS;
+    return !`FH_CORE_RST_N || !`FH_HRAM_RST_N || now_ps() < last_flush_ps + BRIDGE_SETTLE_PS;
   endfunction
 
   // Records hit in the record FIFO or the readout FIFO. Each must reach the
@@ -411,7 +411,10 @@
 
   // From the second cycle in which the controller sees the ring bridge
   // inactive, its pointers stay at zero and no write or read burst runs; the
-  // first such cycle is the one that cuts a burst off.
+  // first such cycle is the one that cuts a burst off. The gate-level build
+  // goes without this check, because the netlist keeps neither the pointers
+  // nor the state encoding.
+`ifndef FH_GATE
   int ring_emptied_cycles = 0;
 
   always @(posedge dut.u_core.hram_clk) begin
@@ -425,8 +428,11 @@
         error($sformatf("%s burst while the ring is emptied", `FH_HRAM.kind == 3'd1 ? "write" : "read"));
     end
   end
+`endif
 
-  // the readout FIFO holds 64 records
+  // the readout FIFO holds 64 records; the netlist keeps its fill under a
+  // name that nothing drives
+`ifndef FH_GATE
   int readout_offered = 0;
 
   always @(posedge usb_clk) begin
@@ -434,6 +440,7 @@
       error($sformatf("readout FIFO offers %0d records to the usb bridge", `FH_HRAM.trace_available));
     readout_offered = `FH_HRAM.trace_available;
   end
+`endif
 
   // every fragment is accepted by the sorter's operation engine within 512
   // ticks of its arrival stamp, counting the five cycles of the operation
@@ -442,19 +449,22 @@
   int insert_worst = 0;
 
   always @(posedge dut.core_clk)
-    if (dut.core_rst_n && `FH_SORTER.ops.ins_go) begin
-      automatic int age = s32(`FH_AIR_TIME - `FH_SORTER.ops.input_desc.arrival) + 5;
+    if (`FH_CORE_RST_N && `FH_INSERT_GO) begin
+      automatic int age = s32(`FH_AIR_TIME - `FH_INSERT_DESC.arrival) + 5;
       insert_checked++;
       if (age > insert_worst) insert_worst = age;
       if (age > insert_bound)
         error($sformatf("link %0d seq %0d inserted %0d ticks after its arrival stamp",
-                        `FH_SORTER.ops.ins_index, `FH_SORTER.ops.input_desc.seq, age));
+                        `FH_INSERT_LINK, `FH_INSERT_DESC.seq, age));
     end
 
   // the start-up sequence stops the edge clocks
   always @(posedge dut.eclk_stop_left)
     if (run_started) note("edge clocks stopped by a start-up sequence");
 
+  // The netlist keeps none of the sorter, store, side and bridge signals
+  // below, so the gate-level build goes without these monitors.
+`ifndef FH_GATE
   // an air_time load finds every taken symbol handed to the lane buffers
   always @(posedge dut.core_clk)
     if (dut.core_rst_n && `FH_CORE.load_strobe
@@ -475,17 +485,19 @@
   always @(posedge dut.core_clk)
     if (dut.core_rst_n && `FH_CORE.store_ready && int'(`FH_CORE.pages_free) < pages_free_low)
       pages_free_low = int'(`FH_CORE.pages_free);
+`endif
 
   // no port accepts a transfer while its domain is in reset
   always @(posedge usb_clk)
-    if (u_usb.ready && !dut.usb_rst_n
+    if (u_usb.ready && !`FH_USB_RST_N
         && ((!usb_rd_n && !usb_oe_n && !usb_rxf_n) || (!usb_wr_n && !usb_txe_n)))
       error("usb transfer while the usb domain is in reset");
 
   always @(posedge dut.tx_clk)
-    if (!dut.tx_rst_n && dut.gmii_tx_en != 0)
+    if (!`FH_TX_RST_N && dut.gmii_tx_en != 0)
       error("transmit enable asserted while the tx domain is in reset");
 
+`ifndef FH_GATE
   // a lane buffer write is accepted only while the side's reset bridge is
   // active; the bridge sees a side reset after its synchronizer, so three
   // core cycles are allowed
@@ -503,12 +515,13 @@
   always @(posedge dut.core_clk)
     if (!dut.core_rst_n && `FH_BRIDGE.psel)
       error("register access while the core is in reset");
+`endif
 
   // output pins after reset; this only has teeth in a four-state simulator
   bit outputs_checked = 1'b0;
 
   always @(posedge dut.core_clk)
-    if (run_started && dut.core_rst_n) begin
+    if (run_started && `FH_CORE_RST_N) begin
       outputs_checked = 1'b1;
       if ($isunknown({rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc, lvds_left_data, lvds_left_clk,
                       lvds_right_data, lvds_right_clk, hram_ck_p, hram_ck_n, hram_cs_n,

@@ -1,17 +1,18 @@
 #!/usr/bin/env bash
-# usage: run_case.sh BINARY CASE OUT [expected failure message]
+# usage: run_case.sh BINARY CASE OUT [expected failure message] [plusargs]
 # The script always succeeds, so that make collects every case before judging.
 set -u
 binary=$1
 name=$2
 out=$3
 expect=${4:-}
+plusargs=${5:-}
 
 rm -rf "$out"
 mkdir -p "$out/run"
 start=$(date +%s)
 if [ -x "$binary" ]; then
-  timeout 3600 "$binary" +case="$name" +run_dir="$out/run" > "$out/sim.log" 2>&1
+  timeout 3600 "$binary" +case="$name" +run_dir="$out/run" $plusargs > "$out/sim.log" 2>&1
   sim_exit=$?
 else
   echo "fh_tb: FAIL, $binary was not built" > "$out/sim.log"
