@@ -117,3 +117,4 @@ sim-xcheck:
 	  || { echo "sim-xcheck: the self-test's forced unknown was not reported"; tail -n 20 $(XCHECK_DIR)/selftest.log; exit 1; }
 	@echo "sim-xcheck: the self-test reported the unknown forced on link 3"
 -include tb/top/coverage.mk
+-include tb/top/gate.mk
