@@ -1280,8 +1280,8 @@ The chip SRAM cell models (``cell_sram_1c``, ``cell_sram_1c_clear`` and
 flips the given bits of the next word written, or of the next word written
 at one address, and ``flip_word`` flips bits of a stored word at the next
 clock edge. ``flips_done`` and ``flipped_address`` tell the testbench when
-and where a flip landed. The ECP5 cell mappings have no hooks and are not
-simulated at the top level.
+and where a flip landed. The ECP5 cell mappings have no hooks. At the top
+level they are simulated only as synthesized, in the gate-level smoke run.
 
 The testbench flips data bit 0 for a single error and data bits 0 and 1 for
 a double error, both in the first SECDED group of the word, and records a
@@ -1439,6 +1439,94 @@ was sampled. Its self-test, started with ``+xcheck_force_x``, forces link 3's
 transmit state to x for 100 ns and must report ``rgmii_tx_ctl[3]``. The
 HyperRAM data pins and MDIO are never driven in this version, so only their
 enables are checked.
+
+Gate-level smoke run
+--------------------
+
+``make sim-gate`` runs the ``smoke`` case on the synthesized netlist in place
+of the RTL of ``fh_top``. Yosys writes the netlist with ``write_verilog`` from
+``build/synth/fh_top.json``, the output of ``make synth`` that is packed and
+placed, so the simulated netlist is the one that goes to the device. The
+testbench, the device models at the pins and the reference model check are
+those of ``make sim``, built with Verilator and ``FH_GATE`` defined, and the
+run passes on the same two conditions: ``fh_tb: PASS`` and a model check that
+passes. A missing file, a crash, the one-hour limit of ``run_case.sh`` or a
+result line that does not read ``smoke PASS`` fails the target. The build
+takes about 8 minutes, so the target is not part of ``make test`` and runs in
+``make release-runs``.
+
+The netlist holds these cells, simulated with these models:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Model
+   * - ``LUT4``, ``CCU2C``, ``TRELLIS_FF``, ``TRELLIS_DPR16X4``
+     - ``ecp5/cells_sim.v`` of the installed Yosys, read in place
+   * - ``DP16KD``, ``PDPW16KD``
+     - ``tb/cells/dp16kd_sim.sv`` and ``tb/cells/pdpw16kd_sim.sv``, the block
+       RAM models of the cell testbenches
+   * - ``MULT18X18D``
+     - ``tb/cells/mult18x18d_sim.sv``, unregistered use only
+   * - ``TRELLIS_IO``
+     - ``tb/cells/trellis_io_sim.sv``
+   * - ``EHXPLLL``, ``ECLKBRIDGECS``, ``ECLKSYNCB``, ``CLKDIVF``, ``ODDRX1F``,
+       ``ODDRX2F``, ``IDDRX1F``, ``DELAYG``, ``DELAYF``
+     - ``tb/shell/ecp5_prims_sim.sv``, as in the RTL testbench
+
+The Yosys library is read with Verilator's ``-v``, so a model of the project
+takes the place of a library cell of the same name. The library's ``DP16KD``
+is a parameter list without behaviour and ``PDPW16KD`` and ``MULT18X18D``
+exist only as black boxes. The library's ``TRELLIS_IO`` reads an open T as
+low through a test for z, which Verilator rejects as a tristate on T, and the
+project's model takes T as it is. The build fails if a library cell other
+than ``DP16KD`` and ``TRELLIS_IO`` is replaced. The netlist's block RAMs have
+no initial contents, and the ``PDPW16KD`` model stops on a nonzero
+``INITVAL``. Every ``TRELLIS_FF`` starts at its ``REGSET`` value, as in the
+Yosys model, while the RTL run in Verilator starts every register at 0.
+
+Synthesis flattens the design and keeps a name on some nets only. A name can
+also stay on a wire that nothing drives: ``stages[1]`` of every reset
+synchronizer is such a wire, and the real output is the second flip-flop's
+``stages_TRELLIS_FF_DI_Q``. The monitors therefore read the design through
+the paths of ``tb/top/fh_tb_paths.svh``, which the gate-level build maps onto
+the probes of ``tb/top/fh_tb_probes_gate.svh``, and before the build
+``tb/top/check_gate_probes.py`` checks that every bit of every probe is driven
+by a cell output or a top-level input in the JSON netlist. The probes are the
+fourteen domain resets at their synchronizers, ``air_time``, the sorter's
+insertion strobe and descriptor, the trace unit's record and admission, and
+the output enables of the bidirectional pins. The register behind the trace
+unit's ``merged_valid`` keeps no name, so the tap takes the admitted records
+only. A refused record is still counted as lost, and the end of the run
+compares that count. When the run starts, every domain reset probe must read
+high.
+
+These parts of the testbench are left out of the gate-level build, because
+the netlist keeps none of the signals they read:
+
+* the two monitors of an ``air_time`` load against the sorter's takes, and
+  the store's lowest free page count
+* the monitors of lane buffer writes during a side reset and of register
+  accesses during a core reset
+* the readout FIFO's offer to the USB bridge, whose name is left on a wire
+  that nothing drives
+* the memory injection hooks, aimed register writes, which report an error
+  when called, and the clock gate probe (``cell_clock_gate`` maps onto clock
+  enables, so the netlist holds no gate)
+
+The other cases are not built at gate level, because they reach into the RTL
+hierarchy. The run is zero-delay: the library's specify blocks are ignored,
+no delays are annotated and routing is not part of the netlist, so timing is
+left to the place and route reports. Verilator is two-state, so the run shows
+no unknown values, and the four-state check remains the RTL run in Icarus.
+
+``make sim-gate-selftest`` runs the same build with ``+gate_fault``, which
+forces bit 4 of link 3's estimator difference (``p_diff``, an input of the
+link's ``MULT18X18D``) to 1. The model check must fail with a mismatch of
+link 3's estimates. The target also gives the probe check a copy of the probe
+file that reads the core reset synchronizer's ``stages[1]``, which must be
+rejected as driven by nothing.
 
 Line coverage
 -------------

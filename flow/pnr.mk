@@ -55,10 +55,11 @@ lvds-skew:
 
 # The full-size runs of a release. The flow steps run in sequence, so that no
 # more than four nextpnr processes run at once, and the long simulations run
-# beside them. Every step runs, each into a log of its own, and the target
-# fails if one did.
+# beside them. The gate-level smoke run and its self-test come last among the
+# flow steps, because they read the synthesis that seeds makes. Every step
+# runs, each into a log of its own, and the target fails if one did.
 RELEASE_DIR = $(BUILD)/release
-RELEASE_FLOW := ooc seeds crossings lvds-skew
+RELEASE_FLOW := ooc seeds crossings lvds-skew sim-gate sim-gate-selftest
 RELEASE_SIMS := sim-full-rate coverage
 
 release-runs:
