@@ -462,8 +462,8 @@
   always @(posedge dut.eclk_stop_left)
     if (run_started) note("edge clocks stopped by a start-up sequence");
 
-  // The netlist keeps none of the sorter, store, side and bridge signals
-  // below, so the gate-level build goes without these monitors.
+  // The netlist keeps none of the sorter and store signals of the next three
+  // monitors, so the gate-level build goes without them.
 `ifndef FH_GATE
   // an air_time load finds every taken symbol handed to the lane buffers
   always @(posedge dut.core_clk)
@@ -497,6 +497,7 @@
     if (!`FH_TX_RST_N && dut.gmii_tx_en != 0)
       error("transmit enable asserted while the tx domain is in reset");
 
+  // nor does it keep the lane buffer and bridge signals of these two
 `ifndef FH_GATE
   // a lane buffer write is accepted only while the side's reset bridge is
   // active; the bridge sees a side reset after its synchronizer, so three
