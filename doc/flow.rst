@@ -48,8 +48,10 @@ Stages
      - ``flow/test/``
 
 ``release-runs`` runs ``ooc``, ``seeds``, ``crossings`` and ``lvds-skew`` in turn, so that no
-more than four nextpnr processes run at once, and beside them the full-rate
-case and line coverage (``sim-full-rate``, ``coverage``). Each step writes
+more than four nextpnr processes run at once, then the smoke case on the
+synthesized netlist and its self-test (``sim-gate``, ``sim-gate-selftest``),
+which read the synthesis that ``seeds`` has made, and beside them the
+full-rate case and line coverage (``sim-full-rate``, ``coverage``). Each step writes
 ``release/STEP.log`` and a line to ``release/steps``, and the target fails if
 any step failed.
 ``ooc`` and ``seeds`` start one make run per unit or seed, so a failing one
