@@ -1528,6 +1528,13 @@ link 3's estimates. The target also gives the probe check a copy of the probe
 file that reads the core reset synchronizer's ``stages[1]``, which must be
 rejected as driven by nothing.
 
+In run gate-01 (commit a44e002) the build took 504 s and the run 52 s for
+350 us of simulated time, against 22 s for the RTL. The six files of the run
+directory were byte for byte those of the RTL run of ``smoke`` on the same
+commit, and the self-test's fault gave 11 mismatches, the first in the
+estimate that link 3 took from its response of sequence number 2
+(``runs/gate-01/record.md``).
+
 Line coverage
 -------------
 
