@@ -138,12 +138,16 @@ module fh_tb;
   real capture_window_ns = 0.0;
   real capture_tap_ns = 0.025;
 
+  // the gate-level build keeps the models' defaults, because the netlist's
+  // capture cells have names that a generate loop cannot index
+`ifndef FH_GATE
   for (genvar line = 0; line < 9; line++) begin : g_capture_timing
     always @(capture_window_ns or capture_tap_ns) begin
       `FH_HRAM_CAPTURE(line).u_capture.window_ns = capture_window_ns;
       `FH_HRAM_CAPTURE(line).u_delay.tap_ns = capture_tap_ns;
     end
   end
+`endif
 
   // usb device
   ft600_model u_usb (

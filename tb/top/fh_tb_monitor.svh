@@ -389,6 +389,9 @@
   int          bursts_checked = 0;
   int          burst_commit_seen = 0;
 
+  // the netlist keeps no name on commit_left, so the gate-level build goes
+  // without this check and the host's trace compare stands for it
+`ifndef FH_GATE
   always @(negedge hram_cs_n) burst_captured.delete();
 
   always @(negedge `FH_HRAM.hram_clk) begin
@@ -408,6 +411,7 @@
     end
     burst_commit_seen = int'(`FH_HRAM.commit_left);
   end
+`endif
 
   // From the second cycle in which the controller sees the ring bridge
   // inactive, its pointers stay at zero and no write or read burst runs; the
