@@ -1510,7 +1510,11 @@ the netlist keeps none of the signals they read:
 * the monitors of lane buffer writes during a side reset and of register
   accesses during a core reset
 * the readout FIFO's offer to the USB bridge, whose name is left on a wire
-  that nothing drives
+  that nothing drives, and the word by word check of HyperRAM read bursts,
+  whose ``commit_left`` keeps no name (the host's trace compare still covers
+  the read data)
+* the capture window and tap settings of the HyperRAM cases, which leave the
+  models at their defaults
 * the memory injection hooks, aimed register writes, which report an error
   when called, and the clock gate probe (``cell_clock_gate`` maps onto clock
   enables, so the netlist holds no gate)
@@ -1528,7 +1532,7 @@ link 3's estimates. The target also gives the probe check a copy of the probe
 file that reads the core reset synchronizer's ``stages[1]``, which must be
 rejected as driven by nothing.
 
-In run gate-01 (commit a44e002) the build took 504 s and the run 52 s for
+In run gate-01 (commit 69c3285) the build took 451 s and the run 55 s for
 350 us of simulated time, against 22 s for the RTL. The six files of the run
 directory were byte for byte those of the RTL run of ``smoke`` on the same
 commit, and the self-test's fault gave 11 mismatches, the first in the

@@ -133,12 +133,12 @@ runs are named where their figures still stand.
   sim-xcheck`, in CI): no unknown on any driven output after its domain's
   reset, and its self-test catches a forced unknown.
 * Smoke case on the synthesized netlist (`make sim-gate`, run gate-01,
-  commit a44e002): the netlist written from the synthesis JSON, with the
+  commit 69c3285): the netlist written from the synthesis JSON, with the
   Yosys ECP5 cell library and the project's models of the cells it lacks,
   passes the testbench and the reference model check, and its run directory
   is byte for byte that of the RTL run. The self-test's stuck-at fault in
   link 3's estimator gives 11 mismatches. The build takes 8 minutes and the
-  run 52 s, so both are release runs.
+  run 55 s, so both are release runs.
 * Full-rate case with the trace on and the host reading it during the
   traffic (run full-rate-06): 1,344 fragments over 30 symbols, every one
   stored and released, worst insertion 359 ticks against the 512-tick bound,
@@ -194,7 +194,7 @@ runs are named where their figures still stand.
 | MDIO | The board's PHY addresses (PHY i at address i) are assumed; if the PHY treats address 0 as a broadcast address, every PHY answers reads of address 0. The pin plan has no I/O budget for MDC and MDIO. |
 | Second release priority for control fragments | Not started; it follows the first release. |
 | Release checks | The coverage summary of run coverage-05 passed only when run again by hand after its list of files without line points was corrected; the missed lines of `fh_hram` (31), of the pipelined SECDED decoder (14) and the zero counts of the SECDED encoder and decoder and the CRC terminator were not examined line by line. |
-| Gate-level smoke run | Zero-delay and two-state, on the synthesized netlist before place and route: no timing, no unknown values. Only `smoke` is built; the other cases reach into the RTL hierarchy. Synthesis keeps no driven name for `merged_valid` and `trace_available`, so the trace tap takes the admitted records only and the readout FIFO monitor is left out, as are the load, store occupancy, lane buffer and register access monitors and the injection hooks. The reset probes use names that synthesis made (`stages_TRELLIS_FF_DI_Q`), and every probe and the self-test's fault name nets that a change of the RTL or of Yosys can rename; the probe check or the build then fails, and the probe file must be updated by hand. Block RAMs, multipliers, I/O cells, PLLs and DDR cells are the project's own models with the assumptions each states; the multiplier model covers unregistered use only. |
+| Gate-level smoke run | Zero-delay and two-state, on the synthesized netlist before place and route: no timing, no unknown values. Only `smoke` is built; the other cases reach into the RTL hierarchy. Synthesis keeps no driven name for `merged_valid` and `trace_available`, so the trace tap takes the admitted records only and the readout FIFO monitor is left out, as are the HyperRAM read burst check (no name on `commit_left`), the load, store occupancy, lane buffer and register access monitors, the capture timing settings and the injection hooks. The reset probes use names that synthesis made (`stages_TRELLIS_FF_DI_Q`), and every probe and the self-test's fault name nets that a change of the RTL or of Yosys can rename; the probe check or the build then fails, and the probe file must be updated by hand. Block RAMs, multipliers, I/O cells, PLLs and DDR cells are the project's own models with the assumptions each states; the multiplier model covers unregistered use only. |
 | I/O timing | The RGMII, LVDS, USB and HyperRAM budgets in `doc/pins.rst` rest on assumed figures, marked as such; nextpnr does not time pad paths. |
 | SIWU# | The board leaves the FT600's SIWU# without an FPGA pin. |
 | Late start in the model | The reference model has no rule for a lane that starts a symbol late and skips it. `skip_full_entry` turns release off and on again after the skipped symbol, which makes it optional in the model, and checks the skip itself from the lane framer and the late start counter; it also needs `LANE_BUDGET` at 12,000, above the derived 10,694. |

@@ -1,6 +1,6 @@
 # Gate-level smoke run, run gate-01
 
-`make synth sim-gate sim-gate-selftest` on commit a44e002, Yosys 0.69,
+`make synth sim-gate sim-gate-selftest` on commit 69c3285, Yosys 0.69,
 Verilator 5.046, on this machine at a load average of 17 to 32 from other
 jobs. The RTL cases (`make -j4 sim sim-selftest`) ran on the same commit
 for the comparison below.
@@ -9,8 +9,8 @@ Result: `smoke` passes on the synthesized netlist, with `fh_tb: PASS` and the
 model check passing on 80 fragments judged, 88 estimates compared and 12
 symbols released. The six files of the run directory are byte for byte those
 of the RTL run of `smoke` on the same commit, and so are the model check's
-report and the testbench's notes. The netlist holds 84,109 cells: 37,765
-LUT4, 41,987 TRELLIS_FF, 3,923 CCU2C, 136 PDPW16KD, 8 DP16KD, 8 MULT18X18D,
+report and the testbench's notes. The netlist holds 84,333 cells: 37,875
+LUT4, 42,086 TRELLIS_FF, 3,938 CCU2C, 136 PDPW16KD, 8 DP16KD, 8 MULT18X18D,
 20 TRELLIS_DPR16X4, 46 TRELLIS_IO and the shell's clock and I/O primitives.
 Every one of the 24 probes is driven in the netlist.
 
@@ -18,12 +18,12 @@ Every one of the 24 probes is driven in the netlist.
 |---|---|
 | netlist written from the JSON (`read_json`, `write_verilog`) | 3.8 s |
 | probe check | 1.4 s |
-| Verilator build, `-j 4` | 504 s (14 s elaboration, 185 s conversion, 289 s C++) |
-| `smoke`, 350 us simulated | 52 s, against 22 s for the RTL |
+| Verilator build, `-j 4` | 451 s (13 s elaboration, 170 s conversion, 253 s C++) |
+| `smoke`, 350 us simulated | 55 s, against 22 s for the RTL |
 | model check | under 1 s |
-| self-test run | 51 s |
+| self-test run | 57 s |
 
-The build took 451 to 504 s in the four builds made here, so the gate-level
+The build took 451 to 504 s in the five builds made here, so the gate-level
 run stays out of `make test` and is part of `make release-runs`. The RTL
 testbench build of the same commit took 1,385 s at `-j 8` on the loaded
 machine, nearly all of it in the C++ compiler at `-O2`. In the RTL cases of
@@ -66,15 +66,19 @@ whose inputs had not changed and wrote none of the duplicate module
 warnings that the check reads; the build now always verilates.
 
 Three names that the monitors need are left by synthesis on wires that
-nothing drives, or not at all: `stages[1]` of every reset synchronizer, the
+nothing drives, or dropped: `stages[1]` of every reset synchronizer, the
 readout FIFO's `trace_available` and the trace unit's `merged_valid`. The
 reset probes take the second flip-flop's output, the readout FIFO monitor is
-left out and the tap takes the admitted records. Before the probe check,
-these would have read as constant 0 in Verilator.
+left out and the tap takes the admitted records. Without the probe check
+the two names on undriven wires would have read as constant 0 in Verilator.
 
-The run was first made with the same changes on top of commit 8d6560c of
-main, before two rebases, with the same result and a run directory that was
-again identical to that of the RTL.
+The run was made before with the same changes on top of commits 8d6560c and
+38bcb32 of main, before the rebases, with the same result and a run directory
+that was again identical to that of the RTL. The rebase onto main brought a
+word by word check of HyperRAM read bursts, which reads `commit_left`, and
+the capture timing settings of the new HyperRAM cases. Both are left out of
+the gate-level build: `commit_left` keeps no name in the netlist, and the
+capture cells' flattened names cannot be indexed by a generate loop.
 
 ## Not checked
 
