@@ -194,7 +194,7 @@ module fh_trace
   assign ring_read_core = core_active ? read_seen : '0;
 
   // Records discarded by a ring reset alone, taken from the last cycle with
-  // the bridge active. The read pointer's synchronizer shows the cleared
+  // the bridge active, a record admitted in that cycle included. The read pointer's synchronizer shows the cleared
   // pointer only from the cycle after the bridge drops, as both follow the
   // same hyperram reset through two stages, so that value is still whole.
   logic        active_before;
@@ -210,7 +210,7 @@ module fh_trace
       ring_discarded <= '0;
     end else begin
       active_before <= core_active;
-      if (core_active) unread <= admitted - read_seen;
+      if (core_active) unread <= admitted + 20'(admit) - read_seen;
       if (active_before && !core_active)
         ring_discarded <= discarded_sum[32] ? '1 : discarded_sum[31:0];
     end
