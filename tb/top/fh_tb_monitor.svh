@@ -134,9 +134,9 @@
   longint epoch_reset_ps[int];
 
   always @(posedge dut.core_clk) begin
-    automatic bit active = `FH_TRACE.core_active;
+    automatic bit active = `FH_TRACE_ACTIVE;
     if (epoch_active_before && !active) begin
-      epoch_reset_ps[ring_epoch] = (dut.core_rst_n && !dut.hram_rst_n) ? domain_fall[13] : -1;
+      epoch_reset_ps[ring_epoch] = (`FH_CORE_RST_N && !`FH_HRAM_RST_N) ? domain_fall[13] : -1;
       ring_epoch++;
     end
     epoch_active_before = active;

@@ -26,6 +26,7 @@
 `define FH_TAP_VALID     `FH_TRACE.merged_valid
 `define FH_TAP_RECORD    `FH_TRACE.merged_record
 `define FH_TAP_ADMIT     `FH_TRACE.admit
+`define FH_TRACE_ACTIVE  `FH_TRACE.core_active
 `define FH_INSERT_GO     `FH_SORTER.ops.ins_go
 `define FH_INSERT_DESC   `FH_SORTER.ops.input_desc
 `define FH_INSERT_LINK   `FH_SORTER.ops.ins_index
@@ -46,6 +47,7 @@
 `define FH_TAP_VALID     probe_tap_admit
 `define FH_TAP_RECORD    probe_tap_record
 `define FH_TAP_ADMIT     probe_tap_admit
+`define FH_TRACE_ACTIVE  probe_trace_active
 `define FH_INSERT_GO     probe_insert_go
 `define FH_INSERT_DESC   probe_insert_desc
 `define FH_INSERT_LINK   probe_insert_desc.link

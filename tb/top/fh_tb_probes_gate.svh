@@ -32,6 +32,7 @@
   // because it is counted as lost and the end of the run compares the count.
   wire [127:0] probe_tap_record = dut.\u_core.u_trace.merged_record ;
   wire         probe_tap_admit  = dut.\u_core.u_trace.admit ;
+  wire         probe_trace_active = dut.\u_core.u_trace.core_active ;
 
   // output enables of the bidirectional pins
   wire probe_hram_dq_t   = dut.\g_hram_dq[0].u_dq._TECHMAP_REPLACE_ .T;
