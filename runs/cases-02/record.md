@@ -93,3 +93,23 @@ loaded by other jobs; each of the three new cases took 28 to 42 s. The
 full-rate case, line coverage and `make mutants` were not run. No case has
 the host receive a record within 200 ns of a `hram_clk` reset, so the upper
 end of the allowed count was never used.
+
+## After the rebase onto main 624e010
+
+On the branch at commit 36feb3f, `make -k -j4 sim sim-selftest` passed every
+case but three. `hram_read_retry` and `hram_calibration_fail` expected the
+`HRAM_STATUS` fields and taps of the calibration before its rework, and main
+changed their expectations in commit ebb7567; they were not examined
+further here. `hram_capture_sweep`, which resets the `hram_clk` domain many
+times with the host reading, found `TRACE_RING_DISCARDED reads 855, expected
+857 to 857`: the core took `A - R` from the last cycle with the bridge active
+but without the record admitted in that same cycle. Commit 98056b5 counts
+it. On that commit (its main at d7e3837) `make -k -j4 sim sim-selftest`
+passed every short case and every self-test in 426 s, among them:
+
+    hram_capture_sweep: TRACE_RING_DISCARDED 857: 857 records of emptied rings never received
+    hram_reset_discarded: TRACE_RING_DISCARDED 107: 107 records of emptied rings never received
+
+The testbench change of commit af27b30 on main, which reads the ring epoch
+monitor's signals through the gate-level paths, came after that run and was
+not run here.
