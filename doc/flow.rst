@@ -234,9 +234,12 @@ The full design's floorplan does not run it. With the region on both sides
 (and again with a region of 10 columns and 17 rows) the static placer's final
 strict legalisation of the full design made no progress for 25 minutes on
 every seed, while the same netlist without the region legalised at once
-(commit 9ca96de, placement only). The full design's stop releases are
-therefore placed freely, and the routed check (``lvds-skew``) decides whether
-they stay within the bound.
+(run pnr-13). Placed freely, the left stop gate routed 5.17 ns to its STOP
+input against 2.41 ns on the right, and the releases reached the two
+ECLKSYNCBs up to 3.29 ns apart (release run of commit e93d31b). The
+floorplan therefore binds only each side's stop gate to the free logic cell
+site nearest that side's ECLKSYNCB sites, and the routed check
+(``lvds-skew``) decides whether the releases stay within the bound.
 
 The full design is placed and routed in one nextpnr call with router1 and
 timing weighting in placer and router. Before the blockage, router1 left
