@@ -311,4 +311,8 @@ README.
      - ``lvds-skew`` on the flow-test design and on the release run;
        ``tb_egress_startup`` with the left divider late once, always and at
        one release edge; ``divider_slip``
-     - open until a routed run of the full design passes ``lvds-skew``
+     - open: the release run (commit e93d31b) routes the freely placed
+       releases up to 3.29 ns apart and run pnr-14, with the stop gates
+       bound beside their ECLKSYNCBs, 2.58 ns apart, against 1.4 ns; the
+       release flip-flops and the logic ahead of them are not yet held
+       beside the ECLKSYNCB in the full design

@@ -822,11 +822,15 @@ clock periods, so the left divider started one or two edge clock cycles late
 on every start-up. The marker check of that version sampled on the rising
 edge alone, accepted a left divider one cycle late with a capture of 257 (in
 whole cycles) and left every left symbol 3.33 ns (two bit times) behind the
-right (design review rows 5 and 28). The present design has not been routed
-in full. The flow-test design, which places the two sides with their stop
-releases on the real pins, has the releases of one edge at most 0.461 ns
-apart with the stop floorplan and 1.29 ns without it (run lvds-02, commit
-2ad358d).
+right (design review rows 5 and 28). The flow-test design, which places the
+two sides with their stop releases on the real pins, has the releases of one
+edge at most 0.461 ns apart with the stop floorplan and 1.29 ns without it
+(run lvds-02, commit 2ad358d). The full design with the present release
+misses the bound: the releases of one edge reach the two ECLKSYNCBs up to
+3.288 ns apart when placed freely (release run of commit e93d31b) and up to
+2.581 ns apart with each stop gate bound beside its ECLKSYNCB (run pnr-14,
+commit d535da8), because the release flip-flops stay 2.4 to 4.9 ns of route
+from their gate.
 
 USB FIFO
 ~~~~~~~~
@@ -1164,6 +1168,10 @@ Checks run
      - ``make lvds-skew``
      - failed: budget 1.29 ns against 1.667 ns, passed; stop releases 3.56 ns
        apart at the two ECLKSYNCBs against half an edge clock period
+   * - the same check on the present release (release run, commit e93d31b, and run pnr-14, commit d535da8)
+     - ``make lvds-skew``
+     - failed: budget 1.288 ns against 1.667 ns, passed; stop releases 3.288
+       and 2.581 ns apart against 1.4 ns
 
 The unit testbench checks the bit order at the LVDS pins, the forwarded clock
 offset, both RGMII directions on all eight links, the PLL frequencies and the

@@ -46,7 +46,7 @@ Outside CI:
 | `make sim-full-rate` | the full-rate top-level case |
 | `make coverage` | line coverage of the RTL under the short top-level cases, against the 90% bar |
 | `make sim-gate`, `make sim-gate-selftest` | the smoke case on the synthesized netlist against the reference model, and the same build with a planted stuck-at fault that the model must report |
-| `make ooc` | out-of-context place and route of the store, sorter, egress side, link, MDIO master and HyperRAM controller |
+| `make ooc` | out-of-context place and route of the store, sorter, egress side, link, MDIO master, HyperRAM controller, trace unit and USB bridge |
 | `make pnr`, `make seeds` | full place and route with the LPF on the committed seed, and on it and three others |
 | `make release-runs` | `ooc`, `seeds`, the clock-crossing check, the LVDS skew check (`lvds-skew`) and `sim-gate` with its self-test in sequence, with `sim-full-rate` and `coverage` beside them |
 
@@ -72,133 +72,91 @@ Outside CI:
 
 ## Status
 
-Figures below name the run and commit that produced them; the run records
-are in `runs/`. The latest sources are runs pnr-11 and crossings-02
-(commit ed85402), ooc-08 (commit ed85402), full-rate-06 (commit 8f3a33d,
-whose RTL differs from ed85402 only in the two reset synchronizers ahead of
-the link buffer and readout FIFO bridges), coverage-05 (commit 854c6de)
-and the CI run of commit 0087e67 (`.ci/run` on a clean clone with an empty
-HOME, 18.3 minutes at `make -j8` beside the coverage run). Earlier
-runs are named where their figures still stand.
+Release 1.0. The release runs (`make release-runs`) were made on a clean
+clone of commit e93d31b; their record is `runs/release-1.0/record.md`.
+Commit d535da8 then binds each side's stop gate next to its ECLKSYNCB, for
+the two release checks that failed, and run pnr-14 routes it. Every other
+figure names its run and commit; the run records are in `runs/`.
+
+### Release targets
+
+| Target | Figure | Run, commit | Result |
+|---|---|---|---|
+| every clock with hold on the committed seed and at least one of three others, four reported, no allow-fail or allow-unconstrained option | all four seeds meet every clock; seed 1: core_clk 65.8 MHz against 50, tx_clk 173.6 against 125, lowest rgmii_rxc 176.3 against 125, sclk_left 155.3 and sclk_right 165.7 against 150, hram_clk 118.1 and hram_clk_90 277.9 against 100, usb_clk 140.6 against 100; the edge clocks are not timed by nextpnr | release-1.0, e93d31b | met |
+| out-of-context units a third faster than their clocks | eight units, each above its raised constraint (store 84.6 MHz against 66.7, HyperRAM controller hram_clk 157.2 against 133.3) | release-1.0, e93d31b | met |
+| every crossing listed, synchronized and bounded in the routed delays | 224 crossings between 15 clocks, none unknown; one fixed-phase crossing inside the stop release at 2.14 ns against 1.70 | release-1.0, e93d31b | not met (known issues); the same path at 2.17 ns in run pnr-14, commit d535da8 |
+| the crossing check fails on a planted bad crossing | flow-test cases of the crossing check | `make flow-test`, in CI | met |
+| LVDS sides within one bit time (review row 4) | 1.288 ns against 1.667 ns, routed clock paths and assumed PLL, board, spine and output figures | release-1.0, e93d31b | met on assumed figures |
+| stop release of the two ECLKSYNCBs (review rows 5 and 28) | releases up to 3.288 ns apart against the 1.4 ns the four release phases absorb | release-1.0, e93d31b | not met (known issues); 2.581 ns apart in run pnr-14, commit d535da8, with the stop gates bound beside their ECLKSYNCBs |
+| every port with its pin and I/O standard | 158 ports on 176 pins, each with site, bank, VCCIO and I/O type | `make check-pins`, in CI | met |
+| I/O timing budget of each external interface, assumed figures marked | RGMII receive and transmit (PHY in RGMII-ID mode, assumed), LVDS data and forwarded clock, USB FIFO, HyperRAM, MDIO and MDC in `doc/pins.rst` | document | written; the USB budget does not hold for RXF# and TXE# (known issues) |
+| eight links at line rate into the store, release at the fixed offset on all sixteen pairs, the trace at full rate into HyperRAM with concurrent readout | 1,344 fragments over 30 symbols, all stored and released, worst insertion 359 ticks against 512, lane spread and side skew 0 ps, release offset constant at 12.816667 us, 1,424 trace records through HyperRAM read by the host, none lost, bus efficiency 82.0% against 70% | release-1.0, e93d31b | met |
+| line coverage of the RTL at least 90%, missed lines by reason | 3,491 of 3,613 lines, 96.6%, every short case passing under the coverage build; the missed lines by reason in the run record | release-1.0, e93d31b | met |
+| smoke test on the synthesized netlist | `smoke` passes on the netlist with the Yosys ECP5 cell models and the project's models of the cells they lack, judged by the reference model; its self-test's stuck-at fault is reported | release-1.0, e93d31b | met |
+| four-state run with no unknown control output after reset | `make sim-xcheck`, every unit in, and its self-test | CI run of e93d31b | met |
+| bitstream packs | ecppack packed each seed's bitstream; `make pack` in CI | release-1.0, e93d31b | met; not loaded on a board |
+| CI | `.ci/run` of commit e93d31b passed on a clean clone with an empty HOME in 36.3 minutes beside the release runs, against the aim of 20 | CI dry run | passed, over the aim |
 
 ### Met
 
-* Specification, interface manual, design review table, cell library, pin
-  and clock plan, verification, model, flow and planted-fault manuals in
+* Specification, interface manual (ports, registers, the host protocol and
+  47 rows of meeting requests, each with its outcome or the statement that
+  the order is free), design review table, cell library, pin, bank, clock
+  and reset plan with every domain's source, reset and the effect of its
+  reset alone, I/O budgets, verification, model, flow (floorplan and
+  placement blockage with their reasons) and planted-fault manuals in
   `doc/`.
 * Murphi models of the delay exchange and of the sorter pipeline, checked by
   `make model` with every planted variant failing as expected
   (`runs/model/record.md`).
 * Bit-exact reference model with its unit tests, each rule seen to fail under
-  at least one wrong variant of the model (`make model-mutants`); it knows
-  fragment reasons 14 and 15 and the damaged record type.
+  at least one wrong variant of the model (`make model-mutants`).
 * Every unit of the subsystem at full size in chip-style RTL: eight links,
-  the 12-bank SECDED store (96 block RAMs of payload), the 32-entry deadline
-  sorter with eight lane engines, two egress sides of four lanes, start-up
-  with the marker check, the register block with 160 counters, the trace
-  unit with the HyperRAM controller and PHY (8 MiB ring of 524,288 records,
-  start-up with the CR0 write, read capture calibrated over 128 delay taps
-  and rerun every 10.5 ms, read retries, 16-record bursts within the CS# low
-  limit, ring pointers and losses in registers), the clause 22 MDIO master
-  and the USB bridge, which reads the trace only through HyperRAM. Every
-  SECDED decoder reports corrected and uncorrectable words to counters of
-  its own (`ERROR_COUNT`), and each memory acts on an uncorrectable word as
-  the specification's Memory errors table states. `fh_core` lints clean with
-  Verilator `-Wall`.
-* Top-level testbench against the reference model, with a HyperRAM device
-  model at the pins (latency with random refresh collisions, clock-to-data
-  and clock-to-RWDS delays drawn within 1.0 to 5.5 ns, bus rule assertions)
-  and eight clause 22 PHY models. Every trace record the host reads over USB
-  is matched to a ring read of the HyperRAM model and to the record at the
-  trace unit, and compared with the reference model. The CI run of commit
-  0087e67 passed every short case and every self-test but one listed miss
-  (`selftest_hram_cs_gap`, known issues), among them: the ring filling up
-  with the host not reading (losses counted), a
-  `hram_clk` reset alone in mid-traffic, a `usb_clk` reset with records in
-  the readout FIFO, doubled latency and both ends of the delay range, MDIO
-  writes and reads of each PHY address, injected single-bit and double-bit
-  errors in the store, next-page table, link buffer, lane buffer, sorter
-  list, descriptor and next tables and the free FIFO, the record and
-  readout FIFOs and the counter and position memories with their counts and
-  actions, register and trace reads aimed at the first cycle after a
-  `hram_clk` reset ends, a load aimed at a release take, a load in
-  the rebase's sample cycle, a receive flush in each beat cycle of a
-  fragment's last store word and a lane skip of fragments whose last entry
-  is full. The HyperRAM model's assertions and the MDIO and injection checks
-  have self-tests that show them failing. The CS# recovery rule could not
-  fire in the model of that run (known issues); its self-test and the new
-  one of CS# falling with CK high pass since the fix, in single runs outside
-  CI.
-* Four-state Icarus run of the top level with every unit in (`make
-  sim-xcheck`, in CI): no unknown on any driven output after its domain's
-  reset, and its self-test catches a forced unknown.
-* Smoke case on the synthesized netlist (`make sim-gate`, run gate-01,
-  commit 69c3285): the netlist written from the synthesis JSON, with the
-  Yosys ECP5 cell library and the project's models of the cells it lacks,
-  passes the testbench and the reference model check, and its run directory
-  is byte for byte that of the RTL run. The self-test's stuck-at fault in
-  link 3's estimator gives 11 mismatches. The build takes 8 minutes and the
-  run 55 s, so both are release runs.
-* Full-rate case with the trace on and the host reading it during the
-  traffic (run full-rate-06): 1,344 fragments over 30 symbols, every one
-  stored and released, worst insertion 359 ticks against the 512-tick bound,
-  every symbol's first bit on all lanes and both sides together, release
-  offset constant, 1,424 trace records read through HyperRAM and compared,
-  none lost, HyperRAM bus efficiency 82.0% against 70%.
-* Line coverage of the RTL under the short cases (`make coverage`, run
-  coverage-05, commit 854c6de): 3,276 of 3,410 lines, 96.0%, against the 90%
-  bar; the HyperRAM controller has 375 of 406 lines.
-* Out of context, a third above target: the HyperRAM controller reaches
-  hram_clk 147.2 MHz against 133.3 and the MDIO master 175.0 against 66.7
-  (run ooc-08); the store, sorter, egress side and link passed in run ooc-05
-  (commit 16026ff).
-* Full place and route of the whole design with the real LPF on four seeds:
-  seeds 2 and 4 meet every clock with hold, seeds 1 (committed) and 3 meet
-  every clock but rgmii_rxc[2] (run pnr-11, commit ed85402; listed under
-  known issues). Seed 1 reaches core_clk 66.0 MHz against 50, hram_clk 106.3
-  against 100, tx_clk 166.2 against 125, sclk_left 172.4 and sclk_right 170.5
-  against 150 and usb_clk 134.7 against 100. A bitstream was packed for each
-  seed. The flow blocks 23 logic tile rows so that the design spreads over
-  the die, and places and routes with the static placer and router1, both
-  timing-driven (`doc/flow.rst`); the design uses 47,824 logic cells (57%),
-  41,615 flip-flops, 144 block RAMs, 8 multipliers, 3 PLLs and 15 primary
-  clocks.
-* Routed crossing check of seed 1: 212 crossings, every one classified and
-  within its bound (run crossings-02, commit ed85402), among them the thirteen `SOFT_RESET`
-  requests bounded by one `core_clk` period as the specification derives
-  under Resets (6.31 to 10.69 ns against 20) and the HyperRAM clock enable
-  retime between fixed-phase related clocks (1.23 ns against 6.20).
-* Planted faults: of the five rows of `tests/mutants/table.csv`, the four
-  active ones (two RTL, two pin plan) are each caught by CI; M004, a flow
-  option that only silences the console, is marked equivalent, and M005 in
-  the pin plan is caught by the pin check (`doc/mutants.rst`).
-* CI time: `.ci/run` of commit 0087e67 took 18.3 minutes on a clean clone
-  with an empty HOME, beside the coverage run, against the aim of 20, and
-  that of commit 4400229 (the same code, README and run records changed)
-  16.5 minutes alone; that of commit c738762 took 21.0 minutes beside four
-  place-and-route seeds.
+  the 12-bank SECDED store, the deadline sorter with eight lane engines, two
+  egress sides of four lanes, start-up with a stop release per side on four
+  phases and a two-sided marker check, the register block with 160 counters,
+  the trace unit with the HyperRAM controller and PHY (8 MiB ring,
+  calibration against a written pattern, read retries, a committed read
+  pointer that survives a `usb_clk` reset, discarded records counted), the
+  clause 22 MDIO master at `core_clk` / 24 and the USB bridge. Each memory
+  acts on an uncorrectable word as the Memory errors table states, and
+  descriptor and allocation-entry errors no longer return pages of live
+  fragments (review row 19). `fh_core` lints clean with Verilator `-Wall`.
+* Design review rows 18 to 20 and 23 to 25 closed in simulation: the read
+  capture sweep over tCKD 1.0 to 5.5 ns at 20, 25 and 30 ps taps with 0.75 ns
+  of input skew compares every burst (run hram-sweep-01, smallest budget
+  margin 0.08 ns at 20 ps), and the ring reset cases pass with each failing
+  on its planted fault (run cases-02).
+* Top-level testbench against the reference model with the HyperRAM device
+  model and eight PHY models: every short case and every self-test passed in
+  the CI run of commit e93d31b, with no listed known miss. Unit testbenches
+  of every unit, the register block over all 160 counters and the HyperRAM
+  controller included, each with planted faults it must report.
+* Planted faults: the active rows of `tests/mutants/table.csv` are each
+  caught by CI, M004 is marked equivalent (`doc/mutants.rst`).
 
 ### Known issues
 
 | Item | Status and reason |
 |---|---|
-| Design review of the trace path | The review of the HyperRAM, PHY management and memory error plan found ten faults (`doc/design_review.rst`, rows 18 to 27); the document corrections are made, the others are open as the rows state. The two of high severity: the read capture margin of the budget falls below zero once the skew between the nine inputs is counted, because the calibration samples the middle of a run that the delay line's end cuts off; and an uncorrectable word in the sorter's descriptor table or the store's next-page allocation copy can return pages of live fragments to the free list, whose fragments then leave with another fragment's payload and a valid CRC until a core reset. |
-| Full-design timing | Seeds 1 (committed) and 3 of run pnr-11 miss rgmii_rxc[2] at 118.4 and 116.1 MHz against 125: link 2's buffer read pointer decode and space compare, 6.6 ns of its 8.4 ns in routing. Seeds 2 and 4 meet every clock, so the release rule (the committed seed and one other) is not met. Registering the decoded pointer is the proposed fix, not made. No clock keeps a third of margin on the whole design except some rgmii_rxc: hram_clk keeps 4.5 to 12.2%, core_clk 23 to 32%, sclk 5 to 18%. The bitstream has not been loaded on a board. The placement blockage cells are in the bitstream as constant LUTs that drive nothing. |
-| HyperRAM read capture | The calibration and its budget rest on assumed FPGA and board figures and on DELAYF behaviour taken from Lattice's simulation model, not the technical note; the capture latency assumes the simulation model's IDDRX1F. The read retry and failed calibration cases plant their faults in the device model's RWDS, with read data timed so that every tap samples the normal pairing, and check the chosen tap exactly as the specification states the calibration rule. ID0, ID1 and CR0's reset value in the device model come from memory of the data sheet and were not checked against it. |
-| HyperRAM resets | A `hram_clk` or core reset empties the ring without counting the records it discards. `HRAM_STATUS` reaches the core only when the controller's status toggle changes, and a `hram_clk` reset clears the toggle, so the core can keep a stale `ready` until the next calibration (not shown by a run; the aimed reads of `hram_reset_traffic` read 0). A `usb_clk` reset can send again records taken in the last cycles before it, and loses the words in the bridge's own output queue, so a reply can arrive short. A reset in the middle of a burst has no case of its own. |
-| HyperRAM block RAMs | The trace path uses 5 block RAMs against the estimate of 4. |
-| USB readout rate | A trace read returns at most the 64 records of the readout FIFO, so at full rate the host must issue a command every 68 us; the specification gives no USB readout budget. |
-| Memory error actions | Besides the high-severity row above: an uncorrectable list-table or next-descriptor entry leaks that list's descriptors and pages until a core reset, which can push the link over its page quota; an error in the next-page walk copy sends the rest of a fragment from wrong pages with a matching CRC; a genuine double error in the first header entry after a control entry is sent with a broken delimiter; the event queues drop events when a memory fails on most reads; a store bank and page table error in one cycle count once. A flush after a damaged descriptor hides a receive reset from the clock monitor for up to 64 cycles. Nothing checks the data stored in the HyperRAM ring. |
-| Block RAM output clear | No unit uses it any more: the store masks the banks it does not read. The library cell `cell_sram_1c_clear` stays, and its ECP5 mapping rests on RST behaviour that no Lattice document found here confirms. |
-| Crossing bounds | The reset-request bound (one `core_clk` period) and the fixed-phase class's clock uncertainty rest on the argument and the assumed figures in `doc/flow.rst`; the bridge timing behind the first has no test of its own. |
-| MDIO | The board's PHY addresses (PHY i at address i) are assumed; if the PHY treats address 0 as a broadcast address, every PHY answers reads of address 0. The pin plan has no I/O budget for MDC and MDIO. |
-| Second release priority for control fragments | Not started; it follows the first release. |
-| Release checks | The coverage summary of run coverage-05 passed only when run again by hand after its list of files without line points was corrected; the missed lines of `fh_hram` (31), of the pipelined SECDED decoder (14) and the zero counts of the SECDED encoder and decoder and the CRC terminator were not examined line by line. |
-| Gate-level smoke run | Zero-delay and two-state, on the synthesized netlist before place and route: no timing, no unknown values. Only `smoke` is built; the other cases reach into the RTL hierarchy. Synthesis keeps no driven name for `merged_valid` and `trace_available`, so the trace tap takes the admitted records only and the readout FIFO monitor is left out, as are the HyperRAM read burst check (no name on `commit_left`), the load, store occupancy, lane buffer and register access monitors, the capture timing settings and the injection hooks. The reset probes use names that synthesis made (`stages_TRELLIS_FF_DI_Q`), and every probe and the self-test's fault name nets that a change of the RTL or of Yosys can rename; the probe check or the build then fails, and the probe file must be updated by hand. Block RAMs, multipliers, I/O cells, PLLs and DDR cells are the project's own models with the assumptions each states; the multiplier model covers unregistered use only. |
-| I/O timing | The RGMII, LVDS, USB and HyperRAM budgets in `doc/pins.rst` rest on assumed figures, marked as such; nextpnr does not time pad paths. |
-| SIWU# | The board leaves the FT600's SIWU# without an FPGA pin. |
-| Late start in the model | The reference model has no rule for a lane that starts a symbol late and skips it. `skip_full_entry` turns release off and on again after the skipped symbol, which makes it optional in the model, and checks the skip itself from the lane framer and the late start counter; it also needs `LANE_BUDGET` at 12,000, above the derived 10,694. |
-| Request timing | A delay request can wait up to 52 ticks behind the second trace record of a response while the trace unit empties the other links' collectors, instead of the 16 ticks of the other cases; the specification and the model check allow it. |
-| Unit testbenches of the register block and HyperRAM controller | `tb_regs` drives `mdio_busy` from a stand-in with frames of 8 to 60 cycles, not `fh_mdio`, and its wait-limit plant only lowers the bound, because no read of the passing run waits the 166 cycles. `tb_fh_hram` covers no `hram_clk` or core reset, no `ring_active` drop, no readout FIFO error, no 10.5 ms recalibration and no swapped pairing, and most of its plants move an expectation rather than break the DUT. |
-| HyperRAM model rules | Until the fix of its static gap variable the model's 40 ns CS# recovery rule could not fire, so every run before it, full-rate-06 included, had no recovery check; the efficiency figure is unaffected, because the gap term is capped at 40 ns and the controller's gaps are longer. The model knows a calibration by its pattern write, so a calibration with the ring full, which writes no pattern, is taken for ring reads, and its strobe mask and check-read knob do not apply to it. The retry cases check their logs from the model, not at the pins, and `hram_calibration_fail` stops the peers during the 2^16-cycle wait, because the reference model rejects a trace with records lost to a full FIFO outside a ring reset, so no case overflows the record FIFO behind a failed calibration. |
-| CI time | The CI run of commit 0087e67 took 18.3 minutes, within the aim of 20, but that of commit c738762 took 21.0 beside four place-and-route seeds; the Verilator build of the top-level testbench is the longest step, and each new case adds to it. |
+| Full-design timing margin | All four seeds of the release run meet every clock, but some margins are thin: sclk_left reaches 155.3 MHz against 150 on seed 1 (3.6%) and hram_clk 107.6 against 100 on seed 2 (7.6%) (release-1.0, commit e93d31b). No full-design clock keeps the third of margin that the out-of-context runs keep, because the full device takes it back. The bitstream has not been loaded on a board, and the placement blockage cells are in it as constant LUTs that drive nothing. |
+| Edge clock stop (review rows 5 and 28) | Not met. The stop releases of the two sides reach their ECLKSYNCBs up to 3.288 ns apart in the release run (commit e93d31b) and 2.581 ns apart in run pnr-14 (commit d535da8, stop gates bound beside their ECLKSYNCBs), against the 1.4 ns that the four release phases absorb, so a start-up can align the dividers one edge clock apart and the left side two bit times behind the right. The release flip-flops and the logic ahead of them sit 2.4 to 4.9 ns of route from their gate; holding them to a region kept the static placer in its last legalisation (run pnr-13), and binding them to sites is the next step, not tried. The fixed-phase crossing inside the stop release (release edge and request registers into the `hram_clk_90` flip-flop) misses its bound for the same reason, 2.14 ns against 1.70 (2.17 in pnr-14). The stop bound of 1.4 ns and the argument that one of four release phases aligns rest on assumed PLL, board and capture figures; the ECLKSYNCB's STOP capture edge and timing are in no document found here. The skew check counts routes only and takes flip-flop and gate delays as equal on both sides. STOP is driven through a gate that is glitch-free only because one input changes at a time. Held to a region beside their ECLKSYNCBs, the releases kept the static placer in its last legalisation (run pnr-13), so the full design places them freely. `STARTUP_STATUS.capture` now counts half cycles (513 when aligned). In the top-level testbench the marker hop has no delay, so the falling-edge sample is exercised only where the right side leads. |
+| LVDS side-to-side skew (review row 4) | Closed on assumed figures: 1.29 ns against one bit time of 1.667 ns (run lvds-01). nextpnr gives each edge and primary clock pip a default 0.05 ns, the bank spines have no pip and no cell delay is modelled, so the routed part of the budget says little; the spine mismatch (0.20 ns), the PLL phase error and jitter and the reference pin skew are assumed. nextpnr returns six primary clock nets with no routed wires, for a cause not found. |
+| HyperRAM read capture | With 20 ps taps and the full assumed 0.75 ns input skew only 0.08 ns of read margin remains (run hram-sweep-01); a 90 degree capture phase would be needed for more. The budget rests on assumed FPGA and board figures, the sampler window model is idealized, the sweep uses one 3.3 ns round trip, and the fixed 64-tap distance does not follow the real tap size. A calibration with the ring full checks RWDS alone. The calibration relies on ring record W being free whenever the ring is not full. No case reaches the branch that samples a run lying inside the line, and none covers a run reaching the line's end or the exact status after a failed check read. After a failed tap scan the previous tap and pairing stay in `HRAM_STATUS`, which the interface manual does not specify. The record parity check on fetch proposed in review row 20 is not made. ID0, ID1 and CR0's reset value in the device model were not checked against the data sheet. |
+| HyperRAM ring resets | `TRACE_RING_DISCARDED` can over-count by records whose last word left up to 200 ns before the reset or that were still in the bridge; no case has a receipt in that window. Its snapshot assumes that a `hram_clk` reset reaches the Gray source and the bridge synchronizer within one `core_clk` period of each other. A core reset clears the register, so records that a core reset discards are never reported. The bridge's 3-bit outstanding and stale record counts assume at most about 3 records in the bridge, with no assertion. The testbench accepts zero records in a reply whose command went out before a ring reset, and the reference model lets records go missing around a `usb_clk` reset. Two core resets cannot share one case, because symbol times restart and the egress checks confuse the two runs' symbols. |
+| HyperRAM ring and USB readout (review row 22) | A trace read returns at most the 64 records of the readout FIFO, so at full rate the host must complete one every 67.7 us or the ring fills; answering with min(n, W - R) while fetching was not made. The specification gives the USB readout budget. |
+| USB pins | RXF# and TXE# pass several LUT levels before a register, so the 1.5 ns input path of the USB budget does not hold for them; a register at those pins with the bridge acting on flags one cycle old is the fix, not made. The board leaves the FT600's SIWU# without an FPGA pin. |
+| Memory errors | An uncorrectable list-table or next-descriptor entry leaks about 139 pages of one link until a core reset (review row 21, stated in the specification, not fixed because holding the tables twice costs three block RAMs). When both descriptor copies fail the payload is read from the damaged page fields and the kept pages count against the link's quota until a core reset. After an abandoned free list the store runs on the pages held at that moment until a core reset (in `memory_errors_free_list` 41 pages, 68 fragments cut off, insertions up to 557 ticks, so that case lifts the 512-tick bound). The held-back walk-copy write is reached by no test, and the 17-cycle bound on the recovery read is argued, not asserted. An error in the page copy alone is counted though nothing happens. An error in the next-page walk copy sends the rest of a fragment from wrong pages with a matching CRC; a genuine double error in the first header entry after a control entry is sent with a broken delimiter; a store bank and page table error in one cycle count once. A flush after a damaged descriptor hides a receive reset from the clock monitor for up to 64 cycles. |
+| Block RAMs | The design uses 145 block RAMs against the estimate of 130: the sorter 9 against 8 (the descriptor page copy), the trace path 5 against 4. |
+| Counting limits | Events from the `sclk` and `hram_clk` domains that fall more than 8 behind are dropped uncounted; late starts on several lanes of one side in one cycle count once; a record lost with both the ring and the record FIFO full is counted only in `ERROR_COUNT[14]`. |
+| Meeting requests | The rows added to the interface manual's Meeting requests come from reading the RTL; most have no test of their own. A host that sets `SOFT_RESET[11]` holds its own USB bridge in reset until a core reset, as the clock and reset plan states. |
+| Board assumptions | The PHY addresses (PHY i at address i) and the PHYs' RGMII-ID mode (receive and transmit clock delays on) are assumed; nothing in the design sets the delay mode. The PHY's own MDC limit has not been read. The I/O budgets in `doc/pins.rst` rest on assumed figures, marked as such; nextpnr does not time pad paths. |
+| Crossing bounds | The reset-request bound and the fixed-phase class's clock uncertainty rest on the argument and assumed figures in `doc/flow.rst`. The clock-stopped class looks four register stages back from STOP and so accepts more distant stop sources. nextpnr's per-net delays include the launch clock arrival for clocks routed through fabric but zero for primary clocks. |
+| Gate-level smoke run | Zero-delay and two-state, on the synthesized netlist before place and route, so it shows no timing and no unknown values. Only `smoke` is built; the other cases reach into the RTL hierarchy. Synthesis keeps no name for some monitored signals, so the readout FIFO monitor, the HyperRAM read burst check, the ring emptied check, the load, store occupancy, lane buffer and register access monitors, the capture timing settings and the injection hooks are left out; the probes name nets that a change of the RTL or of Yosys can rename, and the build then fails. Block RAMs, multipliers, I/O cells, PLLs and DDR cells are the project's own models. |
+| Testbench limits | `tb_regs` drives `mdio_busy` from a stand-in with short frames, not `fh_mdio`. `tb_fh_hram` covers no `hram_clk` or core reset, no `ring_active` drop, no readout FIFO error, no 10.5 ms recalibration and no swapped pairing, and most of its plants move an expectation rather than break the design. The HyperRAM model knows a calibration by its pattern write, so a full-ring calibration is taken for ring reads, a chosen tap that is not a multiple of 4 cannot be modelled, and trace data equal to the pattern would open a false calibration. The retry cases check the model's logs, not the pins; `hram_calibration_fail` stops the peers during the 2^16-cycle wait, so no case overflows the record FIFO behind a failed calibration. Until its fix the model's CS# recovery rule could not fire, so runs before commit c8a76cf had no recovery check. |
+| Late start in the model | The reference model has no rule for a lane that starts a symbol late and skips it. `skip_full_entry` turns release off and on again after the skipped symbol and checks the skip from the lane framer and the late start counter; it needs `LANE_BUDGET` at 12,000, above the derived 10,694. |
+| Request timing | A delay request can wait up to 52 ticks behind the second trace record of a response while the trace unit empties the other links' collectors, instead of 16; the specification and the model check allow it. |
+| Block RAM output clear | No unit uses it. The library cell `cell_sram_1c_clear` stays, and its ECP5 mapping rests on RST behaviour that no Lattice document found here confirms. |
+| Coverage | Of the 122 missed lines, the branches that no short case reaches (parser aborts, lane framer stall and resync steps, sorter lane fragment ends, the register block's `ECC_INJECT` write and counter clear, a failed check read) were grouped, not examined one by one (release-1.0). |
+| Second release priority for control fragments | Not started; it follows this release. |
+| CI time | The CI run of commit e93d31b took 36.3 minutes beside the release runs (four place-and-route seeds, the full-rate case and coverage), against the aim of 20; earlier commits took 16.5 to 18.3 minutes alone. This release adds cases and unit testbenches (the HyperRAM capture sweep is the longest case, about 150 s), and the Verilator build of the top-level testbench remains the longest step. |
