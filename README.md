@@ -82,7 +82,7 @@ figure names its run and commit; the run records are in `runs/`.
 
 | Target | Figure | Run, commit | Result |
 |---|---|---|---|
-| every clock with hold on the committed seed and at least one of three others, four reported, no allow-fail or allow-unconstrained option | all four seeds meet every clock; seed 1: core_clk 65.8 MHz against 50, tx_clk 173.6 against 125, lowest rgmii_rxc 176.3 against 125, sclk_left 155.3 and sclk_right 165.7 against 150, hram_clk 118.1 and hram_clk_90 277.9 against 100, usb_clk 140.6 against 100; the edge clocks are not timed by nextpnr | release-1.0, e93d31b | met |
+| every clock with hold on the committed seed and at least one of three others, four reported, no allow-fail or allow-unconstrained option | all four seeds meet every clock; seed 1: core_clk 65.8 MHz against 50, tx_clk 173.6 against 125, lowest rgmii_rxc 176.3 against 125, sclk_left 155.3 and sclk_right 165.7 against 150, hram_clk 118.1 and hram_clk_90 277.9 against 100, usb_clk 140.6 against 100; the 300 MHz edge clocks drive only the output serializers and appear in no timed path of nextpnr's report | release-1.0, e93d31b | met |
 | out-of-context units a third faster than their clocks | eight units, each above its raised constraint (store 84.6 MHz against 66.7, HyperRAM controller hram_clk 157.2 against 133.3) | release-1.0, e93d31b | met |
 | every crossing listed, synchronized and bounded in the routed delays | 224 crossings between 15 clocks, none unknown; one fixed-phase crossing inside the stop release at 2.14 ns against 1.70 | release-1.0, e93d31b | not met (known issues); the same path at 2.17 ns in run pnr-14, commit d535da8 |
 | the crossing check fails on a planted bad crossing | flow-test cases of the crossing check | `make flow-test`, in CI | met |
@@ -139,7 +139,7 @@ figure names its run and commit; the run records are in `runs/`.
 
 | Item | Status and reason |
 |---|---|
-| Full-design timing margin | All four seeds of the release run meet every clock, but some margins are thin: sclk_left reaches 155.3 MHz against 150 on seed 1 (3.6%) and hram_clk 107.6 against 100 on seed 2 (7.6%) (release-1.0, commit e93d31b). No full-design clock keeps the third of margin that the out-of-context runs keep, because the full device takes it back. The bitstream has not been loaded on a board, and the placement blockage cells are in it as constant LUTs that drive nothing. |
+| Full-design timing margin | All four seeds of the release run meet every clock, but some margins are thin: sclk_left reaches 155.3 MHz against 150 on seed 1 (3.6%) and hram_clk 107.6 against 100 on seed 2 (7.6%) (release-1.0, commit e93d31b). No full-design clock keeps the third of margin that the out-of-context runs keep, because the full device takes it back. The 300 MHz edge clocks have no timed path in nextpnr's report, so their routed timing rests on the serializer primitives and the skew budget. The bitstream has not been loaded on a board, and the placement blockage cells are in it as constant LUTs that drive nothing. |
 | Edge clock stop (review rows 5 and 28) | Not met. The stop releases of the two sides reach their ECLKSYNCBs up to 3.288 ns apart in the release run (commit e93d31b) and 2.581 ns apart in run pnr-14 (commit d535da8, stop gates bound beside their ECLKSYNCBs), against the 1.4 ns that the four release phases absorb, so a start-up can align the dividers one edge clock apart and the left side two bit times behind the right. The release flip-flops and the logic ahead of them sit 2.4 to 4.9 ns of route from their gate; holding them to a region kept the static placer in its last legalisation (run pnr-13), and binding them to sites is the next step, not tried. The fixed-phase crossing inside the stop release (release edge and request registers into the `hram_clk_90` flip-flop) misses its bound for the same reason, 2.14 ns against 1.70 (2.17 in pnr-14). The stop bound of 1.4 ns and the argument that one of four release phases aligns rest on assumed PLL, board and capture figures; the ECLKSYNCB's STOP capture edge and timing are in no document found here. The skew check counts routes only and takes flip-flop and gate delays as equal on both sides. STOP is driven through a gate that is glitch-free only because one input changes at a time. Held to a region beside their ECLKSYNCBs, the releases kept the static placer in its last legalisation (run pnr-13), so the full design places them freely. `STARTUP_STATUS.capture` now counts half cycles (513 when aligned). In the top-level testbench the marker hop has no delay, so the falling-edge sample is exercised only where the right side leads. |
 | LVDS side-to-side skew (review row 4) | Closed on assumed figures: 1.29 ns against one bit time of 1.667 ns (run lvds-01). nextpnr gives each edge and primary clock pip a default 0.05 ns, the bank spines have no pip and no cell delay is modelled, so the routed part of the budget says little; the spine mismatch (0.20 ns), the PLL phase error and jitter and the reference pin skew are assumed. nextpnr returns six primary clock nets with no routed wires, for a cause not found. |
 | HyperRAM read capture | With 20 ps taps and the full assumed 0.75 ns input skew only 0.08 ns of read margin remains (run hram-sweep-01); a 90 degree capture phase would be needed for more. The budget rests on assumed FPGA and board figures, the sampler window model is idealized, the sweep uses one 3.3 ns round trip, and the fixed 64-tap distance does not follow the real tap size. A calibration with the ring full checks RWDS alone. The calibration relies on ring record W being free whenever the ring is not full. No case reaches the branch that samples a run lying inside the line, and none covers a run reaching the line's end or the exact status after a failed check read. After a failed tap scan the previous tap and pairing stay in `HRAM_STATUS`, which the interface manual does not specify. The record parity check on fetch proposed in review row 20 is not made. ID0, ID1 and CR0's reset value in the device model were not checked against the data sheet. |
