@@ -95,7 +95,7 @@ figure names its run and commit; the run records are in `runs/`.
 | smoke test on the synthesized netlist | `smoke` passes on the netlist with the Yosys ECP5 cell models and the project's models of the cells they lack, judged by the reference model; its self-test's stuck-at fault is reported | release-1.0, e93d31b | met |
 | four-state run with no unknown control output after reset | `make sim-xcheck`, every unit in, and its self-test | CI run of e93d31b | met |
 | bitstream packs | ecppack packed each seed's bitstream; `make pack` in CI | release-1.0, e93d31b | met; not loaded on a board |
-| CI | `.ci/run` of commit e93d31b passed on a clean clone with an empty HOME in 36.3 minutes beside the release runs, against the aim of 20 | CI dry run | passed, over the aim |
+| CI | `.ci/run` on a clean clone with an empty HOME: commit d535da8, the code of this release, passed in 19.9 minutes against the aim of 20; commit e93d31b passed in 36.3 minutes beside the release runs | CI dry runs | passed |
 
 ### Met
 
@@ -159,4 +159,4 @@ figure names its run and commit; the run records are in `runs/`.
 | Block RAM output clear | No unit uses it. The library cell `cell_sram_1c_clear` stays, and its ECP5 mapping rests on RST behaviour that no Lattice document found here confirms. |
 | Coverage | Of the 122 missed lines, the branches that no short case reaches (parser aborts, lane framer stall and resync steps, sorter lane fragment ends, the register block's `ECC_INJECT` write and counter clear, a failed check read) were grouped, not examined one by one (release-1.0). |
 | Second release priority for control fragments | Not started; it follows this release. |
-| CI time | The CI run of commit e93d31b took 36.3 minutes beside the release runs (four place-and-route seeds, the full-rate case and coverage), against the aim of 20; earlier commits took 16.5 to 18.3 minutes alone. This release adds cases and unit testbenches (the HyperRAM capture sweep is the longest case, about 150 s), and the Verilator build of the top-level testbench remains the longest step. |
+| CI time | The CI run of commit d535da8 took 19.9 minutes, at the aim of 20, with the last of pnr-14 and coverage running beside it; that of commit e93d31b took 36.3 minutes beside the release runs (four place-and-route seeds, the full-rate case and coverage), against the aim of 20; earlier commits took 16.5 to 18.3 minutes alone. This release adds cases and unit testbenches (the HyperRAM capture sweep is the longest case, about 150 s), and the Verilator build of the top-level testbench remains the longest step. |
