@@ -6,6 +6,8 @@ through it: rates, buffer depths, clock crossings, resources and pins. Rows
 18 to 27 come from the same kind of review of the HyperRAM trace path, PHY
 management and memory error plan, made on the specification after the RTL
 was written, and row 28 from the routed stop path of the release design.
+Rows 29 to 32 come from the review of the second release's control-fragment
+priority and of the changes carried from release 1.0.
 Each row gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. A row stays open until its test exists
 and passes. The statuses name the commit whose test run closed them in the
@@ -316,3 +318,62 @@ README.
        bound beside their ECLKSYNCBs, 2.58 ns apart, against 1.4 ns; the
        release flip-flops and the logic ahead of them are not yet held
        beside the ECLKSYNCB in the full design
+   * - 29
+     - with RXF# and TXE# registered at the pins, the bridge has already
+       moved past the word it drove on the first edge with TXE# high, which
+       the FT600 did not take, so a trace reply loses that word and the ring's
+       read pointer counts its record as sent. Replies of up to 4,096
+       records meet TXE# high whenever the host falls behind
+     - high
+     - a word driven on an edge whose registered TXE# shows the FIFO full is
+       sent again in order, a word read on an edge whose registered RXF#
+       shows it empty is discarded, and the read pointer moves only on a
+       confirmed last word of a record
+     - USB unit testbench and the full-rate readout case with an FT600
+       model that raises TXE# and RXF# at random edges, single cycles
+       included, and ignores words written while full
+     - open
+   * - 30
+     - a control list tail kept behind the data list's head needs the next
+       pointer at the control tail, read after the list entry is decoded,
+       so an insertion takes 8 cycles instead of 5. Seven such insertions
+       and eight takes ahead of a 1,440-byte fragment bring its insertion
+       to 519 ticks, and it is refused as released
+     - medium
+     - each class keeps its head, tail, stored count and expected count in
+       the list entry, so an insertion makes one list read and no dependent
+       next pointer read (Deadline sorter)
+     - the sorter pipeline model with the two-class entry, the sorter
+       testbench with eight takes and seven control insertions into mixed
+       lists asserting the 512-tick bound, the top-level insertion assertion
+     - open
+   * - 31
+     - link 2 sends one control fragment (count 1) and eight data fragments
+       of a symbol, and the control fragment fails its FCS or expires. The
+       data list is complete and the control list empty, so no mark goes
+       out and the pool board cannot tell the loss from a symbol without
+       control
+     - high
+     - every fragment header carries both classes' counts (bytes 21 and 22),
+       the first fragment stored sets both expected counts, and a control
+       mark goes out whenever fewer control fragments are stored than
+       expected, none included; an empty list sends one count-0 mark
+     - model rule and unit test; top-level cases losing the only control
+       fragment by FCS error, by expiry and by refusal, each with exactly
+       one control mark
+     - open
+   * - 32
+     - with 40 lane bytes kept for one mark, nine 1,024-byte data fragments
+       (count 10) and one control fragment (count 2) commit 10,640 bytes
+       within the 10,694 budget, and both marks bring the lane to 10,720
+       bytes against the 10,710 it sends in a period, so the next symbol
+       starts late
+     - medium
+     - 40 bytes kept for each class that may still need a mark, and a
+       control reserve of 1,480 bytes for data fragments while control
+       fragments are expected (Deadline sorter, lane budget admission;
+       Derived sizes, lane budget)
+     - model unit test; top-level case with that symbol followed by normal
+       ones, a fragment refused for lane budget, both marks sent and no late
+       start
+     - open

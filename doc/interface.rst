@@ -310,9 +310,9 @@ write. A unit samples them when it uses them.
        ``ins_valid`` high, and only while the sorter's collector is empty
    * - ``ins_beat``
      - out
-     - 50
-     - the 200-bit ``fh_pkg::desc_t`` in four beats, bits 49..0 in the
-       handshake cycle and the next 50 bits in each of the three cycles
+     - 53
+     - the 212-bit ``fh_pkg::desc_t`` in four beats, bits 52..0 in the
+       handshake cycle and the next 53 bits in each of the three cycles
        after it
    * - ``ev_valid``, ``ev_ready``
      - out, in
@@ -348,8 +348,10 @@ write. A unit samples them when it uses them.
 page chain to keep or return), ``reason`` (4, the judge's reason code, 0 when
 the fragment is to be stored), ``late``, ``early``, ``expired`` (1 each),
 ``seq`` (32), ``symbol_time`` (32), ``slot`` (5), ``arrival`` (32),
-``deadline`` (32), ``length`` (11), ``frag_index`` (8), ``frag_count`` (8),
-``first_page``, ``last_page`` (12 each), ``pages`` (5). A fragment that the
+``deadline`` (32), ``length`` (11), ``control`` (1, type 4),
+``frag_index`` (8), ``frag_count`` (8, header byte 21), ``other_count`` (8,
+header byte 22), ``first_page``, ``last_page`` (12 each), ``pages`` (5),
+and three zero bits that fill the fourth beat. A fragment that the
 store cut off or that was aborted arrives with ``store`` = 0 and the reason
 set from the store status. The link sends its insertion after the store's
 done pulse, or at once for a fragment it dropped before the store.
@@ -923,15 +925,16 @@ Registers
 The register bus is APB-style, 32 bits, in the core clock domain, with byte
 addresses of 12 bits. Every access completes in two cycles, except a counter
 read, which holds ``pready`` low until the counter scan next writes that
-counter back, at most 166 cycles. Reads of undefined addresses return 0 and
+counter back, at most 230 cycles. Reads of undefined addresses return 0 and
 writes to them are ignored; neither raises ``pslverr``.
 
 The counters live in an SRAM word each, a 32-bit count and an 8-bit
 position, at word 16g + k for counter k of group g (groups 0 to 7 are the
-links, group 8 the global counters, group 9 the memory error and trace loss counters). Each counter gathers its events in an
+links, group 8 the global counters, group 9 the memory error and trace loss
+counters), and at word 160 + 8L + k for class counter k of link L. Each counter gathers its events in an
 8-bit linear feedback shift register, which steps once per event and is set
 to its start state only by a reset or a clear. A scan visits one counter per
-cycle, all 160 in turn, reads the register's position (the number of steps
+cycle, all 224 in turn, reads the register's position (the number of steps
 from the start state) and adds the steps taken since the previous visit,
 modulo the period of 255. The positions come from a second SRAM of 256
 entries, written in the 255 cycles after a reset by a copy of the register
@@ -1129,6 +1132,11 @@ to six cycles before the cycle in which ``pready`` is high.
      - RO
      - 0
      - memory error and trace loss counter k (table below)
+   * - 0x400 + 32L + 4k
+     - ``CLASS_COUNT[L][k]``
+     - RO
+     - 0
+     - class counter k of link L, k = 0 to 7 (table below)
 
 .. list-table:: Per-link counters
    :header-rows: 1
@@ -1164,9 +1172,36 @@ to six cycles before the cycle in which ``pready`` is high.
    * - 13
      - frames lost in link buffer flushes
    * - 14
-     - missing marks sent
+     - missing marks sent, both classes and count-0 marks
    * - 15
      - requests sent
+
+Per-link counters 3 to 7 count fragments of both classes. The class counters
+below give the control class, and the data class is the difference, except
+for the refusals and marks, which have a counter for each class.
+
+.. list-table:: Class counters
+   :header-rows: 1
+
+   * - k
+     - Counts
+   * - 0
+     - control fragments stored
+   * - 1
+     - control fragments late (including expired)
+   * - 2
+     - control fragments early
+   * - 3
+     - control fragments expired
+   * - 4
+     - control fragments refused by the sorter (table conflict, released,
+       lane budget, no descriptor, list table error)
+   * - 5
+     - control marks sent
+   * - 6
+     - data fragments refused by the sorter (the same reasons)
+   * - 7
+     - data marks sent, count-0 marks included
 
 .. list-table:: Global counters
    :header-rows: 1
@@ -1245,7 +1280,7 @@ can fill; beyond that, events are lost.
 
 Counters are 32 bits and saturate at 0xFFFF_FFFF. ``CONTROL.counters_clear``
 discards every event before the write; events from the next cycle on are
-counted. For 161 cycles after a reset or a clear the scan rewrites every
+counted. For 225 cycles after a reset or a clear the scan rewrites every
 counter, and counter reads wait until it has passed them.
 
 USB host protocol
@@ -1281,7 +1316,7 @@ with that record. A reset of ``core_clk`` or ``hram_clk`` empties the ring
 under a reply instead: the reply keeps its length, with zero records in place
 of the records discarded (Meeting requests). A register access from USB reaches the core
 domain within 16 core cycles, and a counter read then adds the counter wait
-of at most 166 cycles (Registers) before its reply.
+of at most 230 cycles (Registers) before its reply.
 
 Meeting requests
 ----------------
@@ -1412,6 +1447,34 @@ the rule it names.
        with the same symbol time and appends to its own list
    * - a link's insertion when the slot holds another symbol
      - refused as a table conflict, pages returned
+   * - a control and a data insertion of one list
+     - cannot meet in one cycle: both come from the same link, one at a
+       time, and the operation engine inserts them in turn. Each goes to its
+       own class's list, so the lane order (control first) does not depend on
+       which was inserted first. The admission of the later one sees the
+       bytes, counts and reserves that the earlier one left
+   * - a control fragment and a data fragment of one symbol competing for the
+       lane budget
+     - decided by arrival order with the reserves of the Deadline sorter
+       section of the specification: a data fragment leaves room for one
+       control fragment while control fragments are still expected, and a
+       control fragment takes any room left within the mark reserve
+   * - insertions of both classes from several links when one descriptor is
+       free
+     - the operation engine serves the one it accepts first (round robin
+       among links); the other is refused with "no descriptor", whatever
+       its class
+   * - a fragment whose counts differ from those of the list's first
+       fragment
+     - the list keeps the first fragment's expected counts; the fragment is
+       stored or refused as any other, and its own count goes out in its
+       header
+   * - a control mark and a data mark due on one lane
+     - the control mark goes first, then the data mark
+   * - ``CONTROL.release_enable`` cleared while a lane sends a control
+       fragment
+     - as for any fragment: the fragment in progress is finished and the
+       rest of both lists is returned without a mark
    * - a descriptor return into an empty descriptor free list and an
        allocation
      - the returned descriptor goes straight to the head and can be taken by

@@ -82,35 +82,54 @@ frame length agrees with the header's length field.
      - t3
    * - 20
      - fragment index
-     - 0 to count - 1
+     - 0 to count - 1, within the fragment's class
      - 0
      - 0
    * - 21
      - fragment count
-     - 1 to 255, fragments in this link's part of the symbol
+     - 1 to 255, fragments of the fragment's own class in this link's part
+       of the symbol
      - 0
      - 0
-   * - 22-31
+   * - 22
+     - other class count
+     - 0 to 255, fragments of the other class in this link's part of the
+       symbol
+     - 0
+     - 0
+   * - 23-31
      - reserved
      - 0
      - 0
      - 0
+
+A control fragment (type 4, byte 0 = 0x14) has the layout, length range and
+rules of a type 1 fragment, which is a data fragment. The two classes share
+the link's fragment sequence, so a lost fragment of either class leaves a gap
+in the sequence numbers. Fragment index and fragment count run per class.
+Byte 21 gives the count of the fragment's own class and byte 22 that of the
+other class, so every fragment of a symbol tells how many of each class the
+link sends. The class travels with the fragment as one bit through the link,
+the sorter, the egress header and the trace record. Windows, early, late and
+expired flags, the store and the counters treat a control fragment as a
+fragment.
 
 A fragment frame is 14 + 32 + length + 4 bytes long, 1,074 to 1,490 bytes,
 and occupies 20 more bytes of wire time for the preamble and the inter-frame
 gap. Request and response frames carry 14 bytes of zero padding after the
 header, so they are 64 bytes long and occupy 84 bytes of wire time. A frame
 whose length disagrees with its header, whose version or type is unknown, or
-whose fragment fields are out of range is counted as a header error and
-discarded. A delay request received from a remote end is a header error. The
+whose fragment fields are out of range (index not below count, or a count
+of 0 in byte 21) is counted as a header error and discarded. A delay request received from a remote end is a header error. The
 flags byte, the reserved bytes and bits 31:16 of a response's sequence field
 are not checked. The frame count of a link event record and the frames
 accepted counter count every frame with a good FCS read from the link buffer,
 header errors included.
 
 The remote end sends the fragments of its part of symbol T during the symbol
-period before T, in fragment index order, each fragment with the same symbol
-time, fragment count and consecutive sequence numbers.
+period before T, each class in fragment index order, every fragment with the
+same symbol time and the same two counts, and consecutive sequence numbers
+across both classes. The order of the two classes on the link is free.
 
 Time base
 ---------
@@ -414,12 +433,42 @@ Deadline sorter
 ---------------
 
 The sorter keeps a symbol table of 32 entries, one per slot. An entry holds a
-valid bit and its symbol time. For every slot and link a list entry holds a
-valid bit, the head and tail descriptor, the number of fragments stored, the
-fragment count expected (from the first stored fragment) and the lane bytes
-committed. Each stored fragment has a descriptor: link, sequence number,
-arrival time, length, flags, fragment index and count, first and last page,
-page count and the next descriptor of its list. There are 256 descriptors.
+valid bit and its symbol time. For every slot and link a list entry keeps the
+fragments of that link's part of the symbol as two lists, control and data.
+
+.. list-table:: List entry (64 data bits, one SECDED word)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0, 15:8
+     - control head and tail descriptor
+   * - 19:16
+     - control fragments stored, 0 to 15
+   * - 23:20
+     - control fragments expected, saturated at 15
+   * - 31:24, 39:32
+     - data head and tail descriptor
+   * - 43:40
+     - data fragments stored, 0 to 15
+   * - 47:44
+     - data fragments expected, saturated at 15
+   * - 63:48
+     - lane bytes committed
+
+An entry holds a list when either stored count is nonzero, and an entry of
+all zeros is empty, so the entry needs no valid bit. The first fragment
+stored in an empty entry sets both expected counts from its header, its own
+class's from byte 21 and the other class's from byte 22, each saturated at
+15. The counts of later fragments are not compared with them. Because the
+stored count of a class never exceeds 14 (admission below), a stored count is
+below the saturated expected count exactly when it is below the count in the
+header.
+
+Each stored fragment has a descriptor: link, class, sequence number, arrival
+time, length, flags, fragment index and count of its own class, first and
+last page, page count and the next descriptor of its class's list. There are
+256 descriptors, shared by both classes.
 The first page, last page and page count are also written to a page copy, a
 table of its own that is read with every descriptor and used only when the
 descriptor fails its check (Memory errors).
@@ -435,10 +484,30 @@ counted and traced, and its pages are returned, when:
 * the slot holds another symbol ("table conflict");
 * the symbol's release has already begun ("released"), which the timing rule
   below excludes, so the testbench asserts that it never happens;
-* the lane bytes of the list would exceed ``LANE_BUDGET`` ("lane budget"), where
-  a fragment of length n commits n + 40 lane bytes and 40 more are kept for a
-  missing mark;
+* the lane bytes of the list would exceed ``LANE_BUDGET`` ("lane budget"),
+  with the reserves below, or its class already holds 14 fragments;
 * no descriptor is free ("no descriptor").
+
+Lane budget admission. A fragment of length n commits n + 40 lane bytes. It
+is admitted when ``B + n + 40 + M + C <= LANE_BUDGET``, where B is the lane
+bytes already committed, M the mark reserve and C the control reserve, both
+taken with the counts as they would be after the insertion:
+
+* M is 40 bytes for each class whose stored count would still be below its
+  expected count, 0, 40 or 80 bytes. An entry that stores its first fragment
+  takes the expected counts from that fragment.
+* C is 1,480 bytes (one control fragment of 1,440 bytes with its 40) for a
+  data fragment while fewer control fragments are stored than expected, and
+  0 for a control fragment or once every expected control fragment is
+  stored.
+
+The mark reserve keeps room for both marks, so a symbol never needs more
+lane bytes than ``LANE_BUDGET`` + 40 (the count-0 mark of an empty list,
+which has no reserve because it commits nothing). The control reserve keeps
+room for a control fragment that arrives after the data of its symbol. A
+refused fragment commits nothing, so the reserves of the entry stay as they
+were. The derived sizes show that a saturated link never meets either
+reserve.
 
 The next symbol is always the next scheduled one, which among valid entries
 is also the one with the smallest deadline, since every live symbol is within
@@ -458,14 +527,26 @@ sequencer takes it. The remaining 128 ticks cover the prefetch of every lane's
 control entry, first header and first payload words.
 
 For every scheduled symbol, while ``CONTROL.release_enable`` is set and the
-egress is running, each lane sends:
+egress is running, each lane sends, back to back:
 
-#. the fragments of its link's list in arrival order, back to back, each
-   with the late and early flags it was stored with;
-#. a missing mark when the list is empty, or when it holds fewer fragments
-   than the fragment count of its first fragment. The mark is a header with
-   the missing flag set, length 0, the number of fragments sent as the
-   fragment index and the expected count (0 when the list is empty).
+#. the control fragments of its link's list in arrival order, each with the
+   late and early flags it was stored with and the control flag;
+#. the data fragments of the list in arrival order, with their flags;
+#. a control mark when fewer control fragments are stored than expected,
+   none stored included;
+#. a data mark when fewer data fragments are stored than expected.
+
+A mark is a header with the missing flag set, length 0, the class's flag,
+the number of fragments of the class sent as the fragment index and the
+expected count of the class as the fragment count. The expected count is the
+fragment count of the class's first stored fragment when the class has one,
+and otherwise the saturated expected count of the list entry. A symbol whose
+expected control count is 0 sends no control mark. An empty list sends one
+mark with index 0, count 0 and the control flag clear, which stands for both
+classes. A lane therefore sends at most two marks per symbol.
+
+Arrival order is the order in which the operation engine inserted the
+fragments, which follows their order on the link.
 
 A symbol's slot is freed when every lane engine has taken its last
 descriptor. A fragment's pages are returned when its last word has been read.
@@ -504,7 +585,7 @@ payload, followed by at least 4 idle bytes.
      - start delimiter 0x55 0x55 0x55 0xD5
    * - 4
      - flags: bit 0 late, bit 1 early, bit 2 missing, bit 3 descriptor ECC
-       correction, bits 7:4 zero
+       correction, bit 4 control, bits 7:5 zero
    * - 5
      - link number
    * - 6-7
@@ -516,9 +597,9 @@ payload, followed by at least 4 idle bytes.
    * - 16-19
      - arrival time (0 for a missing mark)
    * - 20
-     - fragment index
+     - fragment index within the class
    * - 21
-     - fragment count
+     - fragment count of the class
    * - 22-23
      - zero
    * - 24-27
@@ -712,7 +793,8 @@ and never overwrites a record that the host has not read.
    * - 0
      - bits 7:4 = 1, bits 2:0 link
    * - 1
-     - flags: bit 0 late, bit 1 early, bit 2 expired, bit 3 stored
+     - flags: bit 0 late, bit 1 early, bit 2 expired, bit 3 stored, bit 4
+       control
    * - 2
      - reason (table below)
    * - 3
@@ -1127,13 +1209,14 @@ uncorrectable word does depends on the memory:
    * - sorter list table
      - an insertion that reads it is refused with reason 15 and its pages
        are returned; a release take that reads it hands an empty list to the
-       lane engine, which sends a missing mark, and writes the entry
-       invalid. The fragments of that list are not released, and their
+       lane engine, which sends the count-0 mark, and writes the entry
+       empty. Both classes' fields are in the one word, so both lists are
+       lost together. The fragments of that list are not released, and their
        descriptors and pages stay allocated until the next core reset (list
        leak below)
    * - sorter descriptor table
      - the egress header's descriptor ECC flag is set and both header entries
-       are poisoned, so the fragment is sent with its CRC inverted and the
+       are poisoned (the control flag is sent as read), so the fragment is sent with its CRC inverted and the
        lane goes on with the next fragment. The page fields come from the
        page copy, so the payload is read from the fragment's own pages and
        its chain is returned. If the page copy is uncorrectable as well, the
@@ -1142,9 +1225,11 @@ uncorrectable word does depends on the memory:
      - counted with the descriptor table; nothing else, because the copy is
        used only when the descriptor is uncorrectable
    * - sorter next-descriptor table and descriptor free FIFO
-     - the lane engine ends the list at that descriptor and sends a missing
-       mark for the fragments not sent; a free FIFO entry is discarded. The
-       descriptors lost stay allocated until the next core reset
+     - the lane engine ends that class's list at that descriptor, goes on
+       with the data list after a control list, and sends the class's
+       missing mark for the fragments not sent; a free FIFO entry is
+       discarded. The descriptors lost stay allocated until the next core
+       reset
    * - register block counter and position memories
      - the word is used as read
 
@@ -1322,7 +1407,9 @@ an operation takes five cycles and a symbol's eight takes take 40 cycles.
 
 A take hands over the list only if the slot holds the scheduled symbol and
 its list entry reads without an uncorrectable error, and an empty list
-otherwise. The first take of a symbol waits until every lane
+otherwise. The take hands over both classes' heads, stored counts and
+expected counts in one list read, and an insertion reads the entry once and
+never reads a next pointer, because each class keeps its own tail. The first take of a symbol waits until every lane
 engine is idle, the take of link 7 clears the slot, and the sequencer then
 advances by one period, and the origin by 32 periods after slot 31. The take
 request rises in the cycle in which ``air_time`` equals
@@ -1366,13 +1453,45 @@ the descriptor being collected when ``ins_valid`` rises (4 cycles), the eight
 takes (40) and the seven other links (35), because each link's beats are
 collected while the operation before it runs. 512 ticks bound the insertion,
 and a testbench assertion checks that bound on every fragment.
+Control fragments change none of these terms: an insertion of either class is
+one operation of five cycles with one list read, the length range and so the
+fragment rate per link are those of data fragments, and the sorter model
+checks the pipeline with the two-class list entry.
 
 Release latency. ``RELEASE_LATENCY`` = 512 + 128 = 640 ticks (12.8 us).
 
 Lane budget. A lane sends 3 bytes per tick, 10,710 bytes per reference
-period. ``LANE_BUDGET`` = 10,694 admits ten 1,024-byte fragments with the
-missing-mark reserve (10 * 1,064 + 40 = 10,680) and refuses an eleventh. A
-saturated link brings 8.2 fragments per period.
+period. Admission keeps the committed bytes and the mark reserve within
+``LANE_BUDGET``, so a lane never sends more than ``LANE_BUDGET`` bytes for a
+symbol with a fragment, or 40 for an empty list. ``LANE_BUDGET`` = 10,694
+admits ten 1,024-byte data fragments of a symbol without control (10 *
+1,064 + 40 = 10,680 with a data mark still due) and refuses an eleventh.
+
+A saturated link sends at most 3,570 x 2.5 = 8,925 bytes of wire time per
+period, and a fragment's n + 40 lane bytes are fewer than its n + 70 bytes of
+wire time, so it commits at most 8,925 lane bytes per symbol, 8.2 fragments
+of 1,024 bytes. A data fragment is admitted against the control reserve
+when the bytes committed after it are at most 10,694 - 80 - 1,480 = 9,134,
+and a control fragment when they are at most 10,694 - 80 = 10,614, so a
+saturated link never has a fragment refused by a reserve. The class limit of
+14 fragments is never reached either, since ``LANE_BUDGET`` / 1,064 is 10.
+
+With both classes the reserves decide. Nine 1,024-byte data fragments
+(count 10) and one control fragment (count 2), data first, are admitted as
+eight data fragments (8,512 bytes, the ninth would need 8,512 + 1,064 + 80 +
+1,480 = 11,136) and the control fragment (9,576), and the lane sends 9,576
+bytes and two marks, 9,656 bytes in all. With the control fragment first,
+seven data fragments are admitted (8,512 bytes) and the eighth is refused.
+Without the reserves the ten fragments would commit 10,640 bytes and the two
+marks would bring the lane to 10,720 bytes, more than it sends in a period.
+
+List entry and descriptor width. The list entry holds 64 data bits and 8
+check bits, the width of the two block RAMs that held the 49 bits and 7 check
+bits of a single-class entry. The class bit takes one of the six spare data
+bits of the descriptor's two 64-bit SECDED groups, so the descriptor table
+keeps its four block RAMs. The stored counts fit 4 bits because a class
+holds at most 14 fragments, and the expected counts are saturated at 15 for
+the same reason.
 
 Store hold and the largest delay spread. Let r = 0.03888 pages per tick per
 link, P = 3,570 ticks, ``WINDOW_LATE`` = 100 ticks and R = 640 ticks. The
