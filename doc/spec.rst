@@ -1485,6 +1485,36 @@ seven data fragments are admitted (8,512 bytes) and the eighth is refused.
 Without the reserves the ten fragments would commit 10,640 bytes and the two
 marks would bring the lane to 10,720 bytes, more than it sends in a period.
 
+Control class size bar. The requirements let the second release priority
+grow the sorter and the egress framer by no more than a tenth each. Both are
+measured out of context, ``fh_sorter`` and one ``fh_egress_side``, in LUT4s
+and block RAMs, the resources of the requirements' unit table, against the
+release 1.0 figures of the release run of commit e93d31b. Every change made
+to these units after that run counts, whatever its reason. A tenth of 9 or
+of 4 block RAMs is less than one, so neither unit may add a block RAM.
+
+.. list-table:: Size bar
+   :header-rows: 1
+
+   * - Unit
+     - LUT4 (release 1.0)
+     - Flip-flops (release 1.0)
+     - Block RAMs (release 1.0)
+     - LUT4 bar
+     - Block RAM bar
+   * - ``fh_sorter``
+     - 6,590
+     - 5,533
+     - 9
+     - 7,249
+     - 9
+   * - ``fh_egress_side``
+     - 2,151
+     - 3,254
+     - 4
+     - 2,366
+     - 4
+
 List entry and descriptor width. The list entry holds 64 data bits and 8
 check bits, the width of the two block RAMs that held the 49 bits and 7 check
 bits of a single-class entry. The class bit takes one of the six spare data
