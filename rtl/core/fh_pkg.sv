@@ -27,6 +27,7 @@ package fh_pkg;
   localparam logic [7:0] HDR_FRAGMENT = 8'h11;
   localparam logic [7:0] HDR_REQUEST = 8'h12;
   localparam logic [7:0] HDR_RESPONSE = 8'h13;
+  localparam logic [7:0] HDR_CONTROL = 8'h14;
   localparam int MIN_PAYLOAD = 1024;
   localparam int MAX_PAYLOAD = 1440;
 
@@ -86,16 +87,20 @@ package fh_pkg;
     logic [31:0] arrival;
     logic [31:0] deadline;
     logic [10:0] length;
+    logic        control;
     logic [7:0]  frag_index;
     logic [7:0]  frag_count;
+    logic [7:0]  other_count;
     logic [11:0] first_page;
     logic [11:0] last_page;
     logic [4:0]  pages;
   } desc_t;
 
   // a descriptor crosses from its link in four beats
-  localparam int DESC_BEAT = 50;
+  localparam int DESC_BEAT = 53;
   localparam int DESC_BEATS = 4;
+  // zero bits above the descriptor in the last beat
+  localparam int DESC_PAD = DESC_BEAT * DESC_BEATS - $bits(desc_t);
 
   // a trace record crosses from its link in four beats
   localparam int RECORD_BEAT = 32;
@@ -140,6 +145,17 @@ package fh_pkg;
   localparam int LC_MISSING = 14;
   localparam int LC_REQUESTS = 15;
 
+  // class counter indices, eight per link
+  localparam int CLASS_COUNTERS = 8;
+  localparam int CC_STORED = 0;
+  localparam int CC_LATE = 1;
+  localparam int CC_EARLY = 2;
+  localparam int CC_EXPIRED = 3;
+  localparam int CC_REFUSED = 4;
+  localparam int CC_CONTROL_MARKS = 5;
+  localparam int CC_DATA_REFUSED = 6;
+  localparam int CC_DATA_MARKS = 7;
+
   // signed time comparison
   function automatic logic time_after(input logic [31:0] a, input logic [31:0] b);
     logic [31:0] diff;
@@ -147,12 +163,17 @@ package fh_pkg;
     return !diff[31] && (diff != 32'd0);
   endfunction
 
+  // refusals made by the sorter at insertion
+  function automatic logic sorter_refusal(input logic [3:0] reason);
+    return reason inside {R_CONFLICT, R_RELEASED, R_BUDGET, R_NO_DESC, R_LIST_ECC};
+  endfunction
+
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [127:0] fragment_record(input desc_t d);
     logic [127:0] r;
     r = '0;
     r[7:0] = {TR_FRAGMENT, 1'b0, d.link};
-    r[15:8] = {4'd0, d.reason == R_STORED, d.expired, d.early, d.late};
+    r[15:8] = {3'd0, d.control, d.reason == R_STORED, d.expired, d.early, d.late};
     r[23:16] = {4'd0, d.reason};
     r[31:24] = d.frag_index;
     r[63:32] = d.seq;

@@ -268,8 +268,10 @@ module fh_link
   logic [31:0] frame_seq;
   logic [31:0] symbol_time;
   logic [10:0] length;
+  logic        control;
   logic [7:0]  frag_index;
   logic [7:0]  frag_count;
+  logic [7:0]  other_count;
   logic        resp_valid;
   logic        resp_ready;
   logic [31:0] resp_t2;
@@ -313,8 +315,10 @@ module fh_link
     .seq              (frame_seq),
     .symbol_time,
     .length,
+    .control,
     .frag_index,
     .frag_count,
+    .other_count,
     .resp_valid,
     .resp_ready,
     .resp_t2,
@@ -352,8 +356,10 @@ module fh_link
     .seq            (frame_seq),
     .symbol_time,
     .length,
+    .control,
     .frag_index,
     .frag_count,
+    .other_count,
     .state          (link_state),
     .delay          (estimate[31:4]),
     .estimator_busy,
@@ -384,7 +390,7 @@ module fh_link
     .rst_n     (core_rst_n),
     .word_valid(judge_ins_valid),
     .word_done (judge_ins_ready),
-    .word      (ins_desc),
+    .word      ({{DESC_PAD{1'b0}}, ins_desc}),
     .valid     (ins_valid),
     .ready     (ins_ready),
     .beat      (ins_beat)

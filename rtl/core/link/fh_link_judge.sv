@@ -22,8 +22,10 @@ module fh_link_judge
   input  logic [31:0] seq,
   input  logic [31:0] symbol_time,
   input  logic [10:0] length,
+  input  logic        control,
   input  logic [7:0]  frag_index,
   input  logic [7:0]  frag_count,
+  input  logic [7:0]  other_count,
 
   // link state and configuration at the verdict
   input  link_state_t state,
@@ -325,8 +327,10 @@ module fh_link_judge
       back.slot <= slot;
       back.arrival <= arrival;
       back.length <= length;
+      back.control <= control;
       back.frag_index <= frag_index;
       back.frag_count <= frag_count;
+      back.other_count <= other_count;
       back.first_page <= '0;
       back.last_page <= '0;
       back.pages <= '0;

@@ -26,8 +26,10 @@ module fh_link_parser
   output logic [31:0] seq,
   output logic [31:0] symbol_time,
   output logic [10:0] length,
+  output logic        control,
   output logic [7:0]  frag_index,
   output logic [7:0]  frag_count,
+  output logic [7:0]  other_count,
 
   // delay response towards the estimator
   output logic        resp_valid,
@@ -74,6 +76,7 @@ module fh_link_parser
   logic [15:0] length_field;
   logic        flushed;
   logic        first_word;
+  logic        fragment_type;
   logic        is_fragment;
   logic        is_response;
   logic        fragment_ok;
@@ -88,7 +91,9 @@ module fh_link_parser
     return {lanes[7:0], lanes[15:8], lanes[23:16], lanes[31:24]};
   endfunction
 
-  assign is_fragment = ethertype_ok && header_type == HDR_FRAGMENT;
+  // a control fragment follows every rule of a data fragment
+  assign fragment_type = header_type == HDR_FRAGMENT || header_type == HDR_CONTROL;
+  assign is_fragment = ethertype_ok && fragment_type;
   assign is_response = ethertype_ok && header_type == HDR_RESPONSE;
 
   assign fragment_ok = length_field >= 16'(MIN_PAYLOAD) && length_field <= 16'(MAX_PAYLOAD)
@@ -101,7 +106,7 @@ module fh_link_parser
     in_ready = 1'b0;
     case (state)
       P_DESC:   in_ready = 1'b1;
-      P_HEADER: in_ready = !(word_index == 3'd3 && header_type == HDR_FRAGMENT && div_busy);
+      P_HEADER: in_ready = !(word_index == 3'd3 && fragment_type && div_busy);
       P_SKIP:   in_ready = 1'b1;
       default:  in_ready = 1'b0;
     endcase
@@ -142,7 +147,7 @@ module fh_link_parser
       abort_ecc <= 1'b0;
       header_damaged <= 1'b0;
     end else begin
-      div_start <= pop && state == P_HEADER && word_index == 3'd3 && header_type == HDR_FRAGMENT;
+      div_start <= pop && state == P_HEADER && word_index == 3'd3 && fragment_type;
       count_header <= header_error;
       abort_direct <= 1'b0;
       abort_ecc <= 1'b0;
@@ -238,12 +243,14 @@ module fh_link_parser
             resp_t3 <= wire32(in_data[31:0]);
             frag_index <= in_data[39:32];
             frag_count <= in_data[47:40];
+            other_count <= in_data[55:48];
           end
           default: ;
         endcase
     end
 
   assign length = length_field[10:0];
+  assign control = header_type == HDR_CONTROL;
 
 `ifndef SYNTHESIS
   always @(posedge clk)

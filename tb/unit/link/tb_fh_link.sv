@@ -71,7 +71,7 @@ module tb_fh_link;
   logic [DESC_BEAT-1:0] ins_beat;
   desc_t        ins_desc;
   // the descriptor is checked whole at the handshake and again from its beats
-  logic [$bits(desc_t)-1:0] beat_bits;
+  logic [DESC_BEAT*DESC_BEATS-1:0] beat_bits;
   desc_t        beat_expected;
   int           desc_beats_left = 0;
   logic         ev_valid;
@@ -200,7 +200,8 @@ module tb_fh_link;
 
   function automatic bytes_t fragment_frame(input logic [31:0] seq, input logic [31:0] symbol, input int length,
                                             input int index, input int count, input logic [7:0] type_byte,
-                                            input int length_field, input logic [15:0] ethertype);
+                                            input int length_field, input logic [15:0] ethertype,
+                                            input int other = 0);
     bytes_t b;
     b = eth_header(ethertype);
     b.push_back(type_byte);
@@ -213,7 +214,8 @@ module tb_fh_link;
     put32(b, 0);
     b.push_back(8'(index));
     b.push_back(8'(count));
-    for (int i = 0; i < 10; i++) b.push_back(8'h00);
+    b.push_back(8'(other));
+    for (int i = 0; i < 9; i++) b.push_back(8'h00);
     for (int i = 0; i < length; i++) b.push_back(payload_byte(seq, i));
     return b;
   endfunction
@@ -469,8 +471,9 @@ module tb_fh_link;
       if (ins_valid) fail("sorter: new descriptor during the beats of the last one");
       beat_bits[(DESC_BEATS - desc_beats_left) * DESC_BEAT +: DESC_BEAT] = ins_beat;
       desc_beats_left--;
-      if (desc_beats_left == 0 && desc_t'(beat_bits) != beat_expected)
-        fail($sformatf("sorter: descriptor beats %050h, expected %050h", beat_bits, beat_expected));
+      if (desc_beats_left == 0 && (desc_t'(beat_bits[$bits(desc_t)-1:0]) != beat_expected
+                                   || beat_bits[DESC_BEAT*DESC_BEATS-1:$bits(desc_t)] != '0))
+        fail($sformatf("sorter: descriptor beats %053h, expected %053h", beat_bits, beat_expected));
     end else if (ins_valid && ins_ready && core_rst_n) begin
       beat_bits = '0;
       beat_bits[DESC_BEAT-1:0] = ins_beat;
@@ -525,6 +528,8 @@ module tb_fh_link;
     int length;
     int index;
     int count;
+    bit control;
+    int other;
     logic [31:0] a_ref;
     bit exact;
     logic [31:0] a_exact;
@@ -550,6 +555,7 @@ module tb_fh_link;
   int tally_expired = 0;
   int tally_stored = 0;
   int tally_dropped = 0;
+  int tally_control = 0;
   int insert_total = 0;
   int insert_latency_max = 0;
   int reason_seen [16];
@@ -654,6 +660,11 @@ module tb_fh_link;
         expect_eq("length", ins_desc.length, e.length);
         expect_eq("index", ins_desc.frag_index, e.index);
         expect_eq("count", ins_desc.frag_count, e.count);
+        expect_eq($sformatf("seq %0d class", e.seq), ins_desc.control, e.control);
+        expect_eq($sformatf("seq %0d other class count", e.seq), ins_desc.other_count, e.other);
+        expect_eq($sformatf("seq %0d record flags", e.seq), fragment_record(ins_desc)[15:8],
+                  {3'd0, e.control, ins_desc.reason == R_STORED, ins_desc.expired, ins_desc.early, ins_desc.late});
+        if (ins_desc.control) tally_control++;
         if (reason != R_RANGE && reason != R_DISABLED) expect_eq($sformatf("seq %0d slot", e.seq), ins_desc.slot, slot);
         if (ins_desc.store) begin
           int id;
@@ -797,6 +808,8 @@ module tb_fh_link;
     bit no_expect;
     int index;
     int count;
+    bit control;
+    int other;
     int gap;
     int cut;
     bit started;
@@ -816,6 +829,8 @@ module tb_fh_link;
     o.no_expect = 1'b0;
     o.index = 0;
     o.count = 1;
+    o.control = 1'b0;
+    o.other = 0;
     o.gap = 12;
     o.cut = 0;
     o.started = 1'b0;
@@ -831,6 +846,8 @@ module tb_fh_link;
     e.length = length;
     e.index = o.index;
     e.count = o.count;
+    e.control = o.control;
+    e.other = o.other;
     e.exact = o.exact;
     e.a_exact = o.a_exact;
     e.optional = o.optional;
@@ -852,7 +869,8 @@ module tb_fh_link;
     e.a_ref = a_ref;
     if (o.cut == 0 && !o.no_expect) expected.push_back(e);
     next_seq++;
-    drive_frame(fragment_frame(e.seq, symbol, length, o.index, o.count, HDR_FRAGMENT, length, ETHERTYPE),
+    drive_frame(fragment_frame(e.seq, symbol, length, o.index, o.count, o.control ? HDR_CONTROL : HDR_FRAGMENT,
+                               length, ETHERTYPE, o.other),
                 SEND_GOOD, o.gap, o.cut);
   endtask
 
@@ -863,9 +881,11 @@ module tb_fh_link;
   endtask
 
   task automatic aligned_fragment(input logic [31:0] symbol, input logic [31:0] a_ref, input logic [31:0] a_pred,
-                                  input int want_reason);
+                                  input int want_reason, input bit control = 1'b0);
     send_opt_t o;
     o = opts(want_reason);
+    o.control = control;
+    o.other = control ? 1 : 2;
     o.started = 1'b1;
     o.a_started = a_ref;
     o.exact = 1'b1;
@@ -1097,7 +1117,7 @@ module tb_fh_link;
       sym = schedule_before(a_pred - 32'd200);
       window_late = a_pred - sym - d - 32'(k);
       deadline_offset = window_late + d + 32'd50;
-      aligned_fragment(sym, a_ref, a_pred, R_STORED);
+      aligned_fragment(sym, a_ref, a_pred, R_STORED, k != 0);
 
       // early edge: a = T + d - window_early - k
       plan_aligned(1024, a_ref, a_pred);
@@ -1105,7 +1125,7 @@ module tb_fh_link;
       window_early = sym + d - a_pred + 32'(k);
       deadline_offset = 32'd200000;
       hold_limit = 32'h7FFF_FFFF;
-      aligned_fragment(sym, a_ref, a_pred, R_STORED);
+      aligned_fragment(sym, a_ref, a_pred, R_STORED, k != 0);
 
       // deadline: a = T + deadline_offset + k
       plan_aligned(1024, a_ref, a_pred);
@@ -1113,14 +1133,14 @@ module tb_fh_link;
       window_late = 32'd100;
       window_early = 32'd3700;
       deadline_offset = a_pred - sym - 32'(k);
-      aligned_fragment(sym, a_ref, a_pred, k == 1 ? R_EXPIRED : R_STORED);
+      aligned_fragment(sym, a_ref, a_pred, k == 1 ? R_EXPIRED : R_STORED, k != 0);
 
       // hold limit on an early fragment: deadline - a = hold_limit + k
       plan_aligned(1024, a_ref, a_pred);
       sym = schedule_after(a_pred + 32'd8000);
       deadline_offset = 32'd20000;
       hold_limit = sym + deadline_offset - a_pred - 32'(k);
-      aligned_fragment(sym, a_ref, a_pred, k == 1 ? R_HOLD : R_STORED);
+      aligned_fragment(sym, a_ref, a_pred, k == 1 ? R_HOLD : R_STORED, k != 0);
     end
     deadline_offset = 32'd5700;
     window_early = 32'd3700;
@@ -1184,13 +1204,53 @@ module tb_fh_link;
     expect_eq("stored after cut-offs", delta(LC_STORED), 1);
     expect_eq("dropped after cut-offs", delta(LC_DROPPED), 2);
 
+    // both classes of one symbol interleaved on the link, each with its own
+    // index and count and the other class's count in byte 22
+    $display("phase: control fragments");
+    sym = schedule_after(air_time);
+    snapshot();
+    n = tally_control;
+    store_status_next = {ST_STORED, ST_STORED, ST_NO_SPACE};
+    for (int i = 0; i < 6; i++) begin
+      o = opts(R_STORED);
+      o.control = i % 2 == 0;
+      o.index = i / 2;
+      o.count = o.control ? 4 : 3;
+      o.other = o.control ? 3 : 4;
+      send_fragment(sym, 1024 + 83 * i, o);
+    end
+    o = opts(R_STORED);
+    o.control = 1'b1;
+    o.index = 3;
+    o.count = 4;
+    o.other = 3;
+    send_fragment(sym, 1440, o);
+    for (int i = 0; i < 3; i++) begin
+      o = opts(R_STORED);
+      o.control = i != 1;
+      o.index = i == 2 ? 1 : 0;
+      o.count = o.control ? 2 : 255;
+      o.other = o.control ? 255 : 2;
+      send_fragment(sym + 32'd3570, 1100, o);
+    end
+    wait_inserted();
+    expect_eq("control fragments inserted", tally_control - n, 6);
+    expect_eq("stored of both classes", delta(LC_STORED), 9);
+    expect_eq("cut-off control fragment", delta(LC_DROPPED), 1);
+    expect_eq("frames of both classes", delta(LC_FRAMES), 10);
+
     $display("phase: header errors");
     sym = schedule_after(air_time);
     snapshot();
     send_bytes(fragment_frame(next_seq, sym, 1024, 0, 1, HDR_FRAGMENT, 1024, 16'h0800), SEND_GOOD);
     send_bytes(fragment_frame(next_seq, sym, 1024, 0, 1, 8'h21, 1024, ETHERTYPE), SEND_GOOD);
     send_bytes(fragment_frame(next_seq, sym, 1024, 0, 1, HDR_REQUEST, 1024, ETHERTYPE), SEND_GOOD);
-    send_bytes(fragment_frame(next_seq, sym, 1024, 0, 1, 8'h14, 1024, ETHERTYPE), SEND_GOOD);
+    send_bytes(fragment_frame(next_seq, sym, 1024, 0, 1, 8'h15, 1024, ETHERTYPE), SEND_GOOD);
+    send_bytes(fragment_frame(next_seq, sym, 1024, 0, 1, 8'h24, 1024, ETHERTYPE), SEND_GOOD);
+    send_bytes(fragment_frame(next_seq, sym, 1024, 2, 2, HDR_CONTROL, 1024, ETHERTYPE, 5), SEND_GOOD);
+    send_bytes(fragment_frame(next_seq, sym, 1024, 0, 0, HDR_CONTROL, 1024, ETHERTYPE, 5), SEND_GOOD);
+    send_bytes(fragment_frame(next_seq, sym, 1441, 0, 1, HDR_CONTROL, 1441, ETHERTYPE), SEND_GOOD);
+    send_bytes(fragment_frame(next_seq, sym, 1030, 0, 1, HDR_CONTROL, 1024, ETHERTYPE), SEND_GOOD);
     send_bytes(fragment_frame(next_seq, sym, 1030, 0, 1, HDR_FRAGMENT, 1024, ETHERTYPE), SEND_GOOD);
     send_bytes(fragment_frame(next_seq, sym, 1023, 0, 1, HDR_FRAGMENT, 1023, ETHERTYPE), SEND_GOOD);
     send_bytes(fragment_frame(next_seq, sym, 1441, 0, 1, HDR_FRAGMENT, 1441, ETHERTYPE), SEND_GOOD);
@@ -1210,9 +1270,15 @@ module tb_fh_link;
     o.index = 254;
     o.count = 255;
     send_fragment(sym, 1440, o);
+    // a control fragment with the other class count at zero is legal
+    o = opts(R_STORED);
+    o.control = 1'b1;
+    o.index = 254;
+    o.count = 255;
+    send_fragment(sym, 1440, o);
     wait_inserted();
-    expect_eq("header errors", delta(LC_HEADER), 12);
-    expect_eq("frames accepted with header errors", delta(LC_FRAMES), 13);
+    expect_eq("header errors", delta(LC_HEADER), 17);
+    expect_eq("frames accepted with header errors", delta(LC_FRAMES), 19);
     expect_eq("no record from bad responses", records.size(), 0);
 
     $display("phase: receive errors");
@@ -1280,7 +1346,10 @@ module tb_fh_link;
     ins_mode = 1;
     n = insert_total;
     for (int i = 0; i < 24; i++) begin
-      send_fragment(sym, i < 12 ? 1440 : 1024, opts(R_STORED));
+      o = opts(R_STORED);
+      o.control = i % 3 == 0;
+      o.other = i % 7;
+      send_fragment(sym, i < 12 ? 1440 : 1024, o);
       if (i % 6 == 5) send_bytes(response_frame(32'd9, 32'd6, 32'd7, 32'd8), SEND_GOOD);
     end
     wait_inserted();
@@ -1448,8 +1517,9 @@ module tb_fh_link;
     if (count_seen[LC_OVERFLOW] == 0 || count_seen[LC_FLUSHED] == 0 || count_seen[LC_HEADER] == 0
         || count_seen[LC_FCS] == 0) fail("a counter never moved");
 
-    $display("checks %0d, errors %0d, insertions %0d, worst insertion latency %0d ticks",
-             checks, errors, insert_total, insert_latency_max);
+    if (tally_control == 0) fail("no control fragment inserted");
+    $display("checks %0d, errors %0d, insertions %0d (%0d control), worst insertion latency %0d ticks",
+             checks, errors, insert_total, tally_control, insert_latency_max);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors == 0) begin
       $display("PASS tb_fh_link");
