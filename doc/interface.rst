@@ -689,6 +689,11 @@ domain.
      - in
      - 8 x 16, 16, 16
      - one-cycle increments of counter groups 0 to 7, 8 and 9
+   * - ``class_count_inc``
+     - in
+     - 8 x 8
+     - one-cycle increments of the class counters, ``CLASS_COUNT[L][k]`` in
+       bit 8L + k
    * - ``ecc_corrected``, ``ecc_uncorrectable``
      - out
      - 1

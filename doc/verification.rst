@@ -981,24 +981,26 @@ Register block testbench
 ------------------------
 
 ``make regs-test`` runs ``tb/unit/regs/tb_regs.sv`` against ``fh_regs``
-alone. Events arrive at random on all 160 counters at rates of 100%, 50%, 3%
-and 0% per cycle, and a reference count per counter keeps the last 16
-cycles. Every counter read must return the count of the cycle six before
-``pready`` is high and must not hold ``pready`` low for more than 166
-cycles. Reads follow the first scan pass after reset, every one of the
-sixteen ``ERROR_COUNT`` words is read in turn, and twenty
-``counters_clear`` writes are each followed at once by reads that wait for
-the clear pass. An event in the cycle of a clear is not counted. One link,
-one global and one error counter are lifted to 0xFFFF_FF00 by overriding one
-scan write-back and must then read 0xFFFF_FFFF. The page-0 words are written
-and read back against their masks, and the status inputs, the ring pointers
-(empty, full at 524,288 records, one short of full, and fills across the
-20-bit wrap), ``HRAM_STATUS`` and ``MDIO_STATUS`` are read against the values
-driven. Writes to the read-only words and to an error counter must change
-nothing, and undefined words read 0. A stand-in for the MDIO master raises
-``mdio_busy`` from the second cycle after each accepted ``MDIO_COMMAND``
-write for 8 to 60 cycles, and the testbench checks that exactly the writes
-made while no frame runs start one, with the command written, that
+alone. Events arrive at random on all 224 counters (the 64 class counters
+included) at rates of 100%, 50%, 3% and 0% per cycle, and a reference count
+per counter keeps the last 16 cycles. Every counter read must return the
+count of the cycle six before ``pready`` is high and must not hold
+``pready`` low for more than 230 cycles. Reads follow the first scan pass
+after reset, and every counter is read in turn, once after the first reads
+and once near the end. Twenty ``counters_clear`` writes are each followed at
+once by reads that wait for the clear pass. An event in the cycle of a clear
+is not counted. One link, one global, one error and one class counter are
+lifted to 0xFFFF_FF00 by overriding one scan write-back and must then read
+0xFFFF_FFFF. The page-0 words are written and read back against their
+masks, and the status inputs, the ring pointers (empty, full at 524,288
+records, one short of full, and fills across the 20-bit wrap),
+``HRAM_STATUS`` and ``MDIO_STATUS`` are read against the values driven.
+Writes to the read-only words, to an error counter and to a class counter
+must change nothing, and undefined words (0x500 and above among them)
+read 0. A stand-in for the MDIO master raises ``mdio_busy`` from the second
+cycle after each accepted ``MDIO_COMMAND`` write for 8 to 60 cycles, and the
+testbench checks that exactly the writes made while no frame runs start one,
+with the command written, that
 ``MDIO_COMMAND`` reads the last accepted command and that ``MDIO_STATUS``
 shows busy and the read data, busy already in the cycle right after an
 accepted write. Neither ECC outcome of the counter memories may fire.
@@ -1027,8 +1029,12 @@ Each planted fault must end the run with ``FAIL regs`` and its message:
      - the error counter lifted near saturation wraps instead
      - ``ERROR counter 148 at 350``
    * - ``wait_limit``
-     - the wait bound lowered to 158 cycles
+     - the wait bound lowered to 222 cycles
      - ``ERROR read of ... held pready low``
+   * - ``class_address``
+     - the events of ``CLASS_COUNT[6][0]`` and ``CLASS_COUNT[6][1]`` reach
+       each other's counter, as a wrong address decode would show them
+     - ``ERROR counter 208 at 4c0`` or ``ERROR counter 209 at 4c4``
 
 The last one only shows that the bound is checked, because the passing run
 never waits as long as the bound.

@@ -71,6 +71,7 @@ module fh_regs
   input  logic [7:0][15:0]  link_count_inc,
   input  logic [15:0]       global_count_inc,
   input  logic [15:0]       error_count_inc,
+  input  logic [7:0][7:0]   class_count_inc,
   output logic              ecc_corrected,
   output logic              ecc_uncorrectable
 );
@@ -185,9 +186,10 @@ module fh_regs
 
   // counters: an SRAM of 32-bit values, visited in turn by a scan that adds
   // the events gathered since the counter's previous visit. The scan address
-  // is {group, counter}, groups 0 to 7 for the links, 8 for the globals and
-  // 9 for the memory errors.
-  localparam int GROUPS = 10;
+  // is {group, counter}, groups 0 to 7 for the links, 8 for the globals, 9
+  // for the memory errors and 10 to 13 for the class counters of two links
+  // each.
+  localparam int GROUPS = 14;
   localparam logic [7:0] LFSR_START = 8'h01;
 
   logic [GROUPS-1:0][15:0] event_in;
@@ -196,11 +198,12 @@ module fh_regs
     for (int l = 0; l < 8; l++) event_in[l] = link_count_inc[l];
     event_in[8] = global_count_inc;
     event_in[9] = error_count_inc;
+    for (int l = 0; l < 8; l += 2) event_in[10 + l / 2] = {class_count_inc[l + 1], class_count_inc[l]};
   end
 
   // Each counter keeps its recent events in a free-running 8-bit lfsr, which
   // needs no adder. The scan stores the lfsr position it saw last next to the
-  // count and adds the difference. A counter is visited every 160 cycles, so
+  // count and adds the difference. A counter is visited every 224 cycles, so
   // the difference stays below the lfsr period of 255.
   function automatic logic [7:0] lfsr_step(input logic [7:0] state);
     return {state[6:0], state[7] ^ state[5] ^ state[4] ^ state[3]};
@@ -426,6 +429,9 @@ module fh_regs
     end else if (paddr[11:8] == 4'h3 && paddr[7] == 1'b0) begin
       counter_access = 1'b1;
       counter_index = {3'b100, paddr[6:2]};
+    end else if (paddr[11:8] == 4'h4) begin
+      counter_access = 1'b1;
+      counter_index = 8'd160 + {2'd0, paddr[7:2]};
     end
   end
 

@@ -5,7 +5,7 @@ REGS_BUILD ?= $(or $(BUILD),build)/regs/sim
 # (+ stands for a space)
 REGS_PLANTS := slip:ERROR+counter error_event:ERROR+counter+149+at+354 ring_read:ERROR+register+054 \
   mdio_busy:ERROR+mdio_start+while+a+frame+runs wrap:ERROR+counter+148+at+350 \
-  wait_limit:ERROR+read+of+[0-9a-f]*+held+pready+low
+  wait_limit:ERROR+read+of+[0-9a-f]*+held+pready+low class_address:ERROR+counter+20[89]+at+4c[04]
 
 .PHONY: regs-test
 

@@ -5,8 +5,8 @@ module tb;
   logic rst_n = 1'b0;
   always #10 clk = ~clk;
 
-  localparam int COUNTERS = 160;
-  localparam int WAIT_LIMIT = 166;
+  localparam int COUNTERS = 224;
+  localparam int WAIT_LIMIT = 230;
 
   logic              psel = 1'b0;
   logic              penable = 1'b0;
@@ -19,6 +19,7 @@ module tb;
   logic [7:0][15:0]  link_count_inc = '0;
   logic [15:0]       global_count_inc = '0;
   logic [15:0]       error_count_inc = '0;
+  logic [7:0][7:0]   class_count_inc = '0;
   logic [31:0]       status_in = '0;
   logic [3:0]        startup_attempts = '0;
   logic [15:0]       startup_capture = '0;
@@ -42,10 +43,20 @@ module tb;
   logic [15:0] error_inc_seen;
   logic [19:0] ring_read_seen;
   logic        mdio_busy_seen;
+  logic [7:0][7:0] class_inc_seen;
 
   assign error_inc_seen = plant == "error_event" ? error_count_inc & ~16'h0020 : error_count_inc;
   assign ring_read_seen = plant == "ring_read" ? ring_read + 20'd1 : ring_read;
   assign mdio_busy_seen = plant == "mdio_busy" ? 1'b0 : mdio_busy;
+
+  // the first two class counters of link 6 trade places, as a wrong address would
+  always_comb begin
+    class_inc_seen = class_count_inc;
+    if (plant == "class_address") begin
+      class_inc_seen[6][0] = class_count_inc[6][1];
+      class_inc_seen[6][1] = class_count_inc[6][0];
+    end
+  end
 
   /* verilator lint_off PINCONNECTEMPTY */
   fh_regs dut (
@@ -62,7 +73,7 @@ module tb;
     .link_state(link_state), .link_estimate(link_estimate), .link_estimate_valid(link_estimate_valid),
     .trace_ring_write(ring_write), .trace_ring_read(ring_read_seen), .hram_status(hram_status), .trace_discarded(trace_discarded),
     .mdio_start, .mdio_command, .mdio_busy(mdio_busy_seen), .mdio_read_data,
-    .link_count_inc, .global_count_inc, .error_count_inc(error_inc_seen),
+    .link_count_inc, .global_count_inc, .error_count_inc(error_inc_seen), .class_count_inc(class_inc_seen),
     .ecc_corrected, .ecc_uncorrectable
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -85,7 +96,7 @@ module tb;
 
   function automatic void error(input string text);
     errors++;
-    if (errors < 20) $display("ERROR %s", text);
+    if (errors < 100) $display("ERROR %s", text);
   endfunction
 
   function automatic logic [31:0] add_saturated(input logic [31:0] value, input logic [31:0] step);
@@ -96,7 +107,8 @@ module tb;
   function automatic logic event_of(input int i);
     if (i < 128) return link_count_inc[i / 16][i % 16];
     if (i < 144) return global_count_inc[i - 128];
-    return error_count_inc[i - 144];
+    if (i < 160) return error_count_inc[i - 144];
+    return class_count_inc[(i - 160) / 8][(i - 160) % 8];
   endfunction
 
   function automatic void draw_events();
@@ -105,7 +117,8 @@ module tb;
       event_bit = rst_n && ($urandom_range(99) < rate[i]);
       if (i < 128) link_count_inc[i / 16][i % 16] = event_bit;
       else if (i < 144) global_count_inc[i - 128] = event_bit;
-      else error_count_inc[i - 144] = event_bit;
+      else if (i < 160) error_count_inc[i - 144] = event_bit;
+      else class_count_inc[(i - 160) / 8][(i - 160) % 8] = event_bit;
     end
   endfunction
 
@@ -250,7 +263,8 @@ module tb;
   function automatic logic [11:0] counter_address(input int index);
     if (index < 128) return 12'(12'h100 + 64 * (index / 16) + 4 * (index % 16));
     if (index < 144) return 12'(12'h300 + 4 * (index - 128));
-    return 12'(12'h340 + 4 * (index - 144));
+    if (index < 160) return 12'(12'h340 + 4 * (index - 144));
+    return 12'(12'h400 + 32 * ((index - 160) / 8) + 4 * ((index - 160) % 8));
   endfunction
 
   // a read returns the count of the cycle six before its completion
@@ -319,6 +333,7 @@ module tb;
     // writes to read-only words and to counters are ignored
     for (int w = 20; w < 28; w++) if (w != 24) bus_write(12'(4 * w), $urandom());
     bus_write(counter_address(144 + $urandom_range(15)), $urandom());
+    bus_write(counter_address(160 + $urandom_range(63)), $urandom());
 
     status_want = status_in;
     for (int l = 0; l < 8; l++) begin
@@ -348,7 +363,9 @@ module tb;
     check_word(12'h0C0, 32'h0);
     check_word(12'h380, 32'h0);
     check_word(12'h3FC, 32'h0);
-    check_word(12'h400, 32'h0);
+    check_word(12'h500, 32'h0);
+    check_word(12'h5FC, 32'h0);
+    check_word(12'h800, 32'h0);
     check_word(12'hFFC, 32'h0);
   endtask
 
@@ -406,7 +423,7 @@ module tb;
 
     // reads from the first pass on, then at random
     for (int k = 0; k < 400; k++) check_counter($urandom_range(COUNTERS - 1));
-    for (int k = 144; k < COUNTERS; k++) check_counter(k);
+    for (int k = 0; k < COUNTERS; k++) check_counter(k);
 
     // clears, each followed at once by reads that must wait for the pass
     for (int n = 0; n < 20; n++) begin
@@ -415,10 +432,10 @@ module tb;
       for (int k = 0; k < 20; k++) check_counter($urandom_range(COUNTERS - 1));
     end
 
-    // saturation of a link, a global and an error counter, each counting
-    // every cycle
-    for (int pick = 0; pick < 3; pick++) begin
-      automatic int index = pick == 0 ? 4 : pick == 1 ? 132 : 148;
+    // saturation of a link, a global, an error and a class counter, each
+    // counting every cycle
+    for (int pick = 0; pick < 4; pick++) begin
+      automatic int index = pick == 0 ? 4 : pick == 1 ? 132 : pick == 2 ? 148 : 220;
       saturate_counter = index;
       if (plant == "wrap" && pick == 2) wrap_counter = index;
       while (saturate_counter >= 0) @(posedge clk);
@@ -426,9 +443,10 @@ module tb;
       for (int k = 0; k < 4; k++) check_counter(index);
       for (int k = 0; k < 40; k++) check_counter($urandom_range(COUNTERS - 1));
     end
-    if (saturated_reads < 12) error($sformatf("only %0d reads saw a saturated counter", saturated_reads));
+    if (saturated_reads < 16) error($sformatf("only %0d reads saw a saturated counter", saturated_reads));
 
     for (int k = 0; k < 400; k++) check_counter($urandom_range(COUNTERS - 1));
+    for (int k = 0; k < COUNTERS; k++) check_counter(k);
     for (int pass = 0; pass < 20; pass++) check_registers(pass);
     check_mdio();
     check_registers(1);
