@@ -311,6 +311,7 @@ module fh_core
   logic              count_no_desc;
   logic [1:0]        count_skipped;
   logic [7:0]        count_missing;
+  logic [7:0]        count_control_mark;
   logic              count_symbol;
   logic              count_list_corrected;
   logic              count_list_uncorrectable;
@@ -374,6 +375,7 @@ module fh_core
     .count_no_desc(count_no_desc),
     .count_skipped(count_skipped),
     .count_missing(count_missing),
+    .count_control_mark(count_control_mark),
     .count_symbol(count_symbol),
     .count_list_corrected(count_list_corrected),
     .count_list_uncorrectable(count_list_uncorrectable),
@@ -674,6 +676,28 @@ module fh_core
     end
   end
 
+  // class counters from the record's class bit, and the marks of each class
+  logic [7:0][CLASS_COUNTERS-1:0] class_count_inc;
+
+  always_comb
+    for (int l = 0; l < 8; l++) begin
+      logic mine;
+      logic control;
+      logic refused;
+      mine = frag_taken && frag_record[2:0] == 3'(l);
+      control = frag_record[12];
+      refused = sorter_refusal(frag_record[19:16]);
+      class_count_inc[l] = '0;
+      class_count_inc[l][CC_STORED] = mine && control && frag_record[11];
+      class_count_inc[l][CC_LATE] = mine && control && frag_record[8];
+      class_count_inc[l][CC_EARLY] = mine && control && frag_record[9];
+      class_count_inc[l][CC_EXPIRED] = mine && control && frag_record[10];
+      class_count_inc[l][CC_REFUSED] = mine && control && refused;
+      class_count_inc[l][CC_CONTROL_MARKS] = count_control_mark[l];
+      class_count_inc[l][CC_DATA_REFUSED] = mine && !control && refused;
+      class_count_inc[l][CC_DATA_MARKS] = count_missing[l] && !count_control_mark[l];
+    end
+
   assign global_count_inc = {
     |left_events[3:1] | |right_events[3:1],
     count_symbol,
@@ -830,6 +854,7 @@ module fh_core
     .link_count_inc(link_count_inc),
     .global_count_inc(global_count_inc),
     .error_count_inc(error_count_inc),
+    .class_count_inc(class_count_inc),
     .ecc_corrected(regs_corrected),
     .ecc_uncorrectable(regs_uncorrectable)
   );
