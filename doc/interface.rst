@@ -311,9 +311,9 @@ write. A unit samples them when it uses them.
    * - ``ins_beat``
      - out
      - 53
-     - the 212-bit ``fh_pkg::desc_t`` in four beats, bits 52..0 in the
-       handshake cycle and the next 53 bits in each of the three cycles
-       after it
+     - the 209-bit ``fh_pkg::desc_t`` with three zero bits above it, 212
+       bits in four beats, bits 52..0 in the handshake cycle and the next 53
+       bits in each of the three cycles after it
    * - ``ev_valid``, ``ev_ready``
      - out, in
      - 1
@@ -350,8 +350,8 @@ the fragment is to be stored), ``late``, ``early``, ``expired`` (1 each),
 ``seq`` (32), ``symbol_time`` (32), ``slot`` (5), ``arrival`` (32),
 ``deadline`` (32), ``length`` (11), ``control`` (1, type 4),
 ``frag_index`` (8), ``frag_count`` (8, header byte 21), ``other_count`` (8,
-header byte 22), ``first_page``, ``last_page`` (12 each), ``pages`` (5),
-and three zero bits that fill the fourth beat. A fragment that the
+header byte 22), ``first_page``, ``last_page`` (12 each) and ``pages`` (5),
+209 bits in all. A fragment that the
 store cut off or that was aborted arrives with ``store`` = 0 and the reason
 set from the store status. The link sends its insertion after the store's
 done pulse, or at once for a fragment it dropped before the store.
