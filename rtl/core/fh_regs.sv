@@ -187,8 +187,8 @@ module fh_regs
   // counters: an SRAM of 32-bit values, visited in turn by a scan that adds
   // the events gathered since the counter's previous visit. The scan address
   // is {group, counter}, groups 0 to 7 for the links, 8 for the globals, 9
-  // for the memory errors and 10 to 13 for the class counters of two links
-  // each.
+  // for the memory errors and 10 to 13 for the class counters, two links to
+  // a group.
   localparam int GROUPS = 14;
   localparam logic [7:0] LFSR_START = 8'h01;
 
