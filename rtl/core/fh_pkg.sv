@@ -86,15 +86,17 @@ package fh_pkg;
     logic [31:0] arrival;
     logic [31:0] deadline;
     logic [10:0] length;
+    logic        control;
     logic [7:0]  frag_index;
     logic [7:0]  frag_count;
+    logic [7:0]  other_count;
     logic [11:0] first_page;
     logic [11:0] last_page;
     logic [4:0]  pages;
   } desc_t;
 
   // a descriptor crosses from its link in four beats
-  localparam int DESC_BEAT = 50;
+  localparam int DESC_BEAT = 53;
   localparam int DESC_BEATS = 4;
 
   // a trace record crosses from its link in four beats
@@ -152,7 +154,7 @@ package fh_pkg;
     logic [127:0] r;
     r = '0;
     r[7:0] = {TR_FRAGMENT, 1'b0, d.link};
-    r[15:8] = {4'd0, d.reason == R_STORED, d.expired, d.early, d.late};
+    r[15:8] = {3'd0, d.control, d.reason == R_STORED, d.expired, d.early, d.late};
     r[23:16] = {4'd0, d.reason};
     r[31:24] = d.frag_index;
     r[63:32] = d.seq;
