@@ -311,6 +311,9 @@ module fh_core
   logic              count_no_desc;
   logic [1:0]        count_skipped;
   logic [7:0]        count_missing;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0]        count_control_mark;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic              count_symbol;
   logic              count_list_corrected;
   logic              count_list_uncorrectable;
@@ -374,6 +377,7 @@ module fh_core
     .count_no_desc(count_no_desc),
     .count_skipped(count_skipped),
     .count_missing(count_missing),
+    .count_control_mark(count_control_mark),
     .count_symbol(count_symbol),
     .count_list_corrected(count_list_corrected),
     .count_list_uncorrectable(count_list_uncorrectable),

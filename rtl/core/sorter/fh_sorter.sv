@@ -77,6 +77,7 @@ module fh_sorter
   output logic                       count_no_desc,
   output logic [1:0]                 count_skipped,
   output logic [LINKS-1:0]           count_missing,
+  output logic [LINKS-1:0]           count_control_mark,
   output logic                       count_symbol,
   output logic                       count_list_corrected,
   output logic                       count_list_uncorrectable,
@@ -85,8 +86,11 @@ module fh_sorter
   output logic [7:0]                 chains_kept
 );
 
-  // descriptor fields kept for the egress header and the page return
+  // Descriptor fields kept for the egress header and the page return. The
+  // class bit goes above the release 1.0 fields, so they keep their bit
+  // positions in the table.
   typedef struct packed {
+    logic        control;
     logic        late;
     logic        early;
     logic [31:0] seq;
@@ -123,10 +127,14 @@ module fh_sorter
 
   // operation engine
   logic [LINKS-1:0]      hand_valid;
-  logic [7:0]            hand_head;
-  logic [7:0]            hand_count;
-  logic [7:0]            hand_expected;
-  logic                  hand_mark;
+  logic [7:0]            hand_control_head;
+  logic [3:0]            hand_control_count;
+  logic [3:0]            hand_control_expected;
+  logic                  hand_control_mark;
+  logic [7:0]            hand_data_head;
+  logic [3:0]            hand_data_count;
+  logic [3:0]            hand_data_expected;
+  logic                  hand_data_mark;
   logic                  desc_wr_en;
   logic [7:0]            desc_wr_addr;
   // symbol, slot, deadline and judgement fields are not kept per descriptor
@@ -174,7 +182,7 @@ module fh_sorter
   logic [LINKS-1:0]                 unit_word;
   logic [LINKS-1:0]                 unit_header;
   logic [LINKS-1:0]                 unit_mark;
-  logic [LINKS-1:0][2:0]            unit_flags;
+  logic [LINKS-1:0][3:0]            unit_flags;
   logic [LINKS-1:0][10:0]           unit_length;
   logic [LINKS-1:0][31:0]           unit_seq;
   logic [LINKS-1:0][31:0]           unit_arrival;
@@ -286,10 +294,14 @@ module fh_sorter
     .take_write,
     .lane_busy,
     .hand_valid,
-    .hand_head,
-    .hand_count,
-    .hand_expected,
-    .hand_mark,
+    .hand_control_head,
+    .hand_control_count,
+    .hand_control_expected,
+    .hand_control_mark,
+    .hand_data_head,
+    .hand_data_count,
+    .hand_data_expected,
+    .hand_data_mark,
     .desc_wr_en,
     .desc_wr_addr,
     .desc_wr_data,
@@ -332,6 +344,7 @@ module fh_sorter
 
   // descriptor and next-descriptor tables
   always_comb begin
+    entry_wr_data.control = desc_wr_data.control;
     entry_wr_data.late = desc_wr_data.late;
     entry_wr_data.early = desc_wr_data.early;
     entry_wr_data.seq = desc_wr_data.seq;
@@ -412,6 +425,7 @@ module fh_sorter
 
   always_comb begin
     desc_rd = '0;
+    desc_rd.control = entry_rd.control;
     desc_rd.late = entry_rd.late;
     desc_rd.early = entry_rd.early;
     desc_rd.seq = entry_rd.seq;
@@ -575,10 +589,14 @@ module fh_sorter
       .rst_n,
       .take_valid        (hand_valid[lane]),
       .take_send         (side_open[SIDE]),
-      .take_head         (hand_head),
-      .take_count        (hand_count),
-      .take_expected     (hand_expected),
-      .take_mark         (hand_mark),
+      .take_control_head    (hand_control_head),
+      .take_control_count   (hand_control_count),
+      .take_control_expected(hand_control_expected),
+      .take_control_mark    (hand_control_mark),
+      .take_data_head       (hand_data_head),
+      .take_data_count      (hand_data_count),
+      .take_data_expected   (hand_data_expected),
+      .take_data_mark       (hand_data_mark),
       .hold              (lane_hold[lane]),
       .stop              (lane_stop[lane]),
       .busy              (lane_busy[lane]),
@@ -627,7 +645,8 @@ module fh_sorter
       .release_valid     (release_valid[lane]),
       .release_ready     (release_ready[lane]),
       .release_index     (release_index[lane]),
-      .count_missing     (count_missing[lane])
+      .count_missing     (count_missing[lane]),
+      .count_control_mark(count_control_mark[lane])
     );
   end
 

@@ -7,10 +7,14 @@ module fh_sorter_lane
   // list handover
   input  logic                 take_valid,
   input  logic                 take_send,
-  input  logic [7:0]           take_head,
-  input  logic [7:0]           take_count,
-  input  logic [7:0]           take_expected,
-  input  logic                 take_mark,
+  input  logic [7:0]           take_control_head,
+  input  logic [3:0]           take_control_count,
+  input  logic [3:0]           take_control_expected,
+  input  logic                 take_control_mark,
+  input  logic [7:0]           take_data_head,
+  input  logic [3:0]           take_data_count,
+  input  logic [3:0]           take_data_expected,
+  input  logic                 take_data_mark,
   input  logic                 hold,
   input  logic                 stop,
   output logic                 busy,
@@ -50,7 +54,7 @@ module fh_sorter_lane
   output logic                 unit_word,
   output logic                 unit_header,
   output logic                 unit_mark,
-  output logic [2:0]           unit_flags,
+  output logic [3:0]           unit_flags,
   output logic [10:0]          unit_length,
   output logic [31:0]          unit_seq,
   output logic [31:0]          unit_arrival,
@@ -71,7 +75,8 @@ module fh_sorter_lane
   input  logic                 release_ready,
   output logic [7:0]           release_index,
 
-  output logic                 count_missing
+  output logic                 count_missing,
+  output logic                 count_control_mark
 );
 
   typedef enum logic [3:0] {
@@ -94,9 +99,14 @@ module fh_sorter_lane
 
   state_t          state;
   logic            send;
-  logic [7:0]      total;
-  logic [7:0]      expected;
-  logic [7:0]      sent;
+
+  // the class being walked, control first, and the data list behind it
+  logic            on_control;
+  logic [3:0]      total;
+  logic [3:0]      sent;
+  logic [3:0]      control_sent;
+  logic [3:0]      data_total;
+  logic [7:0]      data_head;
   logic [7:0]      current;
   logic [7:0]      following;
   logic            following_bad;
@@ -134,8 +144,14 @@ module fh_sorter_lane
   logic [6:0]      length_less;
 
   entry_t          entry_kind;
+  logic            entry_control;
   logic            entry_busy;
-  logic            mark_needed;
+
+  // marks, control before data
+  logic            control_mark_needed;
+  logic            data_mark_needed;
+  logic [7:0]      control_mark_count;
+  logic [7:0]      data_mark_count;
   logic            grant_payload;
   logic            quit;
   logic            keep;
@@ -143,12 +159,13 @@ module fh_sorter_lane
   // fields of the pending direct unit, made into entries by the side
   assign unit_header = entry_kind == ENTRY_HEADER;
   assign unit_mark = entry_kind == ENTRY_MARK;
-  assign unit_flags = {corrected | uncorrectable, early, late};
+  assign unit_flags = {entry_control, corrected | uncorrectable, early, late};
   assign unit_length = length;
   assign unit_seq = seq;
   assign unit_arrival = arrival;
-  assign unit_index = unit_mark ? sent : frag_index;
-  assign unit_count = unit_mark ? expected : frag_count;
+  assign unit_index = !unit_mark ? frag_index : {4'd0, entry_control ? control_sent : sent};
+  assign unit_count = !unit_mark ? frag_count
+                                 : entry_control ? control_mark_count : data_mark_count;
 
   assign unit_poison = entry_kind == ENTRY_HEADER && uncorrectable;
 
@@ -184,7 +201,8 @@ module fh_sorter_lane
         unit_last = word_last;
       end
       MARK:
-        unit_request = send && !quit && !entry_busy && mark_needed;
+        unit_request = send && !quit && !entry_busy
+                       && (control_mark_needed || data_mark_needed);
       default: ;
     endcase
   end
@@ -210,12 +228,19 @@ module fh_sorter_lane
     if (!rst_n) begin
       state <= IDLE;
       send <= 1'b0;
+      on_control <= 1'b0;
       total <= '0;
-      expected <= '0;
-      mark_needed <= 1'b0;
       sent <= '0;
+      control_sent <= '0;
+      data_total <= '0;
+      data_head <= '0;
+      control_mark_needed <= 1'b0;
+      data_mark_needed <= 1'b0;
+      control_mark_count <= '0;
+      data_mark_count <= '0;
       current <= '0;
       entry_kind <= ENTRY_CONTROL;
+      entry_control <= 1'b0;
       entry_busy <= 1'b0;
       word <= '0;
       payload_none <= 1'b1;
@@ -229,8 +254,10 @@ module fh_sorter_lane
       release_valid <= 1'b0;
       release_index <= '0;
       count_missing <= 1'b0;
+      count_control_mark <= 1'b0;
     end else begin
       count_missing <= 1'b0;
+      count_control_mark <= 1'b0;
 
       if (unit_consumed) entry_busy <= 1'b0;
       if (chain_ready) chain_valid <= 1'b0;
@@ -244,16 +271,24 @@ module fh_sorter_lane
       end
 
       case (state)
+        // A class without a stored fragment marks with its saturated
+        // expected count, and otherwise with the count of its first fragment.
         IDLE:
           if (take_valid) begin
             send <= take_send;
-            total <= take_count;
-            expected <= take_expected;
-            mark_needed <= take_mark;
+            on_control <= take_control_count != '0;
+            total <= take_control_count != '0 ? take_control_count : take_data_count;
+            current <= take_control_count != '0 ? take_control_head : take_data_head;
             sent <= '0;
-            current <= take_head;
+            control_sent <= '0;
+            data_total <= take_data_count;
+            data_head <= take_data_head;
+            control_mark_needed <= take_control_mark;
+            data_mark_needed <= take_data_mark;
+            control_mark_count <= 8'(take_control_expected);
+            data_mark_count <= 8'(take_data_expected);
             if (take_send) state <= CONTROL;
-            else if (take_count != '0) state <= DESC;
+            else if (take_control_count != '0 || take_data_count != '0) state <= DESC;
           end
 
         CONTROL:
@@ -273,6 +308,9 @@ module fh_sorter_lane
 
         DESC_WAIT:
           if (desc_valid) begin
+            entry_control <= desc_data.control;
+            if (sent == '0 && on_control) control_mark_count <= desc_data.frag_count;
+            if (sent == '0 && !on_control) data_mark_count <= desc_data.frag_count;
             word <= '0;
             payload_none <= desc_data.length == '0;
             last_word <= length_less[6:1];
@@ -307,9 +345,9 @@ module fh_sorter_lane
           end
 
         // Return the fragment once no read or lookup of its chain is out. An
-        // uncorrectable next pointer ends the list here with a missing mark,
-        // and the descriptors behind it stay allocated. A chain whose page
-        // fields failed in both tables is kept.
+        // uncorrectable next pointer ends the class's list here with a
+        // missing mark, and the descriptors behind it stay allocated. A chain
+        // whose page fields failed in both tables is kept.
         FRAGMENT_END:
           if (reads_out == '0 && !walking && !chain_valid && !release_valid) begin
             chain_valid <= !chain_kept;
@@ -319,19 +357,35 @@ module fh_sorter_lane
             sent <= sent + 1'b1;
             current <= following;
             send <= keep;
-            if (list_more && following_bad) mark_needed <= 1'b1;
+            if (list_more && following_bad) begin
+              if (on_control) control_mark_needed <= 1'b1;
+              else data_mark_needed <= 1'b1;
+            end
             if (list_more && !following_bad) state <= DESC;
-            else if (keep) state <= MARK;
+            else if (on_control) begin
+              on_control <= 1'b0;
+              control_sent <= sent + 1'b1;
+              sent <= '0;
+              total <= data_total;
+              current <= data_head;
+              if (data_total != '0) state <= DESC;
+              else if (keep) state <= MARK;
+              else state <= FINISH;
+            end else if (keep) state <= MARK;
             else state <= FINISH;
           end
 
         MARK:
           if (unit_grant) begin
             entry_kind <= ENTRY_MARK;
+            entry_control <= control_mark_needed;
             entry_busy <= 1'b1;
             count_missing <= 1'b1;
-            state <= FINISH;
-          end else if (!mark_needed || quit) begin
+            count_control_mark <= control_mark_needed;
+            control_mark_needed <= 1'b0;
+            if (!control_mark_needed) data_mark_needed <= 1'b0;
+            if (!control_mark_needed || !data_mark_needed) state <= FINISH;
+          end else if (!(control_mark_needed || data_mark_needed) || quit) begin
             send <= keep;
             state <= FINISH;
           end

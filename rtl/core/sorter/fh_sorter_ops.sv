@@ -23,10 +23,14 @@ module fh_sorter_ops
   // list handover, in the write cycle of a take
   input  logic [LINKS-1:0]        lane_busy,
   output logic [LINKS-1:0]        hand_valid,
-  output logic [7:0]              hand_head,
-  output logic [7:0]              hand_count,
-  output logic [7:0]              hand_expected,
-  output logic                    hand_mark,
+  output logic [7:0]              hand_control_head,
+  output logic [3:0]              hand_control_count,
+  output logic [3:0]              hand_control_expected,
+  output logic                    hand_control_mark,
+  output logic [7:0]              hand_data_head,
+  output logic [3:0]              hand_data_count,
+  output logic [3:0]              hand_data_expected,
+  output logic                    hand_data_mark,
 
   // descriptor and next-descriptor writes
   output logic                    desc_wr_en,
@@ -68,14 +72,23 @@ module fh_sorter_ops
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int LIST_BITS = SLOT_BITS + LINK_BITS;
 
+  // one class of a list entry; an entry of all zeros holds no list
   typedef struct packed {
-    logic        valid;
-    logic [7:0]  head;
-    logic [7:0]  tail;
-    logic [7:0]  count;
-    logic [7:0]  expected;
+    logic [3:0] expected;
+    logic [3:0] stored;
+    logic [7:0] tail;
+    logic [7:0] head;
+  } class_t;
+
+  typedef struct packed {
     logic [15:0] bytes;
+    class_t      data;
+    class_t      control;
   } list_t;
+
+  // a class holds at most 14 fragments, so 15 stands for any larger count
+  localparam logic [3:0] CLASS_LIMIT = 4'd14;
+  localparam int CONTROL_RESERVE = MAX_PAYLOAD + LANE_MARK_BYTES;
 
   typedef enum logic [2:0] {
     ACCEPT,
@@ -101,6 +114,10 @@ module fh_sorter_ops
   logic [1:0]                 beat_count;
   logic [LINK_BITS-1:0]       input_link;
   logic [DESC_BEAT*DESC_BEATS-1:0] input_word;
+  // zero pad above the descriptor in the last beat
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [DESC_BEAT*DESC_BEATS-1:$bits(desc_t)] input_pad;
+  /* verilator lint_on UNUSEDSIGNAL */
   desc_t                      input_desc;
   logic                       input_accept;
 
@@ -140,7 +157,17 @@ module fh_sorter_ops
   logic                       stored_request;
   logic                       conflict;
   logic                       released;
+  class_t                     own;
+  logic [3:0]                 other_stored;
+  logic [3:0]                 other_kept;
+  class_t                     own_after;
+  logic [3:0]                 own_expected;
+  logic [3:0]                 other_expected;
+  logic                       own_short;
+  logic                       other_short;
+  logic [10:0]                reserve;
   logic [16:0]                bytes_after;
+  logic [17:0]                bytes_needed;
   logic                       over_budget;
   reason_t                    reason;
   logic                       append;
@@ -208,11 +235,11 @@ module fh_sorter_ops
     if (input_accept || collecting)
       input_word <= {ins_beat[input_link], input_word[DESC_BEAT*DESC_BEATS-1:DESC_BEAT]};
 
-  if ($bits(desc_t) != DESC_BEAT * DESC_BEATS) begin : g_beat_check
-    $error("fh_sorter_ops: a descriptor does not fill its beats");
+  if ($bits(desc_t) + 3 != DESC_BEAT * DESC_BEATS) begin : g_beat_check
+    $error("fh_sorter_ops: a descriptor and its pad do not fill the beats");
   end
 
-  assign input_desc = desc_t'(input_word);
+  assign {input_pad, input_desc} = input_word;
   assign ins_go = stage == ACCEPT && !clearing && !take_go && input_full;
   assign ins_index = input_link;
 
@@ -247,8 +274,8 @@ module fh_sorter_ops
     .rd_double_error(list_rd_double)
   );
 
-  // Every list entry is written invalid after reset before the first
-  // operation, so the valid bit can live in the macro with the list.
+  // Every list entry is written empty after reset before the first
+  // operation, so the stored counts alone tell whether it holds a list.
   assign clearing = !clear_count[LIST_BITS];
 
   always_ff @(posedge clk or negedge rst_n)
@@ -290,10 +317,11 @@ module fh_sorter_ops
 
     if (stage == DECODE) begin
       op_list <= list_rd;
-      op_list_valid <= list_rd.valid;
       op_list_bad <= list_rd_double;
     end
   end
+
+  assign op_list_valid = op_list.control.stored != '0 || op_list.data.stored != '0;
 
   // decide
   assign stored_request = op_desc.store && op_desc.reason == R_STORED;
@@ -301,9 +329,33 @@ module fh_sorter_ops
   assign released = schedule_valid
                     && (time_after(take_symbol, op_desc.symbol_time)
                         || (take_symbol == op_desc.symbol_time && take_started));
-  assign bytes_after = (op_list_valid ? 17'(op_list.bytes) : 17'd0)
-                       + 17'(op_desc.length) + 17'(LANE_MARK_BYTES);
-  assign over_budget = 18'(bytes_after) + 18'(LANE_MARK_BYTES) > 18'(lane_budget);
+
+  // the fragment's own class and the other one
+  assign own = op_desc.control ? op_list.control : op_list.data;
+  assign other_stored = op_desc.control ? op_list.data.stored : op_list.control.stored;
+  assign other_kept = op_desc.control ? op_list.data.expected : op_list.control.expected;
+
+  // the first fragment stored sets both expected counts
+  function automatic logic [3:0] saturated(input logic [7:0] count);
+    return count > 8'd15 ? 4'd15 : count[3:0];
+  endfunction
+
+  assign own_expected = op_list_valid ? own.expected : saturated(op_desc.frag_count);
+  assign other_expected = op_list_valid ? other_kept : saturated(op_desc.other_count);
+
+  // mark and control reserves, with the counts after the insertion
+  assign own_short = 5'(own.stored) + 5'd1 < 5'(own_expected);
+  assign other_short = other_stored < other_expected;
+
+  always_comb begin
+    reserve = own_short ? 11'(LANE_MARK_BYTES) : 11'd0;
+    if (other_short)
+      reserve = reserve + (op_desc.control ? 11'(LANE_MARK_BYTES) : 11'(CONTROL_RESERVE));
+  end
+
+  assign bytes_after = 17'(op_list.bytes) + 17'(op_desc.length) + 17'(LANE_MARK_BYTES);
+  assign bytes_needed = 18'(bytes_after) + 18'(reserve);
+  assign over_budget = own.stored >= CLASS_LIMIT || bytes_needed > 18'(lane_budget);
 
   always_comb begin
     if (!stored_request) reason = reason_t'(op_desc.reason);
@@ -317,13 +369,22 @@ module fh_sorter_ops
 
   assign append = stored_request && reason == R_STORED;
 
+  // the new descriptor goes behind its own class's tail
   always_comb begin
-    list_after.valid = 1'b1;
-    list_after.head = op_list_valid ? op_list.head : free_index;
-    list_after.tail = free_index;
-    list_after.count = op_list_valid ? op_list.count + 1'b1 : 8'd1;
-    list_after.expected = op_list_valid ? op_list.expected : op_desc.frag_count;
+    own_after.expected = own_expected;
+    own_after.stored = own.stored + 1'b1;
+    own_after.tail = free_index;
+    own_after.head = own.stored != '0 ? own.head : free_index;
+
+    list_after = op_list;
     list_after.bytes = bytes_after[15:0];
+    if (op_desc.control) begin
+      list_after.control = own_after;
+      list_after.data.expected = other_expected;
+    end else begin
+      list_after.data = own_after;
+      list_after.control.expected = other_expected;
+    end
   end
 
   // a take hands over only the lists of the scheduled symbol
@@ -341,7 +402,7 @@ module fh_sorter_ops
     end else if (stage == DECIDE) begin
       dec_append <= !op_take && append;
       dec_create <= !op_take && append && !op_slot_valid;
-      dec_link_tail <= !op_take && append && op_list_valid;
+      dec_link_tail <= !op_take && append && own.stored != '0;
       dec_take_clear <= op_take && take_match;
       dec_take_list <= op_take && take_match && !op_list_bad && op_list_valid;
       dec_take_bad <= op_take && op_list_bad;
@@ -362,7 +423,7 @@ module fh_sorter_ops
   assign write_go = stage == WRITE
                     && (op_take || (!frag_valid && !(dec_refuse && port_busy)));
 
-  // write, and a take that hands over its list leaves the entry invalid; a
+  // write, and a take that hands over its list leaves the entry empty; a
   // take that read a damaged entry hands over an empty list and also clears it
   assign list_wr_en = clearing || (write_go && (dec_append || dec_take_clear || dec_take_bad));
   assign list_wr_addr = clearing ? clear_count[LIST_BITS-1:0] : {op_slot, op_link};
@@ -373,7 +434,7 @@ module fh_sorter_ops
   assign desc_wr_data = op_desc;
 
   assign next_wr_en = write_go && dec_link_tail;
-  assign next_wr_addr = op_list.tail;
+  assign next_wr_addr = own.tail;
   assign next_wr_data = dec_index;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -394,12 +455,18 @@ module fh_sorter_ops
     hand_valid[op_link] = take_write;
   end
 
-  assign hand_head = dec_list.head;
-  assign hand_count = dec_take_list ? dec_list.count : 8'd0;
-  assign hand_expected = dec_take_list ? dec_list.expected : 8'd0;
+  assign hand_control_head = dec_list.control.head;
+  assign hand_control_count = dec_take_list ? dec_list.control.stored : 4'd0;
+  assign hand_control_expected = dec_take_list ? dec_list.control.expected : 4'd0;
+  assign hand_data_head = dec_list.data.head;
+  assign hand_data_count = dec_take_list ? dec_list.data.stored : 4'd0;
+  assign hand_data_expected = dec_take_list ? dec_list.data.expected : 4'd0;
 
-  // a missing mark follows an empty or short list
-  assign hand_mark = hand_count == '0 || hand_count < hand_expected;
+  // A short class gets its own mark. An empty list gets one count-0 mark,
+  // which goes out as the data mark.
+  assign hand_control_mark = hand_control_count < hand_control_expected;
+  assign hand_data_mark = hand_data_count < hand_data_expected
+                          || (hand_control_count == '0 && hand_data_count == '0);
 
   // trace record and chain return, in the write cycle
   always_comb begin

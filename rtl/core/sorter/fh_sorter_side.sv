@@ -16,7 +16,7 @@ module fh_sorter_side
   input  logic [3:0]                unit_word,
   input  logic [3:0]                unit_header,
   input  logic [3:0]                unit_mark,
-  input  logic [3:0][2:0]           unit_flags,
+  input  logic [3:0][3:0]           unit_flags,
   input  logic [3:0][10:0]          unit_length,
   input  logic [3:0][31:0]          unit_seq,
   input  logic [3:0][31:0]          unit_arrival,
@@ -75,7 +75,7 @@ module fh_sorter_side
   logic [1:0]             arrive_lane;
   logic                   arrive_header;
   logic                   arrive_mark;
-  logic [2:0]             arrive_flags;
+  logic [3:0]             arrive_flags;
   logic [7:0]             arrive_header_flags;
   logic [10:0]            arrive_size;
   logic [31:0]            arrive_seq;
@@ -187,8 +187,8 @@ module fh_sorter_side
   assign arrive_size = arrive_header ? unit_length[arrive_lane] : 11'd0;
   assign arrive_seq = arrive_header ? unit_seq[arrive_lane] : 32'd0;
   assign arrive_arrival = arrive_header ? unit_arrival[arrive_lane] : 32'd0;
-  assign arrive_header_flags = {4'd0, arrive_header && arrive_flags[2], arrive_mark,
-                                arrive_header && arrive_flags[1],
+  assign arrive_header_flags = {3'd0, arrive_flags[3], arrive_header && arrive_flags[2],
+                                arrive_mark, arrive_header && arrive_flags[1],
                                 arrive_header && arrive_flags[0]};
 
   assign arrive_entries = !arrive_header && !arrive_mark

@@ -94,6 +94,7 @@ module tb_fh_sorter;
   logic                       count_no_desc;
   logic [1:0]                 count_skipped;
   logic [LINKS-1:0]           count_missing;
+  logic [LINKS-1:0]           count_control_mark;
   logic                       count_symbol;
   logic                       count_list_corrected;
   logic                       count_list_uncorrectable;
@@ -383,6 +384,8 @@ module tb_fh_sorter;
     else if (was_taken.exists(f.d.symbol_time)) f.reason = R_RELEASED;
     else begin
       ListModel list;
+      int expected;
+      int reserve;
       if (!lists.exists(key)) begin
         list = new;
         list.bytes = 0;
@@ -390,7 +393,13 @@ module tb_fh_sorter;
         lists[key] = list;
       end
       list = lists[key];
-      if (list.bytes + f.d.length + 2 * LANE_MARK_BYTES > lane_budget) f.reason = R_BUDGET;
+      // data fragments alone, so only the data mark is reserved, while the
+      // class stays short of the count of its first fragment
+      expected = list.frags.size() == 0 ? f.d.frag_count : list.expected;
+      reserve = list.frags.size() + 1 < (expected > 15 ? 15 : expected) ? LANE_MARK_BYTES : 0;
+      if (list.frags.size() >= 14
+          || list.bytes + f.d.length + LANE_MARK_BYTES + reserve > lane_budget)
+        f.reason = R_BUDGET;
       else if (in_use >= DESCRIPTORS) f.reason = R_NO_DESC;
       else begin
         in_use++;
@@ -588,12 +597,12 @@ module tb_fh_sorter;
     for (int link = 0; link < LINKS; link++) begin
       beat_now[link] = beats_left[link] != 0;
       if (beats_left[link] != 0) begin
-        logic [$bits(desc_t)-1:0] bits = beat_desc[link];
+        logic [DESC_BEAT*DESC_BEATS-1:0] bits = (DESC_BEAT*DESC_BEATS)'(beat_desc[link]);
         ins_valid[link] = 1'b0;
         ins_beat[link] = bits[(DESC_BEATS - beats_left[link]) * DESC_BEAT +: DESC_BEAT];
         beats_left[link]--;
       end else if (queue[link].size() != 0 && due[link][0] <= cycle) begin
-        logic [$bits(desc_t)-1:0] bits = queue[link][0].d;
+        logic [DESC_BEAT*DESC_BEATS-1:0] bits = (DESC_BEAT*DESC_BEATS)'(queue[link][0].d);
         ins_valid[link] = 1'b1;
         ins_beat[link] = bits[DESC_BEAT-1:0];
       end else begin
@@ -746,6 +755,7 @@ module tb_fh_sorter;
     if (count_no_desc) seen_no_desc++;
     for (int side = 0; side < 2; side++) if (count_skipped[side]) seen_skipped[side]++;
     for (int link = 0; link < LINKS; link++) if (count_missing[link]) seen_missing[link]++;
+    if (count_control_mark != '0) fail($sformatf("control mark counted on lanes %02x", count_control_mark));
     if (count_symbol) seen_symbol++;
 
     if (running && cycle >= origin_settled) begin
