@@ -165,9 +165,11 @@ module fh_sorter_ops
   logic [3:0]                 other_expected;
   logic                       own_short;
   logic                       other_short;
-  logic [10:0]                reserve;
-  logic [16:0]                bytes_after;
-  logic [17:0]                bytes_needed;
+  logic [17:0]                other_reserve;
+  logic [17:0]                limit_base;
+  logic [3:0][17:0]           limit;
+  logic [3:0]                 fits;
+  logic [15:0]                bytes_after;
   logic                       over_budget;
   reason_t                    reason;
   logic                       append;
@@ -347,15 +349,25 @@ module fh_sorter_ops
   assign own_short = 5'(own.stored) + 5'd1 < 5'(own_expected);
   assign other_short = other_stored < other_expected;
 
-  always_comb begin
-    reserve = own_short ? 11'(LANE_MARK_BYTES) : 11'd0;
-    if (other_short)
-      reserve = reserve + (op_desc.control ? 11'(LANE_MARK_BYTES) : 11'(CONTROL_RESERVE));
+  // Each reserve case has its own limit on the bytes already committed,
+  // prepared while the list entry is read, so the decision only compares.
+  assign other_reserve = op_desc.control ? 18'(LANE_MARK_BYTES) : 18'(CONTROL_RESERVE);
+  assign limit_base = 18'(lane_budget) - 18'(op_desc.length) - 18'(LANE_MARK_BYTES);
+
+  always_ff @(posedge clk)
+    if (stage == READ) begin
+      limit[0] <= limit_base;
+      limit[1] <= limit_base - 18'(LANE_MARK_BYTES);
+      limit[2] <= limit_base - other_reserve;
+      limit[3] <= limit_base - 18'(LANE_MARK_BYTES) - other_reserve;
+    end
+
+  for (genvar k = 0; k < 4; k++) begin : g_fits
+    assign fits[k] = $signed({2'b00, op_list.bytes}) <= $signed(limit[k]);
   end
 
-  assign bytes_after = 17'(op_list.bytes) + 17'(op_desc.length) + 17'(LANE_MARK_BYTES);
-  assign bytes_needed = 18'(bytes_after) + 18'(reserve);
-  assign over_budget = own.stored >= CLASS_LIMIT || bytes_needed > 18'(lane_budget);
+  assign over_budget = own.stored >= CLASS_LIMIT || !fits[{other_short, own_short}];
+  assign bytes_after = op_list.bytes + 16'(op_desc.length) + 16'(LANE_MARK_BYTES);
 
   always_comb begin
     if (!stored_request) reason = reason_t'(op_desc.reason);
@@ -377,7 +389,7 @@ module fh_sorter_ops
     own_after.head = own.stored != '0 ? own.head : free_index;
 
     list_after = op_list;
-    list_after.bytes = bytes_after[15:0];
+    list_after.bytes = bytes_after;
     if (op_desc.control) begin
       list_after.control = own_after;
       list_after.data.expected = other_expected;
