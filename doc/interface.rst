@@ -470,7 +470,9 @@ done pulse, or at once for a fragment it dropped before the store.
      - out
      -
      - table conflict, released, lane budget, no descriptor, skipped
-       symbols per side, missing marks per link, released symbols
+       symbols per side, missing marks per link (``count_missing``, 8),
+       released symbols. ``count_control_mark`` (8) is high with
+       ``count_missing`` when that mark is a control mark
    * - ``count_list_corrected``, ``count_list_uncorrectable``
      - out
      - 1

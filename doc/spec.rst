@@ -1373,9 +1373,9 @@ The operation engine runs one operation at a time in five cycles:
 #. read the slot's symbol table entry from registers;
 #. list entry available (two-cycle read), decode;
 #. decide: refuse, append or create;
-#. write the descriptor, the list entry and the old tail's next pointer, or
-   for a release take hand the list to the lane engine and write its list
-   entry invalid.
+#. write the descriptor, the list entry and the next pointer of the old
+   tail of the fragment's class, or for a release take hand the list to the
+   lane engine and write its list entry empty.
 
 No bypass is needed because the next operation's list read is issued only
 after the previous operation's write, and no list entry, descriptor or next
@@ -1387,7 +1387,7 @@ the last take of the previous symbol has completed and every lane engine has
 finished its list; in the reference configuration this holds with about 560
 ticks to spare.
 
-After a reset the operation engine writes every list entry invalid, one per
+After a reset the operation engine writes every list entry empty, one per
 cycle, and accepts no operation until the 256 writes are done. No stored
 fragment can meet this pass, because link enables take effect only after the
 store has built its free list.
