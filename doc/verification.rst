@@ -186,11 +186,17 @@ FCS, in increasing ``start_ps`` (ties in any order).
      - time the last FCS byte had been transferred at those pins
 
 A line of kind ``fragment`` also has ``seq``, ``symbol_time``, ``length``,
-``frag_index`` and ``frag_count``. A line of kind ``response`` also has
+``frag_index``, ``frag_count``, ``control`` and ``other_count``. ``control``
+is a boolean, true for a control fragment (header byte 0 is 0x14) and false
+for a data fragment (0x11). ``other_count`` is header byte 22, the count of
+the other class. A line without ``control`` and ``other_count`` is read as a
+data fragment with ``other_count`` 0, so run directories written before
+control fragments existed still load. A line of kind ``response`` also has
 ``exchange_seq``, ``t1``, ``t2`` and ``t3``. These values must agree with
-``header``. A frame that the DUT must count as a header error has kind
-``other``, and so has every frame with a bad FCS that is not a well-formed
-fragment or response. The check classifies each frame itself (see Frame
+``header``, so a control fragment whose line lacks ``control`` is rejected.
+A frame that the DUT must count as a header error has kind ``other``, and so
+has every frame with a bad FCS that is not a well-formed fragment or
+response. The check classifies each frame itself (see Frame
 acceptance) and rejects a line whose kind disagrees.
 
 ``requests.jsonl``
@@ -293,8 +299,10 @@ idle bytes after it have been received.
 
 An object ``{"time_ps": t, "registers": {...}}`` read after the run. The
 registers are ``STATUS``, ``LINK_ESTIMATE[L]``, ``LINK_STATE[L]``,
-``LINK_COUNT[L][k]`` and ``COUNT[k]`` for every link L and every counter k,
-named with their indices as shown.
+``LINK_COUNT[L][k]``, ``COUNT[k]`` and ``CLASS_COUNT[L][k]`` for every link L
+and every counter k, named with their indices as shown (``CLASS_COUNT[3][5]``,
+for example). A run directory without any ``CLASS_COUNT`` key is accepted and
+its class counters are not compared. When one is present, all 64 must be.
 
 The testbench reads them after the last symbol of the run has been released
 and sent and the trace has been drained.
@@ -345,12 +353,13 @@ Frame acceptance
 A frame with a bad FCS counts as an FCS error and never reaches the link
 buffer. Every other frame is read from the link buffer and counts toward the
 frame count of the link event records. It is a fragment when its EtherType is
-0x88B5, its version is 1, its type is 1, its length is 1,024 to 1,440, its
-frame is ``50 + length`` bytes long and its fragment index is below a nonzero
-fragment count. It is a response when the type is 3, the length field is 0
-and the frame is 64 bytes long. Every other frame, including a delay request
-sent by a peer, is a header error. The flags and reserved bytes are not
-checked, and a response's exchange sequence is header bytes 6 and 7.
+0x88B5, its version is 1, its type is 1 (data) or 4 (control), its length is
+1,024 to 1,440, its frame is ``50 + length`` bytes long and its fragment
+index is below a nonzero fragment count. It is a response when the type is 3,
+the length field is 0 and the frame is 64 bytes long. Every other frame,
+including a delay request sent by a peer, is a header error. The flags and
+reserved bytes are not checked, byte 22 of a fragment is never a reason for a
+header error, and a response's exchange sequence is header bytes 6 and 7.
 
 Records and stamps
 ~~~~~~~~~~~~~~~~~~
