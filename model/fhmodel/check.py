@@ -52,6 +52,12 @@ ECC_FREE_LANES = ("sorter_list_insert", "sorter_descriptor")
 
 TAKEN_CAUSES = (frames.CAUSE_REGISTER, frames.CAUSE_CARRIER, frames.CAUSE_RX_CLOCK,
                 frames.CAUSE_MISSED, frames.CAUSE_LINK_UP)
+# reasons that class counters 4 and 6 count
+SORTER_REFUSALS = (frames.TABLE_CONFLICT, frames.RELEASED, frames.LANE_BUDGET, frames.NO_DESCRIPTOR,
+                   frames.LIST_ECC)
+CLASS_NAMES = {True: "control", False: "data"}
+CLASS_COUNTERS = {0: "control stored", 1: "control late", 2: "control early", 3: "control expired",
+                  4: "control refused", 6: "data refused"}
 DROPS_ALLOWED = (frames.TABLE_CONFLICT, frames.NO_DESCRIPTOR, frames.NO_SPACE,
                  frames.OVER_QUOTA, frames.ABORTED)
 EXIT_PASS, EXIT_MISMATCH, EXIT_UNUSABLE = 0, 1, 2
@@ -493,7 +499,7 @@ class Checker:
     def check_lane_symbol(self, link, key, lines, crc_failures_allowed):
         segment, unwrapped = key
         symbol_time = u32(unwrapped)
-        fragments = self.lists.get(key, {}).get(link, SymbolList()).fragments
+        symbol_list = self.lists.get(key, {}).get(link, SymbolList())
         damage = self.lane_damage.get((link, symbol_time))
         if damage is not None and damage.memory in ECC_FREE_LANES:
             return crc_failures_allowed
@@ -502,12 +508,10 @@ class Checker:
                           "entry was uncorrectable" % (link, symbol_time))
             return crc_failures_allowed
         if damage is not None and damage.memory == "sorter_list_take":
-            fragments = []
+            symbol_list = SymbolList()
         elif damage is not None and damage.memory == "sorter_next":
-            seqs = [fragment.seq for fragment in fragments]
-            if damage.seq in seqs:
-                fragments = fragments[:seqs.index(damage.seq) + 1]
-        expected = lane_headers(link, symbol_time, deadline(symbol_time, self.params), fragments)
+            symbol_list = symbol_list.ended_at(damage.seq)
+        expected = lane_headers(link, symbol_time, deadline(symbol_time, self.params), symbol_list)
         expected = [self.with_descriptor_flag(link, header) for header in expected]
         previous = None
         for index, line in enumerate(lines):
@@ -526,8 +530,10 @@ class Checker:
                               % (link, symbol_time, index, line.header.hex(), expected[index].hex()))
             elif decoded.flags & frames.FLAG_MISSING:
                 self.counts["missing marks"] += 1
+                self.counts["control marks"] += bool(decoded.flags & frames.FLAG_CONTROL)
             else:
                 self.counts["egress fragments"] += 1
+                self.counts["control fragments sent"] += bool(decoded.flags & frames.FLAG_CONTROL)
             if line.payload_bytes != decoded.length:
                 self.mismatch(where, "payload_bytes %d differs from the header length %d"
                               % (line.payload_bytes, decoded.length))
@@ -605,11 +611,41 @@ class Checker:
             name = "COUNT[%d]" % index
             if registers[name] != self.reasons[reason]:
                 self.mismatch("registers_end.json", "%s = %d, model %d" % (name, registers[name], self.reasons[reason]))
+        if self.run.class_counts is not None and not mutants.active("class_counters_unchecked"):
+            self.check_class_counters(self.run.class_counts)
+
+    # The marks are compared with the lines at the pins. Count-0 marks go on
+    # while the registers are read, so data marks have only a lower bound,
+    # and control marks are exact unless a lane may have dropped a symbol.
+    def check_class_counters(self, registers):
+        marks = defaultdict(Counter)
+        for line in self.run.egress:
+            flags = line.header[4]
+            if flags & frames.FLAG_MISSING:
+                marks[line.link]["control" if flags & frames.FLAG_CONTROL else "data"] += 1
+        ended = [self.run.registers_end["COUNT[%d]" % k] for k in (9, 10, 11, 12)]
+        whole = not any(ended) and not any(self.side_resets.values()) and not any(
+            event.memory == "lane_control" for event in self.lane_damage.values())
+        for link in range(8):
+            counts = self.class_counts[link]
+            exact = {index: counts[name] for index, name in CLASS_COUNTERS.items()}
+            if whole:
+                exact[5] = marks[link]["control"]
+            for index, value in sorted(exact.items()):
+                name = "CLASS_COUNT[%d][%d]" % (link, index)
+                if registers[name] != value:
+                    self.mismatch("registers_end.json", "%s = %d, model %d" % (name, registers[name], value))
+            for index, kind in ((5, "control"), (7, "data")):
+                name = "CLASS_COUNT[%d][%d]" % (link, index)
+                if registers[name] < marks[link][kind]:
+                    self.mismatch("registers_end.json", "%s = %d, fewer than the %d %s marks sent"
+                                  % (name, registers[name], marks[link][kind], kind))
 
     def check(self):
         if self.unsupported:
             raise RunError("unsupported: " + "; ".join(self.unsupported))
         self.link_counts = defaultdict(Counter)
+        self.class_counts = defaultdict(Counter)
         self.check_links()
         self.check_egress()
         self.check_registers()
@@ -620,9 +656,9 @@ class Checker:
         for link, peer in enumerate(config.links):
             print("  link %d delay %d ps, %d ppm, %s" % (link, peer["delay_ps"], peer["ppm"],
                   "responds" if peer["respond"] else "silent"), file=out)
-        names = ("fragments judged", "stored", "late", "early", "expired", "dropped",
-                 "responses", "estimates compared", "link events", "symbols released",
-                 "egress fragments", "missing marks")
+        names = ("fragments judged", "control fragments", "stored", "late", "early", "expired",
+                 "dropped", "responses", "estimates compared", "link events", "symbols released",
+                 "egress fragments", "control fragments sent", "missing marks", "control marks")
         for name in names:
             print("%-22s %d" % (name, self.counts[name]), file=out)
         for reason in sorted(self.reasons):
@@ -660,6 +696,7 @@ class LinkModel:
         self.request_index = 0
         self.estimator = checker.estimators[link]
         self.counts = checker.link_counts[link]
+        self.classes = checker.class_counts[link]
         self.position = 0
         self.latest = None
         self.answered = True
@@ -919,7 +956,10 @@ class LinkModel:
                         estimator.estimate)
         key = (segment, Timebase.unwrap(parsed.symbol_time, near))
         symbol_list = checker.lists[key][self.link]
-        if verdict.reason == frames.STORED and not symbol_list.admits(parsed.length, params.lane_budget):
+        candidate = Stored(self.link, parsed.seq, parsed.symbol_time, arrival, parsed.length,
+                           parsed.frag_index, parsed.frag_count, verdict.late, verdict.early,
+                           parsed.control, parsed.other_count)
+        if verdict.reason == frames.STORED and not symbol_list.admits(candidate, params.lane_budget):
             verdict.reason = frames.LANE_BUDGET
 
         reason = verdict.reason
@@ -942,9 +982,13 @@ class LinkModel:
             self.mismatch(where, "seq %d flags late/early/expired/stored %s, expected %s"
                           % (record.seq, "".join(str(int(flag)) for flag in got),
                              "".join(str(int(flag)) for flag in wanted)))
+        if record.control != parsed.control and not mutants.active("record_class_unchecked"):
+            self.mismatch(where, "seq %d class %s, expected %s"
+                          % (record.seq, CLASS_NAMES[record.control], CLASS_NAMES[parsed.control]))
 
         counts = checker.counts
         counts["fragments judged"] += 1
+        counts["control fragments"] += parsed.control
         counts["late"] += verdict.late
         counts["early"] += verdict.early
         counts["expired"] += verdict.expired
@@ -952,11 +996,17 @@ class LinkModel:
         self.counts["early"] += verdict.early
         self.counts["expired"] += verdict.expired
         checker.reasons[reason] += 1
+        if parsed.control:
+            self.classes["control late"] += verdict.late
+            self.classes["control early"] += verdict.early
+            self.classes["control expired"] += verdict.expired
+        if reason in SORTER_REFUSALS:
+            self.classes["control refused" if parsed.control else "data refused"] += 1
         if reason == frames.STORED:
             counts["stored"] += 1
             self.counts["stored"] += 1
-            symbol_list.add(Stored(self.link, parsed.seq, parsed.symbol_time, arrival, parsed.length,
-                                   parsed.frag_index, parsed.frag_count, verdict.late, verdict.early))
+            self.classes["control stored"] += parsed.control
+            symbol_list.add(candidate)
         else:
             counts["dropped"] += 1
             self.counts["dropped"] += 1

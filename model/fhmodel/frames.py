@@ -68,6 +68,11 @@ FLAG_LATE = 1
 FLAG_EARLY = 2
 FLAG_MISSING = 4
 FLAG_ECC = 8
+FLAG_CONTROL = 16
+
+# header byte 0 of the two fragment classes
+DATA_TYPE = 1
+CONTROL_TYPE = 4
 
 
 def be32(data, offset):
@@ -88,6 +93,8 @@ class Ingress:
     length: int = 0
     frag_index: int = 0
     frag_count: int = 0
+    control: bool = False
+    other_count: int = 0
     exchange_seq: int = 0
     t1: int = 0
     t2: int = 0
@@ -101,7 +108,9 @@ def classify(ethertype, frame_bytes, header):
     length = be16(header, 2)
     if version != 1:
         return Ingress("other")
-    if kind == 1:
+    if kind == CONTROL_TYPE and mutants.active("control_type_other"):
+        return Ingress("other")
+    if kind in (DATA_TYPE, CONTROL_TYPE):
         count = header[21]
         index = header[20]
         if not MIN_PAYLOAD <= length <= MAX_PAYLOAD:
@@ -110,8 +119,10 @@ def classify(ethertype, frame_bytes, header):
             return Ingress("other")
         if count == 0 or index >= count:
             return Ingress("other")
+        other = 0 if mutants.active("other_count_ignored") else header[22]
         return Ingress("fragment", seq=be32(header, 4), symbol_time=be32(header, 8),
-                       length=length, frag_index=index, frag_count=count)
+                       length=length, frag_index=index, frag_count=count,
+                       control=kind == CONTROL_TYPE, other_count=other)
     if kind == 3:
         if (length != 0 or frame_bytes != EXCHANGE_FRAME) and not mutants.active("parser_length"):
             return Ingress("other")
@@ -120,14 +131,16 @@ def classify(ethertype, frame_bytes, header):
     return Ingress("other")
 
 
-def fragment_header(seq, symbol_time, length, frag_index, frag_count):
+def fragment_header(seq, symbol_time, length, frag_index, frag_count, control=False,
+                    other_count=0):
     header = bytearray(32)
-    header[0] = 0x11
+    header[0] = 0x10 | (CONTROL_TYPE if control else DATA_TYPE)
     header[2:4] = length.to_bytes(2, "big")
     header[4:8] = u32(seq).to_bytes(4, "big")
     header[8:12] = u32(symbol_time).to_bytes(4, "big")
     header[20] = frag_index
     header[21] = frag_count
+    header[22] = other_count
     return bytes(header)
 
 
@@ -199,6 +212,7 @@ class FragmentRecord:
     seq: int
     arrival: int
     deadline: int
+    control: bool = False
 
 
 @dataclass
@@ -240,13 +254,13 @@ def decode_record(value):
         raise RecordError("bit 3 of byte 0 set")
     if kind == 1:
         flags = data[1]
-        if flags & 0xF0 or data[2] > LIST_ECC:
+        if flags & 0xE0 or (data[2] > LIST_ECC and not mutants.active("reason_unchecked")):
             raise RecordError("bad flags or reason")
         if mutants.active("record_layout"):
-            flags = (flags & 0xC) | (flags & 1) << 1 | (flags & 2) >> 1
+            flags = (flags & 0x1C) | (flags & 1) << 1 | (flags & 2) >> 1
         return FragmentRecord(link, bool(flags & 1), bool(flags & 2), bool(flags & 4),
                               bool(flags & 8), data[2], data[3], le32(data, 4),
-                              le32(data, 8), le32(data, 12))
+                              le32(data, 8), le32(data, 12), bool(flags & 16))
     if kind == 2:
         if data[1] > UNEXPECTED:
             raise RecordError("bad exchange result")
@@ -276,9 +290,10 @@ def encode_record(record):
     if isinstance(record, FragmentRecord):
         data[0] = 0x10 | record.link
         data[1] = (record.late | record.early << 1 | record.expired << 2
-                   | record.stored << 3)
+                   | record.stored << 3 | record.control << 4)
         if mutants.active("record_layout"):
-            data[1] = record.early | record.late << 1 | record.expired << 2 | record.stored << 3
+            data[1] = (record.early | record.late << 1 | record.expired << 2 | record.stored << 3
+                       | record.control << 4)
         data[2] = record.reason
         data[3] = record.frag_index
         data[4:8] = u32(record.seq).to_bytes(4, "little")

@@ -156,6 +156,8 @@ class Run:
     egress: list = field(default_factory=list)
     registers_end: dict = field(default_factory=dict)
     registers_time_ps: int = 0
+    # absent from run directories written before the class counters existed
+    class_counts: dict = None
 
 
 def _read_json(path):
@@ -280,6 +282,8 @@ def load_config(path):
 
 
 FRAGMENT_KEYS = ("seq", "symbol_time", "length", "frag_index", "frag_count")
+# keys a line written before control fragments existed lacks, with the values it implies
+CLASS_KEYS = (("control", bool, False), ("other_count", int, 0))
 RESPONSE_KEYS = ("exchange_seq", "t1", "t2", "t3")
 
 
@@ -300,6 +304,11 @@ def _frame(where, number, data):
     for key in keys:
         if fields.u32(key) != getattr(frame.parsed, key):
             raise RunError("%s: %r disagrees with the header" % (where, key))
+    if frame.kind == "fragment" and not mutants.active("class_keys_unchecked"):
+        for key, kind, default in CLASS_KEYS:
+            value = fields.get(key, kind) if key in data else default
+            if value != getattr(frame.parsed, key):
+                raise RunError("%s: %r disagrees with the header" % (where, key))
     return frame
 
 
@@ -370,4 +379,7 @@ def load(path):
     names += ["COUNT[%d]" % k for k in range(16)]
     register_fields = _Fields("registers_end.json registers", registers)
     run.registers_end = {name: register_fields.u32(name) for name in names}
+    names = ["CLASS_COUNT[%d][%d]" % (link, k) for link in range(8) for k in range(8)]
+    if any(name in registers for name in names):
+        run.class_counts = {name: register_fields.u32(name) for name in names}
     return run

@@ -1,7 +1,7 @@
 import json
 import os
 import shutil
-from collections import Counter, defaultdict
+from collections import Counter, defaultdict, namedtuple
 
 from fhmodel import frames, mutants
 from fhmodel.estimator import Estimator
@@ -14,6 +14,13 @@ BYTE_PS = 8000
 FRAGMENT_LENGTH = 1024
 EGRESS_LATENCY_PS = 100_000
 RESPONSE_TURNAROUND = 7
+SORTER_REFUSALS = (frames.TABLE_CONFLICT, frames.RELEASED, frames.LANE_BUDGET, frames.NO_DESCRIPTOR,
+                   frames.LIST_ECC)
+
+# a plan entry: offset from T plus window delay, index and count of the own
+# class, the class, byte 22 and whether the FCS is good
+Planned = namedtuple("Planned", "offset index count control other fcs_ok",
+                     defaults=(False, 0, True))
 
 
 # run directories as a correct DUT would record them
@@ -47,6 +54,8 @@ class RunBuilder:
         self.first_exchange = 0
         # every link is disabled at this tick
         self.disable_at = None
+        # run directory keys of the control class, absent in older ones
+        self.class_keys = True
         # the lanes send every symbol taken before this tick, as across a load
         self.takes_until = None
 
@@ -92,14 +101,17 @@ class RunBuilder:
             seq = 1000 * link
             for number in range(1, self.symbols + 1):
                 symbol = origin + number * period
-                for offset, index, count in self.fragments_for(link, number):
-                    arrival = symbol + window_delay + offset
+                for entry in self.fragments_for(link, number):
+                    planned = Planned(*entry)
+                    arrival = symbol + window_delay + planned.offset
                     end_ps = self.ps(arrival + 1) + 500
                     frame_bytes = 14 + 32 + FRAGMENT_LENGTH + 4
                     start_ps = end_ps - (frame_bytes + 8) * BYTE_PS
                     wire.append({"kind": "fragment", "arrival": arrival, "start_ps": start_ps,
-                                 "end_ps": end_ps, "seq": seq, "symbol": symbol, "index": index,
-                                 "count": count, "length": FRAGMENT_LENGTH})
+                                 "end_ps": end_ps, "seq": seq, "symbol": symbol, "index": planned.index,
+                                 "count": planned.count, "length": FRAGMENT_LENGTH,
+                                 "control": planned.control, "other": planned.other,
+                                 "fcs_ok": planned.fcs_ok})
                     seq += 1
             wire.sort(key=lambda item: item["end_ps"])
             for first, second in zip(wire, wire[1:]):
@@ -191,31 +203,40 @@ class RunBuilder:
                 if link in self.rx_reset and item["end_ps"] > self.ps(down) and item["start_ps"] < self.ps(up + 50):
                     stimulus.append(self._frame_line(link, item["kind"], self._header(item), item))
                     continue
+                if item["kind"] == "fragment" and not item["fcs_ok"]:
+                    stimulus.append(self._frame_line(link, "fragment", self._header(item), item))
+                    link_counts[link]["fcs"] += 1
+                    continue
                 if item["kind"] == "fragment":
-                    header = frames.fragment_header(item["seq"], u32(item["symbol"]), item["length"],
-                                                    item["index"], item["count"])
-                    stimulus.append(self._frame_line(link, "fragment", header, item))
+                    stimulus.append(self._frame_line(link, "fragment", self._header(item), item))
                     symbol = u32(item["symbol"])
                     arrival = u32(item["arrival"])
                     verdict = judge(symbol, arrival, params, u32(origin), estimator.state,
                                     estimator.estimate)
                     symbol_list = lists[item["symbol"]][link]
-                    if verdict.reason == frames.STORED and not symbol_list.admits(item["length"], params.lane_budget):
+                    control = item["control"]
+                    candidate = Stored(link, item["seq"], symbol, arrival, item["length"], item["index"],
+                                       item["count"], verdict.late, verdict.early, control, item["other"])
+                    if verdict.reason == frames.STORED and not symbol_list.admits(candidate, params.lane_budget):
                         verdict.reason = frames.LANE_BUDGET
                     if verdict.reason == frames.STORED and (link, item["seq"]) in self.drops:
                         verdict.reason = self.drops[(link, item["seq"])]
                     if verdict.reason == frames.STORED:
-                        symbol_list.add(Stored(link, item["seq"], symbol, arrival, item["length"],
-                                               item["index"], item["count"], verdict.late, verdict.early))
+                        symbol_list.add(candidate)
                         link_counts[link]["stored"] += 1
+                        link_counts[link]["control stored"] += control
                     else:
                         link_counts[link]["dropped"] += 1
+                    if verdict.reason in SORTER_REFUSALS:
+                        link_counts[link]["control refused" if control else "data refused"] += 1
                     reasons[verdict.reason] += 1
                     for flag in ("late", "early", "expired"):
                         link_counts[link][flag] += getattr(verdict, flag)
+                        if control:
+                            link_counts[link]["control " + flag] += getattr(verdict, flag)
                     record = frames.FragmentRecord(link, verdict.late, verdict.early, verdict.expired,
                                                    verdict.stored, verdict.reason, item["index"],
-                                                   item["seq"], arrival, deadline(symbol, params))
+                                                   item["seq"], arrival, deadline(symbol, params), control)
                     trace.append((self.ps(item["arrival"] + 60 + link), record))
                 else:
                     header = frames.response_header(item["seq"], u32(item["t1"]), u32(item["t2"]), u32(item["t3"]))
@@ -250,10 +271,13 @@ class RunBuilder:
             elif release + period > end:
                 break
             for link in range(8):
-                fragments = lists.get(symbol, {}).get(link, SymbolList()).fragments
+                symbol_list = lists.get(symbol, {}).get(link, SymbolList())
                 start_ps = self.ps(release) + EGRESS_LATENCY_PS
-                for header in lane_headers(link, u32(symbol), deadline(u32(symbol), params), fragments):
+                for header in lane_headers(link, u32(symbol), deadline(u32(symbol), params), symbol_list):
                     length = int.from_bytes(header[6:8], "big")
+                    if header[4] & frames.FLAG_MISSING:
+                        marked = "control" if header[4] & frames.FLAG_CONTROL else "data"
+                        link_counts[link][marked + " marks"] += 1
                     egress.append({"side": "left" if link < 4 else "right", "lane": link % 4,
                                    "link": link, "start_ps": start_ps, "header": header.hex(),
                                    "payload_bytes": length, "payload_ok": True, "crc_ok": True,
@@ -267,10 +291,15 @@ class RunBuilder:
             registers["LINK_ESTIMATE[%d]" % link] = u32(estimator.estimate)
             registers["LINK_STATE[%d]" % link] = estimator.state
             counts = link_counts[link]
-            values = {0: counts["good"], 3: counts["stored"], 4: counts["late"], 5: counts["early"],
-                      6: counts["expired"], 7: counts["dropped"], 9: counts["unexpected"]}
+            values = {0: counts["good"], 1: counts["fcs"], 3: counts["stored"], 4: counts["late"],
+                      5: counts["early"], 6: counts["expired"], 7: counts["dropped"],
+                      9: counts["unexpected"], 14: counts["control marks"] + counts["data marks"]}
             for k in range(16):
                 registers["LINK_COUNT[%d][%d]" % (link, k)] = values.get(k, 0)
+            names = ("control stored", "control late", "control early", "control expired",
+                     "control refused", "control marks", "data refused", "data marks")
+            for k, name in enumerate(names):
+                registers["CLASS_COUNT[%d][%d]" % (link, k)] = counts[name]
         global_counts = {0: reasons[frames.NO_SPACE], 1: reasons[frames.OVER_QUOTA],
                          2: reasons[frames.TABLE_CONFLICT], 4: reasons[frames.LANE_BUDGET],
                          5: reasons[frames.NO_DESCRIPTOR]}
@@ -320,16 +349,18 @@ class RunBuilder:
     def _header(item):
         if item["kind"] == "fragment":
             return frames.fragment_header(item["seq"], u32(item["symbol"]), item["length"],
-                                          item["index"], item["count"])
+                                          item["index"], item["count"], item["control"], item["other"])
         return frames.response_header(item["seq"], u32(item["t1"]), u32(item["t2"]), u32(item["t3"]))
 
     def _frame_line(self, link, kind, header, item):
-        line = {"link": link, "kind": kind, "fcs_ok": True, "ethertype": frames.ETHERTYPE,
+        line = {"link": link, "kind": kind, "fcs_ok": item.get("fcs_ok", True), "ethertype": frames.ETHERTYPE,
                 "header": header.hex(), "start_ps": item["start_ps"], "end_ps": item["end_ps"]}
         if kind == "fragment":
             line["frame_bytes"] = 14 + 32 + item["length"] + 4
             line.update(seq=item["seq"], symbol_time=u32(item["symbol"]), length=item["length"],
                         frag_index=item["index"], frag_count=item["count"])
+            if self.class_keys:
+                line.update(control=item.get("control", False), other_count=item.get("other", 0))
         else:
             line["frame_bytes"] = frames.EXCHANGE_FRAME
             line.update(exchange_seq=item["seq"], t1=u32(item["t1"]), t2=u32(item["t2"]), t3=u32(item["t3"]))
@@ -398,6 +429,6 @@ class JoinedRun:
         if self.counters_kept:
             earlier = load_json(first_path, "registers_end.json")["registers"]
             for name, value in registers["registers"].items():
-                if name.startswith("LINK_COUNT") or name.startswith("COUNT"):
+                if name.startswith(("LINK_COUNT", "COUNT", "CLASS_COUNT")):
                     registers["registers"][name] = value + earlier[name]
         write_json(os.path.join(path, "registers_end.json"), registers)

@@ -155,3 +155,35 @@ def core_reset(start_air=0x1000):
         return second, (restart_ps, 0), events, extra
 
     return JoinedRun(first, follow)
+
+
+BURST_STEP = 510
+# sequence number of link 1's control fragment of symbol 3
+REFUSED_CONTROL = 1006
+
+
+def classes(start_air=0x1000):
+    # Control fragments beside data. Link 0 sends the lane budget case of
+    # nine data fragments (count 10) and one control fragment (count 2), data
+    # first and then control first. Link 1 loses its only control fragment
+    # by an FCS error, by expiry and by a refusal. Link 2 has a symbol
+    # without control, an empty list and a control-only symbol, and link 3
+    # a control fragment between data and an expected count above 15.
+    builder = RunBuilder(start_air=start_air, symbols=3)
+    builder.registers.update(SYMBOL_PERIOD=6000, WINDOW_EARLY=5000, HOLD_LIMIT=8000)
+    builder.expect_no_drop = False
+    window = [delay + 34 for delay in builder.delays]
+    burst = [-BURST_STEP * step for step in range(9, -1, -1)]
+    plan = builder.plan
+    plan[(0, 1)] = [(burst[i], i, 10, False, 2) for i in range(9)] + [(burst[9], 0, 2, True, 10)]
+    plan[(0, 2)] = [(burst[0], 0, 2, True, 10)] + [(burst[i + 1], i, 10, False, 2) for i in range(9)]
+    plan[(1, 1)] = [(-900, 0, 1, True, 2, False), (-450, 0, 2, False, 1), (0, 1, 2, False, 1)]
+    plan[(1, 2)] = [(-900, 0, 2, False, 1), (-450, 1, 2, False, 1), (1600 - window[1], 0, 1, True, 2)]
+    plan[(1, 3)] = [(-900, 0, 1, True, 2), (-450, 0, 2, False, 1), (0, 1, 2, False, 1)]
+    builder.drops = {(1, REFUSED_CONTROL): frames.NO_DESCRIPTOR}
+    plan[(2, 1)] = [(-450, 0, 2), (0, 1, 2)]
+    plan[(2, 2)] = []
+    plan[(2, 3)] = [(0, 0, 1, True, 0)]
+    plan[(3, 1)] = [(-900, 0, 2, False, 1), (-450, 0, 1, True, 2), (0, 1, 2, False, 1)]
+    plan[(3, 2)] = [(0, 0, 1, False, 20)]
+    return builder

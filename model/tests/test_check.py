@@ -571,5 +571,182 @@ class UnusableRuns(RunTest):
         self.assert_fails("nothing compared", EXIT_UNUSABLE)
 
 
+class ControlFragments(RunTest):
+    scenario = "classes"
+
+    def lane(self, link, symbol_number):
+        config = read_json(self.file("config.json"))
+        symbol = u32(config["registers"]["SYMBOL_ORIGIN"] + symbol_number * 6000)
+        return [frames.decode_egress_header(bytes.fromhex(line["header"]))
+                for line in self.lines("egress.jsonl")
+                if line["link"] == link and frames.decode_egress_header(bytes.fromhex(line["header"])).symbol_time == symbol]
+
+    def control_marks(self, headers):
+        return [(header.frag_index, header.frag_count) for header in headers
+                if header.flags == frames.FLAG_MISSING | frames.FLAG_CONTROL]
+
+    def test_passes(self):
+        status, output, checker = check(self.path)
+        self.assertEqual(status, EXIT_PASS, output)
+        self.assertEqual(checker.counts["control fragments"], 6)
+        self.assertEqual(checker.counts["control marks"], 6)
+        self.assertEqual(checker.reasons[frames.LANE_BUDGET], 3)
+        self.assertEqual(checker.class_counts[1]["data refused"], 0)
+        self.assertEqual(checker.class_counts[1]["control refused"], 1)
+
+    def test_lane_budget_data_first(self):
+        status, output, checker = check(self.path)
+        self.assertEqual(status, EXIT_PASS, output)
+        headers = self.lane(0, 1)
+        self.assertEqual([header.seq for header in headers], [9] + list(range(8)) + [0, 0])
+        self.assertEqual([(header.flags, header.frag_index, header.frag_count) for header in headers[-2:]],
+                         [(frames.FLAG_MISSING | frames.FLAG_CONTROL, 1, 2), (frames.FLAG_MISSING, 8, 10)])
+        self.assertEqual(sum(40 + header.length for header in headers), 9656)
+
+    def test_lane_budget_control_first(self):
+        headers = self.lane(0, 2)
+        self.assertEqual([header.seq for header in headers], list(range(10, 18)) + [0, 0])
+        self.assertEqual([(header.frag_index, header.frag_count) for header in headers[-2:]], [(1, 2), (7, 10)])
+        lines, records = self.records()
+        refused = [record.seq for record in records
+                   if isinstance(record, frames.FragmentRecord) and record.reason == frames.LANE_BUDGET]
+        self.assertEqual(refused, [8, 18, 19])
+        status, output, _ = check(self.path)
+        self.assertEqual(status, EXIT_PASS, output)
+
+    def test_lost_control_fragment(self):
+        # by an FCS error, by expiry and by a refusal: one control mark each
+        status, output, _ = check(self.path)
+        self.assertEqual(status, EXIT_PASS, output)
+        for number in (1, 2, 3):
+            headers = self.lane(1, number)
+            self.assertEqual(self.control_marks(headers), [(0, 1)])
+            self.assertEqual(len(headers), 3)
+
+    def test_control_mark_dropped(self):
+        lines = self.lines("egress.jsonl")
+        index = next(index for index, line in enumerate(lines) if line["link"] == 1
+                     and bytes.fromhex(line["header"])[4] == frames.FLAG_MISSING | frames.FLAG_CONTROL)
+        del lines[index]
+        write_lines(self.file("egress.jsonl"), lines)
+        self.assert_fails("lacks line 2")
+
+    def test_symbol_without_control(self):
+        self.assertEqual([header.flags for header in self.lane(2, 1)], [0, 0])
+        self.assertEqual([header.flags for header in self.lane(2, 3)], [frames.FLAG_CONTROL])
+        empty = self.lane(2, 2)
+        self.assertEqual([(header.flags, header.frag_index, header.frag_count) for header in empty],
+                         [(frames.FLAG_MISSING, 0, 0)])
+        status, output, _ = check(self.path)
+        self.assertEqual(status, EXIT_PASS, output)
+
+    def test_count_0_mark_dropped(self):
+        lines = self.lines("egress.jsonl")
+        empty = self.lane(2, 2)[0]
+        lines = [line for line in lines if not (line["link"] == 2 and
+                 frames.decode_egress_header(bytes.fromhex(line["header"])).symbol_time == empty.symbol_time)]
+        write_lines(self.file("egress.jsonl"), lines)
+        self.assert_fails("lane 2 skipped symbol")
+
+    def test_control_between_data(self):
+        headers = self.lane(3, 1)
+        self.assertEqual([(header.seq, header.flags) for header in headers],
+                         [(3001, frames.FLAG_CONTROL), (3000, 0), (3002, 0)])
+        self.assertEqual(self.control_marks(self.lane(3, 2)), [(0, 15)])
+
+    def test_order_swapped(self):
+        lines = self.lines("egress.jsonl")
+        lane = [index for index, line in enumerate(lines) if line["link"] == 3]
+        first, second = lane[1], lane[2]
+        lines[first]["header"], lines[second]["header"] = lines[second]["header"], lines[first]["header"]
+        write_lines(self.file("egress.jsonl"), lines)
+        self.assert_fails("header")
+
+    def test_egress_control_flag(self):
+        lines = self.lines("egress.jsonl")
+        index = next(index for index, line in enumerate(lines)
+                     if bytes.fromhex(line["header"])[4] == frames.FLAG_CONTROL)
+        header = bytearray.fromhex(lines[index]["header"])
+        header[4] = 0
+        lines[index]["header"] = header.hex()
+        write_lines(self.file("egress.jsonl"), lines)
+        self.assert_fails("header")
+
+    def test_record_class(self):
+        lines, records = self.records()
+        index = next(index for index, record in enumerate(records)
+                     if isinstance(record, frames.FragmentRecord) and record.control)
+        records[index].control = False
+        self.put_record(lines, index, records[index])
+        self.assert_fails("class data, expected control")
+
+    def test_class_counters(self):
+        data = read_json(self.file("registers_end.json"))
+        self.assertEqual([data["registers"]["CLASS_COUNT[1][%d]" % k] for k in range(8)],
+                         [0, 1, 0, 1, 1, 3, 0, 2])
+        for name, step in (("CLASS_COUNT[0][0]", 1), ("CLASS_COUNT[1][3]", -1), ("CLASS_COUNT[1][4]", 1),
+                           ("CLASS_COUNT[1][5]", 1)):
+            changed = json.loads(json.dumps(data))
+            changed["registers"][name] += step
+            write_json(self.file("registers_end.json"), changed)
+            self.assert_fails("%s = " % name)
+
+    def test_data_marks_bound(self):
+        data = read_json(self.file("registers_end.json"))
+        data["registers"]["CLASS_COUNT[2][7]"] += 5
+        write_json(self.file("registers_end.json"), data)
+        status, output, _ = check(self.path)
+        self.assertEqual(status, EXIT_PASS, output)
+        data["registers"]["CLASS_COUNT[2][7]"] -= 6
+        write_json(self.file("registers_end.json"), data)
+        self.assert_fails("fewer than the")
+
+    def test_class_counters_absent(self):
+        data = read_json(self.file("registers_end.json"))
+        data["registers"] = {name: value for name, value in data["registers"].items()
+                             if not name.startswith("CLASS_COUNT")}
+        write_json(self.file("registers_end.json"), data)
+        status, output, _ = check(self.path)
+        self.assertEqual(status, EXIT_PASS, output)
+        data["registers"]["CLASS_COUNT[0][0]"] = 0
+        write_json(self.file("registers_end.json"), data)
+        self.assert_fails("CLASS_COUNT[0][1]", EXIT_UNUSABLE)
+
+    def test_stimulus_without_class_keys(self):
+        # a line that lacks the keys is a data fragment
+        lines = self.lines("stimulus.jsonl")
+        for line in lines:
+            line.pop("control", None)
+            line.pop("other_count", None)
+        write_lines(self.file("stimulus.jsonl"), lines)
+        self.assert_fails("disagrees with the header", EXIT_UNUSABLE)
+
+    def test_stimulus_class_disagrees(self):
+        lines = self.lines("stimulus.jsonl")
+        index = next(index for index, line in enumerate(lines) if line.get("other_count"))
+        lines[index]["other_count"] += 1
+        write_lines(self.file("stimulus.jsonl"), lines)
+        self.assert_fails("'other_count' disagrees with the header", EXIT_UNUSABLE)
+
+
+class OlderRunDirectory(RunTest):
+    scenario = "basic"
+
+    def test_without_class_keys(self):
+        lines = self.lines("stimulus.jsonl")
+        for line in lines:
+            line.pop("control", None)
+            line.pop("other_count", None)
+        write_lines(self.file("stimulus.jsonl"), lines)
+        data = read_json(self.file("registers_end.json"))
+        data["registers"] = {name: value for name, value in data["registers"].items()
+                             if not name.startswith("CLASS_COUNT")}
+        write_json(self.file("registers_end.json"), data)
+        status, output, checker = check(self.path)
+        self.assertEqual(status, EXIT_PASS, output)
+        self.assertEqual(checker.counts["control fragments"], 0)
+        self.assertEqual(checker.counts["missing marks"], 32)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -91,6 +91,14 @@ class TraceRecords(unittest.TestCase):
         with self.assertRaises(frames.RecordError):
             frames.decode_record(0x100012)
 
+    def test_control_record(self):
+        record = frames.FragmentRecord(5, False, True, False, True, 0, 1, 9, 0x100, 0x200, True)
+        value = frames.encode_record(record)
+        self.assertEqual((value >> 8) & 0xFF, 0x1A)
+        self.assertEqual(frames.decode_record(value), record)
+        with self.assertRaises(frames.RecordError):
+            frames.decode_record(value | 0x2000)
+
     def test_damaged_record(self):
         with self.assertRaisesRegex(frames.RecordError, "damaged"):
             frames.decode_record(0xF3)
@@ -110,6 +118,18 @@ class Ingress(unittest.TestCase):
         self.assertEqual(frames.classify(0x88B5, 1074, frames.fragment_header(12, 0, 1024, 3, 3)).kind, "other")
         self.assertEqual(frames.classify(0x88B5, 1073, frames.fragment_header(12, 0, 1023, 0, 1)).kind, "other")
         self.assertEqual(frames.classify(0x88B5, 64, bytes([0x12]) + bytes(31)).kind, "other")
+
+    def test_control_fragment(self):
+        header = frames.fragment_header(12, 0x1000, 1024, 1, 3, control=True, other_count=200)
+        self.assertEqual((header[0], header[21], header[22]), (0x14, 3, 200))
+        parsed = frames.classify(0x88B5, 1074, header)
+        self.assertEqual((parsed.kind, parsed.control, parsed.frag_count, parsed.other_count),
+                         ("fragment", True, 3, 200))
+        data = frames.classify(0x88B5, 1074, frames.fragment_header(12, 0x1000, 1024, 0, 1, other_count=2))
+        self.assertEqual((data.control, data.other_count), (False, 2))
+        self.assertEqual(frames.classify(0x88B5, 1074, frames.fragment_header(12, 0, 1024, 0, 0, True, 4)).kind,
+                         "other")
+        self.assertEqual(frames.classify(0x88B5, 1074, bytes([0x15]) + header[1:]).kind, "other")
 
     def test_response(self):
         header = frames.response_header(0x1234, 1, 2, 3)
