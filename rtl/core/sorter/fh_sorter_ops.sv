@@ -157,18 +157,21 @@ module fh_sorter_ops
   logic                       stored_request;
   logic                       conflict;
   logic                       released;
-  class_t                     own;
-  logic [3:0]                 other_stored;
-  logic [3:0]                 other_kept;
+  logic                       read_valid;
+  logic [3:0]                 read_own_stored;
+  logic [3:0]                 read_other_stored;
+  logic [3:0]                 read_own_expected;
+  logic [3:0]                 read_other_expected;
+  logic [3:0]                 own_stored;
+  logic [7:0]                 own_head;
+  logic [7:0]                 own_tail;
   class_t                     own_after;
   logic [3:0]                 own_expected;
   logic [3:0]                 other_expected;
   logic                       own_short;
   logic                       other_short;
-  logic [17:0]                other_reserve;
-  logic [17:0]                limit_base;
-  logic [3:0][17:0]           limit;
-  logic [3:0]                 fits;
+  logic [10:0]                reserve;
+  logic [17:0]                room;
   logic [15:0]                bytes_after;
   logic                       over_budget;
   reason_t                    reason;
@@ -320,10 +323,31 @@ module fh_sorter_ops
     if (stage == DECODE) begin
       op_list <= list_rd;
       op_list_bad <= list_rd_double;
+      op_list_valid <= read_valid;
+      own_expected <= read_own_expected;
+      other_expected <= read_other_expected;
+      own_short <= 5'(read_own_stored) + 5'd1 < 5'(read_own_expected);
+      other_short <= read_other_stored < read_other_expected;
     end
   end
 
-  assign op_list_valid = op_list.control.stored != '0 || op_list.data.stored != '0;
+  // The counts of the fragment's own class and of the other one are judged
+  // in the decode cycle, so the decision starts from registers.
+  function automatic logic [3:0] saturated(input logic [7:0] count);
+    return count > 8'd15 ? 4'd15 : count[3:0];
+  endfunction
+
+  assign read_valid = list_rd.control.stored != '0 || list_rd.data.stored != '0;
+  assign read_own_stored = op_desc.control ? list_rd.control.stored : list_rd.data.stored;
+  assign read_other_stored = op_desc.control ? list_rd.data.stored : list_rd.control.stored;
+
+  // the first fragment stored sets both expected counts
+  assign read_own_expected = !read_valid ? saturated(op_desc.frag_count)
+                             : op_desc.control ? list_rd.control.expected
+                                               : list_rd.data.expected;
+  assign read_other_expected = !read_valid ? saturated(op_desc.other_count)
+                               : op_desc.control ? list_rd.data.expected
+                                                 : list_rd.control.expected;
 
   // decide
   assign stored_request = op_desc.store && op_desc.reason == R_STORED;
@@ -332,41 +356,24 @@ module fh_sorter_ops
                     && (time_after(take_symbol, op_desc.symbol_time)
                         || (take_symbol == op_desc.symbol_time && take_started));
 
-  // the fragment's own class and the other one
-  assign own = op_desc.control ? op_list.control : op_list.data;
-  assign other_stored = op_desc.control ? op_list.data.stored : op_list.control.stored;
-  assign other_kept = op_desc.control ? op_list.data.expected : op_list.control.expected;
+  assign own_stored = op_desc.control ? op_list.control.stored : op_list.data.stored;
+  assign own_head = op_desc.control ? op_list.control.head : op_list.data.head;
+  assign own_tail = op_desc.control ? op_list.control.tail : op_list.data.tail;
 
-  // the first fragment stored sets both expected counts
-  function automatic logic [3:0] saturated(input logic [7:0] count);
-    return count > 8'd15 ? 4'd15 : count[3:0];
-  endfunction
-
-  assign own_expected = op_list_valid ? own.expected : saturated(op_desc.frag_count);
-  assign other_expected = op_list_valid ? other_kept : saturated(op_desc.other_count);
-
-  // mark and control reserves, with the counts after the insertion
-  assign own_short = 5'(own.stored) + 5'd1 < 5'(own_expected);
-  assign other_short = other_stored < other_expected;
-
-  // Each reserve case has its own limit on the bytes already committed,
-  // prepared while the list entry is read, so the decision only compares.
-  assign other_reserve = op_desc.control ? 18'(LANE_MARK_BYTES) : 18'(CONTROL_RESERVE);
-  assign limit_base = 18'(lane_budget) - 18'(op_desc.length) - 18'(LANE_MARK_BYTES);
-
+  // lane bytes left for the reserves, prepared while the list entry is read
   always_ff @(posedge clk)
-    if (stage == READ) begin
-      limit[0] <= limit_base;
-      limit[1] <= limit_base - 18'(LANE_MARK_BYTES);
-      limit[2] <= limit_base - other_reserve;
-      limit[3] <= limit_base - 18'(LANE_MARK_BYTES) - other_reserve;
-    end
+    if (stage == READ) room <= 18'(lane_budget) - 18'(op_desc.length) - 18'(LANE_MARK_BYTES);
 
-  for (genvar k = 0; k < 4; k++) begin : g_fits
-    assign fits[k] = $signed({2'b00, op_list.bytes}) <= $signed(limit[k]);
+  // mark reserve of each short class after the insertion, and the control
+  // reserve of a data fragment
+  always_comb begin
+    reserve = own_short ? 11'(LANE_MARK_BYTES) : 11'd0;
+    if (other_short)
+      reserve = reserve + (op_desc.control ? 11'(LANE_MARK_BYTES) : 11'(CONTROL_RESERVE));
   end
 
-  assign over_budget = own.stored >= CLASS_LIMIT || !fits[{other_short, own_short}];
+  assign over_budget = own_stored >= CLASS_LIMIT
+                       || $signed(18'(op_list.bytes) + 18'(reserve)) > $signed(room);
   assign bytes_after = op_list.bytes + 16'(op_desc.length) + 16'(LANE_MARK_BYTES);
 
   always_comb begin
@@ -384,9 +391,9 @@ module fh_sorter_ops
   // the new descriptor goes behind its own class's tail
   always_comb begin
     own_after.expected = own_expected;
-    own_after.stored = own.stored + 1'b1;
+    own_after.stored = own_stored + 1'b1;
     own_after.tail = free_index;
-    own_after.head = own.stored != '0 ? own.head : free_index;
+    own_after.head = own_stored != '0 ? own_head : free_index;
 
     list_after = op_list;
     list_after.bytes = bytes_after;
@@ -414,7 +421,7 @@ module fh_sorter_ops
     end else if (stage == DECIDE) begin
       dec_append <= !op_take && append;
       dec_create <= !op_take && append && !op_slot_valid;
-      dec_link_tail <= !op_take && append && own.stored != '0;
+      dec_link_tail <= !op_take && append && own_stored != '0;
       dec_take_clear <= op_take && take_match;
       dec_take_list <= op_take && take_match && !op_list_bad && op_list_valid;
       dec_take_bad <= op_take && op_list_bad;
@@ -428,7 +435,6 @@ module fh_sorter_ops
       dec_reason <= reason;
     end
 
-  assign free_pop = stage == DECIDE && !op_take && append;
 
   // An insertion holds its write cycle until the trace output and, for a
   // refused chain, the free port are empty.
@@ -441,12 +447,15 @@ module fh_sorter_ops
   assign list_wr_addr = clearing ? clear_count[LIST_BITS-1:0] : {op_slot, op_link};
   assign list_wr_data = dec_append && !clearing ? dec_list : '0;
 
+  // The descriptor leaves the free list with its write. The head cannot move
+  // while the write is held, because nothing else pops it.
+  assign free_pop = write_go && dec_append;
   assign desc_wr_en = write_go && dec_append;
   assign desc_wr_addr = dec_index;
   assign desc_wr_data = op_desc;
 
   assign next_wr_en = write_go && dec_link_tail;
-  assign next_wr_addr = own.tail;
+  assign next_wr_addr = own_tail;
   assign next_wr_data = dec_index;
 
   always_ff @(posedge clk or negedge rst_n)
