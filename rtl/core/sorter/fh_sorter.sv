@@ -127,8 +127,9 @@ module fh_sorter
 
   // operation engine
   logic [LINKS-1:0]      hand_valid;
-  logic [7:0]            hand_control_head;
-  logic [3:0]            hand_control_count;
+  logic                  hand_first_control;
+  logic [7:0]            hand_first_head;
+  logic [3:0]            hand_first_count;
   logic [3:0]            hand_control_expected;
   logic                  hand_control_mark;
   logic [7:0]            hand_data_head;
@@ -294,8 +295,9 @@ module fh_sorter
     .take_write,
     .lane_busy,
     .hand_valid,
-    .hand_control_head,
-    .hand_control_count,
+    .hand_first_control,
+    .hand_first_head,
+    .hand_first_count,
     .hand_control_expected,
     .hand_control_mark,
     .hand_data_head,
@@ -589,8 +591,9 @@ module fh_sorter
       .rst_n,
       .take_valid        (hand_valid[lane]),
       .take_send         (side_open[SIDE]),
-      .take_control_head    (hand_control_head),
-      .take_control_count   (hand_control_count),
+      .take_first_control   (hand_first_control),
+      .take_first_head      (hand_first_head),
+      .take_first_count     (hand_first_count),
       .take_control_expected(hand_control_expected),
       .take_control_mark    (hand_control_mark),
       .take_data_head       (hand_data_head),

@@ -7,8 +7,9 @@ module fh_sorter_lane
   // list handover
   input  logic                 take_valid,
   input  logic                 take_send,
-  input  logic [7:0]           take_control_head,
-  input  logic [3:0]           take_control_count,
+  input  logic                 take_first_control,
+  input  logic [7:0]           take_first_head,
+  input  logic [3:0]           take_first_count,
   input  logic [3:0]           take_control_expected,
   input  logic                 take_control_mark,
   input  logic [7:0]           take_data_head,
@@ -276,9 +277,9 @@ module fh_sorter_lane
         IDLE:
           if (take_valid) begin
             send <= take_send;
-            on_control <= take_control_count != '0;
-            total <= take_control_count != '0 ? take_control_count : take_data_count;
-            current <= take_control_count != '0 ? take_control_head : take_data_head;
+            on_control <= take_first_control;
+            total <= take_first_count;
+            current <= take_first_head;
             sent <= '0;
             control_sent <= '0;
             data_total <= take_data_count;
@@ -288,7 +289,7 @@ module fh_sorter_lane
             control_mark_count <= 8'(take_control_expected);
             data_mark_count <= 8'(take_data_expected);
             if (take_send) state <= CONTROL;
-            else if (take_control_count != '0 || take_data_count != '0) state <= DESC;
+            else if (take_first_count != '0) state <= DESC;
           end
 
         CONTROL:

@@ -23,8 +23,9 @@ module fh_sorter_ops
   // list handover, in the write cycle of a take
   input  logic [LINKS-1:0]        lane_busy,
   output logic [LINKS-1:0]        hand_valid,
-  output logic [7:0]              hand_control_head,
-  output logic [3:0]              hand_control_count,
+  output logic                    hand_first_control,
+  output logic [7:0]              hand_first_head,
+  output logic [3:0]              hand_first_count,
   output logic [3:0]              hand_control_expected,
   output logic                    hand_control_mark,
   output logic [7:0]              hand_data_head,
@@ -157,11 +158,9 @@ module fh_sorter_ops
   logic                       stored_request;
   logic                       conflict;
   logic                       released;
-  logic                       read_valid;
-  logic [3:0]                 read_own_stored;
-  logic [3:0]                 read_other_stored;
-  logic [3:0]                 read_own_expected;
-  logic [3:0]                 read_other_expected;
+  logic [3:0]                 other_stored;
+  logic [3:0]                 first_own_expected;
+  logic [3:0]                 first_other_expected;
   logic [3:0]                 own_stored;
   logic [7:0]                 own_head;
   logic [7:0]                 own_tail;
@@ -189,6 +188,7 @@ module fh_sorter_ops
   logic                       dec_refuse;
   reason_t                    dec_reason;
   logic [7:0]                 dec_index;
+  logic [3:0]                 hand_control_count;
   list_t                      dec_list;
 
   // arbitration, the release sequencer first; the takes of a symbol start
@@ -301,6 +301,11 @@ module fh_sorter_ops
         default: if (write_go) stage <= ACCEPT;
       endcase
 
+  // the first fragment stored sets both expected counts
+  function automatic logic [3:0] saturated(input logic [7:0] count);
+    return count > 8'd15 ? 4'd15 : count[3:0];
+  endfunction
+
   // accept, and the symbol table entry in the cycle after
   always_ff @(posedge clk) begin
     if (take_go) begin
@@ -318,36 +323,16 @@ module fh_sorter_ops
     if (stage == READ) begin
       op_slot_valid <= slot_valid[op_slot];
       op_slot_symbol <= slot_symbol[op_slot];
+      first_own_expected <= saturated(op_desc.frag_count);
+      first_other_expected <= saturated(op_desc.other_count);
     end
 
     if (stage == DECODE) begin
       op_list <= list_rd;
       op_list_bad <= list_rd_double;
-      op_list_valid <= read_valid;
-      own_expected <= read_own_expected;
-      other_expected <= read_other_expected;
-      own_short <= 5'(read_own_stored) + 5'd1 < 5'(read_own_expected);
-      other_short <= read_other_stored < read_other_expected;
+      op_list_valid <= list_rd.control.stored != '0 || list_rd.data.stored != '0;
     end
   end
-
-  // The counts of the fragment's own class and of the other one are judged
-  // in the decode cycle, so the decision starts from registers.
-  function automatic logic [3:0] saturated(input logic [7:0] count);
-    return count > 8'd15 ? 4'd15 : count[3:0];
-  endfunction
-
-  assign read_valid = list_rd.control.stored != '0 || list_rd.data.stored != '0;
-  assign read_own_stored = op_desc.control ? list_rd.control.stored : list_rd.data.stored;
-  assign read_other_stored = op_desc.control ? list_rd.data.stored : list_rd.control.stored;
-
-  // the first fragment stored sets both expected counts
-  assign read_own_expected = !read_valid ? saturated(op_desc.frag_count)
-                             : op_desc.control ? list_rd.control.expected
-                                               : list_rd.data.expected;
-  assign read_other_expected = !read_valid ? saturated(op_desc.other_count)
-                               : op_desc.control ? list_rd.data.expected
-                                                 : list_rd.control.expected;
 
   // decide
   assign stored_request = op_desc.store && op_desc.reason == R_STORED;
@@ -356,16 +341,26 @@ module fh_sorter_ops
                     && (time_after(take_symbol, op_desc.symbol_time)
                         || (take_symbol == op_desc.symbol_time && take_started));
 
+  // the fragment's own class and the other one
   assign own_stored = op_desc.control ? op_list.control.stored : op_list.data.stored;
   assign own_head = op_desc.control ? op_list.control.head : op_list.data.head;
   assign own_tail = op_desc.control ? op_list.control.tail : op_list.data.tail;
+  assign other_stored = op_desc.control ? op_list.data.stored : op_list.control.stored;
+  assign own_expected = !op_list_valid ? first_own_expected
+                        : op_desc.control ? op_list.control.expected : op_list.data.expected;
+  assign other_expected = !op_list_valid ? first_other_expected
+                          : op_desc.control ? op_list.data.expected : op_list.control.expected;
+
+  // classes still short after the insertion
+  assign own_short = 5'(own_stored) + 5'd1 < 5'(own_expected);
+  assign other_short = other_stored < other_expected;
 
   // lane bytes left for the reserves, prepared while the list entry is read
   always_ff @(posedge clk)
     if (stage == READ) room <= 18'(lane_budget) - 18'(op_desc.length) - 18'(LANE_MARK_BYTES);
 
-  // mark reserve of each short class after the insertion, and the control
-  // reserve of a data fragment
+  // mark reserve of each short class, and the control reserve of a data
+  // fragment
   always_comb begin
     reserve = own_short ? 11'(LANE_MARK_BYTES) : 11'd0;
     if (other_short)
@@ -476,8 +471,11 @@ module fh_sorter_ops
     hand_valid[op_link] = take_write;
   end
 
-  assign hand_control_head = dec_list.control.head;
+  // the lane starts with the control list when it holds a fragment
   assign hand_control_count = dec_take_list ? dec_list.control.stored : 4'd0;
+  assign hand_first_control = hand_control_count != '0;
+  assign hand_first_head = hand_first_control ? dec_list.control.head : dec_list.data.head;
+  assign hand_first_count = hand_first_control ? hand_control_count : hand_data_count;
   assign hand_control_expected = dec_take_list ? dec_list.control.expected : 4'd0;
   assign hand_data_head = dec_list.data.head;
   assign hand_data_count = dec_take_list ? dec_list.data.stored : 4'd0;
