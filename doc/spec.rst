@@ -548,8 +548,8 @@ classes. A lane therefore sends at most two marks per symbol.
 Arrival order is the order in which the operation engine inserted the
 fragments, which follows their order on the link.
 
-A symbol's slot is freed when every lane engine has taken its last
-descriptor. A fragment's pages are returned when its last word has been read.
+A symbol's slot is freed by its last take (Sorter pipeline). A fragment's
+pages are returned when its last word has been read.
 
 The sequencer takes every scheduled symbol, whether or not release is
 enabled, so that stored data never outlives its symbol. A lane engine that
