@@ -365,8 +365,8 @@ Records and stamps
 ~~~~~~~~~~~~~~~~~~
 
 The fragment records of a link, in trace order, belong to its fragments in
-wire order, and each must carry the frame's sequence number and fragment
-index. The exchange records of a link belong to its responses in the same way
+wire order, and each must carry the frame's sequence number, fragment index
+and class (bit 4 of byte 1 set for a control fragment). The exchange records of a link belong to its responses in the same way
 and must carry the response's exchange sequence and t1. A frame without its
 record and a record without its frame are mismatches, except near a reset
 (see Resets). A frame lost to a link buffer overflow is therefore a mismatch,
@@ -398,9 +398,16 @@ not acquired judges with its current estimate, which is zero while the
 estimate is invalid. It keeps the flags and gives the reason not acquired in
 place of stored, expired and early beyond the hold limit.
 
-A fragment that the judgement stores is refused for the lane budget when
-``committed + n + 40 + 40 > LANE_BUDGET``, where ``committed`` is the sum of
-``n + 40`` over the fragments already stored in the same symbol and link. When
+A fragment that the judgement stores is refused for the lane budget when its
+class already holds 14 fragments of the symbol and link, or when
+``committed + n + 40 + M + C > LANE_BUDGET``. Here ``committed`` is the sum
+of ``n + 40`` over the fragments of both classes already stored in the same
+symbol and link, M is 40 for each class whose stored count would still be
+below its expected count after the insertion, and C is 1,480 for a data
+fragment while fewer control fragments would be stored than expected, else
+0. The first fragment stored for a symbol and link sets the expected count
+of its own class from byte 21 and that of the other class from byte 22,
+each saturated at 15, and later fragments do not change them. When
 ``expect_no_drop`` is false, the DUT may instead drop a fragment that the model
 stores with the reasons table conflict, no descriptor, no space, over quota or
 aborted, and the model then follows the DUT. The reason "released" is always a
@@ -473,11 +480,16 @@ new entry as after a ``release_enable`` write. An egress line is matched to
 the time base entry, among its own and the entries before it back to the last
 core reset, in which its symbol's release lies nearest its start.
 
-For each symbol, each lane must send the fragments that the model stored for
-its link in arrival order, each with its late and early flags, followed by a
-missing mark when the list is empty or holds fewer fragments than the
-fragment count of its first fragment. The headers must equal the model's byte
-for byte. Each line must have ``payload_bytes`` equal to the header's length,
+For each symbol, each lane must send the control fragments that the model
+stored for its link in arrival order, then the data fragments in arrival
+order, each with its late and early flags and control fragments with flag
+bit 4. A control mark (flags 0x14) follows when fewer control fragments are
+stored than expected, none stored included, and then a data mark (flags
+0x04) when fewer data fragments are stored than expected. A mark's index is
+the number of fragments of its class sent, and its count is the fragment
+count of the class's first stored fragment, or the saturated expected count
+when the class has none. An empty list sends one mark with index 0, count 0
+and flags 0x04. The headers must equal the model's byte for byte. Each line must have ``payload_bytes`` equal to the header's length,
 ``payload_ok`` and ``crc_ok`` true and no violations. A fragment must start at
 least ``(40 + n) * tick_ps / 3`` after the start of the one before it on the
 same lane.
@@ -521,6 +533,19 @@ these counters must equal the model's counts:
    * - ``COUNT[0..5]``
      - fragments dropped for no space, over quota, table conflict, released,
        lane budget and no descriptor
+   * - ``CLASS_COUNT[L][0..4]``, ``CLASS_COUNT[L][6]``
+     - control fragments stored, late, early, expired and refused by the
+       sorter, and data fragments refused by the sorter (table conflict,
+       released, lane budget, no descriptor and list table error)
+   * - ``CLASS_COUNT[L][5]``
+     - control marks in ``egress.jsonl`` for the link, when no side was reset,
+       no late start or skipped symbol was counted and no lane control entry
+       was damaged, and otherwise at least that number
+   * - ``CLASS_COUNT[L][7]``
+     - at least the data marks in ``egress.jsonl`` for the link, because
+       count-0 marks go on while the registers are read
+
+The class counters are compared only when ``registers_end.json`` holds them.
 
 Resets
 ~~~~~~
@@ -598,7 +623,7 @@ table states:
    * - ``lane_control``
      - the symbol absent from the link's lane
    * - ``sorter_list_take``
-     - a missing mark alone on the link's lane for the symbol
+     - the count-0 mark alone on the link's lane for the symbol
    * - ``sorter_list_insert``
      - the record with reason 15 where the judgement stores it, and any
        lines or none on the link's lane for the symbol
@@ -611,7 +636,8 @@ table states:
      - the fragment's egress line with any payload and a bad CRC, and the
        rest of the lane's symbol as usual
    * - ``sorter_next``
-     - the list ending after the named fragment, followed by a missing mark
+     - the named fragment's class ending after it, the other class sent as
+       usual, and the class's missing mark for the fragments not sent
    * - ``store_alloc``, ``store_alloc_both``, ``sorter_free``,
        ``record_fifo``, ``readout_fifo``, ``register_counter``,
        ``register_position``
@@ -622,10 +648,11 @@ Report and exit status
 ----------------------
 
 The check prints the case, the peer settings and these counts: fragments
-judged, stored, late, early, expired and dropped, the drops by reason,
-responses, estimates compared, link events, symbols released on all eight
-lanes, egress fragments, missing marks, and the smallest and largest release
-offset. Every mismatch follows on its own line with the file and line it
+judged and control fragments judged, stored, late, early, expired and
+dropped, the drops by reason, responses, estimates compared, link events,
+symbols released on all eight lanes, egress fragments and control fragments
+among them, missing marks and control marks among them, and the smallest and
+largest release offset. Every mismatch follows on its own line with the file and line it
 concerns where there is one. The last line is ``PASS`` or ``FAIL``.
 
 .. list-table::
