@@ -5,7 +5,8 @@ The architecture was reviewed before design work by working concrete cases
 through it: rates, buffer depths, clock crossings, resources and pins. Rows
 18 to 27 come from the same kind of review of the HyperRAM trace path, PHY
 management and memory error plan, made on the specification after the RTL
-was written, and row 28 from the routed stop path of the release design.
+was written, row 28 from the routed stop path of the release design, and
+row 29 from the review of the registered USB flags.
 Each row gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. A row stays open until its test exists
 and passes. The statuses name the commit whose test run closed them in the
@@ -243,12 +244,13 @@ README.
        host that needs 125 us per command reads 512,000 records a second
        against 946,000, and the ring fills in 1.2 s
      - medium
-     - the USB readout budget and the 64-record limit are in the
-       specification (Derived sizes, USB readout, and Known limits). The
-       proposed reply of min(n, W - R) with fetches while it is sent is not
-       made
-     - document
-     - open
+     - a trace read grants min(n, ``W - G``) records up to 4,096, where
+       ``G`` counts the records already granted, and the controller fetches
+       them while the reply goes out (specification, Trace readout). The
+       USB readout budget shows a host reading once a millisecond keeping
+       up at full rate
+     - full-rate readout case with one trace read per millisecond
+     - open: the case is not yet written
    * - 23
      - a ``usb_clk`` reset after ``trace_rd_en`` but before the record's words
        have left loses that record uncounted and cuts the reply short
@@ -316,3 +318,19 @@ README.
        bound beside their ECLKSYNCBs, 2.58 ns apart, against 1.4 ns; the
        release flip-flops and the logic ahead of them are not yet held
        beside the ECLKSYNCB in the full design
+   * - 29
+     - with TXE# registered at the pin, the bridge has already moved past the
+       word written at the first edge with TXE# high, so that word is lost
+       and ``R`` counts its record as sent. Replies of up to 4,096 records
+       meet TXE# high whenever the host falls behind. Resent at once, the
+       word after it, already driven at the next edge, is taken first when
+       TXE# is high for one edge only
+     - high
+     - WR# is low at most every second edge, a word written at an edge with
+       TXE# high is written again before any later word, a word read at an
+       edge with RXF# high is discarded, and ``R`` moves only on a confirmed
+       last word (specification, USB bridge)
+     - USB unit testbench and the full-rate case with an FT600 model that
+       raises TXE# and RXF# at random edges, single edges included, and
+       ignores words written while full
+     - open: the randomized FT600 model is not yet written

@@ -102,7 +102,7 @@ of ``fh_core`` is already synchronized to its domain and active low.
      - in, out, out
      - 16
      - usb
-     - FT600 data bus
+     - FT600 data bus; ``usb_data_in`` enters a register at every edge
    * - ``usb_be_in``, ``usb_be_out``
      - in, out
      - 2
@@ -112,7 +112,9 @@ of ``fh_core`` is already synchronized to its domain and active low.
      - in
      - 1
      - usb
-     - receive FIFO not empty, transmit FIFO not full (low active)
+     - receive FIFO not empty, transmit FIFO not full (low active), each
+       taken into a register at every edge with no logic before it; the
+       bridge acts on them one cycle later
    * - ``usb_rd_n``, ``usb_wr_n``, ``usb_oe_n``, ``usb_siwu_n``
      - out
      - 1
@@ -838,28 +840,40 @@ delivered in the core domain.
      - the HyperRAM ports of ``fh_core`` (Subsystem ports)
    * - ``trace_available``
      - out
-     - 10
-     - ``usb_clk`` domain, records in the readout FIFO that the bridge has
-       not read, 0 while the ring is emptied or the readout FIFO's usb side
-       is inactive
+     - 13
+     - ``usb_clk`` domain register, ``W - G`` (records written into the ring
+       and not yet granted) up to 4,096, and 0 while the ring is emptied or
+       the readout FIFO's usb side is inactive. It follows a grant two
+       cycles later
+   * - ``trace_grant``, ``trace_grant_count``
+     - in
+     - 1, 13
+     - ``usb_clk`` domain pulse, add ``trace_grant_count`` to ``G``; the count
+       is at most ``trace_available`` of the same cycle. Ignored while the
+       readout FIFO's usb side is inactive, where ``G`` follows the count of
+       records sent
    * - ``trace_rd_en``
      - in
      - 1
-     - ``usb_clk`` domain pulse, take one record; ignored while
-       ``trace_available`` is 0 or a record is being read
+     - ``usb_clk`` domain pulse, take the next granted record; at most one
+       request is outstanding until its ``trace_rd_valid``
    * - ``trace_rd_valid``, ``trace_record``
      - out
      - 1, 128
-     - pulse 13 cycles after ``trace_rd_en`` with the record, byte 0 in bits
-       7:0, held until the next record; all zero if the ring was emptied
-       during the read, type 15 if a word was uncorrectable
+     - pulse with the record, byte 0 in bits 7:0, held until the next record.
+       It comes 13 cycles after ``trace_rd_en`` when the record is in the
+       readout FIFO, and otherwise 13 cycles after the record's fetch is
+       seen on the usb side. All zero, after 2 cycles or more, when the ring
+       was emptied since the grant or during the read; type 15 if a word was
+       uncorrectable
    * - ``trace_sent``
      - in
      - 1
-     - ``usb_clk`` domain pulse from the bridge in the cycle in which the
-       FT600 takes the last word of a record that ``trace_rd_valid``
-       delivered. It moves ``R`` by one, unless the record was read before
-       the ring was last emptied or is an all-zero record
+     - ``usb_clk`` domain pulse from the bridge in the cycle after the edge at
+       which the FT600 took the last word of a record that
+       ``trace_rd_valid`` delivered (confirmed). It moves ``R`` by one, unless
+       the record was read before the ring was last emptied or is a zero
+       record. It may come in the first cycle of a ``usb_clk`` reset
    * - ``hram_status``
      - out
      - 32
@@ -874,10 +888,10 @@ delivered in the core domain.
      - core domain pulses for ``ERROR_COUNT`` 6, 7 and 15
 
 After a ``usb_clk`` reset the readout FIFO's usb side reads again from the
-first record not sent in full, because ``R`` and the count of records sent
-survive that reset (specification, Emptying the ring). Records delivered but
-not yet sent when the ring is emptied still leave the bridge, and do not move
-``R``.
+first record not confirmed, and ``G`` returns to the count of records sent,
+because ``R`` and that count survive the reset (specification, Emptying the
+ring). Records delivered but not yet sent when the ring is emptied still leave
+the bridge, and do not move ``R``.
 
 ``fh_core`` drives ``hram_error_events[5:0]`` to the register block with one
 pulse per event in the core domain: 0 and 1 record FIFO corrected and
@@ -902,20 +916,24 @@ and its register bus master is the one described under Registers.
      - Description
    * - ``trace_available``, ``trace_rd_valid``, ``trace_record``
      - in
-     - 10, 1, 128
+     - 13, 1, 128
      - from ``fh_hram``; the grant of a trace read is the smaller of n and
-       ``trace_available`` in the cycle the count word is queued
+       ``trace_available`` in the cycle the reply's first word is queued
+   * - ``trace_grant``, ``trace_grant_count``
+     - out
+     - 1, 13
+     - the grant, in the cycle the reply's first word is queued, also when
+       it is 0
    * - ``trace_rd_en``
      - out
      - 1
-     - take the next record, once for each record granted, after the eight
-       words of the previous record are queued
+     - take the next record, once for each record granted, the first after
+       the count word and each later one after the eight words of the
+       previous record are queued
    * - ``trace_sent``
      - out
      - 1
-     - the FT600 takes the eighth word of a record that came from
-       ``fh_hram``. A zero record that the bridge makes up for a read the
-       readout FIFO could not serve is not reported
+     - the eighth word of a record is confirmed (specification, USB bridge)
 
 Registers
 ---------
@@ -1267,9 +1285,11 @@ command starts with a word 0xA5nn.
      - 0xA502, address
      - 0x5A02, data[31:16], data[15:0]
    * - trace read
-     - 0xA503, n (1 to 256 records)
-     - 0x5A03, m (records that follow, 0 to the smaller of n and 64), then
-       m x 8 words, record bytes 0-1 first
+     - 0xA503, n (1 to 4,096 records, 0 taken as 1 and larger values as
+       4,096)
+     - 0x5A03, m (records that follow, the smaller of n and the records
+       written into the ring and not yet granted), then m x 8 words, record
+       bytes 0-1 first
    * - any other word
      - ignored until the next 0xA5nn word
      -
@@ -1282,6 +1302,14 @@ under a reply instead: the reply keeps its length, with zero records in place
 of the records discarded (Meeting requests). A register access from USB reaches the core
 domain within 16 core cycles, and a counter read then adds the counter wait
 of at most 166 cycles (Registers) before its reply.
+
+The device writes one word to the FT600 every second ``usb_clk`` cycle at
+most, and a word that the FT600 refuses (TXE# high) is written again, so the
+host receives every word once and in order. A trace reply's records are
+fetched from HyperRAM while it is sent, so a reply can pause between records
+for up to about 10 us, and longer behind a calibration (specification, Trace
+readout). The host must read one reply before the next command's reply can
+begin.
 
 Meeting requests
 ----------------
@@ -1446,18 +1474,39 @@ the rule it names.
    * - a host taking a record from the readout FIFO while a read burst
        commits records into it
      - the order is free; ``R`` and the readout FIFO's fill follow both
-   * - a host trace read while the readout FIFO is being filled or flushed
-     - the device returns the records present in the readout FIFO when the
-       command is decoded (m may be less than n, and 0 until the first
-       calibration has passed); records fetched later stay for the next read.
-       Records already in the readout FIFO stay readable while a later
-       calibration fails. Records that a core or ``hram_clk`` reset discards
-       after the count was sent are returned as zero words, so the reply
-       keeps its length
+   * - a host trace read while records are written into the ring
+     - the grant counts the records written (``W`` as the usb side sees it)
+       in the cycle the reply's first word is queued, less those granted
+       before; m may be less than n, and is 0 until the first calibration has
+       passed. Records written later stay for the next read
+   * - a trace reply and read bursts filling the readout FIFO
+     - the order is free: the reply takes each granted record once it is in
+       the readout FIFO and pauses between records while the next one is not
+   * - a trace reply and a calibration, or a failed calibration
+     - the reply pauses while its next record is in HyperRAM and resumes
+       when the calibration has passed and the record is fetched. Records
+       already in the readout FIFO are sent meanwhile
+   * - a trace reply and a core or ``hram_clk`` reset
+     - records of the grant handed to the bridge before the ring is emptied
+       are sent as read; the others, and a record being read, are returned
+       as zero words, so the reply keeps its length. None of them moves
+       ``R``
+   * - a grant and the ring being emptied in the same cycle
+     - ``G`` returns to zero and the grant is dropped, so every record of
+       that reply is a zero record
    * - a ``usb_clk`` reset and a record being sent
      - the record moves ``R`` only if the FT600 took its last word before
-       the reset. Otherwise it stays in the readout FIFO, and the next trace
-       read returns it first
+       the reset, including at the edge just before it, whose confirmation
+       comes in the reset's first cycle. Otherwise it stays in the readout
+       FIFO, ``G`` returns below it, and the next trace read returns it
+       first
+   * - a word written at an edge with TXE# high
+     - the FT600 does not take it; the bridge writes it again two edges later
+       or at the first later edge allowed, before any later word, and the
+       ring's ``R`` moves only on a confirmed last word
+   * - a word read at an edge with RXF# high
+     - the FT600 does not move its FIFO and the bridge discards the word
+       sampled at that edge
    * - a reset of ``core_clk`` or ``hram_clk`` and a burst in flight
      - the burst is cut off in the cycle in which the controller sees the
        record FIFO's bridge inactive, and the pointers return to zero in
@@ -1474,10 +1523,10 @@ the rule it names.
        has been queued, so replies never interleave and commands are executed
        in order
    * - host words waiting in the FT600 and reply words waiting in the bridge
-     - a burst in either direction runs to its end. When both wait, a read
-       of host words starts first while the bridge's receive queue has room
-       (fewer than 10 words), and reply words leave when no host word waits
-       or the queue is full
+     - a read runs to its end. When both wait, a read of host words starts
+       first while the bridge's receive queue has room (fewer than 10
+       words), decided at the edge after a write at the latest, and reply
+       words leave when no host word waits or the queue is full
    * - a ``SOFT_RESET`` bit set while its domain carries traffic
      - the domain is reset as the specification's Resets table states. Every
        port in front of logic of that domain is not ready from the fourth

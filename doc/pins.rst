@@ -835,26 +835,45 @@ from their gate.
 USB FIFO
 ~~~~~~~~
 
-The FT600 drives data on its 100 MHz clock and samples the FPGA's outputs on
-the same clock (10 ns). Its clock-to-data time is at most 7.0 ns, its input
-setup 1.0 ns and hold 0 ns (assumed). The board adds 0.3 ns each way
-(assumed). Read data then reaches the FPGA pins 7.3 ns after the clock edge at
-the FT600, and the FPGA's input path (pin to register, less the ``usb_clk``
-insertion) may take 1.5 ns (assumed), a margin of 1.2 ns. Write data and
-strobes must leave the FPGA within 10 - 0.3 - 1.0 - 0.3 = 8.4 ns of the clock
-edge at the FT600, which the register-to-pin path with the clock insertion
-(6.0 ns, assumed) meets by 2.4 ns.
+The FT600 drives its outputs on its 100 MHz clock and samples the FPGA's
+outputs on the same clock (10 ns). Every FT600 output that the FPGA reads
+(DATA, BE, RXF# and TXE#) enters a register of ``fh_usb_bridge`` on
+``usb_clk`` at every edge, with nothing between the input buffer and the
+register, so all twenty inputs share one input budget. The bridge acts on
+RXF# and TXE# one cycle after they are registered (specification, USB
+bridge). RD#, OE#, WR# and DATA leave straight from registers on
+``usb_clk``, BE is driven high, and the data enable reaches the buffers' T
+inputs through one inverter. The registers are placed in the fabric rather than in the I/O
+cells.
 
-The registers at the FT600 pins are those of ``fh_usb_bridge`` on
-``usb_clk``, placed in the fabric rather than in the I/O cells. RD#, OE#,
-WR# and the data leave straight from registers, and the data enable reaches
-the buffers' T inputs through one inverter. The data enters the ``rx_word``
-register directly, so the 1.5 ns input path above applies to it. RXF# and
-TXE# pass several LUT levels (the read start, the transmit queue's next head
-and the selected word) before a register, so the budget does not hold for
-them as the RTL stands. They need a register at the pin, and the bridge must
-then act on flags one cycle old. The figures must be checked on the routed
-design, because nextpnr does not time pad paths.
+.. list-table:: USB FIFO budget (10 ns period)
+   :header-rows: 1
+
+   * - Path
+     - Figures
+     - Total
+     - Margin
+   * - DATA, BE, RXF#, TXE# into their registers
+     - FT600 clock to output 7.0 ns at most (assumed), board 0.3 ns
+       (assumed), pin to register less the ``usb_clk`` insertion 1.5 ns
+       (assumed)
+     - 8.8 ns
+     - 1.2 ns
+   * - OE#, RD#, WR#, DATA and the data enable to the FT600
+     - board clock 0.3 ns (assumed), clock insertion and register to pin
+       6.0 ns (assumed), board 0.3 ns (assumed), FT600 setup 1.0 ns
+       (assumed)
+     - 7.6 ns
+     - 2.4 ns
+
+The FT600's hold time of 0 ns (assumed) is met by any register to pin
+delay. The input row takes the full 10 ns from the FT600's clock edge, because the
+board's 0.3 ns of clock delay to the FPGA is left out as margin. Before the
+flags were registered at the pins, RXF# and TXE# passed several LUT levels
+(the read start, the transmit queue's next head and the selected word)
+before a register, so their path exceeded the 1.5 ns of the input row. The
+figures must be checked on the routed design, because nextpnr does not time
+pad paths, and the pin registers are not bound next to their pins.
 
 MDIO and MDC
 ~~~~~~~~~~~~

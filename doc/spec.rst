@@ -821,8 +821,8 @@ Three 20-bit pointers in the ``hram_clk`` domain count records modulo 2^20:
 
 * the write pointer ``W``, records written into HyperRAM;
 * the fetch pointer ``F``, records read back into the readout FIFO;
-* the read pointer ``R``, records whose last word the USB bridge has sent to
-  the FT600.
+* the read pointer ``R``, records whose last word the USB bridge has seen
+  the FT600 take (confirmed, USB bridge).
 
 ``R <= F <= W`` always holds in modulo arithmetic, ``W - R`` is the ring's
 fill and ``F - R`` the number of records in the readout FIFO. Ring record
@@ -835,10 +835,18 @@ never exceeds 524,288 and a write never reaches a record that has not been
 read.
 
 The bridge counts the records it has sent in the ``usb_clk`` domain, and that
-count moves ``R``. The count is cleared only when the ring is emptied, never
-by a ``usb_clk`` reset, so a record sent just before a ``usb_clk`` reset is
-still counted. A record that the bridge read from the readout FIFO before the
-ring was emptied and sends afterwards is not counted.
+count moves ``R``. A record counts as sent when its last word is confirmed.
+The count is cleared only when the ring is emptied, never by a ``usb_clk``
+reset, so a record whose last word the FT600 took just before a ``usb_clk``
+reset is still counted. A record that the bridge read from the readout FIFO
+before the ring was emptied and sends afterwards is not counted.
+
+The ``usb_clk`` domain also keeps ``G``, the records granted to trace reads
+since the ring was last emptied, and sees ``W`` through a Gray-coded
+synchronizer. ``R <= G <= W`` holds, and ``G - R`` is the number of records
+granted and not yet confirmed. A trace read grants only records below ``W``,
+so every record it announces is already in HyperRAM or the readout FIFO
+(Trace readout).
 
 The controller writes a burst when 16 records wait in the record FIFO, or when
 at least one record has waited 1,024 ``hram_clk`` cycles. A burst never
@@ -870,17 +878,176 @@ count by at most 200 ns (one ``usb_clk`` cycle and four ``hram_clk`` cycles to
 ``R``, then one ``hram_clk`` and six ``core_clk`` cycles to the core, 180 ns at
 the nominal clocks), and the bridge still sends the words it holds once the
 ring is emptied. The count therefore also includes the records whose last word
-leaves the bridge from 200 ns before the reset on. A core reset clears
+leaves the bridge from 200 ns before the reset on. A reply in progress keeps
+its length: the records of its grant that were not yet handed to the bridge
+are sent as zero records (16 zero bytes), and neither they nor the records
+handed to the bridge before the ring was emptied move ``R``. A core reset clears
 ``TRACE_RING_DISCARDED`` with the other registers, so the records that it
 discards are not reported.
 
 A reset of ``usb_clk`` alone does not touch the controller or the ring. A
 burst in flight completes, the readout FIFO keeps its records and ``R`` keeps
-the count of records sent. The bridge drops the reply in progress, so the host
-receives it cut short, and a record whose last word was not sent is read again
-from the readout FIFO by the next trace read. No record is lost and none is
-sent twice in full. The host must discard a partial record at the end of a
-reply cut short.
+the count of records sent. ``G`` returns to that count, so the records
+granted and not confirmed are granted again. The bridge drops the reply in
+progress, so the host receives it cut short, and a record whose last word was
+not confirmed is read again from the readout FIFO by the next trace read. No
+record is lost and none is sent twice in full. The host must discard a
+partial record at the end of a reply cut short.
+
+USB bridge
+----------
+
+The bridge connects the host to the register bus and to the trace readout
+through an FT600 in 245 synchronous FIFO mode, on the FT600's 100 MHz clock
+(``usb_clk``). The FT600 samples OE#, RD#, WR#, BE and DATA on every rising
+edge of its clock and changes RXF#, TXE# and the data it drives after that
+edge. A word passes from the FT600 on an edge at which OE#, RD# and RXF# are
+all low, and to the FT600 on an edge at which WR# and TXE# are both low. No
+other edge moves a word.
+
+The bridge takes DATA, BE, RXF# and TXE# into registers at the pins on every
+edge, with nothing between pin and register, and drives OE#, RD#, WR#, BE,
+DATA and the data enable from registers. Edge k below is a rising edge of
+``usb_clk`` at which the FT600 samples the bridge's outputs. What the bridge
+drives at edge k + 1 is decided at edge k, from flags sampled at edge k - 1
+or earlier, so the bridge acts on flags one cycle old. BE is driven as 11 on
+every write, and the BE inputs are not used.
+
+Receive. The bridge starts a read when, deciding at edge k, RXF# was low at
+edge k - 1, its receive queue holds fewer than 10 words, WR# is high at edge k
+and no read is in progress. OE# is then low from edge k + 1 and RD# from edge
+k + 2. A word is received at every edge at which OE#, RD# and RXF# are low.
+The bridge learns which edges those were one cycle later from the registered
+RXF#, and it discards the word sampled at an edge with RXF# high. The read
+ends when, deciding at edge k, RXF# was high at edge k - 1 or the queue holds
+10 words or more. RD# and OE# are then high together from edge k + 1. The
+queue count lags the words received by two edges, so at most three words
+arrive after a decision to stop, and the queue of 16 words never overflows.
+
+Transmit. The bridge writes at edge k + 1 when, deciding at edge k, WR# is
+high at edge k, OE# is high, no read is in progress or starting, and its
+transmit queue holds a word that is not confirmed. It writes the oldest such
+word. A word written at edge k is confirmed when TXE# was low at edge k. The
+bridge learns that at edge k + 1 from the registered TXE# and removes the word
+from its queue. A word written at an edge with TXE# high stays first in the
+queue and is written again at edge k + 2, or at the first later edge at which
+the conditions hold. Because WR# is never low at two edges in a row, the
+outcome of every write is known before the next write is decided, so the host
+receives every word exactly once and in order whatever TXE# does. Writing on
+consecutive edges would not be safe: with TXE# high at edge k alone, the word
+written at edge k is refused and the next word, already driven at edge k + 1,
+would be taken before it. The bridge therefore moves at most one word every
+second cycle to the FT600, 100 MB/s.
+
+DATA holds the word last written until the next write. The data enable is
+high at every edge with a write and at the edge after it, so it stays high
+through a run of writes, and it is low at every other edge. A read decided at
+the edge after a write makes OE# fall at the same edge as the data enable.
+
+.. list-table:: Bus edges of a reply of words w0 to w3 (L low, H high, - no word taken)
+   :header-rows: 1
+
+   * - Edge
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - WR#
+     - L
+     - H
+     - L
+     - H
+     - L
+     - H
+     - L
+     - H
+     - L
+     - H
+     - H
+   * - DATA
+     - w0
+     - w0
+     - w1
+     - w1
+     - w1
+     - w1
+     - w2
+     - w2
+     - w3
+     - w3
+     - w3
+   * - TXE#, pulse of one edge at an edge with a write
+     - L
+     - L
+     - H
+     - L
+     - L
+     - L
+     - L
+     - L
+     - L
+     - L
+     - L
+   * - word taken
+     - w0
+     - \-
+     - \-
+     - \-
+     - w1
+     - \-
+     - w2
+     - \-
+     - w3
+     - \-
+     - \-
+
+With the same TXE# pulse at an edge without a write (edge 1, 3, 5 or 7) the
+reply is taken at edges 0, 2, 4 and 6. With TXE# high from edge 2 to edge 5,
+w1 is written at edges 2 and 4 and taken at edge 6, and w2 and w3 follow at
+edges 8 and 10. With TXE# high from edge 3 to edge 4, w1 is taken at edge 2
+and w2 at edge 6. When TXE# goes low at edge j while a word waits and no read
+intervenes, that word is taken at edge j or j + 1.
+
+Confirmation. A word is confirmed at edge k + 1 when WR# and TXE# were both
+low at edge k, and a trace record counts as sent, which moves ``R``, when its
+eighth word is confirmed. The pin registers of WR# and TXE# and the word's
+last-word mark are not cleared by a ``usb_clk`` reset, so a confirmation due
+at the first edge of a reset is still made, and a record whose last word the
+FT600 took before the reset counts as sent.
+
+When host words and reply words wait together, the read goes first. It is
+decided at the latest at the edge after a write, and reply words resume
+after it.
+
+Trace readout
+~~~~~~~~~~~~~
+
+A trace read (0xA503, n) asks for up to n records. n is 1 to 4,096; 0 counts
+as 1 and a value above 4,096 as 4,096. When the bridge decodes the command it
+grants m = min(n, ``W`` - ``G``) records, with ``W`` as the ``usb_clk``
+domain sees it in the cycle in which the count word is queued (up to six
+``usb_clk`` cycles behind the controller). It sends 0x5A03 and m, adds m to
+``G``, and then sends the m records from ring record ``G`` (before the
+addition) on, in ring order, eight words each, record bytes 0 and 1 first.
+m is 0 while the ring is emptied and while the readout FIFO's ``usb_clk``
+side is not active.
+
+Every granted record is in the ring when the count is sent, and the
+controller fetches it into the readout FIFO by the rules above (a read burst
+when 16 records are unfetched or the oldest has waited 1,024 cycles, and the
+readout FIFO has room). The reply goes out while the controller fetches, so
+a reply can be far longer than the readout FIFO. When the next record of a
+reply is not yet in the readout FIFO, the reply pauses between two records
+until it is. A reply never carries a record outside the grant and never
+leaves out a granted record, except that records of the grant that a core or
+``hram_clk`` reset discards are sent as zero records (Emptying the ring).
 
 HyperRAM controller
 -------------------
@@ -1239,8 +1406,8 @@ port accepts a transfer while the logic behind it is in reset.
    * - ``usb_clk``
      - the bridge drops a half-received command and the reply in progress,
        and the register bus finishes any access in flight. The readout FIFO
-       and the ring keep their records, and the records not sent in full are
-       sent by the next trace read (Emptying the ring)
+       and the ring keep their records, and the records not confirmed are
+       granted again by the next trace read (Emptying the ring)
    * - ``hram_clk``
      - CS# goes high at once (a burst in flight is cut off), the ring is
        emptied and its pointers return to zero, the record FIFO and the
@@ -1412,17 +1579,27 @@ but not the 655 us wait before a failed calibration is retried, which can
 lose about 110 records at full rate, counted.
 
 USB readout. The FT600 in 245 synchronous FIFO mode moves one 16-bit word per
-100 MHz clock, 200 MB/s. A trace read answers with 2 words and 8 words per
-record, so the 946,000 records a second of full rate need 7.6 million words a
-second (15.1 MB/s, 7.6% of the bus) plus the replies' headers. The reply
-grants at most the records in the readout FIFO when the command is decoded,
-64, so at full rate the host must complete a trace read every 67.7 us (64 /
-946,000 s), and the bridge's own time for a 64-record reply is 5.1 us of bus
-clocks if the FT600 never stalls. The host's time per command (USB
-scheduling, driver and software) is not known here. A host that needs 125 us
-per command reads 512,000 records a second, and the ring then fills at
-434,000 records a second, in 1.2 s from empty. From then on admission refuses
-the records beyond the ring's room and counts them in ``ERROR_COUNT[14]``.
+100 MHz clock, and the bridge writes one word every second clock (USB
+bridge), 50 million words a second. A trace read answers with 2 words and 8
+words per record, so the 946,000 records a second of full rate need 7.6
+million words a second, 15% of the bridge's rate, plus the replies' headers.
+A host that sends a trace read of 4,096 records once a millisecond is granted
+the records written since the previous grant, about 946, which the limit of
+4,096 does not cut. The reply is 2 + 8 x 946 = 7,570 words, 151 us at the
+bridge's rate if TXE# stays low, so it ends well inside the millisecond.
+
+The reply is fetched while it goes out. The bridge empties the 64 records of
+the readout FIFO in 64 x 8 x 20 ns = 10.2 us, and a read burst of 16 records
+takes about 150 ``hram_clk`` cycles (1.5 us), so the controller refills the
+FIFO faster than the bridge drains it, and the reply pauses only for the tail
+of its grant, whose last records can wait up to 1,024 cycles (10.2 us) for
+the flush age, and for write bursts and calibrations. The ring then holds at
+most the records of one millisecond and one reply, under 2,000, against
+524,288, so admission refuses none. A host that falls behind catches up at
+up to 4,096 - 946 = 3,150 records a millisecond, and a reply of 4,096
+records takes 655 us at the bridge's rate. The host's own time per command
+(USB scheduling, driver and software) is not known here; the budget needs it
+below 1 ms less the reply time.
 
 Known limits
 ------------
@@ -1433,6 +1610,13 @@ Known limits
 * The receive and transmit stamps come from synchronized copies of
   ``air_time`` and carry one to three ticks of lag, which the windows absorb.
 * A duplicate fragment (same sequence number) is stored twice.
-* A trace read returns at most the 64 records of the readout FIFO, so at full
-  rate the host must complete a trace read every 67.7 us or the ring fills
-  (Derived sizes, USB readout).
+* The bridge writes one word every second ``usb_clk`` cycle, half the FT600's
+  rate, because the outcome of a write is known only one cycle after its
+  edge (USB bridge).
+* A reply pauses while its next record is still in HyperRAM. While
+  ``HRAM_STATUS.ready`` is low after a failed calibration nothing is
+  fetched, so the reply, and every command behind it, waits until a
+  calibration passes (retried every 655 us) or until a core or ``hram_clk``
+  reset empties the ring, after which the rest of the reply is sent as zero
+  records. A calibration that never passes again holds the bridge until such
+  a reset, and the host cannot request one through the bridge meanwhile.
