@@ -3,7 +3,7 @@ MODEL_BUILD := $(BUILD)/murphi
 MODEL_LIMIT := 300
 MODEL_CFLAGS := -O2 -mcx16
 MODEL_VARIANTS := $(sort $(basename $(notdir $(wildcard murphi/variants/*.diff))))
-MODEL_RUNS := exchange sorter $(MODEL_VARIANTS)
+MODEL_RUNS := exchange sorter usb $(MODEL_VARIANTS)
 
 .PHONY: model model-always
 

@@ -176,8 +176,9 @@ def main():
 
 RECORD_HEAD = """# Model runs
 
-`make model` checked the two Murphi models, murphi/exchange.m and
-murphi/sorter.m, and the variants patched from them in murphi/variants.
+`make model` checked the three Murphi models, murphi/exchange.m,
+murphi/sorter.m and murphi/usb.m, and the variants patched from them in
+murphi/variants.
 
 | Tool | Version |
 |---|---|
@@ -189,7 +190,7 @@ under a limit of {limit} s. The host was shared with other jobs, so the
 times only show the margin to the limit.
 
 A run passes when its result matches the expectation in its patch, which
-is either no error or a failure of the named property. The two models
+is either no error or a failure of the named property. The three models
 themselves must find no error.
 
 """

@@ -535,7 +535,9 @@ module fh_core
   logic [127:0] record_data;
   logic [19:0]  ring_write;
   logic [19:0]  ring_read;
-  logic [9:0]   trace_available;
+  logic [12:0]  trace_available;
+  logic         trace_grant;
+  logic [12:0]  trace_grant_count;
   logic         trace_rd_en;
   logic         trace_rd_valid;
   logic [127:0] trace_record;
@@ -604,6 +606,8 @@ module fh_core
     .hram_read_delay(hram_read_delay),
     .hram_delay_ready(hram_delay_ready),
     .trace_available(trace_available),
+    .trace_grant(trace_grant),
+    .trace_grant_count(trace_grant_count),
     .trace_rd_en(trace_rd_en),
     .trace_rd_valid(trace_rd_valid),
     .trace_record(trace_record),
@@ -642,6 +646,8 @@ module fh_core
     .prdata(prdata),
     .pready(pready),
     .trace_available(trace_available),
+    .trace_grant(trace_grant),
+    .trace_grant_count(trace_grant_count),
     .trace_rd_en(trace_rd_en),
     .trace_rd_valid(trace_rd_valid),
     .trace_record(trace_record),

@@ -28,8 +28,10 @@ module fh_hram (
   output logic [6:0]   hram_read_delay,
   input  logic         hram_delay_ready,
 
-  // readout FIFO, usb clock
-  output logic [9:0]   trace_available,
+  // ring grants and readout FIFO, usb clock
+  output logic [12:0]  trace_available,
+  input  logic         trace_grant,
+  input  logic [12:0]  trace_grant_count,
   input  logic         trace_rd_en,
   output logic         trace_rd_valid,
   output logic [127:0] trace_record,
@@ -48,6 +50,7 @@ module fh_hram (
   localparam int FLUSH_AGE = 1024;
   localparam int BURST_RECORDS = 16;
   localparam int READOUT_RECORDS = 64;
+  localparam int GRANT_LIMIT = 4096;
   localparam int CALIBRATION_WORDS = 8;
   localparam int RUN_MINIMUM = 2;
   localparam logic [47:0] CR0_COMMAND = 48'h6000_0100_0000;
@@ -818,13 +821,16 @@ module fh_hram (
     .rd_double_error(usb_double)
   );
 
-  // Readout pointers across the usb boundary, each the low bits of a ring
-  // pointer. The count of records sent is cleared by a ring reset only, so
-  // that a record sent just before a usb reset still moves R.
-  logic [6:0] usb_written;
-  logic [6:0] usb_taken;
-  logic [6:0] usb_sent;
-  logic       sent_reset_n;
+  // Readout pointers across the usb boundary. The FIFO side uses the low
+  // bits of the ring pointers. The count of records sent is cleared by a
+  // ring reset only, so that a record sent just before a usb reset still
+  // moves R.
+  logic [6:0]  usb_written;
+  logic [19:0] usb_ring_written;
+  logic [19:0] usb_granted;
+  logic [19:0] usb_taken;
+  logic [19:0] usb_sent;
+  logic        sent_reset_n;
 
   cell_reset_sync sent_reset_sync (
     .clk      (usb_clk),
@@ -837,14 +843,39 @@ module fh_hram (
     .dst_clk(usb_clk), .dst_rst_n(usb_rst_n), .dst_count(usb_written)
   );
 
+  fh_gray_sync #(.WIDTH(20)) u_ring_written_sync (
+    .src_clk(hram_clk), .src_rst_n(hram_rst_n), .src_count(write_pointer),
+    .dst_clk(usb_clk), .dst_rst_n(usb_rst_n), .dst_count(usb_ring_written)
+  );
+
   fh_gray_sync #(.WIDTH(7)) u_taken_sync (
-    .src_clk(usb_clk), .src_rst_n(sent_reset_n), .src_count(usb_sent),
+    .src_clk(usb_clk), .src_rst_n(sent_reset_n), .src_count(usb_sent[6:0]),
     .dst_clk(hram_clk), .dst_rst_n(hram_rst_n), .dst_count(readout_taken)
   );
+
+  // grants: records written into the ring and not yet granted, G moving
+  // with each trace read and returning to the records sent while inactive
+  logic [19:0] ungranted;
+
+  assign ungranted = usb_ring_written - usb_granted;
+
+  always_ff @(posedge usb_clk or negedge usb_rst_n)
+    if (!usb_rst_n) begin
+      usb_granted <= '0;
+      trace_available <= '0;
+    end else begin
+      if (!usb_active) usb_granted <= usb_sent;
+      else if (trace_grant) usb_granted <= usb_granted + 20'(trace_grant_count);
+      trace_available <= !usb_active ? '0
+                         : ungranted > 20'(GRANT_LIMIT) ? 13'(GRANT_LIMIT) : ungranted[12:0];
+    end
 
   // host read: eight words into one record, checked before it is handed on
   logic       reading;
   logic       reading_aborted;
+  logic       pending;
+  logic       request;
+  logic       zero_done;
   logic [3:0] issued;
   logic [3:0] assembled;
   logic       record_single;
@@ -855,19 +886,24 @@ module fh_hram (
   logic [2:0] outstanding;
   logic [2:0] outstanding_next;
   logic [2:0] stale;
+  logic       sent_eligible;
   logic       sent_counts;
 
   logic [6:0] usb_held;
 
-  assign usb_held = usb_written - usb_taken;
-  assign trace_available = usb_active ? 10'(usb_held) : '0;
+  assign usb_held = usb_written - usb_taken[6:0];
   assign usb_read = reading && !issued[3];
   assign usb_address = {usb_taken[5:0], issued[2:0]};
+  assign request = (trace_rd_en || pending) && !reading && !zero_done;
 
+  // A request waits for its record's fetch. One that finds nothing granted,
+  // because the ring was emptied since the grant, gets a zero record.
   always_ff @(posedge usb_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       reading <= 1'b0;
       reading_aborted <= 1'b0;
+      pending <= 1'b0;
+      zero_done <= 1'b0;
       issued <= '0;
       assembled <= '0;
       record_single <= 1'b0;
@@ -879,15 +915,23 @@ module fh_hram (
     end else begin
       trace_rd_valid <= 1'b0;
       record_done <= 1'b0;
+      zero_done <= 1'b0;
       readout_events <= '0;
 
-      if (trace_rd_en && !reading && trace_available != '0) begin
-        reading <= 1'b1;
-        reading_aborted <= 1'b0;
-        issued <= '0;
-        assembled <= '0;
-        record_single <= 1'b0;
-        record_double <= 1'b0;
+      if (trace_rd_en) pending <= 1'b1;
+      if (request) begin
+        if (!usb_active || usb_granted == usb_taken) begin
+          pending <= 1'b0;
+          zero_done <= 1'b1;
+        end else if (usb_held != '0) begin
+          pending <= 1'b0;
+          reading <= 1'b1;
+          reading_aborted <= 1'b0;
+          issued <= '0;
+          assembled <= '0;
+          record_single <= 1'b0;
+          record_double <= 1'b0;
+        end
       end
 
       if (usb_read) issued <= issued + 1'b1;
@@ -910,6 +954,7 @@ module fh_hram (
           readout_events <= {record_double, record_single && !record_double};
         end
       end
+      if (zero_done) trace_rd_valid <= 1'b1;
 
       if (!usb_active) usb_taken <= usb_sent;
     end
@@ -917,10 +962,15 @@ module fh_hram (
 
   // Records handed to the bridge and not yet sent. Those handed before the
   // ring was last emptied, and zero records, leave first and are stale:
-  // their last words move nothing.
-  assign record_zero = record_done && (reading_aborted || !usb_active);
-  assign outstanding_next = outstanding + 3'(record_done) - 3'(trace_sent);
-  assign sent_counts = trace_sent && usb_active && stale == '0;
+  // their last words move nothing. Whether a record counts is taken at the
+  // edge of its last word and kept through a usb reset, because the bridge
+  // confirms that word one cycle later.
+  assign record_zero = record_done && (reading_aborted || !usb_active) || zero_done;
+  assign outstanding_next = outstanding + 3'(record_done) + 3'(zero_done) - 3'(trace_sent);
+  assign sent_counts = trace_sent && sent_eligible;
+
+  always_ff @(posedge usb_clk)
+    sent_eligible <= usb_active && stale == '0;
 
   always_ff @(posedge usb_clk or negedge usb_rst_n)
     if (!usb_rst_n) begin
@@ -938,7 +988,7 @@ module fh_hram (
 
   always_ff @(posedge usb_clk)
     if (usb_word_valid && reading) trace_record <= {usb_word[7:0], usb_word[15:8], trace_record[127:16]};
-    else if (record_done && (reading_aborted || !usb_active)) trace_record <= '0;
+    else if (record_done && (reading_aborted || !usb_active) || zero_done) trace_record <= '0;
     else if (record_done && record_double) trace_record[7:4] <= 4'hF;
 
   // events and status into the core domain

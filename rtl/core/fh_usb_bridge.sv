@@ -30,7 +30,9 @@ module fh_usb_bridge (
   input  logic          pready,
 
   // trace records, usb clock
-  input  logic [9:0]    trace_available,
+  input  logic [12:0]   trace_available,
+  output logic          trace_grant,
+  output logic [12:0]   trace_grant_count,
   output logic          trace_rd_en,
   input  logic          trace_rd_valid,
   input  logic [127:0]  trace_record,
@@ -40,6 +42,25 @@ module fh_usb_bridge (
   localparam logic [15:0] CMD_WRITE = 16'hA501;
   localparam logic [15:0] CMD_READ = 16'hA502;
   localparam logic [15:0] CMD_TRACE = 16'hA503;
+  localparam int TRACE_LIMIT = 4096;
+
+  // Pin registers. They have no reset, so that the outcome of the edge
+  // before a usb reset is still confirmed in the reset's first cycle.
+  logic        rxf_registered;
+  logic        txe_registered;
+  logic [15:0] data_registered;
+  logic        read_edge;
+  logic        write_edge;
+  logic        last_edge;
+
+  always_ff @(posedge usb_clk) begin
+    rxf_registered <= usb_rxf_n;
+    txe_registered <= usb_txe_n;
+    data_registered <= usb_data_in;
+    read_edge <= !usb_rd_n && !usb_oe_n;
+    write_edge <= !usb_wr_n;
+    last_edge <= !usb_wr_n && usb_data_last;
+  end
 
   // receive side
   typedef enum logic [1:0] {RX_IDLE, RX_OE, RX_READ} rx_state_t;
@@ -60,6 +81,10 @@ module fh_usb_bridge (
 
   assign rx_used = rx_tail - rx_head;
   assign accept_words = rx_used < 5'd10;
+
+  // a word sampled with RXF# high is discarded
+  assign rx_word_valid = read_edge && !rxf_registered;
+  assign rx_word = data_registered;
   assign cmd_word = rx_queue[rx_head[3:0]];
   assign cmd_word_valid = rx_used != '0 && cmd_consumes;
 
@@ -80,18 +105,19 @@ module fh_usb_bridge (
   assign usb_siwu_n = 1'b1;
   assign usb_be_out = 2'b11;
 
+  // reads follow the registered RXF#, one cycle old
+  logic read_start;
+  assign read_start = rx_state == RX_IDLE && !rxf_registered && accept_words && usb_wr_n;
+
   always_ff @(posedge usb_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       rx_state <= RX_IDLE;
       usb_oe_n <= 1'b1;
       usb_rd_n <= 1'b1;
-      rx_word_valid <= 1'b0;
-      rx_word <= '0;
     end else begin
-      rx_word_valid <= 1'b0;
       case (rx_state)
         RX_IDLE: begin
-          if (!usb_rxf_n && accept_words && usb_wr_n) begin
+          if (read_start) begin
             usb_oe_n <= 1'b0;
             rx_state <= RX_OE;
           end
@@ -101,11 +127,7 @@ module fh_usb_bridge (
           rx_state <= RX_READ;
         end
         RX_READ: begin
-          if (!usb_rxf_n) begin
-            rx_word_valid <= 1'b1;
-            rx_word <= usb_data_in;
-          end
-          if (usb_rxf_n || !accept_words) begin
+          if (rxf_registered || !accept_words) begin
             usb_rd_n <= 1'b1;
             usb_oe_n <= 1'b1;
             rx_state <= RX_IDLE;
@@ -124,8 +146,8 @@ module fh_usb_bridge (
   logic [15:0] command;
   logic [11:0] address;
   logic [31:0] data;
-  logic [8:0]  trace_requested;
-  logic [8:0]  trace_left;
+  logic [12:0] trace_requested;
+  logic [12:0] trace_left;
   logic        bus_request;
   logic        bus_done;
   logic [31:0] bus_rdata;
@@ -142,7 +164,6 @@ module fh_usb_bridge (
   logic [4:0]  tx_used;
   logic [2:0]  trace_word;
   logic        trace_hold_valid;
-  logic        trace_hold_zero;
 
   assign tx_used = tx_tail - tx_head;
   assign cmd_consumes = (cmd_state == C_IDLE || cmd_state == C_ADDR || cmd_state == C_DATA_HIGH
@@ -161,26 +182,17 @@ module fh_usb_bridge (
       tx_push_word <= '0;
       tx_push_last <= 1'b0;
       trace_rd_en <= 1'b0;
+      trace_grant <= 1'b0;
+      trace_grant_count <= '0;
       trace_word <= '0;
-      trace_hold_zero <= 1'b0;
       trace_hold_valid <= 1'b0;
     end else begin
       tx_push <= 1'b0;
       tx_push_last <= 1'b0;
       trace_rd_en <= 1'b0;
+      trace_grant <= 1'b0;
 
-      if (trace_rd_valid) begin
-        trace_hold_zero <= 1'b0;
-        trace_hold_valid <= 1'b1;
-      end
-
-      // A read the buffer cannot serve, because a core reset flushed it after
-      // the count was sent, gets a zero record, so the reply keeps its length
-      // and the next command is taken.
-      if (trace_rd_en && trace_available == '0) begin
-        trace_hold_zero <= 1'b1;
-        trace_hold_valid <= 1'b1;
-      end
+      if (trace_rd_valid) trace_hold_valid <= 1'b1;
 
       case (cmd_state)
         C_IDLE: begin
@@ -193,7 +205,8 @@ module fh_usb_bridge (
         C_ADDR: begin
           if (cmd_word_valid) begin
             if (command == CMD_TRACE) begin
-              trace_requested <= (cmd_word == 16'd0) ? 9'd1 : (cmd_word > 16'd256) ? 9'd256 : cmd_word[8:0];
+              trace_requested <= (cmd_word == 16'd0) ? 13'd1
+                                 : (cmd_word > 16'(TRACE_LIMIT)) ? 13'(TRACE_LIMIT) : cmd_word[12:0];
               trace_word <= '0;
               cmd_state <= C_COUNT;
             end else begin
@@ -237,14 +250,17 @@ module fh_usb_bridge (
             end
           end
         end
+        // the grant is taken with the reply's first word
         C_COUNT: begin
           if (!tx_push && tx_used < 5'd14) begin
-            logic [8:0] grant;
-            grant = (trace_available >= {1'b0, trace_requested}) ? trace_requested : trace_available[8:0];
+            logic [12:0] grant;
+            grant = (trace_available >= trace_requested) ? trace_requested : trace_available;
             tx_push <= 1'b1;
-            tx_push_word <= (trace_word == 3'd0) ? 16'h5A03 : {7'd0, trace_left};
+            tx_push_word <= (trace_word == 3'd0) ? 16'h5A03 : {3'd0, trace_left};
             if (trace_word == 3'd0) begin
               trace_left <= grant;
+              trace_grant <= 1'b1;
+              trace_grant_count <= grant;
               trace_word <= 3'd1;
             end else begin
               trace_word <= '0;
@@ -257,14 +273,14 @@ module fh_usb_bridge (
         C_TRACE: begin
           if (trace_hold_valid && !tx_push && tx_used < 5'd14) begin
             tx_push <= 1'b1;
-            // the trace unit holds its read data until the next read
-            tx_push_word <= trace_hold_zero ? '0 : trace_record[16*trace_word +: 16];
-            tx_push_last <= trace_word == 3'd7 && !trace_hold_zero;
+            // the controller holds its read data until the next read
+            tx_push_word <= trace_record[16*trace_word +: 16];
+            tx_push_last <= trace_word == 3'd7;
             trace_word <= trace_word + 1'b1;
             if (trace_word == 3'd7) begin
               trace_hold_valid <= 1'b0;
               trace_left <= trace_left - 1'b1;
-              if (trace_left == 9'd1) begin
+              if (trace_left == 13'd1) begin
                 cmd_state <= C_IDLE;
               end else begin
                 trace_rd_en <= 1'b1;
@@ -278,22 +294,23 @@ module fh_usb_bridge (
   end
 
   // transmit side
-  logic tx_take;
   always_ff @(posedge usb_clk) begin
     if (tx_push) tx_queue[tx_tail[3:0]] <= tx_push_word;
   end
 
-  // The last word of a record is marked, and the record counts as sent in
-  // the cycle the FT600 takes that word, not when it is queued, so that a
-  // reset between the two leaves the record unsent.
+  // The last word of a record is marked, and the record counts as sent when
+  // that word is confirmed, so that a reset before then leaves it unsent.
   always_ff @(posedge usb_clk or negedge usb_rst_n)
     if (!usb_rst_n) tx_last <= '0;
     else if (tx_push) tx_last[tx_tail[3:0]] <= tx_push_last;
 
-  // a word leaves at the edge where wr_n and txe_n are both low
-  assign tx_take = !usb_wr_n && !usb_txe_n;
-  assign trace_sent = tx_take && usb_data_last;
+  // a word written at an edge with TXE# low is confirmed one cycle later
+  logic confirm;
+  assign confirm = write_edge && !txe_registered;
+  assign trace_sent = confirm && last_edge;
 
+  // WR# is low at most every second edge, so a refused word is written again
+  // before the next one is driven
   always_ff @(posedge usb_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       tx_head <= '0;
@@ -304,10 +321,12 @@ module fh_usb_bridge (
       usb_data_last <= 1'b0;
     end else begin
       logic [4:0] next_head;
-      next_head = tx_take ? tx_head + 1'b1 : tx_head;
+      next_head = confirm ? tx_head + 1'b1 : tx_head;
       if (tx_push) tx_tail <= tx_tail + 1'b1;
       tx_head <= next_head;
-      if (next_head != tx_tail && rx_state == RX_IDLE && usb_oe_n && !(!usb_rxf_n && accept_words && usb_wr_n)) begin
+      if (!usb_wr_n) begin
+        usb_wr_n <= 1'b1;
+      end else if (next_head != tx_tail && rx_state == RX_IDLE && usb_oe_n && !read_start) begin
         usb_wr_n <= 1'b0;
         usb_data_oe <= 1'b1;
         usb_data_out <= tx_queue[next_head[3:0]];

@@ -434,15 +434,20 @@
   end
 `endif
 
-  // the readout FIFO holds 64 records; the netlist keeps its fill under a
-  // name that nothing drives
+  // the readout FIFO holds 64 records, and a grant stays within the records
+  // written and its limit; the netlist keeps its fill under a name that
+  // nothing drives
 `ifndef FH_GATE
   int readout_offered = 0;
 
   always @(posedge usb_clk) begin
-    if (dut.usb_rst_n && `FH_HRAM.trace_available > 64 && `FH_HRAM.trace_available != readout_offered)
-      error($sformatf("readout FIFO offers %0d records to the usb bridge", `FH_HRAM.trace_available));
-    readout_offered = `FH_HRAM.trace_available;
+    if (dut.usb_rst_n && `FH_HRAM.usb_active && `FH_HRAM.usb_held > 64 && `FH_HRAM.usb_held != readout_offered)
+      error($sformatf("readout FIFO offers %0d records to the usb bridge", `FH_HRAM.usb_held));
+    readout_offered = `FH_HRAM.usb_held;
+    if (dut.usb_rst_n && `FH_HRAM.trace_grant
+        && (`FH_HRAM.trace_grant_count > `FH_HRAM.trace_available || `FH_HRAM.trace_grant_count > 4096))
+      error($sformatf("usb bridge granted %0d records with %0d available", `FH_HRAM.trace_grant_count,
+                      `FH_HRAM.trace_available));
   end
 `endif
 

@@ -5,7 +5,7 @@ HRAM_BUILD ?= $(or $(BUILD),build)/hram/sim
 HRAM_PLANTS := latency:ERROR+.*trace_rd_valid+13+cycles flush_age:ERROR+.*when+the+oldest+waited \
   retry_wait:ERROR+.*calibration+retried first_tap:ERROR+.*after+the+first+calibration \
   burst_room:ERROR+.*crosses+a+multiple+of+16 layout:ERROR+.*ring+word outputs:ERROR+.*ring_read+steps \
-  outputs:ERROR+.*trace_available+65 check_read:ERROR+.*after+the+calibration+retried
+  outputs:ERROR+.*readout+FIFO+holds+65 check_read:ERROR+.*after+the+calibration+retried
 
 .PHONY: hram-test
 

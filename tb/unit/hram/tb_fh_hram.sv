@@ -58,7 +58,9 @@ module tb;
   logic [1:0]   hram_rwds_in;
   logic [6:0]   hram_read_delay;
   logic         hram_delay_ready;
-  logic [9:0]   trace_available;
+  logic [12:0]  trace_available;
+  logic         trace_grant = 1'b0;
+  logic [12:0]  trace_grant_count = '0;
   logic         trace_rd_en = 1'b0;
   logic         trace_rd_valid;
   logic [127:0] trace_record;
@@ -73,7 +75,7 @@ module tb;
     .ring_active, .records_admitted, .record_read, .record_address, .record_data, .ring_write, .ring_read,
     .hram_cs_n, .hram_ck_en, .hram_reset_n, .hram_dq_out, .hram_dq_oe, .hram_rwds_out, .hram_rwds_oe,
     .hram_dq_in, .hram_rwds_in, .hram_read_delay, .hram_delay_ready,
-    .trace_available, .trace_rd_en, .trace_rd_valid, .trace_record, .trace_sent,
+    .trace_available, .trace_grant, .trace_grant_count, .trace_rd_en, .trace_rd_valid, .trace_record, .trace_sent,
     .hram_status, .count_readout_corrected, .count_readout_uncorrectable, .count_retry
   );
 
@@ -161,14 +163,19 @@ module tb;
     for (int k = 0; k < count; k++) admit({$urandom(), $urandom(), $urandom(), $urandom()});
   endtask
 
-  // usb side: one record at a time, whenever the FIFO offers one
+  // usb side: one record granted and read at a time, whenever the FIFO
+  // holds one
   bit reader_on = 1'b1;
 
   initial begin : reader
     forever begin
       @(posedge usb_clk);
-      if (!(reader_on && usb_rst_n && trace_available != 0)) continue;
-      #0.5 trace_rd_en = 1'b1;
+      if (!(reader_on && usb_rst_n && trace_available != 0 && dut.usb_held != 0)) continue;
+      #0.5 trace_grant = 1'b1;
+      trace_grant_count = 13'd1;
+      @(posedge usb_clk);
+      #0.5 trace_grant = 1'b0;
+      trace_rd_en = 1'b1;
       @(posedge usb_clk);
       #0.5 trace_rd_en = 1'b0;
       // cycles counted from the one in which trace_rd_en is high
@@ -195,7 +202,7 @@ module tb;
   end
 
   always @(posedge usb_clk)
-    if (trace_available > 10'(READOUT_RECORDS)) error($sformatf("trace_available %0d", trace_available));
+    if (dut.usb_active && dut.usb_held > 7'(READOUT_RECORDS)) error($sformatf("readout FIFO holds %0d unread records", dut.usb_held));
 
   // pointers: R <= F <= W and each steps by one
   logic [19:0] write_last = '0;
@@ -326,8 +333,8 @@ module tb;
         #100 release ring_read;
       end
       begin
-        #30_000 force trace_available = 10'd65;
-        #100 release trace_available;
+        #30_000 force dut.usb_held = 7'd65;
+        #100 release dut.usb_held;
       end
     join_none
     admit_random(900);
@@ -338,10 +345,10 @@ module tb;
     reader_on = 1'b0;
     admit_random(200);
     #30_000;
-    fetched = ring_read + 20'(trace_available);
-    if (READOUT_RECORDS - int'(trace_available) >= 16 - int'(fetched[3:0]))
-      error($sformatf("trace_available %0d with the reader stopped, though a burst of %0d records fits",
-                      trace_available, 16 - int'(fetched[3:0])));
+    fetched = ring_read + 20'(dut.usb_held);
+    if (READOUT_RECORDS - int'(dut.usb_held) >= 16 - int'(fetched[3:0]))
+      error($sformatf("readout FIFO holds %0d records with the reader stopped, though a burst of %0d records fits",
+                      dut.usb_held, 16 - int'(fetched[3:0])));
     if (int'(20'(ring_write - ring_read)) != 200)
       error($sformatf("ring fill %0d with 200 records unread", 20'(ring_write - ring_read)));
 

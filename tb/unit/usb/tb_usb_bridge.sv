@@ -7,7 +7,7 @@ module tb;
   logic psel, penable, pwrite; logic [11:0] paddr; logic [31:0] pwdata, prdata; logic pready;
   fh_usb_bridge u(.usb_clk, .usb_rst_n, .core_clk, .core_rst_n, .usb_data_in(din), .usb_data_out(dout), .usb_data_oe(doe),
     .usb_be_in(2'b11), .usb_be_out(beo), .usb_rxf_n(rxf_n), .usb_txe_n(txe_n), .usb_rd_n(rd_n), .usb_wr_n(wr_n), .usb_oe_n(oe_n), .usb_siwu_n(siwu_n),
-    .psel, .penable, .pwrite, .paddr, .pwdata, .prdata, .pready, .trace_available(10'd0), .trace_rd_en(), .trace_rd_valid(1'b0), .trace_record('0));
+    .psel, .penable, .pwrite, .paddr, .pwdata, .prdata, .pready, .trace_available(13'd0), .trace_grant(), .trace_grant_count(), .trace_rd_en(), .trace_rd_valid(1'b0), .trace_record('0));
   // register file slave
   logic [31:0] regs [0:1023];
   assign pready = 1'b1;
