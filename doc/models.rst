@@ -1,12 +1,13 @@
 Protocol models
 ===============
 
-The delay exchange and the sorter's insert and release pipeline are checked
-with two Murphi models before their RTL is written: ``murphi/exchange.m``, a
-message-level model of one link's exchange with link loss and
-re-acquisition, and ``murphi/sorter.m``, a cycle-level model of the sorter
-with all its tables. Both run at the smallest sizes at which requests
-collide. In both, a message or request that a state does not expect is an
+The delay exchange, the sorter's insert and release pipeline and the USB
+bridge's FT600 pins are checked with three Murphi models before their RTL is
+written: ``murphi/exchange.m``, a message-level model of one link's exchange
+with link loss and re-acquisition, ``murphi/sorter.m``, a cycle-level model
+of the sorter with all its tables, and ``murphi/usb.m``, a cycle-level model
+of the bridge's pin registers, strobes and queues against an FT600. All run
+at the smallest sizes at which requests collide. In both, a message or request that a state does not expect is an
 explicit ``error`` unless the specification states its handling.
 
 ``make model`` generates each verifier with rumur, compiles it with
@@ -197,6 +198,58 @@ pointer, and a descriptor without the unused fragment count brought it to
 about 600,000 states, and the late variant to about 1.5 million. No table,
 stall or check was dropped.
 
+USB bridge pin model
+--------------------
+
+The model advances by one rule per rising edge of ``usb_clk``, in which the
+FT600 shows any TXE# and any RXF# (RXF# low only while it holds a host
+word). At that edge the FT600 takes the word on the bus when WR# and TXE#
+are low and gives one when OE#, RD# and RXF# are low; the bridge's pin
+registers take WR#, RD#, OE#, TXE#, RXF# and the bus; and the bridge decides
+its strobes from the registers of the edge before, as the specification's
+USB bridge section states. Further rules queue a reply word, let the
+decoder take a received word, let the host give the FT600 a word, and
+assert and end a ``usb_clk`` reset. The reset clears the bridge at once
+except its pin registers and the count of confirmed words, and the reply
+then starts again from the first word not confirmed, as the readout starts
+again from ``R``. Words carry sequence numbers modulo 8, the transmit queue
+holds 2 words, the receive queue 4 with a stop threshold of 1 (16 and 10 in
+the RTL, the same three words of headroom), and the FT600 holds 2 host
+words. The model has about 79,000 states.
+
+.. list-table:: Checks of the USB bridge pin model
+   :header-rows: 1
+
+   * - Check
+     - Kind
+   * - the host receives every reply word exactly once and in order, across
+       usb resets
+     - assertion
+   * - the bridge receives every host word of a read exactly once and in
+       order
+     - assertion
+   * - the receive queue never overflows
+     - assertion
+   * - the confirmed count equals the words the host received, less the
+       word of the last edge when it was taken
+     - invariant
+   * - a confirmation never finds the transmit queue empty
+     - assertion
+
+The variants each fail on the check named in their first line:
+``usb-consecutive-writes`` writes the oldest unconfirmed word at every edge
+(the host receives a word twice), ``usb-pins-cleared-by-reset`` clears the
+write's pin register with the reset (a word taken before the reset is not
+confirmed and is sent again), ``usb-rxf-not-discarded`` keeps words sampled
+with RXF# high, ``usb-receive-stop-late`` stops reading one word later than
+the headroom allows (overflow), and ``usb-confirm-without-txe`` confirms
+every write.
+
+The model leaves out the register bus, the command decoder, the record
+structure of trace replies (a word stands for a record's last word) and the
+readout FIFO. A reset is asserted between edges and lasts at least one
+edge, and metastability at the pins is not modeled.
+
 Decisions
 ---------
 
@@ -288,6 +341,25 @@ The wait of a lane engine for the take's write cycle is not needed: the
 variant ``sorter-lane-start-at-handover`` starts the first read in the
 cycle after the handover and passes. The wait costs one cycle per list and
 can stay.
+
+The USB model and its variants led to three rules, now in the
+specification's USB bridge section:
+
+#. A write follows only an edge without one. "Because WR# is never low at
+   two edges in a row, the outcome of every write is known before the next
+   write is decided." Writing at every edge, whether the next word or the
+   refused one again, either reorders or repeats words under a TXE# pulse
+   of one edge.
+#. The confirmation survives the reset. "The pin registers of WR# and TXE#
+   and the word's last-word mark are not cleared by a ``usb_clk`` reset."
+   Otherwise a record taken at the last edge before a reset is sent twice.
+#. The receive headroom is three words. "The queue count lags the words
+   received by two edges, so at most three words arrive after a decision
+   to stop."
+
+The counterexamples of the USB variants are to become cases of the USB unit
+testbench and of the full-rate case with an FT600 model that raises TXE# and
+RXF# at random edges; those cases are not yet written.
 
 Testbench cases
 ---------------

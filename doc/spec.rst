@@ -1032,7 +1032,7 @@ Trace readout
 A trace read (0xA503, n) asks for up to n records. n is 1 to 4,096; 0 counts
 as 1 and a value above 4,096 as 4,096. When the bridge decodes the command it
 grants m = min(n, ``W`` - ``G``) records, with ``W`` as the ``usb_clk``
-domain sees it in the cycle in which the count word is queued (up to six
+domain sees it in the cycle in which the reply's first word is queued (up to six
 ``usb_clk`` cycles behind the controller). It sends 0x5A03 and m, adds m to
 ``G``, and then sends the m records from ring record ``G`` (before the
 addition) on, in ring order, eight words each, record bytes 0 and 1 first.

@@ -546,7 +546,8 @@ them as follows.
 The 25 us before a core or usb reset cover a frame that is still in its link
 buffer, or whose record is still in the trace FIFOs, when the reset flushes
 them. A record is written within the insertion bound (10.24 us) of its frame's
-end, and the host polls the trace every 5 us between its other commands.
+end, and the host polls the trace every 5 us between its other commands,
+asking for 256 records each time.
 
 The frame count of a link event record restarts at every flush of the link
 buffer, by a receive reset of that link or by a core reset. An event record
@@ -717,7 +718,8 @@ Every record that admission refused must be counted, so refused records
 equal ``COUNT[8]`` plus ``ERROR_COUNT[14]`` since the last core reset. A
 record is refused only while the ring is reset and for 0.5 us after, unless
 the case fills the ring. The readout FIFO must never offer more than 64
-records to the USB bridge. From the second ``hram_clk`` cycle in which the
+records to the USB bridge while its usb side is active, and no grant may
+exceed ``trace_available`` or 4,096. From the second ``hram_clk`` cycle in which the
 controller sees the record FIFO's bridge inactive, ``W``, ``F`` and ``R``
 must be zero and no write or read burst may run.
 
@@ -855,7 +857,10 @@ width field n of a run of n samples.
        12 and 16) and passes with tap 14, and the failed read is read
        again. The peers stop for the wait, because their fragments would
        overflow the record FIFO and the reference model does not check a
-       trace with records lost outside a ring reset
+       trace with records lost outside a ring reset. From before the failed
+       read until the retry has passed the host asks only for records
+       already in the readout FIFO, because a reply waits for its records'
+       fetch and would hold the case's register reads behind it
    * - ``selftest_hram_cs_gap``
      - CS# held low at the pin past the end of the first calibration's
        pattern write and raised for the one cycle before the pin falls for
@@ -1041,9 +1046,11 @@ prototype PHY (``fh_hram_phy`` and the primitive models) and the device model
 of the top-level testbench at the pins, read data 3.4 ns after CK with no
 skew. The testbench writes records into a record FIFO built like the trace
 unit's, with the same decode pipeline, and admits them only while the FIFO
-has room. The usb side takes a record whenever ``trace_available`` is not 0,
-and pulses ``trace_sent`` two cycles after ``trace_rd_valid``, as a bridge that
-sends the record's words at once would.
+has room. Whenever ``trace_available`` is not 0 and the readout FIFO holds a
+record the usb side has not read, the usb side grants one record, takes it
+with ``trace_rd_en`` in the next cycle, and pulses ``trace_sent`` two cycles
+after ``trace_rd_valid``, as a bridge that sends the record's words at once
+would.
 The run checks:
 
 * the configuration write of 0x8FF7, and before ``HRAM_STATUS.ready`` one
@@ -1054,7 +1061,8 @@ The run checks:
 * every write burst within one 16-record group, and a burst shorter than its
   group only when its oldest record has waited 1,024 cycles;
 * ``trace_rd_valid`` 13 cycles after ``trace_rd_en`` with the records in
-  admission order, ``trace_available`` never above 64, ``W`` and ``R``
+  admission order, the readout FIFO never holding more than 64 unread
+  records while its usb side is active, ``W`` and ``R``
   stepping by one and ``R <= F <= W``;
 * with the usb side stopped, a readout FIFO filled until the next aligned
   burst no longer fits, and the rest in the ring;
@@ -1100,8 +1108,9 @@ others move an expectation.
      - ring bytes expected in the other order
      - ``ring word``
    * - ``outputs``
-     - ``ring_read`` forced to 0 and ``trace_available`` to 65 for 100 ns
-     - ``ring_read steps`` and ``trace_available 65``
+     - ``ring_read`` forced to 0 and the readout FIFO's unread count to 65
+       for 100 ns
+     - ``ring_read steps`` and ``readout FIFO holds 65``
    * - ``check_read``
      - RWDS held low in the check read of the retried calibration, which
        then fails, and the attempt after it passes

@@ -309,18 +309,32 @@
     usb_trace_reads++;
   endtask
 
-  // background trace readout, so that the record FIFO never fills
+  // Background trace readout, so that the record FIFO never fills. A reply
+  // waits for its records' fetch, so while a case keeps the controller from
+  // reading the ring the drain asks only for records already fetched.
   bit     trace_drain = 1'b1;
+  bit     trace_fetched_only = 1'b0;
   real    trace_poll_ns = 5000.0;
+
+  function automatic int trace_request();
+`ifndef FH_GATE
+    if (trace_fetched_only) return int'(`FH_HRAM.usb_held) < 256 ? int'(`FH_HRAM.usb_held) : 256;
+`endif
+    return 256;
+  endfunction
 
   initial begin : drain
     int received;
+    int requested;
     wait (run_started);
     forever begin
       #(trace_poll_ns);
       if (!trace_drain) continue;
-      do trace_read(256, received);
-      while (received == 256 && trace_drain);
+      do begin
+        requested = trace_request();
+        received = 0;
+        if (requested != 0) trace_read(requested, received);
+      end while (requested != 0 && received == requested && trace_drain);
     end
   end
 

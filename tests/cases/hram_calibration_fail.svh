@@ -24,6 +24,13 @@
     check_calibration_passed(status, 1, 62, 32);
     wait_us(20.0);
 
+    // A reply waits for its records' fetch, and nothing is fetched until the
+    // retried calibration passes, so the host reads only fetched records
+    // meanwhile and its register reads are not held behind a reply.
+    trace_fetched_only = 1'b1;
+    host_acquire();
+    host_release();
+
     // the failed read's calibration sees read 3 strobe
     stop_peers();
     u_hram.calibration_strobes = hram_planted("strobe_pass") ? 32'h0000_0018 : 32'h0000_0008;
@@ -65,6 +72,7 @@
           error($sformatf("ring %s of word %08x while the controller was not ready",
                           u_hram.ring_log[k].read ? "read" : "write", u_hram.ring_log[k].word));
     end
+    trace_fetched_only = 1'b0;
     start_peers();
     check_retried(1, 200.0);
 

@@ -63,7 +63,7 @@ Outside CI:
 | `constraints/` | pin plan source and the generated LPF |
 | `flow/` | synthesis script, block RAM floorplan and place-and-route targets |
 | `model/` | bit-exact Python reference model and its unit tests |
-| `murphi/` | Murphi models of the delay exchange and the sorter pipeline |
+| `murphi/` | Murphi models of the delay exchange, the sorter pipeline and the USB bridge's FT600 pins |
 | `tb/` | testbenches (cells, shell, units, top level) |
 | `tests/cases/` | top-level test cases |
 | `tests/mutants/` | planted-fault table and flow settings table |
@@ -108,7 +108,8 @@ figure names its run and commit; the run records are in `runs/`.
   `doc/`.
 * Murphi models of the delay exchange and of the sorter pipeline, checked by
   `make model` with every planted variant failing as expected
-  (`runs/model/record.md`).
+  (`runs/model/record.md`). The USB bridge pin model (`murphi/usb.m`) was
+  added after that record.
 * Bit-exact reference model with its unit tests, each rule seen to fail under
   at least one wrong variant of the model (`make model-mutants`).
 * Every unit of the subsystem at full size in chip-style RTL: eight links,
@@ -144,8 +145,8 @@ figure names its run and commit; the run records are in `runs/`.
 | LVDS side-to-side skew (review row 4) | Closed on assumed figures: 1.29 ns against one bit time of 1.667 ns (run lvds-01). nextpnr gives each edge and primary clock pip a default 0.05 ns, the bank spines have no pip and no cell delay is modelled, so the routed part of the budget says little; the spine mismatch (0.20 ns), the PLL phase error and jitter and the reference pin skew are assumed. nextpnr returns six primary clock nets with no routed wires, for a cause not found. |
 | HyperRAM read capture | With 20 ps taps and the full assumed 0.75 ns input skew only 0.08 ns of read margin remains (run hram-sweep-01); a 90 degree capture phase would be needed for more. The budget rests on assumed FPGA and board figures, the sampler window model is idealized, the sweep uses one 3.3 ns round trip, and the fixed 64-tap distance does not follow the real tap size. A calibration with the ring full checks RWDS alone. The calibration relies on ring record W being free whenever the ring is not full. No case reaches the branch that samples a run lying inside the line, and none covers a run reaching the line's end or the exact status after a failed check read. After a failed tap scan the previous tap and pairing stay in `HRAM_STATUS`, which the interface manual does not specify. The record parity check on fetch proposed in review row 20 is not made. ID0, ID1 and CR0's reset value in the device model were not checked against the data sheet. |
 | HyperRAM ring resets | `TRACE_RING_DISCARDED` can over-count by records whose last word left up to 200 ns before the reset or that were still in the bridge; no case has a receipt in that window. Its snapshot assumes that a `hram_clk` reset reaches the Gray source and the bridge synchronizer within one `core_clk` period of each other. A core reset clears the register, so records that a core reset discards are never reported. The bridge's 3-bit outstanding and stale record counts assume at most about 3 records in the bridge, with no assertion. The testbench accepts zero records in a reply whose command went out before a ring reset, and the reference model lets records go missing around a `usb_clk` reset. Two core resets cannot share one case, because symbol times restart and the egress checks confuse the two runs' symbols. |
-| HyperRAM ring and USB readout (review row 22) | A trace read returns at most the 64 records of the readout FIFO, so at full rate the host must complete one every 67.7 us or the ring fills; answering with min(n, W - R) while fetching was not made. The specification gives the USB readout budget. |
-| USB pins | RXF# and TXE# pass several LUT levels before a register, so the 1.5 ns input path of the USB budget does not hold for them; a register at those pins with the bridge acting on flags one cycle old is the fix, not made. The board leaves the FT600's SIWU# without an FPGA pin. |
+| HyperRAM ring and USB readout (review row 22) | A trace read now grants min(n, W - G) records up to 4,096 and the controller fetches them while the reply goes out; the specification's USB readout budget has a host reading once a millisecond keep up at full rate. No case runs that host yet, so the budget is argued, not measured. A reply pauses while its next record is still in HyperRAM, and a calibration that keeps failing holds the reply and every later command until a core or `hram_clk` reset. The grant reads `W` through a 20-bit Gray synchronizer whose jump to zero at a ring reset is masked only because the readout FIFO's usb side goes inactive first, as for the fetch pointer. |
+| USB pins (review row 29) | RXF#, TXE# and the data enter registers at the pins and the bridge acts on the flags one cycle later, so WR# is low at most every second edge (one word per two cycles, 100 MB/s) and a refused word is written again. The Murphi model `murphi/usb.m` checks the rule with five failing variants; the randomized FT600 model and its cases are not yet written, so only the existing cases, whose FT600 model raises TXE# only when the host stalls, have run the RTL against it. The pin registers are fabric flip-flops placed freely by nextpnr, which does not time pad paths, so the 1.5 ns input path of the USB budget is assumed, not routed. The board leaves the FT600's SIWU# without an FPGA pin. |
 | Memory errors | An uncorrectable list-table or next-descriptor entry leaks about 139 pages of one link until a core reset (review row 21, stated in the specification, not fixed because holding the tables twice costs three block RAMs). When both descriptor copies fail the payload is read from the damaged page fields and the kept pages count against the link's quota until a core reset. After an abandoned free list the store runs on the pages held at that moment until a core reset (in `memory_errors_free_list` 41 pages, 68 fragments cut off, insertions up to 557 ticks, so that case lifts the 512-tick bound). The held-back walk-copy write is reached by no test, and the 17-cycle bound on the recovery read is argued, not asserted. An error in the page copy alone is counted though nothing happens. An error in the next-page walk copy sends the rest of a fragment from wrong pages with a matching CRC; a genuine double error in the first header entry after a control entry is sent with a broken delimiter; a store bank and page table error in one cycle count once. A flush after a damaged descriptor hides a receive reset from the clock monitor for up to 64 cycles. |
 | Block RAMs | The design uses 145 block RAMs against the estimate of 130: the sorter 9 against 8 (the descriptor page copy), the trace path 5 against 4. |
 | Counting limits | Events from the `sclk` and `hram_clk` domains that fall more than 8 behind are dropped uncounted; late starts on several lanes of one side in one cycle count once; a record lost with both the ring and the record FIFO full is counted only in `ERROR_COUNT[14]`. |
