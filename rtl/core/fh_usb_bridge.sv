@@ -52,6 +52,7 @@ module fh_usb_bridge (
   logic        read_edge;
   logic        write_edge;
   logic        last_edge;
+  logic        usb_data_last;
 
   always_ff @(posedge usb_clk) begin
     rxf_registered <= usb_rxf_n;
@@ -158,7 +159,6 @@ module fh_usb_bridge (
   logic        tx_push_last;
   logic [15:0] tx_queue [16];
   logic [15:0] tx_last;
-  logic        usb_data_last;
   logic [4:0]  tx_head;
   logic [4:0]  tx_tail;
   logic [4:0]  tx_used;
