@@ -19,8 +19,12 @@ The controller grows by the 20-bit Gray synchronizer of `W` into the
 `usb_clk` domain, the grant count `G`, the 20-bit counts of records
 taken and sent and the request wait, 186 logic cells and 142 flip-flops.
 Its `hram_clk` falls by 6.1 MHz and its `usb_clk` by 12.1 MHz, with 0.88
-ns and 1.41 ns of slack left. The bridge's `usb_clk` falls by 14.1 MHz,
-with 1.59 ns of slack, because the pin registers now feed the next head,
-the selected word and the read start through one more level of logic each.
+ns and 1.41 ns of slack left. Its worst `usb_clk` path runs from
+`usb_taken` through the request's start condition to the readout FIFO's
+read enable (7 levels, 6.09 ns). The bridge's `usb_clk` falls by 14.1 MHz,
+with 1.59 ns of slack. Its worst path runs from the receive queue's head
+pointer to the register bus request (6 levels, 5.91 ns, where the release
+code's ran from the transmit tail, 5.46 ns), not through the pin
+registers.
 Only seed 1 was run, so the seed spread of these figures is not known.
 Block RAMs are unchanged, and the trace unit is unchanged and was not run.
