@@ -245,12 +245,13 @@ README.
        host that needs 125 us per command reads 512,000 records a second
        against 946,000, and the ring fills in 1.2 s
      - medium
-     - the USB readout budget and the 64-record limit are in the
-       specification (Derived sizes, USB readout, and Known limits). The
-       proposed reply of min(n, W - R) with fetches while it is sent is not
-       made
-     - document
-     - open
+     - a trace read grants min(n, ``W - G``) records up to 4,096, where
+       ``G`` counts the records already granted, and the controller fetches
+       them while the reply goes out (specification, Trace readout). The
+       USB readout budget shows a host reading once a millisecond keeping
+       up at full rate
+     - full-rate readout case with one trace read per millisecond
+     - open: the case is not yet written
    * - 23
      - a ``usb_clk`` reset after ``trace_rd_en`` but before the record's words
        have left loses that record uncounted and cuts the reply short
@@ -319,20 +320,21 @@ README.
        release flip-flops and the logic ahead of them are not yet held
        beside the ECLKSYNCB in the full design
    * - 29
-     - with RXF# and TXE# registered at the pins, the bridge has already
-       moved past the word it drove on the first edge with TXE# high, which
-       the FT600 did not take, so a trace reply loses that word and the ring's
-       read pointer counts its record as sent. Replies of up to 4,096
-       records meet TXE# high whenever the host falls behind
+     - with TXE# registered at the pin, the bridge has already moved past the
+       word written at the first edge with TXE# high, so that word is lost
+       and ``R`` counts its record as sent. Replies of up to 4,096 records
+       meet TXE# high whenever the host falls behind. Resent at once, the
+       word after it, already driven at the next edge, is taken first when
+       TXE# is high for one edge only
      - high
-     - a word driven on an edge whose registered TXE# shows the FIFO full is
-       sent again in order, a word read on an edge whose registered RXF#
-       shows it empty is discarded, and the read pointer moves only on a
-       confirmed last word of a record
-     - USB unit testbench and the full-rate readout case with an FT600
-       model that raises TXE# and RXF# at random edges, single cycles
-       included, and ignores words written while full
-     - open
+     - WR# is low at most every second edge, a word written at an edge with
+       TXE# high is written again before any later word, a word read at an
+       edge with RXF# high is discarded, and ``R`` moves only on a confirmed
+       last word (specification, USB bridge)
+     - USB unit testbench and the full-rate case with an FT600 model that
+       raises TXE# and RXF# at random edges, single edges included, and
+       ignores words written while full
+     - open: the randomized FT600 model is not yet written
    * - 30
      - a control list tail kept behind the data list's head needs the next
        pointer at the control tail, read after the list entry is decoded,
