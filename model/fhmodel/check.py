@@ -17,6 +17,8 @@ STAMP_LATE = 2
 # release offset window above RELEASE_LATENCY, in ticks
 OFFSET_SLACK = 10
 BIT_PS = 1667
+# edge clock edges lie on whole picoseconds in the simulation
+EDGE_ROUNDING_PS = 2
 # a response this close before the next request may meet it in either order
 RESPONSE_ZONE = INSERT_BOUND + 8
 REQUEST_LAG = 16
@@ -93,6 +95,7 @@ class Checker:
         self.descriptor_corrected = set()
         self.counters_cleared = False
         self.rebases = []
+        self.rebase_offsets = {}
         self.restores = defaultdict(list)
         self.link_enable_writes = []
         for event in self.config.events:
@@ -444,8 +447,11 @@ class Checker:
 
     def check_offsets(self, offsets):
         # Between rebases the offset is exact, loads included, and only the
-        # side skew separates the lanes. Each rebase lands below one tick of
-        # error, so two epochs differ by less than one core cycle.
+        # side skew separates the lanes. A rebase finds the side counter to
+        # whole sclk cycles, and a start-up may start the dividers on either
+        # parity of edge clock cycle against core_clk, so a lane's offset
+        # moves by a whole number of edge clock periods, and its offsets of
+        # all epochs lie within one sclk period.
         epochs = defaultdict(list)
         for entry in offsets:
             epochs[0 if mutants.active("rebase_exact") else entry[3]].append(entry)
@@ -455,14 +461,30 @@ class Checker:
             if high[0] - low[0] > BIT_PS:
                 self.mismatch("egress", "release offset varies by %d ps (symbol 0x%08x lane %d to symbol 0x%08x lane %d)"
                               % (high[0] - low[0], u32(low[2]), low[1], u32(high[2]), high[1]))
-        firsts = [min(entries) for _, entries in sorted(epochs.items())]
+        firsts = defaultdict(list)
+        for epoch in sorted(epochs):
+            for link in range(8):
+                entries = [entry for entry in epochs[epoch] if entry[1] == link]
+                if entries:
+                    firsts[link].append(min(entries, key=lambda entry: entry[2]))
+        self.rebase_offsets = {link: [entry[0] for entry in entries]
+                               for link, entries in firsts.items() if len(entries) > 1}
         if mutants.active("rebase_unbounded"):
             return
-        low = min(firsts)
-        high = max(firsts)
-        if len(firsts) > 1 and high[0] - low[0] >= self.tick:
-            self.mismatch("egress", "release offset steps by %d ps at a rebase, not below one core cycle "
-                          "(symbol 0x%08x to symbol 0x%08x)" % (high[0] - low[0], u32(low[2]), u32(high[2])))
+        edge_ps = self.tick / 6
+        for link, entries in sorted(firsts.items()):
+            low = min(entries)
+            high = max(entries)
+            for entry in entries[1:]:
+                step = entry[0] - entries[0][0]
+                if abs(step - edge_ps * round(step / edge_ps)) > EDGE_ROUNDING_PS:
+                    self.mismatch("egress", "release offset steps by %d ps at a rebase on lane %d, not a whole "
+                                  "number of edge clock periods (symbol 0x%08x to symbol 0x%08x)"
+                                  % (step, link, u32(entries[0][2]), u32(entry[2])))
+            if high[0] - low[0] > 2 * edge_ps + EDGE_ROUNDING_PS:
+                self.mismatch("egress", "release offset steps by %d ps at a rebase on lane %d, more than one sclk "
+                              "period (symbol 0x%08x to symbol 0x%08x)"
+                              % (high[0] - low[0], link, u32(low[2]), u32(high[2])))
 
     def lane_symbol_key(self, symbol_time, start_ps, status):
         # A lane keeps the release cycle of a symbol taken before a load, so
@@ -631,6 +653,9 @@ class Checker:
         for name in ("release offset min ps", "release offset max ps"):
             if name in self.counts:
                 print("%-22s %d" % (name, self.counts[name]), file=out)
+        for link, values in sorted(self.rebase_offsets.items()):
+            print("release offset lane %d by rebase ps %s" % (link, " ".join(str(value) for value in values)),
+                  file=out)
         for text in self.mismatches:
             print("MISMATCH " + text, file=out)
         empty = [name for name in ("fragments judged", "estimates compared", "symbols released")

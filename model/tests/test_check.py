@@ -460,10 +460,18 @@ class CoreReset(RunTest):
         self.assertEqual(checker.reasons[frames.DISABLED], 1)
         self.assertEqual([estimator.state for estimator in checker.estimators], [frames.LINK_ACQUIRED] * 8)
 
-    def test_rebase_step_below_one_tick(self):
-        self.shift_after_reset(2 * 20000 // 3)
+    def test_rebase_step_of_one_edge_period(self):
+        self.shift_after_reset(20000 // 6)
         status, output, _ = check(self.path)
         self.assertEqual(status, EXIT_PASS, output)
+
+    def test_rebase_step_of_two_sclk_periods(self):
+        self.shift_after_reset(2 * 20000 // 3)
+        self.assert_fails("release offset steps by 13333 ps at a rebase on lane 0, more than one sclk period")
+
+    def test_rebase_step_off_the_edge_grid(self):
+        self.shift_after_reset(1000)
+        self.assert_fails("release offset steps by 1000 ps at a rebase on lane 0, not a whole number")
 
     def test_rebase_step_of_one_tick(self):
         self.shift_after_reset(20000)
