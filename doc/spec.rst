@@ -567,12 +567,67 @@ passed skips that symbol's entries and counts a late start.
 The core finds ``egress_offset`` from ``A``, the value of ``air_time`` in one
 cycle, and one Gray-synchronized sample ``S`` of the left side counter taken
 in the next cycle: ``egress_offset = S - 3A``. The synchronizer lags by one
-tick, so ``S`` is the counter at ``A``. The error is below one tick and is
-the same for every lane. This rebase runs when the start-up sequence
-completes and after every core reset, before any link can be enabled. An
-``air_time`` load in the cycle that takes ``A`` or during the rebase starts
-the rebase again. An ``air_time`` load of value V when ``air_time`` is A
-subtracts ``3(V - A)`` from the offset exactly.
+tick, so ``S`` is the counter at ``A``. This rebase runs when the start-up
+sequence completes and after every core reset, before any link can be
+enabled. An ``air_time`` load in the cycle that takes ``A`` or during the
+rebase starts the rebase again. An ``air_time`` load of value V when
+``air_time`` is A subtracts ``3(V - A)`` from the offset exactly.
+
+Release offset
+~~~~~~~~~~~~~~
+
+The release offset is the time from a symbol's deadline to the first bit of
+its delimiter. The rebase finds the side counter in whole ``sclk`` cycles, so
+the offset is ``D + p``. ``D`` is fixed by the design (the release latency,
+the lane pipeline and the gearing). ``p`` is the time from the ``core_clk``
+edge at which the synchronizer's first stage takes ``S`` to the next change
+of the left side counter, with ``0 <= p < 6.667 ns`` (one ``sclk`` period).
+Every lane of both sides uses the same ``egress_offset``, so ``p`` is common
+to all of them, and between two rebases the offset of every symbol is fixed,
+loads included.
+
+``p`` is set by the edge clock cycle on which the dividers start. A core cycle
+(20 ns) is exactly six edge clock periods and three ``sclk`` periods, and the
+core, HyperRAM and left edge clocks come from one PLL, so the ``sclk`` edges
+keep their place in the core cycle for as long as the dividers run. A rebase
+after a core reset that finds the counters running therefore gives the same
+offset. A start-up restarts both dividers on the edge clock cycle that the
+release edge of its aligning attempt and the routed stop paths select, and
+which attempt aligns can differ from one start-up to the next. Dividers that
+start one edge clock cycle later move every ``sclk`` edge by 3.333 ns against
+``core_clk``, which moves ``p`` by 3.333 ns modulo 6.667 ns. Dividers that
+start two cycles later leave ``p`` as it was, because the counter is then one
+lower at every instant and ``S`` takes that up. The offset after a start-up
+therefore takes one of two values, one edge clock period (two bit times)
+apart.
+
+A counter change that falls inside the setup and hold window of the
+synchronizer's first stage can be taken on either side, which puts ``p`` at
+0 or at 6.667 ns. In that case the offsets of start-ups and core resets lie
+within one ``sclk`` period (four bit times) of each other. In every case two
+rebases give offsets that differ by a whole number of edge clock periods, at
+most two (6.667 ns).
+
+.. list-table:: Release timing across start-ups
+   :header-rows: 1
+
+   * - Requirement
+     - Between two rebases
+     - Across start-ups and core resets
+   * - every symbol leaves at a fixed offset from its deadline
+     - holds exactly
+     - a start-up can move the offset by one edge clock period (3.333 ns),
+       and by up to one ``sclk`` period (6.667 ns) when the rebase sample
+       falls on a counter change
+   * - the offset is identical across links to within one core cycle
+     - holds, the lanes differ only by the side skew
+     - holds, because every lane moves with the shared ``egress_offset``
+       and a step is at most 6.667 ns against 20 ns
+   * - the two sides stay within one bit time of each other
+     - holds
+     - holds at every start-up that completes, because the marker check
+       accepts only both dividers on one edge clock cycle, within the side
+       skew budget of the pin and clock plan
 
 Start-up sequence
 -----------------
