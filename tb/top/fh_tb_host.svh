@@ -1,5 +1,8 @@
   // host side of the usb device: one command at a time, in order
 
+  // a usb reset drops the reply, and with it a word the FT600 refused
+  always @(posedge usb_clk) if (!`FH_USB_RST_N) u_usb.refused_valid = 1'b0;
+
   bit     host_busy = 1'b0;
   longint host_timeout_ps = 400_000_000;
   int     host_commands = 0;
