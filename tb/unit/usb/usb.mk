@@ -1,12 +1,38 @@
 # USB bridge unit: back-to-back commands through an FT600 model, run from the repository root
 USB_BUILD ?= $(or $(BUILD),build)/usb/sim
+USB_FLAGS_BUILD ?= $(or $(BUILD),build)/usb/flags
+USB_FLAGS_SOURCES := tb/top/fh_tb_pkg.sv tb/top/ft600_model.sv rtl/cells/chip/cell_sync.sv \
+  rtl/core/fh_usb_bridge.sv tb/unit/usb/tb_usb_flags.sv
 
-.PHONY: usb-test
+.PHONY: usb-test usb-flags-test
 
-usb-test:
+usb-test: usb-flags-test
 	mkdir -p $(USB_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $(USB_BUILD) -o tb_usb_bridge \
 	  --top-module tb rtl/cells/chip/cell_sync.sv rtl/core/fh_usb_bridge.sv tb/unit/usb/tb_usb_bridge.sv \
 	  > $(USB_BUILD)/build.log 2>&1 || { tail -n 20 $(USB_BUILD)/build.log; exit 1; }
 	$(USB_BUILD)/tb_usb_bridge | tee $(USB_BUILD)/run.log | tail -n 2
 	grep -q "^PASS usb" $(USB_BUILD)/run.log
+
+# The bridge under random TXE# and RXF# pulses, then twice with the pulses
+# hidden from the bridge, where the words lost or taken from an empty FIFO
+# must be reported.
+usb-flags-test:
+	mkdir -p $(USB_FLAGS_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --Mdir $(USB_FLAGS_BUILD) \
+	  -o tb_usb_flags --top-module tb_usb_flags $(USB_FLAGS_SOURCES) \
+	  > $(USB_FLAGS_BUILD)/build.log 2>&1 || { tail -n 20 $(USB_FLAGS_BUILD)/build.log; exit 1; }
+	timeout 600 $(USB_FLAGS_BUILD)/tb_usb_flags > $(USB_FLAGS_BUILD)/run.log 2>&1 || true
+	grep -E "^ *[0-9.]+ us  (usb|ft600):|^ERROR" $(USB_FLAGS_BUILD)/run.log | head -n 12
+	grep -q "^PASS usb_flags" $(USB_FLAGS_BUILD)/run.log
+	timeout 600 $(USB_FLAGS_BUILD)/tb_usb_flags +plant=txe_hidden +commands=200 +resets=0 \
+	  > $(USB_FLAGS_BUILD)/plant_txe.log 2>&1 || true
+	grep -q "^FAIL usb_flags" $(USB_FLAGS_BUILD)/plant_txe.log \
+	  && grep -q "taken before it is written again" $(USB_FLAGS_BUILD)/plant_txe.log \
+	  && grep -q "trace_sent at .* with no word taken" $(USB_FLAGS_BUILD)/plant_txe.log \
+	  || { echo "usb-flags-test: a bridge blind to TXE# pulses was not reported"; exit 1; }
+	timeout 600 $(USB_FLAGS_BUILD)/tb_usb_flags +plant=rxf_hidden +commands=200 +resets=0 \
+	  > $(USB_FLAGS_BUILD)/plant_rxf.log 2>&1 || true
+	grep -q "^FAIL usb_flags" $(USB_FLAGS_BUILD)/plant_rxf.log && grep -q "^ERROR" $(USB_FLAGS_BUILD)/plant_rxf.log \
+	  || { echo "usb-flags-test: a bridge blind to RXF# pulses was not reported"; exit 1; }
+	@echo "usb-flags-test: both planted bridges reported"
