@@ -4,7 +4,7 @@ TB_BIN := $(TB_BUILD)/obj/Vfh_tb
 
 TB_CASES := $(sort $(basename $(notdir $(wildcard tests/cases/*.svh))))
 TB_SELFTESTS := $(filter selftest_%,$(TB_CASES))
-TB_SHORT := $(filter-out full_rate $(TB_SELFTESTS),$(TB_CASES))
+TB_SHORT := $(filter-out full_rate trace_readout_full $(TB_SELFTESTS),$(TB_CASES))
 
 TB_RTL := rtl/core/fh_pkg.sv $(sort $(wildcard rtl/common/*_pkg.sv)) \
   $(sort $(wildcard rtl/cells/chip/*.sv)) \

@@ -1,12 +1,14 @@
-  // host protocol at the FT600: a trace read straight after a register read,
-  // commands sent back to back, write and read back of every parameter, and
-  // reads of an undefined address
+  // host protocol at the FT600 with TXE# and RXF# pulses at random edges: a
+  // trace read straight after a register read, commands sent back to back,
+  // write and read back of every parameter, and reads of an undefined address
   task automatic case_usb_host();
     logic [31:0] value;
     logic [31:0] values[$];
     int          received;
     int          addresses[$];
 
+    u_usb.txe_busy_permille = 150;
+    u_usb.rxf_busy_permille = 150;
     fast_profile();
     power_up();
     write_parameters();
