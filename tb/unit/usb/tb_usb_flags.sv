@@ -174,6 +174,8 @@ module tb_usb_flags;
   logic [12:0] available_stage = '0;
   int          grants[$];
   int          grant_offered[$];
+  int          grant_decided[$];
+  logic [12:0] available_before = '0;
   longint      sent_ps[$];
   int          write_permille = 150;
   bit          writes_steady = 1'b0;
@@ -217,6 +219,7 @@ module tb_usb_flags;
       if (trace_grant) begin
         grants.push_back(int'(trace_grant_count));
         grant_offered.push_back(int'(trace_available));
+        grant_decided.push_back(int'(available_before));
         if (trace_grant_count > trace_available)
           readout_error($sformatf("grant of %0d with %0d available", trace_grant_count, trace_available));
         granted += int'(trace_grant_count);
@@ -257,6 +260,7 @@ module tb_usb_flags;
       trace_record   <= ring_record(read_index);
     end
 
+    available_before = trace_available;
     trace_available <= available_stage;
     available_stage <= !usb_rst_n ? '0 : 13'(written - granted > RING_LIMIT ? RING_LIMIT : written - granted);
   end
@@ -304,10 +308,13 @@ module tb_usb_flags;
   int          full_grants = 0;
   int          largest_grant = 0;
 
+  command_t directed[$];
+
   function automatic command_t make_command();
     command_t    command;
     int unsigned choice = draw(100);
     access_t     access;
+    if (directed.size() != 0) return directed.pop_front();
     command.address = 12'(4 * draw(24));
     command.value   = draw(32'hFFFF_FFFF) ^ (draw(2) << 31);
     command.count   = 0;
@@ -405,6 +412,7 @@ module tb_usb_flags;
     longint      time_ps;
     int          count;
     int          offered;
+    int          decided;
     case (command.kind)
       WRITE: begin
         receive(word, time_ps);
@@ -427,13 +435,17 @@ module tb_usb_flags;
         if (grants.size() == 0) begin
           error($sformatf("trace reply of %0d records without a grant", count));
           offered = 0;
+          decided = 0;
         end else begin
           offered = grant_offered.pop_front();
+          decided = grant_decided.pop_front();
           if (grants.pop_front() != count) error($sformatf("trace reply announces %0d records, granted otherwise", count));
         end
-        if (count != (offered < clamp_count(command.count) ? offered : clamp_count(command.count)))
-          error($sformatf("trace read of %0d with %0d available answered %0d records", command.count, offered,
-                          count));
+        // the bridge decides in the cycle before its grant pulse
+        if (count != (offered < clamp_count(command.count) ? offered : clamp_count(command.count))
+            && count != (decided < clamp_count(command.count) ? decided : clamp_count(command.count)))
+          error($sformatf("trace read of %0d with %0d and then %0d available answered %0d records", command.count,
+                          decided, offered, count));
         if (count == 0) zero_trace_reads++;
         if (count == 4096) full_grants++;
         if (count > largest_grant) largest_grant = count;
@@ -503,6 +515,7 @@ module tb_usb_flags;
     if (grants.size() != 0) begin
       void'(grants.pop_front());
       void'(grant_offered.pop_front());
+      void'(grant_decided.pop_front());
     end
 
     // the host keeps reading, so that TXE# shows only the model's pulses
@@ -585,6 +598,22 @@ module tb_usb_flags;
     @(posedge usb_clk);
     #1 usb_rst_n = 1'b1;
     repeat (10) @(posedge usb_clk);
+
+    // the clamp of n and the limit of 4,096, then an empty ring
+    writes_steady  = 1'b1;
+    write_permille = 150;
+    while (written - granted < 4200) @(posedge usb_clk);
+    directed = '{'{TRACE, 12'h0, 32'h0, 5000}, '{TRACE, 12'h0, 32'h0, 0}};
+    run_commands(2);
+    write_permille = 0;
+    for (int k = 0; k < 8 && zero_trace_reads == 0; k++) begin
+      directed = '{'{TRACE, 12'h0, 32'h0, 4096}};
+      run_commands(1);
+    end
+    writes_steady = 1'b0;
+    if (full_grants == 0 || zero_trace_reads != 1)
+      error($sformatf("%0d grants of 4,096 and %0d empty replies in the directed reads", full_grants,
+                      zero_trace_reads));
 
     run_commands(commands_wanted);
     repeat (50) @(posedge usb_clk);
