@@ -120,6 +120,9 @@
       peer[link].send          = 1'b0;
       peer[link].frag_count    = 3;
       peer[link].frag_length   = 1024;
+      peer[link].control_count = 0;
+      peer[link].control_length = 0;
+      peer[link].control_first = 1'b0;
       peer[link].view_offset   = 0;
       peer[link].turnaround_ps = 400_000;
       peer[link].carrier       = 1'b1;
@@ -155,6 +158,48 @@
     reg_value["ESTIMATOR"]       = 'h4220;
     for (int link = 0; link < 8; link++) peer[link].frag_count = 3;
   endtask
+
+  // Twice the short period, so that a lane carries two data fragments and
+  // one control fragment of 1,024 bytes a symbol within a budget that keeps
+  // both classes' reserves. The early window covers the longer period.
+  task automatic control_profile();
+    fast_profile();
+    reg_value["SYMBOL_PERIOD"] = 2048;
+    reg_value["WINDOW_EARLY"]  = 2200;
+    reg_value["LANE_BUDGET"]   = 6000;
+    for (int link = 0; link < 8; link++) begin
+      peer[link].frag_count    = 2;
+      peer[link].control_count = 1;
+    end
+  endtask
+
+  // symbol time of a peer's symbol ordinal, once the peer has scheduled it
+  function automatic logic [31:0] symbol_of(input int link, input int ordinal);
+    if (!peer_symbol[link].exists(ordinal)) begin
+      error($sformatf("link %0d never scheduled symbol ordinal %0d", link, ordinal));
+      return '0;
+    end
+    return peer_symbol[link][ordinal];
+  endfunction
+
+  function automatic int peer_symbols(input int link);
+    return peer_symbol[link].size();
+  endfunction
+
+  // the lines of one symbol on one lane, by class
+  function automatic void expect_lane(input int link, input int ordinal, input int control_fragments,
+                                      input int data_fragments, input int control_marks,
+                                      input int data_marks, input int empty_marks);
+    logic [31:0]   symbol = symbol_of(link, ordinal);
+    lane_classes_t seen = classes_of(link, symbol);
+    if (seen.control_fragments != control_fragments || seen.data_fragments != data_fragments
+        || seen.control_marks != control_marks || seen.data_marks != data_marks
+        || seen.empty_marks != empty_marks)
+      error($sformatf("lane %0d symbol %08x: %0d control and %0d data fragments, %0d control, %0d data and %0d count-0 marks; expected %0d, %0d, %0d, %0d and %0d",
+                      link, symbol, seen.control_fragments, seen.data_fragments, seen.control_marks,
+                      seen.data_marks, seen.empty_marks, control_fragments, data_fragments, control_marks,
+                      data_marks, empty_marks));
+  endfunction
 
   task automatic wait_periods(input int count);
     wait_us(real'(count * period()) * 0.02);
@@ -423,11 +468,22 @@
 
   logic [31:0] ring_full_lost = '0;
   logic [31:0] read_retries = '0;
+  logic [31:0] link_count[8][16];
+  logic [31:0] class_count[8][8];
+  logic [31:0] global_count[16];
+
+  // address of counter word w of the register block's scan
+  function automatic int counter_address(input int word);
+    if (word < 128) return 'h100 + 4 * word;
+    if (word < 144) return 'h300 + 4 * (word - 128);
+    if (word < 160) return 'h340 + 4 * (word - 144);
+    return 'h400 + 4 * (word - 160);
+  endfunction
 
   task automatic read_end_registers();
     logic [31:0] value;
     logic [31:0] values[$];
-    logic [31:0] counters[144];
+    logic [31:0] counters[224];
     int          addresses[$];
     int          index;
     string       text;
@@ -453,22 +509,25 @@
     // The register block answers a counter read only when its scan passes
     // that counter, so reads sent back to back in address order would each
     // wait for a whole turn of the scan. They are sent in a stride that
-    // keeps ahead of the scan. The counters the model compares no longer
-    // move once the peers are silent.
-    for (int step = 0; step < 144; step++) begin
-      index = (step * counter_stride) % 144;
-      addresses.push_back(index < 128 ? 'h100 + 4 * index : 'h300 + 4 * (index - 128));
-    end
+    // keeps ahead of the scan, over the scan's 224 counter words. The
+    // counters the model compares no longer move once the peers are silent.
+    for (int step = 0; step < 224; step++) addresses.push_back(counter_address((step * counter_stride) % 224));
     reg_read_many(addresses, values);
-    foreach (addresses[k]) begin
-      index = (k * counter_stride) % 144;
-      counters[index] = values[k];
+    foreach (addresses[k]) counters[(k * counter_stride) % 224] = values[k];
+    for (int link = 0; link < 8; link++)
+      for (int k = 0; k < 16; k++) begin
+        link_count[link][k] = counters[16 * link + k];
+        text = {text, $sformatf(", \"LINK_COUNT[%0d][%0d]\": %0d", link, k, counters[16 * link + k])};
+      end
+    for (int k = 0; k < 16; k++) begin
+      global_count[k] = counters[128 + k];
+      text = {text, $sformatf(", \"COUNT[%0d]\": %0d", k, counters[128 + k])};
     end
     for (int link = 0; link < 8; link++)
-      for (int k = 0; k < 16; k++)
-        text = {text, $sformatf(", \"LINK_COUNT[%0d][%0d]\": %0d", link, k, counters[16 * link + k])};
-    for (int k = 0; k < 16; k++)
-      text = {text, $sformatf(", \"COUNT[%0d]\": %0d", k, counters[128 + k])};
+      for (int k = 0; k < 8; k++) begin
+        class_count[link][k] = counters[160 + 8 * link + k];
+        text = {text, $sformatf(", \"CLASS_COUNT[%0d][%0d]\": %0d", link, k, class_count[link][k])};
+      end
     if (counters[128 + 3] != 0) error($sformatf("%0d released refusals counted", counters[128 + 3]));
     // every record refused at admission is counted, as lost to a full FIFO
     // or to a full ring
@@ -544,8 +603,21 @@
     $fclose(fd);
   endtask
 
+  // A case that counts marks clears release_enable once the last symbol has
+  // gone out, between two symbols, so that no count-0 mark leaves while the
+  // counters are read.
+  bit release_off_at_end = 1'b0;
+
+  task automatic release_off_between_symbols();
+    logic [31:0] symbol = next_symbol(air_at(now_ps()) - 32'(reg_value["DEADLINE_OFFSET"]) - 32'd740);
+    wait_air(symbol + 32'(reg_value["DEADLINE_OFFSET"]) + 32'd740);
+    reg_write("CONTROL", control_value & ~32'h1);
+    wait_periods(1);
+  endtask
+
   task automatic end_run();
     drain_and_stop();
+    if (release_off_at_end) release_off_between_symbols();
     quiesce_peers();
     read_end_registers();
     end_ps = recording_end_ps;
@@ -579,6 +651,48 @@
     note($sformatf("usb: %0d commands, %0d trace reads", host_commands, usb_trace_reads));
     if (symbols_aligned == 0) error("no symbol was seen on all eight lanes");
   endtask
+
+  // Class counters against the fragment records at the tap and the marks
+  // decoded on the lanes. A case with side resets gives an allowance for
+  // marks that were written into a lane buffer and flushed.
+  function automatic void check_class_counters(input int mark_allowance = 0);
+    int expected[8];
+    int marks;
+    int high;
+    for (int link = 0; link < 8; link++) begin
+      expected[0] = class_flag[link][1][3];
+      expected[1] = class_flag[link][1][0];
+      expected[2] = class_flag[link][1][1];
+      expected[3] = class_flag[link][1][2];
+      expected[4] = 0;
+      expected[6] = 0;
+      foreach (refusal_reasons[r]) begin
+        expected[4] += class_reason[link][1][refusal_reasons[r]];
+        expected[6] += class_reason[link][0][refusal_reasons[r]];
+      end
+      expected[5] = 0;
+      expected[7] = 0;
+      foreach (lane_classes[key])
+        if (int'(key >> 32) == link) begin
+          expected[5] += lane_classes[key].control_marks;
+          expected[7] += lane_classes[key].data_marks + lane_classes[key].empty_marks;
+        end
+      for (int k = 0; k < 8; k++) begin
+        high = k == 5 || k == 7 ? expected[k] + mark_allowance : expected[k];
+        if (int'(class_count[link][k]) < expected[k] || int'(class_count[link][k]) > high)
+          error($sformatf("CLASS_COUNT[%0d][%0d] reads %0d, expected %0d%s", link, k, class_count[link][k],
+                          expected[k], high != expected[k] ? $sformatf(" to %0d", high) : ""));
+      end
+      marks = int'(class_count[link][5] + class_count[link][7]);
+      if (int'(link_count[link][14]) != marks)
+        error($sformatf("LINK_COUNT[%0d][14] reads %0d, the class counters give %0d marks", link,
+                        link_count[link][14], marks));
+    end
+  endfunction
+
+  // sorter refusals: table conflict, released, lane budget, no descriptor,
+  // list table error
+  int refusal_reasons[5] = '{7, 8, 9, 10, 15};
 
   task automatic conclude();
     if (errors == 0) $display("fh_tb: PASS %s", case_name);

@@ -114,10 +114,12 @@
   // insertions at the sorter
   fh_pkg::desc_t inserted;
 
-  task automatic wait_insertion(input int link, input int frag_index);
+  // a class of -1 takes either
+  task automatic wait_insertion(input int link, input int frag_index, input int control = -1);
     do @(negedge dut.core_clk);
     while (!(dut.core_rst_n && `FH_SORTER.ops.ins_go && `FH_SORTER.ops.input_desc.link == 3'(link)
-             && `FH_SORTER.ops.input_desc.store && `FH_SORTER.ops.input_desc.frag_index == 8'(frag_index)));
+             && `FH_SORTER.ops.input_desc.store && `FH_SORTER.ops.input_desc.frag_index == 8'(frag_index)
+             && (control < 0 || `FH_SORTER.ops.input_desc.control == 1'(control))));
     inserted = `FH_SORTER.ops.input_desc;
   endtask
 

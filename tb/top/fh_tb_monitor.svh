@@ -80,6 +80,7 @@
           core_resets_seen++;
           core_in_reset = 1'b1;
           held_flushed();
+          class_tallies_clear();
         end
         if (domain == 8) tx_in_reset = 1'b1;
         if (domain == 9 || domain == 13) ring_flushed();
@@ -193,6 +194,12 @@
   logic [7:0]  fragment_flags[8][$];
   bit          any_stored = 1'b0;
   int          reason_count[8][16];
+  // fragment records by class (0 data, 1 control) since the last core reset:
+  // reasons, and the late, early, expired and stored flags
+  int          class_reason[8][2][16];
+  int          class_flag[8][2][4];
+  logic [31:0] fragment_seq[8][$];
+  bit          fragment_control[8][$];
   int          exchange_count[8][5];
 
   function automatic void load_taken(input longint load_ps);
@@ -203,12 +210,21 @@
     last_take_ps = 0;
   endfunction
 
+  function automatic void class_tallies_clear();
+    for (int link = 0; link < 8; link++) begin
+      foreach (class_reason[link][c, k]) class_reason[link][c][k] = 0;
+      foreach (class_flag[link][c, k]) class_flag[link][c][k] = 0;
+    end
+  endfunction
+
   initial
     for (int link = 0; link < 8; link++) begin
       link_state[link]       = 2'd0;
       link_estimate[link]    = 0;
       link_acquired_ps[link] = -1;
       foreach (reason_count[link][k]) reason_count[link][k] = 0;
+      foreach (class_reason[link][c, k]) class_reason[link][c][k] = 0;
+      foreach (class_flag[link][c, k]) class_flag[link][c][k] = 0;
       foreach (exchange_count[link][k]) exchange_count[link][k] = 0;
     end
 
@@ -241,6 +257,10 @@
         fragment_deadline[link].push_back(record[127:96]);
         fragment_reason[link].push_back(record[23:16]);
         fragment_flags[link].push_back(record[15:8]);
+        fragment_seq[link].push_back(record[63:32]);
+        fragment_control[link].push_back(record[12]);
+        class_reason[link][record[12]][record[19:16]]++;
+        for (int k = 0; k < 4; k++) if (record[8 + k]) class_flag[link][record[12]][k]++;
         if (record[23:16] == 8'd8)
           error($sformatf("link %0d seq %0d refused as released", link, record[63:32]));
         // in simulation time, because a later load moves the time base

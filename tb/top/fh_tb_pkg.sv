@@ -43,6 +43,9 @@ package fh_tb_pkg;
   // clock gates found in the design
   string clock_gates[$];
 
+  // egress flags byte of every fragment sent, by link and sequence number
+  logic [7:0] egress_flags[8][logic [31:0]];
+
   // fragments whose egress payload and CRC an injected memory error spoils
   bit damaged_fragments[int unsigned];
 
@@ -155,11 +158,13 @@ package fh_tb_pkg;
   // ingress frame classification, the same rules as the receive parser
   typedef struct {
     string       kind;
+    bit          control;
     logic [31:0] seq;
     logic [31:0] symbol_time;
     int          length;
     int          frag_index;
     int          frag_count;
+    int          other_count;
     logic [15:0] exchange_seq;
     logic [31:0] t1;
     logic [31:0] t2;
@@ -171,13 +176,16 @@ package fh_tb_pkg;
     ingress_t result;
     int       length;
     result.kind = "other";
+    result.control = 1'b0;
     if (frame.size() < 18 || get_be16(frame, 12) != 16'h88B5 || frame[14][7:4] != 4'd1)
       return result;
     length = frame.size() >= 18 ? int'(get_be16(frame, 16)) : 0;
-    if (frame[14][3:0] == 4'd1) begin
+    if (frame[14][3:0] == 4'd1 || frame[14][3:0] == 4'd4) begin
       if (length < 1024 || length > 1440 || frame.size() != 50 + length) return result;
       if (frame[35] == 0 || frame[34] >= frame[35]) return result;
       result.kind        = "fragment";
+      result.control     = frame[14][3:0] == 4'd4;
+      result.other_count = frame[36];
       result.seq         = get_be32(frame, 18);
       result.symbol_time = get_be32(frame, 22);
       result.length      = length;
@@ -273,6 +281,83 @@ package fh_tb_pkg;
     symbol_starts.delete(symbol);
   endfunction
 
+  // Class order of one lane's lines of a symbol: control fragments, data
+  // fragments, the control mark, the data mark. A mark's index counts the
+  // fragments of its class sent before it, and the count-0 mark of an empty
+  // list stands alone.
+  typedef struct {
+    bit          missing;
+    bit          control;
+    int          frag_index;
+    int          frag_count;
+    logic [31:0] seq;
+  } egress_class_t;
+
+  typedef struct {
+    int control_fragments;
+    int data_fragments;
+    int control_marks;
+    int data_marks;
+    int empty_marks;
+  } lane_classes_t;
+
+  lane_classes_t lane_classes[longint];
+  int            class_order_errors = 0;
+  int            class_plant_link = -1;
+
+  function automatic longint lane_key(input int link, input logic [31:0] symbol);
+    return (longint'(link) << 32) | longint'(symbol);
+  endfunction
+
+  function automatic lane_classes_t classes_of(input int link, input logic [31:0] symbol);
+    lane_classes_t none = '{0, 0, 0, 0, 0};
+    if (lane_classes.exists(lane_key(link, symbol))) return lane_classes[lane_key(link, symbol)];
+    return none;
+  endfunction
+
+  function automatic void class_fault(input string text);
+    class_order_errors++;
+    error(text);
+  endfunction
+
+  function automatic void check_class_order(input string where, input int link, input logic [31:0] symbol,
+                                            input egress_class_t lines[$]);
+    lane_classes_t tally = '{0, 0, 0, 0, 0};
+    string         names[4] = '{"control fragment", "data fragment", "control mark", "data mark"};
+    int            phase = 0;
+    int            kind;
+    int            sent;
+    foreach (lines[k]) begin
+      kind = lines[k].missing ? (lines[k].control ? 2 : 3) : (lines[k].control ? 0 : 1);
+      if (kind < phase)
+        class_fault($sformatf("%s symbol %08x: class order, %s (seq %0d) after a %s", where, symbol,
+                              names[kind], lines[k].seq, names[phase]));
+      else if (kind == phase && kind >= 2 && k > 0)
+        class_fault($sformatf("%s symbol %08x: class order, a second %s", where, symbol, names[kind]));
+      if (kind > phase) phase = kind;
+      case (kind)
+        0: tally.control_fragments++;
+        1: tally.data_fragments++;
+        default: begin
+          sent = kind == 2 ? tally.control_fragments : tally.data_fragments;
+          if (kind == 3 && lines[k].frag_count == 0) begin
+            tally.empty_marks++;
+            if (lines.size() != 1 || lines[k].frag_index != 0)
+              class_fault($sformatf("%s symbol %08x: count-0 mark with index %0d among %0d lines", where,
+                                    symbol, lines[k].frag_index, lines.size()));
+          end else begin
+            if (kind == 2) tally.control_marks++;
+            else tally.data_marks++;
+            if (lines[k].frag_index != sent || lines[k].frag_count <= sent)
+              class_fault($sformatf("%s symbol %08x: %s with index %0d and count %0d after %0d fragments of its class",
+                                    where, symbol, names[kind], lines[k].frag_index, lines[k].frag_count, sent));
+          end
+        end
+      endcase
+    end
+    lane_classes[lane_key(link, symbol)] = tally;
+  endfunction
+
   // peer settings, one entry per link
   typedef struct {
     longint rx_delay_ps;
@@ -282,6 +367,9 @@ package fh_tb_pkg;
     bit     send;
     int     frag_count;
     int     frag_length;
+    int     control_count;
+    int     control_length;
+    bit     control_first;
     int     view_offset;
     longint turnaround_ps;
     bit     carrier;
@@ -298,6 +386,11 @@ package fh_tb_pkg;
   longint tx_settled_ps = 0;
   bit     core_in_reset = 1'b0;
   longint core_settled_ps = 0;
+
+  // symbol time of each symbol ordinal and class of each fragment sent,
+  // kept by each peer
+  logic [31:0] peer_symbol[8][int];
+  bit          peer_control[8][logic [31:0]];
 
   // peer activity, kept by each peer
   int peer_frames[8];
@@ -317,10 +410,16 @@ package fh_tb_pkg;
     int          length;
   } fragment_change_t;
 
-  // changes to whole symbols, keyed by link and symbol ordinal
+  // changes to whole symbols, keyed by link and symbol ordinal; a fragment
+  // change is keyed by the fragment's place in the symbol on the link,
+  // counted across both classes
   typedef struct {
     int count;
     int length;
+    int control_count;
+    int control_first;
+    int data_claim;
+    int control_claim;
     int depart_shift;
     int carrier_drop_after;
   } symbol_change_t;
@@ -369,6 +468,10 @@ package fh_tb_pkg;
     symbol_change_t change;
     change.count              = -1;
     change.length             = 0;
+    change.control_count      = -1;
+    change.control_first      = -1;
+    change.data_claim         = -1;
+    change.control_claim      = -1;
     change.depart_shift       = 0;
     change.carrier_drop_after = -1;
     return change;

@@ -96,8 +96,10 @@ module lvds_decoder
 
   // lines of the symbol a lane is sending, kept until the symbol is complete
   typedef struct {
-    line_t       line;
+    longint      start_ps;
     longint      end_ps;
+    bytes_t      header;
+    int          payload_bytes;
     logic [31:0] symbol;
     logic [31:0] seq;
     bit          crc_ok;
@@ -111,10 +113,61 @@ module lvds_decoder
 
   pending_t pending[4][$];
 
+  function automatic line_t line_of(input int lane, input pending_t entry);
+    line_t line;
+    int    link = lane + (RIGHT ? 4 : 0);
+    line.time_ps = entry.start_ps;
+    line.text = {$sformatf("{\"side\": \"%s\", \"lane\": %0d, \"link\": %0d, \"start_ps\": %0d, ",
+                           SIDE, lane, link, entry.start_ps),
+                 $sformatf("\"header\": \"%s\", \"payload_bytes\": %0d, \"payload_ok\": %s, ",
+                           hex(entry.header, 0, 32), entry.payload_bytes, json_bool(entry.payload_ok)),
+                 $sformatf("\"crc_ok\": %s, \"violations\": [%s]}", json_bool(entry.crc_ok),
+                           entry.flags)};
+    return line;
+  endfunction
+
+  // A self-test sends the first data fragment of a symbol on the planted
+  // link ahead of the control fragment before it, as a lane that ignored the
+  // class would. The lines keep their start times.
+  bit class_planted = 1'b0;
+
+  function automatic void plant_class_order(input int lane);
+    int       first = -1;
+    int       data = -1;
+    longint   starts[$];
+    longint   ends[$];
+    pending_t moved;
+    if (class_planted || class_plant_link != lane + (RIGHT ? 4 : 0)) return;
+    foreach (pending[lane][k]) begin
+      if (pending[lane][k].missing) break;
+      if (pending[lane][k].header[4][4] && first < 0) first = k;
+      else if (!pending[lane][k].header[4][4] && first >= 0) begin
+        data = k;
+        break;
+      end
+    end
+    if (data < 0) return;
+    for (int k = first; k <= data; k++) begin
+      starts.push_back(pending[lane][k].start_ps);
+      ends.push_back(pending[lane][k].end_ps);
+    end
+    moved = pending[lane][data];
+    for (int k = data; k > first; k--) pending[lane][k] = pending[lane][k - 1];
+    pending[lane][first] = moved;
+    for (int k = first; k <= data; k++) begin
+      pending[lane][k].start_ps = starts[k - first];
+      pending[lane][k].end_ps   = ends[k - first];
+    end
+    class_planted = 1'b1;
+    note($sformatf("%s lane %0d: data seq %0d planted ahead of the control fragments", SIDE, lane, moved.seq));
+  endfunction
+
   function automatic void flush_symbol(input int lane);
-    int link = lane + (RIGHT ? 4 : 0);
+    int            link = lane + (RIGHT ? 4 : 0);
+    egress_class_t classes[$];
+    egress_class_t item;
     if (pending[lane].size() == 0 && !pending_cut[lane]) return;
-    if (pending_cut[lane] || cut_by_side_reset(int'(RIGHT), pending[lane][0].line.time_ps,
+    if (pending_cut[lane] || cut_by_side_reset(int'(RIGHT), pending[lane][0].start_ps,
                                                pending[lane][pending[lane].size() - 1].end_ps)) begin
       pending_cut[lane] = 1'b0;
       if (pending[lane].size() == 0) return;
@@ -123,13 +176,26 @@ module lvds_decoder
       pending[lane].delete();
       return;
     end
-    note_symbol_start(link, pending[lane][0].symbol, pending[lane][0].line.time_ps);
+    plant_class_order(lane);
+    note_symbol_start(link, pending[lane][0].symbol, pending[lane][0].start_ps);
     foreach (pending[lane][k]) begin
       pending_t entry = pending[lane][k];
-      if (entry.line.time_ps > recording_end_ps) continue;
-      egress_lines[link].push_back(entry.line);
+      if (entry.start_ps > recording_end_ps) continue;
+      egress_lines[link].push_back(line_of(lane, entry));
       lines[lane]++;
+      item.missing    = entry.missing;
+      item.control    = entry.header[4][4];
+      // a poisoned header carries the class as read, so a damaged line is
+      // placed by the class its peer sent
+      if (!entry.missing && !entry.crc_ok && damaged_fragments.exists(entry.seq)
+          && peer_control[link].exists(entry.seq))
+        item.control = peer_control[link][entry.seq];
+      item.frag_index = entry.header[20];
+      item.frag_count = entry.header[21];
+      item.seq        = entry.seq;
+      classes.push_back(item);
       if (entry.crc_ok && entry.payload_ok && !entry.missing) egress_whole[link].push_back(entry.seq);
+      if (!entry.missing) egress_flags[link][entry.seq] = entry.header[4];
       if (!entry.crc_ok && !damaged_fragments.exists(entry.seq)) begin
         if (egress_crc_allowance > 0) egress_crc_allowance--;
         else error($sformatf("%s lane %0d: egress CRC %08x, expected %08x (seq %0d)", SIDE, lane,
@@ -144,6 +210,8 @@ module lvds_decoder
         error($sformatf("%s lane %0d: lane violations %s before seq %0d", SIDE, lane, entry.flags,
                         entry.seq));
     end
+    if (classes.size() != 0)
+      check_class_order($sformatf("%s lane %0d", SIDE, lane), link, pending[lane][0].symbol, classes);
     pending[lane].delete();
   endfunction
 
@@ -164,18 +232,14 @@ module lvds_decoder
     entry.seq        = get_be32(header[lane], 12);
     entry.symbol     = get_be32(header[lane], 8);
     entry.end_ps     = now_ps();
+    entry.start_ps   = start_ps[lane];
+    entry.header     = header[lane];
+    entry.payload_bytes = body[lane].size();
     if (!header[lane][4][2]) begin
       expected = payload(int'(header[lane][5]), entry.seq, body[lane].size());
       foreach (expected[k]) if (expected[k] != body[lane][k]) entry.payload_ok = 1'b0;
     end
     entry.flags = violations(lane);
-    entry.line.time_ps = start_ps[lane];
-    entry.line.text = {$sformatf("{\"side\": \"%s\", \"lane\": %0d, \"link\": %0d, \"start_ps\": %0d, ",
-                                 SIDE, lane, link, start_ps[lane]),
-                       $sformatf("\"header\": \"%s\", \"payload_bytes\": %0d, \"payload_ok\": %s, ",
-                                 hex(header[lane], 0, 32), body[lane].size(), json_bool(entry.payload_ok)),
-                       $sformatf("\"crc_ok\": %s, \"violations\": [%s]}", json_bool(entry.crc_ok),
-                                 entry.flags)};
     clear_flags(lane);
     if (pending[lane].size() == 0) pending_cut[lane] = 1'b0;
     else if (pending[lane][0].symbol != entry.symbol) flush_symbol(lane);

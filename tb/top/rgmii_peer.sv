@@ -78,7 +78,8 @@ module rgmii_peer
   endfunction
 
   function automatic bytes_t build_fragment(input logic [31:0] seq, input logic [31:0] symbol,
-                                            input int length, input int index, input int count,
+                                            input int length, input bit control, input int index,
+                                            input int count, input int other,
                                             input fragment_change_t change);
     bytes_t      frame;
     bytes_t      data;
@@ -87,7 +88,9 @@ module rgmii_peer
     if (change.header_error == 2) length_field = length_field + 1;
     if (change.header_error == 5) index = count;
     if (change.header_error == 6) count = 0;
-    frame.push_back(change.header_error == 1 ? 8'h21 : change.header_error == 3 ? 8'h14 : 8'h11);
+    // type 5 is the unknown type, since type 4 is a control fragment
+    frame.push_back(change.header_error == 1 ? 8'h21 : change.header_error == 3 ? 8'h15
+                    : control ? 8'h14 : 8'h11);
     frame.push_back(8'h00);
     frame.push_back(length_field[15:8]);
     frame.push_back(length_field[7:0]);
@@ -96,7 +99,8 @@ module rgmii_peer
     repeat (8) frame.push_back(8'h00);
     frame.push_back(8'(index));
     frame.push_back(8'(count));
-    repeat (10) frame.push_back(8'h00);
+    frame.push_back(8'(other));
+    repeat (9) frame.push_back(8'h00);
     data = payload(LINK, seq, length);
     foreach (data[k]) frame.push_back(data[k]);
     append_fcs(frame, change.crc_error);
@@ -147,7 +151,9 @@ module rgmii_peer
     if (parsed.kind == "fragment")
       text = {text, $sformatf(", \"seq\": %0d, \"symbol_time\": %0d, \"length\": %0d, \"frag_index\": %0d, \"frag_count\": %0d",
                               parsed.seq, parsed.symbol_time, parsed.length, parsed.frag_index,
-                              parsed.frag_count)};
+                              parsed.frag_count),
+              $sformatf(", \"control\": %s, \"other_count\": %0d", json_bool(parsed.control),
+                        parsed.other_count)};
     else if (parsed.kind == "response")
       text = {text, $sformatf(", \"exchange_seq\": %0d, \"t1\": %0d, \"t2\": %0d, \"t3\": %0d",
                               parsed.exchange_seq, parsed.t1, parsed.t2, parsed.t3)};
@@ -169,6 +175,10 @@ module rgmii_peer
     symbol_change_t   symbol_change = no_symbol_change();
     fragment_change_t change;
     int               count;
+    int               control;
+    int               data_claim;
+    int               control_claim;
+    bit               control_first;
     int               length;
     longint           start_ps;
     longint           spacing_ps;
@@ -177,30 +187,43 @@ module rgmii_peer
 
     key = symbol_key(LINK, symbol_ordinal);
     if (symbol_changes.exists(key)) symbol_change = symbol_changes[key];
-    count  = symbol_change.count >= 0 ? symbol_change.count : peer[LINK].frag_count;
+    count   = symbol_change.count >= 0 ? symbol_change.count : peer[LINK].frag_count;
+    control = symbol_change.control_count >= 0 ? symbol_change.control_count : peer[LINK].control_count;
+    control_first = symbol_change.control_first >= 0 ? symbol_change.control_first != 0
+                                                     : peer[LINK].control_first;
     length = symbol_change.length != 0 ? symbol_change.length : peer[LINK].frag_length;
+    data_claim    = symbol_change.data_claim >= 0 ? symbol_change.data_claim : count;
+    control_claim = symbol_change.control_claim >= 0 ? symbol_change.control_claim : control;
     start_ps = ps_of_view(symbol - 32'(period())) + longint'(symbol_change.depart_shift) * TICK_PS
                + peer[LINK].rx_delay_ps;
-    spacing_ps = count > 0 ? longint'(period()) * TICK_PS / count : 0;
+    spacing_ps = count + control > 0 ? longint'(period()) * TICK_PS / (count + control) : 0;
+    peer_symbol[LINK][symbol_ordinal] = symbol;
 
-    for (int index = 0; index < count; index++) begin
+    // both classes share the sequence; index and count run per class
+    for (int place = 0; place < count + control; place++) begin
       int fragment_length;
+      bit is_control = control_first ? place < control : place >= count;
+      int index = is_control ? (control_first ? place : place - count)
+                             : (control_first ? place - control : place);
       change = no_fragment_change();
-      key = fragment_key(LINK, symbol_ordinal, index);
+      key = fragment_key(LINK, symbol_ordinal, place);
       if (fragment_changes.exists(key)) change = fragment_changes[key];
-      fragment_length = change.length != 0 ? change.length : length;
+      fragment_length = change.length != 0 ? change.length
+                        : is_control && peer[LINK].control_length != 0 ? peer[LINK].control_length : length;
       frame.response     = 1'b0;
       frame.ordinal      = symbol_ordinal;
-      frame.index        = index;
-      frame.drop_carrier = symbol_change.carrier_drop_after == index + 1;
+      frame.index        = place;
+      frame.drop_carrier = symbol_change.carrier_drop_after == place + 1;
       frame.bytes        = build_fragment(next_seq, symbol + change.symbol_offset, fragment_length,
-                                          index, count, change);
+                                          is_control, index, is_control ? control_claim : data_claim,
+                                          is_control ? data_claim : control_claim, change);
+      peer_control[LINK][next_seq] = is_control;
       if (change.arrive_set)
         // the last byte reaches the pins arrive_ps after the symbol time
         frame.due_ps = ps_of_air(symbol) + change.arrive_ps
                        - longint'(real'(frame.bytes.size() + 8) * byte_ps());
       else
-        frame.due_ps = start_ps + index * spacing_ps
+        frame.due_ps = start_ps + place * spacing_ps
                        + longint'(change.depart_shift) * TICK_PS;
       next_seq++;
       if (!change.skip) insert_fragment(frame);

@@ -1,6 +1,7 @@
 # top-level testbench, run from the repository root
 TB_BUILD := $(BUILD)/tb
 TB_BIN := $(TB_BUILD)/obj/Vfh_tb
+TB_JOBS ?= 8
 
 TB_CASES := $(sort $(basename $(notdir $(wildcard tests/cases/*.svh))))
 TB_SELFTESTS := $(filter selftest_%,$(TB_CASES))
@@ -41,7 +42,7 @@ $(TB_BIN): $(TB_RTL) $(TB_BENCH) $(TB_HEADERS) $(TB_BUILD)/cases.svh tb/top/top.
 	mkdir -p $(TB_BUILD)
 	TMPDIR=/tmp verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module fh_tb -Itb/top -I$(TB_BUILD) -Itests/cases --Mdir $(TB_BUILD)/obj -o Vfh_tb \
-	  -j 8 -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" $(TB_RTL) $(TB_BENCH) > $(TB_BUILD)/build.log 2>&1 \
+	  -j $(TB_JOBS) -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" $(TB_RTL) $(TB_BENCH) > $(TB_BUILD)/build.log 2>&1 \
 	  || { tail -n 40 $(TB_BUILD)/build.log; exit 1; }
 
 tb-build: $(TB_BIN)

@@ -22,3 +22,28 @@ sorter-test: $(SORTER_BUILD)/obj/Vtb_fh_sorter
 	  grep -q "^PASS tb_fh_sorter" $(SORTER_BUILD)/seed$$seed.log || { tail -n 20 $(SORTER_BUILD)/seed$$seed.log; exit 1; }; \
 	  grep "symbols taken" $(SORTER_BUILD)/seed$$seed.log; \
 	done
+
+# Insertion bound with both classes: eight takes and seven control insertions
+# ahead of a 1,440-byte fragment. The run with the trace merge holding each
+# record three cycles instead of one must break the bound.
+SORTER_CLASSES_SOURCES := $(filter-out tb/unit/sorter/tb_fh_sorter.sv,$(SORTER_SOURCES))
+
+.PHONY: sorter-classes-test
+
+$(SORTER_BUILD)/classes/Vtb_fh_sorter_classes: $(SORTER_CLASSES_SOURCES) tb/unit/sorter/tb_fh_sorter_classes.sv
+	mkdir -p $(SORTER_BUILD)/classes
+	verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+	  --top-module tb_fh_sorter_classes -Mdir $(SORTER_BUILD)/classes -o Vtb_fh_sorter_classes \
+	  $(SORTER_CLASSES_SOURCES) tb/unit/sorter/tb_fh_sorter_classes.sv \
+	  > $(SORTER_BUILD)/classes/build.log 2>&1 || { grep -v "^ " $(SORTER_BUILD)/classes/build.log | head -n 40; exit 1; }
+
+sorter-classes-test: $(SORTER_BUILD)/classes/Vtb_fh_sorter_classes
+	$< > $(SORTER_BUILD)/classes/run.log 2>&1 || { tail -n 20 $(SORTER_BUILD)/classes/run.log; exit 1; }
+	grep -q "^PASS tb_fh_sorter_classes" $(SORTER_BUILD)/classes/run.log || { tail -n 20 $(SORTER_BUILD)/classes/run.log; exit 1; }
+	grep "accepted" $(SORTER_BUILD)/classes/run.log
+	$< +record_hold=3 > $(SORTER_BUILD)/classes/planted.log 2>&1 || true
+	grep -q "above the bound" $(SORTER_BUILD)/classes/planted.log \
+	  || { echo "sorter-classes-test: the planted hold was not reported"; tail -n 20 $(SORTER_BUILD)/classes/planted.log; exit 1; }
+	@echo "sorter-classes-test: the planted three-cycle record hold broke the bound"
+
+sorter-test: sorter-classes-test
