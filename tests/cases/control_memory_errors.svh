@@ -9,7 +9,10 @@
   // bit for the double error. A corrected class bit leaves the fragment
   // whole with the ECC flag set; an uncorrectable one sends it poisoned, with
   // the class as read.
-  localparam int DESCRIPTOR_CLASS_BIT = -1;
+  //
+  // The class bit is the top data bit of the descriptor word, above the
+  // late flag that the double error also flips.
+  localparam int DESCRIPTOR_CLASS_BIT = 122;
 
   task automatic inject_list_at_control(input int link, input bit double, output logic [31:0] symbol);
     wait_insertion(link, 0, 1);
@@ -20,7 +23,8 @@
 
   task automatic inject_class_bit(input int link, input bit double, output logic [31:0] seq);
     wait_insertion(link, 0, 1);
-    `FH_SORTER.desc_table.macro.flip_next_write((double ? 256'h3 : 256'h1) << DESCRIPTOR_CLASS_BIT);
+    `FH_SORTER.desc_table.macro.flip_next_write(double ? 256'h3 << (DESCRIPTOR_CLASS_BIT - 1)
+                                                       : 256'h1 << DESCRIPTOR_CLASS_BIT);
     seq = inserted.seq;
     memory_error_event("sorter_descriptor", double, link, inserted.seq, inserted.symbol_time);
   endtask
@@ -40,7 +44,6 @@
     // descriptor table
     expect_counter(1, 10, 1, 1);
     expect_counter(1, 11, 1, 1);
-    if (DESCRIPTOR_CLASS_BIT < 0) error("the descriptor's class bit is not placed");
 
     control_profile();
     peer[5].control_count = 2;

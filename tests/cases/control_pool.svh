@@ -26,8 +26,9 @@
   task automatic case_control_pool();
     int          refused[2];
     int          only_control = 0;
-    int          stored[longint][2];
-    int          refusals[longint][2];
+    int          stored[2][longint];
+    int          refusals[2][longint];
+    bit          symbols[longint];
     logic [31:0] symbol;
     longint      key;
     int          link;
@@ -55,29 +56,32 @@
         bit control = fragment_control[link][k];
         symbol = fragment_deadline[link][k] - 32'(reg_value["DEADLINE_OFFSET"]);
         key = lane_key(link, symbol);
-        if (!stored.exists(key)) begin
-          stored[key] = '{0, 0};
-          refusals[key] = '{0, 0};
+        if (!symbols.exists(key)) begin
+          symbols[key] = 1'b1;
+          for (int c = 0; c < 2; c++) begin
+            stored[c][key] = 0;
+            refusals[c][key] = 0;
+          end
         end
-        if (fragment_reason[link][k] == 8'd0) stored[key][control]++;
+        if (fragment_reason[link][k] == 8'd0) stored[control][key] = stored[control][key] + 1;
         if (fragment_reason[link][k] == 8'd10) begin
-          refusals[key][control]++;
+          refusals[control][key] = refusals[control][key] + 1;
           refused[control]++;
         end
       end
-    foreach (refusals[key]) begin
+    foreach (symbols[key]) begin
       lane_classes_t seen;
       link   = int'(key >> 32);
       symbol = key[31:0];
       seen   = classes_of(link, symbol);
-      if (refusals[key][1] == 0) continue;
-      if (stored[key][1] == 0 && stored[key][0] != 0) only_control++;
-      if (stored[key][0] + stored[key][1] != 0
-          && (seen.control_fragments != stored[key][1] || seen.control_marks != 1))
+      if (refusals[1][key] == 0) continue;
+      if (stored[1][key] == 0 && stored[0][key] != 0) only_control++;
+      if (stored[0][key] + stored[1][key] != 0
+          && (seen.control_fragments != stored[1][key] || seen.control_marks != 1))
         error($sformatf("lane %0d symbol %08x: %0d control fragments and %0d control marks after %0d stored and %0d refused",
-                        link, symbol, seen.control_fragments, seen.control_marks, stored[key][1],
-                        refusals[key][1]));
-      if (stored[key][0] + stored[key][1] == 0 && seen.empty_marks != 1)
+                        link, symbol, seen.control_fragments, seen.control_marks, stored[1][key],
+                        refusals[1][key]));
+      if (stored[0][key] + stored[1][key] == 0 && seen.empty_marks != 1)
         error($sformatf("lane %0d symbol %08x: every fragment refused and %0d count-0 marks", link, symbol,
                         seen.empty_marks));
     end

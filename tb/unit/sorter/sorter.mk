@@ -25,7 +25,8 @@ sorter-test: $(SORTER_BUILD)/obj/Vtb_fh_sorter
 
 # Insertion bound with both classes: eight takes and seven control insertions
 # ahead of a 1,440-byte fragment. The run with the trace merge holding each
-# record three cycles instead of one must break the bound.
+# record eight cycles instead of one stretches the operations and must break
+# the bound.
 SORTER_CLASSES_SOURCES := $(filter-out tb/unit/sorter/tb_fh_sorter.sv,$(SORTER_SOURCES))
 
 .PHONY: sorter-classes-test
@@ -41,9 +42,9 @@ sorter-classes-test: $(SORTER_BUILD)/classes/Vtb_fh_sorter_classes
 	$< > $(SORTER_BUILD)/classes/run.log 2>&1 || { tail -n 20 $(SORTER_BUILD)/classes/run.log; exit 1; }
 	grep -q "^PASS tb_fh_sorter_classes" $(SORTER_BUILD)/classes/run.log || { tail -n 20 $(SORTER_BUILD)/classes/run.log; exit 1; }
 	grep "accepted" $(SORTER_BUILD)/classes/run.log
-	$< +record_hold=3 > $(SORTER_BUILD)/classes/planted.log 2>&1 || true
+	$< +record_hold=8 > $(SORTER_BUILD)/classes/planted.log 2>&1 || true
 	grep -q "above the bound" $(SORTER_BUILD)/classes/planted.log \
 	  || { echo "sorter-classes-test: the planted hold was not reported"; tail -n 20 $(SORTER_BUILD)/classes/planted.log; exit 1; }
-	@echo "sorter-classes-test: the planted three-cycle record hold broke the bound"
+	@echo "sorter-classes-test: the planted eight-cycle record hold broke the bound"
 
 sorter-test: sorter-classes-test

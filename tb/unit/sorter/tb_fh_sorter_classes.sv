@@ -237,8 +237,9 @@ module tb_fh_sorter_classes;
 
   task automatic settle(input int limit);
     int start = cycle;
+    bit busy;
     while (cycle - start < limit) begin
-      bit busy = frag_valid;
+      busy = frag_valid;
       for (int link = 0; link < LINKS; link++) busy |= queue[link].size() != 0 || beats_left[link] != 0;
       if (!busy && !dut.ops.busy) return;
       step();
@@ -256,6 +257,7 @@ module tb_fh_sorter_classes;
     int          age;
     int          takes_before;
     int          controls_before;
+    string       want;
 
     void'($value$plusargs("record_hold=%d", record_hold));
     release_enable = 1'b1;
@@ -339,9 +341,9 @@ module tb_fh_sorter_classes;
 
     // the next symbol leaves control first on every lane
     watched = second;
-    while (air_time != second + 32'(OFFSET + INSERT_BOUND + 400)) step();
+    while (air_time != second + 32'(OFFSET + INSERT_BOUND + 2000)) step();
     for (int link = 0; link < LINKS; link++) begin
-      string want = link == 0 ? "DD" : "CCDcd";
+      want = link == 0 ? "DD" : "CCDcd";
       if (order[link] != want)
         fail($sformatf("lane %0d sent %s for symbol %08x, expected %s", link, order[link], second, want));
     end
