@@ -161,12 +161,15 @@
 
   // Twice the short period, so that a lane carries two data fragments and
   // one control fragment of 1,024 bytes a symbol within a budget that keeps
-  // both classes' reserves. The early window covers the longer period.
+  // both classes' reserves. The early window covers the longer period. A
+  // response can wait behind a 1,440-byte frame for 604 ticks, so the
+  // exchange period is doubled to keep it ahead of the next request.
   task automatic control_profile();
     fast_profile();
-    reg_value["SYMBOL_PERIOD"] = 2048;
-    reg_value["WINDOW_EARLY"]  = 2200;
-    reg_value["LANE_BUDGET"]   = 6000;
+    reg_value["SYMBOL_PERIOD"]   = 2048;
+    reg_value["WINDOW_EARLY"]    = 2200;
+    reg_value["LANE_BUDGET"]     = 6000;
+    reg_value["EXCHANGE_PERIOD"] = 2000;
     for (int link = 0; link < 8; link++) begin
       peer[link].frag_count    = 2;
       peer[link].control_count = 1;
@@ -652,6 +655,10 @@
     if (symbols_aligned == 0) error("no symbol was seen on all eight lanes");
   endtask
 
+  // sorter refusals: table conflict, released, lane budget, no descriptor,
+  // list table error
+  int refusal_reasons[5] = '{7, 8, 9, 10, 15};
+
   // Class counters against the fragment records at the tap and the marks
   // decoded on the lanes. A case with side resets gives an allowance for
   // marks that were written into a lane buffer and flushed.
@@ -689,10 +696,6 @@
                         link_count[link][14], marks));
     end
   endfunction
-
-  // sorter refusals: table conflict, released, lane budget, no descriptor,
-  // list table error
-  int refusal_reasons[5] = '{7, 8, 9, 10, 15};
 
   task automatic conclude();
     if (errors == 0) $display("fh_tb: PASS %s", case_name);

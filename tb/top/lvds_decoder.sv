@@ -299,11 +299,13 @@ module lvds_decoder
       $display("%0d %s lane 0 byte %02x state %s", now_ps(), SIDE, value, state[lane].name());
     // The lane may turn to training before the host has the answer to the
     // write that disabled release, so training seen before the rearm is
-    // forgiven too.
-    if (lane_rearm[lane + (RIGHT ? 4 : 0)]) begin
+    // forgiven too. A lane that was sending finishes its fragment first, so
+    // the rearm waits for the gap after it.
+    if (lane_rearm[lane + (RIGHT ? 4 : 0)] && state[lane] == GAP) begin
       lane_rearm[lane + (RIGHT ? 4 : 0)] = 1'b0;
       seen_fragment[lane] = 1'b0;
       flag_training[lane] = 1'b0;
+      flag_idle[lane] = 1'b0;
     end
     case (state[lane])
       GAP: gap_byte(lane, value, first_bit_ps);

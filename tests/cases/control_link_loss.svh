@@ -1,6 +1,8 @@
   // Link 3 sends its two control fragments ahead of its two data fragments
-  // and loses its carrier after the first control fragment of one symbol.
-  // Its lane sends that fragment with a control mark and a data mark, and
+  // and loses its carrier after the second control fragment of one symbol.
+  // The second is judged after the link went down and is dropped as not
+  // acquired, so the lane sends the first with a control mark and a data
+  // mark, and
   // count-0 marks while the link is down. The carrier returns, the link
   // acquires again within sixteen exchanges and both classes are stored
   // again. The other links keep both classes throughout.
@@ -18,7 +20,7 @@
     peer[3].control_count = 2;
     peer[3].control_first = 1'b1;
     cut = no_symbol_change();
-    cut.carrier_drop_after = 1;
+    cut.carrier_drop_after = 2;
     change_symbol(3, target, cut);
     release_off_at_end = 1'b1;
     bring_up();

@@ -20,6 +20,7 @@
       peer[link].control_count  = 2;
       peer[link].control_length = 1440;
     end
+    release_off_at_end = 1'b1;
     bring_up();
     wait_state(8'hFF, 2'd3, 200.0);
     start_peers();
