@@ -458,8 +458,14 @@
   task automatic quiesce_peers();
     bit      answering;
     realtime limit;
-    for (int link = 0; link < 8; link++) peer[link].respond = 1'b0;
-    limit = $realtime + 100_000.0;
+    longint  trip_ps = 0;
+    // a response already queued can still be one round trip away
+    for (int link = 0; link < 8; link++) begin
+      peer[link].respond = 1'b0;
+      if (peer[link].rx_delay_ps + peer[link].tx_delay_ps > trip_ps)
+        trip_ps = peer[link].rx_delay_ps + peer[link].tx_delay_ps;
+    end
+    limit = $realtime + 100_000.0 + real'(trip_ps) / 1000.0;
     do begin
       wait_us(1.0);
       answering = 1'b0;

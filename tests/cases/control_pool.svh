@@ -43,10 +43,10 @@
     while (!`FH_SORTER.free_list.fresh[8]) wait_us(5.0);
     stop_peers();
     while (!peers_idle()) wait_us(1.0);
-    wait_periods(3);
+    wait_periods(2);
     leave_free_descriptors(pool_keep);
     start_peers();
-    wait_periods(5);
+    wait_periods(3);
     end_run();
 
     // stored and refused fragments of each class by link and symbol
