@@ -186,11 +186,17 @@ FCS, in increasing ``start_ps`` (ties in any order).
      - time the last FCS byte had been transferred at those pins
 
 A line of kind ``fragment`` also has ``seq``, ``symbol_time``, ``length``,
-``frag_index`` and ``frag_count``. A line of kind ``response`` also has
+``frag_index``, ``frag_count``, ``control`` and ``other_count``. ``control``
+is a boolean, true for a control fragment (header byte 0 is 0x14) and false
+for a data fragment (0x11). ``other_count`` is header byte 22, the count of
+the other class. A line without ``control`` and ``other_count`` is read as a
+data fragment with ``other_count`` 0, so run directories written before
+control fragments existed still load. A line of kind ``response`` also has
 ``exchange_seq``, ``t1``, ``t2`` and ``t3``. These values must agree with
-``header``. A frame that the DUT must count as a header error has kind
-``other``, and so has every frame with a bad FCS that is not a well-formed
-fragment or response. The check classifies each frame itself (see Frame
+``header``, so a control fragment whose line lacks ``control`` is rejected.
+A frame that the DUT must count as a header error has kind ``other``, and so
+has every frame with a bad FCS that is not a well-formed fragment or
+response. The check classifies each frame itself (see Frame
 acceptance) and rejects a line whose kind disagrees.
 
 ``requests.jsonl``
@@ -293,8 +299,10 @@ idle bytes after it have been received.
 
 An object ``{"time_ps": t, "registers": {...}}`` read after the run. The
 registers are ``STATUS``, ``LINK_ESTIMATE[L]``, ``LINK_STATE[L]``,
-``LINK_COUNT[L][k]`` and ``COUNT[k]`` for every link L and every counter k,
-named with their indices as shown.
+``LINK_COUNT[L][k]``, ``COUNT[k]`` and ``CLASS_COUNT[L][k]`` for every link L
+and every counter k, named with their indices as shown (``CLASS_COUNT[3][5]``,
+for example). A run directory without any ``CLASS_COUNT`` key is accepted and
+its class counters are not compared. When one is present, all 64 must be.
 
 The testbench reads them after the last symbol of the run has been released
 and sent and the trace has been drained.
@@ -345,12 +353,13 @@ Frame acceptance
 A frame with a bad FCS counts as an FCS error and never reaches the link
 buffer. Every other frame is read from the link buffer and counts toward the
 frame count of the link event records. It is a fragment when its EtherType is
-0x88B5, its version is 1, its type is 1, its length is 1,024 to 1,440, its
-frame is ``50 + length`` bytes long and its fragment index is below a nonzero
-fragment count. It is a response when the type is 3, the length field is 0
-and the frame is 64 bytes long. Every other frame, including a delay request
-sent by a peer, is a header error. The flags and reserved bytes are not
-checked, and a response's exchange sequence is header bytes 6 and 7.
+0x88B5, its version is 1, its type is 1 (data) or 4 (control), its length is
+1,024 to 1,440, its frame is ``50 + length`` bytes long and its fragment
+index is below a nonzero fragment count. It is a response when the type is 3,
+the length field is 0 and the frame is 64 bytes long. Every other frame,
+including a delay request sent by a peer, is a header error. The flags and
+reserved bytes are not checked, byte 22 of a fragment is never a reason for a
+header error, and a response's exchange sequence is header bytes 6 and 7.
 
 Records and stamps
 ~~~~~~~~~~~~~~~~~~
@@ -981,24 +990,26 @@ Register block testbench
 ------------------------
 
 ``make regs-test`` runs ``tb/unit/regs/tb_regs.sv`` against ``fh_regs``
-alone. Events arrive at random on all 160 counters at rates of 100%, 50%, 3%
-and 0% per cycle, and a reference count per counter keeps the last 16
-cycles. Every counter read must return the count of the cycle six before
-``pready`` is high and must not hold ``pready`` low for more than 166
-cycles. Reads follow the first scan pass after reset, every one of the
-sixteen ``ERROR_COUNT`` words is read in turn, and twenty
-``counters_clear`` writes are each followed at once by reads that wait for
-the clear pass. An event in the cycle of a clear is not counted. One link,
-one global and one error counter are lifted to 0xFFFF_FF00 by overriding one
-scan write-back and must then read 0xFFFF_FFFF. The page-0 words are written
-and read back against their masks, and the status inputs, the ring pointers
-(empty, full at 524,288 records, one short of full, and fills across the
-20-bit wrap), ``HRAM_STATUS`` and ``MDIO_STATUS`` are read against the values
-driven. Writes to the read-only words and to an error counter must change
-nothing, and undefined words read 0. A stand-in for the MDIO master raises
-``mdio_busy`` from the second cycle after each accepted ``MDIO_COMMAND``
-write for 8 to 60 cycles, and the testbench checks that exactly the writes
-made while no frame runs start one, with the command written, that
+alone. Events arrive at random on all 224 counters (the 64 class counters
+included) at rates of 100%, 50%, 3% and 0% per cycle, and a reference count
+per counter keeps the last 16 cycles. Every counter read must return the
+count of the cycle six before ``pready`` is high and must not hold
+``pready`` low for more than 230 cycles. Reads follow the first scan pass
+after reset, and every counter is read in turn, once after the first reads
+and once near the end. Twenty ``counters_clear`` writes are each followed at
+once by reads that wait for the clear pass. An event in the cycle of a clear
+is not counted. One link, one global, one error and one class counter are
+lifted to 0xFFFF_FF00 by overriding one scan write-back and must then read
+0xFFFF_FFFF. The page-0 words are written and read back against their
+masks, and the status inputs, the ring pointers (empty, full at 524,288
+records, one short of full, and fills across the 20-bit wrap),
+``HRAM_STATUS`` and ``MDIO_STATUS`` are read against the values driven.
+Writes to the read-only words, to an error counter and to a class counter
+must change nothing, and undefined words (0x500 and above among them)
+read 0. A stand-in for the MDIO master raises ``mdio_busy`` from the second
+cycle after each accepted ``MDIO_COMMAND`` write for 8 to 60 cycles, and the
+testbench checks that exactly the writes made while no frame runs start one,
+with the command written, that
 ``MDIO_COMMAND`` reads the last accepted command and that ``MDIO_STATUS``
 shows busy and the read data, busy already in the cycle right after an
 accepted write. Neither ECC outcome of the counter memories may fire.
@@ -1027,8 +1038,12 @@ Each planted fault must end the run with ``FAIL regs`` and its message:
      - the error counter lifted near saturation wraps instead
      - ``ERROR counter 148 at 350``
    * - ``wait_limit``
-     - the wait bound lowered to 158 cycles
+     - the wait bound lowered to 222 cycles
      - ``ERROR read of ... held pready low``
+   * - ``class_address``
+     - the events of ``CLASS_COUNT[6][0]`` and ``CLASS_COUNT[6][1]`` reach
+       each other's counter, as a wrong address decode would show them
+     - ``ERROR counter 208 at 4c0`` or ``ERROR counter 209 at 4c4``
 
 The last one only shows that the bound is checked, because the passing run
 never waits as long as the bound.
