@@ -249,8 +249,10 @@ README.
        them while the reply goes out (specification, Trace readout). The
        USB readout budget shows a host reading once a millisecond keeping
        up at full rate
-     - full-rate readout case with one trace read per millisecond
-     - open: the case is not yet written
+     - ``trace_readout_ms`` (two reads a millisecond apart at full rate) and
+       ``trace_readout_full`` (twenty, outside CI)
+     - closed by ``trace_readout_ms``; ``trace_readout_full`` loses no record
+       but fails on the end of run wait for link 6's response
    * - 23
      - a ``usb_clk`` reset after ``trace_rd_en`` but before the record's words
        have left loses that record uncounted and cuts the reply short
@@ -330,7 +332,7 @@ README.
        TXE# high is written again before any later word, a word read at an
        edge with RXF# high is discarded, and ``R`` moves only on a confirmed
        last word (specification, USB bridge)
-     - USB unit testbench and the full-rate case with an FT600 model that
+     - ``usb-flags-test`` and ``trace_readout_ms`` with an FT600 model that
        raises TXE# and RXF# at random edges, single edges included, and
        ignores words written while full
-     - open: the randomized FT600 model is not yet written
+     - closed

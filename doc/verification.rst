@@ -1107,13 +1107,75 @@ others move an expectation.
        then fails, and the attempt after it passes
      - ``after the calibration retried``
 
+USB bridge testbench
+--------------------
+
+``make usb-test`` runs two testbenches of ``fh_usb_bridge``.
+``tb/unit/usb/tb_usb_bridge.sv`` sends register commands back to back
+through an FT600 that never stalls. ``tb/unit/usb/tb_usb_flags.sv`` connects
+the bridge to the FT600 model of the top-level testbench, a register slave
+that adds 0 to 3 wait states at random, and a stand-in for the usb side of
+``fh_hram``. The stand-in writes records into the ring at a rate that changes
+every 5,000 cycles (none, 0.5%, 5% or 15% a cycle), fetches them with pauses
+of 200 to 1,700 cycles, delivers each 13 cycles after ``trace_rd_en`` or after
+its fetch, and offers ``W - G`` up to 4,096 two cycles after a grant. Each
+record carries its ring index and a hash of it. TXE# and RXF# rise at 15% of
+the edges for 1 to 12 edges, half of the pulses for one edge only, the model's
+transmit FIFO holds 64 words, and the host stops reading for 20 to 420 cycles
+now and then.
+
+The host first sends directed trace reads that reach the limit of 4,096 and
+an empty ring. Then come 600 random commands with up to four outstanding
+(register writes and reads of 24 addresses, trace reads of 0 to 64,000
+records, and words that the decoder must ignore), 24 trace reads cut by a
+usb reset, half of them 1 ns after the edge at which the FT600 took the last
+word of a record, and 100 more commands. The run checks:
+
+* every register access in command order with the address and data sent,
+  and every reply word in order, register reads against a copy of the
+  registers kept in command order;
+* each reply's m equal to the grant, and to the smaller of the clamped n and
+  ``trace_available`` in the cycle of the grant pulse or the cycle before it,
+  in which the bridge decides;
+* the records in ring order, each exactly once, no grant beyond ``W``, and no
+  ``trace_rd_en`` without a granted record or with a read outstanding;
+* every ``trace_sent`` exactly one edge after the edge at which the FT600 took
+  a record's eighth word, and ``R`` equal to the whole records received after
+  every cut reply and at the end;
+* WR# never low at two edges in a row, RD# low only with OE# low, the bus
+  driven at every write and never from both ends, and BE 11 on every word.
+
+The target then runs the testbench twice with the pulses hidden from the
+bridge. With ``+plant=txe_hidden`` the bridge sees TXE# high only while the
+model's FIFO is full, and the run must report a refused word overtaken by the
+next and a ``trace_sent`` with no word taken. With ``+plant=rxf_hidden`` it
+sees RXF# high only while the host has no word queued, and the run must fail.
+The WR# rule was seen to fail once, by hand, on the release 1.0 bridge, which
+writes on consecutive edges (a copy with the new ports tied off).
+
+The FT600 model (``tb/top/ft600_model.sv``) raises each flag at an edge at
+which it is low with a chance per thousand that a case sets
+(``txe_busy_permille``, ``rxf_busy_permille``) or the plusargs
+``+usb_txe_busy`` and ``+usb_rxf_busy`` give, for one edge in half the
+pulses and otherwise for 2 to ``busy_longest`` edges. Each flag has its own
+xorshift generator seeded from ``+usb_seed`` (1 by default), so a run repeats
+exactly and a change of one rate leaves the other flag's pulses in place. A
+word written at an edge with TXE# high is not taken, and a word is read only
+at an edge with OE#, RD# and RXF# low. While RXF# is high the bus carries a
+random word, so a word kept from such an edge shows. The model logs every
+word moved in each direction with its time, counts pulses and refusals, and
+reports an error when the word taken after a refused word is another word.
+The bench forgets the refused word during a usb reset, which drops the reply.
+Both rates are 0 unless a case sets them, because the cases that aim a
+register write at one core cycle need a fixed bridge latency.
+
 Top-level cases
 ---------------
 
 Each case in ``tests/cases/`` is a task of the top-level testbench, chosen at
 run time with ``+case``. ``make sim-CASE`` runs one case and the reference
 model check of its run directory. ``make sim`` runs every case except
-``full_rate`` and the self-tests, and ``make sim-selftest`` runs the
+``full_rate``, ``trace_readout_full`` and the self-tests, and ``make sim-selftest`` runs the
 self-tests. A self-test plants a fault and passes only when the run fails with
 the message named in its first line. A case listed in
 ``tests/cases/known_misses.txt`` must fail and is reported as a miss.
@@ -1194,8 +1256,11 @@ the message named in its first line. A case listed in
    * - ``time_wrap``
      - ``air_time`` loaded 4,000 ticks below the wrap, with saturated links across it
      - 24
+   * - ``trace_readout_ms``
+     - every link saturated as in ``full_rate`` with one trace read of 4,096 records a millisecond, twice, under random TXE# and RXF# pulses and host stalls; ``TRACE_RING_READ`` equals the records read after every reply, and no record is refused or lost
+     - 213
    * - ``usb_host``
-     - the host protocol at the FT600, with commands back to back and every parameter written and read back
+     - the host protocol at the FT600 under random TXE# and RXF# pulses, with commands back to back and every parameter written and read back
      - 16
    * - ``window_edge_responses``
      - responses between fragments move the late edge, and each fragment is judged against the responses before it
@@ -1206,6 +1271,18 @@ of commit 7d46e72 on this machine, four cases at a time, without the model
 check (at most 1 s each). The whole target took 226 s. ``skip_full_entry``
 runs at the reference symbol period and simulates 951 us, the other new cases
 396 us or less.
+
+``trace_readout_ms`` took 213 s in ``make -j2 sim`` of commit fa3a5ef, the
+second longest case. ``trace_readout_full`` runs the same readout over twenty
+reads and is left out of ``make sim`` because of its length (31 minutes in the
+same commit). In that run every read was answered with 916 to 934 records in
+at most 407 us under the pulses (20% of the edges for TXE#, 10% for RXF#, up to
+16 edges) and 255 host stalls, the ring held at most 930 records before a
+read, and all 18,935 records at the tap reached the host with
+``TRACE_RING_READ`` equal to the host's count after every reply. The run
+still failed, because a response of link 6, whose round trip is about 221 us,
+was waiting for its line when the end of the run allowed 100 us for the
+peers' responses.
 
 Some cases aim an event at one core cycle, which they name by the value of
 ``air_time`` in that cycle, and fail when the event did not land in it. A

@@ -44,6 +44,7 @@ Outside CI:
 | `make model` | the Murphi models with rumur (record in `runs/model/`) |
 | `make model-mutants` | the model unit tests against every wrong variant of the reference model |
 | `make sim-full-rate` | the full-rate top-level case |
+| `make sim-trace_readout_full` | the full-rate trace readout case, twenty trace reads a millisecond apart under random FT600 flags |
 | `make coverage` | line coverage of the RTL under the short top-level cases, against the 90% bar |
 | `make sim-gate`, `make sim-gate-selftest` | the smoke case on the synthesized netlist against the reference model, and the same build with a planted stuck-at fault that the model must report |
 | `make ooc` | out-of-context place and route of the store, sorter, egress side, link, MDIO master, HyperRAM controller, trace unit and USB bridge |
