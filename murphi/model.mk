@@ -2,6 +2,7 @@ BUILD ?= build
 MODEL_BUILD := $(BUILD)/murphi
 MODEL_LIMIT := 300
 MODEL_CFLAGS := -O2 -mcx16
+MODEL_THREADS ?= 3
 MODEL_VARIANTS := $(sort $(basename $(notdir $(wildcard murphi/variants/*.diff))))
 MODEL_RUNS := exchange sorter $(MODEL_VARIANTS)
 
@@ -13,7 +14,7 @@ MODEL_RUNS := exchange sorter $(MODEL_VARIANTS)
 model: $(foreach run,$(MODEL_RUNS),$(MODEL_BUILD)/$(run)/status)
 	mkdir -p runs/model
 	python3 murphi/record.py --build $(MODEL_BUILD) --record runs/model/record.md \
-	  --limit $(MODEL_LIMIT) --cflags "$(MODEL_CFLAGS)" $(MODEL_RUNS)
+	  --limit $(MODEL_LIMIT) --cflags "$(MODEL_CFLAGS)" --threads $(MODEL_THREADS) $(MODEL_RUNS)
 
 # a variant is its model with one patch applied, which must apply exactly
 model_variant = $(wildcard murphi/variants/$*.diff)
@@ -28,7 +29,7 @@ $(MODEL_BUILD)/%/status: model-always
 	  patch --quiet --fuzz=0 --reject-file=- -o - murphi/$(firstword $(subst -, ,$*)).m \
 	    $(model_variant) > $(@D)/model.m, \
 	  cp murphi/$*.m $(@D)/model.m)
-	rumur --quiet $(model_options) --output $(@D)/verifier.c $(@D)/model.m
+	rumur --quiet --threads $(MODEL_THREADS) $(model_options) --output $(@D)/verifier.c $(@D)/model.m
 	gcc $(MODEL_CFLAGS) -o $(@D)/verifier $(@D)/verifier.c -lpthread
 	date +%s.%N > $(@D)/start
 	status=0; timeout $(MODEL_LIMIT) $(@D)/verifier > $(@D)/output.txt 2>&1 || status=$$?; \

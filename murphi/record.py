@@ -94,6 +94,14 @@ def tool_version(command):
     return output.splitlines()[0].strip()
 
 
+def model_commit():
+    commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True,
+                            text=True, check=True).stdout.strip()
+    changed = subprocess.run(["git", "status", "--porcelain", "--", "murphi"], capture_output=True,
+                             text=True, check=True).stdout.strip()
+    return commit, " with uncommitted changes in murphi/" if changed else ""
+
+
 def number(value):
     return "-" if value is None else f"{value:,}"
 
@@ -104,6 +112,7 @@ def main():
     parser.add_argument("--record", required=True)
     parser.add_argument("--limit", type=int, required=True)
     parser.add_argument("--cflags", required=True)
+    parser.add_argument("--threads", type=int, required=True)
     parser.add_argument("runs", nargs="+")
     arguments = parser.parse_args()
 
@@ -129,11 +138,13 @@ def main():
             problems.append(problem)
         rows.append((run, SOURCES[source], expected, result, end - start, problem is None))
 
+    commit, dirty = model_commit()
     rumur = tool_version(["rumur", "--version"])
     gcc = tool_version(["gcc", "--version"])
     with open(arguments.record, "w") as record:
         record.write(RECORD_HEAD.format(rumur=rumur, gcc=gcc, cflags=arguments.cflags,
-                                        threads=os.cpu_count(), limit=arguments.limit))
+                                        threads=arguments.threads, limit=arguments.limit,
+                                        commit=commit, dirty=dirty))
         record.write("| Run | Source | Expected | Result | States | Rules fired | Time (s) |\n")
         record.write("|---|---|---|---|---:|---:|---:|\n")
         for run, source, expected, result, wall, good in rows:
@@ -184,9 +195,10 @@ murphi/sorter.m, and the variants patched from them in murphi/variants.
 | rumur | {rumur} |
 | gcc (`{cflags}`) | {gcc} |
 
-Each verifier ran on all {threads} hardware threads, one run at a time,
-under a limit of {limit} s. The host was shared with other jobs, so the
-times only show the margin to the limit.
+The models and variants are those of commit {commit}{dirty}. Each verifier
+ran on {threads} threads, one run at a time, under a limit of {limit} s. The
+host was shared with other jobs, so the times only show the margin to the
+limit.
 
 A run passes when its result matches the expectation in its patch, which
 is either no error or a failure of the named property. The two models
@@ -227,8 +239,31 @@ without dropping a table, a stall or a check:
 | symbols modulo 4, one liveness property | 3,567,136 | 235 |
 | late-insertion variant at that step | 8,469,888 | 652 |
 | descriptor and next pointer read together | 2,371,872 | 201 |
-| symbols relative to the sequencer (this run) | {sorter_states} | {sorter_time} |
-| late-insertion variant (this run) | {late_states} | {late_time} |
+| symbols relative to the sequencer | 592,968 | 39 |
+| late-insertion variant at that step | 1,493,652 | 113 |
+
+The two-class list entry of the control fragments grew the model again. Its
+first version chose a fragment's class and header counts when the link
+offered it and counted every insertion's wait in cycles, and it passed 42
+million states in 600 s on three threads without finishing. The class is
+now chosen when the operation engine accepts the fragment and the counts
+when it opens an entry, which are the first points that read them, the
+counts take two combinations (own 1 and other 0, own 2 and other 1), the
+wait is counted in operations together with a check that each operation
+takes five cycles, and the sequencer does not request a symbol's takes
+while an insertion that waited through the previous symbol's takes is still
+waiting, because takes are at least 1,024 ticks apart. The late-insertion
+variant with both classes searched 7.95 million states in 156 s, and its
+liveness proof, at about 13,600 states a second, would have run past the
+limit, so it was stopped and runs with data fragments only.
+
+| Sorter model, two classes | States | Time (s) |
+|---|---:|---:|
+| class and counts at the offer, wait in cycles (stopped) | over 42,000,000 | over 600 |
+| class and counts where read, without the wait check | 3,123,016 | 159 |
+| late-insertion variant with both classes (stopped in liveness) | 7,950,000 | stopped |
+| with the wait check (this run) | {sorter_states} | {sorter_time} |
+| late-insertion variant with data only (this run) | {late_states} | {late_time} |
 """
 
 RECORD_TAIL = """
@@ -255,15 +290,35 @@ the operation engine's acceptance, because a take outranks a waiting
 insertion (sorter-timing-at-request). The wait of a lane engine for the
 take's write cycle is not needed (sorter-lane-start-at-handover passes).
 
+With control fragments each class keeps its own head, tail, stored count
+and expected count in the list entry, and the model finds no error with
+one list read per insertion. A single list that keeps the control tail
+ahead of the data head needs the next pointer at the control tail after
+the entry is decoded, and the operation then takes eight cycles instead of
+five (sorter-control-tail-read). An insertion waits behind at most one
+operation in flight, the takes of one symbol and one insertion of every
+other link, and the model reaches that bound; with the lowest link served
+first it does not hold (sorter-fixed-priority). For eight links this is
+5 + 40 + 35 = 80 cycles, and a 1,440-byte fragment is inserted within
+45 + 360 + 80 + 10 = 495 ticks of its arrival stamp, inside the 512-tick
+bound. With eight-cycle operations the wait becomes 8 + 40 + 56 = 104
+cycles and the insertion 519 ticks. A lane engine that marks only a class
+it has started sends no mark when a symbol's only control fragment is lost
+(sorter-missing-mark-rule).
+
 ## Not checked
 
-Time is abstract in both models. The 512-tick insertion bound, the drain
-time of a lane engine against the next take, and slot reuse under
+Time is abstract in both models. The sorter model counts the operations
+ahead of an insertion and the cycles of each operation, but the word rate
+of the store and the stamp and crossing delays of the 512-tick bound, the
+drain time of a lane engine against the next take, and slot reuse under
 HOLD_LIMIT rest on the arithmetic of the specification, not on these runs.
 The models are small: one link in the exchange model, and two links, two
-slots, three descriptors, four chains and a lane budget of two fragments in
-the sorter model. Liveness is checked as "always eventually reachable",
-without fairness.
+slots, three descriptors, four chains and a lane budget of two fragments of
+either class in the sorter model. Lane bytes, and so the mark and control
+reserves and the class limit of 14, are not modeled; the reference model's
+unit tests cover them. The late-insertion variant has data fragments only.
+Liveness is checked as "always eventually reachable", without fairness.
 """
 
 if __name__ == "__main__":

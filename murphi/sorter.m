@@ -4,11 +4,26 @@ const
   DESCRIPTORS: 3;
   CHAINS: 4;
 
-  -- fragments one list admits before the lane budget refuses
+  -- fragments one list entry admits, both classes together, before the
+  -- lane budget refuses
   LANE_BUDGET: 2;
 
   -- an insertion may also arrive after the take of its symbol
   LATE_INSERT: false;
+
+  -- fragments of both classes, each with both counts of its header
+  CONTROL_FRAGMENTS: true;
+
+  -- operations accepted between an offer and its own acceptance: one in
+  -- flight, the takes of one symbol and one insertion of every other link
+  CHECK_AHEAD: true;
+  AHEAD_LIMIT: 1 + LINKS + LINKS - 1;
+
+  -- cycles of an operation, not counting a refusal's wait for the free port
+  OPERATION_CYCLES: 5;
+
+  CONTROL: 0;
+  DATA: 1;
 
 type
   link_t: 0..LINKS - 1;
@@ -19,11 +34,17 @@ type
   descriptor_t: scalarset(DESCRIPTORS);
   chain_t: scalarset(CHAINS);
   fill_t: 0..LANE_BUDGET;
-  fragment_count_t: 1..2;
+  class_t: 0..1;
+  -- header counts of a first fragment: 0 stands for own 1 and other 0,
+  -- 1 for own 2 and other 1
+  counts_t: 0..1;
+  expected_t: 0..2;
+  ahead_t: 0..AHEAD_LIMIT;
+  cycle_t: 1..OPERATION_CYCLES + 1;
   stage_t: 2..5;
   holders_t: 0..7;
 
-  outcome_t: enum { APPEND, CREATE, REFUSE };
+  outcome_t: enum { APPEND, START, REFUSE };
   lane_state_t: enum {
     IDLE, WAIT, HEAD_READ, HEAD_DATA, SEND,
     RETURN_CHAIN, RETURN_DESCRIPTOR, MISSING_MARK
@@ -33,15 +54,19 @@ type
     link: link_t;
     chain: chain_t;
     symbol: symbol_t;
+    class: class_t;
     position: 0..LANE_BUDGET - 1;
   end;
 
-  list_entry_t: record
+  class_list_t: record
     head: descriptor_t;
     tail: descriptor_t;
     count: fill_t;
-    expected: fragment_count_t;
+    expected: expected_t;
   end;
+
+  -- one table word holds both classes
+  list_entry_t: array [class_t] of class_list_t;
 
   symbol_entry_t: record
     valid: boolean;
@@ -51,8 +76,9 @@ type
   insertion_t: record
     valid: boolean;
     symbol: symbol_t;
-    fragment_count: fragment_count_t;
     chain: chain_t;
+    ahead: ahead_t;
+    through_takes: boolean;
   end;
 
   operation_t: record
@@ -61,8 +87,9 @@ type
     last_take: boolean;
     link: link_t;
     symbol: symbol_t;
-    fragment_count: fragment_count_t;
+    class: class_t;
     chain: chain_t;
+    cycle: cycle_t;
     entry: symbol_entry_t;
     list: list_entry_t;
     outcome: outcome_t;
@@ -72,21 +99,23 @@ type
   lane_t: record
     state: lane_state_t;
     symbol: symbol_t;
+    class: class_t;
     current: descriptor_t;
     next: descriptor_t;
     left: 0..LANE_BUDGET;
-    sent: fill_t;
-    count: fill_t;
-    expected: fragment_count_t;
+    data_head: descriptor_t;
+    count: array [class_t] of fill_t;
+    expected: array [class_t] of expected_t;
+    sent: array [class_t] of fill_t;
+    marks: 0..2;
     fragment: descriptor_entry_t;
-    observed_count: fill_t;
-    observed_expected: fragment_count_t;
+    observed_count: array [class_t] of fill_t;
+    observed_expected: array [class_t] of expected_t;
   end;
 
 var
   -- tables
   symbol_table: array [slot_t] of symbol_entry_t;
-  list_valid: array [slot_t] of array [link_t] of boolean;
   list_table: array [slot_t] of array [link_t] of list_entry_t;
   descriptor_table: array [descriptor_t] of descriptor_entry_t;
   next_table: array [descriptor_t] of descriptor_t;
@@ -112,8 +141,8 @@ var
   lane: array [link_t] of lane_t;
 
   -- observers
-  inserted: array [slot_t] of array [link_t] of fill_t;
-  first_count: array [slot_t] of array [link_t] of fragment_count_t;
+  inserted: array [slot_t] of array [link_t] of array [class_t] of fill_t;
+  first_expected: array [slot_t] of array [link_t] of array [class_t] of expected_t;
   last_symbol: array [link_t] of symbol_t;
 
 function slot_of(symbol: symbol_t): slot_t;
@@ -130,6 +159,11 @@ begin
   end;
 end;
 
+function stored(list: list_entry_t): fill_t;
+begin
+  return list[CONTROL].count + list[DATA].count;
+end;
+
 function ready_for_takes(): boolean;
 begin
   return (forall l: link_t do lane[l].state = IDLE end) &
@@ -141,13 +175,39 @@ begin
   return forall k: stage_t do !stage[k].valid end;
 end;
 
+function accepting_insertion(): boolean;
+begin
+  return engine_idle() & sequencer = SEQUENCER_IDLE & exists l: link_t do insertion[l].valid end;
+end;
+
+function opening_entry(): boolean;
+begin
+  return stage[5].valid & !stage[5].take & stage[5].outcome = START & stored(stage[5].list) = 0;
+end;
+
 function pending_up_to(symbol: symbol_t): boolean;
 begin
   return exists l: link_t do insertion[l].valid & insertion[l].symbol <= symbol end;
 end;
 
--- a lane engine holds its current descriptor until it returns it, and the
--- rest of its list from its next register or through the next pointers
+-- the words an operation read must still be in the table when it decides
+function same_list(read: list_entry_t; table: list_entry_t): boolean;
+begin
+  for c: class_t do
+    if isundefined(read[c].count) | read[c].count != table[c].count then return false; end;
+    if table[c].count > 0 then
+      if isundefined(read[c].tail) | read[c].tail != table[c].tail then return false; end;
+    end;
+    if stored(table) > 0 then
+      if isundefined(read[c].expected) | read[c].expected != table[c].expected then return false; end;
+    end;
+  end;
+  return true;
+end;
+
+-- a lane engine holds its current descriptor until it returns it, the rest
+-- of its class from its next register or through the next pointers, and
+-- after a control fragment the whole data list from its data head
 function lane_holds_rest_in_register(l: link_t): boolean;
 begin
   return lane[l].left > 0 &
@@ -158,7 +218,7 @@ end;
 function lane_holds_list(l: link_t): boolean;
 begin
   return lane[l].state != IDLE & lane[l].state != MISSING_MARK &
-    !(lane[l].state = WAIT & lane[l].count = 0);
+    !(lane[l].state = WAIT & lane[l].count[CONTROL] = 0 & lane[l].count[DATA] = 0);
 end;
 
 -- every descriptor and every chain must have exactly one holder
@@ -198,13 +258,14 @@ begin
     if chain_free[c] then chain_holders[c] := chain_holders[c] + 1; end;
   end;
 
-  -- lists, walked through the next pointers; rumur runs "for j := 1 to 0"
-  -- downwards, so the walks loop to the budget and test the length
+  -- lists of both classes, walked through the next pointers; rumur runs
+  -- "for j := 1 to 0" downwards, so the walks loop to the budget and test
+  -- the length
   for s: slot_t do
     for l: link_t do
-      if list_valid[s][l] then
-        x := list_table[s][l].head;
-        length := list_table[s][l].count;
+      for c: class_t do
+        length := list_table[s][l][c].count;
+        if length > 0 then x := list_table[s][l][c].head; end;
         for j := 1 to LANE_BUDGET do
           if j <= length then
             if isundefined(descriptor_table[x].chain) then return false; end;
@@ -220,7 +281,7 @@ begin
     end;
   end;
 
-  -- lane engines, current descriptor and the rest of the list
+  -- lane engines, current descriptor, the rest of its class and the data list
   for l: link_t do
     if lane_holds_list(l) then
       x := lane[l].current;
@@ -241,6 +302,21 @@ begin
           if isundefined(descriptor_table[x].chain) then return false; end;
           descriptor_holders[x] := descriptor_holders[x] + 1;
           chain_holders[descriptor_table[x].chain] := chain_holders[descriptor_table[x].chain] + 1;
+        end;
+      end;
+      if lane[l].class = CONTROL then
+        length := lane[l].count[DATA];
+        if length > 0 then x := lane[l].data_head; end;
+        for j := 1 to LANE_BUDGET do
+          if j <= length then
+            if isundefined(descriptor_table[x].chain) then return false; end;
+            descriptor_holders[x] := descriptor_holders[x] + 1;
+            chain_holders[descriptor_table[x].chain] := chain_holders[descriptor_table[x].chain] + 1;
+            if j < length then
+              if isundefined(next_table[x]) then return false; end;
+              x := next_table[x];
+            end;
+          end;
         end;
       end;
     end;
@@ -265,17 +341,46 @@ begin
   lane[l].state := IDLE;
 end;
 
+procedure clear_list(s: slot_t; l: link_t);
+begin
+  undefine list_table[s][l];
+  for c: class_t do
+    list_table[s][l][c].count := 0;
+    inserted[s][l][c] := 0;
+  end;
+  undefine first_expected[s][l];
+end;
+
+-- a control mark when fewer control fragments are stored than expected,
+-- none stored included, then a data mark likewise; an empty list sends one
+-- count-0 mark for both classes
 procedure finish_list(l: link_t);
 var
-  mark: boolean;
-  observed_mark: boolean;
+  mark: array [class_t] of boolean;
+  observed_mark: array [class_t] of boolean;
+  empty: boolean;
+  observed_empty: boolean;
 begin
-  assert lane[l].sent = lane[l].observed_count "lane sent other than the fragments inserted";
-  mark := lane[l].count = 0 | lane[l].count < lane[l].expected;
-  observed_mark := lane[l].observed_count = 0 |
-    lane[l].observed_count < lane[l].observed_expected;
-  assert mark = observed_mark "missing mark disagrees with the fragments inserted";
-  if mark then
+  for c: class_t do
+    assert lane[l].sent[c] = lane[l].observed_count[c] "lane sent other than the fragments inserted";
+  end;
+  empty := lane[l].count[CONTROL] = 0 & lane[l].count[DATA] = 0;
+  observed_empty := lane[l].observed_count[CONTROL] = 0 & lane[l].observed_count[DATA] = 0;
+  for c: class_t do
+    mark[c] := !empty & lane[l].count[c] < lane[l].expected[c];
+    observed_mark[c] := !observed_empty & lane[l].observed_count[c] < lane[l].observed_expected[c];
+    assert mark[c] = observed_mark[c] "missing mark disagrees with the fragments inserted";
+  end;
+  assert empty = observed_empty "count-0 mark disagrees with the fragments inserted";
+  if empty then
+    lane[l].marks := 1;
+  else
+    lane[l].marks := 0;
+    for c: class_t do
+      if mark[c] then lane[l].marks := lane[l].marks + 1; end;
+    end;
+  end;
+  if lane[l].marks > 0 then
     lane[l].state := MISSING_MARK;
   else
     clear_lane(l);
@@ -293,38 +398,24 @@ end;
 procedure advance();
 var
   entry: symbol_entry_t;
-  valid: array [link_t] of boolean;
   list: array [link_t] of list_entry_t;
-  count: array [link_t] of fill_t;
-  first: array [link_t] of fragment_count_t;
+  count: array [link_t] of array [class_t] of fill_t;
+  first: array [link_t] of array [class_t] of expected_t;
 begin
   entry := symbol_table[0];
-  for l: link_t do
-    valid[l] := list_valid[0][l];
-    list[l] := list_table[0][l];
-    count[l] := inserted[0][l];
-    if isundefined(first_count[0][l]) then undefine first[l]; else first[l] := first_count[0][l]; end;
-  end;
+  list := list_table[0];
+  count := inserted[0];
+  first := first_expected[0];
   for i := 0 to SLOTS - 2 do
     symbol_table[i] := symbol_table[i + 1];
-    for l: link_t do
-      list_valid[i][l] := list_valid[i + 1][l];
-      list_table[i][l] := list_table[i + 1][l];
-      inserted[i][l] := inserted[i + 1][l];
-      if isundefined(first_count[i + 1][l]) then
-        undefine first_count[i][l];
-      else
-        first_count[i][l] := first_count[i + 1][l];
-      end;
-    end;
+    list_table[i] := list_table[i + 1];
+    inserted[i] := inserted[i + 1];
+    first_expected[i] := first_expected[i + 1];
   end;
   symbol_table[SLOTS - 1] := entry;
-  for l: link_t do
-    list_valid[SLOTS - 1][l] := valid[l];
-    list_table[SLOTS - 1][l] := list[l];
-    inserted[SLOTS - 1][l] := count[l];
-    if isundefined(first[l]) then undefine first_count[SLOTS - 1][l]; else first_count[SLOTS - 1][l] := first[l]; end;
-  end;
+  list_table[SLOTS - 1] := list;
+  inserted[SLOTS - 1] := count;
+  first_expected[SLOTS - 1] := first;
 
   for s: slot_t do shift(symbol_table[s].symbol); end;
   for d: descriptor_t do shift(descriptor_table[d].symbol); end;
@@ -347,10 +438,7 @@ begin
     symbol_table[s].valid := false;
     undefine symbol_table[s].symbol;
     for l: link_t do
-      list_valid[s][l] := false;
-      undefine list_table[s][l];
-      inserted[s][l] := 0;
-      undefine first_count[s][l];
+      clear_list(s, l);
     end;
   end;
 
@@ -385,9 +473,12 @@ begin
   end;
 end;
 
--- a link offers one fragment whose pages were written, for a symbol not yet
--- taken (the timing rule) or, in the late variant, also for the last one taken
-ruleset l: link_t; offset: -1..SLOTS - 1; count: fragment_count_t; c: chain_t do
+-- A link offers one fragment whose pages were written, for a symbol not yet
+-- taken (the timing rule) or, in the late variant, also for the last one
+-- taken. Its class is first read when the operation engine accepts it, and
+-- its two counts when it is written into an empty entry, so the clock rule
+-- chooses them there, which keeps a waiting fragment to one state.
+ruleset l: link_t; offset: -1..SLOTS - 1; c: chain_t do
   rule "link offers a fragment"
     !insertion[l].valid & chain_free[c] &
     (offset >= 0 | LATE_INSERT) &
@@ -397,26 +488,39 @@ ruleset l: link_t; offset: -1..SLOTS - 1; count: fragment_count_t; c: chain_t do
     chain_free[c] := false;
     insertion[l].valid := true;
     insertion[l].symbol := offset;
-    insertion[l].fragment_count := count;
     insertion[l].chain := c;
+    insertion[l].through_takes := sequencer = SEQUENCER_TAKING |
+      exists k: stage_t do stage[k].valid & stage[k].take end;
+    if CHECK_AHEAD then
+      if engine_idle() then
+        insertion[l].ahead := 0;
+      else
+        insertion[l].ahead := 1;
+      end;
+    end;
   end;
 end;
 
--- the take of a symbol comes when every lane engine has finished its
+-- The take of a symbol comes when every lane engine has finished its
 -- previous list, and after every insertion of the symbol was accepted, or
--- in the late variant every insertion of the symbols already taken
+-- in the late variant every insertion of the symbols already taken. Takes
+-- of two symbols are at least 1,024 ticks apart, far more than an insertion
+-- waits, so no insertion waits through the takes of two symbols.
 rule "sequencer requests the takes of the next symbol"
   sequencer = SEQUENCER_IDLE & ready_for_takes() &
-  !pending_up_to(LATE_INSERT ? -1 : 0)
+  !pending_up_to(LATE_INSERT ? -1 : 0) &
+  !(exists l: link_t do insertion[l].valid & insertion[l].through_takes end)
 ==>
 begin
   sequencer := SEQUENCER_REQUEST;
 end;
 
-ruleset progress: 0..3; ready: boolean do
+ruleset progress: 0..3; ready: boolean; class_chosen: class_t; counts: counts_t do
   rule "clock"
     (forall l: link_t do progress_bit(progress, l) -> lane[l].state = SEND end) &
-    (ready -> free_port.valid)
+    (ready -> free_port.valid) &
+    (class_chosen = DATA | (CONTROL_FRAGMENTS & accepting_insertion())) &
+    (counts = 0 | (CONTROL_FRAGMENTS & opening_entry()))
   ==>
   var
     idle_at_start: boolean;
@@ -432,12 +536,15 @@ ruleset progress: 0..3; ready: boolean do
     winner: link_t;
     found: boolean;
     advancing: boolean;
+    holding: boolean;
+    class: class_t;
   begin
     idle_at_start := engine_idle();
     port_empty_at_start := !free_port.valid;
     port_free := port_empty_at_start;
     free_at_start := free_count;
     writer := stage[5];
+    holding := writer.valid & !writer.take & writer.outcome = REFUSE & !port_empty_at_start;
 
     -- store takes a returned chain
     if ready then
@@ -462,7 +569,7 @@ ruleset progress: 0..3; ready: boolean do
       case WAIT:
         -- first read in the cycle after the take's write
         if !(writer.valid & writer.take & writer.link = l) then
-          if lane[l].count = 0 then
+          if lane[l].count[CONTROL] = 0 & lane[l].count[DATA] = 0 then
             finish_list(l);
           else
             lane[l].state := HEAD_READ;
@@ -477,7 +584,7 @@ ruleset progress: 0..3; ready: boolean do
               error "descriptor read in the cycle it is written";
             end;
           end;
-          if writer.outcome = APPEND & writer.list.tail = lane[l].current then
+          if writer.outcome = APPEND & writer.list[writer.class].tail = lane[l].current then
             error "next pointer read in the cycle it is written";
           end;
         end;
@@ -492,8 +599,12 @@ ruleset progress: 0..3; ready: boolean do
         assert !isundefined(lane[l].fragment.link) "header read from a returned descriptor";
         assert lane[l].fragment.link = l "lane sent another link's fragment";
         assert lane[l].fragment.symbol = lane[l].symbol "lane sent another symbol's fragment";
-        assert lane[l].fragment.position = lane[l].sent "lane sent fragments out of arrival order";
-        lane[l].sent := lane[l].sent + 1;
+        assert lane[l].fragment.class = lane[l].class "lane sent a fragment of the other class";
+        assert lane[l].class = CONTROL | lane[l].sent[CONTROL] = lane[l].observed_count[CONTROL]
+          "data fragment sent before every control fragment";
+        assert lane[l].fragment.position = lane[l].sent[lane[l].class]
+          "lane sent fragments out of arrival order";
+        lane[l].sent[lane[l].class] := lane[l].sent[lane[l].class] + 1;
         lane[l].state := SEND;
 
       case SEND:
@@ -516,11 +627,18 @@ ruleset progress: 0..3; ready: boolean do
           free_count := free_count + 1;
           undefine descriptor_table[lane[l].current];
           undefine next_table[lane[l].current];
+          undefine lane[l].fragment;
           if lane[l].left > 0 then
             lane[l].current := lane[l].next;
             undefine lane[l].next;
-            undefine lane[l].fragment;
             lane[l].left := lane[l].left - 1;
+            lane[l].state := HEAD_READ;
+          elsif lane[l].class = CONTROL & lane[l].count[DATA] > 0 then
+            -- the data list follows from the head the take handed over
+            lane[l].class := DATA;
+            lane[l].current := lane[l].data_head;
+            undefine lane[l].data_head;
+            lane[l].left := lane[l].count[DATA] - 1;
             lane[l].state := HEAD_READ;
           else
             finish_list(l);
@@ -541,6 +659,9 @@ ruleset progress: 0..3; ready: boolean do
         accepted.valid := true;
         accepted.take := true;
         if sequencer = SEQUENCER_REQUEST then
+          for l: link_t do
+            if insertion[l].valid then insertion[l].through_takes := true; end;
+          end;
           take_symbol := 0;
           advancing := true;
           take_link := 0;
@@ -565,12 +686,14 @@ ruleset progress: 0..3; ready: boolean do
           end;
         end;
         if found then
+          cover "an insertion accepted behind the most operations"
+            !CHECK_AHEAD | insertion[winner].ahead = AHEAD_LIMIT;
           accepted.valid := true;
           accepted.take := false;
           accepted.last_take := false;
           accepted.link := winner;
           accepted.symbol := insertion[winner].symbol;
-          accepted.fragment_count := insertion[winner].fragment_count;
+          accepted.class := class_chosen;
           accepted.chain := insertion[winner].chain;
           undefine insertion[winner];
           insertion[winner].valid := false;
@@ -578,6 +701,15 @@ ruleset progress: 0..3; ready: boolean do
         end;
       end;
       if accepted.valid then
+        accepted.cycle := 1;
+        for l: link_t do
+          if CHECK_AHEAD & insertion[l].valid then
+            if insertion[l].ahead = AHEAD_LIMIT then
+              error "insertion waits behind more operations than the bound";
+            end;
+            insertion[l].ahead := insertion[l].ahead + 1;
+          end;
+        end;
         slot := slot_of(accepted.symbol);
         if writer.valid & !writer.take then
           if writer.outcome != REFUSE & slot_of(writer.symbol) = slot & writer.link = accepted.link then
@@ -589,7 +721,11 @@ ruleset progress: 0..3; ready: boolean do
       end;
     end;
 
-    -- cycle 5: write
+    -- cycle 5: write the descriptor, the list entry and the old tail's next
+    -- pointer of the fragment's own class
+    if stage[5].valid & !holding then
+      assert stage[5].cycle = OPERATION_CYCLES "operation takes more than five cycles";
+    end;
     if stage[5].valid then
       slot := slot_of(stage[5].symbol);
       if stage[5].take then
@@ -599,30 +735,36 @@ ruleset progress: 0..3; ready: boolean do
         end;
         clear_operation(5);
       else
+        class := stage[5].class;
         switch stage[5].outcome
-        case APPEND, CREATE:
+        case APPEND, START:
           descriptor_table[stage[5].descriptor].link := stage[5].link;
           descriptor_table[stage[5].descriptor].chain := stage[5].chain;
           descriptor_table[stage[5].descriptor].symbol := stage[5].symbol;
-          descriptor_table[stage[5].descriptor].position := inserted[slot][stage[5].link];
+          descriptor_table[stage[5].descriptor].class := class;
+          descriptor_table[stage[5].descriptor].position := inserted[slot][stage[5].link][class];
           if stage[5].outcome = APPEND then
-            next_table[stage[5].list.tail] := stage[5].descriptor;
-            list_table[slot][stage[5].link].tail := stage[5].descriptor;
-            list_table[slot][stage[5].link].count := stage[5].list.count + 1;
+            next_table[stage[5].list[class].tail] := stage[5].descriptor;
+            list_table[slot][stage[5].link][class].tail := stage[5].descriptor;
+            list_table[slot][stage[5].link][class].count := stage[5].list[class].count + 1;
           else
-            assert inserted[slot][stage[5].link] = 0 "list opened twice for one symbol";
-            list_table[slot][stage[5].link].head := stage[5].descriptor;
-            list_table[slot][stage[5].link].tail := stage[5].descriptor;
-            list_table[slot][stage[5].link].count := 1;
-            list_table[slot][stage[5].link].expected := stage[5].fragment_count;
-            list_valid[slot][stage[5].link] := true;
-            first_count[slot][stage[5].link] := stage[5].fragment_count;
-            if !stage[5].entry.valid then
-              symbol_table[slot].valid := true;
-              symbol_table[slot].symbol := stage[5].symbol;
+            assert inserted[slot][stage[5].link][class] = 0 "class list opened twice for one symbol";
+            list_table[slot][stage[5].link][class].head := stage[5].descriptor;
+            list_table[slot][stage[5].link][class].tail := stage[5].descriptor;
+            list_table[slot][stage[5].link][class].count := 1;
+            if stored(stage[5].list) = 0 then
+              -- the first fragment of the entry sets both expected counts
+              list_table[slot][stage[5].link][class].expected := counts + 1;
+              list_table[slot][stage[5].link][1 - class].expected := counts;
+              first_expected[slot][stage[5].link][class] := counts + 1;
+              first_expected[slot][stage[5].link][1 - class] := counts;
+              if !stage[5].entry.valid then
+                symbol_table[slot].valid := true;
+                symbol_table[slot].symbol := stage[5].symbol;
+              end;
             end;
           end;
-          inserted[slot][stage[5].link] := inserted[slot][stage[5].link] + 1;
+          inserted[slot][stage[5].link][class] := inserted[slot][stage[5].link][class] + 1;
           clear_operation(5);
 
         case REFUSE:
@@ -636,10 +778,10 @@ ruleset progress: 0..3; ready: boolean do
       end;
     end;
 
-    -- cycle 4: decide
+    -- cycle 4: decide from the one list read, no next pointer is read
     if stage[4].valid & !stage[5].valid then
       slot := slot_of(stage[4].symbol);
-      if list_valid[slot][stage[4].link] & isundefined(stage[4].list.count) then
+      if !same_list(stage[4].list, list_table[slot][stage[4].link]) then
         error "list entry read before its write";
       end;
       if stage[4].take then
@@ -656,24 +798,33 @@ ruleset progress: 0..3; ready: boolean do
         undefine lane[stage[4].link];
         lane[stage[4].link].state := WAIT;
         lane[stage[4].link].symbol := stage[4].symbol;
-        lane[stage[4].link].sent := 0;
-        if list_valid[slot][stage[4].link] then
-          lane[stage[4].link].current := stage[4].list.head;
-          lane[stage[4].link].count := stage[4].list.count;
-          lane[stage[4].link].left := stage[4].list.count - 1;
-          lane[stage[4].link].expected := stage[4].list.expected;
+        for c: class_t do
+          lane[stage[4].link].sent[c] := 0;
+          lane[stage[4].link].count[c] := stage[4].list[c].count;
+          lane[stage[4].link].observed_count[c] := inserted[slot][stage[4].link][c];
+          if stored(stage[4].list) > 0 then
+            lane[stage[4].link].expected[c] := stage[4].list[c].expected;
+            lane[stage[4].link].observed_expected[c] := first_expected[slot][stage[4].link][c];
+          else
+            lane[stage[4].link].expected[c] := 0;
+            lane[stage[4].link].observed_expected[c] := 0;
+          end;
+        end;
+        if stage[4].list[CONTROL].count > 0 then
+          lane[stage[4].link].class := CONTROL;
         else
-          lane[stage[4].link].count := 0;
-          lane[stage[4].link].left := 0;
+          lane[stage[4].link].class := DATA;
         end;
-        lane[stage[4].link].observed_count := inserted[slot][stage[4].link];
-        if inserted[slot][stage[4].link] > 0 then
-          lane[stage[4].link].observed_expected := first_count[slot][stage[4].link];
+        lane[stage[4].link].left := 0;
+        if stored(stage[4].list) > 0 then
+          class := lane[stage[4].link].class;
+          lane[stage[4].link].current := stage[4].list[class].head;
+          lane[stage[4].link].left := stage[4].list[class].count - 1;
+          if class = CONTROL & stage[4].list[DATA].count > 0 then
+            lane[stage[4].link].data_head := stage[4].list[DATA].head;
+          end;
         end;
-        inserted[slot][stage[4].link] := 0;
-        undefine first_count[slot][stage[4].link];
-        list_valid[slot][stage[4].link] := false;
-        undefine list_table[slot][stage[4].link];
+        clear_list(slot, stage[4].link);
       else
         released := stage[4].symbol < 0;
         conflict := stage[4].entry.valid & stage[4].entry.symbol != stage[4].symbol;
@@ -683,16 +834,16 @@ ruleset progress: 0..3; ready: boolean do
         elsif released then
           assert LATE_INSERT "released refusal under the timing rule";
           stage[4].outcome := REFUSE;
-        elsif list_valid[slot][stage[4].link] & stage[4].list.count >= LANE_BUDGET then
+        elsif stored(stage[4].list) >= LANE_BUDGET then
           cover "lane budget refusal" true;
           stage[4].outcome := REFUSE;
         elsif free_at_start = 0 then
           stage[4].outcome := REFUSE;
         else
-          if list_valid[slot][stage[4].link] then
+          if stage[4].list[stage[4].class].count > 0 then
             stage[4].outcome := APPEND;
           else
-            stage[4].outcome := CREATE;
+            stage[4].outcome := START;
           end;
           stage[4].descriptor := free_fifo[0];
           for i := 0 to DESCRIPTORS - 2 do
@@ -723,6 +874,12 @@ ruleset progress: 0..3; ready: boolean do
     if accepted.valid then
       stage[2] := accepted;
     end;
+    for k: stage_t do
+      if stage[k].valid & !(k = 5 & holding) & stage[k].cycle <= OPERATION_CYCLES then
+        stage[k].cycle := stage[k].cycle + 1;
+      end;
+    end;
+
     if advancing then
       advance();
     end;
@@ -743,10 +900,10 @@ invariant "a taken symbol leaves the symbol table with its last take"
       (sequencer = SEQUENCER_TAKING | exists k: stage_t do stage[k].valid & stage[k].take end)
   end;
 
-invariant "a valid list belongs to a valid symbol"
+invariant "a list entry that holds fragments belongs to a valid symbol"
   forall s: slot_t do
     forall l: link_t do
-      list_valid[s][l] -> symbol_table[s].valid
+      stored(list_table[s][l]) > 0 -> symbol_table[s].valid
     end
   end;
 
@@ -755,10 +912,28 @@ liveness "every taken list is drained and every chain returned"
   (forall c: chain_t do chain_free[c] end);
 
 cover "a list of two fragments sent"
-  exists l: link_t do lane[l].state = SEND & lane[l].sent = 2 end;
+  exists l: link_t do lane[l].state = SEND & lane[l].sent[CONTROL] + lane[l].sent[DATA] = 2 end;
+
+cover "a control fragment sent ahead of a data fragment"
+  !CONTROL_FRAGMENTS |
+  exists l: link_t do lane[l].state = SEND & lane[l].class = DATA & lane[l].sent[CONTROL] = 1 end;
 
 cover "a short list gets a missing mark"
-  exists l: link_t do lane[l].state = MISSING_MARK & lane[l].count > 0 end;
+  !CONTROL_FRAGMENTS |
+  exists l: link_t do
+    lane[l].state = MISSING_MARK & lane[l].count[CONTROL] + lane[l].count[DATA] > 0
+  end;
+
+cover "a data list without control gets a control mark"
+  !CONTROL_FRAGMENTS |
+  exists l: link_t do
+    lane[l].state = MISSING_MARK & lane[l].count[CONTROL] = 0 & lane[l].count[DATA] > 0 &
+    lane[l].expected[CONTROL] > 0
+  end;
+
+cover "control and data marks after one list"
+  !CONTROL_FRAGMENTS |
+  exists l: link_t do lane[l].state = MISSING_MARK & lane[l].marks = 2 end;
 
 cover "no descriptor free"
   free_count = 0 & stage[4].valid;
