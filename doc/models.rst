@@ -9,12 +9,12 @@ with all its tables. Both run at the smallest sizes at which requests
 collide. In both, a message or request that a state does not expect is an
 explicit ``error`` unless the specification states its handling.
 
-``make model`` generates each verifier with rumur, compiles it with
-``gcc -O2 -mcx16`` and runs it with a limit of 300 s, together with the
-variants in ``murphi/variants``. A variant is one of the models with a patch
-applied, and its first lines give the result it must produce. The target
-fails when any run differs from its expectation, when a patch does not apply
-exactly or when a run reaches the limit. It writes ``runs/model/record.md``
+``make model`` generates each verifier with rumur for ``MODEL_THREADS``
+threads (3), compiles it with ``gcc -O2 -mcx16`` and runs it with a limit of
+300 s, together with the variants in ``murphi/variants``. A variant is one
+of the models with a patch applied, and its first lines give the result it
+must produce. The target fails when any run differs from its expectation,
+when a patch does not apply exactly or when a run reaches the limit. It writes ``runs/model/record.md``
 with the figures. Outputs and traces are placed in ``build/murphi``.
 
 Delay exchange model
@@ -121,26 +121,36 @@ fragment, and the store may hold the free port for any number of cycles.
      - 4
      - one per stored fragment
    * - lane budget
-     - 2 fragments
-     - ``LANE_BUDGET`` bytes
-   * - fragment count of a first fragment
-     - 1 or 2
-     - 1 to 255
+     - 2 fragments of either class
+     - ``LANE_BUDGET`` bytes with the mark and control reserves, 14
+       fragments of a class
+   * - classes
+     - control and data
+     - control and data
+   * - header counts of a first fragment (own class, other class)
+     - 1 and 0, or 2 and 1
+     - 1 to 255 and 0 to 255, saturated at 15
 
-The model contains the symbol table (registers), the list valid bits
-(registers), the list table with its two-cycle read issued in cycle 1, the
-descriptor table, the next-descriptor table, the descriptor free FIFO and
-the sorter's free port. A page chain is one token, because the sorter never
-splits a chain. A lane engine reads a descriptor and its next pointer in one
-two-cycle read from its own ports. The pipeline has only the stalls and
-bypasses of the Sorter pipeline section and those decided below.
+The model contains the symbol table (registers), the list table with its
+two-cycle read issued in cycle 1, the descriptor table, the next-descriptor
+table, the descriptor free FIFO and the sorter's free port. A list entry
+holds a head, a tail, a stored count and an expected count for each class,
+and it is empty when both stored counts are 0. An insertion reads the entry
+once and writes the descriptor, the entry and the next pointer at its own
+class's tail, and reads no next pointer. A take hands both classes' heads
+and counts to the lane engine, which sends the control list, follows it
+with the data list from the data head it was handed, and then decides the
+marks. A page chain is one token, because the sorter never splits a chain.
+A lane engine reads a descriptor and its next pointer in one two-cycle read
+from its own ports. The pipeline has only the stalls and bypasses of the
+Sorter pipeline section and those decided below.
 
-The RTL keeps each list valid bit in the list table word, where it is read
-with the entry and written invalid by the take that hands the list over and
-by a pass over every entry after reset. The model holds the valid bits
-as registers, so that placement of the bit and the clear pass after reset
-are checked by the sorter's unit test and the top-level cases, not by the
-model.
+A fragment's class is first read when the operation engine accepts it, and
+its header counts when it is written into an empty entry. The model chooses
+them at those points rather than when the link offers the fragment, which
+gives the same behaviours with fewer states. The clear pass over the list
+table after reset is checked by the sorter's unit test and the top-level
+cases, not by the model.
 
 The timing rule is an ordering: an insertion of a symbol may be offered at
 any time before the sequencer requests the symbol's takes, and the
@@ -162,8 +172,13 @@ slot-indexed tables rotate with that origin, which keeps every state once.
    * - every chain is held exactly once: by the store, a link, the
        operation engine, a list, a lane engine or the free port
      - invariant
-   * - a lane sends exactly the fragments stored for its link and symbol, in
-       arrival order, and a missing mark when the list is empty or short
+   * - a lane sends exactly the fragments stored for its link and symbol,
+       control before data and each class in arrival order
+     - assertions
+   * - a lane sends a control mark when fewer control fragments are stored
+       than expected, none stored included, a data mark when fewer data
+       fragments are stored than expected, and one count-0 mark for an
+       empty list
      - assertions
    * - a lane takes the symbols in schedule order
      - assertion
@@ -176,26 +191,54 @@ slot-indexed tables rotate with that origin, which keeps every state once.
      - rule, invariant
    * - under the timing rule no insertion is refused as released
      - assertion
+   * - every operation leaves the engine five cycles after its acceptance,
+       not counting a refusal's wait at the free port
+     - assertion
+   * - an insertion is accepted after at most 2 x ``LINKS`` other
+       operations: one in flight, the takes of one symbol and one insertion
+       of every other link
+     - assertion, cover
    * - every taken list is drained and every chain returned, from every
        reachable state
      - liveness
 
-The covers show that a list of two fragments is sent, that a short list gets
-a missing mark, that the lane budget refuses and that no descriptor is free,
-and in the late variant that a late insertion is refused as released and
-meets a table conflict.
+The covers show that a list of two fragments is sent, that a control
+fragment goes out ahead of a data fragment, that a short list gets a missing
+mark, that a data list without its expected control fragment gets a control
+mark, that one list gets both marks, that an insertion waits behind the
+most operations the bound allows, that the lane budget refuses and that no
+descriptor is free, and in the late variant that a late insertion is refused
+as released and meets a table conflict.
 
 The model leaves out trace-only insertions, the flush of a list while
 release is disabled, the store reads and the page walk, the lane buffer and
 its space, ECC, resets, register writes and the origin advance. The time
 between a symbol's takes and the reuse of its slot 32 periods later is not
-modeled, so two slots stand for the 32 of the table.
+modeled, so two slots stand for the 32 of the table. Takes of two symbols
+are at least 1,024 ticks apart, far longer than an insertion waits, so the
+sequencer does not request the next symbol's takes while an insertion that
+waited through the previous ones is still waiting.
+
+Lane bytes are not modeled. The lane budget is a count of two fragments
+shared by both classes, so the mark and control reserves and the class
+limit of 14 are left to the reference model's unit tests, which work the
+byte arithmetic. The header counts of a first fragment take two of their
+combinations. With two fragments per list these still give a control mark
+with no control fragment stored, a short class with one stored, and a
+symbol without control. The late variant runs with data fragments only,
+because with both classes its liveness proof would have run past the
+limit.
 
 The first complete sorter model took 531 s, mostly in the liveness proof.
 The relative symbol numbering, the single read of a descriptor and its next
 pointer, and a descriptor without the unused fragment count brought it to
 about 600,000 states, and the late variant to about 1.5 million. No table,
-stall or check was dropped.
+stall or check was dropped. The two-class entry, the class and counts chosen
+where they are offered and the wait check at first took the model past 42
+million states without an end. Choosing the class and counts where they are
+read, two combinations of the counts and the spacing of the takes brought it
+to 3,744,908 states, checked in 212 s on three threads in the run of commit
+f0a4da7 (``runs/model/record.md``).
 
 Decisions
 ---------
@@ -275,7 +318,11 @@ stated otherwise. Each is written as it should read in the specification.
    takes of an earlier symbol and seven other links, 80 cycles in all,
    against the 48 of the derivation. A 1,440-byte fragment is accepted
    45 + 360 + 80 + 10 = 495 ticks after its arrival stamp, and any free
-   port stall of decision 7 must fit in the 17 ticks left.
+   port stall of decision 7 must fit in the 17 ticks left. The model checks
+   both terms of the 80 cycles with two classes: no insertion waits behind
+   more than 1 + ``LINKS`` + (``LINKS`` - 1) operations, a bound it reaches,
+   and every operation takes five cycles (``sorter-fixed-priority`` serves
+   the lowest link first and fails the first check).
 
 #. A refused insertion opens nothing. "Only a stored fragment creates a
    symbol table entry or a list."
@@ -283,6 +330,21 @@ stated otherwise. Each is written as it should read in the specification.
 #. Reads never meet writes. "No list entry, descriptor or next pointer is
    read in the cycle it is written." The model checks this rule in every
    state, so the read-during-write result of the macros never matters.
+
+#. Each class keeps its own tail. "An insertion of either class reads the
+   list entry once and reads no next pointer." With one list that keeps the
+   control tail ahead of the data head, a control insertion into an entry
+   that holds both classes needs the next pointer at the control tail, read
+   after the entry is decoded, and its operation takes eight cycles
+   (``sorter-control-tail-read``). The wait then becomes 8 + 40 + 7 x 8 =
+   104 cycles and the worst insertion 45 + 360 + 104 + 10 = 519 ticks,
+   beyond the 512-tick bound.
+
+#. A control mark does not need a stored control fragment. "A control mark
+   goes out when fewer control fragments are stored than expected, none
+   stored included." A lane engine that marks only a class it has started
+   sends no mark when a symbol's only control fragment is lost
+   (``sorter-missing-mark-rule``).
 
 The wait of a lane engine for the take's write cycle is not needed: the
 variant ``sorter-lane-start-at-handover`` starts the first read in the
@@ -369,6 +431,12 @@ column gives the outcome the reference model must confirm.
      - The store keeps ``free_ready`` low for many cycles while lane
        engines finish their lists.
      - Afterwards every chain returns and every lane drains.
+
+The counterexamples of the control class become the sorter testbench case
+of eight takes and seven control insertions into mixed lists, which asserts
+the 512-tick bound, and the top-level cases that lose a symbol's only
+control fragment by an FCS error, by expiry and by a refusal, each with
+exactly one control mark (design review rows 30 and 31).
 
 Differences between the sorter model and the RTL
 ------------------------------------------------

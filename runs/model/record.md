@@ -8,9 +8,10 @@ murphi/sorter.m, and the variants patched from them in murphi/variants.
 | rumur | Rumur version v2025.02.02-1 |
 | gcc (`-O2 -mcx16`) | gcc (Debian 12.4.0-5) 12.4.0 |
 
-Each verifier ran on all 15 hardware threads, one run at a time,
-under a limit of 300 s. The host was shared with other jobs, so the
-times only show the margin to the limit.
+The models and variants are those of commit f0a4da7. Each verifier
+ran on 3 threads, one run at a time, under a limit of 300 s. The
+host was shared with other jobs, so the times only show the margin to the
+limit.
 
 A run passes when its result matches the expectation in its patch, which
 is either no error or a failure of the named property. The two models
@@ -18,26 +19,28 @@ themselves must find no error.
 
 | Run | Source | Expected | Result | States | Rules fired | Time (s) |
 |---|---|---|---|---:|---:|---:|
-| exchange | model | no error | no error | 32,384 | 277,616 | 0.7 |
-| sorter | model | no error | no error | 592,968 | 1,655,136 | 39.3 |
-| exchange-acquire-14 | configuration | no error | no error | 132,704 | 1,076,084 | 1.5 |
-| exchange-acquire-14-any-loss | acquisition bound | fails | fails | 41,931 | 321,689 | 0.2 |
-| exchange-acquire-8-any-loss | acquisition bound | no error | no error | 143,424 | 1,164,248 | 1.5 |
-| exchange-late-response-kept | planted bug | fails | fails | 32,384 | 207,472 | 0.9 |
-| exchange-open-across-loss | specification reading | fails | fails | 1,671 | 6,176 | 0.0 |
-| exchange-outlier-counted-twice | planted bug | fails | fails | 19,048 | 131,424 | 0.1 |
-| exchange-outlier-not-counted | planted bug | fails | fails | 23,934 | 168,363 | 0.1 |
-| exchange-retire-flag-lost | planted bug | fails | fails | 1,536 | 5,531 | 0.0 |
-| sorter-descriptor-leak | planted bug | fails | fails | 2,377 | 7,139 | 0.1 |
-| sorter-lane-start-at-handover | specification reading | no error | no error | 566,820 | 1,588,650 | 32.5 |
-| sorter-late-insert | configuration | no error | no error | 1,493,652 | 4,223,980 | 113.1 |
-| sorter-missing-mark-rule | planted bug | fails | fails | 11,877 | 30,531 | 0.7 |
-| sorter-overlap-without-bypass | planted bug | fails | fails | 816 | 2,277 | 0.1 |
-| sorter-refusal-without-stall | specification reading | fails | fails | 16,654 | 42,575 | 0.6 |
-| sorter-released-from-slot | specification reading | fails | fails | 1,949 | 6,287 | 0.1 |
-| sorter-store-never-ready | planted bug | fails | fails | 244,080 | 565,143 | 20.9 |
-| sorter-take-to-busy-lane | specification reading | fails | fails | 12,803 | 31,319 | 0.4 |
-| sorter-timing-at-request | specification reading | fails | fails | 438 | 1,083 | 0.1 |
+| exchange | model | no error | no error | 32,384 | 277,616 | 0.5 |
+| sorter | model | no error | no error | 3,744,908 | 10,674,068 | 212.2 |
+| exchange-acquire-14 | configuration | no error | no error | 132,704 | 1,076,084 | 1.2 |
+| exchange-acquire-14-any-loss | acquisition bound | fails | fails | 137,455 | 1,087,979 | 0.9 |
+| exchange-acquire-8-any-loss | acquisition bound | no error | no error | 143,424 | 1,164,248 | 1.2 |
+| exchange-late-response-kept | planted bug | fails | fails | 32,384 | 207,472 | 0.4 |
+| exchange-open-across-loss | specification reading | fails | fails | 1,899 | 8,019 | 0.0 |
+| exchange-outlier-counted-twice | planted bug | fails | fails | 15,917 | 109,980 | 0.1 |
+| exchange-outlier-not-counted | planted bug | fails | fails | 18,918 | 133,998 | 0.1 |
+| exchange-retire-flag-lost | planted bug | fails | fails | 1,420 | 4,718 | 0.0 |
+| sorter-control-tail-read | specification reading | fails | fails | 17,770 | 36,520 | 0.4 |
+| sorter-descriptor-leak | planted bug | fails | fails | 93,973 | 170,926 | 1.7 |
+| sorter-fixed-priority | planted bug | fails | fails | 14,015 | 30,958 | 0.3 |
+| sorter-lane-start-at-handover | specification reading | no error | no error | 3,849,782 | 11,110,952 | 210.2 |
+| sorter-late-insert | configuration | no error | no error | 193,052 | 467,752 | 9.8 |
+| sorter-missing-mark-rule | planted bug | fails | fails | 12,266 | 24,973 | 0.4 |
+| sorter-overlap-without-bypass | planted bug | fails | fails | 311 | 788 | 0.0 |
+| sorter-refusal-without-stall | specification reading | fails | fails | 30,107 | 60,830 | 0.6 |
+| sorter-released-from-slot | specification reading | fails | fails | 2,282 | 6,644 | 0.1 |
+| sorter-store-never-ready | planted bug | fails | fails | 1,207,262 | 2,562,100 | 79.4 |
+| sorter-take-to-busy-lane | specification reading | fails | fails | 74,113 | 141,207 | 1.5 |
+| sorter-timing-at-request | specification reading | fails | fails | 583 | 1,399 | 0.0 |
 
 ## Counterexamples
 
@@ -48,20 +51,22 @@ build/murphi/<run>/output.txt.
 
 | Run | Source | Property that failed | Trace steps |
 |---|---|---|---:|
-| exchange-acquire-14-any-loss | acquisition bound | acquisition exceeds its bound | 56 |
-| exchange-late-response-kept | planted bug | a request can be sent again (liveness) | 52 |
-| exchange-open-across-loss | specification reading | measurement from before the loss accepted | 16 |
-| exchange-outlier-counted-twice | planted bug | link lost before loss_count bad exchanges | 33 |
-| exchange-outlier-not-counted | planted bug | acquired link lost after loss_count bad exchanges | 25 |
-| exchange-retire-flag-lost | planted bug | second response to one request | 17 |
-| sorter-descriptor-leak | planted bug | every descriptor has exactly one holder | 32 |
-| sorter-missing-mark-rule | planted bug | missing mark disagrees with the fragments inserted | 31 |
-| sorter-overlap-without-bypass | planted bug | list entry read before its write | 15 |
-| sorter-refusal-without-stall | specification reading | every chain has exactly one holder | 36 |
-| sorter-released-from-slot | specification reading | a taken symbol leaves the symbol table with its last take | 19 |
-| sorter-store-never-ready | planted bug | every taken list is drained and every chain returned (liveness) | 19 |
-| sorter-take-to-busy-lane | specification reading | list handed to a busy lane engine | 40 |
-| sorter-timing-at-request | specification reading | released refusal under the timing rule | 18 |
+| exchange-acquire-14-any-loss | acquisition bound | acquisition exceeds its bound | 68 |
+| exchange-late-response-kept | planted bug | a request can be sent again (liveness) | 42 |
+| exchange-open-across-loss | specification reading | measurement from before the loss accepted | 12 |
+| exchange-outlier-counted-twice | planted bug | link lost before loss_count bad exchanges | 18 |
+| exchange-outlier-not-counted | planted bug | acquired link lost after loss_count bad exchanges | 18 |
+| exchange-retire-flag-lost | planted bug | second response to one request | 12 |
+| sorter-control-tail-read | specification reading | operation takes more than five cycles | 22 |
+| sorter-descriptor-leak | planted bug | every descriptor has exactly one holder | 36 |
+| sorter-fixed-priority | planted bug | insertion waits behind more operations than the bound | 27 |
+| sorter-missing-mark-rule | planted bug | missing mark disagrees with the fragments inserted | 20 |
+| sorter-overlap-without-bypass | planted bug | list entry read before its write | 10 |
+| sorter-refusal-without-stall | specification reading | every chain has exactly one holder | 25 |
+| sorter-released-from-slot | specification reading | a taken symbol leaves the symbol table with its last take | 7 |
+| sorter-store-never-ready | planted bug | every taken list is drained and every chain returned (liveness) | 29 |
+| sorter-take-to-busy-lane | specification reading | list handed to a busy lane engine | 29 |
+| sorter-timing-at-request | specification reading | released refusal under the timing rule | 17 |
 
 ## Cut-down of the sorter model
 
@@ -85,8 +90,31 @@ without dropping a table, a stall or a check:
 | symbols modulo 4, one liveness property | 3,567,136 | 235 |
 | late-insertion variant at that step | 8,469,888 | 652 |
 | descriptor and next pointer read together | 2,371,872 | 201 |
-| symbols relative to the sequencer (this run) | 592,968 | 39 |
-| late-insertion variant (this run) | 1,493,652 | 113 |
+| symbols relative to the sequencer | 592,968 | 39 |
+| late-insertion variant at that step | 1,493,652 | 113 |
+
+The two-class list entry of the control fragments grew the model again. Its
+first version chose a fragment's class and header counts when the link
+offered it and counted every insertion's wait in cycles, and it passed 42
+million states in 600 s on three threads without finishing. The class is
+now chosen when the operation engine accepts the fragment and the counts
+when it opens an entry, which are the first points that read them, the
+counts take two combinations (own 1 and other 0, own 2 and other 1), the
+wait is counted in operations together with a check that each operation
+takes five cycles, and the sequencer does not request a symbol's takes
+while an insertion that waited through the previous symbol's takes is still
+waiting, because takes are at least 1,024 ticks apart. The late-insertion
+variant with both classes searched 7.95 million states in 156 s, and its
+liveness proof, at about 13,600 states a second, would have run past the
+limit, so it was stopped and runs with data fragments only.
+
+| Sorter model, two classes | States | Time (s) |
+|---|---:|---:|
+| class and counts at the offer, wait in cycles (stopped) | over 42,000,000 | over 600 |
+| class and counts where read, without the wait check | 3,123,016 | 159 |
+| late-insertion variant with both classes (stopped in liveness) | 7,950,000 | stopped |
+| with the wait check (this run) | 3,744,908 | 212 |
+| late-insertion variant with data only (this run) | 193,052 | 10 |
 
 ## Decisions
 
@@ -111,12 +139,32 @@ the operation engine's acceptance, because a take outranks a waiting
 insertion (sorter-timing-at-request). The wait of a lane engine for the
 take's write cycle is not needed (sorter-lane-start-at-handover passes).
 
+With control fragments each class keeps its own head, tail, stored count
+and expected count in the list entry, and the model finds no error with
+one list read per insertion. A single list that keeps the control tail
+ahead of the data head needs the next pointer at the control tail after
+the entry is decoded, and the operation then takes eight cycles instead of
+five (sorter-control-tail-read). An insertion waits behind at most one
+operation in flight, the takes of one symbol and one insertion of every
+other link, and the model reaches that bound; with the lowest link served
+first it does not hold (sorter-fixed-priority). For eight links this is
+5 + 40 + 35 = 80 cycles, and a 1,440-byte fragment is inserted within
+45 + 360 + 80 + 10 = 495 ticks of its arrival stamp, inside the 512-tick
+bound. With eight-cycle operations the wait becomes 8 + 40 + 56 = 104
+cycles and the insertion 519 ticks. A lane engine that marks only a class
+it has started sends no mark when a symbol's only control fragment is lost
+(sorter-missing-mark-rule).
+
 ## Not checked
 
-Time is abstract in both models. The 512-tick insertion bound, the drain
-time of a lane engine against the next take, and slot reuse under
+Time is abstract in both models. The sorter model counts the operations
+ahead of an insertion and the cycles of each operation, but the word rate
+of the store and the stamp and crossing delays of the 512-tick bound, the
+drain time of a lane engine against the next take, and slot reuse under
 HOLD_LIMIT rest on the arithmetic of the specification, not on these runs.
 The models are small: one link in the exchange model, and two links, two
-slots, three descriptors, four chains and a lane budget of two fragments in
-the sorter model. Liveness is checked as "always eventually reachable",
-without fairness.
+slots, three descriptors, four chains and a lane budget of two fragments of
+either class in the sorter model. Lane bytes, and so the mark and control
+reserves and the class limit of 14, are not modeled; the reference model's
+unit tests cover them. The late-insertion variant has data fragments only.
+Liveness is checked as "always eventually reachable", without fairness.
