@@ -104,37 +104,5 @@ for row, cells in sorted(blockers.items()):
 print("floorplan: %d logic cell sites blocked in rows %s"
       % (sum(len(cells) for cells in blockers.values()), ", ".join(str(row) for row in sorted(blockers))))
 
-# Each side's stop gate is bound to the free logic cell site nearest its
-# ECLKSYNCB sites, so that the gate-to-STOP route is short on both sides.
-# Its flip-flops and the logic ahead of them follow it under the placer's
-# wire and timing weights, because a region on these cells kept the static
-# placer from ever finishing its last legalisation (run pnr-13).
-sync_rows = {}
-for bel in ctx.getBels():
-    if str(ctx.getBelType(bel)) == "ECLKSYNCB":
-        loc = ctx.getBelLocation(bel)
-        sync_rows.setdefault(loc.x, []).append(loc.y)
-edge_x = {"left": min(sync_rows), "right": max(sync_rows)}
-gates = {}
-for name, cell in ctx.cells:
-    if str(cell.type) == "ECLKSYNCB":
-        side = "left" if "u_stop_left." in str(name) else "right" if "u_stop_right." in str(name) else None
-        net = cell.ports["STOP"].net if "STOP" in cell.ports else None
-        if side is None or net is None or net.driver.cell is None or str(net.driver.cell.type) != "TRELLIS_COMB":
-            raise SystemExit("floorplan: ECLKSYNCB %s has no stop gate of its own" % name)
-        gates[side] = net.driver.cell
-if sorted(gates) != ["left", "right"]:
-    raise SystemExit("floorplan: stop gates found for %s" % sorted(gates))
-for side, gate in sorted(gates.items()):
-    x0 = edge_x[side]
-    y0 = sum(sync_rows[x0]) / len(sync_rows[x0])
-    free = []
-    for bel in ctx.getBels():
-        if str(ctx.getBelType(bel)) == "TRELLIS_COMB" and ctx.checkBelAvail(bel):
-            loc = ctx.getBelLocation(bel)
-            free.append((abs(loc.x - x0) + abs(loc.y - y0), loc.x, loc.y, loc.z, bel))
-    if not free:
-        raise SystemExit("floorplan: no logic cell site for the %s stop gate" % side)
-    _, x, y, z, bel = min(free)
-    ctx.bindBel(bel, gate, STRENGTH_USER)
-    print("floorplan: %s stop gate %s at X%d/Y%d/%d" % (side, gate.name, x, y, z))
+# edge clock stop releases, also run alone on the flow-test design of the two sides
+exec(open("flow/stop_floorplan.py").read(), {"ctx": ctx, "STRENGTH_USER": STRENGTH_USER})

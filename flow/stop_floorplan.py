@@ -1,7 +1,114 @@
-# edge clock stop releases next to their ECLKSYNCBs, run by nextpnr-ecp5
+# edge clock stop releases bound beside their ECLKSYNCBs, run by nextpnr-ecp5
 # --pre-place alone or from flow/floorplan.py
 SIDES = (("left", "u_stop_left."), ("right", "u_stop_right."))
 RELEASE_FLOPS = 4
+SLICES = "ABCD"
+
+# Tile of each release edge in the block of four logic tiles beside the
+# ECLKSYNCB: nearest, one column further in, one row further out, and the
+# diagonal. The request registers sit in the nearest tile with the gate, and
+# the hram_clk_90 rising release beside them, because it takes the request a
+# quarter hram_clk period after it changes.
+TILE_OF_EDGE = {("hram_clk", "CLK"): 0, ("hram_clk_90", "CLK"): 1, ("hram_clk", "INV"): 2, ("hram_clk_90", "INV"): 3}
+CONTROL = ("CLKMUX", "LSRMUX", "CEMUX", "SRMODE", "GSR")
+
+
+def driver_of(cell, port):
+    if port not in cell.ports:
+        return None
+    net = cell.ports[port].net
+    if net is None:
+        return None
+    return net.driver.cell
+
+
+def net_name(cell, port):
+    if port not in cell.ports or cell.ports[port].net is None:
+        return ""
+    return str(cell.ports[port].net.name)
+
+
+def param(cell, name):
+    return str(cell.params[name]).strip() if name in cell.params else ""
+
+
+def edge(flop):
+    return (net_name(flop, "CLK").replace("$glbnet$", ""), param(flop, "CLKMUX") or "CLK")
+
+
+# ECP5 flip-flops in one slice share clock, LSR and CE with their muxes, and
+# nextpnr holds every slice of a logic tile to one clock and one LSR.
+def control_set(flop):
+    return tuple(net_name(flop, port) for port in ("CLK", "LSR", "CE")) + tuple(param(flop, name) for name in CONTROL)
+
+
+def flop_input(flop):
+    for port in ("DI", "M"):
+        driver = driver_of(flop, port)
+        if driver is not None:
+            return port, driver
+    return None, None
+
+
+def release_cells(side, sync):
+    gate = driver_of(sync, "STOP")
+    if gate is None or str(gate.type) != "TRELLIS_COMB":
+        raise SystemExit("stop floorplan: %s.STOP is not driven by a release gate" % sync.name)
+    flops = [driver_of(gate, port) for port in ("A", "B", "C", "D") if driver_of(gate, port) is not None]
+    if len(flops) != RELEASE_FLOPS or any(str(flop.type) != "TRELLIS_FF" for flop in flops):
+        raise SystemExit("stop floorplan: release gate %s is not driven by %d flip-flops" % (gate.name, RELEASE_FLOPS))
+    edges = sorted(edge(flop) for flop in flops)
+    if edges != sorted(TILE_OF_EDGE):
+        raise SystemExit("stop floorplan: %s release flip-flops on edges %s" % (side, edges))
+
+    # each release with the LUT that decodes it, in one logic cell
+    releases = []
+    request = []
+    for flop in flops:
+        port, lut = flop_input(flop)
+        if port != "DI" or str(lut.type) != "TRELLIS_COMB":
+            raise SystemExit("stop floorplan: release flip-flop %s has no LUT of its own" % flop.name)
+        releases.append((edge(flop), flop, lut))
+        for lut_port in ("A", "B", "C", "D"):
+            source = driver_of(lut, lut_port)
+            if source is not None and str(source.type) == "TRELLIS_FF":
+                request.append(source)
+
+    # The request and phase registers, each with the LUT that feeds it in
+    # the same logic cell, and the first synchronizer stage. Synthesis may
+    # keep the phase binary behind a clock enable or recode it one-hot.
+    cells = []
+    names = set()
+    for flop in request:
+        if str(flop.name) in names:
+            continue
+        names.add(str(flop.name))
+        port, source = flop_input(flop)
+        cells.append((flop, source if port == "DI" and str(source.type) == "TRELLIS_COMB" else None))
+        if port == "M" and str(source.type) == "TRELLIS_FF" and edge(source) == edge(flop) \
+                and str(source.name) not in names:
+            names.add(str(source.name))
+            cells.append((source, None))
+    if any(edge(flop) != ("hram_clk", "CLK") for flop, _ in cells) or not 3 <= len(cells) <= 7:
+        raise SystemExit("stop floorplan: %s request and phase registers %s, expected three to seven on rising hram_clk"
+                         % (side, ", ".join(sorted(names))))
+    return gate, releases, cells
+
+
+def logic_tile_free(x, y):
+    for slice_name in SLICES:
+        for kind in ("K", "FF"):
+            for index in (0, 1):
+                bel = "X%d/Y%d/SLICE%s.%s%d" % (x, y, slice_name, kind, index)
+                if bel not in free_bels:
+                    return False
+    return True
+
+
+free_bels = set()
+for bel in ctx.getBels():
+    if str(ctx.getBelType(bel)) in ("TRELLIS_COMB", "TRELLIS_FF") and ctx.checkBelAvail(bel):
+        free_bels.add(str(bel))
 
 syncs = {}
 for name, cell in ctx.cells:
@@ -12,6 +119,9 @@ for name, cell in ctx.cells:
 if sorted(syncs) != ["left", "right"] or any(len(cells) != 1 for cells in syncs.values()):
     raise SystemExit("stop floorplan: expected one ECLKSYNCB per side, found %s"
                      % {side: [str(cell.name) for cell in cells] for side, cells in syncs.items()})
+gates = [str(driver_of(syncs[side][0], "STOP").name) if driver_of(syncs[side][0], "STOP") else "" for side, _ in SIDES]
+if gates[0] == gates[1]:
+    raise SystemExit("stop floorplan: both ECLKSYNCBs are stopped from one release %s" % gates[0])
 
 # The placer puts each ECLKSYNCB on its own die edge, where every ECLKSYNCB
 # site of the side sits within two tile rows.
@@ -20,75 +130,68 @@ for bel in ctx.getBels():
     if str(ctx.getBelType(bel)) == "ECLKSYNCB":
         loc = ctx.getBelLocation(bel)
         sync_sites.setdefault(loc.x, []).append(loc.y)
-edges = {"left": min(sync_sites), "right": max(sync_sites)}
-targets = {side: (x, sum(sync_sites[x]) / len(sync_sites[x])) for side, x in edges.items()}
+edges_x = {"left": min(sync_sites), "right": max(sync_sites)}
 
-def release_flops(sync):
-    """The flip-flops behind the gate that drives an ECLKSYNCB's STOP."""
-    net = sync.ports["STOP"].net
-    if net is None or net.driver.cell is None:
-        raise SystemExit("stop floorplan: %s.STOP is not driven" % sync.name)
-    gate = net.driver.cell
-    if str(gate.type) != "TRELLIS_COMB":
-        raise SystemExit("stop floorplan: %s.STOP is driven by %s, not by the release gate" % (sync.name, gate.type))
-    flops = []
-    for port in ("A", "B", "C", "D"):
-        info = gate.ports[port] if port in gate.ports else None
-        if info is None or info.net is None or info.net.driver.cell is None:
-            continue
-        driver = info.net.driver.cell
-        if str(driver.type) != "TRELLIS_FF":
-            raise SystemExit("stop floorplan: release gate %s input %s is driven by %s" % (gate.name, port, driver.type))
-        flops.append(driver)
-    if len(flops) != RELEASE_FLOPS:
-        raise SystemExit("stop floorplan: release gate %s has %d flip-flop inputs, not %d"
-                         % (gate.name, len(flops), RELEASE_FLOPS))
-    return flops
-
-def driver_of(cell, port):
-    info = cell.ports[port] if port in cell.ports else None
-    if info is None or info.net is None:
-        return None
-    return info.net.driver.cell
-
-
-def feeders(flop):
-    """The logic ahead of a release flip-flop and the flip-flops it reads, one stage back."""
-    cells = []
-    for port in ("DI", "M"):
-        driver = driver_of(flop, port)
-        if driver is None:
-            continue
-        cells.append(driver)
-        if str(driver.type) == "TRELLIS_COMB":
-            for lut_port in ("A", "B", "C", "D"):
-                source = driver_of(driver, lut_port)
-                if source is not None and str(source.type) == "TRELLIS_FF":
-                    cells.append(source)
-    return cells
-
-
-# The four flip-flops and their gate are held to a region of logic tiles
-# beside the ECLKSYNCB sites. Binding them to sites of their own made the
-# annealing placer fail an assertion, so the placer picks the sites.
-REACH_X = 4
-REACH_Y = 3
-placed = set()
+bound = []
 for side, _ in SIDES:
-    flops = release_flops(syncs[side][0])
-    gate = syncs[side][0].ports["STOP"].net.driver.cell
-    x, y = targets[side]
-    first, last = (x + 1, x + REACH_X) if side == "left" else (x - REACH_X, x - 1)
-    region = "stop_release_" + side
-    ctx.createRectangularRegion(region, first, int(y) - REACH_Y, last, int(y) + REACH_Y)
-    # The request and release edge registers go with them, because the
-    # flip-flop on the rising edge of hram_clk_90 takes them 2.5 ns after
-    # they change.
-    cells = flops + [gate] + [cell for flop in flops for cell in feeders(flop)]
-    for cell in cells:
-        if str(cell.name) in placed:
-            continue
-        ctx.constrainCellToRegion(cell.name, region)
-        placed.add(str(cell.name))
-    print("stop floorplan: %s release held to tiles X%d..%d, Y%d..%d" % (side, first, last, int(y) - REACH_Y, int(y) + REACH_Y))
-print("stop floorplan: %d release cells constrained" % len(placed))
+    gate, releases, request = release_cells(side, syncs[side][0])
+    x0 = edges_x[side]
+    y0 = sum(sync_sites[x0]) / len(sync_sites[x0])
+    tiles = sorted({(abs(int(bel.split("/")[0][1:]) - x0) + abs(int(bel.split("/")[1][1:]) - y0),
+                     int(bel.split("/")[0][1:]), int(bel.split("/")[1][1:])) for bel in free_bels})
+    nearest = next(((x, y) for _, x, y in tiles if logic_tile_free(x, y)), None)
+    if nearest is None:
+        raise SystemExit("stop floorplan: no free logic tile for the %s stop release" % side)
+    step_x = 1 if side == "left" else -1
+    step_y = 1 if nearest[1] > y0 else -1
+    block = [nearest, (nearest[0] + step_x, nearest[1]), (nearest[0], nearest[1] + step_y),
+             (nearest[0] + step_x, nearest[1] + step_y)]
+    for x, y in block:
+        if not logic_tile_free(x, y):
+            raise SystemExit("stop floorplan: logic tile X%d/Y%d beside the %s ECLKSYNCB is taken" % (x, y, side))
+
+    # Every release takes logic cell 0 of slice A of its edge's tile. The
+    # request edge's tile also takes the gate and the request registers, a
+    # slice for each control set.
+    plan = []
+    for release_edge, flop, lut in releases:
+        x, y = block[TILE_OF_EDGE[release_edge]]
+        plan += [(lut, "X%d/Y%d/SLICEA.K0" % (x, y)), (flop, "X%d/Y%d/SLICEA.FF0" % (x, y))]
+
+    x, y = block[TILE_OF_EDGE[("hram_clk", "CLK")]]
+    home = [(flop, lut) for release_edge, flop, lut in releases if release_edge == ("hram_clk", "CLK")][0]
+    groups = [[home]]
+    for item in sorted(request, key=lambda item: item[1] is None):
+        for group in groups:
+            if control_set(group[0][0]) == control_set(item[0]):
+                group.append(item)
+                break
+        else:
+            groups.append([item])
+    slots = [group[index:index + 2] for group in groups for index in range(0, len(group), 2)]
+    if len(slots) > len(SLICES):
+        raise SystemExit("stop floorplan: the %s request registers need %d slices" % (side, len(slots)))
+    free_luts = []
+    for slice_name, items in zip(SLICES, slots):
+        for index, (flop, lut) in enumerate(items):
+            if str(flop.name) != str(home[0].name):
+                plan.append((flop, "X%d/Y%d/SLICE%s.FF%d" % (x, y, slice_name, index)))
+                if lut is not None:
+                    plan.append((lut, "X%d/Y%d/SLICE%s.K%d" % (x, y, slice_name, index)))
+            if lut is None:
+                free_luts.append("X%d/Y%d/SLICE%s.K%d" % (x, y, slice_name, index))
+        if len(items) == 1:
+            free_luts.append("X%d/Y%d/SLICE%s.K1" % (x, y, slice_name))
+    free_luts += ["X%d/Y%d/SLICE%s.K%d" % (x, y, slice_name, index) for slice_name in SLICES[len(slots):] for index in (0, 1)]
+    plan.append((gate, free_luts[0]))
+
+    for cell, bel in plan:
+        ctx.bindBel(bel, cell, STRENGTH_USER)
+        bound.append(bel)
+    print("stop floorplan: %s release in tiles %s, gate %s at %s"
+          % (side, ", ".join("X%d/Y%d" % tile for tile in block), gate.name, free_luts[0]))
+
+invalid = [bel for bel in bound if not ctx.isBelLocationValid(bel, False)]
+if invalid:
+    raise SystemExit("stop floorplan: illegal slice packing at %s" % ", ".join(invalid))
+print("stop floorplan: %d release cells bound" % len(bound))
