@@ -148,16 +148,30 @@ lvds: $(LVDS_DIR)/clean/unit.json $(LVDS_DIR)/clean/report.json $(LVDS_DIR)/righ
 	  --lpf $(LVDS_DIR)/case.lpf --placer static --threads 1 --post-route scripts/flow/clock_tree_dump.py \
 	  --log $(LVDS_DIR)/no_out.log --quiet > $(LVDS_DIR)/no_out.out 2>&1 || status=$$?; test $$status -ne 0
 	grep -q 'CLOCK_TREE_OUT is not set' $(LVDS_DIR)/no_out.out
-	@echo "lvds checks: the two sides pass, the shared stop release and one long release fail, the tied-off stop, missing stop net, marker, broken tree and dump fail, the short feedback fails the budget"
+
+	# the stop floorplan on one release shared by both sides, and with the
+	# request registers packed without regard to their clock enables
+	status=0; nextpnr-ecp5 $(DEVICE_FLAGS) --json $(LVDS_DIR)/shared_stop/unit.json --lpf $(LVDS_DIR)/case.lpf \
+	  --pre-place flow/stop_floorplan.py --no-route --log $(LVDS_DIR)/shared_floorplan.log --quiet \
+	  > $(LVDS_DIR)/shared_floorplan.out 2>&1 || status=$$?; test $$status -ne 0
+	grep -q 'both ECLKSYNCBs are stopped from one release' $(LVDS_DIR)/shared_floorplan.out
+	sed 's/^    return tuple(net_name(flop, port) for port in ("CLK", "LSR", "CE")) .*/    return ()/' \
+	  flow/stop_floorplan.py > $(LVDS_DIR)/mixed_floorplan.py
+	! cmp -s flow/stop_floorplan.py $(LVDS_DIR)/mixed_floorplan.py
+	status=0; nextpnr-ecp5 $(DEVICE_FLAGS) --json $(LVDS_DIR)/clean/unit.json --lpf $(LVDS_DIR)/case.lpf \
+	  --pre-place $(LVDS_DIR)/mixed_floorplan.py --no-route --log $(LVDS_DIR)/mixed_floorplan.log --quiet \
+	  > $(LVDS_DIR)/mixed_floorplan.out 2>&1 || status=$$?; test $$status -ne 0
+	grep -q 'illegal slice packing at' $(LVDS_DIR)/mixed_floorplan.out
+	@echo "lvds checks: the two sides pass, the shared stop release and one long release fail, the tied-off stop, missing stop net, marker, broken tree and dump fail, the short feedback fails the budget, the stop floorplan refuses a shared release and a mixed slice"
 
 $(LVDS_DIR)/clean/unit.json: LVDS_DEFINES :=
 $(LVDS_DIR)/right_stop_tied/unit.json: LVDS_DEFINES := -D RIGHT_STOP_TIED
 $(LVDS_DIR)/shared_stop/unit.json: LVDS_DEFINES := -D SHARED_STOP
 
-# the stop floorplan needs a release gate on each STOP, which the tied-off
-# build lacks
+# the stop floorplan needs a release of its own on each STOP, which the
+# tied-off and shared builds lack, and the shared gate sits by the left side
 $(LVDS_DIR)/clean/report.json: LVDS_PREPLACE := --pre-place flow/stop_floorplan.py
-$(LVDS_DIR)/shared_stop/report.json: LVDS_PREPLACE := --pre-place flow/stop_floorplan.py
+$(LVDS_DIR)/shared_stop/report.json: LVDS_PREPLACE := --pre-place scripts/flow/tests/left_gate.py
 $(LVDS_DIR)/right_stop_tied/report.json: LVDS_PREPLACE :=
 
 $(LVDS_DIR)/%/unit.json: $(LVDS_SOURCES)
@@ -173,7 +187,7 @@ $(LVDS_DIR)/case.lpf: constraints/fh_top.lpf
 	test $$(grep -c '^LOCATE' $@) -eq 22
 
 $(LVDS_DIR)/%/report.json: $(LVDS_DIR)/%/unit.json $(LVDS_DIR)/case.lpf scripts/flow/clock_tree_dump.py \
-  flow/stop_floorplan.py
+  flow/stop_floorplan.py scripts/flow/tests/left_gate.py
 	CLOCK_TREE_OUT=$(@D)/clock_tree.json nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf $(LVDS_DIR)/case.lpf \
 	  --placer static --seed 1 --threads 1 $(LVDS_PREPLACE) --post-route scripts/flow/clock_tree_dump.py --report $@ \
 	  --detailed-timing-report --log $(@D)/pnr.log --quiet

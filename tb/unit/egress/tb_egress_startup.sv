@@ -6,7 +6,6 @@ module tb_egress_startup;
   // path delay below half an sclk period
   localparam realtime CORE_PERIOD = 20ns;
   localparam realtime ECLK_HALF = CORE_PERIOD / 12;
-  localparam realtime RIGHT_PHASE = 0.1ns;
   localparam realtime MARKER_DELAY = 1.2ns;
   localparam realtime SCLK_PERIOD = 6.6667ns;
   localparam realtime ECLK_PERIOD = 2 * ECLK_HALF;
@@ -15,24 +14,32 @@ module tb_egress_startup;
   realtime stop_delay_left = 0.9ns;
   realtime stop_delay_right = 0.6ns;
 
+  // both edge clocks against the HyperRAM and core clocks, and the right
+  // edge clock against the left
+  realtime edge_offset = 0.0ns;
+  realtime right_phase = 0.1ns;
+
   logic eclk_left_in = 1'b0;
   logic eclk_right_in = 1'b0;
   logic core_clk = 1'b0;
   logic global_rst_n = 1'b0;
 
-  // edges are placed at absolute times, so the three clocks stay locked as
-  // they are on the board, where all come from one oscillator
+  // Edges are placed at absolute times, so the three clocks stay locked as
+  // they are on the board, where all come from one oscillator. An edge that
+  // a phase change has put in the past is skipped.
   initial
-    for (longint edge_index = 1; ; edge_index++) begin
-      #(edge_index * ECLK_HALF - $realtime);
-      eclk_left_in = ~eclk_left_in;
-    end
+    for (longint edge_index = 1; ; edge_index++)
+      if (edge_index * ECLK_HALF + edge_offset > $realtime) begin
+        #(edge_index * ECLK_HALF + edge_offset - $realtime);
+        eclk_left_in = edge_index[0];
+      end
 
   initial
-    for (longint edge_index = 1; ; edge_index++) begin
-      #(edge_index * ECLK_HALF + RIGHT_PHASE - $realtime);
-      eclk_right_in = ~eclk_right_in;
-    end
+    for (longint edge_index = 1; ; edge_index++)
+      if (edge_index * ECLK_HALF + edge_offset + right_phase > $realtime) begin
+        #(edge_index * ECLK_HALF + edge_offset + right_phase - $realtime);
+        eclk_right_in = edge_index[0];
+      end
 
   initial
     for (longint edge_index = 1; ; edge_index++) begin
@@ -231,14 +238,16 @@ module tb_egress_startup;
     $display("ok  %s: the release steps through the four phases", what);
   endtask
 
-  // first delimiter of a symbol on lane k of each side
+  // First delimiter of a symbol on lane k of each side. Later bytes of the
+  // symbol can repeat the pattern (a release tick of 0x55A3), so only the
+  // first counts.
   realtime delimiter_time [2][4];
   logic [31:0] delimiter_count [2][4];
   logic [7:0] previous_byte [2][4];
 
   always @(posedge sclk_left)
     for (int lane = 0; lane < 4; lane++) begin
-      if (egress_data[0][8*lane +: 8] == 8'h55 && previous_byte[0][lane] == 8'h00) begin
+      if (egress_data[0][8*lane +: 8] == 8'h55 && previous_byte[0][lane] == 8'h00 && delimiter_time[0][lane] == 0) begin
         delimiter_time[0][lane] = $realtime;
         delimiter_count[0][lane] = gray_decode(count_gray[0]);
       end
@@ -247,7 +256,7 @@ module tb_egress_startup;
 
   always @(posedge sclk_right)
     for (int lane = 0; lane < 4; lane++) begin
-      if (egress_data[1][8*lane +: 8] == 8'h55 && previous_byte[1][lane] == 8'h00) begin
+      if (egress_data[1][8*lane +: 8] == 8'h55 && previous_byte[1][lane] == 8'h00 && delimiter_time[1][lane] == 0) begin
         delimiter_time[1][lane] = $realtime;
         delimiter_count[1][lane] = gray_decode(count_gray[1]);
       end
@@ -318,7 +327,7 @@ module tb_egress_startup;
     expect_equal(delimiter_count[1][lane], release_cycle, {what, ": right counter at the delimiter"});
     skew = delimiter_time[1][lane] - delimiter_time[0][lane];
     checks++;
-    if (skew < 0 || skew > 0.5ns) fail($sformatf("%s: side skew %0.3f ns", what, skew));
+    if (skew < right_phase - 0.4ns || skew > right_phase + 0.4ns) fail($sformatf("%s: side skew %0.3f ns", what, skew));
     else $display("ok  %s: both sides start in the same sclk cycle, skew %0.3f ns", what, skew);
     lag = delimiter_time[0][lane] - tick_time[longint'(release_tick)];
     checks++;
@@ -335,7 +344,8 @@ module tb_egress_startup;
     skew = delimiter_time[1][lane] - delimiter_time[0][lane];
     checks++;
     if (delimiter_time[0][lane] == 0 || delimiter_time[1][lane] == 0) fail($sformatf("%s: no delimiter", what));
-    else if (skew > -0.5ns && skew < 0.5ns) fail($sformatf("%s: sides aligned although the fault was kept", what));
+    else if (skew > right_phase - 0.5ns && skew < right_phase + 0.5ns)
+      fail($sformatf("%s: sides aligned although the fault was kept", what));
     else $display("ok  %s: the fault shifts the right side by %0.3f ns", what, skew);
   endtask
 
@@ -351,7 +361,34 @@ module tb_egress_startup;
     end
   endtask
 
-  localparam real STOP_SKEWS [7] = '{0.0, 0.6, 1.2, 1.6, 2.0, -2.0, 3.56};
+  // the stop bound of the pin and clock plan and its assumed edge clock
+  // phase error between the sides
+  localparam real STOP_DIFFERENCES [3] = '{0.0, 1.4, -1.4};
+  localparam real PHASE_ERRORS [2] = '{0.9, -0.9};
+  localparam int OFFSET_STEPS = 12;
+
+  // Bring the right divider to the wanted lag behind the left, in edge clock
+  // cycles, by holding it in reset over one or more rising edges.
+  task automatic measure_divider_lag(output int cycles);
+    realtime left_edge;
+    @(posedge sclk_left);
+    left_edge = $realtime;
+    @(posedge sclk_right);
+    cycles = int'($floor(($realtime - left_edge - right_phase) / ECLK_PERIOD + 0.5));
+    cycles = ((cycles % 2) + 2) % 2;
+  endtask
+
+  task automatic set_divider_lag(input int wanted, output int cycles);
+    measure_divider_lag(cycles);
+    for (int hold = 1; cycles != wanted && hold <= 4; hold++) begin
+      @(posedge eclk_right);
+      #(ECLK_HALF / 2) extra_div_reset = 1'b1;
+      repeat (hold) @(posedge eclk_right);
+      #(ECLK_HALF / 2) extra_div_reset = 1'b0;
+      repeat (4) @(posedge sclk_right);
+      measure_divider_lag(cycles);
+    end
+  endtask
 
   realtime lag_first;
   realtime lag;
@@ -507,18 +544,72 @@ module tb_egress_startup;
       expect_misaligned(mode - 1, what);
     end
 
-    // Routed stop differences, left less right. One of four attempts must
-    // align the sides while the difference and the 0.1 ns phase error of the
-    // right edge clock stay below three quarters of an edge clock period, and
-    // the difference of run lvds-01 (3.56 ns) must fail every attempt.
-    foreach (STOP_SKEWS[index]) begin
-      string what;
-      what = $sformatf("stop releases %0.2f ns apart", STOP_SKEWS[index]);
-      stop_delay_left = 0.6ns + (STOP_SKEWS[index] > 0 ? STOP_SKEWS[index] * 1ns : 0ns);
-      stop_delay_right = 0.6ns + (STOP_SKEWS[index] < 0 ? -STOP_SKEWS[index] * 1ns : 0ns);
+    // Routed stop difference, left less right, at 0 and at the bound either
+    // way, with the right edge clock early or late by the assumed phase error
+    // between the sides, both edge clocks stepped over one period against the
+    // release edges, and each start-up begun with the dividers in step and
+    // one edge clock cycle apart. One of any four consecutive attempts must
+    // align the sides.
+    begin
+      int attempts_seen [9];
+      int starts_by_lag [2];
+      int starts = 0;
+      foreach (STOP_DIFFERENCES[difference])
+        foreach (PHASE_ERRORS[error])
+          for (int step = 0; step < OFFSET_STEPS; step++)
+            for (int divider_lag = 0; divider_lag < 2; divider_lag++) begin
+              string what;
+              int lag_before;
+              what = $sformatf("stop releases %0.2f ns apart, right edge clock %0.2f ns, edge clocks %0.3f ns on, dividers %0d cycle apart",
+                               STOP_DIFFERENCES[difference], PHASE_ERRORS[error], step * ECLK_PERIOD / OFFSET_STEPS / 1ns,
+                               divider_lag);
+              stop_delay_left = 0.6ns + (STOP_DIFFERENCES[difference] > 0 ? STOP_DIFFERENCES[difference] * 1ns : 0ns);
+              stop_delay_right = 0.6ns + (STOP_DIFFERENCES[difference] < 0 ? -STOP_DIFFERENCES[difference] * 1ns : 0ns);
+              right_phase = PHASE_ERRORS[error] * 1ns;
+              edge_offset = step * ECLK_PERIOD / OFFSET_STEPS;
+              wait_ticks(2);
+              set_divider_lag(divider_lag, lag_before);
+              starts_by_lag[lag_before]++;
+              captures = {};
+              failures = 0;
+              fault_mode = 0;
+              @(posedge core_clk);
+              startup_request <= 1'b1;
+              @(posedge core_clk);
+              startup_request <= 1'b0;
+              wait_startup(what);
+              wait_ticks(2);
+              starts++;
+              attempts_seen[startup_attempts]++;
+              checks++;
+              foreach (captures[attempt])
+                if (captures[attempt] != 513 && captures[attempt] != 512 && captures[attempt] != 514)
+                  fail($sformatf("%s: capture %0d of attempt %0d, more than one edge clock cycle of slip", what,
+                                 captures[attempt], attempt + 1));
+              checks++;
+              if (startup_failed || startup_attempts > 4 || startup_capture != 513)
+                fail($sformatf("%s: %0d attempts, failed %0d, captures %p", what, startup_attempts, startup_failed, captures));
+              wait_ticks(20);
+              check_release(starts % 4, what, lag);
+            end
+      for (int attempts = 1; attempts <= 4; attempts++)
+        $display("    %0d start-ups aligned on attempt %0d", attempts_seen[attempts], attempts);
+      checks++;
+      if (starts_by_lag[0] == 0 || starts_by_lag[1] == 0)
+        fail($sformatf("start-ups from dividers in step %0d, one cycle apart %0d", starts_by_lag[0], starts_by_lag[1]));
+      else $display("ok  %0d start-ups aligned within four attempts, %0d from dividers in step and %0d one cycle apart",
+                    starts, starts_by_lag[0], starts_by_lag[1]);
+    end
+    right_phase = 0.1ns;
+    edge_offset = 0.0ns;
+
+    // the stop difference of run lvds-01 fails every attempt
+    begin
+      string what = "stop releases 3.56 ns apart";
+      stop_delay_left = 4.16ns;
+      stop_delay_right = 0.6ns;
       captures = {};
       failures = 0;
-      fault_mode = 0;
       @(posedge core_clk);
       startup_request <= 1'b1;
       @(posedge core_clk);
@@ -526,20 +617,9 @@ module tb_egress_startup;
       wait_startup(what);
       wait_ticks(2);
       $display("    %s: captures %p", what, captures);
-      checks++;
-      foreach (captures[attempt])
-        if (captures[attempt] != 513 && captures[attempt] != 512 && captures[attempt] != 514)
-          fail($sformatf("%s: capture %0d of attempt %0d, more than one edge clock cycle of slip", what, captures[attempt], attempt + 1));
-      if (STOP_SKEWS[index] < 2.3) begin
-        checks++;
-        if (startup_failed || startup_attempts > 4) fail($sformatf("%s: %0d attempts, failed %0d", what, startup_attempts, startup_failed));
-        else $display("ok  %s: aligned on attempt %0d", what, startup_attempts);
-        wait_ticks(20);
-        check_release(index % 4, what, lag);
-      end else begin
-        expect_equal(startup_failed, 1, {what, ": failed"});
-        expect_equal(failures, 1, {what, ": failure count pulse"});
-      end
+      expect_equal(captures.size(), 8, {what, ": marker checks"});
+      expect_equal(startup_failed, 1, {what, ": failed"});
+      expect_equal(failures, 1, {what, ": failure count pulse"});
     end
     stop_delay_left = 0.9ns;
     stop_delay_right = 0.6ns;
@@ -564,7 +644,7 @@ module tb_egress_startup;
   end
 
   initial begin
-    #5ms;
+    #20ms;
     $fatal(1, "FAIL tb_egress_startup: time-out");
   end
 
