@@ -40,6 +40,9 @@ Stages
    * - LVDS side-to-side skew budget and edge-clock stop path of the routed committed seed
      - ``lvds-skew``
      - ``flow/lvds_skew.md``
+   * - both checks on each seed of ``seeds``
+     - ``seed-checks``
+     - ``pnr/seedN/crossings.md``, ``pnr/seedN/lvds_skew.md``
    * - every full-size run of a release
      - ``release-runs``
      - all of the above, ``release/``
@@ -47,7 +50,7 @@ Stages
      - ``flow-test``
      - ``flow/test/``
 
-``release-runs`` runs ``ooc``, ``seeds``, ``crossings`` and ``lvds-skew`` in turn, so that no
+``release-runs`` runs ``ooc``, ``seeds``, ``crossings``, ``lvds-skew`` and ``seed-checks`` in turn, so that no
 more than four nextpnr processes run at once, then the smoke case on the
 synthesized netlist and its self-test (``sim-gate``, ``sim-gate-selftest``),
 which read the synthesis that ``seeds`` has made, and beside them the
@@ -126,7 +129,8 @@ Floorplan
 ---------
 
 The full design has one floorplan, of its block RAMs, of the placement
-blockage described below and of the edge clock stop releases. ``flow/floorplan.py`` binds each of the 144 block
+blockage described below and of the edge clock stop releases (Edge clock stop
+releases below). ``flow/floorplan.py`` binds each of the 144 block
 RAMs to a site before placement, and the placer then places the logic
 around them. The script stops the run when the device's block RAM rows are
 not the four expected, a rule matches no block RAM, a block RAM matches no
@@ -216,31 +220,6 @@ from the row's logic cell sites. The blockage cells show up in the
 utilization of nextpnr's report (22,632 of the TRELLIS_COMB count) and, as
 constant LUTs that drive nothing, in the bitstream.
 
-The flow-test design of the two sides runs ``flow/stop_floorplan.py``,
-which holds each side's four release flip-flops, their gate and the logic
-one stage ahead of them (``fh_stop_release``) to the logic tiles within four columns and three rows
-of that side's ECLKSYNCB sites (X1 to X4 on the left, X122 to X125 on the
-right, rows 43 to 49). Every ECLKSYNCB site of a side lies in rows 46 and 47,
-and rows 45 to 47 hold no free logic, so the cells land in rows 43, 44, 48
-and 49. The cells are found from each ECLKSYNCB's STOP input back through the
-gate, so the script does not depend on the names synthesis gives the
-flip-flops. A region is used rather than a binding to sites, because
-flip-flops bound to sites of their own made the annealing placer stop on an
-assertion. The script stops the run when a side has no ECLKSYNCB or more
-than one, or when a STOP input is not driven by a gate of four flip-flops.
-On the flow-test design (run lvds-02, commit 2ad358d) the region brings the
-releases of one edge from 1.18 to 1.29 ns apart down to 0.46 ns or less.
-The full design's floorplan does not run it. With the region on both sides
-(and again with a region of 10 columns and 17 rows) the static placer's final
-strict legalisation of the full design made no progress for 25 minutes on
-every seed, while the same netlist without the region legalised at once
-(run pnr-13). Placed freely, the left stop gate routed 5.17 ns to its STOP
-input against 2.41 ns on the right, and the releases reached the two
-ECLKSYNCBs up to 3.29 ns apart (release run of commit e93d31b). The
-floorplan therefore binds only each side's stop gate to the free logic cell
-site nearest that side's ECLKSYNCB sites, and the routed check
-(``lvds-skew``) decides whether the releases stay within the bound.
-
 The full design is placed and routed in one nextpnr call with router1 and
 timing weighting in placer and router. Before the blockage, router1 left
 about 200,000 arcs unrouted (run pnr-01, on a larger netlist) and router2 with its
@@ -252,6 +231,78 @@ criticality c only max(0.05, 1 - c²) of the congestion cost. router1 with
 timing weighting routed each of four seeds in 8 to 10 minutes and met every
 clock (run pnr-10). On the whole design of run pnr-11 (commit ed85402)
 router1 took 680 s on seed 1, and seeds 2 and 4 met every clock.
+
+Edge clock stop releases
+------------------------
+
+``flow/stop_floorplan.py`` binds every cell of each side's stop release
+(``fh_stop_release``) to the block of four logic tiles beside that side's
+ECLKSYNCB sites, after packing and before placement. The full design's
+floorplan runs it last, and the flow-test design of the two sides runs it
+alone. nextpnr holds every slice of a logic tile to one clock net, one clock
+polarity and one LSR, and the two flip-flops of a slice also share their
+clock enable, so each of the four release edges takes a tile of its own.
+Every ECLKSYNCB site of a side lies in rows 46 and 47, and rows 45 to 47
+hold no free logic in the full design, so its blocks start in row 48.
+
+.. list-table:: Stop release tiles of the full design
+   :header-rows: 1
+
+   * - Tile of the block
+     - Left
+     - Right
+     - Cells
+   * - nearest free tile
+     - X2/Y48
+     - X124/Y48
+     - the release on the rising edge of ``hram_clk``, the gate, both stages
+       of the request synchronizer and the phase register
+   * - one column further in
+     - X3/Y48
+     - X123/Y48
+     - the release on the rising edge of ``hram_clk_90``
+   * - one row further out
+     - X2/Y49
+     - X124/Y49
+     - the release on the falling edge of ``hram_clk``
+   * - both
+     - X3/Y49
+     - X123/Y49
+     - the release on the falling edge of ``hram_clk_90``
+
+Each release flip-flop takes logic cell 0 of slice A of its tile together
+with the LUT that decodes it, so that its data input comes from its own
+logic cell. In the nearest tile the request flip-flops are grouped by
+control set, two to a slice, each with the LUT that feeds it, and the gate
+takes the first LUT left free. The rising ``hram_clk_90`` release sits next
+to that tile because it takes the request and phase registers a quarter
+``hram_clk`` period after they change (crossing bound 1.70 ns). Synthesis of
+the full design recodes the phase register one-hot, four flip-flops each
+behind a LUT, while the flow-test design keeps it binary behind a clock
+enable. The script follows the cells back from each STOP input, so it takes
+either, and it does not depend on the names synthesis gives them.
+
+The script stops the run when a side has no ECLKSYNCB or more than one,
+when both STOP inputs come from one release, when a STOP input is not
+driven through a gate by four flip-flops on four different clock edges each
+with a LUT of its own, when the request side is not three to seven
+flip-flops on the rising edge of ``hram_clk``, when a tile of the block is
+taken, or when nextpnr finds a bound cell illegal. ``flow-test`` runs it on
+the shared-release build of the flow-test design and on a copy of the script
+that packs the request flip-flops without regard to their clock enables, and
+both runs must stop with their message.
+
+A region on the same cells kept the static placer's final strict
+legalisation of the full design from finishing (run pnr-13). Placed
+freely, the left gate routed 5.17 ns to STOP and the releases reached the
+two ECLKSYNCBs up to 3.29 ns apart (release run of commit e93d31b), and with
+only the gates bound they were still 2.58 ns apart (run pnr-14). Flip-flops
+of different clock edges bound into one tile are illegal to nextpnr: on the
+flow-test design the static placer then stops on its post-placement
+validity check, so the script checks every binding with nextpnr's own test
+before placement. With the binding the releases of one edge reach the two
+ECLKSYNCBs at most FIGMAX ns apart on the four seeds of run pnr-15, and the
+static placer legalises as quickly as without it.
 
 Clock constraints
 -----------------

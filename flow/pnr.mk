@@ -4,7 +4,7 @@ SEEDS_OTHER ?= 2 3 4
 PNR_THREADS ?= 3
 PNR_DIR = $(BUILD)/pnr/seed$(SEED)
 
-.PHONY: pnr seeds crossings lvds-skew release-runs flow-test
+.PHONY: pnr seeds crossings lvds-skew seed-checks release-runs flow-test
 
 # the synthesized netlist with the placement blockage cells
 $(BUILD)/pnr/fh_top_blocked.json: $(BUILD)/synth/fh_top.json flow/blockage.py
@@ -53,13 +53,27 @@ lvds-skew:
 	  --clock-pad lvds_left_clk --clock-pad lvds_right_clk --marker u_core.left_marker \
 	  --title "LVDS side-to-side skew and stop path, seed $(SEED)" --out $(BUILD)/flow/lvds_skew.md
 
+# Both checks on every seed of seeds, each written beside its seed's report.
+# Every check runs, and the target fails if one did.
+seed-checks:
+	status=0; for seed in $(SEED) $(SEEDS_OTHER); do \
+	  python3 scripts/flow/crossings.py --netlist $(BUILD)/synth/fh_top.json --clocks $(LPF) \
+	    --report $(BUILD)/pnr/seed$$seed/report.json --out $(BUILD)/pnr/seed$$seed/crossings.md > /dev/null \
+	    && echo "seed $$seed crossings: pass" || { echo "seed $$seed crossings: FAIL"; status=1; }; \
+	  python3 scripts/flow/lvds_skew.py --report $(BUILD)/pnr/seed$$seed/report.json \
+	    --tree $(BUILD)/pnr/seed$$seed/clock_tree.json --lpf $(LPF) \
+	    --clock-pad lvds_left_clk --clock-pad lvds_right_clk --marker u_core.left_marker \
+	    --title "LVDS side-to-side skew and stop path, seed $$seed" --out $(BUILD)/pnr/seed$$seed/lvds_skew.md \
+	    > /dev/null && echo "seed $$seed lvds-skew: pass" || { echo "seed $$seed lvds-skew: FAIL"; status=1; }; \
+	done; exit $$status
+
 # The full-size runs of a release. The flow steps run in sequence, so that no
 # more than four nextpnr processes run at once, and the long simulations run
 # beside them. The gate-level smoke run and its self-test come last among the
 # flow steps, because they read the synthesis that seeds makes. Every step
 # runs, each into a log of its own, and the target fails if one did.
 RELEASE_DIR = $(BUILD)/release
-RELEASE_FLOW := ooc seeds crossings lvds-skew sim-gate sim-gate-selftest
+RELEASE_FLOW := ooc seeds crossings lvds-skew seed-checks sim-gate sim-gate-selftest
 RELEASE_SIMS := sim-full-rate coverage
 
 release-runs:

@@ -4,7 +4,7 @@ SIDES = (("left", "u_stop_left."), ("right", "u_stop_right."))
 RELEASE_FLOPS = 4
 SLICES = "ABCD"
 
-# Tile of each release edge in the block of four logic tiles beside the
+# Tile of each release edge in the block of logic tiles beside the
 # ECLKSYNCB: nearest, one column further in, one row further out, and the
 # diagonal. The request registers sit in the nearest tile with the gate, and
 # the hram_clk_90 rising release beside them, because it takes the request a
@@ -95,6 +95,22 @@ def release_cells(side, sync):
     return gate, releases, cells
 
 
+def reset_cells(side, flop):
+    """The side's reset synchronizer behind the LSR of its release flip-flops, with the inverter ahead of LSR."""
+    driver = driver_of(flop, "LSR")
+    inverter = None
+    if driver is not None and str(driver.type) == "TRELLIS_COMB":
+        inverter = driver
+        sources = [driver_of(driver, port) for port in ("A", "B", "C", "D") if driver_of(driver, port) is not None]
+        driver = sources[0] if len(sources) == 1 else None
+    if driver is None or str(driver.type) != "TRELLIS_FF":
+        raise SystemExit("stop floorplan: the %s release reset is not driven by a synchronizer" % side)
+    _, first = flop_input(driver)
+    if first is None or str(first.type) != "TRELLIS_FF" or control_set(first) != control_set(driver):
+        raise SystemExit("stop floorplan: the %s release reset synchronizer %s has no first stage" % (side, driver.name))
+    return inverter, [driver, first]
+
+
 def logic_tile_free(x, y):
     for slice_name in SLICES:
         for kind in ("K", "FF"):
@@ -133,8 +149,16 @@ for bel in ctx.getBels():
 edges_x = {"left": min(sync_sites), "right": max(sync_sites)}
 
 bound = []
+reset_names = set()
 for side, _ in SIDES:
     gate, releases, request = release_cells(side, syncs[side][0])
+    inverter, reset_flops = reset_cells(side, releases[0][1])
+    if any(net_name(flop, "LSR") != net_name(releases[0][1], "LSR") for _, flop, _ in releases) \
+            or any(net_name(flop, "LSR") != net_name(releases[0][1], "LSR") for flop, _ in request):
+        raise SystemExit("stop floorplan: the %s release flip-flops do not share one reset" % side)
+    if any(str(flop.name) in reset_names for flop in reset_flops):
+        raise SystemExit("stop floorplan: both releases are reset from one synchronizer %s" % reset_flops[0].name)
+    reset_names.update(str(flop.name) for flop in reset_flops)
     x0 = edges_x[side]
     y0 = sum(sync_sites[x0]) / len(sync_sites[x0])
     tiles = sorted({(abs(int(bel.split("/")[0][1:]) - x0) + abs(int(bel.split("/")[1][1:]) - y0),
@@ -145,7 +169,7 @@ for side, _ in SIDES:
     step_x = 1 if side == "left" else -1
     step_y = 1 if nearest[1] > y0 else -1
     block = [nearest, (nearest[0] + step_x, nearest[1]), (nearest[0], nearest[1] + step_y),
-             (nearest[0] + step_x, nearest[1] + step_y)]
+             (nearest[0] + step_x, nearest[1] + step_y), (nearest[0] + 2 * step_x, nearest[1])]
     for x, y in block:
         if not logic_tile_free(x, y):
             raise SystemExit("stop floorplan: logic tile X%d/Y%d beside the %s ECLKSYNCB is taken" % (x, y, side))
@@ -157,6 +181,13 @@ for side, _ in SIDES:
     for release_edge, flop, lut in releases:
         x, y = block[TILE_OF_EDGE[release_edge]]
         plan += [(lut, "X%d/Y%d/SLICEA.K0" % (x, y)), (flop, "X%d/Y%d/SLICEA.FF0" % (x, y))]
+
+    # The reset synchronizer has an LSR of its own, so it takes a fifth tile
+    # next to the rising hram_clk_90 release.
+    x, y = block[4]
+    plan += [(flop, "X%d/Y%d/SLICEA.FF%d" % (x, y, index)) for index, flop in enumerate(reset_flops)]
+    if inverter is not None:
+        plan.append((inverter, "X%d/Y%d/SLICEA.K0" % (x, y)))
 
     x, y = block[TILE_OF_EDGE[("hram_clk", "CLK")]]
     home = [(flop, lut) for release_edge, flop, lut in releases if release_edge == ("hram_clk", "CLK")][0]

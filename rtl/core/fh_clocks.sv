@@ -77,18 +77,10 @@ module fh_clocks (
   assign hram_request_n       = global_rst_n & ~soft_reset[12];
 
   // stop releases, one per side
-  logic stop_rst_n;
-
-  cell_reset_sync u_sync_stop (
-    .clk       (hram_clk),
-    .rst_n_in  (core_request_n),
-    .rst_n_out (stop_rst_n)
-  );
-
   fh_stop_release u_release_left (
     .hram_clk      (hram_clk),
     .hram_clk_90   (hram_clk_90),
-    .rst_n         (stop_rst_n),
+    .rst_request_n (core_request_n),
     .stop_request  (eclk_stop_left),
     .release_phase (release_phase),
     .stop          (stop_left)
@@ -97,7 +89,7 @@ module fh_clocks (
   fh_stop_release u_release_right (
     .hram_clk      (hram_clk),
     .hram_clk_90   (hram_clk_90),
-    .rst_n         (stop_rst_n),
+    .rst_request_n (core_request_n),
     .stop_request  (eclk_stop_right),
     .release_phase (release_phase),
     .stop          (stop_right)

@@ -1,11 +1,23 @@
 module fh_stop_release (
   input  logic       hram_clk,
   input  logic       hram_clk_90,
-  input  logic       rst_n,
+  input  logic       rst_request_n,
   input  logic       stop_request,
   input  logic [1:0] release_phase,
   output logic       stop
 );
+
+  // Each side synchronizes the core reset request on its own, so that the
+  // reset of the release flip-flops stays beside their ECLKSYNCB. Shared by
+  // both sides, it reached one side's falling-edge flip-flop across half the
+  // die, beyond the half hram_clk period that nextpnr times it in.
+  logic rst_n;
+
+  cell_reset_sync reset_sync (
+    .clk       (hram_clk),
+    .rst_n_in  (rst_request_n),
+    .rst_n_out (rst_n)
+  );
 
   // request from the core
   // release_phase changes a tick or more before the request rises and stays

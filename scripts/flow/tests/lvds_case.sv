@@ -73,7 +73,6 @@ module lvds_case (
   logic eclk_stop_right;
   logic [1:0] release_phase;
   logic div_reset;
-  logic stop_rst_n;
   logic stop_left;
   logic stop_right;
   logic stop_right_release;
@@ -94,16 +93,10 @@ module lvds_case (
 
   assign release_phase = core_count[30:29];
 
-  cell_reset_sync u_sync_stop (
-    .clk       (hram_clk),
-    .rst_n_in  (core_reset_n),
-    .rst_n_out (stop_rst_n)
-  );
-
   fh_stop_release u_release_left (
     .hram_clk      (hram_clk),
     .hram_clk_90   (hram_clk_90),
-    .rst_n         (stop_rst_n),
+    .rst_request_n (core_reset_n),
     .stop_request  (eclk_stop_left),
     .release_phase (release_phase),
     .stop          (stop_left)
@@ -112,7 +105,7 @@ module lvds_case (
   fh_stop_release u_release_right (
     .hram_clk      (hram_clk),
     .hram_clk_90   (hram_clk_90),
-    .rst_n         (stop_rst_n),
+    .rst_request_n (core_reset_n),
     .stop_request  (eclk_stop_right),
     .release_phase (release_phase),
     .stop          (stop_right_release)

@@ -73,13 +73,10 @@ module tb_egress_startup;
   logic extra_clear = 1'b0;
   logic extra_div_reset = 1'b0;
   logic extra_div_reset_left = 1'b0;
-  logic stop_rst_n;
 
-  cell_reset_sync stop_reset (.clk(hram_clk), .rst_n_in(global_rst_n && core_reset_request_n), .rst_n_out(stop_rst_n));
-
-  fh_stop_release release_left (.hram_clk, .hram_clk_90, .rst_n(stop_rst_n), .stop_request(eclk_stop_left),
+  fh_stop_release release_left (.hram_clk, .hram_clk_90, .rst_request_n(global_rst_n && core_reset_request_n), .stop_request(eclk_stop_left),
     .release_phase, .stop(stop_left));
-  fh_stop_release release_right (.hram_clk, .hram_clk_90, .rst_n(stop_rst_n), .stop_request(eclk_stop_right),
+  fh_stop_release release_right (.hram_clk, .hram_clk_90, .rst_request_n(global_rst_n && core_reset_request_n), .stop_request(eclk_stop_right),
     .release_phase, .stop(stop_right));
 
   always @(stop_left) stop_left_routed <= #(stop_delay_left) stop_left;
