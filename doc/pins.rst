@@ -735,12 +735,16 @@ It takes its side's ``eclk_stop_*`` request from ``fh_startup`` through a
 own while the request is high, and drives the ECLKSYNCB STOP input from four
 kept flip-flops, one on each edge of ``hram_clk`` and ``hram_clk_90``,
 through one OR gate. Only the flip-flop of the attempt's release edge follows
-the request. The floorplan holds these cells of each side to the logic tiles
-beside that side's ECLKSYNCB sites (flow manual, Floorplan), so the two
-releases reach their ECLKSYNCBs after nearly equal routes. The registers are
-reset by ``u_sync_stop`` (``hram_clk``) from the core reset request. The
-request is low whenever that reset is released, so the release needs no
-recovery margin.
+the request. Each release resets its registers from a ``cell_reset_sync`` of
+its own on ``hram_clk``, which takes the core reset request. The request is
+low whenever that reset is released, so the release needs no recovery
+margin, but nextpnr times the reset into every flip-flop, and one
+synchronizer shared by both sides could not reach the far side's
+falling-edge flip-flop within half a ``hram_clk`` period. The floorplan binds
+every cell of a release, its reset synchronizer included, to five logic
+tiles beside that side's ECLKSYNCB sites (flow manual, Edge clock stop
+releases), so the two releases reach their ECLKSYNCBs after nearly equal
+routes.
 
 Each ECLKSYNCB restarts its edge clock on an edge of its own input, and the
 divider behind it starts on the first edge after that. The two dividers start
@@ -789,9 +793,36 @@ the routed difference of any release edge reaches 1.4 ns.
 The right side samples the marker on both ``sclk_right`` edges, so a slip of
 either divider by one edge clock cycle moves the capture by one half cycle
 and fails the check (specification, Start-up sequence). The start-up unit
-testbench runs the left divider late on every attempt (``+left_slip``, which
-must fail the sequence), on the first attempt only and on every attempt at
-the first release edge, which the second attempt must align.
+testbench (``tb_egress_startup``) runs the left divider late on every
+attempt (``+left_slip``, which must fail the sequence), on the first attempt
+only and on every attempt at the first release edge, which the second
+attempt must align. It then sweeps the start-up over the routed stop
+difference at 0 ns and at 1.4 ns either way, the right edge clock 0.9 ns
+early or late, both edge clocks moved against the release edges in twelve
+steps over one edge clock period, and the dividers in step or one edge clock
+cycle apart before the start-up. Each of the 144 start-ups must end with the
+capture at 513 within four attempts and both sides sending a symbol on its
+release cycle, and a difference of 3.56 ns must still fail after eight
+attempts. The testbench's clock stop model has no capture window and its
+release edges are exact, so the 0.2 ns that the bound keeps for them is
+margin there. With the difference set to 2.0 ns, outside the bound, the
+sweep fails.
+
+.. list-table:: Start-up sweep, ``tb_egress_startup``
+   :header-rows: 1
+
+   * - Attempts to align
+     - Start-ups
+   * - 1
+     - 86
+   * - 2
+     - 34
+   * - 3
+     - 12
+   * - 4
+     - 12
+   * - more than 4
+     - 0
 
 Run lvds-01 (commit 8d6560c) was routed before this design. Its one merged
 stop register (synthesis merged ``eclk_stop_left`` and ``eclk_stop_right``

@@ -6,9 +6,7 @@ SLICES = "ABCD"
 
 # Tile of each release edge in the block of logic tiles beside the
 # ECLKSYNCB: nearest, one column further in, one row further out, and the
-# diagonal. The request registers sit in the nearest tile with the gate, and
-# the hram_clk_90 rising release beside them, because it takes the request a
-# quarter hram_clk period after it changes.
+# diagonal. The request registers sit in the nearest tile with the gate.
 TILE_OF_EDGE = {("hram_clk", "CLK"): 0, ("hram_clk_90", "CLK"): 1, ("hram_clk", "INV"): 2, ("hram_clk_90", "INV"): 3}
 CONTROL = ("CLKMUX", "LSRMUX", "CEMUX", "SRMODE", "GSR")
 
@@ -61,14 +59,24 @@ def release_cells(side, sync):
     if edges != sorted(TILE_OF_EDGE):
         raise SystemExit("stop floorplan: %s release flip-flops on edges %s" % (side, edges))
 
-    # each release with the LUT that decodes it, in one logic cell
+    # Each release with the LUT that decodes it, in one logic cell, or with
+    # the register on another release edge that decodes it for it.
     releases = []
+    stages = []
     request = []
     for flop in flops:
         port, lut = flop_input(flop)
-        if port != "DI" or str(lut.type) != "TRELLIS_COMB":
+        if port == "M" and str(lut.type) == "TRELLIS_FF" and edge(lut) in TILE_OF_EDGE and edge(lut) != edge(flop):
+            stage = lut
+            port, lut = flop_input(stage)
+            if port != "DI" or str(lut.type) != "TRELLIS_COMB":
+                raise SystemExit("stop floorplan: release stage %s has no LUT of its own" % stage.name)
+            stages.append((edge(stage), stage, lut))
+            releases.append((edge(flop), flop, None))
+        elif port == "DI" and str(lut.type) == "TRELLIS_COMB":
+            releases.append((edge(flop), flop, lut))
+        else:
             raise SystemExit("stop floorplan: release flip-flop %s has no LUT of its own" % flop.name)
-        releases.append((edge(flop), flop, lut))
         for lut_port in ("A", "B", "C", "D"):
             source = driver_of(lut, lut_port)
             if source is not None and str(source.type) == "TRELLIS_FF":
@@ -92,7 +100,7 @@ def release_cells(side, sync):
     if any(edge(flop) != ("hram_clk", "CLK") for flop, _ in cells) or not 3 <= len(cells) <= 7:
         raise SystemExit("stop floorplan: %s request and phase registers %s, expected three to seven on rising hram_clk"
                          % (side, ", ".join(sorted(names))))
-    return gate, releases, cells
+    return gate, releases, stages, cells
 
 
 def reset_cells(side, flop):
@@ -151,10 +159,12 @@ edges_x = {"left": min(sync_sites), "right": max(sync_sites)}
 bound = []
 reset_names = set()
 for side, _ in SIDES:
-    gate, releases, request = release_cells(side, syncs[side][0])
-    inverter, reset_flops = reset_cells(side, releases[0][1])
-    if any(net_name(flop, "LSR") != net_name(releases[0][1], "LSR") for _, flop, _ in releases) \
-            or any(net_name(flop, "LSR") != net_name(releases[0][1], "LSR") for flop, _ in request):
+    gate, releases, stages, request = release_cells(side, syncs[side][0])
+    home = [(flop, lut) for release_edge, flop, lut in releases if release_edge == ("hram_clk", "CLK")][0]
+    inverter, reset_flops = reset_cells(side, home[0])
+    reset_net = net_name(home[0], "LSR")
+    if any(net_name(flop, "LSR") not in (reset_net, "") for _, flop, _ in releases + stages) \
+            or any(net_name(flop, "LSR") != reset_net for flop, _ in request):
         raise SystemExit("stop floorplan: the %s release flip-flops do not share one reset" % side)
     if any(str(flop.name) in reset_names for flop in reset_flops):
         raise SystemExit("stop floorplan: both releases are reset from one synchronizer %s" % reset_flops[0].name)
@@ -180,7 +190,12 @@ for side, _ in SIDES:
     plan = []
     for release_edge, flop, lut in releases:
         x, y = block[TILE_OF_EDGE[release_edge]]
-        plan += [(lut, "X%d/Y%d/SLICEA.K0" % (x, y)), (flop, "X%d/Y%d/SLICEA.FF0" % (x, y))]
+        plan.append((flop, "X%d/Y%d/SLICEA.FF0" % (x, y)))
+        if lut is not None:
+            plan.append((lut, "X%d/Y%d/SLICEA.K0" % (x, y)))
+    for stage_edge, flop, lut in stages:
+        x, y = block[TILE_OF_EDGE[stage_edge]]
+        plan += [(flop, "X%d/Y%d/SLICEB.FF0" % (x, y)), (lut, "X%d/Y%d/SLICEB.K0" % (x, y))]
 
     # The reset synchronizer has an LSR of its own, so it takes a fifth tile
     # next to the rising hram_clk_90 release.
@@ -190,7 +205,6 @@ for side, _ in SIDES:
         plan.append((inverter, "X%d/Y%d/SLICEA.K0" % (x, y)))
 
     x, y = block[TILE_OF_EDGE[("hram_clk", "CLK")]]
-    home = [(flop, lut) for release_edge, flop, lut in releases if release_edge == ("hram_clk", "CLK")][0]
     groups = [[home]]
     for item in sorted(request, key=lambda item: item[1] is None):
         for group in groups:

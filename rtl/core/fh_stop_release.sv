@@ -51,6 +51,7 @@ module fh_stop_release (
   logic stop_fall;
   logic stop_late_fall;
   logic stop_late_rise;
+  logic late_rise_request;
 
   (* keep *)
   always_ff @(posedge hram_clk or negedge rst_n)
@@ -67,10 +68,21 @@ module fh_stop_release (
     if (!rst_n) stop_late_fall <= 1'b0;
     else stop_late_fall <= requested && phase == 2'd2;
 
+  // The rising hram_clk_90 release takes the request through a falling
+  // hram_clk register, so it follows a register 7.5 ns back rather than the
+  // request 2.5 ns back. It releases one hram_clk period later, which is
+  // three edge clock periods, so its phase against the edge clock is kept.
+  // It has no reset, because the cleared register ahead of it clears it on
+  // its first edge in reset, and a reset from hram_clk would be a 2.5 ns
+  // path again.
   (* keep *)
-  always_ff @(posedge hram_clk_90 or negedge rst_n)
-    if (!rst_n) stop_late_rise <= 1'b0;
-    else stop_late_rise <= requested && phase == 2'd3;
+  always_ff @(negedge hram_clk or negedge rst_n)
+    if (!rst_n) late_rise_request <= 1'b0;
+    else late_rise_request <= requested && phase == 2'd3;
+
+  (* keep *)
+  always_ff @(posedge hram_clk_90)
+    stop_late_rise <= late_rise_request;
 
   assign stop = stop_rise | stop_fall | stop_late_fall | stop_late_rise;
 
