@@ -5,7 +5,7 @@ The architecture was reviewed before design work by working concrete cases
 through it: rates, buffer depths, clock crossings, resources and pins. Rows
 18 to 27 come from the same kind of review of the HyperRAM trace path, PHY
 management and memory error plan, made on the specification after the RTL
-was written, and row 28 from the routed stop path of the release design.
+was written, and rows 28 and 29 from the routed stop path of the release design.
 Each row gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. A row stays open until its test exists
 and passes. The statuses name the commit whose test run closed them in the
@@ -71,7 +71,7 @@ README.
        slip of either divider moves the capture by one half cycle, and the
        start-up repeats, at another release edge, until it is exact
      - ``divider_slip`` (both dividers), egress unit tests; routed stop path in row 28
-     - open (row 28)
+     - closed with row 28
    * - 6
      - A 500-tick path step makes every measurement an outlier without carrier
        loss, so the link stays acquired with every fragment late; a bad seed
@@ -308,11 +308,36 @@ README.
        quarter edge clock period apart, so that one of four attempts aligns
        while the routed difference stays below 1.4 ns (pin and clock plan,
        Edge clock stop)
-     - ``lvds-skew`` on the flow-test design and on the release run;
+     - ``lvds-skew`` and ``crossings`` of every seed (``seed-checks``);
        ``tb_egress_startup`` with the left divider late once, always and at
-       one release edge; ``divider_slip``
-     - open: the release run (commit e93d31b) routes the freely placed
-       releases up to 3.29 ns apart and run pnr-14, with the stop gates
-       bound beside their ECLKSYNCBs, 2.58 ns apart, against 1.4 ns; the
-       release flip-flops and the logic ahead of them are not yet held
-       beside the ECLKSYNCB in the full design
+       one release edge, and the sweep of row 29; ``divider_slip``
+     - closed on assumed figures: the release run (commit e93d31b) routed
+       the freely placed releases up to 3.29 ns apart and run pnr-14 up to
+       2.58 ns; with every stop release cell bound beside its ECLKSYNCB run
+       pnr-15 (commit 84d9c31) routes them at most 0.606 ns apart on four
+       seeds against 1.4 ns
+   * - 29
+     - Stopping one side's edge clock cannot slip its divider by one cycle:
+       a stop held for one ``hram_clk`` period (10 ns) moves that side by
+       three edge clock cycles, six bit times. A slip of exactly one edge
+       clock cycle through the divider's ALIGNWD input is confirmed by no
+       Lattice document available here and by no simulation model (the
+       installed Yosys has none for CLKDIVF, and the project's model reports
+       ALIGNWD as not modelled). The routed releases
+       therefore have to meet the 1.4 ns bound on every seed, which the
+       placer alone did not do
+     - high
+     - every cell of each stop release, its own reset synchronizer included,
+       bound by the floorplan to five logic tiles beside its ECLKSYNCB, one
+       tile per clock edge; the rising ``hram_clk_90`` release fed from a
+       falling ``hram_clk`` register and without a reset, so that its
+       crossing from ``hram_clk`` has 7.5 ns instead of 2.5 ns (flow manual,
+       Edge clock stop releases)
+     - run pnr-15: ``seeds`` and ``seed-checks`` on four seeds;
+       ``tb_egress_startup``: 144 start-ups over every release phase against
+       the edge clock, both initial divider phases, the stop difference at
+       0 and 1.4 ns either way and the right edge clock 0.9 ns early or
+       late, each aligned within four attempts, and the failure after eight
+       attempts at 3.56 ns; ``divider_slip``; ``flow-test`` refusals of a
+       shared release and a mixed slice
+     - closed on assumed figures (run pnr-15)

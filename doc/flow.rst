@@ -236,14 +236,15 @@ Edge clock stop releases
 ------------------------
 
 ``flow/stop_floorplan.py`` binds every cell of each side's stop release
-(``fh_stop_release``) to the block of four logic tiles beside that side's
+(``fh_stop_release``) to a block of five logic tiles beside that side's
 ECLKSYNCB sites, after packing and before placement. The full design's
 floorplan runs it last, and the flow-test design of the two sides runs it
 alone. nextpnr holds every slice of a logic tile to one clock net, one clock
 polarity and one LSR, and the two flip-flops of a slice also share their
-clock enable, so each of the four release edges takes a tile of its own.
-Every ECLKSYNCB site of a side lies in rows 46 and 47, and rows 45 to 47
-hold no free logic in the full design, so its blocks start in row 48.
+clock enable, so each of the four release edges takes a tile of its own and
+the reset synchronizer, whose LSR is the reset request, a fifth. Every
+ECLKSYNCB site of a side lies in rows 46 and 47, and rows 45 to 47 hold no
+free logic in the full design, so its blocks start in row 48.
 
 .. list-table:: Stop release tiles of the full design
    :header-rows: 1
@@ -264,31 +265,38 @@ hold no free logic in the full design, so its blocks start in row 48.
    * - one row further out
      - X2/Y49
      - X124/Y49
-     - the release on the falling edge of ``hram_clk``
+     - the release on the falling edge of ``hram_clk`` and the falling
+       ``hram_clk`` register ahead of the rising ``hram_clk_90`` release
    * - both
      - X3/Y49
      - X123/Y49
      - the release on the falling edge of ``hram_clk_90``
+   * - two columns further in
+     - X4/Y48
+     - X122/Y48
+     - the reset synchronizer and the inverter ahead of the LSR inputs
 
 Each release flip-flop takes logic cell 0 of slice A of its tile together
 with the LUT that decodes it, so that its data input comes from its own
-logic cell. In the nearest tile the request flip-flops are grouped by
-control set, two to a slice, each with the LUT that feeds it, and the gate
-takes the first LUT left free. The rising ``hram_clk_90`` release sits next
-to that tile because it takes the request and phase registers a quarter
-``hram_clk`` period after they change (crossing bound 1.70 ns). Synthesis of
-the full design recodes the phase register one-hot, four flip-flops each
-behind a LUT, while the flow-test design keeps it binary behind a clock
-enable. The script follows the cells back from each STOP input, so it takes
-either, and it does not depend on the names synthesis gives them.
+logic cell. The rising ``hram_clk_90`` release has no LUT, and the register
+that decodes it for it takes slice B of the falling ``hram_clk`` tile with
+its LUT. In the nearest tile the request flip-flops are grouped by control
+set, two to a slice, each with the LUT that feeds it, and the gate takes the
+first LUT left free. Synthesis of the full design recodes the phase register
+one-hot, four flip-flops each behind a LUT, while the flow-test design keeps
+it binary behind a clock enable. The script follows the cells back from
+each STOP input, so it takes either, and it does not depend on the names
+synthesis gives them.
 
 The script stops the run when a side has no ECLKSYNCB or more than one,
 when both STOP inputs come from one release, when a STOP input is not
-driven through a gate by four flip-flops on four different clock edges each
-with a LUT of its own, when the request side is not three to seven
-flip-flops on the rising edge of ``hram_clk``, when a tile of the block is
-taken, or when nextpnr finds a bound cell illegal. ``flow-test`` runs it on
-the shared-release build of the flow-test design and on a copy of the script
+driven through a gate by four flip-flops on four different clock edges, each
+with a LUT or a decoding register of its own, when the request side is not
+three to seven flip-flops on the rising edge of ``hram_clk``, when the
+release flip-flops do not share one reset from a synchronizer of their own,
+when both sides share that synchronizer, when a tile of the block is taken,
+or when nextpnr finds a bound cell illegal. ``flow-test`` runs it on the
+shared-release build of the flow-test design and on a copy of the script
 that packs the request flip-flops without regard to their clock enables, and
 both runs must stop with their message.
 
@@ -297,12 +305,12 @@ legalisation of the full design from finishing (run pnr-13). Placed
 freely, the left gate routed 5.17 ns to STOP and the releases reached the
 two ECLKSYNCBs up to 3.29 ns apart (release run of commit e93d31b), and with
 only the gates bound they were still 2.58 ns apart (run pnr-14). Flip-flops
-of different clock edges bound into one tile are illegal to nextpnr: on the
-flow-test design the static placer then stops on its post-placement
+of different clock edges bound into one tile are illegal to nextpnr, and on
+the flow-test design the static placer then stops on its post-placement
 validity check, so the script checks every binding with nextpnr's own test
-before placement. With the binding the releases of one edge reach the two
-ECLKSYNCBs at most FIGMAX ns apart on the four seeds of run pnr-15, and the
-static placer legalises as quickly as without it.
+before placement. Bound, the releases of one edge reach the two ECLKSYNCBs
+at most 0.606 ns apart on the four seeds of run pnr-15 (commit 84d9c31),
+and the static placer finishes on every seed.
 
 Clock constraints
 -----------------

@@ -735,12 +735,17 @@ It takes its side's ``eclk_stop_*`` request from ``fh_startup`` through a
 own while the request is high, and drives the ECLKSYNCB STOP input from four
 kept flip-flops, one on each edge of ``hram_clk`` and ``hram_clk_90``,
 through one OR gate. Only the flip-flop of the attempt's release edge follows
-the request. Each release resets its registers from a ``cell_reset_sync`` of
-its own on ``hram_clk``, which takes the core reset request. The request is
-low whenever that reset is released, so the release needs no recovery
-margin, but nextpnr times the reset into every flip-flop, and one
-synchronizer shared by both sides could not reach the far side's
-falling-edge flip-flop within half a ``hram_clk`` period. The floorplan binds
+the request. The rising ``hram_clk_90`` flip-flop takes the request through a
+register on the falling edge of ``hram_clk``, so it releases one
+``hram_clk`` period (three edge clock periods) after the 2.5 ns that a direct
+path would give, at the same phase against the edge clock. Each release
+resets its registers from a ``cell_reset_sync`` of its own on ``hram_clk``,
+which takes the core reset request. The request is low whenever that reset
+is released, so the release needs no recovery margin, but nextpnr times the
+reset into every flip-flop, and one synchronizer shared by both sides could
+not reach the far side's falling-edge flip-flop within half a ``hram_clk``
+period. The rising ``hram_clk_90`` flip-flop has no reset, because the
+cleared register ahead of it clears it on its first edge in reset. The floorplan binds
 every cell of a release, its reset synchronizer included, to five logic
 tiles beside that side's ECLKSYNCB sites (flow manual, Edge clock stop
 releases), so the two releases reach their ECLKSYNCBs after nearly equal
@@ -856,12 +861,42 @@ whole cycles) and left every left symbol 3.33 ns (two bit times) behind the
 right (design review rows 5 and 28). The flow-test design, which places the
 two sides with their stop releases on the real pins, has the releases of one
 edge at most 0.461 ns apart with the stop floorplan and 1.29 ns without it
-(run lvds-02, commit 2ad358d). The full design with the present release
-misses the bound: the releases of one edge reach the two ECLKSYNCBs up to
-3.288 ns apart when placed freely (release run of commit e93d31b) and up to
-2.581 ns apart with each stop gate bound beside its ECLKSYNCB (run pnr-14,
-commit d535da8), because the release flip-flops stay 2.4 to 4.9 ns of route
-from their gate.
+(run lvds-02, commit 2ad358d). In the full design the releases of one edge
+reached the two ECLKSYNCBs up to 3.288 ns apart when placed freely (release
+run of commit e93d31b) and up to 2.581 ns apart with only each stop gate
+bound beside its ECLKSYNCB (run pnr-14, commit d535da8). With every cell of
+the release bound (run pnr-15, commit 84d9c31) they are at most 0.606 ns
+apart on four seeds, and the crossing into the rising ``hram_clk_90``
+release is 1.26 to 1.40 ns against its bound of 6.20 ns.
+
+.. list-table:: Stop release, run pnr-15
+   :header-rows: 1
+
+   * - Release edge, left less right
+     - seed 1
+     - seed 2
+     - seed 3
+     - seed 4
+   * - ``hram_clk`` falling
+     - 0.071 ns
+     - 0.071 ns
+     - 0.065 ns
+     - 0.424 ns
+   * - ``hram_clk`` rising
+     - -0.148 ns
+     - 0.336 ns
+     - -0.486 ns
+     - -0.019 ns
+   * - ``hram_clk_90`` falling
+     - 0.145 ns
+     - 0.094 ns
+     - 0.339 ns
+     - -0.248 ns
+   * - ``hram_clk_90`` rising
+     - 0.089 ns
+     - -0.606 ns
+     - -0.134 ns
+     - 0.343 ns
 
 USB FIFO
 ~~~~~~~~
@@ -1199,10 +1234,15 @@ Checks run
      - ``make lvds-skew``
      - failed: budget 1.29 ns against 1.667 ns, passed; stop releases 3.56 ns
        apart at the two ECLKSYNCBs against half an edge clock period
-   * - the same check on the present release (release run, commit e93d31b, and run pnr-14, commit d535da8)
+   * - the same check on the release (release run, commit e93d31b, and run pnr-14, commit d535da8)
      - ``make lvds-skew``
      - failed: budget 1.288 ns against 1.667 ns, passed; stop releases 3.288
        and 2.581 ns apart against 1.4 ns
+   * - the same check with every stop release cell bound, four seeds (run pnr-15, commit 84d9c31)
+     - ``make seed-checks``
+     - passed on every seed: budget 1.288 ns against 1.667 ns; stop
+       releases at most 0.148, 0.606, 0.486 and 0.424 ns apart against
+       1.4 ns
 
 The unit testbench checks the bit order at the LVDS pins, the forwarded clock
 offset, both RGMII directions on all eight links, the PLL frequencies and the
