@@ -32,7 +32,7 @@ Stages
      - ``pnr/seed1`` to ``pnr/seed4``, ``pnr/seeds.md``
    * - out-of-context timing of the units
      - ``ooc``, ``ooc-store``, ``ooc-sorter``, ``ooc-egress``, ``ooc-link``, ``ooc-mdio``, ``ooc-hram``, ``ooc-trace``,
-       ``ooc-usb``
+       ``ooc-usb``, ``ooc-stop``
      - ``flow/ooc/UNIT/``, ``flow/ooc/summary.md``
    * - clock-domain crossings of the routed committed seed
      - ``crossings``

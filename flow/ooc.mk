@@ -1,5 +1,5 @@
 # out-of-context unit timing
-OOC_UNITS := store sorter egress link mdio hram trace usb
+OOC_UNITS := store sorter egress link mdio hram trace usb stop
 OOC_DIR = $(BUILD)/flow/ooc
 OOC_SOURCES := $(PACKAGES) $(ECP5_CELLS) $(COMMON) $(CORE)
 
@@ -11,6 +11,7 @@ top_mdio := fh_mdio
 top_hram := fh_hram
 top_trace := fh_trace
 top_usb := fh_usb_bridge
+top_stop := fh_stop_release
 
 .PHONY: ooc
 .PRECIOUS: $(OOC_DIR)/%/unit.json
