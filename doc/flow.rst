@@ -608,12 +608,17 @@ a kept ``core_clk`` stop request and an ``fh_stop_release`` for each side and
 a marker hop between the sides. It is placed and routed on the pins of the
 design's own LPF with the stop floorplan and the clock tree dump, in about
 15 s for all its builds. Its skew check must pass with four release edges on
-each side. A build that drives both ECLKSYNCBs from the left release must
-fail the stop release with status 1, and so must the clean dump with the left
+each side. A build that drives both ECLKSYNCBs from the left release, placed
+with that release's gate bound beside the left ECLKSYNCB
+(``scripts/flow/tests/left_gate.py``), must fail the stop release with
+status 1, and so must the clean dump with the left
 release on the rising edge of ``hram_clk`` routed 2 ns longer into its gate.
 The check must then fail with status 2 on a build whose right stop
 is tied off (placed without the stop floorplan, which needs a release gate),
 on the report without the stop net, on a marker net that does not exist,
 on a dump whose right edge clock net has no figure, and the dump script must
 stop nextpnr when ``CLOCK_TREE_OUT`` is not set. With the right CLKFB route
-made 1.5 ns shorter in the dump, the budget must fail with status 1.
+made 1.5 ns shorter in the dump, the budget must fail with status 1. The
+stop floorplan must stop nextpnr on the shared-release build and, in a copy
+that groups the request flip-flops without regard to their clock enables,
+on the clean build.
