@@ -174,22 +174,24 @@
   // Sorter tables. The list entry of a symbol's last fragment is hit at its
   // insertion, so the take reads it; the entry of its first fragment is hit
   // so that the second fragment's insertion reads it. A next pointer is hit
-  // as the second fragment is linked behind the first.
+  // as the second fragment is linked behind the first. The fragments are
+  // data fragments, so that a control fragment of the same index elsewhere
+  // in the symbol is not taken for them.
   task automatic inject_sorter(input int link, input string memory, input bit double);
     logic [31:0] seq;
     case (memory)
       "sorter_list_take": begin
-        wait_insertion(link, 1);
+        wait_insertion(link, 1, 0);
         `FH_SORTER.ops.list_table.macro.flip_next_write(flip_mask(double), 8 * int'(inserted.slot) + link);
         seq = inserted.seq;
       end
       "sorter_list_insert": begin
-        wait_insertion(link, 0);
+        wait_insertion(link, 0, 0);
         `FH_SORTER.ops.list_table.macro.flip_next_write(flip_mask(double), 8 * int'(inserted.slot) + link);
         seq = inserted.seq + 1;
       end
       "sorter_descriptor": begin
-        wait_insertion(link, 0);
+        wait_insertion(link, 0, 0);
         // arrival bits 0 and 1, which the lane does not use
         `FH_SORTER.desc_table.macro.flip_next_write(flip_mask(double) << 56);
         seq = inserted.seq;
@@ -197,14 +199,14 @@
       // bits 0 and 1 of the first page, in the descriptor alone or also in
       // its page copy, which keeps the page fields at the same positions
       "sorter_descriptor_pages", "sorter_descriptor_both": begin
-        wait_insertion(link, 0);
+        wait_insertion(link, 0, 0);
         `FH_SORTER.desc_table.macro.flip_next_write(flip_mask(double) << 17);
         if (memory == "sorter_descriptor_both")
           `FH_SORTER.page_copy.macro.flip_next_write(flip_mask(double) << 17);
         seq = inserted.seq;
       end
       "sorter_next": begin
-        wait_insertion(link, 1);
+        wait_insertion(link, 1, 0);
         `FH_SORTER.next_table.macro.flip_next_write(flip_mask(double));
         seq = inserted.seq - 1;
       end
