@@ -165,7 +165,9 @@ package fh_pkg;
 
   // refusals made by the sorter at insertion
   function automatic logic sorter_refusal(input logic [3:0] reason);
-    return reason inside {R_CONFLICT, R_RELEASED, R_BUDGET, R_NO_DESC, R_LIST_ECC};
+    // written out because Icarus has no inside operator
+    return reason == R_CONFLICT || reason == R_RELEASED || reason == R_BUDGET
+           || reason == R_NO_DESC || reason == R_LIST_ECC;
   endfunction
 
   /* verilator lint_off UNUSEDSIGNAL */
