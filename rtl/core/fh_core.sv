@@ -687,21 +687,23 @@ module fh_core
 
   always_comb
     for (int l = 0; l < 8; l++) begin
-      logic mine;
-      logic control;
-      logic refused;
+      logic                      mine;
+      logic                      control;
+      logic                      refused;
+      logic [CLASS_COUNTERS-1:0] increment;
       mine = frag_taken && frag_record[2:0] == 3'(l);
       control = frag_record[12];
       refused = sorter_refusal(frag_record[19:16]);
-      class_count_inc[l] = '0;
-      class_count_inc[l][CC_STORED] = mine && control && frag_record[11];
-      class_count_inc[l][CC_LATE] = mine && control && frag_record[8];
-      class_count_inc[l][CC_EARLY] = mine && control && frag_record[9];
-      class_count_inc[l][CC_EXPIRED] = mine && control && frag_record[10];
-      class_count_inc[l][CC_REFUSED] = mine && control && refused;
-      class_count_inc[l][CC_CONTROL_MARKS] = count_control_mark[l];
-      class_count_inc[l][CC_DATA_REFUSED] = mine && !control && refused;
-      class_count_inc[l][CC_DATA_MARKS] = count_missing[l] && !count_control_mark[l];
+      increment = '0;
+      increment[CC_STORED] = mine && control && frag_record[11];
+      increment[CC_LATE] = mine && control && frag_record[8];
+      increment[CC_EARLY] = mine && control && frag_record[9];
+      increment[CC_EXPIRED] = mine && control && frag_record[10];
+      increment[CC_REFUSED] = mine && control && refused;
+      increment[CC_CONTROL_MARKS] = count_control_mark[l];
+      increment[CC_DATA_REFUSED] = mine && !control && refused;
+      increment[CC_DATA_MARKS] = count_missing[l] && !count_control_mark[l];
+      class_count_inc[l] = increment;
     end
 
   assign global_count_inc = {

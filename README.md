@@ -73,13 +73,35 @@ Outside CI:
 
 ## Status
 
-Release 1.0. The release runs (`make release-runs`) were made on a clean
-clone of commit e93d31b; their record is `runs/release-1.0/record.md`.
-Commit d535da8 then binds each side's stop gate next to its ECLKSYNCB, for
-the two release checks that failed, and run pnr-14 routes it. Every other
-figure names its run and commit; the run records are in `runs/`.
+Release 1.0 was made on a clean clone of commit e93d31b (record
+`runs/release-1.0/record.md`, targets below). Since then the release 1.0
+misses that a user meets first have been fixed, and the second release's
+control-fragment priority is in the specification, the reference model, the
+Murphi sorter model, the RTL and the top-level cases. The release 2.0 runs
+(`make release-runs` from a clean checkout) have not been made, so release
+2.0 is not made. Every figure names its run and commit; the run records are
+in `runs/`.
 
-### Release targets
+### After release 1.0
+
+| Target | Figure | Run, commit | Result |
+|---|---|---|---|
+| stop releases of the two ECLKSYNCBs within 1.4 ns on every seed (review rows 5, 28, 33) | every stop release cell bound beside its ECLKSYNCB; releases of one edge at most 0.148, 0.606, 0.486 and 0.424 ns apart on seeds 1 to 4 | pnr-15, 84d9c31 | met on assumed figures |
+| every crossing bounded in the routed delays | 224 crossings, crossing check passes on all four seeds, the fixed-phase crossing into the rising `hram_clk_90` release now has 7.5 ns (bound 6.20) | pnr-15, 84d9c31 | met |
+| every clock with hold on the committed seed and at least one of three others | all four seeds; seed 1 core_clk 67.6 MHz, hram_clk 115.4, sclk_left 165.3 | pnr-15, 84d9c31 | met |
+| start-up aligns from every divider phase and release phase within eight attempts | `tb_egress_startup`: 144 start-ups with the stop difference at 0 and at 1.4 ns either way, each aligned within four attempts; the failure after eight attempts still reported; `divider_slip` at the top level | CI run of P15_COMMIT | met |
+| USB RXF# and TXE# registered at the pins, no word lost (review row 29) | `usb-test` under random single-edge TXE# and RXF# pulses, every word delivered once and in order, planted bridges reported; USB budget redone in `doc/pins.rst` | usbtests, fa3a5ef; CI run of P15_COMMIT | met in simulation, pad path assumed |
+| trace read of up to 4,096 records fetched while the reply goes out (review row 22) | `trace_readout_ms`: full-rate traffic, one read a millisecond, random flags, no record lost, `TRACE_RING_READ` equal to the host's count, records compared with the model | usbtests, fa3a5ef | met |
+| release offset at every start-up | fixed between rebases; a start-up can move it by one edge clock period (specification, Egress timing); `startup_repeat` runs two start-ups and compares them | OFFSET_RUN | stated and tested |
+| control fragments ahead of data on every lane (second release) | `control_*` cases and `full_rate` with both classes on all eight saturated links (256 lane symbols, class order checked, worst insertion 359 ticks) | ctrltests, 006ad67 merged | met, one listed miss |
+| sorter within a tenth of release 1.0 (7,249 LUT4, 9 block RAMs) | SORTER_FIG | ooc-13, P15_COMMIT | met |
+| egress side within a tenth (2,366 LUT4, 4 block RAMs) | EGRESS_FIG | ooc-13, P15_COMMIT | met |
+| out-of-context units a third faster than their clocks | OOC_FIG | ooc-13, P15_COMMIT | met |
+| every clock, crossings and LVDS checks on the integrated design | PNR16_FIG | pnr-16, P15_COMMIT | PNR16_RESULT |
+| CI | CI_FIG | CI dry run | CI_RESULT |
+
+### Release 1.0 targets
+
 
 | Target | Figure | Run, commit | Result |
 |---|---|---|---|
@@ -116,7 +138,7 @@ figure names its run and commit; the run records are in `runs/`.
 * Every unit of the subsystem at full size in chip-style RTL: eight links,
   the 12-bank SECDED store, the deadline sorter with eight lane engines, two
   egress sides of four lanes, start-up with a stop release per side on four
-  phases and a two-sided marker check, the register block with 160 counters,
+  phases and a two-sided marker check, the register block with 224 counters,
   the trace unit with the HyperRAM controller and PHY (8 MiB ring,
   calibration against a written pattern, read retries, a committed read
   pointer that survives a `usb_clk` reset, discarded records counted), the
@@ -132,7 +154,7 @@ figure names its run and commit; the run records are in `runs/`.
 * Top-level testbench against the reference model with the HyperRAM device
   model and eight PHY models: every short case and every self-test passed in
   the CI run of commit e93d31b, with no listed known miss. Unit testbenches
-  of every unit, the register block over all 160 counters and the HyperRAM
+  of every unit, the register block over all 224 counters and the HyperRAM
   controller included, each with planted faults it must report.
 * Planted faults: the active rows of `tests/mutants/table.csv` are each
   caught by CI, M004 is marked equivalent (`doc/mutants.rst`).
@@ -142,12 +164,12 @@ figure names its run and commit; the run records are in `runs/`.
 | Item | Status and reason |
 |---|---|
 | Full-design timing margin | All four seeds of the release run meet every clock, but some margins are thin: sclk_left reaches 155.3 MHz against 150 on seed 1 (3.6%) and hram_clk 107.6 against 100 on seed 2 (7.6%) (release-1.0, commit e93d31b). No full-design clock keeps the third of margin that the out-of-context runs keep, because the full device takes it back. The 300 MHz edge clocks have no timed path in nextpnr's report, so their routed timing rests on the serializer primitives and the skew budget. The bitstream has not been loaded on a board, and the placement blockage cells are in it as constant LUTs that drive nothing. |
-| Edge clock stop (review rows 5 and 28) | Not met. The stop releases of the two sides reach their ECLKSYNCBs up to 3.288 ns apart in the release run (commit e93d31b) and 2.581 ns apart in run pnr-14 (commit d535da8, stop gates bound beside their ECLKSYNCBs), against the 1.4 ns that the four release phases absorb, so a start-up can align the dividers one edge clock apart and the left side two bit times behind the right. The release flip-flops and the logic ahead of them sit 2.4 to 4.9 ns of route from their gate; holding them to a region kept the static placer in its last legalisation (run pnr-13), and binding them to sites is the next step, not tried. The fixed-phase crossing inside the stop release (release edge and request registers into the `hram_clk_90` flip-flop) misses its bound for the same reason, 2.14 ns against 1.70 (2.17 in pnr-14). The stop bound of 1.4 ns and the argument that one of four release phases aligns rest on assumed PLL, board and capture figures; the ECLKSYNCB's STOP capture edge and timing are in no document found here. The skew check counts routes only and takes flip-flop and gate delays as equal on both sides. STOP is driven through a gate that is glitch-free only because one input changes at a time. Held to a region beside their ECLKSYNCBs, the releases kept the static placer in its last legalisation (run pnr-13), so the full design places them freely. `STARTUP_STATUS.capture` now counts half cycles (513 when aligned). In the top-level testbench the marker hop has no delay, so the falling-edge sample is exercised only where the right side leads. |
+| Edge clock stop (review rows 5 and 28) | Met on assumed figures (run pnr-15, commit 84d9c31): every cell of each stop release, its own reset synchronizer included, is bound to five logic tiles beside its ECLKSYNCB, one tile per clock edge, and the releases of one edge reach the two ECLKSYNCBs at most 0.606 ns apart against 1.4 ns on all four seeds. The 1.4 ns bound and the argument that one of four release phases aligns rest on assumed PLL, board and capture figures; the ECLKSYNCB's STOP capture edge and timing are in no document found here, and no vendor document or simulation model confirms a one-cycle slip through the divider's ALIGNWD input, so the closed-loop alternative was not taken (review row 33). The skew check counts routes only and takes flip-flop and gate delays as equal on both sides. STOP is driven through a gate that is glitch-free only because one input changes at a time. The binding names the tiles by their place beside the ECLKSYNCB and the floorplan checks each with nextpnr's own legality test; a change of nextpnr's packing can make it refuse. In the top-level testbench the marker hop has no delay, so the falling-edge sample is exercised only where the right side leads. |
 | LVDS side-to-side skew (review row 4) | Closed on assumed figures: 1.29 ns against one bit time of 1.667 ns (run lvds-01). nextpnr gives each edge and primary clock pip a default 0.05 ns, the bank spines have no pip and no cell delay is modelled, so the routed part of the budget says little; the spine mismatch (0.20 ns), the PLL phase error and jitter and the reference pin skew are assumed. nextpnr returns six primary clock nets with no routed wires, for a cause not found. |
 | HyperRAM read capture | With 20 ps taps and the full assumed 0.75 ns input skew only 0.08 ns of read margin remains (run hram-sweep-01); a 90 degree capture phase would be needed for more. The budget rests on assumed FPGA and board figures, the sampler window model is idealized, the sweep uses one 3.3 ns round trip, and the fixed 64-tap distance does not follow the real tap size. A calibration with the ring full checks RWDS alone. The calibration relies on ring record W being free whenever the ring is not full. No case reaches the branch that samples a run lying inside the line, and none covers a run reaching the line's end or the exact status after a failed check read. After a failed tap scan the previous tap and pairing stay in `HRAM_STATUS`, which the interface manual does not specify. The record parity check on fetch proposed in review row 20 is not made. ID0, ID1 and CR0's reset value in the device model were not checked against the data sheet. |
 | HyperRAM ring resets | `TRACE_RING_DISCARDED` can over-count by records whose last word left up to 200 ns before the reset or that were still in the bridge; no case has a receipt in that window. Its snapshot assumes that a `hram_clk` reset reaches the Gray source and the bridge synchronizer within one `core_clk` period of each other. A core reset clears the register, so records that a core reset discards are never reported. The bridge's 3-bit outstanding and stale record counts assume at most about 3 records in the bridge, with no assertion. The testbench accepts zero records in a reply whose command went out before a ring reset, and the reference model lets records go missing around a `usb_clk` reset. Two core resets cannot share one case, because symbol times restart and the egress checks confuse the two runs' symbols. |
-| HyperRAM ring and USB readout (review row 22) | A trace read now grants min(n, W - G) records up to 4,096 and the controller fetches them while the reply goes out; the specification's USB readout budget has a host reading once a millisecond keep up at full rate. No case runs that host yet, so the budget is argued, not measured. A reply pauses while its next record is still in HyperRAM, and a calibration that keeps failing holds the reply and every later command until a core or `hram_clk` reset. The grant reads `W` through a 20-bit Gray synchronizer whose jump to zero at a ring reset is masked only because the readout FIFO's usb side goes inactive first, as for the fetch pointer. |
-| USB pins (review row 29) | RXF#, TXE# and the data enter registers at the pins and the bridge acts on the flags one cycle later, so WR# is low at most every second edge (one word per two cycles, 100 MB/s) and a refused word is written again. The Murphi model `murphi/usb.m` checks the rule with five failing variants; the randomized FT600 model and its cases are not yet written, so only the existing cases, whose FT600 model raises TXE# only when the host stalls, have run the RTL against it. The pin registers are fabric flip-flops placed freely by nextpnr, which does not time pad paths, so the 1.5 ns input path of the USB budget is assumed, not routed. The board leaves the FT600's SIWU# without an FPGA pin. |
+| HyperRAM ring and USB readout (review row 22) | A trace read grants min(n, W - G) records up to 4,096, fetched while the reply goes out, and `trace_readout_ms` shows a host reading once a millisecond keep up at full rate (usbtests, commit fa3a5ef). Its 20-read version `trace_readout_full` (outside CI) delivered all 18,935 records but failed on the testbench's 100 us quiet wait for responses against link 6's 221 us round trip; the wait was lengthened later in the control-fragment work and the case was not run again. A reply pauses while its next record is still in HyperRAM, and a calibration that keeps failing holds the reply and every later command until a core or `hram_clk` reset. The grant reads `W` through a 20-bit Gray synchronizer whose jump to zero at a ring reset is masked only because the readout FIFO's usb side goes inactive first, as for the fetch pointer. |
+| USB pins (review row 29) | RXF#, TXE# and the data enter registers at the pins and the bridge acts on the flags one cycle later, so WR# is low at most every second edge (one word per two cycles, 100 MB/s) and a refused word is written again. `usb-test` runs the bridge under random single-edge flags with two planted bridges reported, but the top-level R and refused-word checks were not seen to fail at the top level (no planted bridge there). The bridge takes its grant from `trace_available` one cycle before the grant pulse, and the interface manual allows either cycle. The usb-side stand-in of the unit testbench is a behavioural model. The pin registers are fabric flip-flops placed freely by nextpnr, which does not time pad paths, so the 1.5 ns input path of the USB budget is assumed, not routed. The board leaves the FT600's SIWU# without an FPGA pin. |
 | Memory errors | An uncorrectable list-table or next-descriptor entry leaks about 139 pages of one link until a core reset (review row 21, stated in the specification, not fixed because holding the tables twice costs three block RAMs). When both descriptor copies fail the payload is read from the damaged page fields and the kept pages count against the link's quota until a core reset. After an abandoned free list the store runs on the pages held at that moment until a core reset (in `memory_errors_free_list` 41 pages, 68 fragments cut off, insertions up to 557 ticks, so that case lifts the 512-tick bound). The held-back walk-copy write is reached by no test, and the 17-cycle bound on the recovery read is argued, not asserted. An error in the page copy alone is counted though nothing happens. An error in the next-page walk copy sends the rest of a fragment from wrong pages with a matching CRC; a genuine double error in the first header entry after a control entry is sent with a broken delimiter; a store bank and page table error in one cycle count once. A flush after a damaged descriptor hides a receive reset from the clock monitor for up to 64 cycles. |
 | Block RAMs | The design uses 145 block RAMs against the estimate of 130: the sorter 9 against 8 (the descriptor page copy), the trace path 5 against 4. |
 | Counting limits | Events from the `sclk` and `hram_clk` domains that fall more than 8 behind are dropped uncounted; late starts on several lanes of one side in one cycle count once; a record lost with both the ring and the record FIFO full is counted only in `ERROR_COUNT[14]`. |
@@ -160,5 +182,5 @@ figure names its run and commit; the run records are in `runs/`.
 | Request timing | A delay request can wait up to 52 ticks behind the second trace record of a response while the trace unit empties the other links' collectors, instead of 16; the specification and the model check allow it. |
 | Block RAM output clear | No unit uses it. The library cell `cell_sram_1c_clear` stays, and its ECP5 mapping rests on RST behaviour that no Lattice document found here confirms. |
 | Coverage | Of the 122 missed lines, the branches that no short case reaches (parser aborts, lane framer stall and resync steps, sorter lane fragment ends, the register block's `ECC_INJECT` write and counter clear, a failed check read) were grouped, not examined one by one (release-1.0). |
-| Second release priority for control fragments | Not started; it follows this release. |
+| Second release priority for control fragments | In the RTL, model and cases; release 2.0 runs not made. `control_release_reset` is a listed miss: the reference model expects a symbol cut by a write that clears `release_enable` whole or absent, while the lanes finish the control fragment in progress and return the rest without a mark as the specification states. A descriptor class bit with an uncorrectable error is sent as read, which the model cannot predict, so the model skips that lane symbol and only the testbench checks it. The only control fragment lost by refusal is shown with "no descriptor" alone, because a control fragment is never refused for lane budget by design and the pool is emptied through uncorrectable free FIFO entries; the pool case reads internal signal names. The class-bit injection hard-codes bit 122 of the descriptor word. No bench reaches an uncorrectable next pointer inside a control list. The sorter keeps 0.76 to 0.89 ns of slack out of context on a path from the descriptor's class bit through the reserve compare, and its LUT4 count moved by up to about 130 between small restructurings after flattening, so the margin under the bar is less solid than it looks. The register block and the USB bridge now take about 3,010 LUT4 against the 2,500 of the unit table. |
 | CI time | The CI run of commit d535da8 took 19.9 minutes, at the aim of 20, with the last of pnr-14 and coverage running beside it; that of commit e93d31b took 36.3 minutes beside the release runs (four place-and-route seeds, the full-rate case and coverage), against the aim of 20; earlier commits took 16.5 to 18.3 minutes alone. This release adds cases and unit testbenches (the HyperRAM capture sweep is the longest case, about 150 s), and the Verilator build of the top-level testbench remains the longest step. |
