@@ -1737,6 +1737,13 @@ of 4 block RAMs is less than one, so neither unit may add a block RAM.
      - 2,366
      - 4
 
+The control class keeps both units within the bar (run ooc-13, commit
+9725435): the sorter takes 7,054 LUT4 (+7.0%), 5,773 flip-flops and 9 block
+RAMs, and the egress side, which did not change, 2,151 LUT4, 3,254
+flip-flops and 4 block RAMs. The lane engines of the sorter build every
+header and mark, so the class bit and the control marks cost the egress side
+nothing.
+
 List entry and descriptor width. The list entry holds 64 data bits and 8
 check bits, the width of the two block RAMs that held the 49 bits and 7 check
 bits of a single-class entry. The class bit takes one of the six spare data
