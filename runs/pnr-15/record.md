@@ -93,10 +93,21 @@ none.
 The static placer finished on every seed of the three runs. The three
 `make seeds` runs took 91, 23 and 46 minutes on the shared machine.
 
+## Simulation of the same RTL
+
+`make sim-divider_slip` passes on the RTL of commit 84d9c31 (48 fragments
+judged, 7 symbols released), and so do `smoke`, `counter_slip`,
+`core_reset_egress` and `sim-xcheck`. `tb_egress_startup` aligns all 144
+start-ups of its sweep within four attempts (86 on the first, 34 on the
+second, 12 on the third, 12 on the fourth) and fails the 3.56 ns difference
+after eight attempts.
+
 ## Not checked
 
 The crossing check of the first run was not run, because its synthesis was
-overwritten before the check. The ECLKSYNCB capture window, the PLL and
+overwritten before the check. The other top-level cases, the full-rate
+case, line coverage, the gate-level smoke run and a whole `make test` were
+not run on commit 84d9c31. The ECLKSYNCB capture window, the PLL and
 board figures of the stop bound and the cell delays of the release path
 remain assumed as the pin and clock plan states.
 `placement.png` is seed 1, the blocked rows in dark grey.
