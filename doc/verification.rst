@@ -477,12 +477,16 @@ The first delimiter of a symbol must start on all eight lanes within one core
 cycle (20 ns) of each other, and within one bit time (1,667 ps), because the
 pool board takes both sides as one bus. The offset of each lane's start from
 the simulation time of the symbol's deadline must lie between 639 and 650
-ticks. The rebase that follows a start-up sequence or a core reset sets
-``egress_offset`` with an error below one tick, and an ``air_time`` load moves
-it exactly. Between two rebases the offsets of all lanes must therefore stay
-within one bit time of each other, loads included. A rebase may move them by
-less than one core cycle, so the smallest offsets of the intervals between
-rebases must lie less than 20,000 ps apart.
+ticks. An ``air_time`` load moves ``egress_offset`` exactly, so between two
+rebases (a start-up sequence or a core reset) the offsets of all lanes must
+stay within one bit time of each other, loads included. A rebase may move the
+offset by whole edge clock periods, at most one ``sclk`` period
+(specification, Release offset). For each lane the check takes the offset of
+its first symbol after each rebase. Those of two rebases must differ by a
+multiple of one sixth of a tick (3,333.3 ps) within 2 ps, because the
+simulator puts every edge clock edge on a whole picosecond, and those of all
+rebases must lie within 6,669 ps of each other. ``check.log`` lists the
+offsets of each lane by rebase.
 
 Final registers
 ~~~~~~~~~~~~~~~
@@ -965,7 +969,8 @@ symbol, and a core reset after which ``air_time`` restarts at zero) and check
 that each passes, and that each of several corrupted copies fails with the
 expected message. Copies of the normal run with one request lost in a
 transmit reset, and of the core reset run with the release offset moved by
-two side cycles after the reset, must pass.
+one edge clock period after the reset, must pass. Copies of the core reset run
+with the offset moved by two side cycles or by 1,000 ps must fail.
 
 The environment variable ``FHMODEL_MUTANT`` switches one rule of the model or
 the check to a deliberately wrong variant. The run directories used by the
@@ -1188,6 +1193,9 @@ the message named in its first line. A case listed in
    * - ``smoke``
      - eight links at the short period, two fragments a symbol
      - 22
+   * - ``startup_repeat``
+     - a second start-up, with the right edge clock restart held back by one edge in its first attempt, aligns on the second attempt and moves the release offset by one edge clock period, within the rule of the specification
+     - 27
    * - ``stalls_crc``
      - bad frames and gaps on every link, judged and counted
      - 25
@@ -1205,7 +1213,8 @@ The run times are the simulator's wall time in ``make -j4 sim sim-selftest``
 of commit 7d46e72 on this machine, four cases at a time, without the model
 check (at most 1 s each). The whole target took 226 s. ``skip_full_entry``
 runs at the reference symbol period and simulates 951 us, the other new cases
-396 us or less.
+396 us or less. ``startup_repeat`` was timed three cases at a time in run
+startup-offset-01.
 
 Some cases aim an event at one core cycle, which they name by the value of
 ``air_time`` in that cycle, and fail when the event did not land in it. A
@@ -1421,6 +1430,10 @@ first line:
    * - ``selftest_error_event``
      - an uncorrectable link buffer word reported to the check against the
        next fragment
+   * - ``selftest_startup_repeat``
+     - ``egress_offset`` forced two ``sclk`` cycles above its value after the
+       second start-up of ``startup_repeat``, which the check must report as
+       a step of more than one ``sclk`` period
 
 Four-state run
 --------------
