@@ -103,7 +103,7 @@ does not have. The specification now states the rule (Release offset), and
 the model holds every rebase to it, where it accepted any step below one core
 cycle before.
 
-Not run: the full-rate case on this branch, a start-up at the third or
+Not run: the full-rate case on commit eb1c214, a start-up at the third or
 fourth release edge in `startup_repeat`, and any case with delays on the stop
 path, which the testbench does not model. In the simulation every edge is
 ideal, so the sampling case with `p` at 0 or 6.667 ns is never reached, and
