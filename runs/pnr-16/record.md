@@ -42,7 +42,13 @@ HyperRAM controller's taken count through the bridge's grant logic:
 usb_clk  9.37 ns / 10.00, 8 levels, 7.55 routing  u_core.u_hram.usb_taken -> u_core.u_hram.issued
 ```
 
-The core clock fell from 67.6 MHz in pnr-15 to 60.4 MHz on seed 1, with
-the sorter's admission path among the longest. Not run on this commit: the
+The core clock fell from 67.6 MHz in pnr-15 to 60.4 MHz on seed 1. Its
+longest path on seed 1 is in the store's write arbiter, 16.56 ns with 14.01
+ns of routing, so the cause is placement, not the new logic:
+
+```
+core_clk  16.56 ns / 20.00, 12 levels, 14.01 routing  u_core.u_store.write.grant -> u_core.u_store.write.choice
+```
+ Not run on this commit: the
 gate-level smoke run, the full-rate case and coverage, so these are not
 release 2.0 runs.
