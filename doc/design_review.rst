@@ -351,7 +351,11 @@ README.
      - the sorter pipeline model with the two-class entry, the sorter
        testbench with eight takes and seven control insertions into mixed
        lists asserting the 512-tick bound, the top-level insertion assertion
-     - open
+     - closed in simulation: the Murphi sorter model with both classes
+       (model record, commit f0a4da7), whose variant with a dependent next
+       pointer read fails, and ``sorter-classes-test``, whose 1,440-byte
+       insertion behind eight takes and seven control insertions ends 495
+       ticks after its stamp
    * - 31
      - link 2 sends one control fragment (count 1) and eight data fragments
        of a symbol, and the control fragment fails its FCS or expires. The
@@ -366,7 +370,10 @@ README.
      - model rule and unit test; top-level cases losing the only control
        fragment by FCS error, by expiry and by refusal, each with exactly
        one control mark
-     - open
+     - closed in simulation: ``control_lost`` (FCS error and expiry) and
+       ``control_pool`` (refusal for no descriptor, each such symbol with
+       exactly one control mark); a control fragment is never refused for
+       lane budget by design, so that refusal has no case
    * - 32
      - with 40 lane bytes kept for one mark, nine 1,024-byte data fragments
        (count 10) and one control fragment (count 2) commit 10,640 bytes
@@ -381,7 +388,9 @@ README.
      - model unit test; top-level case with that symbol followed by normal
        ones, a fragment refused for lane budget, both marks sent and no late
        start
-     - open
+     - closed in simulation: the model unit tests and ``control_budget``
+       (eight data fragments and the control fragment admitted, one data
+       fragment refused for lane budget, both marks sent, no late start)
    * - 33
      - Stopping one side's edge clock cannot slip its divider by one cycle:
        a stop held for one ``hram_clk`` period (10 ns) moves that side by
