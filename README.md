@@ -113,7 +113,7 @@ in `runs/`.
 | stop release of the two ECLKSYNCBs (review rows 5 and 28) | releases up to 3.288 ns apart against the 1.4 ns the four release phases absorb | release-1.0, e93d31b | not met (known issues); 2.581 ns apart in run pnr-14, commit d535da8, with the stop gates bound beside their ECLKSYNCBs |
 | every port with its pin and I/O standard | 158 ports on 176 pins, each with site, bank, VCCIO and I/O type | `make check-pins`, in CI | met |
 | I/O timing budget of each external interface, assumed figures marked | RGMII receive and transmit (PHY in RGMII-ID mode, assumed), LVDS data and forwarded clock, USB FIFO, HyperRAM, MDIO and MDC in `doc/pins.rst` | document | written; the USB budget does not hold for RXF# and TXE# (known issues) |
-| eight links at line rate into the store, release at the fixed offset on all sixteen pairs, the trace at full rate into HyperRAM with concurrent readout | 1,344 fragments over 30 symbols, all stored and released, worst insertion 359 ticks against 512, lane spread and side skew 0 ps, release offset constant at 12.816667 us, 1,424 trace records through HyperRAM read by the host, none lost, bus efficiency 82.0% against 70% | release-1.0, e93d31b | met |
+| eight links at line rate into the store, release at the fixed offset on all sixteen pairs, the trace at full rate into HyperRAM with concurrent readout | 1,344 fragments over 30 symbols, all stored and released, worst insertion 359 ticks against 512, lane spread and side skew 0 ps, release offset constant at 12.816667 us within the run (a start-up can move it by one edge clock period, see After release 1.0), 1,424 trace records through HyperRAM read by the host, none lost, bus efficiency 82.0% against 70% | release-1.0, e93d31b | met |
 | line coverage of the RTL at least 90%, missed lines by reason | 3,491 of 3,613 lines, 96.6%, every short case passing under the coverage build; the missed lines by reason in the run record | release-1.0, e93d31b | met |
 | smoke test on the synthesized netlist | `smoke` passes on the netlist with the Yosys ECP5 cell models and the project's models of the cells they lack, judged by the reference model; its self-test's stuck-at fault is reported | release-1.0, e93d31b | met |
 | four-state run with no unknown control output after reset | `make sim-xcheck`, every unit in, and its self-test | CI run of e93d31b | met |
@@ -169,7 +169,7 @@ in `runs/`.
 | HyperRAM read capture | With 20 ps taps and the full assumed 0.75 ns input skew only 0.08 ns of read margin remains (run hram-sweep-01); a 90 degree capture phase would be needed for more. The budget rests on assumed FPGA and board figures, the sampler window model is idealized, the sweep uses one 3.3 ns round trip, and the fixed 64-tap distance does not follow the real tap size. A calibration with the ring full checks RWDS alone. The calibration relies on ring record W being free whenever the ring is not full. No case reaches the branch that samples a run lying inside the line, and none covers a run reaching the line's end or the exact status after a failed check read. After a failed tap scan the previous tap and pairing stay in `HRAM_STATUS`, which the interface manual does not specify. The record parity check on fetch proposed in review row 20 is not made. ID0, ID1 and CR0's reset value in the device model were not checked against the data sheet. |
 | HyperRAM ring resets | `TRACE_RING_DISCARDED` can over-count by records whose last word left up to 200 ns before the reset or that were still in the bridge; no case has a receipt in that window. Its snapshot assumes that a `hram_clk` reset reaches the Gray source and the bridge synchronizer within one `core_clk` period of each other. A core reset clears the register, so records that a core reset discards are never reported. The bridge's 3-bit outstanding and stale record counts assume at most about 3 records in the bridge, with no assertion. The testbench accepts zero records in a reply whose command went out before a ring reset, and the reference model lets records go missing around a `usb_clk` reset. Two core resets cannot share one case, because symbol times restart and the egress checks confuse the two runs' symbols. |
 | HyperRAM ring and USB readout (review row 22) | A trace read grants min(n, W - G) records up to 4,096, fetched while the reply goes out, and `trace_readout_ms` shows a host reading once a millisecond keep up at full rate (usbtests, commit fa3a5ef). Its 20-read version `trace_readout_full` (outside CI) delivered all 18,935 records but failed on the testbench's 100 us quiet wait for responses against link 6's 221 us round trip; the wait was lengthened later in the control-fragment work and the case was not run again. A reply pauses while its next record is still in HyperRAM, and a calibration that keeps failing holds the reply and every later command until a core or `hram_clk` reset. The grant reads `W` through a 20-bit Gray synchronizer whose jump to zero at a ring reset is masked only because the readout FIFO's usb side goes inactive first, as for the fetch pointer. |
-| USB pins (review row 29) | RXF#, TXE# and the data enter registers at the pins and the bridge acts on the flags one cycle later, so WR# is low at most every second edge (one word per two cycles, 100 MB/s) and a refused word is written again. `usb-test` runs the bridge under random single-edge flags with two planted bridges reported, but the top-level R and refused-word checks were not seen to fail at the top level (no planted bridge there). The bridge takes its grant from `trace_available` one cycle before the grant pulse, and the interface manual allows either cycle. The usb-side stand-in of the unit testbench is a behavioural model. The pin registers are fabric flip-flops placed freely by nextpnr, which does not time pad paths, so the 1.5 ns input path of the USB budget is assumed, not routed. The board leaves the FT600's SIWU# without an FPGA pin. |
+| USB pins (review row 29) | RXF#, TXE# and the data enter registers at the pins and the bridge acts on the flags one cycle later, so WR# is low at most every second edge (one word per two cycles, 100 MB/s) and a refused word is written again. `usb-test` runs the bridge under random single-edge flags with two planted bridges reported, but the top-level R and refused-word checks were not seen to fail at the top level (no planted bridge there). The bridge takes its grant from `trace_available` one cycle before the grant pulse, and the interface manual allows either cycle. The usb-side stand-in of the unit testbench is a behavioural model. The pin registers are fabric flip-flops placed freely by nextpnr, which does not time pad paths, so the 1.5 ns input path of the USB budget is assumed, not routed. The pin registers and the per-record sent flag have no reset and are unknown until the first `usb_clk` edge (the four-state run passes). The last records of a grant can wait up to 1,024 `hram_clk` cycles for the fetch age rule. A trace read count of 0 is taken as 1. The bridge's out-of-context `usb_clk` figure fell from 183.2 to 169.1 MHz (run ooc-13), its worst path from the receive head to the register bus request. The board leaves the FT600's SIWU# without an FPGA pin. |
 | Memory errors | An uncorrectable list-table or next-descriptor entry leaks about 139 pages of one link until a core reset (review row 21, stated in the specification, not fixed because holding the tables twice costs three block RAMs). When both descriptor copies fail the payload is read from the damaged page fields and the kept pages count against the link's quota until a core reset. After an abandoned free list the store runs on the pages held at that moment until a core reset (in `memory_errors_free_list` 41 pages, 68 fragments cut off, insertions up to 557 ticks, so that case lifts the 512-tick bound). The held-back walk-copy write is reached by no test, and the 17-cycle bound on the recovery read is argued, not asserted. An error in the page copy alone is counted though nothing happens. An error in the next-page walk copy sends the rest of a fragment from wrong pages with a matching CRC; a genuine double error in the first header entry after a control entry is sent with a broken delimiter; a store bank and page table error in one cycle count once. A flush after a damaged descriptor hides a receive reset from the clock monitor for up to 64 cycles. |
 | Block RAMs | The design uses 145 block RAMs against the estimate of 130: the sorter 9 against 8 (the descriptor page copy), the trace path 5 against 4. |
 | Counting limits | Events from the `sclk` and `hram_clk` domains that fall more than 8 behind are dropped uncounted; late starts on several lanes of one side in one cycle count once; a record lost with both the ring and the record FIFO full is counted only in `ERROR_COUNT[14]`. |
