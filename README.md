@@ -89,11 +89,11 @@ in `runs/`.
 | stop releases of the two ECLKSYNCBs within 1.4 ns on every seed (review rows 5, 28, 33) | every stop release cell bound beside its ECLKSYNCB; releases of one edge at most 0.148, 0.606, 0.486 and 0.424 ns apart on seeds 1 to 4 | pnr-15, 84d9c31 | met on assumed figures |
 | every crossing bounded in the routed delays | 224 crossings, crossing check passes on all four seeds, the fixed-phase crossing into the rising `hram_clk_90` release now has 7.5 ns (bound 6.20) | pnr-15, 84d9c31 | met |
 | every clock with hold on the committed seed and at least one of three others | all four seeds; seed 1 core_clk 67.6 MHz, hram_clk 115.4, sclk_left 165.3 | pnr-15, 84d9c31 | met |
-| start-up aligns from every divider phase and release phase within eight attempts | `tb_egress_startup`: 144 start-ups with the stop difference at 0 and at 1.4 ns either way, each aligned within four attempts; the failure after eight attempts still reported; `divider_slip` at the top level | CI dry run of de7717f | met |
-| USB RXF# and TXE# registered at the pins, no word lost (review row 29) | `usb-test` under random single-edge TXE# and RXF# pulses, every word delivered once and in order, planted bridges reported; USB budget redone in `doc/pins.rst` | usbtests, fa3a5ef; CI dry run of de7717f | met in simulation, pad path assumed |
+| start-up aligns from every divider phase and release phase within eight attempts | `tb_egress_startup`: 144 start-ups with the stop difference at 0 and at 1.4 ns either way, each aligned within four attempts; the failure after eight attempts still reported; `divider_slip` at the top level | CI dry run of 09b344e | met |
+| USB RXF# and TXE# registered at the pins, no word lost (review row 29) | `usb-test` under random single-edge TXE# and RXF# pulses, every word delivered once and in order, planted bridges reported; USB budget redone in `doc/pins.rst` | usbtests, fa3a5ef; CI dry run of 09b344e | met in simulation, pad path assumed |
 | trace read of up to 4,096 records fetched while the reply goes out (review row 22) | `trace_readout_ms`: full-rate traffic, one read a millisecond, random flags, no record lost, `TRACE_RING_READ` equal to the host's count, records compared with the model | usbtests, fa3a5ef | met |
 | release offset at every start-up (12.813333 against 12.816667 us) | the dividers restart on either parity of edge clock cycle against `core_clk`, so the offset is fixed between rebases and a start-up can move it by one edge clock period (specification, Release offset); `startup_repeat` runs two start-ups and the model holds every rebase to that rule, its self-test reported | startup-offset-01, eb1c214 | stated and tested |
-| control fragments ahead of data on every lane (second release) | `control_*` cases and `full_rate` with both classes on all eight saturated links (256 lane symbols, class order checked, worst insertion 359 ticks) | ctrltests, 006ad67 merged | met, one listed miss |
+| control fragments ahead of data on every lane (second release) | `control_*` cases and `full_rate` with both classes on all eight saturated links (256 lane symbols, class order checked, worst insertion 359 ticks) | ctrltests, 006ad67 merged; CI dry run of 09b344e | met, two listed misses (`control_release_reset`, `control_memory_errors`) |
 | sorter within a tenth of release 1.0 (7,249 LUT4, 9 block RAMs) | 7,054 LUT4 (+7.0%), 5,773 flip-flops, 9 block RAMs | ooc-13, 9725435 | met |
 | egress side within a tenth (2,366 LUT4, 4 block RAMs) | 2,151 LUT4, 3,254 flip-flops, 4 block RAMs, unchanged, because the sorter's lane engines build every header and mark | ooc-13, 9725435 | met |
 | out-of-context units a third faster than their clocks | eight units, each above its raised constraint (sorter 70.9 MHz against 66.7, HyperRAM controller hram_clk 151.1 against 133.3); the new stop release unit 285.6 MHz against 133.3 (pnr-15 record) | ooc-13, 9725435 | met |
@@ -183,5 +183,5 @@ in `runs/`.
 | Block RAM output clear | No unit uses it. The library cell `cell_sram_1c_clear` stays, and its ECP5 mapping rests on RST behaviour that no Lattice document found here confirms. |
 | Coverage | Of the 122 missed lines, the branches that no short case reaches (parser aborts, lane framer stall and resync steps, sorter lane fragment ends, the register block's `ECC_INJECT` write and counter clear, a failed check read) were grouped, not examined one by one (release-1.0). |
 | Release 2.0 | Not made. The release runs on one commit from a clean checkout (`make release-runs`: out-of-context units, seeds, crossings, LVDS checks, gate-level smoke and its self-test, with the full-rate case and coverage beside them) have not been run on the design with the control class. Runs pnr-16 and ooc-13 cover the place-and-route part on commit 9725435; the gate-level smoke run, coverage and the full-rate case with both classes on the merged design (the full-rate case passed on the control-fragment branch with main at 006ad67) were not run, and the hand-off documents were not reread for the control class beyond the specification, interface manual and design review. |
-| Second release priority for control fragments | In the RTL, model and cases; release 2.0 runs not made. `control_release_reset` is a listed miss: the reference model expects a symbol cut by a write that clears `release_enable` whole or absent, while the lanes finish the control fragment in progress and return the rest without a mark as the specification states. A descriptor class bit with an uncorrectable error is sent as read, which the model cannot predict, so the model skips that lane symbol and only the testbench checks it. The only control fragment lost by refusal is shown with "no descriptor" alone, because a control fragment is never refused for lane budget by design and the pool is emptied through uncorrectable free FIFO entries; the pool case reads internal signal names. The class-bit injection hard-codes bit 122 of the descriptor word. No bench reaches an uncorrectable next pointer inside a control list. The sorter keeps 0.76 to 0.89 ns of slack out of context on a path from the descriptor's class bit through the reserve compare, and its LUT4 count moved by up to about 130 between small restructurings after flattening, so the margin under the bar is less solid than it looks. The register block and the USB bridge now take about 3,010 LUT4 against the 2,500 of the unit table. |
+| Second release priority for control fragments | In the RTL, model and cases; release 2.0 runs not made. `control_memory_errors` is a listed miss: a double list-table error injected at the insertion of one fragment refuses the next fragment of that list instead, so the model and the RTL differ by one stored fragment on link 2, and whether the testbench's injection cycle or the operation engine is at fault was not found. `control_release_reset` is a listed miss: the reference model expects a symbol cut by a write that clears `release_enable` whole or absent, while the lanes finish the control fragment in progress and return the rest without a mark as the specification states. A descriptor class bit with an uncorrectable error is sent as read, which the model cannot predict, so the model skips that lane symbol and only the testbench checks it. The only control fragment lost by refusal is shown with "no descriptor" alone, because a control fragment is never refused for lane budget by design and the pool is emptied through uncorrectable free FIFO entries; the pool case reads internal signal names. The class-bit injection hard-codes bit 122 of the descriptor word. No bench reaches an uncorrectable next pointer inside a control list. The sorter keeps 0.76 to 0.89 ns of slack out of context on a path from the descriptor's class bit through the reserve compare, and its LUT4 count moved by up to about 130 between small restructurings after flattening, so the margin under the bar is less solid than it looks. The register block and the USB bridge now take about 3,010 LUT4 against the 2,500 of the unit table. |
 | CI time | The CI run of commit d535da8 took 19.9 minutes, at the aim of 20, with the last of pnr-14 and coverage running beside it; that of commit e93d31b took 36.3 minutes beside the release runs (four place-and-route seeds, the full-rate case and coverage), against the aim of 20; earlier commits took 16.5 to 18.3 minutes alone. This release adds cases and unit testbenches (the HyperRAM capture sweep is the longest case, about 150 s), and the Verilator build of the top-level testbench remains the longest step. |
