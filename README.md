@@ -98,7 +98,7 @@ in `runs/`.
 | egress side within a tenth (2,366 LUT4, 4 block RAMs) | 2,151 LUT4, 3,254 flip-flops, 4 block RAMs, unchanged, because the sorter's lane engines build every header and mark | ooc-13, 9725435 | met |
 | out-of-context units a third faster than their clocks | eight units, each above its raised constraint (sorter 70.9 MHz against 66.7, HyperRAM controller hram_clk 151.1 against 133.3); the new stop release unit 285.6 MHz against 133.3 (pnr-15 record) | ooc-13, 9725435 | met |
 | every clock, crossings and LVDS checks on the integrated design | all four seeds meet every clock with hold (seed 1 core_clk 60.4 MHz, usb_clk 106.8, sclk_left 160.4); 226 crossings pass and the stop releases are at most 0.510 ns apart on every seed | pnr-16, 9725435 | met |
-| CI | CI_FIG | CI dry run | CI_RESULT |
+| CI | `.ci/run` on a clean clone with an empty HOME passed in 38.6 minutes, against the aim of 20, with two listed known misses | CI dry run of 09b344e | passed, over the time aim (known issues) |
 
 ### Release 1.0 targets
 
@@ -184,4 +184,4 @@ in `runs/`.
 | Coverage | Of the 122 missed lines, the branches that no short case reaches (parser aborts, lane framer stall and resync steps, sorter lane fragment ends, the register block's `ECC_INJECT` write and counter clear, a failed check read) were grouped, not examined one by one (release-1.0). |
 | Release 2.0 | Not made. The release runs on one commit from a clean checkout (`make release-runs`: out-of-context units, seeds, crossings, LVDS checks, gate-level smoke and its self-test, with the full-rate case and coverage beside them) have not been run on the design with the control class. Runs pnr-16 and ooc-13 cover the place-and-route part on commit 9725435; the gate-level smoke run, coverage and the full-rate case with both classes on the merged design (the full-rate case passed on the control-fragment branch with main at 006ad67) were not run, and the hand-off documents were not reread for the control class beyond the specification, interface manual and design review. |
 | Second release priority for control fragments | In the RTL, model and cases; release 2.0 runs not made. `control_memory_errors` is a listed miss: a double list-table error injected at the insertion of one fragment refuses the next fragment of that list instead, so the model and the RTL differ by one stored fragment on link 2, and whether the testbench's injection cycle or the operation engine is at fault was not found. `control_release_reset` is a listed miss: the reference model expects a symbol cut by a write that clears `release_enable` whole or absent, while the lanes finish the control fragment in progress and return the rest without a mark as the specification states. A descriptor class bit with an uncorrectable error is sent as read, which the model cannot predict, so the model skips that lane symbol and only the testbench checks it. The only control fragment lost by refusal is shown with "no descriptor" alone, because a control fragment is never refused for lane budget by design and the pool is emptied through uncorrectable free FIFO entries; the pool case reads internal signal names. The class-bit injection hard-codes bit 122 of the descriptor word. No bench reaches an uncorrectable next pointer inside a control list. The sorter keeps 0.76 to 0.89 ns of slack out of context on a path from the descriptor's class bit through the reserve compare, and its LUT4 count moved by up to about 130 between small restructurings after flattening, so the margin under the bar is less solid than it looks. The register block and the USB bridge now take about 3,010 LUT4 against the 2,500 of the unit table. |
-| CI time | The CI run of commit d535da8 took 19.9 minutes, at the aim of 20, with the last of pnr-14 and coverage running beside it; that of commit e93d31b took 36.3 minutes beside the release runs (four place-and-route seeds, the full-rate case and coverage), against the aim of 20; earlier commits took 16.5 to 18.3 minutes alone. This release adds cases and unit testbenches (the HyperRAM capture sweep is the longest case, about 150 s), and the Verilator build of the top-level testbench remains the longest step. |
+| CI time | The CI run of commit 09b344e took 38.6 minutes against the aim of 20, alone on the machine for its last half; the Verilator build of the top-level testbench took about 31 minutes of it, with four compiler jobs of about 25 minutes each, because every case is compiled into one binary and the control and readout cases added to it. Splitting the case list over several binaries or lowering the optimisation of the case code is the next step, not tried. Earlier, commit d535da8 took 19.9 minutes. |
