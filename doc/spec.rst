@@ -1430,7 +1430,8 @@ uncorrectable word does depends on the memory:
      - the record is passed on as a damaged record (type 15)
    * - sorter list table
      - an insertion that reads it is refused with reason 15 and its pages
-       are returned; a release take that reads it hands an empty list to the
+       are returned. A refused insertion leaves the entry as it is, so every
+       later insertion of that link and symbol is refused too. A release take that reads it hands an empty list to the
        lane engine, which sends the count-0 mark, and writes the entry
        empty. Both classes' fields are in the one word, so both lists are
        lost together. The fragments of that list are not released, and their

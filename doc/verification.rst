@@ -470,6 +470,13 @@ taken within 17 ticks of such a write, or whose sending overlaps the end of
 the interval, may be present or absent. Every lane must send every due symbol
 once, in release order, and nothing else.
 
+A symbol whose sending overlaps a write that clears ``release_enable`` may
+also end after any of its lines, because the lane finishes the fragment in
+progress and returns the rest of both lists without a mark. The lines it
+sends must then equal the first lines the model expects for it. A symbol cut
+by a core reset, a side reset, an ``air_time`` load or the end of the run is
+sent whole or not at all.
+
 An ``air_time`` load ends the takes of its time base entry but not the
 sending. A symbol taken before the load is due at its release time in the old
 time base, also when that falls after the load, and the lanes send it in the
@@ -630,8 +637,10 @@ table states:
    * - ``sorter_list_take``
      - the count-0 mark alone on the link's lane for the symbol
    * - ``sorter_list_insert``
-     - the record with reason 15 where the judgement stores it, and any
-       lines or none on the link's lane for the symbol
+     - the record with reason 15 where the judgement stores it or refuses it
+       for the lane budget, the same for every later fragment of the link and
+       symbol that arrives before the symbol's take, and any lines or none on
+       the link's lane for the symbol
    * - ``sorter_descriptor``
      - any lines or none on the link's lane for the symbol
    * - ``sorter_descriptor_pages``

@@ -68,20 +68,22 @@ seed-checks:
 	done; exit $$status
 
 # The full-size runs of a release. The flow steps run in sequence, so that no
-# more than four nextpnr processes run at once, and the long simulations run
-# beside them. The gate-level smoke run and its self-test come last among the
-# flow steps, because they read the synthesis that seeds makes. Every step
-# runs, each into a log of its own, and the target fails if one did.
+# more than four nextpnr processes run at once. The full-rate case, coverage
+# and the four-state run go beside them, each with three jobs. The gate-level
+# smoke run and its self-test come last among the flow steps, because they
+# read the synthesis that seeds makes. Every step runs, each into a log of
+# its own, and the target fails if one did.
 RELEASE_DIR = $(BUILD)/release
 RELEASE_FLOW := ooc seeds crossings lvds-skew seed-checks sim-gate sim-gate-selftest
-RELEASE_SIMS := sim-full-rate coverage
+RELEASE_SIMS := sim-full-rate coverage sim-xcheck
 
 release-runs:
 	rm -rf $(RELEASE_DIR); mkdir -p $(RELEASE_DIR)
-	{ for step in $(RELEASE_SIMS); do \
-	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$step > $(RELEASE_DIR)/$$step.log 2>&1 \
-	      && echo "$$step PASS" >> $(RELEASE_DIR)/steps || echo "$$step FAIL" >> $(RELEASE_DIR)/steps; \
-	  done; } & sims=$$!; \
+	sims=""; for step in $(RELEASE_SIMS); do \
+	  { $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j3 $$step > $(RELEASE_DIR)/$$step.log 2>&1 \
+	      && echo "$$step PASS" >> $(RELEASE_DIR)/steps || echo "$$step FAIL" >> $(RELEASE_DIR)/steps; } & \
+	  sims="$$sims $$!"; \
+	done; \
 	for step in $(RELEASE_FLOW); do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$step > $(RELEASE_DIR)/$$step.log 2>&1 \
 	    && echo "$$step PASS" >> $(RELEASE_DIR)/steps || echo "$$step FAIL" >> $(RELEASE_DIR)/steps; \

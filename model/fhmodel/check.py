@@ -98,6 +98,7 @@ class Checker:
         self.ecc_any = False
         self.fragment_damage = {}
         self.lane_damage = {}
+        self.bad_lists = {}
         self.descriptor_corrected = set()
         self.counters_cleared = False
         self.rebases = []
@@ -170,6 +171,10 @@ class Checker:
                                               event.time_ps + SETTLE_PS))
         if event.seq >= 0:
             self.fragment_damage[(event.link, event.seq)] = event.memory
+        # a refused insertion leaves the entry as it is, so every later
+        # insertion of the list reads it until the take
+        if event.memory == "sorter_list_insert" and not mutants.active("list_bad_once"):
+            self.bad_lists[(event.link, u32(event.symbol_time))] = event.seq
         if event.symbol_time >= 0:
             self.lane_damage[(event.link, event.symbol_time)] = event
 
@@ -291,10 +296,10 @@ class Checker:
             if value == 1 and enabled_since is None:
                 enabled_since = time_ps
             elif value != 1 and enabled_since is not None:
-                intervals.append((enabled_since, time_ps, value == -1 or value == 0))
+                intervals.append((enabled_since, time_ps, value == -1 or value == 0, value == 0))
                 enabled_since = None
         if enabled_since is not None:
-            intervals.append((enabled_since, self.config.end_ps, False))
+            intervals.append((enabled_since, self.config.end_ps, False, False))
         return intervals
 
     def symbol_status(self, side):
@@ -303,7 +308,11 @@ class Checker:
         period = params.symbol_period
         status = {}
         ended_by_run = {}
-        for start_ps, end_ps, by_write in self.coverage():
+        # symbols whose sending a write clearing release_enable can cut: the
+        # lane finishes the fragment in progress and returns the rest of both
+        # lists without a mark (specification, release rules)
+        cut = set()
+        for start_ps, end_ps, by_write, by_disable in self.coverage():
             for segment in range(len(self.timebase.entries)):
                 segment_start = self.timebase.entries[segment][0]
                 segment_end = (self.timebase.entries[segment + 1][0]
@@ -344,6 +353,13 @@ class Checker:
                         status[key] = state
                     if state == "optional" and not by_write and take_ps >= low and finish_ps > sent_by:
                         ended_by_run[key] = True
+                    if by_disable and not by_load and finish_ps > sent_by:
+                        cut.add(key)
+        if mutants.active("release_cut_whole"):
+            cut.clear()
+        if mutants.active("release_cut_any"):
+            cut = set(status)
+        self.release_cut.update(key for key in cut if status.get(key) == "optional")
         return status, ended_by_run
 
     def check_egress(self):
@@ -355,6 +371,7 @@ class Checker:
         for line in self.run.egress:
             lanes[line.link].append(line)
         crc_failures_allowed = self.ecc_doubles
+        self.release_cut = set()
         statuses = {side: self.symbol_status(side) for side in ("left", "right")}
 
         for key, per_link in self.lists.items():
@@ -581,6 +598,10 @@ class Checker:
                     self.mismatch(where, "starts %d ps after the previous fragment, less than its length"
                                   % (line.start_ps - previous.start_ps))
             previous = line
+        # a symbol cut by a write clearing release_enable may end after any
+        # line; the lines it sent were compared above as its first lines
+        if key in self.release_cut and lines:
+            return crc_failures_allowed
         for index in range(len(lines), len(expected)):
             self.mismatch("egress.jsonl:%d" % lines[-1].line, "lane %d symbol 0x%08x lacks line %d, expected %s"
                           % (link, symbol_time, index, expected[index].hex()))
@@ -989,7 +1010,11 @@ class LinkModel:
 
         reason = verdict.reason
         damage = checker.fragment_damage.get((self.link, parsed.seq))
-        if reason == frames.STORED and damage in ECC_REASONS:
+        bad_from = checker.bad_lists.get((self.link, u32(parsed.symbol_time)))
+        if (bad_from is not None and diff(parsed.seq, bad_from) > 0
+                and diff(arrival, parsed.symbol_time + params.deadline_offset + INSERT_BOUND) < 0):
+            damage = "sorter_list_insert"
+        if reason in (frames.STORED, frames.LANE_BUDGET) and damage in ECC_REASONS:
             reason = ECC_REASONS[damage]
         allowed = () if checker.config.expect_no_drop else DROPS_ALLOWED
         if mutants.active("drops_always"):

@@ -58,6 +58,9 @@ NAMES = {
     "rebase_exact": "a rebase may not move the release offset",
     "rebase_unbounded": "a rebase may move the release offset by any amount",
     "tx_reset_requests": "a request lost in a transmit reset is not counted",
+    "list_bad_once": "an uncorrectable list entry refuses only the insertion that reads it first",
+    "release_cut_whole": "a symbol cut by clearing release_enable must be sent whole or not at all",
+    "release_cut_any": "any symbol not due, one cut by a side reset or the end of the run too, may end after any line",
     "reset_values_ignored": "parameter registers keep their values across a core reset",
     "control_type_other": "type 4 frames are header errors",
     "other_count_ignored": "header byte 22 is read as zero",
@@ -114,7 +117,8 @@ def _failures(start, top):
         else:
             every.add(item.id())
     result = unittest.TextTestRunner(stream=io.StringIO(), verbosity=0).run(suite)
-    broken = {test.id() for test, _ in result.failures + result.errors}
+    # a failing subtest counts for the test that holds it
+    broken = {getattr(test, "test_case", test).id() for test, _ in result.failures + result.errors}
     return broken, every
 
 

@@ -42,6 +42,9 @@ class RunBuilder:
         self.requests_per_link = None
         # drop reason per link and sequence number
         self.drops = {}
+        # link and sequence numbers refused with reason 15 where the judgement
+        # stores them or refuses them for the lane budget
+        self.list_refused = set()
         # carrier down and up ticks per link
         self.carrier = {}
         # receive reset start and end ticks per link
@@ -58,6 +61,13 @@ class RunBuilder:
         self.class_keys = True
         # the lanes send every symbol taken before this tick, as across a load
         self.takes_until = None
+        # a CONTROL write at this tick clears release_enable, and the lanes
+        # send no symbol released after it
+        self.release_off_at = None
+        # the run ends at this tick, and the lanes send every symbol released before it
+        self.end_at = None
+        # per link and symbol number, the headers that lane sends given those of the model
+        self.sending = {}
 
     def ps(self, ticks):
         return self.origin_ps + (ticks - self.start) * TICK
@@ -79,6 +89,8 @@ class RunBuilder:
         origin = self.start + 3000
         last_symbol = origin + self.symbols * period
         end = last_symbol + params.deadline_offset + RELEASE_LATENCY + 2 * period
+        if self.end_at is not None:
+            end = self.end_at
         requests_per_link = self.requests_per_link or (end - self.start - 100) // params.exchange_period
 
         stimulus, requests, trace = [], [], []
@@ -219,6 +231,9 @@ class RunBuilder:
                                        item["count"], verdict.late, verdict.early, control, item["other"])
                     if verdict.reason == frames.STORED and not symbol_list.admits(candidate, params.lane_budget):
                         verdict.reason = frames.LANE_BUDGET
+                    judged = verdict.reason in (frames.STORED, frames.LANE_BUDGET)
+                    if judged and (link, item["seq"]) in self.list_refused:
+                        verdict.reason = frames.LIST_ECC
                     if verdict.reason == frames.STORED and (link, item["seq"]) in self.drops:
                         verdict.reason = self.drops[(link, item["seq"])]
                     if verdict.reason == frames.STORED:
@@ -268,12 +283,20 @@ class RunBuilder:
             if self.takes_until is not None:
                 if symbol + params.deadline_offset + INSERT_BOUND >= self.takes_until:
                     break
+            elif self.end_at is not None:
+                if release >= end:
+                    break
             elif release + period > end:
+                break
+            if self.release_off_at is not None and release >= self.release_off_at:
                 break
             for link in range(8):
                 symbol_list = lists.get(symbol, {}).get(link, SymbolList())
                 start_ps = self.ps(release) + EGRESS_LATENCY_PS
-                for header in lane_headers(link, u32(symbol), deadline(u32(symbol), params), symbol_list):
+                headers = lane_headers(link, u32(symbol), deadline(u32(symbol), params), symbol_list)
+                if (link, number) in self.sending:
+                    headers = self.sending[(link, number)](headers)
+                for header in headers:
                     length = int.from_bytes(header[6:8], "big")
                     if header[4] & frames.FLAG_MISSING:
                         marked = "control" if header[4] & frames.FLAG_CONTROL else "data"
@@ -311,6 +334,9 @@ class RunBuilder:
         if self.disable_at is not None:
             events.append({"time_ps": self.ps(self.disable_at - 5), "kind": "register_write",
                            "name": "CONTROL", "value": 0x0001})
+        if self.release_off_at is not None:
+            events.append({"time_ps": self.ps(self.release_off_at), "kind": "register_write",
+                           "name": "CONTROL", "value": 0xFF00})
         for link, (down, up) in sorted(self.carrier.items()):
             events += [{"time_ps": self.ps(down), "kind": "carrier", "link": link, "up": False},
                        {"time_ps": self.ps(up), "kind": "carrier", "link": link, "up": True}]

@@ -5,14 +5,14 @@ import shutil
 import tempfile
 import unittest
 
-from fhmodel import frames
+from fhmodel import frames, release
 from fhmodel.check import EXIT_MISMATCH, EXIT_PASS, EXIT_UNUSABLE, Checker
-from fhmodel.judge import PARAMETER_REGISTERS
+from fhmodel.judge import PARAMETER_REGISTERS, RELEASE_LATENCY
 from fhmodel.rundir import RunError, load
 from fhmodel.timing import u32
 
 from . import scenarios
-from .runbuilder import read_lines, write_json, write_lines
+from .runbuilder import RunBuilder, read_lines, write_json, write_lines
 
 BUILT = {}
 SCRATCH = []
@@ -735,6 +735,228 @@ class ControlFragments(RunTest):
         lines[index]["other_count"] += 1
         write_lines(self.file("stimulus.jsonl"), lines)
         self.assert_fails("'other_count' disagrees with the header", EXIT_UNUSABLE)
+
+
+class ReleaseCut(RunTest):
+    # Link 2 stores two control fragments and one data fragment in symbols 2
+    # to 4, so its lane sends four lines with the control mark last.
+    def setUp(self):
+        self.directory = tempfile.mkdtemp(prefix="fhmodel_case_")
+        self.path = os.path.join(self.directory, "run")
+        self.builder = RunBuilder()
+        for number in (2, 3, 4):
+            self.builder.plan[(2, number)] = [(-900, 0, 3, True, 1), (-450, 1, 3, True, 1), (0, 0, 1, False, 3)]
+
+    def symbol(self, number):
+        return u32(self.builder.start + 3000 + number * self.builder.registers["SYMBOL_PERIOD"])
+
+    def release(self, number):
+        return self.symbol(number) + self.builder.registers["DEADLINE_OFFSET"] + RELEASE_LATENCY
+
+    def build(self, sending, release_off=True):
+        # release_enable cleared while the lanes send the first line of symbol 3
+        if release_off:
+            self.builder.release_off_at = self.release(3) + 200
+        self.builder.sending = sending
+        self.builder.build(self.path)
+
+    def sent(self, link, number):
+        return [line for line in self.lines("egress.jsonl") if line["link"] == link
+                and frames.decode_egress_header(bytes.fromhex(line["header"])).symbol_time == self.symbol(number)]
+
+    def side_reset(self, number):
+        config = read_json(self.file("config.json"))
+        start = self.builder.ps(self.release(number) + 200)
+        config["events"].append({"time_ps": start, "kind": "reset", "domain": "sclk_left", "end_ps": start + 200_000})
+        config["events"].sort(key=lambda event: event["time_ps"])
+        write_json(self.file("config.json"), config)
+
+    def assert_passes(self):
+        status, output, _ = check(self.path)
+        self.assertEqual(status, EXIT_PASS, output)
+
+    def test_first_lines(self):
+        for count in (1, 2, 3):
+            with self.subTest(lines=count):
+                self.build({(2, 3): lambda headers: headers[:count]})
+                self.assertEqual(len(self.sent(2, 3)), count)
+                self.assertEqual(self.sent(2, 4), [])
+                self.assert_passes()
+
+    def test_first_line_on_every_lane(self):
+        self.build({(link, 3): lambda headers: headers[:1] for link in range(8)})
+        self.assertEqual([len(self.sent(link, 3)) for link in range(8)], [1] * 8)
+        self.assert_passes()
+
+    def test_whole(self):
+        self.build({})
+        self.assertEqual(len(self.sent(2, 3)), 4)
+        self.assert_passes()
+
+    def test_nothing(self):
+        self.build({(2, 3): lambda headers: []})
+        self.assertEqual(self.sent(2, 3), [])
+        self.assertEqual(len(self.sent(2, 2)), 4)
+        self.assert_passes()
+
+    def test_second_control_only(self):
+        self.build({(2, 3): lambda headers: headers[1:2]})
+        self.assert_fails("lane 2 symbol 0x%08x line 0 header" % self.symbol(3))
+
+    def test_data_without_control(self):
+        self.build({(2, 3): lambda headers: headers[:1] + headers[2:3]})
+        self.assert_fails("lane 2 symbol 0x%08x line 1 header" % self.symbol(3))
+
+    def test_mark_after_cut(self):
+        def cut(headers):
+            first = frames.decode_egress_header(headers[0])
+            return headers[:1] + [release.mark(2, first.symbol_time, first.deadline, True, 1, 3)]
+
+        self.build({(2, 3): cut})
+        header = bytes.fromhex(self.sent(2, 3)[1]["header"])
+        self.assertEqual(header[4], frames.FLAG_MISSING | frames.FLAG_CONTROL)
+        self.assert_fails("lane 2 symbol 0x%08x line 1 header %s" % (self.symbol(3), header.hex()))
+
+    def test_due_symbol_short(self):
+        self.build({(2, 2): lambda headers: headers[:1]})
+        self.assert_fails("lane 2 symbol 0x%08x lacks line 1" % self.symbol(2))
+
+    def test_cut_by_the_end(self):
+        # the recording rule fails this run too, so the test looks for the cut itself
+        self.builder.end_at = self.release(4) + 1200
+        self.build({(2, 4): lambda headers: headers[:1]}, release_off=False)
+        self.assertEqual(len(self.sent(2, 4)), 1)
+        self.assert_fails("lane 2 symbol 0x%08x lacks line 1" % self.symbol(4))
+
+    def test_side_reset(self):
+        for name, sending in (("whole", lambda headers: headers), ("absent", lambda headers: [])):
+            with self.subTest(name):
+                self.build({(2, 3): sending}, release_off=False)
+                self.side_reset(3)
+                self.assert_passes()
+
+    def test_cut_by_side_reset(self):
+        self.build({(2, 3): lambda headers: headers[:1]}, release_off=False)
+        self.side_reset(3)
+        self.assert_fails("lane 2 symbol 0x%08x lacks line 1" % self.symbol(3))
+
+    def test_cut_at_the_load(self):
+        shutil.copytree(built("air_load"), self.path)
+        load_ps = read_json(self.file("config.json"))["timebase"][1]["time_ps"]
+        lines = self.lines("egress.jsonl")
+        symbol = next(bytes.fromhex(line["header"])[8:12] for line in lines
+                      if line["start_ps"] > load_ps and line["payload_bytes"])
+        lane = [line for line in lines if line["link"] == 2 and bytes.fromhex(line["header"])[8:12] == symbol]
+        self.assertEqual(len(lane), 3)
+        lines = [line for line in lines if line not in lane[1:]]
+        write_lines(self.file("egress.jsonl"), lines)
+        self.assert_fails("lane 2 symbol 0x%s lacks line 1" % symbol.hex())
+
+
+class ListInsertError(RunTest):
+    # Every link sends three data fragments per symbol. A double error in
+    # the list entry of link 2 and symbol 2 is read by the insertion that
+    # the memory_error event names.
+    def setUp(self):
+        self.directory = tempfile.mkdtemp(prefix="fhmodel_case_")
+        self.path = os.path.join(self.directory, "run")
+        self.builder = RunBuilder()
+
+    def seqs(self, link, number):
+        first = 1000 * link + sum(len(self.builder.fragments_for(link, earlier)) for earlier in range(1, number))
+        return [first + index for index in range(len(self.builder.fragments_for(link, number)))]
+
+    def symbol(self, number):
+        return u32(self.builder.start + 3000 + number * self.builder.registers["SYMBOL_PERIOD"])
+
+    def build(self, named, refused, sending=None):
+        self.builder.list_refused = set(refused)
+        self.builder.sending = sending or {}
+        self.builder.build(self.path)
+
+        # the event is recorded as the named insertion reads the entry
+        frame = next(line for line in self.lines("stimulus.jsonl")
+                     if line["link"] == 2 and line.get("seq") == named)
+        self.assertEqual(frame["symbol_time"], self.symbol(2))
+        config = read_json(self.file("config.json"))
+        config["events"].append({"time_ps": frame["end_ps"], "kind": "memory_error",
+                                 "memory": "sorter_list_insert", "error": "double", "link": 2,
+                                 "seq": named, "symbol_time": self.symbol(2)})
+        config["events"].sort(key=lambda event: event["time_ps"])
+        write_json(self.file("config.json"), config)
+
+    def reasons(self, link, number):
+        seqs = self.seqs(link, number)
+        _, records = self.records()
+        found = {record.seq: record.reason for record in records
+                 if isinstance(record, frames.FragmentRecord) and record.link == link and record.seq in seqs}
+        return [found.get(seq) for seq in seqs]
+
+    def assert_passes(self):
+        status, output, checker = check(self.path)
+        self.assertEqual(status, EXIT_PASS, output)
+        return checker
+
+    def test_later_fragments_refused(self):
+        first, second, third = self.seqs(2, 2)
+        self.build(second, {(2, second), (2, third)})
+        self.assertEqual(self.reasons(2, 2), [frames.STORED, frames.LIST_ECC, frames.LIST_ECC])
+        checker = self.assert_passes()
+        self.assertEqual(checker.reasons[frames.LIST_ECC], 2)
+        self.assertEqual(checker.class_counts[2]["data refused"], 2)
+
+    def test_later_fragment_stored(self):
+        first, second, third = self.seqs(2, 2)
+        self.build(second, {(2, second)})
+        self.assertEqual(self.reasons(2, 2), [frames.STORED, frames.LIST_ECC, frames.STORED])
+        self.assert_fails("seq %d reason stored, expected list table ECC" % third)
+
+    def test_named_last(self):
+        first, second, third = self.seqs(2, 2)
+        self.build(third, {(2, third)})
+        self.assertEqual(self.reasons(2, 2), [frames.STORED, frames.STORED, frames.LIST_ECC])
+        self.assert_passes()
+
+    def test_named_last_refuses_earlier(self):
+        first, second, third = self.seqs(2, 2)
+        self.build(third, {(2, second)})
+        self.assertEqual(self.reasons(2, 2), [frames.STORED, frames.LIST_ECC, frames.STORED])
+        self.assert_fails("seq %d reason list table ECC, expected stored" % second)
+
+    def test_next_symbol(self):
+        first, second, third = self.seqs(2, 2)
+        self.build(second, {(2, second), (2, third)})
+        self.assertEqual(self.reasons(2, 3), [frames.STORED] * 3)
+        self.assertEqual(self.reasons(3, 2), [frames.STORED] * 3)
+        self.assert_passes()
+
+    def test_next_symbol_refused(self):
+        first, second, third = self.seqs(2, 2)
+        for link, number in ((2, 3), (3, 2)):
+            with self.subTest(link=link, symbol=number):
+                other = self.seqs(link, number)[0]
+                self.build(second, {(2, second), (2, third), (link, other)})
+                self.assertEqual(self.reasons(link, number)[0], frames.LIST_ECC)
+                self.assert_fails("seq %d reason list table ECC, expected stored" % other)
+
+    def test_lane_budget(self):
+        # the lane budget admits only the first fragment of each symbol
+        self.builder.registers["LANE_BUDGET"] = 2 * 1064 - 1
+        first, second, third = self.seqs(2, 2)
+        self.build(second, set())
+        self.assertEqual(self.reasons(2, 2), [frames.STORED, frames.LANE_BUDGET, frames.LANE_BUDGET])
+        self.assert_fails("seq %d reason lane budget, expected list table ECC" % third)
+
+        self.build(second, {(2, second), (2, third)})
+        self.assertEqual(self.reasons(2, 2), [frames.STORED, frames.LIST_ECC, frames.LIST_ECC])
+        self.assert_passes()
+
+    def test_lane_any_lines(self):
+        first, second, third = self.seqs(2, 2)
+        for name, sending in (("none", lambda headers: []), ("first", lambda headers: headers[:1])):
+            with self.subTest(name):
+                self.build(second, {(2, second), (2, third)}, {(2, 2): sending})
+                self.assert_passes()
 
 
 class OlderRunDirectory(RunTest):

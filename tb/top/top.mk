@@ -42,7 +42,7 @@ $(TB_BIN): $(TB_RTL) $(TB_BENCH) $(TB_HEADERS) $(TB_BUILD)/cases.svh tb/top/top.
 	mkdir -p $(TB_BUILD)
 	TMPDIR=/tmp verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module fh_tb -Itb/top -I$(TB_BUILD) -Itests/cases --Mdir $(TB_BUILD)/obj -o Vfh_tb \
-	  -j $(TB_JOBS) -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" $(TB_RTL) $(TB_BENCH) > $(TB_BUILD)/build.log 2>&1 \
+	  -j $(TB_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1" $(TB_RTL) $(TB_BENCH) > $(TB_BUILD)/build.log 2>&1 \
 	  || { tail -n 40 $(TB_BUILD)/build.log; exit 1; }
 
 tb-build: $(TB_BIN)
