@@ -24,7 +24,7 @@ make test
 | Step | Target |
 |---|---|
 | Verilator lint of `fh_core` with `-Wall` | `lint` |
-| reference model unit tests | `model-test` |
+| reference model unit tests, and the same tests against every wrong variant of the model | `model-test`, `model-mutants` |
 | cell library testbenches (chip models and ECP5 mappings, Verilator and Icarus) and their failing-variant runs | `cells-test` |
 | shell testbench, pin plan checks and broken-shell runs | `shell-test` |
 | link, store, sorter, egress, USB bridge, register block, trace unit and HyperRAM controller testbenches | `link-test`, `store-test`, `sorter-test`, `egress-test`, `usb-test`, `regs-test`, `trace-test`, `hram-test` |
@@ -42,14 +42,13 @@ Outside CI:
 | Target | Runs |
 |---|---|
 | `make model` | the Murphi models with rumur (record in `runs/model/`) |
-| `make model-mutants` | the model unit tests against every wrong variant of the reference model |
 | `make sim-full-rate` | the full-rate top-level case |
 | `make sim-trace_readout_full` | the full-rate trace readout case, twenty trace reads a millisecond apart under random FT600 flags |
 | `make coverage` | line coverage of the RTL under the short top-level cases, against the 90% bar |
 | `make sim-gate`, `make sim-gate-selftest` | the smoke case on the synthesized netlist against the reference model, and the same build with a planted stuck-at fault that the model must report |
 | `make ooc` | out-of-context place and route of the store, sorter, egress side, link, MDIO master, HyperRAM controller, trace unit and USB bridge |
 | `make pnr`, `make seeds` | full place and route with the LPF on the committed seed, and on it and three others |
-| `make release-runs` | `ooc`, `seeds`, the clock-crossing check, the LVDS skew check (`lvds-skew`) and `sim-gate` with its self-test in sequence, with `sim-full-rate` and `coverage` beside them |
+| `make release-runs` | `ooc`, `seeds`, the clock-crossing check, the LVDS skew check (`lvds-skew`) and `sim-gate` with its self-test in sequence, with `sim-full-rate`, `coverage` and `sim-xcheck` beside them |
 
 ## Layout
 
@@ -93,7 +92,7 @@ in `runs/`.
 | USB RXF# and TXE# registered at the pins, no word lost (review row 29) | `usb-test` under random single-edge TXE# and RXF# pulses, every word delivered once and in order, planted bridges reported; USB budget redone in `doc/pins.rst` | usbtests, fa3a5ef; CI dry run of 09b344e | met in simulation, pad path assumed |
 | trace read of up to 4,096 records fetched while the reply goes out (review row 22) | `trace_readout_ms`: full-rate traffic, one read a millisecond, random flags, no record lost, `TRACE_RING_READ` equal to the host's count, records compared with the model | usbtests, fa3a5ef | met |
 | release offset at every start-up (12.813333 against 12.816667 us) | the dividers restart on either parity of edge clock cycle against `core_clk`, so the offset is fixed between rebases and a start-up can move it by one edge clock period (specification, Release offset); `startup_repeat` runs two start-ups and the model holds every rebase to that rule, its self-test reported | startup-offset-01, eb1c214 | stated and tested |
-| control fragments ahead of data on every lane (second release) | `control_*` cases and `full_rate` with both classes on all eight saturated links (256 lane symbols, class order checked, worst insertion 359 ticks) | ctrltests, 006ad67 merged; CI dry run of 09b344e | met, two listed misses (`control_release_reset`, `control_memory_errors`) |
+| control fragments ahead of data on every lane (second release) | `control_*` cases and `full_rate` with both classes on all eight saturated links (256 lane symbols, class order checked, worst insertion 359 ticks) | ctrltests, 006ad67 merged; CI dry run of 09b344e; every case on the -O1 build with the model fixes | met; the two former listed misses were model faults, fixed |
 | sorter within a tenth of release 1.0 (7,249 LUT4, 9 block RAMs) | 7,054 LUT4 (+7.0%), 5,773 flip-flops, 9 block RAMs | ooc-13, 9725435 | met |
 | egress side within a tenth (2,366 LUT4, 4 block RAMs) | 2,151 LUT4, 3,254 flip-flops, 4 block RAMs, unchanged, because the sorter's lane engines build every header and mark | ooc-13, 9725435 | met |
 | out-of-context units a third faster than their clocks | eight units, each above its raised constraint (sorter 70.9 MHz against 66.7, HyperRAM controller hram_clk 151.1 against 133.3); the new stop release unit 285.6 MHz against 133.3 (pnr-15 record) | ooc-13, 9725435 | met |
@@ -183,5 +182,5 @@ in `runs/`.
 | Block RAM output clear | No unit uses it. The library cell `cell_sram_1c_clear` stays, and its ECP5 mapping rests on RST behaviour that no Lattice document found here confirms. |
 | Coverage | Of the 122 missed lines, the branches that no short case reaches (parser aborts, lane framer stall and resync steps, sorter lane fragment ends, the register block's `ECC_INJECT` write and counter clear, a failed check read) were grouped, not examined one by one (release-1.0). |
 | Release 2.0 | Not made. The release runs on one commit from a clean checkout (`make release-runs`: out-of-context units, seeds, crossings, LVDS checks, gate-level smoke and its self-test, with the full-rate case and coverage beside them) have not been run on the design with the control class. Runs pnr-16 and ooc-13 cover the place-and-route part on commit 9725435; the gate-level smoke run, coverage and the full-rate case with both classes on the merged design (the full-rate case passed on the control-fragment branch with main at 006ad67) were not run, and the hand-off documents were not reread for the control class beyond the specification, interface manual and design review. |
-| Second release priority for control fragments | In the RTL, model and cases; release 2.0 runs not made. `control_memory_errors` is a listed miss: a double list-table error injected at the insertion of one fragment refuses the next fragment of that list instead, so the model and the RTL differ by one stored fragment on link 2, and whether the testbench's injection cycle or the operation engine is at fault was not found. `control_release_reset` is a listed miss: the reference model expects a symbol cut by a write that clears `release_enable` whole or absent, while the lanes finish the control fragment in progress and return the rest without a mark as the specification states. A descriptor class bit with an uncorrectable error is sent as read, which the model cannot predict, so the model skips that lane symbol and only the testbench checks it. The only control fragment lost by refusal is shown with "no descriptor" alone, because a control fragment is never refused for lane budget by design and the pool is emptied through uncorrectable free FIFO entries; the pool case reads internal signal names. The class-bit injection hard-codes bit 122 of the descriptor word. No bench reaches an uncorrectable next pointer inside a control list. The sorter keeps 0.76 to 0.89 ns of slack out of context on a path from the descriptor's class bit through the reserve compare, and its LUT4 count moved by up to about 130 between small restructurings after flattening, so the margin under the bar is less solid than it looks. The register block and the USB bridge now take about 3,010 LUT4 against the 2,500 of the unit table. |
-| CI time | The CI run of commit 09b344e took 38.6 minutes against the aim of 20, alone on the machine for its last half; the Verilator build of the top-level testbench took about 31 minutes of it, with four compiler jobs of about 25 minutes each, because every case is compiled into one binary and the control and readout cases added to it. Splitting the case list over several binaries or lowering the optimisation of the case code is the next step, not tried. Earlier, commit d535da8 took 19.9 minutes. |
+| Second release priority for control fragments | In the RTL, model and cases; release 2.0 runs not made. The two former listed misses were faults of the reference model, now fixed: it refused only the first insertion that read an uncorrectable list entry, while the entry stays bad and every later insertion of that link and symbol is refused too (`control_memory_errors`), and it expected a symbol cut by a write that clears `release_enable` whole or absent (`control_release_reset`). Both cases pass on the -O1 build of commit 596a1e5 with the model changes. A descriptor class bit with an uncorrectable error is sent as read, which the model cannot predict, so the model skips that lane symbol and only the testbench checks it. The only control fragment lost by refusal is shown with "no descriptor" alone, because a control fragment is never refused for lane budget by design and the pool is emptied through uncorrectable free FIFO entries; the pool case reads internal signal names. The class-bit injection hard-codes bit 122 of the descriptor word. No bench reaches an uncorrectable next pointer inside a control list. The sorter keeps 0.76 to 0.89 ns of slack out of context on a path from the descriptor's class bit through the reserve compare, and its LUT4 count moved by up to about 130 between small restructurings after flattening, so the margin under the bar is less solid than it looks. The register block and the USB bridge now take about 3,010 LUT4 against the 2,500 of the unit table. |
+| CI time | The CI run of commit 09b344e took 38.6 minutes against the aim of 20; the Verilator build of the top-level testbench took about 31 minutes of it. The case code compiles into 124 MB of C++ because Verilator inlines every testbench task into each case, and GCC at -O2 took 266 CPU-minutes for it (24 minutes on 14 jobs); at -O1 it takes 33 CPU-minutes (5.2 minutes on 8 jobs) and `control_memory_errors` ran in 44 and 47 s on the two builds run side by side, so the build now uses -O1. Keeping the tasks out of line is not possible, because Verilator does not support hierarchical references in a task that is not inlined. The CI time after the change has not been measured yet. |
