@@ -1488,6 +1488,15 @@ poisoned header entries in ``memory_errors_lane_header``), and the list
 table's count may include a take that reads the entry a refused insertion
 left.
 
+``control_memory_errors`` hits the two-class list entry at a control
+insertion and at a data insertion, and the class bit of a control
+fragment's descriptor. ``control_next_errors`` hits the next pointer of the
+first of three control fragments of link 6 with a single and then a double
+error, and compares the lane's lines for each symbol as a whole: the
+corrected symbol whole, and for the uncorrectable one the fragment whose
+pointer failed, the data fragment and a control mark with index 1 and count
+3, with no data mark.
+
 ``memory_errors_trace`` hits one fragment record in each trace FIFO with a
 single error and another with a double error while all links carry traffic.
 The testbench takes each record as it is written and expects it at the host

@@ -182,5 +182,5 @@ in `runs/`.
 | Block RAM output clear | No unit uses it. The library cell `cell_sram_1c_clear` stays, and its ECP5 mapping rests on RST behaviour that no Lattice document found here confirms. |
 | Coverage | Of the 122 missed lines, the branches that no short case reaches (parser aborts, lane framer stall and resync steps, sorter lane fragment ends, the register block's `ECC_INJECT` write and counter clear, a failed check read) were grouped, not examined one by one (release-1.0). |
 | Release 2.0 | Not made. The release runs on one commit from a clean checkout (`make release-runs`: out-of-context units, seeds, crossings, LVDS checks, gate-level smoke and its self-test, with the full-rate case and coverage beside them) have not been run on the design with the control class. Runs pnr-16 and ooc-13 cover the place-and-route part on commit 9725435; the gate-level smoke run, coverage and the full-rate case with both classes on the merged design (the full-rate case passed on the control-fragment branch with main at 006ad67) were not run, and the hand-off documents were not reread for the control class beyond the specification, interface manual and design review. |
-| Second release priority for control fragments | In the RTL, model and cases; release 2.0 runs not made. The two former listed misses were faults of the reference model, now fixed: it refused only the first insertion that read an uncorrectable list entry, while the entry stays bad and every later insertion of that link and symbol is refused too (`control_memory_errors`), and it expected a symbol cut by a write that clears `release_enable` whole or absent (`control_release_reset`). Both cases pass on the -O1 build of commit 596a1e5 with the model changes. A descriptor class bit with an uncorrectable error is sent as read, which the model cannot predict, so the model skips that lane symbol and only the testbench checks it. The only control fragment lost by refusal is shown with "no descriptor" alone, because a control fragment is never refused for lane budget by design and the pool is emptied through uncorrectable free FIFO entries; the pool case reads internal signal names. The class-bit injection hard-codes bit 122 of the descriptor word. No bench reaches an uncorrectable next pointer inside a control list. The sorter keeps 0.76 to 0.89 ns of slack out of context on a path from the descriptor's class bit through the reserve compare, and its LUT4 count moved by up to about 130 between small restructurings after flattening, so the margin under the bar is less solid than it looks. The register block and the USB bridge now take about 3,010 LUT4 against the 2,500 of the unit table. |
+| Second release priority for control fragments | In the RTL, model and cases; release 2.0 runs not made. The two former listed misses were faults of the reference model, now fixed: it refused only the first insertion that read an uncorrectable list entry, while the entry stays bad and every later insertion of that link and symbol is refused too (`control_memory_errors`), and it expected a symbol cut by a write that clears `release_enable` whole or absent (`control_release_reset`). Both cases pass on the -O1 build of commit 596a1e5 with the model changes. A descriptor class bit with an uncorrectable error is sent as read, which the model cannot predict, so the model skips that lane symbol and only the testbench checks it. The only control fragment lost by refusal is shown with "no descriptor" alone, because a control fragment is never refused for lane budget by design and the pool is emptied through uncorrectable free FIFO entries; the pool case reads internal signal names. The class-bit injection hard-codes bit 122 of the descriptor word. `control_next_errors` puts a single and an uncorrectable error into the next pointer of a control list; the lane then sends the fragment whose pointer failed, the data list and a control mark, and no further control fragment. The sorter keeps 0.76 to 0.89 ns of slack out of context on a path from the descriptor's class bit through the reserve compare, and its LUT4 count moved by up to about 130 between small restructurings after flattening, so the margin under the bar is less solid than it looks. The register block and the USB bridge now take about 3,010 LUT4 against the 2,500 of the unit table. |
 | CI time | The CI run of commit 09b344e took 38.6 minutes against the aim of 20; the Verilator build of the top-level testbench took about 31 minutes of it. The case code compiles into 124 MB of C++ because Verilator inlines every testbench task into each case, and GCC at -O2 took 266 CPU-minutes for it (24 minutes on 14 jobs); at -O1 it takes 33 CPU-minutes (5.2 minutes on 8 jobs) and `control_memory_errors` ran in 44 and 47 s on the two builds run side by side, so the build now uses -O1. Keeping the tasks out of line is not possible, because Verilator does not support hierarchical references in a task that is not inlined. The CI time after the change has not been measured yet. |
