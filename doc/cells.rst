@@ -296,6 +296,10 @@ bits of group g in bits ``DATA + g*CHECK`` upwards.
      - 4
      - 288
 
+The sorter's list entry, 64 data bits with both classes' lists, is stored
+in 72 bits, and its descriptor, 123 data bits with the class bit, in two
+groups and 139 bits.
+
 The write side has ``wr_en``, ``wr_addr``, ``wr_data``, ``inject_single`` and
 ``inject_double``, and the word is encoded in the write cycle.
 ``inject_single`` inverts data bit 0 of every group in the stored word, and
@@ -551,5 +555,8 @@ black-box file and DP16KD only in its simulation file, so both are read, with
 loaded with ``read_verilog -lib`` lose their parameters, and read_slang then
 rejects the parameter overrides of the mapping.
 
-Metastability is exercised only through the random first-stage delay, and no
-gate-level netlist of the cells has been simulated.
+Metastability is exercised only through the random first-stage delay. No
+netlist of a cell has been simulated on its own. The ECP5 mappings run as
+synthesized only inside the top-level netlist of the gate-level smoke run
+(verification manual), with the project's models of the block RAMs and of
+the clock primitives.

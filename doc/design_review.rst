@@ -352,7 +352,7 @@ README.
        testbench with eight takes and seven control insertions into mixed
        lists asserting the 512-tick bound, the top-level insertion assertion
      - closed in simulation: the Murphi sorter model with both classes
-       (model record, commit f0a4da7), whose variant with a dependent next
+       (model runs of commits f0a4da7 and 3d5c33c), whose variant with a dependent next
        pointer read fails, and ``sorter-classes-test``, whose 1,440-byte
        insertion behind eight takes and seven control insertions ends 495
        ticks after its stamp

@@ -50,11 +50,13 @@ Stages
      - ``flow-test``
      - ``flow/test/``
 
-``release-runs`` runs ``ooc``, ``seeds``, ``crossings``, ``lvds-skew`` and ``seed-checks`` in turn, so that no
-more than four nextpnr processes run at once, then the smoke case on the
-synthesized netlist and its self-test (``sim-gate``, ``sim-gate-selftest``),
-which read the synthesis that ``seeds`` has made, and beside them the
-full-rate case and line coverage (``sim-full-rate``, ``coverage``). Each step writes
+``release-runs`` runs ``ooc``, ``seeds``, ``crossings``, ``lvds-skew`` and
+``seed-checks`` in turn, so that no more than four nextpnr processes run at
+once, then the smoke case on the synthesized netlist and its self-test
+(``sim-gate``, ``sim-gate-selftest``), which read the synthesis that
+``seeds`` has made. Beside them it runs the full-rate case, line coverage
+and the four-state run (``sim-full-rate``, ``coverage``, ``sim-xcheck``),
+each as a make run of its own with three jobs. Each step writes
 ``release/STEP.log`` and a line to ``release/steps``, and the target fails if
 any step failed.
 ``ooc`` and ``seeds`` start one make run per unit or seed, so a failing one
@@ -130,9 +132,9 @@ Floorplan
 
 The full design has one floorplan, of its block RAMs, of the placement
 blockage described below and of the edge clock stop releases (Edge clock stop
-releases below). ``flow/floorplan.py`` binds each of the 144 block
-RAMs to a site before placement, and the placer then places the logic
-around them. The script stops the run when the device's block RAM rows are
+releases below). ``flow/floorplan.py`` binds each of the 145 block RAMs
+(run pnr-16) to a site before placement, and the placer then places the
+logic around them. The script stops the run when the device's block RAM rows are
 not the four expected, a rule matches no block RAM, a block RAM matches no
 rule, a site is given twice or the middle of row 46 overflows.
 
@@ -159,8 +161,8 @@ pnr-04).
        and 28, the rest free
    * - 46
      - the buffers of links 2, 3, 4 and 7 in pairs from sites 0, 3, 6 and 9,
-       the left lane buffers at 12 to 15, sorter (8), store page tables (8)
-       and counters (3) at 17 to 35 of the 23 sites 17 to 39, the right lane
+       the left lane buffers at 12 to 15, sorter (9), store page tables (8)
+       and counters (3) at 17 to 36 of the 23 sites 17 to 39, the right lane
        buffers at 41 to 44, the buffers of links 5 and 6 from sites 46 and
        49
    * - 70
@@ -171,7 +173,11 @@ pnr-04).
 
 The table was read back from the bindings that nextpnr holds after the
 floorplan script, on the netlist of commit 8d6560c synthesized with
-``make synth`` (the run was stopped before placement).
+``make synth`` (the run was stopped before placement). The sorter then had
+eight block RAMs and has nine since its descriptor page copy (run ooc-10),
+so the group of the sorter, the page tables and the counters takes the 20
+sites 17 to 36. That is the 145 block RAMs less the 96 of the store banks,
+16 of the link buffers, 8 of the lane buffers and 5 of the trace path.
 
 A store slice is the 36-bit block RAM column ``s`` of the 288-bit bank word,
 that is column ``s mod 2`` of macro ``s / 2``. Within a row each slice has
@@ -209,9 +215,11 @@ configured to a constant 0, no inputs, no load) for each of the 984 logic
 cell sites of each blocked row R to the synthesized netlist, and
 ``flow/floorplan.py`` binds every one of them to a site of its row before
 placement. The blocked cells count as fixed cells in the placer's density,
-so the design's cells, 84% of the sites with the blockage in run pnr-11
-(47,824 and 22,632 of 83,640), spread over the whole die, and the tiles of
-a blocked row carry only routing that passes through. The blocked rows are the two beside each block RAM and
+so the design's cells spread over the whole die, and the tiles of a blocked
+row carry only routing that passes through. With the blockage the design
+took 84% of the logic cell sites in run pnr-11 (47,824 and 22,632 of
+83,640), and 87% with the control class in run pnr-16 (72,417 of 83,640
+together). The blocked rows are the two beside each block RAM and
 multiplier row (21, 23, 33, 35, 45, 47, 57, 59, 69, 71, 81 and 83) and
 beside row 10 (9 and 11), where the block RAM pins draw the most wiring,
 and rows 4, 16, 28, 40, 52, 64, 76, 88 and 92 spread over the rest. The
@@ -310,7 +318,9 @@ the flow-test design the static placer then stops on its post-placement
 validity check, so the script checks every binding with nextpnr's own test
 before placement. Bound, the releases of one edge reach the two ECLKSYNCBs
 at most 0.606 ns apart on the four seeds of run pnr-15 (commit 84d9c31),
-and the static placer finishes on every seed.
+and the static placer finishes on every seed. With the control class they
+are at most 0.510 ns apart on the four seeds of run pnr-16 (commit
+9725435).
 
 Clock constraints
 -----------------
@@ -359,6 +369,16 @@ clock is set about a third above its target.
    * - ``usb``
      - ``fh_usb_bridge``
      - ``usb_clk`` 133.3 MHz, ``core_clk`` 66.7 MHz
+   * - ``stop``
+     - ``fh_stop_release``
+     - ``hram_clk`` and ``hram_clk_90`` 133.3 MHz
+
+The out-of-context figures of ``fh_sorter`` and of one ``fh_egress_side``
+also measure the control class against the size bar of the specification
+(Derived sizes, Control class size bar). In run ooc-13 (commit 9725435) the
+sorter takes 7,054 LUT4 and 9 block RAMs against a bar of 7,249 and 9, and
+the egress side 2,151 LUT4 and 4 block RAMs against 2,366 and 4. The
+``stop`` unit was not part of that run.
 
 Reports
 -------

@@ -7,8 +7,9 @@ written: ``murphi/exchange.m``, a message-level model of one link's exchange
 with link loss and re-acquisition, ``murphi/sorter.m``, a cycle-level model
 of the sorter with all its tables, and ``murphi/usb.m``, a cycle-level model
 of the bridge's pin registers, strobes and queues against an FT600. All run
-at the smallest sizes at which requests collide. In both, a message or request that a state does not expect is an
-explicit ``error`` unless the specification states its handling.
+at the smallest sizes at which requests collide. In each, a message or
+request that a state does not expect is an explicit ``error`` unless the
+specification states its handling.
 
 ``make model`` generates each verifier with rumur for ``MODEL_THREADS``
 threads (3), compiles it with ``gcc -O2 -mcx16`` and runs it with a limit of
@@ -16,7 +17,9 @@ threads (3), compiles it with ``gcc -O2 -mcx16`` and runs it with a limit of
 of the models with a patch applied, and its first lines give the result it
 must produce. The target fails when any run differs from its expectation,
 when a patch does not apply exactly or when a run reaches the limit. It writes ``runs/model/record.md``
-with the figures. Outputs and traces are placed in ``build/murphi``.
+with the figures. Outputs and traces are placed in ``build/murphi``. The
+committed record is the run of commit 3d5c33c, with the three models and
+their 25 variants.
 
 Delay exchange model
 --------------------
@@ -190,6 +193,9 @@ slot-indexed tables rotate with that origin, which keeps every state once.
        lane engine, and a taken symbol leaves the symbol table with its
        last take
      - rule, invariant
+   * - a list entry that holds fragments of either class belongs to a valid
+       symbol, and a class list is opened only once for a symbol
+     - invariant, assertion
    * - under the timing rule no insertion is refused as released
      - assertion
    * - every operation leaves the engine five cycles after its acceptance,
@@ -239,7 +245,7 @@ where they are offered and the wait check at first took the model past 42
 million states without an end. Choosing the class and counts where they are
 read, two combinations of the counts and the spacing of the takes brought it
 to 3,744,908 states, checked in 212 s on three threads in the run of commit
-f0a4da7 (``runs/model/record.md``).
+f0a4da7 and in 194 s in the run of commit 3d5c33c (``runs/model/record.md``).
 
 USB bridge pin model
 --------------------
@@ -258,7 +264,7 @@ then starts again from the first word not confirmed, as the readout starts
 again from ``R``. Words carry sequence numbers modulo 8, the transmit queue
 holds 2 words, the receive queue 4 with a stop threshold of 1 (16 and 10 in
 the RTL, the same three words of headroom), and the FT600 holds 2 host
-words. The model has about 79,000 states.
+words. The model has 79,104 states (model record, commit 3d5c33c).
 
 .. list-table:: Checks of the USB bridge pin model
    :header-rows: 1
@@ -419,15 +425,18 @@ specification's USB bridge section:
    received by two edges, so at most three words arrive after a decision
    to stop."
 
-The counterexamples of the USB variants are to become cases of the USB unit
-testbench and of the full-rate case with an FT600 model that raises TXE# and
-RXF# at random edges; those cases are not yet written.
+The counterexamples of the USB variants are covered by the USB bridge
+testbench under random TXE# and RXF# pulses, single edges included, with
+its two planted bridges (``+plant=txe_hidden`` and ``+plant=rxf_hidden``),
+and by the top-level case ``trace_readout_ms`` (verification manual, USB
+bridge testbench and Top-level cases).
 
 Testbench cases
 ---------------
 
-Each counterexample becomes a case of the top-level testbench. The last
-column gives the outcome the reference model must confirm.
+Each counterexample was to become a case of the top-level testbench with
+the scenario and outcome below. None of these cases exists under its name,
+and the nearest checks are listed after the table.
 
 .. list-table::
    :header-rows: 1
@@ -504,11 +513,23 @@ column gives the outcome the reference model must confirm.
        engines finish their lists.
      - Afterwards every chain returns and every lane drains.
 
-The counterexamples of the control class become the sorter testbench case
-of eight takes and seven control insertions into mixed lists, which asserts
-the 512-tick bound, and the top-level cases that lose a symbol's only
-control fragment by an FCS error, by expiry and by a refusal, each with
-exactly one control mark (design review rows 30 and 31).
+Of these scenarios, ``reacquire`` loses the first exchange after a carrier
+return with ``acquire_count`` 14 and acquires within sixteen exchanges,
+``delay_step`` loses an acquired link to outliers in a row and acquires
+again, and ``link_loss_midsymbol`` sends a short list with its missing mark.
+The sorter class testbench makes a 1,440-byte fragment wait behind the
+eight takes of an earlier symbol and seven other insertions, and the sorter
+unit testbench uses every descriptor and checks that every chain comes
+back. The other scenarios, the held responses across a loss or a disable
+among them, have no case of their own.
+
+The counterexamples of the control class are covered by the sorter class
+testbench (``sorter-classes-test``), in which eight takes and seven control
+insertions into mixed lists meet a 1,440-byte data fragment and the
+512-tick bound is asserted, and by the top-level cases ``control_lost`` and
+``control_pool``, which lose a symbol's only control fragment by an FCS
+error, by expiry and by a refusal for no descriptor, each with exactly one
+control mark (design review rows 30 and 31).
 
 Differences between the sorter model and the RTL
 ------------------------------------------------

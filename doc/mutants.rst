@@ -117,13 +117,20 @@ the fault stays the same. A fault shown to be equivalent keeps its row with
 status ``equivalent:`` and the argument, and another row is drawn in its
 place.
 
-Rows M001 to M004 were drawn with seed 1. M004 drops ``--quiet`` from the
+Rows M001 to M004 were drawn with seed 1. M001 makes the link estimator
+lose an acquired link one miss later than ``loss_count`` and names the link
+unit testbench, because the smoke case loses no link. M002 halves the left
+PLL's CLKOP divider in ``fh_top`` and names the shell testbench in
+Verilator. M003 lowers the transmit PLL reference in the pin plan from 25
+to 22.5 MHz and is caught by the pin check. M004 drops ``--quiet`` from the
 place-and-route command. The option only keeps nextpnr's messages off the
 console, and the log, the report and the bitstream are the same, so the row
 is equivalent and only the settings table could tell the copy apart. M005
 was drawn from the constraints with seed 2 in its place. It makes one FT600
 data pin LVCMOS33 in the plan, and the pin check rejects it because bank 3
-is at 2.5 V.
+is at 2.5 V. Every anchor of the table still matches its line in the
+present tree. No row has been drawn since the control class was added, so
+no row lies in its logic.
 
 Running
 -------
@@ -200,7 +207,10 @@ case does not reach its line.
 
 The settings table ``tests/mutants/flow_settings.csv`` lists, for each step,
 every option with its value. A step is a yosys script (``flow/synth.ys``) or
-a make target (``synth``, ``pack``, ``pnr`` and ``ooc-UNIT``).
+a make target (``synth``, ``pack``, ``pnr`` and ``ooc-UNIT``). The table
+holds ``ooc-UNIT`` for the store, sorter, egress, link and HyperRAM units
+only, so the settings of the MDIO, trace, USB and stop units are not
+compared.
 ``scripts/mutants/flow_settings.py`` reads a script line by line and a make
 target from ``make -n -B TARGET``, which prints every recipe of the target
 whatever is already built. The variables of a calling make are dropped, so

@@ -606,8 +606,8 @@ between them at the pins is 0.30 ns at most (assumed), and the board adds
 0.05 ns (assumed), 0.35 ns against the 0.50 ns that RGMII allows a
 transmitter, a margin of 0.15 ns. The ODDRX1F take their two bits from the
 fabric registers of ``fh_rgmii`` on ``tx_clk``, which are timed with the
-rest of ``tx_clk`` (166.2 MHz against 125 on seed 1 of run pnr-11, commit
-ed85402). A PHY without its transmit clock delay would sample on the data
+rest of ``tx_clk`` (169.8 MHz against 125 on seed 1 of run pnr-16, commit
+9725435). A PHY without its transmit clock delay would sample on the data
 edges.
 
 LVDS egress within a side
@@ -616,8 +616,8 @@ LVDS egress within a side
 A bit lasts 1.667 ns, so the ideal clock offset is 0.833 ns. The data and
 clock pairs of a side share one edge clock. The ODDRX2F of each pair takes its
 four bits from a register of ``fh_lvds_side`` on ``sclk``, which is timed
-with the rest of the side clock (172.4 MHz left and 170.5 MHz right against
-150 on seed 1 of run pnr-11, commit ed85402).
+with the rest of the side clock (160.4 MHz left and 168.6 MHz right against
+150 on seed 1 of run pnr-16, commit 9725435).
 
 .. list-table:: LVDS window at the pins, one side
    :header-rows: 1
@@ -867,7 +867,9 @@ run of commit e93d31b) and up to 2.581 ns apart with only each stop gate
 bound beside its ECLKSYNCB (run pnr-14, commit d535da8). With every cell of
 the release bound (run pnr-15, commit 84d9c31) they are at most 0.606 ns
 apart on four seeds, and the crossing into the rising ``hram_clk_90``
-release is 1.26 to 1.40 ns against its bound of 6.20 ns.
+release is 1.26 to 1.40 ns against its bound of 6.20 ns. On the design with
+the control class they are at most 0.510 ns apart on four seeds (run
+pnr-16, commit 9725435).
 
 .. list-table:: Stop release, run pnr-15
    :header-rows: 1
@@ -1261,6 +1263,11 @@ Checks run
      - ``make seed-checks``
      - passed on every seed: budget 1.288 ns against 1.667 ns; stop
        releases at most 0.148, 0.606, 0.486 and 0.424 ns apart against
+       1.4 ns
+   * - the same check on the design with the control class, four seeds (run pnr-16, commit 9725435)
+     - ``make seed-checks``
+     - passed on every seed: budget 1.288 ns against 1.667 ns; stop
+       releases at most 0.510, 0.241, 0.246 and 0.429 ns apart against
        1.4 ns
 
 The unit testbench checks the bit order at the LVDS pins, the forwarded clock

@@ -1010,17 +1010,28 @@ The unit tests run from the repository root with::
 
 They cover the time arithmetic and its wrap, the 2^30 limit, every window edge
 with one tick either side, the schedule with negative differences, the
-estimator, the lane budget, missing marks, release order across the wrap, the
-egress header and CRC, the payload generator and the trace records. They also
-build small run directories that a correct DUT would produce (normal traffic,
-the time wrap, loss by outliers and by missed responses, a carrier loss,
-resource drops, an ``air_time`` load before the release of the last held
-symbol, and a core reset after which ``air_time`` restarts at zero) and check
-that each passes, and that each of several corrupted copies fails with the
+estimator, the lane budget with the mark and control reserves and the class
+limit, the lane order of both classes with the control, data and count-0
+marks, a next pointer that ends one class, release order across the wrap,
+the egress header and CRC, the payload generator, the parsing of control
+fragments and the trace records with their class bit. They also build small
+run directories that a correct DUT would produce (normal traffic, the time
+wrap, loss by outliers and by missed responses, a carrier loss, resource
+drops, an ``air_time`` load before the release of the last held symbol, a
+core reset after which ``air_time`` restarts at zero, and both classes on
+four links with the lane budget cases of the specification and a control
+fragment lost by an FCS error, by expiry and by a refusal) and check that
+each passes, and that each of several corrupted copies fails with the
 expected message. Copies of the normal run with one request lost in a
 transmit reset, and of the core reset run with the release offset moved by
 one edge clock period after the reset, must pass. Copies of the core reset run
-with the offset moved by two side cycles or by 1,000 ps must fail.
+with the offset moved by two side cycles or by 1,000 ps must fail. Runs with
+both classes on link 2 cut by a write that clears ``release_enable`` after
+each of their lines must pass, and runs cut the same way by a side reset or
+the end of the run must fail. A run with an uncorrectable list entry must
+pass only when every later insertion of its link and symbol is refused. A
+run directory without the class keys and class counters, as written before
+control fragments existed, must still pass.
 
 The environment variable ``FHMODEL_MUTANT`` switches one rule of the model or
 the check to a deliberately wrong variant. The run directories used by the
@@ -1030,7 +1041,28 @@ tests are always built with the correct rules. The command::
 
 runs the suite once without a mutant and once under each mutant, prints which
 tests fail under which mutant, and exits with 1 when a mutant is not caught or
-a test fails under none.
+a test fails under none. A failing subtest counts for the test that holds it.
+``make model-mutants`` runs it as part of ``make test`` (about 4 minutes).
+
+Sorter class testbench
+----------------------
+
+``make sorter-test`` also runs ``tb/unit/sorter/tb_fh_sorter_classes.sv``
+(``sorter-classes-test``) against ``fh_sorter`` alone, at the reference
+period and lane budget. Every link first stores one data fragment of the
+symbol to be taken and fragments of the next symbol, a control and a data
+fragment on links 1 to 7 and a data fragment on link 0. In the cycle in
+which the take becomes due, links 1 to 7 offer a second control fragment
+of the next symbol and link 0 a 1,440-byte data fragment whose arrival
+stamp lies 415 ticks before the take time (45 + 45 x 8 + 10, the link side
+of the insertion bound in the specification's Derived sizes). The run
+fails unless exactly the eight takes and the seven control insertions go
+ahead of that fragment and its insertion ends within 512 ticks of its
+stamp, and unless every lane then sends the next symbol with its control
+fragments first and the marks that its counts call for. Design review row
+30 gives 495 ticks for this insertion. A second run with ``+record_hold=8`` holds every fragment record
+eight cycles at the trace merge, and the target fails unless that run
+reports the bound broken.
 
 Register block testbench
 ------------------------
@@ -1243,7 +1275,17 @@ model check of its run directory. ``make sim`` runs every case except
 ``full_rate``, ``trace_readout_full`` and the self-tests, and ``make sim-selftest`` runs the
 self-tests. A self-test plants a fault and passes only when the run fails with
 the message named in its first line. A case listed in
-``tests/cases/known_misses.txt`` must fail and is reported as a miss.
+``tests/cases/known_misses.txt`` must fail and is reported as a miss. The
+list is empty.
+
+The testbench is built once, by Verilator into ``build/tb/obj`` with
+``TB_JOBS`` (8) compile jobs, and every case runs on that build. Its C++ is
+compiled at ``-O1`` (``OPT_FAST`` and ``OPT_SLOW``), and so are the coverage
+and gate-level builds. Verilator inlines every testbench task into each
+case, which makes 124 MB of C++, and GCC took 266 CPU-minutes for it at
+``-O2`` against 33 at ``-O1``, while ``control_memory_errors`` ran in 44 and
+47 s on the two builds (measured for commit 7acffc9, not kept as a run
+record). The case run times below were taken on the ``-O2`` build.
 
 .. list-table::
    :header-rows: 1
@@ -1341,6 +1383,67 @@ runs at the reference symbol period and simulates 951 us, the other new cases
 396 us or less. ``startup_repeat`` was timed three cases at a time in run
 startup-offset-01.
 
+The control class has cases of its own. Their run times are in no run
+record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Case
+     - Covers
+   * - ``control_order``
+     - both classes on every link, the control fragments sent after the
+       data on links 0 to 3, ahead of it on links 4 and 5, and two 1,440-byte
+       control fragments after one data fragment on links 6 and 7. Every lane
+       sends the control fragments first and no mark
+   * - ``control_lost``
+     - a symbol's only control fragment fails its FCS on link 0, expires on
+       link 1 and is never sent on link 2, and each lane sends the data and
+       exactly one control mark. Link 3 sends data with a control count of
+       0 and no mark, link 4 nothing and one count-0 mark, link 5 control
+       fragments alone, and link 6 loses one fragment of each class, so its
+       control mark goes ahead of its data mark
+   * - ``control_windows``
+     - the control fragment of one symbol arrives late on links 0 and 4,
+       early on links 1 and 5 and after its deadline on links 2 and 6. The
+       late and early ones leave first with their flags, and the expired one
+       gives exactly one control mark
+   * - ``control_budget``
+     - the lane budget case of the specification (Derived sizes) at the
+       reference period and budget: nine 1,024-byte data fragments (count
+       10) and then one control fragment (count 2) on link 0, of which
+       eight data fragments and the control fragment are admitted and the
+       lane sends their 9,576 bytes and both marks, and the same symbol
+       with the control fragment first on link 4, which admits seven data
+       fragments. No lane starts a symbol late
+   * - ``control_pool``
+     - the descriptor pool brought down to six free descriptors by
+       uncorrectable free FIFO entries, so that insertions of both classes
+       are refused for no descriptor, and a symbol whose only control
+       fragment was refused while its data was stored sends exactly one
+       control mark
+   * - ``control_link_loss``
+     - link 3 loses its carrier after the second of two control fragments
+       sent ahead of two data fragments. The lane sends the first with a
+       control mark and a data mark, then count-0 marks while the link is
+       down, and both classes are stored again once it acquires
+   * - ``control_release_reset``
+     - release is disabled while every lane sends the first of two 1,440-byte
+       control fragments, and each lane finishes the fragment in progress
+       (and a second one already in its lane buffer) and returns the rest
+       without a mark. Two symbols later the left side is reset in the same
+       place, the right side sends the whole symbol and the left side
+       resumes with whole symbols
+
+``control_memory_errors`` and ``control_next_errors`` are described under
+Memory error injection. ``full_rate`` carries both classes: every link sends
+six data and two control fragments of 1,025 bytes a symbol, the control
+fragments last on the even links and first on the odd ones, so that every
+lane sends both classes and both sides carry both orders. It passed with
+both classes on the control-fragment branch before that was merged, and it
+has not been run on the merged design. No run record holds either run.
+
 ``trace_readout_ms`` took 213 s in ``make -j2 sim`` of commit fa3a5ef, the
 second longest case. ``trace_readout_full`` runs the same readout over twenty
 reads and is left out of ``make sim`` because of its length (31 minutes in the
@@ -1351,7 +1454,9 @@ read, and all 18,935 records at the tap reached the host with
 ``TRACE_RING_READ`` equal to the host's count after every reply. The run
 still failed, because a response of link 6, whose round trip is about 221 us,
 was waiting for its line when the end of the run allowed 100 us for the
-peers' responses.
+peers' responses. The end of a run now allows 100 us plus the longest round
+trip of the peers, and the case passed in run trace-readout-01 (commit
+7acffc9) with 18,935 records read by the host over 24 reads and none lost.
 
 Some cases aim an event at one core cycle, which they name by the value of
 ``air_time`` in that cycle, and fail when the event did not land in it. A
@@ -1451,13 +1556,18 @@ symbol it belongs to is known:
      - the first payload entry after a fragment's header, or the control
        entry of the lane's next symbol as soon as it is written
    * - sorter list table
-     - the entry of a symbol's last fragment as it is written, so that the
-       take reads it, or of its first fragment, so that the second insertion
-       reads it
+     - the entry as a symbol's last data fragment is written, so that the
+       take reads it, or as its first data fragment is written, so that the
+       next insertion reads it. ``control_memory_errors`` also hits the
+       entry as a symbol's first control fragment is written
    * - sorter descriptor table
-     - arrival bits 0 and 1 of a fragment's descriptor as it is written
+     - arrival bits 0 and 1 of a data fragment's descriptor as it is
+       written. ``control_memory_errors`` flips the class bit (bit 122 of
+       the 123 data bits) of a control fragment's descriptor, and the late
+       flag below it as well for a double error
    * - sorter next-descriptor table
-     - the pointer written as a symbol's second fragment is linked
+     - the pointer written as a symbol's second data fragment is linked, or
+       in ``control_next_errors`` its second control fragment
    * - descriptor free FIFO
      - the next two descriptors returned into the FIFO
    * - counter memory
@@ -1555,13 +1665,45 @@ Self-tests
 ----------
 
 Each self-test plants a fault and must produce the message named in its
-first line:
+first line. The HyperRAM self-tests are listed under HyperRAM trace path and
+``selftest_load_at_take`` under Top-level cases.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Fault
+   * - ``selftest_air_jump``
+     - ``air_time`` forced 1,000 ticks forward and then released
+   * - ``selftest_class_order``
+     - the first data fragment of a symbol on lane 2 moved ahead of its
+       control fragment as the lane is decoded, reported as a class order
+       error
+   * - ``selftest_clock_gate``
+     - the testbench's own clock gate counted as a gate of the design, which
+       has no hold check behind it
+   * - ``selftest_egress_crc``
+     - one payload bit of a left lane 0 fragment inverted at the pins
+   * - ``selftest_insert_bound``
+     - the insertion bound lowered to 100 ticks, below the latency the
+       design has
+   * - ``selftest_lane_fill``
+     - an idle byte between two fragments of left lane 1 corrupted
+   * - ``selftest_load_race``
+     - the ``air_time`` load condition forced true in the middle of a
+       symbol's takes while later symbols are held
+   * - ``selftest_released``
+     - a fragment record with the reason "released" fed to the trace check
+   * - ``selftest_request_fcs``
+     - one transmit nibble of a link 0 request corrupted at the pins
+   * - ``selftest_reset_transfer``
+     - the FT600 read strobes forced low while the usb domain is held in
+       reset
+   * - ``selftest_side_shift``
+     - the right side reaching its receiver 2 ns late, more than one bit
+       time
+   * - ``selftest_usb_trace``
+     - one bit of the fourth record read over USB inverted by the host
    * - ``selftest_mdio_read``
      - an MDIO read compared against a wrong identifier
    * - ``selftest_mdio_bus``
@@ -1696,7 +1838,9 @@ In run gate-01 (commit 69c3285) the build took 451 s and the run 55 s for
 directory were byte for byte those of the RTL run of ``smoke`` on the same
 commit, and the self-test's fault gave 11 mismatches, the first in the
 estimate that link 3 took from its response of sequence number 2
-(``runs/gate-01/record.md``).
+(``runs/gate-01/record.md``). The release 1.0 run (commit e93d31b) passed
+the smoke run and its self-test again. Neither has been run on the design
+with the control class.
 
 Line coverage
 -------------
@@ -1740,3 +1884,7 @@ missing, empty or cut off in a line, holds a line it cannot parse or a point
 of a type other than line or branch, or when a file is missing from the data
 or from the list as above. ``COVERAGE_MIN`` sets a different bar for a trial
 run and never for a release.
+
+The last measurement is that of the release 1.0 run (commit e93d31b): 3,491
+of 3,613 lines, 96.6%, with every short case passing on the coverage build.
+Coverage has not been measured on the design with the control class.

@@ -128,10 +128,10 @@ in `runs/`.
   reset alone, I/O budgets, verification, model, flow (floorplan and
   placement blockage with their reasons) and planted-fault manuals in
   `doc/`.
-* Murphi models of the delay exchange and of the sorter pipeline, checked by
-  `make model` with every planted variant failing as expected
-  (`runs/model/record.md`). The USB bridge pin model (`murphi/usb.m`) was
-  added after that record.
+* Murphi models of the delay exchange, of the sorter pipeline with the
+  two-class list entry and of the USB bridge's FT600 pins, checked by
+  `make model`: the three models find no error and each of the 25 variants
+  gives its expected result (`runs/model/record.md`, commit 3d5c33c).
 * Bit-exact reference model with its unit tests, each rule seen to fail under
   at least one wrong variant of the model (`make model-mutants`).
 * Every unit of the subsystem at full size in chip-style RTL: eight links,

@@ -1,46 +1,53 @@
 # Model runs
 
-`make model` checked the two Murphi models, murphi/exchange.m and
-murphi/sorter.m, and the variants patched from them in murphi/variants.
+`make model` checked the three Murphi models, murphi/exchange.m,
+murphi/sorter.m and murphi/usb.m, and the variants patched from them in
+murphi/variants.
 
 | Tool | Version |
 |---|---|
 | rumur | Rumur version v2025.02.02-1 |
 | gcc (`-O2 -mcx16`) | gcc (Debian 12.4.0-5) 12.4.0 |
 
-The models and variants are those of commit f0a4da7. Each verifier
+The models and variants are those of commit 3d5c33c. Each verifier
 ran on 3 threads, one run at a time, under a limit of 300 s. The
 host was shared with other jobs, so the times only show the margin to the
 limit.
 
 A run passes when its result matches the expectation in its patch, which
-is either no error or a failure of the named property. The two models
+is either no error or a failure of the named property. The three models
 themselves must find no error.
 
 | Run | Source | Expected | Result | States | Rules fired | Time (s) |
 |---|---|---|---|---:|---:|---:|
-| exchange | model | no error | no error | 32,384 | 277,616 | 0.5 |
-| sorter | model | no error | no error | 3,744,908 | 10,674,068 | 212.2 |
-| exchange-acquire-14 | configuration | no error | no error | 132,704 | 1,076,084 | 1.2 |
-| exchange-acquire-14-any-loss | acquisition bound | fails | fails | 137,455 | 1,087,979 | 0.9 |
-| exchange-acquire-8-any-loss | acquisition bound | no error | no error | 143,424 | 1,164,248 | 1.2 |
+| exchange | model | no error | no error | 32,384 | 277,616 | 0.3 |
+| sorter | model | no error | no error | 3,744,908 | 10,674,068 | 194.1 |
+| usb | model | no error | no error | 79,104 | 532,352 | 0.1 |
+| exchange-acquire-14 | configuration | no error | no error | 132,704 | 1,076,084 | 1.1 |
+| exchange-acquire-14-any-loss | acquisition bound | fails | fails | 108,456 | 863,489 | 0.5 |
+| exchange-acquire-8-any-loss | acquisition bound | no error | no error | 143,424 | 1,164,248 | 1.1 |
 | exchange-late-response-kept | planted bug | fails | fails | 32,384 | 207,472 | 0.4 |
-| exchange-open-across-loss | specification reading | fails | fails | 1,899 | 8,019 | 0.0 |
-| exchange-outlier-counted-twice | planted bug | fails | fails | 15,917 | 109,980 | 0.1 |
-| exchange-outlier-not-counted | planted bug | fails | fails | 18,918 | 133,998 | 0.1 |
-| exchange-retire-flag-lost | planted bug | fails | fails | 1,420 | 4,718 | 0.0 |
-| sorter-control-tail-read | specification reading | fails | fails | 17,770 | 36,520 | 0.4 |
-| sorter-descriptor-leak | planted bug | fails | fails | 93,973 | 170,926 | 1.7 |
-| sorter-fixed-priority | planted bug | fails | fails | 14,015 | 30,958 | 0.3 |
-| sorter-lane-start-at-handover | specification reading | no error | no error | 3,849,782 | 11,110,952 | 210.2 |
-| sorter-late-insert | configuration | no error | no error | 193,052 | 467,752 | 9.8 |
-| sorter-missing-mark-rule | planted bug | fails | fails | 12,266 | 24,973 | 0.4 |
-| sorter-overlap-without-bypass | planted bug | fails | fails | 311 | 788 | 0.0 |
-| sorter-refusal-without-stall | specification reading | fails | fails | 30,107 | 60,830 | 0.6 |
-| sorter-released-from-slot | specification reading | fails | fails | 2,282 | 6,644 | 0.1 |
-| sorter-store-never-ready | planted bug | fails | fails | 1,207,262 | 2,562,100 | 79.4 |
-| sorter-take-to-busy-lane | specification reading | fails | fails | 74,113 | 141,207 | 1.5 |
-| sorter-timing-at-request | specification reading | fails | fails | 583 | 1,399 | 0.0 |
+| exchange-open-across-loss | specification reading | fails | fails | 1,182 | 4,158 | 0.0 |
+| exchange-outlier-counted-twice | planted bug | fails | fails | 16,471 | 114,235 | 0.1 |
+| exchange-outlier-not-counted | planted bug | fails | fails | 23,504 | 175,332 | 0.1 |
+| exchange-retire-flag-lost | planted bug | fails | fails | 1,635 | 6,120 | 0.0 |
+| sorter-control-tail-read | specification reading | fails | fails | 108,007 | 194,154 | 1.3 |
+| sorter-descriptor-leak | planted bug | fails | fails | 6,144 | 12,214 | 0.1 |
+| sorter-fixed-priority | planted bug | fails | fails | 105,487 | 191,092 | 1.4 |
+| sorter-lane-start-at-handover | specification reading | no error | no error | 3,849,782 | 11,110,952 | 195.0 |
+| sorter-late-insert | configuration | no error | no error | 193,052 | 467,752 | 10.8 |
+| sorter-missing-mark-rule | planted bug | fails | fails | 133,423 | 239,666 | 1.9 |
+| sorter-overlap-without-bypass | planted bug | fails | fails | 3,451 | 6,987 | 0.1 |
+| sorter-refusal-without-stall | specification reading | fails | fails | 298,113 | 560,470 | 4.6 |
+| sorter-released-from-slot | specification reading | fails | fails | 1,458 | 4,255 | 0.1 |
+| sorter-store-never-ready | planted bug | fails | fails | 1,207,262 | 2,562,100 | 83.7 |
+| sorter-take-to-busy-lane | specification reading | fails | fails | 234,076 | 438,487 | 3.3 |
+| sorter-timing-at-request | specification reading | fails | fails | 616 | 1,532 | 0.0 |
+| usb-confirm-without-txe | planted bug | fails | fails | 49 | 140 | 0.0 |
+| usb-consecutive-writes | specification reading | fails | fails | 44 | 132 | 0.0 |
+| usb-pins-cleared-by-reset | planted bug | fails | fails | 48 | 139 | 0.0 |
+| usb-receive-stop-late | planted bug | fails | fails | 8,261 | 39,986 | 0.0 |
+| usb-rxf-not-discarded | planted bug | fails | fails | 477 | 1,668 | 0.0 |
 
 ## Counterexamples
 
@@ -51,22 +58,27 @@ build/murphi/<run>/output.txt.
 
 | Run | Source | Property that failed | Trace steps |
 |---|---|---|---:|
-| exchange-acquire-14-any-loss | acquisition bound | acquisition exceeds its bound | 68 |
-| exchange-late-response-kept | planted bug | a request can be sent again (liveness) | 42 |
+| exchange-acquire-14-any-loss | acquisition bound | acquisition exceeds its bound | 66 |
+| exchange-late-response-kept | planted bug | a request can be sent again (liveness) | 46 |
 | exchange-open-across-loss | specification reading | measurement from before the loss accepted | 12 |
 | exchange-outlier-counted-twice | planted bug | link lost before loss_count bad exchanges | 18 |
 | exchange-outlier-not-counted | planted bug | acquired link lost after loss_count bad exchanges | 18 |
 | exchange-retire-flag-lost | planted bug | second response to one request | 12 |
-| sorter-control-tail-read | specification reading | operation takes more than five cycles | 22 |
-| sorter-descriptor-leak | planted bug | every descriptor has exactly one holder | 36 |
+| sorter-control-tail-read | specification reading | operation takes more than five cycles | 28 |
+| sorter-descriptor-leak | planted bug | every descriptor has exactly one holder | 31 |
 | sorter-fixed-priority | planted bug | insertion waits behind more operations than the bound | 27 |
-| sorter-missing-mark-rule | planted bug | missing mark disagrees with the fragments inserted | 20 |
-| sorter-overlap-without-bypass | planted bug | list entry read before its write | 10 |
-| sorter-refusal-without-stall | specification reading | every chain has exactly one holder | 25 |
-| sorter-released-from-slot | specification reading | a taken symbol leaves the symbol table with its last take | 7 |
-| sorter-store-never-ready | planted bug | every taken list is drained and every chain returned (liveness) | 29 |
+| sorter-missing-mark-rule | planted bug | missing mark disagrees with the fragments inserted | 30 |
+| sorter-overlap-without-bypass | planted bug | list entry read before its write | 14 |
+| sorter-refusal-without-stall | specification reading | every chain has exactly one holder | 36 |
+| sorter-released-from-slot | specification reading | a taken symbol leaves the symbol table with its last take | 13 |
+| sorter-store-never-ready | planted bug | every taken list is drained and every chain returned (liveness) | 42 |
 | sorter-take-to-busy-lane | specification reading | list handed to a busy lane engine | 29 |
 | sorter-timing-at-request | specification reading | released refusal under the timing rule | 17 |
+| usb-confirm-without-txe | planted bug | the confirmed count trails the host by the edge in flight | 5 |
+| usb-consecutive-writes | specification reading | host receives every word once and in order | 5 |
+| usb-pins-cleared-by-reset | planted bug | the confirmed count trails the host by the edge in flight | 5 |
+| usb-receive-stop-late | planted bug | receive queue overflow | 15 |
+| usb-rxf-not-discarded | planted bug | host words received once and in order | 11 |
 
 ## Cut-down of the sorter model
 
@@ -113,8 +125,8 @@ limit, so it was stopped and runs with data fragments only.
 | class and counts at the offer, wait in cycles (stopped) | over 42,000,000 | over 600 |
 | class and counts where read, without the wait check | 3,123,016 | 159 |
 | late-insertion variant with both classes (stopped in liveness) | 7,950,000 | stopped |
-| with the wait check (this run) | 3,744,908 | 212 |
-| late-insertion variant with data only (this run) | 193,052 | 10 |
+| with the wait check (this run) | 3,744,908 | 194 |
+| late-insertion variant with data only (this run) | 193,052 | 11 |
 
 ## Decisions
 

@@ -32,7 +32,7 @@ the LVDS check pass on every seed.
 
 Seed 1 uses 72,417 logic cells (LUT4 and carry halves), 43,383 flip-flops,
 145 block RAMs, 8 multipliers, 3 PLLs and 15 primary clocks. The logic grew
-by 1,130 cells over run pnr-15.
+by 1,173 cells over run pnr-15 (71,244).
 
 The thinnest margins are `usb_clk` on seed 1 (106.75 MHz, 0.63 ns of slack)
 and `sclk_left` on seed 4 (151.49 MHz). The `usb_clk` path runs from the
