@@ -1417,6 +1417,14 @@ record.
        lane sends their 9,576 bytes and both marks, and the same symbol
        with the control fragment first on link 4, which admits seven data
        fragments. No lane starts a symbol late
+   * - ``control_reserve_edge``
+     - the lane budget admission at its edge for a data fragment while both
+       classes are short, with ``LANE_BUDGET`` at 8,000: five data fragments
+       (count 6) and then a 1,440-byte control fragment on links 0 and 4.
+       The fifth data fragment needs exactly 8,000 bytes with the marks and
+       the control reserve on link 4 and is admitted, and one byte more on
+       link 0 and is refused for lane budget. The control fragment is
+       admitted on both
    * - ``control_pool``
      - the descriptor pool brought down to six free descriptors by
        uncorrectable free FIFO entries, so that insertions of both classes

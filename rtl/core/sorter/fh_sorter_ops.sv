@@ -360,11 +360,11 @@ module fh_sorter_ops
     if (stage == READ) room <= 18'(lane_budget) - 18'(op_desc.length) - 18'(LANE_MARK_BYTES);
 
   // mark reserve of each short class, and the control reserve of a data
-  // fragment
+  // fragment on top of the control mark
   always_comb begin
     reserve = own_short ? 11'(LANE_MARK_BYTES) : 11'd0;
     if (other_short)
-      reserve = reserve + (op_desc.control ? 11'(LANE_MARK_BYTES) : 11'(CONTROL_RESERVE));
+      reserve = reserve + (op_desc.control ? 11'(LANE_MARK_BYTES) : 11'(LANE_MARK_BYTES + CONTROL_RESERVE));
   end
 
   assign over_budget = own_stored >= CLASS_LIMIT
