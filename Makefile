@@ -26,7 +26,8 @@ LPF := constraints/fh_top.lpf
 
 .PHONY: test lint model-test model-mutants synth pack clean
 
-test: lint model-test model-mutants cells-test shell-test link-test store-test sorter-test egress-test usb-test regs-test trace-test hram-test sim sim-selftest sim-xcheck synth pack check-pins check-flow-settings flow-test mutants-test mutants
+# the top-level testbench build is the longest step, so it starts first
+test: tb-build lint model-test model-mutants cells-test shell-test link-test store-test sorter-test egress-test usb-test regs-test trace-test hram-test sim sim-selftest sim-xcheck synth pack check-pins check-flow-settings flow-test mutants-test mutants
 
 lint:
 	mkdir -p $(BUILD)/lint

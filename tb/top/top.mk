@@ -5,7 +5,9 @@ TB_JOBS ?= 8
 
 TB_CASES := $(sort $(basename $(notdir $(wildcard tests/cases/*.svh))))
 TB_SELFTESTS := $(filter selftest_%,$(TB_CASES))
-TB_SHORT := $(filter-out full_rate trace_readout_full $(TB_SELFTESTS),$(TB_CASES))
+# the longest short cases go first, so that they do not finish a parallel run alone
+TB_FIRST := trace_readout_ms hram_capture_sweep mdio_phys
+TB_SHORT := $(TB_FIRST) $(filter-out $(TB_FIRST) full_rate trace_readout_full $(TB_SELFTESTS),$(TB_CASES))
 
 TB_RTL := rtl/core/fh_pkg.sv $(sort $(wildcard rtl/common/*_pkg.sv)) \
   $(sort $(wildcard rtl/cells/chip/*.sv)) \

@@ -35,7 +35,7 @@ make test
 | planted faults, each of which a check must catch | `mutants-test`, `mutants` |
 
 `.ci/run` installs what it needs from Debian's packages and calls
-`make -j8 test`.
+`make -j12 test`.
 
 Outside CI:
 
