@@ -488,6 +488,9 @@ counted and traced, and its pages are returned, when:
   with the reserves below, or its class already holds 14 fragments;
 * no descriptor is free ("no descriptor").
 
+An insertion that reads an uncorrectable list entry is refused for that
+(reason 15) before any of these is considered (Memory errors).
+
 Lane budget admission. A fragment of length n commits n + 40 lane bytes. It
 is admitted when ``B + n + 40 + M + C <= LANE_BUDGET``, where B is the lane
 bytes already committed, M the mark reserve and C the control reserve, both
@@ -532,9 +535,13 @@ egress is running, each lane sends, back to back:
 #. the control fragments of its link's list in arrival order, each with the
    late and early flags it was stored with and the control flag;
 #. the data fragments of the list in arrival order, with their flags;
-#. a control mark when fewer control fragments are stored than expected,
-   none stored included;
-#. a data mark when fewer data fragments are stored than expected.
+#. a control mark when fewer control fragments are stored than the list
+   entry's expected control count, none stored included;
+#. a data mark when fewer data fragments are stored than the entry's
+   expected data count.
+
+The entry's two expected counts are those of the first fragment stored of
+either class, so a later fragment whose header disagrees changes neither.
 
 A mark is a header with the missing flag set, length 0, the class's flag,
 the number of fragments of the class sent as the fragment index and the
