@@ -1745,12 +1745,29 @@ of 4 block RAMs is less than one, so neither unit may add a block RAM.
      - 2,366
      - 4
 
-The control class keeps both units within the bar (run ooc-13, commit
-9725435): the sorter takes 7,054 LUT4 (+7.0%), 5,773 flip-flops and 9 block
-RAMs, and the egress side, which did not change, 2,151 LUT4, 3,254
-flip-flops and 4 block RAMs. The lane engines of the sorter build every
-header and mark, so the class bit and the control marks cost the egress side
-nothing.
+The control class keeps both units within the bar in the release 2.0 run
+(commit 8796b2d), as in run ooc-13 (commit 9725435, sorter 7,054 LUT4). The
+lane engines of the sorter build every header and mark, so the class bit and
+the control marks cost the egress side nothing.
+
+.. list-table:: Growth of the control class
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0 (LUT4, FF, block RAMs)
+     - Release 2.0 (LUT4, FF, block RAMs)
+     - LUT4 growth
+     - Bar (LUT4, block RAMs)
+   * - ``fh_sorter``
+     - 6,590, 5,533, 9
+     - 7,063, 5,773, 9
+     - +7.2%
+     - 7,249, 9
+   * - ``fh_egress_side``
+     - 2,151, 3,254, 4
+     - 2,151, 3,254, 4
+     - 0
+     - 2,366, 4
 
 List entry and descriptor width. The list entry holds 64 data bits and 8
 check bits, the width of the two block RAMs that held the 49 bits and 7 check
