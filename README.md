@@ -72,52 +72,41 @@ Outside CI:
 
 ## Status
 
-Release 1.0 was made on a clean clone of commit e93d31b (record
-`runs/release-1.0/record.md`, targets below). Since then the release 1.0
-misses that a user meets first have been fixed, and the second release's
-control-fragment priority is in the specification, the reference model, the
-Murphi sorter model, the RTL and the top-level cases. The release 2.0 runs
-(`make release-runs` from a clean checkout) have not been made, so release
-2.0 is not made. Every figure names its run and commit; the run records are
-in `runs/`.
+Release 2.0 was made on a clean clone of commit 8796b2d (record
+`runs/release-2.0/record.md`): every step of `make release-runs` passed,
+and every release rule is met with the figures below. It adds the second
+release's control-fragment priority to release 1.0 (commit e93d31b, record
+`runs/release-1.0/record.md`), together with the fixes of the release 1.0
+misses. Commits after 8796b2d change only the documents, run records and
+the CI order of the testbench build and cases. Every figure names its run
+and commit; the run records are in `runs/`.
 
-### After release 1.0
-
-| Target | Figure | Run, commit | Result |
-|---|---|---|---|
-| stop releases of the two ECLKSYNCBs within 1.4 ns on every seed (review rows 5, 28, 33) | every stop release cell bound beside its ECLKSYNCB; releases of one edge at most 0.148, 0.606, 0.486 and 0.424 ns apart on seeds 1 to 4 | pnr-15, 84d9c31 | met on assumed figures |
-| every crossing bounded in the routed delays | 224 crossings, crossing check passes on all four seeds, the fixed-phase crossing into the rising `hram_clk_90` release now has 7.5 ns (bound 6.20) | pnr-15, 84d9c31 | met |
-| every clock with hold on the committed seed and at least one of three others | all four seeds; seed 1 core_clk 67.6 MHz, hram_clk 115.4, sclk_left 165.3 | pnr-15, 84d9c31 | met |
-| start-up aligns from every divider phase and release phase within eight attempts | `tb_egress_startup`: 144 start-ups with the stop difference at 0 and at 1.4 ns either way, each aligned within four attempts; the failure after eight attempts still reported; `divider_slip` at the top level | CI dry run of 09b344e | met |
-| USB RXF# and TXE# registered at the pins, no word lost (review row 29) | `usb-test` under random single-edge TXE# and RXF# pulses, every word delivered once and in order, planted bridges reported; USB budget redone in `doc/pins.rst` | usbtests, fa3a5ef; CI dry run of 09b344e | met in simulation, pad path assumed |
-| trace read of up to 4,096 records fetched while the reply goes out (review row 22) | `trace_readout_ms`: full-rate traffic, one read a millisecond, random flags, no record lost, `TRACE_RING_READ` equal to the host's count, records compared with the model | usbtests, fa3a5ef | met |
-| release offset at every start-up (12.813333 against 12.816667 us) | the dividers restart on either parity of edge clock cycle against `core_clk`, so the offset is fixed between rebases and a start-up can move it by one edge clock period (specification, Release offset); `startup_repeat` runs two start-ups and the model holds every rebase to that rule, its self-test reported | startup-offset-01, eb1c214 | stated and tested |
-| control fragments ahead of data on every lane (second release) | `control_*` cases and `full_rate` with both classes on all eight saturated links (256 lane symbols, class order checked, worst insertion 359 ticks) | ctrltests, 006ad67 merged; CI dry run of 09b344e; every case on the -O1 build with the model fixes | met; the two former listed misses were model faults, fixed |
-| sorter within a tenth of release 1.0 (7,249 LUT4, 9 block RAMs) | 7,054 LUT4 (+7.0%), 5,773 flip-flops, 9 block RAMs | ooc-13, 9725435 | met |
-| egress side within a tenth (2,366 LUT4, 4 block RAMs) | 2,151 LUT4, 3,254 flip-flops, 4 block RAMs, unchanged, because the sorter's lane engines build every header and mark | ooc-13, 9725435 | met |
-| out-of-context units a third faster than their clocks | eight units, each above its raised constraint (sorter 70.9 MHz against 66.7, HyperRAM controller hram_clk 151.1 against 133.3); the new stop release unit 285.6 MHz against 133.3 (pnr-15 record) | ooc-13, 9725435 | met |
-| every clock, crossings and LVDS checks on the integrated design | all four seeds meet every clock with hold (seed 1 core_clk 60.4 MHz, usb_clk 106.8, sclk_left 160.4); 226 crossings pass and the stop releases are at most 0.510 ns apart on every seed | pnr-16, 9725435 | met |
-| CI | `.ci/run` on a clean clone with an empty HOME passed in 38.6 minutes, against the aim of 20, with two listed known misses | CI dry run of 09b344e | passed, over the time aim (known issues) |
-
-### Release 1.0 targets
-
+### Release 2.0 targets
 
 | Target | Figure | Run, commit | Result |
 |---|---|---|---|
-| every clock with hold on the committed seed and at least one of three others, four reported, no allow-fail or allow-unconstrained option | all four seeds meet every clock; seed 1: core_clk 65.8 MHz against 50, tx_clk 173.6 against 125, lowest rgmii_rxc 176.3 against 125, sclk_left 155.3 and sclk_right 165.7 against 150, hram_clk 118.1 and hram_clk_90 277.9 against 100, usb_clk 140.6 against 100; the 300 MHz edge clocks drive only the output serializers and appear in no timed path of nextpnr's report | release-1.0, e93d31b | met |
-| out-of-context units a third faster than their clocks | eight units, each above its raised constraint (store 84.6 MHz against 66.7, HyperRAM controller hram_clk 157.2 against 133.3) | release-1.0, e93d31b | met |
-| every crossing listed, synchronized and bounded in the routed delays | 224 crossings between 15 clocks, none unknown; one fixed-phase crossing inside the stop release at 2.14 ns against 1.70 | release-1.0, e93d31b | not met (known issues); the same path at 2.17 ns in run pnr-14, commit d535da8 |
+| every clock with hold on the committed seed and at least one of three others, four reported, no allow-fail or allow-unconstrained option | all four seeds meet every clock; seed 1: core_clk 60.7 MHz against 50, tx_clk 158.2 against 125, lowest rgmii_rxc 157.5 against 125, sclk_left 167.7 and sclk_right 172.7 against 150, hram_clk 117.4 and hram_clk_90 269.8 against 100, usb_clk 122.0 against 100; the 300 MHz edge clocks drive only the output serializers and appear in no timed path of nextpnr's report | release-2.0, 8796b2d | met |
+| out-of-context units a third faster than their clocks | nine units, each above its raised constraint (sorter 70.9 MHz against 66.7, HyperRAM controller hram_clk 151.1 against 133.3, stop release 285.6 against 133.3) | release-2.0, 8796b2d | met |
+| sorter within a tenth of release 1.0 (7,249 LUT4, 9 block RAMs) | 7,063 LUT4 (+7.2% over 6,590), 5,773 flip-flops, 9 block RAMs | release-2.0, 8796b2d | met |
+| egress side within a tenth of release 1.0 (2,366 LUT4, 4 block RAMs) | 2,151 LUT4, 3,254 flip-flops, 4 block RAMs, unchanged, because the sorter's lane engines build every header and mark | release-2.0, 8796b2d | met |
+| every crossing listed, synchronized and bounded in the routed delays | 226 crossings between 15 clocks, none unknown, each within its bound on all four seeds | release-2.0, 8796b2d | met |
 | the crossing check fails on a planted bad crossing | flow-test cases of the crossing check | `make flow-test`, in CI | met |
-| LVDS sides within one bit time (review row 4) | 1.288 ns against 1.667 ns, routed clock paths and assumed PLL, board, spine and output figures | release-1.0, e93d31b | met on assumed figures |
-| stop release of the two ECLKSYNCBs (review rows 5 and 28) | releases up to 3.288 ns apart against the 1.4 ns the four release phases absorb | release-1.0, e93d31b | not met (known issues); 2.581 ns apart in run pnr-14, commit d535da8, with the stop gates bound beside their ECLKSYNCBs |
+| LVDS sides within one bit time (review row 4) | 1.307 ns on seed 1 and 1.288 ns on the others against 1.667 ns, routed clock paths and assumed PLL, board, spine and output figures | release-2.0, 8796b2d | met on assumed figures |
+| stop release of the two ECLKSYNCBs (review rows 5 and 28) | releases of one edge at most 0.304, 0.185, 0.269 and 0.200 ns apart on the four seeds against 1.4 ns | release-2.0, 8796b2d | met on assumed figures |
+| control fragments ahead of data on every lane, both classes' marks and the count-0 mark | `full_rate` with six data and two control fragments a symbol on all eight saturated links, both orders on the links, class order checked on 256 lane symbols with no fault, 1,344 fragments judged by the model (336 control), worst insertion 359 ticks against 512; the control cases `control_order`, `control_windows`, `control_lost`, `control_budget`, `control_reserve_edge`, `control_pool`, `control_link_loss`, `control_release_reset`, `control_memory_errors` and `control_next_errors` in CI | release-2.0, 8796b2d; CI dry run of 8796b2d | met |
+| review findings 14 to 16 (rows 30 to 32) | the two-class list entry with one list read per insertion, checked by the Murphi sorter model (3,744,908 states) and `sorter-classes-test` (495 ticks against 512); one control mark for the only control fragment lost by FCS error, expiry or refusal (`control_lost`, `control_pool`); the 40-byte mark reserve per class and the 1,480-byte control reserve (`control_budget`, `control_reserve_edge`) | model record 3d5c33c; CI dry run of 8796b2d | closed in simulation |
+| reference model of both classes, each rule seen to fail under a wrong variant | 79 wrong variants, each caught by at least one unit test, and every unit test failing under at least one variant (`make model-mutants`, now in CI) | CI dry run of 8796b2d | met |
+| eight links at line rate into the store, release at the fixed offset on all sixteen pairs, the trace at full rate into HyperRAM with concurrent readout | `full_rate` as above: lane spread and side skew 0 ps, release offset constant at 12.816667 us within the run (a start-up can move it by one edge clock period, specification, Release offset), 1,424 trace records read by the host, none lost, bus efficiency 82.0% against 70%; `trace_readout_full`, twenty reads under random FT600 flags, 18,935 records read, none lost | release-2.0, 8796b2d; trace-readout-01, 7acffc9 | met |
+| line coverage of the RTL at least 90%, missed lines by reason | 3,612 of 3,729 lines, 96.8%, every one of the 59 short cases passing under the coverage build; the missed lines by reason in the run record | release-2.0, 8796b2d | met |
+| smoke test on the synthesized netlist | `smoke` passes on the netlist with the Yosys ECP5 cell models and the project's models of the cells they lack, judged by the reference model; its self-test's stuck-at fault is reported | release-2.0, 8796b2d | met |
+| four-state run with no unknown control output after reset | `sim-xcheck`, every unit in, and its self-test | release-2.0, 8796b2d | met |
+| bitstream packs | ecppack packed each seed's bitstream; `make pack` in CI | release-2.0, 8796b2d | met; not loaded on a board |
+| start-up aligns from every divider phase and release phase within eight attempts | `tb_egress_startup`: 144 start-ups with the stop difference at 0 and at 1.4 ns either way, each aligned within four attempts; the failure after eight attempts still reported; `divider_slip` at the top level | CI dry run of 8796b2d | met |
+| USB RXF# and TXE# registered at the pins, no word lost (review row 29) | `usb-test` under random single-edge TXE# and RXF# pulses, every word delivered once and in order, planted bridges reported | CI dry run of 8796b2d | met in simulation, pad path assumed |
 | every port with its pin and I/O standard | 158 ports on 176 pins, each with site, bank, VCCIO and I/O type | `make check-pins`, in CI | met |
-| I/O timing budget of each external interface, assumed figures marked | RGMII receive and transmit (PHY in RGMII-ID mode, assumed), LVDS data and forwarded clock, USB FIFO, HyperRAM, MDIO and MDC in `doc/pins.rst` | document | written; the USB budget does not hold for RXF# and TXE# (known issues) |
-| eight links at line rate into the store, release at the fixed offset on all sixteen pairs, the trace at full rate into HyperRAM with concurrent readout | 1,344 fragments over 30 symbols, all stored and released, worst insertion 359 ticks against 512, lane spread and side skew 0 ps, release offset constant at 12.816667 us within the run (a start-up can move it by one edge clock period, see After release 1.0), 1,424 trace records through HyperRAM read by the host, none lost, bus efficiency 82.0% against 70% | release-1.0, e93d31b | met |
-| line coverage of the RTL at least 90%, missed lines by reason | 3,491 of 3,613 lines, 96.6%, every short case passing under the coverage build; the missed lines by reason in the run record | release-1.0, e93d31b | met |
-| smoke test on the synthesized netlist | `smoke` passes on the netlist with the Yosys ECP5 cell models and the project's models of the cells they lack, judged by the reference model; its self-test's stuck-at fault is reported | release-1.0, e93d31b | met |
-| four-state run with no unknown control output after reset | `make sim-xcheck`, every unit in, and its self-test | CI run of e93d31b | met |
-| bitstream packs | ecppack packed each seed's bitstream; `make pack` in CI | release-1.0, e93d31b | met; not loaded on a board |
-| CI | `.ci/run` on a clean clone with an empty HOME: commit d535da8, the code of this release, passed in 19.9 minutes against the aim of 20; commit e93d31b passed in 36.3 minutes beside the release runs | CI dry runs | passed |
+| I/O timing budget of each external interface, assumed figures marked | RGMII, LVDS, USB FIFO, HyperRAM, MDIO and MDC in `doc/pins.rst` | document | written on assumed figures |
+| hand-off documents updated | specification, interface manual and design review for the control class; verification, model, flow, pin, cell library and planted-fault manuals read in full and brought to the control class (commit 3bc6072) | documents | met |
+| CI | `.ci/run` on a clean clone with an empty HOME passed in 21.1 minutes against the aim of 20; the CI order was changed after it and is measured in the known issues | CI dry run of 8796b2d | passed, over the time aim |
 
 ### Met
 
@@ -136,7 +125,8 @@ in `runs/`.
   at least one wrong variant of the model (`make model-mutants`).
 * Every unit of the subsystem at full size in chip-style RTL: eight links,
   the 12-bank SECDED store, the deadline sorter with eight lane engines, two
-  egress sides of four lanes, start-up with a stop release per side on four
+  egress sides of four lanes with control fragments ahead of data and a
+  mark per short class, start-up with a stop release per side on four
   phases and a two-sided marker check, the register block with 224 counters,
   the trace unit with the HyperRAM controller and PHY (8 MiB ring,
   calibration against a written pattern, read retries, a committed read
@@ -152,7 +142,7 @@ in `runs/`.
   on its planted fault (run cases-02).
 * Top-level testbench against the reference model with the HyperRAM device
   model and eight PHY models: every short case and every self-test passed in
-  the CI run of commit e93d31b, with no listed known miss. Unit testbenches
+  the CI dry run of commit 8796b2d, with no listed known miss. Unit testbenches
   of every unit, the register block over all 224 counters and the HyperRAM
   controller included, each with planted faults it must report.
 * Planted faults: the active rows of `tests/mutants/table.csv` are each
@@ -162,9 +152,9 @@ in `runs/`.
 
 | Item | Status and reason |
 |---|---|
-| Full-design timing margin | All four seeds of the release run meet every clock, but some margins are thin: sclk_left reaches 155.3 MHz against 150 on seed 1 (3.6%) and hram_clk 107.6 against 100 on seed 2 (7.6%) (release-1.0, commit e93d31b). No full-design clock keeps the third of margin that the out-of-context runs keep, because the full device takes it back. The 300 MHz edge clocks have no timed path in nextpnr's report, so their routed timing rests on the serializer primitives and the skew budget. The bitstream has not been loaded on a board, and the placement blockage cells are in it as constant LUTs that drive nothing. |
-| Edge clock stop (review rows 5 and 28) | Met on assumed figures (run pnr-15, commit 84d9c31): every cell of each stop release, its own reset synchronizer included, is bound to five logic tiles beside its ECLKSYNCB, one tile per clock edge, and the releases of one edge reach the two ECLKSYNCBs at most 0.606 ns apart against 1.4 ns on all four seeds. The 1.4 ns bound and the argument that one of four release phases aligns rest on assumed PLL, board and capture figures; the ECLKSYNCB's STOP capture edge and timing are in no document found here, and no vendor document or simulation model confirms a one-cycle slip through the divider's ALIGNWD input, so the closed-loop alternative was not taken (review row 33). The skew check counts routes only and takes flip-flop and gate delays as equal on both sides. STOP is driven through a gate that is glitch-free only because one input changes at a time. The binding names the tiles by their place beside the ECLKSYNCB and the floorplan checks each with nextpnr's own legality test; a change of nextpnr's packing can make it refuse. In the top-level testbench the marker hop has no delay, so the falling-edge sample is exercised only where the right side leads. |
-| LVDS side-to-side skew (review row 4) | Closed on assumed figures: 1.29 ns against one bit time of 1.667 ns (run lvds-01). nextpnr gives each edge and primary clock pip a default 0.05 ns, the bank spines have no pip and no cell delay is modelled, so the routed part of the budget says little; the spine mismatch (0.20 ns), the PLL phase error and jitter and the reference pin skew are assumed. nextpnr returns six primary clock nets with no routed wires, for a cause not found. |
+| Full-design timing margin | All four seeds of the release run meet every clock, but some margins are thin: hram_clk reaches 105.0 MHz against 100 on seed 4 (5.0%), sclk_right 157.8 against 150 on seed 2 (5.2%) and tx_clk 153.9 against 125 on seed 2; on seed 1 sclk_left keeps 0.70 ns of slack (release-2.0, commit 8796b2d). The worst core_clk path of seed 1 runs 32 levels from the sorter's list entry through the lane budget sum to the refusal reason (16.46 ns of 20). No full-design clock keeps the third of margin that the out-of-context runs keep, because the full device takes it back. The 300 MHz edge clocks have no timed path in nextpnr's report, so their routed timing rests on the serializer primitives and the skew budget. The bitstream has not been loaded on a board, and the placement blockage cells are in it as constant LUTs that drive nothing. |
+| Edge clock stop (review rows 5 and 28) | Met on assumed figures: every cell of each stop release, its own reset synchronizer included, is bound to five logic tiles beside its ECLKSYNCB, one tile per clock edge (run pnr-15, commit 84d9c31), and the releases of one edge reach the two ECLKSYNCBs at most 0.304 ns apart against 1.4 ns on all four seeds of the release run (release-2.0, commit 8796b2d). The 1.4 ns bound and the argument that one of four release phases aligns rest on assumed PLL, board and capture figures; the ECLKSYNCB's STOP capture edge and timing are in no document found here, and no vendor document or simulation model confirms a one-cycle slip through the divider's ALIGNWD input, so the closed-loop alternative was not taken (review row 33). The skew check counts routes only and takes flip-flop and gate delays as equal on both sides. STOP is driven through a gate that is glitch-free only because one input changes at a time. The binding names the tiles by their place beside the ECLKSYNCB and the floorplan checks each with nextpnr's own legality test; a change of nextpnr's packing can make it refuse. In the top-level testbench the marker hop has no delay, so the falling-edge sample is exercised only where the right side leads. |
+| LVDS side-to-side skew (review row 4) | Closed on assumed figures: 1.29 ns against one bit time of 1.667 ns (run lvds-01), 1.307 ns on seed 1 of the release run (release-2.0, commit 8796b2d). nextpnr gives each edge and primary clock pip a default 0.05 ns, the bank spines have no pip and no cell delay is modelled, so the routed part of the budget says little; the spine mismatch (0.20 ns), the PLL phase error and jitter and the reference pin skew are assumed. nextpnr returns six primary clock nets with no routed wires, for a cause not found. |
 | HyperRAM read capture | With 20 ps taps and the full assumed 0.75 ns input skew only 0.08 ns of read margin remains (run hram-sweep-01); a 90 degree capture phase would be needed for more. The budget rests on assumed FPGA and board figures, the sampler window model is idealized, the sweep uses one 3.3 ns round trip, and the fixed 64-tap distance does not follow the real tap size. A calibration with the ring full checks RWDS alone. The calibration relies on ring record W being free whenever the ring is not full. No case reaches the branch that samples a run lying inside the line, and none covers a run reaching the line's end or the exact status after a failed check read. After a failed tap scan the previous tap and pairing stay in `HRAM_STATUS`, which the interface manual does not specify. The record parity check on fetch proposed in review row 20 is not made. ID0, ID1 and CR0's reset value in the device model were not checked against the data sheet. |
 | HyperRAM ring resets | `TRACE_RING_DISCARDED` can over-count by records whose last word left up to 200 ns before the reset or that were still in the bridge; no case has a receipt in that window. Its snapshot assumes that a `hram_clk` reset reaches the Gray source and the bridge synchronizer within one `core_clk` period of each other. A core reset clears the register, so records that a core reset discards are never reported. The bridge's 3-bit outstanding and stale record counts assume at most about 3 records in the bridge, with no assertion. The testbench accepts zero records in a reply whose command went out before a ring reset, and the reference model lets records go missing around a `usb_clk` reset. Two core resets cannot share one case, because symbol times restart and the egress checks confuse the two runs' symbols. |
 | HyperRAM ring and USB readout (review row 22) | A trace read grants min(n, W - G) records up to 4,096, fetched while the reply goes out, and `trace_readout_ms` shows a host reading once a millisecond keep up at full rate (usbtests, commit fa3a5ef). Its 20-read version `trace_readout_full` (outside CI) passes: 18,935 records read by the host in 24 reads, none lost, 18,304 fragments judged by the model (run trace-readout-01, commit 7acffc9). A reply pauses while its next record is still in HyperRAM, and a calibration that keeps failing holds the reply and every later command until a core or `hram_clk` reset. The grant reads `W` through a 20-bit Gray synchronizer whose jump to zero at a ring reset is masked only because the readout FIFO's usb side goes inactive first, as for the fetch pointer. |
@@ -180,7 +170,6 @@ in `runs/`.
 | Late start in the model | The reference model has no rule for a lane that starts a symbol late and skips it. `skip_full_entry` turns release off and on again after the skipped symbol and checks the skip from the lane framer and the late start counter; it needs `LANE_BUDGET` at 12,000, above the derived 10,694. |
 | Request timing | A delay request can wait up to 52 ticks behind the second trace record of a response while the trace unit empties the other links' collectors, instead of 16; the specification and the model check allow it. |
 | Block RAM output clear | No unit uses it. The library cell `cell_sram_1c_clear` stays, and its ECP5 mapping rests on RST behaviour that no Lattice document found here confirms. |
-| Coverage | Of the 122 missed lines, the branches that no short case reaches (parser aborts, lane framer stall and resync steps, sorter lane fragment ends, the register block's `ECC_INJECT` write and counter clear, a failed check read) were grouped, not examined one by one (release-1.0). |
-| Release 2.0 | Not made. The release runs on one commit from a clean checkout (`make release-runs`: out-of-context units, seeds, crossings, LVDS checks, gate-level smoke and its self-test, with the full-rate case and coverage beside them) have not been run on the design with the control class. Runs pnr-16 and ooc-13 cover the place-and-route part on commit 9725435; the gate-level smoke run, coverage and the full-rate case with both classes on the merged design (the full-rate case passed on the control-fragment branch with main at 006ad67) were not run, and the hand-off documents were not reread for the control class beyond the specification, interface manual and design review. |
-| Second release priority for control fragments | In the RTL, model and cases; release 2.0 runs not made. The two former listed misses were faults of the reference model, now fixed: it refused only the first insertion that read an uncorrectable list entry, while the entry stays bad and every later insertion of that link and symbol is refused too (`control_memory_errors`), and it expected a symbol cut by a write that clears `release_enable` whole or absent (`control_release_reset`). Both cases pass on the -O1 build of commit 596a1e5 with the model changes. A descriptor class bit with an uncorrectable error is sent as read, which the model cannot predict, so the model skips that lane symbol and only the testbench checks it. The only control fragment lost by refusal is shown with "no descriptor" alone, because a control fragment is never refused for lane budget by design and the pool is emptied through uncorrectable free FIFO entries; the pool case reads internal signal names. The class-bit injection hard-codes bit 122 of the descriptor word. `control_next_errors` puts a single and an uncorrectable error into the next pointer of a control list; the lane then sends the fragment whose pointer failed, the data list and a control mark, and no further control fragment. The sorter keeps 0.76 to 0.89 ns of slack out of context on a path from the descriptor's class bit through the reserve compare, and its LUT4 count moved by up to about 130 between small restructurings after flattening, so the margin under the bar is less solid than it looks. The register block and the USB bridge now take about 3,010 LUT4 against the 2,500 of the unit table. |
-| CI time | The CI run of commit 09b344e took 38.6 minutes against the aim of 20; the Verilator build of the top-level testbench took about 31 minutes of it. The case code compiles into 124 MB of C++ because Verilator inlines every testbench task into each case, and GCC at -O2 took 266 CPU-minutes for it (24 minutes on 14 jobs); at -O1 it takes 33 CPU-minutes (5.2 minutes on 8 jobs) and `control_memory_errors` ran in 44 and 47 s on the two builds run side by side, so the build now uses -O1. Keeping the tasks out of line is not possible, because Verilator does not support hierarchical references in a task that is not inlined. The CI time after the change has not been measured yet. |
+| Coverage | Of the 117 missed lines (release-2.0, commit 8796b2d), 44 are constant-mask functions, 4 an SRAM model hook, 1 the excluded "released" refusal and 5 sorter lane engine branches, each named in the run record; the rest, default arms and branches that no short case reaches (parser aborts, lane framer stall and resync steps, the register block's `ECC_INJECT` write and counter clear, a failed check read, the start-up's failure after eight attempts), were grouped, not examined one by one. |
+| Second release priority for control fragments | Made in release 2.0. The two listed misses of the first control-class runs were faults of the reference model, fixed in commit 7acffc9: it refused only the first insertion that read an uncorrectable list entry, while the entry stays bad and every later insertion of that link and symbol is refused too (`control_memory_errors`), and it expected a symbol cut by a write that clears `release_enable` whole or absent (`control_release_reset`). A reading of the documents against the RTL found the sorter admitting a data fragment 40 bytes past the specification's limit while control fragments were still expected (the control mark's reserve was left out under the control reserve); commit 8796b2d fixes it and `control_reserve_edge` fails on the old sorter. A second reading of the control-class rules against the sorter, parser, trace record and counters found no other difference. A descriptor class bit with an uncorrectable error is sent as read, which the model cannot predict, so the model skips that lane symbol and only the testbench checks it. The only control fragment lost by refusal is shown with "no descriptor" alone, because the control reserve keeps room for the first control fragment behind the data, and the pool is emptied through uncorrectable free FIFO entries; the pool case reads internal signal names. `control_reserve_edge` has seen only its refusal side fail on a wrong design, not its admission exactly at the budget. The class-bit injection hard-codes bit 122 of the descriptor word. `control_next_errors` puts a single and an uncorrectable error into the next pointer of a control list; the lane then sends the fragment whose pointer failed, the data list and a control mark, and no further control fragment. The sorter keeps 0.9 ns of slack out of context (release-2.0) on a path from the list entry through the reserve sum to the refusal reason, and its LUT4 count moved by up to about 130 between small restructurings after flattening, so the margin under the bar is less solid than it looks. The register block and the USB bridge now take about 3,010 LUT4 against the 2,500 of the unit table. |
+| CI time | The CI run of commit 09b344e took 38.6 minutes against the aim of 20; the Verilator build of the top-level testbench took about 31 minutes of it. The case code compiles into 124 MB of C++ because Verilator inlines every testbench task into each case, and GCC at -O2 took 266 CPU-minutes for it (24 minutes on 14 jobs); at -O1 it takes 33 CPU-minutes (5.2 minutes on 8 jobs), and `control_memory_errors` ran in 44 and 47 s on the two builds run side by side, so the build now uses -O1. Keeping the tasks out of line is not possible, because Verilator does not support hierarchical references in a task that is not inlined. The CI dry run of commit 8796b2d then took 21.1 minutes: the testbench build began 2.5 minutes in and took 9.3 minutes beside the unit testbenches, and the cases took 8.7 minutes on eight jobs, with `trace_readout_ms` (260 s) among the last to start. The build now starts first, the three longest cases lead the list and CI runs twelve jobs (commit c81d3f1); that order has not been timed yet. |
