@@ -390,7 +390,11 @@ README.
        start
      - closed in simulation: the model unit tests and ``control_budget``
        (eight data fragments and the control fragment admitted, one data
-       fragment refused for lane budget, both marks sent, no late start)
+       fragment refused for lane budget, both marks sent, no late start).
+       ``control_reserve_edge`` admits a data fragment exactly at the limit
+       with both reserves and refuses one a byte over it; the sorter before
+       commit 8796b2d left the control mark's 40 bytes out under the control
+       reserve and admitted it
    * - 33
      - Stopping one side's edge clock cannot slip its divider by one cycle:
        a stop held for one ``hram_clk`` period (10 ns) moves that side by

@@ -375,10 +375,10 @@ clock is set about a third above its target.
 
 The out-of-context figures of ``fh_sorter`` and of one ``fh_egress_side``
 also measure the control class against the size bar of the specification
-(Derived sizes, Control class size bar). In run ooc-13 (commit 9725435) the
-sorter takes 7,054 LUT4 and 9 block RAMs against a bar of 7,249 and 9, and
-the egress side 2,151 LUT4 and 4 block RAMs against 2,366 and 4. The
-``stop`` unit was not part of that run.
+(Derived sizes, Control class size bar). In the release 2.0 run (commit
+8796b2d) the sorter takes 7,063 LUT4 and 9 block RAMs against a bar of 7,249
+and 9, and the egress side 2,151 LUT4 and 4 block RAMs against 2,366 and 4;
+the ``stop`` unit reaches 285.6 MHz against 133.3.
 
 Reports
 -------

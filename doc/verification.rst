@@ -1448,9 +1448,10 @@ record.
 Memory error injection. ``full_rate`` carries both classes: every link sends
 six data and two control fragments of 1,025 bytes a symbol, the control
 fragments last on the even links and first on the odd ones, so that every
-lane sends both classes and both sides carry both orders. It passed with
-both classes on the control-fragment branch before that was merged, and it
-has not been run on the merged design. No run record holds either run.
+lane sends both classes and both sides carry both orders. In the release
+2.0 run (commit 8796b2d) it passed with 1,344 fragments judged, 336 of them
+control, and the class order checked on 256 lane symbols
+(``runs/release-2.0/record.md``).
 
 ``trace_readout_ms`` took 213 s in ``make -j2 sim`` of commit fa3a5ef, the
 second longest case. ``trace_readout_full`` runs the same readout over twenty
@@ -1847,8 +1848,8 @@ directory were byte for byte those of the RTL run of ``smoke`` on the same
 commit, and the self-test's fault gave 11 mismatches, the first in the
 estimate that link 3 took from its response of sequence number 2
 (``runs/gate-01/record.md``). The release 1.0 run (commit e93d31b) passed
-the smoke run and its self-test again. Neither has been run on the design
-with the control class.
+the smoke run and its self-test again, and so did the release 2.0 run
+(commit 8796b2d), on the design with the control class.
 
 Line coverage
 -------------
@@ -1893,6 +1894,7 @@ of a type other than line or branch, or when a file is missing from the data
 or from the list as above. ``COVERAGE_MIN`` sets a different bar for a trial
 run and never for a release.
 
-The last measurement is that of the release 1.0 run (commit e93d31b): 3,491
-of 3,613 lines, 96.6%, with every short case passing on the coverage build.
-Coverage has not been measured on the design with the control class.
+The last measurement is that of the release 2.0 run (commit 8796b2d): 3,612
+of 3,729 lines, 96.8%, with every one of the 59 short cases passing on the
+coverage build. The release 1.0 run (commit e93d31b) had 3,491 of 3,613
+lines, 96.6%.

@@ -158,7 +158,7 @@ and commit; the run records are in `runs/`.
 | HyperRAM read capture | With 20 ps taps and the full assumed 0.75 ns input skew only 0.08 ns of read margin remains (run hram-sweep-01); a 90 degree capture phase would be needed for more. The budget rests on assumed FPGA and board figures, the sampler window model is idealized, the sweep uses one 3.3 ns round trip, and the fixed 64-tap distance does not follow the real tap size. A calibration with the ring full checks RWDS alone. The calibration relies on ring record W being free whenever the ring is not full. No case reaches the branch that samples a run lying inside the line, and none covers a run reaching the line's end or the exact status after a failed check read. After a failed tap scan the previous tap and pairing stay in `HRAM_STATUS`, which the interface manual does not specify. The record parity check on fetch proposed in review row 20 is not made. ID0, ID1 and CR0's reset value in the device model were not checked against the data sheet. |
 | HyperRAM ring resets | `TRACE_RING_DISCARDED` can over-count by records whose last word left up to 200 ns before the reset or that were still in the bridge; no case has a receipt in that window. Its snapshot assumes that a `hram_clk` reset reaches the Gray source and the bridge synchronizer within one `core_clk` period of each other. A core reset clears the register, so records that a core reset discards are never reported. The bridge's 3-bit outstanding and stale record counts assume at most about 3 records in the bridge, with no assertion. The testbench accepts zero records in a reply whose command went out before a ring reset, and the reference model lets records go missing around a `usb_clk` reset. Two core resets cannot share one case, because symbol times restart and the egress checks confuse the two runs' symbols. |
 | HyperRAM ring and USB readout (review row 22) | A trace read grants min(n, W - G) records up to 4,096, fetched while the reply goes out, and `trace_readout_ms` shows a host reading once a millisecond keep up at full rate (usbtests, commit fa3a5ef). Its 20-read version `trace_readout_full` (outside CI) passes: 18,935 records read by the host in 24 reads, none lost, 18,304 fragments judged by the model (run trace-readout-01, commit 7acffc9). A reply pauses while its next record is still in HyperRAM, and a calibration that keeps failing holds the reply and every later command until a core or `hram_clk` reset. The grant reads `W` through a 20-bit Gray synchronizer whose jump to zero at a ring reset is masked only because the readout FIFO's usb side goes inactive first, as for the fetch pointer. |
-| USB pins (review row 29) | RXF#, TXE# and the data enter registers at the pins and the bridge acts on the flags one cycle later, so WR# is low at most every second edge (one word per two cycles, 100 MB/s) and a refused word is written again. `usb-test` runs the bridge under random single-edge flags with two planted bridges reported, but the top-level R and refused-word checks were not seen to fail at the top level (no planted bridge there). The bridge takes its grant from `trace_available` one cycle before the grant pulse, and the interface manual allows either cycle. The usb-side stand-in of the unit testbench is a behavioural model. The pin registers are fabric flip-flops placed freely by nextpnr, which does not time pad paths, so the 1.5 ns input path of the USB budget is assumed, not routed. The pin registers and the per-record sent flag have no reset and are unknown until the first `usb_clk` edge (the four-state run passes). The last records of a grant can wait up to 1,024 `hram_clk` cycles for the fetch age rule. A trace read count of 0 is taken as 1. The bridge's out-of-context `usb_clk` figure fell from 183.2 to 169.1 MHz (run ooc-13), its worst path from the receive head to the register bus request. The board leaves the FT600's SIWU# without an FPGA pin. |
+| USB pins (review row 29) | RXF#, TXE# and the data enter registers at the pins and the bridge acts on the flags one cycle later, so WR# is low at most every second edge (one word per two cycles, 100 MB/s) and a refused word is written again. `usb-test` runs the bridge under random single-edge flags with two planted bridges reported, but the top-level R and refused-word checks were not seen to fail at the top level (no planted bridge there). The bridge takes its grant from `trace_available` one cycle before the grant pulse, and the interface manual allows either cycle. The usb-side stand-in of the unit testbench is a behavioural model. The pin registers are fabric flip-flops placed freely by nextpnr, which does not time pad paths, so the 1.5 ns input path of the USB budget is assumed, not routed. The pin registers and the per-record sent flag have no reset and are unknown until the first `usb_clk` edge (the four-state run passes). The last records of a grant can wait up to 1,024 `hram_clk` cycles for the fetch age rule. A trace read count of 0 is taken as 1. The bridge's out-of-context `usb_clk` figure fell from 183.2 to 169.1 MHz (runs ooc-13 and release-2.0), its worst path from the receive head to the register bus request. The board leaves the FT600's SIWU# without an FPGA pin. |
 | Memory errors | An uncorrectable list-table or next-descriptor entry leaks about 139 pages of one link until a core reset (review row 21, stated in the specification, not fixed because holding the tables twice costs three block RAMs). When both descriptor copies fail the payload is read from the damaged page fields and the kept pages count against the link's quota until a core reset. After an abandoned free list the store runs on the pages held at that moment until a core reset (in `memory_errors_free_list` 41 pages, 68 fragments cut off, insertions up to 557 ticks, so that case lifts the 512-tick bound). The held-back walk-copy write is reached by no test, and the 17-cycle bound on the recovery read is argued, not asserted. An error in the page copy alone is counted though nothing happens. An error in the next-page walk copy sends the rest of a fragment from wrong pages with a matching CRC; a genuine double error in the first header entry after a control entry is sent with a broken delimiter; a store bank and page table error in one cycle count once. A flush after a damaged descriptor hides a receive reset from the clock monitor for up to 64 cycles. |
 | Block RAMs | The design uses 145 block RAMs against the estimate of 130: the sorter 9 against 8 (the descriptor page copy), the trace path 5 against 4. |
 | Counting limits | Events from the `sclk` and `hram_clk` domains that fall more than 8 behind are dropped uncounted; late starts on several lanes of one side in one cycle count once; a record lost with both the ring and the record FIFO full is counted only in `ERROR_COUNT[14]`. |
