@@ -106,7 +106,7 @@ and commit; the run records are in `runs/`.
 | every port with its pin and I/O standard | 158 ports on 176 pins, each with site, bank, VCCIO and I/O type | `make check-pins`, in CI | met |
 | I/O timing budget of each external interface, assumed figures marked | RGMII, LVDS, USB FIFO, HyperRAM, MDIO and MDC in `doc/pins.rst` | document | written on assumed figures |
 | hand-off documents updated | specification, interface manual and design review for the control class; verification, model, flow, pin, cell library and planted-fault manuals read in full and brought to the control class (commit 3bc6072) | documents | met |
-| CI | `.ci/run` on a clean clone with an empty HOME passed in 21.1 minutes against the aim of 20; the CI order was changed after it and is measured in the known issues | CI dry run of 8796b2d | passed, over the time aim |
+| CI | `.ci/run` on a clean clone with an empty HOME passed in 11.9 minutes against the aim of 20, every short case and self-test passing and all 79 model variants caught; commit 8796b2d, the code of this release, passed in 21.1 minutes before the CI order was changed | CI dry runs of c14cdac and 8796b2d | met |
 
 ### Met
 
@@ -172,4 +172,3 @@ and commit; the run records are in `runs/`.
 | Block RAM output clear | No unit uses it. The library cell `cell_sram_1c_clear` stays, and its ECP5 mapping rests on RST behaviour that no Lattice document found here confirms. |
 | Coverage | Of the 117 missed lines (release-2.0, commit 8796b2d), 44 are constant-mask functions, 4 an SRAM model hook, 1 the excluded "released" refusal and 5 sorter lane engine branches, each named in the run record; the rest, default arms and branches that no short case reaches (parser aborts, lane framer stall and resync steps, the register block's `ECC_INJECT` write and counter clear, a failed check read, the start-up's failure after eight attempts), were grouped, not examined one by one. |
 | Second release priority for control fragments | Made in release 2.0. The two listed misses of the first control-class runs were faults of the reference model, fixed in commit 7acffc9: it refused only the first insertion that read an uncorrectable list entry, while the entry stays bad and every later insertion of that link and symbol is refused too (`control_memory_errors`), and it expected a symbol cut by a write that clears `release_enable` whole or absent (`control_release_reset`). A reading of the documents against the RTL found the sorter admitting a data fragment 40 bytes past the specification's limit while control fragments were still expected (the control mark's reserve was left out under the control reserve); commit 8796b2d fixes it and `control_reserve_edge` fails on the old sorter. A second reading of the control-class rules against the sorter, parser, trace record and counters found no other difference. A descriptor class bit with an uncorrectable error is sent as read, which the model cannot predict, so the model skips that lane symbol and only the testbench checks it. The only control fragment lost by refusal is shown with "no descriptor" alone, because the control reserve keeps room for the first control fragment behind the data, and the pool is emptied through uncorrectable free FIFO entries; the pool case reads internal signal names. `control_reserve_edge` has seen only its refusal side fail on a wrong design, not its admission exactly at the budget. The class-bit injection hard-codes bit 122 of the descriptor word. `control_next_errors` puts a single and an uncorrectable error into the next pointer of a control list; the lane then sends the fragment whose pointer failed, the data list and a control mark, and no further control fragment. The sorter keeps 0.9 ns of slack out of context (release-2.0) on a path from the list entry through the reserve sum to the refusal reason, and its LUT4 count moved by up to about 130 between small restructurings after flattening, so the margin under the bar is less solid than it looks. The register block and the USB bridge now take about 3,010 LUT4 against the 2,500 of the unit table. |
-| CI time | The CI run of commit 09b344e took 38.6 minutes against the aim of 20; the Verilator build of the top-level testbench took about 31 minutes of it. The case code compiles into 124 MB of C++ because Verilator inlines every testbench task into each case, and GCC at -O2 took 266 CPU-minutes for it (24 minutes on 14 jobs); at -O1 it takes 33 CPU-minutes (5.2 minutes on 8 jobs), and `control_memory_errors` ran in 44 and 47 s on the two builds run side by side, so the build now uses -O1. Keeping the tasks out of line is not possible, because Verilator does not support hierarchical references in a task that is not inlined. The CI dry run of commit 8796b2d then took 21.1 minutes: the testbench build began 2.5 minutes in and took 9.3 minutes beside the unit testbenches, and the cases took 8.7 minutes on eight jobs, with `trace_readout_ms` (260 s) among the last to start. The build now starts first, the three longest cases lead the list and CI runs twelve jobs (commit c81d3f1); that order has not been timed yet. |
