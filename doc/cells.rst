@@ -367,6 +367,16 @@ after a double error ``rd_data`` is not corrected. There is no reset, and
 ``rd_valid`` is low after three edges with ``rd_en`` low. The two-clock
 version uses ``wr_clk`` for the write side and ``rd_clk`` for the read side.
 
+``DECODE_REG`` 3 puts a fabric register on the macro output before
+``fh_ecc_word_decoder_piped``, which decodes over two registers: the
+syndromes with the parity, then the correction. The decoder's ``SPLIT`` 1
+instead takes the word straight from the macro output into a front register
+that holds the data bits and, for each syndrome bit and the parity, the XOR
+of each run of four of that tree's inputs, so the syndrome register sees a
+tree of at most a quarter of the inputs. The output comes on the same cycle
+as with the fabric register and ``SPLIT`` 0. The egress lane buffer uses
+``SPLIT`` 1.
+
 CRC-32
 ------
 

@@ -815,9 +815,9 @@ arrives and counts once per stall, and the CRC is not inverted for it.
 Exactly 4 idle bytes follow a fragment when the next header is ready. After
 an entry that is neither a header nor a control entry, a lane resumes at the
 next control entry read without an ECC error. The lane buffer keeps the
-library's SECDED code and is read through three registers (the macro output,
-the syndromes and the corrected entry) so that the 150 MHz read side closes
-timing.
+library's SECDED code and is read through three registers after the macro
+output (the word with the first level of each syndrome tree, the syndromes
+and the corrected entry) so that the 150 MHz read side closes timing.
 
 A reset of one side's logic flushes that side's lane buffer and lanes. The
 side counters keep running. The release sequencer skips that side until its

@@ -1,7 +1,13 @@
 // SECDED decode of a stored word over two registers: syndromes and parity,
-// then the correction
+// then the correction. SPLIT 1 adds a register in front that takes the word
+// straight from the macro output: it holds the word and, for each syndrome
+// and parity tree, the XOR of every four of the tree's inputs, so the
+// syndrome register sees a tree a quarter the size. With SPLIT 1 the word is
+// given one cycle earlier and the output comes on the same cycle as from a
+// macro output register followed by SPLIT 0.
 module fh_ecc_word_decoder_piped #(
-  parameter int DATA = 64
+  parameter int DATA  = 64,
+  parameter int SPLIT = 0
 ) (
   input  logic                                             clk,
   input  logic                                             word_valid,
@@ -45,6 +51,43 @@ module fh_ecc_word_decoder_piped #(
   localparam data_mask_t      EVEN  = even_positions();
   localparam syndrome_table_t VALID = in_word();
 
+  // Each syndrome bit and the parity of the rest are trees over the group's
+  // data and check bits, {check, data}: tree k < HAMMING is syndrome bit k,
+  // tree HAMMING the rest parity.
+  localparam int TREES    = HAMMING + 1;
+  localparam int EXTENDED = GROUP_DATA + GROUP_CHECK;
+
+  typedef logic [EXTENDED-1:0] tree_mask_t;
+
+  function automatic tree_mask_t tree_inputs(int tree);
+    tree_mask_t mask = '0;
+    if (tree < HAMMING) begin
+      mask[GROUP_DATA-1:0] = hamming_mask(tree);
+      mask[GROUP_DATA + tree] = 1'b1;
+    end else begin
+      mask[GROUP_DATA-1:0] = EVEN;
+      mask[EXTENDED-1:GROUP_DATA+1] = '1;
+    end
+    return mask;
+  endfunction
+
+  function automatic int tree_size(int tree);
+    return $countones(tree_inputs(tree));
+  endfunction
+
+  // the inputs of a tree from its four-times-chunk-th on, four of them
+  function automatic tree_mask_t chunk_inputs(int tree, int chunk);
+    tree_mask_t inputs = tree_inputs(tree);
+    tree_mask_t mask = '0;
+    int count = 0;
+    for (int index = 0; index < EXTENDED; index++)
+      if (inputs[index]) begin
+        if (count / 4 == chunk) mask[index] = 1'b1;
+        count++;
+      end
+    return mask;
+  endfunction
+
   // The word parity is kept as the parity of the even data positions and the
   // upper check bits, which with syndrome bit 0 gives the whole word. That
   // tree is half the size of the whole-word one.
@@ -60,27 +103,72 @@ module fh_ecc_word_decoder_piped #(
 
   assign padded = PADDED'(word[DATA-1:0]);
 
+  // SPLIT 1: the front register loads with word_valid, the syndrome
+  // register one cycle later
+  logic syndrome_load;
+
+  if (SPLIT != 0) begin : g_front_valid
+    logic front_valid;
+
+    always_ff @(posedge clk)
+      front_valid <= word_valid;
+
+    assign syndrome_load = front_valid;
+  end else begin : g_no_front_valid
+    assign syndrome_load = word_valid;
+  end
+
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     logic [GROUP_DATA-1:0]  group_data;
     logic [GROUP_CHECK-1:0] group_check;
-    logic [HAMMING-1:0]     syndrome;
+    logic [EXTENDED-1:0]    extended;
+    logic [TREES-1:0]       tree;
+    logic [GROUP_DATA-1:0]  stage_data;
     logic                   parity;
     logic                   syndrome_valid;
 
     assign group_data = padded[group*GROUP_DATA +: GROUP_DATA];
     assign group_check = word[DATA + group*GROUP_CHECK +: GROUP_CHECK];
+    assign extended = {group_check, group_data};
 
-    for (genvar hamming_bit = 0; hamming_bit < HAMMING; hamming_bit++) begin : g_syndrome
-      localparam data_mask_t MASK = hamming_mask(hamming_bit);
-      assign syndrome[hamming_bit] = ^(group_data & MASK) ^ group_check[hamming_bit];
+    if (SPLIT != 0) begin : g_split
+      logic [GROUP_DATA-1:0] front_data;
+
+      for (genvar index = 0; index < TREES; index++) begin : g_tree
+        localparam int CHUNKS = (tree_size(index) + 3) / 4;
+        logic [CHUNKS-1:0] chunk_parity;
+        logic [CHUNKS-1:0] chunk_q;
+
+        for (genvar chunk = 0; chunk < CHUNKS; chunk++) begin : g_chunk
+          localparam tree_mask_t MASK = chunk_inputs(index, chunk);
+          assign chunk_parity[chunk] = ^(extended & MASK);
+        end
+
+        always_ff @(posedge clk)
+          if (word_valid) chunk_q <= chunk_parity;
+
+        assign tree[index] = ^chunk_q;
+      end
+
+      always_ff @(posedge clk)
+        if (word_valid) front_data <= group_data;
+
+      assign stage_data = front_data;
+    end else begin : g_whole
+      for (genvar index = 0; index < TREES; index++) begin : g_tree
+        localparam tree_mask_t MASK = tree_inputs(index);
+        assign tree[index] = ^(extended & MASK);
+      end
+
+      assign stage_data = group_data;
     end
 
     // syndromes
     always_ff @(posedge clk)
-      if (word_valid) begin
-        syndrome_q[group] <= syndrome;
-        rest_q[group] <= ^(group_data & EVEN) ^ ^group_check[GROUP_CHECK-1:1];
-        data_q[group*GROUP_DATA +: GROUP_DATA] <= group_data;
+      if (syndrome_load) begin
+        syndrome_q[group] <= tree[HAMMING-1:0];
+        rest_q[group] <= tree[HAMMING];
+        data_q[group*GROUP_DATA +: GROUP_DATA] <= stage_data;
       end
 
     // correction, where a data position fixes syndrome bit 0 and so the parity
@@ -114,7 +202,7 @@ module fh_ecc_word_decoder_piped #(
   logic stage_valid;
 
   always_ff @(posedge clk) begin
-    stage_valid <= word_valid;
+    stage_valid <= syndrome_load;
     data_valid <= stage_valid;
   end
 

@@ -1,5 +1,6 @@
-// two-clock lane buffer with the library's SECDED code: the macro output
-// register and the two-register decode on the read side
+// two-clock lane buffer with the library's SECDED code: on the read side the
+// macro output goes to the decoder's front register, which holds the word and
+// the syndrome trees' first level, then the two-register decode
 module fh_lane_buffer #(
   parameter int DEPTH = 512,
   parameter int DATA  = 128
@@ -62,23 +63,18 @@ module fh_lane_buffer #(
     .rd_data(read_word)
   );
 
-  // macro output register
-  logic [STORED-1:0] raw_word;
-  logic              raw_valid;
-
-  always_ff @(posedge rd_clk) begin
+  always_ff @(posedge rd_clk)
     read_pipeline <= {read_pipeline[0], rd_en};
-    raw_valid <= read_pipeline[1];
-    if (read_pipeline[1]) raw_word <= read_word;
-  end
 
-  // two-register decode
+  // front register and two-register decode, the data out on the same cycle
+  // as with a fabric register on the macro output before an unsplit decode
   fh_ecc_word_decoder_piped #(
-    .DATA(DATA)
+    .DATA  (DATA),
+    .SPLIT (1)
   ) decoder (
     .clk         (rd_clk),
-    .word_valid  (raw_valid),
-    .word        (raw_word),
+    .word_valid  (read_pipeline[1]),
+    .word        (read_word),
     // verilator lint_off PINCONNECTEMPTY
     .data_valid  (),
     // verilator lint_on PINCONNECTEMPTY
