@@ -90,10 +90,10 @@ RELEASE_TB_SIMS := sim-full-rate sim-host-full-rate
 # it is built.
 release-runs:
 	rm -rf $(RELEASE_DIR); mkdir -p $(RELEASE_DIR)
-	step() { $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$2 $$1 > $(RELEASE_DIR)/$$1.log 2>&1 \
+	step() { $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $${2-} $$1 > $(RELEASE_DIR)/$$1.log 2>&1 \
 	  && echo "$$1 PASS" >> $(RELEASE_DIR)/steps || echo "$$1 FAIL" >> $(RELEASE_DIR)/steps; }; \
 	sims=""; for name in $(RELEASE_SIMS); do step $$name -j3 & sims="$$sims $$!"; done; \
-	{ step tb-build ""; for name in $(RELEASE_TB_SIMS); do step $$name -j3 & done; wait; } & sims="$$sims $$!"; \
+	{ step tb-build; for name in $(RELEASE_TB_SIMS); do step $$name -j3 & done; wait; } & sims="$$sims $$!"; \
 	for name in $(RELEASE_FLOW); do step $$name; done; \
 	wait $$sims; \
 	cat $(RELEASE_DIR)/steps; \
