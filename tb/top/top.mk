@@ -25,7 +25,9 @@ TB_MODEL := $(wildcard model/fhmodel/*.py)
 .PHONY: sim sim-full-rate sim-selftest sim-xcheck tb-build FORCE
 
 # the case list is compiled in and each case is chosen with +case; the list
-# is rewritten only when it changes, so that a removed case also rebuilds
+# is rewritten only when it changes, so that a removed case also rebuilds.
+# Each make run writes its own temporary file, since runs side by side (the
+# two full-rate cases of the release runs) all remake this target.
 $(TB_BUILD)/cases.svh: FORCE
 	mkdir -p $(TB_BUILD)
 	{ for c in $(TB_CASES); do \
@@ -37,8 +39,8 @@ $(TB_BUILD)/cases.svh: FORCE
 	    echo "    case_$$c();"; \
 	    echo "  end"; \
 	    echo "end"; \
-	  done; } > $@.new
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	  done; } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 FORCE:
 
