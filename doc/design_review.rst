@@ -521,4 +521,5 @@ README.
        the fabric; the twin comparisons run in the short cases and the
        four-state run; the input hold row needs the 88-tap input delay, on
        I/O figures from the nextpnr timing model and assumed clock
-       insertion, tap and FT600 figures (release-2.1, commit 47e31d3)
+       insertion, tap and FT600 figures (release-2.1, commit 47e31d3, and
+       release-2.1-2, commit 9da53b5)

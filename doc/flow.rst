@@ -62,7 +62,9 @@ once, then the smoke case on the synthesized netlist and its self-test
 (``tb-build``), the full-rate case and its host-mode twin
 (``sim-full-rate``, ``sim-host-full-rate``), each as a make run of its own
 with three jobs. The testbench is built once because two make runs that
-build it at once spoil each other's precompiled headers. Each step writes
+build it at once spoil each other's precompiled headers, and every make run
+writes the testbench's case list through a temporary file of its own,
+because both full-rate runs remake that list. Each step writes
 ``release/STEP.log`` and a line to ``release/steps``, and the target fails if
 any step failed.
 ``ooc`` and ``seeds`` start one make run per unit or seed, so a failing one

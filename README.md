@@ -81,46 +81,50 @@ Outside CI:
 
 ## Status
 
-Release 2.1 was made on a clean clone of commit 47e31d3 (record
-`runs/release-2.1/record.md`). It adds to release 2.0 (commit 8796b2d,
-record `runs/release-2.0/record.md`) the lab bring-up kit: the register map
-with its generated constants and check, the host tool `fh-host` with its
-unit tests, the host mode of the top-level testbench with its cases, the USB
-pad registers in the I/O cells, the two open checks of the release 2.0
-review and the lab guide. The subsystem's function is unchanged except for
-one fix that the host mode found (lanes leaving training on a start-up
-written together with `release_enable`, commit c651d73). Every release rule
-is met except one: the committed seed misses `sclk_left` by 2 ps, while the
-three other seeds meet every clock. In the same run `sim-full-rate` failed
-at its testbench build, which `sim-host-full-rate` was building at the same
-time; commit 60a8efb builds the testbench once before both, and the case
-passed when run again alone in the same clone. Commits after 47e31d3 change only the
-documents, the run records and the release-runs recipe. Every figure names
+Release 2.1 was made on a clean clone of commit 9da53b5 (record
+`runs/release-2.1-2/record.md`), where every release rule is met and all
+twelve steps of the release runs pass. It adds to release 2.0 (commit
+8796b2d, record `runs/release-2.0/record.md`) the lab bring-up kit: the
+register map with its generated constants and check, the host tool
+`fh-host` with its unit tests, the host mode of the top-level testbench with
+its cases, the USB pad registers in the I/O cells, the two open checks of
+the release 2.0 review and the lab guide. The subsystem's function is
+unchanged except for one fix that the host mode found (lanes leaving
+training on a start-up written together with `release_enable`, commit
+c651d73). The first release 2.1 run (record `runs/release-2.1/record.md`,
+commit 47e31d3) missed `sclk_left` on the committed seed by 2 ps through
+the lane buffer's SECDED syndrome; commit 821b7b7 splits the syndrome trees
+over a front register without moving the decoder's output cycle, and the
+second run meets every clock on all four seeds. Two faults of the release
+recipe found on the way (a step helper that stopped under the `-u` shell,
+and the two full-rate cases remaking the testbench's case list side by
+side) are fixed in commits 8e4f264 and 9da53b5. Commits after 9da53b5
+change only the documents and the run records. Every figure names
 its run and commit; the run records are in `runs/`.
 
 ### Release 2.1 targets
 
 | Target | Figure | Run, commit | Result |
 |---|---|---|---|
-| every clock with hold on all four seeds, no allow-fail or allow-unconstrained option | seeds 2, 3 and 4 meet every clock with no hold violation; seed 1 (committed) meets every clock but `sclk_left`, 149.97 MHz against the 150.01 MHz it is timed at, a path of 6.668 ns against 6.666 through the left lane buffer's SECDED syndrome; `usb_clk` 105.3 to 110.6 MHz against 100 on the four seeds | release-2.1, 47e31d3 | not met on seed 1 (known issues) |
-| out-of-context units a third faster than their clocks, the USB bridge a third faster again | nine units, each above its raised constraint; USB bridge `usb_clk` 159.4 MHz against 133.3 | release-2.1, 47e31d3; ooc-14 | met |
-| sorter and egress side within the second release's bar (7,249 LUT4 and 9 block RAMs; 2,366 LUT4 and 4 block RAMs) | sorter 7,063 LUT4, 9 block RAMs; egress side 2,151 LUT4, 4 block RAMs, both unchanged | release-2.1, 47e31d3 | met |
-| every crossing listed, synchronized and bounded in the routed delays | 226 crossings between 15 clocks, none unknown, each within its bound on all four seeds | release-2.1, 47e31d3 | met |
-| LVDS sides within one bit time, stop releases within 1.4 ns, every seed | skew 1.288 ns against 1.667 on all four seeds; stop releases at most 0.194, 0.584, 0.560 and 0.379 ns apart | release-2.1, 47e31d3 | met on assumed figures |
-| review rows 34 to 38 (findings 18 to 22) in the design review table, each closed by its test or run | rows 34 to 37 closed in simulation by the host-mode cases; row 38 closed by the packing check on every seed, its planted failure in `flow-test`, the twin comparisons and the hold row of the pin plan | host-02, c651d73 on 22f2f89; release-2.1, 47e31d3 | met, row 38 on assumed I/O figures |
+| every clock with hold on all four seeds, no allow-fail or allow-unconstrained option | all four seeds meet every clock with no hold violation; `sclk_left` 160.10, 161.73, 183.86 and 175.04 MHz against 150; `usb_clk` 108.6 to 114.1 MHz against 100; `core_clk` 56.35 MHz on seed 1 | release-2.1-2, 9da53b5 | met |
+| out-of-context units a third faster than their clocks, the USB bridge a third faster again | nine units, each above its raised constraint; egress side `sclk` 248.0 MHz against 200; USB bridge `usb_clk` 159.4 MHz against 133.3 | release-2.1-2, 9da53b5; ooc-14 | met |
+| sorter and egress side within the second release's bar (7,249 LUT4 and 9 block RAMs; 2,366 LUT4 and 4 block RAMs) | sorter 7,063 LUT4, 9 block RAMs, unchanged; egress side 2,157 LUT4 (6 more for the split decoder), 4 block RAMs | release-2.1-2, 9da53b5 | met |
+| every crossing listed, synchronized and bounded in the routed delays | 226 crossings between 15 clocks, none unknown, each within its bound on all four seeds | release-2.1-2, 9da53b5 | met |
+| LVDS sides within one bit time, stop releases within 1.4 ns, every seed | skew 1.288 ns against 1.667 on all four seeds; stop releases at most 0.347, 0.145, 0.163 and 0.607 ns apart | release-2.1-2, 9da53b5 | met on assumed figures |
+| review rows 34 to 38 (findings 18 to 22) in the design review table, each closed by its test or run | rows 34 to 37 closed in simulation by the host-mode cases; row 38 closed by the packing check on every seed, its planted failure in `flow-test`, the twin comparisons and the hold row of the pin plan | host-02, c651d73 on 22f2f89; release-2.1, 47e31d3 and release-2.1-2, 9da53b5 | met, row 38 on assumed I/O figures |
 | one machine-readable register map, the RTL's constants and the host table generated from it, a CI check against the manual, the RTL and the host table, seen to fail | `regmap/registers.json`, `scripts/regmap/generate.py`; `check-regmap` in CI, and `check-regmap-selftest` with 14 planted disagreements, each reported; two wrong rows of the manual found and corrected; `fh_regs` proved equal to its version before | CI dry runs of 6888075 and 4e28065 | met |
 | host tool with the commands of the architecture, two transports, unit tests from the manual by another hand, pointer wrap and damaged records | `host/fh-host`: reg, status, phy, bringup, trace capture, decode, check, run; simulation transport in lock step; FT600 transport through D3XX loaded at run time, never run; 113 unit tests (`host-test`) and 50 smoke tests (`host-selftest`) passing, the unit tests catching 17 faults planted in copies of the tool | CI dry run of 6888075 | met; FT600 transport never run |
 | host mode of the top-level testbench, short case in CI, run twice with one seed identical | `host_short`: bring-up of all eight links, both classes, capture with the identity closed at the quiet end, trace check agreeing with the answer key on all 1,315 records; the repeat gives 422 equal frames and 1,315 equal records | host-02; CI dry run of 6888075 | met |
-| full-rate host-mode case with the release runs | `host_full_rate`: eight saturated links, both classes, delay spread at the window's edge, capture through the whole run, identity closed at the quiet end, agreement on all 3,487 records | release-2.1, 47e31d3 | met |
+| full-rate host-mode case with the release runs | `host_full_rate`: eight saturated links, both classes, delay spread at the window's edge, capture through the whole run, identity closed at the quiet end, agreement on all 3,487 records | release-2.1-2, 9da53b5 | met |
 | planted faults of the host mode, each reported | late rule one tick off: tool and answer key name the same 16 records; a reply word dropped: capture reports one record lost; one PHY without link: `bringup` fails at `phy-link` naming link 5; a tool wait expiring in simulated time: `bringup` fails at `acquire` | host-02; CI dry run of 6888075 | met |
-| USB pins in the I/O cells with fabric twins, a packing check seen to fail, the budget with I/O register figures and an input hold row | 55 of 55 pad registers in their I/O cells, packed (CI) and routed (every seed); `flow-test` shows the check failing with the WR# register left in the fabric; pin plan budget with an 88-tap input delay and 0.63 ns of input hold margin on assumed figures | release-2.1, 47e31d3; pnr-17 | met on assumed figures |
+| USB pins in the I/O cells with fabric twins, a packing check seen to fail, the budget with I/O register figures and an input hold row | 55 of 55 pad registers in their I/O cells, packed (CI) and routed (every seed); `flow-test` shows the check failing with the WR# register left in the fabric; pin plan budget with an 88-tap input delay and 0.63 ns of input hold margin on assumed figures | release-2.1-2, 9da53b5; pnr-17 | met on assumed figures |
 | release 2.0 open checks seen to fail at the top level | `selftest_usb_sent_unconfirmed` and `selftest_usb_refused_dropped` on planted bridges; `selftest_reserve_edge` on a sorter refusing at the limit; `usb_refusals` checks R after every reply | CI dry run of 6888075 | met |
 | lab guide | `doc/lab_guide.rst`: board needs, loading (command not run), board file, every command with output from a host-mode session, failures and counters, first bring-up | host-02 | met |
-| line coverage at least 90% | 3,693 of 3,810 lines, 96.9%, every one of the 60 short cases passing under the coverage build | release-2.1, 47e31d3 | met |
-| gate-level smoke test | `smoke` passes on the synthesized netlist judged by the reference model; its self-test's dangling probe rejected | release-2.1, 47e31d3 | met |
-| four-state run with no unknown control output after reset | `sim-xcheck` with the pad register comparisons, and its self-test | release-2.1, 47e31d3 | met |
-| full-rate case | `full_rate` passes alone after the release recipe's build race (1,344 fragments judged, 31 symbols released) | release-2.1, 47e31d3 | met |
-| bitstream packs | ecppack packed the bitstreams of seeds 2, 3 and 4; seed 1's recipe stopped at its failed report; `make pack` in CI | release-2.1, 47e31d3 | met; not loaded on a board |
+| line coverage at least 90% | 3,697 of 3,834 lines, 96.4%, every one of the 60 short cases passing under the coverage build | release-2.1-2, 9da53b5 | met |
+| gate-level smoke test | `smoke` passes on the synthesized netlist judged by the reference model; its self-test's planted netlist fault reported and dangling probe rejected | release-2.1-2, 9da53b5 | met |
+| four-state run with no unknown control output after reset | `sim-xcheck` with the pad register comparisons, and its self-test | release-2.1-2, 9da53b5 | met |
+| full-rate case | `full_rate` passes (1,344 fragments judged, 31 symbols released) | release-2.1-2, 9da53b5 | met |
+| bitstream packs | ecppack packed the bitstreams of all four seeds; `make pack` in CI | release-2.1-2, 9da53b5 | met; not loaded on a board |
 | every port with its pin and I/O standard | 158 ports on 176 pins, each with site, bank, VCCIO and I/O type | `make check-pins`, in CI | met |
 | CI | `.ci/run` on a clean clone with an empty HOME passed in 16.1 minutes alone on the machine against the aim of 20, every short case, self-test and host-mode case passing and all 81 model variants caught; the same on commit 6888075 took 23.9 minutes beside the release runs | CI dry runs of 4e28065 and 6888075 | met |
 
@@ -172,7 +176,7 @@ its run and commit; the run records are in `runs/`.
 
 | Item | Status and reason |
 |---|---|
-| Full-design timing margin | Not met on the committed seed of release 2.1: seed 1 reaches 149.97 MHz on `sclk_left` against the 150.01 MHz it is timed at, 2 ps short, on a path from the left lane buffer's read word through the SECDED syndrome of its first group with 5.19 ns of routing over 14 columns; seeds 2, 3 and 4 meet every clock with no hold violation (release-2.1, commit 47e31d3). The egress side is unchanged since release 2.0, where seed 1 kept 0.70 ns on `sclk_left`, and reaches 225.7 MHz out of context; the USB pad registers moved the placement. One attempt is not enough to list it as a target missed three times: the next change is to split each group's syndrome tree over the read word register and the syndrome register without moving the decoder's output cycle, then a rerun of the four seeds. Other margins are thin: `usb_clk` keeps 0.5 to 1.0 ns on the four seeds (105.3 to 110.6 MHz against 100, down from 122.0 on seed 1 of release 2.0), with its worst path inside the bridge from the transmit queue's push flag to the register bus request, and `sclk_left` keeps 0.44 to 0.93 ns on seeds 2 to 4. The worst `core_clk` path of seed 1 runs 31 levels through the sorter's refusal reason (17.27 ns of 20). No full-design clock keeps the third of margin that the out-of-context runs keep, because the full device takes it back. The 300 MHz edge clocks have no timed path in nextpnr's report, so their routed timing rests on the serializer primitives and the skew budget. The bitstream has not been loaded on a board, and the placement blockage cells are in it as constant LUTs that drive nothing. |
+| Full-design timing margin | Met on all four seeds of the second release 2.1 run (release-2.1-2, commit 9da53b5), but thin. The first run (release-2.1, commit 47e31d3) missed `sclk_left` on seed 1 by 2 ps on the left lane buffer's SECDED syndrome path after the USB pad registers moved the placement; the split decoder of commit 821b7b7 took that path out of the worst list, and seed 1's worst `sclk_left` path is now the side's reset synchronizer driving an event crossing's reset across 71 rows (6.25 ns of 6.67, 5.38 ns of routing). `sclk_left` keeps 0.42 to 1.23 ns on the four seeds and `usb_clk` 0.8 to 1.2 ns (108.6 to 114.1 MHz against 100, against 122.0 on seed 1 of release 2.0); seed 1's worst `usb_clk` path runs from the TXE# input register through the bridge's write-edge logic and transmit queue to data pad 13's output register with 7.45 ns of routing. The worst `core_clk` path of seed 1 runs 15 levels from the store's page allocation table through its pop logic (17.75 ns of 20). No full-design clock keeps the third of margin that the out-of-context runs keep, because the full device takes it back. The 300 MHz edge clocks have no timed path in nextpnr's report, so their routed timing rests on the serializer primitives and the skew budget. The bitstream has not been loaded on a board, and the placement blockage cells are in it as constant LUTs that drive nothing. |
 | Edge clock stop (review rows 5 and 28) | Met on assumed figures: every cell of each stop release, its own reset synchronizer included, is bound to five logic tiles beside its ECLKSYNCB, one tile per clock edge (run pnr-15, commit 84d9c31), and the releases of one edge reach the two ECLKSYNCBs at most 0.584 ns apart against 1.4 ns on all four seeds of the release run (release-2.1, commit 47e31d3). The 1.4 ns bound and the argument that one of four release phases aligns rest on assumed PLL, board and capture figures; the ECLKSYNCB's STOP capture edge and timing are in no document found here, and no vendor document or simulation model confirms a one-cycle slip through the divider's ALIGNWD input, so the closed-loop alternative was not taken (review row 33). The skew check counts routes only and takes flip-flop and gate delays as equal on both sides. STOP is driven through a gate that is glitch-free only because one input changes at a time. The binding names the tiles by their place beside the ECLKSYNCB and the floorplan checks each with nextpnr's own legality test; a change of nextpnr's packing can make it refuse. In the top-level testbench the marker hop has no delay, so the falling-edge sample is exercised only where the right side leads. |
 | LVDS side-to-side skew (review row 4) | Closed on assumed figures: 1.29 ns against one bit time of 1.667 ns (run lvds-01), 1.288 ns on every seed of the release run (release-2.1, commit 47e31d3). nextpnr gives each edge and primary clock pip a default 0.05 ns, the bank spines have no pip and no cell delay is modelled, so the routed part of the budget says little; the spine mismatch (0.20 ns), the PLL phase error and jitter and the reference pin skew are assumed. nextpnr returns six primary clock nets with no routed wires, for a cause not found. |
 | HyperRAM read capture | With 20 ps taps and the full assumed 0.75 ns input skew only 0.08 ns of read margin remains (run hram-sweep-01); a 90 degree capture phase would be needed for more. The budget rests on assumed FPGA and board figures, the sampler window model is idealized, the sweep uses one 3.3 ns round trip, and the fixed 64-tap distance does not follow the real tap size. A calibration with the ring full checks RWDS alone. The calibration relies on ring record W being free whenever the ring is not full. No case reaches the branch that samples a run lying inside the line, and none covers a run reaching the line's end or the exact status after a failed check read. After a failed tap scan the previous tap and pairing stay in `HRAM_STATUS`, which the interface manual does not specify. The record parity check on fetch proposed in review row 20 is not made. ID0, ID1 and CR0's reset value in the device model were not checked against the data sheet. |
@@ -194,5 +198,5 @@ its run and commit; the run records are in `runs/`.
 | Late start in the model | The reference model has no rule for a lane that starts a symbol late and skips it. `skip_full_entry` turns release off and on again after the skipped symbol and checks the skip from the lane framer and the late start counter; it needs `LANE_BUDGET` at 12,000, above the derived 10,694. |
 | Request timing | A delay request can wait up to 52 ticks behind the second trace record of a response while the trace unit empties the other links' collectors, instead of 16; the specification and the model check allow it. |
 | Block RAM output clear | No unit uses it. The library cell `cell_sram_1c_clear` stays, and its ECP5 mapping rests on RST behaviour that no Lattice document found here confirms. |
-| Coverage | Release 2.1 misses 117 of 3,810 lines (release-2.1, commit 47e31d3), which were not examined one by one, and the host-mode cases are not in the coverage build. Of the 117 missed lines of release 2.0 (commit 8796b2d), 44 are constant-mask functions, 4 an SRAM model hook, 1 the excluded "released" refusal and 5 sorter lane engine branches, each named in the run record; the rest, default arms and branches that no short case reaches (parser aborts, lane framer stall and resync steps, the register block's `ECC_INJECT` write and counter clear, a failed check read, the start-up's failure after eight attempts), were grouped, not examined one by one. |
+| Coverage | Release 2.1 misses 137 of 3,834 lines (release-2.1-2, commit 9da53b5), which were not examined one by one; the piped SECDED decoder is the lowest file at 20 of 54 lines, its tree mask functions running at elaboration only, and the host-mode cases are not in the coverage build. Of the 117 missed lines of release 2.0 (commit 8796b2d), 44 are constant-mask functions, 4 an SRAM model hook, 1 the excluded "released" refusal and 5 sorter lane engine branches, each named in the run record; the rest, default arms and branches that no short case reaches (parser aborts, lane framer stall and resync steps, the register block's `ECC_INJECT` write and counter clear, a failed check read, the start-up's failure after eight attempts), were grouped, not examined one by one. |
 | Second release priority for control fragments | Made in release 2.0. The two listed misses of the first control-class runs were faults of the reference model, fixed in commit 7acffc9: it refused only the first insertion that read an uncorrectable list entry, while the entry stays bad and every later insertion of that link and symbol is refused too (`control_memory_errors`), and it expected a symbol cut by a write that clears `release_enable` whole or absent (`control_release_reset`). A reading of the documents against the RTL found the sorter admitting a data fragment 40 bytes past the specification's limit while control fragments were still expected (the control mark's reserve was left out under the control reserve); commit 8796b2d fixes it and `control_reserve_edge` fails on the old sorter. A second reading of the control-class rules against the sorter, parser, trace record and counters found no other difference. A descriptor class bit with an uncorrectable error is sent as read, which the model cannot predict, so the model skips that lane symbol and only the testbench checks it. The only control fragment lost by refusal is shown with "no descriptor" alone, because the control reserve keeps room for the first control fragment behind the data, and the pool is emptied through uncorrectable free FIFO entries; the pool case reads internal signal names. `control_reserve_edge` fails on the old sorter on its refusal side and, in `selftest_reserve_edge`, on a sorter forced to refuse a data fragment exactly at the limit; the force restates the RTL comparison with `>=` and must follow any change of it. The class-bit injection hard-codes bit 122 of the descriptor word. `control_next_errors` puts a single and an uncorrectable error into the next pointer of a control list; the lane then sends the fragment whose pointer failed, the data list and a control mark, and no further control fragment. The sorter keeps 0.9 ns of slack out of context (release-2.0) on a path from the list entry through the reserve sum to the refusal reason, and its LUT4 count moved by up to about 130 between small restructurings after flattening, so the margin under the bar is less solid than it looks. The register block and the USB bridge now take about 3,010 LUT4 against the 2,500 of the unit table. |
