@@ -126,7 +126,7 @@ its run and commit; the run records are in `runs/`.
 | full-rate case | `full_rate` passes (1,344 fragments judged, 31 symbols released) | release-2.1-2, 9da53b5 | met |
 | bitstream packs | ecppack packed the bitstreams of all four seeds; `make pack` in CI | release-2.1-2, 9da53b5 | met; not loaded on a board |
 | every port with its pin and I/O standard | 158 ports on 176 pins, each with site, bank, VCCIO and I/O type | `make check-pins`, in CI | met |
-| CI | `.ci/run` on a clean clone with an empty HOME passed in 16.1 minutes alone on the machine against the aim of 20, every short case, self-test and host-mode case passing and all 81 model variants caught; the same on commit 6888075 took 23.9 minutes beside the release runs | CI dry runs of 4e28065 and 6888075 | met |
+| CI | `.ci/run` on a clean clone with an empty HOME passed in 14.5 minutes alone on the machine against the aim of 20, every short case, self-test and host-mode case passing and all 81 model variants caught; on commit 8e4f264 it passed in 20.7 minutes beside the release runs | CI dry runs of 032db50 and 8e4f264 | met |
 
 ### Met
 
