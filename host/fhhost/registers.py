@@ -292,6 +292,63 @@ REGISTERS = [
         "meaning": "records discarded by hram_clk resets, saturating",
         "fields": [],
     },
+    {
+        "name": "RECOVERY_CONTROL",
+        "address": 0x070,
+        "access": "RW",
+        "reset": 0x00000001,
+        "meaning": "store recovery enable and start",
+        "fields": [
+            {"name": "auto_enable", "msb": 0, "lsb": 0, "access": "RW", "meaning": "a leak event starts a recovery"},
+            {"name": "start", "msb": 1, "lsb": 1, "access": "WO", "meaning": "write 1 to start a recovery"},
+        ],
+    },
+    {
+        "name": "RECOVERY_MARGIN",
+        "address": 0x074,
+        "access": "RW",
+        "reset": 0x00000FA0,
+        "meaning": "drain time limit less HOLD_LIMIT",
+        "fields": [
+            {"name": "margin", "msb": 15, "lsb": 0, "access": "RW", "meaning": "ticks added to HOLD_LIMIT for the drain time limit"},
+        ],
+    },
+    {
+        "name": "RECOVERY_STATUS",
+        "address": 0x078,
+        "access": "RO",
+        "reset": 0x00000000,
+        "meaning": "store recovery state and last outcome",
+        "fields": [
+            {"name": "state", "msb": 1, "lsb": 0, "access": "RO", "meaning": "0 idle, 1 drain, 2 rebuild"},
+            {"name": "cause", "msb": 7, "lsb": 4, "access": "RO", "meaning": "trigger of the last recovery"},
+            {"name": "drain_failed", "msb": 8, "lsb": 8, "access": "RO", "meaning": "the last recovery reached its drain time limit"},
+            {"name": "audit_slot", "msb": 20, "lsb": 16, "access": "RO", "meaning": "slot of the last leak found by the slot audit"},
+            {"name": "audit_found", "msb": 21, "lsb": 21, "access": "RO", "meaning": "the slot audit has found a leak since the core reset"},
+        ],
+    },
+    {
+        "name": "RECOVERY_COUNT",
+        "address": 0x07C,
+        "access": "RO",
+        "reset": 0x00000000,
+        "meaning": "store recoveries and merged requests",
+        "fields": [
+            {"name": "recoveries", "msb": 15, "lsb": 0, "access": "RO", "meaning": "recoveries started, saturating"},
+            {"name": "merged", "msb": 31, "lsb": 16, "access": "RO", "meaning": "requests merged into a running recovery, saturating"},
+        ],
+    },
+    {
+        "name": "RECOVERY_RECLAIMED",
+        "address": 0x0C0,
+        "access": "RO",
+        "reset": 0x00000000,
+        "meaning": "pages and descriptors reclaimed by the last rebuild",
+        "fields": [
+            {"name": "pages", "msb": 11, "lsb": 0, "access": "RO", "meaning": "pages in use at the end of the drain"},
+            {"name": "descriptors", "msb": 24, "lsb": 16, "access": "RO", "meaning": "descriptors in use at the end of the drain"},
+        ],
+    },
 ]
 
 # an address is base plus the sum of index times stride
@@ -316,6 +373,18 @@ ARRAYS = [
         "fields": [
             {"name": "state", "msb": 1, "lsb": 0, "access": "RO", "meaning": "DISABLED, DOWN, ACQUIRING or ACQUIRED"},
             {"name": "estimate_valid", "msb": 2, "lsb": 2, "access": "RO", "meaning": "estimate valid"},
+        ],
+        "counters": None,
+    },
+    {
+        "name": "RECOVERY_CUTOFF",
+        "base": 0x0E0,
+        "indices": [{"name": "L", "size": 8, "stride": 4}],
+        "access": "RO",
+        "reset": 0x00000000,
+        "meaning": "fragments of link L cut off by store recoveries",
+        "fields": [
+            {"name": "count", "msb": 15, "lsb": 0, "access": "RO", "meaning": "saturating, cleared with the counters"},
         ],
         "counters": None,
     },

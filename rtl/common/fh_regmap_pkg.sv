@@ -253,6 +253,62 @@ package fh_regmap_pkg;
   localparam logic [11:0] TRACE_RING_DISCARDED_ADDRESS = 12'h06C;
   localparam logic [31:0] TRACE_RING_DISCARDED_RESET = 32'h0000_0000;
 
+  // RECOVERY_CONTROL, RW
+  localparam logic [11:0] RECOVERY_CONTROL_ADDRESS = 12'h070;
+  localparam logic [31:0] RECOVERY_CONTROL_RESET = 32'h0000_0001;
+  localparam int RECOVERY_CONTROL_AUTO_ENABLE_LSB = 0;
+  localparam int RECOVERY_CONTROL_AUTO_ENABLE_WIDTH = 1;
+  localparam logic RECOVERY_CONTROL_AUTO_ENABLE_RESET = 1'b1;
+  localparam int RECOVERY_CONTROL_START_LSB = 1;
+  localparam int RECOVERY_CONTROL_START_WIDTH = 1;
+  localparam logic RECOVERY_CONTROL_START_RESET = 1'b0;
+
+  // RECOVERY_MARGIN, RW
+  localparam logic [11:0] RECOVERY_MARGIN_ADDRESS = 12'h074;
+  localparam logic [31:0] RECOVERY_MARGIN_RESET = 32'h0000_0FA0;
+  localparam int RECOVERY_MARGIN_MARGIN_LSB = 0;
+  localparam int RECOVERY_MARGIN_MARGIN_WIDTH = 16;
+  localparam logic [15:0] RECOVERY_MARGIN_MARGIN_RESET = 16'h0FA0;
+
+  // RECOVERY_STATUS, RO
+  localparam logic [11:0] RECOVERY_STATUS_ADDRESS = 12'h078;
+  localparam logic [31:0] RECOVERY_STATUS_RESET = 32'h0000_0000;
+  localparam int RECOVERY_STATUS_STATE_LSB = 0;
+  localparam int RECOVERY_STATUS_STATE_WIDTH = 2;
+  localparam logic [1:0] RECOVERY_STATUS_STATE_RESET = 2'h0;
+  localparam int RECOVERY_STATUS_CAUSE_LSB = 4;
+  localparam int RECOVERY_STATUS_CAUSE_WIDTH = 4;
+  localparam logic [3:0] RECOVERY_STATUS_CAUSE_RESET = 4'h0;
+  localparam int RECOVERY_STATUS_DRAIN_FAILED_LSB = 8;
+  localparam int RECOVERY_STATUS_DRAIN_FAILED_WIDTH = 1;
+  localparam logic RECOVERY_STATUS_DRAIN_FAILED_RESET = 1'b0;
+  localparam int RECOVERY_STATUS_AUDIT_SLOT_LSB = 16;
+  localparam int RECOVERY_STATUS_AUDIT_SLOT_WIDTH = 5;
+  localparam logic [4:0] RECOVERY_STATUS_AUDIT_SLOT_RESET = 5'h00;
+  localparam int RECOVERY_STATUS_AUDIT_FOUND_LSB = 21;
+  localparam int RECOVERY_STATUS_AUDIT_FOUND_WIDTH = 1;
+  localparam logic RECOVERY_STATUS_AUDIT_FOUND_RESET = 1'b0;
+
+  // RECOVERY_COUNT, RO
+  localparam logic [11:0] RECOVERY_COUNT_ADDRESS = 12'h07C;
+  localparam logic [31:0] RECOVERY_COUNT_RESET = 32'h0000_0000;
+  localparam int RECOVERY_COUNT_RECOVERIES_LSB = 0;
+  localparam int RECOVERY_COUNT_RECOVERIES_WIDTH = 16;
+  localparam logic [15:0] RECOVERY_COUNT_RECOVERIES_RESET = 16'h0000;
+  localparam int RECOVERY_COUNT_MERGED_LSB = 16;
+  localparam int RECOVERY_COUNT_MERGED_WIDTH = 16;
+  localparam logic [15:0] RECOVERY_COUNT_MERGED_RESET = 16'h0000;
+
+  // RECOVERY_RECLAIMED, RO
+  localparam logic [11:0] RECOVERY_RECLAIMED_ADDRESS = 12'h0C0;
+  localparam logic [31:0] RECOVERY_RECLAIMED_RESET = 32'h0000_0000;
+  localparam int RECOVERY_RECLAIMED_PAGES_LSB = 0;
+  localparam int RECOVERY_RECLAIMED_PAGES_WIDTH = 12;
+  localparam logic [11:0] RECOVERY_RECLAIMED_PAGES_RESET = 12'h000;
+  localparam int RECOVERY_RECLAIMED_DESCRIPTORS_LSB = 16;
+  localparam int RECOVERY_RECLAIMED_DESCRIPTORS_WIDTH = 9;
+  localparam logic [8:0] RECOVERY_RECLAIMED_DESCRIPTORS_RESET = 9'h000;
+
   // LINK_ESTIMATE[L], RO
   localparam logic [11:0] LINK_ESTIMATE_BASE = 12'h080;
   localparam int LINK_ESTIMATE_L_SIZE = 8;
@@ -270,6 +326,15 @@ package fh_regmap_pkg;
   localparam int LINK_STATE_ESTIMATE_VALID_LSB = 2;
   localparam int LINK_STATE_ESTIMATE_VALID_WIDTH = 1;
   localparam logic LINK_STATE_ESTIMATE_VALID_RESET = 1'b0;
+
+  // RECOVERY_CUTOFF[L], RO
+  localparam logic [11:0] RECOVERY_CUTOFF_BASE = 12'h0E0;
+  localparam int RECOVERY_CUTOFF_L_SIZE = 8;
+  localparam int RECOVERY_CUTOFF_L_STRIDE = 4;
+  localparam logic [31:0] RECOVERY_CUTOFF_RESET = 32'h0000_0000;
+  localparam int RECOVERY_CUTOFF_COUNT_LSB = 0;
+  localparam int RECOVERY_CUTOFF_COUNT_WIDTH = 16;
+  localparam logic [15:0] RECOVERY_CUTOFF_COUNT_RESET = 16'h0000;
 
   // LINK_COUNT[L][k], RO
   localparam logic [11:0] LINK_COUNT_BASE = 12'h100;

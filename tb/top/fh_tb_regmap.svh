@@ -29,6 +29,11 @@ function automatic int regmap_address(input string name);
     "MDIO_STATUS":          return 'h064;
     "STORE_LEAKS":          return 'h068;
     "TRACE_RING_DISCARDED": return 'h06C;
+    "RECOVERY_CONTROL":     return 'h070;
+    "RECOVERY_MARGIN":      return 'h074;
+    "RECOVERY_STATUS":      return 'h078;
+    "RECOVERY_COUNT":       return 'h07C;
+    "RECOVERY_RECLAIMED":   return 'h0C0;
     default:                return -1;
   endcase
 endfunction
