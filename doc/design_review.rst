@@ -7,8 +7,9 @@ through it: rates, buffer depths, clock crossings, resources and pins. Rows
 management and memory error plan, made on the specification after the RTL
 was written, and row 28 from the routed stop path of the release design.
 Rows 29 to 33 come from the review of the second release's control-fragment
-priority and of the changes carried from release 1.0, and rows 34 to 38 from
-the review of release 2.1's host tool, co-simulation and USB pad registers.
+priority and of the changes carried from release 1.0, rows 34 to 38 from
+the review of release 2.1's host tool, co-simulation and USB pad registers,
+and rows 39 to 43 from the review of release 2.2's store recovery.
 Each row gives the failing case, its severity, the fix now in the specification,
 and the test or run that covers it. A row stays open until its test exists
 and passes. The statuses name the commit whose test run closed them in the
@@ -235,11 +236,14 @@ README.
        which then drops about a third of its fragments as over quota until a
        core reset
      - medium
-     - not made: holding the list and next-descriptor tables twice takes
-       three block RAMs more. The specification derives the leak (139 pages,
-       a link at the smallest delay then cut off over quota for a third of
-       its fragments until a core reset)
-     - none; ``memory_errors`` checks the refusal and the missing mark only
+     - holding the list and next-descriptor tables twice is not made, as it
+       takes three block RAMs more. The specification derives the leak (139
+       pages, a link at the smallest delay then cut off over quota for a
+       third of its fragments), and from release 2.2 the leak event starts
+       a store recovery that reclaims the list (Store recovery, rows 39 to
+       43)
+     - ``memory_errors`` checks the refusal and the missing mark;
+       ``recovery_list_take`` and ``recovery_list_insert`` the recovery
      - open
    * - 22
      - a trace read returns at most the 64 records of the readout FIFO, so a
@@ -523,3 +527,99 @@ README.
        I/O figures from the nextpnr timing model and assumed clock
        insertion, tap and FT600 figures (release-2.1, commit 47e31d3, and
        release-2.1-2, commit 9da53b5)
+   * - 39
+     - a fragment collected and accepted by the operation engine in cycle A
+       leaves the collector empty, and from A to A + 3 no fragment is open,
+       nothing is pending, every list is empty and every lane is idle, so a
+       drain end made of those places holds. The rebuild puts the
+       fragment's pages on the free list, the engine writes it into its list
+       at A + 4, its lane later sends another fragment's payload with a good
+       CRC, and its return takes the link's page count below zero, so the
+       link is cut off over quota until a core reset. The same window opens
+       between ``st_done`` and ``ins_valid``, and in light traffic an idle
+       audit reports a false leak there
+     - high
+     - the drain ends by custody, judged from registers: the store's count
+       of fragments that hold pages but are in no list (down at the
+       sorter's insertion write stage or refused chain loaded), each link's
+       custody from the verdict until its descriptor is collected, the
+       operation engine in its accept stage with its collector empty, no
+       list held, and the lanes, free port, return register and allocator
+       idle (specification, Store recovery)
+     - the recovery model of ``make model`` with the operation engine's five
+       stages and the ``st_done`` to ``ins_valid`` hand-over, and its
+       variants without each term; ``recovery_drain_edge``, with an
+       insertion accepted in each cycle around the drain-end decision and a
+       planted drain end one stage early that the case must report
+     - open
+   * - 40
+     - link enables take effect only while ``STATUS.store_ready`` is set, so
+       clearing it for the rebuild puts all eight links into DISABLED,
+       clears every estimate and adds 37,800 to 48,800 ticks of
+       re-acquisition, an outage of 1.0 to 1.3 ms. Without the gate, a store
+       that takes no word for 3,072 cycles drops about 32 frames as link
+       buffer overflows with no fragment record and inserts held frames up
+       to 3,100 ticks late, past the 512-tick insertion bound
+     - high
+     - the link enables are gated by a flag that the first free-list build
+       after a core reset sets and only a core reset clears; during the
+       rebuild the write arbiter grants and discards the words of fragments
+       cut off, the sorter keeps taking and tracing, and the cut-off ends in
+       one stated cycle, the rebuild end
+     - ``full_rate_recovery`` in the release run: every link stays acquired
+       with its estimate, no frame is lost without a record, the insertion
+       bound assertion holds on every stored fragment and the outage is
+       within the derived bound; ``host_full_rate_recovery`` for the host
+       tool's judgement of the same; the ``recovery_modes_*`` cases
+     - open
+   * - 41
+     - the words of fragments cut off are still accepted and discarded, and
+       a saturated link offers a word at most every seven cycles, so eight
+       saturated links keep the write path open in about 94% of cycles.
+       Clock drift moves their phases by only a few ticks during a drain, so
+       a drain end that waits for an idle write path reaches its time limit
+       and keeps the leak
+     - high
+     - a fragment cut off holds no page or descriptor and appears in no
+       custody term, so it never holds up the drain
+     - ``full_rate_recovery`` in the release run, with a recovery that ends
+       within the bound on all eight saturated links
+     - open
+   * - 42
+     - with the free list abandoned, words wait for pages, so a fragment
+       stamped 600 ticks before the request can reach the store 20 ticks
+       after it and be rightly cut off, while a model that allows a fixed
+       span from stamp to first word expects it stored; a wider span hides a
+       cut-off rule several fragments wrong. A host that disables the links
+       during the rebuild lets a pending ``AIR_TIME_LOAD`` apply, so the
+       rebuild end is stamped in another time base
+     - medium
+     - the cut-off follows each link's frame order from the verdict: each
+       link records the frames read at the drain start and at the end in a
+       link event record with a new cause, its state unchanged, carrying
+       that count and ``air_time``; a pending load waits while a recovery
+       runs
+     - ``recovery_free_list``, a recovery started on an abandoned free list
+       with words waiting for pages and judged exactly by the reference
+       model from the link event records; the ``recovery_modes_*`` case of
+       an ``AIR_TIME_LOAD`` during a recovery
+     - open
+   * - 43
+     - under saturated traffic some list is always held, so an audit made
+       only when the store is idle never runs, and a leak that no decoder
+       reports (a triple-bit upset miscorrected into a smaller stored count,
+       which leaks the list's last descriptor and its pages) lasts as long
+       as the traffic; a leak kept by a failed drain is never retried
+     - medium
+     - an audit per slot outside ``fh_sorter``: pages and descriptors
+       stored into each of the 32 slots are counted at the insertion's
+       write stage and removed as the lane engines return them, and once a
+       slot's takes are done and every lane has finished or returned its
+       list both counts must be zero, or a leak is reported and, with
+       automatic recovery, recovered. The counts stay after a failed drain,
+       so the slot is found again after its next take
+     - ``recovery_audit``, a descriptor dropped from a list with no ECC
+       error under full-rate traffic, found by the slot audit and
+       recovered; the ``recovery_modes_*`` case of a drain that reaches its
+       limit
+     - open

@@ -206,11 +206,16 @@ cross a unit boundary.
        parser and judge, delay estimator
    * - ``fh_store``
      - 1
-     - write arbiter, page allocator, next-page tables, banks, read port
+     - write arbiter, page allocator, next-page tables, banks, read port,
+       store recovery sequencer and custody count
    * - ``fh_sorter``
      - 1
      - insertion arbiter, operation engine, symbol and list tables,
        descriptors, release sequencer, lane engines
+   * - ``fh_slot_audit``
+     - 1
+     - per-slot counts of the pages and descriptors stored and returned
+       (slot audit)
    * - ``fh_egress_side``
      - 2
      - lane buffer, four lane framers, side counter, marker
@@ -361,16 +366,16 @@ write. A unit samples them when it uses them.
        per word
 
 ``fh_pkg::desc_t`` carries: ``link`` (3), ``store`` (1, the fragment has a
-page chain to keep or return), ``reason`` (4, the judge's reason code, 0 when
+page chain to keep or return), ``reason`` (5, the judge's reason code, 0 when
 the fragment is to be stored), ``late``, ``early``, ``expired`` (1 each),
 ``seq`` (32), ``symbol_time`` (32), ``slot`` (5), ``arrival`` (32),
 ``deadline`` (32), ``length`` (11), ``control`` (1, type 4),
 ``frag_index`` (8), ``frag_count`` (8, header byte 21), ``other_count`` (8,
 header byte 22), ``first_page``, ``last_page`` (12 each) and ``pages`` (5),
-209 bits in all. A fragment that the
-store cut off or that was aborted arrives with ``store`` = 0 and the reason
-set from the store status. The link sends its insertion after the store's
-done pulse, or at once for a fragment it dropped before the store.
+210 bits in all. A fragment that the store cut off, that was aborted or
+that a store recovery cut off (reason 16) arrives with ``store`` = 0 and the
+reason set from the store status. The link sends its insertion after the
+store's done pulse, or at once for a fragment it dropped before the store.
 
 ``fh_store``
 ~~~~~~~~~~~~
@@ -1018,11 +1023,13 @@ to six cycles before the cycle in which ``pready`` is high.
      - ``STATUS``
      - RO
      - 0x0100_0002
-     - 0 egress_running, 1 startup_busy, 2 startup_failed, 3 load_pending,
-       4 offset_valid, 15:8 link acquired, 23:16 link up (not DOWN or
-       DISABLED), 24 sorter empty (nothing stored or in progress and no
-       release take due), 25 store ready (the free list is built;
-       link enables take effect only from then on)
+     - 0 egress_running, 1 startup_busy, 2 startup_failed, 3 load_pending
+       (a load waits, also while a store recovery runs), 4 offset_valid,
+       15:8 link acquired, 23:16 link up (not DOWN or DISABLED), 24 sorter
+       empty (nothing stored or in progress and no release take due),
+       25 store ready (the free list is built after a core reset; link
+       enables take effect only from then on, and only a core reset clears
+       it)
    * - 0x00C
      - ``AIR_TIME``
      - RO
@@ -1159,6 +1166,38 @@ to six cycles before the cycle in which ``pready`` is high.
      - 0
      - records discarded by ``hram_clk`` resets since the last core reset
        (specification, Emptying the ring), saturating
+   * - 0x070
+     - ``RECOVERY_CONTROL``
+     - RW
+     - 1
+     - 0 auto_enable (leak events and the slot audit request a store
+       recovery), 1 start (write 1 to request one, reads 0)
+   * - 0x074
+     - ``RECOVERY_MARGIN``
+     - RW
+     - 4,000
+     - 15:0 ticks; the drain time limit is ``HOLD_LIMIT`` plus this value,
+       both taken at the drain start
+   * - 0x078
+     - ``RECOVERY_STATUS``
+     - RO
+     - 0
+     - 1:0 state (0 idle, 1 drain, 2 rebuild), 7:4 cause of the recovery
+       running or last run (0 none since the core reset, 1 host start,
+       2 abandoned free list, 3 descriptor and page copy both
+       uncorrectable, 4 list entry uncorrectable at an insertion, 5 list
+       entry uncorrectable at a take, 6 next-descriptor entry
+       uncorrectable, 7 descriptor free FIFO entry uncorrectable, 8 slot
+       audit), 8 drain_failed (that recovery reached its drain time limit),
+       20:16 audit_slot (the slot of the last leak the slot audit found),
+       21 audit_found (the slot audit has found a leak since the core
+       reset)
+   * - 0x07C
+     - ``RECOVERY_COUNT``
+     - RO
+     - 0
+     - 15:0 recoveries started, 31:16 requests merged into a running
+       recovery; both saturate and return to 0 only in a core reset
    * - 0x080 + 4L
      - ``LINK_ESTIMATE[L]``
      - RO
@@ -1169,6 +1208,20 @@ to six cycles before the cycle in which ``pready`` is high.
      - RO
      - 0
      - 1:0 state, 2 estimate valid
+   * - 0x0C0
+     - ``RECOVERY_RECLAIMED``
+     - RO
+     - 0
+     - 11:0 pages, 24:16 descriptors in use at the end of the drain of the
+       last recovery that rebuilt (3,071 less the pages on the free list and
+       in the prefetch queue, 256 less the descriptors free), which that
+       rebuild reclaimed
+   * - 0x0E0 + 4L
+     - ``RECOVERY_CUTOFF[L]``
+     - RO
+     - 0
+     - 15:0 fragments of link L cut off by store recoveries (reason 16),
+       saturating, cleared by ``CONTROL.counters_clear`` and a core reset
    * - 0x100 + 64L + 4k
      - ``LINK_COUNT[L][k]``
      - RO
@@ -1415,6 +1468,13 @@ comparison of per-link counts are made only at quiet points, where
 twice in a row. A ring emptied by a reset (``TRACE_RING_DISCARDED`` moves or
 ``W`` falls) restarts the first identity.
 
+A store recovery leaves both identities as they are. Every fragment that it
+cuts off has its fragment record with reason 16, and its boundary records,
+one per link at the drain start and one at the end, are offered like any
+other link record. In a per-link comparison the records of link L with
+reason 16 since the last counter clear equal ``RECOVERY_CUTOFF[L]`` until it
+saturates, and they are among those counted in ``LINK_COUNT[L][7]``.
+
 Meeting requests
 ----------------
 
@@ -1472,6 +1532,11 @@ the rule it names.
    * - ``AIR_TIME_LOAD`` written while a load is pending
      - the pending load takes the new value, unless it is applied in the
        cycle of the write, which uses the old value
+   * - ``AIR_TIME_LOAD`` written or a load pending during a store recovery
+     - the load waits with ``STATUS.load_pending`` set and is applied in the
+       first cycle from the recovery's end cycle on in which the other
+       conditions hold, so both boundary records of the recovery carry
+       times of the old time base
    * - ``AIR_TIME_LOAD`` and a release take in one cycle
      - cannot meet: a pending load also waits while the release sequencer
        has a take due, from the first take of a symbol to the write of its
@@ -1527,6 +1592,92 @@ the rule it names.
        alternate cycles, so their read requests never leave in one cycle.
        Within a side the lane engines are picked round robin, and so are all
        eight lane engines for descriptor reads and next-page lookups
+   * - store words of a fragment cut off by a store recovery and of other
+       fragments in one cycle
+     - granted round robin like any store words. A word cut off needs no
+       page, so it never waits for one
+   * - requests for a store recovery in one cycle (leak events, a slot
+       audit leak, a host start)
+     - one request, with the lowest cause number; the others are not
+       counted as merged
+   * - a leak event, a slot audit leak or a host start during a drain
+     - merged: counted in ``RECOVERY_COUNT.merged``, no second recovery,
+       and ``RECOVERY_STATUS.cause`` keeps the running recovery's cause.
+       With ``auto_enable`` clear a leak event or an audit leak is ignored
+       and not counted. The rebuild that follows frees what the request
+       reported, unless the drain fails
+   * - a leak event or a slot audit leak during a rebuild
+     - merged and counted as during a drain. No page or descriptor is in
+       use during the rebuild and the rebuild frees every one, so nothing
+       that the event reported is left at the rebuild end
+   * - a host start during a rebuild
+     - merged and counted; no second recovery follows, because the running
+       rebuild frees every page and descriptor, which is what the start
+       asks for. A start that reaches the store in the end cycle or later
+       starts a new recovery
+   * - a second uncorrectable error during a store recovery
+     - handled as at any other time (specification, Memory errors), and
+       one that raises a leak event is merged as above. What an error in
+       the drain leaves unreturned is freed by the rebuild
+   * - ``RECOVERY_CONTROL.auto_enable`` cleared during a store recovery
+     - the recovery runs to its end; leak events and audit leaks from the
+       next cycle on are ignored
+   * - ``HOLD_LIMIT`` or ``RECOVERY_MARGIN`` written during a drain
+     - the drain keeps the time limit taken at its start, and the new value
+       applies from the next recovery on. The judges use a new
+       ``HOLD_LIMIT`` as at any other time
+   * - ``SYMBOL_PERIOD`` or ``SYMBOL_ORIGIN`` written during a store
+       recovery
+     - applied as at any other time, and the recovery goes on unchanged,
+       neither waiting for the write nor restarting. The rule that these
+       registers are written only while every link is disabled and the
+       sorter is empty (specification, Release) holds as outside a recovery
+   * - a verdict in the first cycle of a drain, or in the end cycle of a
+       recovery
+     - a fragment judged in the drain's first cycle is cut off; one judged
+       in the end cycle is judged as usual. The frame counts of the link's
+       boundary records place both (specification, Store recovery)
+   * - a link disabled, or losing its carrier or receive clock, during a
+       drain
+     - its later fragments are dropped with the judge's reasons (link
+       disabled, not acquired) and not cut off; fragments that it stored
+       before the drain are released or returned as usual, and the drain
+       waits for them. Its state change records are made as usual, and its
+       end record carries its present state and frame count. A receive
+       reset flushes the link buffer, which restarts the frame count, and
+       a fragment that the flush aborts returns its pages
+   * - an insertion accepted in the cycle of the drain-end decision
+     - the drain ends. The insertion holds no page or descriptor, because a
+       fragment being stored keeps its link's ``custody`` high until its
+       descriptor is collected and the store's custody count above zero
+       until its write stage, either of which would have held the drain. It
+       is a fragment cut off or dropped before the store, and the operation
+       engine traces it during the rebuild
+   * - the drain time limit reached in the cycle in which the custody
+       condition holds
+     - the drain ends normally and the rebuild follows. A recovery fails
+       only when the condition has held in none of the limit's cycles
+   * - a register access in the first cycle after a store recovery ends
+       (the end cycle, the first with the state idle)
+     - the access sees the recovery ended: ``RECOVERY_STATUS`` reads state 0
+       with that recovery's cause and ``drain_failed``, and after a rebuild
+       ``RECOVERY_RECLAIMED`` holds its counts. A start that reaches the
+       store in that cycle starts a new recovery, and one in the cycle
+       before is merged. Every other register behaves as in any cycle
+   * - a core reset during a drain or a rebuild
+     - the recovery ends with the reset. Every register returns to its
+       reset value, the recovery's status and counts included, no end
+       record is made, and the store builds its free list and sets
+       ``STATUS.store_ready`` as after every reset, after which the links
+       must be enabled again
+   * - a ``hram_clk`` or ``usb_clk`` reset during a store recovery
+     - the recovery runs on unchanged. A ``hram_clk`` reset empties the
+       ring, and boundary records in the ring or the record FIFO are
+       discarded and counted in ``TRACE_RING_DISCARDED`` like any other
+       record, so the trace can lack a boundary of that recovery. A
+       ``usb_clk`` reset loses a write of ``RECOVERY_CONTROL.start`` that
+       the bridge has not yet passed to the register bus; one on the bus
+       completes
    * - a release take due and an insertion waiting
      - the take goes first, and the insertion waits with ``ins_ready`` low.
        The takes of a symbol start only once every lane engine has finished

@@ -138,10 +138,10 @@ The core keeps ``air_time``, which advances by one every ``core_clk`` cycle
 and wraps every 85.9 s. The remote ends are kept on the same time base by
 means outside the subsystem. ``air_time`` is loaded from the register
 ``AIR_TIME_LOAD`` only when every link is disabled, every link buffer is
-empty, the symbol table is empty and no release is pending. A load requested
-earlier waits, and ``STATUS.load_pending`` shows it. A load moves
-``egress_offset`` by three times the jump, so the egress lanes keep their
-timing (see Egress timing).
+empty, the symbol table is empty, no release is pending and no store
+recovery runs. A load requested earlier waits, and ``STATUS.load_pending``
+shows it. A load moves ``egress_offset`` by three times the jump, so the
+egress lanes keep their timing (see Egress timing).
 
 A load and a release take never fall in one cycle. The sorter's empty flag is
 registered, so it cannot show a take accepted in its own cycle or in the cycle
@@ -411,9 +411,11 @@ returned, and the link is told "no space" or "over quota".
 
 After a reset the store builds the free list in 3,072 cycles, and a link's
 enable bit takes effect only once it is done (``STATUS.store_ready``), so no
-fragment can wait for the store's start and break the insertion bound. The
-list starts with pages 0x000, 0x100, ... so that consecutive allocations
-visit every bank, and the store accepts no word until it is done. ``st_done``
+fragment can wait for the store's start and break the insertion bound. Only
+a core reset clears that flag, so the rebuild of a store recovery leaves the
+links alone (Store recovery). The list starts with pages 0x000, 0x100, ...
+so that consecutive allocations visit every bank, and the store accepts no
+word until it is done. ``st_done``
 follows the handshake of the last word by 6 cycles, one cycle after its last
 quarter is written. The quota and space checks are made at words 0, 2, 4 and
 so on of a fragment, over quota before no space, against the count of the
@@ -827,8 +829,9 @@ release cycle is at least 128 ticks away. Skipped symbols are counted.
 Trace
 -----
 
-Every fragment, including dropped and expired ones, every response and every
-link state change produces one 16-byte trace record. The trace unit merges
+Every fragment, including dropped and expired ones, every response, every
+link state change and every link at each boundary of a store recovery
+produces one 16-byte trace record. The trace unit merges
 the records in the core domain and admits each one to the ring in HyperRAM,
 through a two-clock record FIFO of 512 records towards the HyperRAM
 controller. The controller writes the records into the ring and reads them
@@ -908,6 +911,8 @@ and never overwrites a record that the host has not read.
      - uncorrectable error in the link buffer
    * - 15
      - uncorrectable error in the sorter's list table
+   * - 16
+     - cut off by a store recovery
 
 .. list-table:: Exchange record (type 2)
    :header-rows: 1
@@ -939,7 +944,9 @@ and never overwrites a record that the host has not read.
      - new state: 0 DISABLED, 1 DOWN, 2 ACQUIRING, 3 ACQUIRED
    * - 2
      - cause: 0 register, 1 carrier, 2 receive clock, 3 missed responses,
-       4 outliers, 5 acquisition complete, 6 link up
+       4 outliers, 5 acquisition complete, 6 link up, 7 store recovery drain
+       start, 8 store recovery end after a rebuild, 9 store recovery end
+       after a failed drain (the state is then the link's state, unchanged)
    * - 3
      - zero
    * - 4-5
@@ -1413,69 +1420,88 @@ Memory errors
 Every memory keeps the library's SECDED code, and every decoder reports a
 corrected and an uncorrectable outcome to a counter of its own (interface
 manual, memory error counters). A corrected word is used corrected. What an
-uncorrectable word does depends on the memory:
+uncorrectable word does depends on the memory. Where it leaves pages or
+descriptors that nothing will return, it also raises a leak event, which
+requests a store recovery (Store recovery).
 
 .. list-table::
    :header-rows: 1
+   :widths: 22 62 16
 
    * - Memory
      - Uncorrectable word
+     - Leak event
    * - store banks
      - the word is sent as read and the fragment's CRC is inverted at the
        egress
+     - no
    * - store next-page table, walk copy
-     - counted with the store's words; the pointer is used as read, so the
-       rest of the fragment being released can be sent from wrong pages with
-       a CRC that matches them. The pages returned come from the descriptor,
-       so the free list is not affected
+     - counted with the store's words. The lane engine that asked for the
+       pointer poisons the rest of its fragment (walk poison below). The
+       pages returned come from the descriptor, so the free list is not
+       affected
+     - no
    * - store next-page table, allocation copy
      - counted with the store's words; the pointer is read again from the
-       walk copy (page recovery below), so no fragment is affected
+       walk copy (page recovery below), so no fragment is affected. If the
+       walk copy's entry fails as well, the rest of the free list is
+       abandoned
+     - for an abandoned free list
    * - link buffer, descriptor word
      - the link buffer is flushed through its reset bridge once the
        descriptor reaches the head of the output queue, so the frames before
        it are read whole; the frames lost are counted as in a flush. The
        link state does not change (see Link front end)
+     - no
    * - link buffer, header word
      - the frame is discarded and counted as a header error
+     - no
    * - link buffer, payload word
      - the store word that holds it is sent as the fragment's abort word and
        the rest of the frame is discarded, so the fragment is inserted with
        reason 14 after the store's done pulse; a fragment whose first store
        word holds it passes nothing to the store and is inserted with reason
        14 at once
+     - no
    * - lane buffer
      - a payload entry is sent as read and the fragment's CRC is inverted; a
        control entry makes the lane resume at the next control entry
+     - no
    * - record FIFO, readout FIFO
      - the record is passed on as a damaged record (type 15)
+     - no
    * - sorter list table
      - an insertion that reads it is refused with reason 15 and its pages
        are returned. A refused insertion leaves the entry as it is, so every
-       later insertion of that link and symbol is refused too. A release take that reads it hands an empty list to the
-       lane engine, which sends the count-0 mark, and writes the entry
-       empty. Both classes' fields are in the one word, so both lists are
-       lost together. The fragments of that list are not released, and their
-       descriptors and pages stay allocated until the next core reset (list
-       leak below)
+       later insertion of that link and symbol is refused too. A release
+       take that reads it hands an empty list to the lane engine, which
+       sends the count-0 mark, and writes the entry empty. Both classes'
+       fields are in the one word, so both lists are lost together, and
+       their descriptors and pages stay allocated until a rebuild (list leak
+       below)
+     - at an insertion and at a take
    * - sorter descriptor table
      - the egress header's descriptor ECC flag is set and both header entries
-       are poisoned (the control flag is sent as read), so the fragment is sent with its CRC inverted and the
-       lane goes on with the next fragment. The page fields come from the
-       page copy, so the payload is read from the fragment's own pages and
-       its chain is returned. If the page copy is uncorrectable as well, the
-       chain is kept (page recovery below)
+       are poisoned (the control flag is sent as read), so the fragment is
+       sent with its CRC inverted and the lane goes on with the next
+       fragment. The page fields come from the page copy, so the payload is
+       read from the fragment's own pages and its chain is returned. If the
+       page copy is uncorrectable as well, the chain is kept (page recovery
+       below)
+     - when the page copy fails too
    * - sorter page copy
      - counted with the descriptor table; nothing else, because the copy is
        used only when the descriptor is uncorrectable
+     - no
    * - sorter next-descriptor table and descriptor free FIFO
      - the lane engine ends that class's list at that descriptor, goes on
        with the data list after a control list, and sends the class's
        missing mark for the fragments not sent; a free FIFO entry is
-       discarded. The descriptors lost stay allocated until the next core
-       reset
+       discarded. The descriptors lost stay allocated until a rebuild
+     - yes
    * - register block counter and position memories
      - the word is used as read
+     - no
 
 Page recovery. A page is never returned to the free list from a word that
 failed its check, because a wrong chain on the free list hands out pages
@@ -1502,20 +1528,27 @@ counts with the store's words as well.
 
 If the walk copy's entry is uncorrectable too, the rest of the free list
 cannot be found and is abandoned. Its pages, and the sentinel, are leaked
-and counted in ``STORE_LEAKS.pages``. The pages already in the prefetch
-queue are still allocated, after which fragments are cut off with no space.
-The next chain returned starts a new free list, with its last page as the
-new sentinel, so the store goes on with the pages that were held when the
-list was lost, until the next core reset rebuilds it. With that few pages a
-word can wait for a page to come back, so insertions can take longer than
-the 512-tick bound and fragments can miss their release.
+and counted in ``STORE_LEAKS.pages_leaked``, and the store raises a leak
+event. The pages already in the prefetch queue are still allocated, after
+which fragments are cut off with no space. The next chain returned starts a
+new free list, with its last page as the new sentinel, so the store goes on
+with the pages that were held when the list was lost until a rebuild. With
+that few pages a word can wait for a page to come back, so insertions can
+take longer than the 512-tick bound and fragments can miss their release.
 
 If a descriptor and its page copy are both uncorrectable, the lane engine
 sends the fragment from the page fields as read, which only reads the
-store, and returns the descriptor but not the chain. Its pages stay held by
-the link and count against ``LINK_PAGE_QUOTA`` until the next core reset,
-and ``STORE_LEAKS.fragments`` counts the fragment. A fragment holds at most
-23 pages (1,440 bytes).
+store, returns the descriptor but not the chain, and raises a leak event.
+The pages stay held by the link and count against ``LINK_PAGE_QUOTA`` until
+a rebuild, and ``STORE_LEAKS.chains_kept`` counts the fragment. A fragment
+holds at most 23 pages (1,440 bytes).
+
+Walk poison. A lane engine follows a fragment's chain through the walk copy.
+When the pointer it asked for is uncorrectable, it poisons every later entry
+of that fragment, so the fragment leaves with its CRC inverted instead of
+with another fragment's payload under a matching CRC. The lane goes on with
+the next fragment, and the chain is returned from the descriptor's page
+fields.
 
 List leak. An uncorrectable list entry at a release take leaks one symbol's
 list of one link. A saturated link adds r P = 0.03888 x 3,570 = 139 pages a
@@ -1523,13 +1556,200 @@ period (Derived sizes), so the list holds about 139 pages and 8 to 10
 descriptors. A link at the smallest delay of the largest spread holds
 r (S + 4,310) = 381 pages of its quota of 384 in normal operation (Store
 hold and the largest delay spread), so after one such leak it can hold only
-245 and about a third of its fragments are cut off over quota until the
-next core reset. Each further leak on the link takes as much again, and
-the leaked descriptors reduce the 256 for every link. Holding the list and
+245 and about a third of its fragments are cut off over quota. The leak
+event starts a store recovery, which ends the leak within its outage
+(Derived sizes). With automatic recovery off the leak lasts until a host start or a
+core reset, each further leak on the link takes as much again, and the
+leaked descriptors reduce the 256 for every link. Holding the list and
 next-descriptor tables twice would avoid the leak, but it takes three more
 block RAMs (two for the list table, one for the next-descriptor table) on top
 of the page copy, which already puts the sorter one block RAM above its
 estimate of 8, so it is not done.
+
+Store recovery
+--------------
+
+A store recovery puts every page and descriptor back into use after a leak,
+without a core reset. Live state cannot be told from leaked state by reading
+the damaged tables, but every fragment that the store holds correctly leaves
+it within a bounded time. The store therefore stops storing new fragments,
+lets every fragment it holds be released or returned as usual (the drain),
+and then builds its free list and the sorter's descriptor pool as after a
+reset (the rebuild). The links, the time base, the egress and the trace carry
+on throughout. The recovery sequencer is part of ``fh_store``, and the drain
+and rebuild handshake is model-checked (Protocol models).
+
+Requests
+~~~~~~~~
+
+A recovery is requested by:
+
+* a leak event (Memory errors): an abandoned free list, a descriptor whose
+  page copy also fails, an uncorrectable list entry at an insertion or at a
+  take, or an uncorrectable next-descriptor or descriptor free FIFO entry;
+* a leak found by the slot audit (below);
+* a write of 1 to ``RECOVERY_CONTROL.start``.
+
+Leak events and the slot audit request a recovery only while
+``RECOVERY_CONTROL.auto_enable`` is set, which is its reset value. With it
+clear they are ignored, during a recovery too. A host start always requests
+one. Requests that reach the store in one cycle count as one, with the lowest
+of their cause numbers (interface manual, Registers). A request
+while a recovery runs starts no second recovery. It is merged, counted in
+``RECOVERY_COUNT.merged``, and the cause of the running recovery stays. The
+rebuild frees every page and descriptor, so it also reclaims whatever a
+merged request reported.
+
+Cut-off
+~~~~~~~
+
+The drain starts in the cycle after the request reaches the store, called
+D here. From cycle D the store's ``recovery_cutoff`` register is high and
+``RECOVERY_STATUS.state`` reads drain. In cycle D the status takes the
+request's cause and clears ``drain_failed``, and ``RECOVERY_COUNT.recoveries``
+counts the recovery. A link cuts off every fragment whose
+verdict (the cycle in which it counts as read) falls in a cycle with
+``recovery_cutoff`` high and which the judge would store. The judge's own
+outcomes keep their reasons and their precedence, so a fragment that is
+expired, early beyond the hold limit, not acquired, off schedule, out of
+range or from a disabled link is dropped for that. A fragment cut off keeps
+its late and early flags and gets reason 16. Its words are still offered to
+the store, marked with ``st_wr_cut``, and the write arbiter grants them like
+any other word and discards them with no page, no bank write and no quota or
+space check. The store's done pulse reports the cut-off, and the link sends
+the fragment to the sorter, which traces it and gives it no descriptor and
+no list. It counts in ``LINK_COUNT`` 7 and in ``RECOVERY_CUTOFF[L]``. The
+link buffers therefore drain at their usual rate and no frame is lost
+without a record.
+
+A fragment judged before cycle D is written, inserted, and released or
+refused as usual, and the drain waits for it. The cut-off ends in one cycle,
+E after a rebuild or F after a failed drain, in which ``recovery_cutoff`` is
+low again, and a verdict in that cycle is judged as usual.
+
+In cycle D and again in the end cycle every link, enabled or not, emits a
+link event record with cause 7 (drain start), 8 (end after a rebuild) or 9
+(end after a failed drain). The record carries the link's state in that
+cycle, unchanged. When the state changes in the same cycle, the state change
+record comes first and the recovery record carries the new state. The frame
+count is the link's frames read in that cycle, which counts the verdicts of
+earlier cycles, and the time is ``air_time`` in that cycle. The fragments cut
+off on a link are therefore exactly those after the frame count of its
+cause 7 record, up to and including the count of its cause 8 or 9 record, in
+the link's frame order, so the reference model and the host tool find them
+from the trace alone. A link buffer flush in between restarts the count, as
+for every link event record.
+
+Drain
+~~~~~
+
+The drain ends in the first cycle, called X, in which every term of the
+custody condition holds. Every term is a register or is made from
+registers, so the decision never depends on a request of its own cycle.
+
+.. list-table:: Custody condition
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Term
+     - Holds when
+     - Needed because
+   * - store custody count
+     - the count of fragments that hold pages but are not yet in a list is
+       zero. It rises at an uncut fragment's first page and falls when the
+       store returns the chain of a fragment it cut off (no space, over
+       quota) or that was aborted, and at each ``ins_written`` (the write
+       stage of a stored insertion) and ``chain_loaded`` (a refused chain
+       loaded into the sorter's free port)
+     - the operation engine accepts an insertion four cycles before it
+       writes the list, and between ``st_done`` and ``ins_valid`` a fragment
+       is in neither the store nor the sorter. A condition made only of the
+       places where a fragment can be seen holds in both windows, and the
+       rebuild then hands out the fragment's pages while it still holds them
+   * - no link custody
+     - no link raises ``custody``. A link raises it at the verdict of an
+       uncut fragment that it sends to be stored and lowers it once the
+       sorter has collected the fragment's descriptor
+     - a fragment judged before cycle D whose first word is still waiting
+       for a page holds no page, so the count cannot see it, and its words
+       would reach the store during the rebuild
+   * - sorter ``drain_idle``
+     - the operation engine is in its accept stage with its collector empty,
+       no list entry holds a list, every lane engine is idle and the free
+       port is empty
+     - a stored fragment stays in its list until the take, in its lane
+       engine until its chain is returned and in the free port on its way
+       back, and the operation engine holds a take or a refused chain
+       between these places
+   * - store allocator idle
+     - the return holding register is empty, and no chain return,
+       page-recovery read or pop is in flight
+     - a return or a pop in flight writes the next-page table or the
+       prefetch queue that the rebuild is writing
+
+Fragments cut off hold no page and no descriptor and appear in no term, so
+they never hold up the drain, and under full-rate traffic it ends once the
+fragments judged before cycle D have left.
+
+Drain time limit. The limit is ``HOLD_LIMIT + RECOVERY_MARGIN`` ticks, both
+taken in cycle D. When the custody condition has not held in any of the
+limit's cycles, starting with cycle D, the recovery fails. In cycle
+F = D + ``HOLD_LIMIT`` + ``RECOVERY_MARGIN``, ``recovery_cutoff`` falls,
+every link emits its cause 9 record, ``RECOVERY_STATUS.drain_failed`` is set
+and the state returns to idle. Nothing is rebuilt, because a rebuild with a fragment still
+held would hand its pages out twice, so the leak stays and storing resumes.
+When the custody condition holds in the last cycle of the limit, the drain
+ends normally. The limit follows ``HOLD_LIMIT`` because the longest drain
+does (Derived sizes).
+
+Rebuild
+~~~~~~~
+
+From cycle X + 1 ``RECOVERY_STATUS.state`` reads rebuild. The store builds
+its free list exactly as after a reset, in 3,072 cycles from the next-page
+tables alone, and clears its prefetch queue and every link's page count. The
+sorter refills its descriptor free FIFO with all 256 descriptors, which
+takes less than the build. Meanwhile the write arbiter keeps granting the
+words of fragments cut off and discarding them, the only words that can
+arrive, so no link buffer stalls and every fragment stored meets the
+insertion bound. The sorter keeps taking every scheduled symbol, whose lists
+are all empty, so each lane sends its count-0 mark, and it keeps tracing.
+
+In cycle X the store takes the pages in use (3,071 less those on the free
+list and in the prefetch queue) and the descriptors in use (256 less those
+free) into ``RECOVERY_RECLAIMED``. With nothing held, they are what the
+recovery reclaims.
+
+The rebuild ends in cycle E = X + 3,073, the first cycle after the build and
+the descriptor refill are both done. In cycle E ``recovery_cutoff`` falls,
+every link emits its cause 8 record and the state returns to idle.
+
+Link enables take effect once the first free-list build after a core reset
+is done, which ``STATUS.store_ready`` shows, and only a core reset clears
+that flag. The rebuild therefore leaves every link enabled, with its state,
+estimate and exchange running. ``air_time``, ``egress_offset``, the release
+sequencer and its origin, the egress sides, and the trace unit and its ring
+are not touched. Every register keeps its value except the recovery's own
+status, ``STORE_LEAKS`` keeps its counts, which only a core reset clears,
+and every counter counts on. A pending ``AIR_TIME_LOAD`` waits while
+the state is not idle, so both boundary records of one recovery are in one
+time base.
+
+Slot audit
+~~~~~~~~~~
+
+The slot audit (``fh_slot_audit``) finds a leak that no decoder reports,
+such as a triple-bit upset that SECDED miscorrects into a smaller stored
+count, under any traffic. For each of the 32 slots it counts the pages and
+descriptors stored, added at ``ins_written``, less those that the lane
+engines return for that slot. Once a slot's takes are done and every lane
+engine has finished or returned that slot's list, both counts must be zero.
+Otherwise the audit reports the slot in ``RECOVERY_STATUS.audit_slot``, sets
+``audit_found`` and, with automatic recovery, requests a recovery. The audit
+clears every count in cycle X, because the rebuild frees everything counted.
+After a failed drain the counts stay, so a leaking slot is found again after
+its next take and the recovery is requested again.
+
 Resets
 ------
 
@@ -1561,7 +1781,9 @@ port accepts a transfer while the logic behind it is in reset.
        buffer and lane buffer is flushed, a request being sent is cut off and
        lost, ``air_time`` restarts at zero and
        the core rebases ``egress_offset`` from the running side counters
-       before any link can be enabled
+       before any link can be enabled. A store recovery in its drain or
+       rebuild ends with the reset and makes no end record, and the store
+       builds its free list as after every reset
    * - ``sclk_left``, ``sclk_right``
      - that side's lane buffer and lanes are flushed and it resumes as
        described under Start-up sequence. The side counters keep running
@@ -1569,7 +1791,8 @@ port accepts a transfer while the logic behind it is in reset.
      - the bridge drops a half-received command and the reply in progress,
        and the register bus finishes any access in flight. The readout FIFO
        and the ring keep their records, and the records not confirmed are
-       granted again by the next trace read (Emptying the ring)
+       granted again by the next trace read (Emptying the ring). A store
+       recovery runs on
    * - ``hram_clk``
      - CS# goes high at once (a burst in flight is cut off), the ring is
        emptied and its pointers return to zero, the record FIFO and the
@@ -1578,7 +1801,8 @@ port accepts a transfer while the logic behind it is in reset.
        device reset, the configuration write and a calibration.
        ``HRAM_STATUS`` reads 0 until that calibration ends. Records offered
        meanwhile wait in the record FIFO or are counted as lost to a full
-       FIFO
+       FIFO. A store recovery runs on, and those of its boundary records that
+       were in the ring or the FIFOs are discarded with them
 
 A ``SOFT_RESET`` bit is a ``core_clk`` register that clears its domain's reset
 synchronizer asynchronously. The synchronizer releases through two flops of
@@ -1817,6 +2041,45 @@ region of 2 KiB holds more than one maximum egress fragment (1,476 bytes) and
 covers 683 ticks of draining against a refill delay of at most 8 cycles of
 side arbitration and 4 cycles of pointer crossing.
 
+Store recovery outage. A fragment judged before the drain starts (cycle D) is
+held longest when it is early by the whole hold limit, with its deadline
+``HOLD_LIMIT`` after its arrival stamp. An on-time fragment is held at most
+``DEADLINE_OFFSET + WINDOW_EARLY`` = 9,400 ticks with a delay estimate of
+zero or more, which is less. The verdict waits for the fragment's own
+division of 34 cycles, so the stamp lies more than 34 ticks before cycle D.
+The takes of the symbol begin 512 ticks after the deadline (the insertion
+bound), the last of the eight within 40 cycles, and the release follows 128
+ticks after the first. A lane engine gets at least 4 bytes a tick, its share
+of one store word a cycle among eight and of one lane buffer entry a cycle
+among four, and its lane sends 3 bytes a tick from the release. A lane
+engine whose list commits at most ``LANE_BUDGET`` bytes has therefore
+written its last entry ``LANE_BUDGET / 4`` ticks after its take, or, when
+its 2 KiB region has filled first, once the lane has no more than the
+region left to send, ``(LANE_BUDGET - 2,048) / 3`` ticks after the release.
+The return tail after that, the region's refill delay of 12 cycles and the
+last chain's way through the free port and the store's return register up
+to the registered decision, must stay within the 34 ticks by which the stamp
+precedes cycle D, so it adds nothing. The drain lasts at most::
+
+    HOLD_LIMIT + 512 + max(128 + ceil((LANE_BUDGET - 2,048) / 3),
+                           40 + ceil(LANE_BUDGET / 4))
+
+ticks, the region term ruling when ``LANE_BUDGET`` is above 7,136. In the
+reference configuration this is 10,000 + 512 + 128 + 2,882 = 13,522 ticks.
+The outage on every link runs from cycle D to cycle E, the drain and the
+3,072-cycle build, at most 16,594 ticks (332 us, 4.65 symbol periods).
+
+``RECOVERY_MARGIN`` must cover the bound less ``HOLD_LIMIT``, 3,522 ticks in
+the reference configuration, and its reset value of 4,000 leaves 478 ticks.
+Because the drain time limit adds ``HOLD_LIMIT`` itself, it follows the hold
+limit up to its largest value of 30 symbol periods with no change to the
+margin. The margin depends only on ``LANE_BUDGET``, and its 16 bits hold the
+largest need, 21,803 ticks at a ``LANE_BUDGET`` of 65,535. A configuration
+whose ``DEADLINE_OFFSET + WINDOW_EARLY`` exceeds ``HOLD_LIMIT`` must add the
+difference to the margin, and a ``HOLD_LIMIT`` lowered shortly before a
+request leaves fragments held under the old value, which the limit does not
+cover.
+
 Trace bandwidth. Eight saturated links produce 914,000 fragment records per
 second, 14.6 MB/s, and exchanges at the reference period of 12,500 ticks add
 0.5 MB/s, about 15 MB/s in all. Writing and reading the ring needs 32 MB/s
@@ -1870,3 +2133,15 @@ Known limits
   reset empties the ring, after which the rest of the reply is sent as zero
   records. A calibration that never passes again holds the bridge until such
   a reset, and the host cannot request one through the bridge meanwhile.
+* A store recovery cuts off every fragment that would be stored, on all
+  eight links, from the drain start to the rebuild end, for up to the
+  outage of Derived sizes, and the lanes send marks for those symbols. It
+  replaces a leak that cuts off about a third of one link's fragments until
+  a core reset (Memory errors).
+* A drain that reaches its time limit keeps its leak. The slot audit finds
+  a leaking slot again after that slot's next take and requests another
+  recovery, but an abandoned free list or a descriptor lost from the free
+  FIFO raises no second event and lasts until a host start or a core reset.
+* A next-page or descriptor free FIFO entry that SECDED miscorrects (three
+  or more bit errors) is seen by no decoder and by no slot count, and can
+  hand out a page or a descriptor that is still held.
