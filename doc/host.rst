@@ -26,8 +26,8 @@ Structure
        ``MDIO_COMMAND`` and ``MDIO_STATUS``, each with a time limit on the
        tool's clock
    * - commands
-     - ``reg``, ``status``, ``phy``, ``bringup``, ``trace capture``,
-       ``trace decode``, ``trace check`` and ``run``
+     - ``reg``, ``status``, ``phy``, ``bringup``, ``recover``, ``trace
+       capture``, ``trace decode``, ``trace check`` and ``run``
 
 Every wait of the tool is measured on the transport's clock, which is
 simulated time under the simulation transport and monotonic wall-clock time
@@ -207,6 +207,8 @@ Commands
        addresses that answer with neither 0xFFFF nor 0x0000
    * - ``bringup BOARD``
      - the bring-up sequence (below)
+   * - ``recover [--limit-us T] [--poll-us T]``
+     - starts a store recovery and waits for its end (below)
    * - ``trace capture OUT [--until-quiet] [--duration-us T] [--limit-us T] [--request N]``
      - streams the ring into the capture folder ``OUT`` (below)
    * - ``trace decode CAPTURE [--format csv|jsonl] [--out FILE]``
@@ -249,7 +251,7 @@ given below.
        else
 
 An address that is not in the map can be read, and its line is named by
-the address (``0x0FC 0x00000000``). It cannot be written, and neither can a
+the address (``0x0DC 0x00000000``). It cannot be written, and neither can a
 read-only register, and a write-only register cannot be read; each is
 refused with exit code 2 before anything is sent.
 
@@ -305,12 +307,40 @@ Status view
   ``EGRESS_OFFSET VALUE``;
 * the ring: ``ring W``, ``ring R``, ``ring fill``,
   ``TRACE_RING_DISCARDED`` and ``HRAM_STATUS FIELD VALUE`` for each field;
+* the store recovery, in the lines of the table below;
 * every counter as ``NAME VALUE change +N MEANING``, the change taken
   since the previous view.
 
+.. list-table:: Store recovery lines of the status view
+   :header-rows: 1
+
+   * - Line
+     - Source
+   * - ``recovery state idle|drain|rebuild``
+     - ``RECOVERY_STATUS.state``
+   * - ``recovery auto_enable A margin M ticks drain limit L ticks``
+     - ``RECOVERY_CONTROL.auto_enable``, ``RECOVERY_MARGIN`` and
+       ``L = HOLD_LIMIT + M``
+   * - ``recovery last cause C NAME``
+     - ``RECOVERY_STATUS.cause`` with its name from the interface manual
+       (``none`` before the first recovery)
+   * - ``recovery drain_failed F``
+     - ``RECOVERY_STATUS.drain_failed``
+   * - ``recovery audit found a leak in slot S``, or ``recovery audit found
+       no leak``
+     - ``RECOVERY_STATUS.audit_found`` and ``audit_slot``
+   * - ``recovery count started N merged M``
+     - ``RECOVERY_COUNT``
+   * - ``recovery reclaimed pages P descriptors D``
+     - ``RECOVERY_RECLAIMED``, what the last rebuild reclaimed
+   * - ``recovery cutoff link L N change +C``
+     - ``RECOVERY_CUTOFF[L]`` and its change since the previous view
+
 The previous view is kept in the state file (default
 ``fh-host-status.json`` in the working folder), a JSON object with the
-tool's clock of the view and every counter. The first view shows no
+tool's clock of the view and every counter and ``RECOVERY_CUTOFF[L]``. A
+state file written before ``RECOVERY_CUTOFF`` existed gives no change for it.
+The first view shows no
 changes and says so with the line ``counters first view, no changes
 shown``. A state file that does not parse is refused with exit code 2.
 
@@ -384,6 +414,49 @@ link and PHY address, the register and the values, or the limit that
 passed. A transport failure inside a step gives the same line with the
 failure as the reason and exit code 3. The last line, ``bringup: done:``,
 reports each link's estimate and the start-up attempts and side alignment.
+
+Recovery
+--------
+
+``recover`` starts a store recovery from the host and reports its outcome.
+It reads ``RECOVERY_CONTROL``, ``RECOVERY_STATUS``, ``RECOVERY_COUNT``,
+``RECOVERY_MARGIN``, ``HOLD_LIMIT`` and ``RECOVERY_CUTOFF[L]``, and refuses
+with exit code 1 when a recovery is running, because its start would only be
+merged. It then writes ``RECOVERY_CONTROL`` with ``start`` set and
+``auto_enable`` as read, and polls ``RECOVERY_STATUS`` and
+``RECOVERY_COUNT`` every ``--poll-us`` (default 20 us) until the recovery has
+started (the count has moved or the state has left idle) and the state is
+idle again. A recovery lasts at least the 3,073 ticks of its rebuild, 61 us,
+so a poll sees it run even when the count has saturated.
+
+Every wait is on the tool's clock, so in simulation the limit is simulated
+time. Its default follows the registers: a drain ends by its limit of
+``HOLD_LIMIT + RECOVERY_MARGIN`` ticks, and a rebuild takes 3,073 more, so
+the command waits ``(HOLD_LIMIT + RECOVERY_MARGIN + 3,073) x 20 ns`` plus
+1 ms for the register accesses, 1,341.5 us with the reset values.
+``--limit-us`` replaces it.
+
+.. list-table:: Lines of ``recover``
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``recover: drain limit L ticks, waiting up to T us``
+     - before the start
+   * - ``recover: started, recoveries N (were M), requests merged K``
+     - ``RECOVERY_COUNT`` after the recovery
+   * - ``recover: cause C NAME``
+     - ``RECOVERY_STATUS.cause``, 1 (host start) unless a leak event
+       started a recovery just before the write
+   * - ``recover: idle T us after the start``
+     - the first poll that found the state idle, measured from the write
+   * - ``recover: cut off link L N fragments``
+     - the change of ``RECOVERY_CUTOFF[L]`` over the command
+   * - ``recover: rebuilt, reclaimed pages P descriptors D``
+     - the recovery rebuilt, with ``RECOVERY_RECLAIMED``; exit code 0
+   * - ``recover: failed: REASON``
+     - a recovery was running, the drain reached its limit (nothing was
+       rebuilt and the leak is kept) or the limit passed; exit code 1
 
 Trace capture
 -------------
@@ -520,8 +593,8 @@ record does not have left empty. JSON lines carry only the keys of the
 record. Numbers are decimal, flags 0 or 1, the estimate signed, and the
 index counts from 0 in the order received. A record that breaks the layout
 has the type ``unknown`` whatever its type field says. Out of range are
-fragment flags bits 7:5, a reason above 15, an exchange result above 4, a
-link event state above 3 or cause above 6, and a nonzero byte 3, 6, 7 or 12
+fragment flags bits 7:5, a reason above 16, an exchange result above 4, a
+link event state above 3 or cause above 9, and a nonzero byte 3, 6, 7 or 12
 to 15 of a link event. A record of 16 zero bytes (a record of a grant that a
 ring reset discarded, interface manual, USB host protocol) is named so. The
 ``note`` column marks the records that the capture marked as possibly
@@ -576,7 +649,11 @@ the same way until that link's next event.
      DISABLED, DOWN or ACQUIRING; carrier and receive clock: DOWN; missed
      responses, outliers and link up: ACQUIRING; acquisition complete:
      ACQUIRED) and must change the state, and a loss by missed responses
-     must come from ACQUIRED.
+     must come from ACQUIRED;
+   * a store recovery boundary (cause 7, 8 or 9) must carry the link's
+     state unchanged, or the state before a change that a response caused
+     and whose record follows it. It changes no state and is not the
+     record that such a response must be followed by.
 #. Fragments. Each fragment record is judged by the model's window rules
    from its arrival, its symbol time (deadline less ``DEADLINE_OFFSET``)
    and the estimate and link state in force: the estimate after the last
@@ -588,7 +665,7 @@ the same way until that link's next event.
    exactly for reason 0. Reasons 7 to 15 come from the sorter and the store,
    which the trace does not determine, so for them the check tests only
    that the window judgement would have stored the fragment and that the
-   flags match. A fragment whose arrival lies within the state uncertainty
+   flags match. Reason 16 follows the recovery windows of the next step. A fragment whose arrival lies within the state uncertainty
    of a link event (events not caused by a response, whose ``air_time`` is
    taken after the fragment may already have been judged) is checked
    against both states and counted as undetermined when they differ and it
@@ -597,6 +674,39 @@ the same way until that link's next event.
    its insertion (specification, Release). The symbol schedule is
    ``SYMBOL_ORIGIN``, unwrapped near ``AIR_TIME`` of the start snapshot and
    advanced by whole table cycles of 32 periods to the fragment.
+#. Store recoveries. The boundaries of each link are paired in record
+   order: a drain start (cause 7) while a recovery runs and an end (cause 8
+   or 9) without a drain start are mismatches. The fragments of a
+   recovery's window are those read after the frame count of its drain
+   start and no later than that of its end. Inside a window a fragment that
+   the window judgement stores must carry reason 16 (13 and 14, a flush or
+   an uncorrectable link buffer word while its words are read, are also
+   accepted), and outside every window reason 16 is a mismatch. The window is placed exactly when the frame counts can be
+   matched to the records: the link history is known from the core reset,
+   the end snapshot shows no header error (``LINK_COUNT[L][2]``) and no
+   frame lost in a flush (``LINK_COUNT[L][13]``) on the link, the link went
+   neither DOWN nor through a flush in the capture and no record was lost or
+   damaged. The link's fragment and exchange records in the order of their
+   stamps are then its frames read, one for one. Otherwise the window is
+   placed by its reason 16 records, assigned to the first recovery that
+   ends after their stamp. Every record between the first and the last of
+   them is in the window, and so is every record stamped at or after the
+   drain start that comes before the first. A reason 16 record stamped at or
+   after the end is outside, and a window whose reason 16 records span more
+   frames than the counts of its boundaries allow is a mismatch on its last
+   one. Every link must show the same boundaries, with the same
+   ``air_time`` and end causes, unless records were lost or damaged. An end
+   after a rebuild must lie within the outage bound of the reference model
+   (Verification, Store recoveries), taken with ``HOLD_LIMIT``,
+   ``DEADLINE_OFFSET``, ``WINDOW_EARLY`` and ``LANE_BUDGET`` of the start
+   snapshot, at least 3,073 ticks after its drain start, and at least 3,073
+   ticks after the take (deadline plus 512) of every stored fragment
+   stamped before the drain start. An end after a failed drain must lie
+   ``HOLD_LIMIT + RECOVERY_MARGIN`` ticks after its drain start, with
+   ``RECOVERY_MARGIN`` from either snapshot. These bounds are mismatches on
+   the end record with the field ``air_time``. At a quiet end,
+   ``RECOVERY_STATUS.drain_failed`` of the end snapshot must equal the
+   outcome of the last recovery that ended in the capture.
 #. Sequence gaps. The two classes share a link's fragment sequence, so the
    gaps are found per link over both classes, and each gap is listed with
    the class of the fragment on either side
@@ -637,6 +747,12 @@ the same way until that link's next event.
      - control and data fragment records with reason 7, 8, 9, 10 or 15
    * - ``COUNT[0]`` to ``[5]``
      - fragment records of every link with reason 11, 12, 7, 8, 9 and 10
+   * - ``RECOVERY_CUTOFF[L]``
+     - fragment records of the link with reason 16, unless the end value
+       has saturated at 65,535
+   * - ``RECOVERY_COUNT.recoveries``
+     - drain start records, once for every ``air_time`` they carry, unless
+       the end value has saturated at 65,535
 
 The sequence gaps of a link must not exceed the change of its frame loss
 counters ``LINK_COUNT[L][1]``, ``[2]``, ``[12]`` and ``[13]``. They are not
@@ -648,7 +764,12 @@ the link history was known, ``check verdict V N`` for each verdict, and
 names every mismatching record by its index in the capture, link, sequence
 number or exchange sequence, field, value and expected value
 (``check mismatch record 17 link 2 seq 345 late 1 expected 0``). Then come
-the sequence gaps, the counts (``check count mismatch NAME change C
+a line that tells on which links the recovery windows were placed by frame
+counts and on which by cut-off records, one line per store recovery
+(``check recovery at air_time A rebuilt, outage N ticks bound B``, ``drain
+failed after N ticks`` or ``no end in the capture``), a ``check recovery status mismatch drain_failed V expected W``
+line when the status disagrees, which counts as a count that differs, the
+sequence gaps, the counts (``check count mismatch NAME change C
 records R`` for each counter that differs, and ``check counts compared N
 differing M``) and ``check passed`` or ``check failed``. ``--verdicts
 FILE`` writes one JSON line per record: ``{"index": i, "type": t, "link":
@@ -656,7 +777,7 @@ L, "verdict": v, "fields": [...], "text": "..."}`` with ``v`` one of
 ``ok``, ``mismatch``, ``undetermined`` and ``damaged`` and the index
 counting from 0 in the capture. The field names are those of Trace decode
 (``late``, ``early``, ``expired``, ``stored``, ``reason``, ``result``,
-``estimate``, ``state``, ``cause``); an undetermined record keeps the
+``estimate``, ``state``, ``cause``, ``air_time``); an undetermined record keeps the
 fields that differed under the state taken. A record that is damaged,
 breaks the layout or was marked possibly misframed has the verdict
 ``damaged`` and is not judged. The exit code is 0 when no record mismatches
@@ -712,3 +833,13 @@ wrong phase and reports them off schedule.
 A record lost in a short reply is found, but the records marked around it
 are found by their layout alone, so a shifted record that happens to fit
 the layout is judged as read.
+
+Where the recovery windows cannot be placed by frame counts, a fragment
+that should have been cut off but was stored is found only when it lies
+between two cut-off records or is stamped after the drain start, and one
+cut off after the window only when it is stamped after the end. A window
+with no reason 16 record cannot be placed at all. ``trace check`` does not
+judge what asked for a recovery, because the trace holds no register
+writes and no leak events, and it accepts the store's refusals (no space,
+over quota, no descriptor) after a rebuild, which the reference model
+rejects in a case that allows no drop.

@@ -81,6 +81,9 @@ without a prefix.
    * - ``expect_no_drop``
      - boolean
      - true when the case must not lose a fragment to a resource
+   * - ``recovery``
+     - object
+     - optional, what the case expects of its store recoveries, see below
    * - ``events``
      - list
      - event schedule in time order, see below
@@ -101,9 +104,40 @@ increasing time.
 the first link was enabled: ``DEADLINE_OFFSET``, ``WINDOW_EARLY``,
 ``WINDOW_LATE``, ``HOLD_LIMIT``, ``SYMBOL_PERIOD``, ``SYMBOL_ORIGIN``,
 ``LANE_BUDGET``, ``LINK_PAGE_QUOTA``, ``EXCHANGE_PERIOD``, ``OUTLIER_LIMIT``
-and ``ESTIMATOR``. Names are those of the interface manual and values are the
-full 32-bit register values. ``CONTROL`` is not listed here. Every write of
-``CONTROL`` is an event.
+and ``ESTIMATOR``, and optionally ``RECOVERY_MARGIN``, which is taken as its
+reset value of 4,000 when absent. Names are those of the interface manual and
+values are the full 32-bit register values. ``CONTROL`` and
+``RECOVERY_CONTROL`` are not listed here. Every write of them is an event.
+
+``recovery`` holds any of the keys below. A key that is absent is not
+compared, except ``failed``, whose default is 0. The keys let a case state
+what the model cannot derive from the run directory, such as a leak planted
+without a ``memory_error`` event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Type
+     - Meaning
+   * - ``count``
+     - integer
+     - store recoveries the run must start, counted once for all links
+   * - ``failed``
+     - integer
+     - of these, the recoveries that must end with a failed drain
+   * - ``cause``
+     - 0 to 8
+     - ``RECOVERY_STATUS.cause`` at the end of the run
+   * - ``merged``
+     - integer
+     - ``RECOVERY_COUNT.merged`` at the end of the run
+   * - ``reclaimed_pages``, ``reclaimed_descriptors``
+     - integer
+     - the two fields of ``RECOVERY_RECLAIMED`` at the end of the run
+   * - ``audit_found``, ``audit_slot``
+     - boolean, 0 to 31
+     - the slot audit fields of ``RECOVERY_STATUS`` at the end of the run
 
 Each ``links`` entry is ``{"link": L, "delay_ps": d, "ppm": p, "respond":
 r}``: the one-way delay of the peer's cable in ps, the peer clock's offset in
@@ -121,9 +155,10 @@ Each ``events`` entry has ``time_ps`` and ``kind``, and the keys of its kind:
    * - ``register_write``
      - ``name``, ``value``
      - the host sent a register write (``time_ps`` is when its last word
-       left the host). Every ``CONTROL`` write is listed, including those
-       of the set-up, and so is every write of a parameter register after a
-       core reset, and in host mode every write of a parameter register
+       left the host). Every ``CONTROL``, ``RECOVERY_CONTROL`` and
+       ``RECOVERY_MARGIN`` write is listed, including those of the set-up
+       and in host mode, and so is every write of a parameter register after
+       a core reset, and in host mode every write of a parameter register
        before the first link enable. Writes of ``SOFT_RESET``,
        ``ECC_INJECT`` and ``AIR_TIME_LOAD`` may be listed, and their effects
        are given by ``reset`` and ``ecc_inject`` events and ``timebase``
@@ -314,8 +349,11 @@ An object ``{"time_ps": t, "registers": {...}}`` read after the run. The
 registers are ``STATUS``, ``LINK_ESTIMATE[L]``, ``LINK_STATE[L]``,
 ``LINK_COUNT[L][k]``, ``COUNT[k]`` and ``CLASS_COUNT[L][k]`` for every link L
 and every counter k, named with their indices as shown (``CLASS_COUNT[3][5]``,
-for example). A run directory without any ``CLASS_COUNT`` key is accepted and
-its class counters are not compared. When one is present, all 64 must be.
+for example), and ``RECOVERY_STATUS``, ``RECOVERY_COUNT``,
+``RECOVERY_RECLAIMED`` and ``RECOVERY_CUTOFF[L]``. A run directory without
+any ``CLASS_COUNT`` key is accepted and its class counters are not compared.
+When one is present, all 64 must be. The same holds for the eleven recovery
+registers.
 
 The testbench reads them after the last symbol of the run has been released
 and sent and the trace has been drained.
@@ -329,10 +367,11 @@ reset values. The testbench then writes every one of them again with the value
 listed in ``registers`` before it enables a link. The check treats any other
 write of a parameter register, a link enabled after a core reset before all of
 them were written again, or a write of any register other than ``CONTROL``,
-``SOFT_RESET``, ``ECC_INJECT`` and ``AIR_TIME_LOAD``, as unsupported and
-fails. A parameter write of the listed value made before the first link
-enable and before any core reset sets the run up and is accepted.
-Outside host mode ``CONTROL.release_enable`` is set only after
+``SOFT_RESET``, ``ECC_INJECT``, ``AIR_TIME_LOAD``, ``RECOVERY_CONTROL`` and
+``RECOVERY_MARGIN``, as unsupported and fails. A parameter write of the
+listed value made before the first link enable and before any core reset sets
+the run up and is accepted. The recording ends with no store recovery
+running. Outside host mode ``CONTROL.release_enable`` is set only after
 ``STATUS.egress_running`` reads 1. The recording continues until every
 symbol that holds a stored fragment has been sent, at least one symbol
 period after its release time in simulation time, also across a later
@@ -417,8 +456,9 @@ not acquired judges with its current estimate, which is zero while the
 estimate is invalid. It keeps the flags and gives the reason not acquired in
 place of stored, expired and early beyond the hold limit.
 
-A fragment that the judgement stores is refused for the lane budget when its
-class already holds 14 fragments of the symbol and link, or when
+While a store recovery runs on its link, a fragment that the judgement stores
+is cut off instead (Store recoveries). Otherwise it is refused for the lane
+budget when its class already holds 14 fragments of the symbol and link, or when
 ``committed + n + 40 + M + C > LANE_BUDGET``. Here ``committed`` is the sum
 of ``n + 40`` over the fragments of both classes already stored in the same
 symbol and link, M is 40 for each class whose stored count would still be
@@ -429,8 +469,9 @@ of its own class from byte 21 and that of the other class from byte 22,
 each saturated at 15, and later fragments do not change them. When
 ``expect_no_drop`` is false, the DUT may instead drop a fragment that the model
 stores with the reasons table conflict, no descriptor, no space, over quota or
-aborted, and the model then follows the DUT. The reason "released" is always a
-mismatch.
+aborted, and the model then follows the DUT. A leak allows some of these
+reasons in every case for a time (Store recoveries). The reason "released" is
+always a mismatch.
 
 Exchanges and link states
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -477,6 +518,103 @@ plausibility:
    * - missed responses
      - the model has counted ``loss_count`` misses in a row, missed
        responses and outliers together
+
+Causes 7 to 9 are the boundaries of a store recovery, which the next section
+covers.
+
+Store recoveries
+~~~~~~~~~~~~~~~~
+
+Each link places the store recoveries from its own link event records, in
+its frame order. A record with cause 7 (drain start) starts a recovery at the
+frame count it carries, and a record with cause 8 (end after a rebuild) or 9
+(end after a failed drain) ends it at its count. The counts follow the rules
+of every link event record: they count every frame read (fragments,
+responses and header errors) and restart at every flush of the link buffer.
+A fragment read after the count of the drain start and no later than the
+count of the end is cut off when the judgement would store it. It must then
+carry reason 16 with the stored flag clear and its late and early flags. The
+judge's own outcomes (expired, early beyond the hold limit, not acquired,
+link disabled, out of range and off schedule) keep their reasons. A fragment
+cut off is not checked against the lane budget and does not join its list,
+so its lane sends a mark in its place. One whose link buffer word was
+uncorrectable (``link_payload``) may carry reason 14 or 16, because the link
+finds the error only while it reads the words, after the verdict, and one
+near a flush of its link buffer may carry reason 13 (aborted).
+
+A boundary record must carry the link's state unchanged. One made between a
+response's verdict and the state change that the response causes carries
+the state before the change and comes before the change's record, and the
+model accepts it there. A drain start while a recovery runs on the link and
+an end without a drain start are mismatches. A core reset ends a recovery
+without an end record.
+
+Every link makes its boundaries in the same cycles, enabled or not, so every
+link must show the same recoveries with the same ``air_time`` and end cause.
+The model takes the recoveries that most links show as those of the run and
+reports every other link at its first differing record.
+
+The outage of a recovery is the ``air_time`` of its end record less that of
+its drain start. An end after a rebuild must come within the derived bound,
+in ticks, with ``HOLD_LIMIT``, ``DEADLINE_OFFSET``, ``WINDOW_EARLY`` and
+``LANE_BUDGET`` in force at the drain start (the larger value where a core
+reset leaves two possible)::
+
+    hold   = max(HOLD_LIMIT, DEADLINE_OFFSET + WINDOW_EARLY)
+    drain  = hold + 512 + max(128 + ceil((LANE_BUDGET - 2,048) / 3),
+                              40 + ceil(LANE_BUDGET / 4)) + 34
+    outage <= drain + 3,072 + 1
+
+The terms are those of the specification's drain bound (Derived sizes): the
+longest hold of a fragment judged before the drain start, the insertion
+bound to its take, and the last entry of its lane engine, written either
+once the lane has no more than its 2 KiB region left to send at 3 bytes a
+tick from the release 128 ticks after the first take, or at 4 bytes a tick
+from the last of the eight takes 40 ticks after the first. The return tail of
+34 ticks, from that entry to the drain-end decision, is added here rather
+than covered by the lead of the fragment's arrival stamp over the drain
+start, which the model does not see. The 3,072 ticks are the free-list build
+and the 1 is the end cycle after it. The hold term also takes
+``DEADLINE_OFFSET + WINDOW_EARLY``, because a fragment that is not early is
+stored whatever its hold, for delay estimates of zero or more. In the
+reference configuration the drain term is 10,000 + 512 + 3,010 + 34 = 13,556
+ticks and the outage bound 16,629 ticks (332.6 us), 35 ticks above the
+specification's 16,594 because of the tail and the end cycle.
+
+An end after a rebuild must also come at least 3,073 ticks after the drain
+start, and at least 3,073 ticks after the take (``T + DEADLINE_OFFSET +
+512``) of every symbol whose list, on any link, held a fragment stored
+before the drain start, because the drain cannot end while a list holds a
+fragment. An end after a failed drain must come exactly ``HOLD_LIMIT +
+RECOVERY_MARGIN`` ticks after the drain start, with both values taken at the
+drain start. A ``RECOVERY_MARGIN`` write within 16 ticks before the drain
+start allows the old and the new value. Each of these bounds is reported on
+the end record, with the field ``air_time``.
+
+A recovery must have a request. One is a ``RECOVERY_CONTROL`` write with
+``start`` set within 2,000 ticks before the drain start. The other, with
+``auto_enable`` set at the drain start (its reset value, or the value of the
+last ``RECOVERY_CONTROL`` write since the last core reset), is a leak event
+that no rebuild has freed, or a case that gives ``recovery.count``. A leak
+event is an uncorrectable ``memory_error`` in ``store_alloc_both``,
+``sorter_descriptor_both``, ``sorter_list_insert``, ``sorter_list_take``,
+``sorter_next`` or ``sorter_free``. A leak planted without a
+``memory_error`` event, as for the slot audit, needs ``recovery.count``.
+Every write with ``start`` set must also start a recovery within 2,000 ticks
+or fall within a running one, which merges it. The run must show
+``recovery.count`` recoveries when the case gives it, and exactly
+``recovery.failed`` of them (0 by default) must end with a failed drain, so
+an unexpected failed drain fails the check. A recovery with no end and no
+core reset after it fails the check too.
+
+A leak lets the DUT refuse a fragment that the judgement stores with no
+space, over quota or no descriptor on every link, also in a case with
+``expect_no_drop``, from 512 ticks before the leak event until the link's
+first end after a rebuild that follows the event. After that end the store
+is whole again (3,071 pages and 256 descriptors), so such a refusal is a
+mismatch again, unless ``expect_no_drop`` is false. A failed drain keeps the
+leak. The rule of an uncorrectable list entry at an insertion (Memory
+errors) also ends at that rebuild end.
 
 Release
 ~~~~~~~
@@ -562,7 +700,7 @@ these counters must equal the model's counts:
        (only for a link without a reset)
    * - ``LINK_COUNT[L][3..7]``
      - fragments stored, late (including expired), early, expired, not
-       stored
+       stored (those cut off by a recovery included)
    * - ``LINK_COUNT[L][9]``
      - unexpected responses
    * - ``COUNT[0..5]``
@@ -579,8 +717,44 @@ these counters must equal the model's counts:
    * - ``CLASS_COUNT[L][7]``
      - at least the data marks in ``egress.jsonl`` for the link, because
        count-0 marks go on while the registers are read
+   * - ``RECOVERY_CUTOFF[L]``
+     - fragments of the link cut off by recoveries, saturated at 65,535
 
 The class counters are compared only when ``registers_end.json`` holds them.
+
+The recovery registers are compared when ``registers_end.json`` holds them,
+also after a counter clear or a core reset, with the recoveries since the
+last core reset. Fields that follow from the trace are compared exactly.
+Those that depend on a request or a leak the trace does not show are
+compared with the case's ``recovery`` keys, or exactly where the run shows
+that nothing was leaked, and otherwise not at all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Model value
+   * - ``RECOVERY_STATUS.state``
+     - 0, when every recovery has ended
+   * - ``RECOVERY_STATUS.drain_failed``
+     - 1 when the last recovery ended with a failed drain, else 0
+   * - ``RECOVERY_STATUS.cause``
+     - 0 without a recovery. Otherwise ``recovery.cause`` when given, 1 when
+       ``auto_enable`` was clear at the last drain start, and else any of 1
+       to 8
+   * - ``RECOVERY_COUNT.recoveries``
+     - the recoveries, saturated at 65,535
+   * - ``RECOVERY_COUNT.merged``
+     - ``recovery.merged`` when given
+   * - ``RECOVERY_RECLAIMED``
+     - 0 and 0 without a rebuild. Otherwise ``recovery.reclaimed_pages`` and
+       ``reclaimed_descriptors`` when given, and 0 and 0 when no leak event
+       came before the last rebuild's drain start and the case gives no
+       ``recovery.count``
+   * - ``RECOVERY_STATUS.audit_found``, ``audit_slot``
+     - ``recovery.audit_found`` and ``audit_slot`` when given, and
+       ``audit_found`` 0 when the run has no leak event and gives no
+       ``recovery.count``
 
 Resets
 ~~~~~~
@@ -682,6 +856,12 @@ table states:
      - nothing; the testbench checks the counters and the records at the
        host
 
+The expectations of the table hold while no recovery cuts the fragment off.
+An uncorrectable word in one of the leak memories of Store recoveries is a
+leak event, which requests a store recovery while
+``RECOVERY_CONTROL.auto_enable`` is set, its reset value. A case that is about
+the leak itself clears ``auto_enable`` before its first injection.
+
 Report and exit status
 ----------------------
 
@@ -689,8 +869,10 @@ The check prints the case, the peer settings and these counts: fragments
 judged and control fragments judged, stored, late, early, expired and
 dropped, the drops by reason, responses, estimates compared, link events,
 symbols released on all eight lanes, egress fragments and control fragments
-among them, missing marks and control marks among them, and the smallest and
-largest release offset. Every mismatch follows on its own line with the file and line it
+among them, missing marks and control marks among them, store recoveries,
+failed drains and fragments cut off, and the smallest and largest release
+offset. One line per recovery gives its drain start, its end and its outage
+with the bound. Every mismatch follows on its own line with the file and line it
 concerns where there is one. The last line is ``PASS`` or ``FAIL``.
 
 .. list-table::
@@ -1066,7 +1248,7 @@ tests are always built with the correct rules. The command::
 runs the suite once without a mutant and once under each mutant, prints which
 tests fail under which mutant, and exits with 1 when a mutant is not caught or
 a test fails under none. A failing subtest counts for the test that holds it.
-``make model-mutants`` runs it as part of ``make test`` (about 4 minutes).
+``make model-mutants`` runs it as part of ``make test`` (about 6 minutes).
 
 Sorter class testbench
 ----------------------
@@ -1671,7 +1853,8 @@ to a command word) and pairs each reply with its command.
        interface manual where the tool wrote none
    * - ``config.json`` ``events``
      - every write of ``CONTROL``, ``SOFT_RESET``, ``ECC_INJECT``,
-       ``AIR_TIME_LOAD`` and of a parameter register, at the time the FPGA
+       ``AIR_TIME_LOAD``, ``RECOVERY_CONTROL``, ``RECOVERY_MARGIN`` and of a
+       parameter register, at the time the FPGA
        took its last word (writes of other registers, ``MDIO_COMMAND`` among
        them, are left out), an ``egress`` event at every change of
        ``STATUS.egress_running``, and the reset and carrier events of every
@@ -1730,6 +1913,17 @@ comparison:
    * - link event without its cause (a write, a stimulus event or the
        missed responses)
      - ``cause``, or ``state`` and ``cause``
+   * - recovery boundary that changes the link's state
+     - ``state``
+   * - recovery boundary out of order, or unlike those of the other links
+     - ``cause``, or ``cause`` and ``air_time``
+   * - end of a recovery outside its bounds (Store recoveries)
+     - ``air_time``
+
+The requests of a recovery, the case's recovery expectations and the final
+registers name no record. The tool cannot judge a resource refusal during a
+leak, so a run in which the answer key finds one after a rebuild end makes
+the comparison disagree.
 
 Comparison
 ~~~~~~~~~~

@@ -3,7 +3,7 @@ import re
 import shlex
 import sys
 
-from . import bringup, capture, decode, phy, regcommand, regtable, status, tracecheck
+from . import bringup, capture, decode, phy, recover, regcommand, regtable, status, tracecheck
 from .common import EXIT_FAIL, EXIT_PASS, EXIT_TRANSPORT, EXIT_USAGE, UsageError, say
 from .device import Device
 from .transport import Transcript, TransportError, open_transport
@@ -16,6 +16,7 @@ USAGE = """usage: fh-host [--transport sim:DIR | ft600[:INDEX]] [--transcript FI
   phy write LINK REGISTER VALUE | phy write --address A REGISTER VALUE
   phy scan
   bringup BOARD
+  recover [--limit-us T] [--poll-us T]
   trace capture OUT [--until-quiet] [--duration-us T] [--limit-us T] [--request N]
   trace decode CAPTURE [--format csv|jsonl] [--out FILE]
   trace check CAPTURE [--stamps FILE] [--verdicts FILE]
@@ -132,6 +133,12 @@ def execute(session, words, script=False):
         if len(arguments) != 1:
             raise UsageError("bringup takes one board file")
         return bringup.run(session, arguments[0])
+    if command == "recover":
+        parser = Parser("recover")
+        parser.add_argument("--limit-us")
+        parser.add_argument("--poll-us")
+        options = parser.parse_args(arguments)
+        return recover.run(session, options.limit_us, options.poll_us)
     if command == "trace":
         return trace_command(session, arguments)
     if command == "run":

@@ -3,6 +3,7 @@ import os
 
 from fhmodel import frames
 from fhmodel.judge import window_delay
+from fhmodel.recovery import CAUSE_NAMES
 from fhmodel.timing import s32
 
 from .common import EXIT_PASS, UsageError, say
@@ -11,6 +12,8 @@ DEFAULT_STATE = "fh-host-status.json"
 TICK_NS = 20
 ALIGNED_CAPTURE = 513
 LINKS = 8
+RECOVERY_STATES = {0: "idle", 1: "drain", 2: "rebuild", 3: "unknown"}
+CUTOFFS = ["RECOVERY_CUTOFF[%d]" % link for link in range(LINKS)]
 
 
 # A counter read waits until the register block's scan, one counter word a
@@ -58,6 +61,34 @@ def field_lines(table, name, value):
     return ["%s %s %d" % (name, item.name, item.value(value)) for item in table[name].fields]
 
 
+def recovery_lines(table, values, previous):
+    status = values["RECOVERY_STATUS"]
+    fields = {item.name: item.value(status) for item in table["RECOVERY_STATUS"].fields}
+    margin = table["RECOVERY_MARGIN"].field("margin").value(values["RECOVERY_MARGIN"])
+    count = values["RECOVERY_COUNT"]
+    reclaimed = values["RECOVERY_RECLAIMED"]
+    lines = [
+        "recovery state %s" % RECOVERY_STATES[fields["state"]],
+        "recovery auto_enable %d margin %d ticks drain limit %d ticks"
+        % (values["RECOVERY_CONTROL"] & 1, margin, values["HOLD_LIMIT"] + margin),
+        "recovery last cause %d %s" % (fields["cause"], CAUSE_NAMES.get(fields["cause"], "unknown")),
+        "recovery drain_failed %d" % fields["drain_failed"],
+        ("recovery audit found a leak in slot %d" % fields["audit_slot"] if fields["audit_found"]
+         else "recovery audit found no leak"),
+        "recovery count started %d merged %d" % (table["RECOVERY_COUNT"].field("recoveries").value(count),
+                                                 table["RECOVERY_COUNT"].field("merged").value(count)),
+        "recovery reclaimed pages %d descriptors %d" % (table["RECOVERY_RECLAIMED"].field("pages").value(reclaimed),
+                                                        table["RECOVERY_RECLAIMED"].field("descriptors").value(reclaimed)),
+    ]
+    for link, name in enumerate(CUTOFFS):
+        value = values[name] & 0xFFFF
+        line = "recovery cutoff link %d %d" % (link, value)
+        if previous is not None and name in previous:
+            line += " change %+d" % (value - previous[name])
+        lines.append(line)
+    return lines
+
+
 def view(table, values, previous):
     lines = []
     for link in range(LINKS):
@@ -73,6 +104,7 @@ def view(table, values, previous):
     lines.append("ring fill %d" % values["TRACE_RING_FILL"])
     lines.append("TRACE_RING_DISCARDED %d" % values["TRACE_RING_DISCARDED"])
     lines += field_lines(table, "HRAM_STATUS", values["HRAM_STATUS"])
+    lines += recovery_lines(table, values, previous)
     if previous is None:
         lines.append("counters first view, no changes shown")
     for register in table.counters():
@@ -108,6 +140,7 @@ def run(session, state_path):
     for line in view(table, values, previous):
         say(session.out, line)
     counters = {register.name: values[register.name] for register in table.counters()}
+    counters.update({name: values[name] & 0xFFFF for name in CUTOFFS})
     try:
         with open(path, "w", encoding="utf-8") as stream:
             json.dump({"time_ps": last, "counters": counters}, stream, indent=1, sort_keys=True)

@@ -11,7 +11,9 @@ CAUSE_NAMES = {
     frames.CAUSE_REGISTER: "register", frames.CAUSE_CARRIER: "carrier",
     frames.CAUSE_RX_CLOCK: "receive clock", frames.CAUSE_MISSED: "missed responses",
     frames.CAUSE_OUTLIERS: "outliers", frames.CAUSE_ACQUIRED: "acquisition complete",
-    frames.CAUSE_LINK_UP: "link up",
+    frames.CAUSE_LINK_UP: "link up", frames.CAUSE_DRAIN: "store recovery drain start",
+    frames.CAUSE_REBUILT: "store recovery end after a rebuild",
+    frames.CAUSE_DRAIN_FAILED: "store recovery end after a failed drain",
 }
 REASON_NAMES = {
     frames.STORED: "stored", frames.EXPIRED: "expired", frames.HOLD: "early beyond the hold limit",
@@ -23,6 +25,7 @@ REASON_NAMES = {
     frames.ABORTED: "aborted by a link buffer flush",
     frames.LINK_BUFFER_ECC: "uncorrectable error in the link buffer",
     frames.LIST_ECC: "uncorrectable error in the sorter's list table",
+    frames.RECOVERY: "cut off by a store recovery",
 }
 
 COLUMNS = (

@@ -7,6 +7,7 @@ from dataclasses import dataclass, field
 from fhmodel import frames
 from fhmodel.estimator import Estimator
 from fhmodel.judge import INSERT_BOUND, PARAMETER_REGISTERS, SLOTS, ParameterError, Params, judge
+from fhmodel.recovery import END_CYCLE, REBUILD, SATURATED, outage_bound
 from fhmodel.timing import s32, u32
 
 from . import trace
@@ -25,7 +26,16 @@ CAUSE_STATES = {
     frames.CAUSE_OUTLIERS: (frames.LINK_ACQUIRING,),
     frames.CAUSE_ACQUIRED: (frames.LINK_ACQUIRED,),
     frames.CAUSE_LINK_UP: (frames.LINK_ACQUIRING,),
+    frames.CAUSE_DRAIN: tuple(frames.STATE_NAMES),
+    frames.CAUSE_REBUILT: tuple(frames.STATE_NAMES),
+    frames.CAUSE_DRAIN_FAILED: tuple(frames.STATE_NAMES),
 }
+# the state before a change that a response causes
+STATE_BEFORE = {frames.CAUSE_ACQUIRED: frames.LINK_ACQUIRING, frames.CAUSE_OUTLIERS: frames.LINK_ACQUIRED}
+# refusals by the sorter and the store, which a recovery cut-off replaces
+STORE_REASONS = range(frames.TABLE_CONFLICT, frames.LIST_ECC + 1)
+# reasons a fragment cut off may also carry: aborted by a flush, link buffer error
+CUT_ALSO = (frames.ABORTED, frames.LINK_BUFFER_ECC)
 LOSS_CAUSES = (frames.CAUSE_CARRIER, frames.CAUSE_RX_CLOCK, frames.CAUSE_MISSED, frames.CAUSE_OUTLIERS)
 DOWN_CAUSES = (frames.CAUSE_CARRIER, frames.CAUSE_RX_CLOCK)
 # a link event taken from air_time may fall between a fragment's arrival
@@ -165,6 +175,12 @@ class Checker:
                              | {loss["index"] for loss in capture.get("losses", []) if "index" in loss})
         self.unwrap_times()
         self.exact_start = (capture.get("r0") == 0 and self.start.get("TRACE_RING_DISCARDED") == 0)
+        self.boundaries = defaultdict(list)
+        self.pairs = {}
+        self.cut = {}
+        self.recovery_lines = []
+        self.numbered = []
+        self.status_problems = []
 
     # times
 
@@ -225,6 +241,19 @@ class Checker:
                 pending = None
             previous = item.index
             item.assumed = not known
+            if item.kind == "event" and record.cause in frames.RECOVERY_CAUSES:
+                # a boundary carries the state unchanged, also while a
+                # response's state change is still to be recorded
+                states = {estimator.state}
+                if pending is not None:
+                    states.add(STATE_BEFORE[pending[1]])
+                if known and record.state not in states:
+                    item.mismatch("state", frames.STATE_NAMES[record.state], frames.STATE_NAMES[estimator.state],
+                                  "recovery boundary (cause %d) carries state %s, the link is %s"
+                                  % (record.cause, frames.STATE_NAMES[record.state],
+                                     frames.STATE_NAMES[estimator.state]))
+                self.boundaries[link].append(item)
+                continue
             if item.kind == "event":
                 if pending is not None:
                     exchange, cause, new_state = pending
@@ -375,10 +404,11 @@ class Checker:
         record = item.record
         symbol_time = u32(record.deadline - self.params.deadline_offset)
         origin = self.origin(item.time)
+        cut = self.cut.get(item.index)
         outcomes = []
         for state, estimate in sorted(candidates):
             verdict = judge(symbol_time, record.arrival, self.params, origin, state, estimate)
-            outcomes.append((state, estimate, verdict, self.differences(record, verdict)))
+            outcomes.append((state, estimate, verdict, self.differences(record, verdict, cut)))
         matching = [outcome for outcome in outcomes if not outcome[3]]
         distinct = {(verdict.late, verdict.early, verdict.expired, verdict.reason) for _, _, verdict, _ in outcomes}
         if matching:
@@ -400,18 +430,25 @@ class Checker:
         item.texts.append("judged %s with estimate %d" % (frames.STATE_NAMES[state], estimate))
 
     @staticmethod
-    def differences(record, verdict):
+    def differences(record, verdict, cut=None):
+        # cut is True inside a recovery's window, False outside every
+        # window and None where the capture cannot place the window
         found = []
         for name in ("late", "early", "expired"):
             value = int(getattr(record, name))
             expected = int(getattr(verdict, name))
             if value != expected:
                 found.append((name, value, expected))
+        wanted = frames.RECOVERY if cut and verdict.reason == frames.STORED else verdict.reason
         if record.reason in WINDOW_REASONS:
-            if record.reason != verdict.reason:
-                found.append(("reason", record.reason, verdict.reason))
+            if record.reason != wanted:
+                found.append(("reason", record.reason, wanted))
         elif verdict.reason != frames.STORED:
             found.append(("reason", record.reason, verdict.reason))
+        elif record.reason == frames.RECOVERY and cut is False:
+            found.append(("reason", record.reason, verdict.reason))
+        elif record.reason in STORE_REASONS and cut and record.reason not in CUT_ALSO:
+            found.append(("reason", record.reason, frames.RECOVERY))
         if int(record.stored) != int(record.reason == frames.STORED):
             found.append(("stored", int(record.stored), int(record.reason == frames.STORED)))
         return found
@@ -467,11 +504,167 @@ class Checker:
                 by_link[item.link].append(item)
         for link in range(LINKS):
             changes = self.replay_link(link, by_link[link])
+            self.recovery_windows(link, fragments[link] + [item for item in by_link[link] if item.kind == "exchange"])
             self.check_fragments(link, fragments[link], changes, self.assumed_spans(link, by_link[link]))
+        self.check_recoveries()
         for item in self.good:
             if item.assumed and item.verdict == "mismatch":
                 item.verdict = "undetermined"
                 item.texts.append("the link's history before this record is not known from the capture")
+
+    # store recoveries
+
+    def numbering_known(self, link):
+        # Every frame read since the core reset has a record when the ring
+        # holds everything since the reset, the link had no header error and
+        # no flush, and no record was lost, so the frame counts of the
+        # boundaries place each record exactly.
+        if not self.exact_start or self.breaks:
+            return False
+        for k in (2, 13):
+            if self.end.get("LINK_COUNT[%d][%d]" % (link, k), 1):
+                return False
+        return not any(item.record.cause in DOWN_CAUSES or item.record.state == frames.LINK_DOWN
+                       for item in self.good if item.kind == "event" and item.link == link)
+
+    def recovery_windows(self, link, records):
+        pairs = []
+        for item in self.boundaries[link]:
+            cause = item.record.cause
+            if cause == frames.CAUSE_DRAIN:
+                if pairs and pairs[-1][1] is None:
+                    item.mismatch("cause", cause, None, "drain start (cause 7) while a recovery runs")
+                    continue
+                pairs.append([item, None])
+            elif not pairs or pairs[-1][1] is not None:
+                item.mismatch("cause", cause, None, "recovery end (cause %d) without a drain start" % cause)
+            else:
+                pairs[-1][1] = item
+        self.pairs[link] = pairs
+        ordered = sorted(records, key=lambda item: item.time)
+        if self.numbering_known(link):
+            self.numbered.append(link)
+            for start, end in pairs:
+                first = self.frame_count(ordered, start)
+                last = self.frame_count(ordered, end) if end is not None else len(ordered)
+                for item in ordered[first:last]:
+                    self.cut[item.index] = True
+            for item in ordered:
+                self.cut.setdefault(item.index, False)
+            return
+        self.stamp_windows(ordered, pairs)
+
+    @staticmethod
+    def frame_count(ordered, boundary):
+        # the 16-bit count unwrapped near the records stamped before the boundary
+        near = sum(1 for item in ordered if item.time < boundary.time)
+        return near + ((boundary.record.frames - near + 0x8000) & 0xFFFF) - 0x8000
+
+    def stamp_windows(self, ordered, pairs):
+        # Without exact frame counts the window is placed by its cut-off
+        # records: every record between the first and the last of them is in
+        # it, and so is a record stamped after the drain start that comes
+        # before the first. A record cut off after the end was read after it.
+        previous = float("-inf")
+        for start, end in pairs:
+            finish = end.time if end is not None else float("inf")
+            members = [position for position, item in enumerate(ordered)
+                       if item.kind == "fragment" and item.record.reason == frames.RECOVERY
+                       and previous <= item.time < finish]
+            previous = finish
+            if not members:
+                continue
+            first, last = members[0], members[-1]
+            for item in ordered[first:last + 1]:
+                self.cut[item.index] = True
+            for item in ordered[:first]:
+                if item.time >= start.time:
+                    self.cut[item.index] = True
+            if end is not None:
+                window = (end.record.frames - start.record.frames) & 0xFFFF
+                if last - first + 1 > window:
+                    ordered[last].mismatch("reason", frames.RECOVERY, None,
+                                           "the recovery's boundaries count %d frames, and its cut-off records "
+                                           "span %d" % (window, last - first + 1))
+        for item in ordered:
+            if item.kind == "fragment" and item.record.reason == frames.RECOVERY:
+                self.cut.setdefault(item.index, False)
+
+    def margins(self):
+        return {snapshot.get("RECOVERY_MARGIN", 4000) & 0xFFFF for snapshot in (self.start, self.end)}
+
+    def check_recoveries(self):
+        params = self.params
+        bound = outage_bound(params.hold_limit, params.deadline_offset, params.window_early, params.lane_budget)
+        limits = {params.hold_limit + margin for margin in self.margins()}
+        stored = [item for item in self.good if item.kind == "fragment" and item.record.reason == frames.STORED]
+        shapes = {}
+        for link, pairs in sorted(self.pairs.items()):
+            shapes[link] = [(start.record.air_time, end.record.cause if end else None,
+                             end.record.air_time if end else None) for start, end in pairs]
+            for start, end in pairs:
+                if end is None:
+                    continue
+                outage = s32(end.record.air_time - start.record.air_time)
+                if end.record.cause == frames.CAUSE_DRAIN_FAILED:
+                    if outage not in limits:
+                        end.mismatch("air_time", end.record.air_time, None,
+                                     "failed drain ends %d ticks after its start, the limit HOLD_LIMIT + "
+                                     "RECOVERY_MARGIN is %s" % (outage, " or ".join(str(value) for value in sorted(limits))))
+                    continue
+                if outage > bound:
+                    end.mismatch("air_time", end.record.air_time, None,
+                                 "outage %d ticks, above the bound of %d" % (outage, bound))
+                    continue
+                if outage < REBUILD + END_CYCLE:
+                    end.mismatch("air_time", end.record.air_time, None,
+                                 "outage %d ticks, shorter than the rebuild" % outage)
+                    continue
+                takes = [start.time + s32(item.record.deadline + INSERT_BOUND - start.record.air_time)
+                         for item in stored if item.time < start.time]
+                latest = max((take for take in takes if take > start.time), default=None)
+                if latest is not None and outage - (latest - start.time) < REBUILD + END_CYCLE:
+                    end.mismatch("air_time", end.record.air_time, None,
+                                 "rebuild ends %d ticks after the take of a list that held a fragment at the "
+                                 "drain start" % (outage - (latest - start.time)))
+        if any(self.pairs.values()):
+            placed = [link for link in range(LINKS) if link not in self.numbered]
+            self.recovery_lines.append("check recovery windows placed by frame counts on links %s, by cut-off "
+                                       "records on links %s" % (" ".join(map(str, self.numbered)) or "none",
+                                                                " ".join(map(str, placed)) or "none"))
+        if shapes:
+            common = Counter(tuple(shape) for shape in shapes.values()).most_common(1)[0][0]
+            for link, shape in sorted(shapes.items()):
+                if tuple(shape) == common or self.breaks:
+                    continue
+                items = [item for pair in self.pairs[link] for item in pair if item is not None]
+                target = items[0] if items else None
+                for index, entry in enumerate(shape):
+                    if index >= len(common) or entry != common[index]:
+                        start, end = self.pairs[link][index]
+                        same_start = index < len(common) and entry[0] == common[index][0]
+                        target = end if same_start and end is not None else start
+                        break
+                if target is None:
+                    self.notes.append("link %d: no boundaries of the recoveries that the other links show" % link)
+                else:
+                    target.mismatch("cause", target.record.cause, None,
+                                    "recovery boundaries differ from those of the other links")
+            for start_air, cause, end_air in common:
+                if cause is None:
+                    text = "no end in the capture"
+                elif cause == frames.CAUSE_DRAIN_FAILED:
+                    text = "drain failed after %d ticks" % s32(end_air - start_air)
+                else:
+                    text = "rebuilt, outage %d ticks bound %d" % (s32(end_air - start_air), bound)
+                self.recovery_lines.append("check recovery at air_time %d %s" % (start_air, text))
+            ended = [cause for _, cause, _ in common if cause is not None]
+            status = self.end.get("RECOVERY_STATUS")
+            if ended and status is not None and self.capture["end"].get("quiet"):
+                failed = int(ended[-1] == frames.CAUSE_DRAIN_FAILED)
+                if status >> 8 & 1 != failed:
+                    self.status_problems.append("check recovery status mismatch drain_failed %d expected %d"
+                                                % (status >> 8 & 1, failed))
 
     # sequence gaps
 
@@ -528,12 +721,14 @@ class Checker:
         per_link = defaultdict(Counter)
         classes = defaultdict(Counter)
         reasons = Counter()
+        starts = set()
         for item in items:
             record = item.record
             link = item.link
             counts = per_link[link]
             if item.kind == "fragment":
                 counts["records"] += 1
+                counts["cut"] += record.reason == frames.RECOVERY
                 counts[3] += record.reason == frames.STORED
                 counts[4] += record.late
                 counts[5] += record.early
@@ -555,6 +750,8 @@ class Checker:
             else:
                 counts[11] += record.cause in LOSS_CAUSES
                 counts["down"] += record.cause in DOWN_CAUSES
+                if record.cause == frames.CAUSE_DRAIN:
+                    starts.add(record.air_time)
         for link in range(LINKS):
             for k in (3, 4, 5, 6, 7, 8, 9, 10, 11):
                 expected["LINK_COUNT[%d][%d]" % (link, k)] = per_link[link][k]
@@ -562,6 +759,12 @@ class Checker:
                 expected["CLASS_COUNT[%d][%d]" % (link, k)] = classes[link][k]
         for k, reason in GLOBAL_REASONS.items():
             expected["COUNT[%d]" % k] = reasons[reason]
+        for link in range(LINKS):
+            name = "RECOVERY_CUTOFF[%d]" % link
+            if name in self.end and self.end[name] & SATURATED < SATURATED:
+                expected[name] = per_link[link]["cut"]
+        if "RECOVERY_COUNT" in self.end and self.end["RECOVERY_COUNT"] & SATURATED < SATURATED:
+            expected["RECOVERY_COUNT.recoveries"] = len(starts)
         return expected, per_link
 
     def reconcile(self, out):
@@ -573,6 +776,9 @@ class Checker:
         say(out, "check counts reconciled %s" % text)
         expected, per_link = self.expected_counts(first, last)
         change = {name: self.end[name] - before[name] for name in self.end}
+        if "RECOVERY_COUNT.recoveries" in expected:
+            change["RECOVERY_COUNT.recoveries"] = (self.end["RECOVERY_COUNT"] & SATURATED) - (
+                before.get("RECOVERY_COUNT", 0) & SATURATED)
         differing = 0
         compared = 0
         for link in range(LINKS):
@@ -636,10 +842,12 @@ def run(session, capture_path, stamps_path=None, verdicts_path=None):
                 say(out, "check mismatch %s %s" % (item.name(), text))
     for text in checker.notes:
         say(out, "check note %s" % text)
+    for text in checker.recovery_lines + checker.status_problems:
+        say(out, text)
     for link, found in sorted(checker.gaps().items()):
         for before, after, count in found:
             say(out, describe_gap(link, before, after, count))
-    differing = checker.reconcile(out)
+    differing = checker.reconcile(out) + len(checker.status_problems)
     if verdicts_path:
         try:
             with open(verdicts_path, "w", encoding="utf-8") as stream:

@@ -59,10 +59,10 @@ class Decode(Case):
             "damaged": (bytes([0xF2]) + encoded(FRAGMENT)[1:], "damaged"),
             "bit three": (bytes([0x1D]) + encoded(FRAGMENT)[1:], "unknown"),
             "type": (bytes([0x52]) + bytes(15), "unknown"),
-            "reason": (encoded(FRAGMENT)[:2] + bytes([16]) + encoded(FRAGMENT)[3:], "unknown"),
+            "reason": (encoded(FRAGMENT)[:2] + bytes([17]) + encoded(FRAGMENT)[3:], "unknown"),
             "flags": (encoded(FRAGMENT)[:1] + bytes([0x20]) + encoded(FRAGMENT)[2:], "unknown"),
             "result": (encoded(EXCHANGE)[:1] + bytes([5]) + encoded(EXCHANGE)[2:], "unknown"),
-            "cause": (encoded(EVENT)[:2] + bytes([7]) + encoded(EVENT)[3:], "unknown"),
+            "cause": (encoded(EVENT)[:2] + bytes([10]) + encoded(EVENT)[3:], "unknown"),
             "zero field": (encoded(EVENT)[:12] + bytes([1, 0, 0, 0]), "unknown"),
             "zero record": (bytes(16), "unknown"),
         }

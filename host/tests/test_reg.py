@@ -62,10 +62,10 @@ class RegisterRead(ToolCase):
 
     def test_address_outside_the_map(self):
         device = self.device()
-        code, output = self.run_tool(["reg", "read", "0x0FC"], device)
+        code, output = self.run_tool(["reg", "read", "0x0DC"], device)
         self.assertExit(code, 0, output)
-        self.assertRegex(output, r"(?m)^0x0FC 0x00000000$")
-        self.assertEqual(words_sent(device), [0xA502, 0x0FC])
+        self.assertRegex(output, r"(?m)^0x0DC 0x00000000$")
+        self.assertEqual(words_sent(device), [0xA502, 0x0DC])
 
     def test_write_only_register_is_not_read(self):
         device = self.device()
@@ -160,7 +160,7 @@ class RegisterWrite(ToolCase):
         self.assertEqual(device.read_register("DEADLINE_OFFSET"), 5_700)
 
     def test_read_only_register_refused_before_sending(self):
-        for name in ("ID", "TRACE_RING_WRITE", "LINK_COUNT[2][5]", "0x008", "0x0FC"):
+        for name in ("ID", "TRACE_RING_WRITE", "LINK_COUNT[2][5]", "0x008", "0x0DC"):
             with self.subTest(name=name):
                 device = self.device()
                 code, output = self.run_tool(["reg", "write", name, "5"], device)

@@ -8,6 +8,7 @@ from .estimator import Estimator
 from .frames import decode_egress_header
 from .judge import (INSERT_BOUND, PARAMETER_REGISTERS, RELEASE_LATENCY, RESET_VALUES, SLOTS,
                     deadline, judge)
+from .recovery import LEAK_DROPS, LEAK_MEMORIES, Recoveries
 from .release import Stored, SymbolList, lane_headers, release_order
 from .rundir import RunError, load
 from .timing import Timebase, diff, s32, u32
@@ -66,6 +67,8 @@ DROPS_ALLOWED = (frames.TABLE_CONFLICT, frames.NO_DESCRIPTOR, frames.NO_SPACE,
 EXIT_PASS, EXIT_MISMATCH, EXIT_UNUSABLE = 0, 1, 2
 # writes whose effect the run directory records as resets, injections or time base entries
 SHOWN_ELSEWHERE = ("CONTROL", "SOFT_RESET", "ECC_INJECT", "AIR_TIME_LOAD")
+# writes accepted at any time, whose effect the store recovery rules take from the events
+RECOVERY_WRITES = ("RECOVERY_CONTROL", "RECOVERY_MARGIN")
 
 
 class Checker:
@@ -126,6 +129,8 @@ class Checker:
         self.restores = defaultdict(list)
         self.setup_writes = {}
         self.link_enable_writes = []
+        self.recovery_writes = defaultdict(list)
+        self.leak_events = []
         for event in self.config.events:
             if event.kind == "reset":
                 domain = event.domain
@@ -158,6 +163,9 @@ class Checker:
                 if event.name in PARAMETER_REGISTERS:
                     self.parameter_write(event)
                     continue
+                if event.name in RECOVERY_WRITES:
+                    self.recovery_writes[event.name].append((event.time_ps, event.value))
+                    continue
                 if event.name == "CONTROL" and event.value >> 8 & 0xFF:
                     self.link_enable_writes.append(event.time_ps)
                 if event.name == "CONTROL" and event.value & 2:
@@ -184,6 +192,8 @@ class Checker:
             if event.memory == "sorter_descriptor":
                 self.descriptor_corrected.add((event.link, event.seq))
             return
+        if event.memory in LEAK_MEMORIES:
+            self.leak_events.append(event.time_ps)
         if event.memory in ECC_BAD_CRC:
             self.descriptor_corrected.add((event.link, event.seq))
         if event.memory == "link_descriptor":
@@ -195,7 +205,7 @@ class Checker:
         # a refused insertion leaves the entry as it is, so every later
         # insertion of the list reads it until the take
         if event.memory == "sorter_list_insert" and not mutants.active("list_bad_once"):
-            self.bad_lists[(event.link, u32(event.symbol_time))] = event.seq
+            self.bad_lists[(event.link, u32(event.symbol_time))] = (event.seq, event.time_ps)
         if event.symbol_time >= 0:
             self.lane_damage[(event.link, event.symbol_time)] = event
 
@@ -220,28 +230,33 @@ class Checker:
         return min(later) if later else float("inf")
 
     def deadline_offsets(self, time_ps):
-        # DEADLINE_OFFSET values a fragment judged near time_ps can carry. The
-        # register holds its reset value from the start of a run that lists
-        # its set-up writes until the first of them, and from every core
-        # reset until the value is restored.
-        configured = self.params.deadline_offset
+        # a fragment is judged within the insertion bound of its arrival, so
+        # one that ended that long before the write can already see it
+        return self.register_values("DEADLINE_OFFSET", time_ps, INSERT_BOUND + STAMP_EARLY)
+
+    def register_values(self, name, time_ps, lead=0):
+        # Values of a parameter register in force near time_ps. The register
+        # holds its reset value from the start of a run that lists its set-up
+        # writes until the first of them, and from every core reset until
+        # the value is restored.
+        configured = self.config.registers[name]
+        if name in ("SYMBOL_PERIOD", "LANE_BUDGET"):
+            configured &= 0xFFFF
         epochs = []
-        if "DEADLINE_OFFSET" in self.setup_writes:
-            epochs.append((float("-inf"), self.setup_writes["DEADLINE_OFFSET"]))
+        if name in self.setup_writes:
+            epochs.append((float("-inf"), self.setup_writes[name]))
         if not mutants.active("reset_values_ignored"):
-            epochs += [(start, self.restored_at("DEADLINE_OFFSET", start)) for start, _ in self.core_resets]
+            epochs += [(start, self.restored_at(name, start)) for start, _ in self.core_resets]
         epochs = [restored for start, restored in epochs if start <= time_ps]
         if not epochs:
             return {configured}
         restored = epochs[-1]
-        # a fragment is judged within the insertion bound of its arrival, so
-        # one that ended that long before the write can already see it
         after = (WRITE_LATENCY + STAMP_EARLY) * self.tick
-        before = (INSERT_BOUND + STAMP_EARLY) * self.tick
+        before = lead * self.tick
         if time_ps < restored - before:
-            return {RESET_VALUES["DEADLINE_OFFSET"]}
+            return {RESET_VALUES[name]}
         if time_ps <= restored + after:
-            return {RESET_VALUES["DEADLINE_OFFSET"], configured}
+            return {RESET_VALUES[name], configured}
         return {configured}
 
     def is_load(self, segment):
@@ -685,6 +700,9 @@ class Checker:
             if value != u32(estimator.estimate):
                 self.mismatch("registers_end.json", "link %d estimate 0x%08x, model 0x%08x"
                               % (link, value, u32(estimator.estimate)))
+        if self.run.recovery_registers is not None:
+            cut = [self.link_counts[link]["cut off"] for link in range(8)]
+            self.recoveries.check_registers(self.run.recovery_registers, cut, self.counters_cleared)
         if self.counters_cleared:
             return
         per_link = {3: "stored", 4: "late", 5: "early", 6: "expired", 7: "dropped", 9: "unexpected"}
@@ -739,7 +757,9 @@ class Checker:
             raise RunError("unsupported: " + "; ".join(self.unsupported))
         self.link_counts = defaultdict(Counter)
         self.class_counts = defaultdict(Counter)
+        self.recoveries = Recoveries(self)
         self.check_links()
+        self.recoveries.check()
         self.check_egress()
         self.check_registers()
 
@@ -751,7 +771,8 @@ class Checker:
                   "responds" if peer["respond"] else "silent"), file=out)
         names = ("fragments judged", "control fragments", "stored", "late", "early", "expired",
                  "dropped", "responses", "estimates compared", "link events", "symbols released",
-                 "egress fragments", "control fragments sent", "missing marks", "control marks")
+                 "egress fragments", "control fragments sent", "missing marks", "control marks",
+                 "recoveries", "failed drains", "cut off")
         for name in names:
             print("%-22s %d" % (name, self.counts[name]), file=out)
         for reason in sorted(self.reasons):
@@ -760,6 +781,7 @@ class Checker:
         for name in ("release offset min ps", "release offset max ps"):
             if name in self.counts:
                 print("%-22s %d" % (name, self.counts[name]), file=out)
+        self.recoveries.report(out)
         for link, values in sorted(self.rebase_offsets.items()):
             print("release offset lane %d by rebase ps %s" % (link, " ".join(str(value) for value in values)),
                   file=out)
@@ -800,6 +822,12 @@ class LinkModel:
         self.changed_at = None
         self.last_request = None
         self.epoch = 0
+        # the store recovery running on this link, from its drain start record
+        self.recovery = None
+        self.cut_started = None
+        self.cut_ended = None
+        # leak events before this time were freed by a rebuild
+        self.cleared_ps = float("-inf")
         self.epochs = [self.event_epoch(line, record) for line, record in self.events]
         flushes = checker.flushes[link]
         self.request_epochs = [max([index + 1 for index, (start, _, core) in enumerate(flushes)
@@ -857,6 +885,7 @@ class LinkModel:
                           % (record.frames, self.position), line, ("frames",))
 
     def flush(self, window):
+        checker = self.checker
         start, end, core = window
         epoch = self.epoch
         self.apply_events(lambda index: self.epochs[index] <= epoch)
@@ -871,7 +900,12 @@ class LinkModel:
             self.loss_due = False
             self.changed_at = None
             self.last_request = None
+            # a core reset ends a recovery without an end record
+            if self.recovery is not None:
+                checker.recoveries.reset(self.recovery)
+                self.recovery = None
         self.position = 0
+        self.cut_ended = None
         self.epoch += 1
 
     # link events
@@ -892,6 +926,9 @@ class LinkModel:
                 self.mismatch(where, "link event at frame count %d, model already at %d" % (record.frames, self.position),
                               line, ("frames",))
             self.event_index += 1
+            if record.cause in frames.RECOVERY_CAUSES:
+                self.boundary(where, record, line)
+                continue
             if record.cause not in TAKEN_CAUSES:
                 self.mismatch(where, "%s event (cause %d) the model did not predict"
                               % (frames.STATE_NAMES[record.state], record.cause), line, ("state", "cause"))
@@ -951,6 +988,15 @@ class LinkModel:
         state = frames.LINK_ACQUIRED if cause == frames.CAUSE_ACQUIRED else frames.LINK_ACQUIRING
         if mutants.active("event_count"):
             frames_read += 1
+        # A recovery boundary made after the response's verdict but before
+        # the state change carries the state before the change and comes first.
+        before = frames.LINK_ACQUIRING if cause == frames.CAUSE_ACQUIRED else frames.LINK_ACQUIRED
+        while self.event_index < len(self.events) and self.epochs[self.event_index] == self.epoch:
+            line, record = self.events[self.event_index]
+            if record.cause not in frames.RECOVERY_CAUSES or record.frames != frames_read & 0xFFFF:
+                break
+            self.event_index += 1
+            self.boundary("trace.jsonl:%d" % line.line, record, line, (before,))
         if self.event_index < len(self.events) and self.epochs[self.event_index] == self.epoch:
             line, record = self.events[self.event_index]
             if record.cause == cause and record.state == state and record.frames == frames_read & 0xFFFF:
@@ -960,6 +1006,55 @@ class LinkModel:
                 return
         self.mismatch(where, "expected %s event (cause %d) at frame count %d"
                       % (frames.STATE_NAMES[state], cause, frames_read & 0xFFFF), exchange_line, ("state", "cause"))
+
+    # store recovery boundaries
+
+    def boundary(self, where, record, line, states=()):
+        # The boundary carries the link's state unchanged. Requests are not
+        # sent up to its air_time, because a response read after it may
+        # have arrived before it.
+        checker = self.checker
+        checker.counts["link events"] += 1
+        state = self.estimator.state
+        if record.state != state and record.state not in states and not mutants.active("recovery_any_state"):
+            self.mismatch(where, "recovery boundary (cause %d) carries state %s, the link is %s"
+                          % (record.cause, frames.STATE_NAMES[record.state], frames.STATE_NAMES[state]),
+                          line, ("state",))
+        if record.cause == frames.CAUSE_DRAIN:
+            if self.recovery is not None:
+                self.mismatch(where, "drain start (cause 7) while a recovery runs", line, ("cause",))
+                return
+            self.recovery = checker.recoveries.start(self.link, line, record, self.held())
+            self.cut_started = self.position
+            return
+        if self.recovery is None:
+            self.mismatch(where, "recovery end (cause %d) without a drain start" % record.cause, line, ("cause",))
+            return
+        checker.recoveries.end(self.recovery, line, record)
+        if record.cause == frames.CAUSE_REBUILT:
+            if not mutants.active("leak_kept"):
+                self.cleared_ps = self.recovery.end_ps
+            if mutants.active("cutoff_end_ignored"):
+                return
+        self.recovery = None
+        self.cut_ended = self.position
+
+    def held(self):
+        # symbols whose list of this link holds a stored fragment
+        return [key for key, per_link in self.checker.lists.items()
+                if per_link.get(self.link) is not None and per_link[self.link].fragments]
+
+    def cut_now(self):
+        if mutants.active("cutoff_late"):
+            return ((self.recovery is not None and self.position != self.cut_started)
+                    or (self.recovery is None and self.cut_ended == self.position))
+        return self.recovery is not None
+
+    def in_leak(self, frame):
+        # a leak lasts from its event until a rebuild ends after it
+        lead = INSERT_BOUND * self.checker.tick
+        return any(time_ps >= self.cleared_ps and frame.end_ps >= time_ps - lead
+                   for time_ps in self.checker.leak_events)
 
     # requests
 
@@ -1060,13 +1155,18 @@ class LinkModel:
         candidate = Stored(self.link, parsed.seq, parsed.symbol_time, arrival, parsed.length,
                            parsed.frag_index, parsed.frag_count, verdict.late, verdict.early,
                            parsed.control, parsed.other_count)
-        if verdict.reason == frames.STORED and not symbol_list.admits(candidate, params.lane_budget):
+        # a fragment that the judge would store is cut off while a recovery
+        # runs on the link, and the judge's own refusals keep precedence
+        cut = self.cut_now() and (verdict.reason == frames.STORED or mutants.active("cutoff_over_judge"))
+        if cut:
+            verdict.reason = frames.RECOVERY
+        elif verdict.reason == frames.STORED and not symbol_list.admits(candidate, params.lane_budget):
             verdict.reason = frames.LANE_BUDGET
 
         reason = verdict.reason
         damage = checker.fragment_damage.get((self.link, parsed.seq))
-        bad_from = checker.bad_lists.get((self.link, u32(parsed.symbol_time)))
-        if (bad_from is not None and diff(parsed.seq, bad_from) > 0
+        bad_from, bad_ps = checker.bad_lists.get((self.link, u32(parsed.symbol_time)), (None, None))
+        if (bad_from is not None and bad_ps >= self.cleared_ps and diff(parsed.seq, bad_from) > 0
                 and diff(arrival, parsed.symbol_time + params.deadline_offset + INSERT_BOUND) < 0):
             damage = "sorter_list_insert"
         if reason in (frames.STORED, frames.LANE_BUDGET) and damage in ECC_REASONS:
@@ -1074,8 +1174,16 @@ class LinkModel:
         allowed = () if checker.config.expect_no_drop else DROPS_ALLOWED
         if mutants.active("drops_always"):
             allowed = DROPS_ALLOWED
+        elif checker.config.expect_no_drop and self.in_leak(frame):
+            allowed = LEAK_DROPS
         if optional:
             allowed = allowed + (frames.ABORTED,)
+        # the link learns of a payload error while it reads the words, after
+        # the verdict, so a fragment cut off may report either
+        if reason == frames.RECOVERY and damage == "link_payload" and record.reason == frames.LINK_BUFFER_ECC:
+            reason = record.reason
+        if reason == frames.RECOVERY and optional and record.reason == frames.ABORTED:
+            reason = record.reason
         if reason == frames.STORED and record.reason in allowed:
             reason = record.reason
         elif record.reason != reason:
@@ -1118,6 +1226,11 @@ class LinkModel:
         else:
             counts["dropped"] += 1
             self.counts["dropped"] += 1
+        if reason == frames.RECOVERY:
+            counts["cut off"] += 1
+            self.counts["cut off"] += 1
+            if mutants.active("cutoff_lists"):
+                symbol_list.add(candidate)
         return True
 
     def response(self, frame):

@@ -27,6 +27,7 @@ OVER_QUOTA = 12
 ABORTED = 13
 LINK_BUFFER_ECC = 14
 LIST_ECC = 15
+RECOVERY = 16
 
 REASON_NAMES = {
     STORED: "stored", EXPIRED: "expired", HOLD: "hold", NOT_ACQUIRED: "not acquired",
@@ -34,6 +35,7 @@ REASON_NAMES = {
     TABLE_CONFLICT: "table conflict", RELEASED: "released", LANE_BUDGET: "lane budget",
     NO_DESCRIPTOR: "no descriptor", NO_SPACE: "no space", OVER_QUOTA: "over quota",
     ABORTED: "aborted", LINK_BUFFER_ECC: "link buffer ECC", LIST_ECC: "list table ECC",
+    RECOVERY: "store recovery",
 }
 
 # exchange results
@@ -59,6 +61,11 @@ CAUSE_MISSED = 3
 CAUSE_OUTLIERS = 4
 CAUSE_ACQUIRED = 5
 CAUSE_LINK_UP = 6
+CAUSE_DRAIN = 7
+CAUSE_REBUILT = 8
+CAUSE_DRAIN_FAILED = 9
+# store recovery boundaries, which carry the link's state unchanged
+RECOVERY_CAUSES = (CAUSE_DRAIN, CAUSE_REBUILT, CAUSE_DRAIN_FAILED)
 
 # a record read with an uncorrectable error from the record or readout FIFO
 DAMAGED = 15
@@ -254,7 +261,7 @@ def decode_record(value):
         raise RecordError("bit 3 of byte 0 set")
     if kind == 1:
         flags = data[1]
-        if flags & 0xE0 or (data[2] > LIST_ECC and not mutants.active("reason_unchecked")):
+        if flags & 0xE0 or (data[2] > RECOVERY and not mutants.active("reason_unchecked")):
             raise RecordError("bad flags or reason")
         if mutants.active("record_layout"):
             flags = (flags & 0x1C) | (flags & 1) << 1 | (flags & 2) >> 1
@@ -270,7 +277,7 @@ def decode_record(value):
         return ExchangeRecord(link, data[1], int.from_bytes(data[2:4], _record_order()),
                               le32(data, 4), le32(data, 8), estimate)
     if kind == 3:
-        if data[1] > 3 or data[2] > CAUSE_LINK_UP:
+        if data[1] > 3 or data[2] > CAUSE_DRAIN_FAILED:
             raise RecordError("bad link event")
         return EventRecord(link, data[1], data[2], int.from_bytes(data[4:6], _record_order()),
                            le32(data, 8))

@@ -83,6 +83,20 @@ NAMES = {
     "reason_unchecked": "a fragment record with an unknown reason is accepted",
     "egress_ignored": "egress events do not bound release",
     "setup_unchecked": "any parameter write before the first link enable is accepted",
+    "cutoff_late": "the recovery cut-off starts and ends one frame late",
+    "cutoff_end_ignored": "the rebuild end record does not end the cut-off",
+    "cutoff_over_judge": "a recovery cut-off takes precedence over the judge's refusals",
+    "cutoff_lists": "fragments cut off by a recovery join their lists",
+    "outage_without_rebuild": "the outage bound leaves out the rebuild",
+    "held_list_ignored": "a drain may end before a list held at its start is taken",
+    "drain_limit_loose": "a failed drain is not timed against HOLD_LIMIT + RECOVERY_MARGIN",
+    "failed_drain_accepted": "a failed drain passes when the case does not expect it",
+    "recovery_any_state": "a recovery boundary may change the link state",
+    "recovery_links_unpaired": "recovery boundaries are not compared across links",
+    "recovery_unrequested": "a recovery needs no host start or leak event",
+    "leak_kept": "resource drops after a leak stay allowed after the rebuild end",
+    "cutoff_counter_unchecked": "RECOVERY_CUTOFF is not compared",
+    "recovery_status_unchecked": "the recovery status, count and reclaimed registers are not compared",
 }
 
 

@@ -24,6 +24,12 @@ REFERENCE_REGISTERS = {
     "SYMBOL_PERIOD": 3570, "SYMBOL_ORIGIN": 0, "LANE_BUDGET": 10694, "LINK_PAGE_QUOTA": 384,
     "EXCHANGE_PERIOD": 5000, "OUTLIER_LIMIT": 50, "ESTIMATOR": 0x4420,
 }
+RECOVERY_MARGIN_RESET = 4000
+# expectations a case may state for its store recoveries, with their ranges
+RECOVERY_KEYS = {"count": (0, 0xFFFF), "failed": (0, 0xFFFF), "cause": (0, 8), "merged": (0, 0xFFFF),
+                 "reclaimed_pages": (0, 3071), "reclaimed_descriptors": (0, 256), "audit_slot": (0, 31)}
+RECOVERY_REGISTERS = (["RECOVERY_STATUS", "RECOVERY_COUNT", "RECOVERY_RECLAIMED"]
+                      + ["RECOVERY_CUTOFF[%d]" % link for link in range(8)])
 
 
 class RunError(Exception):
@@ -99,6 +105,8 @@ class Config:
     expect_no_drop: bool
     events: list
     end_ps: int
+    recovery_margin: int = RECOVERY_MARGIN_RESET
+    recovery: dict = field(default_factory=dict)
 
 
 @dataclass
@@ -158,6 +166,8 @@ class Run:
     registers_time_ps: int = 0
     # absent from run directories written before the class counters existed
     class_counts: dict = None
+    # absent from run directories written before store recoveries existed
+    recovery_registers: dict = None
 
 
 def _read_json(path):
@@ -277,10 +287,25 @@ def load_config(path):
               for index, entry in enumerate(fields.get("events", list))]
     if any(later.time_ps < earlier.time_ps for earlier, later in zip(events, events[1:])):
         raise RunError("config.json: events not in time order")
+    margin = registers.get("RECOVERY_MARGIN", RECOVERY_MARGIN_RESET)
+    if not _is_int(margin) or not 0 <= margin <= 0xFFFFFFFF:
+        raise RunError("config.json: register RECOVERY_MARGIN is not a 32-bit value")
     return Config(case=fields.get("case", str), tick_ps=tick_ps, timebase=timebase,
                   registers=registers, params=params, links=peers,
                   expect_no_drop=fields.get("expect_no_drop", bool), events=events,
-                  end_ps=fields.get("end_ps", int))
+                  end_ps=fields.get("end_ps", int), recovery_margin=margin & 0xFFFF,
+                  recovery=_recovery(fields.data.get("recovery", {})))
+
+
+def _recovery(data):
+    fields = _Fields("config.json recovery", data)
+    unknown = set(data) - set(RECOVERY_KEYS) - {"audit_found"}
+    if unknown:
+        raise RunError("config.json recovery: unknown keys %s" % ", ".join(sorted(unknown)))
+    result = {key: fields.get(key, int, low, high) for key, (low, high) in RECOVERY_KEYS.items() if key in data}
+    if "audit_found" in data:
+        result["audit_found"] = fields.get("audit_found", bool)
+    return result
 
 
 FRAGMENT_KEYS = ("seq", "symbol_time", "length", "frag_index", "frag_count")
@@ -384,4 +409,6 @@ def load(path):
     names = ["CLASS_COUNT[%d][%d]" % (link, k) for link in range(8) for k in range(8)]
     if any(name in registers for name in names):
         run.class_counts = {name: register_fields.u32(name) for name in names}
+    if any(name in registers for name in RECOVERY_REGISTERS):
+        run.recovery_registers = {name: register_fields.u32(name) for name in RECOVERY_REGISTERS}
     return run

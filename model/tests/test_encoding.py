@@ -89,7 +89,7 @@ class TraceRecords(unittest.TestCase):
             self.assertEqual((value >> 16) & 0xFF, reason)
             self.assertEqual(frames.decode_record(value), record)
         with self.assertRaises(frames.RecordError):
-            frames.decode_record(0x100012)
+            frames.decode_record(0x110012)
 
     def test_control_record(self):
         record = frames.FragmentRecord(5, False, True, False, True, 0, 1, 9, 0x100, 0x200, True)
