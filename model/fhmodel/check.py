@@ -996,7 +996,7 @@ class LinkModel:
             if record.cause not in frames.RECOVERY_CAUSES or record.frames != frames_read & 0xFFFF:
                 break
             self.event_index += 1
-            self.boundary("trace.jsonl:%d" % line.line, record, line, (before,))
+            self.boundary("trace.jsonl:%d" % line.line, record, line, (before,), exact=True)
         if self.event_index < len(self.events) and self.epochs[self.event_index] == self.epoch:
             line, record = self.events[self.event_index]
             if record.cause == cause and record.state == state and record.frames == frames_read & 0xFFFF:
@@ -1009,14 +1009,17 @@ class LinkModel:
 
     # store recovery boundaries
 
-    def boundary(self, where, record, line, states=()):
+    def boundary(self, where, record, line, states=(), exact=False):
         # The boundary carries the link's state unchanged. Requests are not
         # sent up to its air_time, because a response read after it may
         # have arrived before it.
         checker = self.checker
         checker.counts["link events"] += 1
-        state = self.estimator.state
-        if record.state != state and record.state not in states and not mutants.active("recovery_any_state"):
+        # ahead of a state change record of the same frame count only the
+        # state before the change is right
+        state = states[0] if exact else self.estimator.state
+        allowed = states if exact else (state,) + tuple(states)
+        if record.state not in allowed and not mutants.active("recovery_any_state"):
             self.mismatch(where, "recovery boundary (cause %d) carries state %s, the link is %s"
                           % (record.cause, frames.STATE_NAMES[record.state], frames.STATE_NAMES[state]),
                           line, ("state",))

@@ -28,9 +28,11 @@ SATURATED = 0xFFFF
 # register writes take effect within this many ticks
 WRITE_LATENCY = 16
 
-CAUSE_NAMES = {0: "none", 1: "host start", 2: "abandoned free list", 3: "descriptor and page copy",
-               4: "list entry at an insertion", 5: "list entry at a take", 6: "next-descriptor entry",
-               7: "descriptor free FIFO entry", 8: "slot audit"}
+CAUSE_NAMES = {0: "none", 1: "host start", 2: "abandoned free list",
+               3: "descriptor and page copy both uncorrectable",
+               4: "list entry uncorrectable at an insertion", 5: "list entry uncorrectable at a take",
+               6: "next-descriptor entry uncorrectable", 7: "descriptor free FIFO entry uncorrectable",
+               8: "slot audit"}
 
 
 def ceiling(numerator, denominator):
