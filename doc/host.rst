@@ -426,13 +426,13 @@ merged. It then writes ``RECOVERY_CONTROL`` with ``start`` set and
 ``auto_enable`` as read, and polls ``RECOVERY_STATUS`` and
 ``RECOVERY_COUNT`` every ``--poll-us`` (default 20 us) until the recovery has
 started (the count has moved or the state has left idle) and the state is
-idle again. A recovery lasts at least the 3,073 ticks of its rebuild, 61 us,
+idle again. A recovery lasts at least the 3,074 ticks of its rebuild, 61 us,
 so a poll sees it run even when the count has saturated.
 
 Every wait is on the tool's clock, so in simulation the limit is simulated
 time. Its default follows the registers: a drain ends by its limit of
-``HOLD_LIMIT + RECOVERY_MARGIN`` ticks, and a rebuild takes 3,073 more, so
-the command waits ``(HOLD_LIMIT + RECOVERY_MARGIN + 3,073) x 20 ns`` plus
+``HOLD_LIMIT + RECOVERY_MARGIN`` ticks, and a rebuild takes 3,074 more, so
+the command waits ``(HOLD_LIMIT + RECOVERY_MARGIN + 3,074) x 20 ns`` plus
 1 ms for the register accesses, 1,341.5 us with the reset values.
 ``--limit-us`` replaces it.
 
@@ -699,7 +699,7 @@ the same way until that link's next event.
    after a rebuild must lie within the outage bound of the reference model
    (Verification, Store recoveries), taken with ``HOLD_LIMIT``,
    ``DEADLINE_OFFSET``, ``WINDOW_EARLY`` and ``LANE_BUDGET`` of the start
-   snapshot, at least 3,073 ticks after its drain start, and at least 3,073
+   snapshot, at least 3,074 ticks after its drain start, and at least 3,074
    ticks after the take (deadline plus 512) of every stored fragment
    stamped before the drain start. An end after a failed drain must lie
    ``HOLD_LIMIT + RECOVERY_MARGIN`` ticks after its drain start, with

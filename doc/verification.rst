@@ -563,7 +563,7 @@ reset leaves two possible)::
     hold   = max(HOLD_LIMIT, DEADLINE_OFFSET + WINDOW_EARLY)
     drain  = hold + 512 + max(128 + ceil((LANE_BUDGET - 2,048) / 3),
                               40 + ceil(LANE_BUDGET / 4)) + 34
-    outage <= drain + 3,072 + 1
+    outage <= drain + 3,072 + 2
 
 The terms are those of the specification's drain bound (Derived sizes): the
 longest hold of a fragment judged before the drain start, the insertion
@@ -574,15 +574,15 @@ from the last of the eight takes 40 ticks after the first. The return tail of
 34 ticks, from that entry to the drain-end decision, is added here rather
 than covered by the lead of the fragment's arrival stamp over the drain
 start, which the model does not see. The 3,072 ticks are the free-list build
-and the 1 is the end cycle after it. The hold term also takes
+and the 2 are the registered clear before it and the end decision after it. The hold term also takes
 ``DEADLINE_OFFSET + WINDOW_EARLY``, because a fragment that is not early is
 stored whatever its hold, for delay estimates of zero or more. In the
 reference configuration the drain term is 10,000 + 512 + 3,010 + 34 = 13,556
-ticks and the outage bound 16,629 ticks (332.6 us), 35 ticks above the
-specification's 16,594 because of the tail and the end cycle.
+ticks and the outage bound 16,630 ticks (332.6 us), 34 ticks above the
+specification's figure because of the tail.
 
-An end after a rebuild must also come at least 3,073 ticks after the drain
-start, and at least 3,073 ticks after the take (``T + DEADLINE_OFFSET +
+An end after a rebuild must also come at least 3,074 ticks after the drain
+start, and at least 3,074 ticks after the take (``T + DEADLINE_OFFSET +
 512``) of every symbol whose list, on any link, held a fragment stored
 before the drain start, because the drain cannot end while a list holds a
 fragment. An end after a failed drain must come exactly ``HOLD_LIMIT +

@@ -10,7 +10,7 @@ from .specrules import ACQUIRED, ACQUIRING, s32, u32
 LINKS = 8
 EXCHANGE_PERIOD = 2500
 TURNAROUND = 250
-REBUILD_END = 3073
+REBUILD_END = 3074
 INSERT_BOUND = 512
 # the store recovery causes of a link event record
 DRAIN, REBUILT, DRAIN_FAILED = 7, 8, 9

@@ -16,7 +16,7 @@ from .scenario import record_bytes
 from .specrules import u32
 
 TICK_PS = 20_000
-REBUILD_END = 3073
+REBUILD_END = 3074
 # cause names of the interface manual, RECOVERY_STATUS.cause
 CAUSES = {0: "none", 1: "host start", 2: "abandoned free list",
           3: "descriptor and page copy both uncorrectable", 4: "list entry uncorrectable at an insertion",

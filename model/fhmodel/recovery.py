@@ -20,8 +20,8 @@ LANE_BYTES_PER_TICK = 3
 ENGINE_BYTES_PER_TICK = 4
 RETURN_TAIL = 34
 REBUILD = 3072
-# the end cycle is the first after the build
-END_CYCLE = 1
+# the registered clear before the build and the end decision after it
+END_CYCLE = 2
 # a host start reaches the store within this many ticks of its write
 REQUEST_WINDOW = 2000
 SATURATED = 0xFFFF

@@ -16,7 +16,7 @@ from .recoveryrun import Leak, Recovery, RecoveryRun, record_line, record_of
 from .runbuilder import TICK, JoinedRun, RunBuilder, read_lines, write_json, write_lines
 
 FRAGMENT_BYTES = 1024 + 40
-REBUILD_END = 3073
+REBUILD_END = 3074
 MARGIN_RESET = 4000
 REQUEST_WINDOW = 2000
 LEAK_LEAD = 512
@@ -28,7 +28,7 @@ def bound(registers):
     budget = registers["LANE_BUDGET"]
     region = 128 + -(-(budget - 2048) // 3)
     engine = 40 + -(-budget // 4)
-    return hold + 512 + max(region, engine) + 34 + 3072 + 1
+    return hold + 512 + max(region, engine) + 34 + 3072 + 2
 
 
 def fragment_at(builder, link, number, index):
@@ -652,7 +652,7 @@ class Outage(RecoveryTest):
 
     def test_bound_at_its_edge(self):
         # the engine term rules at a lane budget of 3,232
-        self.assertEqual(bound(self.builder.registers), 4000 + 512 + 848 + 34 + 3073)
+        self.assertEqual(bound(self.builder.registers), 4000 + 512 + 848 + 34 + 3074)
         self.edges()
 
     def test_bound_from_the_registers(self):
@@ -667,16 +667,16 @@ class Outage(RecoveryTest):
 
     def test_terms(self):
         registers = dict(RunBuilder().registers)
-        self.assertEqual(bound(dict(registers, HOLD_LIMIT=5000)), 5000 + 512 + 3010 + 34 + 3073)
-        self.assertEqual(bound(dict(registers, LANE_BUDGET=6000)), 4000 + 512 + 1540 + 34 + 3073)
-        self.assertEqual(bound(dict(registers, HOLD_LIMIT=2500)), 2900 + 512 + 3010 + 34 + 3073)
+        self.assertEqual(bound(dict(registers, HOLD_LIMIT=5000)), 5000 + 512 + 3010 + 34 + 3074)
+        self.assertEqual(bound(dict(registers, LANE_BUDGET=6000)), 4000 + 512 + 1540 + 34 + 3074)
+        self.assertEqual(bound(dict(registers, HOLD_LIMIT=2500)), 2900 + 512 + 3010 + 34 + 3074)
         for hold, budget in ((5000, 10694), (4000, 6000), (2500, 10694)):
             self.assertEqual(outage_bound(hold, 1500, 1400, budget),
                              bound(dict(registers, HOLD_LIMIT=hold, LANE_BUDGET=budget)))
 
     def test_reference_configuration(self):
         self.assertEqual(drain_bound(10000, 5700, 3700, 10694), 13556)
-        self.assertEqual(outage_bound(10000, 5700, 3700, 10694), 16629)
+        self.assertEqual(outage_bound(10000, 5700, 3700, 10694), 16630)
 
     def test_shorter_than_the_rebuild(self):
         self.end_at(self.recovery.start + REBUILD_END - 1)
