@@ -1,25 +1,29 @@
 Protocol models
 ===============
 
-The delay exchange, the sorter's insert and release pipeline and the USB
-bridge's FT600 pins are checked with three Murphi models before their RTL is
-written: ``murphi/exchange.m``, a message-level model of one link's exchange
-with link loss and re-acquisition, ``murphi/sorter.m``, a cycle-level model
-of the sorter with all its tables, and ``murphi/usb.m``, a cycle-level model
-of the bridge's pin registers, strobes and queues against an FT600. All run
-at the smallest sizes at which requests collide. In each, a message or
+The delay exchange, the sorter's insert and release pipeline, the USB
+bridge's FT600 pins and the store recovery's drain and rebuild are checked
+with four Murphi models before their RTL is written: ``murphi/exchange.m``, a
+message-level model of one link's exchange with link loss and
+re-acquisition, ``murphi/sorter.m``, a cycle-level model of the sorter with
+all its tables, ``murphi/usb.m``, a cycle-level model of the bridge's pin
+registers, strobes and queues against an FT600, and ``murphi/recovery.m``, a
+cycle-level model of the custody handshake between the links, the store and
+the sorter during a recovery. All run at the smallest sizes at which
+requests collide. In each, a message or
 request that a state does not expect is an explicit ``error`` unless the
 specification states its handling.
 
 ``make model`` generates each verifier with rumur for ``MODEL_THREADS``
 threads (3), compiles it with ``gcc -O2 -mcx16`` and runs it with a limit of
-300 s, together with the variants in ``murphi/variants``. A variant is one
-of the models with a patch applied, and its first lines give the result it
-must produce. The target fails when any run differs from its expectation,
-when a patch does not apply exactly or when a run reaches the limit. It writes ``runs/model/record.md``
-with the figures. Outputs and traces are placed in ``build/murphi``. The
-committed record is the run of commit 3d5c33c, with the three models and
-their 25 variants.
+300 s, together with the variants in ``murphi/variants``. ``MODEL_JOBS`` (5)
+verifiers run side by side, the longest first, because one after another
+the runs take about eight minutes. A variant is one of the models with a
+patch applied, and its first lines give the result it must produce. The
+target fails when any run differs from its expectation, when a patch does
+not apply exactly, when a run does not build or when a run reaches the
+limit. It writes ``runs/model/record.md`` with the figures. Outputs and
+traces are placed in ``build/murphi``. RECORD_LINE
 
 Delay exchange model
 --------------------
@@ -299,6 +303,261 @@ structure of trace replies (a word stands for a record's last word) and the
 readout FIFO. A reset is asserted between edges and lasts at least one
 edge, and metastability at the pins is not modeled.
 
+Store recovery model
+--------------------
+
+The recovery model advances by one clock rule per ``core_clk`` cycle. The
+rule reads every register of the cycle before it writes those of the next,
+so a term that the store takes from another unit through a register is one
+cycle old, as in the RTL. In the cycle each link may reach the verdict of a
+fragment that its judge would store, a recovery may be requested (a host
+start, or a leak or slot audit event with automatic recovery on), a drain
+may reach its time limit and a rebuild its end. Between clocks the release
+sequencer may request the takes of the next symbol, the lane engine may
+finish sending, and a take may read an uncorrectable list entry and leak
+the list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Model
+   * - link
+     - one judge place. The verdict counts the frame as read, and the
+       fragment is cut off when ``recovery_cutoff`` is high in that cycle.
+       The link offers the fragment's words (a first word, and on link 1
+       possibly an abort word after it; a cut-off fragment one word with
+       ``st_wr_cut``), waits for ``st_done``, then offers the descriptor to
+       the collector. ``custody`` is high from the verdict of an uncut
+       fragment until the collector takes its last beat
+   * - store write path
+     - one grant per cycle, lower link first. A word that may need a page is
+       granted under the rule of the Symbol store section and never during
+       the rebuild, a cut-off word at any time. In the next cycle the word
+       takes its page from the prefetch queue, is cut for no space, or
+       returns the chain of an aborted fragment, and ``st_done`` follows
+   * - allocator
+     - free list, a prefetch queue of one page, a pop as a two-cycle
+       table read, and a return holding register and a return splice of one
+       cycle each
+   * - custody count
+     - up at a first page, down when the store returns an aborted chain
+       and one cycle after ``ins_written`` or ``chain_loaded``, which the
+       sorter registers
+   * - collector and operation engine
+     - two beats per descriptor; the five stages of the Sorter pipeline
+       section with a take ahead of the collected descriptor; refusals for
+       the lane budget and for no descriptor, a refused chain holding the
+       write stage until the free port is empty
+   * - list table
+     - two slots, that of the symbol to be taken next and that of the
+       symbol whose takes run; list occupancy is the number of entries that
+       hold a list
+   * - lane engine
+     - one engine takes both links' lists in turn: the hand-over register
+       with the descriptor read, sending for any number of cycles, and the
+       return of the chain on the free port with its descriptor
+   * - ``drain_idle``
+     - a sorter register, so the store sees the sorter of the previous cycle
+   * - recovery sequencer
+     - idle, drain and rebuild, ``recovery_cutoff``, a request merged while
+       not idle, the drain-end decision from registers, the time limit and
+       the rebuild end at any cycle. The rebuild takes every page and
+       descriptor at once, and its length is free
+
+.. list-table:: Sizes of the recovery model
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - RTL
+   * - links
+     - 2
+     - 8
+   * - pages
+     - 3
+     - 3,071 in use at most
+   * - descriptors
+     - 1, and 2 in ``recovery-two-descriptors``
+     - 256
+   * - prefetch queue
+     - 1 page
+     - 8 pages
+   * - lane engines
+     - 1 for both links
+     - 1 per link
+   * - lane budget
+     - 1 fragment
+     - ``LANE_BUDGET`` bytes
+   * - descriptor beats
+     - 2
+     - 4
+   * - words of a fragment
+     - 1, or 2 with an abort word on link 1
+     - up to 46
+   * - ``st_done``
+     - with the page decision, one cycle after the grant
+     - 6 cycles after the last word's handshake
+
+Pages and descriptors are tokens without numbers, because every check is
+about who holds one and a stored fragment holds one of each. The checks
+count the holders.
+
+.. list-table:: Checks of the recovery model
+   :header-rows: 1
+
+   * - Check
+     - Kind
+   * - no page or descriptor is rebuilt while a fragment holds it, at a
+       link, in the store's chain register, the collector, the operation
+       engine, a list, the lane engine or the free port
+     - error at the drain end, invariant through the rebuild
+   * - no allocator operation is in flight in the decision cycle or after
+       it
+     - error
+   * - no uncut word is granted during the rebuild
+     - error
+   * - every page and every descriptor has exactly one holder, a leak
+       included
+     - invariants
+   * - the custody count equals the fragments that hold pages outside a
+       list, with a registered strobe on its way
+     - invariant
+   * - the custody count is zero whenever every other term holds
+     - assertion
+   * - a fragment is cut off exactly when its verdict falls after the drain
+       start records and before the end records, and every recovery starts
+       with its drain start records
+     - assertions
+   * - ``recovery_cutoff`` is high exactly while the state is not idle
+     - invariant
+   * - every page and descriptor is free again with no recovery running,
+       from every reachable state
+     - liveness
+
+The covers show a request merged during a drain and during a rebuild, a
+drain that reaches its limit and one that ends in its limit's last cycle, a
+word cut off for no space, a word waiting for a page during a drain, a
+refusal for no descriptor and an insertion written during a drain, a leaked
+page reclaimed, a drain that ends with a cut-off fragment at a link, and a
+fragment in custody at a link while the count is zero.
+
+.. list-table:: Variants of the recovery model
+   :header-rows: 1
+
+   * - Variant
+     - Change
+     - Result
+   * - ``recovery-no-link-custody``
+     - no link custody term
+     - fails: page rebuilt while a fragment holds it
+   * - ``recovery-no-custody-count``
+     - no custody count term
+     - no error
+   * - ``recovery-no-engine-term``
+     - ``drain_idle`` without the engine in its accept stage and the
+       collector empty
+     - no error
+   * - ``recovery-count-at-accept``
+     - the count falls at the engine's accept
+     - no error
+   * - ``recovery-count-at-accept-without-engine-term``
+     - both of the above, the first plan's condition
+     - fails: page rebuilt while a fragment holds it
+   * - ``recovery-no-custody-count-nor-engine-term``
+     - neither term
+     - fails: page rebuilt while a fragment holds it
+   * - ``recovery-early-strobe-without-engine-term``
+     - the strobes reach the count in the write cycle, no engine term
+     - fails: page rebuilt while a fragment holds it
+   * - ``recovery-handover-idle``
+     - a list in the hand-over register leaves the lane engine idle
+     - fails: page rebuilt while a fragment holds it
+   * - ``recovery-no-allocator-term``
+     - no allocator term
+     - fails: allocator operation meets the rebuild
+   * - ``recovery-pop-at-decision``
+     - a pop may start in the decision cycle; two pages
+     - fails: allocator operation meets the rebuild
+   * - ``recovery-decision-in-first-cycle``
+     - the condition is evaluated in cycle D too
+     - fails: uncut word granted during the rebuild
+   * - ``recovery-custody-unregistered``
+     - the store takes the custody flags without a register and evaluates
+       the condition in cycle D too
+     - no error
+   * - ``recovery-second-recovery``
+     - a request during the rebuild starts a drain
+     - fails: every recovery starts with its drain start records
+   * - ``recovery-cutoff-at-request``
+     - a link also cuts off by the request of its cycle
+     - fails: fragment cut off outside its boundary records
+   * - ``recovery-cut-off-in-decision-cycle``
+     - a cover of a cut-off fragment accepted in the decision cycle
+     - fails: cover not hit
+   * - ``recovery-egress-stopped``
+     - release disabled or a side stopped from reset; the lane engine
+       returns every list unsent
+     - no error
+   * - ``recovery-two-descriptors``
+     - two descriptors, without the liveness proof
+     - no error
+   * - ``recovery-leak-kept-by-rebuild``
+     - the rebuild keeps the leaked pages as leaked
+     - fails: every page has exactly one holder
+   * - ``recovery-descriptor-not-returned``
+     - the lane engine returns the chain without the descriptor
+     - fails: every descriptor has exactly one holder
+   * - ``recovery-giveback-not-counted``
+     - the count does not fall at the return of an aborted chain
+     - fails: the custody count is the fragments holding pages outside a
+       list
+   * - ``recovery-count-never-falls``
+     - the count falls at neither the accept nor the write stage
+     - fails: the custody count is zero whenever the other terms hold
+   * - ``recovery-rebuild-of-free-pages``
+     - no link custody term, and the rebuild frees only the pages nobody
+       holds
+     - fails: nothing live holds a page or descriptor during the rebuild
+   * - ``recovery-cutoff-kept-after-rebuild``
+     - the rebuild end leaves ``recovery_cutoff`` high
+     - fails: the cutoff is high exactly while a recovery runs
+
+The variants that are expected to pass, except ``recovery-egress-stopped``,
+run without the liveness proof. Dropping a term or evaluating it earlier can
+only end a drain sooner, so only the safety checks can change. The last
+six variants are planted bugs that show each remaining check failing. Three
+checks were seen to fail on a planted change in working-tree runs of commit
+9a6c090 and are not kept as variants, because a liveness failure needs the
+whole search and the proof: the liveness property, with a lane engine that
+waits to send while the egress is stopped (two pages, 605,000 states), and
+the model's two consistency assertions, with a done pulse after an abort
+fragment's first word (a done pulse without a waiting fragment) and with
+one take per symbol (the takes of a symbol beginning before those of the
+previous one end).
+
+The model leaves out the judge's own refusals, which hold nothing and are
+traced like cut-off fragments, fragments late for their symbol and table
+conflicts, whose refused chains go back like a lane budget refusal, the
+link page quota, a cut-off after a fragment's first page, which returns its
+chain like an abort, the page-recovery read, ECC other than the take's leak,
+the slot audit, walk poison, ``AIR_TIME_LOAD``, resets, and a change of the
+egress state during a run. The abandoned free list is left out as a leak
+event; its effect on a drain, an empty free list while chains still come
+back, is reached with the take's leak in ``recovery-pop-at-decision``. Times are abstract: the drain
+limit, the rebuild end, a take and the end of a lane's send come at any
+cycle, so the derived drain bound rests on the specification's arithmetic,
+not on this model.
+
+The first version numbered every page and descriptor, gave each link the
+judge's two places and a lane engine of its own, and let fragments miss
+their symbol. It passed 24.5 million states in 300 s without an end. Pages
+and descriptors as tokens, verdicts chosen in the clock rule, one judge
+place and one lane engine, an abort word on one link only and a single
+leak brought it to 2.9 million states, and a single descriptor to
+1,094,236 states with the liveness proof, in working-tree runs on commit
+9a6c090. The record of the model runs gives each step with its figures.
+
 Decisions
 ---------
 
@@ -431,6 +690,92 @@ its two planted bridges (``+plant=txe_hidden`` and ``+plant=rxf_hidden``),
 and by the top-level case ``trace_readout_ms`` (verification manual, USB
 bridge testbench and Top-level cases).
 
+The recovery model found no error with the custody condition of the Store
+recovery section once it had the rules below. Each is written as it should
+read in the specification.
+
+#. The condition is evaluated from cycle D + 1. "The store evaluates the
+   custody condition from cycle D + 1 on. A fragment judged in cycle D - 1
+   raises its link's ``custody`` in cycle D, and the store, which takes the
+   flags through a register, sees it in D + 1." Evaluated in D, the
+   condition held while a fragment judged in the request cycle had its
+   first word granted, and the word was written during the rebuild
+   (``recovery-decision-in-first-cycle``). Flags taken without a register
+   would allow D (``recovery-custody-unregistered``), but D + 1 holds for
+   either and costs one cycle. The drain time limit then counts from D as
+   before.
+
+#. The hand-over register keeps its lane engine busy. "For ``drain_idle`` a
+   lane engine is busy from the take's write stage, while its list waits in
+   the hand-over register." The take writes the list entry empty in the
+   cycle in which it loads the register, so ``drain_idle``, one cycle late,
+   saw neither the list nor a busy lane engine, and the engine then sent a
+   fragment whose page was on the rebuilt free list
+   (``recovery-handover-idle``).
+
+#. No pop in the decision cycle. "In cycle X the allocator starts no pop."
+   After a take had leaked a list, the last chain returned was spliced onto
+   the empty free list in the cycle before the decision, and the allocator
+   started a pop in the decision cycle, which was still reading the
+   next-page table when the build began (``recovery-pop-at-decision``).
+
+#. The allocator term covers every operation in flight. "The allocator term
+   is false while the return holding register is full, a return is being
+   spliced, or a pop's two-cycle read runs." Each of these writes the free
+   list, the next-page table or the prefetch queue in the build's first
+   cycle. Without the term, a host start just after the free-list build met
+   the first pop into the prefetch queue (``recovery-no-allocator-term``).
+
+#. The count and the engine term cover the same window. "The custody count
+   falls one cycle after ``ins_written`` or ``chain_loaded``, which the
+   sorter registers, and ``drain_idle`` requires the operation engine in its
+   accept stage with its collector empty." The link's ``custody`` covers a
+   fragment from its verdict to its collection, and either of the two terms
+   covers it from the collector to its list or the free port: the model
+   finds no error without the count, without the engine term, or with the
+   count falling at the engine's accept (``recovery-no-custody-count``,
+   ``recovery-no-engine-term``, ``recovery-count-at-accept``), and asserts
+   that the count is zero whenever every other term holds, which the RTL
+   can assert too. With neither term, or with the first plan's condition
+   (the count falling at the accept and no engine term), the drain ended
+   while the operation engine held an insertion, as in design review row 39
+   (``recovery-no-custody-count-nor-engine-term``,
+   ``recovery-count-at-accept-without-engine-term``). Without the engine
+   term, strobes that reach the count in the write cycle let the drain end
+   with the fragment just written into its list, because ``drain_idle`` shows
+   the list a cycle later (``recovery-early-strobe-without-engine-term``).
+   Both terms stay, so a planted fault that moves only the count, or only
+   removes the engine term, is not seen by any case.
+
+#. A cut-off fragment holds up the decision while it is traced. "A fragment
+   cut off holds no page and no descriptor and raises neither the count nor
+   its link's ``custody``, but its descriptor is collected and traced by the
+   operation engine, and ``drain_idle`` is false meanwhile." No drain ends
+   in a cycle in which the engine accepts a cut-off fragment
+   (``recovery-cut-off-in-decision-cycle`` adds that cover, and it is never
+   hit). Under full-rate traffic the collector and the engine are idle
+   between descriptors most of the time, so the decision waits at most for
+   the descriptors queued at that moment, a few tens of cycles. The
+   specification's statement that cut-off fragments appear in no term, and
+   design review row 41, hold for the count and the link flags only.
+
+#. A request during the rebuild is merged. A recovery started from the
+   rebuild would start with ``recovery_cutoff`` already high, so no drain
+   start record marks it and its cut-off fragments cannot be placed from the
+   trace (``recovery-second-recovery``).
+
+#. A link cuts off by the register. "A link decides a cut-off from
+   ``recovery_cutoff`` in the cycle of the verdict, never from the request."
+   A fragment judged in the request cycle is stored and is in the frame count
+   of its link's drain start record (``recovery-cutoff-at-request`` cuts it
+   off and fails the record check).
+
+#. The drain does not wait for the egress. With release disabled or a side
+   stopped, the lane engine returns each list it takes without sending, and
+   every drain can end (``recovery-egress-stopped``). When the drain limit
+   and the custody condition fall in the same cycle, the drain ends
+   normally, as the specification states.
+
 Testbench cases
 ---------------
 
@@ -530,6 +875,52 @@ insertions into mixed lists meet a 1,440-byte data fragment and the
 ``control_pool``, which lose a symbol's only control fragment by an FCS
 error, by expiry and by a refusal for no descriptor, each with exactly one
 control mark (design review rows 30 and 31).
+
+The counterexamples of the recovery model become the top-level cases below,
+planned for release 2.2 with the names of design review rows 39 to 43. None
+exists yet. Each ends with every link holding its full quota again, 3,071
+pages and 256 descriptors free when idle, and every link still acquired.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Scenario
+     - Outcome
+   * - ``recovery_drain_edge``
+     - A host start with insertions accepted by the operation engine in
+       each cycle from four before to two after the drain-end decision; a
+       fragment judged in the request cycle whose first word is granted in
+       cycle D; a take whose list enters the hand-over register in the
+       request cycle. The planted drain end lets the count fall at the
+       engine's accept and removes the engine term together, because
+       either change alone is covered by the other term.
+     - Every insertion is released, the fragment judged in the request
+       cycle is stored and counted in its link's drain start record, the
+       handed list is sent from its own pages. The planted drain end is
+       reported.
+   * - ``recovery_free_list``
+     - The free list is abandoned and a take leaks a list, so that the last
+       chain returned during the drain is spliced onto an empty free list
+       in the cycle before the drain-end decision.
+     - No pop starts in the decision cycle, and the rebuild leaves 3,071
+       pages free with none handed out twice.
+   * - ``recovery_modes_host_start_early``
+     - A host start in the first cycles after the free-list build, while
+       the prefetch queue fills.
+     - The drain ends after the last pop, and the rebuild follows.
+   * - ``recovery_modes_host_start_rebuild``
+     - A host start and a leak event during the rebuild.
+     - Both are merged and counted, and each link emits one drain start and
+       one end record.
+   * - ``recovery_modes_release_disabled``, ``recovery_modes_side_stopped``
+     - Release disabled, or one side stopped, with stored lists before the
+       request.
+     - The lane engines return the lists unsent and the drain ends.
+   * - ``full_rate_recovery``
+     - A recovery under full-rate traffic on all eight links.
+     - The drain ends within the derived bound although every cut-off
+       fragment's descriptor passes through the operation engine.
 
 Differences between the sorter model and the RTL
 ------------------------------------------------

@@ -3,18 +3,27 @@ MODEL_BUILD := $(BUILD)/murphi
 MODEL_LIMIT := 300
 MODEL_CFLAGS := -O2 -mcx16
 MODEL_THREADS ?= 3
+MODEL_JOBS ?= 5
 MODEL_VARIANTS := $(sort $(basename $(notdir $(wildcard murphi/variants/*.diff))))
-MODEL_RUNS := exchange sorter usb $(MODEL_VARIANTS)
+MODEL_RUNS := exchange sorter usb recovery $(MODEL_VARIANTS)
 
-.PHONY: model model-always
+# the longest runs start first, so that the others fill the jobs beside them
+MODEL_LONG := sorter sorter-lane-start-at-handover sorter-store-never-ready recovery \
+  recovery-two-descriptors recovery-egress-stopped
+MODEL_ORDER := $(filter $(MODEL_LONG),$(MODEL_RUNS)) $(filter-out $(MODEL_LONG),$(MODEL_RUNS))
 
-# runs go one at a time so that their times compare
-.NOTPARALLEL: model
+.PHONY: model model-runs model-always
 
-model: $(foreach run,$(MODEL_RUNS),$(MODEL_BUILD)/$(run)/status)
+# MODEL_JOBS verifiers of MODEL_THREADS threads each run side by side
+# a run that does not build leaves no status, which the record reports
+model:
+	-$(MAKE) --no-print-directory -k -j$(MODEL_JOBS) model-runs
 	mkdir -p runs/model
 	python3 murphi/record.py --build $(MODEL_BUILD) --record runs/model/record.md \
-	  --limit $(MODEL_LIMIT) --cflags "$(MODEL_CFLAGS)" --threads $(MODEL_THREADS) $(MODEL_RUNS)
+	  --limit $(MODEL_LIMIT) --cflags "$(MODEL_CFLAGS)" --threads $(MODEL_THREADS) \
+	  --jobs $(MODEL_JOBS) $(MODEL_RUNS)
+
+model-runs: $(foreach run,$(MODEL_ORDER),$(MODEL_BUILD)/$(run)/status)
 
 # a variant is its model with one patch applied, which must apply exactly
 model_variant = $(wildcard murphi/variants/$*.diff)

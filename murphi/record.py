@@ -106,6 +106,21 @@ def number(value):
     return "-" if value is None else f"{value:,}"
 
 
+def states_of(rows, name):
+    row = next((row for row in rows if row[0] == name), None)
+    return number(row[3]["states"]) if row else "-"
+
+
+def time_of(rows, name):
+    row = next((row for row in rows if row[0] == name), None)
+    return f"{row[4]:.0f}" if row else "-"
+
+
+# from the first start to the last end, which the runs side by side share
+def wall_clock(rows):
+    return max(row[6] for row in rows) - min(row[5] for row in rows) if rows else 0.0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
@@ -113,6 +128,7 @@ def main():
     parser.add_argument("--limit", type=int, required=True)
     parser.add_argument("--cflags", required=True)
     parser.add_argument("--threads", type=int, required=True)
+    parser.add_argument("--jobs", type=int, required=True)
     parser.add_argument("runs", nargs="+")
     arguments = parser.parse_args()
 
@@ -136,18 +152,21 @@ def main():
         problem = judge(run, expected, status, result, arguments.limit)
         if problem:
             problems.append(problem)
-        rows.append((run, SOURCES[source], expected, result, end - start, problem is None))
+        rows.append((run, SOURCES[source], expected, result, end - start, start, end,
+                     problem is None))
 
     commit, dirty = model_commit()
     rumur = tool_version(["rumur", "--version"])
     gcc = tool_version(["gcc", "--version"])
     with open(arguments.record, "w") as record:
         record.write(RECORD_HEAD.format(rumur=rumur, gcc=gcc, cflags=arguments.cflags,
-                                        threads=arguments.threads, limit=arguments.limit,
-                                        commit=commit, dirty=dirty))
+                                        threads=arguments.threads, jobs=arguments.jobs,
+                                        limit=arguments.limit, commit=commit, dirty=dirty,
+                                        runs=len(rows),
+                                        wall=f"{wall_clock(rows):.0f}"))
         record.write("| Run | Source | Expected | Result | States | Rules fired | Time (s) |\n")
         record.write("|---|---|---|---|---:|---:|---:|\n")
-        for run, source, expected, result, wall, good in rows:
+        for run, source, expected, result, wall, _, _, good in rows:
             wanted = "no error" if expected == "pass" else "fails"
             if result["passed"]:
                 outcome = "no error"
@@ -159,17 +178,18 @@ def main():
         record.write(COUNTEREXAMPLE_HEAD)
         record.write("| Run | Source | Property that failed | Trace steps |\n")
         record.write("|---|---|---|---:|\n")
-        for run, source, expected, result, wall, good in rows:
+        for run, source, expected, result, wall, _, _, good in rows:
             if expected != "pass":
                 record.write(f"| {run} | {source} | {result['message']} | {result['steps']} |\n")
 
-        sorter = next((row for row in rows if row[0] == "sorter"), None)
-        late = next((row for row in rows if row[0] == "sorter-late-insert"), None)
         record.write(CUT_DOWN.format(
-            sorter_states=number(sorter[3]["states"]) if sorter else "-",
-            sorter_time=f"{sorter[4]:.0f}" if sorter else "-",
-            late_states=number(late[3]["states"]) if late else "-",
-            late_time=f"{late[4]:.0f}" if late else "-"))
+            sorter_states=states_of(rows, "sorter"), sorter_time=time_of(rows, "sorter"),
+            late_states=states_of(rows, "sorter-late-insert"),
+            late_time=time_of(rows, "sorter-late-insert")))
+        record.write(RECOVERY_CUT_DOWN.format(
+            recovery_states=states_of(rows, "recovery"), recovery_time=time_of(rows, "recovery"),
+            two_states=states_of(rows, "recovery-two-descriptors"),
+            two_time=time_of(rows, "recovery-two-descriptors")))
         record.write(RECORD_TAIL)
         if problems:
             record.write("\n## Failures of this run\n\n")
@@ -187,9 +207,9 @@ def main():
 
 RECORD_HEAD = """# Model runs
 
-`make model` checked the three Murphi models, murphi/exchange.m,
-murphi/sorter.m and murphi/usb.m, and the variants patched from them in
-murphi/variants.
+`make model` checked the four Murphi models, murphi/exchange.m,
+murphi/sorter.m, murphi/usb.m and murphi/recovery.m, and the variants
+patched from them in murphi/variants.
 
 | Tool | Version |
 |---|---|
@@ -197,12 +217,13 @@ murphi/variants.
 | gcc (`{cflags}`) | {gcc} |
 
 The models and variants are those of commit {commit}{dirty}. Each verifier
-ran on {threads} threads, one run at a time, under a limit of {limit} s. The
-host was shared with other jobs, so the times only show the margin to the
-limit.
+ran on {threads} threads, {jobs} runs side by side, under a limit of {limit} s
+each, and the {runs} runs took {wall} s from the first start to the last end.
+Runs side by side slow each other, and the host was shared with other jobs,
+so the times only show the margin to the limit.
 
 A run passes when its result matches the expectation in its patch, which
-is either no error or a failure of the named property. The three models
+is either no error or a failure of the named property. The four models
 themselves must find no error.
 
 """
@@ -267,6 +288,50 @@ limit, so it was stopped and runs with data fragments only.
 | late-insertion variant with data only (this run) | {late_states} | {late_time} |
 """
 
+RECOVERY_CUT_DOWN = """
+## Cut-down of the recovery model
+
+The first recovery model numbered every page and descriptor, gave each link
+the judge's two places and a lane engine of its own, and let a fragment miss
+its symbol's take. It passed 24.5 million states in 300 s on three threads
+without finishing. Nothing it checks depends on which page or descriptor a
+holder has, only on whether it has one, so pages and descriptors became
+tokens that are counted, and the checks compare the counts. The cuts that
+followed kept every term of the drain-end condition, the operation engine's
+five stages and every hand-over between the link, the store and the sorter:
+
+- a verdict and a request are choices of the clock rule instead of latches
+  set between clocks; a fragment that the judge refuses for its own reasons
+  is left out, because it holds nothing and is traced like a cut-off
+  fragment; a fragment late for its symbol is left out, because its refused
+  chain goes back like a lane budget refusal; the prefetch queue holds one
+  page, and both arbiters serve the lower link first;
+- each link has one judge place, one lane engine takes both links' lists in
+  turn, and the egress state is fixed for a run;
+- only link 1 sends an abort word, and a take's list entry is the only leak;
+- st_done reaches the link with the page decision, and the lane engine's
+  descriptor read is part of its hand-over state;
+- the model itself has one descriptor and runs the liveness proof, and
+  recovery-two-descriptors searches two descriptors without it.
+
+The pop became a two-cycle read, as the next-page table's macro reads,
+after the variant without the allocator term had passed with pops of one
+cycle. The rows above this run's were run on the working tree of commit
+9a6c090, one to four runs at once.
+
+| Recovery model | States | Time (s) |
+|---|---:|---:|
+| numbered pages and descriptors (stopped) | over 24,500,000 | over 300 |
+| pages and descriptors as tokens (stopped) | over 37,800,000 | over 300 |
+| verdicts in the clock rule, one queue page (stopped) | over 14,300,000 | over 300 |
+| one judge place, one lane engine, fixed egress | 11,910,056 | 224 |
+| abort word on one link, one leak | 3,660,418 | 126 |
+| st_done with the decision, read in the hand-over | 2,858,134 | 182 |
+| two-cycle pop | 3,330,178 | 203 |
+| one descriptor (this run) | {recovery_states} | {recovery_time} |
+| two descriptors, no liveness proof (this run) | {two_states} | {two_time} |
+"""
+
 RECORD_TAIL = """
 ## Decisions
 
@@ -307,6 +372,32 @@ cycles and the insertion 519 ticks. A lane engine that marks only a class
 it has started sends no mark when a symbol's only control fragment is lost
 (sorter-missing-mark-rule).
 
+The recovery model found no error with the custody condition of the
+specification once four timing rules were added. The store takes the links'
+custody flags through a register, so it evaluates the condition from cycle
+D + 1: a fragment judged in the request cycle is otherwise written during
+the rebuild (recovery-decision-in-first-cycle). A list in the take's
+hand-over register keeps the lane engine busy (recovery-handover-idle). The
+allocator issues no pop in the decision cycle (recovery-pop-at-decision, two
+descriptors), and its term covers every operation in flight in that cycle
+(recovery-no-allocator-term). Dropping the link flag fails
+(recovery-no-link-custody), and so does the first plan's condition, with the
+count falling at the engine's accept and no engine term
+(recovery-count-at-accept-without-engine-term). The count and the engine
+term cover the same window, so either alone passes
+(recovery-no-custody-count, recovery-no-engine-term,
+recovery-count-at-accept), as long as the sorter registers ins_written and
+chain_loaded (recovery-early-strobe-without-engine-term fails), and the model
+asserts that the count is zero whenever every other term holds. A cut-off
+fragment holds up the decision while its descriptor is collected and
+traced, because the engine term sees it: no drain ends in a cycle in which
+the engine accepts one (recovery-cut-off-in-decision-cycle). A request during a rebuild
+must be merged, since a second recovery would start with the cutoff already
+high and emit no drain start record (recovery-second-recovery), and a link
+cuts off by the register, not by the request (recovery-cutoff-at-request).
+The drain ends with every lane engine returning its lists unsent
+(recovery-egress-stopped).
+
 ## Not checked
 
 Time is abstract in both models. The sorter model counts the operations
@@ -314,11 +405,18 @@ ahead of an insertion and the cycles of each operation, but the word rate
 of the store and the stamp and crossing delays of the 512-tick bound, the
 drain time of a lane engine against the next take, and slot reuse under
 HOLD_LIMIT rest on the arithmetic of the specification, not on these runs.
-The models are small: one link in the exchange model, and two links, two
+The models are small: one link in the exchange model; two links, two
 slots, three descriptors, four chains and a lane budget of two fragments of
-either class in the sorter model. Lane bytes, and so the mark and control
+either class in the sorter model; and two links, three pages, one descriptor
+(two in recovery-two-descriptors), one lane engine and a lane budget of one
+fragment in the recovery model. Lane bytes, and so the mark and control
 reserves and the class limit of 14, are not modeled; the reference model's
 unit tests cover them. The late-insertion variant has data fragments only.
+The recovery model leaves out the judge's own refusals, fragments late for
+their symbol, quota, the page-recovery read, the slot audit, walk poison,
+AIR_TIME_LOAD, resets, and a change of the egress state during a run. Its
+drain time limit and rebuild end are events at any cycle, and the rebuild
+and the descriptor refill take every page and descriptor at once.
 Liveness is checked as "always eventually reachable", without fairness.
 """
 
