@@ -301,14 +301,21 @@ write. A unit samples them when it uses them.
      - 1
      - first word of a fragment, last word, and last word of a fragment that
        must be discarded (with ``st_wr_last``), valid in the handshake cycle
+   * - ``st_wr_cut``
+     - out
+     - 1
+     - the word belongs to a fragment cut off by a store recovery, valid
+       with ``st_wr_valid`` and the same on every word of the fragment,
+       abort word included
    * - ``st_done_valid``
      - in
      - 1
      - pulse after the last word's write, one per fragment
    * - ``st_done_status``
      - in
-     - 2
-     - 0 stored, 1 no space, 2 over quota, 3 aborted
+     - 3
+     - 0 stored, 1 no space, 2 over quota, 3 aborted, 4 recovery cut-off
+       (the fragment's words were granted and discarded)
    * - ``st_done_first``, ``st_done_last``
      - in
      - 12
@@ -327,7 +334,7 @@ write. A unit samples them when it uses them.
    * - ``ins_beat``
      - out
      - 53
-     - the 209-bit ``fh_pkg::desc_t`` with three zero bits above it, 212
+     - the 210-bit ``fh_pkg::desc_t`` with two zero bits above it, 212
        bits in four beats, bits 52..0 in the handshake cycle and the next 53
        bits in each of the three cycles after it
    * - ``ev_valid``, ``ev_ready``
@@ -342,6 +349,31 @@ write. A unit samples them when it uses them.
      - the 128-bit trace record (type 2 or 3) in four beats, bits 31..0 in
        the handshake cycle and the next 32 bits in each of the three cycles
        after it
+   * - ``recovery_cutoff``
+     - in
+     - 1
+     - the store's recovery cut-off. The link registers its own copy, and a
+       fragment whose verdict falls in a cycle in which the copy is 1 and
+       that the judge would store is cut off. The copy's rise and fall are
+       link event records with cause 7 and cause 8 or 9
+   * - ``recovery_failed``
+     - in
+     - 1
+     - level, valid in the cycle in which ``recovery_cutoff`` falls: 1 when
+       the drain reached its time limit (cause 9), 0 after a rebuild
+       (cause 8)
+   * - ``custody``
+     - out
+     - 1
+     - register, 1 from the cycle after the verdict of a fragment that is not
+       cut off until the cycle after its descriptor's last beat has left,
+       while the fragment is in the judge's stages or queue and, after the
+       decision, only if the judge would store it
+   * - ``count_recovery``
+     - out
+     - 1
+     - pulse at the insertion handshake of a fragment with reason 16, for
+       ``RECOVERY_CUTOFF``
    * - ``state``
      - out
      - 2
@@ -361,16 +393,18 @@ write. A unit samples them when it uses them.
        per word
 
 ``fh_pkg::desc_t`` carries: ``link`` (3), ``store`` (1, the fragment has a
-page chain to keep or return), ``reason`` (4, the judge's reason code, 0 when
+page chain to keep or return), ``reason`` (5, the judge's reason code, 0 when
 the fragment is to be stored), ``late``, ``early``, ``expired`` (1 each),
 ``seq`` (32), ``symbol_time`` (32), ``slot`` (5), ``arrival`` (32),
 ``deadline`` (32), ``length`` (11), ``control`` (1, type 4),
 ``frag_index`` (8), ``frag_count`` (8, header byte 21), ``other_count`` (8,
 header byte 22), ``first_page``, ``last_page`` (12 each) and ``pages`` (5),
-209 bits in all. A fragment that the
+210 bits in all. A fragment that the
 store cut off or that was aborted arrives with ``store`` = 0 and the reason
-set from the store status. The link sends its insertion after the store's
-done pulse, or at once for a fragment it dropped before the store.
+set from the store status. A fragment cut off by a recovery arrives with
+``store`` = 0 and reason 16, whatever its store status or an abort says.
+The link sends its insertion after the store's done pulse, or at once for a
+fragment it dropped before the store.
 
 ``fh_store``
 ~~~~~~~~~~~~
@@ -385,7 +419,9 @@ done pulse, or at once for a fragment it dropped before the store.
    * - ``st_wr_*``, ``st_done_*``
      - in, out
      - x8
-     - one set per link as above
+     - one set per link as above. A word with ``st_wr_cut`` is granted at
+       any time after the first free-list build, the rebuild included, and
+       discarded with no page, no bank write and no quota or space check
    * - ``rd_valid``
      - in
      - 1
@@ -414,6 +450,11 @@ done pulse, or at once for a fragment it dropped before the store.
      - out
      - 1, 12
      - next page exactly ``STORE_WALK_LATENCY`` (4) cycles after the request
+   * - ``walk_next_error``
+     - out
+     - 1
+     - with ``walk_next_valid``: the walk copy entry was uncorrectable and
+       ``walk_next`` is the pointer as read
    * - ``free_valid``, ``free_ready``
      - in, out
      - 1
@@ -434,7 +475,73 @@ done pulse, or at once for a fragment it dropped before the store.
      - out
      - 12
      - pages put out of use by abandoned free lists since the last reset
-       (specification, Memory errors)
+       (specification, Memory errors). A rebuild puts them back on the free
+       list but does not clear the count
+   * - ``leak_free_list``
+     - out
+     - 1
+     - pulse in the cycle after a free list is abandoned
+   * - ``recovery_request``, ``recovery_cause``
+     - in
+     - 1, 4
+     - one request a cycle with its ``RECOVERY_STATUS.cause`` code. It is
+       taken when ``recovery_auto`` is 1 or the cause is 1 (host start), and
+       ignored otherwise and before the first free-list build after a reset
+       is done. Taken in state 0 it starts a recovery in the next cycle;
+       taken in state 1 or 2 it is merged and counted
+   * - ``recovery_auto``
+     - in
+     - 1
+     - ``RECOVERY_CONTROL.auto_enable``
+   * - ``hold_limit``, ``recovery_margin``
+     - in
+     - 32, 16
+     - their sum L is the drain time limit, taken in the request cycle t.
+       The drain fails in cycle t + L (t + 1 when L is 0) unless it has
+       ended by then, and a drain end in that cycle wins
+   * - ``link_custody``
+     - in
+     - 8
+     - each link's ``custody``, registered in the store
+   * - ``sorter_ins_written``, ``sorter_chain_loaded``
+     - in
+     - 1
+     - the sorter's strobes; each takes one fragment out of the store's
+       custody count
+   * - ``sorter_drain_idle``, ``sorter_pool_ready``
+     - in
+     - 1
+     - the sorter's drain term and its descriptor free FIFO refilled
+   * - ``descriptors_free``
+     - in
+     - 9
+     - descriptors in the sorter's free FIFO
+   * - ``recovery_cutoff``
+     - out
+     - 1
+     - register, 1 from the cycle after the request is taken to the cycle in
+       which the recovery ends, the last cycle of state 1 or 2
+   * - ``recovery_failed``
+     - out
+     - 1
+     - register, set with the fall of the cut-off of a drain that reached its
+       limit and cleared when the next recovery starts
+       (``RECOVERY_STATUS.drain_failed``)
+   * - ``recovery_state``, ``rebuild``
+     - out
+     - 2, 1
+     - 0 idle, 1 drain, 2 rebuild; ``rebuild`` is 1 in state 2, for the
+       sorter
+   * - ``recovery_last_cause``, ``recoveries``, ``recoveries_merged``
+     - out
+     - 4, 16, 16
+     - cause of the last recovery started, recoveries started and requests
+       merged, both saturating (``RECOVERY_STATUS``, ``RECOVERY_COUNT``)
+   * - ``reclaimed_pages``, ``reclaimed_descriptors``
+     - out
+     - 12, 9
+     - 3,071 less ``pages_free`` and 256 less ``descriptors_free``, taken in
+       the cycle that ends the drain (``RECOVERY_RECLAIMED``)
    * - ``ecc_inject_single``, ``ecc_inject_double``
      - in
      - 1
@@ -462,6 +569,14 @@ done pulse, or at once for a fragment it dropped before the store.
      - out, in
      -
      - as ``fh_store``
+   * - ``walk_next_error``
+     - in
+     - 1
+     - with ``walk_next_valid``: the walk copy entry of that lookup was
+       uncorrectable. The lane engine that made the lookup poisons every
+       payload entry of the fragment that reaches the lane buffer from the
+       next cycle on, so the fragment leaves with its CRC inverted (each
+       such entry also counts as uncorrectable at the egress side)
    * - ``lb_left_*``, ``lb_right_*``
      - out, in
      -
@@ -507,6 +622,197 @@ done pulse, or at once for a fragment it dropped before the store.
      - fragments whose chain was not returned because the descriptor and
        its page copy were both uncorrectable, since the last reset; stops
        at 255
+   * - ``ins_written``
+     - out
+     - 1
+     - pulse in the cycle after the write stage of a stored insertion,
+       which is the first cycle in which its list entry holds the fragment
+   * - ``ins_written_slot``, ``ins_written_pages``
+     - out
+     - 5, 5
+     - slot and page count of that fragment, valid with ``ins_written``
+   * - ``chain_loaded``
+     - out
+     - 1
+     - pulse in the cycle after the operation engine loaded a refused
+       chain into the free port, which is the first cycle in which
+       ``free_valid`` shows it
+   * - ``drain_idle``
+     - out
+     - 1
+     - register, high when in the cycle before the operation engine was in
+       its accept stage with its collector empty, no symbol table entry was
+       valid, every lane engine was idle, the free port was empty and no
+       fragment record was waiting for the trace unit
+   * - ``rebuild``
+     - in
+     - 1
+     - level from the store. Its first cycle makes every one of the 256
+       descriptors free as after a reset and empties the free FIFO, and so
+       does every further cycle. It must stay high until ``pool_ready``
+       has been high for a cycle. No descriptor is allocated or returned
+       while it is high, which the drain ensures; takes and trace-only
+       insertions go on
+   * - ``pool_ready``
+     - out
+     - 1
+     - register, high from the third cycle of ``rebuild`` to the first
+       cycle in which it is low again
+   * - ``descriptors_free``
+     - out
+     - 9
+     - register, the descriptors that can be allocated one cycle before:
+       never used since the last reset or refill, in the free FIFO, at its
+       head, or being fetched from it until the fetch is found
+       uncorrectable. 256 after a reset and a refill
+   * - ``leak_valid``, ``leak_cause``
+     - out
+     - 1, 4
+     - pulse with the cause of a leak that only a rebuild repairs, in
+       ``RECOVERY_STATUS.cause`` numbers: 3 descriptor and page copy both
+       uncorrectable, 4 list entry uncorrectable at an insertion, 5 list
+       entry uncorrectable at a take, 6 next-descriptor entry uncorrectable
+       where it is followed, 7 free FIFO entry uncorrectable. Events of one
+       cycle make one pulse with the first cause in that order
+   * - ``take_written``
+     - out
+     - 1
+     - pulse in the cycle after the write stage of a take that found the
+       scheduled symbol in its slot, whether it handed over the list or
+       read the entry uncorrectable
+   * - ``take_written_slot``, ``take_written_link``
+     - out
+     - 5, 3
+     - slot and link of that take, valid with ``take_written``
+   * - ``return_chain``, ``return_chain_pages``
+     - out
+     - 1, 5
+     - pulse in the cycle after a lane engine's chain was loaded into the
+       free port, and its page count (``free_pages``, valid with the
+       pulse)
+   * - ``return_descriptor``
+     - out
+     - 1
+     - pulse in the cycle after a lane engine's descriptor was written to
+       the free FIFO
+   * - ``return_slot``
+     - out
+     - 5
+     - the slot whose lists the lane engines hold, loaded by every take of
+       link 0
+   * - ``lanes_busy``
+     - out
+     - 8
+     - lane engine k is not idle. It stays busy until its last chain and
+       descriptor have been taken by the free port and the free FIFO
+
+The write stage of an insertion is cycle W, in which the list entry, the
+descriptor and the next pointer are written and the symbol table entry is
+made valid, all at the edge that ends W. ``ins_written`` is high in W + 1.
+A store that lowers its custody count at the edge that ends W + 1 counts
+the fragment up to W + 1. ``drain_idle`` is low in W + 1 because the
+engine was in its write stage in W, and from W + 2 on it is low for as long
+as the slot's symbol table entry stays valid, so no cycle sees the fragment
+in neither. A refused chain follows the same rule with the free port:
+``free_valid`` is high from W + 1, ``chain_loaded`` is high in W + 1, and
+``drain_idle`` is low from W + 2 until the cycle after the store takes the
+chain. A take hands its list over in its write stage, and the lane engine
+is busy from the next cycle until its last chain and descriptor have been
+passed on, so a list in a lane engine leaves no gap either.
+
+``drain_idle`` takes list occupancy from the symbol table. When no symbol
+table entry is valid, no list entry holds a list:
+
+* a list entry is written with a list only in the write stage of a stored
+  insertion, which makes its slot valid at the same edge or finds it valid;
+* a slot is made invalid only by the take of link 7 of the symbol it holds.
+  The takes of links 0 to 7 come in that order, each writes its list entry
+  empty, and between the first and the last of them no insertion writes a
+  list of that slot, because a fragment of another symbol is refused as a
+  table conflict and one of the same symbol as released;
+* a take that does not find the scheduled symbol in its slot changes
+  neither the slot nor its lists, and after a reset every list entry is
+  written empty before the first operation.
+
+The converse holds except between the first and the last take of a symbol,
+while its slot stays valid with lists already handed to the lane engines.
+The drain then waits only for the rest of those takes, which come before
+the last lane engine of that symbol finishes and so lie within the drain
+bound.
+
+``fh_slot_audit``
+~~~~~~~~~~~~~~~~~
+
+The slot audit checks per slot that every page and descriptor stored in the
+lists of a symbol comes back from the lane engines, whatever the traffic. It
+keeps, for each of the 32 slots, the pages and descriptors stored by
+insertions and not yet taken, in a register file of 32 entries of 12 and 9
+bits with a valid bit per entry, which the prototype maps to distributed
+RAM rather than block RAM. The first take of a slot
+moves its counts to a held pair and clears the entry. Every lane return then
+subtracts from the held pair, because all busy lane engines hold lists of
+the same slot (the first take of a symbol waits for every lane engine to be
+idle). The take of link 7 arms the check, which is made in the first cycle
+in which the lanes were all idle in the cycle before. A held pair that is
+not zero then is reported as a leak of that slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock and the sorter's unit reset
+   * - ``ins_written``, ``ins_written_slot``, ``ins_written_pages``
+     - in
+     - 1, 5, 5
+     - from ``fh_sorter``: adds the pages and one descriptor to the slot
+   * - ``take_written``, ``take_written_slot``, ``take_written_link``
+     - in
+     - 1, 5, 3
+     - from ``fh_sorter``: link 0 moves the slot's counts to the held pair,
+       link 7 arms the check
+   * - ``return_chain``, ``return_chain_pages``, ``return_descriptor``
+     - in
+     - 1, 5, 1
+     - from ``fh_sorter``: subtract the pages or one descriptor from the
+       held pair
+   * - ``return_slot``
+     - in
+     - 5
+     - from ``fh_sorter``; a return from another slot than the held one is
+       a simulation error
+   * - ``lanes_busy``
+     - in
+     - 8
+     - from ``fh_sorter``
+   * - ``leak_valid``, ``leak_slot``
+     - out
+     - 1, 5
+     - pulse after a check that found pages or descriptors of the slot not
+       returned
+
+No pipeline gap can make a false report. Every stored insertion of a symbol
+is written before its first take, because the operation engine runs one
+operation at a time and refuses later insertions of that symbol as
+released, and its ``ins_written`` reaches the audit at least five cycles
+before the first take's ``take_written``. A lane engine's return reaches
+the audit in the cycle after the free port or the free FIFO takes it, and
+the engine becomes idle a cycle later at the earliest, so every return of
+the slot is counted before the check. Insertions into other slots go to
+their own entries, so saturated traffic never delays a check. A slot whose
+lists are lost (an uncorrectable list entry at the take, a failed next
+pointer, a chain kept after a descriptor and page copy error, or a stored
+count miscorrected to a smaller one) is reported when its symbol has been
+released. The counts are modulo their widths, which exceed the largest
+number of pages (3,071) and descriptors (256) a slot can hold, so a leak
+always leaves a held pair that is not zero. The sorter is drained before
+every rebuild, so the audit needs no clear of its own and is reset with the
+sorter.
 
 ``fh_egress_side`` (one per side)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

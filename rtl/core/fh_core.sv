@@ -91,6 +91,21 @@ module fh_core
   logic [31:0] load_value;
   logic        load_allowed;
 
+  // store recovery between the store, the sorter and the slot audit
+  logic        sorter_ins_written;
+  logic [4:0]  sorter_ins_written_slot;
+  logic [4:0]  sorter_ins_written_pages;
+  logic        sorter_chain_loaded;
+  logic        sorter_drain_idle;
+  logic        store_rebuild;
+  logic        sorter_pool_ready;
+  logic [8:0]  sorter_descriptors_free;
+  logic        sorter_leak_valid;
+  logic [3:0]  sorter_leak_cause;
+  logic        store_walk_next_error;
+  logic        audit_leak_valid;
+  logic [4:0]  audit_leak_slot;
+
   // register bus
   logic        psel;
   logic        penable;
@@ -124,8 +139,9 @@ module fh_core
   logic [7:0]              st_wr_first;
   logic [7:0]              st_wr_last;
   logic [7:0]              st_wr_abort;
+  logic [7:0]              st_wr_cut;
   logic [7:0]              st_done_valid;
-  logic [7:0][1:0]         st_done_status;
+  logic [7:0][2:0]         st_done_status;
   logic [7:0][11:0]        st_done_first;
   logic [7:0][11:0]        st_done_last;
   logic [7:0][4:0]         st_done_pages;
@@ -141,7 +157,11 @@ module fh_core
   logic [7:0][15:0]        link_count;
   logic [7:0]              link_ecc_corrected;
   logic [7:0]              link_ecc_uncorrectable;
+  logic [7:0]              link_custody;
+  logic [7:0]              link_count_recovery;
   logic [31:0]             origin;
+  logic                    recovery_cutoff;
+  logic                    recovery_failed;
 
   logic       store_ready;
   logic [7:0] link_enable_effective;
@@ -184,11 +204,15 @@ module fh_core
       .st_wr_first(st_wr_first[l]),
       .st_wr_last(st_wr_last[l]),
       .st_wr_abort(st_wr_abort[l]),
+      .st_wr_cut(st_wr_cut[l]),
       .st_done_valid(st_done_valid[l]),
       .st_done_status(st_done_status[l]),
       .st_done_first(st_done_first[l]),
       .st_done_last(st_done_last[l]),
       .st_done_pages(st_done_pages[l]),
+      .recovery_cutoff(recovery_cutoff),
+      .recovery_failed(recovery_failed),
+      .custody(link_custody[l]),
       .ins_valid(ins_valid[l]),
       .ins_ready(ins_ready[l]),
       .ins_beat(ins_beat[l]),
@@ -199,6 +223,7 @@ module fh_core
       .estimate(link_estimate[l]),
       .estimate_valid(link_estimate_valid[l]),
       .count_inc(link_count[l]),
+      .count_recovery(link_count_recovery[l]),
       .ecc_corrected(link_ecc_corrected[l]),
       .ecc_uncorrectable(link_ecc_uncorrectable[l])
     );
@@ -229,10 +254,37 @@ module fh_core
   logic [7:0][11:0]  pages_held;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [11:0]       pages_leaked;
+  logic              leak_free_list;
+  logic              recovery_auto;
+  logic              recovery_start;
+  logic [15:0]       recovery_margin;
+  logic              recovery_request;
+  logic [3:0]        recovery_cause;
+  logic [1:0]        recovery_state;
+  logic [3:0]        recovery_last_cause;
+  logic [15:0]       recoveries;
+  logic [15:0]       recoveries_merged;
+  logic [11:0]       reclaimed_pages;
+  logic [8:0]        reclaimed_descriptors;
   logic              count_no_space;
   logic              count_quota;
   logic              count_corrected;
   logic              count_uncorrectable;
+
+  // Recovery requests of one cycle make one request with the lowest cause,
+  // registered on their way to the store.
+  always_ff @(posedge core_clk or negedge unit_rst_n[8]) begin
+    if (!unit_rst_n[8]) begin
+      recovery_request <= 1'b0;
+      recovery_cause <= RC_NONE;
+    end else begin
+      recovery_request <= recovery_start || leak_free_list || sorter_leak_valid || audit_leak_valid;
+      if (recovery_start) recovery_cause <= RC_HOST;
+      else if (leak_free_list) recovery_cause <= RC_FREE_LIST;
+      else if (sorter_leak_valid) recovery_cause <= sorter_leak_cause;
+      else recovery_cause <= RC_AUDIT;
+    end
+  end
 
   fh_store u_store (
     .clk(core_clk),
@@ -244,6 +296,7 @@ module fh_core
     .st_wr_first(st_wr_first),
     .st_wr_last(st_wr_last),
     .st_wr_abort(st_wr_abort),
+    .st_wr_cut(st_wr_cut),
     .st_done_valid(st_done_valid),
     .st_done_status(st_done_status),
     .st_done_first(st_done_first),
@@ -262,6 +315,7 @@ module fh_core
     .walk_page(walk_page),
     .walk_next_valid(walk_next_valid),
     .walk_next(walk_next),
+    .walk_next_error(store_walk_next_error),
     .free_valid(free_valid),
     .free_ready(free_ready),
     .free_link(free_link),
@@ -271,6 +325,27 @@ module fh_core
     .pages_free(pages_free),
     .pages_held(pages_held),
     .pages_leaked(pages_leaked),
+    .leak_free_list(leak_free_list),
+    .recovery_request(recovery_request),
+    .recovery_cause(recovery_cause),
+    .recovery_auto(recovery_auto),
+    .hold_limit(hold_limit),
+    .recovery_margin(recovery_margin),
+    .link_custody(link_custody),
+    .sorter_drain_idle(sorter_drain_idle),
+    .sorter_ins_written(sorter_ins_written),
+    .sorter_chain_loaded(sorter_chain_loaded),
+    .sorter_pool_ready(sorter_pool_ready),
+    .descriptors_free(sorter_descriptors_free),
+    .recovery_cutoff(recovery_cutoff),
+    .recovery_failed(recovery_failed),
+    .recovery_state(recovery_state),
+    .rebuild(store_rebuild),
+    .recovery_last_cause(recovery_last_cause),
+    .recoveries(recoveries),
+    .recoveries_merged(recoveries_merged),
+    .reclaimed_pages(reclaimed_pages),
+    .reclaimed_descriptors(reclaimed_descriptors),
     .ecc_inject_single(ecc_inject_single),
     .ecc_inject_double(ecc_inject_double),
     .count_no_space(count_no_space),
@@ -321,6 +396,16 @@ module fh_core
   logic              count_table_uncorrectable;
   logic [7:0]        chains_kept;
 
+  // strobes of the sorter for the slot audit
+  logic        sorter_take_written;
+  logic [4:0]  sorter_take_written_slot;
+  logic [2:0]  sorter_take_written_link;
+  logic        sorter_return_chain;
+  logic [4:0]  sorter_return_chain_pages;
+  logic        sorter_return_descriptor;
+  logic [4:0]  sorter_return_slot;
+  logic [7:0]  sorter_lanes_busy;
+
   fh_sorter u_sorter (
     .clk(core_clk),
     .rst_n(unit_rst_n[9]),
@@ -346,6 +431,7 @@ module fh_core
     .walk_page(walk_page),
     .walk_next_valid(walk_next_valid),
     .walk_next(walk_next),
+    .walk_next_error(store_walk_next_error),
     .free_valid(free_valid),
     .free_ready(free_ready),
     .free_link(free_link),
@@ -383,7 +469,44 @@ module fh_core
     .count_list_uncorrectable(count_list_uncorrectable),
     .count_table_corrected(count_table_corrected),
     .count_table_uncorrectable(count_table_uncorrectable),
-    .chains_kept(chains_kept)
+    .chains_kept(chains_kept),
+    .ins_written(sorter_ins_written),
+    .ins_written_slot(sorter_ins_written_slot),
+    .ins_written_pages(sorter_ins_written_pages),
+    .chain_loaded(sorter_chain_loaded),
+    .drain_idle(sorter_drain_idle),
+    .rebuild(store_rebuild),
+    .pool_ready(sorter_pool_ready),
+    .descriptors_free(sorter_descriptors_free),
+    .leak_valid(sorter_leak_valid),
+    .leak_cause(sorter_leak_cause),
+    .take_written(sorter_take_written),
+    .take_written_slot(sorter_take_written_slot),
+    .take_written_link(sorter_take_written_link),
+    .return_chain(sorter_return_chain),
+    .return_chain_pages(sorter_return_chain_pages),
+    .return_descriptor(sorter_return_descriptor),
+    .return_slot(sorter_return_slot),
+    .lanes_busy(sorter_lanes_busy)
+  );
+
+  // slot audit, on the sorter's reset because it follows only the sorter
+  fh_slot_audit u_slot_audit (
+    .clk(core_clk),
+    .rst_n(unit_rst_n[9]),
+    .ins_written(sorter_ins_written),
+    .ins_written_slot(sorter_ins_written_slot),
+    .ins_written_pages(sorter_ins_written_pages),
+    .take_written(sorter_take_written),
+    .take_written_slot(sorter_take_written_slot),
+    .take_written_link(sorter_take_written_link),
+    .return_chain(sorter_return_chain),
+    .return_chain_pages(sorter_return_chain_pages),
+    .return_descriptor(sorter_return_descriptor),
+    .return_slot(sorter_return_slot),
+    .lanes_busy(sorter_lanes_busy),
+    .leak_valid(audit_leak_valid),
+    .leak_slot(audit_leak_slot)
   );
 
   // egress sides
@@ -710,7 +833,7 @@ module fh_core
       logic [CLASS_COUNTERS-1:0] increment;
       mine = frag_taken && frag_record[2:0] == 3'(l);
       control = frag_record[12];
-      refused = sorter_refusal(frag_record[19:16]);
+      refused = sorter_refusal(frag_record[20:16]);
       increment = '0;
       increment[CC_STORED] = mine && control && frag_record[11];
       increment[CC_LATE] = mine && control && frag_record[8];
@@ -817,8 +940,9 @@ module fh_core
     .mdio_in(mdio_in)
   );
 
+  // a pending load also waits while a store recovery runs
   assign load_allowed = link_enable == '0 && sorter_empty
-                        && link_state == {8{LINK_DISABLED}};
+                        && link_state == {8{LINK_DISABLED}} && recovery_state == RS_IDLE;
 
   fh_regs u_regs (
     .clk(core_clk),
@@ -850,6 +974,19 @@ module fh_core
     .ecc_inject_single(ecc_inject_single),
     .ecc_inject_double(ecc_inject_double),
     .startup_request(startup_request),
+    .recovery_auto(recovery_auto),
+    .recovery_start(recovery_start),
+    .recovery_margin(recovery_margin),
+    .recovery_state(recovery_state),
+    .recovery_last_cause(recovery_last_cause),
+    .recovery_failed(recovery_failed),
+    .recoveries(recoveries),
+    .recoveries_merged(recoveries_merged),
+    .reclaimed_pages(reclaimed_pages),
+    .reclaimed_descriptors(reclaimed_descriptors),
+    .audit_leak_valid(audit_leak_valid),
+    .audit_leak_slot(audit_leak_slot),
+    .recovery_cutoff_inc(link_count_recovery),
     .air_time(air_time),
     .load_strobe(load_strobe),
     .load_value(load_value),

@@ -49,35 +49,53 @@ package fh_pkg;
   } link_state_t;
 
   // fragment reasons
-  typedef enum logic [3:0] {
-    R_STORED       = 4'd0,
-    R_EXPIRED      = 4'd1,
-    R_HOLD         = 4'd2,
-    R_NOT_ACQUIRED = 4'd3,
-    R_DISABLED     = 4'd4,
-    R_RANGE        = 4'd5,
-    R_SCHEDULE     = 4'd6,
-    R_CONFLICT     = 4'd7,
-    R_RELEASED     = 4'd8,
-    R_BUDGET       = 4'd9,
-    R_NO_DESC      = 4'd10,
-    R_NO_SPACE     = 4'd11,
-    R_QUOTA        = 4'd12,
-    R_ABORTED      = 4'd13,
-    R_LINK_ECC     = 4'd14,
-    R_LIST_ECC     = 4'd15
+  typedef enum logic [4:0] {
+    R_STORED       = 5'd0,
+    R_EXPIRED      = 5'd1,
+    R_HOLD         = 5'd2,
+    R_NOT_ACQUIRED = 5'd3,
+    R_DISABLED     = 5'd4,
+    R_RANGE        = 5'd5,
+    R_SCHEDULE     = 5'd6,
+    R_CONFLICT     = 5'd7,
+    R_RELEASED     = 5'd8,
+    R_BUDGET       = 5'd9,
+    R_NO_DESC      = 5'd10,
+    R_NO_SPACE     = 5'd11,
+    R_QUOTA        = 5'd12,
+    R_ABORTED      = 5'd13,
+    R_LINK_ECC     = 5'd14,
+    R_LIST_ECC     = 5'd15,
+    R_RECOVERY     = 5'd16
   } reason_t;
 
   // store done status
-  localparam logic [1:0] ST_STORED = 2'd0;
-  localparam logic [1:0] ST_NO_SPACE = 2'd1;
-  localparam logic [1:0] ST_QUOTA = 2'd2;
-  localparam logic [1:0] ST_ABORTED = 2'd3;
+  localparam logic [2:0] ST_STORED = 3'd0;
+  localparam logic [2:0] ST_NO_SPACE = 3'd1;
+  localparam logic [2:0] ST_QUOTA = 3'd2;
+  localparam logic [2:0] ST_ABORTED = 3'd3;
+  localparam logic [2:0] ST_RECOVERY = 3'd4;
+
+  // store recovery states
+  localparam logic [1:0] RS_IDLE = 2'd0;
+  localparam logic [1:0] RS_DRAIN = 2'd1;
+  localparam logic [1:0] RS_REBUILD = 2'd2;
+
+  // store recovery causes
+  localparam logic [3:0] RC_NONE = 4'd0;
+  localparam logic [3:0] RC_HOST = 4'd1;
+  localparam logic [3:0] RC_FREE_LIST = 4'd2;
+  localparam logic [3:0] RC_DESCRIPTOR = 4'd3;
+  localparam logic [3:0] RC_INSERT_LIST = 4'd4;
+  localparam logic [3:0] RC_TAKE_LIST = 4'd5;
+  localparam logic [3:0] RC_NEXT_DESCRIPTOR = 4'd6;
+  localparam logic [3:0] RC_FREE_FIFO = 4'd7;
+  localparam logic [3:0] RC_AUDIT = 4'd8;
 
   typedef struct packed {
     logic [2:0]  link;
     logic        store;
-    logic [3:0]  reason;
+    logic [4:0]  reason;
     logic        late;
     logic        early;
     logic        expired;
@@ -126,6 +144,9 @@ package fh_pkg;
   localparam logic [7:0] EV_OUTLIERS = 8'd4;
   localparam logic [7:0] EV_ACQUIRED = 8'd5;
   localparam logic [7:0] EV_LINK_UP = 8'd6;
+  localparam logic [7:0] EV_RECOVERY_DRAIN = 8'd7;
+  localparam logic [7:0] EV_RECOVERY_REBUILT = 8'd8;
+  localparam logic [7:0] EV_RECOVERY_FAILED = 8'd9;
 
   // per-link counter indices
   localparam int LC_FRAMES = 0;
@@ -164,7 +185,7 @@ package fh_pkg;
   endfunction
 
   // refusals made by the sorter at insertion
-  function automatic logic sorter_refusal(input logic [3:0] reason);
+  function automatic logic sorter_refusal(input logic [4:0] reason);
     // written out because Icarus has no inside operator
     return reason == R_CONFLICT || reason == R_RELEASED || reason == R_BUDGET
            || reason == R_NO_DESC || reason == R_LIST_ECC;
@@ -176,7 +197,7 @@ package fh_pkg;
     r = '0;
     r[7:0] = {TR_FRAGMENT, 1'b0, d.link};
     r[15:8] = {3'd0, d.control, d.reason == R_STORED, d.expired, d.early, d.late};
-    r[23:16] = {4'd0, d.reason};
+    r[23:16] = {3'd0, d.reason};
     r[31:24] = d.frag_index;
     r[63:32] = d.seq;
     r[95:64] = d.arrival;

@@ -36,6 +36,21 @@ module fh_regs
   output logic              ecc_inject_double,
   output logic              startup_request,
 
+  // store recovery
+  output logic              recovery_auto,
+  output logic              recovery_start,
+  output logic [15:0]       recovery_margin,
+  input  logic [1:0]        recovery_state,
+  input  logic [3:0]        recovery_last_cause,
+  input  logic              recovery_failed,
+  input  logic [15:0]       recoveries,
+  input  logic [15:0]       recoveries_merged,
+  input  logic [11:0]       reclaimed_pages,
+  input  logic [8:0]        reclaimed_descriptors,
+  input  logic              audit_leak_valid,
+  input  logic [4:0]        audit_leak_slot,
+  input  logic [7:0]        recovery_cutoff_inc,
+
   // time base
   output logic [31:0]       air_time,
   output logic              load_strobe,
@@ -110,6 +125,9 @@ module fh_regs
       ecc_inject_single <= ECC_INJECT_SINGLE_RESET;
       ecc_inject_double <= ECC_INJECT_DOUBLE_RESET;
       startup_request <= CONTROL_STARTUP_RESET;
+      recovery_auto <= RECOVERY_CONTROL_AUTO_ENABLE_RESET;
+      recovery_start <= RECOVERY_CONTROL_START_RESET;
+      recovery_margin <= RECOVERY_MARGIN_MARGIN_RESET;
       counters_clear <= CONTROL_COUNTERS_CLEAR_RESET;
       mdio_start <= 1'b0;
       mdio_command <= MDIO_COMMAND_RESET[MDIO_COMMAND_READ_LSB:MDIO_COMMAND_WRITE_DATA_LSB];
@@ -117,6 +135,7 @@ module fh_regs
       ecc_inject_single <= 1'b0;
       ecc_inject_double <= 1'b0;
       startup_request <= 1'b0;
+      recovery_start <= 1'b0;
       mdio_start <= 1'b0;
       // the clear is taken from the setup phase, so that it acts at the end
       // of the access cycle, like every other write
@@ -154,6 +173,12 @@ module fh_regs
             ecc_inject_single <= pwdata[ECC_INJECT_SINGLE_LSB];
             ecc_inject_double <= pwdata[ECC_INJECT_DOUBLE_LSB];
           end
+          RECOVERY_CONTROL_ADDRESS: begin
+            recovery_auto <= pwdata[RECOVERY_CONTROL_AUTO_ENABLE_LSB];
+            recovery_start <= pwdata[RECOVERY_CONTROL_START_LSB];
+          end
+          RECOVERY_MARGIN_ADDRESS:
+            recovery_margin <= pwdata[RECOVERY_MARGIN_MARGIN_LSB +: RECOVERY_MARGIN_MARGIN_WIDTH];
           // a command written while a frame runs is ignored
           MDIO_COMMAND_ADDRESS:
             if (!mdio_busy && !mdio_start) begin
@@ -185,6 +210,32 @@ module fh_regs
       if (write && paddr == CONTROL_ADDRESS && pwdata[CONTROL_LOAD_REQUEST_LSB] && !load_pending)
         load_pending <= 1'b1;
     end
+  end
+
+  // slot audit result, kept until a core reset
+  logic       audit_found;
+  logic [4:0] audit_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      audit_found <= RECOVERY_STATUS_AUDIT_FOUND_RESET;
+      audit_slot <= RECOVERY_STATUS_AUDIT_SLOT_RESET;
+    end else if (audit_leak_valid) begin
+      audit_found <= 1'b1;
+      audit_slot <= audit_leak_slot;
+    end
+  end
+
+  // Fragments cut off by recoveries, per link: 16-bit flops, read without
+  // the counter wait and cleared with the counters
+  logic [7:0][15:0] cutoff_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) cutoff_count <= '0;
+    else
+      for (int l = 0; l < 8; l++)
+        if (counters_clear) cutoff_count[l] <= '0;
+        else if (recovery_cutoff_inc[l] && cutoff_count[l] != '1) cutoff_count[l] <= cutoff_count[l] + 1'b1;
   end
 
   // counters: an SRAM of 32-bit values, visited in turn by a scan that adds
@@ -495,6 +546,7 @@ module fh_regs
 
   logic [31:0] control_value;
   logic [31:0] status_value;
+  logic [31:0] recovery_status_value;
   logic [19:0] ring_fill;
 
   assign ring_fill = trace_ring_write - trace_ring_read;
@@ -516,6 +568,12 @@ module fh_regs
     status_value[STATUS_SORTER_EMPTY_LSB] = sorter_empty;
     status_value[STATUS_STORE_READY_LSB] = store_ready;
   end
+
+  assign recovery_status_value = place(32'(recovery_state), RECOVERY_STATUS_STATE_LSB)
+                                 | place(32'(recovery_last_cause), RECOVERY_STATUS_CAUSE_LSB)
+                                 | place(32'(recovery_failed), RECOVERY_STATUS_DRAIN_FAILED_LSB)
+                                 | place(32'(audit_slot), RECOVERY_STATUS_AUDIT_SLOT_LSB)
+                                 | place(32'(audit_found), RECOVERY_STATUS_AUDIT_FOUND_LSB);
 
   // read select, an and-or over the decoded word address
   always_comb begin
@@ -559,7 +617,20 @@ module fh_regs
                             place(32'(pages_leaked), STORE_LEAKS_PAGES_LEAKED_LSB)
                             | place(32'(chains_kept), STORE_LEAKS_CHAINS_KEPT_LSB));
     read_value |= read_word(paddr, TRACE_RING_DISCARDED_ADDRESS, trace_discarded);
+    read_value |= read_word(paddr, RECOVERY_CONTROL_ADDRESS,
+                            place(32'(recovery_auto), RECOVERY_CONTROL_AUTO_ENABLE_LSB));
+    read_value |= read_word(paddr, RECOVERY_MARGIN_ADDRESS,
+                            place(32'(recovery_margin), RECOVERY_MARGIN_MARGIN_LSB));
+    read_value |= read_word(paddr, RECOVERY_STATUS_ADDRESS, recovery_status_value);
+    read_value |= read_word(paddr, RECOVERY_COUNT_ADDRESS,
+                            place(32'(recoveries), RECOVERY_COUNT_RECOVERIES_LSB)
+                            | place(32'(recoveries_merged), RECOVERY_COUNT_MERGED_LSB));
+    read_value |= read_word(paddr, RECOVERY_RECLAIMED_ADDRESS,
+                            place(32'(reclaimed_pages), RECOVERY_RECLAIMED_PAGES_LSB)
+                            | place(32'(reclaimed_descriptors), RECOVERY_RECLAIMED_DESCRIPTORS_LSB));
     for (int l = 0; l < 8; l++) begin
+      read_value |= read_word(paddr, 12'(RECOVERY_CUTOFF_BASE + l * RECOVERY_CUTOFF_L_STRIDE),
+                              place(32'(cutoff_count[l]), RECOVERY_CUTOFF_COUNT_LSB));
       read_value |= read_word(paddr, 12'(LINK_ESTIMATE_BASE + l * LINK_ESTIMATE_L_STRIDE), link_estimate[l]);
       read_value |= read_word(paddr, 12'(LINK_STATE_BASE + l * LINK_STATE_L_STRIDE),
                               place(32'(link_state[l]), LINK_STATE_STATE_LSB)

@@ -52,11 +52,17 @@ module fh_link
   output logic         st_wr_first,
   output logic         st_wr_last,
   output logic         st_wr_abort,
+  output logic         st_wr_cut,
   input  logic         st_done_valid,
-  input  logic [1:0]   st_done_status,
+  input  logic [2:0]   st_done_status,
   input  logic [11:0]  st_done_first,
   input  logic [11:0]  st_done_last,
   input  logic [4:0]   st_done_pages,
+
+  // store recovery
+  input  logic         recovery_cutoff,
+  input  logic         recovery_failed,
+  output logic         custody,
 
   // sorter insertion
   output logic         ins_valid,
@@ -72,6 +78,7 @@ module fh_link
   output logic [31:0]  estimate,
   output logic         estimate_valid,
   output logic [15:0]  count_inc,
+  output logic         count_recovery,
   output logic         ecc_corrected,
   output logic         ecc_uncorrectable
 );
@@ -116,6 +123,20 @@ module fh_link
     cfg_acquire_count   <= acquire_count;
     cfg_loss_count      <= loss_count;
   end
+
+  // the store's recovery cut-off, copied for the same reason
+  logic cutoff;
+  logic cutoff_failed;
+
+  (* keep *)
+  always_ff @(posedge core_clk or negedge core_rst_n)
+    if (!core_rst_n) begin
+      cutoff <= 1'b0;
+      cutoff_failed <= 1'b0;
+    end else begin
+      cutoff <= recovery_cutoff;
+      cutoff_failed <= recovery_failed;
+    end
 
   // time copies for the stamps
   logic [31:0] rx_air_gray;
@@ -352,6 +373,9 @@ module fh_link
     .judge_store,
     .abort_direct,
     .abort_ecc,
+    .cutoff,
+    .cut            (st_wr_cut),
+    .custody,
     .arrival        (frame_time),
     .seq            (frame_seq),
     .symbol_time,
@@ -379,7 +403,8 @@ module fh_link
     .count_late,
     .count_early,
     .count_expired,
-    .count_dropped
+    .count_dropped,
+    .count_recovery
   );
 
   // descriptors and trace records leave in beats
@@ -478,6 +503,8 @@ module fh_link
     .resp_t4         (frame_time),
     .frames_read,
     .verdict,
+    .cutoff,
+    .cutoff_failed,
     .tx_active       (core_tx_active),
     .req_toggle,
     .req_seq,

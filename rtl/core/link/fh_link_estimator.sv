@@ -28,6 +28,10 @@ module fh_link_estimator
   input  logic [15:0]  frames_read,
   input  logic         verdict,
 
+  // store recovery cut-off, the link's own copy
+  input  logic         cutoff,
+  input  logic         cutoff_failed,
+
   // request handshake with the transmit side
   input  logic         tx_active,
   output logic         req_toggle,
@@ -81,6 +85,8 @@ module fh_link_estimator
   // one action a cycle, each with room for two records
   logic [1:0]  record_count;
   logic        idle;
+  logic        boundary_waiting;
+  logic        boundary_push;
   logic        do_change;
   logic        do_response;
   logic        do_request;
@@ -89,12 +95,15 @@ module fh_link_estimator
   logic        outstanding;
   logic        handshake_free;
 
+  // a queued recovery boundary record goes before any other action
   assign idle = !busy && record_count == '0;
   assign handshake_free = !tx_active || req_toggle == ack_toggle;
-  assign do_change = idle && change;
-  assign resp_ready = idle && !change;
+  assign boundary_push = idle && boundary_waiting;
+  assign do_change = idle && !boundary_waiting && change;
+  assign resp_ready = idle && !boundary_waiting && !change;
   assign do_response = resp_valid && resp_ready;
-  assign do_request = idle && !change && !resp_valid && requests_run && request_due && handshake_free;
+  assign do_request = idle && !boundary_waiting && !change && !resp_valid && requests_run && request_due
+                      && handshake_free;
 
   // response pipeline
   logic [4:0]  stage;
@@ -302,10 +311,63 @@ module fh_link_estimator
       count_requests <= tx_active && ack_toggle != ack_seen;
     end
 
+  // Recovery boundaries: the cut-off's rise (cause 7) and fall (cause 8, or 9
+  // after a failed drain) are noted with the frames read before that cycle
+  // and the air time, two deep, because the next recovery can start before
+  // the record of the last one's end has left.
+  logic             cutoff_last;
+  logic             boundary;
+  logic [1:0]       boundary_valid;
+  logic             boundary_write;
+  logic             boundary_read;
+  logic [1:0][1:0]  boundary_kind;
+  logic [1:0][15:0] boundary_frames;
+  logic [1:0][31:0] boundary_time;
+  logic [1:0]       head_kind;
+  logic [7:0]       boundary_cause;
+
+  assign boundary = cutoff != cutoff_last;
+  assign boundary_waiting = boundary_valid[boundary_read];
+  assign head_kind = boundary_kind[boundary_read];
+  assign boundary_cause = !head_kind[1] ? EV_RECOVERY_DRAIN
+                          : head_kind[0] ? EV_RECOVERY_FAILED : EV_RECOVERY_REBUILT;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      cutoff_last <= 1'b0;
+      boundary_valid <= '0;
+      boundary_write <= 1'b0;
+      boundary_read <= 1'b0;
+    end else begin
+      cutoff_last <= cutoff;
+      if (boundary) begin
+        boundary_valid[boundary_write] <= 1'b1;
+        boundary_write <= !boundary_write;
+      end
+      if (boundary_push) begin
+        boundary_valid[boundary_read] <= 1'b0;
+        boundary_read <= !boundary_read;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (boundary) begin
+      boundary_kind[boundary_write] <= {!cutoff, cutoff_failed};
+      boundary_frames[boundary_write] <= frames_read;
+      boundary_time[boundary_write] <= air_time;
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (rst_n && boundary && boundary_valid[boundary_write])
+      $error("fh_link_estimator: link %0d recovery boundary record overwritten", link_index);
+`endif
+
   // A link event record is pushed in the cycle of its change, and the records
   // of a response one cycle after its decision, once the estimate has settled.
   // The queue is empty whenever records are pushed, and a second record is
-  // always a link event.
+  // always a link event. A boundary record shows the state at its push, so
+  // the state it carries is that of the link's last event record.
   always_comb begin
     event_take = 1'b0;
     event_next = LINK_ACQUIRING;
@@ -332,7 +394,7 @@ module fh_link_estimator
     end
   end
 
-  assign event_alone = event_take && !stage[3];
+  assign event_alone = (event_take && !stage[3]) || boundary_push;
   assign record_push = event_alone ? 2'd1 : stage[4] ? exchange_records : 2'd0;
 
   // The exchange fields stay in the response registers, which hold still until
@@ -342,7 +404,12 @@ module fh_link_estimator
   assign exchange_clear = event_alone || (ev_valid && ev_ready);
 
   always_ff @(posedge clk) begin
-    if (event_take) begin
+    if (boundary_push) begin
+      shown_next <= state;
+      shown_cause <= boundary_cause;
+      shown_frames <= boundary_frames[boundary_read];
+      shown_time <= boundary_time[boundary_read];
+    end else if (event_take) begin
       shown_next <= event_next;
       shown_cause <= event_cause;
       shown_frames <= frames_now;

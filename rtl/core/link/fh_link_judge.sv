@@ -18,6 +18,9 @@ module fh_link_judge
   output logic        judge_store,
   input  logic        abort_direct,
   input  logic        abort_ecc,
+  input  logic        cutoff,
+  output logic        cut,
+  output logic        custody,
   input  logic [31:0] arrival,
   input  logic [31:0] seq,
   input  logic [31:0] symbol_time,
@@ -38,7 +41,7 @@ module fh_link_judge
 
   // store outcome
   input  logic        st_done_valid,
-  input  logic [1:0]  st_done_status,
+  input  logic [2:0]  st_done_status,
   input  logic [11:0] st_done_first,
   input  logic [11:0] st_done_last,
   input  logic [4:0]  st_done_pages,
@@ -51,7 +54,8 @@ module fh_link_judge
   output logic        count_late,
   output logic        count_early,
   output logic        count_expired,
-  output logic        count_dropped
+  output logic        count_dropped,
+  output logic        count_recovery
 );
 
   // The schedule divides T - origin by restoring division, one quotient bit a
@@ -140,7 +144,7 @@ module fh_link_judge
   logic        early;
   logic        expired;
   logic        hold_ok;
-  logic [3:0]  reason;
+  reason_t     reason;
   logic        flag_late;
   logic        flag_early;
   logic        flag_expired;
@@ -210,12 +214,25 @@ module fh_link_judge
   assign judge_done = stage_decide;
   assign judge_store = reason == R_STORED;
 
+  // A fragment judged while the store's recovery cut-off is on is tagged at
+  // its verdict. Its words still go to the store, which discards them, and
+  // it leaves with reason 16 unless the judge refused it for its own reason.
+  logic cut_tag;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) cut_tag <= 1'b0;
+    else if (judge_accept) cut_tag <= cutoff;
+
+  assign cut = cut_tag;
+
   // two places in fragment order: a verdict fills the back, the head is offered
   // to the sorter, and a stored fragment waits for its done pulse
   desc_t   head;
   desc_t   back;
-  logic [4:0] head_now;
-  logic [4:0] back_now;
+  logic [5:0] head_now;
+  logic [5:0] back_now;
+  logic    head_keep;
+  logic    back_keep;
   logic    head_valid;
   logic    head_wait;
   logic    back_valid;
@@ -235,6 +252,7 @@ module fh_link_judge
       ST_NO_SPACE: done_reason = R_NO_SPACE;
       ST_QUOTA:    done_reason = R_QUOTA;
       ST_ABORTED:  done_reason = R_ABORTED;
+      ST_RECOVERY: done_reason = R_RECOVERY;
       default:     done_reason = R_STORED;
     endcase
 
@@ -248,15 +266,18 @@ module fh_link_judge
 
   // Store bit and reason after the store outcome or an abort. A fragment
   // aborted for a link buffer error keeps reason 14 from its abort word until
-  // the store reports the abort.
-  function automatic logic [4:0] outcome(input logic [4:0] held, input logic done, input logic abort,
+  // the store reports the abort. A cut-off fragment keeps reason 16 whatever
+  // happens to its words, since none of them is stored.
+  function automatic logic [5:0] outcome(input logic [5:0] held, input logic done, input logic abort,
                                          input logic ecc);
-    logic [4:0] r;
+    logic [5:0] r;
     r = held;
-    if (done && st_done_status != ST_STORED)
-      r = {1'b0, st_done_status == ST_ABORTED && held[3:0] == R_LINK_ECC ? R_LINK_ECC : done_reason};
-    if (abort) r = {1'b0, ecc ? R_LINK_ECC : R_ABORTED};
-    else if (ecc) r = {held[4], R_LINK_ECC};
+    if (held[4:0] != R_RECOVERY) begin
+      if (done && st_done_status != ST_STORED)
+        r = {1'b0, st_done_status == ST_ABORTED && held[4:0] == R_LINK_ECC ? R_LINK_ECC : done_reason};
+      if (abort) r = {1'b0, ecc ? R_LINK_ECC : R_ABORTED};
+      else if (ecc) r = {held[5], R_LINK_ECC};
+    end
     return r;
   endfunction
 
@@ -280,6 +301,10 @@ module fh_link_judge
       count_early <= 1'b0;
       count_expired <= 1'b0;
       count_dropped <= 1'b0;
+      count_recovery <= 1'b0;
+      head_keep <= 1'b0;
+      back_keep <= 1'b0;
+      custody <= 1'b0;
     end else begin
       if (move) begin
         head_valid <= 1'b1;
@@ -302,6 +327,14 @@ module fh_link_judge
       count_early <= pop && head.early;
       count_expired <= pop && head.expired;
       count_dropped <= pop && head.reason != R_STORED;
+      count_recovery <= pop && head.reason == R_RECOVERY;
+
+      // custody of a fragment that may hold pages, from its verdict until
+      // its descriptor's last beat has left
+      if (move) head_keep <= back_keep;
+      if (stage_decide) back_keep <= judge_store && !cut_tag;
+      custody <= (judge_accept && !cutoff) || ((stage_edges || stage_decide) && !cut_tag)
+                 || (back_valid && back_keep) || (head_valid && head_keep);
     end
 
   // the page fields take the done pulse directly; the other fields move as a whole
@@ -317,8 +350,8 @@ module fh_link_judge
     if (judge_accept) back.deadline <= symbol_time + deadline_offset;
     if (stage_decide) begin
       back.link <= link_index;
-      back.store <= judge_store;
-      back.reason <= reason;
+      back.store <= judge_store && !cut_tag;
+      back.reason <= judge_store && cut_tag ? R_RECOVERY : reason;
       back.late <= flag_late;
       back.early <= flag_early;
       back.expired <= flag_expired;
@@ -348,6 +381,13 @@ module fh_link_judge
   always @(posedge clk)
     if (st_done_valid && !(head_valid && head_wait) && !(back_valid && back_wait))
       $error("fh_link_judge: store done without a waiting fragment");
+
+  // a recovery outcome belongs exactly to the fragments cut off at their verdict
+  always @(posedge clk)
+    if (rst_n && st_done_valid
+        && ((st_done_status == ST_RECOVERY) != ((done_head ? head.reason : back.reason) == R_RECOVERY)))
+      $error("fh_link_judge: store status %0d for a fragment with reason %0d", st_done_status,
+             done_head ? head.reason : back.reason);
 `endif
 
 endmodule

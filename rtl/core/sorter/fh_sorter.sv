@@ -36,6 +36,7 @@ module fh_sorter
   output logic [PAGE_BITS-1:0]       walk_page,
   input  logic                       walk_next_valid,
   input  logic [PAGE_BITS-1:0]       walk_next,
+  input  logic                       walk_next_error,
 
   // store free port
   output logic                       free_valid,
@@ -69,6 +70,28 @@ module fh_sorter
   output logic [127:0]               frag_record,
 
   output logic                       empty,
+
+  // store recovery
+  output logic                       ins_written,
+  output logic [4:0]                 ins_written_slot,
+  output logic [4:0]                 ins_written_pages,
+  output logic                       chain_loaded,
+  output logic                       drain_idle,
+  input  logic                       rebuild,
+  output logic                       pool_ready,
+  output logic [8:0]                 descriptors_free,
+  output logic                       leak_valid,
+  output logic [3:0]                 leak_cause,
+
+  // slot audit
+  output logic                       take_written,
+  output logic [4:0]                 take_written_slot,
+  output logic [2:0]                 take_written_link,
+  output logic                       return_chain,
+  output logic [4:0]                 return_chain_pages,
+  output logic                       return_descriptor,
+  output logic [4:0]                 return_slot,
+  output logic [LINKS-1:0]           lanes_busy,
 
   // counter increments
   output logic                       count_conflict,
@@ -156,6 +179,8 @@ module fh_sorter
   logic [4:0]            refuse_pages;
   logic                  symbols_valid;
   logic                  ops_busy;
+  logic                  operation_take;
+  logic [4:0]            written_slot;
 
   // side state
   logic [1:0]            side_open;
@@ -193,6 +218,7 @@ module fh_sorter
   logic [31:0]                      lane_deadline;
   logic [31:0]                      lane_release_cycle;
   logic [LINKS-1:0]                 unit_poison;
+  logic [LINKS-1:0]                 payload_poison;
   logic [LINKS-1:0]                 unit_grant;
   logic [LINKS-1:0]                 unit_consumed;
   logic [LINKS-1:0]                 read_returned;
@@ -233,6 +259,8 @@ module fh_sorter
   logic [2:0]            desc_last;
   logic [2:0]            desc_lane;
   logic                  desc_any;
+  logic                  chain_lost;
+  logic                  next_lost;
 
   // walk routing
   logic [2:0]            walk_last;
@@ -322,8 +350,15 @@ module fh_sorter
     .frag_valid,
     .frag_ready,
     .frag_record,
+    .ins_written,
+    .chain_loaded,
+    .take_written,
+    .written_slot,
+    .written_link  (take_written_link),
+    .written_pages (ins_written_pages),
     .symbols_valid,
     .busy          (ops_busy),
+    .operation_take,
     .count_conflict,
     .count_released,
     .count_budget,
@@ -340,6 +375,8 @@ module fh_sorter
     .pop       (free_pop),
     .push      (release_any),
     .push_index(release_index[release_lane]),
+    .refill    (rebuild),
+    .free_count(descriptors_free),
     .count_corrected    (free_corrected),
     .count_uncorrectable(free_uncorrectable)
   );
@@ -482,6 +519,8 @@ module fh_sorter
   // of a list's last descriptor was never written for this list, so its
   // outcome is not judged.
   assign next_followed = table_pipe_valid[READ_LATENCY-1] && desc_follow[table_pipe_lane[READ_LATENCY-1]];
+  assign next_lost = next_followed && next_rd_double;
+  assign chain_lost = table_pipe_valid[READ_LATENCY-1] && entry_rd_double && pages_rd_double;
 
   fh_event_merge #(
     .SOURCES     (4),
@@ -501,7 +540,7 @@ module fh_sorter
   ) table_uncorrectable_merge (
     .clk,
     .rst_n,
-    .source_event({free_uncorrectable, next_followed && next_rd_double,
+    .source_event({free_uncorrectable, next_lost,
                    table_pipe_valid[READ_LATENCY-1] && pages_rd_double,
                    table_pipe_valid[READ_LATENCY-1] && entry_rd_double}),
     .merged_event(count_table_uncorrectable)
@@ -510,9 +549,21 @@ module fh_sorter
   // a descriptor whose page fields fail in both tables keeps its chain
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) chains_kept <= '0;
-    else if (table_pipe_valid[READ_LATENCY-1] && entry_rd_double && pages_rd_double
-             && chains_kept != '1)
-      chains_kept <= chains_kept + 1'b1;
+    else if (chain_lost && chains_kept != '1) chains_kept <= chains_kept + 1'b1;
+
+  // Leaks that only a rebuild repairs. Events of one cycle make one report,
+  // because a recovery takes them all.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      leak_valid <= 1'b0;
+      leak_cause <= '0;
+    end else begin
+      leak_valid <= chain_lost || count_list_uncorrectable || next_lost || free_uncorrectable;
+      if (chain_lost) leak_cause <= 4'd3;
+      else if (count_list_uncorrectable) leak_cause <= operation_take ? 4'd5 : 4'd4;
+      else if (next_lost) leak_cause <= 4'd6;
+      else leak_cause <= 4'd7;
+    end
 
   // next-page lookups, round robin over the lane engines
   always_comb begin
@@ -574,10 +625,12 @@ module fh_sorter
       lane_symbol <= '0;
       lane_deadline <= '0;
       lane_release_cycle <= '0;
+      return_slot <= '0;
     end else if (hand_valid[0]) begin
       lane_symbol <= schedule_symbol;
       lane_deadline <= schedule_deadline;
       lane_release_cycle <= schedule_release_cycle;
+      return_slot <= written_slot;
     end
 
   for (genvar lane = 0; lane < LINKS; lane++) begin : g_lane
@@ -622,6 +675,7 @@ module fh_sorter
       .walk_grant        (walk_grant[lane]),
       .walk_valid        (walk_returned[lane]),
       .walk_next,
+      .walk_next_error,
       .unit_request      (unit_request[lane]),
       .unit_payload      (unit_payload[lane]),
       .unit_pair         (unit_pair[lane]),
@@ -637,6 +691,7 @@ module fh_sorter
       .unit_index        (unit_index[lane]),
       .unit_count        (unit_count[lane]),
       .unit_poison       (unit_poison[lane]),
+      .payload_poison    (payload_poison[lane]),
       .unit_grant        (unit_grant[lane]),
       .unit_consumed     (unit_consumed[lane]),
       .read_returned     (read_returned[lane]),
@@ -675,6 +730,7 @@ module fh_sorter
     .unit_index     (unit_index[3:0]),
     .unit_count     (unit_count[3:0]),
     .unit_poison    (unit_poison[3:0]),
+    .payload_poison (payload_poison[3:0]),
     .unit_grant     (unit_grant[3:0]),
     .unit_consumed  (unit_consumed[3:0]),
     .read_returned  (read_returned[3:0]),
@@ -717,6 +773,7 @@ module fh_sorter
     .unit_index     (unit_index[7:4]),
     .unit_count     (unit_count[7:4]),
     .unit_poison    (unit_poison[7:4]),
+    .payload_poison (payload_poison[7:4]),
     .unit_grant     (unit_grant[7:4]),
     .unit_consumed  (unit_consumed[7:4]),
     .read_returned  (read_returned[7:4]),
@@ -809,6 +866,22 @@ module fh_sorter
     if (!rst_n) release_last <= 3'(LINKS - 1);
     else if (release_any) release_last <= release_lane;
 
+  // returns of the lane engines, a cycle after they are taken; the pages
+  // are those now in the free port
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      return_chain <= 1'b0;
+      return_descriptor <= 1'b0;
+    end else begin
+      return_chain <= free_load && !refuse_load && chain_any;
+      return_descriptor <= release_any;
+    end
+
+  assign return_chain_pages = free_pages;
+  assign ins_written_slot = written_slot;
+  assign take_written_slot = written_slot;
+  assign lanes_busy = lane_busy;
+
   // status and counters
   logic idle;
 
@@ -831,11 +904,36 @@ module fh_sorter
   // of its last. It leaves out the restart compare to keep the load path short.
   assign empty = idle && !take_due;
 
+  // The drain needs the same registered state, with the take due left out.
+  assign drain_idle = idle;
+
+  // The free FIFO is refilled in the first cycle of a rebuild. A fetch
+  // issued in that cycle returns two cycles later and is dropped while the
+  // rebuild lasts, so the pool is ready from the third cycle.
+  logic rebuild_seen;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      rebuild_seen <= 1'b0;
+      pool_ready <= 1'b0;
+    end else begin
+      rebuild_seen <= rebuild;
+      pool_ready <= rebuild && rebuild_seen;
+    end
+
 `ifndef SYNTHESIS
   always_ff @(posedge clk or negedge rst_n)
     if (rst_n && (entry_rd_valid != table_pipe_valid[READ_LATENCY-1]
                   || next_rd_valid != table_pipe_valid[READ_LATENCY-1]))
       $error("fh_sorter: descriptor table read out of step");
+
+  logic pool_ready_before;
+
+  always_ff @(posedge clk) pool_ready_before <= pool_ready;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (rst_n && rebuild_seen && !rebuild && !pool_ready_before)
+      $error("fh_sorter: rebuild ended before the descriptor pool was ready");
 
   always_ff @(posedge clk or negedge rst_n)
     if (rst_n && walk_next_valid != walk_pipe_valid[STORE_WALK_LATENCY-1])

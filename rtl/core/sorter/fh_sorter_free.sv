@@ -13,6 +13,10 @@ module fh_sorter_free
   input  logic       push,
   input  logic [7:0] push_index,
 
+  // every descriptor free again, held while high
+  input  logic       refill,
+  output logic [8:0] free_count,
+
   output logic       count_corrected,
   output logic       count_uncorrectable
 );
@@ -73,6 +77,7 @@ module fh_sorter_free
       head_valid <= 1'b0;
       head <= '0;
       fetching <= 1'b0;
+      free_count <= 9'(DESCRIPTORS);
       count_corrected <= 1'b0;
       count_uncorrectable <= 1'b0;
     end else begin
@@ -96,12 +101,29 @@ module fh_sorter_free
         head_valid <= 1'b1;
         head <= push_index;
       end else if (pop && !fresh_left) head_valid <= 1'b0;
+
+      // Refill as after reset. A fetch in flight when the refill starts
+      // returns while it is still held, so its entry is dropped too.
+      if (refill) begin
+        fresh <= '0;
+        rd_pointer <= wr_pointer;
+        stored <= '0;
+        fetching <= 1'b0;
+        head_valid <= 1'b0;
+      end
+
+      // a fetch in flight still counts as free until it is found bad
+      free_count <= 9'(DESCRIPTORS) - fresh + stored + 9'(head_valid) + 9'(fetching);
     end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk or negedge rst_n)
     if (rst_n && pop && !available)
       $error("fh_sorter: descriptor taken from an empty free list");
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (rst_n && refill && (pop || push))
+      $error("fh_sorter: descriptor taken or returned during a refill");
 `endif
 
 endmodule

@@ -45,6 +45,7 @@ module fh_sorter_lane
   input  logic                 walk_grant,
   input  logic                 walk_valid,
   input  logic [PAGE_BITS-1:0] walk_next,
+  input  logic                 walk_next_error,
 
   // lane buffer units
   output logic                 unit_request,
@@ -62,6 +63,7 @@ module fh_sorter_lane
   output logic [7:0]           unit_index,
   output logic [7:0]           unit_count,
   output logic                 unit_poison,
+  output logic                 payload_poison,
   input  logic                 unit_grant,
   input  logic                 unit_consumed,
   input  logic                 read_returned,
@@ -250,6 +252,7 @@ module fh_sorter_lane
       page_number <= '0;
       page_ahead_valid <= 1'b0;
       walking <= 1'b0;
+      payload_poison <= 1'b0;
       reads_out <= '0;
       chain_valid <= 1'b0;
       release_valid <= 1'b0;
@@ -270,6 +273,10 @@ module fh_sorter_lane
         walking <= 1'b0;
         page_ahead_valid <= 1'b1;
       end
+
+      // The rest of the fragment may come from wrong pages, so every entry
+      // that arrives from here on is poisoned.
+      if (walk_valid && walk_next_error) payload_poison <= 1'b1;
 
       case (state)
         // A class without a stored fragment marks with its saturated
@@ -355,6 +362,7 @@ module fh_sorter_lane
             release_valid <= 1'b1;
             release_index <= current;
             page_ahead_valid <= 1'b0;
+            payload_poison <= 1'b0;
             sent <= sent + 1'b1;
             current <= following;
             send <= keep;

@@ -59,8 +59,18 @@ module fh_sorter_ops
   input  logic                    frag_ready,
   output logic [127:0]            frag_record,
 
+  // write stage of a stored insertion or of a take that found its symbol,
+  // and a refused chain loaded into the free port, each a cycle after it
+  output logic                    ins_written,
+  output logic                    chain_loaded,
+  output logic                    take_written,
+  output logic [4:0]              written_slot,
+  output logic [2:0]              written_link,
+  output logic [4:0]              written_pages,
+
   output logic                    symbols_valid,
   output logic                    busy,
+  output logic                    operation_take,
   output logic                    count_conflict,
   output logic                    count_released,
   output logic                    count_budget,
@@ -240,8 +250,8 @@ module fh_sorter_ops
     if (input_accept || collecting)
       input_word <= {ins_beat[input_link], input_word[DESC_BEAT*DESC_BEATS-1:DESC_BEAT]};
 
-  if ($bits(desc_t) + 3 != DESC_BEAT * DESC_BEATS) begin : g_beat_check
-    $error("fh_sorter_ops: a descriptor and its pad do not fill the beats");
+  if ($bits(desc_t) >= DESC_BEAT * DESC_BEATS) begin : g_beat_check
+    $error("fh_sorter_ops: a descriptor leaves no pad bit in its beats");
   end
 
   assign {input_pad, input_desc} = input_word;
@@ -528,6 +538,24 @@ module fh_sorter_ops
 
   always_ff @(posedge clk)
     if (write_go && !op_take) frag_record <= fragment_record(traced);
+
+  // The operation registers hold until the next accept, so they are still
+  // valid in the cycle after the write.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      ins_written <= 1'b0;
+      chain_loaded <= 1'b0;
+      take_written <= 1'b0;
+    end else begin
+      ins_written <= write_go && dec_append;
+      chain_loaded <= refuse_load;
+      take_written <= write_go && dec_take_clear;
+    end
+
+  assign written_slot = op_slot;
+  assign written_link = op_link;
+  assign written_pages = op_desc.pages;
+  assign operation_take = op_take;
 
   assign symbols_valid = |slot_valid;
   assign busy = stage != ACCEPT || input_full || collecting;

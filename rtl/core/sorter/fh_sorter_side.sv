@@ -23,6 +23,7 @@ module fh_sorter_side
   input  logic [3:0][7:0]           unit_index,
   input  logic [3:0][7:0]           unit_count,
   input  logic [3:0]                unit_poison,
+  input  logic [3:0]                payload_poison,
   output logic [3:0]                unit_grant,
   output logic [3:0]                unit_consumed,
   output logic [3:0]                read_returned,
@@ -221,9 +222,9 @@ module fh_sorter_side
       second_lane <= arrive_lane;
       if (stage_payload[STAGES-1]) begin
         lb_wr_data <= rd_data[LANE_ENTRY-1:0];
-        lb_wr_poison <= rd_double_error;
+        lb_wr_poison <= rd_double_error || payload_poison[arrive_lane];
         second_data <= rd_data[STORE_WORD-1:LANE_ENTRY];
-        second_poison <= rd_double_error;
+        second_poison <= rd_double_error || payload_poison[arrive_lane];
       end else begin
         lb_wr_data <= arrive_entries[LANE_ENTRY-1:0];
         lb_wr_poison <= unit_poison[arrive_lane];

@@ -12,8 +12,9 @@ module fh_store
   input  logic [LINKS-1:0]                st_wr_first,
   input  logic [LINKS-1:0]                st_wr_last,
   input  logic [LINKS-1:0]                st_wr_abort,
+  input  logic [LINKS-1:0]                st_wr_cut,
   output logic [LINKS-1:0]                st_done_valid,
-  output logic [LINKS-1:0][1:0]           st_done_status,
+  output logic [LINKS-1:0][2:0]           st_done_status,
   output logic [LINKS-1:0][PAGE_BITS-1:0] st_done_first,
   output logic [LINKS-1:0][PAGE_BITS-1:0] st_done_last,
   output logic [LINKS-1:0][4:0]           st_done_pages,
@@ -34,6 +35,7 @@ module fh_store
   input  logic [PAGE_BITS-1:0]            walk_page,
   output logic                            walk_next_valid,
   output logic [PAGE_BITS-1:0]            walk_next,
+  output logic                            walk_next_error,
 
   // chain return
   input  logic                            free_valid,
@@ -46,6 +48,29 @@ module fh_store
   output logic [PAGE_BITS-1:0]            pages_free,
   output logic [LINKS-1:0][PAGE_BITS-1:0] pages_held,
   output logic [PAGE_BITS-1:0]            pages_leaked,
+  output logic                            leak_free_list,
+
+  // recovery
+  input  logic                            recovery_request,
+  input  logic [3:0]                      recovery_cause,
+  input  logic                            recovery_auto,
+  input  logic [31:0]                     hold_limit,
+  input  logic [15:0]                     recovery_margin,
+  input  logic [LINKS-1:0]                link_custody,
+  input  logic                            sorter_drain_idle,
+  input  logic                            sorter_ins_written,
+  input  logic                            sorter_chain_loaded,
+  input  logic                            sorter_pool_ready,
+  input  logic [8:0]                      descriptors_free,
+  output logic                            recovery_cutoff,
+  output logic                            recovery_failed,
+  output logic [1:0]                      recovery_state,
+  output logic                            rebuild,
+  output logic [3:0]                      recovery_last_cause,
+  output logic [15:0]                     recoveries,
+  output logic [15:0]                     recoveries_merged,
+  output logic [11:0]                     reclaimed_pages,
+  output logic [8:0]                      reclaimed_descriptors,
 
   input  logic                            ecc_inject_single,
   input  logic                            ecc_inject_double,
@@ -56,6 +81,10 @@ module fh_store
 );
 
   logic                 ready;
+  logic                 built;
+  logic                 rebuild_start;
+  logic                 allocator_idle;
+  logic                 first_page;
   logic                 page_available;
   logic [PAGE_BITS-1:0] page_next;
   logic                 free_empty;
@@ -81,12 +110,15 @@ module fh_store
     .clk,
     .rst_n,
     .enable(ready),
+    .cut_enable(built),
+    .rebuild_start,
     .st_wr_valid,
     .st_wr_ready,
     .st_wr_data,
     .st_wr_first,
     .st_wr_last,
     .st_wr_abort,
+    .st_wr_cut,
     .st_done_valid,
     .st_done_status,
     .st_done_first,
@@ -109,6 +141,7 @@ module fh_store
     .return_first,
     .return_last,
     .return_pages,
+    .first_page,
     .word_valid,
     .word_page,
     .word_index,
@@ -122,6 +155,9 @@ module fh_store
     .rst_n,
     .link_page_quota,
     .ready,
+    .built,
+    .rebuild_start,
+    .idle(allocator_idle),
     .page_available,
     .page_next,
     .free_empty,
@@ -146,9 +182,11 @@ module fh_store
     .walk_page,
     .walk_next_valid,
     .walk_next,
+    .walk_next_error,
     .pages_free,
     .pages_held,
     .pages_leaked,
+    .leak_free_list,
     .table_corrected,
     .table_uncorrectable
   );
@@ -172,6 +210,49 @@ module fh_store
     .rd_single_error,
     .rd_double_error
   );
+
+  fh_store_recovery recovery (
+    .clk,
+    .rst_n,
+    .recovery_request,
+    .recovery_cause,
+    .recovery_auto,
+    .hold_limit,
+    .recovery_margin,
+    .first_page,
+    .chain_returned(return_valid),
+    .sorter_ins_written,
+    .sorter_chain_loaded,
+    .link_custody,
+    .sorter_drain_idle,
+    .allocator_idle,
+    .list_ready(ready),
+    .sorter_pool_ready,
+    .pages_free,
+    .descriptors_free,
+    .rebuild_start,
+    .recovery_cutoff,
+    .recovery_failed,
+    .recovery_state,
+    .rebuild,
+    .last_cause(recovery_last_cause),
+    .recoveries,
+    .merged(recoveries_merged),
+    .reclaimed_pages,
+    .reclaimed_descriptors
+  );
+
+`ifndef SYNTHESIS
+  // during the rebuild only cut words may arrive, and nothing reads or returns pages
+  always_ff @(posedge clk or negedge rst_n)
+    if (rst_n && recovery_state == RS_REBUILD) begin
+      assert ((st_wr_valid & ~st_wr_cut) == '0)
+        else $error("fh_store: uncut word from links %b during the rebuild", st_wr_valid & ~st_wr_cut);
+      assert (!rd_valid && !walk_valid && !free_valid)
+        else $error("fh_store: read %b, walk %b or chain return %b during the rebuild", rd_valid, walk_valid,
+                    free_valid);
+    end
+`endif
 
   // next-page table errors share the store counters, so one of two events in the same cycle is lost
   assign count_corrected = rd_single_error || table_corrected;

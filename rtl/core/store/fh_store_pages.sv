@@ -5,6 +5,11 @@ module fh_store_pages
   input  logic                         rst_n,
   input  logic [11:0]                  link_page_quota,
   output logic                         ready,
+  output logic                         built,
+
+  // recovery rebuild
+  input  logic                         rebuild_start,
+  output logic                         idle,
 
   // allocation
   output logic                         page_available,
@@ -37,10 +42,12 @@ module fh_store_pages
   input  logic [PAGE_BITS-1:0]         walk_page,
   output logic                         walk_next_valid,
   output logic [PAGE_BITS-1:0]         walk_next,
+  output logic                         walk_next_error,
 
   output logic [PAGE_BITS-1:0]         pages_free,
   output logic [LINKS-1:0][PAGE_BITS-1:0] pages_held,
   output logic [PAGE_BITS-1:0]         pages_leaked,
+  output logic                         leak_free_list,
   output logic                         table_corrected,
   output logic                         table_uncorrectable
 );
@@ -52,7 +59,8 @@ module fh_store_pages
   localparam logic [PAGE_BITS-1:0] LAST_PAGE = 12'hBFF;
   localparam logic [PAGE_BITS-1:0] USABLE = PAGE_BITS'(PAGES_USED - 1);
 
-  // initialization walk
+  // Initialization walk, after a reset and again for a recovery's rebuild,
+  // which starts it over the same table with nothing in use.
   logic                 init_busy;
   logic [3:0]           init_bank;
   logic [7:0]           init_index;
@@ -72,6 +80,10 @@ module fh_store_pages
       init_busy <= 1'b1;
       init_bank <= '0;
       init_index <= '0;
+    end else if (rebuild_start) begin
+      init_busy <= 1'b1;
+      init_bank <= '0;
+      init_index <= '0;
     end else if (init_busy) begin
       if (init_page == LAST_PAGE) init_busy <= 1'b0;
       if (init_bank == LAST_BANK) begin
@@ -83,6 +95,11 @@ module fh_store_pages
     end
 
   assign ready = !init_busy;
+
+  // the first build after a reset; only a reset clears it
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) built <= 1'b0;
+    else if (!init_busy) built <= 1'b1;
 
   // sorter return holding register
   logic                 hold_valid;
@@ -125,6 +142,7 @@ module fh_store_pages
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) tail <= LAST_PAGE;
+    else if (rebuild_start) tail <= LAST_PAGE;
     else if (splice) tail <= splice_last;
 
   // Recovery of a failed allocation entry. The entry is read again from the
@@ -239,6 +257,15 @@ module fh_store_pages
       queue_write <= '0;
       queue_read <= '0;
       queue_count <= '0;
+    end else if (rebuild_start) begin
+      // the queue starts empty, as after a reset
+      pop_wait <= 1'b0;
+      pop_return <= 1'b0;
+      head <= '0;
+      list_avail <= '0;
+      queue_write <= '0;
+      queue_read <= '0;
+      queue_count <= '0;
     end else begin
       pop_wait <= pop;
       pop_return <= pop_wait;
@@ -278,6 +305,9 @@ module fh_store_pages
     if (!rst_n) begin
       free_count <= '0;
       pages_held <= '0;
+    end else if (rebuild_start) begin
+      free_count <= '0;
+      pages_held <= '0;
     end else begin
       if (init_busy) free_count <= init_page == LAST_PAGE ? USABLE : '0;
       else free_count <= free_base - PAGE_BITS'(taken);
@@ -296,10 +326,12 @@ module fh_store_pages
     if (!rst_n) begin
       pages_leaked <= '0;
       list_lost <= 1'b0;
+      leak_free_list <= 1'b0;
     end else begin
       pages_leaked <= leaked_sum[PAGE_BITS] ? '1 : leaked_sum[PAGE_BITS-1:0];
       if (lose) list_lost <= 1'b1;
-      else if (restart) list_lost <= 1'b0;
+      else if (restart || rebuild_start) list_lost <= 1'b0;
+      leak_free_list <= lose;
     end
 
   assign pages_free = free_count;
@@ -318,10 +350,12 @@ module fh_store_pages
       walk_issue <= 1'b0;
       walk_pending <= '0;
       walk_next_valid <= 1'b0;
+      walk_next_error <= 1'b0;
     end else begin
       walk_issue <= walk_valid;
       walk_pending <= {walk_pending[0], walk_issue};
       walk_next_valid <= walk_pending[1];
+      walk_next_error <= walk_pending[1] && walk_double;
     end
 
   always_ff @(posedge clk) begin
@@ -394,6 +428,11 @@ module fh_store_pages
     .double_error(walk_double)
   );
 
+  // nothing of the allocator is under way: no return or chain write, no pop
+  // issued or in flight and no page recovery
+  assign idle = !hold_valid && !splice && !chain_valid && !pop && !pop_wait && !pop_return
+                && !recover_wait && recover_pending == '0 && !defer_valid;
+
   // table errors
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -410,6 +449,12 @@ module fh_store_pages
   int held_total;
   logic [11:0] quota_last;
   logic [11:0] quota_decided;
+  logic [PAGE_BITS-1:0] leaked_built;
+
+  // a rebuild takes the leaked pages back, though the count keeps them
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) leaked_built <= '0;
+    else if (rebuild_start) leaked_built <= pages_leaked;
 
   // an allocation retires one cycle after the grant that was judged on the quota of the cycle before
   always_ff @(posedge clk) begin
@@ -436,9 +481,11 @@ module fh_store_pages
       assert (!(pop_failed && (recover_wait || recover_pending != '0 || defer_valid)))
         else $error("fh_store: allocation entry failed during a recovery");
       assert (init_busy || pages_leaked == '1
-              || int'(free_count) + held_total + int'(pages_leaked) == PAGES_USED - 1)
+              || int'(free_count) + held_total + int'(PAGE_BITS'(pages_leaked - leaked_built)) == PAGES_USED - 1)
         else $error("fh_store: %0d free, %0d held and %0d leaked pages", free_count, held_total,
-                    pages_leaked);
+                    pages_leaked - leaked_built);
+      assert (!(rebuild_start && (init_busy || !idle)))
+        else $error("fh_store: rebuild started with the allocator busy");
       for (int link = 0; link < LINKS; link++)
         assert (!alloc[link] || int'(pages_held[link]) + 1 <= int'(quota_decided) + 1)
           else $error("fh_store: link %0d past its quota", link);

@@ -4,6 +4,8 @@ module fh_store_write
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         enable,
+  input  logic                         cut_enable,
+  input  logic                         rebuild_start,
 
   // link words
   input  logic [LINKS-1:0]             st_wr_valid,
@@ -12,10 +14,11 @@ module fh_store_write
   input  logic [LINKS-1:0]             st_wr_first,
   input  logic [LINKS-1:0]             st_wr_last,
   input  logic [LINKS-1:0]             st_wr_abort,
+  input  logic [LINKS-1:0]             st_wr_cut,
 
   // fragment outcome
   output logic [LINKS-1:0]             st_done_valid,
-  output logic [LINKS-1:0][1:0]        st_done_status,
+  output logic [LINKS-1:0][2:0]        st_done_status,
   output logic [LINKS-1:0][PAGE_BITS-1:0] st_done_first,
   output logic [LINKS-1:0][PAGE_BITS-1:0] st_done_last,
   output logic [LINKS-1:0][4:0]        st_done_pages,
@@ -40,6 +43,7 @@ module fh_store_write
   output logic [PAGE_BITS-1:0]         return_first,
   output logic [PAGE_BITS-1:0]         return_last,
   output logic [4:0]                   return_pages,
+  output logic                         first_page,
 
   // bank write; quarters 0 and 1 come with the word, quarter q > 1 q - 1 cycles later
   output logic                         word_valid,
@@ -65,6 +69,7 @@ module fh_store_write
   logic             word_first;
   logic             word_last;
   logic             word_abort;
+  logic             word_cut;
 
   // kept, like the other handshake registers the arbiter uses, so that
   // synthesis does not merge them into the selects' copies below
@@ -77,9 +82,12 @@ module fh_store_write
     word_first <= (st_wr_ready & st_wr_first) != '0;
     word_last <= (st_wr_ready & st_wr_last) != '0;
     word_abort <= (st_wr_ready & st_wr_abort) != '0;
+    word_cut <= (st_wr_ready & st_wr_cut) != '0;
   end
 
-  // per-link decision
+  // Per-link decision. A word cut off by a recovery is granted and
+  // discarded: no page, no bank write, no quota or space check, and the
+  // link's chain state is left for its next first word to clear.
   logic [LINKS-1:0]                 held_cut;
   logic [LINKS-1:0]                 second;
   logic [LINKS-1:0][4:0]            pages_before;
@@ -96,13 +104,13 @@ module fh_store_write
       held_cut[link] = cut[link] && !word_first;
       second[link] = in_second[link] && !word_first;
       pages_before[link] = word_first ? 5'd0 : chain_pages[link];
-      needs_page[link] = !word_abort && !held_cut[link] && !second[link];
+      needs_page[link] = !word_cut && !word_abort && !held_cut[link] && !second[link];
       stop_quota[link] = needs_page[link] && over_quota[link];
       stop_space[link] = needs_page[link] && !over_quota[link] && free_empty;
       take[link] = needs_page[link] && !over_quota[link] && !free_empty;
-      write_second[link] = second[link] && !word_abort && !held_cut[link];
+      write_second[link] = !word_cut && second[link] && !word_abort && !held_cut[link];
       extend[link] = take[link] && pages_before[link] != 5'd0;
-      give_back[link] = pages_before[link] != 5'd0
+      give_back[link] = !word_cut && pages_before[link] != 5'd0
                         && (stop_quota[link] || stop_space[link] || (word_abort && !held_cut[link]));
     end
 
@@ -118,6 +126,9 @@ module fh_store_write
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      queue_count <= '0;
+      queue_wait <= 1'b0;
+    end else if (rebuild_start) begin
       queue_count <= '0;
       queue_wait <= 1'b0;
     end else begin
@@ -139,23 +150,34 @@ module fh_store_write
   // A word is let in only when the store can take it whatever it needs. The
   // queue must keep a page for it after every allocation still in flight, or
   // the free list must be empty with no return able to land before its
-  // decision, so that it is cut on no space exactly as the count shows.
+  // decision, so that it is cut on no space exactly as the count shows. Cut
+  // words need nothing, so they are let in at all times after the first
+  // build and are left out of both terms; otherwise the links streaming cut
+  // words during a drain could keep a waiting fragment, and the drain, from
+  // ending.
   logic [2:0] in_flight;
   logic       page_sure;
   logic       list_empty;
   logic       space_ok;
+  logic       ready_cut;
+  logic       ready_whole;
+  logic       grant_whole;
 
-  assign in_flight = 3'(alloc != '0) + 3'(grant != '0) + 3'(st_wr_ready != '0);
+  assign ready_whole = st_wr_ready != '0 && !ready_cut;
+  assign grant_whole = grant != '0 && !word_cut;
+  assign in_flight = 3'(alloc != '0) + 3'(grant_whole) + 3'(ready_whole);
   assign page_sure = queue_count > 4'(in_flight);
-  assign list_empty = pages_free == '0 && st_wr_ready == '0 && grant == '0 && !hold_valid
+  assign list_empty = pages_free == '0 && !ready_whole && !grant_whole && !hold_valid
                       && !(free_valid && free_ready);
   assign space_ok = page_sure || list_empty;
 
   // a link is busy from its handshake to its last beat
   logic [LINKS-1:0] granted;
+  logic [LINKS-1:0] open;
   logic [LINKS-1:0] request;
 
-  assign request = enable && space_ok ? st_wr_valid & ~(st_wr_ready | grant | granted) : '0;
+  assign open = st_wr_valid & ~(st_wr_ready | grant | granted);
+  assign request = (enable && space_ok ? open & ~st_wr_cut : '0) | (cut_enable ? open & st_wr_cut : '0);
 
   // round robin, starting after the link chosen last
   logic [LINKS-1:0] after_last;
@@ -181,9 +203,11 @@ module fh_store_write
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       st_wr_ready <= '0;
+      ready_cut <= 1'b0;
       after_last <= '1;
     end else begin
       st_wr_ready <= choice;
+      ready_cut <= (choice & st_wr_cut) != '0;
       if (choice != '0)
         for (int link = 0; link < LINKS; link++) begin
           after_last[link] <= 1'b0;
@@ -204,7 +228,7 @@ module fh_store_write
       chain_pages <= '0;
     end else begin
       for (int link = 0; link < LINKS; link++)
-        if (grant[link]) begin
+        if (grant[link] && !word_cut) begin
           in_second[link] <= take[link];
           chain_pages[link] <= take[link] ? pages_before[link] + 5'd1 : pages_before[link];
           if (take[link]) begin
@@ -228,6 +252,7 @@ module fh_store_write
   logic             stopped_space;
   logic             ended;
   logic             aborted;
+  logic             recovered;
   logic             cut_after;
   logic             cut_quota_after;
 
@@ -243,6 +268,8 @@ module fh_store_write
       stopped_space <= 1'b0;
       ended <= 1'b0;
       aborted <= 1'b0;
+      recovered <= 1'b0;
+      first_page <= 1'b0;
       cut_after <= 1'b0;
       cut_quota_after <= 1'b0;
     end else begin
@@ -255,6 +282,8 @@ module fh_store_write
       stopped_space <= (grant & stop_space) != '0;
       ended <= grant != '0 && word_last;
       aborted <= grant != '0 && word_abort;
+      recovered <= grant != '0 && word_cut;
+      first_page <= (grant & take & ~extend) != '0;
       cut_after <= (grant & (held_cut | stop_quota | stop_space)) != '0;
       cut_quota_after <= (grant & ((held_cut & cut_quota) | stop_quota)) != '0;
     end
@@ -354,21 +383,21 @@ module fh_store_write
   // outcome follows the write of the last quarter by one cycle
   logic [LINKS-1:0]     done_valid;
   logic [1:0][LINKS-1:0] delay_valid;
-  logic [1:0][1:0]      delay_status;
+  logic [1:0][2:0]      delay_status;
   logic [1:0][PAGE_BITS-1:0] delay_first;
   logic [1:0][PAGE_BITS-1:0] delay_last;
   logic [1:0][4:0]      delay_pages;
-  logic [1:0]           done_status;
+  logic [2:0]           done_status;
   logic [PAGE_BITS-1:0] done_first;
   logic [PAGE_BITS-1:0] done_last;
   logic [4:0]           done_pages;
-  logic [1:0]           outcome_status;
+  logic [2:0]           outcome_status;
   logic [PAGE_BITS-1:0] outcome_first;
   logic [PAGE_BITS-1:0] outcome_last;
   logic [4:0]           outcome_pages;
   logic                 stored;
 
-  assign stored = !aborted && !cut_after;
+  assign stored = !recovered && !aborted && !cut_after;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -382,7 +411,8 @@ module fh_store_write
     end
 
   always_ff @(posedge clk) begin
-    if (aborted) done_status <= ST_ABORTED;
+    if (recovered) done_status <= ST_RECOVERY;
+    else if (aborted) done_status <= ST_ABORTED;
     else if (cut_after) done_status <= cut_quota_after ? ST_QUOTA : ST_NO_SPACE;
     else done_status <= ST_STORED;
     done_first <= stored ? granted_first : '0;

@@ -61,8 +61,9 @@ module tb_fh_link;
   logic         st_wr_first;
   logic         st_wr_last;
   logic         st_wr_abort;
+  logic         st_wr_cut;
   logic         st_done_valid = 1'b0;
-  logic [1:0]   st_done_status = '0;
+  logic [2:0]   st_done_status = '0;
   logic [11:0]  st_done_first = '0;
   logic [11:0]  st_done_last = '0;
   logic [4:0]   st_done_pages = '0;
@@ -86,6 +87,10 @@ module tb_fh_link;
   logic [31:0]  estimate;
   logic         estimate_valid;
   logic [15:0]  count_inc;
+  logic         count_recovery;
+  logic         recovery_cutoff = 1'b0;
+  logic         recovery_failed = 1'b0;
+  logic         custody;
 
   fh_link dut (
     .core_clk,
@@ -124,11 +129,15 @@ module tb_fh_link;
     .st_wr_first,
     .st_wr_last,
     .st_wr_abort,
+    .st_wr_cut,
     .st_done_valid,
     .st_done_status,
     .st_done_first,
     .st_done_last,
     .st_done_pages,
+    .recovery_cutoff,
+    .recovery_failed,
+    .custody,
     .ins_valid,
     .ins_ready,
     .ins_beat,
@@ -138,7 +147,8 @@ module tb_fh_link;
     .state,
     .estimate,
     .estimate_valid,
-    .count_inc
+    .count_inc,
+    .count_recovery
   );
 
   int errors = 0;
@@ -179,6 +189,14 @@ module tb_fh_link;
   int count_seen [16];
   always @(posedge core_clk)
     for (int k = 0; k < 16; k++) if (count_inc[k]) count_seen[k]++;
+
+  // recovery cut-offs counted, and cycles in custody
+  int recovery_pulses = 0;
+  int custody_cycles = 0;
+  always @(posedge core_clk) begin
+    if (count_recovery) recovery_pulses++;
+    if (custody) custody_cycles++;
+  end
 
   // frame builders
   typedef logic [7:0] bytes_t [$];
@@ -385,9 +403,11 @@ module tb_fh_link;
   int store_budget = 0;
   int store_cycle = 0;
   int store_id = 0;
-  logic [1:0] store_status_next [$];
+  logic [2:0] store_status_next [$];
   logic [255:0] store_words [int];
   int store_length [int];
+  bit store_cut;
+  int cut_words = 0;
   bit store_open = 1'b0;
   int store_count = 0;
   int abort_words = 0;
@@ -396,7 +416,7 @@ module tb_fh_link;
   int beat_index = 0;
   typedef struct {
     int due;
-    logic [1:0] status;
+    logic [2:0] status;
     int id;
     int words;
   } done_t;
@@ -429,7 +449,10 @@ module tb_fh_link;
         if (store_open) fail("store: first word while a fragment is open");
         store_open = 1'b1;
         store_count = 0;
+        store_cut = st_wr_cut;
       end else if (!store_open) fail("store: word outside a fragment");
+      else if (st_wr_cut !== store_cut) fail("store: cut bit changed within a fragment");
+      if (st_wr_cut) cut_words++;
       beats_left = STORE_BEATS - 1;
       beat_index = st_wr_abort ? -1 : store_id * 64 + store_count;
       if (!st_wr_abort) store_words[store_id * 64 + store_count] = 256'(st_wr_data);
@@ -441,7 +464,8 @@ module tb_fh_link;
         d.due = store_cycle + 3 + STORE_BEATS;
         d.id = store_id;
         d.words = store_count;
-        if (st_wr_abort) begin
+        if (store_cut) d.status = ST_RECOVERY;
+        else if (st_wr_abort) begin
           d.status = ST_ABORTED;
           abort_words++;
         end else if (store_status_next.size() != 0) d.status = store_status_next.pop_front();
@@ -517,7 +541,7 @@ module tb_fh_link;
     if (ev_valid && ev_ready && core_rst_n) begin
       records.push_back(ev_record);
       if (ev_record[7:4] == TR_EXCHANGE) result_seen[ev_record[10:8]]++;
-      else cause_seen[ev_record[18:16]]++;
+      else if (ev_record[23:16] < 8) cause_seen[ev_record[18:16]]++;
     end
   end
 
@@ -538,6 +562,7 @@ module tb_fh_link;
     bit must_abort;
     bit any_reason;
     bit no_bound;
+    bit cut_off;
     logic [1:0] link_state;
     logic [31:0] estimate;
     logic [31:0] deadline_offset;
@@ -558,7 +583,7 @@ module tb_fh_link;
   int tally_control = 0;
   int insert_total = 0;
   int insert_latency_max = 0;
-  int reason_seen [16];
+  int reason_seen [32];
 
   function automatic void model(input expect_t e, input logic [31:0] a, output int reason, output bit late,
                                 output bit early, output bit expired, output logic [4:0] slot,
@@ -646,6 +671,7 @@ module tb_fh_link;
         if (e.must_abort) expect_eq($sformatf("seq %0d aborted", e.seq), ins_desc.reason, R_ABORTED);
         if (e.want_reason >= 0 && reason != e.want_reason)
           fail($sformatf("seq %0d: test set up for reason %0d, model gives %0d", e.seq, e.want_reason, reason));
+        if (e.cut_off && reason == R_STORED) reason = R_RECOVERY;
         if (reason == R_STORED && ins_desc.reason != R_STORED) begin
           if (!(ins_desc.reason inside {R_NO_SPACE, R_QUOTA} || (e.may_abort && ins_desc.reason == R_ABORTED)))
             fail($sformatf("seq %0d reason %0d want stored", e.seq, ins_desc.reason));
@@ -806,6 +832,7 @@ module tb_fh_link;
     bit any_reason;
     bit no_bound;
     bit no_expect;
+    bit cut_off;
     int index;
     int count;
     bit control;
@@ -827,6 +854,7 @@ module tb_fh_link;
     o.any_reason = 1'b0;
     o.no_bound = 1'b0;
     o.no_expect = 1'b0;
+    o.cut_off = 1'b0;
     o.index = 0;
     o.count = 1;
     o.control = 1'b0;
@@ -855,6 +883,7 @@ module tb_fh_link;
     e.must_abort = o.must_abort;
     e.any_reason = o.any_reason;
     e.no_bound = o.no_bound || o.must_abort;
+    e.cut_off = o.cut_off;
     e.link_state = state;
     e.estimate = estimate;
     e.deadline_offset = deadline_offset;
@@ -927,6 +956,27 @@ module tb_fh_link;
     if (rec[7:0] != {TR_EVENT, 1'b0, LINK} || rec[15:8] != 8'(next) || rec[23:16] != cause)
       fail($sformatf("event record %h, want state %0d cause %0d", rec, next, cause));
     expect_eq("frames read at the change", rec[47:32], 16'(count_seen[LC_FRAMES] - frames_base));
+  endtask
+
+  // a recovery boundary record: state unchanged, frames read before the
+  // boundary, and the air time of the cycle in which the link's copy of
+  // the cut-off changed, one tick after the cycle it was driven in
+  task automatic expect_boundary(input link_state_t shown, input logic [7:0] cause, input logic [31:0] at);
+    logic [127:0] rec;
+    wait_record(rec);
+    checks++;
+    if (rec[7:0] != {TR_EVENT, 1'b0, LINK} || rec[15:8] != 8'(shown) || rec[23:16] != cause
+        || rec[31:24] != 0 || rec[63:48] != 0 || rec[127:96] != 0)
+      fail($sformatf("boundary record %h, want state %0d cause %0d", rec, shown, cause));
+    expect_eq("frames read before the boundary", rec[47:32], 16'(count_seen[LC_FRAMES] - frames_base));
+    expect_eq("boundary time", rec[95:64], at + 32'd1);
+  endtask
+
+  task automatic set_cutoff(input bit cutoff, input bit failed, output logic [31:0] at);
+    @(negedge core_clk);
+    recovery_cutoff = cutoff;
+    recovery_failed = failed;
+    at = air_time;
   endtask
 
   int counts_before [16];
@@ -1358,6 +1408,68 @@ module tb_fh_link;
     expect_eq("full rate insertions", insert_total - n, 24);
     $display("worst insertion latency so far %0d ticks", insert_latency_max);
     records.delete();
+
+    // Store recovery cut-off: a fragment judged while the cut-off is on is
+    // offered with the cut bit on every word and leaves with reason 16, one
+    // the judge refuses keeps its reason, and none of them is in custody.
+    $display("phase: store recovery cut-off");
+    sym = schedule_after(air_time);
+    cycles(200);
+    snapshot();
+    n = recovery_pulses;
+    set_cutoff(1'b1, 1'b0, d);
+    expect_boundary(LINK_ACQUIRED, EV_RECOVERY_DRAIN, d);
+    custody_cycles = 0;
+    for (int i = 0; i < 4; i++) begin
+      o = opts(R_STORED);
+      o.cut_off = 1'b1;
+      o.control = i == 2;
+      send_fragment(sym, 1024 + 111 * i, o);
+    end
+    o = opts(R_SCHEDULE);
+    o.cut_off = 1'b1;
+    send_fragment(sym + 32'd1, 1024, o);
+    wait_inserted();
+    expect_eq("fragments cut off", recovery_pulses - n, 4);
+    expect_eq("cut-off fragments dropped", delta(LC_DROPPED), 5);
+    expect_eq("custody while cut off", custody_cycles, 0);
+    if (cut_words < 4 * 32) fail($sformatf("only %0d cut words offered", cut_words));
+    set_cutoff(1'b0, 1'b0, d);
+    expect_boundary(LINK_ACQUIRED, EV_RECOVERY_REBUILT, d);
+    send_fragment(sym, 1024, opts(R_STORED));
+    wait_inserted();
+    if (custody_cycles < 50) fail($sformatf("custody held %0d cycles for a stored fragment", custody_cycles));
+    expect_eq("stored after the cut-off", delta(LC_STORED), 1);
+
+    // a failed drain ends with cause 9
+    set_cutoff(1'b1, 1'b0, d);
+    expect_boundary(LINK_ACQUIRED, EV_RECOVERY_DRAIN, d);
+    o = opts(R_STORED);
+    o.cut_off = 1'b1;
+    send_fragment(sym, 1024, o);
+    wait_inserted();
+    set_cutoff(1'b0, 1'b1, d);
+    expect_boundary(LINK_ACQUIRED, EV_RECOVERY_FAILED, d);
+
+    // boundaries meeting a state change are queued behind its record, with
+    // the state that record shows
+    begin
+      logic [31:0] rise;
+      cycles(50);
+      @(negedge core_clk);
+      recovery_cutoff = 1'b1;
+      recovery_failed = 1'b0;
+      link_enable[LINK] = 1'b0;
+      rise = air_time;
+      set_cutoff(1'b0, 1'b0, d);
+      expect_event_frames(LINK_DISABLED, EV_REGISTER);
+      expect_boundary(LINK_DISABLED, EV_RECOVERY_DRAIN, rise);
+      expect_boundary(LINK_DISABLED, EV_RECOVERY_REBUILT, d);
+    end
+    link_enable[LINK] = 1'b1;
+    expect_event(LINK_ACQUIRING, EV_REGISTER);
+    acquire();
+    expect_eq("recovery cut-off counter", delta(LC_DROPPED), 6);
 
     $display("phase: carrier");
     sym = schedule_after(air_time);

@@ -74,7 +74,10 @@ module tb;
     .trace_ring_write(ring_write), .trace_ring_read(ring_read_seen), .hram_status(hram_status), .trace_discarded(trace_discarded),
     .mdio_start, .mdio_command, .mdio_busy(mdio_busy_seen), .mdio_read_data,
     .link_count_inc, .global_count_inc, .error_count_inc(error_inc_seen), .class_count_inc(class_inc_seen),
-    .ecc_corrected, .ecc_uncorrectable
+    .ecc_corrected, .ecc_uncorrectable,
+    .recovery_auto, .recovery_start, .recovery_margin, .recovery_state, .recovery_last_cause, .recovery_failed,
+    .recoveries, .recoveries_merged, .reclaimed_pages, .reclaimed_descriptors, .audit_leak_valid,
+    .audit_leak_slot, .recovery_cutoff_inc
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -358,9 +361,6 @@ module tb;
     end
 
     // undefined words read 0
-    check_word(12'h070, 32'h0);
-    check_word(12'h07C, 32'h0);
-    check_word(12'h0C0, 32'h0);
     check_word(12'h380, 32'h0);
     check_word(12'h3FC, 32'h0);
     check_word(12'h500, 32'h0);
@@ -450,6 +450,7 @@ module tb;
     for (int pass = 0; pass < 20; pass++) check_registers(pass);
     check_mdio();
     check_registers(1);
+    check_recovery();
 
     if (errors == 0)
       $display("PASS regs: %0d counter reads, %0d saturated, longest wait %0d cycles, %0d mdio frames, %0d commands ignored",
@@ -457,6 +458,113 @@ module tb;
     else $display("FAIL regs: %0d errors in %0d counter reads", errors, reads);
     $finish;
   end
+
+  // store recovery registers
+  logic             recovery_auto;
+  logic             recovery_start;
+  logic [15:0]      recovery_margin;
+  logic [1:0]       recovery_state = '0;
+  logic [3:0]       recovery_last_cause = '0;
+  logic             recovery_failed = 1'b0;
+  logic [15:0]      recoveries = '0;
+  logic [15:0]      recoveries_merged = '0;
+  logic [11:0]      reclaimed_pages = '0;
+  logic [8:0]       reclaimed_descriptors = '0;
+  logic             audit_leak_valid = 1'b0;
+  logic [4:0]       audit_leak_slot = '0;
+  logic [7:0]       recovery_cutoff_inc = '0;
+  int               cutoff_rate = 0;
+  int               start_pulses = 0;
+  logic [15:0]      cutoff_expected [8];
+
+  // reference cut-off counts; a clear acts at the end of its access cycle and wins
+  always @(posedge clk) begin
+    if (recovery_start) start_pulses++;
+    for (int l = 0; l < 8; l++)
+      if (!rst_n || (psel && penable && pwrite && paddr == 12'h004 && pwdata[3])) cutoff_expected[l] = '0;
+      else if (recovery_cutoff_inc[l] && cutoff_expected[l] != 16'hFFFF) cutoff_expected[l]++;
+    #1;
+    for (int l = 0; l < 8; l++) recovery_cutoff_inc[l] = rst_n && $urandom_range(99) < cutoff_rate;
+  end
+
+  task automatic check_cutoff_counts(input string when);
+    logic [31:0]     value;
+    longint unsigned done;
+    cutoff_rate = 0;
+    repeat (2) @(posedge clk);
+    for (int l = 0; l < 8; l++) begin
+      bus_read(12'(12'h0E0 + 4 * l), value, done);
+      if (value != {16'd0, cutoff_expected[l]})
+        error($sformatf("RECOVERY_CUTOFF[%0d] %s read %08x, expected %04x", l, when, value, cutoff_expected[l]));
+    end
+  endtask
+
+  task automatic check_recovery();
+    logic [31:0]     value;
+    longint unsigned done;
+    logic [15:0]     margin;
+    int              pulses;
+
+    // reset values, and a start write that turns automatic recovery off
+    check_word(12'h070, 32'h1);
+    check_word(12'h074, 32'd4000);
+    if (!recovery_auto || recovery_margin != 16'd4000) error("recovery outputs not at their reset values");
+    pulses = start_pulses;
+    bus_write(12'h070, 32'hFFFF_FFFE);
+    repeat (4) @(posedge clk);
+    if (start_pulses - pulses != 1) error($sformatf("%0d start pulses for one start write", start_pulses - pulses));
+    if (recovery_auto) error("auto enable still on after a write of 0");
+    check_word(12'h070, 32'h0);
+    bus_write(12'h070, 32'h1);
+    repeat (4) @(posedge clk);
+    if (start_pulses - pulses != 1 || !recovery_auto) error("write without start pulsed, or auto enable off");
+    margin = 16'($urandom());
+    bus_write(12'h074, {16'hDEAD, margin});
+    check_word(12'h074, {16'd0, margin});
+    if (recovery_margin != margin) error("RECOVERY_MARGIN output differs from the register");
+
+    // status fields from their sources, the audit result kept until reset
+    for (int pass = 0; pass < 8; pass++) begin
+      logic [4:0] slot;
+      recovery_state = 2'($urandom_range(2));
+      recovery_last_cause = 4'($urandom_range(8));
+      recovery_failed = 1'($urandom());
+      recoveries = 16'($urandom());
+      recoveries_merged = 16'($urandom());
+      reclaimed_pages = 12'($urandom());
+      reclaimed_descriptors = 9'($urandom_range(256));
+      slot = 5'($urandom());
+      if (pass > 1) begin
+        @(negedge clk);
+        audit_leak_slot = slot;
+        audit_leak_valid = 1'b1;
+        @(negedge clk);
+        audit_leak_valid = 1'b0;
+        audit_leak_slot = ~slot;
+      end
+      check_word(12'h078, {10'd0, pass > 1, pass > 1 ? slot : 5'd0, 7'd0, recovery_failed, recovery_last_cause,
+                           2'd0, recovery_state});
+      check_word(12'h07C, {recoveries_merged, recoveries});
+      check_word(12'h0C0, {7'd0, reclaimed_descriptors, 4'd0, reclaimed_pages});
+    end
+
+    // cut-off counts under increments, across a clear, and at saturation
+    cutoff_rate = 30;
+    repeat (500) @(posedge clk);
+    check_cutoff_counts("after increments");
+    cutoff_rate = 100;
+    repeat (50) @(posedge clk);
+    bus_write(12'h004, 32'h0000_0008);
+    repeat (7) @(posedge clk);
+    check_cutoff_counts("after a clear");
+    cutoff_rate = 100;
+    repeat (66000) @(posedge clk);
+    check_cutoff_counts("at saturation");
+    for (int l = 0; l < 8; l++)
+      if (cutoff_expected[l] != 16'hFFFF) error($sformatf("RECOVERY_CUTOFF[%0d] did not saturate", l));
+    bus_write(12'h004, 32'h0000_0008);
+    check_cutoff_counts("after the last clear");
+  endtask
 
   initial begin
     #20ms;

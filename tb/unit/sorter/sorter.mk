@@ -4,7 +4,7 @@ SORTER_SEEDS ?= 1 2 3 4
 SORTER_SOURCES := rtl/core/fh_pkg.sv rtl/common/fh_secded_pkg.sv rtl/common/fh_secded_enc.sv \
   rtl/common/fh_secded_dec.sv rtl/common/fh_ecc_word_encoder.sv rtl/common/fh_ecc_word_decoder.sv \
   rtl/common/fh_ecc_sram_1c.sv rtl/common/fh_serial_div.sv rtl/common/fh_event_merge.sv rtl/cells/chip/cell_sram_1c.sv \
-  $(sort $(wildcard rtl/core/sorter/*.sv))
+  $(sort $(wildcard rtl/core/sorter/*.sv)) rtl/core/store/fh_slot_audit.sv
 
 .PHONY: sorter-test
 
@@ -48,3 +48,19 @@ sorter-classes-test: $(SORTER_BUILD)/classes/Vtb_fh_sorter_classes
 	@echo "sorter-classes-test: the planted eight-cycle record hold broke the bound"
 
 sorter-test: sorter-classes-test
+
+# Planted faults on seed 1: drain_idle built without the symbol table, and
+# failed next-page lookups that never reach the lane engines. Each must be
+# reported.
+.PHONY: sorter-planted-test
+
+sorter-planted-test: $(SORTER_BUILD)/obj/Vtb_fh_sorter
+	$< +seed=1 +plant_drain_gap > $(SORTER_BUILD)/planted_drain.log 2>&1 || true
+	grep -q "drain idle with no fragment in custody" $(SORTER_BUILD)/planted_drain.log \
+	  || { echo "sorter-planted-test: the drain-idle gap was not reported"; tail -n 20 $(SORTER_BUILD)/planted_drain.log; exit 1; }
+	$< +seed=1 +plant_walk_silent > $(SORTER_BUILD)/planted_walk.log 2>&1 || true
+	grep -q "behind a failed lookup not poisoned" $(SORTER_BUILD)/planted_walk.log \
+	  || { echo "sorter-planted-test: the unpoisoned walk was not reported"; tail -n 20 $(SORTER_BUILD)/planted_walk.log; exit 1; }
+	@echo "sorter-planted-test: both planted faults reported"
+
+sorter-test: sorter-planted-test

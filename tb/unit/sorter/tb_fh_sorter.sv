@@ -17,6 +17,8 @@ module tb_fh_sorter;
     int    bad_word;
     int    reason;
     bit    done;
+    // page whose next-page lookup returned uncorrectable, -1 for none
+    int    walk_bad;
   endclass
 
   class Expected;
@@ -24,6 +26,8 @@ module tb_fh_sorter;
     bit           poison;
     bit           mark;
     bit           start;
+    Fragment      frag;
+    int           page_index = -1;
   endclass
 
   class ListModel;
@@ -101,8 +105,50 @@ module tb_fh_sorter;
   logic                       count_table_corrected;
   logic                       count_table_uncorrectable;
   logic [7:0]                 chains_kept;
+  logic                       walk_next_error;
+  logic                       ins_written;
+  logic [4:0]                 ins_written_slot;
+  logic [4:0]                 ins_written_pages;
+  logic                       chain_loaded;
+  logic                       drain_idle;
+  logic                       rebuild;
+  logic                       pool_ready;
+  logic [8:0]                 descriptors_free;
+  logic                       leak_valid;
+  logic [3:0]                 leak_cause;
+  logic                       take_written;
+  logic [4:0]                 take_written_slot;
+  logic [2:0]                 take_written_link;
+  logic                       return_chain;
+  logic [4:0]                 return_chain_pages;
+  logic                       return_descriptor;
+  logic [4:0]                 return_slot;
+  logic [LINKS-1:0]           lanes_busy;
 
   fh_sorter dut (.*);
+
+  // slot audit on the sorter's strobes; one page return can be hidden from it
+  logic                       audit_mask = 1'b0;
+  logic                       audit_leak_valid;
+  logic [4:0]                 audit_leak_slot;
+
+  fh_slot_audit audit (
+    .clk,
+    .rst_n,
+    .ins_written,
+    .ins_written_slot,
+    .ins_written_pages,
+    .take_written,
+    .take_written_slot,
+    .take_written_link,
+    .return_chain      (return_chain && !audit_mask),
+    .return_chain_pages,
+    .return_descriptor,
+    .return_slot,
+    .lanes_busy,
+    .leak_valid        (audit_leak_valid),
+    .leak_slot         (audit_leak_slot)
+  );
 
   int cycle;
   int errors;
@@ -155,6 +201,49 @@ module tb_fh_sorter;
   int          returned_at[int];
   bit          exhausting;
   bit          was_taken[logic [31:0]];
+  Fragment     page_frag[int];
+
+  // store recovery: fragments holding pages not yet reported written or
+  // loaded, descriptors lost, and the strobes waiting for their record
+  int          custody;
+  int          lost_descriptors;
+  int          strobe_kind[$];
+  int          strobe_slot[$];
+  int          strobe_pages[$];
+  bit          last_append;
+  bit          last_refuse;
+  logic [11:0] last_refuse_first;
+  bit          rebuild_at_edge;
+  bit          rebuild_before;
+  // the free count is registered, so it shows a refill a few cycles late
+  int          free_settled;
+  int          drained_checks;
+  int          drained_tight;
+  int          last_custody_fall;
+  int          expected_leaks[$];
+  int          leaks_seen;
+  int          expected_audit[$];
+  int          audit_leaks_seen;
+  int          audit_checks;
+  bit          plant_drop;
+  bit          plant_insert_list;
+  bit          plant_take_list;
+  bit          plant_audit;
+  bit          plant_drain_gap;
+  bit          plant_walk_silent;
+  bit          plant_kept;
+  bit          plant_next;
+  bit          forced_drop;
+  bit          forced_list;
+  bit          forced_kept;
+  bit          forced_next;
+  int          leaked_pages[$];
+  int          leaked_in_use;
+  bit          walk_injecting;
+  int          walk_errors;
+  int          walk_poisoned;
+  int          rebuild_takes;
+  int          rebuild_records;
 
   // lane sinks and checkers
   int          occupancy[LINKS];
@@ -173,6 +262,7 @@ module tb_fh_sorter;
   int seen_missing[LINKS], seen_symbol;
   int stat_stored, stat_refused, stat_trace, stat_entries, stat_poisoned, stat_returns;
   int stat_marks;
+  int stat_written, stat_loaded;
   int late_take;
   int cut_lanes;
 
@@ -265,7 +355,7 @@ module tb_fh_sorter;
     f.d = '0;
     f.d.link = 3'(link);
     f.d.store = chain;
-    f.d.reason = 4'(reason);
+    f.d.reason = reason_t'(reason);
     f.d.late = 1'($urandom_range(0, 3) == 0);
     f.d.early = !f.d.late && $urandom_range(0, 3) == 0;
     f.d.expired = reason == R_EXPIRED;
@@ -279,8 +369,10 @@ module tb_fh_sorter;
     f.d.frag_count = 8'(count);
     f.chain = chain;
     f.bad_word = -1;
+    f.walk_bad = -1;
     f.reason = -1;
     if (chain) begin
+      custody++;
       if (free_pool.size() < pages)
         $fatal(1, "page pool exhausted at cycle %0d, %0d chains out", cycle, chains.size());
       for (int p = 0; p < pages; p++) begin
@@ -289,6 +381,7 @@ module tb_fh_sorter;
         free_pool.delete(pick);
         f.page_list.push_back(page);
         owner[page] = 1;
+        page_frag[page] = f;
         memory[2*page] = random_word();
         memory[2*page + 1] = random_word();
         bad[2*page] = 1'b0;
@@ -445,6 +538,7 @@ module tb_fh_sorter;
           e.data = h[128*half +: 128];
           e.poison = ecc == 2;
           e.start = half == 0;
+          e.frag = f;
           expect_q[link].push_back(e);
         end
         for (int k = 0; k < entries; k++) begin
@@ -452,6 +546,8 @@ module tb_fh_sorter;
           e = new;
           e.data = memory[word_key][128*(k % 2) +: 128];
           e.poison = bad[word_key];
+          e.frag = f;
+          e.page_index = k / 4;
           expect_q[link].push_back(e);
         end
       end
@@ -519,7 +615,19 @@ module tb_fh_sorter;
       fail($sformatf("lane %0d: unexpected entry %032h", link, data));
       return;
     end
-    if (expect_q[link][0].data != data || expect_q[link][0].poison != poison)
+    // After an uncorrectable next-page lookup the pages behind it are wrong,
+    // so only the poison is checked there. An entry of an earlier page may
+    // be poisoned too when it arrives after the lookup.
+    if (expect_q[link][0].frag != null && expect_q[link][0].frag.walk_bad >= 0
+        && expect_q[link][0].page_index > expect_q[link][0].frag.walk_bad) begin
+      walk_poisoned++;
+      if (!poison)
+        fail($sformatf("lane %0d symbol %08h: entry of page %0d behind a failed lookup not poisoned",
+                       link, lane_symbol[link], expect_q[link][0].page_index));
+    end else if (expect_q[link][0].data != data
+                 || (expect_q[link][0].poison != poison
+                     && !(poison && expect_q[link][0].page_index >= 0
+                          && expect_q[link][0].frag.walk_bad >= 0)))
       fail($sformatf("lane %0d symbol %08h: entry %032h/%0d, expected %032h/%0d", link,
                      lane_symbol[link], data, poison, expect_q[link][0].data,
                      expect_q[link][0].poison));
@@ -633,6 +741,7 @@ module tb_fh_sorter;
     end
     walk_next_valid = 1'b0;
     walk_next = 'x;
+    walk_next_error = 1'b0;
     if (walk_time.size() != 0 && walk_time[0] == cycle) begin
       int page = walk_key.pop_front();
       void'(walk_time.pop_front());
@@ -640,6 +749,14 @@ module tb_fh_sorter;
       if (!owner.exists(page) || !next_page.exists(page)) begin
         fail($sformatf("walk from page %0d outside a live chain", page));
         walk_next = '0;
+      end else if (walk_injecting && $urandom_range(0, 149) == 0 && page_frag.exists(page)
+                   && page_frag[page].walk_bad < 0) begin
+        // an uncorrectable walk copy entry, read as the fragment's first page
+        Fragment f = page_frag[page];
+        foreach (f.page_list[p]) if (f.page_list[p] == page) f.walk_bad = p;
+        walk_next = 12'(f.page_list[0]);
+        walk_next_error = !plant_walk_silent;
+        walk_errors++;
       end else walk_next = 12'(next_page[page]);
     end
 
@@ -661,6 +778,35 @@ module tb_fh_sorter;
   // observe the outputs of one cycle; transfers complete at the next edge
   task automatic observe();
     for (int link = 0; link < LINKS; link++) recent[link] = 0;
+
+    // write and load strobes, one cycle after the list write or the load of
+    // the free port, each waiting for the record of its insertion
+    if (ins_written != last_append)
+      fail($sformatf("ins_written %0d, list write of a stored insertion %0d a cycle before",
+                     ins_written, last_append));
+    if (chain_loaded != last_refuse)
+      fail($sformatf("chain_loaded %0d, refused chain load %0d a cycle before", chain_loaded,
+                     last_refuse));
+    if (chain_loaded && (!free_valid || free_first != last_refuse_first))
+      fail("chain_loaded without the refused chain in the free port");
+    if (ins_written) begin
+      strobe_kind.push_back(1);
+      strobe_slot.push_back(ins_written_slot);
+      strobe_pages.push_back(ins_written_pages);
+      stat_written++;
+    end
+    if (chain_loaded) begin
+      strobe_kind.push_back(0);
+      strobe_slot.push_back(0);
+      strobe_pages.push_back(0);
+      stat_loaded++;
+    end
+    last_append = dut.ops.write_go && dut.ops.dec_append;
+    last_refuse = dut.ops.refuse_load;
+    last_refuse_first = dut.ops.refuse_first;
+    if (pool_ready != (rebuild_at_edge && rebuild_before))
+      fail($sformatf("pool_ready %0d after rebuild %0d and %0d", pool_ready, rebuild_before,
+                     rebuild_at_edge));
     // the sorter registers each descriptor it accepts and takes it in later
     if (dut.ops.ins_go) begin
       if ($countones(dut.ops.ins_grant) != 1) fail("insertion taken without exactly one grant");
@@ -689,6 +835,22 @@ module tb_fh_sorter;
         apply(f);
         if (frag_record != record_of(f))
           fail($sformatf("record %032h, expected %032h", frag_record, record_of(f)));
+        if (f.d.store) begin
+          if (strobe_kind.size() == 0)
+            fail($sformatf("link %0d seq %0d traced without a write or load strobe", f.d.link,
+                           f.d.seq));
+          else begin
+            int kind = strobe_kind.pop_front();
+            int slot = strobe_slot.pop_front();
+            int pages = strobe_pages.pop_front();
+            if (f.reason == R_STORED && (kind != 1 || slot != f.d.slot || pages != f.d.pages))
+              fail($sformatf("link %0d seq %0d stored, strobe %0d slot %0d pages %0d", f.d.link,
+                             f.d.seq, kind, slot, pages));
+            if (f.reason != R_STORED && kind != 0)
+              fail($sformatf("link %0d seq %0d refused, but its write was strobed", f.d.link,
+                             f.d.seq));
+          end
+        end
         case (f.reason)
           R_STORED: stat_stored++;
           R_CONFLICT: conflicts++;
@@ -763,6 +925,136 @@ module tb_fh_sorter;
       if (distance % (32 * int'(symbol_period)) != 0)
         fail($sformatf("origin %08h off the schedule", origin));
     end
+
+    // A drain may end when the store counts no fragment in its custody and
+    // drain_idle is high, both registers, so every chain must be back by
+    // then. The store's count falls in the cycle after a strobe.
+    if (drain_idle && custody == 0) begin
+      drained_checks++;
+      if (cycle - last_custody_fall <= 4) drained_tight++;
+      if (chains.size() != 0)
+        fail($sformatf("drain idle with no fragment in custody, but %0d chains held",
+                       chains.size()));
+      if (cycle > free_settled && descriptors_free != 9'(DESCRIPTORS - lost_descriptors))
+        fail($sformatf("drain idle with %0d descriptors free, expected %0d", descriptors_free,
+                       DESCRIPTORS - lost_descriptors));
+    end
+    if (ins_written || chain_loaded) begin
+      custody--;
+      if (custody < 0) fail("more write and load strobes than fragments with pages");
+      if (custody == 0) last_custody_fall = cycle;
+    end
+
+    // leak reports, exactly the planted ones
+    if (leak_valid) begin
+      leaks_seen++;
+      if (expected_leaks.size() == 0) fail($sformatf("leak cause %0d reported", leak_cause));
+      else if (leak_cause != 4'(expected_leaks.pop_front()))
+        fail($sformatf("leak cause %0d reported, another was planted", leak_cause));
+    end
+    if (audit_leak_valid) begin
+      audit_leaks_seen++;
+      if (expected_audit.size() == 0)
+        fail($sformatf("slot audit reports slot %0d", audit_leak_slot));
+      else if (audit_leak_slot != 5'(expected_audit.pop_front()))
+        fail($sformatf("slot audit reports slot %0d, another was planted", audit_leak_slot));
+    end
+    if (audit.armed && audit.lanes_idle) audit_checks++;
+
+    // planted errors, each forced for the edge that ends this cycle
+    if (plant_drop && dut.free_list.fetch_valid) begin
+      force dut.free_list.fetch_double = 1'b1;
+      forced_drop = 1'b1;
+      plant_drop = 1'b0;
+      expected_leaks.push_back(7);
+      lost_descriptors++;
+    end
+    if (dut.ops.stage == 2 && !dut.ops.op_take && !dut.ops.op_desc.store && plant_insert_list) begin
+      force dut.ops.list_rd_double = 1'b1;
+      forced_list = 1'b1;
+      plant_insert_list = 1'b0;
+      expected_leaks.push_back(4);
+    end
+    if (dut.ops.stage == 2 && dut.ops.op_take && plant_take_list
+        && !lists.exists(list_key(dut.schedule_symbol, dut.ops.op_link))) begin
+      bit listed = 1'b0;
+      for (int link = 0; link < LINKS; link++)
+        if (lists.exists(list_key(dut.schedule_symbol, link))) listed = 1'b1;
+      if (listed) begin
+        force dut.ops.list_rd_double = 1'b1;
+        forced_list = 1'b1;
+        plant_take_list = 1'b0;
+        expected_leaks.push_back(5);
+      end
+    end
+    if (plant_audit && return_chain) begin
+      audit_mask = 1'b1;
+      plant_audit = 1'b0;
+      expected_audit.push_back(return_slot);
+    end
+
+    // A descriptor read of a lane engine that returns in this cycle belongs
+    // to the first fragment header still expected on its lane, because the
+    // engine reads a descriptor only after the fragment before it has gone.
+    if ((plant_kept || (plant_next && dut.next_followed)) && dut.table_pipe_valid[2]) begin
+      int lane = dut.table_pipe_lane[2];
+      int position = -1;
+      foreach (expect_q[lane][n])
+        if (position < 0 && expect_q[lane][n].start && !expect_q[lane][n].mark) position = n;
+      if (in_symbol[lane] && position >= 0 && expect_q[lane][position].frag != null) begin
+        Fragment f = expect_q[lane][position].frag;
+        if (plant_kept) begin
+          // descriptor and page copy both uncorrectable: the fragment is
+          // sent from its fields as read with a poisoned header, its
+          // descriptor is returned and its chain kept
+          force dut.entry_rd_double = 1'b1;
+          force dut.pages_rd_double = 1'b1;
+          forced_kept = 1'b1;
+          plant_kept = 1'b0;
+          expect_q[lane][position].data[39:32] |= 8'h08;
+          expect_q[lane][position].poison = 1'b1;
+          expect_q[lane][position + 1].poison = 1'b1;
+          chains.delete(f.page_list[0]);
+          foreach (f.page_list[p]) leaked_pages.push_back(f.page_list[p]);
+          f.done = 1'b1;
+          in_use--;
+          expected_leaks.push_back(3);
+          expected_audit.push_back(return_slot);
+        end else begin
+          // next pointer uncorrectable: the list ends at this fragment with
+          // a missing mark, and the fragments behind it stay allocated
+          ListModel list = lists[list_key(lane_symbol[lane], lane)];
+          int index = -1;
+          int entries = (f.d.length + 15) / 16;
+          logic [255:0] h;
+          foreach (list.frags[n]) if (list.frags[n] == f) index = n;
+          force dut.next_rd_double = 1'b1;
+          forced_next = 1'b1;
+          plant_next = 1'b0;
+          for (int n = index + 1; n < list.frags.size(); n++) begin
+            Fragment lost = list.frags[n];
+            chains.delete(lost.page_list[0]);
+            foreach (lost.page_list[p]) leaked_pages.push_back(lost.page_list[p]);
+            lost.done = 1'b1;
+            lost_descriptors++;
+            leaked_in_use++;
+          end
+          while (expect_q[lane].size() > position + 2 + entries) void'(expect_q[lane].pop_back());
+          h = header(8'h04, lane, 0, lane_symbol[lane], 0, 0, index + 1, list.expected,
+                     lane_symbol[lane] + OFFSET);
+          for (int half = 0; half < 2; half++) begin
+            Expected e = new;
+            e.data = h[128*half +: 128];
+            e.poison = 1'b0;
+            e.mark = half == 0;
+            e.start = half == 0;
+            expect_q[lane].push_back(e);
+          end
+          expected_leaks.push_back(6);
+          expected_audit.push_back(return_slot);
+        end
+      end
+    end
   endtask
 
   function automatic int event_index(int offset);
@@ -799,6 +1091,12 @@ module tb_fh_sorter;
     if (event_index(-10) == 22) ecc_mode = 1;
     if (event_index(-10) == 23) ecc_mode = 2;
     if (event_index(-10) == 24) ecc_mode = 0;
+    if (event_index(50) == 10) plant_drop = 1'b1;
+    if (event_index(-1000) == 11) plant_insert_list = 1'b1;
+    if (event_index(-5) == 13) plant_take_list = 1'b1;
+    if (event_index(200) == 15) plant_audit = 1'b1;
+    if (event_index(20) == 17) plant_kept = 1'b1;
+    if (event_index(20) == 19) plant_next = 1'b1;
     if (event_index(200) == 24) begin
       release_enable = 1'b0;
       for (int link = 0; link < LINKS; link++) truncatable[list_key(symbol_at(24), link)] = 1'b1;
@@ -814,8 +1112,22 @@ module tb_fh_sorter;
       if (ecc_mode == 2) force dut.entry_rd_double = 1'b1;
       ecc_forced = ecc_mode;
     end
+    rebuild_before = rebuild_at_edge;
+    rebuild_at_edge = rebuild;
     @(posedge clk);
     #1;
+    if (forced_drop) release dut.free_list.fetch_double;
+    if (forced_list) release dut.ops.list_rd_double;
+    if (forced_kept) begin
+      release dut.entry_rd_double;
+      release dut.pages_rd_double;
+    end
+    if (forced_next) release dut.next_rd_double;
+    forced_drop = 1'b0;
+    forced_list = 1'b0;
+    forced_kept = 1'b0;
+    forced_next = 1'b0;
+    audit_mask = 1'b0;
     cycle++;
     air_time = air_time + 1;
     drive();
@@ -865,6 +1177,8 @@ module tb_fh_sorter;
     logic [31:0] jump;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     released_test = $test$plusargs("released");
+    plant_drain_gap = $test$plusargs("plant_drain_gap");
+    plant_walk_silent = $test$plusargs("plant_walk_silent");
     void'($urandom(seed));
     $display("tb_fh_sorter: seed %0d", seed);
 
@@ -887,6 +1201,8 @@ module tb_fh_sorter;
     frag_ready = 1'b0;
     rd_data_valid = 1'b0;
     walk_next_valid = 1'b0;
+    walk_next_error = 1'b0;
+    rebuild = 1'b0;
     stall = '{1'b0, 1'b0};
     for (int link = 0; link < LINKS; link++) begin
       occupancy[link] = 0;
@@ -894,6 +1210,9 @@ module tb_fh_sorter;
     end
     lb_left_space = {4{8'(REGION)}};
     lb_right_space = {4{8'(REGION)}};
+
+    // a drain-end term left out: the symbol table no longer holds the lists
+    if (plant_drain_gap) force dut.symbols_valid = 1'b0;
 
     repeat (5) @(posedge clk);
     #1 rst_n = 1'b1;
@@ -905,11 +1224,49 @@ module tb_fh_sorter;
     jump = take_time(first_symbol) - 1500;
     air_time = jump;
     running = 1'b1;
+    walk_injecting = 1'b1;
     if (!empty) fail("sorter not empty before traffic");
     generate_symbol(0);
     generate_symbol(1);
 
     run_until(cycle + ticks_to(take_time(symbol_at(SYMBOLS + 2))) + 1500);
+
+    // Rebuild of the descriptor pool as the store's rebuild runs it, with a
+    // take and trace-only insertions in it, on a drained sorter that lost a
+    // descriptor
+    begin
+      int takes_before = taken.size();
+      int records_before = stat_trace;
+      walk_injecting = 1'b0;
+      if (!drain_idle || custody != 0) fail("sorter not drained before the rebuild");
+      if (lost_descriptors == 0) fail("no descriptor lost before the rebuild");
+      if (descriptors_free != 9'(DESCRIPTORS - lost_descriptors))
+        fail($sformatf("%0d descriptors free before the rebuild", descriptors_free));
+      for (int k = 0; k < 16; k++) begin
+        Fragment f = make_fragment(k % LINKS, symbol_at(SYMBOLS + 4), 1024, 0, 1, 1'b0,
+                                   R_RECOVERY);
+        enqueue(f, cycle + 100 + 150 * k);
+      end
+      rebuild = 1'b1;
+      lost_descriptors = 0;
+      free_settled = cycle + 3;
+      // the store's rebuild takes back the pages of the leaked chains
+      foreach (leaked_pages[n]) begin
+        owner.delete(leaked_pages[n]);
+        next_page.delete(leaked_pages[n]);
+        free_pool.push_back(leaked_pages[n]);
+      end
+      in_use -= leaked_in_use;
+      repeat (3072) step();
+      rebuild = 1'b0;
+      repeat (4) step();
+      if (descriptors_free != 9'(DESCRIPTORS))
+        fail($sformatf("%0d descriptors free after the rebuild", descriptors_free));
+      rebuild_takes = taken.size() - takes_before;
+      rebuild_records = stat_trace - records_before;
+      if (rebuild_takes == 0) fail("no take during the rebuild");
+      if (rebuild_records != 16) fail("trace-only insertions of the rebuild not all traced");
+    end
 
     // descriptor exhaustion on a quiet sorter
     begin
@@ -983,6 +1340,20 @@ module tb_fh_sorter;
     end
     if (!empty) fail("sorter not empty at the end");
 
+    // store recovery ports
+    if (strobe_kind.size() != 0) fail($sformatf("%0d strobes without a record", strobe_kind.size()));
+    if (custody != 0) fail($sformatf("%0d fragments left in custody", custody));
+    if (stat_written != stat_stored) fail("write strobes and stored insertions differ");
+    if (expected_leaks.size() != 0 || leaks_seen != 5)
+      fail($sformatf("%0d leaks reported, %0d planted leaks missing", leaks_seen,
+                     expected_leaks.size()));
+    if (expected_audit.size() != 0 || audit_leaks_seen != 3)
+      fail($sformatf("%0d slot audit reports, %0d planted leaks missing", audit_leaks_seen,
+                     expected_audit.size()));
+    if (walk_errors == 0 || walk_poisoned == 0) fail("no failed next-page lookup exercised");
+    if (drained_tight == 0) fail("drain idle never checked right after a strobe");
+    if (audit_checks < SYMBOLS) fail("slot audit checked too few slots");
+
     // counters against the model
     if (seen_conflict != conflicts || seen_budget != budgets || seen_no_desc != no_descs
         || seen_released != releases)
@@ -1023,6 +1394,14 @@ module tb_fh_sorter;
     $display("tb_fh_sorter: %0d lanes cut by a side reset", cut_lanes);
     $display("tb_fh_sorter: %0d lanes stopped at a fragment boundary", cut_at_boundary);
     $display("tb_fh_sorter: prefetch done %0d ticks after the take", prefetch_worst);
+    $display("tb_fh_sorter: %0d write and %0d load strobes, drain idle checked in %0d cycles, %0d within 4 cycles of the last strobe",
+             stat_written, stat_loaded, drained_checks, drained_tight);
+    $display("tb_fh_sorter: %0d leaks and %0d slot audit reports as planted, %0d slots audited",
+             leaks_seen, audit_leaks_seen, audit_checks);
+    $display("tb_fh_sorter: %0d failed lookups, %0d entries behind them poisoned", walk_errors,
+             walk_poisoned);
+    $display("tb_fh_sorter: rebuild with %0d takes and %0d trace-only records", rebuild_takes,
+             rebuild_records);
     if (late_take < 500) fail("no take waited for a busy lane engine");
     if (cut_at_boundary == 0) fail("no lane stopped by a release disable");
     if (prefetch_worst > RELEASE_LATENCY - INSERT_BOUND)

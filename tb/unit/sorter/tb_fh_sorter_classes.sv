@@ -78,6 +78,25 @@ module tb_fh_sorter_classes;
   logic                       count_table_corrected;
   logic                       count_table_uncorrectable;
   logic [7:0]                 chains_kept;
+  logic                       walk_next_error;
+  logic                       ins_written;
+  logic [4:0]                 ins_written_slot;
+  logic [4:0]                 ins_written_pages;
+  logic                       chain_loaded;
+  logic                       drain_idle;
+  logic                       rebuild;
+  logic                       pool_ready;
+  logic [8:0]                 descriptors_free;
+  logic                       leak_valid;
+  logic [3:0]                 leak_cause;
+  logic                       take_written;
+  logic [4:0]                 take_written_slot;
+  logic [2:0]                 take_written_link;
+  logic                       return_chain;
+  logic [4:0]                 return_chain_pages;
+  logic                       return_descriptor;
+  logic [4:0]                 return_slot;
+  logic [LINKS-1:0]           lanes_busy;
 
   fh_sorter dut (.*);
 
@@ -281,6 +300,8 @@ module tb_fh_sorter_classes;
     rd_double_error = 1'b0;
     walk_next_valid = 1'b0;
     walk_next = '0;
+    walk_next_error = 1'b0;
+    rebuild = 1'b0;
     free_ready = 1'b1;
     frag_ready = 1'b0;
     for (int link = 0; link < LINKS; link++) begin

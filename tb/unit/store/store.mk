@@ -5,7 +5,7 @@ STORE_CYCLES ?= 200000
 
 STORE_RTL := rtl/core/fh_pkg.sv rtl/common/fh_secded_pkg.sv rtl/common/fh_secded_enc.sv \
   rtl/common/fh_secded_dec.sv rtl/core/store/fh_store_write.sv rtl/core/store/fh_store_pages.sv \
-  rtl/core/store/fh_store_banks.sv rtl/core/store/fh_store.sv
+  rtl/core/store/fh_store_banks.sv rtl/core/store/fh_store_recovery.sv rtl/core/store/fh_store.sv
 STORE_ECP5 := rtl/cells/ecp5/ebr_pdpw16kd.sv rtl/cells/ecp5/ebr_dp16kd.sv rtl/cells/ecp5/ebr_sram_array.sv \
   rtl/cells/ecp5/cell_sram_1c.sv rtl/cells/ecp5/cell_sram_1c_clear.sv
 

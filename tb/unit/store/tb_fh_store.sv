@@ -16,6 +16,8 @@ module tb_fh_store;
     int sent;
     bit cut;
     bit cut_quota;
+    bit recovery;
+    int first_cycle;
     int pages;
     int last_grant;
     int status;
@@ -54,8 +56,9 @@ module tb_fh_store;
   logic [LINKS-1:0]                st_wr_first;
   logic [LINKS-1:0]                st_wr_last;
   logic [LINKS-1:0]                st_wr_abort;
+  logic [LINKS-1:0]                st_wr_cut;
   logic [LINKS-1:0]                st_done_valid;
-  logic [LINKS-1:0][1:0]           st_done_status;
+  logic [LINKS-1:0][2:0]           st_done_status;
   logic [LINKS-1:0][PAGE_BITS-1:0] st_done_first;
   logic [LINKS-1:0][PAGE_BITS-1:0] st_done_last;
   logic [LINKS-1:0][4:0]           st_done_pages;
@@ -72,6 +75,7 @@ module tb_fh_store;
   logic [PAGE_BITS-1:0]            walk_page;
   logic                            walk_next_valid;
   logic [PAGE_BITS-1:0]            walk_next;
+  logic                            walk_next_error;
   logic                            free_valid;
   logic                            free_ready;
   logic [2:0]                      free_link;
@@ -81,6 +85,27 @@ module tb_fh_store;
   logic [PAGE_BITS-1:0]            pages_free;
   logic [LINKS-1:0][PAGE_BITS-1:0] pages_held;
   logic [PAGE_BITS-1:0]            pages_leaked;
+  logic                            leak_free_list;
+  logic                            recovery_request;
+  logic [3:0]                      recovery_cause;
+  logic                            recovery_auto;
+  logic [31:0]                     hold_limit;
+  logic [15:0]                     recovery_margin;
+  logic [LINKS-1:0]                link_custody;
+  logic                            sorter_drain_idle;
+  logic                            sorter_ins_written;
+  logic                            sorter_chain_loaded;
+  logic                            sorter_pool_ready;
+  logic [8:0]                      descriptors_free;
+  logic                            recovery_cutoff;
+  logic                            recovery_failed;
+  logic [1:0]                      recovery_state;
+  logic                            rebuild;
+  logic [3:0]                      recovery_last_cause;
+  logic [15:0]                     recoveries;
+  logic [15:0]                     recoveries_merged;
+  logic [11:0]                     reclaimed_pages;
+  logic [8:0]                      reclaimed_descriptors;
   logic                            ecc_inject_single;
   logic                            ecc_inject_double;
   logic                            count_no_space;
@@ -116,6 +141,20 @@ module tb_fh_store;
   Fragment    first_stored;
   bit         release_pending;
 
+  // Sorter and link side of the recovery. A stored fragment reaches the
+  // pool a few cycles after its outcome with the insertion strobe, and in
+  // between neither the link nor the sorter side shows it, so only the
+  // store's custody count holds the drain.
+  int         uncut_open[LINKS];
+  Fragment    inserting[$];
+  int         insert_due[$];
+  int         insert_delay_min = 1;
+  int         first_delay = 0;
+  bit         request_now;
+  logic [3:0] request_cause;
+  int         leaked_fragments;
+  int         leaked_held[LINKS];
+
   int cycle;
   int errors;
   int next_id;
@@ -138,6 +177,7 @@ module tb_fh_store;
   int stat_single;
   int stat_double;
   int stat_resets;
+  int stat_recovery;
 
   function automatic void fail(string message);
     errors++;
@@ -155,6 +195,10 @@ module tb_fh_store;
     int length = $urandom_range(32, 45);
     fragment.id = next_id++;
     fragment.link = link;
+    // the link tags a fragment at its verdict, here its first cycle
+    fragment.recovery = recovery_cutoff;
+    fragment.first_cycle = cycle + first_delay;
+    if (!fragment.recovery) uncut_open[link]++;
     fragment.aborted = $urandom_range(999) < abort_permille;
     fragment.words = fragment.aborted ? $urandom_range(1, length) : length;
     fragment.data = new[fragment.words];
@@ -176,7 +220,13 @@ module tb_fh_store;
       beat_now[link] = 1'b0;
       held_stored[link] = 0;
       last_ready[link] = cycle;
+      uncut_open[link] = 0;
+      leaked_held[link] = 0;
     end
+    inserting.delete();
+    insert_due.delete();
+    request_now = 1'b0;
+    leaked_fragments = 0;
     pool.delete();
     walks.delete();
     reads.delete();
@@ -192,6 +242,7 @@ module tb_fh_store;
     st_wr_first = '0;
     st_wr_last = '0;
     st_wr_abort = '0;
+    st_wr_cut = '0;
     rd_valid = 1'b0;
     walk_valid = 1'b0;
     free_valid = 1'b0;
@@ -214,20 +265,24 @@ module tb_fh_store;
         st_wr_first[link] = 1'($urandom_range(1));
         st_wr_last[link] = 1'($urandom_range(1));
         st_wr_abort[link] = 1'($urandom_range(1));
+        st_wr_cut[link] = 1'($urandom_range(1));
         beats_left[link]--;
-      end else if (fragment != null && $urandom_range(99) < writer_percent) begin
+      end else if (fragment != null && cycle >= fragment.first_cycle && $urandom_range(99) < writer_percent) begin
         st_wr_valid[link] = 1'b1;
         st_wr_data[link] = fragment.data[fragment.sent][STORE_BEAT-1:0];
         st_wr_first[link] = fragment.sent == 0;
         st_wr_last[link] = fragment.sent == fragment.words - 1;
         st_wr_abort[link] = fragment.aborted && fragment.sent == fragment.words - 1;
+        st_wr_cut[link] = fragment.recovery;
       end else begin
         st_wr_valid[link] = 1'b0;
         st_wr_data[link] = 'x;
         st_wr_first[link] = 1'b0;
         st_wr_last[link] = 1'b0;
         st_wr_abort[link] = 1'b0;
+        st_wr_cut[link] = 1'($urandom_range(1));
       end
+      link_custody[link] = uncut_open[link] != 0;
     end
 
     // error injection
@@ -288,6 +343,20 @@ module tb_fh_store;
       free_last = 12'(fragment.last_page);
       free_pages = 5'(fragment.pages);
     end
+
+    sorter_ins_written = 1'b0;
+    if (inserting.size() != 0 && insert_due[0] <= cycle) begin
+      pool.push_back(inserting.pop_front());
+      void'(insert_due.pop_front());
+      sorter_ins_written = 1'b1;
+    end
+    sorter_chain_loaded = 1'b0;
+    sorter_drain_idle = pool.size() == 0 && walks.size() == 0 && reads.size() == 0 && read_pipe.size() == 0
+                        && walk_pipe.size() == 0 && returns.size() == 0 && !free_valid;
+    descriptors_free = 9'(DESCRIPTORS - leaked_fragments);
+    recovery_request = request_now;
+    recovery_cause = request_cause;
+    request_now = 1'b0;
   endtask
 
   // check the write handshake and the outcome
@@ -325,7 +394,7 @@ module tb_fh_store;
         last = word == fragment.words - 1;
         abort = fragment.aborted && last;
         grants++;
-        if (!abort && !fragment.cut && word % 2 == 0) begin
+        if (!fragment.recovery && !abort && !fragment.cut && word % 2 == 0) begin
           if (int'(held_before[link]) >= int'(quota_before)) begin
             fragment.cut = 1'b1;
             fragment.cut_quota = 1'b1;
@@ -337,7 +406,7 @@ module tb_fh_store;
             fragment.pages++;
           end
         end
-        if (!abort && !fragment.cut) begin
+        if (!fragment.recovery && !abort && !fragment.cut) begin
           fragment.inject[word] = inject_pending;
           inject_pending = 0;
         end
@@ -370,7 +439,9 @@ module tb_fh_store;
         fragment = awaiting[link].pop_front();
         if (cycle - fragment.last_grant != DONE_LATENCY)
           fail($sformatf("link %0d outcome %0d cycles after the last word", link, cycle - fragment.last_grant));
-        if (fragment.aborted) expected = int'(ST_ABORTED);
+        if (!fragment.recovery) uncut_open[link]--;
+        if (fragment.recovery) expected = int'(ST_RECOVERY);
+        else if (fragment.aborted) expected = int'(ST_ABORTED);
         else if (fragment.cut) expected = fragment.cut_quota ? int'(ST_QUOTA) : int'(ST_NO_SPACE);
         else expected = int'(ST_STORED);
         fragment.status = int'(st_done_status[link]);
@@ -380,6 +451,7 @@ module tb_fh_store;
           int'(ST_ABORTED):  stat_aborted++;
           int'(ST_QUOTA):    stat_quota++;
           int'(ST_NO_SPACE): stat_space++;
+          int'(ST_RECOVERY): stat_recovery++;
           default: ;
         endcase
         if (expected == int'(ST_STORED)) begin
@@ -390,7 +462,8 @@ module tb_fh_store;
           fragment.pages = int'(st_done_pages[link]);
           fragment.page_list.push_back(fragment.first_page);
           held_stored[link] += fragment.pages;
-          pool.push_back(fragment);
+          inserting.push_back(fragment);
+          insert_due.push_back(cycle + $urandom_range(insert_delay_min, 40));
           if (first_stored == null) first_stored = fragment;
           stat_stored++;
         end else if (st_done_first[link] != '0 || st_done_last[link] != '0 || st_done_pages[link] != '0) begin
@@ -566,7 +639,8 @@ module tb_fh_store;
     reader_pause = 1'b0;
     reader_percent = 100;
     inject_permille = 0;
-    while ((current_open() || pool.size() != 0 || walks.size() != 0 || reads.size() != 0
+    while ((current_open() || inserting.size() != 0 || pool.size() != 0 || walks.size() != 0
+            || reads.size() != 0
             || read_pipe.size() != 0 || returns.size() != 0 || free_valid || awaiting_open()) && guard < 200000) begin
       step();
       guard++;
@@ -644,7 +718,7 @@ module tb_fh_store;
     writer_percent = 90;
     abort_permille = 0;
     reader_pause = 1'b1;
-    while (stat_space == space_before || current_open() || awaiting_open()) begin
+    while (stat_space == space_before || current_open() || awaiting_open() || inserting.size() != 0) begin
       step();
       if (stat_space != space_before) active_links = 0;
       if (++guard > 100000) begin
@@ -658,6 +732,178 @@ module tb_fh_store;
     if (stored_pages + int'(pages_free) != USABLE) fail("fill: pages lost");
     drain("fill");
     if (live.size() != 0) fail("fill: pages still marked live");
+  endtask
+
+  // The sorter's free FIFO refill: low from the cycle after it sees the
+  // rebuild until 256 cycles later, and high at every other time, the
+  // rebuild's first cycle included.
+  int refill_left = 0;
+  logic rebuild_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rebuild && !rebuild_seen) refill_left = DESCRIPTORS;
+    else if (refill_left != 0) refill_left--;
+    rebuild_seen <= rebuild;
+    sorter_pool_ready <= refill_left == 0;
+  end
+
+  // one request, driven in the next cycle and taken at the end of it
+  task automatic request_recovery(logic [3:0] cause);
+    request_cause = cause;
+    request_now = 1'b1;
+    step();
+    step();
+  endtask
+
+  // stored chains that the sorter loses, so that only a rebuild frees them
+  task automatic leak_chains(int count);
+    int guard = 0;
+    while (count != 0 && guard < 20000) begin
+      step();
+      guard++;
+      if (pool.size() != 0) begin
+        Fragment fragment = pool.pop_back();
+        leaked_held[fragment.link] += fragment.pages;
+        leaked_fragments++;
+        count--;
+      end
+    end
+    if (count != 0) fail("no stored chain to leak");
+  endtask
+
+  // Directed recovery: a drain under full traffic with leaked chains, a
+  // merged request, the rebuild with cut words still granted, a failed
+  // drain and a leak request with automatic recovery off.
+  task automatic recovery_smoke();
+    int leaked_pages = 0;
+    int recoveries_before;
+    int merged_before;
+    int recovered_before;
+    int drain_start;
+    int rebuild_start;
+    int guard;
+    logic [PAGE_BITS-1:0] held_last[LINKS];
+
+    quota_setting = 12'd384;
+    active_links = 8;
+    writer_percent = 100;
+    abort_permille = 100;
+    inject_permille = 0;
+    reader_percent = 100;
+    reader_pause = 1'b0;
+    run(3000);
+    leak_chains(3);
+    for (int link = 0; link < LINKS; link++) leaked_pages += leaked_held[link];
+    recoveries_before = int'(recoveries);
+    merged_before = int'(recoveries_merged);
+    recovered_before = stat_recovery;
+
+    request_recovery(RC_HOST);
+    if (recovery_state != RS_DRAIN || !recovery_cutoff) fail("recovery: host start did not begin a drain");
+    drain_start = cycle;
+    run(20);
+    request_recovery(RC_DESCRIPTOR);
+
+    guard = 0;
+    while (recovery_state == RS_DRAIN && guard < 20000) begin
+      for (int link = 0; link < LINKS; link++) held_last[link] = pages_held[link];
+      step();
+      guard++;
+    end
+    if (recovery_state != RS_REBUILD) fail($sformatf("recovery: drain ended in state %0d", recovery_state));
+    rebuild_start = cycle;
+    $display("recovery: drain of %0d cycles, %0d pages and %0d descriptors reclaimed", cycle - drain_start,
+             reclaimed_pages, reclaimed_descriptors);
+    for (int link = 0; link < LINKS; link++) begin
+      if (int'(held_last[link]) != leaked_held[link])
+        fail($sformatf("recovery: link %0d held %0d pages at the drain end, %0d leaked", link, held_last[link],
+                       leaked_held[link]));
+      held_stored[link] = 0;
+      leaked_held[link] = 0;
+    end
+    if (int'(reclaimed_pages) != leaked_pages)
+      fail($sformatf("recovery: %0d pages reclaimed, %0d leaked", reclaimed_pages, leaked_pages));
+    if (int'(reclaimed_descriptors) != leaked_fragments)
+      fail($sformatf("recovery: %0d descriptors reclaimed, %0d leaked", reclaimed_descriptors, leaked_fragments));
+    leaked_fragments = 0;
+
+    guard = 0;
+    while (recovery_state == RS_REBUILD && guard < 20000) begin
+      step();
+      guard++;
+    end
+    if (recovery_state != RS_IDLE || recovery_cutoff || recovery_failed)
+      fail("recovery: the rebuild did not end in idle with the cut-off off");
+    if (cycle - rebuild_start < PAGES_USED)
+      fail($sformatf("recovery: rebuild of %0d cycles", cycle - rebuild_start));
+    $display("recovery: rebuild of %0d cycles, %0d fragments cut off", cycle - rebuild_start,
+             stat_recovery - recovered_before);
+    if (int'(recoveries) != recoveries_before + 1 || int'(recoveries_merged) != merged_before + 1
+        || recovery_last_cause != RC_HOST)
+      fail($sformatf("recovery: count %0d, merged %0d, cause %0d", recoveries, recoveries_merged,
+                     recovery_last_cause));
+    if (stat_recovery - recovered_before < 16) fail("recovery: too few fragments cut off");
+    run(3000);
+    drain("after recovery");
+
+    // a drain that cannot end while the reader holds its chains
+    hold_limit = 32'd100;
+    recovery_margin = 16'd20;
+    writer_percent = 80;
+    active_links = 8;
+    reader_pause = 1'b1;
+    run(1000);
+    recovered_before = stat_recovery;
+    request_recovery(RC_HOST);
+    drain_start = cycle;
+    while (recovery_state == RS_DRAIN && cycle - drain_start < 1000) step();
+    if (cycle - drain_start != 120 || recovery_state != RS_IDLE || !recovery_failed || recovery_cutoff)
+      fail($sformatf("failed drain: state %0d after %0d cycles, failed %b", recovery_state, cycle - drain_start,
+                     recovery_failed));
+    run(100);
+    if (recovery_state != RS_IDLE) fail("failed drain: a rebuild followed");
+    reader_pause = 1'b0;
+    hold_limit = 32'd10000;
+    recovery_margin = 16'd4000;
+    run(1000);
+    drain("failed drain");
+
+    // a leak with automatic recovery off is ignored, on it starts a recovery
+    recovery_auto = 1'b0;
+    recoveries_before = int'(recoveries);
+    request_recovery(RC_TAKE_LIST);
+    run(4);
+    if (recovery_state != RS_IDLE || int'(recoveries) != recoveries_before)
+      fail("automatic recovery off: a leak started a recovery");
+    recovery_auto = 1'b1;
+    request_recovery(RC_AUDIT);
+    while (recovery_state != RS_IDLE && cycle - drain_start < 100000) step();
+    if (int'(recoveries) != recoveries_before + 1 || recovery_last_cause != RC_AUDIT || recovery_failed)
+      fail("automatic recovery on: the audit request did not recover");
+    drain("idle recovery");
+
+    // A request with one uncut fragment on an idle store: first while its
+    // first word is still to come, which only the link's custody shows, then
+    // so that its insertion is still to be written when the rest is idle,
+    // which only the custody count shows.
+    for (int pass = 0; pass < 2; pass++) begin
+      active_links = 1;
+      writer_percent = 100;
+      first_delay = pass == 0 ? 20 : 0;
+      insert_delay_min = pass == 0 ? 1 : 30;
+      while (current[0] == null || current[0].sent != 0) step();
+      recoveries_before = int'(recoveries);
+      request_recovery(RC_HOST);
+      active_links = 0;
+      drain_start = cycle;
+      while (recovery_state != RS_IDLE && cycle - drain_start < 20000) step();
+      if (int'(recoveries) != recoveries_before + 1 || recovery_failed)
+        fail($sformatf("custody window %0d: the recovery did not complete (count %0d, failed %b, state %0d)",
+                       pass, int'(recoveries) - recoveries_before, recovery_failed, recovery_state));
+      insert_delay_min = 1;
+      first_delay = 0;
+      drain("custody window");
+    end
   endtask
 
   initial begin
@@ -688,6 +934,10 @@ module tb_fh_store;
     free_pages = '0;
     ecc_inject_single = 1'b0;
     ecc_inject_double = 1'b0;
+    recovery_auto = 1'b1;
+    hold_limit = 32'd10000;
+    recovery_margin = 16'd4000;
+    request_cause = RC_NONE;
     writer_percent = 80;
     abort_permille = 0;
     reader_percent = 80;
@@ -753,13 +1003,15 @@ module tb_fh_store;
     quota_setting = 12'd384;
     drain("traffic");
 
+    recovery_smoke();
+
     fill_check(1);
     fill_check(8);
 
     $display("stored %0d, over quota %0d, no space %0d, aborted %0d, words read %0d, walks %0d, returns %0d",
              stat_stored, stat_quota, stat_space, stat_aborted, stat_words_read, stat_walks, stat_returns);
-    $display("corrected %0d, uncorrectable %0d, resets %0d, longest wait %0d cycles",
-             stat_single, stat_double, stat_resets, max_wait);
+    $display("corrected %0d, uncorrectable %0d, resets %0d, recovery cut-offs %0d, longest wait %0d cycles",
+             stat_single, stat_double, stat_resets, stat_recovery, max_wait);
     if (seen_corrected != expect_corrected || seen_uncorrectable != expect_uncorrectable)
       fail($sformatf("error counters %0d/%0d, expected %0d/%0d", seen_corrected, seen_uncorrectable,
                      expect_corrected, expect_uncorrectable));
