@@ -1068,6 +1068,29 @@ tests fail under which mutant, and exits with 1 when a mutant is not caught or
 a test fails under none. A failing subtest counts for the test that holds it.
 ``make model-mutants`` runs it as part of ``make test`` (about 4 minutes).
 
+Store testbench
+---------------
+
+``make store-test`` runs ``tb/unit/store/tb_fh_store.sv`` against
+``fh_store`` alone with three seeds. Among its phases, 60 allocation copy
+entries fail while every link writes, each four pops past the head, and a
+flood of lookups at the walk port from the flip until 40 cycles after the
+failure holds the second read back, far longer than the lane engines can,
+so that the prefetch queue runs dry behind the failed page. Every second
+read must give the failed page's successor on the free list, taken from
+the walk copy before the flip.
+
+A second phase makes the write to the failed entry that the store holds
+back from the walk copy. With fragments of one store word, the failed page
+is stored as a fragment of its own and read while the flood holds the second
+read back, and the testbench returns that fragment's chain ahead of the
+others, so the next return writes the failed page's entry. The phase fails
+unless at least one of up to 40 attempts wrote the entry while its read
+waited, and after each such write the walk copy's entry must equal the
+allocation copy's. A fourth run with ``+plant_no_hold_back`` forces the
+hold-back off, so that the write reaches the walk copy before the read, and
+the target fails unless that run reports the read's wrong successor.
+
 Sorter class testbench
 ----------------------
 
@@ -1150,14 +1173,31 @@ Each planted fault must end the run with ``FAIL regs`` and its message:
 The last one only shows that the bound is checked, because the passing run
 never waits as long as the bound.
 
+The testbench takes every register address from the map. ``tb_regs`` uses
+the constants of ``fh_regmap_pkg`` and the functions of the generated
+``tb/top/fh_tb_regmap.svh``: ``regmap_address`` by name,
+``regmap_element`` for an element of an array by its indices, and
+``regmap_name``, the name of the register or element at an address or an
+empty string where the map defines none. The undefined words that must read
+0 are every word address of the 4 KiB page that ``regmap_name`` leaves
+empty, eight at random in each pass and all of them once at the end.
+
 ``make check-regmap`` compares the register map with the interface manual's
 register and counter tables and with the address decode and reset values of
-``fh_regs``, and regenerates the package, host table and testbench function
-from the map to compare them byte for byte with the committed files.
-``make check-regmap-selftest`` plants one disagreement at a time in copies
-of these files (an address in the manual, a reset in the package, an access
-in the host table, a literal address in ``fh_regs`` and ten others) and
-passes only when the check reports each with its message.
+``fh_regs``, and regenerates the package, host table and testbench functions
+from the map to compare them byte for byte with the committed files. It
+also fails on a literal register address in the testbench sources
+(``tb/top/*.sv``, ``tb/top/*.svh`` but the generated file,
+``tests/cases/*.svh`` and ``tb_regs``): a hex literal 12 bits wide or
+unsized with at most three digits, which is how an address is written
+there, or a literal in the address word of a host register command after
+``16'hA501`` or ``16'hA502``. Other data of the testbench is written in
+other forms. ``make check-regmap-selftest`` plants one disagreement at a
+time in copies of these files (an address in the manual, a reset in the
+package, an access in the host table, a literal address in ``fh_regs``, in
+``fh_tb_flow.svh``, in ``tb_regs`` and in a host command word of a case,
+and ten others) and passes only when the check reports each with its
+message.
 
 HyperRAM controller testbench
 -----------------------------
@@ -1734,20 +1774,50 @@ comparison:
 Comparison
 ~~~~~~~~~~
 
-``tb/top/compare_verdicts.py TOOL KEY`` compares the tool's verdicts with the
-answer key's. It passes only when all of these hold:
+``tb/top/compare_verdicts.py TOOL KEY --records TRACE --stamps STAMPS
+--capture CAPTURE`` compares the tool's verdicts with the answer key's. The
+case runner gives it the run directory's ``trace.jsonl`` and
+``stamps.jsonl`` and the tool's capture folder. It passes only when all of
+these hold:
 
 #. both files list records 0 to n - 1 once each, with the same n;
 #. every record has the same type and link in both;
 #. exactly the same records are judged ``mismatch`` in both, where
    ``undetermined`` and ``damaged`` count as not mismatching;
 #. for every record judged ``mismatch`` in both, the two field lists share at
-   least one field.
+   least one field;
+#. every record that the tool judges ``undetermined`` is one that the trace
+   leaves open.
 
-It prints ``AGREE n records, k mismatching`` or each disagreement, and exits
-with 0 when they agree, 1 when they do not and 2 when a file is missing or a
-line cannot be read. ``--plant INDEX`` turns the key's verdict of one record
-around first, which must make the comparison fail.
+A record is left open when it is a fragment whose arrival stamp lies 1 to
+512 ticks before a link event of its link that no response caused (the
+insertion bound of the specification's Release section), an exchange record
+without stamps, or a record of a link whose history the capture cannot
+know. That is the case before the link's first link event when the capture
+did not begin at the core reset (``r0`` or the start snapshot's
+``TRACE_RING_DISCARDED`` not 0 in ``capture.json``), and after a damaged
+record until the link's next link event. The comparison takes the times and
+causes from the testbench's own ``trace.jsonl``, decoded without the tool or
+the model, and so a host-mode case without link events has no undetermined
+record.
+
+It prints one ``UNDETERMINED`` line with the reason for each undetermined
+record, then ``AGREE n records, k mismatching, u undetermined, d damaged``,
+or each disagreement and the same counts. It exits with 0 when they agree,
+1 when they do not and 2 when a file is missing or a line cannot be read.
+``--plant INDEX`` turns the key's verdict of one record around first, and
+``--plant-undetermined INDEX`` makes the tool's verdict of one record
+undetermined, and either must make the comparison fail on a record that
+nothing leaves open.
+
+The records left open are a limit of the trace, not of the tool. The tool's
+bring-up enables all eight links in one ``CONTROL`` write while the peers
+already send, and a fragment that arrives within 512 ticks before the
+write's link event may have been judged on either side of it. ``host_short``
+keeps 8 such records, one per link, each matching the DISABLED state only.
+The peers' PHY links drop 12 us (600 ticks) after the last fragment of the
+run, so the carrier events leave no record open. ``host_ring_wrap``, whose
+peers start only at the link enable, has none.
 
 Cases
 ~~~~~
@@ -1756,17 +1826,20 @@ Cases
 starts the testbench and the tool's session (``host/fh-host --transport
 sim:OUT/pipes --transcript OUT/transcript.txt run tests/cases/CASE.fhs``
 with ``board``, ``capture`` and ``state`` set), each under a time limit, and
-waits for both. Once one side has ended, the other gets a minute. It then
+waits for both. ``FH_HOST_TOOL`` names another copy of the tool in place of
+``host/fh-host``. Once one side has ended, the other gets a minute. It then
 runs the answer key, the tool's ``trace check`` of the capture with the
 stamps and the verdicts of both, and the comparison. The comment lines at the
 head of the session script give the board file (``tests/cases/host_board.json``
 unless named), extra plusargs, a text that the tool's output must contain
-(``expect-output``) and the outcome expected of the answer key, the trace
-check and the comparison. A case passes only when the testbench passes, the
-session ends with exit code 0 (a script line that must fail starts with
-``!``) and every expectation holds. A side that cannot start, a time-out, a
-crash or a missing file fails the case, and the result line names each
-outcome.
+(``expect-output``), the outcome expected of the answer key, the trace
+check and the comparison, and with ``expect-wrap: yes`` that the capture's
+unwrapped ``W`` ran from below 1,048,576 to at least 1,048,576 and that the
+capture ended at a quiet point with its identity closed. A case passes only
+when the testbench passes, the session ends with exit code 0 (a script line
+that must fail starts with ``!``) and every expectation holds. A side that
+cannot start, a time-out, a crash or a missing file fails the case, and the
+result line names each outcome.
 
 .. list-table::
    :header-rows: 1
@@ -1779,8 +1852,8 @@ outcome.
        --until-quiet`` while every link sends two data fragments and one
        control fragment a symbol, and ``status`` again. The peers stop eight
        symbols after the capture's first trace read and their PHYs drop the
-       links, so the trace goes quiet. The answer key and the trace check
-       pass, and the comparison agrees
+       links 12 us after the last fragment, so the trace goes quiet. The
+       answer key and the trace check pass, and the comparison agrees
    * - ``host_late_edge``
      - the session of ``host_short`` on a design whose late rule is one tick
        early in every link's judge: the late margin is forced one above
@@ -1810,17 +1883,89 @@ outcome.
        the traffic until 24 symbols after its first trace read and closing its
        accounting identity at the quiet end, the trace check agreeing with the
        answer key record for record
+   * - ``host_ring_wrap``
+     - the session and traffic of ``host_short`` with the ring pointers
+       preset 448 records below the wrap of their 20 bits and the peers
+       sending from the link enable on (Ring pointer preset). The capture
+       must cross the wrap and close its identity at the quiet end
+       (``expect-wrap``), the answer key and the trace check pass, the
+       comparison agrees, and at the end the controller's ``W`` must stand
+       below the preset
 
-``make sim-host`` runs the first five, the repeat and the comparison's
-self-test, and is part of ``make test``. The repeat runs ``host_short`` a
-second time with the same seed and passes only when the two transport logs
-are equal byte for byte, so every frame carries the same words at the same
-simulated time, the captured ``records.bin`` are equal and the two result
-lines name the same outcomes. The self-test runs the comparison on
-``host_short``'s verdicts with ``--plant 7`` and passes only when it reports
-record 7. ``make sim-host-full-rate`` runs ``host_full_rate`` with the
-release runs. The gate-level build runs ``smoke`` alone, so no host-mode
-case runs on the netlist.
+``make sim-host`` runs every case of the table but ``host_full_rate``, the
+repeat, the comparison's self-test and the wrap self-test, and is part of
+``make test``. The repeat runs ``host_short`` a second time with the same
+seed and passes only when the two transport logs are equal byte for byte,
+so every frame carries the same words at the same simulated time, the
+captured ``records.bin`` are equal and the two result lines name the same
+outcomes. The comparison's self-test runs the comparison on ``host_short``'s
+verdicts once with ``--plant 7`` and once with ``--plant-undetermined 7``
+(a fragment of a link not yet enabled, far from any link event) and passes
+only when both report record 7. The wrap self-test runs ``host_ring_wrap``
+with a copy of the tool in ``build/.../host/wrap_plant`` whose pointer unwrap
+returns the 20-bit value as read, and passes only when that session fails
+with the capture's identity open. ``make sim-host-full-rate`` runs
+``host_full_rate`` with the release runs. The gate-level build runs
+``smoke`` alone, so no host-mode case runs on the netlist.
+
+Ring pointer preset
+~~~~~~~~~~~~~~~~~~~
+
+A capture across the wrap of the 20-bit ring pointers needs 1,048,576
+records, about 1.1 s of simulated time at the full-rate record rate, which
+no case of the testbench reaches. ``host_ring_wrap`` therefore sets every
+count of records in the trace path to a value ``P`` (0xFFE40, 448 records
+below the wrap) before the first record is admitted, with the testbench
+task ``ring_preset`` of ``tb/top/fh_tb_cosim.svh``. The task waits until the
+trace path's reset bridges are active and then, in a time step in which
+neither ``hram_clk`` nor ``usb_clk`` has an edge, writes these registers
+through their hierarchical names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Registers set to ``P``
+     - Registers set to the low bits of ``P``
+   * - ``hram_clk``
+     - ``W``, ``F`` and ``R`` of the controller, and the Gray source
+       register of each 20-bit synchronizer (``W`` to ``usb_clk``, ``W``
+       and ``R`` to ``core_clk``)
+     - the arrival count (10 bits), the record FIFO read address (9 bits),
+       the records seen sent (7 bits), the Gray source of the 7-bit fetch
+       count, and both stages and the outputs of the 10-bit admission and
+       7-bit sent synchronizers
+   * - ``usb_clk``
+     - ``G``, the records taken from the readout FIFO, the records sent
+       that move ``R``, and both stages and the output of the ``W``
+       synchronizer
+     - the Gray source of the 7-bit sent count, and both stages and the
+       output of the 7-bit fetch synchronizer
+   * - ``core_clk``
+     - ``A``, and both stages and the outputs of the ``W`` and ``R``
+       synchronizers
+     - the Gray source of the 10-bit admission count
+
+``P`` is a multiple of 16, so the 16-record burst alignment and the record
+age tables, which are indexed by the four low pointer bits, start as after a
+reset. After the preset every register of the trace path holds the value it
+would hold had ``P`` records been admitted, written, fetched and sent with
+nothing in flight, which is the state of a ring that the host has read to
+empty. What differs is state that the design never reads back: the
+HyperRAM below ``W`` holds none of those records, because the controller
+fetches only below ``W``, and no counter moved. The task fails the run when
+a count was not zero or a record had reached the trace unit's output before
+the preset, and when any of them does not hold its value eight core cycles
+later. The testbench's check of the ring order then expects ring record
+``P`` mod 524,288 first. The capture crosses the 20-bit wrap of ``W``,
+``R``, ``G`` and ``A``, and the end of the HyperRAM array after ring record
+524,287, where a write and a read burst must stop.
+
+The capture then begins with ``R0 = P``, so the trace check takes each
+link's state before its first link event from the start snapshot (Host
+tool manual, Trace check). The peers of ``host_ring_wrap`` therefore send
+only from the tool's link enable on, as the testbench sees it in the host
+words, so that no record of a link comes before its first link event.
 
 Runs
 ~~~~
@@ -1888,6 +2033,48 @@ The wall times are the simulator's in ``make -j7 sim-host sim-host-full-rate``,
 which took 8 min 54 s in all beside other runs on the machine. Without the
 counter stride of the tool's every-register reads, ``host_short`` took 706 s,
 because each such read then took 1,018 us of simulated time instead of 90 us.
+
+Run cases-03 (commit 9a6c090 with the ring preset, the comparison's
+undetermined check and the peers' later link drop) passed ``make sim-host``
+with these outcomes, beside the short cases and self-tests of the same build
+and other builds on the machine, so its wall times are about twice those
+above (``runs/cases-03/record.md``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 52
+
+   * - Case
+     - Result
+     - Wall time (s)
+     - Outcomes
+   * - ``host_short``
+     - pass
+     - 625
+     - 1,315 records, 8 undetermined, the comparison agreeing
+   * - ``host_late_edge``
+     - pass
+     - 723
+     - 16 records named by both for their late flag, 8 undetermined
+   * - ``host_drop_word``
+     - pass
+     - 984
+     - one record lost between the ring and the host
+   * - ``host_phy_down``, ``host_acquire_limit``
+     - pass
+     - 299, 303
+     - as in run host-02
+   * - ``host_ring_wrap``
+     - pass
+     - 577
+     - 616 records from ``W`` 1,048,368 to 1,048,744, the identity closed at
+       12 still points and at the quiet end, none undetermined
+   * - repeat, comparison self-test, wrap self-test
+     - pass
+     - 632 for the repeat
+     - 422 frames and 1,315 records equal; both planted verdicts at record 7
+       reported; the tool without the unwrap fails with ``W 168`` against
+       1,048,744
 
 Memory error injection
 ----------------------
@@ -1999,7 +2186,32 @@ the run, and the run goes on for long enough that every page of the store
 is allocated again. A page handed out while a fragment still held it would
 show as a payload mismatch of another fragment, which the testbench and the
 model both report. ``COUNT[7]`` must read 1, ``ERROR_COUNT[11]`` 3,
-``STORE_LEAKS`` 0 pages and 1 fragment.
+``STORE_LEAKS`` 0 pages and 1 fragment, and exactly one second read of a
+failed entry must be seen.
+
+Every top-level case checks the two figures on which the page recovery's
+17-cycle bound rests. The testbench keeps, in each core cycle, the largest
+value of 2L - W over the windows of W cycles that end there, L being the
+lookups issued at the store's walk port in the window, and fails the run
+when it passes 16, that is when more than 8 + W/2 lookups fall in W cycles.
+It also counts the cycles in which the second read of a failed allocation
+entry waits, its issue cycle included, and fails the run in the 18th.
+``memory_errors_pages`` reports the longest wait. ``selftest_recovery_delay``
+runs ``memory_errors_pages`` with the read's issue forced low for 20 cycles
+after the failure, and the bound check must report it.
+
+A table write to the failed entry while its second read waits, which the
+store holds back from the walk copy, cannot happen at the top level while
+the 17-cycle bound holds. The failed page is the last one popped, so its
+entry cannot be written by linking it to a next page of its fragment before
+popping resumes. It can only be written as the tail of the free list, when
+a chain comes back behind a chain that ended at the failed page. The store
+admits a word only while the prefetch queue keeps a page for it, so once
+the failed page has been allocated no word of any link is admitted until
+popping resumes, and no cut-off or aborted chain can end at it. A chain that the sorter
+returns has been stored, inserted and released, which takes far longer than
+17 cycles. The store testbench reaches the write by holding the read back
+with lookups beyond the bound (Store testbench).
 
 ``memory_errors_free_list`` flips the same entry in both copies of the
 store's next-page table, so the free list is abandoned. Fragments are cut off
@@ -2031,8 +2243,9 @@ Self-tests
 ----------
 
 Each self-test plants a fault and must produce the message named in its
-first line. The HyperRAM self-tests are listed under HyperRAM trace path and
-``selftest_load_at_take`` under Top-level cases.
+first line. The HyperRAM self-tests are listed under HyperRAM trace path,
+``selftest_load_at_take`` under Top-level cases and
+``selftest_recovery_delay`` under Memory error injection.
 
 .. list-table::
    :header-rows: 1

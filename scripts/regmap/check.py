@@ -18,6 +18,10 @@ import generate  # noqa: E402
 MANUAL = "doc/interface.rst"
 REGISTER_BLOCK = "rtl/core/fh_regs.sv"
 TB_PACKAGE = "tb/top/fh_tb_pkg.sv"
+# testbench files that must take every register address from the map
+TB_SOURCES = ["tb/top/*.sv", "tb/top/*.svh", "tests/cases/*.svh", "tb/unit/regs/tb_regs.sv"]
+TB_REQUIRED = ["tb/top/fh_tb_flow.svh", "tb/top/fh_tb_inject.svh", "tb/top/fh_tb_xcheck.sv", "tb/top/fh_tb_cosim.svh",
+               "tb/unit/regs/tb_regs.sv"]
 SECTION = "Registers"
 REGISTER_HEADER = ["Address", "Name", "Access", "Reset", "Fields"]
 COUNTER_HEADER = ["k", "Counts"]
@@ -610,6 +614,51 @@ def check_testbench(root, problems):
         problems.add(f"{TB_PACKAGE}: reg_address does not take its addresses from regmap_address")
 
 
+# testbench files
+
+def blank_strings_and_comments(text):
+    def blank(match):
+        return re.sub(r"[^\n]", " ", match.group(0))
+    return re.sub(r'"(?:\\.|[^"\\\n])*"|//[^\n]*|/\*.*?\*/', blank, text, flags=re.S)
+
+
+# The testbench writes a register address in hex, 12 bits wide or unsized
+# with at most three digits, and other data in other forms. The address word
+# of a host register command is found by its place after the command word.
+ADDRESS_LITERAL = r"(?<![\w'$.])12\s*'[sS]?[hH]\s*[0-9a-fA-F_]+|(?<![\w'$.])'[hH]\s*[0-9a-fA-F_]{1,3}(?![0-9a-fA-F_])"
+COMMAND_WORD = r"16\s*'[hH]\s*A50[12]"
+COMMAND_ADDRESS = [
+    rf"{COMMAND_WORD}\s*,\s*({LITERAL})",
+    rf"(?:push_back|send_word)\s*\(\s*{COMMAND_WORD}\s*\)\s*;\s*[\w.]*?(?:push_back|send_word)\s*\(\s*({LITERAL})\s*\)",
+    rf"aimed_prepare\s*\(\s*'\{{[^}}]*{COMMAND_WORD}\s*\}}\s*\)\s*;(?:(?!aimed_prepare).){{0,400}}?"
+    rf"aimed_last\s*\(\s*({LITERAL})\s*\)",
+]
+
+
+def testbench_files(root, problems):
+    paths = set()
+    for pattern in TB_SOURCES:
+        paths.update(path.relative_to(root).as_posix() for path in root.glob(pattern))
+    paths.discard(generate.TB_FUNCTION)
+    for path in TB_REQUIRED:
+        if path not in paths:
+            problems.fatal(f"{path}: missing")
+    return sorted(paths)
+
+
+def check_testbench_literals(root, problems):
+    files = testbench_files(root, problems)
+    for path in files:
+        text = blank_strings_and_comments((root / path).read_text())
+        found = [(match.start(), match.group(0).strip()) for match in re.finditer(ADDRESS_LITERAL, text)]
+        for pattern in COMMAND_ADDRESS:
+            found += [(match.start(1), match.group(1).strip()) for match in re.finditer(pattern, text, re.S)]
+        for offset, literal in sorted(set(found)):
+            problems.add(f"{path}:{line_of(text, offset)}: literal register address {literal}, not taken from "
+                         f"the map")
+    return len(files)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", type=Path, default=generate.ROOT, help="the repository to check")
@@ -629,6 +678,7 @@ def main():
     check_manual(root, regmap, problems)
     check_register_block(root, regmap, problems)
     check_testbench(root, problems)
+    testbench_count = check_testbench_literals(root, problems)
     for line in problems.lines:
         print(line if line.startswith("  ") else f"FAIL {line}")
     if problems.lines:
@@ -636,7 +686,8 @@ def main():
         return 2 if problems.cannot_run else 1
     print(f"check-regmap: PASS, {len(regmap.registers)} registers, {len(regmap.arrays)} arrays and "
           f"{len(regmap.counter_tables)} counter tables agree with {MANUAL}, {REGISTER_BLOCK} and "
-          f"{len(generate.OUTPUTS)} generated files")
+          f"{len(generate.OUTPUTS)} generated files, and {testbench_count} testbench files use no literal "
+          f"register address")
     return 0
 
 

@@ -456,6 +456,16 @@ def render_host(regmap):
     return "\n".join(lines) + "\n"
 
 
+def dense(array):
+    """True when the elements fill base to base + span word by word, the last index fastest."""
+    stride = WORD
+    for index in reversed(array.indices):
+        if index.stride != stride:
+            return False
+        stride *= index.size
+    return True
+
+
 def render_testbench(regmap):
     width = max(len(r.name) for r in regmap.registers) + 3
     digits = (regmap.address_bits + 3) // 4
@@ -465,6 +475,42 @@ def render_testbench(regmap):
         label = f'"{register.name}":'
         lines.append(f"    {label:<{width}} return 'h{register.address:0{digits}X};")
     lines += [f"    {'default:':<{width}} return -1;", "  endcase", "endfunction"]
+
+    # array elements by name and indices, -1 for an index out of range
+    width = max(len(a.name) for a in regmap.arrays) + 3
+    lines += ["", "function automatic int regmap_element(input string name, input int first, input int second = 0);",
+              "  case (name)"]
+    for array in regmap.arrays:
+        label = f'"{array.name}":'
+        variables = ["first", "second"][:len(array.indices)]
+        ranges = [f"{v} >= 0 && {v} < {i.size}" for v, i in zip(variables, array.indices)]
+        if len(array.indices) == 1:
+            ranges.append("second == 0")
+        offset = " + ".join(f"{i.stride} * {v}" for v, i in zip(variables, array.indices))
+        lines.append(f"    {label:<{width}} return {' && '.join(ranges)} ? 'h{array.base:0{digits}X} + {offset} : -1;")
+    lines += [f"    {'default:':<{width}} return -1;", "  endcase", "endfunction"]
+
+    # the name of the register or array element at an address, empty where nothing is mapped
+    lines += ["", "function automatic string regmap_name(input int address);", "  case (address)"]
+    for register in regmap.registers:
+        lines.append(f"    'h{register.address:0{digits}X}: return \"{register.name}\";")
+    lines += ["    default: ;", "  endcase"]
+    for array in regmap.arrays:
+        if not dense(array) or len(array.indices) > 2:
+            raise MapError([f"array {array.name}: the testbench functions take one or two indices whose "
+                            f"elements follow each other word by word"])
+        span = WORD
+        for index in array.indices:
+            span *= index.size
+        words = "(address - 'h{:0{}X}) / {}".format(array.base, digits, WORD)
+        lines.append(f"  if (address >= 'h{array.base:0{digits}X} && address < 'h{array.base + span:0{digits}X}"
+                     f" && address % {WORD} == 0)")
+        if len(array.indices) == 1:
+            lines.append(f'    return $sformatf("{array.name}[%0d]", {words});')
+        else:
+            inner = array.indices[1].size
+            lines.append(f'    return $sformatf("{array.name}[%0d][%0d]", {words} / {inner}, {words} % {inner});')
+    lines += ['  return "";', "endfunction"]
     return "\n".join(lines) + "\n"
 
 

@@ -14,6 +14,7 @@ ROOT = HERE.parents[1]
 CHECK = HERE / "check.py"
 FILES = ["regmap/registers.json", "doc/interface.rst", "rtl/core/fh_regs.sv", "rtl/common/fh_regmap_pkg.sv",
          "host/fhhost/registers.py", "tb/top/fh_tb_regmap.svh", "tb/top/fh_tb_pkg.sv"]
+TESTBENCH = ["tb/top/*.sv", "tb/top/*.svh", "tests/cases/*.svh", "tb/unit/regs/tb_regs.sv"]
 
 
 class CheckTest(unittest.TestCase):
@@ -22,7 +23,10 @@ class CheckTest(unittest.TestCase):
     def setUpClass(cls):
         cls.folder = tempfile.TemporaryDirectory(prefix="regmap_selftest_")
         cls.clean = Path(cls.folder.name) / "clean"
-        for path in FILES:
+        paths = set(FILES)
+        for pattern in TESTBENCH:
+            paths.update(path.relative_to(ROOT).as_posix() for path in ROOT.glob(pattern))
+        for path in sorted(paths):
             target = cls.clean / path
             target.parent.mkdir(parents=True, exist_ok=True)
             shutil.copy2(ROOT / path, target)
@@ -120,6 +124,23 @@ class CheckTest(unittest.TestCase):
         root = self.planted("tb/top/fh_tb_regmap.svh", "\"HOLD_LIMIT\":           return 'h020;",
                             "\"HOLD_LIMIT\":           return 'h024;")
         self.assert_caught(root, r"^FAIL tb/top/fh_tb_regmap\.svh:\d+: differs from the generator's output")
+
+    def test_testbench_literal_address(self):
+        root = self.planted("tb/top/fh_tb_flow.svh", 'reg_read("HRAM_STATUS", status);',
+                            "reg_read_address('h05C, status);")
+        self.assert_caught(root, r"^FAIL tb/top/fh_tb_flow\.svh:\d+: literal register address 'h05C, not taken "
+                                 r"from the map$")
+
+    def test_unit_literal_address(self):
+        root = self.planted("tb/unit/regs/tb_regs.sv", "paddr == MDIO_COMMAND_ADDRESS", "paddr == 12'h060")
+        self.assert_caught(root, r"^FAIL tb/unit/regs/tb_regs\.sv:\d+: literal register address 12'h060, not taken "
+                                 r"from the map$")
+
+    def test_command_word_address(self):
+        root = self.planted("tests/cases/domain_resets.svh", """u_usb.to_fpga.push_back(16'(reg_address("ID")));""",
+                            "u_usb.to_fpga.push_back(16'h0000);")
+        self.assert_caught(root, r"^FAIL tests/cases/domain_resets\.svh:\d+: literal register address 16'h0000, "
+                                 r"not taken from the map$")
 
     def test_map_overlap(self):
         root = self.planted("regmap/registers.json", '"address": "0x018"', '"address": "0x014"')

@@ -382,17 +382,14 @@
 
   // the registers that registers_end.json lists, by address
   function automatic string host_end_name(input int address);
-    if (address == 'h008) return "STATUS";
-    if (address >= 'h080 && address < 'h0A0 && address % 4 == 0)
-      return $sformatf("LINK_ESTIMATE[%0d]", (address - 'h080) / 4);
-    if (address >= 'h0A0 && address < 'h0C0 && address % 4 == 0)
-      return $sformatf("LINK_STATE[%0d]", (address - 'h0A0) / 4);
-    if (address >= 'h100 && address < 'h300 && address % 4 == 0)
-      return $sformatf("LINK_COUNT[%0d][%0d]", (address - 'h100) / 64, (address - 'h100) / 4 % 16);
-    if (address >= 'h300 && address < 'h340 && address % 4 == 0)
-      return $sformatf("COUNT[%0d]", (address - 'h300) / 4);
-    if (address >= 'h400 && address < 'h500 && address % 4 == 0)
-      return $sformatf("CLASS_COUNT[%0d][%0d]", (address - 'h400) / 32, (address - 'h400) / 4 % 8);
+    string name = regmap_name(address);
+    string array = name;
+    foreach (name[k])
+      if (name[k] == "[") begin
+        array = name.substr(0, k - 1);
+        break;
+      end
+    if (array inside {"STATUS", "LINK_ESTIMATE", "LINK_STATE", "LINK_COUNT", "COUNT", "CLASS_COUNT"}) return name;
     return "";
   endfunction
 
@@ -536,6 +533,9 @@
         else if (peer[link].send) busy = 1'b1;
     end while (busy);
     while (!peers_idle()) wait_us(1.0);
+    // The links drop more than the 512-tick insertion bound after the last
+    // arrival, so that no fragment is judged across its carrier event.
+    wait_us(12.0);
     for (int link = 0; link < 8; link++) u_phys.link_set(link, 1'b0);
     note("host: peers stopped, every PHY link dropped");
   endtask
@@ -546,3 +546,92 @@
     for (int link = 0; link < 8; link++) last[link] = peer_symbols(link) + symbols;
     host_stop_after(last);
   endtask
+
+`ifndef FH_GATE
+  // Ring pointers preset for a capture across the wrap of the 20-bit
+  // pointers, which the records of a short case cannot reach. Every count of
+  // records in the trace path and both sides of its Gray synchronizers are
+  // set in one time step before the first record is admitted, the 20-bit
+  // ones to the preset and the narrower ones to its low bits. The preset is
+  // a multiple of 16, so the burst alignment and the record age tables
+  // start as after a reset. The ring is then as after that many records had
+  // been admitted, written, fetched and sent with nothing in flight.
+  longint usb_edge_ps = -1;
+  longint hram_edge_ps = -1;
+  always @(posedge usb_clk) usb_edge_ps = now_ps();
+  always @(posedge dut.hram_clk) hram_edge_ps = now_ps();
+
+  function automatic bit ring_counts_at(input logic [19:0] pointer);
+    return `FH_HRAM.write_pointer == pointer && `FH_HRAM.fetch_pointer == pointer
+           && `FH_HRAM.read_pointer == pointer && `FH_HRAM.usb_ring_written == pointer
+           && `FH_HRAM.usb_granted == pointer && `FH_HRAM.usb_taken == pointer && `FH_HRAM.usb_sent == pointer
+           && `FH_TRACE.admitted == pointer && `FH_TRACE.write_seen == pointer && `FH_TRACE.read_seen == pointer
+           && `FH_HRAM.arrived == pointer[9:0] && `FH_HRAM.records_admitted == pointer[9:0]
+           && `FH_HRAM.record_address == pointer[8:0] && `FH_HRAM.readout_taken == pointer[6:0]
+           && `FH_HRAM.readout_taken_seen == pointer[6:0] && `FH_HRAM.usb_written == pointer[6:0];
+  endfunction
+
+  task automatic ring_preset(input logic [19:0] pointer);
+    logic [19:0] gray = pointer ^ (pointer >> 1);
+    logic [9:0]  gray10 = pointer[9:0] ^ (pointer[9:0] >> 1);
+    logic [6:0]  gray7 = pointer[6:0] ^ (pointer[6:0] >> 1);
+    if (pointer[3:0] != 0) error($sformatf("ring preset %05x is not a multiple of 16", pointer));
+    wait (`FH_TRACE.core_active && `FH_HRAM.ring_active && `FH_HRAM.usb_active && `FH_HRAM.sent_reset_n);
+
+    // a time step without a hram_clk or usb_clk edge, so that no register
+    // takes its old value over the preset
+    do begin
+      @(posedge dut.core_clk);
+      #1;
+    end while (usb_edge_ps == now_ps() || hram_edge_ps == now_ps());
+    if (!ring_counts_at('0) || tap_records != 0) error("ring preset after the first trace record");
+
+    // 20-bit counts
+    `FH_HRAM.write_pointer = pointer;
+    `FH_HRAM.fetch_pointer = pointer;
+    `FH_HRAM.read_pointer = pointer;
+    `FH_HRAM.usb_granted = pointer;
+    `FH_HRAM.usb_taken = pointer;
+    `FH_HRAM.usb_sent = pointer;
+    `FH_TRACE.admitted = pointer;
+    `FH_HRAM.u_ring_written_sync.src_gray = gray;
+    `FH_HRAM.u_ring_written_sync.sync.first_stage = gray;
+    `FH_HRAM.u_ring_written_sync.sync.later_stages[0] = gray;
+    `FH_HRAM.u_ring_written_sync.dst_count = pointer;
+    `FH_TRACE.u_write_sync.src_gray = gray;
+    `FH_TRACE.u_write_sync.sync.first_stage = gray;
+    `FH_TRACE.u_write_sync.sync.later_stages[0] = gray;
+    `FH_TRACE.u_write_sync.dst_count = pointer;
+    `FH_TRACE.u_read_sync.src_gray = gray;
+    `FH_TRACE.u_read_sync.sync.first_stage = gray;
+    `FH_TRACE.u_read_sync.sync.later_stages[0] = gray;
+    `FH_TRACE.u_read_sync.dst_count = pointer;
+
+    // counts of the low bits: arrivals, record FIFO reads, readout FIFO entries
+    `FH_HRAM.arrived = pointer[9:0];
+    `FH_HRAM.record_address = pointer[8:0];
+    `FH_HRAM.readout_taken_seen = pointer[6:0];
+    `FH_TRACE.u_admitted_sync.src_gray = gray10;
+    `FH_TRACE.u_admitted_sync.sync.first_stage = gray10;
+    `FH_TRACE.u_admitted_sync.sync.later_stages[0] = gray10;
+    `FH_TRACE.u_admitted_sync.dst_count = pointer[9:0];
+    `FH_HRAM.u_written_sync.src_gray = gray7;
+    `FH_HRAM.u_written_sync.sync.first_stage = gray7;
+    `FH_HRAM.u_written_sync.sync.later_stages[0] = gray7;
+    `FH_HRAM.u_written_sync.dst_count = pointer[6:0];
+    `FH_HRAM.u_taken_sync.src_gray = gray7;
+    `FH_HRAM.u_taken_sync.sync.first_stage = gray7;
+    `FH_HRAM.u_taken_sync.sync.later_stages[0] = gray7;
+    `FH_HRAM.u_taken_sync.dst_count = pointer[6:0];
+    ring_slot_next = int'(pointer) % 524288;
+
+    // the synchronizers must hold it, with nothing moved meanwhile
+    repeat (8) @(posedge dut.core_clk);
+    if (!ring_counts_at(pointer))
+      error($sformatf("ring counts W %05x F %05x R %05x A %05x G %05x arrived %03x after a preset to %05x",
+                      `FH_HRAM.write_pointer, `FH_HRAM.fetch_pointer, `FH_HRAM.read_pointer,
+                      `FH_TRACE.admitted, `FH_HRAM.usb_granted, `FH_HRAM.arrived, pointer));
+    note($sformatf("trace: ring pointers preset to %0d, %0d records below the wrap", pointer,
+                   (1 << 20) - int'(pointer)));
+  endtask
+`endif

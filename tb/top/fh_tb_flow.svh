@@ -251,8 +251,9 @@
   task automatic read_ring(output ring_view_t view);
     logic [31:0] values[$];
     logic [31:0] again[$];
-    reg_read_many('{'h050, 'h054, 'h058, 'h05C}, values);
-    reg_read_many('{'h050, 'h054}, again);
+    reg_read_many('{reg_address("TRACE_RING_WRITE"), reg_address("TRACE_RING_READ"), reg_address("TRACE_RING_FILL"),
+                    reg_address("HRAM_STATUS")}, values);
+    reg_read_many('{reg_address("TRACE_RING_WRITE"), reg_address("TRACE_RING_READ")}, again);
     view.write  = values[0];
     view.read   = values[1];
     view.fill   = values[2];
@@ -292,7 +293,7 @@
     realtime limit = $realtime + timeout_us * 1000.0;
     do begin
       wait_us(2.0);
-      reg_read_address('h05C, status);
+      reg_read("HRAM_STATUS", status);
     end while (int'(status[23:16]) < count && $realtime < limit);
     if (int'(status[23:16]) != count)
       error($sformatf("HRAM_STATUS %08x after %0.0f us, expected %0d calibrations", status, timeout_us, count));
@@ -370,7 +371,7 @@
         error($sformatf("the ring read after the failed read of word %08x is of word %08x", bad.word, next.word));
       if (!calibrated) error($sformatf("the failed read of word %08x was read again without a calibration", bad.word));
     end
-    reg_read_many('{'h340 + 4 * 15}, values);
+    reg_read_many('{regmap_element("ERROR_COUNT", 15)}, values);
     if (values[0] != 32'(count)) error($sformatf("ERROR_COUNT[15] reads %0d after %0d read faults", values[0], count));
   endtask
 
@@ -483,10 +484,10 @@
 
   // address of counter word w of the register block's scan
   function automatic int counter_address(input int word);
-    if (word < 128) return 'h100 + 4 * word;
-    if (word < 144) return 'h300 + 4 * (word - 128);
-    if (word < 160) return 'h340 + 4 * (word - 144);
-    return 'h400 + 4 * (word - 160);
+    if (word < 128) return regmap_element("LINK_COUNT", word / 16, word % 16);
+    if (word < 144) return regmap_element("COUNT", word - 128);
+    if (word < 160) return regmap_element("ERROR_COUNT", word - 144);
+    return regmap_element("CLASS_COUNT", (word - 160) / 8, (word - 160) % 8);
   endfunction
 
   task automatic read_end_registers();
@@ -507,9 +508,9 @@
     reg_read("STATUS", value);
     text = $sformatf("\"STATUS\": %0d", value);
     for (int link = 0; link < 8; link++) begin
-      reg_read_address('h0A0 + 4 * link, value);
+      reg_read_address(regmap_element("LINK_STATE", link), value);
       text = {text, $sformatf(", \"LINK_STATE[%0d]\": %0d", link, value)};
-      reg_read_address('h080 + 4 * link, value);
+      reg_read_address(regmap_element("LINK_ESTIMATE", link), value);
       text = {text, $sformatf(", \"LINK_ESTIMATE[%0d]\": %0d", link, value)};
     end
     recording        = 1'b0;
@@ -540,7 +541,7 @@
     if (counters[128 + 3] != 0) error($sformatf("%0d released refusals counted", counters[128 + 3]));
     // every record refused at admission is counted, as lost to a full FIFO
     // or to a full ring
-    reg_read_many('{'h340 + 4 * 14, 'h340 + 4 * 15}, values);
+    reg_read_many('{regmap_element("ERROR_COUNT", 14), regmap_element("ERROR_COUNT", 15)}, values);
     ring_full_lost = values[0];
     read_retries   = values[1];
     if (counters[128 + 8] + ring_full_lost != refused_since_core_reset)
@@ -563,7 +564,7 @@
     logic [31:0] value;
     int          unread;
     int          late;
-    reg_read_address('h06C, value);
+    reg_read("TRACE_RING_DISCARDED", value);
     ring_discarded_read = value;
     discarded_expected(unread, late);
     note($sformatf("TRACE_RING_DISCARDED %0d: %0d records of emptied rings never received, %0d received from 200 ns before their reset on",

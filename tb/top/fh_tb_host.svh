@@ -224,6 +224,7 @@
     longint      last_ps;
     bit          ok;
     value = '0;
+    if (address < 0) error("register read of an address outside the map");
     host_acquire();
     host_send('{16'hA502, 16'(address)}, last_ps, ok);
     if (ok) host_receive(3, reply, ok);
@@ -246,6 +247,7 @@
     // a counter read may wait for a whole turn of the register block's scan
     host_timeout_ps = host_timeout_ps + 3_000_000 * addresses.size();
     foreach (addresses[k]) begin
+      if (addresses[k] < 0) error("register read of an address outside the map");
       words.push_back(16'hA502);
       words.push_back(16'(addresses[k]));
     end

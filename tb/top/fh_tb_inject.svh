@@ -280,7 +280,8 @@
     // in a stride that keeps ahead of the register block's counter scan
     for (int step = 0; step < 32; step++) begin
       order.push_back((step * counter_stride) % 32);
-      addresses.push_back(order[step] < 16 ? 'h340 + 4 * order[step] : 'h300 + 4 * (order[step] - 16));
+      addresses.push_back(order[step] < 16 ? regmap_element("ERROR_COUNT", order[step])
+                                           : regmap_element("COUNT", order[step] - 16));
     end
     reg_read_many(addresses, values);
     foreach (order[step]) counters[order[step]] = values[step];

@@ -515,6 +515,52 @@
   always @(posedge dut.core_clk)
     if (dut.core_rst_n && `FH_CORE.store_ready && int'(`FH_CORE.pages_free) < pages_free_low)
       pages_free_low = int'(`FH_CORE.pages_free);
+
+  // Page recovery. The lane engines make at most 8 + W/2 lookups in any W
+  // cycles, so the walk port is idle at least once in every 17 cycles and
+  // the second read of a failed allocation entry is issued within 17 cycles
+  // of the failure. lookup_excess is the largest 2 x lookups - W over the
+  // windows that end in this cycle. recovery_delay holds the read back, only
+  // to show that the bound check fails.
+  localparam int RECOVERY_READ_BOUND = 17;
+  int recovery_delay = 0;
+  int recovery_waited = 0;
+  int recovery_reads = 0;
+  int recovery_longest = 0;
+  int lookup_excess = 0;
+
+  always @(posedge dut.core_clk)
+    if (!dut.core_rst_n) begin
+      recovery_waited = 0;
+      lookup_excess = 0;
+    end else begin
+      lookup_excess = lookup_excess + (`FH_STORE.pages.walk_issue ? 1 : -1);
+      if (lookup_excess < 0) lookup_excess = 0;
+      if (lookup_excess == 17) error("walk port: more than 8 + W/2 lookups in a window of W cycles");
+      if (`FH_STORE.pages.recover_wait) begin
+        recovery_waited++;
+        if (recovery_waited == RECOVERY_READ_BOUND + 1)
+          error($sformatf("page recovery read of page %03x not issued within %0d cycles",
+                          `FH_STORE.pages.recover_address, RECOVERY_READ_BOUND));
+        if (`FH_STORE.pages.recover_issue) begin
+          recovery_reads++;
+          if (recovery_waited > recovery_longest) recovery_longest = recovery_waited;
+          recovery_waited = 0;
+        end
+      end
+    end
+
+  always @(posedge dut.core_clk)
+    if (recovery_delay > 0 && dut.core_rst_n && `FH_STORE.pages.pop_failed) begin
+      force `FH_STORE.pages.recover_issue = 1'b0;
+      repeat (recovery_delay) @(posedge dut.core_clk);
+      // A release alone leaves the forced value with the net's readers, so
+      // the driver's settled value is forced once first, as a constant
+      // because the simulator keeps a forced expression at its first value.
+      @(negedge dut.core_clk);
+      if (`FH_STORE.pages.recover_wait && !`FH_STORE.pages.walk_issue) force `FH_STORE.pages.recover_issue = 1'b1;
+      release `FH_STORE.pages.recover_issue;
+    end
 `endif
 
   // no port accepts a transfer while its domain is in reset

@@ -516,7 +516,7 @@ package fh_tb_pkg;
     int address = regmap_address(name);
     if (address < 0) begin
       error($sformatf("register %s is not in the map", name));
-      return 'hFFF;
+      return -1;
     end
     return address;
   endfunction

@@ -37,3 +37,70 @@ function automatic int regmap_address(input string name);
     default:                return -1;
   endcase
 endfunction
+
+function automatic int regmap_element(input string name, input int first, input int second = 0);
+  case (name)
+    "LINK_ESTIMATE":   return first >= 0 && first < 8 && second == 0 ? 'h080 + 4 * first : -1;
+    "LINK_STATE":      return first >= 0 && first < 8 && second == 0 ? 'h0A0 + 4 * first : -1;
+    "RECOVERY_CUTOFF": return first >= 0 && first < 8 && second == 0 ? 'h0E0 + 4 * first : -1;
+    "LINK_COUNT":      return first >= 0 && first < 8 && second >= 0 && second < 16 ? 'h100 + 64 * first + 4 * second : -1;
+    "COUNT":           return first >= 0 && first < 16 && second == 0 ? 'h300 + 4 * first : -1;
+    "ERROR_COUNT":     return first >= 0 && first < 16 && second == 0 ? 'h340 + 4 * first : -1;
+    "CLASS_COUNT":     return first >= 0 && first < 8 && second >= 0 && second < 8 ? 'h400 + 32 * first + 4 * second : -1;
+    default:           return -1;
+  endcase
+endfunction
+
+function automatic string regmap_name(input int address);
+  case (address)
+    'h000: return "ID";
+    'h004: return "CONTROL";
+    'h008: return "STATUS";
+    'h00C: return "AIR_TIME";
+    'h010: return "AIR_TIME_LOAD";
+    'h014: return "DEADLINE_OFFSET";
+    'h018: return "WINDOW_EARLY";
+    'h01C: return "WINDOW_LATE";
+    'h020: return "HOLD_LIMIT";
+    'h024: return "SYMBOL_PERIOD";
+    'h028: return "SYMBOL_ORIGIN";
+    'h02C: return "LANE_BUDGET";
+    'h030: return "LINK_PAGE_QUOTA";
+    'h034: return "EXCHANGE_PERIOD";
+    'h038: return "OUTLIER_LIMIT";
+    'h03C: return "ESTIMATOR";
+    'h040: return "EGRESS_OFFSET";
+    'h044: return "STARTUP_STATUS";
+    'h048: return "SOFT_RESET";
+    'h04C: return "ECC_INJECT";
+    'h050: return "TRACE_RING_WRITE";
+    'h054: return "TRACE_RING_READ";
+    'h058: return "TRACE_RING_FILL";
+    'h05C: return "HRAM_STATUS";
+    'h060: return "MDIO_COMMAND";
+    'h064: return "MDIO_STATUS";
+    'h068: return "STORE_LEAKS";
+    'h06C: return "TRACE_RING_DISCARDED";
+    'h070: return "RECOVERY_CONTROL";
+    'h074: return "RECOVERY_MARGIN";
+    'h078: return "RECOVERY_STATUS";
+    'h07C: return "RECOVERY_COUNT";
+    'h0C0: return "RECOVERY_RECLAIMED";
+    default: ;
+  endcase
+  if (address >= 'h080 && address < 'h0A0 && address % 4 == 0)
+    return $sformatf("LINK_ESTIMATE[%0d]", (address - 'h080) / 4);
+  if (address >= 'h0A0 && address < 'h0C0 && address % 4 == 0)
+    return $sformatf("LINK_STATE[%0d]", (address - 'h0A0) / 4);
+  if (address >= 'h0E0 && address < 'h100 && address % 4 == 0)
+    return $sformatf("RECOVERY_CUTOFF[%0d]", (address - 'h0E0) / 4);
+  if (address >= 'h100 && address < 'h300 && address % 4 == 0)
+    return $sformatf("LINK_COUNT[%0d][%0d]", (address - 'h100) / 4 / 16, (address - 'h100) / 4 % 16);
+  if (address >= 'h300 && address < 'h340 && address % 4 == 0)
+    return $sformatf("COUNT[%0d]", (address - 'h300) / 4);
+  if (address >= 'h340 && address < 'h380 && address % 4 == 0)
+    return $sformatf("ERROR_COUNT[%0d]", (address - 'h340) / 4);
+  if (address >= 'h400 && address < 'h500 && address % 4 == 0)
+    return $sformatf("CLASS_COUNT[%0d][%0d]", (address - 'h400) / 4 / 8, (address - 'h400) / 4 % 8);
+  return "";
+endfunction

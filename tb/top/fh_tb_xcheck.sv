@@ -38,6 +38,7 @@ module xcheck_reset_watch #(
 endmodule
 
 module fh_tb_xcheck;
+  import fh_regmap_pkg::*;
 
   // board
   reg         ref_clk = 1'b0;
@@ -470,7 +471,7 @@ module fh_tb_xcheck;
     $display("fh_tb_xcheck: core reset released at %0.1f ns", $realtime);
 
     #1000;
-    reg_read(12'h000, value);
+    reg_read(ID_ADDRESS, value);
     if (value !== 32'h4648_0001) fault("ID does not read 0x46480001");
 
     // start-up runs on its own after the core reset; the link enables take
@@ -479,19 +480,19 @@ module fh_tb_xcheck;
     status = '0;
     while (!(status[0] && status[25]) && $realtime < limit) begin
       #2000;
-      reg_read(12'h008, status);
+      reg_read(STATUS_ADDRESS, status);
       polls = polls + 1;
     end
     if (!status[0] || !status[25]) fault("egress not running or store not ready 150 us after the core reset");
 
-    reg_write(12'h004, 32'h0000_FF01);
+    reg_write(CONTROL_ADDRESS, 32'h0000_FF01);
     enable_ns = $realtime;
     if (force_x) begin
       #1000;
       force_unknown;
     end
     #5000;
-    reg_read(12'h008, status);
+    reg_read(STATUS_ADDRESS, status);
     if (status[23:16] !== 8'hFF) fault("not every link left DOWN and DISABLED after the enable");
     #1000;
 

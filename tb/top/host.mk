@@ -1,5 +1,5 @@
 # host-mode cases: the testbench and the host tool over two named pipes
-HOST_CASES := host_short host_late_edge host_drop_word host_phy_down host_acquire_limit
+HOST_CASES := host_short host_late_edge host_drop_word host_phy_down host_acquire_limit host_ring_wrap
 HOST_SEED ?= 1
 HOST_DIR := $(TB_BUILD)/host
 HOST_TOOL := host/fh-host $(wildcard host/fhhost/*.py)
@@ -29,17 +29,49 @@ $(HOST_DIR)/repeat.result: $(HOST_DIR)/host_short/result $(HOST_DIR)/host_short_
 	  else echo "host_repeat FAIL$$faults"; fi > $@
 
 # the comparison must fail on host_short's verdicts with one of the key's
-# turned around
+# turned around, and with record 7, a fragment long before any link event,
+# made undetermined in the tool's
 $(HOST_DIR)/compare_selftest.result: $(HOST_DIR)/host_short/result tb/top/compare_verdicts.py
-	verdicts=$(HOST_DIR)/host_short; status=0; \
-	  python3 tb/top/compare_verdicts.py $$verdicts/tool_verdicts.jsonl $$verdicts/key_verdicts.jsonl --plant 7 \
-	    > $(HOST_DIR)/compare_selftest.log 2>&1 || status=$$?; \
-	  if [ $$status -eq 1 ] && grep -q "^DISAGREE record 7 " $(HOST_DIR)/compare_selftest.log; then \
-	    echo "host_compare_selftest PASS the planted disagreement at record 7 was reported"; \
-	  else echo "host_compare_selftest FAIL the planted disagreement at record 7 was not reported"; fi > $@
+	run=$(HOST_DIR)/host_short; log=$(HOST_DIR)/compare_selftest.log; faults=""; \
+	  records="--records $$run/run/trace.jsonl --stamps $$run/run/stamps.jsonl --capture $$run/capture"; \
+	  status=0; python3 tb/top/compare_verdicts.py $$run/tool_verdicts.jsonl $$run/key_verdicts.jsonl $$records \
+	    --plant 7 > $$log 2>&1 || status=$$?; \
+	  { [ $$status -eq 1 ] && grep -q "^DISAGREE record 7 .* key mismatch" $$log; } \
+	    || faults="$$faults the planted disagreement at record 7 was not reported;"; \
+	  status=0; python3 tb/top/compare_verdicts.py $$run/tool_verdicts.jsonl $$run/key_verdicts.jsonl $$records \
+	    --plant-undetermined 7 > $$log.undetermined 2>&1 || status=$$?; \
+	  { [ $$status -eq 1 ] && grep -q "^DISAGREE record 7 .*: undetermined, but" $$log.undetermined; } \
+	    || faults="$$faults the planted undetermined record 7 was not reported;"; \
+	  if [ -z "$$faults" ]; then \
+	    echo "host_compare_selftest PASS the planted disagreement and the planted undetermined record 7 were reported"; \
+	  else echo "host_compare_selftest FAIL$$faults"; fi > $@
+
+# host_ring_wrap with a copy of the tool that takes W as read, without
+# unwrapping it, must fail at the capture's identity once W has wrapped
+WRAP_PLANT := $(HOST_DIR)/wrap_plant
+
+$(HOST_DIR)/wrap_selftest.result: $(TB_BIN) $(TB_MODEL) $(HOST_TOOL) $(HOST_SCRIPTS) tests/cases/host_ring_wrap.fhs \
+    $(wildcard tests/cases/host_board*.json)
+	rm -rf $(WRAP_PLANT)
+	mkdir -p $(WRAP_PLANT)/host
+	cp -r host/fh-host host/fhhost $(WRAP_PLANT)/host/
+	rm -rf $(WRAP_PLANT)/host/fhhost/__pycache__
+	ln -s $(CURDIR)/model $(WRAP_PLANT)/model
+	sed -i 's/^    return unwrapped + ((pointer - unwrapped) % POINTER_MODULO)$$/    return pointer/' \
+	  $(WRAP_PLANT)/host/fhhost/trace.py
+	run=$(HOST_DIR)/host_ring_wrap_planted; \
+	  if ! grep -q "^    return pointer$$" $(WRAP_PLANT)/host/fhhost/trace.py; then \
+	    echo "host_wrap_selftest FAIL the planted unwrap did not apply"; \
+	  else \
+	    FH_HOST_TOOL=$(WRAP_PLANT)/host/fh-host tb/top/run_host_case.sh $(TB_BIN) host_ring_wrap $$run $(HOST_SEED) \
+	      > /dev/null; \
+	    if grep -q "^host_ring_wrap FAIL .*session exit 1" $$run/result && grep -q "identity open" $$run/tool.log; then \
+	      echo "host_wrap_selftest PASS the tool without the unwrap failed at the capture's identity"; \
+	    else echo "host_wrap_selftest FAIL the tool without the unwrap was not caught: $$(cut -d' ' -f2- $$run/result)"; fi; \
+	  fi > $@
 
 HOST_RESULTS := $(foreach c,$(HOST_CASES),$(HOST_DIR)/$(c)/result) $(HOST_DIR)/repeat.result \
-  $(HOST_DIR)/compare_selftest.result
+  $(HOST_DIR)/compare_selftest.result $(HOST_DIR)/wrap_selftest.result
 
 # a case listed in tests/cases/known_misses.txt must fail and is shown as a miss
 define host_judge

@@ -7,7 +7,8 @@ name=$2
 out=$3
 seed=${4:-1}
 script=tests/cases/$name.fhs
-tool=host/fh-host
+# a copy of the tool with a planted fault can stand in for it
+tool=${FH_HOST_TOOL:-host/fh-host}
 
 # the case's expectations, from the comment lines at the head of its script
 setting() {
@@ -28,6 +29,7 @@ want_output=$(setting expect-output)
 want_key=$(setting expect-key)
 want_check=$(setting expect-check)
 want_compare=$(setting expect-compare)
+want_wrap=$(setting expect-wrap)
 
 bench_status=NONE
 session=NONE
@@ -93,9 +95,11 @@ if [ -d "$out/capture" ]; then
   esac
 fi
 
+# an undetermined verdict of the tool must be one that the records leave open
 compare=NONE
 if [ -f "$out/tool_verdicts.jsonl" ] && [ -f "$out/key_verdicts.jsonl" ]; then
-  python3 tb/top/compare_verdicts.py "$out/tool_verdicts.jsonl" "$out/key_verdicts.jsonl" > "$out/compare.log" 2>&1
+  python3 tb/top/compare_verdicts.py "$out/tool_verdicts.jsonl" "$out/key_verdicts.jsonl" \
+    --records "$out/run/trace.jsonl" --stamps "$out/run/stamps.jsonl" --capture "$out/capture" > "$out/compare.log" 2>&1
   case $? in
     0) compare=AGREE ;;
     1) compare=DISAGREE ;;
@@ -130,6 +134,27 @@ case $want_compare in
       reasons+=("the verdicts agree on no mismatching record")
     fi ;;
   *) reasons+=("unknown expectation compare: $want_compare") ;;
+esac
+
+# the capture must run from below the 20-bit wrap of W to above it, and end
+# at a quiet point with its accounting identity closed
+case $want_wrap in
+  no|"") ;;
+  yes)
+    wrap=$(python3 -c '
+import json, sys
+try:
+    capture = json.load(open(sys.argv[1]))
+    start, end, accounting = capture["write_start"], capture["write_end"], capture["accounting"]
+except (OSError, ValueError, KeyError, TypeError) as error:
+    sys.exit("no capture.json to show the wrap: %s" % error)
+if not start < 1 << 20 <= end:
+    sys.exit("the capture ran from W %s to %s, not across the wrap at 1048576" % (start, end))
+if capture["ended"] != "quiet" or not accounting.get("end_checked") or not accounting.get("closed"):
+    sys.exit("the capture did not close its identity at a quiet end")
+print("W %d to %d" % (start, end))
+' "$out/capture/capture.json" 2>&1) || reasons+=("$wrap") ;;
+  *) reasons+=("unknown expectation wrap: $want_wrap") ;;
 esac
 
 status=PASS

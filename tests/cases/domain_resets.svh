@@ -37,7 +37,7 @@
     force dut.u_clocks.usb_request_n = 1'b0;
     wait_us(1.0);
     u_usb.to_fpga.push_back(16'hA502);
-    u_usb.to_fpga.push_back(16'h0000);
+    u_usb.to_fpga.push_back(16'(reg_address("ID")));
     wait_us(1.0);
     release dut.u_clocks.usb_request_n;
     host_receive(3, reply, ok);

@@ -102,7 +102,7 @@
     for (int attempt = 0; attempt < 8 && !(hit[0] && hit[1] && hit[2]); attempt++) begin
       wanted = !hit[0] ? 1 : !hit[1] ? 2 : 3;
       wait_state(8'h08, 2'd3, 300.0);
-      reg_read_address('h100 + 4 * (16 * 3 + 13), flushed_before);
+      reg_read_address(regmap_element("LINK_COUNT", 3, 13), flushed_before);
 
       // the reset request waits in the bridge for the next fragment
       aimed_write_prepare("SOFT_RESET", 32'h8);
@@ -120,7 +120,7 @@
       wait_us(1.0);
       reg_write("SOFT_RESET", 32'd0);
       wait_us(2.0);
-      reg_read_address('h100 + 4 * (16 * 3 + 13), flushed_after);
+      reg_read_address(regmap_element("LINK_COUNT", 3, 13), flushed_after);
 
       if (offset >= 1 && offset <= 3 && !hit[offset - 1]) begin
         hit[offset - 1] = 1'b1;

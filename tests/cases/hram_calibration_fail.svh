@@ -47,7 +47,7 @@
     // the next attempt sees reads 3 and 4 strobe
     u_hram.calibration_strobes = 32'h0000_0018;
     wait_us(200.0);
-    reg_read_address('h05C, status);
+    reg_read("HRAM_STATUS", status);
     check_calibration_failed(status, 2, 1);
     wait_calibrations(3, 700.0, status);
     check_calibration_passed(status, 3, 14, 2);

@@ -28,7 +28,7 @@
         capture_tap_ns = sweep_taps_ns[i];
         u_hram.set_timing_spread(sweep_delays_ns[j], 0.75);
         wait_us(1.0);
-        reg_read_address('h05C, status);
+        reg_read("HRAM_STATUS", status);
         if (status != 0) error($sformatf("HRAM_STATUS %08x during a hram reset", status));
         reg_write("SOFT_RESET", 32'd0);
 

@@ -10,7 +10,7 @@
     logic [31:0] value;
     int          unread;
     int          late;
-    reg_read_address('h06C, value);
+    reg_read("TRACE_RING_DISCARDED", value);
     discarded_expected(unread, late);
     note($sformatf("%s: TRACE_RING_DISCARDED %0d, %0d records never received, %0d received late", when, value,
                    unread, late));

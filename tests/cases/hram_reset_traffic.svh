@@ -88,9 +88,15 @@
     int          resets_before;
     int          cr0_before;
     int          calibrations_before;
-    int          addresses[4] = '{'h050, 'h054, 'h058, 'h05C};
+    int          addresses[4];
     ring_view_t  view;
 
+    // one at a time, because this simulator kept only the first call of an
+    // assignment pattern for this array
+    addresses[0] = reg_address("TRACE_RING_WRITE");
+    addresses[1] = reg_address("TRACE_RING_READ");
+    addresses[2] = reg_address("TRACE_RING_FILL");
+    addresses[3] = reg_address("HRAM_STATUS");
     fast_profile();
     bring_up();
     wait_state(8'hFF, 2'd3, 200.0);
@@ -114,7 +120,7 @@
       end
     join_none
     host_acquire();
-    host_send('{16'hA501, 16'h0048, 16'h0000, 16'h0000}, last_ps, ok);
+    host_send('{16'hA501, 16'(reg_address("SOFT_RESET")), 16'h0000, 16'h0000}, last_ps, ok);
     if (ok) host_receive(1, reply, ok);
     host_release();
     if (ok && reply[0] != 16'h5A01) error($sformatf("write of SOFT_RESET answered %04x", reply[0]));
@@ -139,11 +145,11 @@
     // its decode, and the release of the request to each bridge's active.
     force dut.u_clocks.hram_request_n = 1'b0;
     wait_us(0.5);
-    watch_reset('h058);
+    watch_reset(reg_address("TRACE_RING_FILL"));
     aimed_prepare('{16'hA502});
     core_step();
     push_ps = now_ps();
-    aimed_last(16'h0058);
+    aimed_last(16'(reg_address("TRACE_RING_FILL")));
     host_receive(3, reply, ok);
     host_release();
     read_latency_ps = setup_ps - push_ps;
@@ -195,9 +201,9 @@
         error($sformatf("read of %03x: setup phase %0d ns after the core side became active, aimed at 0",
                         addresses[k], (setup_ps - core_active_ps) / 1000));
       note($sformatf("read of %03x in the first core cycle after the hram reset: %08x", addresses[k], value));
-      if (addresses[k] != 'h05C && value != 0)
+      if (addresses[k] != reg_address("HRAM_STATUS") && value != 0)
         error($sformatf("register %03x reads %0d in the first cycle after the hram reset", addresses[k], value));
-      if (addresses[k] == 'h05C && value[0])
+      if (addresses[k] == reg_address("HRAM_STATUS") && value[0])
         error($sformatf("HRAM_STATUS %08x shows ready in the first cycle after the hram reset", value));
     end
 

@@ -41,7 +41,7 @@
       error($sformatf("TRACE_RING_FILL %0d with the ring full", filled.fill));
     if (20'(start.read - filled.read) != 20'(RING_PRESET))
       error($sformatf("TRACE_RING_READ moved from %0d to %0d, not back by %0d", start.read, filled.read, RING_PRESET));
-    reg_read_many('{'h340 + 4 * 14}, values);
+    reg_read_many('{regmap_element("ERROR_COUNT", 14)}, values);
     refused_full = tap_refused;
     if (values[0] == 0 || values[0] > refused_full)
       error($sformatf("ERROR_COUNT[14] reads %0d with %0d records refused", values[0], refused_full));

@@ -25,7 +25,7 @@
     // with every fragment released, the leak is what the new list lacks
     held = 0;
     for (int link = 0; link < 8; link++) held += int'(`FH_CORE.pages_held[link]);
-    reg_read_address('h068, leaks);
+    reg_read("STORE_LEAKS", leaks);
     note($sformatf("STORE_LEAKS = %08x, %0d pages free, %0d held", leaks, `FH_CORE.pages_free, held));
     if (held != 0) error($sformatf("%0d pages still held after the run", held));
     if (int'(leaks[11:0]) != 3071 - int'(`FH_CORE.pages_free) || leaks[11:0] < 12'd2000

@@ -28,9 +28,12 @@
     end_run();
     check_error_counters();
 
-    reg_read_address('h068, leaks);
+    reg_read("STORE_LEAKS", leaks);
     note($sformatf("STORE_LEAKS = %08x", leaks));
     if (leaks != 32'h0001_0000)
       error($sformatf("STORE_LEAKS reads %08x, expected 0 pages and 1 fragment", leaks));
+    note($sformatf("page recovery: %0d second reads, the longest issued %0d cycles after the failure",
+                   recovery_reads, recovery_longest));
+    if (recovery_reads != 1) error($sformatf("%0d page recovery reads, expected 1", recovery_reads));
     conclude();
   endtask

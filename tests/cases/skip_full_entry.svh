@@ -98,7 +98,7 @@
     if (s32(air_at(release_enabled_ps) - (release_time + 32'(period()) - 32'd128 - 32'd40)) > 0)
       error("release was enabled again too close to the next take");
     wait_periods(3);
-    reg_read_address('h300 + 4 * 9, late_starts);
+    reg_read_address(regmap_element("COUNT", 9), late_starts);
     end_run();
     skip_watch = 1'b0;
 

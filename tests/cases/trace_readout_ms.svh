@@ -17,7 +17,7 @@
 
   task automatic readout_check_pointer(input string when);
     logic [31:0] values[$];
-    reg_read_many('{'h054}, values);
+    reg_read_many('{reg_address("TRACE_RING_READ")}, values);
     if (values[0] != 32'(20'(usb_records.size())))
       error($sformatf("TRACE_RING_READ %0d %s, the host has read %0d records", values[0], when,
                       usb_records.size()));

@@ -6,6 +6,7 @@
     logic [31:0] values[$];
     int          received;
     int          addresses[$];
+    int          undefined;
 
     u_usb.txe_busy_permille = 150;
     u_usb.rxf_busy_permille = 150;
@@ -17,15 +18,18 @@
       if (value != reg_value[reg_order[k]])
         error($sformatf("%s reads %08x after writing %08x", reg_order[k], value, reg_value[reg_order[k]]));
     end
-    reg_read_address('h0F0, value);
-    if (value != 0) error($sformatf("undefined address 0x0F0 reads %08x", value));
+    undefined = 0;
+    while (regmap_name(undefined) != "") undefined += 4;
+    reg_read_address(undefined, value);
+    if (value != 0) error($sformatf("undefined address 0x%03x reads %08x", undefined, value));
 
     trace_drain = 1'b0;
     reg_read("ID", value);
     trace_read(4, received);
     trace_drain = 1'b1;
 
-    addresses = '{'h000, 'h014, 'h018, 'h01C, 'h000};
+    addresses = '{reg_address("ID"), reg_address("DEADLINE_OFFSET"), reg_address("WINDOW_EARLY"),
+                  reg_address("WINDOW_LATE"), reg_address("ID")};
     reg_read_many(addresses, values);
     if (values.size() != 5 || values[0] != 32'h4648_0001 || values[1] != reg_value["DEADLINE_OFFSET"]
         || values[4] != 32'h4648_0001)

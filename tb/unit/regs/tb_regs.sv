@@ -1,5 +1,8 @@
 module tb;
   import fh_pkg::*;
+  import fh_regmap_pkg::*;
+
+  `include "tb/top/fh_tb_regmap.svh"
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -201,7 +204,7 @@ module tb;
     // a write starts a frame unless one is running
     mdio_start_cycle <= 1'b0;
     mdio_accept_pending = 1'b0;
-    if (psel && penable && pwrite && paddr == 12'h060) begin
+    if (psel && penable && pwrite && paddr == MDIO_COMMAND_ADDRESS) begin
       if (!mdio_busy && !mdio_start) begin
         mdio_accept_pending = 1'b1;
         mdio_start_cycle <= 1'b1;
@@ -217,7 +220,7 @@ module tb;
   logic [31:0] status_expected;
 
   always @(posedge clk)
-    if (psel && !penable && !pwrite && paddr == 12'h064)
+    if (psel && !penable && !pwrite && paddr == MDIO_STATUS_ADDRESS)
       status_expected = {15'd0, mdio_busy || mdio_start_cycle, mdio_read_data};
 
   // no memory error is planted, so neither ECC outcome may fire
@@ -232,7 +235,7 @@ module tb;
     penable = 1'b1;
     #1;
     while (!pready) @(negedge clk);
-    if (address == 12'h004 && data[3]) clear_now = 1'b1;
+    if (address == CONTROL_ADDRESS && data[CONTROL_COUNTERS_CLEAR_LSB]) clear_now = 1'b1;
     @(posedge clk);
     #2;
     psel = 1'b0; penable = 1'b0; pwrite = 1'b0;
@@ -261,10 +264,10 @@ module tb;
   endtask
 
   function automatic logic [11:0] counter_address(input int index);
-    if (index < 128) return 12'(12'h100 + 64 * (index / 16) + 4 * (index % 16));
-    if (index < 144) return 12'(12'h300 + 4 * (index - 128));
-    if (index < 160) return 12'(12'h340 + 4 * (index - 144));
-    return 12'(12'h400 + 32 * ((index - 160) / 8) + 4 * ((index - 160) % 8));
+    if (index < 128) return 12'(regmap_element("LINK_COUNT", index / 16, index % 16));
+    if (index < 144) return 12'(regmap_element("COUNT", index - 128));
+    if (index < 160) return 12'(regmap_element("ERROR_COUNT", index - 144));
+    return 12'(regmap_element("CLASS_COUNT", (index - 160) / 8, (index - 160) % 8));
   endfunction
 
   // a read returns the count of the cycle six before its completion
@@ -290,6 +293,35 @@ module tb;
     if (value != want) error($sformatf("register %03x read %08x, expected %08x", address, value, want));
   endtask
 
+  function automatic logic [11:0] address_of(input string name);
+    int address = regmap_address(name);
+    if (address < 0) error($sformatf("register %s is not in the map", name));
+    return 12'(address);
+  endfunction
+
+  // the writable registers of page 0 and the bits that read back, and the
+  // read-only ones whose writes are ignored
+  typedef struct {
+    string       name;
+    logic [31:0] mask;
+  } writable_t;
+
+  writable_t writable[$] = '{
+    '{"CONTROL", 32'h0000_FF01}, '{"AIR_TIME_LOAD", 32'hFFFF_FFFF}, '{"DEADLINE_OFFSET", 32'hFFFF_FFFF},
+    '{"WINDOW_EARLY", 32'hFFFF_FFFF}, '{"WINDOW_LATE", 32'hFFFF_FFFF}, '{"HOLD_LIMIT", 32'hFFFF_FFFF},
+    '{"SYMBOL_PERIOD", 32'h0000_FFFF}, '{"SYMBOL_ORIGIN", 32'hFFFF_FFFF}, '{"LANE_BUDGET", 32'h0000_FFFF},
+    '{"LINK_PAGE_QUOTA", 32'h0000_0FFF}, '{"EXCHANGE_PERIOD", 32'h000F_FFFF}, '{"OUTLIER_LIMIT", 32'h0000_0FFF},
+    '{"ESTIMATOR", 32'h0000_FFFF}, '{"SOFT_RESET", 32'h0000_1FFF}};
+  string read_only[$] = '{"TRACE_RING_WRITE", "TRACE_RING_READ", "TRACE_RING_FILL", "HRAM_STATUS", "MDIO_STATUS",
+                          "STORE_LEAKS", "TRACE_RING_DISCARDED"};
+
+  // word addresses that the map leaves undefined, which read 0
+  int undefined[$];
+
+  initial
+    for (int address = 0; address < 4096; address += 4)
+      if (regmap_name(address) == "") undefined.push_back(address);
+
   // ring pointers with the fill anywhere from empty to full, across the
   // wrap of the 20-bit pointers
   task automatic draw_ring(input int shape);
@@ -305,16 +337,13 @@ module tb;
   endtask
 
   task automatic check_registers(input int pass);
-    logic [31:0] written [20];
-    logic [31:0] mask [20];
+    logic [31:0] written [$];
     logic [31:0] status_want;
     logic [19:0] fill;
-    mask = '{32'h0, 32'h0000_FF01, 32'h0, 32'h0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
-             32'hFFFF_FFFF, 32'h0000_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_0FFF, 32'h000F_FFFF,
-             32'h0000_0FFF, 32'h0000_FFFF, 32'h0, 32'h0, 32'h0000_1FFF, 32'h0};
-    for (int w = 1; w < 20; w++) begin
-      written[w] = $urandom() & mask[w];
-      if (mask[w] != 0) bus_write(12'(4 * w), written[w] | (w == 1 ? 32'h0 : ~mask[w]));
+    foreach (writable[w]) begin
+      written.push_back($urandom() & writable[w].mask);
+      bus_write(address_of(writable[w].name),
+                written[w] | (writable[w].name == "CONTROL" ? 32'h0 : ~writable[w].mask));
     end
     status_in = $urandom() & 32'h0300_0017;
     startup_attempts = 4'($urandom());
@@ -331,7 +360,7 @@ module tb;
     fill = ring_write - ring_read;
 
     // writes to read-only words and to counters are ignored
-    for (int w = 20; w < 28; w++) if (w != 24) bus_write(12'(4 * w), $urandom());
+    foreach (read_only[k]) bus_write(address_of(read_only[k]), $urandom());
     bus_write(counter_address(144 + $urandom_range(15)), $urandom());
     bus_write(counter_address(160 + $urandom_range(63)), $urandom());
 
@@ -340,40 +369,32 @@ module tb;
       status_want[8 + l] = link_state[l] == 2'd3;
       status_want[16 + l] = link_state[l] >= 2'd2;
     end
-    check_word(12'h000, 32'h4648_0001);
-    check_word(12'h008, status_want);
-    for (int w = 1; w < 20; w++) if (mask[w] != 0) check_word(12'(4 * w), written[w]);
-    check_word(12'h040, egress_offset);
-    check_word(12'h044, {startup_capture, 12'd0, startup_attempts});
-    check_word(12'h04C, 32'h0);
-    check_word(12'h050, {12'd0, ring_write});
-    check_word(12'h054, {12'd0, ring_read});
-    check_word(12'h058, {12'd0, fill});
-    check_word(12'h05C, hram_status);
-    check_word(12'h06C, trace_discarded);
-    check_word(12'h060, {5'd0, mdio_expected_command});
+    check_word(ID_ADDRESS, ID_RESET);
+    check_word(STATUS_ADDRESS, status_want);
+    foreach (writable[w]) check_word(address_of(writable[w].name), written[w]);
+    check_word(EGRESS_OFFSET_ADDRESS, egress_offset);
+    check_word(STARTUP_STATUS_ADDRESS, {startup_capture, 12'd0, startup_attempts});
+    check_word(ECC_INJECT_ADDRESS, 32'h0);
+    check_word(TRACE_RING_WRITE_ADDRESS, {12'd0, ring_write});
+    check_word(TRACE_RING_READ_ADDRESS, {12'd0, ring_read});
+    check_word(TRACE_RING_FILL_ADDRESS, {12'd0, fill});
+    check_word(HRAM_STATUS_ADDRESS, hram_status);
+    check_word(TRACE_RING_DISCARDED_ADDRESS, trace_discarded);
+    check_word(MDIO_COMMAND_ADDRESS, {5'd0, mdio_expected_command});
     for (int l = 0; l < 8; l++) begin
-      check_word(12'(12'h080 + 4 * l), link_estimate[l]);
-      check_word(12'(12'h0A0 + 4 * l), {29'd0, link_estimate_valid[l], link_state[l]});
+      check_word(12'(regmap_element("LINK_ESTIMATE", l)), link_estimate[l]);
+      check_word(12'(regmap_element("LINK_STATE", l)), {29'd0, link_estimate_valid[l], link_state[l]});
     end
 
-    // undefined words read 0
-    check_word(12'h070, 32'h0);
-    check_word(12'h07C, 32'h0);
-    check_word(12'h0C0, 32'h0);
-    check_word(12'h380, 32'h0);
-    check_word(12'h3FC, 32'h0);
-    check_word(12'h500, 32'h0);
-    check_word(12'h5FC, 32'h0);
-    check_word(12'h800, 32'h0);
-    check_word(12'hFFC, 32'h0);
+    // undefined words read 0, a few at random in each pass
+    repeat (8) check_word(12'(undefined[$urandom_range(undefined.size() - 1)]), 32'h0);
   endtask
 
   // MDIO_COMMAND and MDIO_STATUS: a command while a frame runs is ignored
   task automatic check_status_read();
     logic [31:0]     value;
     longint unsigned done;
-    bus_read(12'h064, value, done);
+    bus_read(MDIO_STATUS_ADDRESS, value, done);
     if (value != status_expected) error($sformatf("MDIO_STATUS read %08x, expected %08x", value, status_expected));
   endtask
 
@@ -383,11 +404,11 @@ module tb;
     logic [31:0] command;
     for (int n = 0; n < 40; n++) begin
       command = $urandom();
-      bus_write(12'h060, command);
+      bus_write(MDIO_COMMAND_ADDRESS, command);
       check_status_read();
       // a second command while the frame runs, and status reads until it ends
-      if ($urandom_range(1)) bus_write(12'h060, $urandom());
-      check_word(12'h060, {5'd0, mdio_expected_command});
+      if ($urandom_range(1)) bus_write(MDIO_COMMAND_ADDRESS, $urandom());
+      check_word(MDIO_COMMAND_ADDRESS, {5'd0, mdio_expected_command});
       if (mdio_expected_command != command[26:0]) error("MDIO_COMMAND does not hold the accepted command");
       while (mdio_busy) check_status_read();
       check_status_read();
@@ -418,8 +439,8 @@ module tb;
     #3 rst_n = 1'b1;
     draw_events();
 
-    bus_read(12'h000, value, done);
-    if (value != 32'h4648_0001) error($sformatf("ID read %08x", value));
+    bus_read(ID_ADDRESS, value, done);
+    if (value != ID_RESET) error($sformatf("ID read %08x", value));
 
     // reads from the first pass on, then at random
     for (int k = 0; k < 400; k++) check_counter($urandom_range(COUNTERS - 1));
@@ -428,7 +449,7 @@ module tb;
     // clears, each followed at once by reads that must wait for the pass
     for (int n = 0; n < 20; n++) begin
       repeat ($urandom_range(300)) @(posedge clk);
-      #2 bus_write(12'h004, 32'h0000_0008);
+      #2 bus_write(CONTROL_ADDRESS, 32'(1) << CONTROL_COUNTERS_CLEAR_LSB);
       for (int k = 0; k < 20; k++) check_counter($urandom_range(COUNTERS - 1));
     end
 
@@ -450,10 +471,11 @@ module tb;
     for (int pass = 0; pass < 20; pass++) check_registers(pass);
     check_mdio();
     check_registers(1);
+    foreach (undefined[k]) check_word(12'(undefined[k]), 32'h0);
 
     if (errors == 0)
-      $display("PASS regs: %0d counter reads, %0d saturated, longest wait %0d cycles, %0d mdio frames, %0d commands ignored",
-               reads, saturated_reads, longest_wait, mdio_frames, mdio_ignored);
+      $display("PASS regs: %0d counter reads, %0d saturated, longest wait %0d cycles, %0d mdio frames, %0d commands ignored, %0d undefined words read 0",
+               reads, saturated_reads, longest_wait, mdio_frames, mdio_ignored, undefined.size());
     else $display("FAIL regs: %0d errors in %0d counter reads", errors, reads);
     $finish;
   end

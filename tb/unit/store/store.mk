@@ -21,12 +21,20 @@ $(STORE_BUILD)/sim/Vtb_fh_store: $(STORE_RTL) rtl/cells/chip/cell_sram_1c.sv rtl
 	  -Mdir $(STORE_BUILD)/sim/obj -o ../Vtb_fh_store \
 	  rtl/cells/chip/cell_sram_1c.sv rtl/cells/chip/cell_sram_1c_clear.sv $(STORE_RTL) tb/unit/store/tb_fh_store.sv > $(STORE_BUILD)/sim/build.log 2>&1
 
+# with +plant_no_hold_back a table write to a failed entry reaches the walk
+# copy before its second read, which must then be reported
 store-test: $(STORE_BUILD)/sim/Vtb_fh_store
 	for seed in $(STORE_SEEDS); do \
 	  $(STORE_BUILD)/sim/Vtb_fh_store +verilator+seed+$$seed +cycles=$(STORE_CYCLES) \
 	    > $(STORE_BUILD)/sim/seed$$seed.log 2>&1 || { tail -n 30 $(STORE_BUILD)/sim/seed$$seed.log; exit 1; }; \
-	  grep -E "^PASS" $(STORE_BUILD)/sim/seed$$seed.log; \
+	  grep -E "^(held-back write|PASS)" $(STORE_BUILD)/sim/seed$$seed.log; \
 	done
+	$(STORE_BUILD)/sim/Vtb_fh_store +verilator+seed+1 +cycles=$(STORE_CYCLES) +plant_no_hold_back \
+	  > $(STORE_BUILD)/sim/plant_no_hold_back.log 2>&1 || true
+	grep -q "^ERROR cycle [0-9]*: recovery read of page .* its successor on the free list is" \
+	  $(STORE_BUILD)/sim/plant_no_hold_back.log \
+	  || { echo "store-test: the write past the hold-back was not reported"; exit 1; }
+	@echo "store-test: planted no_hold_back reported"
 
 # out of context with the block RAM mapping, core_clk at 67 MHz
 store-ooc:

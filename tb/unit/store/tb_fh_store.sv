@@ -97,6 +97,8 @@ module tb_fh_store;
   bit  reader_pause;
   int  inject_permille;
   int  active_links;
+  bit  one_word = 1'b0;
+  bit  returns_paused = 1'b0;
   logic [11:0] quota_setting;
 
   // model state
@@ -152,7 +154,7 @@ module tb_fh_store;
 
   function automatic Fragment new_fragment(int link);
     Fragment fragment = new;
-    int length = $urandom_range(32, 45);
+    int length = one_word ? 1 : $urandom_range(32, 45);
     fragment.id = next_id++;
     fragment.link = link;
     fragment.aborted = $urandom_range(999) < abort_permille;
@@ -280,7 +282,7 @@ module tb_fh_store;
 
     // chain return
     free_valid = 1'b0;
-    if (returns.size() != 0 && $urandom_range(99) < reader_percent) begin
+    if (returns.size() != 0 && !returns_paused && $urandom_range(99) < reader_percent) begin
       Fragment fragment = returns[0];
       free_valid = 1'b1;
       free_link = 3'(fragment.link);
@@ -520,17 +522,33 @@ module tb_fh_store;
   int flood_cycles = 0;
   int flood_page;
 
+  // the second read of a failed entry must give the page's successor on
+  // the free list, whatever was written to the entry while it waited
+  int expected_successor = -1;
+  int successors_checked = 0;
+
   always @(posedge clk)
     if (rst_n) begin
       if (dut.pages.recover_pending[1]) stat_recovered++;
       if (dut.pages.defer_hit) stat_deferred++;
+      if (dut.pages.recover_pending[1] && expected_successor >= 0) begin
+        if (int'(dut.pages.walk_decoded) != expected_successor)
+          fail($sformatf("recovery read of page %03x gave %03x, its successor on the free list is %03x",
+                         dut.pages.recover_address, dut.pages.walk_decoded, expected_successor));
+        successors_checked++;
+        expected_successor = -1;
+      end
     end
+
+  // a table write that bypasses the hold-back, only to show that the check above fails
+  initial if ($test$plusargs("plant_no_hold_back")) force dut.pages.defer_hit = 1'b0;
 
   task automatic flip_free_list_entry();
     int page;
     while (dut.pages.pop_hold || dut.pages.list_avail <= 12'd8) step();
     page = int'(dut.pages.head);
     repeat (4) page = int'(dut.pages.table_alloc.memory[page][11:0]);
+    expected_successor = int'(dut.pages.table_walk.memory[page][11:0]);
     dut.pages.table_alloc.flip_word(page, 18'h3);
     expect_uncorrectable++;
 
@@ -544,6 +562,50 @@ module tb_fh_store;
     flood_cycles = 200;
     while (!dut.pages.recover_wait && flood_cycles != 0) step();
     flood_cycles = 40;
+  endtask
+
+  // A held-back walk-copy write. No word is let in while the prefetch queue
+  // has no page for it, so a fragment that takes the failed page, the last
+  // one popped, cannot be cut off or aborted behind it before popping
+  // resumes. With one-word fragments the failed page is stored as a whole
+  // fragment and read while a flood of lookups holds its entry's second
+  // read back. Its return goes ahead of the others, so the next return
+  // writes its entry. Returns whether that write was held back from the walk
+  // copy.
+  task automatic held_back_write(output bit held_back);
+    int page;
+    int deferred_before = stat_deferred;
+
+    held_back = 1'b0;
+    flip_free_list_entry();
+    if (!dut.pages.recover_wait) begin
+      while (expected_successor >= 0) step();
+      return;
+    end
+    page = int'(dut.pages.recover_address);
+    flood_cycles = 400;
+    returns_paused = 1'b1;
+    while (flood_cycles != 0 && returns_paused) begin
+      step();
+      foreach (returns[index])
+        if (returns[index].last_page == page) begin
+          Fragment fragment = returns[index];
+          returns.delete(index);
+          returns.push_front(fragment);
+          returns_paused = 1'b0;
+          break;
+        end
+    end
+    returns_paused = 1'b0;
+    while (flood_cycles != 0 && stat_deferred == deferred_before) step();
+    flood_cycles = 0;
+    held_back = stat_deferred != deferred_before;
+
+    // the held-back write lands in the walk copy in the cycle after the read
+    while (dut.pages.recover_wait || dut.pages.recover_pending != '0 || dut.pages.defer_valid) step();
+    if (held_back && dut.pages.table_walk.memory[page] != dut.pages.table_alloc.memory[page])
+      fail($sformatf("walk copy entry of page %h is %h after its held-back write, allocation copy %h", page,
+                     dut.pages.table_walk.memory[page], dut.pages.table_alloc.memory[page]));
   endtask
 
   // accounting at rest: every held page belongs to a stored chain
@@ -663,6 +725,9 @@ module tb_fh_store;
   initial begin
     int seed_cycles;
     int wait_before;
+    int attempts;
+    int held;
+    bit held_back;
     errors = 0;
     next_id = 0;
     max_wait = 0;
@@ -726,6 +791,27 @@ module tb_fh_store;
     if (stat_recovered != 60) fail($sformatf("%0d of 60 failed entries read again", stat_recovered));
     $display("allocation copy: 60 entries read again, %0d table writes held back, longest wait %0d cycles",
              stat_deferred, max_wait);
+
+    // table writes to a failed entry while its second read waits
+    active_links = 8;
+    writer_percent = 100;
+    reader_percent = 100;
+    one_word = 1'b1;
+    run(2000);
+    attempts = 0;
+    held = 0;
+    while (held < 5 && attempts < 40) begin
+      run($urandom_range(10, 300));
+      held_back_write(held_back);
+      held += held_back;
+      attempts++;
+    end
+    one_word = 1'b0;
+    run(2000);
+    drain("held-back write");
+    if (held == 0) fail("no table write to a failed entry was held back from the walk copy");
+    $display("held-back write: %0d of %0d attempts wrote a failed entry while its second read waited, %0d successors checked",
+             held, attempts, successors_checked);
     max_wait = wait_before;
 
     // random traffic in phases

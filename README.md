@@ -183,11 +183,11 @@ its run and commit; the run records are in `runs/`.
 | HyperRAM ring resets | `TRACE_RING_DISCARDED` can over-count by records whose last word left up to 200 ns before the reset or that were still in the bridge; no case has a receipt in that window. Its snapshot assumes that a `hram_clk` reset reaches the Gray source and the bridge synchronizer within one `core_clk` period of each other. A core reset clears the register, so records that a core reset discards are never reported. The bridge's 3-bit outstanding and stale record counts assume at most about 3 records in the bridge, with no assertion. The testbench accepts zero records in a reply whose command went out before a ring reset, and the reference model lets records go missing around a `usb_clk` reset. Two core resets cannot share one case, because symbol times restart and the egress checks confuse the two runs' symbols. |
 | HyperRAM ring and USB readout (review row 22) | A trace read grants min(n, W - G) records up to 4,096, fetched while the reply goes out, and `trace_readout_ms` shows a host reading once a millisecond keep up at full rate (usbtests, commit fa3a5ef). Its 20-read version `trace_readout_full` (outside CI) passes: 18,935 records read by the host in 24 reads, none lost, 18,304 fragments judged by the model (run trace-readout-01, commit 7acffc9). A reply pauses while its next record is still in HyperRAM, and a calibration that keeps failing holds the reply and every later command until a core or `hram_clk` reset. The grant reads `W` through a 20-bit Gray synchronizer whose jump to zero at a ring reset is masked only because the readout FIFO's usb side goes inactive first, as for the fetch pointer. |
 | USB pins (review rows 29 and 38) | RXF#, TXE# and the data enter pad registers and the bridge acts on the flags one cycle later, so WR# is low at most every second edge (one word per two cycles, 100 MB/s) and a refused word is written again. Since release 2.1 every USB pad has its input, output or tristate register in its I/O cell (55 of 55 in the packed design, `check-io-registers` in CI, and in every routed seed), each output register beside a kept fabric twin that the bridge reads, compared in simulation only outside reset. The I/O cell and buffer figures of the USB budget come from the nextpnr timing model and are marked assumed, as are the clock insertion delay, the tap size and the FT600's figures (its data sheet's timing table was not read); the input hold row needs the 88-tap input delay, and any count from 57 to 120 taps keeps both input rows positive on those figures, which the board must confirm. The DATA input registers reset with `usb_rst_n`, because the I/O cell has one reset for its registers. The bridge's old single enable `usb_data_oe` stays a port and is left open in the shell, one kept flop driving nothing. The packing check reads nextpnr 0.11's register-mode parameter names, so a renamed parameter makes it fail. The top-level checks that R moves only on a confirmed last word and that a refused word is written again fail on planted bridges (`selftest_usb_sent_unconfirmed`, `selftest_usb_refused_dropped`), through forces renewed at every falling clock edge because Verilator holds a forced expression at its first value; the FT600 model's resend check fires only when another word follows the refused one, and both self-tests end at the host time-out, so the reference model check of those runs is unusable and only the testbench's messages are shown. The bridge takes its grant from `trace_available` one cycle before the grant pulse, and the interface manual allows either cycle. The last records of a grant can wait up to 1,024 `hram_clk` cycles for the fetch age rule. A trace read count of 0 is taken as 1. The board leaves the FT600's SIWU# without an FPGA pin. |
-| Host tool | The FT600 transport has never been run: neither the vendor's D3XX library nor a board is here, its argument lists are assumed, and only its word packing is tested, against a stand-in library. The tool's unit tests (113, `host-test`) were written from the manuals by another hand than the tool's, but the manual was completed while both were written and the test writer aligned output formats with the running tool, so a fault shared by the manual and the tool would not show; faults inside the dropped-word handling, the misframe marking and the PHY status double read were not planted. The capture keeps its own pointer arithmetic, and the 20-bit wrap is tested only against the tests' device model, never at the top level. The reference model's wrong variants `s32_edge`, `slot_trunc`, `miss_keeps_seed` and `unexpected_seq` are caught by no tool test. `trace check` takes about 0.1 ms per record. The check's state uncertainty after a link event that no response caused leaves records undetermined (16 in `host_short`), and the link history is exact only for a capture that starts at R0 = 0. |
-| Host mode of the testbench | The comparison counts an undetermined record of the tool as agreeing. The two bring-up failure cases have no answer key run, and `host_drop_word` skips the record comparison by design. The bench types the parameter reset values a second time, the FT600 model's hold has no bound, so TXE# never rises from a full buffer in host mode, only from its random pulses, and host mode cannot run on the netlist. The late-rule plant re-forces an internal signal at every falling clock edge. The PHY links come up at fixed times (40 us plus 5 us per link), the remote ends end a run by dropping their links so that the capture finds a quiet end, and no top-level capture spans a pointer wrap (3,487 records in `host_full_rate`). |
+| Host tool | The FT600 transport has never been run: neither the vendor's D3XX library nor a board is here, its argument lists are assumed, and only its word packing is tested, against a stand-in library. The tool's unit tests (113, `host-test`) were written from the manuals by another hand than the tool's, but the manual was completed while both were written and the test writer aligned output formats with the running tool, so a fault shared by the manual and the tool would not show; faults inside the dropped-word handling, the misframe marking and the PHY status double read were not planted. The capture keeps its own pointer arithmetic. At the top level it crosses the 20-bit wrap only in `host_ring_wrap`, where the testbench presets the trace path's counts 448 records below the wrap, and a copy of the tool that takes `W` as read fails there at its identity; a wrap reached by a second of full-rate traffic has not been simulated. The reference model's wrong variants `s32_edge`, `slot_trunc`, `miss_keeps_seed` and `unexpected_seq` are caught by no tool test. `trace check` takes about 0.1 ms per record. The check's state uncertainty after a link event that no response caused leaves records undetermined: 8 in `host_short` (run cases-03, on 9a6c090 with the changes it records), one fragment per link that arrived within 512 ticks before the link enable, because the peers already send. The 8 more that the carrier drops at the end of the run left open are gone since the PHY links drop 12 us after the last fragment. The link history is exact only for a capture that starts at R0 = 0, so the peers of `host_ring_wrap` send only from the link enable on, leaving no record ahead of a link's first event. |
+| Host mode of the testbench | The comparison reports the tool's undetermined and damaged records and accepts an undetermined one only where the testbench's own records leave it open (a fragment within 512 ticks before a link event that no response caused, an exchange without stamps, a link whose history the capture cannot know). It does not check the tool's judgement of such a record under the other link state. The two bring-up failure cases have no answer key run, and `host_drop_word` skips the record comparison by design. The bench types the parameter reset values a second time, the FT600 model's hold has no bound, so TXE# never rises from a full buffer in host mode, only from its random pulses, and host mode cannot run on the netlist. The late-rule plant re-forces an internal signal at every falling clock edge. The PHY links come up at fixed times (40 us plus 5 us per link), the remote ends end a run by dropping their links so that the capture finds a quiet end, and the only top-level capture across the pointer wrap (`host_ring_wrap`) reaches it through a testbench preset of every count of the trace path, written through hierarchical names. Its equivalence with a ring that has passed 1,048,128 records rests on the argument of the verification manual, and the HyperRAM below `W` holds no old records. |
 | Lane training on start-up | The first host-mode runs (host-01, commit 22f2f89) found the lanes leaving training as soon as `release_enable` was set, so a start-up written together with it, as the tool's bring-up does, left the pool board without training. Commit c651d73 gates the lanes with the start-up flags, as the specification's egress lane rule requires; the testbench's own flows had always written the two apart, so no earlier case saw it. |
-| Register map | The map is the source of the register block's decode, resets and field positions, the host table and the testbench's `reg_address`, but `fh_tb_flow.svh`, `fh_tb_inject.svh`, `fh_tb_xcheck.sv` and `tb_regs.sv` still use literal addresses. The check reads `fh_regs.sv` as text under its present coding conventions, compares the reset values of read-only status registers (such as `STATUS`) only with the manual, compares field bit ranges but not their meanings, and does not check the counter indices of `fh_pkg` or the power-of-two alignment that the counter decode assumes. Building the map found two rows of the manual wrong (the reset value of `STATUS` and the width of `TRACE_RING_FILL`), both corrected. `fh_regs` grew by 7 LUT4 with the package constants and is proved equal to the version before. |
-| Memory errors | An uncorrectable list-table or next-descriptor entry leaks about 139 pages of one link until a core reset (review row 21, stated in the specification, not fixed because holding the tables twice costs three block RAMs). When both descriptor copies fail the payload is read from the damaged page fields and the kept pages count against the link's quota until a core reset. After an abandoned free list the store runs on the pages held at that moment until a core reset (in `memory_errors_free_list` 41 pages, 68 fragments cut off, insertions up to 557 ticks, so that case lifts the 512-tick bound). The held-back walk-copy write is reached by no test, and the 17-cycle bound on the recovery read is argued, not asserted. An error in the page copy alone is counted though nothing happens. An error in the next-page walk copy sends the rest of a fragment from wrong pages with a matching CRC; a genuine double error in the first header entry after a control entry is sent with a broken delimiter; a store bank and page table error in one cycle count once. A flush after a damaged descriptor hides a receive reset from the clock monitor for up to 64 cycles. |
+| Register map | The map is the source of the register block's decode, resets and field positions, the host table and every register address of the testbench, through `reg_address`, `regmap_element` and `regmap_name` of the generated `fh_tb_regmap.svh` and the package constants in `fh_tb_xcheck.sv` and `tb_regs.sv`. The check finds a literal address in the testbench by its form (12-bit or unsized hex of up to three digits, or the address word after a host command word), so an address written as a decimal number would pass it. `usb_host` reads the first word address that the map leaves undefined (0x0C4) where it read 0x0F0, which the map now gives to `RECOVERY_CUTOFF[4]`. The check reads `fh_regs.sv` as text under its present coding conventions, compares the reset values of read-only status registers (such as `STATUS`) only with the manual, compares field bit ranges but not their meanings, and does not check the counter indices of `fh_pkg` or the power-of-two alignment that the counter decode assumes. Building the map found two rows of the manual wrong (the reset value of `STATUS` and the width of `TRACE_RING_FILL`), both corrected. `fh_regs` grew by 7 LUT4 with the package constants and is proved equal to the version before. |
+| Memory errors | An uncorrectable list-table or next-descriptor entry leaks about 139 pages of one link until a core reset (review row 21, stated in the specification, not fixed because holding the tables twice costs three block RAMs). When both descriptor copies fail the payload is read from the damaged page fields and the kept pages count against the link's quota until a core reset. After an abandoned free list the store runs on the pages held at that moment until a core reset (in `memory_errors_free_list` 41 pages, 68 fragments cut off, insertions up to 557 ticks, so that case lifts the 512-tick bound). The 17-cycle bound on the recovery read, and the lookup rate of at most 8 + W/2 in W cycles that it rests on, are checked in every top-level case (the read waits 1 cycle in `memory_errors_pages`, run cases-03), and `selftest_recovery_delay` shows the bound check failing on a read held back 20 cycles. The held-back walk-copy write cannot happen at the top level while that bound holds: no word is admitted once the failed page, the last one popped, is allocated, so the cut-off or aborted chain that the specification gives as its cause cannot end at that page, and a chain that the sorter returns takes far longer than 17 cycles. The store testbench reaches it only with the read held back beyond the bound (5 times per seed, run cases-03) and checks the successor read and the walk copy afterwards. An error in the page copy alone is counted though nothing happens. An error in the next-page walk copy sends the rest of a fragment from wrong pages with a matching CRC; a genuine double error in the first header entry after a control entry is sent with a broken delimiter; a store bank and page table error in one cycle count once. A flush after a damaged descriptor hides a receive reset from the clock monitor for up to 64 cycles. |
 | Block RAMs | The design uses 145 block RAMs against the estimate of 130: the sorter 9 against 8 (the descriptor page copy), the trace path 5 against 4. |
 | Counting limits | Events from the `sclk` and `hram_clk` domains that fall more than 8 behind are dropped uncounted; late starts on several lanes of one side in one cycle count once; a record lost with both the ring and the record FIFO full is counted only in `ERROR_COUNT[14]`. |
 | Meeting requests | The rows added to the interface manual's Meeting requests come from reading the RTL; most have no test of their own. A host that sets `SOFT_RESET[11]` holds its own USB bridge in reset until a core reset, as the clock and reset plan states. |

@@ -9,12 +9,14 @@ committed with it:
 |---|---|
 | `rtl/common/fh_regmap_pkg.sv` | package `fh_regmap_pkg`: address, reset and field constants of the register block |
 | `host/fhhost/registers.py` | the host tool's register table, plain Python data |
-| `tb/top/fh_tb_regmap.svh` | `regmap_address`, the register addresses by name for the top-level testbench |
+| `tb/top/fh_tb_regmap.svh` | testbench functions: `regmap_address` (a register's address by name), `regmap_element` (an array element's address by name and indices) and `regmap_name` (the register or element at an address, empty where the map defines none) |
 
 `make check-regmap` fails when a committed file differs from the generator's
 output, when a row of the interface manual's register table or counter tables
-disagrees with the map, or when `fh_regs` decodes an address or takes a reset
-value other than through the package. `make check-regmap-selftest` plants one
+disagrees with the map, when `fh_regs` decodes an address or takes a reset
+value other than through the package, or when a testbench source
+(`tb/top`, `tests/cases` or `tb_regs.sv`) writes a register address as a
+literal. `make check-regmap-selftest` plants one
 disagreement at a time in copies of those files and passes only when the
 check reports each.
 
