@@ -34,8 +34,8 @@ Stages
      - ``seeds`` (``SEEDS_OTHER``, 2 3 4 by default)
      - ``pnr/seed1`` to ``pnr/seed4``, ``pnr/seeds.md``
    * - out-of-context timing of the units
-     - ``ooc``, ``ooc-store``, ``ooc-sorter``, ``ooc-egress``, ``ooc-link``, ``ooc-mdio``, ``ooc-hram``, ``ooc-trace``,
-       ``ooc-usb``, ``ooc-stop``
+     - ``ooc``, ``ooc-store``, ``ooc-sorter``, ``ooc-slot_audit``, ``ooc-egress``, ``ooc-link``, ``ooc-mdio``,
+       ``ooc-hram``, ``ooc-trace``, ``ooc-usb``, ``ooc-stop``
      - ``flow/ooc/UNIT/``, ``flow/ooc/summary.md``
    * - clock-domain crossings of the routed committed seed
      - ``crossings``

@@ -357,10 +357,11 @@ write. A unit samples them when it uses them.
    * - ``recovery_cutoff``
      - in
      - 1
-     - the store's recovery cut-off. The link registers its own copy, and a
-       fragment whose verdict falls in a cycle in which the copy is 1 and
-       that the judge would store is cut off. The copy's rise and fall are
-       link event records with cause 7 and cause 8 or 9
+     - the store's recovery cut-off. The link registers its own copy, one
+       cycle later, and a fragment whose verdict falls in a cycle in which
+       the copy is 1 and that the judge would store is cut off. The copy's
+       rise and fall are link event records with cause 7 and cause 8 or 9,
+       made in the cycle of the change
    * - ``recovery_failed``
      - in
      - 1
@@ -813,7 +814,8 @@ their own entries, so saturated traffic never delays a check. A slot whose
 lists are lost (an uncorrectable list entry at the take, a failed next
 pointer, a chain kept after a descriptor and page copy error, or a stored
 count miscorrected to a smaller one) is reported when its symbol has been
-released. The counts are modulo their widths, which exceed the largest
+released, once. What it lost is in no later count. The counts are modulo
+their widths, which exceed the largest
 number of pages (3,071) and descriptors (256) a slot can hold, so a leak
 always leaves a held pair that is not zero. The sorter is drained before
 every rebuild, so the audit needs no clear of its own and is reset with the
@@ -1023,6 +1025,38 @@ domain.
      - 8 x 8
      - one-cycle increments of the class counters, ``CLASS_COUNT[L][k]`` in
        bit 8L + k
+   * - ``recovery_auto``, ``recovery_margin``
+     - out
+     - 1, 16
+     - ``RECOVERY_CONTROL.auto_enable`` and ``RECOVERY_MARGIN``, to
+       ``fh_store``
+   * - ``recovery_start``
+     - out
+     - 1
+     - pulse in the cycle after a write of 1 to ``RECOVERY_CONTROL.start``;
+       ``fh_core`` registers it with the leak events into one request
+   * - ``recovery_state``, ``recovery_last_cause``, ``recovery_failed``
+     - in
+     - 2, 4, 1
+     - from ``fh_store``, for ``RECOVERY_STATUS`` bits 1:0, 7:4 and 8
+   * - ``recoveries``, ``recoveries_merged``
+     - in
+     - 16, 16
+     - from ``fh_store``, for ``RECOVERY_COUNT``
+   * - ``reclaimed_pages``, ``reclaimed_descriptors``
+     - in
+     - 12, 9
+     - from ``fh_store``, for ``RECOVERY_RECLAIMED``
+   * - ``audit_leak_valid``, ``audit_leak_slot``
+     - in
+     - 1, 5
+     - from ``fh_slot_audit``; each pulse sets ``RECOVERY_STATUS.audit_found``
+       and loads ``audit_slot``, whatever ``auto_enable`` is
+   * - ``recovery_cutoff_inc``
+     - in
+     - 8
+     - each link's ``count_recovery``, counted into ``RECOVERY_CUTOFF[L]``
+       (16-bit registers outside the counter memory)
    * - ``ecc_corrected``, ``ecc_uncorrectable``
      - out
      - 1
@@ -1483,7 +1517,7 @@ to six cycles before the cycle in which ``pready`` is high.
      - RW
      - 4,000
      - 15:0 ticks; the drain time limit is ``HOLD_LIMIT`` plus this value,
-       both taken at the drain start
+       both as they are in the cycle in which the store takes the request
    * - 0x078
      - ``RECOVERY_STATUS``
      - RO
@@ -1840,9 +1874,11 @@ the rule it names.
        cycle of the write, which uses the old value
    * - ``AIR_TIME_LOAD`` written or a load pending during a store recovery
      - the load waits with ``STATUS.load_pending`` set and is applied in the
-       first cycle from the recovery's end cycle on in which the other
-       conditions hold, so both boundary records of the recovery carry
-       times of the old time base
+       first cycle from e + 1 on in which the other conditions hold. The
+       drain start record carries the old time base. The end records come
+       in e + 2, so a load applied in e + 1 (every link disabled and the
+       sorter empty) puts them in the new one (specification, Known
+       limits)
    * - ``AIR_TIME_LOAD`` and a release take in one cycle
      - cannot meet: a pending load also waits while the release sequencer
        has a take due, from the first take of a symbol to the write of its
@@ -1919,8 +1955,9 @@ the rule it names.
    * - a host start during a rebuild
      - merged and counted; no second recovery follows, because the running
        rebuild frees every page and descriptor, which is what the start
-       asks for. A start that reaches the store in the end cycle or later
-       starts a new recovery
+       asks for. A start that reaches the store in the recovery's last
+       cycle e (specification, Store recovery) is merged, and one in e + 1
+       or later starts a new recovery
    * - a second uncorrectable error during a store recovery
      - handled as at any other time (specification, Memory errors), and
        one that raises a leak event is merged as above. What an error in
@@ -1938,11 +1975,15 @@ the rule it names.
        neither waiting for the write nor restarting. The rule that these
        registers are written only while every link is disabled and the
        sorter is empty (specification, Release) holds as outside a recovery
-   * - a verdict in the first cycle of a drain, or in the end cycle of a
-       recovery
-     - a fragment judged in the drain's first cycle is cut off; one judged
-       in the end cycle is judged as usual. The frame counts of the link's
-       boundary records place both (specification, Store recovery)
+   * - a verdict in the first cycles of a drain, or in the first cycles
+       after a recovery
+     - the link's copy of ``recovery_cutoff`` lags the store's by a cycle.
+       A fragment judged in the drain's first cycle t + 1 is stored as
+       usual, one judged in t + 2 is cut off. After the recovery's last
+       cycle e, a fragment judged in e + 1 is cut off and one judged in
+       e + 2 is stored. The frame counts of the link's boundary records,
+       made in t + 2 and e + 2, place all four (specification, Store
+       recovery)
    * - a link disabled, or losing its carrier or receive clock, during a
        drain
      - its later fragments are dropped with the judge's reasons (link
@@ -1952,6 +1993,13 @@ the rule it names.
        end record carries its present state and frame count. A receive
        reset flushes the link buffer, which restarts the frame count, and
        a fragment that the flush aborts returns its pages
+   * - a leak event and the slot audit's report of the same leak (causes
+       3, 5 and 6), or an uncorrectable list entry read by an insertion and
+       then by its take (causes 4 and 5)
+     - the first starts the recovery. The drain waits for that symbol's
+       takes and lanes, so the later one reaches the store while the
+       recovery runs, at the latest early in the rebuild, and is merged and
+       counted in ``RECOVERY_COUNT.merged`` (specification, Store recovery)
    * - an insertion accepted in the cycle of the drain-end decision
      - the drain ends. The insertion holds no page or descriptor, because a
        fragment being stored keeps its link's ``custody`` high until its
@@ -1964,12 +2012,13 @@ the rule it names.
      - the drain ends normally and the rebuild follows. A recovery fails
        only when the condition has held in none of the limit's cycles
    * - a register access in the first cycle after a store recovery ends
-       (the end cycle, the first with the state idle)
+       (e + 1, the first with the state idle)
      - the access sees the recovery ended: ``RECOVERY_STATUS`` reads state 0
        with that recovery's cause and ``drain_failed``, and after a rebuild
        ``RECOVERY_RECLAIMED`` holds its counts. A start that reaches the
        store in that cycle starts a new recovery, and one in the cycle
-       before is merged. Every other register behaves as in any cycle
+       before is merged. The links make their end records one cycle later,
+       in e + 2. Every other register behaves as in any cycle
    * - a core reset during a drain or a rebuild
      - the recovery ends with the reset. Every register returns to its
        reset value, the recovery's status and counts included, no end

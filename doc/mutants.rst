@@ -132,6 +132,48 @@ is at 2.5 V. Every anchor of the table still matches its line in the
 present tree. No row has been drawn since the control class was added, so
 no row lies in its logic.
 
+Rows M006 to M015 lie in the store recovery. They were drawn from the lines
+that differ from commit 49a10f1, the last one before the recovery RTL, in
+the files below, one draw for each group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rows
+     - Files
+     - Draw
+   * - M006 to M008
+     - ``rtl/core/store/fh_store_recovery.sv``
+     - seed 3, 3 rows
+   * - M009, M010
+     - ``rtl/core/store/fh_slot_audit.sv``
+     - seed 4, 2 rows
+   * - M011
+     - ``rtl/core/store/fh_store_write.sv``
+     - seed 5, 1 row
+   * - M012, M013
+     - ``rtl/core/link/fh_link*.sv``
+     - seed 6, 2 rows
+   * - M014, M015
+     - ``rtl/core/sorter/fh_sorter*.sv``
+     - seed 7, 2 rows
+
+Each names the case that covers its logic (verification manual and design
+review) rather than the smoke case, which starts no recovery. M006 lets the
+drain end on an idle allocator alone and names ``recovery_drain_edge``.
+M007 starts a recovery only outside the idle state, so none starts, and M011
+and M013 report the wrong store outcome and drop ``st_wr_cut``, so cut-off
+fragments take pages. All three name ``recovery_free_list``. M008 ends the
+rebuild in its first cycle and names ``recovery_modes_host_start_rebuild``.
+M009, M010 and M014 break the slot audit's counts (a descriptor returned is
+added, no insertion is counted, no chain return reaches the audit) and name
+``recovery_audit``. M012 inverts the selection of an ordinary link event
+record behind the boundary record and names the smoke case, whose links
+acquire. M015 inverts the reset test of the sorter's leak event register, so
+no leak event leaves the sorter, and names ``recovery_list_take``. None of
+these rows has been run yet. Until their cases are in the tree ``make
+mutants`` reports them without a verdict and therefore fails.
+
 Running
 -------
 
@@ -239,6 +281,12 @@ picks a line at random, then one of its operators and one of its sites, and
 appends the row with the next free number and the check of its kind. A line
 that already has a row is not drawn again. The seed makes a draw repeatable
 on the same tree. ``--dry-run`` prints the rows without appending them.
+``DRAW_FILES`` (``--files``) narrows the draw to the files that match its
+patterns, and ``DRAW_SINCE`` (``--since``) to the lines that differ from a
+revision, every line of a file that the revision lacks included, so that new
+logic gets rows of its own::
+
+    make mutants-draw DRAW_SEED=3 DRAW_RTL=3 DRAW_FILES=rtl/core/store/fh_store_recovery.sv DRAW_SINCE=49a10f1
 
 Tests
 -----
@@ -250,6 +298,8 @@ a token found twice, a fault that does not build, a check that fails on the
 unmodified copy or does not exist, a time-out, too few active rows, no
 constraint or flow row, a flow row left to the settings table alone, and a
 malformed table. It also shows that a draw is
-repeatable and only appends, and that the settings check fails on a dropped
+repeatable and only appends, that a narrowed draw takes only the changed
+lines of the files named and fails when none is left or the revision is
+unknown, and that the settings check fails on a dropped
 flag, a changed value, a changed make variable and an added flag, and cannot
 pass without its table or a step.

@@ -1437,7 +1437,8 @@ requests a store recovery (Store recovery).
      - no
    * - store next-page table, walk copy
      - counted with the store's words. The lane engine that asked for the
-       pointer poisons the rest of its fragment (walk poison below). The
+       pointer poisons the rest of its fragment (walk poison below), and
+       each entry poisoned counts as an uncorrectable lane buffer entry. The
        pages returned come from the descriptor, so the free list is not
        affected
      - no
@@ -1461,7 +1462,7 @@ requests a store recovery (Store recovery).
        the rest of the frame is discarded, so the fragment is inserted with
        reason 14 after the store's done pulse; a fragment whose first store
        word holds it passes nothing to the store and is inserted with reason
-       14 at once
+       14 at once. A fragment cut off by a store recovery keeps reason 16
      - no
    * - lane buffer
      - a payload entry is sent as read and the fragment's CRC is inverted; a
@@ -1479,7 +1480,8 @@ requests a store recovery (Store recovery).
        fields are in the one word, so both lists are lost together, and
        their descriptors and pages stay allocated until a rebuild (list leak
        below)
-     - at an insertion and at a take
+     - at every insertion and every take that reads it, trace-only
+       insertions and takes of another symbol's slot included
    * - sorter descriptor table
      - the egress header's descriptor ECC flag is set and both header entries
        are poisoned (the control flag is sent as read), so the fragment is
@@ -1544,11 +1546,13 @@ a rebuild, and ``STORE_LEAKS.chains_kept`` counts the fragment. A fragment
 holds at most 23 pages (1,440 bytes).
 
 Walk poison. A lane engine follows a fragment's chain through the walk copy.
-When the pointer it asked for is uncorrectable, it poisons every later entry
-of that fragment, so the fragment leaves with its CRC inverted instead of
-with another fragment's payload under a matching CRC. The lane goes on with
-the next fragment, and the chain is returned from the descriptor's page
-fields.
+When the pointer it asked for is uncorrectable, it poisons every payload
+entry of that fragment that reaches the lane buffer from the next cycle to
+the fragment's end, so the fragment leaves with its CRC inverted instead of
+with another fragment's payload under a matching CRC. Each entry poisoned
+counts as an uncorrectable lane buffer entry when the egress side reads it.
+The lane goes on with the next fragment, and the chain is returned from the
+descriptor's page fields.
 
 List leak. An uncorrectable list entry at a release take leaks one symbol's
 list of one link. A saturated link adds r P = 0.03888 x 3,570 = 139 pages a
@@ -1593,59 +1597,85 @@ A recovery is requested by:
 Leak events and the slot audit request a recovery only while
 ``RECOVERY_CONTROL.auto_enable`` is set, which is its reset value. With it
 clear they are ignored, during a recovery too. A host start always requests
-one. Requests that reach the store in one cycle count as one, with the lowest
-of their cause numbers (interface manual, Registers). A request
-while a recovery runs starts no second recovery. It is merged, counted in
-``RECOVERY_COUNT.merged``, and the cause of the running recovery stays. The
-rebuild frees every page and descriptor, so it also reclaims whatever a
-merged request reported.
+one. The requests of one cycle are registered on their way to the store as
+one request with the lowest of their cause numbers (interface manual,
+Registers), so an event in cycle t - 1 reaches the store in cycle t. A
+request that reaches the store before the first free-list build after a core
+reset is done is ignored and not counted. A request while a recovery runs,
+up to and including its last cycle, starts no second recovery. It is
+merged, counted in ``RECOVERY_COUNT.merged``, and the cause of the running
+recovery stays. The rebuild frees every page and descriptor, so it also
+reclaims whatever a merged request reported.
+
+Some leaks are reported twice. A descriptor whose page copy also fails
+(cause 3), an uncorrectable list entry at a take (cause 5) and an
+uncorrectable next-descriptor entry (cause 6) leave pages or descriptors of
+their slot unreturned, so the slot audit reports that slot too once the
+symbol's lanes are idle. An uncorrectable list entry at an insertion
+(cause 4) leaves the entry as it is, and the take of that slot and link
+reads it again (cause 5). The drain waits for that symbol's takes and
+lanes, so these later reports reach the store while the recovery runs, at
+the latest a few cycles into the rebuild, and are merged. The slot audit's
+report also sets ``RECOVERY_STATUS.audit_found`` and ``audit_slot``.
 
 Cut-off
 ~~~~~~~
 
-The drain starts in the cycle after the request reaches the store, called
-D here. From cycle D the store's ``recovery_cutoff`` register is high and
-``RECOVERY_STATUS.state`` reads drain. In cycle D the status takes the
-request's cause and clears ``drain_failed``, and ``RECOVERY_COUNT.recoveries``
-counts the recovery. A link cuts off every fragment whose
-verdict (the cycle in which it counts as read) falls in a cycle with
-``recovery_cutoff`` high and which the judge would store. The judge's own
-outcomes keep their reasons and their precedence, so a fragment that is
-expired, early beyond the hold limit, not acquired, off schedule, out of
-range or from a disabled link is dropped for that. A fragment cut off keeps
-its late and early flags and gets reason 16. Its words are still offered to
-the store, marked with ``st_wr_cut``, and the write arbiter grants them like
-any other word and discards them with no page, no bank write and no quota or
-space check. The store's done pulse reports the cut-off, and the link sends
-the fragment to the sorter, which traces it and gives it no descriptor and
-no list. It counts in ``LINK_COUNT`` 7 and in ``RECOVERY_CUTOFF[L]``. The
-link buffers therefore drain at their usual rate and no frame is lost
-without a record.
+The store takes a request in cycle t. From cycle t + 1 its
+``recovery_cutoff`` register is high, ``RECOVERY_STATUS.state`` reads drain
+with the request's cause and ``drain_failed`` clear, and
+``RECOVERY_COUNT.recoveries`` has counted the recovery. Each link takes
+``recovery_cutoff`` through a register of its own, which is high from cycle
+t + 2. A link cuts off every fragment whose verdict (the cycle in which it
+counts as read) falls in a cycle in which its copy is high and which the
+judge would store. The judge's own outcomes keep their reasons and their
+precedence, so a fragment that is expired, early beyond the hold limit, not
+acquired, off schedule, out of range or from a disabled link is dropped for
+that. A fragment cut off keeps its late and early flags and gets reason 16,
+which it keeps when a flush aborts it or the link buffer finds one of its
+words uncorrectable. Its words are still offered to the store, every one
+marked with ``st_wr_cut``, and the write arbiter grants them like any other
+word and discards them with no page, no bank write and no quota or space
+check. The store's done pulse reports the cut-off, and the link sends the
+fragment to the sorter, which traces it and gives it no descriptor and no
+list. It counts in ``LINK_COUNT`` 7 and in ``RECOVERY_CUTOFF[L]``. The link
+buffers therefore drain at their usual rate and no frame is lost without a
+record.
 
-A fragment judged before cycle D is written, inserted, and released or
-refused as usual, and the drain waits for it. The cut-off ends in one cycle,
-E after a rebuild or F after a failed drain, in which ``recovery_cutoff`` is
-low again, and a verdict in that cycle is judged as usual.
+A fragment judged in cycle t + 1 or earlier is written, inserted, and
+released or refused as usual, and the drain waits for it. The last cycle of
+the recovery, after a rebuild or a failed drain, is called e. From cycle
+e + 1 ``recovery_cutoff`` is low and the state reads idle, and from cycle
+e + 2 the links' copies are low, so a verdict in cycle e + 2 is judged as
+usual.
 
-In cycle D and again in the end cycle every link, enabled or not, emits a
-link event record with cause 7 (drain start), 8 (end after a rebuild) or 9
-(end after a failed drain). The record carries the link's state in that
-cycle, unchanged. When the state changes in the same cycle, the state change
-record comes first and the recovery record carries the new state. The frame
-count is the link's frames read in that cycle, which counts the verdicts of
-earlier cycles, and the time is ``air_time`` in that cycle. The fragments cut
-off on a link are therefore exactly those after the frame count of its
-cause 7 record, up to and including the count of its cause 8 or 9 record, in
-the link's frame order, so the reference model and the host tool find them
-from the trace alone. A link buffer flush in between restarts the count, as
-for every link event record.
+Every link, enabled or not, makes a link event record in the first cycle in
+which its copy is high (t + 2, cause 7, drain start) and in the first cycle
+in which it is low again (e + 2, cause 8 after a rebuild, 9 after a failed
+drain). The frame count is the link's frames read in that cycle, which
+counts the verdicts of earlier cycles, and the time is ``air_time`` in that
+cycle. The fragments cut off on a link are therefore exactly those after
+the frame count of its cause 7 record, up to and including the count of its
+cause 8 or 9 record, in the link's frame order, so the reference model and
+the host tool find them from the trace alone. A link buffer flush in
+between restarts the count, as for every link event record.
+
+A link queues up to two boundary records, because a recovery that starts in
+cycle e + 1 raises the copy again in cycle e + 3. A waiting boundary record
+goes out before any other record of the link's estimator. It carries the
+link's state when it goes out, unchanged by the recovery, which is the state
+of the link's last event record before it. A state change in the cycle of
+the boundary, or one made by an exchange response already in the estimator,
+therefore has its record first, and the boundary record carries the new
+state.
 
 Drain
 ~~~~~
 
-The drain ends in the first cycle, called X, in which every term of the
-custody condition holds. Every term is a register or is made from
-registers, so the decision never depends on a request of its own cycle.
+The drain-end decision is made in cycle d, the first cycle from t + 4 on in
+which every term of the custody condition holds. Every term is a register or
+is made from registers, so the decision never depends on a request of its
+own cycle.
 
 .. list-table:: Custody condition
    :header-rows: 1
@@ -1667,62 +1697,71 @@ registers, so the decision never depends on a request of its own cycle.
        places where a fragment can be seen holds in both windows, and the
        rebuild then hands out the fragment's pages while it still holds them
    * - no link custody
-     - no link raises ``custody``. A link raises it at the verdict of an
-       uncut fragment that it sends to be stored and lowers it once the
-       sorter has collected the fragment's descriptor
-     - a fragment judged before cycle D whose first word is still waiting
-       for a page holds no page, so the count cannot see it, and its words
-       would reach the store during the rebuild
+     - no link's ``custody`` was high in the cycle before, as the store's
+       register of the eight flags shows. A link raises it in the cycle
+       after the verdict of an uncut fragment that it sends to be stored and
+       lowers it once the sorter has collected the fragment's descriptor
+     - a fragment judged before the cut-off whose first word is still
+       waiting for a page holds no page, so the count cannot see it, and its
+       words would reach the store during the rebuild
    * - sorter ``drain_idle``
-     - the operation engine is in its accept stage with its collector empty,
-       no list entry holds a list, every lane engine is idle and the free
-       port is empty
+     - in the cycle before, the operation engine was in its accept stage
+       with its collector empty, no symbol table entry was valid, every lane
+       engine was idle, the free port was empty and no fragment record was
+       waiting for the trace unit
      - a stored fragment stays in its list until the take, in its lane
        engine until its chain is returned and in the free port on its way
        back, and the operation engine holds a take or a refused chain
        between these places
    * - store allocator idle
-     - the return holding register is empty, and no chain return,
-       page-recovery read or pop is in flight
+     - the return holding register is empty, and no splice, chain write,
+       page-recovery read (waiting or in flight), held-back walk copy write
+       or pop (issued or in flight) is under way
      - a return or a pop in flight writes the next-page table or the
        prefetch queue that the rebuild is writing
 
-Fragments cut off hold no page and no descriptor and appear in no term, so
-they never hold up the drain, and under full-rate traffic it ends once the
-fragments judged before cycle D have left.
+The store registers the links' flags because they come from across the die.
+The last uncut fragment is judged in cycle t + 1, raises its link's
+``custody`` in t + 2, and shows in the store's register in t + 3, so the
+decision, made from t + 4, never misses it.
 
-Drain time limit. The limit is ``HOLD_LIMIT + RECOVERY_MARGIN`` ticks, both
-taken in cycle D. When the custody condition has not held in any of the
-limit's cycles, starting with cycle D, the recovery fails. In cycle
-F = D + ``HOLD_LIMIT`` + ``RECOVERY_MARGIN``, ``recovery_cutoff`` falls,
-every link emits its cause 9 record, ``RECOVERY_STATUS.drain_failed`` is set
-and the state returns to idle. Nothing is rebuilt, because a rebuild with a fragment still
-held would hand its pages out twice, so the leak stays and storing resumes.
-When the custody condition holds in the last cycle of the limit, the drain
-ends normally. The limit follows ``HOLD_LIMIT`` because the longest drain
-does (Derived sizes).
+Fragments cut off hold no page and no descriptor and appear in no term, so
+they never hold up the drain for long. Their trace-only insertions, like the
+takes of later symbols, pass through the operation engine and keep
+``drain_idle`` low for the cycles they take, so under full-rate traffic the
+decision waits for a cycle after one in which the engine had nothing to do.
+
+Drain time limit. The limit L is ``HOLD_LIMIT + RECOVERY_MARGIN``, both as
+the store sees them in cycle t. When no decision has been made by cycle
+t + L, the recovery fails in that cycle, e = t + L (t + 1 when L is 0). A
+decision in cycle t + L wins, and the drain ends normally. After a failure
+``recovery_cutoff`` falls, every link makes its cause 9 record,
+``RECOVERY_STATUS.drain_failed`` is set and the state returns to idle.
+Nothing is rebuilt, because a rebuild with a fragment still held would hand
+its pages out twice, so the leak stays and storing resumes. The limit
+follows ``HOLD_LIMIT`` because the longest drain does (Derived sizes).
 
 Rebuild
 ~~~~~~~
 
-From cycle X + 1 ``RECOVERY_STATUS.state`` reads rebuild. The store builds
-its free list exactly as after a reset, in 3,072 cycles from the next-page
-tables alone, and clears its prefetch queue and every link's page count. The
-sorter refills its descriptor free FIFO with all 256 descriptors, which
-takes less than the build. Meanwhile the write arbiter keeps granting the
-words of fragments cut off and discarding them, the only words that can
-arrive, so no link buffer stalls and every fragment stored meets the
-insertion bound. The sorter keeps taking every scheduled symbol, whose lists
-are all empty, so each lane sends its count-0 mark, and it keeps tracing.
-
-In cycle X the store takes the pages in use (3,071 less those on the free
+In cycle d the store takes the pages in use (3,071 less those on the free
 list and in the prefetch queue) and the descriptors in use (256 less those
 free) into ``RECOVERY_RECLAIMED``. With nothing held, they are what the
 recovery reclaims.
 
-The rebuild ends in cycle E = X + 3,073, the first cycle after the build and
-the descriptor refill are both done. In cycle E ``recovery_cutoff`` falls,
-every link emits its cause 8 record and the state returns to idle.
+From cycle d + 1 ``RECOVERY_STATUS.state`` reads rebuild. In cycle d + 1 a
+register clears the prefetch queue and every link's page count, and the
+store then builds its free list exactly as after a reset, from the
+next-page tables alone, in the 3,072 cycles d + 2 to d + 3,073. The sorter
+frees all 256 descriptors in cycle d + 1, and its pool is ready from
+d + 3. The end is decided in cycle e = d + 3,074, the first
+cycle after the build, so the state reads rebuild for 3,074 cycles and
+``recovery_cutoff`` is low from d + 3,075. Meanwhile the write arbiter keeps
+granting the words of fragments cut off and discarding them, the only words
+that can arrive, so no link buffer stalls and every fragment stored meets
+the insertion bound. The sorter keeps taking every scheduled symbol, whose
+lists are all empty, so each lane sends its count-0 mark, and it keeps
+tracing.
 
 Link enables take effect once the first free-list build after a core reset
 is done, which ``STATUS.store_ready`` shows, and only a core reset clears
@@ -1730,10 +1769,17 @@ that flag. The rebuild therefore leaves every link enabled, with its state,
 estimate and exchange running. ``air_time``, ``egress_offset``, the release
 sequencer and its origin, the egress sides, and the trace unit and its ring
 are not touched. Every register keeps its value except the recovery's own
-status, ``STORE_LEAKS`` keeps its counts, which only a core reset clears,
-and every counter counts on. A pending ``AIR_TIME_LOAD`` waits while
-the state is not idle, so both boundary records of one recovery are in one
-time base.
+status, and every counter counts on. ``STORE_LEAKS`` keeps its counts, which
+only a core reset clears, although the rebuild puts the leaked pages and
+kept chains back into use. After a rebuild the pages free, held and leaked
+therefore no longer add up to 3,071. A pending ``AIR_TIME_LOAD`` waits while
+the state is not idle. It can be applied in cycle e + 1, when every link is
+disabled and the sorter is empty, and the end records of cycle e + 2 then
+carry the new time base (Known limits).
+
+The outage on a link runs from its cause 7 record to its cause 8 record,
+(d - t) + 3,074 ticks, and after a failed drain to its cause 9 record, L
+ticks. Derived sizes bounds it.
 
 Slot audit
 ~~~~~~~~~~
@@ -1741,22 +1787,28 @@ Slot audit
 The slot audit (``fh_slot_audit``) finds a leak that no decoder reports,
 such as a triple-bit upset that SECDED miscorrects into a smaller stored
 count, under any traffic. For each of the 32 slots it counts the pages and
-descriptors stored, added at ``ins_written``, less those that the lane
-engines return for that slot. Once a slot's takes are done and every lane
-engine has finished or returned that slot's list, both counts must be zero.
-Otherwise the audit reports the slot in ``RECOVERY_STATUS.audit_slot``, sets
-``audit_found`` and, with automatic recovery, requests a recovery. The audit
-clears every count in cycle X, because the rebuild frees everything counted.
-After a failed drain the counts stay, so a leaking slot is found again after
-its next take and the recovery is requested again.
+descriptors stored, added at ``ins_written``. The take of link 0 of a symbol
+moves the slot's counts to a held pair and clears them, and every chain and
+descriptor that a lane engine returns is subtracted from the held pair. The
+take of link 7 arms the check, which is made once every lane engine has been
+idle for a cycle. A held pair that is not zero then is a leak of that slot.
+The audit reports it in ``RECOVERY_STATUS.audit_slot``, sets
+``audit_found`` and, with automatic recovery, requests a recovery.
+
+The audit has no clear of its own and is reset with the sorter. It needs
+none for a rebuild, because the drain cannot end before every valid slot
+has been taken, which clears its counts, and before every lane engine is
+idle. Each loss is reported once, at the check of the symbol whose lists
+lost it. The pages and descriptors lost are in no later count, so after a
+failed drain the audit does not find them again.
 
 Resets
 ------
 
 Each clock domain has its own reset synchronizer. Inside the core domain every
-unit (each link, the store, the sorter, each egress side, the start-up unit,
-the trace unit, the USB bridge and the register block) releases through a
-further synchronizer of its own, so all of them leave reset together two
+unit (each link, the store, the sorter with the slot audit, each egress
+side, the start-up unit, the trace unit, the USB bridge and the register
+block) releases through a further synchronizer of its own, so all of them leave reset together two
 cycles after the domain. Each link likewise takes the transmit domain's reset
 through a synchronizer of its own, so its transmit side leaves reset two
 ``tx_clk`` cycles after the domain. A reset of one domain alone has these effects, and no
@@ -2041,37 +2093,56 @@ region of 2 KiB holds more than one maximum egress fragment (1,476 bytes) and
 covers 683 ticks of draining against a refill delay of at most 8 cycles of
 side arbitration and 4 cycles of pointer crossing.
 
-Store recovery outage. A fragment judged before the drain starts (cycle D) is
-held longest when it is early by the whole hold limit, with its deadline
+Store recovery outage. The outage on a link after a rebuild is
+(d - t) + 3,074 ticks (Store recovery), so it is bounded by the drain,
+d - t. The last fragment
+that the drain waits for is judged in cycle t + 1 at the latest. It is held
+longest when it is early by the whole hold limit, with its deadline
 ``HOLD_LIMIT`` after its arrival stamp. An on-time fragment is held at most
 ``DEADLINE_OFFSET + WINDOW_EARLY`` = 9,400 ticks with a delay estimate of
-zero or more, which is less. The verdict waits for the fragment's own
-division of 34 cycles, so the stamp lies more than 34 ticks before cycle D.
+zero or more, which is less. The stamp is the time of the frame's last byte
+and lags ``air_time`` by at least a tick. The parser reads the frame's
+descriptor word only after that byte, and the verdict comes at least 40
+cycles after that read (four header words, then the division, which starts
+in the next cycle and is valid 35 cycles later), so the stamp lies at least
+42 ticks before the verdict, at or before t - 41.
+
 The takes of the symbol begin 512 ticks after the deadline (the insertion
 bound), the last of the eight within 40 cycles, and the release follows 128
 ticks after the first. A lane engine gets at least 4 bytes a tick, its share
 of one store word a cycle among eight and of one lane buffer entry a cycle
 among four, and its lane sends 3 bytes a tick from the release. A lane
-engine whose list commits at most ``LANE_BUDGET`` bytes has therefore
-written its last entry ``LANE_BUDGET / 4`` ticks after its take, or, when
-its 2 KiB region has filled first, once the lane has no more than the
-region left to send, ``(LANE_BUDGET - 2,048) / 3`` ticks after the release.
-The return tail after that, the region's refill delay of 12 cycles and the
-last chain's way through the free port and the store's return register up
-to the registered decision, must stay within the 34 ticks by which the stamp
-precedes cycle D, so it adds nothing. The drain lasts at most::
+engine whose list commits at most ``LANE_BUDGET`` bytes therefore has its
+last entry picked ``LANE_BUDGET / 4`` ticks after its take, or, when its
+2 KiB region has filled first, once the lane has no more than the region
+left to send, ``(LANE_BUDGET - 2,048) / 3`` ticks after the release. The
+return tail after that takes at most 40 cycles:
+
+* the region's refill delay, 12 cycles;
+* 11 cycles from the pick of the last entry to the decision: the store read
+  until the lane engine ends the fragment (7), the chain into the free port
+  (2), the store's return register (1) and the registered idle terms (1);
+* 17 cycles more when the chain returned lets the allocator refill its
+  prefetch queue from an otherwise empty free list (eight pops, one every
+  two cycles, and the two cycles of the last one's read).
+
+The tail stays within the 41 ticks between the stamp and cycle t, so it
+adds nothing, and the drain lasts at most::
 
     HOLD_LIMIT + 512 + max(128 + ceil((LANE_BUDGET - 2,048) / 3),
                            40 + ceil(LANE_BUDGET / 4))
 
 ticks, the region term ruling when ``LANE_BUDGET`` is above 7,136. In the
-reference configuration this is 10,000 + 512 + 128 + 2,882 = 13,522 ticks.
-The outage on every link runs from cycle D to cycle E, the drain and the
-3,072-cycle build, at most 16,594 ticks (332 us, 4.65 symbol periods).
+reference configuration this is 10,000 + 512 + 128 + 2,882 = 13,522 ticks,
+and the outage is at most 13,522 + 3,074 = 16,596 ticks (332 us, 4.65
+symbol periods). The bound leaves out the cycles in which the operation
+engine, busy with the trace-only insertions of fragments cut off or dropped
+or with the takes of a later symbol, keeps ``drain_idle`` low after the last
+return (Known limits).
 
 ``RECOVERY_MARGIN`` must cover the bound less ``HOLD_LIMIT``, 3,522 ticks in
-the reference configuration, and its reset value of 4,000 leaves 478 ticks.
-Because the drain time limit adds ``HOLD_LIMIT`` itself, it follows the hold
+the reference configuration, and its reset value of 4,000 leaves 478 ticks,
+which also cover the wait for the operation engine. Because the drain time limit adds ``HOLD_LIMIT`` itself, it follows the hold
 limit up to its largest value of 30 symbol periods with no change to the
 margin. The margin depends only on ``LANE_BUDGET``, and its 16 bits hold the
 largest need, 21,803 ticks at a ``LANE_BUDGET`` of 65,535. A configuration
@@ -2138,10 +2209,25 @@ Known limits
   outage of Derived sizes, and the lanes send marks for those symbols. It
   replaces a leak that cuts off about a third of one link's fragments until
   a core reset (Memory errors).
-* A drain that reaches its time limit keeps its leak. The slot audit finds
-  a leaking slot again after that slot's next take and requests another
-  recovery, but an abandoned free list or a descriptor lost from the free
-  FIFO raises no second event and lasts until a host start or a core reset.
+* A drain that reaches its time limit keeps its leak, and nothing raises
+  a second event for it. The slot audit reports each loss once, so it does
+  not find the leak again either, and the leak lasts until a host start or
+  a core reset.
+* The drain bound of Derived sizes leaves out the wait for a cycle in which
+  the operation engine was idle. Trace-only insertions of fragments cut off
+  or dropped, and the takes of a later symbol, each keep it busy for five
+  cycles, so a burst of them at the last return delays the decision by
+  their number times five cycles. ``RECOVERY_MARGIN`` covers this, but an
+  outage can exceed the derived bound by that much.
+* Every insertion and every take that reads an uncorrectable list entry
+  raises a leak event, also when the entry held no list, so an upset in an
+  unused entry starts a recovery that reclaims nothing. The drain does not
+  wait for the take of a slot without a symbol, so an insertion and the
+  later take that read the same unused entry can start two such recoveries.
+* A pending ``AIR_TIME_LOAD`` can be applied in the first cycle after a
+  recovery, one cycle before the links make their end records, which then
+  carry the new time base. A host that disables every link during a
+  recovery and has a load pending loses the outage of that recovery.
 * A next-page or descriptor free FIFO entry that SECDED miscorrects (three
   or more bit errors) is seen by no decoder and by no slot count, and can
   hand out a page or a descriptor that is still held.

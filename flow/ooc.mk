@@ -1,10 +1,11 @@
 # out-of-context unit timing
-OOC_UNITS := store sorter egress link mdio hram trace usb stop
+OOC_UNITS := store sorter slot_audit egress link mdio hram trace usb stop
 OOC_DIR = $(BUILD)/flow/ooc
 OOC_SOURCES := $(PACKAGES) $(ECP5_CELLS) $(COMMON) $(CORE)
 
 top_store := fh_store
 top_sorter := fh_sorter
+top_slot_audit := fh_slot_audit
 top_egress := fh_egress_side
 top_link := fh_link
 top_mdio := fh_mdio

@@ -431,19 +431,48 @@ def occurrence_of(lines, number):
     return sum(1 for line in lines[:number] if line.strip() == anchor)
 
 
-def sites_by_line(kind, rng):
+def changed_lines(path, since):
+    """Line numbers of the work tree's file that differ from revision since."""
+    known = subprocess.run(["git", "rev-parse", "--verify", "--quiet", f"{since}^{{commit}}"],
+                           cwd=ROOT, capture_output=True, text=True)
+    if known.returncode != 0:
+        raise TableError(f"no revision {since}")
+    # a file that the revision lacks is new in every line, tracked or not
+    present = subprocess.run(["git", "cat-file", "-e", f"{since}:{path}"], cwd=ROOT, capture_output=True)
+    if present.returncode != 0:
+        return set(range(1, len((ROOT / path).read_text().splitlines()) + 1))
+    result = subprocess.run(["git", "diff", "--no-color", "--no-ext-diff", "-U0", since, "--", path],
+                            cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise TableError(f"git diff against {since} failed: {result.stderr.strip()}")
+    numbers = set()
+    for match in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", result.stdout, re.MULTILINE):
+        start, count = int(match.group(1)), int(match.group(2) or 1)
+        numbers.update(range(start, start + count))
+    return numbers
+
+
+def sites_by_line(kind, rng, only=None, since=None):
     found = {}
-    for path in files_of(kind):
+    paths = files_of(kind)
+    if only:
+        patterns = [glob_regex(p) for p in only]
+        paths = [p for p in paths if any(r.fullmatch(p) for r in patterns)]
+    for path in paths:
         lines = (ROOT / path).read_text().splitlines()
+        wanted = changed_lines(path, since) if since else None
         if kind == "rtl":
             for number, line, tokens in rtl_lines("\n".join(lines)):
-                found[(path, number)] = rtl_sites(line, tokens, rng)
+                if wanted is None or number in wanted:
+                    found[(path, number)] = rtl_sites(line, tokens, rng)
         elif kind == "constraints":
             for number in range(1, len(lines) + 1):
-                found[(path, number)] = constraint_sites(path, lines, number)
+                if wanted is None or number in wanted:
+                    found[(path, number)] = constraint_sites(path, lines, number)
         else:
             for number in flow_lines(path, lines):
-                found[(path, number)] = flow_sites(lines[number - 1], rng)
+                if wanted is None or number in wanted:
+                    found[(path, number)] = flow_sites(lines[number - 1], rng)
     return {key: sites for key, sites in found.items() if sites}
 
 
@@ -472,7 +501,7 @@ def draw(args):
     for kind, count in (("rtl", args.rtl), ("constraints", args.constraints), ("flow", args.flow)):
         if count <= 0:
             continue
-        by_line = sites_by_line(kind, rng)
+        by_line = sites_by_line(kind, rng, args.files, args.since)
         keys = sorted(by_line)
         drawn = 0
         while drawn < count:
@@ -836,6 +865,8 @@ def main():
     command.add_argument("--rtl", type=int, default=0)
     command.add_argument("--constraints", type=int, default=0)
     command.add_argument("--flow", type=int, default=0)
+    command.add_argument("--files", nargs="+", help="draw only from files matching these patterns")
+    command.add_argument("--since", help="draw only lines added or changed since this revision")
     command.add_argument("--dry-run", action="store_true", help="print the rows, append nothing")
     command = commands.add_parser("run", help="run every active row against its check")
     command.add_argument("--build", type=Path, help="output folder (build/mutants of the root)")

@@ -279,6 +279,37 @@ class DrawTest(unittest.TestCase):
             planted = (self.repository.root / "build/mutants" / entry["id"] / entry["file"]).read_text()
             self.assertNotEqual(original, planted, entry)
 
+    def test_draw_narrowed_to_files_and_changed_lines(self):
+        root = self.repository.root
+        subprocess.run(["git", "-c", "user.name=test", "-c", "user.email=test@example.com", "commit", "-q",
+                        "-m", "base"], cwd=root, check=True)
+        code, output = self.repository.mutants("draw", "--seed", "5", "--rtl", "1", "--since", "HEAD")
+        self.assertEqual(code, 1, output)
+        self.assertIn("no rtl line left to draw", output)
+
+        design = root / "rtl/shell/fh_top.sv"
+        design.write_text(design.read_text().replace("  assign y = count == 4'd9;\n",
+                                                     "  assign y = count == 4'd9;\n  assign z = a || b;\n"))
+        (root / "rtl/core").mkdir()
+        (root / "rtl/core/fh_new.sv").write_text("module fh_new (input logic a, output logic y);\n"
+                                                 "  assign y = !a;\nendmodule\n")
+        for seed in range(1, 9):
+            code, output = self.repository.mutants("draw", "--seed", str(seed), "--rtl", "1", "--since", "HEAD",
+                                                   "--files", "rtl/shell/*.sv", "--dry-run")
+            self.assertEqual(code, 0, output)
+            self.assertIn("assign z = a || b;", output)
+        code, output = self.repository.mutants("draw", "--seed", "5", "--rtl", "1", "--files", "rtl/core/*.sv",
+                                               "--dry-run")
+        self.assertEqual(code, 0, output)
+        self.assertIn("rtl/core/fh_new.sv", output)
+        code, output = self.repository.mutants("draw", "--seed", "5", "--rtl", "1", "--files", "rtl/other/*.sv")
+        self.assertEqual(code, 1, output)
+        self.assertIn("no rtl line left to draw", output)
+        code, output = self.repository.mutants("draw", "--seed", "5", "--rtl", "1", "--since", "no-such-revision")
+        self.assertEqual(code, 1, output)
+        self.assertIn("no revision no-such-revision", output)
+        self.assertFalse((root / "tests/mutants/table.csv").exists())
+
     def test_draw_runs_out_of_lines(self):
         code, output = self.repository.mutants("draw", "--seed", "1", "--constraints", "9")
         self.assertEqual(code, 1, output)

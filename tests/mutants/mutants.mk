@@ -12,11 +12,13 @@ mutants-test:
 	python3 scripts/mutants/test_mutants.py
 
 # Draws append rows to the committed table and are never run in CI, for
-# example: make mutants-draw DRAW_SEED=7 DRAW_RTL=1
+# example: make mutants-draw DRAW_SEED=7 DRAW_RTL=1; DRAW_FILES and DRAW_SINCE
+# narrow the draw to some files and to the lines changed since a revision
 mutants-draw:
 	test -n "$(DRAW_SEED)" || { echo "mutants-draw: DRAW_SEED is required"; exit 1; }
 	python3 scripts/mutants/mutants.py draw --seed $(DRAW_SEED) --rtl $(or $(DRAW_RTL),0) \
-	  --constraints $(or $(DRAW_CONSTRAINTS),0) --flow $(or $(DRAW_FLOW),0)
+	  --constraints $(or $(DRAW_CONSTRAINTS),0) --flow $(or $(DRAW_FLOW),0) \
+	  $(if $(DRAW_FILES),--files $(DRAW_FILES)) $(if $(DRAW_SINCE),--since $(DRAW_SINCE))
 
 # checks of the constraint and flow rows
 check-pins:

@@ -1,0 +1,1 @@
+ctx.addClock("clk", 66.7)
