@@ -1874,11 +1874,9 @@ the rule it names.
        cycle of the write, which uses the old value
    * - ``AIR_TIME_LOAD`` written or a load pending during a store recovery
      - the load waits with ``STATUS.load_pending`` set and is applied in the
-       first cycle from e + 1 on in which the other conditions hold. The
-       drain start record carries the old time base. The end records come
-       in e + 2, so a load applied in e + 1 (every link disabled and the
-       sorter empty) puts them in the new one (specification, Known
-       limits)
+       first cycle from e + 3 on in which the other conditions hold, so the
+       drain start record and the end records of cycle e + 2 both carry the
+       old time base
    * - ``AIR_TIME_LOAD`` and a release take in one cycle
      - cannot meet: a pending load also waits while the release sequencer
        has a take due, from the first take of a symbol to the write of its

@@ -1773,9 +1773,9 @@ status, and every counter counts on. ``STORE_LEAKS`` keeps its counts, which
 only a core reset clears, although the rebuild puts the leaked pages and
 kept chains back into use. After a rebuild the pages free, held and leaked
 therefore no longer add up to 3,071. A pending ``AIR_TIME_LOAD`` waits while
-the state is not idle. It can be applied in cycle e + 1, when every link is
-disabled and the sorter is empty, and the end records of cycle e + 2 then
-carry the new time base (Known limits).
+the state is not idle and for two cycles after it, so it is applied in cycle
+e + 3 at the earliest, after the end records of cycle e + 2, and both
+records of a recovery are in one time base.
 
 The outage on a link runs from its cause 7 record to its cause 8 record,
 (d - t) + 3,074 ticks, and after a failed drain to its cause 9 record, L
@@ -2224,10 +2224,6 @@ Known limits
   unused entry starts a recovery that reclaims nothing. The drain does not
   wait for the take of a slot without a symbol, so an insertion and the
   later take that read the same unused entry can start two such recoveries.
-* A pending ``AIR_TIME_LOAD`` can be applied in the first cycle after a
-  recovery, one cycle before the links make their end records, which then
-  carry the new time base. A host that disables every link during a
-  recovery and has a load pending loses the outage of that recovery.
 * A next-page or descriptor free FIFO entry that SECDED miscorrects (three
   or more bit errors) is seen by no decoder and by no slot count, and can
   hand out a page or a descriptor that is still held.

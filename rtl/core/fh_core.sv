@@ -940,9 +940,18 @@ module fh_core
     .mdio_in(mdio_in)
   );
 
-  // a pending load also waits while a store recovery runs
+  // A pending load also waits while a store recovery runs, and two cycles
+  // after it, because the links take their end records from their own copy
+  // of the cut-off one cycle later and both records must be in one time base.
+  logic [1:0] cutoff_late;
+
+  always_ff @(posedge core_clk or negedge unit_rst_n[15])
+    if (!unit_rst_n[15]) cutoff_late <= '0;
+    else cutoff_late <= {cutoff_late[0], recovery_cutoff};
+
   assign load_allowed = link_enable == '0 && sorter_empty
-                        && link_state == {8{LINK_DISABLED}} && recovery_state == RS_IDLE;
+                        && link_state == {8{LINK_DISABLED}} && recovery_state == RS_IDLE
+                        && !recovery_cutoff && cutoff_late == '0;
 
   fh_regs u_regs (
     .clk(core_clk),
