@@ -7,7 +7,7 @@ synchronizers and pad registers only through nine cells. Each cell has a chip mo
 ``rtl/cells/ecp5`` with the same module name and ports. A build reads exactly
 one of the two folders. The common blocks in ``rtl/common`` are plain RTL
 built on the cells: SECDED coding, ECC-protected memories, CRC-32, a Gray
-counter crossing, the reset bridge and a two-clock FIFO.
+counter crossing, the reset stage, the reset bridge and a two-clock FIFO.
 
 Cells
 -----
@@ -408,6 +408,26 @@ Gray bits must stay below one source period. A source reset sets the count to
 zero in one step, and the destination can show one arbitrary value while that
 jump crosses.
 
+Reset stage
+-----------
+
+``fh_reset_stage`` passes a domain's synchronized reset on to one unit
+through a flip-flop of ``clk``. ``rst_n_in`` is taken as data, so
+``rst_n_out`` rises on the first rising edge of ``clk`` after ``rst_n_in``
+rises. ``request_n`` clears the flop at once, so ``rst_n_out`` drops as soon
+as ``request_n`` drops. ``rst_n_in`` must come from the last flop of a
+``cell_reset_sync`` of the same clock, and ``request_n`` must be that
+synchronizer's own request. The stage then enters reset with the
+synchronizer and leaves it one edge later, and its release needs no
+synchronizer of its own. The flop holds the reset high active, so the
+prototype's clear pins take it without an inverter, and it is marked
+``keep``, because Yosys otherwise merges the stages that share one
+synchronizer back into a single net.
+
+A domain whose units lie far apart gives each unit a stage of its own (pin
+and clock plan, Clock and reset domains). The synchronizer then drives only
+the stages, as data, and the placer puts each stage beside its unit.
+
 Reset bridge
 ------------
 
@@ -523,7 +543,8 @@ stops on the first failure. Outputs go to ``build/cells``.
      - registers behind the gate hold whenever the gate is off
    * - ``tb_clock_div2``, ``tb_clock_stop``, ``tb_sync``
      - the timing rules of the divider, the clock stop, the synchronizers,
-       the reset synchronizer and the Gray crossing
+       the reset synchronizer with a reset stage behind it, and the Gray
+       crossing
    * - ``tb_pad_reg``
      - 18 pad registers with random inputs against the value of the last
        edge, the reset between edges and held, and the same cell with the
@@ -545,8 +566,9 @@ the hold rule, the read pipeline, the clear of the chip model, OCER or CER
 left low in a clear cycle, a PDPW16KD model that ignores RST, the SECDED bit
 order and double-error flag, the ECC valid latency and injection, the CRC polynomial, the FIFO flush, the
 bridge handshake and drop latency, binary instead of Gray pointers, the
-divider start, the clock stop edge, the reset synchronizer release and a
-pad register that takes the first pad's input.
+divider start, the clock stop edge, the reset synchronizer release, a reset
+stage that its request clears only at the next edge, and a pad register that
+takes the first pad's input.
 
 The mapping check synthesizes ``cell_sram_1c`` and ``cell_sram_1c_clear``
 512 x 72 and ``fh_ecc_sram_1c`` with DATA 256 (512 x 288) with Yosys (read_slang,

@@ -142,8 +142,9 @@ Floorplan
 ---------
 
 The full design has one floorplan, of its block RAMs, of the placement
-blockage described below and of the edge clock stop releases (Edge clock stop
-releases below). ``flow/floorplan.py`` binds each of the 145 block RAMs
+blockage described below, of the edge clock stop releases (Edge clock stop
+releases below) and of the egress sides' reset stages. ``flow/floorplan.py``
+binds each of the 145 block RAMs
 (run pnr-16) to a site before placement, and the placer then places the
 logic around them. The script stops the run when the device's block RAM rows are
 not the four expected, a rule matches no block RAM, a block RAM matches no
@@ -211,6 +212,19 @@ controller's logic towards the middle and the USB side, and hram_clk reached
 reached 103.9 MHz (trials before run pnr-11, RTL of commit ffe8de4, not kept
 as runs). Run pnr-11 (commit ed85402) placed them there and met hram_clk on
 all four seeds (104.6 to 112.2 MHz).
+
+Each egress side takes its reset through a reset stage of its own (pin and
+clock plan, Clock and reset domains). Left to the placer, both stages of a
+side sat in the tile of the synchronizer that feeds them, so the stage's net
+still reached the far end of the side: 5.82 ns of 6.67 on ``sclk_left``,
+seed 4 (run pnr-18, trial B, working tree of commit 9a6c090). The floorplan
+therefore holds the left side's stage to the tiles x 12 to 24, rows 62 to 76, and the right side's to
+x 108 to 120, rows 40 to 52, the middle of the area that each side's logic
+took on every seed of that run (x 2 to 37, rows 45 to 93 on the left and x
+96 to 124, rows 6 to 86 on the right). The placer still places the
+synchronizer and the stages of the event crossings, and puts the
+synchronizer between the stages it feeds. The script stops the run when it
+finds no stage of a side, as on the netlist of commit 9da53b5.
 
 Placement blockage
 ------------------
@@ -518,13 +532,14 @@ Each crossing is put into one of these classes.
    * - synchronizer
      - a ``cell_sync`` first stage fed by exactly one register of the other
        domain, or the asynchronous reset pin of a ``cell_reset_sync`` fed
-       only by reset synchronizers (the link synchronizer of a reset bridge)
+       only by reset synchronizers and reset stages (the link synchronizer of
+       a reset bridge)
      - one destination period, and for a synchronizer of more than one bit a
        bit-to-bit skew below one source period
    * - reset request
-     - the asynchronous reset pin of a ``cell_reset_sync`` fed by exactly one
-       register of another domain that is no reset synchronizer (a
-       ``SOFT_RESET`` bit)
+     - the asynchronous reset pin of a ``cell_reset_sync`` or of a reset stage
+       (``fh_reset_stage``) fed by exactly one register of another domain
+       that is neither (a ``SOFT_RESET`` bit)
      - one source period
    * - held bus
      - a register whose combinational fan-in holds a later stage of a
@@ -547,13 +562,21 @@ Each crossing is put into one of these classes.
        clock uncertainty below, setup included
    * - unknown
      - anything else, including logic of several registers ahead of a first
-       stage
+       stage and a reset stage cleared by another domain's reset
      - fails
 
 The bound of a reset request follows from the rule in Resets of the
 specification. The domain's synchronizer tolerates any arrival, and the core,
 which wrote the request, sees its effect only through the domain's reset
-bridges, so the path is bounded in the source clock.
+bridges, so the path is bounded in the source clock. A reset stage releases
+only one edge after its synchronizer, so the same holds for its clear.
+
+Every reset stage is also checked on its own, because its release is not
+synchronized again. It must take the last flop of one ``cell_reset_sync`` of
+its clock as data, and the registers, pads and other cells behind its clear
+must be exactly those behind that synchronizer's clear. The report lists each
+stage with its synchronizer under Reset stages, and a stage that breaks
+either rule fails the check.
 
 Two outputs of one PLL with the same divider keep their edges a fixed time
 apart, so a path between them is a timed synchronous path. The check finds
@@ -651,18 +674,26 @@ Flow checks
 -----------
 
 ``make flow-test`` runs the checks on small inputs whose outcome is known. A
-test design (``scripts/flow/tests/crossing_case.sv``) is built four times. The
+test design (``scripts/flow/tests/crossing_case.sv``) is built five times. The
 clean build has a one-bit synchronizer, a four-bit Gray counter, a held byte
-and a reset request between two clocks from pins, and a register on one PLL
-output captured on the falling edge of another output 2.5 ns later. It must
-pass the crossing check, with the reset request and the related clocks each
-in their class. A second build adds a register that takes the source toggle
+and a reset request between two clocks from pins, a reset stage behind each
+clock's reset synchronizer, a link synchronizer cleared through the source
+clock's stage, and a register on one PLL output captured on the falling edge
+of another output 2.5 ns later. It must pass the crossing check, with the
+reset requests into the synchronizer and into the stage, the link
+synchronizer and the related clocks each in their class, and both stages
+passing. A second build adds a register that takes the source toggle
 straight into the destination clock, and a third feeds the one-bit
 synchronizer with the exclusive or of two source registers. The crossing
 check must fail both as unknown. A fourth build captures the PLL path on the
-rising edge, and the check must fail it against the bound of 1.7 ns. The
-clean build's routed report with the reset request made one source period
-later must fail that row and no other. The report script must then fail on a
+rising edge, and the check must fail it against the bound of 1.7 ns. A fifth
+adds a stage that takes the reset pin as data and one that the source clock's
+request does not clear, and the check must fail both stages, each for its
+rule. The clean netlist with the stage's data rewired to the first flop of
+its synchronizer must fail that stage. The clean build's routed report with
+the reset request made one source period later must fail that row and no
+other, and so must the report with the request into the stage made one source
+period later. The report script must then fail on a
 report cut short and on a log cut short, and the crossing check must fail on
 a report without routed delays.
 

@@ -13,7 +13,9 @@ clock stop and divider cells, the stop release of each side
 (``fh_stop_release``) and the reset synchronizers. Besides the clocks and
 resets of the table below, it takes ``hram_clk_90`` and ``release_phase``
 for the stop releases. Every reset input
-of ``fh_core`` is already synchronized to its domain and active low.
+of ``fh_core`` is active low and, except the three reset requests, already
+synchronized to its domain. A request clears the reset stages of its
+domain's units at once and takes no part in their release.
 
 .. list-table:: ``fh_core`` ports
    :header-rows: 1
@@ -53,6 +55,12 @@ of ``fh_core`` is already synchronized to its domain and active low.
      - 1
      - hram
      - 100 MHz HyperRAM clock
+   * - ``sclk_left_request_n``, ``sclk_right_request_n``, ``hram_request_n``
+     - in
+     - 1
+     - none
+     - the requests that clear the ``sclk_left``, ``sclk_right`` and
+       ``hram_clk`` synchronizers, for the units' reset stages
    * - ``gmii_rxd[i]``, ``gmii_rx_dv[i]``, ``gmii_rx_er[i]``
      - in
      - 8, 1, 1

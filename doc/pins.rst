@@ -404,6 +404,25 @@ request is released. ``reset_n`` and the three PLL locks are combined into
 soft reset and reaches no other domain. A domain whose clock is stopped (an
 edge clock during start-up) leaves reset only when its clock runs again.
 
+A synchronizer that drives every clear pin of its domain spreads one net over
+the whole area of the domain. In the egress side and HyperRAM domains, whose
+units lie far apart, that net was the worst path of ``sclk_left`` and
+``sclk_right`` on seeds 1, 2 and 4 and of ``hram_clk`` on seed 4 of run
+release-2.1-2 (commit 9da53b5), with 0.42 ns and 0.28 ns of slack at worst.
+Each unit of these three domains therefore takes the reset through a reset
+stage (``fh_reset_stage``, cell library manual) instead: one flop of the
+domain clock that takes the synchronized reset as data and that the domain's
+request clears at once, together with the synchronizer. The synchronizer
+drives only the stages, and each stage drives one unit. A unit enters reset
+with its domain's synchronizer and leaves it one edge later. ``fh_clocks``
+gives ``fh_core`` the three requests for the stages, and the floorplan holds
+the stage of each egress side in the middle of its side (implementation flow
+manual, Floorplan). In run pnr-18 (working tree of commit 9a6c090) the worst
+path from a stage to a clear pin takes at most 3.99 ns of 6.67 on ``sclk_left`` and ``sclk_right`` and 4.74 ns of 10
+on ``hram_clk``. The only reset net still the worst path of a clock is the
+clear of the CK enable from ``u_reset_90`` on ``hram_clk_90`` (seeds 2 to 4,
+1.74 to 2.05 ns of a 5 ns half period), one net inside the PHY.
+
 .. list-table:: Clock and reset domains
    :header-rows: 1
    :widths: 14 22 8 18 18 20
@@ -438,7 +457,9 @@ edge clock during start-up) leaves reset only when its clock runs again.
      - CLKDIVF of the side's stopped edge clock
      - 150
      - ``global_rst_n``, ``SOFT_RESET[9]`` or ``[10]``
-     - ``u_sync_sclk_left``, ``u_sync_sclk_right`` (``sclk_*_rst_n``)
+     - ``u_sync_sclk_left``, ``u_sync_sclk_right`` (``sclk_*_rst_n``), then
+       one ``fh_reset_stage`` each in ``fh_core`` for the egress side and
+       for the source side of its event crossing
      - as the specification's Resets table. The divider, the gearing and
        the output register keep running, since only ``div_reset_*`` resets
        them
@@ -455,14 +476,16 @@ edge clock during start-up) leaves reset only when its clock runs again.
      - left PLL CLKOS2 (VCO / 6)
      - 100
      - ``global_rst_n``, ``SOFT_RESET[12]``
-     - ``u_sync_hram`` (``hram_rst_n``)
+     - ``u_sync_hram`` (``hram_rst_n``), then one ``fh_reset_stage`` each
+       in ``fh_core`` for the trace unit and the HyperRAM controller and one
+       in ``fh_top`` for the pins (``hram_pin_rst_n``)
      - as the specification's Resets table. The shell forces CS# high,
        turns the DQ and RWDS buffers off and returns the nine delay lines to
        tap 0
    * - ``hram_clk_90``
      - left PLL CLKOS3, 2.5 ns after CLKOS2
      - 100
-     - ``hram_rst_n``
+     - ``hram_pin_rst_n``
      - ``u_reset_90`` of ``fh_hram_phy``
      - no reset alone. With ``hram_clk`` it clears the CK enable, so CK
        stays low and CK# high
@@ -512,8 +535,8 @@ edge clock during start-up) leaves reset only when its clock runs again.
      - ``hram_clk`` and ``hram_clk_90``
 
 The HyperRAM chip select is the OR of the controller's CS# and the inverted
-``hram_rst_n``, so it goes high at the next ``hram_clk`` edge after the reset
-asserts, whatever the controller drives. The RGMII capture and launch
+``hram_pin_rst_n``, so it goes high at the next ``hram_clk`` edge after the
+reset asserts, whatever the controller drives. The RGMII capture and launch
 registers of ``fh_rgmii`` have no reset. They follow the GMII signals of the
 core, whose transmit enable is a register cleared in reset, so TX_CTL is
 low from the second ``tx_clk`` edge after a ``tx_clk`` reset asserts.

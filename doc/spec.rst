@@ -1539,8 +1539,14 @@ the trace unit, the USB bridge and the register block) releases through a
 further synchronizer of its own, so all of them leave reset together two
 cycles after the domain. Each link likewise takes the transmit domain's reset
 through a synchronizer of its own, so its transmit side leaves reset two
-``tx_clk`` cycles after the domain. A reset of one domain alone has these effects, and no
-port accepts a transfer while the logic behind it is in reset.
+``tx_clk`` cycles after the domain. In the ``sclk_left``, ``sclk_right`` and
+``hram_clk`` domains every unit takes the domain's reset through a reset
+stage of its own instead, a register that the domain's reset request clears
+together with the synchronizer and that releases one edge after it. Each
+egress side and its event crossing into the core, and the trace unit, the
+HyperRAM controller and the HyperRAM pins, therefore leave reset together
+one cycle after their domain. A reset of one domain alone has these effects,
+and no port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -1581,19 +1587,21 @@ port accepts a transfer while the logic behind it is in reset.
        FIFO
 
 A ``SOFT_RESET`` bit is a ``core_clk`` register that clears its domain's reset
-synchronizer asynchronously. The synchronizer releases through two flops of
-the domain clock, so the request may reach it at any time relative to that
-clock, and the domain clock sets no bound on its path. Only the core relies on
+synchronizer, and the domain's reset stages where it has them,
+asynchronously. The synchronizer releases through two flops of the domain
+clock and a stage one edge after the synchronizer, so the request may reach
+them at any time relative to that clock, and the domain clock sets no bound on
+its path. Only the core relies on
 the reset, and it sees the reset only through the domain's reset bridges.
 The core side of a bridge drops ``active`` on the second or third
 ``core_clk`` edge after the domain enters reset. After the bit is cleared it
 raises ``active`` only when the handshake that starts from the domain's
 released reset has completed, so nothing in the core counts cycles from the
 write (Reset bridge in the cell library manual). The request is therefore
-bounded in ``core_clk``. It must reach the domain's synchronizer within one
-``core_clk`` period, and the domain's reset must reach the core side of each
-bridge within one more. Every bridge of the domain then drops ``active`` in
-the core by the fourth ``core_clk`` edge after the edge that sets the bit.
+bounded in ``core_clk``. It must reach the domain's synchronizer and the
+reset stages of its units within one ``core_clk`` period, and the domain's
+reset must reach the core side of each bridge within one more. Every bridge
+of the domain then drops ``active`` in the core by the fourth ``core_clk`` edge after the edge that sets the bit.
 
 The edge clocks, ``hram_clk_90`` and the MDIO clock enable have no reset
 request of their own, so none of them is reset alone. ``hram_clk_90`` takes

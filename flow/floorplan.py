@@ -104,5 +104,21 @@ for row, cells in sorted(blockers.items()):
 print("floorplan: %d logic cell sites blocked in rows %s"
       % (sum(len(cells) for cells in blockers.values()), ", ".join(str(row) for row in sorted(blockers))))
 
+# Reset stages of the egress sides. Left free, the placer puts each stage in
+# the tile of the synchronizer that feeds it, so the stage's net still spans
+# the whole side (run pnr-18). Each is held to a block of tiles in the middle
+# of the area its side's logic takes on every seed of that run: the left side
+# x 2 to 37, rows 45 to 93, the right side x 96 to 124, rows 6 to 86.
+STAGE_REGIONS = {"u_core.left_side_stage.": (12, 62, 24, 76), "u_core.right_side_stage.": (108, 40, 120, 52)}
+flops = [str(name) for name, cell in list(ctx.cells) if str(cell.type) == "TRELLIS_FF"]
+for prefix, (x0, y0, x1, y1) in STAGE_REGIONS.items():
+    stages = [name for name in flops if name.startswith(prefix)]
+    if len(stages) != 1:
+        raise SystemExit("floorplan: %d flip-flops named %s, expected one reset stage" % (len(stages), prefix))
+    region = prefix.split(".")[1]
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    ctx.constrainCellToRegion(stages[0], region)
+print("floorplan: %d reset stages held to their sides" % len(STAGE_REGIONS))
+
 # edge clock stop releases, also run alone on the flow-test design of the two sides
 exec(open("flow/stop_floorplan.py").read(), {"ctx": ctx, "STRENGTH_USER": STRENGTH_USER})

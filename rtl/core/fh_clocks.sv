@@ -26,7 +26,13 @@ module fh_clocks (
   output logic        sclk_right_rst_n,
   output logic        usb_rst_n,
   output logic        hram_rst_n,
-  output logic [7:0]  rx_rst_n
+  output logic [7:0]  rx_rst_n,
+
+  // the requests behind three of the synchronizers, for the reset stages of
+  // their units
+  output logic        sclk_left_request_n,
+  output logic        sclk_right_request_n,
+  output logic        hram_request_n
 );
 
   // egress edge clocks and dividers
@@ -62,10 +68,7 @@ module fh_clocks (
   // the core clears it on its own reset, so a core reset reaches no other domain
   logic        core_request_n;
   logic        tx_request_n;
-  logic        sclk_left_request_n;
-  logic        sclk_right_request_n;
   logic        usb_request_n;
-  logic        hram_request_n;
   logic [7:0]  rx_request_n;
 
   assign core_request_n       = global_rst_n & core_rst_req_n;

@@ -15,6 +15,9 @@ module fh_core
   input  logic             usb_rst_n,
   input  logic             hram_clk,
   input  logic             hram_rst_n,
+  input  logic             sclk_left_request_n,
+  input  logic             sclk_right_request_n,
+  input  logic             hram_request_n,
 
   input  logic [7:0][7:0]  gmii_rxd,
   input  logic [7:0]       gmii_rx_dv,
@@ -116,6 +119,40 @@ module fh_core
       .rst_n_out(unit_rst_n[unit])
     );
   end
+
+  // The egress side and hyperram units lie far apart, so each takes its
+  // domain reset through a stage of its own, and no reset net of these clocks
+  // spans them all. They leave reset one cycle after their synchronizer.
+  logic left_side_rst_n;
+  logic left_events_rst_n;
+  logic right_side_rst_n;
+  logic right_events_rst_n;
+  logic trace_hram_rst_n;
+  logic hram_unit_rst_n;
+
+  fh_reset_stage left_side_stage (
+    .clk(sclk_left), .request_n(sclk_left_request_n), .rst_n_in(sclk_left_rst_n), .rst_n_out(left_side_rst_n)
+  );
+
+  fh_reset_stage left_events_stage (
+    .clk(sclk_left), .request_n(sclk_left_request_n), .rst_n_in(sclk_left_rst_n), .rst_n_out(left_events_rst_n)
+  );
+
+  fh_reset_stage right_side_stage (
+    .clk(sclk_right), .request_n(sclk_right_request_n), .rst_n_in(sclk_right_rst_n), .rst_n_out(right_side_rst_n)
+  );
+
+  fh_reset_stage right_events_stage (
+    .clk(sclk_right), .request_n(sclk_right_request_n), .rst_n_in(sclk_right_rst_n), .rst_n_out(right_events_rst_n)
+  );
+
+  fh_reset_stage trace_hram_stage (
+    .clk(hram_clk), .request_n(hram_request_n), .rst_n_in(hram_rst_n), .rst_n_out(trace_hram_rst_n)
+  );
+
+  fh_reset_stage hram_unit_stage (
+    .clk(hram_clk), .request_n(hram_request_n), .rst_n_in(hram_rst_n), .rst_n_out(hram_unit_rst_n)
+  );
 
   // links
   logic [7:0]              st_wr_valid;
@@ -415,7 +452,7 @@ module fh_core
     .core_clk(core_clk),
     .core_rst_n(unit_rst_n[10]),
     .sclk(sclk_left),
-    .sclk_rst_n(sclk_left_rst_n),
+    .sclk_rst_n(left_side_rst_n),
     .side_clear(side_clear_core),
     .lb_wr_valid(lb_left_wr_valid),
     .lb_wr_lane(lb_left_wr_lane),
@@ -444,7 +481,7 @@ module fh_core
     .core_clk(core_clk),
     .core_rst_n(unit_rst_n[11]),
     .sclk(sclk_right),
-    .sclk_rst_n(sclk_right_rst_n),
+    .sclk_rst_n(right_side_rst_n),
     .side_clear(side_clear_core),
     .lb_wr_valid(lb_right_wr_valid),
     .lb_wr_lane(lb_right_wr_lane),
@@ -521,7 +558,7 @@ module fh_core
 
   fh_event_cross #(.WIDTH(4)) u_left_events (
     .src_clk(sclk_left),
-    .src_rst_n(sclk_left_rst_n),
+    .src_rst_n(left_events_rst_n),
     .src_event({left_ecc_uncorrectable, left_ecc_corrected, |left_underrun, |left_late_start}),
     .dst_clk(core_clk),
     .dst_rst_n(unit_rst_n[13]),
@@ -530,7 +567,7 @@ module fh_core
 
   fh_event_cross #(.WIDTH(4)) u_right_events (
     .src_clk(sclk_right),
-    .src_rst_n(sclk_right_rst_n),
+    .src_rst_n(right_events_rst_n),
     .src_event({right_ecc_uncorrectable, right_ecc_corrected, |right_underrun, |right_late_start}),
     .dst_clk(core_clk),
     .dst_rst_n(unit_rst_n[13]),
@@ -574,7 +611,7 @@ module fh_core
     .core_clk(core_clk),
     .core_rst_n(unit_rst_n[13]),
     .hram_clk(hram_clk),
-    .hram_rst_n(hram_rst_n),
+    .hram_rst_n(trace_hram_rst_n),
     .frag_valid(frag_valid),
     .frag_ready(frag_ready),
     .frag_record(frag_record),
@@ -599,7 +636,7 @@ module fh_core
 
   fh_hram u_hram (
     .hram_clk(hram_clk),
-    .hram_rst_n(hram_rst_n),
+    .hram_rst_n(hram_unit_rst_n),
     .usb_clk(usb_clk),
     .usb_rst_n(usb_rst_n),
     .core_clk(core_clk),

@@ -136,6 +136,9 @@ module fh_top (
   logic        usb_rst_n;
   logic        hram_rst_n;
   logic [7:0]  rx_rst_n;
+  logic        sclk_left_request_n;
+  logic        sclk_right_request_n;
+  logic        hram_request_n;
 
   assign rx_clk       = rgmii_rxc;
   assign global_rst_n = reset_n & lock_left & lock_right & lock_top;
@@ -167,7 +170,10 @@ module fh_top (
     .sclk_right_rst_n (sclk_right_rst_n),
     .usb_rst_n        (usb_rst_n),
     .hram_rst_n       (hram_rst_n),
-    .rx_rst_n         (rx_rst_n)
+    .rx_rst_n         (rx_rst_n),
+    .sclk_left_request_n  (sclk_left_request_n),
+    .sclk_right_request_n (sclk_right_request_n),
+    .hram_request_n       (hram_request_n)
   );
 
   // core
@@ -222,6 +228,9 @@ module fh_top (
     .usb_rst_n         (usb_rst_n),
     .hram_clk          (hram_clk),
     .hram_rst_n        (hram_rst_n),
+    .sclk_left_request_n  (sclk_left_request_n),
+    .sclk_right_request_n (sclk_right_request_n),
+    .hram_request_n    (hram_request_n),
     .gmii_rxd          (gmii_rxd),
     .gmii_rx_dv        (gmii_rx_dv),
     .gmii_rx_er        (gmii_rx_er),
@@ -326,13 +335,24 @@ module fh_top (
   logic       hram_rwds_pad_t;
   logic       hram_rwds_pad_in;
 
-  assign hram_cs_n_idle = core_hram_cs_n | ~hram_rst_n;
+  // the pins take the domain reset through a stage of their own, as the
+  // hyperram units of the core do
+  logic       hram_pin_rst_n;
+
+  fh_reset_stage hram_pin_stage (
+    .clk       (hram_clk),
+    .request_n (hram_request_n),
+    .rst_n_in  (hram_rst_n),
+    .rst_n_out (hram_pin_rst_n)
+  );
+
+  assign hram_cs_n_idle = core_hram_cs_n | ~hram_pin_rst_n;
   assign hram_ck_en     = core_hram_ck_en;
 
   fh_hram_phy u_hram_phy (
     .hram_clk     (hram_clk),
     .hram_clk_90  (hram_clk_90),
-    .hram_rst_n   (hram_rst_n),
+    .hram_rst_n   (hram_pin_rst_n),
     .cs_n         (hram_cs_n_idle),
     .ck_en        (hram_ck_en),
     .reset_n      (core_hram_reset_n),

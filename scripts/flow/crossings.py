@@ -316,6 +316,10 @@ class Cones:
 
 KEPT = {"first_stage"}
 
+# A reset stage is one flop of the domain clock that takes its domain's
+# synchronized reset as data and is cleared by the synchronizer's own request.
+TREE_STAGE_FILES = {"fh_reset_stage.sv"}
+
 GENERATED = re.compile(r"\$|_(TRELLIS_FF|LUT4|CCU2C|MULT18X18D|DP16KD|PDPW16KD|TRELLIS_DPR16X4|TRELLIS_IO)")
 
 
@@ -353,6 +357,10 @@ class Register:
     @property
     def reset_stage(self):
         return self.file == "cell_reset_sync.sv"
+
+    @property
+    def tree_stage(self):
+        return self.file in TREE_STAGE_FILES
 
 
 def synchronizers(netlist, registers):
@@ -443,7 +451,7 @@ def classify(netlist, cones, registers, stop_registers, args):
                              if data_pin else f"reaches the synchronizer pin {crossing['port']}"})
         elif destination.reset_stage and crossing["port"] == "LSR":
             group = destination.location + " " + destination.cell.split("_TRELLIS_FF")[0]
-            resets = [register.reset_stage for register in source_registers]
+            resets = [register.reset_stage or register.tree_stage for register in source_registers]
             if all(resets):
                 crossing.update({"class": "synchronizer", "kind": "cell_reset_sync", "group": group})
             elif single:
@@ -453,6 +461,15 @@ def classify(netlist, cones, registers, stop_registers, args):
                                  "kind": "a reset synchronizer clear fed by logic of several registers"})
         elif destination.reset_stage:
             crossing.update({"class": "unknown", "kind": f"reaches the reset synchronizer pin {crossing['port']}"})
+        elif destination.tree_stage and crossing["port"] == "LSR":
+            group = destination.location + " " + destination.cell.split("_TRELLIS_FF")[0]
+            if single and not source_registers[0].reset_stage and not source_registers[0].tree_stage:
+                crossing.update({"class": "reset request", "kind": "fh_reset_stage", "group": group})
+            else:
+                crossing.update({"class": "unknown", "group": group,
+                                 "kind": "a reset stage clear fed by another clock's reset or by several registers"})
+        elif destination.tree_stage:
+            crossing.update({"class": "unknown", "kind": f"reaches the reset stage pin {crossing['port']}"})
         elif destination.leaf in (args.marker, args.marker + "_falling") and data_pin:
             crossing["group"] = destination.base
             if single:
@@ -533,6 +550,58 @@ def find_qualifier(netlist, cones, later, instances, cell, domain, source_domain
                         next_frontier.append(name)
         frontier = next_frontier
     return None
+
+
+def leaves(netlist, bit):
+    """Registers, pads and other cells whose outputs reach bit through combinational cells."""
+    found = set()
+    seen = set()
+    stack = [bit]
+    while stack:
+        current = stack.pop()
+        if isinstance(current, str) or current in seen:
+            continue
+        seen.add(current)
+        clocked, inputs = netlist.fanin(current)
+        driver = netlist.driver.get(current)
+        if clocked or (driver and inputs is None):
+            found.add(driver[:2])
+        elif driver is None:
+            found.add(("port", netlist.port_of_bit.get(current, f"net{current}")))
+        else:
+            stack.extend(inputs)
+    return found
+
+
+def check_stages(netlist, cones, registers):
+    """Each reset stage with its synchronizer, and what is wrong with it: a stage
+    must take the last flop of one reset synchronizer of its clock as data and be
+    cleared by exactly what clears that synchronizer."""
+    rows = []
+    for name, cell in sorted(netlist.cells.items()):
+        if cell["type"] != "TRELLIS_FF" or not registers(name).tree_stage:
+            continue
+        connections = cell["connections"]
+        domain = netlist.clock_domain(connections["CLK"][0])
+        data = [bit for bit in connections.get("DI", []) if not isinstance(bit, str)]
+        sources = cones.registers(data[0]) if data else {}
+        drivers = sorted(driver for found in sources.values() for driver in found)
+        root = drivers[0][0] if len(drivers) == 1 and set(sources) == {domain} else None
+        note = ""
+        if root is None or not registers(root).reset_stage:
+            note = "its data input is not one reset synchronizer of its clock"
+            root = None
+        else:
+            root_data = [bit for bit in netlist.cells[root]["connections"].get("DI", []) if not isinstance(bit, str)]
+            ahead = [driver for found in (cones.registers(root_data[0]).values() if root_data else [])
+                     for driver in found]
+            if len(ahead) != 1 or not registers(ahead[0][0]).reset_stage:
+                note = "its data input is the first flop of a reset synchronizer"
+            elif leaves(netlist, connections["LSR"][0]) != leaves(netlist, netlist.cells[root]["connections"]["LSR"][0]):
+                note = "it is cleared by another request than its synchronizer"
+        rows.append({"stage": registers(name).label, "domain": domain, "note": note,
+                     "root": f"{registers(root).location} {root.split('_TRELLIS_FF')[0]}" if root else ""})
+    return rows
 
 
 # A stop release retimes its request through registers of another clock, so
@@ -744,11 +813,12 @@ def fmt(value):
     return "" if value is None else f"{value:.2f}"
 
 
-def write_report(path, netlist, groups, memories, controls, setup, routed, periods):
+def write_report(path, netlist, groups, stages, memories, controls, setup, routed, periods):
     label = netlist.domain_label
     lines = ["# Clock-domain crossings", ""]
     counts = collections.Counter(group["class"] for group in groups)
     failing = [group for group in groups if group["result"] == "FAIL"]
+    stage_failures = [stage for stage in stages if stage["note"]]
     bits = sum(len(group["members"]) for group in groups)
     lines.append(f"Netlist: {len(groups)} crossings ({bits} register inputs) between "
                  f"{len({group['domain'] for group in groups} | {group['source_domain'] for group in groups})} clocks.")
@@ -758,8 +828,8 @@ def write_report(path, netlist, groups, memories, controls, setup, routed, perio
         lines.append(f"Routed report: {routed}.")
     else:
         lines.append("No routed report was given, so no delay is bounded.")
-    if failing:
-        lines.append(f"Result: FAIL, {len(failing)} failing.")
+    if failing or stage_failures:
+        lines.append(f"Result: FAIL, {len(failing) + len(stage_failures)} failing.")
     elif routed:
         lines.append("Result: pass.")
     else:
@@ -782,6 +852,13 @@ def write_report(path, netlist, groups, memories, controls, setup, routed, perio
         lines.append(f"| {label(group['source_domain'])} | {label(group['domain'])} | {group['name']} | "
                      f"{len(group['members'])} | {source_text} | {group['class']}: {kind} | {qualifier} | "
                      f"{group.get('figure', '')} | {fmt(group.get('measured'))} | {fmt(group.get('bound'))} | {result} |")
+    lines += ["", "## Reset stages", "",
+              "A reset stage must take the last flop of one reset synchronizer of its clock as data and be "
+              "cleared by exactly what clears that synchronizer.", "",
+              "| Stage | Clock | Synchronizer | Result |", "|---|---|---|---|"]
+    for stage in stages:
+        result = f"FAIL ({stage['note']})" if stage["note"] else "pass"
+        lines.append(f"| {stage['stage']} | {label(stage['domain'])} | {stage['root']} | {result} |")
     lines += ["", "## Two-clock memories", "",
               "These are no register crossings. Their pointers cross through the synchronizers above.", "",
               "| Memory | Write clock | Read clock |", "|---|---|---|"]
@@ -796,7 +873,7 @@ def write_report(path, netlist, groups, memories, controls, setup, routed, perio
     text = "\n".join(lines) + "\n"
     with open(path, "w") as handle:
         handle.write(text)
-    return failing
+    return failing, stage_failures
 
 
 def main():
@@ -870,12 +947,16 @@ def main():
         measure(netlist, crossings, arrivals)
     groups = group_crossings(netlist, crossings)
     bound_groups(groups, periods, setup)
-    failing = write_report(args.out, netlist, groups, memories, controls, setup, routed or unreadable, periods)
+    stages = check_stages(netlist, cones, registers)
+    failing, stage_failures = write_report(args.out, netlist, groups, stages, memories, controls, setup,
+                                           routed or unreadable, periods)
 
     label = netlist.domain_label
     counts = collections.Counter(group["class"] for group in groups)
     print(f"crossings: {len(groups)} crossings, " + ", ".join(f"{counts[name]} {name}" for name in sorted(counts))
-          + f", report in {args.out}")
+          + f", {len(stages)} reset stages, report in {args.out}")
+    for stage in stage_failures:
+        print(f"crossings: FAIL reset stage {stage['stage']} on {label(stage['domain'])}: {stage['note']}")
     for group in failing[:20]:
         print(f"crossings: FAIL {label(group['source_domain'])} -> {label(group['domain'])} {group['name']}: "
               f"{group['class']}, {group['note'] or 'measured ' + fmt(group.get('measured')) + ' ns against ' + fmt(group.get('bound')) + ' ns'}")
@@ -888,8 +969,8 @@ def main():
         return 2
     if not args.report:
         print("crossings: no routed report, delays not bounded")
-        return 1 if failing else 3
-    return 1 if failing else 0
+        return 1 if failing or stage_failures else 3
+    return 1 if failing or stage_failures else 0
 
 
 if __name__ == "__main__":

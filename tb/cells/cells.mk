@@ -71,10 +71,12 @@ CELLS_clock_stop_ecp5_TOP := tb_clock_stop
 CELLS_clock_stop_ecp5_SOURCES := $(call cells_ecp5,cell_clock_stop) tb/cells/eclksyncb_sim.sv tb/cells/tb_clock_stop.sv
 
 CELLS_sync_chip_TOP := tb_sync
-CELLS_sync_chip_SOURCES := $(call cells_chip,cell_sync cell_reset_sync) $(call cells_common,fh_gray_sync) tb/cells/tb_sync.sv
+CELLS_sync_chip_SOURCES := $(call cells_chip,cell_sync cell_reset_sync) $(call cells_common,fh_gray_sync fh_reset_stage) \
+  tb/cells/tb_sync.sv
 CELLS_sync_chip_DEFINES := FH_SYNC_RANDOM_DELAY
 CELLS_sync_ecp5_TOP := tb_sync
-CELLS_sync_ecp5_SOURCES := $(call cells_ecp5,cell_sync cell_reset_sync) $(call cells_common,fh_gray_sync) tb/cells/tb_sync.sv
+CELLS_sync_ecp5_SOURCES := $(call cells_ecp5,cell_sync cell_reset_sync) $(call cells_common,fh_gray_sync fh_reset_stage) \
+  tb/cells/tb_sync.sv
 CELLS_sync_ecp5_DEFINES := FH_SYNC_RANDOM_DELAY
 CELLS_sync_exact_chip_TOP := tb_sync
 CELLS_sync_exact_chip_SOURCES := $(CELLS_sync_chip_SOURCES)
@@ -97,7 +99,7 @@ CELLS_sram_collide_chip_DEFINES := FH_TB_SRAM_COLLIDE
 CELLS_MUTANTS := sram_hold_ecp5 sram_pipeline_chip sram_clear_chip sram_clear_enable_ecp5 sram_clear_cer_ecp5 \
   sram_reset_model secded_order secded_double ecc_valid ecc_inject ecc_piped_select \
   crc_polynomial fifo_no_flush bridge_no_handshake bridge_slow_drop gray_binary gray_piped div2_start \
-  stop_edge reset_release pad_reg_bit
+  stop_edge reset_release reset_stage_clear pad_reg_bit
 CELLS_sram_hold_ecp5_BASE := sram_ecp5
 CELLS_sram_hold_ecp5_FILE := rtl/cells/ecp5/ebr_sram_array.sv
 CELLS_sram_hold_ecp5_EDIT := s/assign output_enable = read_pending | rd_clear;/assign output_enable = rd_en | rd_clear;/
@@ -159,6 +161,9 @@ CELLS_stop_edge_EDIT := s/@(negedge clk_in)/@(posedge clk_in)/
 CELLS_reset_release_BASE := sync_exact_chip
 CELLS_reset_release_FILE := rtl/cells/chip/cell_reset_sync.sv
 CELLS_reset_release_EDIT := s/assign rst_n_out = stages\[1\];/assign rst_n_out = stages[0];/
+CELLS_reset_stage_clear_BASE := sync_exact_chip
+CELLS_reset_stage_clear_FILE := rtl/common/fh_reset_stage.sv
+CELLS_reset_stage_clear_EDIT := s/always_ff @(posedge clk or negedge request_n)/always_ff @(posedge clk)/
 CELLS_pad_reg_bit_BASE := pad_reg_ecp5
 CELLS_pad_reg_bit_FILE := rtl/cells/ecp5/cell_pad_reg.sv
 CELLS_pad_reg_bit_EDIT := s/else flop <= d\[index\];/else flop <= d[0];/
@@ -226,7 +231,8 @@ CELLS_FAIL_LOGS := $(foreach run,$(CELLS_FAILS) $(CELLS_MUTANTS),$(CELLS_OUT)/fa
 # lint, every module as top, with both cell folders and some parameter sets
 CELLS_PACKAGES := rtl/common/fh_secded_pkg.sv rtl/common/fh_crc32_pkg.sv
 CELLS_COMMON_MODULES := fh_secded_enc fh_secded_dec fh_ecc_word_encoder fh_ecc_word_decoder \
-  fh_ecc_sram_1c fh_ecc_sram_2c fh_crc32_step fh_gray_sync fh_reset_bridge_side fh_reset_bridge fh_async_fifo
+  fh_ecc_sram_1c fh_ecc_sram_2c fh_crc32_step fh_gray_sync fh_reset_stage fh_reset_bridge_side fh_reset_bridge \
+  fh_async_fifo
 CELLS_LINT_VARIANTS := fh_secded_enc:-GDATA=12 fh_secded_dec:-GDATA=128 fh_ecc_sram_1c:-GDATA=256 \
   fh_ecc_sram_2c:-GDATA=100 fh_ecc_sram_1c:-GDECODE_REG=0 fh_crc32_step:-GBYTES=8 \
   fh_async_fifo:-GDEPTH=4 cell_sram_1c:-GWIDTH=288 cell_sram_2c:-GDEPTH=4096 cell_sram_1c:-GDEPTH=600 \
@@ -289,7 +295,7 @@ $(CELLS_OUT)/synth/summary.txt: $(foreach top,$(CELLS_SYNTH_TOPS),$(CELLS_OUT)/s
 	  grep -E "DP16KD:" $${stat%.stat}.pack.log | sed 's/^Info: */    nextpnr pack /'; done > $@
 
 # every prototype cell and common block through read_slang and synth_ecp5
-CELLS_SYNTH_BLOCKS := fh_async_fifo fh_reset_bridge fh_gray_sync fh_crc32_step:-G,BYTES=8 \
+CELLS_SYNTH_BLOCKS := fh_async_fifo fh_reset_bridge fh_reset_stage fh_gray_sync fh_crc32_step:-G,BYTES=8 \
   fh_ecc_sram_2c:-G,DATA=128 fh_secded_dec:-G,DATA=128 cell_sram_2c:-G,DEPTH=4096,-G,WIDTH=36 \
   cell_sram_1c:-G,DEPTH=600,-G,WIDTH=37 cell_sram_1c_clear:-G,DEPTH=600,-G,WIDTH=37 cell_clock_div2 cell_clock_stop cell_clock_gate cell_sync cell_reset_sync \
   cell_pad_reg:-G,WIDTH=18

@@ -70,6 +70,7 @@ module tb_sync;
   logic [3:0] q3;
   logic       rst_n_in = 1'b0;
   logic       rst_n_out;
+  logic       stage_rst_n;
   int         errors = 0;
   logic [4:0] gray_done;
   int         gray_errors [5];
@@ -78,6 +79,7 @@ module tb_sync;
   cell_sync #(.WIDTH(4), .STAGES(2)) sync2 (.clk, .rst_n, .d, .q(q2));
   cell_sync #(.WIDTH(4), .STAGES(3)) sync3 (.clk, .rst_n, .d, .q(q3));
   cell_reset_sync reset_sync (.clk, .rst_n_in, .rst_n_out);
+  fh_reset_stage reset_stage (.clk, .request_n(rst_n_in), .rst_n_in(rst_n_out), .rst_n_out(stage_rst_n));
 
   tb_gray_check #(.SOURCE_HALF(10.0), .DEST_HALF(3.3)) slow_source (
     .done(gray_done[0]), .errors(gray_errors[0]), .samples(gray_samples[0]));
@@ -119,9 +121,11 @@ module tb_sync;
     if (q2 !== 4'hA || q3 !== 4'hA) fail("synchronizer output not settled after five edges");
 `endif
 
-    // reset synchronizer: asserted at once, released on the second edge
+    // reset synchronizer: asserted at once, released on the second edge,
+    // and the stage behind it one edge later
     @(negedge clk);
     if (rst_n_out !== 1'b0) fail("reset output released while input held");
+    if (stage_rst_n !== 1'b0) fail("reset stage released while its synchronizer is held");
     rst_n_in = 1'b1;
     @(posedge clk);
     #1;
@@ -129,10 +133,15 @@ module tb_sync;
     @(posedge clk);
     #1;
     if (rst_n_out !== 1'b1) fail("reset not released after two edges");
+    if (stage_rst_n !== 1'b0) fail("reset stage released with its synchronizer");
+    @(posedge clk);
+    #1;
+    if (stage_rst_n !== 1'b1) fail("reset stage not released one edge after its synchronizer");
     #2.3;
     rst_n_in = 1'b0;
     #0.1;
     if (rst_n_out !== 1'b0) fail("reset not asserted at once");
+    if (stage_rst_n !== 1'b0) fail("reset stage not asserted at once");
     #0.2;
     rst_n_in = 1'b1;
     @(posedge clk);
@@ -141,6 +150,10 @@ module tb_sync;
     @(posedge clk);
     #1;
     if (rst_n_out !== 1'b1) fail("short reset not released after two edges");
+    if (stage_rst_n !== 1'b0) fail("reset stage released with its synchronizer after a short reset");
+    @(posedge clk);
+    #1;
+    if (stage_rst_n !== 1'b1) fail("reset stage not released after a short reset");
 
     wait (&gray_done);
     for (int index = 0; index < 5; index++) begin
@@ -148,7 +161,7 @@ module tb_sync;
       total_samples += gray_samples[index];
     end
     if (errors == 0 && total_samples > 1000) begin
-      $display("PASS tb_sync: synchronizers, reset synchronizer, %0d gray samples", total_samples);
+      $display("PASS tb_sync: synchronizers, reset synchronizer and stage, %0d gray samples", total_samples);
       $finish;
     end else begin
       $display("FAIL tb_sync: %0d errors", errors);

@@ -19,6 +19,9 @@ module fh_core (
   input  logic            usb_rst_n,
   input  logic            hram_clk,
   input  logic            hram_rst_n,
+  input  logic            sclk_left_request_n,
+  input  logic            sclk_right_request_n,
+  input  logic            hram_request_n,
 
   input  logic [7:0][7:0] gmii_rxd,
   input  logic [7:0]      gmii_rx_dv,

@@ -29,7 +29,7 @@ MUTANTS = [
      "assign usb_request_n        = global_rst_n & ~soft_reset[11];",
      "assign usb_request_n        = global_rst_n & ~soft_reset[12];"),
     ("hyperram chip select not forced in reset", "rtl/shell/fh_top.sv",
-     "assign hram_cs_n_idle = core_hram_cs_n | ~hram_rst_n;",
+     "assign hram_cs_n_idle = core_hram_cs_n | ~hram_pin_rst_n;",
      "assign hram_cs_n_idle = core_hram_cs_n;"),
     ("hyperram output bytes swapped", "rtl/shell/fh_hram_phy.sv",
      ".D0   (dq_out[8 + bit_index]),", ".D0   (dq_out[bit_index]),"),

@@ -1,8 +1,8 @@
 SHELL_UNIT_BUILD := $(or $(BUILD),build)/shell
 SHELL_UNIT_CELLS ?= rtl/cells/ecp5
 
-SHELL_UNIT_RTL := rtl/core/fh_clocks.sv rtl/core/fh_stop_release.sv rtl/shell/fh_pll.sv rtl/shell/fh_rgmii.sv \
-                  rtl/shell/fh_lvds_side.sv rtl/shell/fh_hram_phy.sv rtl/shell/fh_top.sv
+SHELL_UNIT_RTL := rtl/core/fh_clocks.sv rtl/core/fh_stop_release.sv rtl/common/fh_reset_stage.sv rtl/shell/fh_pll.sv \
+                  rtl/shell/fh_rgmii.sv rtl/shell/fh_lvds_side.sv rtl/shell/fh_hram_phy.sv rtl/shell/fh_top.sv
 SHELL_UNIT_CELL_FILES := $(addprefix $(SHELL_UNIT_CELLS)/,cell_clock_stop.sv cell_clock_div2.sv cell_reset_sync.sv cell_sync.sv)
 SHELL_UNIT_CHIP_CELLS := $(addprefix rtl/cells/chip/,cell_clock_stop.sv cell_clock_div2.sv cell_reset_sync.sv cell_sync.sv)
 SHELL_UNIT_TB_FILES := tb/shell/ecp5_prims_sim.sv $(SHELL_UNIT_CELL_FILES) $(SHELL_UNIT_RTL) \

@@ -9,6 +9,8 @@ module crossing_case (
   output logic [3:0] b_count,
   output logic       b_flag,
   output logic       b_alive,
+  output logic       b_linked,
+  output logic [1:0] b_faults,
   input  logic       ref_clk,
   input  logic [7:0] p_data,
   output logic       p_parity
@@ -77,9 +79,60 @@ module crossing_case (
     .rst_n_out(b_local_rst_n)
   );
 
-  always_ff @(posedge b_clk or negedge b_local_rst_n)
-    if (!b_local_rst_n) b_alive <= 1'b0;
+  // the unit's stage of the destination reset tree, cleared by the
+  // synchronizer's request
+  logic b_unit_rst_n;
+
+  fh_reset_stage b_unit_stage (
+    .clk(b_clk), .request_n(b_rst_n & ~b_reset), .rst_n_in(b_local_rst_n), .rst_n_out(b_unit_rst_n)
+  );
+
+  always_ff @(posedge b_clk or negedge b_unit_rst_n)
+    if (!b_unit_rst_n) b_alive <= 1'b0;
     else b_alive <= 1'b1;
+
+`ifdef STAGE_FAULTS
+  // a stage that takes the reset pin as data, and one that the source
+  // clock's request does not clear
+  logic b_pin_rst_n;
+  logic b_late_rst_n;
+
+  fh_reset_stage b_pin_stage (
+    .clk(b_clk), .request_n(b_rst_n & ~b_reset), .rst_n_in(b_rst_n), .rst_n_out(b_pin_rst_n)
+  );
+
+  fh_reset_stage b_late_stage (
+    .clk(b_clk), .request_n(b_rst_n), .rst_n_in(b_local_rst_n), .rst_n_out(b_late_rst_n)
+  );
+
+  always_ff @(posedge b_clk or negedge b_pin_rst_n)
+    if (!b_pin_rst_n) b_faults[0] <= 1'b0;
+    else b_faults[0] <= 1'b1;
+
+  always_ff @(posedge b_clk or negedge b_late_rst_n)
+    if (!b_late_rst_n) b_faults[1] <= 1'b0;
+    else b_faults[1] <= 1'b1;
+`else
+  assign b_faults = '0;
+`endif
+
+  // a link synchronizer cleared by either side's reset, as in a reset
+  // bridge, with the source side's reset through a stage of its tree
+  logic a_root_rst_n;
+  logic a_unit_rst_n;
+  logic b_link_rst_n;
+
+  cell_reset_sync a_root (.clk(a_clk), .rst_n_in(a_rst_n), .rst_n_out(a_root_rst_n));
+
+  fh_reset_stage a_unit_stage (
+    .clk(a_clk), .request_n(a_rst_n), .rst_n_in(a_root_rst_n), .rst_n_out(a_unit_rst_n)
+  );
+
+  cell_reset_sync b_link (.clk(b_clk), .rst_n_in(b_rst_n & a_unit_rst_n), .rst_n_out(b_link_rst_n));
+
+  always_ff @(posedge b_clk or negedge b_link_rst_n)
+    if (!b_link_rst_n) b_linked <= 1'b0;
+    else b_linked <= 1'b1;
 
   // two outputs of one PLL, the second 2.5 ns after the first
   logic       p_clk;

@@ -12,11 +12,39 @@ export TMPDIR := /tmp
 
 # the crossing check on the four builds
 all: lvds io $(TEST_DIR)/clean/report.json $(TEST_DIR)/unsynchronized/report.json $(TEST_DIR)/logic_ahead/report.json \
-  $(TEST_DIR)/rising_capture/report.json
+  $(TEST_DIR)/rising_capture/report.json $(TEST_DIR)/stage_faults/report.json
 	python3 scripts/flow/crossings.py --netlist $(TEST_DIR)/clean/unit.json --clocks $(CASE).py \
 	  --report $(TEST_DIR)/clean/report.json --out $(TEST_DIR)/clean/crossings.md
 	grep -q '| reset request: cell_reset_sync |.*| pass |$$' $(TEST_DIR)/clean/crossings.md
 	grep -q '| related: fixed-phase related clocks |.*| pass |$$' $(TEST_DIR)/clean/crossings.md
+	grep -q ' b_unit_stage.* | reset request: fh_reset_stage |.*| pass |$$' $(TEST_DIR)/clean/crossings.md
+	grep -q ' b_link.*| fh_reset_stage.sv:[0-9]* | synchronizer: cell_reset_sync |.*| pass |$$' $(TEST_DIR)/clean/crossings.md
+	test $$(sed -n '/^## Reset stages/,/^## Two-clock/p' $(TEST_DIR)/clean/crossings.md | grep -c '| pass |$$') -eq 2
+	status=0; python3 scripts/flow/crossings.py --netlist $(TEST_DIR)/stage_faults/unit.json \
+	  --clocks $(CASE).py --report $(TEST_DIR)/stage_faults/report.json \
+	  --out $(TEST_DIR)/stage_faults/crossings.md || status=$$?; test $$status -eq 1
+	grep -q '^| unknown | 0 |$$' $(TEST_DIR)/stage_faults/crossings.md
+	grep -q '^| b_pin_stage.*| FAIL (its data input is not one reset synchronizer of its clock) |$$' \
+	  $(TEST_DIR)/stage_faults/crossings.md
+	grep -q '^| b_late_stage.*| FAIL (it is cleared by another request than its synchronizer) |$$' \
+	  $(TEST_DIR)/stage_faults/crossings.md
+
+	# the clean stage's data taken from the first flop of its synchronizer,
+	# by rewiring the inverter ahead of it in the netlist
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  cells = design["modules"]["crossing_case"]["cells"]; \
+	  driver = {bit: name for name, cell in cells.items() for port, bits in cell["connections"].items() \
+	            if cell["port_directions"][port] == "output" for bit in bits}; \
+	  stage = [cell for cell in cells.values() if "fh_reset_stage.sv" in cell["attributes"].get("src", "") \
+	           and cell["connections"]["CLK"] == design["modules"]["crossing_case"]["ports"]["b_clk"]["bits"]]; \
+	  assert len(stage) == 1, "no stage of b_clk"; inverter = cells[driver[stage[0]["connections"]["DI"][0]]]; \
+	  root = cells[driver[inverter["connections"]["D"][0]]]; first = root["connections"]["DI"][0]; \
+	  assert "cell_reset_sync.sv" in root["attributes"]["src"] and cells[driver[first]]["type"] == "TRELLIS_FF", "no synchronizer pair"; \
+	  inverter["connections"]["D"] = [first]; json.dump(design, open(sys.argv[2], "w"))' \
+	  $(TEST_DIR)/clean/unit.json $(TEST_DIR)/first_flop.json
+	status=0; python3 scripts/flow/crossings.py --netlist $(TEST_DIR)/first_flop.json --clocks $(CASE).py \
+	  --report $(TEST_DIR)/clean/report.json --out $(TEST_DIR)/first_flop.md || status=$$?; test $$status -eq 1
+	grep -q '^| b_unit_stage.*| FAIL (its data input is the first flop of a reset synchronizer) |$$' $(TEST_DIR)/first_flop.md
 	status=0; python3 scripts/flow/crossings.py --netlist $(TEST_DIR)/unsynchronized/unit.json \
 	  --clocks $(CASE).py --report $(TEST_DIR)/unsynchronized/report.json \
 	  --out $(TEST_DIR)/unsynchronized/crossings.md || status=$$?; test $$status -eq 1
@@ -42,6 +70,24 @@ all: lvds io $(TEST_DIR)/clean/report.json $(TEST_DIR)/unsynchronized/report.jso
 	grep -q '| reset request: cell_reset_sync |.*| FAIL |$$' $(TEST_DIR)/late_request.md
 	test $$(grep -c '| FAIL' $(TEST_DIR)/late_request.md) -eq 1
 
+	# the same request reaching the stage behind that synchronizer one source
+	# period later; synthesis renames the stage, so it is found by its source
+	# file and clock
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  module = json.load(open(sys.argv[3]))["modules"]["crossing_case"]; \
+	  stages = [name for name, cell in module["cells"].items() if "fh_reset_stage.sv" in cell["attributes"].get("src", "") \
+	            and cell["connections"]["CLK"] == module["ports"]["b_clk"]["bits"]]; \
+	  late = [endpoint for net in report["detailed_net_timings"] for endpoint in net["endpoints"] \
+	          if endpoint["cell"] in stages and endpoint["port"] == "LSR"]; \
+	  assert len(stages) == 1 and late, "no reset stage clear in the report"; \
+	  [endpoint.update(delay=[value + 20.0 for value in endpoint["delay"]]) for endpoint in late]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(TEST_DIR)/clean/report.json $(TEST_DIR)/late_stage.json \
+	  $(TEST_DIR)/clean/unit.json
+	status=0; python3 scripts/flow/crossings.py --netlist $(TEST_DIR)/clean/unit.json --clocks $(CASE).py \
+	  --report $(TEST_DIR)/late_stage.json --out $(TEST_DIR)/late_stage.md || status=$$?; test $$status -eq 1
+	grep -q ' b_unit_stage.* | reset request: fh_reset_stage |.*| FAIL |$$' $(TEST_DIR)/late_stage.md
+	test $$(grep -c '| FAIL' $(TEST_DIR)/late_stage.md) -eq 1
+
 	# the report script on a whole run, a cut report and a cut log
 	python3 scripts/flow/pnr_report.py --report $(TEST_DIR)/clean/report.json --log $(TEST_DIR)/clean/pnr.log \
 	  --clocks $(CASE).py --status $(TEST_DIR)/clean/status >/dev/null
@@ -55,14 +101,16 @@ all: lvds io $(TEST_DIR)/clean/report.json $(TEST_DIR)/unsynchronized/report.jso
 	  json.dump(report, open(sys.argv[2], "w"))' $(TEST_DIR)/clean/report.json $(TEST_DIR)/no_delays.json
 	status=0; python3 scripts/flow/crossings.py --netlist $(TEST_DIR)/clean/unit.json --clocks $(CASE).py \
 	  --report $(TEST_DIR)/no_delays.json --out $(TEST_DIR)/no_delays.md || status=$$?; test $$status -eq 2
-	@echo "flow checks: the clean design passes, the faulty designs, the late reset request and the cut reports fail"
+	@echo "flow checks: the clean design passes, the faulty designs and stages, the late reset requests and the cut reports fail"
 
 $(TEST_DIR)/clean/unit.json: DEFINES :=
 $(TEST_DIR)/unsynchronized/unit.json: DEFINES := -D UNSYNCHRONIZED
 $(TEST_DIR)/logic_ahead/unit.json: DEFINES := -D LOGIC_AHEAD
 $(TEST_DIR)/rising_capture/unit.json: DEFINES := -D RISING_CAPTURE
+$(TEST_DIR)/stage_faults/unit.json: DEFINES := -D STAGE_FAULTS
 
-$(TEST_DIR)/%/unit.json: $(CASE).sv rtl/cells/ecp5/cell_sync.sv rtl/cells/ecp5/cell_reset_sync.sv rtl/shell/fh_pll.sv
+$(TEST_DIR)/%/unit.json: $(CASE).sv rtl/cells/ecp5/cell_sync.sv rtl/cells/ecp5/cell_reset_sync.sv rtl/common/fh_reset_stage.sv \
+  rtl/shell/fh_pll.sv
 	mkdir -p $(@D)
 	yosys -q -l $(@D)/synth.log -p 'read_slang -D SYNTHESIS $(DEFINES) $(ECP5_LIBRARY) $(abspath $^) --top crossing_case' \
 	  -p 'synth_ecp5 -top crossing_case -nowidelut -json $@' >/dev/null
