@@ -23,7 +23,12 @@ patch applied, and its first lines give the result it must produce. The
 target fails when any run differs from its expectation, when a patch does
 not apply exactly, when a run does not build or when a run reaches the
 limit. It writes ``runs/model/record.md`` with the figures. Outputs and
-traces are placed in ``build/murphi``. RECORD_LINE
+traces are placed in ``build/murphi``. The record is the run of commit
+81b14f6 with the recovery model's last changes uncommitted: the four models
+and their 49 variants ran in 236 s from the first start to the last end,
+and the whole target took 4 min 0 s. The two long sorter runs took 204 s
+and 202 s beside the others, against 188 s and 198 s one at a time in a run
+on commit 9a6c090.
 
 Delay exchange model
 --------------------
@@ -324,10 +329,12 @@ the list.
      - Model
    * - link
      - one judge place. The verdict counts the frame as read, and the
-       fragment is cut off when ``recovery_cutoff`` is high in that cycle.
-       The link offers the fragment's words (a first word, and on link 1
-       possibly an abort word after it; a cut-off fragment one word with
-       ``st_wr_cut``), waits for ``st_done``, then offers the descriptor to
+       fragment is cut off when the link's copy of ``recovery_cutoff``,
+       registered a cycle after the store's, is high in that cycle; the
+       link's boundary records are made from the same copy. The link offers
+       the fragment's words (one word, with ``st_wr_cut`` for a cut-off
+       fragment, and in ``recovery-abort-word`` on link 1 also an abort
+       word after it), waits for ``st_done``, then offers the descriptor to
        the collector. ``custody`` is high from the verdict of an uncut
        fragment until the collector takes its last beat
    * - store write path
@@ -393,7 +400,7 @@ the list.
      - 2
      - 4
    * - words of a fragment
-     - 1, or 2 with an abort word on link 1
+     - 1, and 2 with an abort word on link 1 in ``recovery-abort-word``
      - up to 46
    * - ``st_done``
      - with the page decision, one cycle after the grant
@@ -425,9 +432,10 @@ count the holders.
      - invariant
    * - the custody count is zero whenever every other term holds
      - assertion
-   * - a fragment is cut off exactly when its verdict falls after the drain
-       start records and before the end records, and every recovery starts
-       with its drain start records
+   * - a fragment is cut off exactly when its verdict falls between its
+       link's drain start and end records, which the link makes from its
+       copy of the cutoff, and every recovery starts with its drain start
+       records
      - assertions
    * - ``recovery_cutoff`` is high exactly while the state is not idle
      - invariant
@@ -479,12 +487,12 @@ fragment in custody at a link while the count is zero.
    * - ``recovery-pop-at-decision``
      - a pop may start in the decision cycle; two pages
      - fails: allocator operation meets the rebuild
-   * - ``recovery-decision-in-first-cycle``
-     - the condition is evaluated in cycle D too
+   * - ``recovery-decision-one-cycle-early``
+     - the condition is evaluated from cycle D + 1
      - fails: uncut word granted during the rebuild
    * - ``recovery-custody-unregistered``
      - the store takes the custody flags without a register and evaluates
-       the condition in cycle D too
+       the condition from cycle D + 1
      - no error
    * - ``recovery-second-recovery``
      - a request during the rebuild starts a drain
@@ -499,6 +507,10 @@ fragment in custody at a link while the count is zero.
      - release disabled or a side stopped from reset; the lane engine
        returns every list unsent
      - no error
+   * - ``recovery-abort-word``
+     - link 1 may send an abort word, which returns the fragment's chain
+       from the store; without the liveness proof
+     - no error
    * - ``recovery-two-descriptors``
      - two descriptors, without the liveness proof
      - no error
@@ -509,7 +521,8 @@ fragment in custody at a link while the count is zero.
      - the lane engine returns the chain without the descriptor
      - fails: every descriptor has exactly one holder
    * - ``recovery-giveback-not-counted``
-     - the count does not fall at the return of an aborted chain
+     - with abort words, the count does not fall at the return of an
+       aborted chain
      - fails: the custody count is the fragments holding pages outside a
        list
    * - ``recovery-count-never-falls``
@@ -544,10 +557,10 @@ chain like an abort, the page-recovery read, ECC other than the take's leak,
 the slot audit, walk poison, ``AIR_TIME_LOAD``, resets, and a change of the
 egress state during a run. The abandoned free list is left out as a leak
 event; its effect on a drain, an empty free list while chains still come
-back, is reached with the take's leak in ``recovery-pop-at-decision``. Times are abstract: the drain
-limit, the rebuild end, a take and the end of a lane's send come at any
-cycle, so the derived drain bound rests on the specification's arithmetic,
-not on this model.
+back, is reached with the take's leak in ``recovery-pop-at-decision``.
+Times are abstract: the drain limit, the rebuild end, a take and the end of
+a lane's send come at any cycle, so the derived drain bound rests on the
+specification's arithmetic, not on this model.
 
 The first version numbered every page and descriptor, gave each link the
 judge's two places and a lane engine of its own, and let fragments miss
@@ -555,8 +568,12 @@ their symbol. It passed 24.5 million states in 300 s without an end. Pages
 and descriptors as tokens, verdicts chosen in the clock rule, one judge
 place and one lane engine, an abort word on one link only and a single
 leak brought it to 2.9 million states, and a single descriptor to
-1,094,236 states with the liveness proof, in working-tree runs on commit
-9a6c090. The record of the model runs gives each step with its figures.
+1,094,236 states with the liveness proof. The links' copy of the cutoff
+then doubled it, and the abort word moved to ``recovery-abort-word``,
+which leaves 975,480 states, checked with the liveness proof in 49 s in
+the run of commit 81b14f6. The earlier steps are working-tree runs on
+commits 9a6c090 and 1f7efc6, and the record of the model runs gives each
+with its figures.
 
 Decisions
 ---------
@@ -694,16 +711,18 @@ The recovery model found no error with the custody condition of the Store
 recovery section once it had the rules below. Each is written as it should
 read in the specification.
 
-#. The condition is evaluated from cycle D + 1. "The store evaluates the
-   custody condition from cycle D + 1 on. A fragment judged in cycle D - 1
-   raises its link's ``custody`` in cycle D, and the store, which takes the
-   flags through a register, sees it in D + 1." Evaluated in D, the
-   condition held while a fragment judged in the request cycle had its
-   first word granted, and the word was written during the rebuild
-   (``recovery-decision-in-first-cycle``). Flags taken without a register
-   would allow D (``recovery-custody-unregistered``), but D + 1 holds for
-   either and costs one cycle. The drain time limit then counts from D as
-   before.
+#. The condition waits for the last uncut verdict. "The store evaluates the
+   custody condition from cycle D + 2 on. Each link takes
+   ``recovery_cutoff`` through a register of its own, so a fragment judged
+   in cycle D is still uncut; its link raises ``custody`` in D + 1, and the
+   store, which takes the flags through a register, sees it in D + 2."
+   Evaluated from D + 1, the condition held while a fragment judged in
+   cycle D had its first word granted, and the word was written during the
+   rebuild (``recovery-decision-one-cycle-early``). Flags taken without a
+   register would allow D + 1 (``recovery-custody-unregistered``), and links
+   reading ``recovery_cutoff`` itself would take one cycle off either. The
+   rule is one cycle after every verdict made with a low cutoff can show at
+   the store; a later first cycle is safe.
 
 #. The hand-over register keeps its lane engine busy. "For ``drain_idle`` a
    lane engine is busy from the take's write stage, while its list waits in
@@ -723,8 +742,9 @@ read in the specification.
    is false while the return holding register is full, a return is being
    spliced, or a pop's two-cycle read runs." Each of these writes the free
    list, the next-page table or the prefetch queue in the build's first
-   cycle. Without the term, a host start just after the free-list build met
-   the first pop into the prefetch queue (``recovery-no-allocator-term``).
+   cycle. Without the term, a chain that the lane engine returned in the
+   request cycle was still being spliced onto the free list in the first
+   decision cycle (``recovery-no-allocator-term``).
 
 #. The count and the engine term cover the same window. "The custody count
    falls one cycle after ``ins_written`` or ``chain_loaded``, which the
@@ -764,17 +784,27 @@ read in the specification.
    start record marks it and its cut-off fragments cannot be placed from the
    trace (``recovery-second-recovery``).
 
-#. A link cuts off by the register. "A link decides a cut-off from
-   ``recovery_cutoff`` in the cycle of the verdict, never from the request."
-   A fragment judged in the request cycle is stored and is in the frame count
-   of its link's drain start record (``recovery-cutoff-at-request`` cuts it
-   off and fails the record check).
+#. A link cuts off by the copy that makes its records. "A link decides a
+   cut-off from its copy of ``recovery_cutoff`` in the cycle of the
+   verdict, the copy from which it makes its boundary records, never from
+   the request." A fragment judged in the request cycle or in cycle D is
+   stored and is in the frame count of its link's drain start record
+   (``recovery-cutoff-at-request`` cuts it off and fails the record check).
 
 #. The drain does not wait for the egress. With release disabled or a side
    stopped, the lane engine returns each list it takes without sending, and
    every drain can end (``recovery-egress-stopped``). When the drain limit
    and the custody condition fall in the same cycle, the drain ends
    normally, as the specification states.
+
+The RTL of commit 1f7efc6 follows rules 1 to 5. ``fh_store_recovery``
+evaluates the condition from the drain's fourth cycle (D + 3), one later
+than rule 1 needs. ``drain_idle`` is the sorter's registered idle flag,
+which counts the hand-over registers as busy, ``ins_written`` and
+``chain_loaded`` are registered, and the allocator's idle term includes a
+pop issued in the same cycle, so no pop starts in the decision cycle. The
+specification's statement that a cut-off fragment appears in no term still
+needs rule 6.
 
 Testbench cases
 ---------------
@@ -890,25 +920,23 @@ pages and 256 descriptors free when idle, and every link still acquired.
    * - ``recovery_drain_edge``
      - A host start with insertions accepted by the operation engine in
        each cycle from four before to two after the drain-end decision; a
-       fragment judged in the request cycle whose first word is granted in
-       cycle D; a take whose list enters the hand-over register in the
-       request cycle. The planted drain end lets the count fall at the
-       engine's accept and removes the engine term together, because
-       either change alone is covered by the other term.
-     - Every insertion is released, the fragment judged in the request
-       cycle is stored and counted in its link's drain start record, the
-       handed list is sent from its own pages. The planted drain end is
-       reported.
+       fragment judged in cycle D, before the links' copy of the cutoff
+       rises, whose first word is granted in D + 1; a take whose list
+       enters the hand-over register in the request cycle; a lane engine
+       that returns the last chain in the request cycle, so that the chain
+       is still on its way to the free list two cycles later. The planted
+       drain end lets the count fall at the engine's accept and removes the
+       engine term together, because either change alone is covered by the
+       other term.
+     - Every insertion is released, the fragment judged in cycle D is
+       stored and counted in its link's drain start record, the handed list
+       is sent from its own pages. The planted drain end is reported.
    * - ``recovery_free_list``
      - The free list is abandoned and a take leaks a list, so that the last
        chain returned during the drain is spliced onto an empty free list
        in the cycle before the drain-end decision.
      - No pop starts in the decision cycle, and the rebuild leaves 3,071
        pages free with none handed out twice.
-   * - ``recovery_modes_host_start_early``
-     - A host start in the first cycles after the free-list build, while
-       the prefetch queue fills.
-     - The drain ends after the last pop, and the rebuild follows.
    * - ``recovery_modes_host_start_rebuild``
      - A host start and a leak event during the rebuild.
      - Both are merged and counted, and each link emits one drain start and

@@ -9,7 +9,7 @@ MODEL_RUNS := exchange sorter usb recovery $(MODEL_VARIANTS)
 
 # the longest runs start first, so that the others fill the jobs beside them
 MODEL_LONG := sorter sorter-lane-start-at-handover sorter-store-never-ready recovery \
-  recovery-two-descriptors recovery-egress-stopped
+  recovery-two-descriptors recovery-abort-word recovery-egress-stopped
 MODEL_ORDER := $(filter $(MODEL_LONG),$(MODEL_RUNS)) $(filter-out $(MODEL_LONG),$(MODEL_RUNS))
 
 .PHONY: model model-runs model-always

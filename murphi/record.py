@@ -188,6 +188,8 @@ def main():
             late_time=time_of(rows, "sorter-late-insert")))
         record.write(RECOVERY_CUT_DOWN.format(
             recovery_states=states_of(rows, "recovery"), recovery_time=time_of(rows, "recovery"),
+            abort_states=states_of(rows, "recovery-abort-word"),
+            abort_time=time_of(rows, "recovery-abort-word"),
             two_states=states_of(rows, "recovery-two-descriptors"),
             two_time=time_of(rows, "recovery-two-descriptors")))
         record.write(RECORD_TAIL)
@@ -312,12 +314,15 @@ five stages and every hand-over between the link, the store and the sorter:
 - st_done reaches the link with the page decision, and the lane engine's
   descriptor read is part of its hand-over state;
 - the model itself has one descriptor and runs the liveness proof, and
-  recovery-two-descriptors searches two descriptors without it.
+  recovery-two-descriptors searches two descriptors without it;
+- the abort word moved to recovery-abort-word, which searches it without
+  the liveness proof, after each link's own copy of the cutoff, as the RTL
+  has it, had doubled the model.
 
 The pop became a two-cycle read, as the next-page table's macro reads,
 after the variant without the allocator term had passed with pops of one
-cycle. The rows above this run's were run on the working tree of commit
-9a6c090, one to four runs at once.
+cycle. The rows above this run's were run on the working trees of commits
+9a6c090 and 1f7efc6, one to five runs at once.
 
 | Recovery model | States | Time (s) |
 |---|---:|---:|
@@ -328,8 +333,11 @@ cycle. The rows above this run's were run on the working tree of commit
 | abort word on one link, one leak | 3,660,418 | 126 |
 | st_done with the decision, read in the hand-over | 2,858,134 | 182 |
 | two-cycle pop | 3,330,178 | 203 |
-| one descriptor (this run) | {recovery_states} | {recovery_time} |
-| two descriptors, no liveness proof (this run) | {two_states} | {two_time} |
+| one descriptor | 1,094,236 | 71 |
+| links' copy of the cutoff | 1,802,982 | 101 |
+| abort word moved out (this run) | {recovery_states} | {recovery_time} |
+| recovery-abort-word, no liveness proof (this run) | {abort_states} | {abort_time} |
+| recovery-two-descriptors, no liveness proof (this run) | {two_states} | {two_time} |
 """
 
 RECORD_TAIL = """
@@ -373,29 +381,29 @@ it has started sends no mark when a symbol's only control fragment is lost
 (sorter-missing-mark-rule).
 
 The recovery model found no error with the custody condition of the
-specification once four timing rules were added. The store takes the links'
-custody flags through a register, so it evaluates the condition from cycle
-D + 1: a fragment judged in the request cycle is otherwise written during
-the rebuild (recovery-decision-in-first-cycle). A list in the take's
-hand-over register keeps the lane engine busy (recovery-handover-idle). The
-allocator issues no pop in the decision cycle (recovery-pop-at-decision, two
-descriptors), and its term covers every operation in flight in that cycle
-(recovery-no-allocator-term). Dropping the link flag fails
-(recovery-no-link-custody), and so does the first plan's condition, with the
-count falling at the engine's accept and no engine term
-(recovery-count-at-accept-without-engine-term). The count and the engine
-term cover the same window, so either alone passes
-(recovery-no-custody-count, recovery-no-engine-term,
-recovery-count-at-accept), as long as the sorter registers ins_written and
-chain_loaded (recovery-early-strobe-without-engine-term fails), and the model
-asserts that the count is zero whenever every other term holds. A cut-off
-fragment holds up the decision while its descriptor is collected and
-traced, because the engine term sees it: no drain ends in a cycle in which
-the engine accepts one (recovery-cut-off-in-decision-cycle). A request during a rebuild
+specification once four timing rules were added. Each link takes
+recovery_cutoff through a register of its own and the store takes the links'
+custody flags through a register, so the store evaluates the condition from
+cycle D + 2: a fragment judged in cycle D is otherwise written during the
+rebuild (recovery-decision-one-cycle-early). A list in the take's hand-over
+register keeps the lane engine busy (recovery-handover-idle). The allocator
+issues no pop in the decision cycle (recovery-pop-at-decision, two pages),
+and its term covers every operation in flight in that cycle (recovery-no-
+allocator-term). Dropping the link flag fails (recovery-no-link-custody),
+and so does the first plan's condition, with the count falling at the
+engine's accept and no engine term (recovery-count-at-accept-without-engine-
+term). The count and the engine term cover the same window, so either alone
+passes (recovery-no-custody-count, recovery-no-engine-term, recovery-count-
+at-accept), as long as the sorter registers ins_written and chain_loaded
+(recovery-early-strobe-without-engine-term fails), and the model asserts
+that the count is zero whenever every other term holds. A cut-off fragment
+holds up the decision while its descriptor is collected and traced, because
+the engine term sees it: no drain ends in a cycle in which the engine
+accepts one (recovery-cut-off-in-decision-cycle). A request during a rebuild
 must be merged, since a second recovery would start with the cutoff already
 high and emit no drain start record (recovery-second-recovery), and a link
-cuts off by the register, not by the request (recovery-cutoff-at-request).
-The drain ends with every lane engine returning its lists unsent
+cuts off by its copy of the cutoff, not by the request (recovery-cutoff-at-
+request). The drain ends with every lane engine returning its lists unsent
 (recovery-egress-stopped).
 
 ## Not checked
@@ -408,8 +416,9 @@ HOLD_LIMIT rest on the arithmetic of the specification, not on these runs.
 The models are small: one link in the exchange model; two links, two
 slots, three descriptors, four chains and a lane budget of two fragments of
 either class in the sorter model; and two links, three pages, one descriptor
-(two in recovery-two-descriptors), one lane engine and a lane budget of one
-fragment in the recovery model. Lane bytes, and so the mark and control
+(two in recovery-two-descriptors), one lane engine, a lane budget of one
+fragment and fragments of one word (an abort word only in
+recovery-abort-word) in the recovery model. Lane bytes, and so the mark and control
 reserves and the class limit of 14, are not modeled; the reference model's
 unit tests cover them. The late-insertion variant has data fragments only.
 The recovery model leaves out the judge's own refusals, fragments late for

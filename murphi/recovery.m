@@ -10,6 +10,9 @@ const
   -- beats of a descriptor from a link to the collector, 4 in the RTL
   BEATS: 2;
 
+  -- words of link 1's fragments; with 2 the second is an abort word
+  LINK1_WORDS: 1;
+
   -- terms of the drain-end condition
   COUNT_TERM: true;
   LINK_TERM: true;
@@ -25,11 +28,14 @@ const
   -- the sorter registers those strobes, so the count falls a cycle later
   STROBE_REGISTERED: true;
 
+  -- each link takes recovery_cutoff through a register of its own
+  LINK_CUTOFF_REGISTERED: true;
+
   -- the store takes each link's custody flag through a register
   CUSTODY_REGISTERED: true;
 
-  -- the condition is evaluated from cycle D + 1 on
-  DECIDE_FROM_SECOND_CYCLE: true;
+  -- the condition is first evaluated in cycle D + FIRST_DECISION
+  FIRST_DECISION: 2;
 
   -- the allocator issues no pop in the cycle of the drain-end decision
   POP_HELD_AT_DECISION: true;
@@ -37,7 +43,7 @@ const
   -- a request during the rebuild is merged
   MERGE_IN_REBUILD: true;
 
-  -- a link cuts off by the cutoff register, else also by the request
+  -- a link cuts off by its copy of the cutoff, else also by the request
   CUTOFF_FROM_REQUEST: false;
 
   -- the lane engine sends, else release is disabled or its side stopped
@@ -105,7 +111,9 @@ type
     -- store
     recovery: recovery_t;
     cutoff: boolean;
-    first_cycle: boolean;
+    -- cycles since D, up to the first decision
+    drain_cycles: 0..FIRST_DECISION;
+    link_cutoff: boolean;
     count: pages_t;
     strobe: boolean;
     grant: record
@@ -142,9 +150,6 @@ type
     take_due: boolean;
     take_link: link_t;
     idle_seen: boolean;
-
-    -- observer: boundary records emitted and not yet closed
-    open: boolean;
   end;
 
 var
@@ -205,7 +210,7 @@ begin
   return (!LINK_TERM | no_link_custody()) &
     s.idle_seen &
     (!ALLOCATOR_TERM | allocator_idle()) &
-    (!DECIDE_FROM_SECOND_CYCLE | !s.first_cycle);
+    s.drain_cycles = FIRST_DECISION;
 end;
 
 function custody_condition(): boolean;
@@ -335,10 +340,11 @@ begin
   s.list_table[TAKEN] := lists;
 end;
 
--- Every page and descriptor goes back to its free list; nothing live may
--- hold one, and a descriptor is held only with its page. The build writes the free list head and tail, the next-page
--- table and the prefetch queue from its first cycle, so an allocator
--- operation still in flight in the decision cycle meets it.
+-- Every page and descriptor goes back to its free list, and nothing live
+-- may hold one; a descriptor is held only with its page. The build writes
+-- the free list head and tail, the next-page table and the prefetch queue
+-- from its first cycle, so an allocator operation still in flight in the
+-- decision cycle meets it.
 procedure rebuild(allocator_busy: boolean);
 begin
   if pages_outside_lists() + pages_in_sorter() > 0 then
@@ -366,7 +372,8 @@ begin
 
   s.recovery := IDLE;
   s.cutoff := false;
-  s.first_cycle := false;
+  s.drain_cycles := FIRST_DECISION;
+  s.link_cutoff := false;
   s.count := 0;
   s.strobe := false;
   undefine s.grant;
@@ -392,7 +399,6 @@ begin
   s.take_due := false;
   s.take_link := 0;
   s.idle_seen := true;
-  s.open := false;
 end;
 
 rule "take time of the next symbol"
@@ -419,11 +425,11 @@ end;
 -- One rule per core_clk cycle. Everything is read from the registers of
 -- the cycle (o) and written as the registers of the next one (s). In the
 -- cycle, each link may reach the verdict of a fragment that the judge would
--- store (1, or on link 1 also 2, with an abort word after its first word),
--- a recovery may be requested (a host start, or a leak or slot audit event
+-- store (1, or on link 1 also 2 for a fragment whose second word is an abort
+-- word), a recovery may be requested (a host start, or a leak or slot audit event
 -- with automatic recovery on), and a drain may reach its time limit or a
 -- rebuild its end.
-ruleset verdict0: 0..1; verdict1: 0..2; request: boolean; ending: boolean do
+ruleset verdict0: 0..1; verdict1: 0..LINK1_WORDS; request: boolean; ending: boolean do
   rule "clock"
     (verdict0 > 0 -> can_judge(0)) & (verdict1 > 0 -> can_judge(1)) &
     (ending -> s.recovery != IDLE)
@@ -431,6 +437,7 @@ ruleset verdict0: 0..1; verdict1: 0..2; request: boolean; ending: boolean do
   var
     o: state_t;
     verdict: array [link_t] of 0..2;
+    link_cutoff: boolean;
     condition: boolean;
     sorter_idle: boolean;
     allocator_was_idle: boolean;
@@ -464,20 +471,27 @@ ruleset verdict0: 0..1; verdict1: 0..2; request: boolean; ending: boolean do
       if o.link[l].words > 0 then offered[l] := next_word(l); end;
     end;
 
-    -- boundary records: drain start in the first cycle with the cutoff
-    -- high, end in the first cycle with it low again
-    if o.cutoff & !o.open then s.open := true; end;
-    if !o.cutoff & o.open then s.open := false; end;
+    -- A link emits its boundary records in the first cycle in which its
+    -- copy of the cutoff is high and in the first in which it is low again,
+    -- so a verdict is inside the records exactly when the copy is high.
+    if LINK_CUTOFF_REGISTERED then
+      link_cutoff := o.link_cutoff;
+      s.link_cutoff := o.cutoff;
+    else
+      link_cutoff := o.cutoff;
+    end;
 
     -- recovery sequencer
     decided := false;
-    s.first_cycle := false;
+    if o.drain_cycles < FIRST_DECISION then
+      s.drain_cycles := o.drain_cycles + 1;
+    end;
     switch o.recovery
     case IDLE:
       if request then
         s.recovery := DRAIN;
         s.cutoff := true;
-        s.first_cycle := true;
+        s.drain_cycles := 0;
       end;
 
     case DRAIN:
@@ -495,7 +509,7 @@ ruleset verdict0: 0..1; verdict1: 0..2; request: boolean; ending: boolean do
       if request & !MERGE_IN_REBUILD then
         assert !o.cutoff "every recovery starts with its drain start records";
         s.recovery := DRAIN;
-        s.first_cycle := true;
+        s.drain_cycles := 0;
       else
         cover "request merged during a rebuild" request;
         if ending then
@@ -642,8 +656,8 @@ ruleset verdict0: 0..1; verdict1: 0..2; request: boolean; ending: boolean do
     -- verdicts of this cycle
     for l: link_t do
       if verdict[l] > 0 then
-        cut := o.cutoff | (CUTOFF_FROM_REQUEST & request);
-        assert cut = s.open "fragment cut off outside its boundary records";
+        cut := link_cutoff | (CUTOFF_FROM_REQUEST & request);
+        assert cut = link_cutoff "fragment cut off outside its boundary records";
         s.link[l].valid := true;
         s.link[l].fragment.page := false;
         s.link[l].fragment.status := WAITING;

@@ -9,9 +9,9 @@ patched from them in murphi/variants.
 | rumur | Rumur version v2025.02.02-1 |
 | gcc (`-O2 -mcx16`) | gcc (Debian 12.4.0-5) 12.4.0 |
 
-The models and variants are those of commit 1abd4d2 with uncommitted changes in murphi/. Each verifier
-ran on 3 threads, 4 runs side by side, under a limit of 300 s
-each, and the 53 runs took 343 s from the first start to the last end.
+The models and variants are those of commit 81b14f6 with uncommitted changes in murphi/. Each verifier
+ran on 3 threads, 5 runs side by side, under a limit of 300 s
+each, and the 53 runs took 236 s from the first start to the last end.
 Runs side by side slow each other, and the host was shared with other jobs,
 so the times only show the margin to the limit.
 
@@ -21,59 +21,59 @@ themselves must find no error.
 
 | Run | Source | Expected | Result | States | Rules fired | Time (s) |
 |---|---|---|---|---:|---:|---:|
-| exchange | model | no error | no error | 32,384 | 277,616 | 0.4 |
-| sorter | model | no error | no error | 3,744,908 | 10,674,068 | 255.5 |
+| exchange | model | no error | no error | 32,384 | 277,616 | 0.3 |
+| sorter | model | no error | no error | 3,744,908 | 10,674,068 | 203.7 |
 | usb | model | no error | no error | 79,104 | 532,352 | 0.2 |
-| recovery | model | no error | no error | 1,094,236 | 5,748,263 | 66.0 |
+| recovery | model | no error | no error | 975,480 | 4,688,279 | 48.7 |
 | exchange-acquire-14 | configuration | no error | no error | 132,704 | 1,076,084 | 1.3 |
-| exchange-acquire-14-any-loss | acquisition bound | fails | fails | 126,345 | 1,003,997 | 1.1 |
-| exchange-acquire-8-any-loss | acquisition bound | no error | no error | 143,424 | 1,164,248 | 2.1 |
+| exchange-acquire-14-any-loss | acquisition bound | fails | fails | 88,689 | 695,207 | 0.5 |
+| exchange-acquire-8-any-loss | acquisition bound | no error | no error | 143,424 | 1,164,248 | 1.3 |
 | exchange-late-response-kept | planted bug | fails | fails | 32,384 | 207,472 | 0.7 |
-| exchange-open-across-loss | specification reading | fails | fails | 1,785 | 7,392 | 0.0 |
-| exchange-outlier-counted-twice | planted bug | fails | fails | 14,178 | 97,111 | 0.1 |
-| exchange-outlier-not-counted | planted bug | fails | fails | 17,480 | 121,224 | 0.1 |
-| exchange-retire-flag-lost | planted bug | fails | fails | 1,295 | 4,458 | 0.0 |
-| recovery-count-at-accept | specification reading | no error | no error | 1,081,222 | 5,676,555 | 19.3 |
-| recovery-count-at-accept-without-engine-term | specification reading | fails | fails | 1,888 | 5,732 | 0.0 |
-| recovery-count-never-falls | planted bug | fails | fails | 278,945 | 1,194,778 | 4.2 |
-| recovery-custody-unregistered | configuration | no error | no error | 1,094,206 | 5,748,089 | 21.8 |
-| recovery-cut-off-in-decision-cycle | specification reading | fails | fails | 1,094,236 | 5,748,263 | 20.4 |
+| exchange-open-across-loss | specification reading | fails | fails | 887 | 2,980 | 0.0 |
+| exchange-outlier-counted-twice | planted bug | fails | fails | 16,587 | 119,095 | 0.1 |
+| exchange-outlier-not-counted | planted bug | fails | fails | 16,731 | 118,836 | 0.1 |
+| exchange-retire-flag-lost | planted bug | fails | fails | 1,706 | 6,803 | 0.0 |
+| recovery-abort-word | configuration | no error | no error | 1,802,982 | 9,298,657 | 26.2 |
+| recovery-count-at-accept | specification reading | no error | no error | 963,530 | 4,628,519 | 10.4 |
+| recovery-count-at-accept-without-engine-term | specification reading | fails | fails | 15,654 | 46,206 | 0.4 |
+| recovery-count-never-falls | planted bug | fails | fails | 322,054 | 1,273,467 | 2.8 |
+| recovery-custody-unregistered | configuration | no error | no error | 773,280 | 3,633,485 | 9.6 |
+| recovery-cut-off-in-decision-cycle | specification reading | fails | fails | 975,480 | 4,688,279 | 13.5 |
 | recovery-cutoff-at-request | planted bug | fails | fails | 5 | 4 | 0.0 |
-| recovery-cutoff-kept-after-rebuild | planted bug | fails | fails | 390 | 784 | 0.0 |
-| recovery-decision-in-first-cycle | specification reading | fails | fails | 405 | 793 | 0.0 |
-| recovery-descriptor-not-returned | planted bug | fails | fails | 61,892 | 220,922 | 0.9 |
-| recovery-early-strobe-without-engine-term | planted bug | fails | fails | 53,561 | 203,120 | 1.1 |
-| recovery-egress-stopped | configuration | no error | no error | 629,080 | 3,165,763 | 37.9 |
-| recovery-giveback-not-counted | planted bug | fails | fails | 8,445 | 26,923 | 0.2 |
-| recovery-handover-idle | specification reading | fails | fails | 493,791 | 2,179,104 | 10.7 |
-| recovery-lane-waits-for-egress | planted bug | fails | fails | 604,852 | 3,113,173 | 65.5 |
-| recovery-leak-kept-by-rebuild | planted bug | fails | fails | 282,946 | 1,233,088 | 7.5 |
-| recovery-no-allocator-term | specification reading | fails | fails | 279 | 434 | 0.0 |
-| recovery-no-custody-count | specification reading | no error | no error | 1,094,236 | 5,748,263 | 18.5 |
-| recovery-no-custody-count-nor-engine-term | specification reading | fails | fails | 1,133 | 2,994 | 0.0 |
-| recovery-no-engine-term | specification reading | no error | no error | 1,131,500 | 5,937,527 | 22.6 |
-| recovery-no-link-custody | specification reading | fails | fails | 692 | 1,300 | 0.0 |
-| recovery-pop-at-decision | specification reading | fails | fails | 1,017,912 | 5,253,677 | 19.4 |
-| recovery-rebuild-of-free-pages | planted bug | fails | fails | 600 | 1,055 | 0.0 |
-| recovery-second-recovery | specification reading | fails | fails | 328 | 551 | 0.0 |
-| recovery-two-descriptors | configuration | no error | no error | 3,330,178 | 17,817,601 | 72.7 |
-| sorter-control-tail-read | specification reading | fails | fails | 30,556 | 59,987 | 0.7 |
-| sorter-descriptor-leak | planted bug | fails | fails | 129,834 | 232,292 | 2.9 |
-| sorter-fixed-priority | planted bug | fails | fails | 127,510 | 233,667 | 2.5 |
-| sorter-lane-start-at-handover | specification reading | no error | no error | 3,849,782 | 11,110,952 | 268.4 |
-| sorter-late-insert | configuration | no error | no error | 193,052 | 467,752 | 13.2 |
-| sorter-missing-mark-rule | planted bug | fails | fails | 82,254 | 148,114 | 1.8 |
-| sorter-overlap-without-bypass | planted bug | fails | fails | 2,143 | 4,421 | 0.1 |
-| sorter-refusal-without-stall | specification reading | fails | fails | 279,692 | 521,159 | 5.1 |
-| sorter-released-from-slot | specification reading | fails | fails | 692 | 2,611 | 0.0 |
-| sorter-store-never-ready | planted bug | fails | fails | 1,207,262 | 2,562,100 | 107.8 |
-| sorter-take-to-busy-lane | specification reading | fails | fails | 349,628 | 652,956 | 6.1 |
-| sorter-timing-at-request | specification reading | fails | fails | 586 | 1,468 | 0.0 |
+| recovery-cutoff-kept-after-rebuild | planted bug | fails | fails | 911 | 2,674 | 0.0 |
+| recovery-decision-one-cycle-early | specification reading | fails | fails | 753 | 2,130 | 0.0 |
+| recovery-descriptor-not-returned | planted bug | fails | fails | 212,734 | 850,462 | 2.7 |
+| recovery-early-strobe-without-engine-term | planted bug | fails | fails | 51,022 | 169,036 | 1.5 |
+| recovery-egress-stopped | configuration | no error | no error | 547,492 | 2,533,787 | 28.9 |
+| recovery-giveback-not-counted | planted bug | fails | fails | 3,807 | 10,813 | 0.1 |
+| recovery-handover-idle | specification reading | fails | fails | 282,139 | 1,153,405 | 3.0 |
+| recovery-leak-kept-by-rebuild | planted bug | fails | fails | 344,583 | 1,430,615 | 3.6 |
+| recovery-no-allocator-term | specification reading | fails | fails | 350,816 | 1,446,963 | 3.6 |
+| recovery-no-custody-count | specification reading | no error | no error | 975,480 | 4,688,279 | 12.1 |
+| recovery-no-custody-count-nor-engine-term | specification reading | fails | fails | 9,107 | 23,012 | 0.2 |
+| recovery-no-engine-term | specification reading | no error | no error | 1,000,621 | 4,805,618 | 13.5 |
+| recovery-no-link-custody | specification reading | fails | fails | 821 | 2,206 | 0.0 |
+| recovery-pop-at-decision | specification reading | fails | fails | 871,731 | 3,957,063 | 10.4 |
+| recovery-rebuild-of-free-pages | planted bug | fails | fails | 821 | 2,207 | 0.0 |
+| recovery-second-recovery | specification reading | fails | fails | 912 | 2,674 | 0.0 |
+| recovery-two-descriptors | configuration | no error | no error | 2,988,708 | 14,510,417 | 39.4 |
+| sorter-control-tail-read | specification reading | fails | fails | 13,283 | 25,615 | 0.2 |
+| sorter-descriptor-leak | planted bug | fails | fails | 131,640 | 235,901 | 1.9 |
+| sorter-fixed-priority | planted bug | fails | fails | 128,983 | 232,088 | 2.0 |
+| sorter-lane-start-at-handover | specification reading | no error | no error | 3,849,782 | 11,110,952 | 202.1 |
+| sorter-late-insert | configuration | no error | no error | 193,052 | 467,752 | 10.5 |
+| sorter-missing-mark-rule | planted bug | fails | fails | 22,987 | 43,980 | 0.3 |
+| sorter-overlap-without-bypass | planted bug | fails | fails | 2,129 | 4,249 | 0.0 |
+| sorter-refusal-without-stall | specification reading | fails | fails | 244,942 | 447,116 | 3.4 |
+| sorter-released-from-slot | specification reading | fails | fails | 4,090 | 10,871 | 0.1 |
+| sorter-store-never-ready | planted bug | fails | fails | 1,207,262 | 2,562,100 | 80.9 |
+| sorter-take-to-busy-lane | specification reading | fails | fails | 332,507 | 626,585 | 4.6 |
+| sorter-timing-at-request | specification reading | fails | fails | 725 | 1,778 | 0.0 |
 | usb-confirm-without-txe | planted bug | fails | fails | 49 | 140 | 0.0 |
-| usb-consecutive-writes | specification reading | fails | fails | 50 | 139 | 0.0 |
-| usb-pins-cleared-by-reset | planted bug | fails | fails | 50 | 146 | 0.0 |
-| usb-receive-stop-late | planted bug | fails | fails | 4,839 | 23,021 | 0.0 |
-| usb-rxf-not-discarded | planted bug | fails | fails | 461 | 1,677 | 0.0 |
+| usb-consecutive-writes | specification reading | fails | fails | 44 | 132 | 0.0 |
+| usb-pins-cleared-by-reset | planted bug | fails | fails | 48 | 139 | 0.0 |
+| usb-receive-stop-late | planted bug | fails | fails | 3,319 | 14,152 | 0.0 |
+| usb-rxf-not-discarded | planted bug | fails | fails | 449 | 1,620 | 0.0 |
 
 ## Counterexamples
 
@@ -84,44 +84,43 @@ build/murphi/<run>/output.txt.
 
 | Run | Source | Property that failed | Trace steps |
 |---|---|---|---:|
-| exchange-acquire-14-any-loss | acquisition bound | acquisition exceeds its bound | 65 |
-| exchange-late-response-kept | planted bug | a request can be sent again (liveness) | 52 |
-| exchange-open-across-loss | specification reading | measurement from before the loss accepted | 12 |
-| exchange-outlier-counted-twice | planted bug | link lost before loss_count bad exchanges | 20 |
-| exchange-outlier-not-counted | planted bug | acquired link lost after loss_count bad exchanges | 18 |
+| exchange-acquire-14-any-loss | acquisition bound | acquisition exceeds its bound | 53 |
+| exchange-late-response-kept | planted bug | a request can be sent again (liveness) | 56 |
+| exchange-open-across-loss | specification reading | measurement from before the loss accepted | 17 |
+| exchange-outlier-counted-twice | planted bug | link lost before loss_count bad exchanges | 18 |
+| exchange-outlier-not-counted | planted bug | acquired link lost after loss_count bad exchanges | 20 |
 | exchange-retire-flag-lost | planted bug | second response to one request | 14 |
-| recovery-count-at-accept-without-engine-term | specification reading | page rebuilt while a fragment holds it | 18 |
-| recovery-count-never-falls | planted bug | the custody count is zero whenever the other terms hold | 23 |
+| recovery-count-at-accept-without-engine-term | specification reading | page rebuilt while a fragment holds it | 11 |
+| recovery-count-never-falls | planted bug | the custody count is zero whenever the other terms hold | 35 |
 | recovery-cut-off-in-decision-cycle | specification reading | a cut-off fragment accepted in the drain-end cycle (cover not hit) | 0 |
 | recovery-cutoff-at-request | planted bug | fragment cut off outside its boundary records | 2 |
 | recovery-cutoff-kept-after-rebuild | planted bug | the cutoff is high exactly while a recovery runs | 6 |
-| recovery-decision-in-first-cycle | specification reading | uncut word granted during the rebuild | 8 |
+| recovery-decision-one-cycle-early | specification reading | uncut word granted during the rebuild | 6 |
 | recovery-descriptor-not-returned | planted bug | every descriptor has exactly one holder | 22 |
-| recovery-early-strobe-without-engine-term | planted bug | page rebuilt while a fragment holds it | 18 |
+| recovery-early-strobe-without-engine-term | planted bug | page rebuilt while a fragment holds it | 14 |
 | recovery-giveback-not-counted | planted bug | the custody count is the fragments holding pages outside a list | 8 |
-| recovery-handover-idle | specification reading | page rebuilt while a fragment holds it | 26 |
-| recovery-lane-waits-for-egress | planted bug | every page and descriptor is free again with no recovery running (liveness) | 28 |
-| recovery-leak-kept-by-rebuild | planted bug | every page has exactly one holder | 23 |
-| recovery-no-allocator-term | specification reading | allocator operation meets the rebuild | 4 |
-| recovery-no-custody-count-nor-engine-term | specification reading | page rebuilt while a fragment holds it | 11 |
-| recovery-no-link-custody | specification reading | page rebuilt while a fragment holds it | 7 |
-| recovery-pop-at-decision | specification reading | allocator operation meets the rebuild | 51 |
-| recovery-rebuild-of-free-pages | planted bug | nothing live holds a page or descriptor during the rebuild | 7 |
+| recovery-handover-idle | specification reading | page rebuilt while a fragment holds it | 31 |
+| recovery-leak-kept-by-rebuild | planted bug | every page has exactly one holder | 40 |
+| recovery-no-allocator-term | specification reading | allocator operation meets the rebuild | 27 |
+| recovery-no-custody-count-nor-engine-term | specification reading | page rebuilt while a fragment holds it | 10 |
+| recovery-no-link-custody | specification reading | page rebuilt while a fragment holds it | 6 |
+| recovery-pop-at-decision | specification reading | allocator operation meets the rebuild | 39 |
+| recovery-rebuild-of-free-pages | planted bug | nothing live holds a page or descriptor during the rebuild | 6 |
 | recovery-second-recovery | specification reading | every recovery starts with its drain start records | 6 |
 | sorter-control-tail-read | specification reading | operation takes more than five cycles | 28 |
-| sorter-descriptor-leak | planted bug | every descriptor has exactly one holder | 31 |
+| sorter-descriptor-leak | planted bug | every descriptor has exactly one holder | 30 |
 | sorter-fixed-priority | planted bug | insertion waits behind more operations than the bound | 27 |
-| sorter-missing-mark-rule | planted bug | missing mark disagrees with the fragments inserted | 30 |
-| sorter-overlap-without-bypass | planted bug | list entry read before its write | 14 |
+| sorter-missing-mark-rule | planted bug | missing mark disagrees with the fragments inserted | 31 |
+| sorter-overlap-without-bypass | planted bug | list entry read before its write | 18 |
 | sorter-refusal-without-stall | specification reading | every chain has exactly one holder | 36 |
 | sorter-released-from-slot | specification reading | a taken symbol leaves the symbol table with its last take | 7 |
-| sorter-store-never-ready | planted bug | every taken list is drained and every chain returned (liveness) | 29 |
-| sorter-take-to-busy-lane | specification reading | list handed to a busy lane engine | 23 |
+| sorter-store-never-ready | planted bug | every taken list is drained and every chain returned (liveness) | 42 |
+| sorter-take-to-busy-lane | specification reading | list handed to a busy lane engine | 35 |
 | sorter-timing-at-request | specification reading | released refusal under the timing rule | 17 |
 | usb-confirm-without-txe | planted bug | the confirmed count trails the host by the edge in flight | 5 |
 | usb-consecutive-writes | specification reading | host receives every word once and in order | 5 |
 | usb-pins-cleared-by-reset | planted bug | the confirmed count trails the host by the edge in flight | 5 |
-| usb-receive-stop-late | planted bug | receive queue overflow | 15 |
+| usb-receive-stop-late | planted bug | receive queue overflow | 21 |
 | usb-rxf-not-discarded | planted bug | host words received once and in order | 8 |
 
 ## Cut-down of the sorter model
@@ -169,8 +168,8 @@ limit, so it was stopped and runs with data fragments only.
 | class and counts at the offer, wait in cycles (stopped) | over 42,000,000 | over 600 |
 | class and counts where read, without the wait check | 3,123,016 | 159 |
 | late-insertion variant with both classes (stopped in liveness) | 7,950,000 | stopped |
-| with the wait check (this run) | 3,744,908 | 256 |
-| late-insertion variant with data only (this run) | 193,052 | 13 |
+| with the wait check (this run) | 3,744,908 | 204 |
+| late-insertion variant with data only (this run) | 193,052 | 11 |
 
 ## Cut-down of the recovery model
 
@@ -195,12 +194,15 @@ five stages and every hand-over between the link, the store and the sorter:
 - st_done reaches the link with the page decision, and the lane engine's
   descriptor read is part of its hand-over state;
 - the model itself has one descriptor and runs the liveness proof, and
-  recovery-two-descriptors searches two descriptors without it.
+  recovery-two-descriptors searches two descriptors without it;
+- the abort word moved to recovery-abort-word, which searches it without
+  the liveness proof, after each link's own copy of the cutoff, as the RTL
+  has it, had doubled the model.
 
 The pop became a two-cycle read, as the next-page table's macro reads,
 after the variant without the allocator term had passed with pops of one
-cycle. The rows above this run's were run on the working tree of commit
-9a6c090, one to four runs at once.
+cycle. The rows above this run's were run on the working trees of commits
+9a6c090 and 1f7efc6, one to five runs at once.
 
 | Recovery model | States | Time (s) |
 |---|---:|---:|
@@ -211,8 +213,11 @@ cycle. The rows above this run's were run on the working tree of commit
 | abort word on one link, one leak | 3,660,418 | 126 |
 | st_done with the decision, read in the hand-over | 2,858,134 | 182 |
 | two-cycle pop | 3,330,178 | 203 |
-| one descriptor (this run) | 1,094,236 | 66 |
-| two descriptors, no liveness proof (this run) | 3,330,178 | 73 |
+| one descriptor | 1,094,236 | 71 |
+| links' copy of the cutoff | 1,802,982 | 101 |
+| abort word moved out (this run) | 975,480 | 49 |
+| recovery-abort-word, no liveness proof (this run) | 1,802,982 | 26 |
+| recovery-two-descriptors, no liveness proof (this run) | 2,988,708 | 39 |
 
 ## Decisions
 
@@ -254,29 +259,29 @@ it has started sends no mark when a symbol's only control fragment is lost
 (sorter-missing-mark-rule).
 
 The recovery model found no error with the custody condition of the
-specification once four timing rules were added. The store takes the links'
-custody flags through a register, so it evaluates the condition from cycle
-D + 1: a fragment judged in the request cycle is otherwise written during
-the rebuild (recovery-decision-in-first-cycle). A list in the take's
-hand-over register keeps the lane engine busy (recovery-handover-idle). The
-allocator issues no pop in the decision cycle (recovery-pop-at-decision, two
-descriptors), and its term covers every operation in flight in that cycle
-(recovery-no-allocator-term). Dropping the link flag fails
-(recovery-no-link-custody), and so does the first plan's condition, with the
-count falling at the engine's accept and no engine term
-(recovery-count-at-accept-without-engine-term). The count and the engine
-term cover the same window, so either alone passes
-(recovery-no-custody-count, recovery-no-engine-term,
-recovery-count-at-accept), as long as the sorter registers ins_written and
-chain_loaded (recovery-early-strobe-without-engine-term fails), and the model
-asserts that the count is zero whenever every other term holds. A cut-off
-fragment holds up the decision while its descriptor is collected and
-traced, because the engine term sees it: no drain ends in a cycle in which
-the engine accepts one (recovery-cut-off-in-decision-cycle). A request during a rebuild
+specification once four timing rules were added. Each link takes
+recovery_cutoff through a register of its own and the store takes the links'
+custody flags through a register, so the store evaluates the condition from
+cycle D + 2: a fragment judged in cycle D is otherwise written during the
+rebuild (recovery-decision-one-cycle-early). A list in the take's hand-over
+register keeps the lane engine busy (recovery-handover-idle). The allocator
+issues no pop in the decision cycle (recovery-pop-at-decision, two pages),
+and its term covers every operation in flight in that cycle (recovery-no-
+allocator-term). Dropping the link flag fails (recovery-no-link-custody),
+and so does the first plan's condition, with the count falling at the
+engine's accept and no engine term (recovery-count-at-accept-without-engine-
+term). The count and the engine term cover the same window, so either alone
+passes (recovery-no-custody-count, recovery-no-engine-term, recovery-count-
+at-accept), as long as the sorter registers ins_written and chain_loaded
+(recovery-early-strobe-without-engine-term fails), and the model asserts
+that the count is zero whenever every other term holds. A cut-off fragment
+holds up the decision while its descriptor is collected and traced, because
+the engine term sees it: no drain ends in a cycle in which the engine
+accepts one (recovery-cut-off-in-decision-cycle). A request during a rebuild
 must be merged, since a second recovery would start with the cutoff already
 high and emit no drain start record (recovery-second-recovery), and a link
-cuts off by the register, not by the request (recovery-cutoff-at-request).
-The drain ends with every lane engine returning its lists unsent
+cuts off by its copy of the cutoff, not by the request (recovery-cutoff-at-
+request). The drain ends with every lane engine returning its lists unsent
 (recovery-egress-stopped).
 
 ## Not checked
@@ -289,8 +294,9 @@ HOLD_LIMIT rest on the arithmetic of the specification, not on these runs.
 The models are small: one link in the exchange model; two links, two
 slots, three descriptors, four chains and a lane budget of two fragments of
 either class in the sorter model; and two links, three pages, one descriptor
-(two in recovery-two-descriptors), one lane engine and a lane budget of one
-fragment in the recovery model. Lane bytes, and so the mark and control
+(two in recovery-two-descriptors), one lane engine, a lane budget of one
+fragment and fragments of one word (an abort word only in
+recovery-abort-word) in the recovery model. Lane bytes, and so the mark and control
 reserves and the class limit of 14, are not modeled; the reference model's
 unit tests cover them. The late-insertion variant has data fragments only.
 The recovery model leaves out the judge's own refusals, fragments late for
