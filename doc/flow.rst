@@ -59,12 +59,14 @@ once, then the smoke case on the synthesized netlist and its self-test
 (``sim-gate``, ``sim-gate-selftest``), which read the synthesis that
 ``seeds`` has made. Beside them it runs line coverage and the four-state run
 (``coverage``, ``sim-xcheck``), and, once the top-level testbench is built
-(``tb-build``), the full-rate case and its host-mode twin
-(``sim-full-rate``, ``sim-host-full-rate``), each as a make run of its own
-with three jobs. The testbench is built once because two make runs that
-build it at once spoil each other's precompiled headers, and every make run
-writes the testbench's case list through a temporary file of its own,
-because both full-rate runs remake that list. Each step writes
+(``tb-build``), the full-rate case, the full-rate case with a store
+recovery and their host-mode twins (``sim-full-rate``,
+``sim-host-full-rate``, ``sim-full-rate-recovery``,
+``sim-host-full-rate-recovery``), each as a make run of its own with three
+jobs. The testbench is built once because two make runs that build it at
+once spoil each other's precompiled headers, and every make run writes the
+testbench's case list through a temporary file of its own, because every
+full-rate run remakes that list. Each step writes
 ``release/STEP.log`` and a line to ``release/steps``, and the target fails if
 any step failed.
 ``ooc`` and ``seeds`` start one make run per unit or seed, so a failing one

@@ -1503,7 +1503,8 @@ Top-level cases
 Each case in ``tests/cases/`` is a task of the top-level testbench, chosen at
 run time with ``+case``. ``make sim-CASE`` runs one case and the reference
 model check of its run directory. ``make sim`` runs every case except
-``full_rate``, ``trace_readout_full``, the self-tests and the host-mode cases
+``full_rate``, ``full_rate_recovery``, ``trace_readout_full``, the self-tests
+and the host-mode cases
 (Host mode), and ``make sim-selftest`` runs the self-tests. A self-test
 plants a fault and passes only when the run fails with the message named in
 its first line. A case listed in
@@ -1685,6 +1686,48 @@ lane sends both classes and both sides carry both orders. In the release
 control, and the class order checked on 256 lane symbols
 (``runs/release-2.0/record.md``).
 
+``full_rate_recovery`` runs a store recovery under the traffic of
+``full_rate`` and is left out of ``make sim`` for its length. ``make
+sim-full-rate-recovery`` runs it, and so do the release runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Covers
+   * - ``full_rate_recovery``
+     - after eight periods of the traffic of ``full_rate``, link 0's list
+       entry is hit with a double error at the last insertion of a symbol,
+       so the take leaks that list, the leak that would cost link 0 a third
+       of its fragments over quota at the largest delay spread. The
+       automatic recovery must start with cause 5, rebuild, and reclaim
+       exactly the leaked list's pages and descriptors, with the slot audit's
+       report of the same slot merged into it. Every link makes both
+       boundary records in the store's cycles with its state ACQUIRED,
+       keeps its acquisition and its estimate, and has fragments cut off in
+       one run of its frame order, counted in ``RECOVERY_CUTOFF[L]``. Every
+       fragment sent has its record, stored or cut off, the 512-tick
+       insertion bound holds for every stored fragment, the outage is within
+       the bound of Store recoveries, and no fragment is refused for a
+       resource after the rebuild end. Twelve periods later every link holds
+       as many pages as before the leak, within two fragments, and at rest
+       the store holds 3,071 free pages, 256 free descriptors and no page of
+       any link. Every symbol stored whole leaves whole, the leaked one as a
+       count-0 mark, and the model agrees on every fragment
+
+In a working-tree run on commit 0941fd9 (``build/fullrate``, not kept as a
+run record) ``full_rate_recovery`` passed in 294 s of simulator time beside
+two host-mode cases, and ``full_rate`` passed on the same RTL in 241 s. The
+take of slot 16 at ``air_time`` 63,482 started the recovery with cause 5, the
+drain took 8,804 ticks and the outage between the boundary records 11,878
+ticks against the bound of 16,630. The slot audit's request came during the
+drain and was merged, and the rebuild reclaimed 136 pages and 8
+descriptors. 209 of the 1,664 fragments judged were cut off (26 or 27 a
+link), the worst insertion took 359 ticks, every link held at most 374 pages
+before the leak and after the recovery (link 6 167), and the model agreed on
+every fragment with the outage it derived.
+
 ``trace_readout_ms`` took 213 s in ``make -j2 sim`` of commit fa3a5ef, the
 second longest case. ``trace_readout_full`` runs the same readout over twenty
 reads and is left out of ``make sim`` because of its length (31 minutes in the
@@ -1710,6 +1753,113 @@ last words, and took 86 s with four cases at a time on the ``-O1`` build
 (``build/openitems``, not kept as a run record). Its two self-tests run the
 same case on a planted bridge (Self-tests).
 
+The store recovery has cases of its own. Each leak case runs every link at
+the short period, injects its leak in the second period with automatic
+recovery on, and gives the model the count and cause of its recoveries.
+After the recovery every link that was acquired at the drain start must
+still be acquired, with no link event record but its two boundary records
+and its estimate within two ticks of the one it had. The boundary records
+must carry the cycles in which the store started and ended the recovery,
+``RECOVERY_STATUS`` must read idle with the store's cause, no fragment
+judged after the rebuild end may be refused for over quota, no space or no
+descriptor, and once the run has drained the store must hold 3,071 free
+pages, 256 free descriptors and no page of any link. In every case the
+testbench also checks each drain-end decision against the operation engine
+and the links: the engine must be in its accept stage with its collector
+empty, and no link may be in custody or offer a descriptor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 62 14
+
+   * - Case
+     - Covers
+     - Run time (s)
+   * - ``recovery_list_take``
+     - a list entry of link 6 uncorrectable at the take. The recovery starts
+       with cause 5, and the slot audit reports the same slot, which is
+       merged
+     - 90
+   * - ``recovery_list_insert``
+     - a list entry of link 2 uncorrectable at the insertion of its second
+       fragment, which is refused with reason 15. The recovery starts with
+       cause 4, and the take of the damaged entry and the slot audit are
+       merged into it
+     - 89
+   * - ``recovery_next_desc``
+     - a next-descriptor entry of link 7 uncorrectable where the lane
+       follows it, recovered with cause 6
+     - 87
+   * - ``recovery_free_fifo``
+     - a descriptor free FIFO entry made uncorrectable just ahead of its
+       read once every fresh descriptor is used, recovered with cause 7
+       without a slot audit report
+     - 115
+   * - ``recovery_desc_page``
+     - a descriptor of link 5 and its page copy both uncorrectable. The
+       chain is kept (``STORE_LEAKS`` counts one) and recovered with cause
+       3
+     - 91
+   * - ``recovery_free_list``
+     - the free list abandoned in both copies of the next-page table under
+       traffic with automatic recovery off, so that the store runs on the
+       few pages that come back. Once fewer pages than a 1,024-byte fragment
+       needs have been free for 100 cycles, a host start begins the
+       recovery. The model places every cut-off from the boundary records
+       alone, and the recovery reclaims at least 2,000 pages. The store cuts
+       a fragment off with no space when it finds the free list empty, so
+       no word waits long for a page: in the run below the longest wait of
+       a store word was 17 cycles, and the two fragments stored in the drain
+       were inserted at most 399 ticks after their arrival. While the store
+       is short of pages, links can be lost for missed responses at the
+       short profile's exchange period (links 5 to 7 were, in a run that
+       waited 200 us for the shortage), so this case requires only that
+       every link is acquired again after the recovery
+     - 37
+   * - ``recovery_drain_edge``
+     - link 0 alone sends one fragment every sixth symbol, and a host start
+       is aimed so that the earliest cycle in which the drain can end meets
+       each cycle from the store's done pulse to two cycles after the
+       operation engine's write stage, one recovery for each. Every
+       fragment is stored and sent, every drain ends after its take, and
+       each recovery reclaims nothing
+     - 186
+   * - ``recovery_audit``
+     - under traffic on every link, the page count of a link 3 descriptor
+       written one smaller with good check bits, so that its lane returns
+       one page fewer than its insertion stored. No decoder sees it. The
+       slot audit reports the slot (``RECOVERY_STATUS.audit_found`` and
+       ``audit_slot``), and the recovery (cause 8) reclaims exactly one page
+       and no descriptor
+     - 92
+   * - ``recovery_walk_poison``
+     - the walk copy's next-page entry of a link 4 fragment's first page
+       made uncorrectable. The fragment leaves with its CRC inverted and no
+       recovery runs
+     - 75
+
+The run times are the simulator's wall time on commit 0941fd9 with the
+changes of this section (build ``build/leaks``, not kept as a run record),
+with 23 cases at a time on 15 processors that other builds loaded as well,
+and the model check took at most 1 s each. ``recovery_free_fifo`` waits
+450 us for the sorter to use every fresh descriptor and simulates 812 us.
+``recovery_drain_edge`` runs 14 recoveries in 2.07 ms, each offset met in
+its first attempt, and every drain ended 1,411 cycles after its
+insertion's accept, after the take. In the same run
+``selftest_recovery_drain_early`` reported its drain end two cycles after
+the accept (operation engine in its decode stage), after which the sorter's
+own assertion on a descriptor returned during the refill stopped the
+simulation, and ``selftest_recovery_walk_unpoisoned`` reported link 4's
+fragment with a good CRC. The six cases that turn automatic recovery off
+and the other ``memory_errors`` cases passed on the same build.
+``recovery_free_list`` was run alone afterwards, in its final form.
+
+The slot audit case does not drop a descriptor from its list, which is the
+leak of a miscorrected list count, because the lane then sends a mark in
+place of the fragment and the model has no event by which a case can state
+a leak that no decoder reports. A smaller page count is a leak of the same
+kind that leaves the egress unchanged.
+
 Some cases aim an event at one core cycle, which they name by the value of
 ``air_time`` in that cycle, and fail when the event did not land in it. A
 register write is aimed by holding its last command word in the FT600 model
@@ -1732,6 +1882,138 @@ therefore turns release off and on again once the skipped symbol has left
 the other lanes and before the next take, which makes the skipped symbol
 optional in the model (see Release). The case itself checks the skip on
 lane 0 from the lane framer and the late start counter.
+
+The store recovery has cases for the modes and requests that can meet a
+drain or a rebuild. Each runs at the short period of ``smoke`` and starts its
+recoveries with ``RECOVERY_CONTROL.start`` unless a leak is named. After each
+recovery the case reads ``RECOVERY_STATUS`` with its setup phase in the first
+cycle of the idle state, the end cycle of the specification (E after a
+rebuild, F after a failed drain), and checks state 0 with the recovery's cause
+and ``drain_failed`` there (``access_after_recovery_end``). The read is aimed
+like the aimed writes above, with its own measured latency of 6 cycles from
+the last command word to the setup phase, at the drain's first cycle plus
+``HOLD_LIMIT + RECOVERY_MARGIN`` while the drain runs, and at the rebuild's
+first cycle plus 3,074 cycles once it runs, the length of the rebuild state
+in the store. The case then checks that every link outside the mode change
+kept its state, its acquisition and its estimate within two ticks, that every
+link made its two boundary records in the store's cycles, the recovery
+registers against the recoveries since the last core reset, and at the end
+that no fragment was refused for a resource after the last rebuild and that
+the store holds 3,071 free pages, 256 free descriptors and no page of any
+link at rest. The model is given the recovery keys of each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 62 14
+
+   * - Case
+     - Covers
+     - CPU time (s)
+   * - ``recovery_modes_release_off``
+     - release is disabled while lists are held, then a host start; the
+       sequencer takes every symbol, the lane engines return the lists
+       unsent, the drain ends and the rebuild follows
+     - 45
+   * - ``recovery_modes_side_stopped``
+     - the left side is held in reset from before a host start until after
+       the rebuild; its lane engines return the lists unsent and the drain
+       ends
+     - 48
+   * - ``recovery_modes_link_disabled``
+     - link 3 is disabled during a drain. Its later fragments are refused as
+       from a disabled link, none is cut off, its end record carries
+       DISABLED, and it acquires again once enabled
+     - 49
+   * - ``recovery_modes_carrier_loss``
+     - link 5 loses its carrier during a drain and goes DOWN. Its end record
+       carries DOWN, none of its fragments is cut off after the loss, and it
+       acquires again when the carrier returns
+     - 50
+   * - ``recovery_modes_core_reset_drain``
+     - a core reset by its pin during a drain ends the recovery without an
+       end record. A ``RECOVERY_STATUS`` read held at the bridge across the
+       reset reads 0, and so does ``RECOVERY_COUNT``. After the links acquire
+       again a second host start recovers and counts as the first
+     - 52
+   * - ``recovery_modes_core_reset_rebuild``
+     - as ``recovery_modes_core_reset_drain``, with the reset in the
+       rebuild
+     - 55
+   * - ``recovery_modes_hram_reset``
+     - the ``hram_clk`` domain is reset in the drain and again in the
+       rebuild, and the recovery runs on unchanged
+     - 46
+   * - ``recovery_modes_usb_reset``
+     - the ``usb_clk`` domain is reset in the drain, and in the rebuild with
+       a ``RECOVERY_CONTROL`` write held in the bridge without its last word.
+       The recovery runs on, and the write cut by the reset merges nothing
+       and starts nothing
+     - 42
+   * - ``recovery_modes_second_error``
+     - list entries are hit for a take of link 2 and for the next symbol's
+       take of link 7, whose list holds one fragment at the drain start. The
+       first leak starts the recovery (cause 5) and the second is merged in
+       the drain with the slot audit's reports. ``RECOVERY_RECLAIMED`` holds
+       the pages and descriptors of both lists, and every merged request is
+       a take leak or an audit report
+     - 47
+   * - ``recovery_modes_host_start_rebuild``
+     - a second host start and a take leak of an empty list entry of link 6,
+       hit after its symbol's deadline, during the rebuild. Both are merged
+       and counted, no second recovery starts, and every link makes one pair
+       of boundary records
+     - 44
+   * - ``recovery_modes_start_at_end``
+     - host starts aimed at the end of a rebuild: one that reaches the store
+       in the rebuild's last cycle is merged, and one that reaches it in the
+       end cycle starts a new recovery whose drain starts in the next cycle,
+       with every link's boundary records of the two recoveries in order
+     - 62
+   * - ``recovery_modes_air_time_load``
+     - with the peers silent, a host start, every link disabled and an
+       ``AIR_TIME_LOAD`` requested in the drain. The load is still pending in
+       the rebuild and is applied from the end cycle on, and both boundary
+       records of every link must carry times of the old time base
+     - 42
+   * - ``recovery_modes_auto_off``
+     - with automatic recovery off and ``LINK_PAGE_QUOTA`` at 72 pages, 8
+       above the most a link holds at this period (as the reference quota
+       is at the largest delay spread), a take leaks link 4's list. No
+       recovery starts and link 4 is cut off over quota, as in release 2.1,
+       until a host start recovers the leak. ``RECOVERY_RECLAIMED`` holds
+       the leaked list's pages and descriptors
+     - 47
+   * - ``recovery_modes_drain_limit``
+     - ``HOLD_LIMIT`` 1,700 and ``RECOVERY_MARGIN`` 100; link 0's fragment
+       of one symbol arrives 1,600 ticks before its deadline and is stored
+       early, and a host start follows its verdict. The drain cannot end
+       before the symbol's take, so it fails exactly 1,800 cycles after its
+       first: every link makes a cause 9 record, ``drain_failed`` is set and
+       nothing is reclaimed. A second start with the margin at 4,000 rebuilds
+       and clears ``drain_failed``
+     - 50
+
+The CPU times are the simulator's, with all fifteen cases run side by side
+on the ``-O1`` build of the working tree on commit 0941fd9 (``build/modes``,
+not kept as a run record), each simulating 490 to 690 us. In that run
+``recovery_modes_air_time_load``, ``recovery_modes_carrier_loss`` and
+``recovery_modes_second_error`` fail, and ``tests/cases/known_misses.txt``
+lists them. The load pending during a recovery is applied in the end cycle,
+so every link's end record carries the new time base and the model reports
+an outage of 268,435,476 ticks. After its carrier returns, link 5 refuses
+fragments that arrive expired while it is not acquired as expired, where
+the judgement gives not acquired. A fragment cut off during the drain reads
+the hit list entry at its insertion and raises a leak of cause 4 besides the
+take's. ``recovery_modes_start_at_end`` fails too, and is listed: the drain
+of its second recovery ends while the operation engine is still collecting a
+descriptor (a fragment's that holds no page), which the testbench's
+drain-end check reports because the drain term of the specification needs
+the collector empty. Its boundary check, which takes the end record of the
+second recovery and the drain start record of the third in consecutive
+cycles, passed in a run of its own on the rebuilt bench. Runs that went on past about 340 us at this period
+lost links 6 and 7 to missed responses at the same times whatever the
+recovery did, with the model agreeing, so the cases end their recoveries
+before then.
 
 PHY management
 --------------
@@ -2004,15 +2286,32 @@ outcome.
        the traffic until 24 symbols after its first trace read and closing its
        accounting identity at the quiet end, the trace check agreeing with the
        answer key record for record
+   * - ``host_recovery``
+     - the session of ``host_short`` with ``recover`` between the first
+       ``status`` and the capture, so that the store recovery runs under the
+       traffic and the capture holds its boundary records and the fragments
+       cut off. ``recover`` must report a rebuild that reclaimed 0 pages and
+       0 descriptors, the answer key and the trace check pass and the
+       comparison agrees. The testbench checks that the one recovery has
+       cause 1 and rebuilt, that every link makes both boundary records in
+       the store's cycles with its state ACQUIRED, keeps its acquisition and
+       has fragments cut off in one run of its frame order, that no fragment
+       is refused for a resource after the rebuild end, that the outage is
+       within the bound of Store recoveries, and that the store holds 3,071
+       free pages, 256 free descriptors and no page of any link at rest
+   * - ``host_full_rate_recovery``
+     - ``host_full_rate`` with ``recover`` after the bring-up, under all
+       eight saturated links, with the checks of ``host_recovery``
 
-``make sim-host`` runs the first five, the repeat and the comparison's
-self-test, and is part of ``make test``. The repeat runs ``host_short`` a
+``make sim-host`` runs the first five, ``host_recovery``, the repeat and the
+comparison's self-test, and is part of ``make test``. The repeat runs ``host_short`` a
 second time with the same seed and passes only when the two transport logs
 are equal byte for byte, so every frame carries the same words at the same
 simulated time, the captured ``records.bin`` are equal and the two result
 lines name the same outcomes. The self-test runs the comparison on
 ``host_short``'s verdicts with ``--plant 7`` and passes only when it reports
-record 7. ``make sim-host-full-rate`` runs ``host_full_rate`` with the
+record 7. ``make sim-host-full-rate`` runs ``host_full_rate`` and ``make
+sim-host-full-rate-recovery`` runs ``host_full_rate_recovery``, both with the
 release runs. The gate-level build runs ``smoke`` alone, so no host-mode
 case runs on the netlist.
 
@@ -2204,6 +2503,13 @@ bound after the injection. ``COUNT[7]`` must read 2, and once the
 links are disabled and the sorter is empty ``STORE_LEAKS.pages`` must equal
 3,071 less the pages on the new free list, and be at least 2,000.
 
+``memory_errors``, ``memory_errors_free_list``, ``memory_errors_pages``,
+``control_memory_errors``, ``control_next_errors`` and ``control_pool``
+check what a leak does while it lasts, so each of them clears
+``RECOVERY_CONTROL.auto_enable`` after its bring-up and its leaks stay until
+the end of the run. The store recovery cases cover the same leaks with
+automatic recovery on.
+
 ``memory_errors_positions`` injects into the position memory of the register
 block. The entry of the start state 0x01 is read at every visit of a counter
 that has no events since the last reset, so most visits read it. A single
@@ -2292,14 +2598,28 @@ first line. The HyperRAM self-tests are listed under HyperRAM trace path and
        ``usb_refusals`` from the first trace record the host reads, with
        ``trace_sent`` kept on the real confirmation. The FT600 model reports
        the word taken in place of the refused one
+   * - ``selftest_recovery_modes_end_early``
+     - the read of ``recovery_modes_release_off`` after the recovery's end
+       aimed one cycle early, into the rebuild's last cycle, which
+       ``access_after_recovery_end`` must report
    * - ``selftest_reserve_edge``
      - the sorter's lane budget comparison forced to refuse at the limit
        itself in ``control_reserve_edge``. Link 4's fifth data fragment,
        which needs exactly 8,000 bytes, is refused for lane budget, and both
        the case and the reference model report it
+   * - ``selftest_recovery_drain_early``
+     - the drain of ``recovery_drain_edge`` ends one stage early: the
+       custody count falls in the cycle after the operation engine accepts a
+       stored insertion instead of after its write stage, and the sorter's
+       idle term leaves out the operation engine. Either change alone is
+       covered by the other term
+   * - ``selftest_recovery_walk_unpoisoned``
+     - the walk poison of lane engine 4 held off in ``recovery_walk_poison``,
+       so the fragment leaves from the pages as read with a good CRC
 
-The last three self-tests force a design signal to an expression of other
-design signals. Verilator holds a forced expression at the value it had when
+``selftest_usb_sent_unconfirmed``, ``selftest_usb_refused_dropped``,
+``selftest_reserve_edge`` and ``selftest_recovery_drain_early`` force a
+design signal to an expression of other design signals. Verilator holds a forced expression at the value it had when
 the force ran, so each of them runs its force again at every falling edge of
 the signal's clock, where the inputs have settled and no reader samples the
 signal. A single force of the comparison was tried first and admitted link

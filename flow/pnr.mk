@@ -83,9 +83,9 @@ seed-checks:
 RELEASE_DIR = $(BUILD)/release
 RELEASE_FLOW := ooc seeds crossings lvds-skew seed-checks sim-gate sim-gate-selftest
 RELEASE_SIMS := coverage sim-xcheck
-RELEASE_TB_SIMS := sim-full-rate sim-host-full-rate
+RELEASE_TB_SIMS := sim-full-rate sim-host-full-rate sim-full-rate-recovery sim-host-full-rate-recovery
 
-# The two full-rate cases share one testbench build, and two make runs that
+# The full-rate cases share one testbench build, and two make runs that
 # build it at once spoil each other's precompiled headers, so they start once
 # it is built.
 release-runs:

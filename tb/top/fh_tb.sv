@@ -202,6 +202,7 @@ module fh_tb;
 `ifndef FH_GATE
   `include "fh_tb_inject.svh"
 `endif
+  `include "fh_tb_recovery.svh"
   `include "cases.svh"
 
 endmodule

@@ -120,7 +120,7 @@
   endfunction
 
   function automatic string host_register_name(input int address);
-    string names[$] = '{"CONTROL", "SOFT_RESET", "AIR_TIME_LOAD", "ECC_INJECT"};
+    string names[$] = '{"CONTROL", "SOFT_RESET", "AIR_TIME_LOAD", "ECC_INJECT", "RECOVERY_CONTROL", "RECOVERY_MARGIN"};
     foreach (reg_order[k]) names.push_back(reg_order[k]);
     foreach (names[k]) if (reg_address(names[k]) == address) return names[k];
     return "";

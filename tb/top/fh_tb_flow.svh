@@ -489,6 +489,11 @@
     return 'h400 + 4 * (word - 160);
   endfunction
 
+  string recovery_end_names[11] = '{"RECOVERY_STATUS", "RECOVERY_COUNT", "RECOVERY_RECLAIMED", "RECOVERY_CUTOFF[0]",
+                                   "RECOVERY_CUTOFF[1]", "RECOVERY_CUTOFF[2]", "RECOVERY_CUTOFF[3]",
+                                   "RECOVERY_CUTOFF[4]", "RECOVERY_CUTOFF[5]", "RECOVERY_CUTOFF[6]",
+                                   "RECOVERY_CUTOFF[7]"};
+
   task automatic read_end_registers();
     logic [31:0] value;
     logic [31:0] values[$];
@@ -537,6 +542,12 @@
         class_count[link][k] = counters[160 + 8 * link + k];
         text = {text, $sformatf(", \"CLASS_COUNT[%0d][%0d]\": %0d", link, k, class_count[link][k])};
       end
+    // store recovery status and cut-off counts
+    addresses.delete();
+    foreach (recovery_end_names[k])
+      addresses.push_back(k < 3 ? regmap_address(recovery_end_names[k]) : 'h0E0 + 4 * (k - 3));
+    reg_read_many(addresses, values);
+    foreach (recovery_end_names[k]) text = {text, $sformatf(", \"%s\": %0d", recovery_end_names[k], values[k])};
     if (counters[128 + 3] != 0) error($sformatf("%0d released refusals counted", counters[128 + 3]));
     // every record refused at admission is counted, as lost to a full FIFO
     // or to a full ring
@@ -589,7 +600,7 @@
       $fwrite(fd, "%s{\"link\": %0d, \"delay_ps\": %0d, \"ppm\": %0d, \"respond\": %s}",
               comma(link == 0), link, peer[link].rx_delay_ps, peer[link].ppm,
               json_bool(respond_taken ? respond_config[link] : peer[link].respond));
-    $fwrite(fd, "], \"expect_no_drop\": %s, \"events\": [", json_bool(expect_no_drop));
+    $fwrite(fd, "], \"expect_no_drop\": %s, %s\"events\": [", json_bool(expect_no_drop), recovery_config());
     // events in time order, stable for equal times
     foreach (events[k]) begin
       int position = ordered.size();

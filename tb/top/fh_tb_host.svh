@@ -75,7 +75,7 @@
 
   function automatic bit listed_register(input string name);
     return name == "CONTROL" || name == "SOFT_RESET" || name == "AIR_TIME_LOAD" || name == "ECC_INJECT"
-           || list_parameters;
+           || name == "RECOVERY_CONTROL" || name == "RECOVERY_MARGIN" || list_parameters;
   endfunction
 
   task automatic reg_write(input string name, input logic [31:0] value);

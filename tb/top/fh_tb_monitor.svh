@@ -193,14 +193,27 @@
   logic [7:0]  fragment_reason[8][$];
   logic [7:0]  fragment_flags[8][$];
   bit          any_stored = 1'b0;
-  int          reason_count[8][16];
+  int          reason_count[8][32];
   // fragment records by class (0 data, 1 control) since the last core reset:
   // reasons, and the late, early, expired and stored flags
-  int          class_reason[8][2][16];
+  int          class_reason[8][2][32];
   int          class_flag[8][2][4];
   logic [31:0] fragment_seq[8][$];
   bit          fragment_control[8][$];
   int          exchange_count[8][5];
+
+  // store recovery boundary records and other link event records, per link
+  typedef struct {
+    int          cause;
+    int          frames;
+    logic [31:0] air;
+    logic [1:0]  state;
+    longint      time_ps;
+  } boundary_t;
+
+  boundary_t   boundary;
+  boundary_t   boundaries[8][$];
+  int          state_changes[8];
 
   function automatic void load_taken(input longint load_ps);
     if (any_stored && last_take_ps >= load_ps) error("air_time loaded before the last held symbol was taken");
@@ -226,6 +239,7 @@
       foreach (class_reason[link][c, k]) class_reason[link][c][k] = 0;
       foreach (class_flag[link][c, k]) class_flag[link][c][k] = 0;
       foreach (exchange_count[link][k]) exchange_count[link][k] = 0;
+      state_changes[link] = 0;
     end
 
   function automatic void tap_record(input logic [127:0] record, input bit admitted = 1'b1);
@@ -253,14 +267,14 @@
     end
     case (record[7:4])
       4'd1: begin
-        reason_count[link][record[19:16]]++;
+        reason_count[link][record[20:16]]++;
         fragment_arrival[link].push_back(record[95:64]);
         fragment_deadline[link].push_back(record[127:96]);
         fragment_reason[link].push_back(record[23:16]);
         fragment_flags[link].push_back(record[15:8]);
         fragment_seq[link].push_back(record[63:32]);
         fragment_control[link].push_back(record[12]);
-        class_reason[link][record[12]][record[19:16]]++;
+        class_reason[link][record[12]][record[20:16]]++;
         for (int k = 0; k < 4; k++) if (record[8 + k]) class_flag[link][record[12]][k]++;
         if (record[23:16] == 8'd8)
           error($sformatf("link %0d seq %0d refused as released", link, record[63:32]));
@@ -283,7 +297,18 @@
       end
       4'd3: begin
         link_state[link] = record[9:8];
-        if (record[9:8] == 2'd3) link_acquired_ps[link] = now_ps();
+        // a store recovery boundary carries the state unchanged
+        if (record[23:16] >= 8'd7 && record[23:16] <= 8'd9) begin
+          boundary.cause   = int'(record[23:16]);
+          boundary.frames  = int'(record[47:32]);
+          boundary.air     = record[95:64];
+          boundary.state   = record[9:8];
+          boundary.time_ps = now_ps();
+          boundaries[link].push_back(boundary);
+        end else begin
+          state_changes[link]++;
+          if (record[9:8] == 2'd3) link_acquired_ps[link] = now_ps();
+        end
       end
       default: error($sformatf("trace record of unknown type %032h", record));
     endcase

@@ -1,11 +1,11 @@
 # host-mode cases: the testbench and the host tool over two named pipes
-HOST_CASES := host_short host_late_edge host_drop_word host_phy_down host_acquire_limit
+HOST_CASES := host_short host_late_edge host_drop_word host_phy_down host_acquire_limit host_recovery
 HOST_SEED ?= 1
 HOST_DIR := $(TB_BUILD)/host
 HOST_TOOL := host/fh-host $(wildcard host/fhhost/*.py)
 HOST_SCRIPTS := tb/top/run_host_case.sh tb/top/compare_verdicts.py
 
-.PHONY: sim-host sim-host-full-rate
+.PHONY: sim-host sim-host-full-rate sim-host-full-rate-recovery
 
 $(HOST_DIR)/%/result: $(TB_BIN) $(TB_MODEL) $(HOST_TOOL) $(HOST_SCRIPTS) tests/cases/%.fhs $(wildcard tests/cases/host_board*.json)
 	tb/top/run_host_case.sh $(TB_BIN) $* $(HOST_DIR)/$* $(HOST_SEED)
@@ -57,4 +57,7 @@ sim-host: $(HOST_RESULTS)
 	@$(call host_judge,$(HOST_RESULTS))
 
 sim-host-full-rate: $(HOST_DIR)/host_full_rate/result
+	@$(call host_judge,$<)
+
+sim-host-full-rate-recovery: $(HOST_DIR)/host_full_rate_recovery/result
 	@$(call host_judge,$<)

@@ -9,7 +9,7 @@ TB_SELFTESTS := $(filter selftest_%,$(TB_CASES))
 TB_FIRST := trace_readout_ms hram_capture_sweep mdio_phys
 # host-mode cases need the host tool at the pipes and run from host.mk
 TB_HOST_CASES := $(filter host_%,$(TB_CASES))
-TB_SHORT := $(TB_FIRST) $(filter-out $(TB_FIRST) full_rate trace_readout_full $(TB_SELFTESTS) $(TB_HOST_CASES),$(TB_CASES))
+TB_SHORT := $(TB_FIRST) $(filter-out $(TB_FIRST) full_rate full_rate_recovery trace_readout_full $(TB_SELFTESTS) $(TB_HOST_CASES),$(TB_CASES))
 
 TB_RTL := rtl/core/fh_pkg.sv $(sort $(wildcard rtl/common/*_pkg.sv)) \
   $(sort $(wildcard rtl/cells/chip/*.sv)) \
@@ -22,12 +22,12 @@ TB_BENCH := tb/shell/ecp5_prims_sim.sv tb/top/fh_tb_pkg.sv tb/top/rgmii_peer.sv 
 TB_HEADERS := $(wildcard tb/top/*.svh) $(wildcard tests/cases/*.svh)
 TB_MODEL := $(wildcard model/fhmodel/*.py)
 
-.PHONY: sim sim-full-rate sim-selftest sim-xcheck tb-build FORCE
+.PHONY: sim sim-full-rate sim-full-rate-recovery sim-selftest sim-xcheck tb-build FORCE
 
 # the case list is compiled in and each case is chosen with +case; the list
 # is rewritten only when it changes, so that a removed case also rebuilds.
 # Each make run writes its own temporary file, since runs side by side (the
-# two full-rate cases of the release runs) all remake this target.
+# full-rate cases of the release runs) all remake this target.
 $(TB_BUILD)/cases.svh: FORCE
 	mkdir -p $(TB_BUILD)
 	{ for c in $(TB_CASES); do \
@@ -80,6 +80,9 @@ sim-selftest: $(addprefix $(TB_BUILD)/,$(addsuffix /result,$(TB_SELFTESTS)))
 
 sim-full-rate: $(TB_BUILD)/full_rate/result
 	@grep -q "^full_rate PASS " $<
+
+sim-full-rate-recovery: $(TB_BUILD)/full_rate_recovery/result
+	@grep -q "^full_rate_recovery PASS " $<
 
 
 sim: $(addprefix $(TB_BUILD)/,$(addsuffix /result,$(TB_SHORT)))

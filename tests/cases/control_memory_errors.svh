@@ -49,6 +49,8 @@
     peer[5].control_count = 2;
     release_off_at_end = 1'b1;
     bring_up();
+    // the lost lists stay until a core reset, as in release 2.1
+    recovery_auto_off();
     wait_state(8'hFF, 2'd3, 200.0);
     start_peers();
     wait_periods(1);

@@ -38,6 +38,8 @@
     expect_no_drop = 1'b0;
     release_off_at_end = 1'b1;
     bring_up();
+    // the discarded descriptors stay lost until a core reset, as in release 2.1
+    recovery_auto_off();
     wait_state(8'hFF, 2'd3, 200.0);
     start_peers();
     while (!`FH_SORTER.free_list.fresh[8]) wait_us(5.0);

@@ -44,6 +44,8 @@
 
     fast_profile();
     bring_up();
+    // the leaks stay until a core reset, as in release 2.1
+    recovery_auto_off();
     wait_state(8'hFF, 2'd3, 200.0);
     start_peers();
     inject_free(1'b0);

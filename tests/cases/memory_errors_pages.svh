@@ -16,6 +16,8 @@
 
     fast_profile();
     bring_up();
+    // the kept chain stays until a core reset, as in release 2.1
+    recovery_auto_off();
     wait_state(8'hFF, 2'd3, 200.0);
     start_peers();
     wait_periods(1);
