@@ -5,7 +5,7 @@ HOST_DIR := $(TB_BUILD)/host
 HOST_TOOL := host/fh-host $(wildcard host/fhhost/*.py)
 HOST_SCRIPTS := tb/top/run_host_case.sh tb/top/compare_verdicts.py
 
-.PHONY: sim-host sim-host-full-rate
+.PHONY: sim-host sim-host-full-rate sim-host-full-rate-recovery
 
 $(HOST_DIR)/%/result: $(TB_BIN) $(TB_MODEL) $(HOST_TOOL) $(HOST_SCRIPTS) tests/cases/%.fhs $(wildcard tests/cases/host_board*.json)
 	tb/top/run_host_case.sh $(TB_BIN) $* $(HOST_DIR)/$* $(HOST_SEED)
@@ -89,4 +89,7 @@ sim-host: $(HOST_RESULTS)
 	@$(call host_judge,$(HOST_RESULTS))
 
 sim-host-full-rate: $(HOST_DIR)/host_full_rate/result
+	@$(call host_judge,$<)
+
+sim-host-full-rate-recovery: $(HOST_DIR)/host_full_rate_recovery/result
 	@$(call host_judge,$<)
