@@ -1549,7 +1549,7 @@ and the host-mode cases
 plants a fault and passes only when the run fails with the message named in
 its first line. A case listed in
 ``tests/cases/known_misses.txt`` must fail and is reported as a miss. It
-lists the four host-mode cases that carry traffic (Host mode).
+lists three store recovery cases (Store recovery mode cases).
 
 The testbench is built once, by Verilator into ``build/tb/obj`` with
 ``TB_JOBS`` (8) compile jobs, and every case runs on that build. Its C++ is
@@ -1756,15 +1756,18 @@ sim-full-rate-recovery`` runs it, and so do the release runs.
        any link. Every symbol stored whole leaves whole, the leaked one as a
        count-0 mark, and the model agrees on every fragment
 
-In a working-tree run on commit 0941fd9 (``build/fullrate``, not kept as a
-run record) ``full_rate_recovery`` passed in 294 s of simulator time beside
-two host-mode cases, and ``full_rate`` passed on the same RTL in 241 s. The
+In a run on the working tree that became commit 77232ff (``build/fullrate``,
+not kept as a run record) ``full_rate_recovery`` passed in 243 s of simulator
+time beside three host-mode cases, and ``full_rate`` passed on the same RTL
+in 241 s in an earlier build of that tree. The
 take of slot 16 at ``air_time`` 63,482 started the recovery with cause 5, the
 drain took 8,804 ticks and the outage between the boundary records 11,878
 ticks against the bound of 16,630. The slot audit's request came during the
 drain and was merged, and the rebuild reclaimed 136 pages and 8
 descriptors. 209 of the 1,664 fragments judged were cut off (26 or 27 a
-link), the worst insertion took 359 ticks, every link held at most 374 pages
+link), the worst insertion took 359 ticks, the fewest free pages outside the
+recovery were 289 (the free count restarts from zero in the rebuild), every
+link held at most 374 pages
 before the leak and after the recovery (link 6 167), and the model agreed on
 every fragment with the outage it derived.
 
@@ -2038,9 +2041,10 @@ on the ``-O1`` build of the working tree on commit 0941fd9 (``build/modes``,
 not kept as a run record), each simulating 490 to 690 us. In that run
 ``recovery_modes_air_time_load``, ``recovery_modes_carrier_loss`` and
 ``recovery_modes_second_error`` fail, and ``tests/cases/known_misses.txt``
-lists them. The load pending during a recovery is applied in the end cycle,
-so every link's end record carries the new time base and the model reports
-an outage of 268,435,476 ticks. After its carrier returns, link 5 refuses
+lists them. The load pending during a recovery was applied in the end cycle,
+so every link's end record carried the new time base and the model reported
+an outage of 268,435,476 ticks. Commit e609535 holds the load two cycles
+beyond the recovery, the case passes on it and is no longer listed. After its carrier returns, link 5 refuses
 fragments that arrive expired while it is not acquired as expired, where
 the judgement gives not acquired. A fragment cut off during the drain reads
 the hit list entry at its insertion and raises a leak of cause 4 besides the
@@ -2384,8 +2388,8 @@ result line names each outcome.
      - ``host_full_rate`` with ``recover`` after the bring-up, under all
        eight saturated links, with the checks of ``host_recovery``
 
-``make sim-host`` runs every case of the table except ``host_full_rate``,
-``host_recovery`` and ``host_full_rate_recovery``, and also the repeat, the
+``make sim-host`` runs every case of the table except ``host_full_rate``
+and ``host_full_rate_recovery``, and also the repeat, the
 comparison's self-test and the wrap self-test, and is part of
 ``make test``. The repeat runs ``host_short`` a second time with the same
 seed and passes only when the two transport logs are equal byte for byte,
@@ -2398,10 +2402,8 @@ only when both report record 7. The wrap self-test runs ``host_ring_wrap``
 with a copy of the tool in ``build/.../host/wrap_plant`` whose pointer unwrap
 returns the 20-bit value as read, and passes only when that session fails
 with the capture's identity open. ``make sim-host-full-rate`` runs
-``host_full_rate`` with the release runs. ``host_recovery`` and ``host_full_rate_recovery``
-have not yet been run to their end on the merged design, so neither is in
-``make sim-host`` or the release runs' passing list (README, known issues),
-and ``make sim-host-full-rate-recovery`` runs the second. The gate-level build runs
+``host_full_rate`` and ``make sim-host-full-rate-recovery`` runs
+``host_full_rate_recovery``, both with the release runs. The gate-level build runs
 ``smoke`` alone, so no host-mode case runs on the netlist.
 
 Ring pointer preset
@@ -2462,6 +2464,17 @@ link's state before its first link event from the start snapshot (Host
 tool manual, Trace check). The peers of ``host_ring_wrap`` therefore send
 only from the tool's link enable on, as the testbench sees it in the host
 words, so that no record of a link comes before its first link event.
+
+The host-mode recovery cases were run on the working tree that became
+commit 77232ff (``build/fullrate``, not kept as a run record), four cases at a
+time. ``host_recovery`` passed in 241 s of simulator time, against 217 s for
+``host_short`` in the same run. ``recover`` found the recovery idle 125.2 us
+after its start with 8 fragments cut off on every link, the outage was 5,553
+ticks against a bound of 8,160, and the comparison agreed on all 1,491
+records. ``host_full_rate_recovery`` passed in 527 s. Its recovery was idle
+249.0 us after the start with 26 fragments cut off on every link, the outage
+was 11,633 ticks against 16,630, and the comparison agreed on all 3,839
+records.
 
 Runs
 ~~~~

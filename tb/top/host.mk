@@ -1,5 +1,5 @@
 # host-mode cases: the testbench and the host tool over two named pipes
-HOST_CASES := host_short host_late_edge host_drop_word host_phy_down host_acquire_limit host_ring_wrap
+HOST_CASES := host_short host_late_edge host_drop_word host_phy_down host_acquire_limit host_ring_wrap host_recovery
 HOST_SEED ?= 1
 HOST_DIR := $(TB_BUILD)/host
 HOST_TOOL := host/fh-host $(wildcard host/fhhost/*.py)

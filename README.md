@@ -89,8 +89,7 @@ descriptors (a drain, then a rebuild of the free list and the descriptor
 pool), adds the slot audit and the walk poison, and keeps every link's
 acquisition, the time base, the egress and the trace through a recovery.
 It is built and merged on main but not yet closed at full size: the release
-runs of 2.2 have not been made, and the two full-rate recovery cases have
-not yet run to their end. Release 2.1 below stays the last closed release.
+runs of 2.2 have not been made. Release 2.1 below stays the last closed release.
 
 | Deliverable | State | Run, commit |
 |---|---|---|
@@ -100,8 +99,8 @@ not yet run to their end. Release 2.1 below stays the last closed release.
 | RTL | recovery sequencer, custody count and rebuild in `fh_store`, frame-order cut-off, custody flag and boundary records in the links, strobe and status ports of `fh_sorter`, slot audit unit, walk poison, held `AIR_TIME_LOAD`, automatic recovery on at reset; lint clean | 8e62d65, e609535 |
 | out-of-context units | store 89.1 MHz, link 107.5 MHz, slot audit 137.3 MHz (181 LUT4), all against 66.7; sorter 7,108 LUT4 and 9 block RAMs against the bar of 7,249 and 9, 70.7 MHz; egress side RTL unchanged, not rerun | ooc-15, 0941fd9 |
 | reference model and host tool | recovery rules, `status`, `trace decode`, `trace check` and `recover`; 68 model and 44 host unit tests written from the manuals by another hand, all 95 model variants caught | CI |
-| top-level cases | 23 short recovery cases and 3 self-tests in `make sim`; 4 listed misses (known issues) | CI |
-| full rate | `full_rate_recovery`, `host_recovery` and `host_full_rate_recovery` written, not yet run to their end, and not in CI | none |
+| top-level cases | 23 short recovery cases and 3 self-tests in `make sim`; 3 listed misses (known issues) | CI |
+| full rate | `full_rate_recovery` passes with the model agreeing on every fragment: a list entry lost at a take on all eight saturated links, outage 11,878 ticks against the bound of 16,630, 209 fragments cut off in one run per link, worst insertion 359 ticks, 136 pages and 8 descriptors reclaimed, every link acquired; `host_full_rate_recovery` passes with `trace check` agreeing with the answer key on all 3,839 records; `host_recovery` (in CI) on all 1,491 | `runs/full-rate-07`, working tree of 77232ff |
 | open checks of the release 2.1 review | `host_ring_wrap` crosses the 20-bit wrap from a testbench preset; the comparison counts undetermined and damaged records; no literal register address left in the testbench, checked; the 17-cycle recovery read bound monitored at the top level; the held-back walk-copy write reached in the store testbench only | cases-03, 9fb307f |
 | reset trees for the far reset fan-outs | reset stages for both egress sides, the event crossings' sources and the HyperRAM side: all four seeds of the release 2.1 RTL meet every clock with no reset net as the worst path of `sclk_left`, `sclk_right` or `hram_clk` (`sclk_left` 181.59 MHz on seed 1); on the merged release 2.2 design seeds 2 to 4 meet every clock (record `runs/pnr-19`) | pnr-18, 366baa6; pnr-19, 1f7efc6 |
 | planted faults | rows M006 to M015 drawn on the recovery lines, each caught by the store, sorter or link testbench | 81b14f6 |
@@ -216,7 +215,7 @@ its run and commit; the run records are in `runs/`.
 | Host mode of the testbench | The comparison reports the tool's undetermined and damaged records and accepts an undetermined one only where the testbench's own records leave it open (a fragment within 512 ticks before a link event that no response caused, an exchange without stamps, a link whose history the capture cannot know). It does not check the tool's judgement of such a record under the other link state. The two bring-up failure cases have no answer key run, and `host_drop_word` skips the record comparison by design. The bench types the parameter reset values a second time, the FT600 model's hold has no bound, so TXE# never rises from a full buffer in host mode, only from its random pulses, and host mode cannot run on the netlist. The late-rule plant re-forces an internal signal at every falling clock edge. The PHY links come up at fixed times (40 us plus 5 us per link), the remote ends end a run by dropping their links so that the capture finds a quiet end, and the only top-level capture across the pointer wrap (`host_ring_wrap`) reaches it through a testbench preset of every count of the trace path, written through hierarchical names. Its equivalence with a ring that has passed 1,048,128 records rests on the argument of the verification manual, and the HyperRAM below `W` holds no old records. |
 | Lane training on start-up | The first host-mode runs (host-01, commit 22f2f89) found the lanes leaving training as soon as `release_enable` was set, so a start-up written together with it, as the tool's bring-up does, left the pool board without training. Commit c651d73 gates the lanes with the start-up flags, as the specification's egress lane rule requires; the testbench's own flows had always written the two apart, so no earlier case saw it. |
 | Register map | The map is the source of the register block's decode, resets and field positions, the host table and every register address of the testbench, through `reg_address`, `regmap_element` and `regmap_name` of the generated `fh_tb_regmap.svh` and the package constants in `fh_tb_xcheck.sv` and `tb_regs.sv`. The check finds a literal address in the testbench by its form (12-bit or unsized hex of up to three digits, or the address word after a host command word), so an address written as a decimal number would pass it. `usb_host` reads the first word address that the map leaves undefined (0x0C4) where it read 0x0F0, which the map now gives to `RECOVERY_CUTOFF[4]`. The check reads `fh_regs.sv` as text under its present coding conventions, compares the reset values of read-only status registers (such as `STATUS`) only with the manual, compares field bit ranges but not their meanings, and does not check the counter indices of `fh_pkg` or the power-of-two alignment that the counter decode assumes. Building the map found two rows of the manual wrong (the reset value of `STATUS` and the width of `TRACE_RING_FILL`), both corrected. `fh_regs` grew by 7 LUT4 with the package constants and is proved equal to the version before. |
-| Store recovery (release 2.2) | Four cases are listed misses: `recovery_modes_air_time_load` (a pending load was applied in the end cycle, so the end records carried the new time base; commit e609535 holds the load two more cycles, and the case has not been rerun on it), `recovery_modes_carrier_loss` (the link judge refuses a stale fragment of a link that is not acquired as expired, where the specification and the model give not acquired; a disagreement older than the recovery, found by this case and not fixed), `recovery_modes_second_error` (a fragment cut off during the drain reads the damaged list entry at its trace-only insertion and raises a second leak event, which is merged; not fixed, because the sorter testbench plants its cause-4 leak on such an insertion) and `recovery_modes_start_at_end` (the drain ended while the collector held a cut-off fragment's descriptor; the sorter's `drain_idle` has no collector term, which the custody terms make safe, but the specification names it). `full_rate_recovery`, `host_recovery` and `host_full_rate_recovery` have not run to their end, so findings 24 and 25 are not closed at full rate and no capture through a recovery has been judged by `trace check` at the top level. The wait for pages of finding 26 is not reached: the store cuts a fragment off with no space once the free list is empty, so `recovery_free_list` starts its recovery with fewer than 17 pages free and no word waited more than 17 cycles. `recovery_audit` plants a descriptor whose page count is one smaller with good check bits, not a descriptor dropped from its list, because the model has no event to excuse the mark such a drop sends. The slot audit reports each lost slot once, so a leak kept by a failed drain is not retried without a host start. Every insertion or take that reads an uncorrectable list entry raises a leak event, also for an entry without a list. A cut-off fragment's trace-only insertion keeps `drain_idle` low for about five cycles, which the derived drain bound leaves out; the reference model allows 34 ticks of return tail over it and accepts reason 13 or 14 in place of 16 near a flush or a link buffer error. The full-quota check after a recovery is weak in the short profile, whose quota never binds (`recovery_modes_auto_off` lowers it to 72 pages). In the mode cases links 6 and 7 lost acquisition to missed responses at about 350 us whatever the recovery did, and after a recovery links held 58 to 64 pages at peak against 48 before; neither was examined. `STORE_LEAKS` keeps its counts after a rebuild. A `hram_clk` reset during a recovery can discard its boundary records. `make model` took 6 min 52 s on a loaded machine against its five-minute limit, and `make model-mutants` now takes 7 to 14 minutes. |
+| Store recovery (release 2.2) | Three cases are listed misses: `recovery_modes_carrier_loss` (the link judge refuses a stale fragment of a link that is not acquired as expired, where the specification and the model give not acquired; a disagreement older than the recovery, found by this case and not fixed), `recovery_modes_second_error` (a fragment cut off during the drain reads the damaged list entry at its trace-only insertion and raises a second leak event, which is merged; not fixed, because the sorter testbench plants its cause-4 leak on such an insertion) and `recovery_modes_start_at_end` (the drain ended while the collector held a cut-off fragment's descriptor; the sorter's `drain_idle` has no collector term, which the custody terms make safe, but the specification names it). `recovery_modes_air_time_load` found a pending load applied in the end cycle, which put the end records in the new time base; commit e609535 holds the load two more cycles and the case passes on it. The full-rate recovery cases ran once, on a working tree before the load fix of e609535 (`runs/full-rate-07`), not in a release run, and no self-test plants a fault that their checks must report. The wait for pages of finding 26 is not reached: the store cuts a fragment off with no space once the free list is empty, so `recovery_free_list` starts its recovery with fewer than 17 pages free and no word waited more than 17 cycles. `recovery_audit` plants a descriptor whose page count is one smaller with good check bits, not a descriptor dropped from its list, because the model has no event to excuse the mark such a drop sends. The slot audit reports each lost slot once, so a leak kept by a failed drain is not retried without a host start. Every insertion or take that reads an uncorrectable list entry raises a leak event, also for an entry without a list. A cut-off fragment's trace-only insertion keeps `drain_idle` low for about five cycles, which the derived drain bound leaves out; the reference model allows 34 ticks of return tail over it and accepts reason 13 or 14 in place of 16 near a flush or a link buffer error. The full-quota check after a recovery is weak in the short profile, whose quota never binds (`recovery_modes_auto_off` lowers it to 72 pages). In the mode cases links 6 and 7 lost acquisition to missed responses at about 350 us whatever the recovery did, and after a recovery links held 58 to 64 pages at peak against 48 before; neither was examined. `STORE_LEAKS` keeps its counts after a rebuild. A `hram_clk` reset during a recovery can discard its boundary records. `make model` took 6 min 52 s on a loaded machine against its five-minute limit, and `make model-mutants` now takes 7 to 14 minutes. |
 | Memory errors | Since release 2.2 the leaks of release 2.1 (an uncorrectable list-table, next-descriptor or free FIFO entry, a descriptor whose page copy also fails, an abandoned free list) raise a leak event and, with automatic recovery on (its reset value), are ended by a store recovery; each kind is injected under traffic and recovered in a `recovery_*` case, where the store is whole again (3,071 pages, 256 descriptors) and every link keeps its acquisition and estimate. The cases of release 2.1 (`memory_errors*`, `control_memory_errors`, `control_next_errors`, `control_pool`) turn automatic recovery off and keep their meaning. An uncorrectable next-page pointer of the walk copy now poisons the rest of its fragment (`recovery_walk_poison`, with `selftest_recovery_walk_unpoisoned`). With automatic recovery off, an uncorrectable list-table or next-descriptor entry still leaks about 139 pages of one link until a host start or a core reset. When both descriptor copies fail the payload is read from the damaged page fields and the kept pages count against the link's quota until a rebuild or a core reset. With automatic recovery off, after an abandoned free list the store runs on the pages held at that moment until a host start or a core reset (in `memory_errors_free_list` 41 pages, 68 fragments cut off, insertions up to 557 ticks, so that case lifts the 512-tick bound). The 17-cycle bound on the recovery read, and the lookup rate of at most 8 + W/2 in W cycles that it rests on, are checked in every top-level case (the read waits 1 cycle in `memory_errors_pages`, run cases-03), and `selftest_recovery_delay` shows the bound check failing on a read held back 20 cycles. The held-back walk-copy write cannot happen at the top level while that bound holds: no word is admitted once the failed page, the last one popped, is allocated, so the cut-off or aborted chain that the specification gives as its cause cannot end at that page, and a chain that the sorter returns takes far longer than 17 cycles. The store testbench reaches it only with the read held back beyond the bound (5 times per seed, run cases-03) and checks the successor read and the walk copy afterwards. An error in the page copy alone is counted though nothing happens. A genuine double error in the first header entry after a control entry is sent with a broken delimiter; a store bank and page table error in one cycle count once. A flush after a damaged descriptor hides a receive reset from the clock monitor for up to 64 cycles. |
 | Block RAMs | The design uses 145 block RAMs against the estimate of 130: the sorter 9 against 8 (the descriptor page copy), the trace path 5 against 4. |
 | Counting limits | Events from the `sclk` and `hram_clk` domains that fall more than 8 behind are dropped uncounted; late starts on several lanes of one side in one cycle count once; a record lost with both the ring and the record FIFO full is counted only in `ERROR_COUNT[14]`. |
