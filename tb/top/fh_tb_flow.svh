@@ -546,7 +546,7 @@
     // store recovery status and cut-off counts
     addresses.delete();
     foreach (recovery_end_names[k])
-      addresses.push_back(k < 3 ? regmap_address(recovery_end_names[k]) : 'h0E0 + 4 * (k - 3));
+      addresses.push_back(k < 3 ? regmap_address(recovery_end_names[k]) : regmap_element("RECOVERY_CUTOFF", k - 3));
     reg_read_many(addresses, values);
     foreach (recovery_end_names[k]) text = {text, $sformatf(", \"%s\": %0d", recovery_end_names[k], values[k])};
     if (counters[128 + 3] != 0) error($sformatf("%0d released refusals counted", counters[128 + 3]));

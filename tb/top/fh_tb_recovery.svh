@@ -238,7 +238,7 @@
           || link_acquired_ps[link] != last.acquired_at_start[link])
         error($sformatf("link %0d left ACQUIRED during store recovery %0d (state %0d, %0d state changes)", link,
                         recoveries.size(), link_state[link], state_changes[link] - last.changes_at_start[link]));
-      reg_read_address('h080 + 4 * link, estimate);
+      reg_read_address(regmap_element("LINK_ESTIMATE", link), estimate);
       if (estimate == 0 || int'(estimate) - last.estimate_at_start[link] > 32
           || last.estimate_at_start[link] - int'(estimate) > 32)
         error($sformatf("link %0d estimate %0d after store recovery %0d, %0d at its drain start", link,
@@ -392,7 +392,7 @@
       end
       if (state == 2'd0 && end_state_before != 2'd0) recovery_idle_cycle = core_cycle;
       end_state_before = state;
-      if (`FH_REGS.psel && !`FH_REGS.penable && !`FH_REGS.pwrite && int'(`FH_REGS.paddr) == 'h078)
+      if (`FH_REGS.psel && !`FH_REGS.penable && !`FH_REGS.pwrite && int'(`FH_REGS.paddr) == regmap_address("RECOVERY_STATUS"))
         end_read_setup = core_cycle;
     end
   end
@@ -528,7 +528,7 @@
       if (link_state[link] != 2'd3 || state_changes[link] != entry.changes_at_start[link])
         error($sformatf("link %0d left ACQUIRED during store recovery %0d (state %0d, %0d state changes)", link,
                         index + 1, link_state[link], state_changes[link] - entry.changes_at_start[link]));
-      reg_read_address('h080 + 4 * link, estimate);
+      reg_read_address(regmap_element("LINK_ESTIMATE", link), estimate);
       if (int'(estimate) - entry.estimate_at_start[link] > 32 || entry.estimate_at_start[link] - int'(estimate) > 32)
         error($sformatf("link %0d estimate %0d after store recovery %0d, %0d at its drain start", link,
                         int'(estimate), index + 1, entry.estimate_at_start[link]));
