@@ -551,7 +551,14 @@ README.
        variants without each term; ``recovery_drain_edge``, with an
        insertion accepted in each cycle around the drain-end decision and a
        planted drain end one stage early that the case must report
-     - open
+     - closed: the recovery model finds no error and its variants without
+       the count and the engine term together, or without the link custody,
+       fail (``make model``, commit 3e8f4b8); ``recovery_drain_edge`` passes
+       with the insertion at every offset from 7 cycles before the done pulse
+       to 6 after the write stage, and ``selftest_recovery_drain_early``,
+       which moves the count's fall to the accept and removes the engine
+       term (either alone is covered by the other), is reported (CI dry run
+       of commit 5cd2439)
    * - 40
      - link enables take effect only while ``STATUS.store_ready`` is set, so
        clearing it for the rebuild puts all eight links into DISABLED,

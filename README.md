@@ -93,7 +93,7 @@ runs of 2.2 have not been made. Release 2.1 below stays the last closed release.
 
 | Deliverable | State | Run, commit |
 |---|---|---|
-| review rows 39 to 43 (findings 23 to 27) | in the design review table, each naming the case or run that will close it; all open | b655438 |
+| review rows 39 to 43 (findings 23 to 27) | in the design review table, each naming the case or run that closes it; row 39 closed by the recovery model and `recovery_drain_edge` with its self-test, rows 40 to 43 open until the release run | 3e8f4b8; CI dry run of 5cd2439 |
 | specification, interface manual, register map | written before the RTL (b655438) and brought to the RTL as built, with the drain bound of 13,522 ticks and the outage of 16,596 ticks derived from the registers in the reference configuration; `check-regmap` passes | 9f56753, e609535 |
 | Murphi model of the drain and rebuild | `murphi/recovery.m` with 24 variants; `make model` runs all 53 model runs as expected in 4 min 0 s on a quiet machine and 6 min 52 s on a loaded one, over the five-minute limit | `runs/model/record.md`, 3e8f4b8 |
 | RTL | recovery sequencer, custody count and rebuild in `fh_store`, frame-order cut-off, custody flag and boundary records in the links, strobe and status ports of `fh_sorter`, slot audit unit, walk poison, held `AIR_TIME_LOAD`, automatic recovery on at reset; lint clean | 8e62d65, e609535 |
@@ -104,6 +104,7 @@ runs of 2.2 have not been made. Release 2.1 below stays the last closed release.
 | open checks of the release 2.1 review | `host_ring_wrap` crosses the 20-bit wrap from a testbench preset; the comparison counts undetermined and damaged records; no literal register address left in the testbench, checked; the 17-cycle recovery read bound monitored at the top level; the held-back walk-copy write reached in the store testbench only | cases-03, 9fb307f |
 | reset trees for the far reset fan-outs | reset stages for both egress sides, the event crossings' sources and the HyperRAM side: all four seeds of the release 2.1 RTL meet every clock with no reset net as the worst path of `sclk_left`, `sclk_right` or `hram_clk` (`sclk_left` 181.59 MHz on seed 1); on the merged release 2.2 design seeds 2 to 4 meet every clock (record `runs/pnr-19`) | pnr-18, 366baa6; pnr-19, 1f7efc6 |
 | planted faults | rows M006 to M015 drawn on the recovery lines, each caught by the store, sorter or link testbench | 81b14f6 |
+| CI | `.ci/run` on a clean clone of commit 5cd2439 with an empty HOME passed in 25.6 minutes, over the aim of 20, with every short case, self-test and host-mode case passing but the three listed misses | CI dry run of 5cd2439 |
 | release runs of 2.2 | not made | none |
 
 ### Release 2.1
