@@ -611,7 +611,8 @@ its later stages by the register chain behind it. The synchronizer kind is
 named after the source register's module (``fh_gray_sync``,
 ``fh_event_cross``, ``fh_reset_bridge`` or a plain ``cell_sync``). The check
 cannot tell a Gray code from independent bits, so every synchronizer of more
-than one bit from one source domain is held to the skew bound.
+than one bit from one source domain is held to the skew bound, and its latest
+bit to the delay bound as well.
 
 The routed delays come from the ``detailed_net_timings`` of the nextpnr
 report, which gives for every register input the earliest and latest arrival
@@ -695,7 +696,9 @@ rule. The clean netlist with the stage's data rewired to the first flop of
 its synchronizer must fail that stage. The clean build's routed report with
 the reset request made one source period later must fail that row and no
 other, and so must the report with the request into the stage made one source
-period later. The report script must then fail on a
+period later. The report with every bit of the Gray counter's synchronizer
+25 ns later, its skew unchanged, must fail that row on its delay and no
+other. The report script must then fail on a
 report cut short and on a log cut short, and the crossing check must fail on
 a report without routed delays.
 

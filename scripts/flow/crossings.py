@@ -754,9 +754,9 @@ def bound_groups(groups, periods, setup):
         latest = max(member["arrival"][1] for member in members)
         earliest = min(member["arrival"][0] for member in members)
         if group["class"] == "synchronizer" and group["bus"] and len(members) > 1:
-            group["measured"] = latest - earliest
-            group["bound"] = period_source
-            group["figure"] = "skew"
+            group["measured"] = (latest - earliest, latest)
+            group["bound"] = (period_source, period_destination)
+            group["figure"] = "skew, delay"
         elif group["class"] == "synchronizer":
             group["measured"] = latest
             group["bound"] = period_destination
@@ -784,7 +784,9 @@ def bound_groups(groups, periods, setup):
             group["figure"] = "delay + setup"
         if any(member["local_sources"] or member["other_sources"] for member in members):
             group["figure"] += " (upper bound)"
-        if group["measured"] >= group["bound"]:
+        measured = group["measured"] if isinstance(group["measured"], tuple) else (group["measured"],)
+        bound = group["bound"] if isinstance(group["bound"], tuple) else (group["bound"],)
+        if any(value >= limit for value, limit in zip(measured, bound)):
             group["result"] = "FAIL"
 
 
@@ -810,6 +812,8 @@ def group_crossings(netlist, crossings):
 
 
 def fmt(value):
+    if isinstance(value, tuple):
+        return " / ".join(fmt(part) for part in value)
     return "" if value is None else f"{value:.2f}"
 
 

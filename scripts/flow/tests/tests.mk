@@ -88,6 +88,20 @@ all: lvds io $(TEST_DIR)/clean/report.json $(TEST_DIR)/unsynchronized/report.jso
 	grep -q ' b_unit_stage.* | reset request: fh_reset_stage |.*| FAIL |$$' $(TEST_DIR)/late_stage.md
 	test $$(grep -c '| FAIL' $(TEST_DIR)/late_stage.md) -eq 1
 
+	# every bit of the four-bit Gray synchronizer 25 ns later than routed: the
+	# skew stays, and the delay passes one destination period
+	grep -q ' count_sync.*-bit bus | .* | skew, delay | .* | pass |$$' $(TEST_DIR)/clean/crossings.md
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  late = [endpoint for net in report["detailed_net_timings"] for endpoint in net["endpoints"] \
+	          if endpoint["cell"].startswith("count_sync.") and endpoint["port"] != "LSR"]; \
+	  assert len(late) == 4, "no four-bit bus in the report"; \
+	  [endpoint.update(delay=[value + 25.0 for value in endpoint["delay"]]) for endpoint in late]; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(TEST_DIR)/clean/report.json $(TEST_DIR)/late_bus.json
+	status=0; python3 scripts/flow/crossings.py --netlist $(TEST_DIR)/clean/unit.json --clocks $(CASE).py \
+	  --report $(TEST_DIR)/late_bus.json --out $(TEST_DIR)/late_bus.md || status=$$?; test $$status -eq 1
+	grep -q ' count_sync.*-bit bus | .* | skew, delay | .* | FAIL |$$' $(TEST_DIR)/late_bus.md
+	test $$(grep -c '| FAIL' $(TEST_DIR)/late_bus.md) -eq 1
+
 	# the report script on a whole run, a cut report and a cut log
 	python3 scripts/flow/pnr_report.py --report $(TEST_DIR)/clean/report.json --log $(TEST_DIR)/clean/pnr.log \
 	  --clocks $(CASE).py --status $(TEST_DIR)/clean/status >/dev/null
@@ -101,7 +115,7 @@ all: lvds io $(TEST_DIR)/clean/report.json $(TEST_DIR)/unsynchronized/report.jso
 	  json.dump(report, open(sys.argv[2], "w"))' $(TEST_DIR)/clean/report.json $(TEST_DIR)/no_delays.json
 	status=0; python3 scripts/flow/crossings.py --netlist $(TEST_DIR)/clean/unit.json --clocks $(CASE).py \
 	  --report $(TEST_DIR)/no_delays.json --out $(TEST_DIR)/no_delays.md || status=$$?; test $$status -eq 2
-	@echo "flow checks: the clean design passes, the faulty designs and stages, the late reset requests and the cut reports fail"
+	@echo "flow checks: the clean design passes, the faulty designs and stages, the late reset requests, the late bus and the cut reports fail"
 
 $(TEST_DIR)/clean/unit.json: DEFINES :=
 $(TEST_DIR)/unsynchronized/unit.json: DEFINES := -D UNSYNCHRONIZED
