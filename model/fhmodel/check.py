@@ -705,7 +705,8 @@ class Checker:
             self.recoveries.check_registers(self.run.recovery_registers, cut, self.counters_cleared)
         if self.counters_cleared:
             return
-        per_link = {3: "stored", 4: "late", 5: "early", 6: "expired", 7: "dropped", 9: "unexpected"}
+        per_link = {3: "stored", 4: "late", 5: "early", 6: "expired", 7: "dropped", 8: "accepted", 9: "unexpected",
+                    10: "outliers"}
         for link in range(8):
             counts = self.link_counts[link]
             expected = {index: counts[name] for index, name in per_link.items()}
@@ -1276,6 +1277,8 @@ class LinkModel:
         if expected:
             result, cause = estimator.respond(parsed.t1, parsed.t2, parsed.t3, t4)
             self.answered = True
+            self.counts["accepted"] += result in (frames.SEED, frames.ACCEPTED, frames.RESEED)
+            self.counts["outliers"] += result in (frames.OUTLIER, frames.RESEED)
         else:
             result, cause = frames.UNEXPECTED, None
             self.counts["unexpected"] += 1

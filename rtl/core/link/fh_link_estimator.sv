@@ -303,7 +303,8 @@ module fh_link_estimator
       if (ev_valid && ev_ready) record_count <= record_count - 1'b1;
       if (record_push != '0) record_count <= record_push;
 
-      count_responses <= stage[3] && p_expected;
+      // an outlier ignored is a response that was not accepted
+      count_responses <= stage[3] && p_expected && (estimate_seed || !p_outlier);
       count_unexpected <= stage[3] && !p_expected;
       // a seed is never an outlier
       count_outliers <= stage[3] && p_expected && p_outlier && (state == LINK_ACQUIRED || estimate_valid);
