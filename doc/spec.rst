@@ -377,7 +377,7 @@ numbers start at 1. ``acquire_count`` and ``loss_count`` of 0 act as 1.
 
 The judge takes its reasons in this order: link disabled (no judgement, no
 flags), out of range, off schedule, expired, late and early, and last "not
-acquired", which replaces only the stored and beyond-hold outcomes. Late
+acquired", which replaces the stored, expired and beyond-hold outcomes. Late
 wins over early.
 
 Symbol store

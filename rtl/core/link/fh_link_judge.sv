@@ -200,7 +200,7 @@ module fh_link_judge
     else if (v_out_of_range) reason = R_RANGE;
     else if (off_schedule) reason = R_SCHEDULE;
     else if (expired) begin
-      reason = R_EXPIRED;
+      reason = v_state != LINK_ACQUIRED ? R_NOT_ACQUIRED : R_EXPIRED;
       flag_late = 1'b1;
       flag_expired = 1'b1;
     end else begin
