@@ -504,8 +504,8 @@ active again. Words accepted before a flush and not yet read are discarded.
 Up to the third read edge after a write-side reset the read side can still
 return words written before it. ``wr_flushed`` pulses for one write cycle after
 the write side drops out of the active state while its view showed the FIFO
-not empty or a word was offered in its last active cycle. It also pulses
-after the write side's own reset, provided ``wr_clk`` runs. Because the view
+not empty or a word was offered in its last active cycle. The same holds
+for the write side's own reset, provided ``wr_clk`` runs. Because the view
 of the read pointer lags, it can follow a flush that discarded nothing, but it
 never misses one that discarded a word.
 

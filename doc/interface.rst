@@ -1463,7 +1463,8 @@ to six cycles before the cycle in which ``pready`` is high.
      - ``ECC_INJECT``
      - WO
      - 0
-     - 0 single-bit error into the next store word, 1 double-bit error
+     - 0 single-bit error into the next store word, 1 double-bit error;
+       with both bits written, bits 0 and 1 (a double-bit error)
    * - 0x050
      - ``TRACE_RING_WRITE``
      - RO
@@ -1847,7 +1848,9 @@ the rule it names.
        period, estimator parameters) one cycle later, because each link
        registers its own copy. A fragment judged in the cycle of the write,
        or for a link setting in the cycle after it, uses the old value. An
-       estimator parameter applies from the next response
+       estimator parameter applies from the next response. A new
+       ``EXCHANGE_PERIOD`` applies from the next request due; the interval
+       already running keeps the old value
    * - a write to ``MDIO_COMMAND`` while a frame runs
      - ignored. ``MDIO_STATUS.busy`` reads 1 from the first access after an
        accepted write, so the host can poll it before every write
@@ -2095,6 +2098,10 @@ the rule it names.
    * - ``CONTROL.release_enable`` cleared while a lane sends a fragment
      - the lane finishes the fragment and then sends training. A fragment is
        abandoned only when its side stops
+   * - ``CONTROL.release_enable`` cleared after a lane has read a symbol's
+       control entry and before its release cycle
+     - the lane sends the symbol's first fragment or mark at the release
+       cycle, then training; the rest is returned without a mark
    * - a fragment record and a link record for the trace in one cycle
      - the fragment record goes first and the link record waits a cycle, so
        the sorter never waits. Link records are taken round robin from the

@@ -122,9 +122,10 @@ whose length disagrees with its header, whose version or type is unknown, or
 whose fragment fields are out of range (index not below count, or a count
 of 0 in byte 21) is counted as a header error and discarded. A delay request received from a remote end is a header error. The
 flags byte, the reserved bytes and bits 31:16 of a response's sequence field
-are not checked. The frame count of a link event record and the frames
-accepted counter count every frame with a good FCS read from the link buffer,
-header errors included.
+are not checked. The frame count of a link event record counts every
+frame with a good FCS read from the link buffer. The frames accepted counter
+counts every frame with a good FCS committed to the link buffer, header
+errors included.
 
 The remote end sends the fragments of its part of symbol T during the symbol
 period before T, each class in fragment index order, every fragment with the
@@ -285,7 +286,8 @@ re-seed, and "outliers" counts outlier ignored and outlier re-seed.
        measurement outside the outlier limit of the estimate re-seeds it. The
        link is acquired after ``ESTIMATOR.acquire_count`` consecutive accepted
        measurements, the seed included. Fragments are dropped as "not
-       acquired". A missed response restarts the count at zero, with no seed
+       acquired". A missed response clears the estimate and restarts the count
+       at zero, so the next response seeds
    * - ACQUIRED
      - acquisition completed
      - fragments are stored. A measurement within the limit updates the
@@ -422,7 +424,8 @@ so on of a fragment, over quota before no space, against the count of the
 previous cycle, so a link can hold ``LINK_PAGE_QUOTA + 1`` pages. A cut-off returns the
 partial chain at once; an abort reports "aborted" even after a cut-off. A
 single-bit injection flips data bit 0 and a double-bit injection bits 0 and 1
-of the next word written. A word read with an uncorrectable error is returned
+of the next word written, and with both bits written, bits 0 and 1 (a
+double-bit error). A word read with an uncorrectable error is returned
 as stored with ``rd_double_error`` set.
 
 Pages are returned a fragment at a time by splicing its chain onto the tail
@@ -430,7 +433,8 @@ of the free list. Three sources return fragments: the store itself (cut-off
 and aborted fragments), the sorter (fragments it rejects at insertion) and the
 release engines (fragments whose last word has been read). Store reads are
 SECDED-decoded. A corrected error is counted. An uncorrectable error is
-counted and poisons the lane entry that carries the word (see Egress lanes).
+counted and poisons each lane entry that carries part of the word (see
+Egress lanes).
 
 Deadline sorter
 ---------------
@@ -565,8 +569,11 @@ The sequencer takes every scheduled symbol, whether or not release is
 enabled, so that stored data never outlives its symbol. A lane engine that
 takes a list while release is disabled, while the egress is not running or
 while its side is in reset returns the list's fragments without sending
-them. Symbols skipped on a side in reset while release is enabled are
-counted. After a reset, an ``air_time`` load and a write to
+them. A symbol is counted as
+skipped on a side when release is enabled and, at the take of the side's
+first link (0 or 4), the egress is not running (a start-up or a rebase) or
+the side's reset bridge is inactive. A symbol taken before a side reset and
+then abandoned is not counted. After a reset, an ``air_time`` load and a write to
 ``SYMBOL_PERIOD`` or ``SYMBOL_ORIGIN`` the sequencer starts again with the
 first scheduled symbol whose take time has not passed, found with the serial
 divider, with ``SYMBOL_ORIGIN`` taken within 2^31 ticks of ``air_time``. ``SYMBOL_PERIOD`` and ``SYMBOL_ORIGIN`` are written only while every
@@ -824,7 +831,8 @@ and the corrected entry) so that the 150 MHz read side closes timing.
 A reset of one side's logic flushes that side's lane buffer and lanes. The
 side counters keep running. The release sequencer skips that side until its
 reset bridge is active again and resumes it with the first symbol whose
-release cycle is at least 128 ticks away. Skipped symbols are counted.
+release cycle is at least 128 ticks away. Skipped symbols are counted as
+under Release.
 
 Trace
 -----
@@ -1834,7 +1842,8 @@ and no port accepts a transfer while the logic behind it is in reset.
        acquired links lost
    * - ``core_clk``
      - registers return to their reset values (links disabled, release
-       disabled), the store, sorter and trace FIFO are emptied, the ring is
+       disabled), except ``HRAM_STATUS``, which shows the HyperRAM
+       controller's status throughout, the store, sorter and trace FIFO are emptied, the ring is
        emptied as under Emptying the ring, every link
        buffer and lane buffer is flushed, a request being sent is cut off and
        lost, ``air_time`` restarts at zero and
@@ -1941,10 +1950,15 @@ never reads a next pointer, because each class keeps its own tail. The first tak
 engine is idle, the take of link 7 clears the slot, and the sequencer then
 advances by one period, and the origin by 32 periods after slot 31. The take
 request rises in the cycle in which ``air_time`` equals
-``T + DEADLINE_OFFSET + 512``. If a side stops (egress not ready or its reset
+``T + DEADLINE_OFFSET + 512``. A write that lowers ``DEADLINE_OFFSET`` can
+leave the take time of the next symbols in the past. The sequencer then takes
+them at once, one after another, and with release enabled their lanes skip
+them as late starts. If a side stops (egress not ready or its reset
 bridge inactive) after a take, its lane engines abandon their lists at once
 and return them. If release is disabled after a take, the fragment in
-progress is finished and the rest is returned without a missing mark. The
+progress is finished and the rest is returned without a missing mark. Once
+a lane has read the symbol's control entry, the fragment in progress is the
+symbol's first fragment or mark, which the lane sends at the release cycle. The
 header's deadline is ``T + DEADLINE_OFFSET`` at the take; its ECC flag is
 set on a single or uncorrectable error in the descriptor, and an
 uncorrectable one also poisons both header entries.

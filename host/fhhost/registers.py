@@ -199,7 +199,7 @@ REGISTERS = [
         "meaning": "error injection into the next store word",
         "fields": [
             {"name": "single", "msb": 0, "lsb": 0, "access": "WO", "meaning": "single-bit error"},
-            {"name": "double", "msb": 1, "lsb": 1, "access": "WO", "meaning": "double-bit error"},
+            {"name": "double", "msb": 1, "lsb": 1, "access": "WO", "meaning": "double-bit error in data bits 0 and 1, also with single written"},
         ],
     },
     {
