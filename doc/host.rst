@@ -754,6 +754,10 @@ the same way until that link's next event.
      - drain start records, once for every ``air_time`` they carry, unless
        the end value has saturated at 65,535
 
+The marks and released symbols (``LINK_COUNT[L][14]``, ``CLASS_COUNT[L][5]``
+and ``[7]``, ``COUNT[14]``) are counted as they leave on the lanes, which the
+trace does not record, so they are not reconciled.
+
 The sequence gaps of a link must not exceed the change of its frame loss
 counters ``LINK_COUNT[L][1]``, ``[2]``, ``[12]`` and ``[13]``. They are not
 reconciled for a link that went DOWN in the span, because frames that

@@ -615,9 +615,7 @@ fragment it dropped before the store.
      - out
      -
      - table conflict, released, lane budget, no descriptor, skipped
-       symbols per side, missing marks per link (``count_missing``, 8),
-       released symbols. ``count_control_mark`` (8) is high with
-       ``count_missing`` when that mark is a control mark
+       symbols per side
    * - ``count_list_corrected``, ``count_list_uncorrectable``
      - out
      - 1
@@ -894,6 +892,17 @@ sorter.
      - out
      - 4 each
      - per-lane increments, sclk (carried to the core by ``fh_regs``)
+   * - ``count_control_mark``, ``count_data_mark``
+     - out
+     - 4 each
+     - per-lane pulse when a lane loads the first header entry of a control
+       or data mark for sending, sclk
+   * - ``symbol_start``, ``symbol_cycle``
+     - out
+     - 1, 32
+     - pulse when the side's lanes start a symbol in its release cycle, and
+       that release cycle, written with the pulse and held until the next
+       one, sclk
    * - ``ecc_corrected``, ``ecc_uncorrectable``
      - out
      - 1
@@ -1721,6 +1730,14 @@ for the refusals and marks, which have a counter for each class.
    * - 15
      - HyperRAM read bursts retried
 
+Marks and released symbols are counted as they leave on the lanes, a few
+core cycles later. A mark is counted in ``LINK_COUNT[L][14]`` and in
+``CLASS_COUNT[L][5]`` or ``[7]`` when its lane starts to send it, so a mark
+that a lane skips after a late start or drops in training or after a side
+reset is not counted. ``COUNT[14]`` counts a symbol once when a lane of
+either side starts it in its release cycle, and not at all when every lane
+skips it.
+
 The store's words and next-page table entries are counted by global counters
 6 and 7, an allocation copy entry read again from the walk copy once for
 each read, and global counter 8 counts trace records lost to a full record FIFO.
@@ -1862,10 +1879,12 @@ the rule it names.
      - ``ERROR_COUNT`` events of several links, both sides or two memories
        of one unit are queued and counted one per cycle (Registers). The
        others count once: late starts of several lanes of one side
-       (``COUNT`` 9 and 10), lane events of both sides (``COUNT`` 15), and
-       a store word error and a next-page table error (``COUNT`` 6 or 7)
-   * - events from the ``sclk`` or ``hram_clk`` domain (``COUNT`` 9, 10 and
-       15, ``ERROR_COUNT`` 2 to 7 and 15) faster than one per core cycle
+       (``COUNT`` 9 and 10), lane events of both sides (``COUNT`` 15), the
+       start of one symbol on both sides (``COUNT`` 14), and a store word
+       error and a next-page table error (``COUNT`` 6 or 7)
+   * - events from the ``sclk`` or ``hram_clk`` domain (``COUNT`` 9, 10, 14
+       and 15, ``LINK_COUNT[L][14]``, ``CLASS_COUNT[L][5]`` and ``[7]``,
+       ``ERROR_COUNT`` 2 to 7 and 15) faster than one per core cycle
      - each event kind crosses through a 4-bit Gray count and is counted one
        per core cycle. An event kind more than 8 events behind drops its
        backlog uncounted

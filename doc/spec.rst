@@ -553,7 +553,8 @@ fragment count of the class's first stored fragment when the class has one,
 and otherwise the saturated expected count of the list entry. A symbol whose
 expected control count is 0 sends no control mark. An empty list sends one
 mark with index 0, count 0 and the control flag clear, which stands for both
-classes. A lane therefore sends at most two marks per symbol.
+classes. A lane therefore sends at most two marks per symbol. Marks are
+counted when they leave on the lane (Egress timing).
 
 Arrival order is the order in which the operation engine inserted the
 fragments, which follows their order on the link.
@@ -656,6 +657,16 @@ whose side counter equals the release cycle, so every lane of both sides
 starts the symbol in the same cycle and the asynchronous crossing adds no
 jitter. A lane that reads a control entry whose release cycle has already
 passed skips that symbol's entries and counts a late start.
+
+Marks and symbols are counted as they leave. A lane counts a mark in
+``LINK_COUNT[L][14]`` and in ``CLASS_COUNT[L][5]`` or ``[7]`` by its
+control flag when it loads the mark's first header entry for sending, so a
+mark among skipped entries is never counted. A side reports a symbol start
+when its lanes start a symbol in its release cycle, with that release cycle,
+which it holds until its next start. The core counts ``COUNT[14]`` at the
+first start of either side whose release cycle differs from the one it
+counted last. Both sides carry the same release cycle for a symbol, so a
+symbol is counted once, and a symbol that every lane skips is not counted.
 
 The core finds ``egress_offset`` from ``A``, the value of ``air_time`` in one
 cycle, and one Gray-synchronized sample ``S`` of the left side counter taken
@@ -1945,6 +1956,8 @@ request rises in the cycle in which ``air_time`` equals
 bridge inactive) after a take, its lane engines abandon their lists at once
 and return them. If release is disabled after a take, the fragment in
 progress is finished and the rest is returned without a missing mark. The
+sorter counts neither marks nor released symbols, because a lane can still
+skip what it has written. The
 header's deadline is ``T + DEADLINE_OFFSET`` at the take; its ECC flag is
 set on a single or uncorrectable error in the descriptor, and an
 uncorrectable one also poisons both header entries.

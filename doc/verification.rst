@@ -711,16 +711,25 @@ these counters must equal the model's counts:
        sorter, and data fragments refused by the sorter (table conflict,
        released, lane budget, no descriptor and list table error)
    * - ``CLASS_COUNT[L][5]``
-     - control marks in ``egress.jsonl`` for the link, when no side was reset,
-       no late start or skipped symbol was counted and no lane control entry
-       was damaged, and otherwise at least that number
-   * - ``CLASS_COUNT[L][7]``
-     - at least the data marks in ``egress.jsonl`` for the link, because
-       count-0 marks go on while the registers are read
+     - control marks in ``egress.jsonl`` for the link
+   * - ``CLASS_COUNT[L][7]``, ``LINK_COUNT[L][14]``
+     - data marks, and marks of both classes, in ``egress.jsonl`` for the
+       link when release was cleared at least a symbol period and the
+       release latency before the recording ended, and otherwise at least
+       that number
+   * - ``COUNT[14]``
+     - symbols with a line on any lane in ``egress.jsonl``, with the same
+       condition
    * - ``RECOVERY_CUTOFF[L]``
      - fragments of the link cut off by recoveries, saturated at 65,535
 
 The class counters are compared only when ``registers_end.json`` holds them.
+Marks and symbols are counted as they leave on the lanes. Release left on at
+the end sends count-0 marks and symbols while the registers are read, after
+the recording has ended, so those counts then have a lower bound only. A
+side reset removes from ``egress.jsonl`` the lines of the symbols it cuts,
+whose marks may have left, so each side reset allows four more marks on
+each lane of its side, and a reset of both sides at once two more symbols.
 
 The recovery registers are compared when ``registers_end.json`` holds them,
 also after a counter clear or a core reset, with the recoveries since the
@@ -1621,6 +1630,9 @@ record). The case run times below were taken on the ``-O2`` build.
    * - ``reacquire``
      - with ``acquire_count`` 14 a returning link whose first exchange is lost acquires within sixteen exchanges
      - 34
+   * - ``release_off_mark``
+     - release is disabled while every lane sends the second of two data fragments that a data mark follows, after the mark is in the lane buffer. No lane sends the mark, and the class counters, ``LINK_COUNT[L][14]`` and ``COUNT[14]`` equal the lines on the lanes
+     - not timed
    * - ``side_reset``
      - the left side's logic is reset while it sends a symbol, and the right side keeps its timing
      - 33
@@ -1657,7 +1669,11 @@ runs at the reference symbol period and simulates 951 us, the other new cases
 startup-offset-01.
 
 The control class has cases of its own. Their run times are in no run
-record.
+record. Each clears ``release_enable`` between two symbols once its last
+symbol has left, and then compares the class counters, ``LINK_COUNT[L][14]``
+and ``COUNT[14]`` exactly with the fragment records at the tap and the lines
+decoded on the lanes. ``full_rate`` and ``full_rate_recovery`` end the same
+way.
 
 .. list-table::
    :header-rows: 1

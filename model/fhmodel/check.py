@@ -500,6 +500,7 @@ class Checker:
                     if not self.lane_absent(link, symbol_time):
                         self.mismatch("egress.jsonl", "lane %d never sent symbol 0x%08x" % (link, symbol_time))
 
+        self.symbols_sent = len(sent)
         for key, links in sorted(sent.items()):
             whole = {link for link in range(8)
                      if statuses["left" if link < 4 else "right"][0].get(key) == "whole"}
@@ -725,32 +726,60 @@ class Checker:
         if self.run.class_counts is not None and not mutants.active("class_counters_unchecked"):
             self.check_class_counters(self.run.class_counts)
 
-    # The marks are compared with the lines at the pins. Count-0 marks go on
-    # while the registers are read, so data marks have only a lower bound,
-    # and control marks are exact unless a lane may have dropped a symbol.
+    # Marks and symbols are counted as they leave on the lanes, so they are
+    # compared with the lines at the pins. Release left on at the end sends
+    # count-0 marks and symbols while the registers are read, which the
+    # recording no longer holds, so the data marks, LINK_COUNT[L][14] and
+    # COUNT[14] then have only their lower bound. A side reset drops from the
+    # recording the lines of the symbols it cuts, at most two symbols of two
+    # marks on each lane, which the upper bounds allow.
     def check_class_counters(self, registers):
         marks = defaultdict(Counter)
         for line in self.run.egress:
             flags = line.header[4]
             if flags & frames.FLAG_MISSING:
                 marks[line.link]["control" if flags & frames.FLAG_CONTROL else "data"] += 1
-        ended = [self.run.registers_end["COUNT[%d]" % k] for k in (9, 10, 11, 12)]
-        whole = not any(ended) and not any(self.side_resets.values()) and not any(
-            event.memory == "lane_control" for event in self.lane_damage.values())
+        quiet = self.release_off_at_end()
         for link in range(8):
             counts = self.class_counts[link]
-            exact = {index: counts[name] for index, name in CLASS_COUNTERS.items()}
-            if whole:
-                exact[5] = marks[link]["control"]
-            for index, value in sorted(exact.items()):
-                name = "CLASS_COUNT[%d][%d]" % (link, index)
-                if registers[name] != value:
-                    self.mismatch("registers_end.json", "%s = %d, model %d" % (name, registers[name], value))
-            for index, kind in ((5, "control"), (7, "data")):
-                name = "CLASS_COUNT[%d][%d]" % (link, index)
-                if registers[name] < marks[link][kind]:
-                    self.mismatch("registers_end.json", "%s = %d, fewer than the %d %s marks sent"
-                                  % (name, registers[name], marks[link][kind], kind))
+            for index, name in sorted(CLASS_COUNTERS.items()):
+                register = "CLASS_COUNT[%d][%d]" % (link, index)
+                if registers[register] != counts[name]:
+                    self.mismatch("registers_end.json", "%s = %d, model %d"
+                                  % (register, registers[register], counts[name]))
+            allowance = 4 * len(self.side_resets["left" if link < 4 else "right"])
+            sent = marks[link]["control"] + marks[link]["data"]
+            bounds = (("CLASS_COUNT[%d][5]" % link, registers, marks[link]["control"], True),
+                      ("CLASS_COUNT[%d][7]" % link, registers, marks[link]["data"], quiet),
+                      ("LINK_COUNT[%d][14]" % link, self.run.registers_end, sent, quiet))
+            for name, values, low, bounded in bounds:
+                self.count_within(name, values[name], low, low + allowance if bounded else None, "marks sent")
+        both = sum(1 for start, end in self.side_resets["left"]
+                   for other_start, other_end in self.side_resets["right"]
+                   if start <= other_end and other_start <= end)
+        self.count_within("COUNT[14]", self.run.registers_end["COUNT[14]"], self.symbols_sent,
+                          self.symbols_sent + 2 * both if quiet else None, "symbols with a line on a lane")
+
+    def count_within(self, name, value, low, high, what):
+        if high is None:
+            expected = "at least %d" % low
+        elif high == low:
+            expected = "%d" % low
+        else:
+            expected = "%d to %d" % (low, high)
+        if value < low or (high is not None and value > high):
+            self.mismatch("registers_end.json", "%s = %d, expected %s (%s)" % (name, value, expected, what))
+
+    def release_off_at_end(self):
+        # the last write of release_enable clears it a whole symbol before
+        # the recording ends
+        writes = [(event.time_ps, event.value & 1) for event in self.config.events
+                  if event.kind == "register_write" and event.name == "CONTROL"]
+        if not writes:
+            return False
+        time_ps, value = max(writes)
+        margin = (self.params.symbol_period + RELEASE_LATENCY) * self.tick
+        return value == 0 and time_ps + margin <= self.config.end_ps
 
     def check(self):
         if self.unsupported:

@@ -275,6 +275,7 @@ class RunBuilder:
             positions[link] = position
 
         egress = []
+        released = 0
         first_take = enable_write + 17
         number = -((origin + params.deadline_offset + INSERT_BOUND - first_take) // period)
         while True:
@@ -290,6 +291,7 @@ class RunBuilder:
                 break
             if self.release_off_at is not None and release >= self.release_off_at:
                 break
+            released += 1
             for link in range(8):
                 symbol_list = lists.get(symbol, {}).get(link, SymbolList())
                 start_ps = self.ps(release) + EGRESS_LATENCY_PS
@@ -325,7 +327,7 @@ class RunBuilder:
                 registers["CLASS_COUNT[%d][%d]" % (link, k)] = counts[name]
         global_counts = {0: reasons[frames.NO_SPACE], 1: reasons[frames.OVER_QUOTA],
                          2: reasons[frames.TABLE_CONFLICT], 4: reasons[frames.LANE_BUDGET],
-                         5: reasons[frames.NO_DESCRIPTOR]}
+                         5: reasons[frames.NO_DESCRIPTOR], 14: released}
         for k in range(16):
             registers["COUNT[%d]" % k] = global_counts.get(k, 0)
 

@@ -707,7 +707,24 @@ class ControlFragments(RunTest):
         self.assertEqual(status, EXIT_PASS, output)
         data["registers"]["CLASS_COUNT[2][7]"] -= 6
         write_json(self.file("registers_end.json"), data)
-        self.assert_fails("fewer than the")
+        self.assert_fails("CLASS_COUNT[2][7] = 2, expected at least 3")
+
+    def test_symbols_released_bound(self):
+        # release stays on at the end, so symbols go on while the registers are read
+        data = read_json(self.file("registers_end.json"))
+        self.assertEqual(data["registers"]["COUNT[14]"], 5)
+        for name, step in (("COUNT[14]", 3), ("LINK_COUNT[2][14]", 2)):
+            changed = json.loads(json.dumps(data))
+            changed["registers"][name] += step
+            write_json(self.file("registers_end.json"), changed)
+            status, output, _ = check(self.path)
+            self.assertEqual(status, EXIT_PASS, output)
+        for name, text in (("COUNT[14]", "COUNT[14] = 4, expected at least 5"),
+                           ("LINK_COUNT[2][14]", "LINK_COUNT[2][14] = 2, expected at least 3")):
+            changed = json.loads(json.dumps(data))
+            changed["registers"][name] -= 1
+            write_json(self.file("registers_end.json"), changed)
+            self.assert_fails(text)
 
     def test_class_counters_absent(self):
         data = read_json(self.file("registers_end.json"))
@@ -839,6 +856,33 @@ class ReleaseCut(RunTest):
         self.build({(2, 3): lambda headers: headers[:1]}, release_off=False)
         self.side_reset(3)
         self.assert_fails("lane 2 symbol 0x%08x lacks line 1" % self.symbol(3))
+
+    def test_counts_exact_after_release_off(self):
+        # release is off a period before the end, so every mark and symbol counted was recorded
+        self.build({(2, 3): lambda headers: headers[:2]})
+        self.assert_passes()
+        data = read_json(self.file("registers_end.json"))
+        for name in ("CLASS_COUNT[2][5]", "CLASS_COUNT[2][7]", "LINK_COUNT[2][14]", "COUNT[14]"):
+            for step in (1, -1):
+                with self.subTest(name=name, step=step):
+                    changed = json.loads(json.dumps(data))
+                    changed["registers"][name] += step
+                    write_json(self.file("registers_end.json"), changed)
+                    self.assert_fails("%s = %d, expected %d" % (name, data["registers"][name] + step,
+                                                                 data["registers"][name]))
+
+    def test_marks_of_a_side_reset(self):
+        # the lines of the symbols a side reset cuts are not recorded, but
+        # their marks may have left and been counted
+        self.build({})
+        self.side_reset(3)
+        data = read_json(self.file("registers_end.json"))
+        data["registers"]["CLASS_COUNT[2][7]"] += 4
+        write_json(self.file("registers_end.json"), data)
+        self.assert_passes()
+        data["registers"]["CLASS_COUNT[2][7]"] += 1
+        write_json(self.file("registers_end.json"), data)
+        self.assert_fails("CLASS_COUNT[2][7] = ")
 
     def test_cut_at_the_load(self):
         shutil.copytree(built("air_load"), self.path)

@@ -424,9 +424,6 @@ module fh_core
   logic              count_budget;
   logic              count_no_desc;
   logic [1:0]        count_skipped;
-  logic [7:0]        count_missing;
-  logic [7:0]        count_control_mark;
-  logic              count_symbol;
   logic              count_list_corrected;
   logic              count_list_uncorrectable;
   logic              count_table_corrected;
@@ -499,9 +496,6 @@ module fh_core
     .count_budget(count_budget),
     .count_no_desc(count_no_desc),
     .count_skipped(count_skipped),
-    .count_missing(count_missing),
-    .count_control_mark(count_control_mark),
-    .count_symbol(count_symbol),
     .count_list_corrected(count_list_corrected),
     .count_list_uncorrectable(count_list_uncorrectable),
     .count_table_corrected(count_table_corrected),
@@ -567,6 +561,14 @@ module fh_core
   logic        left_ecc_uncorrectable;
   logic        right_ecc_corrected;
   logic        right_ecc_uncorrectable;
+  logic [3:0]  left_control_mark;
+  logic [3:0]  left_data_mark;
+  logic [3:0]  right_control_mark;
+  logic [3:0]  right_data_mark;
+  logic        left_symbol_start;
+  logic        right_symbol_start;
+  logic [31:0] left_symbol_cycle;
+  logic [31:0] right_symbol_cycle;
   logic        side_clear_core;
 
   logic lane_enable;
@@ -596,6 +598,10 @@ module fh_core
     /* verilator lint_off PINCONNECTEMPTY */
     .count_poisoned(),
     /* verilator lint_on PINCONNECTEMPTY */
+    .count_control_mark(left_control_mark),
+    .count_data_mark(left_data_mark),
+    .symbol_start(left_symbol_start),
+    .symbol_cycle(left_symbol_cycle),
     .ecc_corrected(left_ecc_corrected),
     .ecc_uncorrectable(left_ecc_uncorrectable)
   );
@@ -625,6 +631,10 @@ module fh_core
     /* verilator lint_off PINCONNECTEMPTY */
     .count_poisoned(),
     /* verilator lint_on PINCONNECTEMPTY */
+    .count_control_mark(right_control_mark),
+    .count_data_mark(right_data_mark),
+    .symbol_start(right_symbol_start),
+    .symbol_cycle(right_symbol_cycle),
     .ecc_corrected(right_ecc_corrected),
     .ecc_uncorrectable(right_ecc_uncorrectable)
   );
@@ -675,27 +685,95 @@ module fh_core
     else lane_enable <= release_enable && !startup_busy && !startup_failed;
   end
 
-  // side events into the core
-  logic [3:0] left_events;
-  logic [3:0] right_events;
+  // side events into the core: late starts, underruns, lane buffer ECC,
+  // the marks of each lane by class and the symbol starts
+  localparam int SIDE_EVENTS = 13;
+  localparam int EV_CONTROL_MARK = 4;
+  localparam int EV_DATA_MARK = 8;
+  localparam int EV_SYMBOL = 12;
 
-  fh_event_cross #(.WIDTH(4)) u_left_events (
+  logic [SIDE_EVENTS-1:0] left_events;
+  logic [SIDE_EVENTS-1:0] right_events;
+  logic [SIDE_EVENTS-1:0] left_arriving;
+  logic [SIDE_EVENTS-1:0] right_arriving;
+
+  fh_event_cross #(.WIDTH(SIDE_EVENTS)) u_left_events (
     .src_clk(sclk_left),
     .src_rst_n(left_events_rst_n),
-    .src_event({left_ecc_uncorrectable, left_ecc_corrected, |left_underrun, |left_late_start}),
+    .src_event({left_symbol_start, left_data_mark, left_control_mark, left_ecc_uncorrectable, left_ecc_corrected,
+                |left_underrun, |left_late_start}),
     .dst_clk(core_clk),
     .dst_rst_n(unit_rst_n[13]),
-    .dst_event(left_events)
+    .dst_event(left_events),
+    .dst_arriving(left_arriving)
   );
 
-  fh_event_cross #(.WIDTH(4)) u_right_events (
+  fh_event_cross #(.WIDTH(SIDE_EVENTS)) u_right_events (
     .src_clk(sclk_right),
     .src_rst_n(right_events_rst_n),
-    .src_event({right_ecc_uncorrectable, right_ecc_corrected, |right_underrun, |right_late_start}),
+    .src_event({right_symbol_start, right_data_mark, right_control_mark, right_ecc_uncorrectable,
+                right_ecc_corrected, |right_underrun, |right_late_start}),
     .dst_clk(core_clk),
     .dst_rst_n(unit_rst_n[13]),
-    .dst_event(right_events)
+    .dst_event(right_events),
+    .dst_arriving(right_arriving)
   );
+
+  // marks sent, link by link
+  logic [7:0] control_mark_sent;
+  logic [7:0] data_mark_sent;
+
+  assign control_mark_sent = {right_events[EV_CONTROL_MARK +: 4], left_events[EV_CONTROL_MARK +: 4]};
+  assign data_mark_sent = {right_events[EV_DATA_MARK +: 4], left_events[EV_DATA_MARK +: 4]};
+
+  // The release cycle of a side's last symbol start is held from its start
+  // pulse to the next symbol, so it is taken in the cycle its event leaves
+  // the synchronizer. Both sides carry the same release cycle for a symbol,
+  // and a symbol is counted once, at the first start that brings a release
+  // cycle other than the one counted last.
+  logic [31:0] left_cycle;
+  logic [31:0] right_cycle;
+  logic [31:0] counted_cycle;
+  logic        counted_any;
+  logic        left_new;
+  logic        right_new;
+  logic        count_symbol;
+
+  always_ff @(posedge core_clk or negedge unit_rst_n[13])
+    if (!unit_rst_n[13]) begin
+      left_cycle <= '0;
+      right_cycle <= '0;
+    end else begin
+      if (left_arriving[EV_SYMBOL]) left_cycle <= left_symbol_cycle;
+      if (right_arriving[EV_SYMBOL]) right_cycle <= right_symbol_cycle;
+    end
+
+  assign left_new = left_events[EV_SYMBOL] && !(counted_any && left_cycle == counted_cycle);
+  assign right_new = right_events[EV_SYMBOL] && !(counted_any && right_cycle == counted_cycle)
+                     && !(left_events[EV_SYMBOL] && right_cycle == left_cycle);
+  assign count_symbol = left_new || right_new;
+
+  always_ff @(posedge core_clk or negedge unit_rst_n[13])
+    if (!unit_rst_n[13]) begin
+      counted_cycle <= '0;
+      counted_any <= 1'b0;
+    end else if (count_symbol) begin
+      counted_cycle <= left_new ? left_cycle : right_cycle;
+      counted_any <= 1'b1;
+    end
+
+`ifndef SYNTHESIS
+  // two symbols in one cycle would need release cycles closer than a period
+  always_ff @(posedge core_clk)
+    if (unit_rst_n[13] && left_new && right_new)
+      $error("fh_core: symbol starts of release cycles %0d and %0d in one cycle", left_cycle, right_cycle);
+
+  // the marks of one lane are a whole mark apart
+  always_ff @(posedge core_clk)
+    if (unit_rst_n[13] && (control_mark_sent & data_mark_sent) != '0)
+      $error("fh_core: a control and a data mark of one lane in one cycle (%02h)",
+             control_mark_sent & data_mark_sent);
+`endif
 
   // trace capture and the ring in HyperRAM
   logic         count_trace_lost;
@@ -849,7 +927,7 @@ module fh_core
       logic [15:0] increment;
       mine = frag_taken && frag_record[2:0] == 3'(l);
       increment = link_count[l];
-      increment[LC_MISSING] = increment[LC_MISSING] | count_missing[l];
+      increment[LC_MISSING] = increment[LC_MISSING] | control_mark_sent[l] | data_mark_sent[l];
       increment[LC_STORED] = mine && frag_record[11];
       increment[LC_DROPPED] = mine && !frag_record[11];
       increment[LC_LATE] = mine && frag_record[8];
@@ -877,9 +955,9 @@ module fh_core
       increment[CC_EARLY] = mine && control && frag_record[9];
       increment[CC_EXPIRED] = mine && control && frag_record[10];
       increment[CC_REFUSED] = mine && control && refused;
-      increment[CC_CONTROL_MARKS] = count_control_mark[l];
+      increment[CC_CONTROL_MARKS] = control_mark_sent[l];
       increment[CC_DATA_REFUSED] = mine && !control && refused;
-      increment[CC_DATA_MARKS] = count_missing[l] && !count_control_mark[l];
+      increment[CC_DATA_MARKS] = data_mark_sent[l];
       class_count_inc[l] = increment;
     end
 

@@ -8,7 +8,10 @@ module fh_event_cross #(
   input  logic [WIDTH-1:0] src_event,
   input  logic             dst_clk,
   input  logic             dst_rst_n,
-  output logic [WIDTH-1:0] dst_event
+  output logic [WIDTH-1:0] dst_event,
+  // high in the cycle before each dst_event pulse, straight from the
+  // synchronizer, for a register that takes a bus held behind the event
+  output logic [WIDTH-1:0] dst_arriving
 );
 
   for (genvar i = 0; i < WIDTH; i++) begin : g_event
@@ -36,24 +39,23 @@ module fh_event_cross #(
 
     // a reset of either side alone resynchronizes without replaying events
     logic src_was_reset;
+    logic behind;
+
+    assign behind = dst_seen != dst_count;
+    assign dst_arriving[i] = !src_was_reset && behind && dst_count - dst_seen <= 4'd8;
+
     always_ff @(posedge dst_clk or negedge dst_rst_n) begin
       if (!dst_rst_n) begin
         dst_seen <= '0;
         dst_event[i] <= 1'b0;
         src_was_reset <= 1'b1;
       end else begin
-        dst_event[i] <= 1'b0;
+        dst_event[i] <= dst_arriving[i];
         if (src_was_reset) begin
           dst_seen <= dst_count;
           src_was_reset <= 1'b0;
-        end else if (dst_seen != dst_count) begin
-          if (dst_count - dst_seen > 4'd8) begin
-            dst_seen <= dst_count;
-          end else begin
-            dst_seen <= dst_seen + 1'b1;
-            dst_event[i] <= 1'b1;
-          end
-        end
+        end else if (dst_arriving[i]) dst_seen <= dst_seen + 1'b1;
+        else if (behind) dst_seen <= dst_count;
       end
     end
   end

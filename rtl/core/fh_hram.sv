@@ -998,7 +998,10 @@ module fh_hram (
     .src_event(readout_events),
     .dst_clk(core_clk),
     .dst_rst_n(core_rst_n),
-    .dst_event({count_readout_uncorrectable, count_readout_corrected})
+    .dst_event({count_readout_uncorrectable, count_readout_corrected}),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .dst_arriving()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   fh_event_cross #(.WIDTH(1)) u_retry_events (
@@ -1007,7 +1010,10 @@ module fh_hram (
     .src_event(retry_event),
     .dst_clk(core_clk),
     .dst_rst_n(core_rst_n),
-    .dst_event(count_retry)
+    .dst_event(count_retry),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .dst_arriving()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // The status word changes only with its toggle, at most once per

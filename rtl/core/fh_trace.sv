@@ -256,7 +256,10 @@ module fh_trace
     .src_event({read_valid && read_double, read_valid && read_single && !read_double}),
     .dst_clk(core_clk),
     .dst_rst_n(core_rst_n),
-    .dst_event(fifo_events)
+    .dst_event(fifo_events),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .dst_arriving()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   assign count_corrected = fifo_events[0];

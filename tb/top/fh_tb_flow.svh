@@ -678,12 +678,11 @@
   int refusal_reasons[5] = '{7, 8, 9, 10, 15};
 
   // Class counters against the fragment records at the tap and the marks
-  // decoded on the lanes. A case with side resets gives an allowance for
-  // marks that were written into a lane buffer and flushed.
-  function automatic void check_class_counters(input int mark_allowance = 0);
+  // decoded on the lanes. Marks and symbols are counted as they leave, and
+  // release is off while the counters are read, so every count is exact.
+  function automatic void check_class_counters();
     int expected[8];
     int marks;
-    int high;
     for (int link = 0; link < 8; link++) begin
       expected[0] = class_flag[link][1][3];
       expected[1] = class_flag[link][1][0];
@@ -702,17 +701,20 @@
           expected[5] += lane_classes[key].control_marks;
           expected[7] += lane_classes[key].data_marks + lane_classes[key].empty_marks;
         end
-      for (int k = 0; k < 8; k++) begin
-        high = k == 5 || k == 7 ? expected[k] + mark_allowance : expected[k];
-        if (int'(class_count[link][k]) < expected[k] || int'(class_count[link][k]) > high)
-          error($sformatf("CLASS_COUNT[%0d][%0d] reads %0d, expected %0d%s", link, k, class_count[link][k],
-                          expected[k], high != expected[k] ? $sformatf(" to %0d", high) : ""));
-      end
-      marks = int'(class_count[link][5] + class_count[link][7]);
+      for (int k = 0; k < 8; k++)
+        if (int'(class_count[link][k]) != expected[k])
+          error($sformatf("CLASS_COUNT[%0d][%0d] reads %0d, expected %0d", link, k, class_count[link][k],
+                          expected[k]));
+      marks = expected[5] + expected[7];
       if (int'(link_count[link][14]) != marks)
-        error($sformatf("LINK_COUNT[%0d][14] reads %0d, the class counters give %0d marks", link,
+        error($sformatf("LINK_COUNT[%0d][14] reads %0d, %0d marks left on the lane", link,
                         link_count[link][14], marks));
     end
+
+    // symbols with a line on any lane
+    if (int'(global_count[14]) != symbol_lanes.size())
+      error($sformatf("COUNT[14] reads %0d symbols released, %0d symbols left on the lanes", global_count[14],
+                      symbol_lanes.size()));
   endfunction
 
   task automatic conclude();

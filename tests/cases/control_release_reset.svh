@@ -59,6 +59,6 @@
         if (ordinal != target && ordinal != target + 2 && !(link < 4 && ordinal == target + 3))
           expect_lane(link, ordinal, 2, 1, 0, 0, 0);
     end
-    check_class_counters(2);
+    check_class_counters();
     conclude();
   endtask

@@ -29,6 +29,10 @@ module fh_egress_side
   output logic [3:0]      count_late_start,
   output logic [3:0]      count_underrun,
   output logic [3:0]      count_poisoned,
+  output logic [3:0]      count_control_mark,
+  output logic [3:0]      count_data_mark,
+  output logic            symbol_start,
+  output logic [31:0]     symbol_cycle,
   output logic            ecc_corrected,
   output logic            ecc_uncorrectable
 );
@@ -290,7 +294,9 @@ module fh_egress_side
   assign entry_strict = entry_control && !read_double;
 
   // lanes
-  logic [31:0] side_count;
+  logic [31:0]            side_count;
+  logic [LANES-1:0]       lane_start;
+  logic [LANES-1:0][31:0] lane_cycle;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     fh_lane_framer framer (
@@ -309,9 +315,27 @@ module fh_egress_side
       .entry_strict  (entry_strict),
       .lane_byte   (egress_data[8*lane +: 8]),
       .late_start  (count_late_start[lane]),
-      .underrun    (count_underrun[lane])
+      .underrun    (count_underrun[lane]),
+      .control_mark (count_control_mark[lane]),
+      .data_mark    (count_data_mark[lane]),
+      .symbol_start (lane_start[lane]),
+      .symbol_cycle (lane_cycle[lane])
     );
   end
+
+  // Every lane that starts a symbol starts it in its release cycle, so the
+  // lanes of one side start together and carry one release cycle. The cycle
+  // is written with the start pulse and holds until the next symbol, so the
+  // core takes it as a held bus behind the start event.
+  always_ff @(posedge sclk or negedge sclk_rst_n)
+    if (!sclk_rst_n) begin
+      symbol_start <= 1'b0;
+      symbol_cycle <= '0;
+    end else begin
+      symbol_start <= lane_start != '0;
+      for (int lane = LANES - 1; lane >= 0; lane--)
+        if (lane_start[lane]) symbol_cycle <= lane_cycle[lane];
+    end
 
   // Side counter. side_clear is changed only while the edge clocks are
   // stopped, so its asynchronous release has no recovery hazard.

@@ -18,7 +18,11 @@ module fh_lane_framer
 
   output logic [7:0]   lane_byte,
   output logic         late_start,
-  output logic         underrun
+  output logic         underrun,
+  output logic         control_mark,
+  output logic         data_mark,
+  output logic         symbol_start,
+  output logic [31:0]  symbol_cycle
 );
 
   // The CRC register starts at the value that the four delimiter bytes turn
@@ -305,6 +309,9 @@ module fh_lane_framer
       was_stall <= 1'b0;
       late_start <= 1'b0;
       underrun <= 1'b0;
+      control_mark <= 1'b0;
+      data_mark <= 1'b0;
+      symbol_start <= 1'b0;
     end else if (flush_lane) begin
       state <= STATES'(1) << REST;
       train <= 1'b1;
@@ -316,6 +323,9 @@ module fh_lane_framer
       was_stall <= 1'b0;
       late_start <= 1'b0;
       underrun <= 1'b0;
+      control_mark <= 1'b0;
+      data_mark <= 1'b0;
+      symbol_start <= 1'b0;
     end else begin
       state <= state_next;
       load <= load_next;
@@ -324,6 +334,12 @@ module fh_lane_framer
       was_stall <= state[STALL];
       late_start <= state[DECIDE] && !train && too_late;
       underrun <= state[STALL] && !was_stall;
+
+      // A mark is counted as its low header entry is loaded for sending, so
+      // the marks that SKIP and SKIP_ENTRIES drop are never counted.
+      control_mark <= load && next_part == HEADER_LOW && head_data[34] && head_data[36];
+      data_mark <= load && next_part == HEADER_LOW && head_data[34] && !head_data[36];
+      symbol_start <= go;
 
       // training only changes between fragments
       if ((state[REST] && !head_valid) || state[CHECK] || state[GAP] || state[SKIP] || state[SKIP_ENTRIES]
@@ -346,6 +362,9 @@ module fh_lane_framer
     else if (state[SEND]) lane_byte <= shift[7:0];
     else if (state[CRC]) lane_byte <= fragment_bad ? crc_byte : ~crc_byte;
     else lane_byte <= LANE_IDLE;
+
+  // target holds from the control entry read until the next one
+  assign symbol_cycle = target;
 
   // the CRC holds after the last byte, and step counts its bytes
   assign crc_byte = crc[8*step +: 8];

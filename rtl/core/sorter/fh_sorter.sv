@@ -99,9 +99,6 @@ module fh_sorter
   output logic                       count_budget,
   output logic                       count_no_desc,
   output logic [1:0]                 count_skipped,
-  output logic [LINKS-1:0]           count_missing,
-  output logic [LINKS-1:0]           count_control_mark,
-  output logic                       count_symbol,
   output logic                       count_list_corrected,
   output logic                       count_list_uncorrectable,
   output logic                       count_table_corrected,
@@ -702,9 +699,7 @@ module fh_sorter
       .chain_pages       (chain_pages[lane]),
       .release_valid     (release_valid[lane]),
       .release_ready     (release_ready[lane]),
-      .release_index     (release_index[lane]),
-      .count_missing     (count_missing[lane]),
-      .count_control_mark(count_control_mark[lane])
+      .release_index     (release_index[lane])
     );
   end
 
@@ -889,13 +884,11 @@ module fh_sorter
     if (!rst_n) begin
       idle <= 1'b1;
       count_skipped <= '0;
-      count_symbol <= 1'b0;
     end else begin
       idle <= !symbols_valid && !ops_busy && lane_busy == '0 && !(|hand_valid) && !free_valid
               && !frag_valid;
       count_skipped[0] <= hand_valid[0] && release_enable && !side_active[0];
       count_skipped[1] <= hand_valid[4] && release_enable && !side_active[1];
-      count_symbol <= hand_valid[LINKS-1] && release_enable && egress_ready;
     end
 
   // The idle flag shows the previous cycle, so a take accepted in this cycle

@@ -76,10 +76,7 @@ module fh_sorter_lane
   output logic [4:0]           chain_pages,
   output logic                 release_valid,
   input  logic                 release_ready,
-  output logic [7:0]           release_index,
-
-  output logic                 count_missing,
-  output logic                 count_control_mark
+  output logic [7:0]           release_index
 );
 
   typedef enum logic [3:0] {
@@ -257,12 +254,7 @@ module fh_sorter_lane
       chain_valid <= 1'b0;
       release_valid <= 1'b0;
       release_index <= '0;
-      count_missing <= 1'b0;
-      count_control_mark <= 1'b0;
     end else begin
-      count_missing <= 1'b0;
-      count_control_mark <= 1'b0;
-
       if (unit_consumed) entry_busy <= 1'b0;
       if (chain_ready) chain_valid <= 1'b0;
       if (release_ready) release_valid <= 1'b0;
@@ -389,8 +381,6 @@ module fh_sorter_lane
             entry_kind <= ENTRY_MARK;
             entry_control <= control_mark_needed;
             entry_busy <= 1'b1;
-            count_missing <= 1'b1;
-            count_control_mark <= control_mark_needed;
             control_mark_needed <= 1'b0;
             if (!control_mark_needed) data_mark_needed <= 1'b0;
             if (!control_mark_needed || !data_mark_needed) state <= FINISH;

@@ -26,6 +26,10 @@ module tb_egress_side;
   logic [3:0]      count_late_start;
   logic [3:0]      count_underrun;
   logic [3:0]      count_poisoned;
+  logic [3:0]      count_control_mark;
+  logic [3:0]      count_data_mark;
+  logic            symbol_start;
+  logic [31:0]     symbol_cycle;
 
   always #10 core_clk = ~core_clk;
   always #3.333 sclk = ~sclk;
@@ -54,7 +58,11 @@ module tb_egress_side;
     .marker_seen,
     .count_late_start,
     .count_underrun,
-    .count_poisoned
+    .count_poisoned,
+    .count_control_mark,
+    .count_data_mark,
+    .symbol_start,
+    .symbol_cycle
   );
 
   int errors = 0;
@@ -93,6 +101,9 @@ module tb_egress_side;
   int late_count [LANES];
   int underrun_count [LANES];
   int poisoned_count [LANES];
+  int control_mark_count [LANES];
+  int data_mark_count [LANES];
+  logic [31:0] start_cycles[$];
   logic [31:0] current_count;
   bit monitor_on = 1'b0;
 
@@ -104,7 +115,10 @@ module tb_egress_side;
         late_count[lane] += int'(count_late_start[lane]);
         underrun_count[lane] += int'(count_underrun[lane]);
         poisoned_count[lane] += int'(count_poisoned[lane]);
+        control_mark_count[lane] += int'(count_control_mark[lane]);
+        data_mark_count[lane] += int'(count_data_mark[lane]);
       end
+    if (monitor_on && symbol_start) start_cycles.push_back(symbol_cycle);
   end
 
   // lb_space must never exceed the free entries of the region
@@ -253,12 +267,28 @@ module tb_egress_side;
     expect_equal(poisoned_count[lane], poisoned, $sformatf("%s: lane %0d poisoned entries", what, lane));
   endtask
 
+  // marks counted as they leave, and one start per symbol with its release cycle
+  task automatic check_marks(input string what, input int lane, input int control, input int data);
+    expect_equal(control_mark_count[lane], control, $sformatf("%s: lane %0d control marks counted", what, lane));
+    expect_equal(data_mark_count[lane], data, $sformatf("%s: lane %0d data marks counted", what, lane));
+  endtask
+
+  task automatic check_starts(input string what, input logic [31:0] cycles[$]);
+    expect_equal(start_cycles.size(), cycles.size(), {what, ": symbol starts"});
+    foreach (cycles[index])
+      if (index < start_cycles.size())
+        expect_equal(start_cycles[index], cycles[index], $sformatf("%s: release cycle of start %0d", what, index));
+  endtask
+
   task automatic clear_counts;
     for (int lane = 0; lane < LANES; lane++) begin
       late_count[lane] = 0;
       underrun_count[lane] = 0;
       poisoned_count[lane] = 0;
+      control_mark_count[lane] = 0;
+      data_mark_count[lane] = 0;
     end
+    start_cycles.delete();
   endtask
 
   task automatic wait_space_full;
@@ -305,12 +335,14 @@ module tb_egress_side;
     fragment_a = make_fragment(1, 8'h01, 8'd0, 37, 32'h1234_0000, 8'd0, 8'd3);
     mark_a = make_fragment(2, 8'h04, 8'd0, 0, 32'h1234_0000, 8'd1, 8'd3);
     fragment_b = make_fragment(3, 8'h00, 8'd1, 100, 32'h1234_0000, 8'd0, 8'd1);
+    mark_c = make_fragment(15, 8'h14, 8'd1, 0, 32'h1234_0000, 8'd0, 8'd2);
     mark_b = make_fragment(4, 8'h04, 8'd2, 0, 32'h1234_0000, 8'd0, 8'd0);
     fragment_c = make_fragment(5, 8'h02, 8'd3, 16, 32'h1234_0000, 8'd0, 8'd2);
     fragment_d = make_fragment(6, 8'h00, 8'd3, 17, 32'h1234_0000, 8'd1, 8'd2);
     for (int lane = 0; lane < LANES; lane++) write_entry(lane, control_entry(release_cycle));
     write_fragment(0, fragment_a);
     write_fragment(0, mark_a);
+    write_fragment(1, mark_c);
     write_fragment(1, fragment_b);
     write_fragment(2, mark_b);
     write_fragment(3, fragment_c);
@@ -323,9 +355,11 @@ module tb_egress_side;
     append_idle(stream, 8);
     check_stream(0, release_cycle, stream, "fragment and missing mark");
     stream = {};
+    append(stream, mark_c.bytes_sent);
+    append_idle(stream, 4);
     append(stream, fragment_b.bytes_sent);
     append_idle(stream, 8);
-    check_stream(1, release_cycle, stream, "fragment of 100 bytes");
+    check_stream(1, release_cycle, stream, "control mark and fragment of 100 bytes");
     stream = {};
     append(stream, mark_b.bytes_sent);
     append_idle(stream, 8);
@@ -337,6 +371,12 @@ module tb_egress_side;
     append_idle(stream, 8);
     check_stream(3, release_cycle, stream, "fragments of 16 and 17 bytes");
     for (int lane = 0; lane < LANES; lane++) check_counts("basic", lane, 0, 0, 0);
+    check_marks("basic", 0, 0, 1);
+    check_marks("basic", 1, 1, 0);
+    check_marks("basic", 2, 0, 1);
+    check_marks("basic", 3, 0, 0);
+    check_starts("basic", '{release_cycle});
+    clear_counts();
     expect_equal(side_running, 1'b1, "left side running after the marker");
     wait_space_full();
 
@@ -374,7 +414,8 @@ module tb_egress_side;
     fragment_a = make_fragment(9, 8'h00, 8'd1, 40, 32'h1234_1BE4, 8'd0, 8'd1);
     mark_a = make_fragment(10, 8'h04, 8'd1, 0, 32'h1234_1BE4, 8'd1, 8'd2);
     fragment_b = make_fragment(11, 8'h00, 8'd1, 33, 32'h1234_29D6, 8'd0, 8'd1);
-    fragment_c = make_fragment(12, 8'h00, 8'd1, 70, 32'h1234_37C8, 8'd0, 8'd1);
+    fragment_c = make_fragment(12, 8'h00, 8'd1, 70, 32'h1234_37C8, 8'd0, 8'd2);
+    mark_c = make_fragment(16, 8'h04, 8'd1, 0, 32'h1234_37C8, 8'd1, 8'd2);
     write_entry(1, control_entry(current_count - 32'd5));
     write_fragment(1, fragment_a);
     write_fragment(1, mark_a);
@@ -382,9 +423,12 @@ module tb_egress_side;
     write_fragment(1, fragment_b);
     write_entry(1, control_entry(release_cycle));
     write_fragment(1, fragment_c);
+    write_fragment(1, mark_c);
     wait_count(release_cycle + 32'd200);
     stream = {};
     append(stream, fragment_c.bytes_sent);
+    append_idle(stream, 4);
+    append(stream, mark_c.bytes_sent);
     append_idle(stream, 8);
     check_stream(1, release_cycle, stream, "symbol after two skipped symbols");
     for (longint count = longint'(release_cycle) - 1100; count < longint'(release_cycle); count++)
@@ -393,6 +437,9 @@ module tb_egress_side;
         break;
       end
     check_counts("late start", 1, 2, 0, 0);
+    // the skipped symbol's mark is not counted, the sent one is
+    check_marks("late start", 1, 0, 1);
+    check_starts("late start", '{release_cycle});
     clear_counts();
     wait_space_full();
 
@@ -447,6 +494,7 @@ module tb_egress_side;
         break;
       end
     check_counts("training", 0, 0, 0, 0);
+    check_starts("training", '{});
     release_enable = 1'b1;
     wait_space_full();
 
@@ -530,6 +578,8 @@ module tb_egress_side;
       append_idle(stream, 8);
       check_stream(0, release_cycle, stream, {what, ", lane 0 after the flush"});
       check_counts(what, 3, 0, 0, 0);
+      check_marks(what, 0, 0, 1);
+      check_marks(what, 3, 0, 0);
       clear_counts();
       wait_space_full();
     end

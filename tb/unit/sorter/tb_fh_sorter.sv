@@ -97,9 +97,6 @@ module tb_fh_sorter;
   logic                       count_budget;
   logic                       count_no_desc;
   logic [1:0]                 count_skipped;
-  logic [LINKS-1:0]           count_missing;
-  logic [LINKS-1:0]           count_control_mark;
-  logic                       count_symbol;
   logic                       count_list_corrected;
   logic                       count_list_uncorrectable;
   logic                       count_table_corrected;
@@ -257,9 +254,8 @@ module tb_fh_sorter;
   logic [31:0] lane_sent[LINKS][$];
 
   // counters
-  int conflicts, releases, budgets, no_descs, skipped[2], missing[LINKS], symbols;
+  int conflicts, releases, budgets, no_descs, skipped[2], symbols;
   int seen_conflict, seen_released, seen_budget, seen_no_desc, seen_skipped[2];
-  int seen_missing[LINKS], seen_symbol;
   int stat_stored, stat_refused, stat_trace, stat_entries, stat_poisoned, stat_returns;
   int stat_marks;
   int stat_written, stat_loaded;
@@ -631,10 +627,7 @@ module tb_fh_sorter;
       fail($sformatf("lane %0d symbol %08h: entry %032h/%0d, expected %032h/%0d", link,
                      lane_symbol[link], data, poison, expect_q[link][0].data,
                      expect_q[link][0].poison));
-    if (expect_q[link][0].mark) begin
-      stat_marks++;
-      missing[link]++;
-    end
+    if (expect_q[link][0].mark) stat_marks++;
     void'(expect_q[link].pop_front());
     if (expect_q[link].size() == 0) in_symbol[link] = 1'b0;
     begin
@@ -916,9 +909,6 @@ module tb_fh_sorter;
     if (count_budget) seen_budget++;
     if (count_no_desc) seen_no_desc++;
     for (int side = 0; side < 2; side++) if (count_skipped[side]) seen_skipped[side]++;
-    for (int link = 0; link < LINKS; link++) if (count_missing[link]) seen_missing[link]++;
-    if (count_control_mark != '0) fail($sformatf("control mark counted on lanes %02x", count_control_mark));
-    if (count_symbol) seen_symbol++;
 
     if (running && cycle >= origin_settled) begin
       int distance = $signed(origin - symbol_origin);
@@ -1364,12 +1354,6 @@ module tb_fh_sorter;
       if (seen_skipped[side] != skipped[side])
         fail($sformatf("side %0d skipped %0d, expected %0d", side, seen_skipped[side],
                        skipped[side]));
-    if (seen_symbol != symbols)
-      fail($sformatf("%0d symbols released, expected %0d", seen_symbol, symbols));
-    for (int link = 0; link < LINKS; link++)
-      if (seen_missing[link] != missing[link])
-        fail($sformatf("link %0d: %0d missing marks counted, %0d written", link,
-                       seen_missing[link], missing[link]));
 
     // coverage of the cases this run must reach
     if (boundary[0] == null || boundary[0].reason != R_STORED || boundary[1].reason != R_BUDGET)
@@ -1388,7 +1372,7 @@ module tb_fh_sorter;
              conflicts, budgets, no_descs, releases);
     $display("tb_fh_sorter: %0d lane entries, %0d poisoned, %0d marks, %0d chains returned",
              stat_entries, stat_poisoned, stat_marks, stat_returns);
-    $display("tb_fh_sorter: skipped %0d/%0d, symbols released %0d, %0d cycles", skipped[0],
+    $display("tb_fh_sorter: skipped %0d/%0d, symbols taken with release %0d, %0d cycles", skipped[0],
              skipped[1], symbols, cycle);
     $display("tb_fh_sorter: latest control entry %0d ticks after its take", late_take);
     $display("tb_fh_sorter: %0d lanes cut by a side reset", cut_lanes);
