@@ -261,6 +261,8 @@ class RunBuilder:
                         result, cause = estimator.respond(u32(item["t1"]), u32(item["t2"]),
                                                           u32(item["t3"]), u32(item["arrival"]))
                         answered = True
+                        link_counts[link]["accepted"] += result in (frames.SEED, frames.ACCEPTED, frames.RESEED)
+                        link_counts[link]["outliers"] += result in (frames.OUTLIER, frames.RESEED)
                     else:
                         result = frames.UNEXPECTED
                         link_counts[link]["unexpected"] += 1
@@ -318,7 +320,8 @@ class RunBuilder:
             counts = link_counts[link]
             values = {0: counts["good"], 1: counts["fcs"], 3: counts["stored"], 4: counts["late"],
                       5: counts["early"], 6: counts["expired"], 7: counts["dropped"],
-                      9: counts["unexpected"], 14: counts["control marks"] + counts["data marks"]}
+                      8: counts["accepted"], 9: counts["unexpected"], 10: counts["outliers"],
+                      14: counts["control marks"] + counts["data marks"]}
             for k in range(16):
                 registers["LINK_COUNT[%d][%d]" % (link, k)] = values.get(k, 0)
             names = ("control stored", "control late", "control early", "control expired",

@@ -515,6 +515,7 @@ class TransmitReset(RunTest):
         write_lines(self.file("stimulus.jsonl"), stimulus)
         data = read_json(self.file("registers_end.json"))
         data["registers"]["LINK_COUNT[%d][0]" % self.link] -= 1
+        data["registers"]["LINK_COUNT[%d][8]" % self.link] -= 1
         write_json(self.file("registers_end.json"), data)
         lines, records = self.records()
         kept = [line for line, record in zip(lines, records)
@@ -725,6 +726,15 @@ class ControlFragments(RunTest):
             changed["registers"][name] -= 1
             write_json(self.file("registers_end.json"), changed)
             self.assert_fails(text)
+
+    def test_response_counters(self):
+        # responses accepted and outliers are exact against the exchange results
+        data = read_json(self.file("registers_end.json"))
+        for name in ("LINK_COUNT[2][8]", "LINK_COUNT[2][10]"):
+            changed = json.loads(json.dumps(data))
+            changed["registers"][name] += 1
+            write_json(self.file("registers_end.json"), changed)
+            self.assert_fails("%s = " % name)
 
     def test_class_counters_absent(self):
         data = read_json(self.file("registers_end.json"))
