@@ -30,6 +30,13 @@ domain's units at once and takes no part in their release.
      - 1
      - core
      - 50 MHz core clock and reset
+   * - ``core_global_rst_n``
+     - in
+     - 1
+     - core
+     - whole-chip reset (``reset_n`` or a PLL out of lock) alone, from a
+       synchronizer of its own that no core reset request reaches; sets the
+       start-up's alignment flag
    * - ``tx_clk``, ``tx_rst_n``
      - in
      - 1
@@ -914,6 +921,11 @@ sorter.
      - in
      - 1
      - core clock and reset
+   * - ``core_global_rst_n``
+     - in
+     - 1
+     - whole-chip reset synchronized to ``core_clk``; sets the alignment
+       flag, which no core reset clears (specification, Start-up sequence)
    * - ``startup_request``
      - in
      - 1
@@ -1899,6 +1911,11 @@ the rule it names.
        with both bits set)
      - the start-up sequence runs, and the rebase at its end takes
        ``egress_offset`` in the loaded time base
+   * - a core reset during a start-up sequence, before its marker check has
+       found the sides aligned
+     - the sequence runs again from its first attempt after the reset,
+       because the alignment flag stays set from the attempt's stop request
+       until an aligned check
    * - a link's state change, a delay response and a due delay request in one
        cycle
      - one action a cycle, in that order; the others wait. The request

@@ -438,7 +438,9 @@ clear of the CK enable from ``u_reset_90`` on ``hram_clk_90`` (seeds 2 to 4,
      - 50
      - ``global_rst_n``, ``core_reset_n`` pin
      - ``u_sync_core`` of ``fh_clocks`` (``core_rst_n``), then one
-       ``cell_reset_sync`` per unit in ``fh_core`` (``unit_rst_n[15:0]``)
+       ``cell_reset_sync`` per unit in ``fh_core`` (``unit_rst_n[15:0]``).
+       Besides, ``u_sync_core_global`` takes ``global_rst_n`` alone
+       (``core_global_rst_n``) and sets the start-up's alignment flag
      - as the specification's Resets table. Besides, ``SOFT_RESET`` clears,
        an MDIO frame in progress is cut off and the trace ring is emptied
    * - ``tx_clk``

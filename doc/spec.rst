@@ -720,13 +720,15 @@ most two (6.667 ns).
      - holds
      - holds at every start-up that completes, because the marker check
        accepts only both dividers on one edge clock cycle, within the side
-       skew budget of the pin and clock plan
+       skew budget of the pin and clock plan. A core reset skips the
+       sequence only while no whole-chip reset or stop request has come
+       since the last aligned check
 
 Start-up sequence
 -----------------
 
-Writing ``CONTROL.startup`` runs the sequence, which also runs after a core
-reset if the side counters are not running:
+Writing ``CONTROL.startup`` runs the sequence, which also runs after a reset
+unless the side counters are running and known to be aligned (below):
 
 #. Select the release edge of the attempt (table below), wait one tick, then
    stop both edge clocks (``eclk_stop_*``) and wait 8 ticks.
@@ -801,10 +803,21 @@ attempt, on every attempt, or on every attempt at one release edge.
 
 Each step of the sequence waits 8 ticks. After the restart the core waits up
 to 255 ticks for both sides to report their counters running, and 4 more for
-the capture to settle. After a core reset the counters count as running only
-if the left side is running, the right side has seen the marker and its
-capture reads 513; otherwise the sequence runs, which also covers flops that
-power up at random. A failed sequence leaves ``egress_ready`` low.
+the capture to settle. A failed sequence leaves ``egress_ready`` low.
+
+After a reset the core rebases from the running counters without the
+sequence only if the left side is running, the right side has seen the
+marker, its capture reads 513 and the alignment flag of ``fh_startup`` is
+clear. Otherwise the sequence runs, which also covers flops that power up at
+random. The side flags are cleared only by ``side_clear``, so they outlast a
+lock loss in which an edge clock slips, and a core reset that releases the
+edge clock stops outside the sequence. A whole-chip reset (``reset_n`` low
+or a PLL out of lock) and the stop request of every attempt set the
+alignment flag, and only a marker check that finds the sides aligned clears
+it. No core reset clears it. A core reset therefore keeps the offset when
+the edge clocks have run untouched since an aligned check, and the sequence
+runs before ``egress_ready`` rises after a board reset, a lock loss, a
+failed sequence or a reset that cuts a sequence before its check has passed.
 
 Inside a side, each lane compares the release cycle with the counter plus 6,
 the fixed depth of its pipeline, so the first delimiter byte reaches
@@ -1839,9 +1852,10 @@ and no port accepts a transfer while the logic behind it is in reset.
        buffer and lane buffer is flushed, a request being sent is cut off and
        lost, ``air_time`` restarts at zero and
        the core rebases ``egress_offset`` from the running side counters
-       before any link can be enabled. A store recovery in its drain or
-       rebuild ends with the reset and makes no end record, and the store
-       builds its free list as after every reset
+       before any link can be enabled, or runs the start-up sequence first
+       when the alignment flag is set (Start-up sequence). A store
+       recovery in its drain or rebuild ends with the reset and makes no
+       end record, and the store builds its free list as after every reset
    * - ``sclk_left``, ``sclk_right``
      - that side's lane buffer and lanes are flushed and it resumes as
        described under Start-up sequence. The side counters keep running

@@ -2876,7 +2876,10 @@ while its output enable is on, and every output enable is checked for x or z
 on each change and on a 10 ns strobe, from the release of the reset of the
 domain that drives it. The run passes only if nothing was found, every link
 sent a request, the LVDS pins moved, the FPGA drove the USB bus and every pin
-was sampled. Its self-test, started with ``+xcheck_force_x``, forces link 3's
+was sampled. Every reset synchronizer of ``fh_clocks`` must release on the
+second clock edge after its request, and the start-up's alignment flag must
+read 1, not x, while the core reset pin still holds the core, and 0 once the
+egress runs. Its self-test, started with ``+xcheck_force_x``, forces link 3's
 transmit state to x for 100 ns and must report ``rgmii_tx_ctl[3]``. The
 HyperRAM data pins and MDIO are never driven in this version, so only their
 enables are checked.

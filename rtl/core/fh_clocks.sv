@@ -21,6 +21,7 @@ module fh_clocks (
   input  logic        core_rst_req_n,
   input  logic [12:0] soft_reset,
   output logic        core_rst_n,
+  output logic        core_global_rst_n,
   output logic        tx_rst_n,
   output logic        sclk_left_rst_n,
   output logic        sclk_right_rst_n,
@@ -103,6 +104,13 @@ module fh_clocks (
     .clk       (core_clk),
     .rst_n_in  (core_request_n),
     .rst_n_out (core_rst_n)
+  );
+
+  // whole-chip reset alone, for the start-up's alignment flag
+  cell_reset_sync u_sync_core_global (
+    .clk       (core_clk),
+    .rst_n_in  (global_rst_n),
+    .rst_n_out (core_global_rst_n)
   );
 
   cell_reset_sync u_sync_tx (

@@ -3,6 +3,7 @@ module fh_core
 (
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             core_global_rst_n,
   input  logic             tx_clk,
   input  logic             tx_rst_n,
   input  logic [7:0]       rx_clk,
@@ -641,6 +642,7 @@ module fh_core
   fh_startup u_startup (
     .core_clk(core_clk),
     .core_rst_n(unit_rst_n[12]),
+    .core_global_rst_n(core_global_rst_n),
     .startup_request(startup_request),
     .air_time(air_time),
     .load_strobe(load_strobe),

@@ -130,6 +130,7 @@ module fh_top (
   logic        global_rst_n;
   logic [12:0] soft_reset;
   logic        core_rst_n;
+  logic        core_global_rst_n;
   logic        tx_rst_n;
   logic        sclk_left_rst_n;
   logic        sclk_right_rst_n;
@@ -165,6 +166,7 @@ module fh_top (
     .core_rst_req_n   (core_reset_n),
     .soft_reset       (soft_reset),
     .core_rst_n       (core_rst_n),
+    .core_global_rst_n (core_global_rst_n),
     .tx_rst_n         (tx_rst_n),
     .sclk_left_rst_n  (sclk_left_rst_n),
     .sclk_right_rst_n (sclk_right_rst_n),
@@ -216,6 +218,7 @@ module fh_top (
   fh_core u_core (
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_n),
+    .core_global_rst_n (core_global_rst_n),
     .tx_clk            (tx_clk),
     .tx_rst_n          (tx_rst_n),
     .rx_clk            (rx_clk),

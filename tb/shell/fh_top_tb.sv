@@ -130,16 +130,18 @@ module fh_top_tb;
   // right PLL skew, set before lock
   initial dut.u_pll_right.u_pll.phase_offset_ns = RIGHT_PLL_SKEW_NS;
 
-  // domain resets, in soft_reset bit order with the core last
-  logic [13:0] domain_rst_n;
-  int          domain_drops [14];
+  // domain resets, in soft_reset bit order with the core and then the
+  // core's whole-chip synchronizer last
+  logic [14:0] domain_rst_n;
+  int          domain_drops [15];
 
-  assign domain_rst_n = {dut.u_clocks.core_rst_n, dut.u_clocks.hram_rst_n,
+  assign domain_rst_n = {dut.u_clocks.core_global_rst_n,
+                         dut.u_clocks.core_rst_n, dut.u_clocks.hram_rst_n,
                          dut.u_clocks.usb_rst_n, dut.u_clocks.sclk_right_rst_n,
                          dut.u_clocks.sclk_left_rst_n, dut.u_clocks.tx_rst_n,
                          dut.u_clocks.rx_rst_n};
 
-  for (genvar domain = 0; domain < 14; domain++) begin : g_drop
+  for (genvar domain = 0; domain < 15; domain++) begin : g_drop
     initial domain_drops[domain] = 0;
     always @(negedge domain_rst_n[domain]) domain_drops[domain]++;
   end
@@ -374,14 +376,14 @@ module fh_top_tb;
   endtask
 
   // resets
-  int drops_before [14];
+  int drops_before [15];
 
   task automatic snapshot();
     foreach (drops_before[domain]) drops_before[domain] = domain_drops[domain];
   endtask
 
-  task automatic check_drops(input logic [13:0] expected, input string what);
-    for (int domain = 0; domain < 14; domain++)
+  task automatic check_drops(input logic [14:0] expected, input string what);
+    for (int domain = 0; domain < 15; domain++)
       check((domain_drops[domain] != drops_before[domain]) == expected[domain],
             $sformatf("%s: domain %0d reset %s", what, domain,
                       expected[domain] ? "not asserted" : "asserted"));
@@ -471,7 +473,7 @@ module fh_top_tb;
     #500;
     core_reset_n = 1'b1;
     #500;
-    check_drops(14'b10_0000_0000_0000, "core_reset_n");
+    check_drops(15'b010_0000_0000_0000, "core_reset_n");
 
     // each soft reset bit reaches its own domain alone
     for (int domain = 0; domain < 13; domain++) begin
@@ -481,7 +483,7 @@ module fh_top_tb;
       check(!domain_rst_n[domain], $sformatf("soft reset %0d held", domain));
       dut.u_core.soft_reset_request = '0;
       #300;
-      check_drops(14'(1 << domain), $sformatf("soft_reset[%0d]", domain));
+      check_drops(15'(1 << domain), $sformatf("soft_reset[%0d]", domain));
       check(domain_rst_n == '1, $sformatf("all domains out of reset after soft_reset[%0d]",
                                            domain));
     end

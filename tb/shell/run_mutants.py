@@ -25,6 +25,8 @@ MUTANTS = [
     ("core reset reaches the transmit domain", "rtl/core/fh_clocks.sv",
      "assign tx_request_n         = global_rst_n & ~soft_reset[8];",
      "assign tx_request_n         = core_request_n & ~soft_reset[8];"),
+    ("core reset reaches the whole-chip synchronizer", "rtl/core/fh_clocks.sv",
+     ".rst_n_in  (global_rst_n),", ".rst_n_in  (core_request_n),"),
     ("soft reset bits shifted", "rtl/core/fh_clocks.sv",
      "assign usb_request_n        = global_rst_n & ~soft_reset[11];",
      "assign usb_request_n        = global_rst_n & ~soft_reset[12];"),

@@ -135,6 +135,8 @@ module fh_tb_xcheck;
   // reset synchronizers
   xcheck_reset_watch #(.NAME("core")) u_watch_core (
     .clk (dut.core_clk), .request_n (dut.u_clocks.core_request_n), .rst_n (dut.core_rst_n));
+  xcheck_reset_watch #(.NAME("core global")) u_watch_core_global (
+    .clk (dut.core_clk), .request_n (dut.global_rst_n), .rst_n (dut.core_global_rst_n));
   xcheck_reset_watch #(.NAME("tx")) u_watch_tx (
     .clk (dut.tx_clk), .request_n (dut.u_clocks.tx_request_n), .rst_n (dut.tx_rst_n));
   xcheck_reset_watch #(.NAME("sclk_left")) u_watch_sclk_left (
@@ -466,6 +468,8 @@ module fh_tb_xcheck;
       fault("tx, usb, hram or rx domains still in reset 5 us after the global release");
     #500.7;
     if (dut.core_rst_n !== 1'b0) fault("core left reset while core_reset_n was low");
+    if (dut.u_core.u_startup.alignment_doubt !== 1'b1)
+      fault($sformatf("start-up alignment flag %b in core reset after the global reset", dut.u_core.u_startup.alignment_doubt));
     core_reset_n = 1'b1;
     wait (dut.core_rst_n === 1'b1);
     $display("fh_tb_xcheck: core reset released at %0.1f ns", $realtime);
@@ -484,6 +488,8 @@ module fh_tb_xcheck;
       polls = polls + 1;
     end
     if (!status[0] || !status[25]) fault("egress not running or store not ready 150 us after the core reset");
+    if (dut.u_core.u_startup.alignment_doubt !== 1'b0)
+      fault($sformatf("start-up alignment flag %b with the egress running", dut.u_core.u_startup.alignment_doubt));
 
     reg_write(CONTROL_ADDRESS, 32'h0000_FF01);
     enable_ns = $realtime;
@@ -511,12 +517,12 @@ module fh_tb_xcheck;
         else
           fault($sformatf("%0s was never checked", pin_name(index)));
       end
-    faults = faults + u_watch_core.faults + u_watch_tx.faults + u_watch_sclk_left.faults
+    faults = faults + u_watch_core.faults + u_watch_core_global.faults + u_watch_tx.faults + u_watch_sclk_left.faults
              + u_watch_sclk_right.faults + u_watch_usb.faults + u_watch_hram.faults
              + g_watch_rx[0].u_watch.faults + g_watch_rx[1].u_watch.faults + g_watch_rx[2].u_watch.faults
              + g_watch_rx[3].u_watch.faults + g_watch_rx[4].u_watch.faults + g_watch_rx[5].u_watch.faults
              + g_watch_rx[6].u_watch.faults + g_watch_rx[7].u_watch.faults;
-    if (!(u_watch_core.released && u_watch_tx.released && u_watch_sclk_left.released
+    if (!(u_watch_core.released && u_watch_core_global.released && u_watch_tx.released && u_watch_sclk_left.released
           && u_watch_sclk_right.released && u_watch_usb.released && u_watch_hram.released))
       fault("a domain never left reset");
 

@@ -5,6 +5,7 @@ module fh_startup
 (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        core_global_rst_n,
 
   input  logic        startup_request,
   input  logic [31:0] air_time,
@@ -70,6 +71,7 @@ module fh_startup
   logic        strobe_last;
   logic [31:0] delta;
   logic        stop_request;
+  logic        alignment_doubt;
 
   // Release edge by attempt, so that consecutive attempts release half an
   // edge clock period apart and four attempts cover four quarter phases
@@ -132,6 +134,20 @@ module fh_startup
   // never taken for a finished start-up.
   assign aligned = capture_sync == ALIGNED_CAPTURE;
 
+  // alignment in doubt
+  // The side flags survive every reset, so this flag records what may have
+  // moved the edge clocks since the last aligned check: a whole-chip reset
+  // (board reset or lock loss) or a stop request. No core reset clears it. The
+  // set releases while the sequence is still in AFTER_RESET, where D equals Q
+  // (1), so the release cannot make the flop metastable. A core reset that
+  // lands on the edge of a set in SELECT or a clear in CHECK can leave either
+  // value, and both are safe, because the same reset keeps the stop from the
+  // clocks and the check has already found the sides aligned.
+  always_ff @(posedge core_clk or negedge core_global_rst_n)
+    if (!core_global_rst_n) alignment_doubt <= 1'b1;
+    else if (state == SELECT) alignment_doubt <= 1'b1;
+    else if (state == CHECK && left_running_sync && right_seen_sync && aligned) alignment_doubt <= 1'b0;
+
   always_comb
     for (int index = 0; index < 32; index++)
       count_binary[index] = ^(count_sync >> index);
@@ -160,7 +176,7 @@ module fh_startup
       case (state)
         AFTER_RESET:
           if (timer_done) begin
-            if (left_running_sync && right_seen_sync && aligned) state <= SAMPLE;
+            if (!alignment_doubt && left_running_sync && right_seen_sync && aligned) state <= SAMPLE;
             else begin
               state <= SELECT;
               startup_attempts <= 4'd1;

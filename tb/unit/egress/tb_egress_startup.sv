@@ -19,6 +19,9 @@ module tb_egress_startup;
   realtime edge_offset = 0.0ns;
   realtime right_phase = 0.1ns;
 
+  // whole edge clock periods that the right PLL has lost, as at a lock loss
+  realtime right_slip = 0.0ns;
+
   logic eclk_left_in = 1'b0;
   logic eclk_right_in = 1'b0;
   logic core_clk = 1'b0;
@@ -36,8 +39,8 @@ module tb_egress_startup;
 
   initial
     for (longint edge_index = 1; ; edge_index++)
-      if (edge_index * ECLK_HALF + edge_offset + right_phase > $realtime) begin
-        #(edge_index * ECLK_HALF + edge_offset + right_phase - $realtime);
+      if (edge_index * ECLK_HALF + edge_offset + right_phase + right_slip > $realtime) begin
+        #(edge_index * ECLK_HALF + edge_offset + right_phase + right_slip - $realtime);
         eclk_right_in = edge_index[0];
       end
 
@@ -88,9 +91,10 @@ module tb_egress_startup;
   cell_clock_div2 divider_right (.clk_in(eclk_right), .rst(div_reset_right || extra_div_reset), .clk_out(sclk_right));
 
   // resets
-  logic core_rst_n, sclk_left_rst_n, sclk_right_rst_n;
+  logic core_rst_n, core_global_rst_n, sclk_left_rst_n, sclk_right_rst_n;
 
   cell_reset_sync core_reset (.clk(core_clk), .rst_n_in(global_rst_n && core_reset_request_n), .rst_n_out(core_rst_n));
+  cell_reset_sync core_global_reset (.clk(core_clk), .rst_n_in(global_rst_n), .rst_n_out(core_global_rst_n));
   cell_reset_sync left_reset (.clk(sclk_left), .rst_n_in(global_rst_n), .rst_n_out(sclk_left_rst_n));
   cell_reset_sync right_reset (.clk(sclk_right), .rst_n_in(global_rst_n), .rst_n_out(sclk_right_rst_n));
 
@@ -141,7 +145,7 @@ module tb_egress_startup;
   logic [15:0] startup_capture;
 
   fh_startup startup (
-    .core_clk, .core_rst_n, .startup_request, .air_time, .load_strobe, .load_value,
+    .core_clk, .core_rst_n, .core_global_rst_n, .startup_request, .air_time, .load_strobe, .load_value,
     .left_count_gray(count_gray[0]), .left_running(running[0]), .right_marker_seen(marker_seen),
     .right_marker_capture(marker_capture),
     .eclk_stop_left, .eclk_stop_right, .release_phase, .div_reset_left, .div_reset_right, .side_clear,
@@ -391,6 +395,44 @@ module tb_egress_startup;
   realtime lag;
   int failures = 0;
 
+  task automatic request_startup();
+    @(posedge core_clk);
+    startup_request <= 1'b1;
+    @(posedge core_clk);
+    startup_request <= 1'b0;
+  endtask
+
+  // a core reset alone rebases from the running counters without a restart
+  task automatic expect_rebase(input int lane, input string what);
+    int stops_before = stop_pulses;
+    core_reset_request_n = 1'b0;
+    #200ns;
+    core_reset_request_n = 1'b1;
+    wait (!startup_busy);
+    expect_equal(stop_pulses - stops_before, 0, {what, ": edge clocks not stopped"});
+    expect_equal(startup_attempts, 0, {what, ": no sequence"});
+    expect_equal(egress_ready, 1, {what, ": egress ready after the rebase"});
+    wait_ticks(20);
+    check_release(lane, {"after ", what}, lag);
+    checks++;
+    if (lag < lag_first - 20ns || lag > lag_first + 20ns) fail({what, ": release lag moved by more than one tick"});
+  endtask
+
+  // the sequence must run after a reset that leaves the side flags stale
+  task automatic expect_sequence(input int lane, input int stops_before, input string what);
+    wait_startup(what);
+    checks++;
+    if (stop_pulses == stops_before) fail({what, ": the sequence did not run"});
+    else $display("ok  %s: the sequence ran, %0d attempts", what, startup_attempts);
+    expect_equal(startup_failed, 0, {what, ": failed"});
+    expect_equal(startup_capture, 513, {what, ": status capture"});
+    expect_equal(egress_ready, 1, {what, ": egress ready"});
+    wait_ticks(20);
+    check_release(lane, {"after ", what}, lag);
+    checks++;
+    if (lag < lag_first - 20ns || lag > lag_first + 20ns) fail({what, ": release lag moved by more than one tick"});
+  endtask
+
   always @(posedge core_clk) failures += int'(count_startup_failure);
 
   // The left divider one edge-clock cycle late on every attempt, as the
@@ -502,20 +544,40 @@ module tb_egress_startup;
       else $display("ok  air_time load keeps the release lag exactly");
     end
 
-    // a core reset alone rebases from the running counters without a restart
+    expect_rebase(3, "a core reset");
+
+    // A whole-chip reset in which the right edge clock loses one period, as
+    // at a lock loss of the right PLL. The side flags still read 513.
     begin
       int stops_before = stop_pulses;
-      core_reset_request_n = 1'b0;
-      #200ns;
-      core_reset_request_n = 1'b1;
-      wait (!startup_busy);
-      expect_equal(stop_pulses - stops_before, 0, "core reset: edge clocks not stopped");
-      expect_equal(egress_ready, 1, "core reset: egress ready after the rebase");
-      wait_ticks(20);
-      check_release(3, "after a core reset", lag);
-      checks++;
-      if (lag < lag_first - 20ns || lag > lag_first + 20ns) fail("release lag moved by more than one tick after a core reset");
+      global_rst_n = 1'b0;
+      #100ns;
+      right_slip = right_slip + ECLK_PERIOD;
+      #100ns;
+      global_rst_n = 1'b1;
+      expect_sequence(0, stops_before, "a whole-chip reset with a slipped right edge clock");
     end
+    expect_rebase(1, "a core reset following the whole-chip reset");
+
+    // A core reset in the STOP step clears both stop releases at once. The
+    // right one is delayed an edge clock period more, as the reset net's skew
+    // can make it, and the stale flags still read 513.
+    begin
+      int stops_before;
+      realtime routed_right = stop_delay_right;
+      request_startup();
+      do @(posedge core_clk); while (startup.state.name() != "STOP");
+      wait_ticks(4);
+      stop_delay_right = stop_delay_left + ECLK_PERIOD;
+      core_reset_request_n = 1'b0;
+      #20ns;
+      stop_delay_right = routed_right;
+      #180ns;
+      stops_before = stop_pulses;
+      core_reset_request_n = 1'b1;
+      expect_sequence(2, stops_before, "a core reset in the STOP step");
+    end
+    expect_rebase(3, "a core reset following the cut sequence");
 
     // faults in every attempt: the check fails the start-up, and the sides are misaligned
     for (int mode = 1; mode <= 2; mode++) begin
@@ -620,6 +682,15 @@ module tb_egress_startup;
     end
     stop_delay_left = 0.9ns;
     stop_delay_right = 0.6ns;
+
+    // a core reset after the failed sequence runs the sequence
+    begin
+      int stops_before = stop_pulses;
+      core_reset_request_n = 1'b0;
+      #200ns;
+      core_reset_request_n = 1'b1;
+      expect_sequence(1, stops_before, "a core reset following a failed sequence");
+    end
 
     // a clean start-up afterwards
     captures = {};
