@@ -27,7 +27,7 @@ $(COVERAGE_BIN): $(TB_RTL) $(TB_BENCH) $(TB_HEADERS) $(COVERAGE_BUILD)/cases.svh
 	mkdir -p $(COVERAGE_BUILD)
 	TMPDIR=/tmp verilator --binary --timing --coverage-line --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module fh_tb -Itb/top -I$(COVERAGE_BUILD) -Itests/cases --Mdir $(COVERAGE_BUILD)/obj -o Vfh_tb \
-	  -j 6 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1" $(TB_RTL) $(TB_BENCH) > $(COVERAGE_BUILD)/build.log 2>&1 \
+	  -j 6 --output-groups $(TB_GROUPS) -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1" $(TB_RTL) $(TB_BENCH) > $(COVERAGE_BUILD)/build.log 2>&1 \
 	  || { tail -n 40 $(COVERAGE_BUILD)/build.log; exit 1; }
 
 # run_case.sh takes no extra plusargs, so it is given this wrapper, which

@@ -2,6 +2,9 @@
 TB_BUILD := $(BUILD)/tb
 TB_BIN := $(TB_BUILD)/obj/Vfh_tb
 TB_JOBS ?= 8
+# the generated classes are compiled in this many files; fewer, larger files
+# take far longer in the compiler than their size alone gives
+TB_GROUPS ?= 24
 
 TB_CASES := $(sort $(basename $(notdir $(wildcard tests/cases/*.svh))))
 TB_SELFTESTS := $(filter selftest_%,$(TB_CASES))
@@ -48,7 +51,7 @@ $(TB_BIN): $(TB_RTL) $(TB_BENCH) $(TB_HEADERS) $(TB_BUILD)/cases.svh tb/top/top.
 	mkdir -p $(TB_BUILD)
 	TMPDIR=/tmp verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module fh_tb -Itb/top -I$(TB_BUILD) -Itests/cases --Mdir $(TB_BUILD)/obj -o Vfh_tb \
-	  -j $(TB_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1" $(TB_RTL) $(TB_BENCH) > $(TB_BUILD)/build.log 2>&1 \
+	  -j $(TB_JOBS) --output-groups $(TB_GROUPS) -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1" $(TB_RTL) $(TB_BENCH) > $(TB_BUILD)/build.log 2>&1 \
 	  || { tail -n 40 $(TB_BUILD)/build.log; exit 1; }
 
 tb-build: $(TB_BIN)
