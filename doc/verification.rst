@@ -1726,6 +1726,51 @@ lane sends both classes and both sides carry both orders. In the release
 control, and the class order checked on 256 lane symbols
 (``runs/release-2.0/record.md``).
 
+Three cases compare ``LINK_COUNT[L][8]``, ``[10]`` and ``[14]`` and
+``COUNT[14]`` with the trace records and the lines decoded on the lanes in
+the testbench itself, beside the model's comparison (Final registers). A
+fourth checks the reason of an expired fragment on a link that is not
+acquired. Each fails on the RTL before the fixes of its counter or reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Covers
+   * - ``responses_accepted``
+     - two responses in a row on the acquired link 0 carry a t3 500 ticks
+       later than the one they were sent at, so both are ignored as
+       outliers and the link stays acquired. On every link
+       ``LINK_COUNT[L][8]`` equals the exchange records with result seed,
+       accepted or outlier re-seed, and ``LINK_COUNT[L][10]`` those with
+       outlier ignored or outlier re-seed
+   * - ``release_off_marks``
+     - every link sends two data fragments of one symbol with a data count
+       of three, and release is disabled 580 to 640 ticks after the
+       symbol's release, while every lane sends the second fragment. Each
+       lane finishes that fragment and sends no mark, the next symbol is
+       taken with release off and not sent, and ``LINK_COUNT[L][14]``,
+       ``CLASS_COUNT[L][5]`` and ``[7]`` equal the marks decoded on lane L
+   * - ``late_start_marks``
+     - after the power-up start-up, ``SYMBOL_PERIOD`` and ``SYMBOL_ORIGIN``
+       are written with ``DEADLINE_OFFSET`` at its reset value, which is
+       then lowered to 600, and ``CONTROL`` = 0xFF01 follows at once, so the
+       sequencer takes a backlog of symbols whose release has passed. Late
+       starts must be counted, ``LINK_COUNT[L][14]`` must equal the marks
+       decoded on lane L and ``COUNT[14]`` the symbols with a line on any
+       lane
+   * - ``judge_not_acquired``
+     - link 4 stays ACQUIRING because its remote end never answers, and one
+       of its fragments names the symbol 64 periods before the one it is
+       sent for and arrives half a period before that symbol. Its record
+       carries the late and expired flags and the reason not acquired
+
+Each of the four took 34 to 46 s of simulator wall time, four at a time on
+an ``-O1`` build of the testbench with only these cases and
+``recovery_modes_carrier_loss``, and each simulates 390 to 511 us. The link
+unit testbench makes the same judgement check on the link alone.
+
 ``full_rate_recovery`` runs a store recovery under the traffic of
 ``full_rate`` and is left out of ``make sim`` for its length. ``make
 sim-full-rate-recovery`` runs it, and so do the release runs.
@@ -2044,9 +2089,11 @@ not kept as a run record), each simulating 490 to 690 us. In that run
 lists them. The load pending during a recovery was applied in the end cycle,
 so every link's end record carried the new time base and the model reported
 an outage of 268,435,476 ticks. Commit e609535 holds the load two cycles
-beyond the recovery, the case passes on it and is no longer listed. After its carrier returns, link 5 refuses
-fragments that arrive expired while it is not acquired as expired, where
-the judgement gives not acquired. A fragment cut off during the drain reads
+beyond the recovery, the case passes on it and is no longer listed. The
+case's own page check fails: link 5's peer keeps scheduling
+fragments while the carrier is down and sends them after its return, so
+every later fragment of link 5 expires and the link holds no page after the
+recovery, against 60 before it. A fragment cut off during the drain reads
 the hit list entry at its insertion and raises a leak of cause 4 besides the
 take's. ``recovery_modes_start_at_end`` fails too, and is listed: the drain
 of its second recovery ends while the operation engine is still collecting a

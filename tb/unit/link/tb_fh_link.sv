@@ -610,7 +610,7 @@ module tb_fh_link;
     else if (diff >= (1 <<< 30) || diff <= -(1 <<< 30)) reason = R_RANGE;
     else if (r != 0) reason = R_SCHEDULE;
     else if (after(a, deadline)) begin
-      reason = R_EXPIRED;
+      reason = e.link_state != LINK_ACQUIRED ? R_NOT_ACQUIRED : R_EXPIRED;
       late = 1;
       expired = 1;
     end else begin
@@ -1366,6 +1366,11 @@ module tb_fh_link;
     link_enable[LINK] = 1'b1;
     expect_event(LINK_ACQUIRING, EV_REGISTER);
     send_fragment(sym, 1024, opts(R_NOT_ACQUIRED));
+    wait_inserted();
+
+    // expired as well, 64 periods further back than the deadline offset reaches
+    send_fragment(sym - 32'(symbol_period) * (deadline_offset / 32'(symbol_period) + 32'd64), 1024,
+                  opts(R_NOT_ACQUIRED));
     wait_inserted();
     acquire();
 
