@@ -200,7 +200,8 @@ module fh_link_judge
     else if (v_out_of_range) reason = R_RANGE;
     else if (off_schedule) reason = R_SCHEDULE;
     else if (expired) begin
-      reason = v_state != LINK_ACQUIRED ? R_NOT_ACQUIRED : R_EXPIRED;
+      reason = R_EXPIRED;
+      if (v_state != LINK_ACQUIRED) reason = R_NOT_ACQUIRED;
       flag_late = 1'b1;
       flag_expired = 1'b1;
     end else begin
