@@ -158,21 +158,45 @@ the files below, one draw for each group.
      - ``rtl/core/sorter/fh_sorter*.sv``
      - seed 7, 2 rows
 
-Each names the case that covers its logic (verification manual and design
-review) rather than the smoke case, which starts no recovery. M006 lets the
-drain end on an idle allocator alone and names ``recovery_drain_edge``.
-M007 starts a recovery only outside the idle state, so none starts, and M011
-and M013 report the wrong store outcome and drop ``st_wr_cut``, so cut-off
-fragments take pages. All three name ``recovery_free_list``. M008 ends the
-rebuild in its first cycle and names ``recovery_modes_host_start_rebuild``.
-M009, M010 and M014 break the slot audit's counts (a descriptor returned is
-added, no insertion is counted, no chain return reaches the audit) and name
-``recovery_audit``. M012 inverts the selection of an ordinary link event
-record behind the boundary record and names the smoke case, whose links
-acquire. M015 inverts the reset test of the sorter's leak event register, so
-no leak event leaves the sorter, and names ``recovery_list_take``. None of
-these rows has been run yet. Until their cases are in the tree ``make
-mutants`` reports them without a verdict and therefore fails.
+Each names the unit testbench that covers its logic, rather than the smoke
+case, which starts no recovery. M006 lets the drain end on an idle
+allocator alone, M007 starts a recovery only outside the idle state, M008
+ends the rebuild in its first cycle and M011 reports the wrong store outcome,
+all caught by the store testbench. M009, M010 and M014 break the slot
+audit's counts and M015 inverts the reset test of the sorter's leak event
+register, caught by the sorter testbench. M012 inverts the selection of an
+ordinary link event record behind the boundary record and M013 drops the
+cut-off tag, caught by the link testbench.
+
+Rows M016 to M019 lie on the mended lines of the responses-accepted
+counter, the mark counts of the lane framer, the start-up's alignment flag
+and the judge's reason for an expired fragment. Each was drawn from the
+lines that differ from commit f4cc3ec in its files, one draw for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - File
+     - Draw
+     - Caught by
+   * - M016
+     - ``rtl/core/link/fh_link_estimator.sv``
+     - seed 8
+     - link testbench, responses total
+   * - M017
+     - ``rtl/core/egress/fh_lane_framer.sv``
+     - seed 9
+     - egress side testbench, mark counts
+   * - M018
+     - ``rtl/core/egress/fh_startup.sv``
+     - seed 10
+     - start-up testbench, the shortcut after a plain core reset
+   * - M019
+     - ``rtl/core/link/fh_link_judge.sv``
+     - seed 11
+     - link testbench, the reason of an expired fragment of a link that is
+       not acquired
 
 Running
 -------

@@ -1624,7 +1624,7 @@ module tb_fh_link;
     expect_eq("early total", count_seen[LC_EARLY], tally_early);
     expect_eq("expired total", count_seen[LC_EXPIRED], tally_expired);
     expect_eq("responses total", count_seen[LC_RESPONSES],
-              result_seen[EX_SEED] + result_seen[EX_ACCEPTED] + result_seen[EX_OUTLIER] + result_seen[EX_RESEED]);
+              result_seen[EX_SEED] + result_seen[EX_ACCEPTED] + result_seen[EX_RESEED]);
     expect_eq("unexpected total", count_seen[LC_UNEXPECTED], result_seen[EX_UNEXPECTED]);
     expect_eq("outliers total", count_seen[LC_OUTLIERS], result_seen[EX_OUTLIER] + result_seen[EX_RESEED]);
     expect_eq("losses total", count_seen[LC_LOSSES],
