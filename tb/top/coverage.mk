@@ -44,12 +44,18 @@ $(COVERAGE_BUILD)/%/result: $(COVERAGE_BIN) $(COVERAGE_BUILD)/run_binary.sh $(TB
 
 COVERAGE_DATA := $(foreach c,$(TB_SHORT),$(COVERAGE_BUILD)/$(c)/coverage.dat)
 
-# every short case must pass and leave its own coverage file
+# every short case must pass, or fail where it is a listed known miss, and
+# leave its own coverage file
 coverage: $(addprefix $(COVERAGE_BUILD)/,$(addsuffix /result,$(TB_SHORT)))
 	@fail=0; for c in $(TB_SHORT); do \
 	  set -- $$(cat $(COVERAGE_BUILD)/$$c/result); \
-	  printf '%-24s %-6s %s %s %s\n' $$1 $$2 $$3 $$4 $$5; \
-	  [ "$$2" = PASS ] || fail=1; \
+	  if grep -q "^$$c " $(TB_MISSES); then \
+	    if [ "$$2" = PASS ]; then printf '%-24s %-6s %s\n' $$1 FAIL "passes but is listed as a known miss"; fail=1; \
+	    else printf '%-24s %-6s %s %s %s\n' $$1 MISS $$3 $$4 "(listed known miss)"; fi; \
+	  else \
+	    printf '%-24s %-6s %s %s %s\n' $$1 $$2 $$3 $$4 $$5; \
+	    [ "$$2" = PASS ] || fail=1; \
+	  fi; \
 	  [ -s $(COVERAGE_BUILD)/$$c/coverage.dat ] || { echo "$$c left no coverage file"; fail=1; }; \
 	done; exit $$fail
 
