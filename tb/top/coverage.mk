@@ -10,7 +10,7 @@ COVERAGE_MIN ?= 90
 # another file has none
 COVERAGE_NO_POINTS := rtl/core/fh_pkg.sv rtl/common/fh_crc32_pkg.sv rtl/common/fh_secded_pkg.sv \
   rtl/common/fh_ecc_word_decoder.sv rtl/common/fh_reset_bridge.sv rtl/core/fh_clocks.sv \
-  rtl/core/store/fh_store.sv rtl/shell/fh_pll.sv rtl/shell/fh_top.sv rtl/common/fh_async_fifo.sv \
+  rtl/shell/fh_pll.sv rtl/shell/fh_top.sv rtl/common/fh_async_fifo.sv \
   rtl/common/fh_crc32_step.sv rtl/cells/chip/cell_sram_1c_clear.sv rtl/common/fh_regmap_pkg.sv
 
 # the case list comes from the rule of top.mk, run again with this folder as
