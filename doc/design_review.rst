@@ -578,7 +578,11 @@ README.
        bound assertion holds on every stored fragment and the outage is
        within the derived bound; ``host_full_rate_recovery`` for the host
        tool's judgement of the same; the ``recovery_modes_*`` cases
-     - open
+     - closed: in the release run (commit c9cc897) ``full_rate_recovery``
+       passes with the model agreeing on every fragment, every link acquired,
+       the worst insertion 359 ticks against 512 and an outage of 11,878
+       ticks against 16,630, and ``host_full_rate_recovery`` agrees with the
+       answer key on all 3,839 records
    * - 41
      - the words of fragments cut off are still accepted and discarded, and
        a saturated link offers a word at most every seven cycles, so eight
@@ -591,7 +595,9 @@ README.
        custody term, so it never holds up the drain
      - ``full_rate_recovery`` in the release run, with a recovery that ends
        within the bound on all eight saturated links
-     - open
+     - closed: the drain of ``full_rate_recovery`` ends under eight
+       saturated links with no failed drain, outage 11,878 ticks against
+       16,630 (release run, commit c9cc897)
    * - 42
      - with the free list abandoned, words wait for pages, so a fragment
        stamped 600 ticks before the request can reach the store 20 ticks
@@ -610,7 +616,9 @@ README.
        with words waiting for pages and judged exactly by the reference
        model from the link event records; the ``recovery_modes_*`` case of
        an ``AIR_TIME_LOAD`` during a recovery
-     - open
+     - open: ``recovery_free_list`` and ``recovery_modes_air_time_load``
+       pass, but no word waits for pages in the first, because the store
+       cuts a fragment off with no space once the free list is empty
    * - 43
      - under saturated traffic some list is always held, so an audit made
        only when the store is idle never runs, and a leak that no decoder
@@ -629,4 +637,7 @@ README.
        error under full-rate traffic, found by the slot audit and
        recovered; the ``recovery_modes_*`` case of a drain that reaches its
        limit
-     - open
+     - open: ``recovery_audit`` passes on a descriptor whose page count is
+       one smaller with good check bits, not on a dropped descriptor, and
+       the audit reports a lost slot once, so a leak kept by a failed drain
+       is not found again without a host start

@@ -3073,8 +3073,9 @@ Line coverage
 top-level cases. It is a release check, run by hand and not in CI. The
 testbench is built a second time with Verilator's ``--coverage-line`` in
 ``build/coverage/``. Every short case runs on that build, writes its own
-coverage file and is judged by the reference model as in ``make sim``, and a
-case that fails fails the target. The self-tests are left out because they
+coverage file and is judged by the reference model as in ``make sim``. A
+case that fails fails the target, unless it is a listed known miss, which
+must fail there too and still counts its coverage. The self-tests are left out because they
 plant faults, and the full-rate case is left out because of its length.
 
 The coverage files are merged with ``verilator_coverage``, and
@@ -3109,7 +3110,8 @@ of a type other than line or branch, or when a file is missing from the data
 or from the list as above. ``COVERAGE_MIN`` sets a different bar for a trial
 run and never for a release.
 
-The last measurement is that of the release 2.0 run (commit 8796b2d): 3,612
-of 3,729 lines, 96.8%, with every one of the 59 short cases passing on the
-coverage build. The release 1.0 run (commit e93d31b) had 3,491 of 3,613
+The last measurement is that of the release 2.2 run (build of commit
+c9cc897, summary rule of commit ef0a734): 3,985 of 4,120 lines, 96.7%, over
+88 short cases, the three listed misses among them. The release 2.0 run
+(commit 8796b2d) had 3,612 of 3,729 lines, 96.8%. The release 1.0 run (commit e93d31b) had 3,491 of 3,613
 lines, 96.6%.
