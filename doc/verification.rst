@@ -1787,6 +1787,48 @@ an ``-O1`` build of the testbench with only these cases and
 ``recovery_modes_carrier_loss``, and each simulates 390 to 511 us. The link
 unit testbench makes the same judgement check on the link alone.
 
+Two cases reset one end of the event crossings by which the egress sides
+report to the core. Every link is acquired with release off, link 0 sends
+one symbol, which is taken unsent, and release is then enabled, so that every
+lane sends one count-0 mark a symbol. The cases compare the counters that
+the sides feed (``LINK_COUNT[L][14]``, ``CLASS_COUNT[L][5]`` and ``[7]``,
+``COUNT[9]``, ``[10]``, ``[14]`` and ``[15]``, ``ERROR_COUNT[2]`` and
+``[3]``) with the lines decoded on the lanes since the start, a reset or an
+earlier read, counting the symbol that each lane is still sending. The
+numbers of marks are chosen so that a 4-bit event count taken again after
+the reset would give 1 to 8 events more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Covers
+   * - ``core_reset_marks``
+     - half a period after the release of the fourth symbol the core alone
+       is reset by its pin for 1 us. ``CONTROL`` must read 0 and no lane may
+       send anything after the reset, and one period after it and at the end
+       every counter the sides feed must read 0
+   * - ``side_reset_marks``
+     - ``SOFT_RESET`` resets the right side's logic for 1 us half a period
+       after the release of the eleventh symbol, and the left side's after
+       the thirteenth. The side's ``LINK_COUNT[L][14]`` and
+       ``CLASS_COUNT[L][7]``, read between the symbol before and the one the
+       reset follows and again after the reset, must differ by the one mark
+       each lane sent in between, and at the end every counter the sides
+       feed must equal the lines on the lanes
+
+A read of eight counters takes longer than half a period, because
+``CLASS_COUNT[L][7]`` of neighbouring links lie 8 words apart in the
+register block's scan and a read that follows another 8 words behind it
+waits a whole turn. The testbench orders the words of such a read in steps
+of at least 16.
+
+On the RTL of commit ce239b3 both cases fail. One period after the core
+reset ``LINK_COUNT[L][14]`` and ``CLASS_COUNT[L][7]`` read 4 on every link
+and ``COUNT[14]`` reads 1, and after the side resets the side's mark counters
+read 16 where 11 and 13 were due.
+
 ``full_rate_recovery`` runs a store recovery under the traffic of
 ``full_rate`` and is left out of ``make sim`` for its length. ``make
 sim-full-rate-recovery`` runs it, and so do the release runs.

@@ -717,6 +717,191 @@
                       symbol_lanes.size()));
   endfunction
 
+  // Lines decoded on each lane so far, the symbol each lane is still sending
+  // included, and the symbols with a line on any lane. Two tallies give what
+  // the lanes carried between them.
+  typedef struct {
+    int lines[8];
+    int control_marks[8];
+    int data_marks[8];
+    int symbols;
+  } lane_tally_t;
+
+  function automatic void tally_add(ref lane_tally_t tally, input int link, input lane_classes_t classes);
+    tally.lines[link] += classes.control_fragments + classes.data_fragments + classes.control_marks
+                         + classes.data_marks + classes.empty_marks;
+    tally.control_marks[link] += classes.control_marks;
+    tally.data_marks[link] += classes.data_marks + classes.empty_marks;
+  endfunction
+
+  function automatic lane_tally_t empty_tally();
+    lane_tally_t tally;
+    for (int link = 0; link < 8; link++) begin
+      tally.lines[link] = 0;
+      tally.control_marks[link] = 0;
+      tally.data_marks[link] = 0;
+    end
+    tally.symbols = 0;
+    return tally;
+  endfunction
+
+  function automatic lane_tally_t lane_tally();
+    lane_tally_t tally = empty_tally();
+    bit          seen[logic [31:0]];
+    logic [31:0] symbol;
+    foreach (lane_classes[key]) tally_add(tally, int'(key >> 32), lane_classes[key]);
+    foreach (symbol_lanes[start]) seen[start] = 1'b1;
+    for (int lane = 0; lane < 4; lane++) begin
+      tally_add(tally, lane, u_left.open_classes(lane));
+      tally_add(tally, lane + 4, u_right.open_classes(lane));
+      if (u_left.open_symbol(lane, symbol)) seen[symbol] = 1'b1;
+      if (u_right.open_symbol(lane, symbol)) seen[symbol] = 1'b1;
+    end
+    tally.symbols = seen.size();
+    return tally;
+  endfunction
+
+  // Every link acquired with release off, and one symbol of two fragments
+  // from link 0, which the sequencer takes unsent, so that the model has a
+  // fragment to judge. Release is then enabled with the write that
+  // measures the latency of aimed writes, and every lane sends one count-0
+  // mark a symbol from the first symbol taken after it.
+  task automatic count_zero_marks_up();
+    logic [31:0] symbol;
+    logic [31:0] seen;
+
+    power_up();
+    write_parameters();
+    start_egress();
+    wait_store_built();
+    enable_links(8'hFF, 1'b0);
+    wait_state(8'hFF, 2'd3, 200.0);
+
+    start_peers(8'h01);
+    while (peer_symbols(0) == 0) wait_us(1.0);
+    stop_peers();
+    symbol = symbol_of(0, 0);
+    wait_air(symbol + 32'(reg_value["DEADLINE_OFFSET"]) + 32'd640);
+
+    reg_write_aimed("CONTROL", 32'h0000_FF01, 1'b1, '0, seen);
+  endtask
+
+  // Wait until each of the lanes given has sent the number of data marks
+  // given, and return the release tick of the symbol that brought the last
+  // of them, from its symbol time on the first of those lanes.
+  task automatic wait_lane_marks(input logic [7:0] links, input int marks, input real timeout_us,
+                                 output logic [31:0] release_tick);
+    lane_tally_t tally;
+    logic [31:0] symbol;
+    int          first = -1;
+    bit          behind;
+    realtime     limit = $realtime + timeout_us * 1000.0;
+    release_tick = '0;
+    do begin
+      wait_us(1.0);
+      tally = lane_tally();
+      behind = 1'b0;
+      for (int link = 0; link < 8; link++) if (links[link] && tally.data_marks[link] < marks) behind = 1'b1;
+    end while (behind && $realtime < limit);
+    for (int link = 0; link < 8; link++)
+      if (links[link]) begin
+        if (first < 0) first = link;
+        if (tally.data_marks[link] != marks || tally.control_marks[link] != 0)
+          error($sformatf("lane %0d sent %0d data and %0d control marks, the case needs exactly %0d data marks",
+                          link, tally.data_marks[link], tally.control_marks[link], marks));
+      end
+    if (first < 0 || !(first < 4 ? u_left.open_symbol(first, symbol) : u_right.open_symbol(first - 4, symbol))) begin
+      error("no lane is sending a symbol to take the release tick from");
+      return;
+    end
+    release_tick = symbol + 32'(reg_value["DEADLINE_OFFSET"]) + 32'd640;
+  endtask
+
+  // The counters the egress sides feed, by the word of the register
+  // block's scan: LINK_COUNT[L][14], COUNT[9], [10], [14] and [15],
+  // ERROR_COUNT[2] and [3], CLASS_COUNT[L][5] and [7].
+  function automatic bit side_counter(input int word);
+    if (word < 128) return word % 16 == 14;
+    if (word < 144) return (word - 128) inside {9, 10, 14, 15};
+    if (word < 160) return (word - 144) inside {2, 3};
+    return ((word - 160) % 8) inside {5, 7};
+  endfunction
+
+  function automatic string counter_name(input int word);
+    if (word < 128) return $sformatf("LINK_COUNT[%0d][%0d]", word / 16, word % 16);
+    if (word < 144) return $sformatf("COUNT[%0d]", word - 128);
+    if (word < 160) return $sformatf("ERROR_COUNT[%0d]", word - 144);
+    return $sformatf("CLASS_COUNT[%0d][%0d]", (word - 160) / 8, (word - 160) % 8);
+  endfunction
+
+  // The register block answers a counter read once its scan has passed the
+  // counter. A read whose counter lies 8 words after the one read before it
+  // waits a whole turn of the scan (224 cycles), and one 16 words after it
+  // does not, so the words are read in an order that steps at least 16
+  // words at a time, starting ahead of the scan. Words not read return as 0.
+  function automatic int scan_ahead(input int word, input int position);
+    return (word - position + 2 * 224) % 224;
+  endfunction
+
+  task automatic read_counter_words(input int words[$], output logic [31:0] counters[224]);
+    int          left[$] = words;
+    int          order[$];
+    int          addresses[$];
+    int          position = 0;
+    int          best;
+    logic [31:0] values[$];
+`ifndef FH_GATE
+    position = int'(`FH_REGS.scan) + 16;
+`endif
+    while (left.size() != 0) begin
+      best = 0;
+      foreach (left[k]) if (scan_ahead(left[k], position) < scan_ahead(left[best], position)) best = k;
+      order.push_back(left[best]);
+      position = left[best] + 16;
+      left.delete(best);
+    end
+    foreach (counters[word]) counters[word] = '0;
+    foreach (order[k]) addresses.push_back(counter_address(order[k]));
+    reg_read_many(addresses, values);
+    foreach (order[k]) counters[order[k]] = values[k];
+  endtask
+
+  // Side counters against the values read at an earlier point and what the
+  // lanes carried since then. A mark counts by its class, and COUNT[14]
+  // counts the symbols with a line on any lane. No lane in the cases that
+  // use this starts a symbol late or reads a damaged entry, so the late
+  // start and lane event counters must stay where they were.
+  function automatic void compare_side_counters(input string when, input string since, input int words[$],
+                                                input logic [31:0] counters[224], input logic [31:0] base[224],
+                                                input lane_tally_t from, input lane_tally_t to);
+    int    link;
+    int    carried;
+    string what;
+    foreach (words[k]) begin
+      int word = words[k];
+      if (word < 128) begin
+        link = word / 16;
+        carried = to.control_marks[link] - from.control_marks[link] + to.data_marks[link] - from.data_marks[link];
+        what = $sformatf("marks lane %0d sent", link);
+      end else if (word == 128 + 14) begin
+        carried = to.symbols - from.symbols;
+        what = "symbols with a line on any lane";
+      end else if (word < 160) begin
+        carried = 0;
+        what = "late starts or lane events expected";
+      end else begin
+        link = (word - 160) / 8;
+        carried = (word - 160) % 8 == 5 ? to.control_marks[link] - from.control_marks[link]
+                                        : to.data_marks[link] - from.data_marks[link];
+        what = $sformatf("%s marks lane %0d sent", (word - 160) % 8 == 5 ? "control" : "data and count-0", link);
+      end
+      if (counters[word] != base[word] + 32'(carried))
+        error($sformatf("%s: %s reads %0d, expected %0d, the %0d %s since %s%s", when, counter_name(word),
+                        counters[word], base[word] + 32'(carried), carried, what, since,
+                        base[word] != 0 ? $sformatf(" on top of %0d read then", base[word]) : ""));
+    end
+  endfunction
+
   task automatic conclude();
     if (errors == 0) $display("fh_tb: PASS %s", case_name);
     else $display("fh_tb: FAIL %s, %0d errors", case_name, errors);

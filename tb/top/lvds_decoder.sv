@@ -409,6 +409,25 @@ module lvds_decoder
     end
   end
 
+  // the lines of the symbol a lane is still sending, which flush_symbol
+  // tallies only once the next symbol starts
+  function automatic lane_classes_t open_classes(input int lane);
+    lane_classes_t tally = '{0, 0, 0, 0, 0};
+    foreach (pending[lane][k])
+      if (!pending[lane][k].missing) begin
+        if (pending[lane][k].header[4][4]) tally.control_fragments++;
+        else tally.data_fragments++;
+      end else if (pending[lane][k].header[4][4]) tally.control_marks++;
+      else if (pending[lane][k].header[21] == 8'd0) tally.empty_marks++;
+      else tally.data_marks++;
+    return tally;
+  endfunction
+
+  function automatic bit open_symbol(input int lane, output logic [31:0] symbol);
+    symbol = pending[lane].size() != 0 ? pending[lane][0].symbol : '0;
+    return pending[lane].size() != 0;
+  endfunction
+
   function automatic void report();
     for (int lane = 0; lane < 4; lane++) flush_symbol(lane);
     for (int lane = 0; lane < 4; lane++) begin
