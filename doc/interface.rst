@@ -1902,7 +1902,9 @@ the rule it names.
        ``ERROR_COUNT`` 2 to 7 and 15) faster than one per core cycle
      - each event kind crosses through a 4-bit Gray count and is counted one
        per core cycle. An event kind more than 8 events behind drops its
-       backlog uncounted
+       backlog uncounted. A reset of the core or of the source domain alone
+       neither repeats an event counted before it nor drops one made after
+       it (Resets in the specification)
    * - ``AIR_TIME_LOAD`` requested while links are enabled or data is held
      - the load waits, ``STATUS.load_pending`` is set, and it is applied in
        the first cycle in which the conditions hold. A load applied replaces

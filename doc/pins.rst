@@ -460,8 +460,9 @@ clear of the CK enable from ``u_reset_90`` on ``hram_clk_90`` (seeds 2 to 4,
      - 150
      - ``global_rst_n``, ``SOFT_RESET[9]`` or ``[10]``
      - ``u_sync_sclk_left``, ``u_sync_sclk_right`` (``sclk_*_rst_n``), then
-       one ``fh_reset_stage`` each in ``fh_core`` for the egress side and
-       for the source side of its event crossing
+       one ``fh_reset_stage`` each in ``fh_core`` for the egress side. The
+       source count of the side's event crossing takes ``global_rst_n``
+       alone through a ``cell_reset_sync`` of its own
      - as the specification's Resets table. The divider, the gearing and
        the output register keep running, since only ``div_reset_*`` resets
        them
@@ -480,7 +481,9 @@ clear of the CK enable from ``u_reset_90`` on ``hram_clk_90`` (seeds 2 to 4,
      - ``global_rst_n``, ``SOFT_RESET[12]``
      - ``u_sync_hram`` (``hram_rst_n``), then one ``fh_reset_stage`` each
        in ``fh_core`` for the trace unit and the HyperRAM controller and one
-       in ``fh_top`` for the pins (``hram_pin_rst_n``)
+       in ``fh_top`` for the pins (``hram_pin_rst_n``). The source counts of
+       the trace unit's and the controller's event crossings take
+       ``global_rst_n`` alone through a ``cell_reset_sync`` each
      - as the specification's Resets table. The shell forces CS# high,
        turns the DQ and RWDS buffers off and returns the nine delay lines to
        tap 0
@@ -495,7 +498,9 @@ clear of the CK enable from ``u_reset_90`` on ``hram_clk_90`` (seeds 2 to 4,
      - FT600 CLK on a PCLKT pin
      - 100
      - ``global_rst_n``, ``SOFT_RESET[11]``
-     - ``u_sync_usb`` (``usb_rst_n``)
+     - ``u_sync_usb`` (``usb_rst_n``). The source count of the readout
+       event crossing takes ``global_rst_n`` alone through a
+       ``cell_reset_sync`` of its own
      - as the specification's Resets table. The host cannot end a reset it
        set through ``SOFT_RESET[11]``, because the bridge is the only
        register bus master, so only a core reset ends it

@@ -1847,9 +1847,8 @@ through a synchronizer of its own, so its transmit side leaves reset two
 ``hram_clk`` domains every unit takes the domain's reset through a reset
 stage of its own instead, a register that the domain's reset request clears
 together with the synchronizer and that releases one edge after it. Each
-egress side and its event crossing into the core, and the trace unit, the
-HyperRAM controller and the HyperRAM pins, therefore leave reset together
-one cycle after their domain. A reset of one domain alone has these effects,
+egress side, the trace unit, the HyperRAM controller and the HyperRAM pins
+therefore leave reset together one cycle after their domain. A reset of one domain alone has these effects,
 and no port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
@@ -1895,6 +1894,18 @@ and no port accepts a transfer while the logic behind it is in reset.
        meanwhile wait in the record FIFO or are counted as lost to a full
        FIFO. A store recovery runs on, and those of its boundary records that
        were in the ring or the FIFOs are discarded with them
+
+Events of the ``sclk_left``, ``sclk_right``, ``hram_clk`` and ``usb_clk``
+domains reach the core's counters through event crossings, one 4-bit Gray
+count per kind of event. The source count is cleared only by a whole-chip
+reset (``reset_n`` low or a PLL lock loss), which it takes through a
+synchronizer of its own in the source domain. A reset of the source domain
+alone therefore stops its events but leaves the count. After a core reset
+the crossing waits three ``core_clk`` edges for its synchronizer to refill
+and takes the count it then sees as already counted. A reset of either end
+alone neither counts an event again nor loses one made after it. Only an
+event that reaches the crossing's synchronizer before the third edge after
+a core reset ends is taken as made before the reset.
 
 A ``SOFT_RESET`` bit is a ``core_clk`` register that clears its domain's reset
 synchronizer, and the domain's reset stages where it has them,

@@ -4,6 +4,7 @@ module fh_core
   input  logic             core_clk,
   input  logic             core_rst_n,
   input  logic             core_global_rst_n,
+  input  logic             global_rst_n,
   input  logic             tx_clk,
   input  logic             tx_rst_n,
   input  logic [7:0]       rx_clk,
@@ -140,9 +141,7 @@ module fh_core
   // domain reset through a stage of its own, and no reset net of these clocks
   // spans them all. They leave reset one cycle after their synchronizer.
   logic left_side_rst_n;
-  logic left_events_rst_n;
   logic right_side_rst_n;
-  logic right_events_rst_n;
   logic trace_hram_rst_n;
   logic hram_unit_rst_n;
 
@@ -150,16 +149,8 @@ module fh_core
     .clk(sclk_left), .request_n(sclk_left_request_n), .rst_n_in(sclk_left_rst_n), .rst_n_out(left_side_rst_n)
   );
 
-  fh_reset_stage left_events_stage (
-    .clk(sclk_left), .request_n(sclk_left_request_n), .rst_n_in(sclk_left_rst_n), .rst_n_out(left_events_rst_n)
-  );
-
   fh_reset_stage right_side_stage (
     .clk(sclk_right), .request_n(sclk_right_request_n), .rst_n_in(sclk_right_rst_n), .rst_n_out(right_side_rst_n)
-  );
-
-  fh_reset_stage right_events_stage (
-    .clk(sclk_right), .request_n(sclk_right_request_n), .rst_n_in(sclk_right_rst_n), .rst_n_out(right_events_rst_n)
   );
 
   fh_reset_stage trace_hram_stage (
@@ -701,7 +692,7 @@ module fh_core
 
   fh_event_cross #(.WIDTH(SIDE_EVENTS)) u_left_events (
     .src_clk(sclk_left),
-    .src_rst_n(left_events_rst_n),
+    .src_rst_n(global_rst_n),
     .src_event({left_symbol_start, left_data_mark, left_control_mark, left_ecc_uncorrectable, left_ecc_corrected,
                 |left_underrun, |left_late_start}),
     .dst_clk(core_clk),
@@ -712,7 +703,7 @@ module fh_core
 
   fh_event_cross #(.WIDTH(SIDE_EVENTS)) u_right_events (
     .src_clk(sclk_right),
-    .src_rst_n(right_events_rst_n),
+    .src_rst_n(global_rst_n),
     .src_event({right_symbol_start, right_data_mark, right_control_mark, right_ecc_uncorrectable,
                 right_ecc_corrected, |right_underrun, |right_late_start}),
     .dst_clk(core_clk),
@@ -815,6 +806,7 @@ module fh_core
     .core_rst_n(unit_rst_n[13]),
     .hram_clk(hram_clk),
     .hram_rst_n(trace_hram_rst_n),
+    .global_rst_n(global_rst_n),
     .frag_valid(frag_valid),
     .frag_ready(frag_ready),
     .frag_record(frag_record),
@@ -840,6 +832,7 @@ module fh_core
   fh_hram u_hram (
     .hram_clk(hram_clk),
     .hram_rst_n(hram_unit_rst_n),
+    .global_rst_n(global_rst_n),
     .usb_clk(usb_clk),
     .usb_rst_n(usb_rst_n),
     .core_clk(core_clk),

@@ -4,6 +4,8 @@ module fh_event_cross #(
   parameter int WIDTH = 1
 ) (
   input  logic             src_clk,
+  // whole-chip reset only; a reset of the source domain alone stops its
+  // events but leaves the count, so the destination sees no step back
   input  logic             src_rst_n,
   input  logic [WIDTH-1:0] src_event,
   input  logic             dst_clk,
@@ -14,15 +16,32 @@ module fh_event_cross #(
   output logic [WIDTH-1:0] dst_arriving
 );
 
+  logic count_rst_n;
+
+  cell_reset_sync u_count_reset (
+    .clk      (src_clk),
+    .rst_n_in (src_rst_n),
+    .rst_n_out(count_rst_n)
+  );
+
+  // After a destination reset the synchronizer holds its reset value for two
+  // edges, so the count seen is taken as already counted until the third.
+  logic [1:0] settle;
+
+  always_ff @(posedge dst_clk or negedge dst_rst_n)
+    if (!dst_rst_n) settle <= '0;
+    else if (settle != 2'd3) settle <= settle + 1'b1;
+
   for (genvar i = 0; i < WIDTH; i++) begin : g_event
     logic [3:0] src_count;
     logic [3:0] src_gray;
     logic [3:0] dst_gray;
     logic [3:0] dst_seen;
     logic [3:0] dst_count;
+    logic       behind;
 
-    always_ff @(posedge src_clk or negedge src_rst_n) begin
-      if (!src_rst_n) begin
+    always_ff @(posedge src_clk or negedge count_rst_n) begin
+      if (!count_rst_n) begin
         src_count <= '0;
         src_gray <= '0;
       end else if (src_event[i]) begin
@@ -36,25 +55,16 @@ module fh_event_cross #(
     );
 
     assign dst_count = {dst_gray[3], ^dst_gray[3:2], ^dst_gray[3:1], ^dst_gray[3:0]};
-
-    // a reset of either side alone resynchronizes without replaying events
-    logic src_was_reset;
-    logic behind;
-
     assign behind = dst_seen != dst_count;
-    assign dst_arriving[i] = !src_was_reset && behind && dst_count - dst_seen <= 4'd8;
+    assign dst_arriving[i] = settle == 2'd3 && behind && dst_count - dst_seen <= 4'd8;
 
     always_ff @(posedge dst_clk or negedge dst_rst_n) begin
       if (!dst_rst_n) begin
         dst_seen <= '0;
         dst_event[i] <= 1'b0;
-        src_was_reset <= 1'b1;
       end else begin
         dst_event[i] <= dst_arriving[i];
-        if (src_was_reset) begin
-          dst_seen <= dst_count;
-          src_was_reset <= 1'b0;
-        end else if (dst_arriving[i]) dst_seen <= dst_seen + 1'b1;
+        if (dst_arriving[i]) dst_seen <= dst_seen + 1'b1;
         else if (behind) dst_seen <= dst_count;
       end
     end

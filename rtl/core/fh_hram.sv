@@ -1,6 +1,7 @@
 module fh_hram (
   input  logic         hram_clk,
   input  logic         hram_rst_n,
+  input  logic         global_rst_n,
   input  logic         usb_clk,
   input  logic         usb_rst_n,
   input  logic         core_clk,
@@ -994,7 +995,7 @@ module fh_hram (
   // events and status into the core domain
   fh_event_cross #(.WIDTH(2)) u_readout_events (
     .src_clk(usb_clk),
-    .src_rst_n(usb_rst_n),
+    .src_rst_n(global_rst_n),
     .src_event(readout_events),
     .dst_clk(core_clk),
     .dst_rst_n(core_rst_n),
@@ -1006,7 +1007,7 @@ module fh_hram (
 
   fh_event_cross #(.WIDTH(1)) u_retry_events (
     .src_clk(hram_clk),
-    .src_rst_n(hram_rst_n),
+    .src_rst_n(global_rst_n),
     .src_event(retry_event),
     .dst_clk(core_clk),
     .dst_rst_n(core_rst_n),

@@ -5,6 +5,7 @@ module fh_trace
   input  logic                core_rst_n,
   input  logic                hram_clk,
   input  logic                hram_rst_n,
+  input  logic                global_rst_n,
 
   // record sources, core clock
   input  logic                frag_valid,
@@ -252,7 +253,7 @@ module fh_trace
 
   fh_event_cross #(.WIDTH(2)) u_events (
     .src_clk(hram_clk),
-    .src_rst_n(hram_rst_n),
+    .src_rst_n(global_rst_n),
     .src_event({read_valid && read_double, read_valid && read_single && !read_double}),
     .dst_clk(core_clk),
     .dst_rst_n(core_rst_n),

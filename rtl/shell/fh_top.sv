@@ -219,6 +219,7 @@ module fh_top (
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_n),
     .core_global_rst_n (core_global_rst_n),
+    .global_rst_n      (global_rst_n),
     .tx_clk            (tx_clk),
     .tx_rst_n          (tx_rst_n),
     .rx_clk            (rx_clk),

@@ -8,6 +8,7 @@ module fh_core (
   input  logic            core_clk,
   input  logic            core_rst_n,
   input  logic            core_global_rst_n,
+  input  logic            global_rst_n,
   input  logic            tx_clk,
   input  logic            tx_rst_n,
   input  logic [7:0]      rx_clk,

@@ -326,16 +326,16 @@ module fh_egress_side
   // Every lane that starts a symbol starts it in its release cycle, so the
   // lanes of one side start together and carry one release cycle. The cycle
   // is written with the start pulse and holds until the next symbol, so the
-  // core takes it as a held bus behind the start event.
+  // core takes it as a held bus behind the start event. It has no reset,
+  // because a side reset must not change it while a start that came before
+  // the reset is still crossing, and the core reads it only behind a start.
   always_ff @(posedge sclk or negedge sclk_rst_n)
-    if (!sclk_rst_n) begin
-      symbol_start <= 1'b0;
-      symbol_cycle <= '0;
-    end else begin
-      symbol_start <= lane_start != '0;
-      for (int lane = LANES - 1; lane >= 0; lane--)
-        if (lane_start[lane]) symbol_cycle <= lane_cycle[lane];
-    end
+    if (!sclk_rst_n) symbol_start <= 1'b0;
+    else symbol_start <= lane_start != '0;
+
+  always_ff @(posedge sclk)
+    for (int lane = LANES - 1; lane >= 0; lane--)
+      if (lane_start[lane]) symbol_cycle <= lane_cycle[lane];
 
   // Side counter. side_clear is changed only while the edge clocks are
   // stopped, so its asynchronous release has no recovery hazard.

@@ -11,6 +11,7 @@ module tb;
   logic hram_rst_n = 1'b0;
   logic usb_rst_n = 1'b0;
   logic core_rst_n = 1'b0;
+  logic global_rst_n = 1'b0;
 
   always #5 hram_clk = ~hram_clk;
   initial begin
@@ -71,7 +72,7 @@ module tb;
   logic         count_retry;
 
   fh_hram dut (
-    .hram_clk, .hram_rst_n, .usb_clk, .usb_rst_n, .core_clk, .core_rst_n,
+    .hram_clk, .hram_rst_n, .global_rst_n, .usb_clk, .usb_rst_n, .core_clk, .core_rst_n,
     .ring_active, .records_admitted, .record_read, .record_address, .record_data, .ring_write, .ring_read,
     .hram_cs_n, .hram_ck_en, .hram_reset_n, .hram_dq_out, .hram_dq_oe, .hram_rwds_out, .hram_rwds_oe,
     .hram_dq_in, .hram_rwds_in, .hram_read_delay, .hram_delay_ready,
@@ -304,6 +305,7 @@ module tb;
     u_model.set_timing(3.4, 0.0);
 
     #100;
+    global_rst_n = 1'b1;
     hram_rst_n = 1'b1;
     usb_rst_n = 1'b1;
     core_rst_n = 1'b1;

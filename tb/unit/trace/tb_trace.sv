@@ -5,6 +5,7 @@ module tb;
   logic hram_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic hram_rst_n = 1'b0;
+  logic global_rst_n = 1'b0;
   always #10 core_clk = ~core_clk;
   always #5.3 hram_clk = ~hram_clk;
 
@@ -41,7 +42,7 @@ module tb;
   end
 
   fh_trace dut (
-    .core_clk, .core_rst_n, .hram_clk, .hram_rst_n,
+    .core_clk, .core_rst_n, .hram_clk, .hram_rst_n, .global_rst_n,
     .frag_valid, .frag_ready, .frag_record,
     .ev_valid, .ev_ready, .ev_beat,
     .count_lost, .count_ring_full, .count_corrected, .count_uncorrectable,
@@ -169,6 +170,7 @@ module tb;
     foreach (serial[s]) serial[s] = 0;
     foreach (link_wait[l]) link_wait[l] = 0;
     repeat (3) @(posedge core_clk);
+    global_rst_n = 1'b1;
     core_rst_n = 1'b1;
     hram_rst_n = 1'b1;
     wait (dut.core_active && dut.ring_active);

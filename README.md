@@ -241,7 +241,7 @@ its run and commit; the run records are in `runs/`.
 | Store recovery (release 2.2) | Three cases are listed misses: `recovery_modes_carrier_loss` (its own page check fails: link 5's peer keeps scheduling fragments while its carrier is down and sends them after the return, so every later fragment of link 5 expires and the link holds no page after the recovery against 60 before it; a fault of the case, not fixed. The judge's reason for those fragments, which this case found, is mended and `judge_not_acquired` passes on it), `recovery_modes_second_error` (a fragment cut off during the drain reads the damaged list entry at its trace-only insertion and raises a second leak event, which is merged; not fixed, because the sorter testbench plants its cause-4 leak on such an insertion) and `recovery_modes_start_at_end` (the drain ended while the collector held a cut-off fragment's descriptor; the sorter's `drain_idle` has no collector term, which the custody terms make safe, but the specification names it). `recovery_modes_air_time_load` found a pending load applied in the end cycle, which put the end records in the new time base; commit e609535 holds the load two more cycles and the case passes on it. The full-rate recovery cases pass in the release run (release-2.2, c9cc897), but no self-test plants a fault that their checks must report. The wait for pages of finding 26 is not reached: the store cuts a fragment off with no space once the free list is empty, so `recovery_free_list` starts its recovery with fewer than 17 pages free and no word waited more than 17 cycles. `recovery_audit` plants a descriptor whose page count is one smaller with good check bits, not a descriptor dropped from its list, because the model has no event to excuse the mark such a drop sends. The slot audit reports each lost slot once, so a leak kept by a failed drain is not retried without a host start. Every insertion or take that reads an uncorrectable list entry raises a leak event, also for an entry without a list. A cut-off fragment's trace-only insertion keeps `drain_idle` low for about five cycles, which the derived drain bound leaves out; the reference model allows 34 ticks of return tail over it and accepts reason 13 or 14 in place of 16 near a flush or a link buffer error. The full-quota check after a recovery is weak in the short profile, whose quota never binds (`recovery_modes_auto_off` lowers it to 72 pages). In the mode cases links 6 and 7 lost acquisition to missed responses at about 350 us whatever the recovery did, and after a recovery links held 58 to 64 pages at peak against 48 before; neither was examined. `STORE_LEAKS` keeps its counts after a rebuild. A `hram_clk` reset during a recovery can discard its boundary records. `make model` took 6 min 52 s on a loaded machine against its five-minute limit, and `make model-mutants` now takes 7 to 14 minutes. |
 | Memory errors | Since release 2.2 the leaks of release 2.1 (an uncorrectable list-table, next-descriptor or free FIFO entry, a descriptor whose page copy also fails, an abandoned free list) raise a leak event and, with automatic recovery on (its reset value), are ended by a store recovery; each kind is injected under traffic and recovered in a `recovery_*` case, where the store is whole again (3,071 pages, 256 descriptors) and every link keeps its acquisition and estimate. The cases of release 2.1 (`memory_errors*`, `control_memory_errors`, `control_next_errors`, `control_pool`) turn automatic recovery off and keep their meaning. An uncorrectable next-page pointer of the walk copy now poisons the rest of its fragment (`recovery_walk_poison`, with `selftest_recovery_walk_unpoisoned`). With automatic recovery off, an uncorrectable list-table or next-descriptor entry still leaks about 139 pages of one link until a host start or a core reset. When both descriptor copies fail the payload is read from the damaged page fields and the kept pages count against the link's quota until a rebuild or a core reset. With automatic recovery off, after an abandoned free list the store runs on the pages held at that moment until a host start or a core reset (in `memory_errors_free_list` 41 pages, 68 fragments cut off, insertions up to 557 ticks, so that case lifts the 512-tick bound). The 17-cycle bound on the recovery read, and the lookup rate of at most 8 + W/2 in W cycles that it rests on, are checked in every top-level case (the read waits 1 cycle in `memory_errors_pages`, run cases-03), and `selftest_recovery_delay` shows the bound check failing on a read held back 20 cycles. The held-back walk-copy write cannot happen at the top level while that bound holds: no word is admitted once the failed page, the last one popped, is allocated, so the cut-off or aborted chain that the specification gives as its cause cannot end at that page, and a chain that the sorter returns takes far longer than 17 cycles. The store testbench reaches it only with the read held back beyond the bound (5 times per seed, run cases-03) and checks the successor read and the walk copy afterwards. An error in the page copy alone is counted though nothing happens. A genuine double error in the first header entry after a control entry is sent with a broken delimiter; a store bank and page table error in one cycle count once. A flush after a damaged descriptor hides a receive reset from the clock monitor for up to 64 cycles. |
 | Block RAMs | The design uses 145 block RAMs against the estimate of 130: the sorter 9 against 8 (the descriptor page copy), the trace path 5 against 4. |
-| Counting limits | Events from the `sclk` and `hram_clk` domains that fall more than 8 behind are dropped uncounted. A reset of one egress side's logic alone sets its event counts back to zero, and when the core's view of a count was 8 or more ahead of zero the crossing replays up to 8 events of that kind; since marks and released symbols are counted from the lanes this can add to `LINK_COUNT[L][14]`, `CLASS_COUNT[L][5]` and `[7]` and `COUNT[14]` as well as `COUNT` 9, 10 and 15. No case has shown it, and the side reset cases compare these counters exactly. A mark is counted when its first header entry is loaded for sending, so a side reset during its 36 bytes counts a mark that the pins cut; a symbol is counted at its release cycle, also when the lane then stalls on its first header and is flushed before a byte leaves. `COUNT[14]` counts a symbol start whose release cycle differs from the last one counted, so after a start-up a symbol whose release cycle repeats the last one counted would be missed, and two symbols whose starts reach the core in one cycle count once (a simulation error reports it). late starts on several lanes of one side in one cycle count once; a record lost with both the ring and the record FIFO full is counted only in `ERROR_COUNT[14]`. |
+| Counting limits | Events from the `sclk`, `hram_clk` and `usb_clk` domains that fall more than 8 behind are dropped uncounted. An event that reaches an event crossing's synchronizer within three core cycles after a core reset ends is taken as made before the reset and not counted. A mark is counted when its first header entry is loaded for sending, so a side reset during its 36 bytes counts a mark that the pins cut; a symbol is counted at its release cycle, also when the lane then stalls on its first header and is flushed before a byte leaves. `COUNT[14]` counts a symbol start whose release cycle differs from the last one counted, so after a start-up a symbol whose release cycle repeats the last one counted would be missed, and two symbols whose starts reach the core in one cycle count once (a simulation error reports it). late starts on several lanes of one side in one cycle count once; a record lost with both the ring and the record FIFO full is counted only in `ERROR_COUNT[14]`. |
 | Meeting requests | The rows added to the interface manual's Meeting requests come from reading the RTL; most have no test of their own. A host that sets `SOFT_RESET[11]` holds its own USB bridge in reset until a core reset, as the clock and reset plan states. |
 | Board assumptions | The PHY addresses (PHY i at address i) and the PHYs' RGMII-ID mode (receive and transmit clock delays on) are assumed; nothing in the design sets the delay mode. The PHY's own MDC limit has not been read. The I/O budgets in `doc/pins.rst` rest on assumed figures, marked as such; nextpnr does not time pad paths. |
 | Crossing bounds | The reset-request bound and the fixed-phase class's clock uncertainty rest on the argument and assumed figures in `doc/flow.rst`. The clock-stopped class looks four register stages back from STOP and so accepts more distant stop sources. nextpnr's per-net delays include the launch clock arrival for clocks routed through fabric but zero for primary clocks. |
