@@ -86,7 +86,7 @@ module fh_usb_bridge (
   logic        rd_n_next;
   logic        oe_n_next;
   logic        wr_n_next;
-  logic        data_oe_next;
+  logic        data_off_next;
   logic [15:0] data_out_next;
 
   // edges of the previous cycle
@@ -215,7 +215,8 @@ module fh_usb_bridge (
   logic        tx_push;
   logic [15:0] tx_push_word;
   logic        tx_push_last;
-  logic [15:0] tx_queue [16];
+  logic [15:0] tx_queue_now [16];
+  logic [15:0] tx_queue_after [16];
   logic [15:0] tx_last;
   logic [4:0]  tx_head;
   logic [4:0]  tx_tail;
@@ -352,9 +353,14 @@ module fh_usb_bridge (
   end
 
   // transmit side
-  always_ff @(posedge usb_clk) begin
-    if (tx_push) tx_queue[tx_tail[3:0]] <= tx_push_word;
-  end
+  // Two copies, one for the head word and one for the word after it, so
+  // that synthesis cannot merge their reads into one read at the next head,
+  // which would put the queue behind TXE# on the way to the data pads.
+  always_ff @(posedge usb_clk)
+    if (tx_push) begin
+      tx_queue_now[tx_tail[3:0]] <= tx_push_word;
+      tx_queue_after[tx_tail[3:0]] <= tx_push_word;
+    end
 
   // The last word of a record is marked, and the record counts as sent when
   // that word is confirmed, so that a reset before then leaves it unsent.
@@ -373,8 +379,10 @@ module fh_usb_bridge (
   // die, so the next pad values are built from registers and the two flags
   // alone. The queue state for both outcomes of TXE# is kept in registered
   // flags, the words at the head and after it are both read, and the flags
-  // select among them.
+  // select among them. The pad values for both outcomes are built first, and
+  // TXE# selects between them in the last logic level.
   logic [4:0]  head_after;
+  logic [4:0]  head_second;
   logic [4:0]  next_head;
   logic [4:0]  tail_next;
   logic        queued_now;
@@ -382,26 +390,35 @@ module fh_usb_bridge (
   logic [15:0] word_now;
   logic [15:0] word_after;
   logic        write_allowed;
-  logic        write_start;
 
   assign next_head = confirm ? head_after : tx_head;
   assign tail_next = tx_push ? tx_tail + 1'b1 : tx_tail;
-  assign word_now = tx_queue[tx_head[3:0]];
-  assign word_after = tx_queue[head_after[3:0]];
+  // queue flags for both outcomes
+  logic        now_if_confirm;
+  logic        now_if_refused;
+  logic        after_if_confirm;
+  logic        after_if_refused;
+
+  assign now_if_confirm = head_after != tail_next;
+  assign now_if_refused = tx_head != tail_next;
+  assign after_if_confirm = head_second != tail_next;
+  assign after_if_refused = head_after != tail_next;
+
+  assign word_now = tx_queue_now[tx_head[3:0]];
+  assign word_after = tx_queue_after[head_after[3:0]];
 
   (* keep *)
   always_ff @(posedge usb_clk or negedge usb_rst_n)
     if (!usb_rst_n) queued_now <= 1'b0;
-    else queued_now <= next_head != tail_next;
+    else queued_now <= confirm ? now_if_confirm : now_if_refused;
 
   (* keep *)
   always_ff @(posedge usb_clk or negedge usb_rst_n)
     if (!usb_rst_n) queued_after <= 1'b1;
-    else queued_after <= next_head + 1'b1 != tail_next;
+    else queued_after <= confirm ? after_if_confirm : after_if_refused;
 
   // the same condition as no read start while the bridge is idle
   assign write_allowed = wr_n && rx_state == RX_IDLE && oe_n && (rxf_registered || !accept_words);
-  assign write_start = write_allowed && (confirm ? queued_after : queued_now);
 
   // WR#'s next value is built from copies of the state that the data pads'
   // logic reads, kept apart from it, so that synthesis shares no logic
@@ -420,12 +437,12 @@ module fh_usb_bridge (
   (* keep *)
   always_ff @(posedge usb_clk or negedge usb_rst_n)
     if (!usb_rst_n) strobe_queued_now <= 1'b0;
-    else strobe_queued_now <= next_head != tail_next;
+    else strobe_queued_now <= strobe_confirm ? now_if_confirm : now_if_refused;
 
   (* keep *)
   always_ff @(posedge usb_clk or negedge usb_rst_n)
     if (!usb_rst_n) strobe_queued_after <= 1'b1;
-    else strobe_queued_after <= next_head + 1'b1 != tail_next;
+    else strobe_queued_after <= strobe_confirm ? after_if_confirm : after_if_refused;
 
   (* keep *)
   always_ff @(posedge usb_clk or negedge usb_rst_n)
@@ -445,21 +462,42 @@ module fh_usb_bridge (
   assign strobe_confirm = strobe_write_edge && !txe_registered;
   assign wr_n_next = !(strobe_wr_n && strobe_idle && strobe_oe_n && (rxf_registered || !strobe_accept_words)
                        && (strobe_confirm ? strobe_queued_after : strobe_queued_now));
-  assign data_oe_next = write_start || (!wr_n && data_oe);
-  assign data_out_next = !write_start ? data_out : confirm ? word_after : word_now;
+  // kept, so that the mapper leaves TXE# one level from the pads
+  (* keep *) logic        start_if_confirm;
+  (* keep *) logic        start_if_refused;
+  (* keep *) logic        data_off_if_confirm;
+  (* keep *) logic        data_off_if_refused;
+  (* keep *) logic        last_if_confirm;
+  (* keep *) logic        last_if_refused;
+  (* keep *) logic [15:0] data_if_confirm;
+  (* keep *) logic [15:0] data_if_refused;
+
+  assign start_if_confirm = write_allowed && queued_after;
+  assign start_if_refused = write_allowed && queued_now;
+  assign data_off_if_confirm = !start_if_confirm && (wr_n || !data_oe);
+  assign data_off_if_refused = !start_if_refused && (wr_n || !data_oe);
+  assign last_if_confirm = start_if_confirm ? tx_last[head_after[3:0]] : !wr_n && usb_data_last;
+  assign last_if_refused = start_if_refused ? tx_last[tx_head[3:0]] : !wr_n && usb_data_last;
+  assign data_if_confirm = start_if_confirm ? word_after : data_out;
+  assign data_if_refused = start_if_refused ? word_now : data_out;
+  assign data_off_next = confirm ? data_off_if_confirm : data_off_if_refused;
+  assign data_out_next = confirm ? data_if_confirm : data_if_refused;
 
   always_ff @(posedge usb_clk or negedge usb_rst_n) begin
     if (!usb_rst_n) begin
       tx_head <= '0;
       head_after <= 5'd1;
+      head_second <= 5'd2;
       tx_tail <= '0;
       usb_data_last <= 1'b0;
     end else begin
       tx_tail <= tail_next;
       tx_head <= next_head;
-      head_after <= next_head + 1'b1;
-      if (write_start) usb_data_last <= confirm ? tx_last[head_after[3:0]] : tx_last[tx_head[3:0]];
-      else if (wr_n) usb_data_last <= 1'b0;
+      if (confirm) begin
+        head_after <= head_second;
+        head_second <= head_second + 1'b1;
+      end
+      usb_data_last <= confirm ? last_if_confirm : last_if_refused;
     end
   end
 
@@ -475,7 +513,7 @@ module fh_usb_bridge (
       rd_n <= rd_n_next;
       oe_n <= oe_n_next;
       wr_n <= wr_n_next;
-      data_oe <= data_oe_next;
+      data_oe <= !data_off_next;
       data_out <= data_out_next;
     end
   end
@@ -509,7 +547,7 @@ module fh_usb_bridge (
   ) u_enable_pads (
     .clk   (usb_clk),
     .rst_n (usb_rst_n),
-    .d     ({18{!data_oe_next}}),
+    .d     ({18{data_off_next}}),
     .q     ({usb_be_oe_n, usb_data_oe_n})
   );
 
@@ -531,8 +569,8 @@ module fh_usb_bridge (
       if ({strobe_write_edge, strobe_wr_n, strobe_oe_n, strobe_idle, strobe_queued_now, strobe_queued_after,
            strobe_accept_words} !== {write_edge, wr_n, oe_n, rx_state == RX_IDLE, queued_now, queued_after, accept_words})
         $error("fh_usb_bridge: the WR# copies of the bridge state differ from the originals");
-      if ({head_after, queued_now, queued_after, accept_words}
-          !== {tx_head + 5'd1, tx_head != tx_tail, tx_head + 5'd1 != tx_tail, rx_used < 5'd10})
+      if ({head_after, head_second, queued_now, queued_after, accept_words}
+          !== {tx_head + 5'd1, tx_head + 5'd2, tx_head != tx_tail, tx_head + 5'd1 != tx_tail, rx_used < 5'd10})
         $error("fh_usb_bridge: the registered queue flags disagree with the pointers");
     end
 `endif

@@ -20,9 +20,9 @@ usb-test: usb-flags-test
 	mkdir -p $(USB_BUILD)/late_pad
 	sed -e 's/\.d     ({rd_n_next, oe_n_next, wr_n_next}),/.d     ({rd_n_next, oe_n_next, wr_n}),/' \
 	  -e 's/\.d     (data_out_next),/.d     (data_out),/' \
-	  -e 's/\.d     ({18{!data_oe_next}}),/.d     ({18{!data_oe}}),/' \
+	  -e 's/\.d     ({18{data_off_next}}),/.d     ({18{!data_oe}}),/' \
 	  -e 's/else strobe_oe_n <= oe_n_next;/else strobe_oe_n <= oe_n;/' \
-	  -e 's/else queued_now <= next_head != tail_next;/else queued_now <= tx_head != tx_tail;/' \
+	  -e 's/else queued_now <= confirm ? now_if_confirm : now_if_refused;/else queued_now <= tx_head != tx_tail;/' \
 	  rtl/core/fh_usb_bridge.sv > $(USB_BUILD)/late_pad/fh_usb_bridge.sv
 	test $$(diff rtl/core/fh_usb_bridge.sv $(USB_BUILD)/late_pad/fh_usb_bridge.sv | grep -c '^>') -eq 5
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $(USB_BUILD)/late_pad -o tb_usb_bridge \
