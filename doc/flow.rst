@@ -224,8 +224,7 @@ therefore holds the left side's stage to the tiles x 12 to 24, rows 62 to 76, an
 x 108 to 120, rows 40 to 52, the middle of the area that each side's logic
 took on every seed of that run (x 2 to 37, rows 45 to 93 on the left and x
 96 to 124, rows 6 to 86 on the right). The placer still places the
-synchronizer and the stages of the event crossings, and puts the
-synchronizer between the stages it feeds. The script stops the run when it
+synchronizer and puts it between the stages it feeds. The script stops the run when it
 finds no stage of a side, as on the netlist of commit 9da53b5.
 
 Placement blockage
