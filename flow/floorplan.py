@@ -110,11 +110,14 @@ print("floorplan: %d logic cell sites blocked in rows %s"
 # of the area its side's logic takes on every seed of that run: the left side
 # x 2 to 37, rows 45 to 93, the right side x 96 to 124, rows 6 to 86.
 STAGE_REGIONS = {"u_core.left_side_stage.": (12, 62, 24, 76), "u_core.right_side_stage.": (108, 40, 120, 52)}
+# Synthesis names the cells of the request's fan-in after the stage as well,
+# so the stage is taken by the name of its flip-flop's output.
 flops = [str(name) for name, cell in list(ctx.cells) if str(cell.type) == "TRELLIS_FF"]
 for prefix, (x0, y0, x1, y1) in STAGE_REGIONS.items():
-    stages = [name for name in flops if name.startswith(prefix)]
+    stages = [name for name in flops if name == prefix + "reset_TRELLIS_FF_Q"]
     if len(stages) != 1:
-        raise SystemExit("floorplan: %d flip-flops named %s, expected one reset stage" % (len(stages), prefix))
+        raise SystemExit("floorplan: %d flip-flops named %sreset_TRELLIS_FF_Q, expected one reset stage"
+                         % (len(stages), prefix))
     region = prefix.split(".")[1]
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
     ctx.constrainCellToRegion(stages[0], region)
