@@ -27,7 +27,7 @@ LPF := constraints/fh_top.lpf
 .PHONY: test lint model-test model-mutants synth pack check-io-registers clean
 
 # the top-level testbench build is the longest step, so it starts first
-test: tb-build sim-host lint model-test model-mutants cells-test shell-test link-test store-test sorter-test egress-test usb-test regs-test trace-test hram-test sim sim-selftest sim-xcheck synth pack check-io-registers check-pins check-flow-settings flow-test mutants-test mutants host-selftest host-test check-regmap check-regmap-selftest
+test: tb-build sim-host lint model-test model-mutants cells-test shell-test link-test store-test sorter-test egress-test usb-test regs-test trace-test hram-test events-test sim sim-selftest sim-xcheck synth pack check-io-registers check-pins check-flow-settings flow-test mutants-test mutants host-selftest host-test check-regmap check-regmap-selftest
 
 lint:
 	mkdir -p $(BUILD)/lint
@@ -84,6 +84,7 @@ check-io-registers: pack
 -include tb/unit/regs/regs.mk
 -include tb/unit/trace/trace.mk
 -include tb/unit/hram/hram.mk
+-include tb/unit/events/events.mk
 -include tests/mutants/mutants.mk
 -include host/host.mk
 -include regmap/regmap.mk

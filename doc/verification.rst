@@ -1546,6 +1546,76 @@ The bench forgets the refused word during a usb reset, which drops the reply.
 Both rates are 0 unless a case sets them, because the cases that aim a
 register write at one core cycle need a fixed bridge latency.
 
+Event crossing testbench
+------------------------
+
+``make events-test`` runs ``tb/unit/events/tb_event_cross.sv`` against
+``fh_event_cross`` with three event kinds and the chip cell models, whose
+synchronizer resolves a late input bit one edge late at random
+(``FH_SYNC_RANDOM_DELAY``). ``src_rst_n`` is driven by the chip reset, which
+releases at any time, and ``dst_rst_n`` releases through ``cell_reset_sync``
+on ``dst_clk``. The register that makes the events is reset with the chip and
+starts four ``src_clk`` edges after the release. Verilator runs every clock
+pair below with seeds 1 to 4, and Icarus runs the first and the fourth with
+seed 1. Each clock starts at a random phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``src_clk`` (ns)
+     - ``dst_clk`` (ns)
+   * - 6.667
+     - 20
+   * - 10
+     - 20
+   * - 7.5
+     - 20
+   * - 20
+     - 7.5
+   * - 13
+     - 6.667
+
+For each kind the testbench counts the events made at the source and the
+``dst_event`` cycles since the last reset ended, that is since both resets
+were last high. An event made in the first 3 ``dst_clk`` cycles after that
+may be counted or not. The run fails on:
+
+* a ``dst_event`` or ``dst_arriving`` cycle while either reset is asserted;
+* a ``dst_event`` that differs from ``dst_arriving`` one cycle before, outside
+  the cycles in which ``dst_rst_n`` was low;
+* more ``dst_event`` cycles than events made since the reset ended, checked at
+  every cycle;
+* fewer ``dst_event`` cycles than events made after the first 3 cycles, once
+  the source has made no event for 64 ``dst_clk`` cycles.
+
+The source never lets a kind fall more than 8 events behind, counting every
+event not yet given since the reset ended, outside the overload runs. The
+runs are:
+
+* traffic at rates from 2% to 100% of the ``src_clk`` cycles, changed every
+  50 ``dst_clk`` cycles;
+* four stretches of 20 to 420 ``src_clk`` cycles without events, which is how
+  a reset of the logic that makes the events appears at the crossing, since
+  that reset does not reach ``src_rst_n``;
+* 16 quiet destination resets, one at each source count modulo 16 (count +
+  7k for kind k). Every event has arrived before the reset and none is made
+  until after the 3 cycles, so the count must be exact;
+* 32 busy destination resets, two at each count, with events still crossing
+  when the reset comes, events made during the reset, in the first cycle
+  after it and in the 3 cycles;
+* nine chip resets, released with the source first, the destination first or
+  both together. With the source first, events made before the destination's
+  release must not be counted;
+* when ``src_clk`` is the faster clock, bursts of 9, 12, 16 and 23 events on
+  consecutive ``src_clk`` cycles of one kind. The destination may lose some
+  of them but must give no more ``dst_event`` cycles than events, and the
+  other kinds keep exact counts.
+
+The run ends with ``PASS events`` or ``FAIL events``, prints the first three
+errors of each step and a count of errors per group of steps, and fails
+unless every kind was reset at all 16 counts and some events were made during
+a reset and in the 3 cycles after one.
+
 Top-level cases
 ---------------
 

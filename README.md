@@ -30,7 +30,7 @@ make test
 | reference model unit tests, and the same tests against every wrong variant of the model | `model-test`, `model-mutants` |
 | cell library testbenches (chip models and ECP5 mappings, Verilator and Icarus) and their failing-variant runs | `cells-test` |
 | shell testbench, pin plan checks and broken-shell runs | `shell-test` |
-| link, store, sorter, egress, USB bridge, register block, trace unit and HyperRAM controller testbenches | `link-test`, `store-test`, `sorter-test`, `egress-test`, `usb-test`, `regs-test`, `trace-test`, `hram-test` |
+| link, store, sorter, egress, USB bridge, register block, trace unit, HyperRAM controller and event crossing testbenches | `link-test`, `store-test`, `sorter-test`, `egress-test`, `usb-test`, `regs-test`, `trace-test`, `hram-test`, `events-test` |
 | short top-level cases against the reference model, and the testbench self-tests | `sim`, `sim-selftest` |
 | host-mode cases: the host tool brings the top level up and captures the trace through the FT600 pins, judged by the tool and by the testbench's answer key, with planted faults | `sim-host` |
 | host tool unit tests and smoke tests | `host-test`, `host-selftest` |
