@@ -198,6 +198,12 @@ lines that differ from commit f4cc3ec in its files, one draw for each.
      - link testbench, the reason of an expired fragment of a link that is
        not acquired
 
+Row M020 lies on the mended lines of the event crossing. It was drawn with
+seed 12 from the lines of ``rtl/core/fh_event_cross.sv`` that differ from
+commit ce239b3. It inverts the reset test of the settling count, which then
+stays at zero once the destination reset ends, so that no event is given,
+and the event crossing testbench reports the events made without a pulse.
+
 Running
 -------
 

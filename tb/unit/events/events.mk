@@ -18,14 +18,14 @@ events-test:
 	  -o $(EVENTS_BUILD)/icarus/tb_event_cross.vvp $(EVENTS_SOURCES) \
 	  > $(EVENTS_BUILD)/icarus/build.log 2>&1 || { cat $(EVENTS_BUILD)/icarus/build.log; exit 1; }
 	for clocks in $(EVENTS_CLOCKS); do for seed in $(EVENTS_SEEDS); do \
-	  log=$(EVENTS_BUILD)/verilator/run_$${clocks/:/_}_$$seed.log; \
+	  log=$(EVENTS_BUILD)/verilator/run_$${clocks%:*}_$${clocks#*:}_$$seed.log; \
 	  $(EVENTS_BUILD)/verilator/tb_event_cross +src_ps=$${clocks%:*} +dst_ps=$${clocks#*:} +seed=$$seed > $$log 2>&1 \
 	    && grep -q "^PASS events" $$log \
 	    || { grep -m 24 "^ERROR" $$log || true; grep -E "^FAIL|^kind|: [0-9]+ errors$$" $$log || true; \
 	         echo "events-test: Verilator, src_clk $${clocks%:*} ps, dst_clk $${clocks#*:} ps, seed $$seed failed"; exit 1; }; \
 	done; done
 	for clocks in $(EVENTS_ICARUS_CLOCKS); do \
-	  log=$(EVENTS_BUILD)/icarus/run_$${clocks/:/_}.log; \
+	  log=$(EVENTS_BUILD)/icarus/run_$${clocks%:*}_$${clocks#*:}.log; \
 	  vvp -n $(EVENTS_BUILD)/icarus/tb_event_cross.vvp +src_ps=$${clocks%:*} +dst_ps=$${clocks#*:} +seed=1 > $$log 2>&1 \
 	    && grep -q "^PASS events" $$log \
 	    || { grep -m 24 "^ERROR" $$log || true; grep -E "^FAIL|^kind|: [0-9]+ errors$$" $$log || true; \
