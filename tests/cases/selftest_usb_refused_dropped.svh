@@ -1,11 +1,13 @@
   // expect: taken before it is written again
   // The bridge moves past every word it writes, taken or refused, from the
-  // first trace record the host reads on. The sent flag is forced to its own
-  // expression, so that it keeps its confirmation and R stays right. The
+  // first trace record the host reads on. The WR# logic's copy of the
+  // confirmation is forced with it, so that the two copies of the queue flags
+  // stay equal. The sent flag is forced to its own expression, so that it
+  // keeps its confirmation and R stays right. The
   // FT600 model reports a dropped word only when another word follows it,
   // so the plant waits for the trace replies, whose records run to eight
   // words, rather than hitting the one-word answer of a register write.
-  // Both forces are renewed in the middle of every cycle, because Verilator
+  // The forces are renewed in the middle of every cycle, because Verilator
   // holds a forced expression at its value when the force ran.
   task automatic case_selftest_usb_refused_dropped();
     fork
@@ -14,6 +16,7 @@
         forever begin
           @(negedge usb_clk);
           force `FH_BRIDGE.confirm = `FH_BRIDGE.write_edge;
+          force `FH_BRIDGE.strobe_confirm = `FH_BRIDGE.strobe_write_edge;
           force `FH_BRIDGE.trace_sent = `FH_BRIDGE.write_edge && !`FH_BRIDGE.txe_registered
                                         && `FH_BRIDGE.last_edge;
         end
