@@ -1888,7 +1888,7 @@ the reset would give 1 to 8 events more.
        each lane sent in between, and at the end every counter the sides
        feed must equal the lines on the lanes
 
-A read of eight counters takes longer than half a period, because
+A read of eight counters can take longer than half a period, because
 ``CLASS_COUNT[L][7]`` of neighbouring links lie 8 words apart in the
 register block's scan and a read that follows another 8 words behind it
 waits a whole turn. The testbench orders the words of such a read in steps
@@ -1897,7 +1897,12 @@ of at least 16.
 On the RTL of commit ce239b3 both cases fail. One period after the core
 reset ``LINK_COUNT[L][14]`` and ``CLASS_COUNT[L][7]`` read 4 on every link
 and ``COUNT[14]`` reads 1, and after the side resets the side's mark counters
-read 16 where 11 and 13 were due.
+read 16 where 11 and 13 were due. On commit 3b3d1ec both pass, run one at a
+time on the ``-O1`` build: ``core_reset_marks`` simulates 454 us in 37 s of
+simulator wall time and ``side_reset_marks`` 681 us in 55 s. There the read
+after the right side's reset ended 954 ticks after the release, 70 ticks
+before the next symbol, and the case fails if a lane sends a line before
+that read has ended.
 
 ``full_rate_recovery`` runs a store recovery under the traffic of
 ``full_rate`` and is left out of ``make sim`` for its length. ``make
