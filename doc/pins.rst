@@ -949,8 +949,13 @@ paths between the I/O cell registers and the bridge's logic lie within
 rows across the right side of the die (RXF# at row 92, WR# at row 11). The
 bridge builds the next values of WR# and of the data pads from separate
 copies of its state, so that the logic of each can be placed beside its
-pads, and ``usb_clk`` reached 103.34 MHz on seed 1 of run pnr-17 (commit
-d5b6049), with its worst path off the pads.
+pads. It also builds the data, data enable and queue values for a confirmed
+and for a refused word ahead of TXE#, which then selects between them, so
+that every pad register lies at most two LUT levels behind the TXE#
+register. The FT600 pin timing is the same cycle for cycle. With this
+``usb_clk`` reached 104.03 MHz on the committed seed and 102.74 to 108.75
+MHz on the others (run release-2.2-2, commit 3b3d1ec), with its worst path
+off the pads.
 
 The figures are these, all for speed grade 8.
 

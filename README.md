@@ -94,39 +94,45 @@ when the sorter wrote them rather than when they left the lanes, an expired
 fragment of a link that is not acquired took the reason expired, the
 start-up took its shortcut on stale alignment state after a lock loss or a
 core reset in its stop step, and the crossing check held a synchronizer bus
-to its skew alone. The release runs were made once on a clean clone of
-commit c9cc897 with all of these in it (record `runs/release-2.2/record.md`).
-Commits after c9cc897 change only testbenches, the planted-fault table and
-the documents.
+to its skew alone. The first release runs, on a clean clone of commit
+c9cc897 (record `runs/release-2.2/record.md`), met every target but
+`usb_clk`. Two more defects were then mended: the event crossings into the
+core counted events again after a core reset or a reset of one side,
+`hram_clk` or `usb_clk` alone, and TXE# reached the USB data pads through
+the transmit queue, four LUT levels that missed 100 MHz. The second release
+runs, on a clean clone of commit 3b3d1ec with both mends in it (record
+`runs/release-2.2-2/record.md`), are the ones below. Commits after 3b3d1ec
+change only the documents and the run records.
 
 | Target | Figure | Run, commit | Result |
 |---|---|---|---|
-| every clock with hold on all four seeds, no allow-fail or allow-unconstrained option | every clock but `usb_clk` met on all four seeds with no hold violation; `usb_clk` 98.29, 92.31, 88.10 and 90.73 MHz against 100 on the pad-to-pad path from the TXE# register through the transmit queue (release 2.1: 108.6 to 114.1); `sclk_left` 179.05 to 196.70 MHz against 150; `core_clk` 64.07 MHz on seed 1 | release-2.2, c9cc897 | not met: `usb_clk` misses on every seed |
-| out-of-context units a third faster than their clocks | ten units, each above its raised constraint; sorter 69.2 MHz against 66.7, egress side `sclk` 250.9 against 200 | release-2.2, c9cc897 | met |
-| sorter and egress side within the bar (7,249 LUT4 and 9 block RAMs; 2,366 LUT4 and 4 block RAMs) | sorter 7,122 LUT4 and 9 block RAMs; egress side 2,265 LUT4 and 4 block RAMs | release-2.2, c9cc897 | met |
-| every crossing listed, synchronized and bounded in the routed delays, a bus on skew and delay | 253 crossings between 15 clocks, none unknown, each within its bound on all four seeds; the two held release-cycle buses at 2.52 and 2.07 ns of 20; `flow-test` fails a Gray bus made 25 ns late | release-2.2, c9cc897; 08de6cf | met |
-| LVDS sides within one bit time, stop releases within 1.4 ns, every seed | skew 1.288 ns against 1.667 on all four seeds; stop releases at most 0.433, 0.590, 0.343 and 0.312 ns apart | release-2.2, c9cc897 | met on assumed figures |
-| USB pad registers in their I/O cells | 55 of 55 on every seed | release-2.2, c9cc897 | met |
-| store recovery at full rate | `full_rate_recovery`: eight saturated links, outage 11,878 ticks against 16,630, 209 fragments cut off, 136 pages and 8 descriptors reclaimed, every link acquired, worst insertion 359 ticks against 512, the model agreeing on every fragment; `host_full_rate_recovery` agrees with the answer key on all 3,839 records | release-2.2, c9cc897 | met |
-| full-rate cases | `full_rate` (1,344 fragments judged, 31 symbols released); `host_full_rate` agrees on all 3,488 records | release-2.2, c9cc897 | met |
+| every clock with hold on all four seeds, no allow-fail or allow-unconstrained option | every clock met on all four seeds with no hold violation; `usb_clk` 104.03, 102.74, 108.75 and 104.35 MHz against 100 (first run: 98.29 to 88.10); `sclk_right` 160.31 to 183.08 MHz against 150; `core_clk` 59.06 MHz on seed 1 | release-2.2-2, 3b3d1ec | met |
+| out-of-context units a third faster than their clocks | ten units, each above its raised constraint; sorter 69.2 MHz against 66.7, HyperRAM controller `hram_clk` 135.3 against 133.3 | release-2.2-2, 3b3d1ec | met |
+| sorter and egress side within the bar (7,249 LUT4 and 9 block RAMs; 2,366 LUT4 and 4 block RAMs) | sorter 7,122 LUT4 and 9 block RAMs; egress side 2,276 LUT4 and 4 block RAMs | release-2.2-2, 3b3d1ec | met |
+| every crossing listed, synchronized and bounded in the routed delays, a bus on skew and delay | 251 crossings between 15 clocks, none unknown, each within its bound on all four seeds; the two held release-cycle buses at 2.56 and 2.19 ns of 20; `flow-test` fails a Gray bus made 25 ns late | release-2.2-2, 3b3d1ec; 08de6cf | met |
+| LVDS sides within one bit time, stop releases within 1.4 ns, every seed | skew 1.288 ns against 1.667 on all four seeds; stop releases at most 0.396, 0.414, 0.291 and 0.286 ns apart | release-2.2-2, 3b3d1ec | met on assumed figures |
+| USB pad registers in their I/O cells | 55 of 55 on every seed | release-2.2-2, 3b3d1ec | met |
+| store recovery at full rate | `full_rate_recovery`: eight saturated links, outage 11,878 ticks against 16,630, 136 pages and 8 descriptors reclaimed, every link acquired, worst insertion 359 ticks against 512, the model agreeing on every fragment; `host_full_rate_recovery` agrees with the answer key on all 3,839 records | release-2.2-2, 3b3d1ec | met |
+| full-rate cases | `full_rate` (1,344 fragments judged, 31 symbols released); `host_full_rate` agrees on all 3,488 records | release-2.2-2, 3b3d1ec | met |
 | review rows 39 to 43 (findings 23 to 27), each closed by its test or run | rows 39 to 41 closed (the recovery model and `recovery_drain_edge`; `full_rate_recovery` and `host_full_rate_recovery` in the release run); rows 42 and 43 open: no word waits for pages in `recovery_free_list`, and `recovery_audit` plants a smaller page count, not a dropped descriptor | CI dry run of 5cd2439; release-2.2, c9cc897 | partly met |
 | the five defects found at verification mended, each with a case that fails before and passes after | `responses_accepted`, `release_off_marks`, `late_start_marks` and `judge_not_acquired` fail on f4cc3ec and pass on the mended RTL; `release_off_mark` and the egress side testbench's skipped-mark checks; the start-up testbench's whole-chip reset with a slipped edge clock and core reset in STOP with skewed stop releases fail on the old `fh_startup`; `flow-test`'s late bus fails on the old crossing check; the link testbench's responses total and judge reason | a0a1016, 99c0571, d443082, 08de6cf, f14bb81 | met; top-level cases of a PLL lock drop not in the tree |
+| counted events not replayed after a reset of one end, and `usb_clk` met, each mend with a case that fails before it | `core_reset_marks` (four marks a lane, then a core reset) and `side_reset_marks` (a right side reset after eleven marks, a left one after thirteen) fail on ce239b3 with every mark counter of the reset side or of all links replayed and pass on the mended crossing; `events-test` replays after a destination reset at source counts 1 to 8 on the old crossing and passes on the new one, with M020; `usb_clk` met on every seed | 4aec5f8, d6d05d5, 171fc34, 617ba18; release-2.2-2, 3b3d1ec | met; the `hram_clk` and `usb_clk` crossings are tested in the unit testbench only |
 | specification, interface manual and register map before the RTL, then as built | the recovery written before its RTL (b655438) and brought to it (9f56753, e609535), drain bound 13,522 ticks and outage 16,596 ticks derived from the registers; eleven missing or false statements found at verification corrected (80439c3); `check-regmap` passes | b655438, e609535, 80439c3 | met |
 | reference model and host tool | recovery rules, `status`, `trace decode`, `trace check` and `recover`; 68 model and 44 host unit tests written from the manuals by another hand; the model's check now compares responses accepted and outliers, and counts marks and symbols at the lanes | CI | met |
 | top-level cases | 23 short recovery cases and 3 self-tests, and the cases of the five mends, in `make sim`; 3 listed misses (known issues) | CI dry run of 167168f | met but the listed misses |
 | open checks of the release 2.1 review | `host_ring_wrap` crosses the 20-bit wrap from a testbench preset; the comparison counts undetermined and damaged records; no literal register address left in the testbench, checked; the 17-cycle recovery read bound monitored at the top level | cases-03, 9fb307f | met; the held-back walk-copy write is reached in the store testbench only |
-| reset trees for the far reset fan-outs | reset stages for both egress sides, the event crossings' sources and the HyperRAM side; no reset net is the worst path of `sclk_left`, `sclk_right` or `hram_clk` on any seed | pnr-18, 366baa6; release-2.2, c9cc897 | met |
-| planted faults on the mended lines | M016 to M019, each caught by the link, egress side or start-up testbench | f14bb81 | met |
+| reset trees for the far reset fan-outs | reset stages for both egress sides and the HyperRAM side; each event crossing's source count has a reset synchronizer of its own; no reset net is the worst path of `sclk_left`, `sclk_right` or `hram_clk` on any seed | pnr-18, 366baa6; release-2.2-2, 3b3d1ec | met |
+| planted faults on the mended lines | M016 to M019, each caught by the link, egress side or start-up testbench; M020 on the event crossing's settling count, caught by `events-test` | f14bb81, e99b79c | met |
 | Murphi model of the drain and rebuild | 53 model runs as expected, 4 min 0 s quiet, 6 min 52 s loaded, over the five-minute limit | `runs/model/record.md`, 3e8f4b8 | met but over time when loaded |
-| line coverage at least 90% | 3,985 of 4,120 lines, 96.7%, over 88 short cases on the release run's coverage build; the recipe's step failed on the three listed misses and on its list of files without points, both fixed (167168f, ef0a734) and the same build judged again | release-2.2, c9cc897 build, ef0a734 rule | met |
-| gate-level smoke test | `smoke` passes on the synthesized netlist judged by the reference model (80 fragments judged, 13 symbols released); its self-test's planted netlist fault reported and dangling probe rejected | release-2.2, c9cc897 | met |
-| four-state run with no unknown control output after reset | `sim-xcheck` with its self-test, the start-up's alignment flag watched | release-2.2, c9cc897 | met |
-| bitstream packs | ecppack packed all four seeds; `make pack` in CI | release-2.2, c9cc897 | met; not loaded on a board |
+| line coverage at least 90% | 3,991 of 4,126 lines, 96.7%, over 90 short cases on the release run's coverage build, the three listed misses failing as listed | release-2.2-2, 3b3d1ec | met |
+| gate-level smoke test | `smoke` passes on the synthesized netlist judged by the reference model (80 fragments judged, 13 symbols released); its self-test's planted netlist fault reported and dangling probe rejected | release-2.2-2, 3b3d1ec | met |
+| four-state run with no unknown control output after reset | `sim-xcheck` with its self-test, the start-up's alignment flag watched | release-2.2-2, 3b3d1ec | met |
+| bitstream packs | ecppack packed all four seeds; `make pack` in CI | release-2.2-2, 3b3d1ec | met; not loaded on a board |
 | CI | `.ci/run` on a clean clone of commit 167168f with an empty HOME passed in 55.3 minutes beside the release run's gate-level and coverage runs, with every short case, self-test and host-mode case passing but the three listed misses and every planted-fault row caught; not timed alone (the dry run of 5cd2439 took 25.6 minutes alone) | CI dry run of 167168f | passed; the 20-minute aim not shown |
 
-Release 2.2 is therefore not closed: `usb_clk` misses on every seed. The
-store recovery, the mends and every other release check of this run are
-met or listed above; release 2.1 below stays the last closed release.
+Release 2.2 therefore meets every release check of the sign-off on the
+second run. Review rows 42 and 43, the three listed misses, the model's run
+time when loaded and the known issues below stay open.
 
 ### Release 2.1
 
@@ -226,7 +232,7 @@ its run and commit; the run records are in `runs/`.
 
 | Item | Status and reason |
 |---|---|
-| Full-design timing margin | The release 2.2 run (release-2.2, commit c9cc897) misses `usb_clk` on all four seeds, 98.29, 92.31, 88.10 and 90.73 MHz against 100, on the pad-to-pad path from the TXE# input register through the bridge's write-edge logic, the transmit queue's head and its distributed RAM to a data pad's output register (four LUT levels, 8.85 to 9.51 ns of routing; the TXE# pad is in row 14 of the right edge, the data pads in rows 11 to 77 and the bridge's logic around rows 68 to 84). The same path kept 0.8 to 1.2 ns in release 2.1 and 0.65 to 0.90 ns in run pnr-19; the design grew by 742 logic cells over pnr-19 and the right egress side, which shares that edge, by the lane event pulses and the held release cycle, but the cause of the move was not shown. Not fixed: a floorplan region for the bridge beside its pads, or a register between the TXE# sample and the queue head (which changes the FT600 pin timing and its model), is needed. Every other clock is met on every seed with no hold violation, `sclk_left` keeping 1.15 to 1.58 ns and `core_clk` 3.38 to 4.39 ns. No full-design clock keeps the third of margin that the out-of-context runs keep, because the full device takes it back. The 300 MHz edge clocks have no timed path in nextpnr's report, so their routed timing rests on the serializer primitives and the skew budget. The bitstream has not been loaded on a board, and the placement blockage cells are in it as constant LUTs that drive nothing. |
+| Full-design timing margin | The second release 2.2 run (release-2.2-2, commit 3b3d1ec) meets every clock on all four seeds with no hold violation, but `usb_clk` keeps only 0.27 to 0.80 ns, on paths that end at the USB bridge's own registers and are 7.0 to 8.3 ns routing, because the bridge's logic lies along some 60 rows of the right edge between its pads. No pad register is on a seed's worst path since the data pad values are built for both outcomes of TXE#. A floorplan region for the bridge was not tried. `core_clk` keeps 3.07 to 4.22 ns and `sclk_right` 0.43 to 1.20 ns. No full-design clock keeps the third of margin that the out-of-context runs keep, because the full device takes it back. The 300 MHz edge clocks have no timed path in nextpnr's report, so their routed timing rests on the serializer primitives and the skew budget. The bitstream has not been loaded on a board, and the placement blockage cells are in it as constant LUTs that drive nothing. |
 | Edge clock stop (review rows 5 and 28) | Met on assumed figures: every cell of each stop release, its own reset synchronizer included, is bound to five logic tiles beside its ECLKSYNCB, one tile per clock edge (run pnr-15, commit 84d9c31), and the releases of one edge reach the two ECLKSYNCBs at most 0.584 ns apart against 1.4 ns on all four seeds of the release run (release-2.1, commit 47e31d3). The 1.4 ns bound and the argument that one of four release phases aligns rest on assumed PLL, board and capture figures; the ECLKSYNCB's STOP capture edge and timing are in no document found here, and no vendor document or simulation model confirms a one-cycle slip through the divider's ALIGNWD input, so the closed-loop alternative was not taken (review row 33). The skew check counts routes only and takes flip-flop and gate delays as equal on both sides. STOP is driven through a gate that is glitch-free only because one input changes at a time. The binding names the tiles by their place beside the ECLKSYNCB and the floorplan checks each with nextpnr's own legality test; a change of nextpnr's packing can make it refuse. In the top-level testbench the marker hop has no delay, so the falling-edge sample is exercised only where the right side leads. |
 | Start-up after a reset | The start-up's alignment flag records a whole-chip reset (board reset or any PLL lock loss) and a sequence's stop request, and only an aligned marker check clears it, so a board reset alone now runs a start-up too. An edge clock that slips with its PLL still reporting lock is not seen, and the shortcut after a plain core reset would trust it. The flag is in no register. The start-up testbench cuts a sequence only in its STOP step (the later steps are covered by the same flag, set in SELECT, but not tested), models the lock loss as a whole-period slip of one edge clock and the reset skew as one edge clock period more of stop delay. |
 | LVDS side-to-side skew (review row 4) | Closed on assumed figures: 1.29 ns against one bit time of 1.667 ns (run lvds-01), 1.288 ns on every seed of the release run (release-2.1, commit 47e31d3). nextpnr gives each edge and primary clock pip a default 0.05 ns, the bank spines have no pip and no cell delay is modelled, so the routed part of the budget says little; the spine mismatch (0.20 ns), the PLL phase error and jitter and the reference pin skew are assumed. nextpnr returns six primary clock nets with no routed wires, for a cause not found. |
@@ -238,10 +244,10 @@ its run and commit; the run records are in `runs/`.
 | Host mode of the testbench | The comparison reports the tool's undetermined and damaged records and accepts an undetermined one only where the testbench's own records leave it open (a fragment within 512 ticks before a link event that no response caused, an exchange without stamps, a link whose history the capture cannot know). It does not check the tool's judgement of such a record under the other link state. The two bring-up failure cases have no answer key run, and `host_drop_word` skips the record comparison by design. The bench types the parameter reset values a second time, the FT600 model's hold has no bound, so TXE# never rises from a full buffer in host mode, only from its random pulses, and host mode cannot run on the netlist. The late-rule plant re-forces an internal signal at every falling clock edge. The PHY links come up at fixed times (40 us plus 5 us per link), the remote ends end a run by dropping their links so that the capture finds a quiet end, and the only top-level capture across the pointer wrap (`host_ring_wrap`) reaches it through a testbench preset of every count of the trace path, written through hierarchical names. Its equivalence with a ring that has passed 1,048,128 records rests on the argument of the verification manual, and the HyperRAM below `W` holds no old records. |
 | Lane training on start-up | The first host-mode runs (host-01, commit 22f2f89) found the lanes leaving training as soon as `release_enable` was set, so a start-up written together with it, as the tool's bring-up does, left the pool board without training. Commit c651d73 gates the lanes with the start-up flags, as the specification's egress lane rule requires; the testbench's own flows had always written the two apart, so no earlier case saw it. |
 | Register map | The map is the source of the register block's decode, resets and field positions, the host table and every register address of the testbench, through `reg_address`, `regmap_element` and `regmap_name` of the generated `fh_tb_regmap.svh` and the package constants in `fh_tb_xcheck.sv` and `tb_regs.sv`. The check finds a literal address in the testbench by its form (12-bit or unsized hex of up to three digits, or the address word after a host command word), so an address written as a decimal number would pass it. `usb_host` reads the first word address that the map leaves undefined (0x0C4) where it read 0x0F0, which the map now gives to `RECOVERY_CUTOFF[4]`. The check reads `fh_regs.sv` as text under its present coding conventions, compares the reset values of read-only status registers (such as `STATUS`) only with the manual, compares field bit ranges but not their meanings, and does not check the counter indices of `fh_pkg` or the power-of-two alignment that the counter decode assumes. Building the map found two rows of the manual wrong (the reset value of `STATUS` and the width of `TRACE_RING_FILL`), both corrected. `fh_regs` grew by 7 LUT4 with the package constants and is proved equal to the version before. |
-| Store recovery (release 2.2) | Three cases are listed misses: `recovery_modes_carrier_loss` (its own page check fails: link 5's peer keeps scheduling fragments while its carrier is down and sends them after the return, so every later fragment of link 5 expires and the link holds no page after the recovery against 60 before it; a fault of the case, not fixed. The judge's reason for those fragments, which this case found, is mended and `judge_not_acquired` passes on it), `recovery_modes_second_error` (a fragment cut off during the drain reads the damaged list entry at its trace-only insertion and raises a second leak event, which is merged; not fixed, because the sorter testbench plants its cause-4 leak on such an insertion) and `recovery_modes_start_at_end` (the drain ended while the collector held a cut-off fragment's descriptor; the sorter's `drain_idle` has no collector term, which the custody terms make safe, but the specification names it). `recovery_modes_air_time_load` found a pending load applied in the end cycle, which put the end records in the new time base; commit e609535 holds the load two more cycles and the case passes on it. The full-rate recovery cases pass in the release run (release-2.2, c9cc897), but no self-test plants a fault that their checks must report. The wait for pages of finding 26 is not reached: the store cuts a fragment off with no space once the free list is empty, so `recovery_free_list` starts its recovery with fewer than 17 pages free and no word waited more than 17 cycles. `recovery_audit` plants a descriptor whose page count is one smaller with good check bits, not a descriptor dropped from its list, because the model has no event to excuse the mark such a drop sends. The slot audit reports each lost slot once, so a leak kept by a failed drain is not retried without a host start. Every insertion or take that reads an uncorrectable list entry raises a leak event, also for an entry without a list. A cut-off fragment's trace-only insertion keeps `drain_idle` low for about five cycles, which the derived drain bound leaves out; the reference model allows 34 ticks of return tail over it and accepts reason 13 or 14 in place of 16 near a flush or a link buffer error. The full-quota check after a recovery is weak in the short profile, whose quota never binds (`recovery_modes_auto_off` lowers it to 72 pages). In the mode cases links 6 and 7 lost acquisition to missed responses at about 350 us whatever the recovery did, and after a recovery links held 58 to 64 pages at peak against 48 before; neither was examined. `STORE_LEAKS` keeps its counts after a rebuild. A `hram_clk` reset during a recovery can discard its boundary records. `make model` took 6 min 52 s on a loaded machine against its five-minute limit, and `make model-mutants` now takes 7 to 14 minutes. |
+| Store recovery (release 2.2) | Three cases are listed misses: `recovery_modes_carrier_loss` (its own page check fails: link 5's peer keeps scheduling fragments while its carrier is down and sends them after the return, so every later fragment of link 5 expires and the link holds no page after the recovery against 60 before it; a fault of the case, not fixed. The judge's reason for those fragments, which this case found, is mended and `judge_not_acquired` passes on it), `recovery_modes_second_error` (a fragment cut off during the drain reads the damaged list entry at its trace-only insertion and raises a second leak event, which is merged; not fixed, because the sorter testbench plants its cause-4 leak on such an insertion) and `recovery_modes_start_at_end` (the drain ended while the collector held a cut-off fragment's descriptor; the sorter's `drain_idle` has no collector term, which the custody terms make safe, but the specification names it). `recovery_modes_air_time_load` found a pending load applied in the end cycle, which put the end records in the new time base; commit e609535 holds the load two more cycles and the case passes on it. The full-rate recovery cases pass in the release runs (release-2.2, c9cc897; release-2.2-2, 3b3d1ec), but no self-test plants a fault that their checks must report. The wait for pages of finding 26 is not reached: the store cuts a fragment off with no space once the free list is empty, so `recovery_free_list` starts its recovery with fewer than 17 pages free and no word waited more than 17 cycles. `recovery_audit` plants a descriptor whose page count is one smaller with good check bits, not a descriptor dropped from its list, because the model has no event to excuse the mark such a drop sends. The slot audit reports each lost slot once, so a leak kept by a failed drain is not retried without a host start. Every insertion or take that reads an uncorrectable list entry raises a leak event, also for an entry without a list. A cut-off fragment's trace-only insertion keeps `drain_idle` low for about five cycles, which the derived drain bound leaves out; the reference model allows 34 ticks of return tail over it and accepts reason 13 or 14 in place of 16 near a flush or a link buffer error. The full-quota check after a recovery is weak in the short profile, whose quota never binds (`recovery_modes_auto_off` lowers it to 72 pages). In the mode cases links 6 and 7 lost acquisition to missed responses at about 350 us whatever the recovery did, and after a recovery links held 58 to 64 pages at peak against 48 before; neither was examined. `STORE_LEAKS` keeps its counts after a rebuild. A `hram_clk` reset during a recovery can discard its boundary records. `make model` took 6 min 52 s on a loaded machine against its five-minute limit, and `make model-mutants` now takes 7 to 14 minutes. |
 | Memory errors | Since release 2.2 the leaks of release 2.1 (an uncorrectable list-table, next-descriptor or free FIFO entry, a descriptor whose page copy also fails, an abandoned free list) raise a leak event and, with automatic recovery on (its reset value), are ended by a store recovery; each kind is injected under traffic and recovered in a `recovery_*` case, where the store is whole again (3,071 pages, 256 descriptors) and every link keeps its acquisition and estimate. The cases of release 2.1 (`memory_errors*`, `control_memory_errors`, `control_next_errors`, `control_pool`) turn automatic recovery off and keep their meaning. An uncorrectable next-page pointer of the walk copy now poisons the rest of its fragment (`recovery_walk_poison`, with `selftest_recovery_walk_unpoisoned`). With automatic recovery off, an uncorrectable list-table or next-descriptor entry still leaks about 139 pages of one link until a host start or a core reset. When both descriptor copies fail the payload is read from the damaged page fields and the kept pages count against the link's quota until a rebuild or a core reset. With automatic recovery off, after an abandoned free list the store runs on the pages held at that moment until a host start or a core reset (in `memory_errors_free_list` 41 pages, 68 fragments cut off, insertions up to 557 ticks, so that case lifts the 512-tick bound). The 17-cycle bound on the recovery read, and the lookup rate of at most 8 + W/2 in W cycles that it rests on, are checked in every top-level case (the read waits 1 cycle in `memory_errors_pages`, run cases-03), and `selftest_recovery_delay` shows the bound check failing on a read held back 20 cycles. The held-back walk-copy write cannot happen at the top level while that bound holds: no word is admitted once the failed page, the last one popped, is allocated, so the cut-off or aborted chain that the specification gives as its cause cannot end at that page, and a chain that the sorter returns takes far longer than 17 cycles. The store testbench reaches it only with the read held back beyond the bound (5 times per seed, run cases-03) and checks the successor read and the walk copy afterwards. An error in the page copy alone is counted though nothing happens. A genuine double error in the first header entry after a control entry is sent with a broken delimiter; a store bank and page table error in one cycle count once. A flush after a damaged descriptor hides a receive reset from the clock monitor for up to 64 cycles. |
 | Block RAMs | The design uses 145 block RAMs against the estimate of 130: the sorter 9 against 8 (the descriptor page copy), the trace path 5 against 4. |
-| Counting limits | Events from the `sclk`, `hram_clk` and `usb_clk` domains that fall more than 8 behind are dropped uncounted. An event that reaches an event crossing's synchronizer within three core cycles after a core reset ends is taken as made before the reset and not counted. A mark is counted when its first header entry is loaded for sending, so a side reset during its 36 bytes counts a mark that the pins cut; a symbol is counted at its release cycle, also when the lane then stalls on its first header and is flushed before a byte leaves. `COUNT[14]` counts a symbol start whose release cycle differs from the last one counted, so after a start-up a symbol whose release cycle repeats the last one counted would be missed, and two symbols whose starts reach the core in one cycle count once (a simulation error reports it). late starts on several lanes of one side in one cycle count once; a record lost with both the ring and the record FIFO full is counted only in `ERROR_COUNT[14]`. |
+| Counting limits | Events from the `sclk`, `hram_clk` and `usb_clk` domains that fall more than 8 behind are dropped uncounted. An event that reaches an event crossing's synchronizer within three core cycles after a core reset ends is taken as made before the reset and not counted. The top-level cases of a reset of one end (`core_reset_marks`, `side_reset_marks`) cover the side crossings only; the `hram_clk` and `usb_clk` crossings (trace FIFO and readout ECC events, read retries) are tested against resets of either end in the event crossing testbench alone. In those two cases the late start, underrun and lane ECC counters are expected to stay at zero, which the old crossing also gave, and the read after the right side's reset ends 70 ticks before the next symbol, so a slower register bus would fail the case rather than pass it wrongly. A mark is counted when its first header entry is loaded for sending, so a side reset during its 36 bytes counts a mark that the pins cut; a symbol is counted at its release cycle, also when the lane then stalls on its first header and is flushed before a byte leaves. `COUNT[14]` counts a symbol start whose release cycle differs from the last one counted, so after a start-up a symbol whose release cycle repeats the last one counted would be missed, and two symbols whose starts reach the core in one cycle count once (a simulation error reports it). late starts on several lanes of one side in one cycle count once; a record lost with both the ring and the record FIFO full is counted only in `ERROR_COUNT[14]`. |
 | Meeting requests | The rows added to the interface manual's Meeting requests come from reading the RTL; most have no test of their own. A host that sets `SOFT_RESET[11]` holds its own USB bridge in reset until a core reset, as the clock and reset plan states. |
 | Board assumptions | The PHY addresses (PHY i at address i) and the PHYs' RGMII-ID mode (receive and transmit clock delays on) are assumed; nothing in the design sets the delay mode. The PHY's own MDC limit has not been read. The I/O budgets in `doc/pins.rst` rest on assumed figures, marked as such; nextpnr does not time pad paths. |
 | Crossing bounds | The reset-request bound and the fixed-phase class's clock uncertainty rest on the argument and assumed figures in `doc/flow.rst`. The clock-stopped class looks four register stages back from STOP and so accepts more distant stop sources. nextpnr's per-net delays include the launch clock arrival for clocks routed through fabric but zero for primary clocks. |
@@ -250,5 +256,5 @@ its run and commit; the run records are in `runs/`.
 | Late start in the model | The reference model has no rule for a lane that starts a symbol late and skips it. `skip_full_entry` turns release off and on again after the skipped symbol and checks the skip from the lane framer and the late start counter; it needs `LANE_BUDGET` at 12,000, above the derived 10,694. |
 | Request timing | A delay request can wait up to 52 ticks behind the second trace record of a response while the trace unit empties the other links' collectors, instead of 16; the specification and the model check allow it. |
 | Block RAM output clear | No unit uses it. The library cell `cell_sram_1c_clear` stays, and its ECP5 mapping rests on RST behaviour that no Lattice document found here confirms. |
-| Coverage | Release 2.2 misses 135 of 4,120 lines (release-2.2, build of commit c9cc897), and release 2.1 missed 137 of 3,834 (release-2.1-2, commit 9da53b5), none examined one by one; the piped SECDED decoder is the lowest file at 20 of 54 lines, its tree mask functions running at elaboration only, and the host-mode cases are not in the coverage build. Of the 117 missed lines of release 2.0 (commit 8796b2d), 44 are constant-mask functions, 4 an SRAM model hook, 1 the excluded "released" refusal and 5 sorter lane engine branches, each named in the run record; the rest, default arms and branches that no short case reaches (parser aborts, lane framer stall and resync steps, the register block's `ECC_INJECT` write and counter clear, a failed check read, the start-up's failure after eight attempts), were grouped, not examined one by one. |
+| Coverage | Release 2.2 misses 135 of 4,126 lines (release-2.2-2, commit 3b3d1ec), and release 2.1 missed 137 of 3,834 (release-2.1-2, commit 9da53b5), none examined one by one; the piped SECDED decoder is the lowest file at 20 of 54 lines, its tree mask functions running at elaboration only, and the host-mode cases are not in the coverage build. Of the 117 missed lines of release 2.0 (commit 8796b2d), 44 are constant-mask functions, 4 an SRAM model hook, 1 the excluded "released" refusal and 5 sorter lane engine branches, each named in the run record; the rest, default arms and branches that no short case reaches (parser aborts, lane framer stall and resync steps, the register block's `ECC_INJECT` write and counter clear, a failed check read, the start-up's failure after eight attempts), were grouped, not examined one by one. |
 | Second release priority for control fragments | Made in release 2.0. The two listed misses of the first control-class runs were faults of the reference model, fixed in commit 7acffc9: it refused only the first insertion that read an uncorrectable list entry, while the entry stays bad and every later insertion of that link and symbol is refused too (`control_memory_errors`), and it expected a symbol cut by a write that clears `release_enable` whole or absent (`control_release_reset`). A reading of the documents against the RTL found the sorter admitting a data fragment 40 bytes past the specification's limit while control fragments were still expected (the control mark's reserve was left out under the control reserve); commit 8796b2d fixes it and `control_reserve_edge` fails on the old sorter. A second reading of the control-class rules against the sorter, parser, trace record and counters found no other difference. A descriptor class bit with an uncorrectable error is sent as read, which the model cannot predict, so the model skips that lane symbol and only the testbench checks it. The only control fragment lost by refusal is shown with "no descriptor" alone, because the control reserve keeps room for the first control fragment behind the data, and the pool is emptied through uncorrectable free FIFO entries; the pool case reads internal signal names. `control_reserve_edge` fails on the old sorter on its refusal side and, in `selftest_reserve_edge`, on a sorter forced to refuse a data fragment exactly at the limit; the force restates the RTL comparison with `>=` and must follow any change of it. The class-bit injection hard-codes bit 122 of the descriptor word. `control_next_errors` puts a single and an uncorrectable error into the next pointer of a control list; the lane then sends the fragment whose pointer failed, the data list and a control mark, and no further control fragment. The sorter keeps 0.9 ns of slack out of context (release-2.0) on a path from the list entry through the reserve sum to the refusal reason, and its LUT4 count moved by up to about 130 between small restructurings after flattening, so the margin under the bar is less solid than it looks. The register block and the USB bridge now take about 3,010 LUT4 against the 2,500 of the unit table. |
