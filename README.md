@@ -119,7 +119,7 @@ change only the documents and the run records.
 | counted events not replayed after a reset of one end, and `usb_clk` met, each mend with a case that fails before it | `core_reset_marks` (four marks a lane, then a core reset) and `side_reset_marks` (a right side reset after eleven marks, a left one after thirteen) fail on ce239b3 with every mark counter of the reset side or of all links replayed and pass on the mended crossing; `events-test` replays after a destination reset at source counts 1 to 8 on the old crossing and passes on the new one, with M020; `usb_clk` met on every seed | 4aec5f8, d6d05d5, 171fc34, 617ba18; release-2.2-2, 3b3d1ec | met; the `hram_clk` and `usb_clk` crossings are tested in the unit testbench only |
 | specification, interface manual and register map before the RTL, then as built | the recovery written before its RTL (b655438) and brought to it (9f56753, e609535), drain bound 13,522 ticks and outage 16,596 ticks derived from the registers; eleven missing or false statements found at verification corrected (80439c3); `check-regmap` passes | b655438, e609535, 80439c3 | met |
 | reference model and host tool | recovery rules, `status`, `trace decode`, `trace check` and `recover`; 68 model and 44 host unit tests written from the manuals by another hand; the model's check now compares responses accepted and outliers, and counts marks and symbols at the lanes | CI | met |
-| top-level cases | 23 short recovery cases and 3 self-tests, and the cases of the five mends, in `make sim`; 3 listed misses (known issues) | CI dry run of 167168f | met but the listed misses |
+| top-level cases | 23 short recovery cases and 3 self-tests, the cases of the five mends and `core_reset_marks` and `side_reset_marks`, in `make sim`; 3 listed misses (known issues) | CI dry run of c5dc7ad | met but the listed misses |
 | open checks of the release 2.1 review | `host_ring_wrap` crosses the 20-bit wrap from a testbench preset; the comparison counts undetermined and damaged records; no literal register address left in the testbench, checked; the 17-cycle recovery read bound monitored at the top level | cases-03, 9fb307f | met; the held-back walk-copy write is reached in the store testbench only |
 | reset trees for the far reset fan-outs | reset stages for both egress sides and the HyperRAM side; each event crossing's source count has a reset synchronizer of its own; no reset net is the worst path of `sclk_left`, `sclk_right` or `hram_clk` on any seed | pnr-18, 366baa6; release-2.2-2, 3b3d1ec | met |
 | planted faults on the mended lines | M016 to M019, each caught by the link, egress side or start-up testbench; M020 on the event crossing's settling count, caught by `events-test` | f14bb81, e99b79c | met |
@@ -128,7 +128,7 @@ change only the documents and the run records.
 | gate-level smoke test | `smoke` passes on the synthesized netlist judged by the reference model (80 fragments judged, 13 symbols released); its self-test's planted netlist fault reported and dangling probe rejected | release-2.2-2, 3b3d1ec | met |
 | four-state run with no unknown control output after reset | `sim-xcheck` with its self-test, the start-up's alignment flag watched | release-2.2-2, 3b3d1ec | met |
 | bitstream packs | ecppack packed all four seeds; `make pack` in CI | release-2.2-2, 3b3d1ec | met; not loaded on a board |
-| CI | `.ci/run` on a clean clone of commit 167168f with an empty HOME passed in 55.3 minutes beside the release run's gate-level and coverage runs, with every short case, self-test and host-mode case passing but the three listed misses and every planted-fault row caught; not timed alone (the dry run of 5cd2439 took 25.6 minutes alone) | CI dry run of 167168f | passed; the 20-minute aim not shown |
+| CI | `.ci/run` on a clean clone of commit c5dc7ad with an empty HOME passed in 30.8 minutes, its first quarter beside the release run's coverage step, with every short case, self-test and host-mode case passing but the three listed misses, `events-test` passing and every planted-fault row caught | CI dry run of c5dc7ad | passed; the 20-minute aim not met |
 
 Release 2.2 therefore meets every release check of the sign-off on the
 second run. Review rows 42 and 43, the three listed misses, the model's run
@@ -218,7 +218,7 @@ its run and commit; the run records are in `runs/`.
   on its planted fault (run cases-02).
 * Top-level testbench against the reference model with the HyperRAM device
   model and eight PHY models with a link state: every short case, self-test
-  and host-mode case passes in the CI dry run of 167168f but the three
+  and host-mode case passes in the CI dry run of c5dc7ad but the three
   listed known misses (known issues). Unit testbenches
   of every unit, the register block over all 224 counters and the HyperRAM
   controller included, each with planted faults it must report.
