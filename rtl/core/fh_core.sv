@@ -38,6 +38,8 @@ module fh_core
   output logic             div_reset_right,
   output logic             side_clear,
 
+  // reset requests by domain: SOFT_RESET, and both sides during the start-up's
+  // counter clear
   output logic [12:0]      soft_reset,
 
   input  logic [15:0]      usb_data_in,
@@ -633,6 +635,20 @@ module fh_core
 
   assign side_clear = side_clear_core;
 
+  // The start-up resets the logic of both sides while it clears their
+  // counters, through the same requests as SOFT_RESET. The edge clocks are
+  // stopped from before the clear until after it, so the request rises and
+  // falls with no sclk edge, and when the clocks run again every lane buffer
+  // and lane of both sides has been flushed and sends training bytes. No
+  // entry written in the time base before the start-up is read in the new
+  // one. Each request leaves one register, so that it reaches its domain's
+  // reset synchronizer from a single core register, as SOFT_RESET alone did.
+  logic [12:0] soft_reset_host;
+
+  always_ff @(posedge core_clk or negedge unit_rst_n[15])
+    if (!unit_rst_n[15]) soft_reset <= '0;
+    else soft_reset <= soft_reset_host | {2'b00, {2{side_clear_core}}, 9'd0};
+
   // start-up and rebase
   logic        startup_busy;
   logic        startup_failed;
@@ -1089,7 +1105,7 @@ module fh_core
     .gain(gain),
     .acquire_count(acquire_count),
     .loss_count(loss_count),
-    .soft_reset(soft_reset),
+    .soft_reset(soft_reset_host),
     .ecc_inject_single(ecc_inject_single),
     .ecc_inject_double(ecc_inject_double),
     .startup_request(startup_request),

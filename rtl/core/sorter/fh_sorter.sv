@@ -179,9 +179,10 @@ module fh_sorter
   logic                  operation_take;
   logic [4:0]            written_slot;
 
-  // side state
+  // side state, and the side state that the first take of a symbol saw
   logic [1:0]            side_open;
   logic [1:0]            side_active;
+  logic [1:0]            symbol_open;
   logic                  turn;
 
   // lane engines
@@ -616,18 +617,26 @@ module fh_sorter
     end
 
   // The first take of a symbol waits until every lane engine is idle, so the
-  // symbol fields taken with it hold for every lane until the next one.
+  // symbol fields taken with it hold for every lane until the next one. The
+  // release cycle is computed with the egress_offset of the cycle before the
+  // take, the cycle whose egress_ready side_open holds, and start-up and load
+  // change the two together. Every lane of the symbol therefore sends only if
+  // its side was open at the take of link 0, so that no lane uses a release
+  // cycle of an offset that the egress no longer runs on, and still open at its
+  // own take.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       lane_symbol <= '0;
       lane_deadline <= '0;
       lane_release_cycle <= '0;
       return_slot <= '0;
+      symbol_open <= '0;
     end else if (hand_valid[0]) begin
       lane_symbol <= schedule_symbol;
       lane_deadline <= schedule_deadline;
       lane_release_cycle <= schedule_release_cycle;
       return_slot <= written_slot;
+      symbol_open <= side_open;
     end
 
   for (genvar lane = 0; lane < LINKS; lane++) begin : g_lane
@@ -640,7 +649,7 @@ module fh_sorter
       .clk,
       .rst_n,
       .take_valid        (hand_valid[lane]),
-      .take_send         (side_open[SIDE]),
+      .take_send         (side_open[SIDE] && (lane == 0 || symbol_open[SIDE])),
       .take_first_control   (hand_first_control),
       .take_first_head      (hand_first_head),
       .take_first_count     (hand_first_count),
@@ -887,8 +896,9 @@ module fh_sorter
     end else begin
       idle <= !symbols_valid && !ops_busy && lane_busy == '0 && !(|hand_valid) && !free_valid
               && !frag_valid;
-      count_skipped[0] <= hand_valid[0] && release_enable && !side_active[0];
-      count_skipped[1] <= hand_valid[4] && release_enable && !side_active[1];
+      // both sides are judged at the take of link 0, as their lanes are
+      count_skipped[0] <= hand_valid[0] && release_on && !side_active[0];
+      count_skipped[1] <= hand_valid[0] && release_on && !side_active[1];
     end
 
   // The idle flag shows the previous cycle, so a take accepted in this cycle
