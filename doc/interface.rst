@@ -112,7 +112,8 @@ domain's units at once and takes no part in their release.
      - 13
      - core
      - per-domain reset requests: 7..0 rx links, 8 tx, 9 sclk_left,
-       10 sclk_right, 11 usb, 12 hram
+       10 sclk_right, 11 usb, 12 hram. Each is a register that follows its
+       ``SOFT_RESET`` bit, and bits 9 and 10 also ``side_clear``
    * - ``usb_data_in``
      - in
      - 16
@@ -605,7 +606,8 @@ fragment it dropped before the store.
    * - ``egress_offset``, ``egress_ready``
      - in
      - 32, 1
-     - from ``fh_startup``; releases run only while ``egress_ready``
+     - from ``fh_startup``; releases run only while ``egress_ready``, as
+       sampled at the take of link 0 for every lane of a symbol
    * - ``origin``
      - out
      - 32
@@ -1935,6 +1937,25 @@ the rule it names.
        with both bits set)
      - the start-up sequence runs, and the rebase at its end takes
        ``egress_offset`` in the loaded time base
+   * - a start-up that ends between the takes of one symbol (for example
+       ``CONTROL.startup`` written 124 ticks before the take of link 0)
+     - no lane sends the symbol. The sorter samples both sides at the take
+       of link 0, while ``egress_ready`` is still low, and every lane of the
+       symbol follows that sample, so no lane writes a release cycle of the
+       old ``egress_offset``. With release enabled the symbol counts once in
+       each side's skipped symbols (``COUNT`` 11 and 12) and no late start.
+       Every lane sends the next symbol at its release cycle. A side's reset
+       bridge that turns active, or release enabled, during the takes is
+       treated alike, except that a symbol taken with release disabled is
+       not counted
+   * - ``CONTROL.startup`` while lanes hold a symbol's entries for its
+       release
+     - the lists that the lane engines still hold when ``egress_ready``
+       drops are returned unsent. The counter clear of the sequence resets
+       both sides' logic, so the lanes drop the held symbol and everything
+       behind it with no late start and no mark counted, and send training
+       bytes from the restart of the edge clocks until the sequence
+       completes
    * - a core reset during a start-up sequence, before its marker check has
        found the sides aligned
      - the sequence runs again from its first attempt after the reset,
@@ -2218,7 +2239,7 @@ the rule it names.
        words leave when no host word waits or the queue is full
    * - a ``SOFT_RESET`` bit set while its domain carries traffic
      - the domain is reset as the specification's Resets table states. Every
-       port in front of logic of that domain is not ready from the fourth
+       port in front of logic of that domain is not ready from the fifth
        ``core_clk`` edge after the write until the domain's reset bridges are
        active again
    * - a host write that sets ``SOFT_RESET[11]``

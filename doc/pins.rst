@@ -398,10 +398,13 @@ Every domain reset is low active. Each domain has its own
 ``cell_reset_sync`` (two flops of the domain clock), which asserts
 asynchronously and releases on the second edge of the domain clock after its
 request is released. ``reset_n`` and the three PLL locks are combined into
-``global_rst_n``, which is part of every request. A ``SOFT_RESET`` bit is a
-``core_clk`` register that takes part in one request. The core clears
-``SOFT_RESET`` on its own reset, so a core reset releases any domain held by a
-soft reset and reaches no other domain. A domain whose clock is stopped (an
+``global_rst_n``, which is part of every request. A ``SOFT_RESET`` bit
+takes part in one request through a ``core_clk`` register of ``fh_core``
+that follows it a cycle later. The registers of the two egress sides also
+follow the start-up's ``side_clear``, so each request still leaves one core
+register. The core clears ``SOFT_RESET`` and these registers on its own
+reset, so a core reset releases any domain held by a soft reset and reaches
+no other domain. A domain whose clock is stopped (an
 edge clock during start-up) leaves reset only when its clock runs again.
 
 A synchronizer that drives every clear pin of its domain spreads one net over
@@ -458,7 +461,7 @@ clear of the CK enable from ``u_reset_90`` on ``hram_clk_90`` (seeds 2 to 4,
    * - ``sclk_left``, ``sclk_right``
      - CLKDIVF of the side's stopped edge clock
      - 150
-     - ``global_rst_n``, ``SOFT_RESET[9]`` or ``[10]``
+     - ``global_rst_n``, ``SOFT_RESET[9]`` or ``[10]``, ``side_clear``
      - ``u_sync_sclk_left``, ``u_sync_sclk_right`` (``sclk_*_rst_n``), then
        one ``fh_reset_stage`` each in ``fh_core`` for the egress side. The
        source count of the side's event crossing takes ``global_rst_n``

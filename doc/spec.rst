@@ -567,14 +567,23 @@ A symbol's slot is freed by its last take (Sorter pipeline). A fragment's
 pages are returned when its last word has been read.
 
 The sequencer takes every scheduled symbol, whether or not release is
-enabled, so that stored data never outlives its symbol. A lane engine that
-takes a list while release is disabled, while the egress is not running or
-while its side is in reset returns the list's fragments without sending
-them. A symbol is counted as
-skipped on a side when release is enabled and, at the take of the side's
-first link (0 or 4), the egress is not running (a start-up or a rebase) or
-the side's reset bridge is inactive. A symbol taken before a side reset and
-then abandoned is not counted. After a reset, an ``air_time`` load and a write to
+enabled, so that stored data never outlives its symbol. A side is open
+while release is enabled, the egress is running and the side's reset bridge
+is active. The sorter samples the state of both sides once per symbol, at
+the take of link 0, in the same cycle as the release cycle, which is
+computed with the ``egress_offset`` that goes with that state. A lane engine
+sends its list only if its side was open at the take of link 0 and is still
+open at its own take. Otherwise it returns the list's fragments without
+sending them. When a start-up or the rebase of a load ends, or a side's
+bridge turns active, between the takes of link 0 and link 7, no lane of the
+side sends the symbol, and the next symbol is the first that it sends. When
+release is disabled, the egress stops or a side enters reset during the
+takes, the lanes that take afterwards return their lists. A symbol is
+counted as skipped on a side when, at the take of link 0, release is
+enabled and the egress is not running (a start-up or a rebase) or the
+side's reset bridge is inactive, so the count and the side's lanes go by the
+same sample. A symbol taken while its side was open
+and then abandoned is not counted. After a reset, an ``air_time`` load and a write to
 ``SYMBOL_PERIOD`` or ``SYMBOL_ORIGIN`` the sequencer starts again with the
 first scheduled symbol whose take time has not passed, found with the serial
 divider, with ``SYMBOL_ORIGIN`` taken within 2^31 ticks of ``air_time``. ``SYMBOL_PERIOD`` and ``SYMBOL_ORIGIN`` are written only while every
@@ -750,8 +759,9 @@ unless the side counters are running and known to be aligned (below):
 
 #. Select the release edge of the attempt (table below), wait one tick, then
    stop both edge clocks (``eclk_stop_*``) and wait 8 ticks.
-#. Assert both divider resets and ``side_clear``, wait 8 ticks, then release
-   them while the clocks are stopped.
+#. Assert both divider resets and ``side_clear`` and request a reset of both
+   sides' logic, wait 8 ticks, then release them while the clocks are
+   stopped.
 #. Release both stops in the same cycle. Each side retimes its own stop
    request to ``hram_clk`` and releases its edge clock stop on the selected
    edge of ``hram_clk`` or ``hram_clk_90``. Each side counter starts at zero on
@@ -822,6 +832,17 @@ attempt, on every attempt, or on every attempt at one release edge.
 Each step of the sequence waits 8 ticks. After the restart the core waits up
 to 255 ticks for both sides to report their counters running, and 4 more for
 the capture to settle. A failed sequence leaves ``egress_ready`` low.
+
+The reset of both sides' logic in the second step flushes every lane buffer
+and lane, so every lane sends training bytes when the clocks run again and
+no entry written in the time base before the start-up is read in the new
+one. The symbol that a lane held for its release is lost without a late
+start. The request is the side's reset request of ``SOFT_RESET`` (Resets),
+and it rises and falls while the edge clocks are stopped. The sides'
+reset bridges turn active again a few cycles after the restart, while the
+core still waits for the marker, which takes 256 ``sclk`` cycles. A side
+whose bridge is not active when ``egress_ready`` rises has its symbols
+skipped and counted until it is (Release).
 
 After a reset the core rebases from the running counters without the
 sequence only if the left side is running, the right side has seen the
@@ -1877,7 +1898,9 @@ and no port accepts a transfer while the logic behind it is in reset.
        end record, and the store builds its free list as after every reset
    * - ``sclk_left``, ``sclk_right``
      - that side's lane buffer and lanes are flushed and it resumes as
-       described under Start-up sequence. The side counters keep running
+       described under Egress timing. The side counters keep running. The
+       start-up sequence resets both sides in this way while it clears their
+       counters
    * - ``usb_clk``
      - the bridge drops a half-received command and the reply in progress,
        and the register bus finishes any access in flight. The readout FIFO
@@ -1907,7 +1930,9 @@ alone neither counts an event again nor loses one made after it. Only an
 event that reaches the crossing's synchronizer before the third edge after
 a core reset ends is taken as made before the reset.
 
-A ``SOFT_RESET`` bit is a ``core_clk`` register that clears its domain's reset
+A domain's reset request is a ``core_clk`` register that follows its
+``SOFT_RESET`` bit one cycle later, and for the two egress sides also
+``side_clear`` of the start-up sequence. It clears the domain's reset
 synchronizer, and the domain's reset stages where it has them,
 asynchronously. The synchronizer releases through two flops of the domain
 clock and a stage one edge after the synchronizer, so the request may reach
@@ -1922,7 +1947,9 @@ write (Reset bridge in the cell library manual). The request is therefore
 bounded in ``core_clk``. It must reach the domain's synchronizer and the
 reset stages of its units within one ``core_clk`` period, and the domain's
 reset must reach the core side of each bridge within one more. Every bridge
-of the domain then drops ``active`` in the core by the fourth ``core_clk`` edge after the edge that sets the bit.
+of the domain then drops ``active`` in the core by the fourth ``core_clk``
+edge after the edge that sets the request, the fifth after the edge that
+sets the ``SOFT_RESET`` bit.
 
 The edge clocks, ``hram_clk_90`` and the MDIO clock enable have no reset
 request of their own, so none of them is reset alone. ``hram_clk_90`` takes
