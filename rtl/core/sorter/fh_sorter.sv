@@ -189,6 +189,7 @@ module fh_sorter
   logic [LINKS-1:0]                 lane_busy;
   logic [LINKS-1:0]                 lane_hold;
   logic [LINKS-1:0]                 lane_stop;
+  logic [LINKS-1:0]                 lane_send;
   logic                             release_on;
   logic [LINKS-1:0]                 desc_request;
   logic [LINKS-1:0][7:0]            desc_index;
@@ -641,15 +642,17 @@ module fh_sorter
 
   for (genvar lane = 0; lane < LINKS; lane++) begin : g_lane
     localparam int SIDE = lane / 4;
+    localparam bit FIRST = lane == 0;
 
     assign lane_hold[lane] = !release_on;
     assign lane_stop[lane] = !side_active[SIDE];
+    assign lane_send[lane] = side_open[SIDE] && (FIRST || symbol_open[SIDE]);
 
     fh_sorter_lane engine (
       .clk,
       .rst_n,
       .take_valid        (hand_valid[lane]),
-      .take_send         (side_open[SIDE] && (lane == 0 || symbol_open[SIDE])),
+      .take_send         (lane_send[lane]),
       .take_first_control   (hand_first_control),
       .take_first_head      (hand_first_head),
       .take_first_count     (hand_first_count),
