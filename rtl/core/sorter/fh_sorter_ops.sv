@@ -179,8 +179,11 @@ module fh_sorter_ops
   logic [3:0]                 other_expected;
   logic                       own_short;
   logic                       other_short;
-  logic [10:0]                reserve;
-  logic [17:0]                room;
+  logic [17:0]                room_none;
+  logic [17:0]                room_own;
+  logic [17:0]                room_other;
+  logic [17:0]                room_both;
+  logic [3:0]                 over_room;
   logic [15:0]                bytes_after;
   logic                       over_budget;
   reason_t                    reason;
@@ -365,20 +368,30 @@ module fh_sorter_ops
   assign own_short = 5'(own_stored) + 5'd1 < 5'(own_expected);
   assign other_short = other_stored < other_expected;
 
-  // lane bytes left for the reserves, prepared while the list entry is read
+  // Lane bytes left after the fragment, less each reserve that the decision
+  // can need, prepared while the list entry is read: a mark for a short own
+  // class, and a mark, or for a data fragment a mark and the control reserve,
+  // for a short other class. The list's bytes are compared with all four at
+  // once, so the short classes only pick a result and add no carry chain.
+  localparam logic [17:0] OTHER_CONTROL = 18'(LANE_MARK_BYTES);
+  localparam logic [17:0] OTHER_DATA = 18'(LANE_MARK_BYTES + CONTROL_RESERVE);
+
   always_ff @(posedge clk)
-    if (stage == READ) room <= 18'(lane_budget) - 18'(op_desc.length) - 18'(LANE_MARK_BYTES);
+    if (stage == READ) begin
+      room_none <= 18'(lane_budget) - 18'(op_desc.length) - 18'(LANE_MARK_BYTES);
+      room_own <= 18'(lane_budget) - 18'(op_desc.length) - 18'(2 * LANE_MARK_BYTES);
+      room_other <= 18'(lane_budget) - 18'(op_desc.length) - 18'(LANE_MARK_BYTES)
+                    - (op_desc.control ? OTHER_CONTROL : OTHER_DATA);
+      room_both <= 18'(lane_budget) - 18'(op_desc.length) - 18'(2 * LANE_MARK_BYTES)
+                   - (op_desc.control ? OTHER_CONTROL : OTHER_DATA);
+    end
 
-  // mark reserve of each short class, and the control reserve of a data
-  // fragment on top of the control mark
-  always_comb begin
-    reserve = own_short ? 11'(LANE_MARK_BYTES) : 11'd0;
-    if (other_short)
-      reserve = reserve + (op_desc.control ? 11'(LANE_MARK_BYTES) : 11'(LANE_MARK_BYTES + CONTROL_RESERVE));
-  end
+  assign over_room[0] = $signed({2'b00, op_list.bytes}) > $signed(room_none);
+  assign over_room[1] = $signed({2'b00, op_list.bytes}) > $signed(room_own);
+  assign over_room[2] = $signed({2'b00, op_list.bytes}) > $signed(room_other);
+  assign over_room[3] = $signed({2'b00, op_list.bytes}) > $signed(room_both);
 
-  assign over_budget = own_stored >= CLASS_LIMIT
-                       || $signed(18'(op_list.bytes) + 18'(reserve)) > $signed(room);
+  assign over_budget = own_stored >= CLASS_LIMIT || over_room[{other_short, own_short}];
   assign bytes_after = op_list.bytes + 16'(op_desc.length) + 16'(LANE_MARK_BYTES);
 
   always_comb begin
