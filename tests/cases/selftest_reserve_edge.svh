@@ -8,10 +8,7 @@
       forever begin
         @(negedge dut.core_clk);
         force `FH_SORTER.ops.over_budget = `FH_SORTER.ops.own_stored >= `FH_SORTER.ops.CLASS_LIMIT
-          || $signed({2'b00, `FH_SORTER.ops.op_list.bytes})
-             >= $signed(`FH_SORTER.ops.own_short
-                        ? (`FH_SORTER.ops.other_short ? `FH_SORTER.ops.room_both : `FH_SORTER.ops.room_own)
-                        : (`FH_SORTER.ops.other_short ? `FH_SORTER.ops.room_other : `FH_SORTER.ops.room_none));
+          || $signed({2'b00, `FH_SORTER.ops.op_list.bytes}) >= $signed(`FH_SORTER.ops.room_left);
       end
     join_none
     case_control_reserve_edge();

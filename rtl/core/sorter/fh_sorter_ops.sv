@@ -183,7 +183,7 @@ module fh_sorter_ops
   logic [17:0]                room_own;
   logic [17:0]                room_other;
   logic [17:0]                room_both;
-  logic [3:0]                 over_room;
+  logic [17:0]                room_left;
   logic [15:0]                bytes_after;
   logic                       over_budget;
   reason_t                    reason;
@@ -369,29 +369,32 @@ module fh_sorter_ops
   assign other_short = other_stored < other_expected;
 
   // Lane bytes left after the fragment, less each reserve that the decision
-  // can need, prepared while the list entry is read: a mark for a short own
-  // class, and a mark, or for a data fragment a mark and the control reserve,
-  // for a short other class. The list's bytes are compared with all four at
-  // once, so the short classes only pick a result and add no carry chain.
+  // can need: a mark for a short own class, and a mark, or for a data
+  // fragment a mark and the control reserve, for a short other class. They
+  // are ready before the decision, so the short classes only pick the room
+  // and no adder lies between them and the compare.
   localparam logic [17:0] OTHER_CONTROL = 18'(LANE_MARK_BYTES);
   localparam logic [17:0] OTHER_DATA = 18'(LANE_MARK_BYTES + CONTROL_RESERVE);
 
-  always_ff @(posedge clk)
-    if (stage == READ) begin
-      room_none <= 18'(lane_budget) - 18'(op_desc.length) - 18'(LANE_MARK_BYTES);
-      room_own <= 18'(lane_budget) - 18'(op_desc.length) - 18'(2 * LANE_MARK_BYTES);
-      room_other <= 18'(lane_budget) - 18'(op_desc.length) - 18'(LANE_MARK_BYTES)
-                    - (op_desc.control ? OTHER_CONTROL : OTHER_DATA);
-      room_both <= 18'(lane_budget) - 18'(op_desc.length) - 18'(2 * LANE_MARK_BYTES)
-                   - (op_desc.control ? OTHER_CONTROL : OTHER_DATA);
+  always_ff @(posedge clk) begin
+    if (stage == READ) room_none <= 18'(lane_budget) - 18'(op_desc.length) - 18'(LANE_MARK_BYTES);
+
+    if (stage == DECODE) begin
+      room_own <= room_none - 18'(LANE_MARK_BYTES);
+      room_other <= room_none - (op_desc.control ? OTHER_CONTROL : OTHER_DATA);
+      room_both <= room_none - 18'(LANE_MARK_BYTES) - (op_desc.control ? OTHER_CONTROL : OTHER_DATA);
     end
+  end
 
-  assign over_room[0] = $signed({2'b00, op_list.bytes}) > $signed(room_none);
-  assign over_room[1] = $signed({2'b00, op_list.bytes}) > $signed(room_own);
-  assign over_room[2] = $signed({2'b00, op_list.bytes}) > $signed(room_other);
-  assign over_room[3] = $signed({2'b00, op_list.bytes}) > $signed(room_both);
+  always_comb
+    case ({other_short, own_short})
+      2'b00:   room_left = room_none;
+      2'b01:   room_left = room_own;
+      2'b10:   room_left = room_other;
+      default: room_left = room_both;
+    endcase
 
-  assign over_budget = own_stored >= CLASS_LIMIT || over_room[{other_short, own_short}];
+  assign over_budget = own_stored >= CLASS_LIMIT || $signed({2'b00, op_list.bytes}) > $signed(room_left);
   assign bytes_after = op_list.bytes + 16'(op_desc.length) + 16'(LANE_MARK_BYTES);
 
   always_comb begin
