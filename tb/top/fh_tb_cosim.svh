@@ -369,12 +369,14 @@
   endtask
 
   // STATUS.egress_running as the model's release rule needs it, because the
-  // tool writes startup and release_enable in one CONTROL write
+  // tool writes startup and release_enable in one CONTROL write. A case that
+  // runs a start-up with release on sets egress_listed for the same reason.
+  bit egress_listed = 1'b0;
 `ifndef FH_GATE
   bit host_egress_running = 1'b0;
 
   always @(posedge dut.core_clk)
-    if (host_mode && run_started && `FH_CORE.egress_ready != host_egress_running) begin
+    if ((host_mode || egress_listed) && run_started && `FH_CORE.egress_ready != host_egress_running) begin
       host_egress_running = `FH_CORE.egress_ready;
       add_event(now_ps(), "egress", $sformatf(", \"running\": %s", json_bool(host_egress_running)));
     end
