@@ -1904,6 +1904,62 @@ after the right side's reset ended 954 ticks after the release, 70 ticks
 before the next symbol, and the case fails if a lane sends a line before
 that read has ended.
 
+Two cases write ``CONTROL.startup`` with release enabled, links enabled and
+every lane sending one count-0 mark a symbol, with ``SYMBOL_PERIOD`` 1,024
+and ``DEADLINE_OFFSET`` 600. Each sets ``egress_listed``, so that the
+reference model receives the ``egress_running`` changes as in host mode and
+leaves a symbol taken while the egress is stopped optional. Both watch the
+sorter's takes, ``egress_ready``, the lane framers' WAIT state and the stop of
+the left edge clock through internal names, besides the lines decoded on
+the lanes. A symbol counts as left at its release cycle when its first line
+starts 639 to 650 ticks after its deadline, the model's band, so an error of
+a few ticks would pass. Every lane must send training after each restart of
+its edge clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Covers
+   * - ``startup_in_takes``
+     - start-ups written 160, 140, 130, 128, 127, 126, 122, 120, 116, 112,
+       100, 90, 70 and 124 ticks before the take of a symbol T, so that the
+       sequence (126 ticks from the write to ``egress_ready``) ends from 34
+       ticks before the take of link 0 to 56 ticks after it, then one more
+       start-up and one with an ``AIR_TIME_LOAD`` in the same write (links
+       disabled first, because a load waits for them). T must leave on every
+       lane or on none, as sampled at the take of link 0, the symbol before T
+       and the two after it on every lane at their release cycle within one
+       core cycle of each other, ``COUNT[9]`` and ``[10]`` must not move, and
+       ``COUNT[11]`` and ``[12]`` must equal the symbols that no lane of the
+       side sent. Where ``egress_ready`` rises in the cycle of the take or
+       the one before, either outcome is accepted
+   * - ``startup_lanes_waiting``
+     - start-ups written 64, 96 and 120 ticks after the take of T, when all
+       eight lane framers wait for T's release cycle as the edge clocks stop.
+       No lane may send T, no late start or skipped symbol may be counted,
+       and the next two symbols must leave on every lane at their release
+       cycle
+
+Both cases fail on the RTL of commit d14632e. In ``startup_in_takes`` the
+leads down to 127 pass, and at 126 link 0 takes T with ``egress_ready`` low
+and links 1 to 7 after it rises, so lanes 1 to 7 wait on the release cycle
+of the old offset: "symbol 00007c00 left at its release cycle on lanes 01,
+expected ff", "COUNT[12] counted 0 skipped symbols, expected 3", and at
+every later start-up "lane N sent no training after its edge clock
+restarted" for lanes 1 to 7 (165 errors). Every later lead fails only
+through these waiting lanes, so the late starts that a load in the same
+write can count were not reproduced. ``startup_lanes_waiting`` fails with no
+training on all eight lanes after each start-up and "symbol 00002c00 left at
+its release cycle on lanes 00, expected ff" (30 errors). With the mend of
+commit bc3c8fa applied to d14632e both pass, also with the HyperRAM and
+USB seeds 7 and 23: ``startup_in_takes`` simulates 1,698 us in 160 s of
+simulator wall time and ``startup_lanes_waiting`` 614 us in 60 s, two cases
+at a time. In these runs T left on every lane when ``egress_ready`` rose at
+least one cycle before the take of link 0 (leads of 127 ticks and more) and
+on none from the cycle of the take on (126 ticks and less).
+
 ``full_rate_recovery`` runs a store recovery under the traffic of
 ``full_rate`` and is left out of ``make sim`` for its length. ``make
 sim-full-rate-recovery`` runs it, and so do the release runs.
