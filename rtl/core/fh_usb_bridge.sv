@@ -368,10 +368,20 @@ module fh_usb_bridge (
     if (!usb_rst_n) tx_last <= '0;
     else if (tx_push) tx_last[tx_tail[3:0]] <= tx_push_last;
 
-  // a word written at an edge with TXE# low is confirmed one cycle later
+  // A word written at an edge with TXE# low is confirmed one cycle later.
+  // The pad selects and the queue take the confirmation from copies of their
+  // own, because the selects are placed along the data pads and would pull
+  // the queue's copy far from TXE#.
   logic confirm;
+  logic queue_write_edge;
+  logic queue_confirm;
+
+  (* keep *)
+  always_ff @(posedge usb_clk) queue_write_edge <= !wr_n;
+
   assign confirm = write_edge && !txe_registered;
-  assign trace_sent = confirm && last_edge;
+  assign queue_confirm = queue_write_edge && !txe_registered;
+  assign trace_sent = queue_confirm && last_edge;
 
   // WR# is low at most every second edge, so a refused word is written again
   // before the next one is driven.
@@ -391,7 +401,7 @@ module fh_usb_bridge (
   logic [15:0] word_after;
   logic        write_allowed;
 
-  assign next_head = confirm ? head_after : tx_head;
+  assign next_head = queue_confirm ? head_after : tx_head;
   assign tail_next = tx_push ? tx_tail + 1'b1 : tx_tail;
   // queue flags for both outcomes
   logic        now_if_confirm;
@@ -410,12 +420,12 @@ module fh_usb_bridge (
   (* keep *)
   always_ff @(posedge usb_clk or negedge usb_rst_n)
     if (!usb_rst_n) queued_now <= 1'b0;
-    else queued_now <= confirm ? now_if_confirm : now_if_refused;
+    else queued_now <= queue_confirm ? now_if_confirm : now_if_refused;
 
   (* keep *)
   always_ff @(posedge usb_clk or negedge usb_rst_n)
     if (!usb_rst_n) queued_after <= 1'b1;
-    else queued_after <= confirm ? after_if_confirm : after_if_refused;
+    else queued_after <= queue_confirm ? after_if_confirm : after_if_refused;
 
   // the same condition as no read start while the bridge is idle
   assign write_allowed = wr_n && rx_state == RX_IDLE && oe_n && (rxf_registered || !accept_words);
@@ -493,11 +503,11 @@ module fh_usb_bridge (
     end else begin
       tx_tail <= tail_next;
       tx_head <= next_head;
-      if (confirm) begin
+      if (queue_confirm) begin
         head_after <= head_second;
         head_second <= head_second + 1'b1;
       end
-      usb_data_last <= confirm ? last_if_confirm : last_if_refused;
+      usb_data_last <= queue_confirm ? last_if_confirm : last_if_refused;
     end
   end
 
@@ -569,6 +579,8 @@ module fh_usb_bridge (
       if ({strobe_write_edge, strobe_wr_n, strobe_oe_n, strobe_idle, strobe_queued_now, strobe_queued_after,
            strobe_accept_words} !== {write_edge, wr_n, oe_n, rx_state == RX_IDLE, queued_now, queued_after, accept_words})
         $error("fh_usb_bridge: the WR# copies of the bridge state differ from the originals");
+      if (queue_write_edge !== write_edge)
+        $error("fh_usb_bridge: the queue's copy of the write edge differs from the original");
       if ({head_after, head_second, queued_now, queued_after, accept_words}
           !== {tx_head + 5'd1, tx_head + 5'd2, tx_head != tx_tail, tx_head + 5'd1 != tx_tail, rx_used < 5'd10})
         $error("fh_usb_bridge: the registered queue flags disagree with the pointers");

@@ -1,8 +1,8 @@
   // expect: taken before it is written again
   // The bridge moves past every word it writes, taken or refused, from the
-  // first trace record the host reads on. The WR# logic's copy of the
-  // confirmation is forced with it, so that the two copies of the queue flags
-  // stay equal. The sent flag is forced to its own expression, so that it
+  // first trace record the host reads on. The queue's and the WR# logic's
+  // copies of the confirmation are forced with it, so that the copies of the
+  // queue flags stay equal. The sent flag is forced to its own expression, so that it
   // keeps its confirmation and R stays right. The
   // FT600 model reports a dropped word only when another word follows it,
   // so the plant waits for the trace replies, whose records run to eight
@@ -16,8 +16,9 @@
         forever begin
           @(negedge usb_clk);
           force `FH_BRIDGE.confirm = `FH_BRIDGE.write_edge;
+          force `FH_BRIDGE.queue_confirm = `FH_BRIDGE.queue_write_edge;
           force `FH_BRIDGE.strobe_confirm = `FH_BRIDGE.strobe_write_edge;
-          force `FH_BRIDGE.trace_sent = `FH_BRIDGE.write_edge && !`FH_BRIDGE.txe_registered
+          force `FH_BRIDGE.trace_sent = `FH_BRIDGE.queue_write_edge && !`FH_BRIDGE.txe_registered
                                         && `FH_BRIDGE.last_edge;
         end
       end

@@ -15,16 +15,17 @@ usb-test: usb-flags-test
 	$(USB_BUILD)/tb_usb_bridge | tee $(USB_BUILD)/run.log | tail -n 2
 	grep -q "^PASS usb" $(USB_BUILD)/run.log
 
-	# pad registers, a WR# copy and a queue flag a cycle behind what they
+	# pad registers, a WR# copy, a queue flag and the queue's write edge a cycle behind what they
 	# follow, each of which the bridge's own comparisons must report
 	mkdir -p $(USB_BUILD)/late_pad
 	sed -e 's/\.d     ({rd_n_next, oe_n_next, wr_n_next}),/.d     ({rd_n_next, oe_n_next, wr_n}),/' \
 	  -e 's/\.d     (data_out_next),/.d     (data_out),/' \
 	  -e 's/\.d     ({18{data_off_next}}),/.d     ({18{!data_oe}}),/' \
 	  -e 's/else strobe_oe_n <= oe_n_next;/else strobe_oe_n <= oe_n;/' \
-	  -e 's/else queued_now <= confirm ? now_if_confirm : now_if_refused;/else queued_now <= tx_head != tx_tail;/' \
+	  -e 's/else queued_now <= queue_confirm ? now_if_confirm : now_if_refused;/else queued_now <= tx_head != tx_tail;/' \
+	  -e 's/always_ff @(posedge usb_clk) queue_write_edge <= !wr_n;/always_ff @(posedge usb_clk) queue_write_edge <= write_edge;/' \
 	  rtl/core/fh_usb_bridge.sv > $(USB_BUILD)/late_pad/fh_usb_bridge.sv
-	test $$(diff rtl/core/fh_usb_bridge.sv $(USB_BUILD)/late_pad/fh_usb_bridge.sv | grep -c '^>') -eq 5
+	test $$(diff rtl/core/fh_usb_bridge.sv $(USB_BUILD)/late_pad/fh_usb_bridge.sv | grep -c '^>') -eq 6
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $(USB_BUILD)/late_pad -o tb_usb_bridge \
 	  --top-module tb $(USB_CELLS) $(USB_BUILD)/late_pad/fh_usb_bridge.sv tb/unit/usb/tb_usb_bridge.sv \
 	  > $(USB_BUILD)/late_pad/build.log 2>&1 || { tail -n 20 $(USB_BUILD)/late_pad/build.log; exit 1; }
@@ -32,11 +33,12 @@ usb-test: usb-flags-test
 	for message in "strobe pad registers .* differ from their fabric twins" \
 	  "data pad registers .* differ from their fabric twin" "enable pad registers .* differ from their fabric twin" \
 	  "the WR# copies of the bridge state differ from the originals" \
-	  "the registered queue flags disagree with the pointers"; do \
+	  "the registered queue flags disagree with the pointers" \
+	  "the queue's copy of the write edge differs from the original"; do \
 	  grep -q "fh_usb_bridge: $$message" $(USB_BUILD)/late_pad/run.log \
 	    || { echo "usb-test: not reported: $$message"; tail -n 5 $(USB_BUILD)/late_pad/run.log; exit 1; }; \
 	done
-	@echo "usb-test: the late strobe, data and enable pad registers, WR# copy and queue flag were each reported"
+	@echo "usb-test: the late strobe, data and enable pad registers, WR# copy, queue flag and queue write edge were each reported"
 
 # The bridge under random TXE# and RXF# pulses, then twice with the pulses
 # hidden from the bridge, where the words lost or taken from an empty FIFO
