@@ -955,10 +955,11 @@ copies of its state, so that the logic of each can be placed beside its
 pads. It also builds the data, data enable and queue values for a confirmed
 and for a refused word ahead of TXE#, which then selects between them, so
 that every pad register lies at most two LUT levels behind the TXE#
-register. The FT600 pin timing is the same cycle for cycle. With this
-``usb_clk`` reached 104.03 MHz on the committed seed and 102.74 to 108.75
-MHz on the others (run release-2.2-2, commit 3b3d1ec), with its worst path
-off the pads.
+register. The queue pointers, queue flags and the trace's sent flag take
+the confirmation from a copy of the write edge of their own, so that their
+logic is not drawn along the data pads with the selects. The FT600 pin
+timing is the same cycle for cycle. The ``usb_clk`` figures are in the
+README's release table and the run records.
 
 The figures are these, all for speed grade 8.
 

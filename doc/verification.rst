@@ -3283,8 +3283,9 @@ of a type other than line or branch, or when a file is missing from the data
 or from the list as above. ``COVERAGE_MIN`` sets a different bar for a trial
 run and never for a release.
 
-The last measurement is that of the second release 2.2 run (commit
-3b3d1ec): 3,991 of 4,126 lines, 96.7%, over 90 short cases, the three
-listed misses among them. The release 2.0 run
+The last measurement is that of the third release 2.2 run (commit
+d25c764): 4,003 of 4,138 lines, 96.7%, over 92 short cases, the three
+listed misses among them. The second release 2.2 run (commit 3b3d1ec) had
+3,991 of 4,126 lines. The release 2.0 run
 (commit 8796b2d) had 3,612 of 3,729 lines, 96.8%. The release 1.0 run (commit e93d31b) had 3,491 of 3,613
 lines, 96.6%.
