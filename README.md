@@ -103,13 +103,14 @@ takes of one symbol let the lanes that took after it wait on a release cycle
 of the old offset, and a start-up that met lanes waiting on a release left
 them waiting, without training, in the new time base. Every lane of a symbol
 now follows the side state sampled at the take of link 0, and the start-up
-resets both sides' logic while it clears their counters. The operation
-engine's lane budget decision was shortened on the way, because the sorter
-fell below its out-of-context constraint. The third release runs, on a
-clean clone of commit 77491a3 (record `runs/release-2.2-3/record.md`), are
-the ones below. Commits after 77491a3 add the two start-up cases and their
-testbench flag and change the documents and the run records. No ECO or
-layout-fix script has been needed, so none is kept.
+resets both sides' logic while it clears their counters. On the way the
+operation engine's lane budget decision was shortened, because the sorter
+fell below its out-of-context constraint, and the USB bridge's queue took a
+copy of its own of the write edge, because `usb_clk` missed on the committed
+seed. The third release runs, on a clean clone of commit d25c764 (record
+`runs/release-2.2-3/record.md`), are the ones below. Commits after d25c764
+change only the documents and the run records. No ECO or layout-fix script
+has been needed, so none is kept.
 
 | Target | Figure | Run, commit | Result |
 |---|---|---|---|
@@ -123,7 +124,7 @@ layout-fix script has been needed, so none is kept.
 | full-rate cases | `full_rate` (1,344 fragments judged, 31 symbols released); `host_full_rate` agrees on all 3,488 records | release-2.2-3, d25c764 | met |
 | review rows 39 to 43 (findings 23 to 27), each closed by its test or run | rows 39 to 41 closed (the recovery model and `recovery_drain_edge`; `full_rate_recovery` and `host_full_rate_recovery` in the release run); rows 42 and 43 open: no word waits for pages in `recovery_free_list`, and `recovery_audit` plants a smaller page count, not a dropped descriptor | CI dry run of 5cd2439; release-2.2, c9cc897 | partly met |
 | the five defects found at verification mended, each with a case that fails before and passes after | `responses_accepted`, `release_off_marks`, `late_start_marks` and `judge_not_acquired` fail on f4cc3ec and pass on the mended RTL; `release_off_mark` and the egress side testbench's skipped-mark checks; the start-up testbench's whole-chip reset with a slipped edge clock and core reset in STOP with skewed stop releases fail on the old `fh_startup`; `flow-test`'s late bus fails on the old crossing check; the link testbench's responses total and judge reason | a0a1016, 99c0571, d443082, 08de6cf, f14bb81 | met; top-level cases of a PLL lock drop not in the tree |
-| counted events not replayed after a reset of one end, and `usb_clk` met, each mend with a case that fails before it | `core_reset_marks` (four marks a lane, then a core reset) and `side_reset_marks` (a right side reset after eleven marks, a left one after thirteen) fail on ce239b3 with every mark counter of the reset side or of all links replayed and pass on the mended crossing; `events-test` replays after a destination reset at source counts 1 to 8 on the old crossing and passes on the new one, with M020; `usb_clk` met on every seed | 4aec5f8, d6d05d5, 171fc34, 617ba18; release-2.2-2, 3b3d1ec | met; the `hram_clk` and `usb_clk` crossings are tested in the unit testbench only |
+| counted events not replayed after a reset of one end, and `usb_clk` met, each mend with a case that fails before it | `core_reset_marks` (four marks a lane, then a core reset) and `side_reset_marks` (a right side reset after eleven marks, a left one after thirteen) fail on ce239b3 with every mark counter of the reset side or of all links replayed and pass on the mended crossing; `events-test` replays after a destination reset at source counts 1 to 8 on the old crossing and passes on the new one, with M020; `usb_clk` met on every seed | 4aec5f8, d6d05d5, 171fc34, 617ba18; release-2.2-2, 3b3d1ec | met; the `hram_clk` and `usb_clk` crossings are tested in the unit testbench only, and `usb_clk` on every seed held in release-2.2-2, not in release-2.2-3 (first row) |
 | every lane of a symbol on the side state of the take of link 0, and no lane through a start-up on an entry of the old time base, with cases that fail before the mend | `startup_in_takes` (start-ups that end from 34 ticks before to 56 ticks after the take of link 0, a further start-up and one with a load) and `startup_lanes_waiting` (start-ups while every lane waits on a release) fail on d14632e with lanes 1 to 7 waiting on a release cycle of the old offset, `COUNT[12]` short of the skipped symbol and lanes sending no training after a restart, and pass on the mended RTL | bc3c8fa, e111374, ce4ec41, d738851; CI dry run of d25c764 | met; the late starts that a load in the same write could count were not reproduced on the old RTL |
 | specification, interface manual and register map before the RTL, then as built | the recovery written before its RTL (b655438) and brought to it (9f56753, e609535), drain bound 13,522 ticks and outage 16,596 ticks derived from the registers; eleven missing or false statements found at verification corrected (80439c3); `check-regmap` passes | b655438, e609535, 80439c3 | met |
 | reference model and host tool | recovery rules, `status`, `trace decode`, `trace check` and `recover`; 68 model and 44 host unit tests written from the manuals by another hand; the model's check now compares responses accepted and outliers, and counts marks and symbols at the lanes | CI | met |
